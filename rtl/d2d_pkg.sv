@@ -1,0 +1,39 @@
+// Mataram-D2D package
+
+package d2d_pkg;
+
+  // sizing
+  parameter int DESKEW_DEPTH = 4;
+
+  // lanes of one module partition
+  parameter int DATA_LANES = 64;
+  parameter int SPARE_LANES = 4;
+  parameter int PHYS_LANES = DATA_LANES + SPARE_LANES;
+  parameter int HALF_POSITIONS = 34;
+  parameter int MODULES = 4;
+
+  // flit slice of one module
+  parameter int SLICE_BITS = 512;
+  parameter int SLICE_BYTES = 64;
+
+  // link word schedule
+  parameter int SLOTS = 17;
+  parameter int MARKER_PERIOD = 256;
+  parameter logic [7:0] MARKER_BYTE = 8'hBC;
+
+  // flit types
+  parameter logic [1:0] FLIT_IDLE = 2'd0;
+  parameter logic [1:0] FLIT_DATA = 2'd1;
+
+  // retry window
+  parameter int RETRY_WINDOW = 64;
+
+  // map of one half: {b1, b0}, positions 0 to 33, 127 for none
+  parameter logic [6:0] NO_LANE = 7'd127;
+  parameter logic [13:0] MAP_IDENTITY = {NO_LANE, NO_LANE};
+
+  // CRC-32 of a flit, CRC-8 of a header and of a sideband message
+  parameter logic [31:0] CRC32_POLY = 32'h04C1_1DB7;
+  parameter logic [7:0] CRC8_POLY = 8'h07;
+
+endpackage
