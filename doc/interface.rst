@@ -203,7 +203,7 @@ Address      Name              Access Description
 0x11         RX_MAP_H1         RO     Active RX map of half 1
 0x12         TX_MAP_H0         RO     Active TX map of half 0
 0x13         TX_MAP_H1         RO     Active TX map of half 1
-0x14 to 0x17 *_PEND            RW     Pending maps, in the order of 0x10 to 0x13. Reset: identity
+0x14 to 0x17 ``*_PEND``        RW     Pending maps, in the order of 0x10 to 0x13. Reset: identity
 0x18         RX_SWITCH_W       RW     RX switch word
 0x19         TX_SWITCH_W       RW     TX switch word
 0x1A         SWITCH_CTRL       RW     Bit 0: arm the RX switch. Bit 1: arm the TX switch. Each clears when its switch is done. Writing bit 2 or bit 3 loads the pending RX or TX maps at once
@@ -217,3 +217,189 @@ Address      Name              Access Description
 ============ ================= ====== ==============================================================================
 
 Pattern errors are counted only while the lane carries the pattern: during training, or while it is enabled and no logical lane of the active RX map uses it.
+
+Top registers
+-------------
+
+You reach the registers of the top, the two mailboxes and the partition registers through the AHB-Lite slave. Every transfer must be a 32-bit access (``ahb_hsize`` = 2) to an address that is a multiple of 4. Any other size or alignment ends with an ERROR response and has no effect. Every transfer inserts wait states while it crosses to the core clock, so you will see ``ahb_hreadyout`` low for a few cycles in each data phase.
+
+============== ===================================================================================
+Address        Region
+============== ===================================================================================
+0x000 to 0x3FC Top registers. An address that the table below does not list reads as zero and ignores writes
+0x400 to 0x7FC TX mailbox, word ``a`` at ``0x400 + 4a``, read and write
+0x800 to 0xBFC RX mailbox, word ``a`` at ``0x800 + 4a``, read only
+0xC00 to 0xFFC Window on the registers of the partition that CTRL.PART_SEL selects: partition register ``r`` at ``0xC00 + 4r``, in bits 15:0
+============== ===================================================================================
+
+A write to a read-only register or field, or to the RX mailbox, is ignored and ends with OKAY. Counters (access WC) are 16 bits, stop at 0xFFFF, and clear on any write.
+
+======= ============= ====== ============= ===========================================================================
+Address Name          Access Reset         Fields
+======= ============= ====== ============= ===========================================================================
+0x000   ID            RO     0xD2D0_0001   Block identifier
+0x004   CTRL          RW     0x0000_0001   Bit 0 LINK_EN: the trainer may train and hold the link. Bit 1 RETRAIN: writing 1 retrains the link, reads 0. Bit 2 COMMIT: writing 1 commits the RX maps of RX_MAP under traffic, reads 0. Bits 5:4 PART_SEL: partition of the window
+0x008   STATUS        RO     0             Bits 3:0 TRAIN_STATE (see the training document). Bit 4 LINK_UP. Bit 5 RX_FLIT_ON. Bit 6 TRAIN_FAIL. Bit 7 COMMIT_BUSY. Bits 11:8 FAIL_CODE. Bit 12 MB_TX_BUSY. Bit 13 MB_RX_FULL
+0x00C   IRQ_STATUS    W1C    0             One sticky bit per event, listed in the next table
+0x010   IRQ_ENABLE    RW     0             Same bits. ``ahb_irq`` is high while any bit is set in both registers
+0x014   ERR_THRESH    RW     0             Bits 7:0: a lane whose pattern error count exceeds this value when training checks the lanes is bad
+0x018   RETRY_TIMERS  RW     0x0200_0400   Bits 15:0 REPLAY_TIMEOUT, bits 31:16 NAK_TIMEOUT (the retry document)
+0x01C   RETRY_LIMITS  RW     0x0000_8008   Bits 7:0 RETRAIN_LIMIT, bits 15:8 HOLDOFF (the retry document)
+0x020   RETRY_STATE   RO     0             Bits 7:0 TX sequence, bits 15:8 expected sequence E, bits 22:16 unacknowledged flits
+0x040   CNT_CRC_ERR   WC     0             Received words that failed the flit CRC or the header CRC-8
+0x044   CNT_NAK_SENT  WC     0             NAKs sent
+0x048   CNT_NAK_RCVD  WC     0             Valid NAKs received
+0x04C   CNT_REPLAY    WC     0             Counted replays
+0x050   CNT_RETRAIN   WC     0             Retrain requests from the retry limit
+0x054   CNT_SEQ_DROP  WC     0             Good data flits dropped for their sequence number
+0x058   CNT_FAB_ERR   WC     0             Fabric protocol errors
+0x05C   CNT_LANE_ERR  WC     0             Cycles in which any partition reported a lane error while the link was up
+0x060   CNT_SB_CRC    WC     0             Sideband messages dropped for a bad CRC-8
+0x064   CNT_SB_UNEXP  WC     0             Sideband messages dropped as unexpected
+0x068   CNT_SB_RESEND WC     0             Sideband requests resent after a timeout
+0x080   RX_MAP0       RW     0x3FFF_3FFF   RX maps of partition 0: bits 13:0 half 0, bits 29:16 half 1
+0x084   RX_MAP1       RW     0x3FFF_3FFF   Partition 1, as RX_MAP0
+0x088   RX_MAP2       RW     0x3FFF_3FFF   Partition 2
+0x08C   RX_MAP3       RW     0x3FFF_3FFF   Partition 3
+0x090   TX_MAP0       RO     0x3FFF_3FFF   TX maps of partition 0 that the far die last committed, as RX_MAP0
+0x094   TX_MAP1       RO     0x3FFF_3FFF   Partition 1
+0x098   TX_MAP2       RO     0x3FFF_3FFF   Partition 2
+0x09C   TX_MAP3       RO     0x3FFF_3FFF   Partition 3
+0x0A0   MB_TX_CTRL    RW     0             Bits 7:0 LAST: index of the last word to send. Bit 8 START: writing 1 sends words 0 to LAST, reads as MB_TX_BUSY
+0x0A4   MB_RX_STATUS  RO/W1C 0             Bits 7:0 LAST of the message received. Bit 8 FULL, write 1 to release the RX mailbox
+======= ============= ====== ============= ===========================================================================
+
+The trainer writes RX_MAP with the maps that it computed and TX_MAP with the maps that the far die sends. Maps use the encoding of the link protocol document. A write to RX_MAP while STATUS.COMMIT_BUSY is set, or while the link is not up, is ignored.
+
+=== ============= ===============================================================================
+Bit Event         Set when
+=== ============= ===============================================================================
+0   LINK_UP       ``link_up`` rises
+1   LINK_DOWN     ``link_up`` falls
+2   TRAIN_FAIL    Training stops with a failure code
+3   COMMIT_DONE   A commit under traffic switched at its word W
+4   COMMIT_ABORT  A commit under traffic was given up or refused
+5   MB_TX_DONE    The far die answered the MB_DONE of the TX mailbox
+6   MB_RX_FULL    An MB_DONE filled the RX mailbox
+7   FAB_ERR       A fabric protocol error was seen
+8   RETRAIN       The retry limit asked for a retrain
+9   SB_ERR        A sideband message was dropped for its CRC or as unexpected
+10  LANE_ERR      A partition reported a lane error while the link was up
+=== ============= ===============================================================================
+
+Training failure codes (STATUS.FAIL_CODE):
+
+==== ==============================================================================================
+Code Failure
+==== ==============================================================================================
+1    The far die's answer to PARAM gave another protocol version
+2    No marker was seen within 1,024 cycles of an arm
+3    A half of some partition has more than two bad lanes in the RX direction
+==== ==============================================================================================
+
+Mailboxes
+~~~~~~~~~
+
+To send a message to the far die, you write its words to the TX mailbox and then write MB_TX_CTRL with START set and LAST equal to the index of the last word. The top sends one MB_DATA per word, in order from word 0, and then one MB_DONE. MB_TX_BUSY stays set until the MB_DONE is acknowledged, when MB_TX_DONE is raised. A write of START while MB_TX_BUSY is set is ignored.
+
+The far die's MB_DATA messages write the RX mailbox, and its MB_DONE sets FULL and LAST and raises MB_RX_FULL. You then read the words and write 1 to FULL to release the mailbox. While FULL is set, MB_DATA and MB_DONE are answered BUSY and have no effect, so the far die resends them until you release the mailbox.
+
+Requests can meet on one mailbox as follows:
+
+* An AHB write to the TX mailbox while MB_TX_BUSY is set is ignored and ends with OKAY. AHB reads of the TX mailbox always return the stored word.
+* An AHB read of the RX mailbox while FULL is clear returns the stored word, old or new, and the order against a MB_DATA to the same word is free.
+* The sideband engine and an AHB access share each SRAM's one port cycle by cycle. The sideband engine goes first, and the AHB access waits, so it takes longer but never fails.
+
+Sideband messages
+-----------------
+
+Each message is 64 bits and crosses the PHY sideband as two 32-bit words: bits 63:32 first, then bits 31:0. The two words of one message are sent in consecutive cycles in which ``phy_sb_tx_ready`` is high.
+
+========= ============ =====================================================================
+Bits      Field        Meaning
+========= ============ =====================================================================
+63:56     OPCODE       Message type. Bit 63 is set in every response
+55:52     TAG          Request number. A response carries the tag of its request
+51:48     STATUS       Zero in a request. In a response: 0 DONE, 1 REFUSED, 2 BUSY
+47:8      PAYLOAD      Fields of the message type
+7:0       CRC          CRC-8, polynomial ``8'h07``, initial value zero, over bits 63 down to 8, non-reflected, no final XOR
+========= ============ =====================================================================
+
+The receiver pairs words strictly: a received word is the first word of a message unless a first word is held, in which case the two form a message. A first word that has waited 64 cycles without its second word is dropped. A message with a bad CRC-8 is dropped and counted in CNT_SB_CRC, and both of its words are consumed.
+
+========== ====== ========================================================================================================
+Request    OPCODE Payload fields (message bit positions)
+========== ====== ========================================================================================================
+PARAM      0x01   15:8 protocol version (1), 19:16 ``DESKEW_DEPTH``
+TRAIN      0x02   None. The sender's TX lanes carry the training pattern from now on
+RX_READY   0x03   None. The sender's RX side is aligned and its RX maps are committed
+TX_START   0x04   23:8 word W: the sender's first TX word that is not pattern
+SPARE_ON   0x05   47 direction, 45:44 partition, 27:24 spares to enable (bit ``i`` is physical lane ``32 + i``)
+MAP_REQ    0x06   47 direction, 45:44 partition, 40 half, 37:24 map, 23:8 word W
+MB_DATA    0x07   47:40 word index, 39:8 word
+MB_DONE    0x08   47:40 index of the last word
+========== ====== ========================================================================================================
+
+Direction 1 names the recipient's TX side and direction 0 its RX side. The response to each request has OPCODE ``0x80`` plus the request's opcode and carries the request's tag and payload, except PARAM's response, which carries the responder's own version and depth. REFUSED and BUSY are defined below. Any other opcode, a response whose opcode and tag do not match the request in flight, and a response while no request is in flight, are counted in CNT_SB_UNEXP and dropped.
+
+Requests and answers
+~~~~~~~~~~~~~~~~~~~~
+
+Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1.
+
+The responder remembers the opcode, tag and response of the last request that it carried out. A request with the same opcode and a non-zero tag gets that response again and has no second effect. A request answered BUSY is not remembered, so its resend is judged again. A resend that arrives while the first copy is still being carried out is dropped. A request with tag 0 is always carried out, which lets a die that was reset start afresh.
+
+Responders carry out requests as follows:
+
+========== ======================================================================================================
+Request    Effect at the recipient
+========== ======================================================================================================
+PARAM      Records that the far die has started training. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
+TRAIN      Records that the far die's pattern runs. Answered DONE
+RX_READY   Records that the far die's RX side is ready. Answered DONE
+TX_START   Stores W, and ``rx_flit_on`` rises at the RX word W. Answered DONE
+SPARE_ON   Enables the spares in the named direction and partition, in addition to those already on. Answered DONE after the partition register is written
+MAP_REQ    Writes the pending map of the half and the switch word W, and arms the switch of that direction. REFUSED, with no effect, when W is less than 256 or more than 32,767 words ahead of the recipient's own ``lwc`` of that direction, or when the direction is RX and the recipient's own commit is in progress. Otherwise answered DONE after the arm
+MB_DATA    Writes the word to the RX mailbox. BUSY while RX FULL is set
+MB_DONE    Sets FULL and LAST. BUSY while RX FULL is set
+========== ======================================================================================================
+
+Requests from the trainer go ahead of mailbox requests, and a response goes ahead of any request, one message at a time.
+
+Training and repair
+-------------------
+
+The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
+
+#. After the core reset, or when training restarts, the die sends PARAM. It goes on when its PARAM is answered with version 1 and it has received the far die's PARAM.
+#. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN.
+#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
+#. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
+#. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 4,096. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. Otherwise it gives this W up and tries again with a new W, up to four times, then restarts training.
+#. After its RX switch at W it sets its RX spare enables to the spares that its maps select, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
+#. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 4,096. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
+
+A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. Before the MAP_REQs, the die enables every spare that the new maps select in its own RX partitions and sends SPARE_ON with direction 1 to the far die for each partition. After 1,024 cycles it checks RX_LOCK of those spares, and a spare that has not locked gives up the commit with COMMIT_ABORT. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and its TX_MAP registers show it.
+
+Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
+
+Requests can meet on the maps and the trainer as follows:
+
+* A write to RX_MAP while a commit or training runs is ignored, so the commit always uses the maps that were there when it started.
+* CTRL.COMMIT while a commit runs, or while the link is not up, is ignored and raises COMMIT_ABORT.
+* A restart of training during a commit gives the commit up with COMMIT_ABORT. Training then computes every map afresh.
+* A MAP_REQ for a half that already has a switch armed replaces the map and W of its direction, for every half of that direction. This is how a requester's retry with a new W takes effect.
+
+Resets
+------
+
+Each reset alone acts as follows. Either reset must be held low for at least two cycles of its own clock while that clock runs.
+
+=================== =========================================================================================================
+Reset               Effect
+=================== =========================================================================================================
+``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0, so the far die retrains too
+``rst_fab_n`` only  The AHB slave and both halves of the bridge reset, and ``ahb_irq`` is low. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
+=================== =========================================================================================================
+
+The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

@@ -36,4 +36,24 @@ package d2d_pkg;
   parameter logic [31:0] CRC32_POLY = 32'h04C1_1DB7;
   parameter logic [7:0] CRC8_POLY = 8'h07;
 
+  // training and repair timing
+  parameter int READ_GO_DELAY = 269;
+  parameter logic [15:0] COMMIT_LEAD = 16'd4096;
+  parameter logic [15:0] COMMIT_MARGIN = 16'd256;
+  parameter logic [7:0] PROTOCOL_VERSION = 8'd1;
+
+  // sideband messages
+  parameter int SB_RESEND_CYCLES = 1024;
+  parameter logic [7:0] SB_PARAM = 8'h01;
+  parameter logic [7:0] SB_TRAIN = 8'h02;
+  parameter logic [7:0] SB_RX_READY = 8'h03;
+  parameter logic [7:0] SB_TX_START = 8'h04;
+  parameter logic [7:0] SB_SPARE_ON = 8'h05;
+  parameter logic [7:0] SB_MAP_REQ = 8'h06;
+  parameter logic [7:0] SB_MB_DATA = 8'h07;
+  parameter logic [7:0] SB_MB_DONE = 8'h08;
+  parameter logic [3:0] SB_DONE = 4'd0;
+  parameter logic [3:0] SB_REFUSED = 4'd1;
+  parameter logic [3:0] SB_BUSY = 4'd2;
+
 endpackage

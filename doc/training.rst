@@ -1,0 +1,94 @@
+Mataram-D2D training and repair
+===============================
+
+The trainer ``d2d_train`` brings the link up, finds bad lanes, computes the lane maps and commits them at an agreed word, both at training and under traffic. It talks to the far die through the sideband unit ``d2d_sideband`` and reaches the partition registers through ``d2d_csr``. The sequence at the sideband, the messages and the registers are given in the interface document. This document gives the trainer's states and the timing rules that you need to check it or to model a far die.
+
+All cycle counts are ``clk_core`` cycles. A word count ``lwc`` is the one of the link protocol document, and ``W`` is always a word count of the direction concerned.
+
+States
+------
+
+The trainer is one state machine. STATUS.TRAIN_STATE shows the phase below.
+
+=========== ========== =====================================================================================
+TRAIN_STATE Phase      Work
+=========== ========== =====================================================================================
+0           IDLE       CTRL.LINK_EN is low, or the core reset has just ended
+1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM
+2           PATTERN    Lanes enabled, switches disarmed, TX pattern started, TRAIN exchanged
+3           ALIGN      Settling, marker arms and the start of the read schedule
+4           CHECK      Waiting for lock, then reading the lock, FIFO error and error count registers
+5           MAP        Computing the RX map of each half
+6           COMMIT     Committing the RX maps at W (training)
+7           READY      RX spares set, RX_READY exchanged, TX spares set
+8           START      TX_SEQ written, TX_START answered, waiting for TX word W
+9           UP         ``link_up`` high
+10          REPAIR     Committing the RX maps under traffic
+15          FAIL       Training stopped with a failure code
+=========== ========== =====================================================================================
+
+Every state except IDLE, UP and FAIL has a watchdog of 65,536 cycles, restarted at each change of state. When it expires the trainer restarts training. No step that works takes that long: the longest is a wait for a word W, at most 4,096 words.
+
+Alignment
+---------
+
+The pattern is allowed to settle for 1,024 cycles after both TRAIN messages have been exchanged. The trainer then pulses ``align_arm`` and waits for the first ``mark_first`` of any partition. Because that arm may have fallen between the markers of two lanes, it waits 136 cycles, half a marker period, and arms again. The second arm is the one measured.
+
+Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO and is found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
+
+``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 269 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
+
+====================================================================== ======
+Step                                                                   Cycles
+====================================================================== ======
+Marker written into the FIFO to ``m2t_mark_last`` high                 1
+``m2t_mark_last`` to the trainer's ``mark_last`` (top register)        1
+Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
+``t2m_rx_rd_go`` to the read of slot 0                                 1
+====================================================================== ======
+
+A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes two cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 269. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
+
+Bad lanes and maps
+------------------
+
+The trainer waits 1,024 cycles after ``rx_rd_go`` for the checkers to lock. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at this point, spares included, so every lane is judged.
+
+The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. A half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
+
+The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. With ``n`` bad lanes in the half, position ``q`` is used when ``q`` is below ``32 + n`` and is neither ``b0`` nor ``b1``. The data lanes (physical lanes other than 32 to 35) are never disabled by the trainer.
+
+Commit at a word
+----------------
+
+A commit changes the RX maps of this die and the TX maps of the far die at one word W. The trainer sets W to its RX ``lwc`` plus 4,096 and sends one MAP_REQ per half, in the order partition 0 half 0, partition 0 half 1, up to partition 3 half 1, each after the answer to the one before. An answer is late when it arrives with W less than 256 words ahead of the RX ``lwc``. A REFUSED or late answer ends the attempt at once, and the next attempt starts with a new W. After the fourth failed attempt the trainer restarts training.
+
+When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. The commit is done when the RX ``lwc`` reaches W. The far die arms its TX switch before it answers, so both ends switch at word W.
+
+The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were answered DONE, those halves stay armed at the far die with the old W. The next attempt's MAP_REQs replace that W before it is reached, because every W is 4,096 words ahead when it is sent. Should a replacement still come too late, the two ends decode with different maps, every flit fails its CRC, and the retry limit retrains the link. No flit is lost, because the retry state survives the retrain.
+
+Under traffic the trainer first enables the spares that the new maps select in its RX partitions and sends one SPARE_ON per partition, waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. A selected spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent.
+
+Link up
+-------
+
+The trainer lowers ``train_mode`` and raises ``link_up`` on the clock edge that ends the cycle in which ``tx_slot_word`` is high and ``tx_lwc`` equals ``tx_flit_w``. It raises ``rx_flit_on`` on the edge that ends the cycle in which ``rx_word`` is high and ``rx_lwc`` equals the W of the far die's TX_START. The top aligns its copies of the word schedules so that these edges fall on the right words at the pins and at R4.
+
+Before TX_START, the trainer writes TX_SEQ of every partition with the top's TX sequence. This repairs the partitions' counters after a fabric protocol error and changes nothing otherwise.
+
+Sideband engine
+---------------
+
+``d2d_sideband`` holds one request slot and one response slot. The transmitter sends the response slot first, then the request slot, and moves the two words of a message in consecutive accepted cycles. Its request slot is fed by the trainer first and by the mailbox engine second. A new request takes the next tag, and the slot is freed by a matching answer or by the trainer when it restarts training. A mailbox request answered BUSY waits 1,024 cycles and is then sent as a new request, so a full mailbox at the far die never holds up the trainer.
+
+The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON and MAP_REQ) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes well under the 3,840 words that the margin allows, even with one resend.
+
+Bridge resets
+-------------
+
+The fabric half and the core half of the bridge hold each other in reset so that a toggle left over from a reset can never be taken as a request:
+
+* The core half enters reset when the core reset or the synchronized fabric reset is asserted. It leaves reset only when both are released and it has seen the fabric half in reset for two cycles.
+* The fabric half enters reset when the fabric reset or the synchronized core-half reset is asserted. After the fabric reset it stays in reset until it has seen the core half enter and then leave reset.
+
+Each half therefore leaves reset with its toggles at zero and the other half's toggles already at zero, and the fabric half always leaves last. The AHB slave answers ERROR while the fabric half is in reset.

@@ -1,0 +1,1038 @@
+// Link training, repair and map commit
+
+module d2d_train
+  import d2d_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  // link control
+  output logic         train_mode,
+  output logic         tx_go,
+  output logic         align_arm,
+  output logic         rx_rd_go,
+  output logic         link_up,
+  output logic [15:0]  tx_flit_w,
+  output logic         rx_flit_on,
+  input  logic         retrain_req,
+  input  logic         fab_err,
+  input  logic [3:0]   mark_first,
+  input  logic [3:0]   mark_last,
+  input  logic [3:0]   lane_err,
+  input  logic         tx_slot_word,
+  input  logic [15:0]  tx_lwc,
+  input  logic [15:0]  rx_lwc,
+  input  logic         rx_word,
+
+  // registers
+  input  logic         link_en,
+  input  logic         sw_retrain,
+  input  logic         sw_commit,
+  input  logic [7:0]   err_thresh,
+  input  logic [111:0] rx_maps,
+  input  logic [111:0] tx_maps,
+  input  logic [7:0]   tx_seq,
+  output logic [3:0]   train_state,
+  output logic         train_fail,
+  output logic [3:0]   fail_code,
+  output logic         commit_busy,
+  output logic         ev_train_fail,
+  output logic         ev_commit_done,
+  output logic         ev_commit_abort,
+  output logic         ev_lane_err,
+  output logic         map_wr,
+  output logic         map_tx,
+  output logic [1:0]   map_mod,
+  output logic         map_half,
+  output logic [13:0]  map_value,
+
+  // partition registers
+  output logic         pt_valid,
+  output logic         pt_write,
+  output logic [3:0]   pt_mods,
+  output logic [7:0]   pt_addr,
+  output logic [15:0]  pt_wdata,
+  input  logic         pt_ready,
+  input  logic         pt_rvalid,
+  input  logic [63:0]  pt_rdata,
+
+  // sideband requests
+  output logic         sb_req_valid,
+  output logic [7:0]   sb_req_opcode,
+  output logic [39:0]  sb_req_payload,
+  output logic         sb_req_cancel,
+  input  logic         sb_req_ready,
+  input  logic         sb_resp_valid,
+  input  logic [3:0]   sb_resp_status,
+  input  logic [39:0]  sb_resp_payload,
+
+  // far die requests
+  input  logic         sb_ind_valid,
+  input  logic [7:0]   sb_ind_opcode,
+  input  logic [39:0]  sb_ind_payload,
+  output logic         sb_ind_done,
+  output logic [3:0]   sb_ind_status
+);
+
+  // partition register addresses
+  localparam logic [7:0] P_RX_SPARES = 8'h02;
+  localparam logic [7:0] P_TX_SPARES = 8'h0A;
+  localparam logic [7:0] P_PEND = 8'h14;
+  localparam logic [7:0] P_RX_SWITCH_W = 8'h18;
+  localparam logic [7:0] P_TX_SWITCH_W = 8'h19;
+  localparam logic [7:0] P_SWITCH_CTRL = 8'h1A;
+  localparam logic [7:0] P_TX_SEQ = 8'h1B;
+  localparam logic [7:0] P_RX_LOCK = 8'h20;
+  localparam logic [7:0] P_RX_FIFO_ERR = 8'h28;
+  localparam logic [7:0] P_RX_ERR_CNT = 8'h40;
+
+  localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
+  localparam logic [10:0] WAIT_CYCLES = 11'd1023;
+  localparam logic [10:0] ARM_GAP = 11'd135;
+  localparam logic [10:0] DESKEW_LAST = 11'(DESKEW_DEPTH - 1);
+  localparam logic [10:0] GO_LAST = 11'(READ_GO_DELAY - 1);
+  localparam int CHECK_READS = 10 + PHYS_LANES;
+  localparam logic [1:0] LAST_ATTEMPT = 2'd3;
+
+  typedef enum logic [5:0] {
+    S_IDLE,
+    S_PARAM_SEND,
+    S_PARAM_WAIT,
+    S_ENABLE,
+    S_TRAIN_SEND,
+    S_TRAIN_WAIT,
+    S_SETTLE,
+    S_ARM1_WAIT,
+    S_ARM_GAP,
+    S_ARM2_WAIT,
+    S_MEASURE,
+    S_GO_WAIT,
+    S_LOCK_WAIT,
+    S_CHECK_READ,
+    S_CHECK_WAIT,
+    S_MAP_SCAN,
+    S_SPARE_WRITE,
+    S_SPARE_SEND,
+    S_SPARE_WAIT,
+    S_SPARE_SETTLE,
+    S_SPARE_READ,
+    S_SPARE_CHECK,
+    S_MAP_SEND,
+    S_MAP_WAIT,
+    S_ARM_WRITE,
+    S_SWITCH_WAIT,
+    S_RX_SPARES,
+    S_READY_SEND,
+    S_READY_WAIT,
+    S_TX_SPARES,
+    S_SEQ_WRITE,
+    S_START_SEND,
+    S_START_WAIT,
+    S_FLIT_WAIT,
+    S_UP,
+    S_FAIL
+  } state_t;
+
+  typedef enum logic [1:0] {
+    R_IDLE,
+    R_WRITE,
+    R_HOLD
+  } serve_t;
+
+  // find the spares that a half map selects
+  function automatic logic [1:0] half_spares(input logic [13:0] map);
+    logic [6:0] b0;
+    logic [6:0] b1;
+    logic [6:0] used;
+    logic [1:0] spares;
+    b0 = map[6:0];
+    b1 = map[13:7];
+    used = 7'd32 + 7'(b0 != NO_LANE) + 7'(b1 != NO_LANE);
+    spares[0] = used > 7'd32 && b0 != 7'd32 && b1 != 7'd32;
+    spares[1] = used > 7'd33 && b0 != 7'd33 && b1 != 7'd33;
+    return spares;
+  endfunction
+
+  // gather the spare enables of a partition, bit i for lane 32 + i
+  function automatic logic [3:0] module_spares(input logic [27:0] maps);
+    logic [1:0] half0;
+    logic [1:0] half1;
+    half0 = half_spares(maps[13:0]);
+    half1 = half_spares(maps[27:14]);
+    return {half1[0], half1[1], half0[1], half0[0]};
+  endfunction
+
+  // judge whether W is less than the margin ahead
+  function automatic logic late(input logic [15:0] word, input logic [15:0] count);
+    logic [15:0] ahead;
+    ahead = word - count;
+    return ahead < COMMIT_MARGIN || ahead[15];
+  endfunction
+
+  state_t      state;
+  state_t      last_state;
+  serve_t      serve;
+  logic [10:0] timer;
+  logic [15:0] watchdog;
+  logic [6:0]  index;
+  logic        acked;
+  logic        repair;
+  logic [1:0]  attempt;
+  logic        link_en_q;
+  logic        start;
+  logic        restart;
+  logic        far_restart;
+  logic        give_up;
+  logic        far_param;
+  logic        far_train;
+  logic        far_ready;
+  logic [3:0]  got_last;
+  logic [3:0][PHYS_LANES-1:0] bad;
+  logic [1:0]  bad_count;
+  logic [6:0]  bad0;
+  logic [6:0]  bad1;
+  logic        scan_bit;
+  logic [1:0]  scan_count;
+  logic [6:0]  scan_b0;
+  logic [6:0]  scan_b1;
+  logic [6:0]  scan_phys;
+  logic [15:0] commit_w;
+  logic [3:0][3:0] rx_spares;
+  logic [3:0][3:0] tx_spares;
+  logic [3:0]  new_spares;
+  logic [3:0][3:0] rx_map_spares;
+  logic [3:0][3:0] tx_map_spares;
+  logic [127:0] scan_row;
+  logic        rx_armed;
+  logic        tx_armed;
+  logic [15:0] rx_arm_w;
+  logic [15:0] tx_arm_w;
+  logic [15:0] rx_flit_w;
+  logic        rx_flit_armed;
+  logic [1:0]  index_mod;
+  logic        index_half;
+  logic [13:0] index_rx_map;
+
+  // main sequence requests
+  logic        main_valid;
+  logic        main_write;
+  logic [3:0]  main_mods;
+  logic [7:0]  main_addr;
+  logic [15:0] main_wdata;
+  logic        main_go;
+
+  // far die requests
+  logic        serve_valid;
+  logic [3:0]  serve_mods;
+  logic [7:0]  serve_addr;
+  logic [15:0] serve_wdata;
+  logic [1:0]  serve_step;
+  logic [1:0]  serve_last;
+  logic        serve_go;
+  logic        ind_dir;
+  logic [1:0]  ind_mod;
+  logic        ind_half;
+  logic [13:0] ind_map;
+  logic [15:0] ind_w;
+  logic [3:0]  ind_spares;
+  logic        ind_refuse;
+
+  assign index_mod = index[2:1];
+  assign index_half = index[0];
+  assign index_rx_map = rx_maps[28*index_mod + 14*index_half +: 14];
+
+  // decide restarts
+  assign far_restart = serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_PARAM
+                       && state != S_IDLE && state != S_PARAM_SEND && state != S_PARAM_WAIT && state != S_FAIL;
+  assign restart = sw_retrain || retrain_req || fab_err || far_restart || give_up || watchdog == 16'hFFFF;
+  assign start = link_en && (state == S_IDLE
+                             || (state == S_FAIL && (sw_retrain || !link_en_q))
+                             || (state != S_FAIL && (restart || !link_en_q)));
+
+  // run the training sequence
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      timer <= '0;
+      index <= '0;
+      acked <= 1'b0;
+      repair <= 1'b0;
+      attempt <= '0;
+      link_en_q <= 1'b0;
+      train_mode <= 1'b0;
+      tx_go <= 1'b0;
+      align_arm <= 1'b0;
+      rx_rd_go <= 1'b0;
+      link_up <= 1'b0;
+      train_fail <= 1'b0;
+      fail_code <= '0;
+      ev_train_fail <= 1'b0;
+      ev_commit_done <= 1'b0;
+      ev_commit_abort <= 1'b0;
+      sb_req_cancel <= 1'b0;
+      map_wr <= 1'b0;
+      give_up <= 1'b0;
+    end else begin
+      link_en_q <= link_en;
+      give_up <= 1'b0;
+      tx_go <= 1'b0;
+      align_arm <= 1'b0;
+      rx_rd_go <= 1'b0;
+      ev_train_fail <= 1'b0;
+      ev_commit_done <= 1'b0;
+      ev_commit_abort <= sw_commit && state != S_UP;
+      sb_req_cancel <= 1'b0;
+      map_wr <= serve_go && serve_step == 2'd2 && sb_ind_opcode == SB_MAP_REQ;
+      if (!link_en) begin
+        state <= S_IDLE;
+        train_mode <= 1'b0;
+        link_up <= 1'b0;
+        sb_req_cancel <= 1'b1;
+        ev_commit_abort <= repair;
+        repair <= 1'b0;
+      end else if (start) begin
+        state <= S_PARAM_SEND;
+        train_mode <= 1'b0;
+        link_up <= 1'b0;
+        train_fail <= 1'b0;
+        sb_req_cancel <= 1'b1;
+        ev_commit_abort <= repair;
+        repair <= 1'b0;
+        acked <= 1'b0;
+      end else begin
+        case (state)
+          // exchange parameters
+          S_PARAM_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_PARAM_WAIT;
+            end
+          end
+          S_PARAM_WAIT: begin
+            if (sb_resp_valid && sb_resp_payload[7:0] != PROTOCOL_VERSION) begin
+              state <= S_FAIL;
+              train_fail <= 1'b1;
+              fail_code <= 4'd1;
+              ev_train_fail <= 1'b1;
+            end else if ((acked || sb_resp_valid) && far_param) begin
+              state <= S_ENABLE;
+              index <= '0;
+              acked <= 1'b0;
+            end else if (sb_resp_valid) begin
+              acked <= 1'b1;
+            end
+          end
+
+          // enable every lane, disarm the switches and start the pattern
+          S_ENABLE: begin
+            if (main_go && index == 7'd2) begin
+              state <= S_TRAIN_SEND;
+              train_mode <= 1'b1;
+              tx_go <= 1'b1;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+          S_TRAIN_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_TRAIN_WAIT;
+            end
+          end
+          S_TRAIN_WAIT: begin
+            if ((acked || sb_resp_valid) && far_train) begin
+              state <= S_SETTLE;
+              timer <= '0;
+              acked <= 1'b0;
+            end else if (sb_resp_valid) begin
+              acked <= 1'b1;
+            end
+          end
+
+          // align on the markers
+          S_SETTLE: begin
+            if (timer == WAIT_CYCLES) begin
+              state <= S_ARM1_WAIT;
+              align_arm <= 1'b1;
+              timer <= '0;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_ARM1_WAIT: begin
+            if (|mark_first) begin
+              state <= S_ARM_GAP;
+              timer <= '0;
+            end else if (timer == WAIT_CYCLES) begin
+              state <= S_FAIL;
+              train_fail <= 1'b1;
+              fail_code <= 4'd2;
+              ev_train_fail <= 1'b1;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_ARM_GAP: begin
+            if (timer == ARM_GAP) begin
+              state <= S_ARM2_WAIT;
+              align_arm <= 1'b1;
+              timer <= '0;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_ARM2_WAIT: begin
+            if (|mark_first && mark_last == 4'hF) begin
+              state <= S_GO_WAIT;
+              timer <= 11'd1;
+            end else if (|mark_first) begin
+              state <= S_MEASURE;
+              timer <= 11'd1;
+            end else if (timer == WAIT_CYCLES) begin
+              state <= S_FAIL;
+              train_fail <= 1'b1;
+              fail_code <= 4'd2;
+              ev_train_fail <= 1'b1;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_MEASURE: begin
+            if ((got_last | mark_last) == 4'hF || timer == DESKEW_LAST) begin
+              state <= S_GO_WAIT;
+              timer <= 11'd1;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_GO_WAIT: begin
+            if (timer == GO_LAST) begin
+              state <= S_LOCK_WAIT;
+              rx_rd_go <= 1'b1;
+              timer <= '0;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+
+          // let the checkers lock, then read the lane registers
+          S_LOCK_WAIT: begin
+            if (timer == WAIT_CYCLES) begin
+              state <= S_CHECK_READ;
+              index <= '0;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_CHECK_READ: begin
+            if (main_go) begin
+              state <= S_CHECK_WAIT;
+            end
+          end
+          S_CHECK_WAIT: begin
+            if (pt_rvalid && index == 7'(CHECK_READS - 1)) begin
+              state <= S_MAP_SCAN;
+              index <= '0;
+              timer <= '0;
+            end else if (pt_rvalid) begin
+              state <= S_CHECK_READ;
+              index <= index + 7'd1;
+            end
+          end
+
+          // Compute the map of each half, index counting halves and timer
+          // positions. The scan holds while a far die request is served,
+          // because both write maps into the registers through one port.
+          S_MAP_SCAN: begin
+            if (!serve_valid && timer == 11'd33) begin
+              map_wr <= 1'b1;
+              timer <= '0;
+              index <= index + 7'd1;
+              if (scan_count == 2'd3) begin
+                state <= S_FAIL;
+                train_fail <= 1'b1;
+                fail_code <= 4'd3;
+                ev_train_fail <= 1'b1;
+              end else if (index == 7'd7) begin
+                state <= S_MAP_SEND;
+                index <= '0;
+                attempt <= '0;
+              end
+            end else if (!serve_valid) begin
+              timer <= timer + 11'd1;
+            end
+          end
+
+          // bring up the spares of a repair under traffic
+          S_SPARE_WRITE: begin
+            if (main_go && index == 7'd3) begin
+              state <= S_SPARE_SEND;
+              index <= '0;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+          S_SPARE_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_SPARE_WAIT;
+            end
+          end
+          S_SPARE_WAIT: begin
+            if (sb_resp_valid && index == 7'd3) begin
+              state <= S_SPARE_SETTLE;
+              timer <= '0;
+            end else if (sb_resp_valid) begin
+              state <= S_SPARE_SEND;
+              index <= index + 7'd1;
+            end
+          end
+          S_SPARE_SETTLE: begin
+            if (timer == WAIT_CYCLES) begin
+              state <= S_SPARE_READ;
+            end else begin
+              timer <= timer + 11'd1;
+            end
+          end
+          S_SPARE_READ: begin
+            if (main_go) begin
+              state <= S_SPARE_CHECK;
+            end
+          end
+          S_SPARE_CHECK: begin
+            if (pt_rvalid && |new_spares) begin
+              state <= S_UP;
+              repair <= 1'b0;
+              ev_commit_abort <= 1'b1;
+            end else if (pt_rvalid) begin
+              state <= S_MAP_SEND;
+              index <= '0;
+              attempt <= '0;
+            end
+          end
+
+          // send one MAP_REQ per half, all with one W
+          S_MAP_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_MAP_WAIT;
+            end
+          end
+          S_MAP_WAIT: begin
+            if (sb_resp_valid && (sb_resp_status != SB_DONE || late(commit_w, rx_lwc))) begin
+              if (attempt == LAST_ATTEMPT) begin
+                give_up <= 1'b1;
+              end else begin
+                state <= S_MAP_SEND;
+                index <= '0;
+                attempt <= attempt + 2'd1;
+              end
+            end else if (sb_resp_valid && index == 7'd7) begin
+              state <= S_ARM_WRITE;
+              index <= '0;
+            end else if (sb_resp_valid) begin
+              state <= S_MAP_SEND;
+              index <= index + 7'd1;
+            end
+          end
+
+          // arm this die's RX switch at W and wait for it
+          S_ARM_WRITE: begin
+            if (main_go && index == 7'd9) begin
+              state <= S_SWITCH_WAIT;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+          S_SWITCH_WAIT: begin
+            if (!rx_armed && repair) begin
+              state <= S_UP;
+              repair <= 1'b0;
+              ev_commit_done <= 1'b1;
+            end else if (!rx_armed) begin
+              state <= S_RX_SPARES;
+              index <= '0;
+            end
+          end
+
+          // settle the spares and meet the far die
+          S_RX_SPARES: begin
+            if (main_go && index == 7'd3) begin
+              state <= S_READY_SEND;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+          S_READY_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_READY_WAIT;
+            end
+          end
+          S_READY_WAIT: begin
+            if ((acked || sb_resp_valid) && far_ready) begin
+              state <= S_TX_SPARES;
+              index <= '0;
+              acked <= 1'b0;
+            end else if (sb_resp_valid) begin
+              acked <= 1'b1;
+            end
+          end
+          S_TX_SPARES: begin
+            if (main_go && index == 7'd3) begin
+              state <= S_SEQ_WRITE;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+          S_SEQ_WRITE: begin
+            if (main_go) begin
+              state <= S_START_SEND;
+            end
+          end
+
+          // agree the first flit word
+          S_START_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_START_WAIT;
+            end
+          end
+          S_START_WAIT: begin
+            if (sb_resp_valid && late(tx_flit_w, tx_lwc)) begin
+              give_up <= 1'b1;
+            end else if (sb_resp_valid) begin
+              state <= S_FLIT_WAIT;
+            end
+          end
+          S_FLIT_WAIT: begin
+            if (tx_slot_word && tx_lwc == tx_flit_w) begin
+              state <= S_UP;
+              train_mode <= 1'b0;
+              link_up <= 1'b1;
+            end
+          end
+
+          // carry traffic, repair on request
+          S_UP: begin
+            if (sw_commit) begin
+              state <= S_SPARE_WRITE;
+              repair <= 1'b1;
+              index <= '0;
+            end
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+  // restart the watchdog on every change of state
+  always_ff @(posedge clk) begin
+    last_state <= state;
+    if (!rst_n || state != last_state || state == S_IDLE || state == S_UP || state == S_FAIL) begin
+      watchdog <= '0;
+    end else begin
+      watchdog <= watchdog + 16'd1;
+    end
+  end
+
+  // pick the word W of a commit, and of the first flit
+  always_ff @(posedge clk) begin
+    if ((state == S_MAP_SCAN && timer == 11'd33 && index == 7'd7) || (state == S_SPARE_CHECK && pt_rvalid)) begin
+      commit_w <= rx_lwc + COMMIT_LEAD;
+    end else if (state == S_MAP_WAIT && sb_resp_valid && (sb_resp_status != SB_DONE || late(commit_w, rx_lwc))) begin
+      commit_w <= rx_lwc + COMMIT_LEAD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_flit_w <= '0;
+    end else if (state == S_SEQ_WRITE) begin
+      tx_flit_w <= tx_lwc + COMMIT_LEAD;
+    end
+  end
+
+  // collect the markers
+  always_ff @(posedge clk) begin
+    if (state == S_ARM2_WAIT) begin
+      got_last <= mark_last;
+    end else if (state == S_MEASURE) begin
+      got_last <= got_last | mark_last;
+    end
+  end
+
+  // mark the bad lanes from the lock, FIFO error and error count registers
+  always_ff @(posedge clk) begin
+    if (state == S_LOCK_WAIT) begin
+      bad <= '0;
+    end else if (state == S_CHECK_WAIT && pt_rvalid) begin
+      for (int m = 0; m < MODULES; m++) begin
+        for (int p = 0; p < PHYS_LANES; p++) begin
+          if (index == 7'(p / 16) && !pt_rdata[16*m + p % 16]) begin
+            bad[m][p] <= 1'b1;
+          end
+          if (index == 7'(5 + p / 16) && pt_rdata[16*m + p % 16]) begin
+            bad[m][p] <= 1'b1;
+          end
+          if (index == 7'(10 + p) && pt_rdata[16*m +: 8] > err_thresh) begin
+            bad[m][p] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // scan the positions of a half in order
+  assign scan_phys = index_half ? 7'd67 - 7'(timer) : 7'(timer);
+  assign scan_row = {60'd0, bad[index_mod]};
+  assign scan_bit = scan_row[scan_phys];
+  assign scan_count = scan_bit && bad_count != 2'd3 ? bad_count + 2'd1 : bad_count;
+  assign scan_b0 = scan_bit && bad_count == 2'd0 ? 7'(timer) : bad0;
+  assign scan_b1 = scan_bit && bad_count == 2'd1 ? 7'(timer) : bad1;
+
+  always_ff @(posedge clk) begin
+    if (state != S_MAP_SCAN || (timer == 11'd33 && !serve_valid)) begin
+      bad_count <= '0;
+      bad0 <= NO_LANE;
+      bad1 <= NO_LANE;
+    end else if (!serve_valid) begin
+      bad_count <= scan_count;
+      bad0 <= scan_b0;
+      bad1 <= scan_b1;
+    end
+  end
+
+  // write own RX maps and the far die's TX maps to the registers
+  always_ff @(posedge clk) begin
+    if (state == S_MAP_SCAN && !serve_valid) begin
+      map_tx <= 1'b0;
+      map_mod <= index_mod;
+      map_half <= index_half;
+      map_value <= {scan_b1, scan_b0};
+    end else begin
+      map_tx <= ind_dir;
+      map_mod <= ind_mod;
+      map_half <= ind_half;
+      map_value <= ind_map;
+    end
+  end
+
+  // Register the spares that each map selects, to keep the map decode off
+  // the partition bus path. The maps settle long before they are used.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MODULES; m++) begin
+      rx_map_spares[m] <= module_spares(rx_maps[28*m +: 28]);
+      tx_map_spares[m] <= module_spares(tx_maps[28*m +: 28]);
+    end
+  end
+
+  // check that the new spares have locked
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      new_spares[m] = |(rx_map_spares[m] & ~pt_rdata[16*m +: 4]);
+    end
+  end
+
+  // form the partition accesses of the sequence
+  always_comb begin
+    main_valid = 1'b0;
+    main_write = 1'b1;
+    main_mods = 4'hF;
+    main_addr = P_RX_SPARES;
+    main_wdata = 16'hFFFF;
+    case (state)
+      S_ENABLE: begin
+        main_valid = 1'b1;
+        case (index[1:0])
+          2'd0: main_addr = P_RX_SPARES;
+          2'd1: main_addr = P_TX_SPARES;
+          default: begin
+            main_addr = P_SWITCH_CTRL;
+            main_wdata = 16'd0;
+          end
+        endcase
+      end
+      S_CHECK_READ: begin
+        main_valid = 1'b1;
+        main_write = 1'b0;
+        if (index < 7'd5) begin
+          main_addr = P_RX_LOCK + 8'(index);
+        end else if (index < 7'd10) begin
+          main_addr = P_RX_FIFO_ERR + 8'(index) - 8'd5;
+        end else begin
+          main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
+        end
+      end
+      S_SPARE_WRITE, S_RX_SPARES: begin
+        main_valid = 1'b1;
+        main_mods = 4'b0001 << index[1:0];
+        main_wdata = {12'hFFF, rx_spares[index[1:0]] & (state == S_RX_SPARES ? 4'h0 : 4'hF)
+                      | rx_map_spares[index[1:0]]};
+      end
+      S_SPARE_READ: begin
+        main_valid = 1'b1;
+        main_write = 1'b0;
+        main_addr = P_RX_LOCK + 8'd2;
+      end
+      S_ARM_WRITE: begin
+        main_valid = 1'b1;
+        if (index < 7'd8) begin
+          main_mods = 4'b0001 << index_mod;
+          main_addr = P_PEND + 8'(index_half);
+          main_wdata = {2'd0, index_rx_map};
+        end else if (index == 7'd8) begin
+          main_addr = P_RX_SWITCH_W;
+          main_wdata = commit_w;
+        end else begin
+          main_addr = P_SWITCH_CTRL;
+          main_wdata = {14'd0, tx_armed, 1'b1};
+        end
+      end
+      S_TX_SPARES: begin
+        main_valid = 1'b1;
+        main_mods = 4'b0001 << index[1:0];
+        main_addr = P_TX_SPARES;
+        main_wdata = {12'hFFF, tx_map_spares[index[1:0]]};
+      end
+      S_SEQ_WRITE: begin
+        main_valid = 1'b1;
+        main_addr = P_TX_SEQ;
+        main_wdata = {8'd0, tx_seq};
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // give the far die's requests the partition bus first
+  assign serve_go = serve_valid && pt_ready;
+  assign main_go = main_valid && pt_ready && !serve_valid;
+
+  assign pt_valid = serve_valid || main_valid;
+  assign pt_write = serve_valid || main_write;
+  assign pt_mods = serve_valid ? serve_mods : main_mods;
+  assign pt_addr = serve_valid ? serve_addr : main_addr;
+  assign pt_wdata = serve_valid ? serve_wdata : main_wdata;
+
+  // track the spare enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_spares <= '0;
+      tx_spares <= '0;
+    end else if (serve_go && serve_addr == P_RX_SPARES) begin
+      rx_spares[ind_mod] <= serve_wdata[3:0];
+    end else if (serve_go && serve_addr == P_TX_SPARES) begin
+      tx_spares[ind_mod] <= serve_wdata[3:0];
+    end else if (main_go && state == S_ENABLE) begin
+      rx_spares <= '1;
+      tx_spares <= '1;
+    end else if (main_go && (state == S_SPARE_WRITE || state == S_RX_SPARES)) begin
+      rx_spares[index[1:0]] <= main_wdata[3:0];
+    end else if (main_go && state == S_TX_SPARES) begin
+      tx_spares[index[1:0]] <= main_wdata[3:0];
+    end
+  end
+
+  // form the sideband requests of the sequence
+  always_comb begin
+    sb_req_valid = 1'b1;
+    sb_req_opcode = SB_PARAM;
+    sb_req_payload = '0;
+    case (state)
+      S_PARAM_SEND: begin
+        sb_req_payload = OWN_PARAM;
+      end
+      S_TRAIN_SEND: begin
+        sb_req_opcode = SB_TRAIN;
+      end
+      S_SPARE_SEND: begin
+        sb_req_opcode = SB_SPARE_ON;
+        sb_req_payload = {1'b1, 1'b0, index[1:0], 16'd0, rx_map_spares[index[1:0]], 16'd0};
+      end
+      S_MAP_SEND: begin
+        sb_req_opcode = SB_MAP_REQ;
+        sb_req_payload = {1'b1, 1'b0, index_mod, 3'd0, index_half, 2'd0, index_rx_map, commit_w};
+      end
+      S_READY_SEND: begin
+        sb_req_opcode = SB_RX_READY;
+      end
+      S_START_SEND: begin
+        sb_req_opcode = SB_TX_START;
+        sb_req_payload = {24'd0, tx_flit_w};
+      end
+      default: begin
+        sb_req_valid = 1'b0;
+      end
+    endcase
+  end
+
+  // decode a far die request
+  assign ind_dir = sb_ind_payload[39];
+  assign ind_mod = sb_ind_payload[37:36];
+  assign ind_half = sb_ind_payload[32];
+  assign ind_map = sb_ind_payload[29:16];
+  assign ind_w = sb_ind_payload[15:0];
+  assign ind_spares = sb_ind_payload[19:16];
+  assign ind_refuse = ind_dir ? late(ind_w, tx_lwc) : (late(ind_w, rx_lwc) || commit_busy);
+
+  // carry out a far die request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      serve <= R_IDLE;
+      serve_step <= '0;
+      sb_ind_done <= 1'b0;
+    end else begin
+      sb_ind_done <= 1'b0;
+      case (serve)
+        R_IDLE: begin
+          if (sb_ind_valid) begin
+            serve_step <= '0;
+            if (sb_ind_opcode == SB_SPARE_ON || (sb_ind_opcode == SB_MAP_REQ && !ind_refuse)) begin
+              serve <= R_WRITE;
+            end else begin
+              serve <= R_HOLD;
+              sb_ind_done <= 1'b1;
+            end
+          end
+        end
+        R_WRITE: begin
+          if (serve_go && serve_step == serve_last) begin
+            serve <= R_HOLD;
+            sb_ind_done <= 1'b1;
+          end else if (serve_go) begin
+            serve_step <= serve_step + 2'd1;
+          end
+        end
+        default: begin
+          serve <= R_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve == R_IDLE && sb_ind_valid) begin
+      sb_ind_status <= sb_ind_opcode == SB_MAP_REQ && ind_refuse ? SB_REFUSED : SB_DONE;
+    end
+  end
+
+  assign serve_valid = serve == R_WRITE;
+  assign serve_last = sb_ind_opcode == SB_SPARE_ON ? 2'd0 : 2'd2;
+
+  always_comb begin
+    serve_mods = 4'hF;
+    serve_addr = P_SWITCH_CTRL;
+    serve_wdata = {14'd0, tx_armed || ind_dir, rx_armed || !ind_dir};
+    if (sb_ind_opcode == SB_SPARE_ON) begin
+      serve_mods = 4'b0001 << ind_mod;
+      serve_addr = ind_dir ? P_TX_SPARES : P_RX_SPARES;
+      serve_wdata = {12'hFFF, ind_spares | (ind_dir ? tx_spares[ind_mod] : rx_spares[ind_mod])};
+    end else if (serve_step == 2'd0) begin
+      serve_mods = 4'b0001 << ind_mod;
+      serve_addr = P_PEND + {6'd0, ind_dir, ind_half};
+      serve_wdata = {2'd0, ind_map};
+    end else if (serve_step == 2'd1) begin
+      serve_addr = ind_dir ? P_TX_SWITCH_W : P_RX_SWITCH_W;
+      serve_wdata = ind_w;
+    end
+  end
+
+  // record what the far die has reported
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      far_param <= 1'b0;
+      far_train <= 1'b0;
+      far_ready <= 1'b0;
+    end
+    if (serve == R_IDLE && sb_ind_valid) begin
+      if (sb_ind_opcode == SB_PARAM) begin
+        far_param <= 1'b1;
+      end
+      if (sb_ind_opcode == SB_TRAIN) begin
+        far_train <= 1'b1;
+      end
+      if (sb_ind_opcode == SB_RX_READY) begin
+        far_ready <= 1'b1;
+      end
+    end
+  end
+
+  // track the armed switches until their word passes
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      rx_armed <= 1'b0;
+      tx_armed <= 1'b0;
+    end else begin
+      if (rx_armed && rx_word && rx_lwc == rx_arm_w) begin
+        rx_armed <= 1'b0;
+      end
+      if (tx_armed && tx_slot_word && tx_lwc == tx_arm_w) begin
+        tx_armed <= 1'b0;
+      end
+      if (main_go && state == S_ARM_WRITE && index == 7'd9) begin
+        rx_armed <= 1'b1;
+      end
+      if (serve_go && serve_step == 2'd2 && sb_ind_opcode == SB_MAP_REQ) begin
+        rx_armed <= rx_armed || !ind_dir;
+        tx_armed <= tx_armed || ind_dir;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (main_go && state == S_ARM_WRITE && index == 7'd9) begin
+      rx_arm_w <= commit_w;
+    end
+    if (serve_go && serve_step == 2'd2 && !ind_dir) begin
+      rx_arm_w <= ind_w;
+    end
+    if (serve_go && serve_step == 2'd2 && ind_dir) begin
+      tx_arm_w <= ind_w;
+    end
+  end
+
+  // turn flits on at the far die's first flit word
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || !link_en) begin
+      rx_flit_armed <= 1'b0;
+      rx_flit_on <= 1'b0;
+    end else if (serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_TX_START) begin
+      rx_flit_armed <= 1'b1;
+    end else if (rx_flit_armed && rx_word && rx_lwc == rx_flit_w) begin
+      rx_flit_armed <= 1'b0;
+      rx_flit_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_TX_START) begin
+      rx_flit_w <= ind_w;
+    end
+  end
+
+  // report lane errors and the phase
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_lane_err <= 1'b0;
+    end else begin
+      ev_lane_err <= link_up && |lane_err;
+    end
+  end
+
+  assign commit_busy = repair || (state >= S_MAP_SCAN && state <= S_SWITCH_WAIT);
+
+  always_comb begin
+    case (state)
+      S_IDLE: train_state = 4'd0;
+      S_PARAM_SEND, S_PARAM_WAIT: train_state = 4'd1;
+      S_ENABLE, S_TRAIN_SEND, S_TRAIN_WAIT: train_state = 4'd2;
+      S_SETTLE, S_ARM1_WAIT, S_ARM_GAP, S_ARM2_WAIT, S_MEASURE, S_GO_WAIT: train_state = 4'd3;
+      S_LOCK_WAIT, S_CHECK_READ, S_CHECK_WAIT: train_state = 4'd4;
+      S_MAP_SCAN: train_state = 4'd5;
+      S_RX_SPARES, S_READY_SEND, S_READY_WAIT, S_TX_SPARES: train_state = 4'd7;
+      S_SEQ_WRITE, S_START_SEND, S_START_WAIT, S_FLIT_WAIT: train_state = 4'd8;
+      S_UP: train_state = 4'd9;
+      S_FAIL: train_state = 4'd15;
+      default: train_state = repair ? 4'd10 : 4'd6;
+    endcase
+  end
+
+endmodule
