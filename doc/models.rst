@@ -1,0 +1,185 @@
+Mataram-D2D protocol models
+===========================
+
+The retry protocol and the lane-map commit are checked with two Murphi models before their RTL is written. The message model ``retry_link`` holds two link ends with the words and sideband messages between them, and checks data, order, window ownership and progress. The pipeline model ``rx_pipeline`` runs the RX check from R4 to R6 and the TX credit, drain and replay schedule cycle by cycle, with only the stalls and bypasses of the retry document (Mataram-D2D link retry). Both are kept at the smallest sizes at which requests collide, and both are exhaustive at those sizes.
+
+Running the models
+------------------
+
+You run both models with ``make model``. It needs the Debian package ``rumur`` and a C compiler, and it fails with a message when either is missing. Each verifier is generated, compiled with ``-O2 -mcx16``, and run with 4 threads and a limit of 300 seconds. A model that reaches the limit fails. The run prints one verdict per model and a closing count:
+
+.. code-block:: text
+
+   model retry_link: PASS, 462180 states, 1706105 rules fired in 10 s
+   model rx_pipeline: PASS, 32050 states, 111288 rules fired in 1 s
+   model: 2 passed, 0 failed
+
+``make model-variants`` runs two configurations of ``retry_link`` that must produce a counterexample: the commit rule as the training document states it, and the proposed commit rule with two lost sideband messages. It fails if either passes, so you can see that the map check is able to fail. Logs and traces go to ``build/murphi/``.
+
+Results
+-------
+
+=========== ======= =================================================================== ============ ======== =======
+Model       Part    Size                                                                States       Time     Verdict
+=========== ======= =================================================================== ============ ======== =======
+retry_link  retry   Window 2, sequence mod 4, 2 words in flight each way, 2 bad words   461,928      10 s     Pass
+retry_link  commit  2 halves, 2 attempts, 16 words, 1 lost message                      252          < 1 s    Pass
+rx_pipeline RX      Sequence mod 4, any word in every cycle                             84           < 1 s    Pass
+rx_pipeline TX      Window 3, 17-cycle word schedule                                    31,966       < 1 s    Pass
+=========== ======= =================================================================== ============ ======== =======
+
+Two larger runs of ``retry_link`` also passed, and neither is part of ``make model``. A window of 3 with sequence numbers mod 6 (``WINDOW``, ``SEQS`` and ``IDS`` set to 3, 6 and 12) took 2,121,708 states and 50 seconds. Three bad words, with the replay limit raised to match (``LOSSES`` 3, ``REPLAYS`` 4), took 2,495,740 states and 54 seconds.
+
+Message model
+-------------
+
+Retry
+~~~~~
+
+Each end has a transmitter and a receiver that follow the retry document, sections Transmitter and Receiver:
+
+* A grant charges a credit. A grant is later either accepted, when the flit is written to the retry buffer at its sequence number mod the window, or returned unused.
+* A valid NAK, or the replay timer, stops the grants. The drain sends the flits already granted, and the replay then resends Last ACK + 1 to the newest flit. An empty range resumes normal operation without counting a replay.
+* A NAK taken during a drain is ignored. A NAK whose ACK equals the Last ACK at the start of the current replay is ignored while the hold-off runs. Any other NAK during a replay starts a new one.
+* The receiver delivers a good data word whose sequence is E, drops a word behind E silently, and treats a bad word or a word ahead of E as an error event. An error event outside the NAK wait sets NAK in the next header only. The NAK timer sends it again.
+* Every header carries ACK = E - 1.
+
+Each direction is an ordered channel that holds up to two words. Any word can arrive bad, at most twice in a run. A bad word is dropped whole, its ACK and NAK included, because the retry document uses a header only when both CRCs are good.
+
+The following checks are made:
+
+============================================= ================= =====================================================
+Check                                         Kind              Fails on
+============================================= ================= =====================================================
+Delivered flit is the next one, exactly once  Assertion         A flit delivered twice, out of order, or a wrong one
+Credits, open grants and unacked add to W     Invariant         A 65th flit (design review finding DR-6)
+Accept writes a free retry-buffer entry       Assertion         The same
+Sent word comes from the right buffer entry   Assertion         A replay of an overwritten entry
+ACK never beyond the newest flit              Assertion         A far die that acknowledges unsent flits
+Fewer than 3 replays without ACK progress     Assertion         A replay loop without loss (DR-7)
+Every accepted flit is acknowledged           Liveness          Deadlock, or a state from which traffic cannot drain
+============================================= ================= =====================================================
+
+The liveness check requires that from every reachable state a state with nothing unacknowledged can be reached. It catches deadlock and forced loops, but not a loop that a timer could leave.
+
+Map commit
+~~~~~~~~~~
+
+This die commits its RX maps and the far die its TX maps at one word W, as the training document (Mataram-D2D training and repair) gives it in section Commit at a word, with the responder rules of the interface document (Mataram-D2D interface), section Requests and answers:
+
+* This die sends one MAP_REQ per half, each after the answer to the one before, all with one W.
+* The far die refuses a W that is less than the margin ahead. Otherwise it writes the half's pending map, arms it, moves every armed half of the direction to the new W and answers DONE. A repeated request with the same tag gets the same answer and has no second effect.
+* This die commits when every answer is DONE and arrived at least the margin before W. A late or refused answer starts a new attempt with a new W. After the last attempt the link retrains, and the check stops because the link is down and training disarms every switch.
+* Both ends switch every armed half when their word count reaches W. An answer to an earlier request is dropped. Any other unexpected message is an error.
+
+The check is that both ends use the same map of every half at every word while the link is up.
+
+Sizes and what is left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================= ============ ===================================================================
+Item                      Model        Design
+========================= ============ ===================================================================
+Window                    2            64
+Sequence numbers          mod 4        mod 256
+Words in flight           2 each way   Set by the PHY latency and the pipelines
+Data directions           1            2
+Halves per commit         2            8
+Margin, W ahead           3, 8 words   256, 4,096 words
+Sideband latency          1 word       A few tens of cycles
+========================= ============ ===================================================================
+
+The model was cut down in these points, and you should read its result with them in mind:
+
+* Data flows from end 0 to end 1 only, and end 1 sends idle words whose headers carry its ACK and NAK. With data in both directions the run reached 32.6 million states and was cut at 300 seconds. The two directions share only the header fields, which are filled afresh in every word, so the second direction adds states but no new ordering of the retry rules.
+* The model is untimed. Both timers fire only when both channels are empty and the far end has no NAK or newer ACK waiting, because both timeouts are far above the round trip. A header lost on the link leaves its ACK owed, because the next word repeats it.
+* The hold-off lasts exactly one round trip: a same-ACK NAK is ignored until a header arrives that the far receiver sent after it saw the first replayed word. Every word carries a one-bit replay epoch and its echo for this, which the design does not have. This covers every hold-off from the round trip up to the far die's NAK timeout, which is the range that the retry document allows.
+* Retrain is not modeled. The model instead asserts that the retrain limit is never reached by replays without progress when at most two words are lost.
+* Training, the fabric protocol error and the TX_SEQ reload are left out.
+* In the commit part a lost message is resent at any later time, because the resend timer (1,024 cycles) is longer than the margin. One lost message in the model therefore stands for any number of losses that delay an attempt.
+
+Pipeline model
+--------------
+
+RX check
+~~~~~~~~
+
+Each rule is one clock cycle. R4 holds a gap, an idle word, a bad word or a good data word with any sequence number. The top registers at R5 the bits of the retry document's R5 table, computed against the E of that cycle, and two more bits for the error event: ahead of E and ahead of E + 1. R6 delivers from ``match_e1`` when a flit was delivered in the previous cycle and from ``match_e`` otherwise, and E is updated by the same rule in the same cycle. A reference judges every word in arrival order against its own E, and the model checks at R6 that delivery and error events agree with it.
+
+TX schedule
+~~~~~~~~~~~
+
+The pipeline to the pins is 8 cycles from a grant and 3 cycles from a replay read, with the 17-cycle word schedule. The fabric answers 2 cycles after the grant and the top sees the accept 4 cycles after it, when an unused grant returns its credit. ACKs arrive in any cycle and cover any number of flits that have reached the pins. A NAK (or the replay timer) can come in any cycle outside a drain. Grants are issued in the NAK's cycle and stop after it. The drain lasts 6 cycles, and the replay then issues one read per word slot. The model checks that no flit lands on the gap, that no slot gets a new and a replayed flit, that the range is complete when the drain ends, that every replay read comes after the write of its entry, that credits stay between 0 and the window with credits, open grants and unacked adding to the window, and that no more than the window's flits are ever accepted and unacknowledged.
+
+Findings
+--------
+
+Commit ends on answers only
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The training document ends an attempt only when a late or refused answer arrives. The far die arms a half before it answers, so a lost answer leaves that half armed while this die waits for its resend. If no answer comes before W, the far die switches alone at W. In the model one lost answer does it, because the resend is unbounded. In the design it needs enough lost messages in one attempt to use up the 3,840 words between the first request and the margin, at 1,024 cycles per resend, or a far die that stops answering.
+
+The model passes when this die also gives up the attempt as soon as its RX ``lwc`` is within the margin of W with answers missing. It then frees its request slot and sends the next attempt's first MAP_REQ at once, and that request moves every armed half of the far die to the new W. The interface document already gives the far die this rule, so only the trainer changes. Note that the answer to the abandoned request then arrives unexpected and is counted in CNT_SB_UNEXP.
+
+Test: the testbench far die arms every MAP_REQ, but drops its answers from the third MAP_REQ of an attempt on until the RX ``lwc`` of the block is within 256 words of W. Expect the block to send a MAP_REQ with a new W before W, no word decoded with different maps at W (no flit CRC error), and the commit done at the new W.
+
+Two lost messages at the deadline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the deadline rule above and two lost messages, the far die can still switch alone. Trace: MAP_REQ for half 0 is lost and resent late. Its answer arrives in time and MAP_REQ for half 1 goes out. At the deadline this die starts a new attempt, and its MAP_REQ is lost. The old MAP_REQ for half 1 is refused, and the far die switches half 0 at the old W. No sideband protocol with a deadline can rule this out over a lossy channel. The training document's recovery holds: every flit fails its CRC, the replays make no progress, the retry limit retrains the link, and the retry state survives.
+
+Test: drop the answer to the last MAP_REQ of an attempt and then the first MAP_REQ of the next attempt. Expect flit CRC errors from W on, a retrain at the retry limit, a commit after training, and every flit delivered exactly once and in order.
+
+Margin against sideband latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The replacement request must reach the far die before the old W. The model fails with a margin of 2 words against a one-way latency of 1 word, and passes with 3. The margin must therefore exceed the one-way latency of one MAP_REQ by at least one word. With 256 words against a few tens of cycles this holds by far.
+
+RX delivery and the ahead test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With delivery formed from ``match_e`` alone, a data word followed in the next cycle by a second copy of the same sequence delivers both. Back-to-back words E and E + 1 would lose the second. The E + 1 rule of the retry document passes.
+
+The R5 table of the retry document gives no bit for "ahead of E", which the NAK decision needs, and the test must use the E that already counts the previous delivery. The model registers "ahead of E" and "ahead of E + 1" and selects between them like the match bits. Holding the sequence number one more cycle and comparing it with E in the R6 cycle is equivalent. A test against the E of the R5 cycle alone fails in the model for a word half the sequence range past that E, just after a delivery. With a window of 64 and sequence numbers mod 256 such a word cannot come from a far die that follows the rules.
+
+Test: send data words E, E, E + 1 and E + 2 in four consecutive word slots, as a replay that starts at the flit just delivered would. Expect E, E + 1 and E + 2 delivered once each, the repeat dropped without a NAK, and no error event.
+
+Drain length
+~~~~~~~~~~~~
+
+With a drain of 4 cycles the first replay read comes in the cycle in which the last drained flit is written, so it reads the old entry. With 2 or 3 cycles the range is taken before the top has seen the last accept. A drain of 5 cycles passes, so the 6 cycles of the retry document leave one cycle of margin.
+
+Test: take a NAK in a cycle in which a grant is issued and the fabric accepts that flit. Expect the replay to start with the flit at Last ACK + 1 and to include the drained flit with its own payload.
+
+NAK wait on an idle link
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A bad idle word after the last delivered flit starts a NAK wait that only the next delivered flit ends. The far transmitter answers each NAK with an empty drain, and the NAK timer sends another one every ``cfg_nak_timeout``. When traffic resumes and its first word is bad, no NAK goes out at once, and recovery waits for the NAK timer. This is correct but slow, and the testbench should expect it.
+
+Test: after all traffic is acknowledged, corrupt one idle word, wait 3,000 cycles, then send data whose first word is corrupted. Expect a NAK at each NAK timeout while idle, no replay counted, and the corrupted word replayed after at most one NAK timeout.
+
+Retry rules
+~~~~~~~~~~~
+
+The retry rules of the retry document gave no counterexample at these sizes. The ACK validity rule of the retry document, which ignores an ACK beyond the window, is never needed with a far die that follows the rules. To see that the checks can fail, these changed rules were run once, and each failed:
+
+============================================= =====================================================
+Changed rule                                  Result
+============================================= =====================================================
+NAK in every header during the wait (DR-7)    Replays without progress reach the retrain limit
+Credit charged at accept (DR-6)               Window invariant fails
+Empty replay range taken as a replay (DR-17)  Liveness fails
+Delivery from ``match_e`` only (DR-4)         A flit delivered twice
+Credit charged when the top sees the accept   Credit invariant fails
+Drain of 4 cycles instead of 6                Replay read before its write
+============================================= =====================================================
+
+Decisions
+---------
+
+These points are not fixed by the retry or training documents, and the models take them as follows:
+
+* At the deadline the trainer frees its request slot for the next attempt. The interface document frees it otherwise only on a matching answer or a restart of training.
+* The far die's TX ``lwc`` and this die's RX ``lwc`` are treated as one word count. In the design the far TX count leads by the link latency, which only makes the far die's refusal earlier.
+* An answer with the current tag but another half or W is treated as an error, because the interface document does not say what the requester does with it. It never occurs.
+* The hold-off is taken as at least the round trip and below the far die's NAK timeout, as the retry document requires. A shorter hold-off was not checked.
