@@ -1,0 +1,183 @@
+// Link slot control and core reset
+
+module d2d_link_ctrl
+  import d2d_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  // training unit
+  input  logic        train_mode,
+  input  logic        tx_go,
+  input  logic        align_arm,
+  input  logic        rx_rd_go,
+  input  logic        link_up,
+  input  logic        rx_flit_on,
+
+  // partitions
+  input  logic [3:0]  m2t_tx_valid,
+  input  logic [3:0]  m2t_mark_first,
+  input  logic [3:0]  m2t_mark_last,
+  input  logic [3:0]  m2t_lane_err,
+  input  logic [7:0]  rx_header_byte,
+  output logic [3:0]  t2m_rst_n,
+  output logic [3:0]  t2m_train,
+  output logic [3:0]  t2m_tx_go,
+  output logic [3:0]  t2m_align_arm,
+  output logic [3:0]  t2m_rx_rd_go,
+
+  // top core logic
+  output logic        rst_n,
+  output logic        tx_slot_word,
+  output logic [15:0] tx_lwc,
+  output logic [15:0] rx_lwc,
+  output logic        rx_word,
+  output logic        r4_word,
+  output logic        fab_err,
+  output logic        tx_accept,
+  output logic [3:0]  mark_first,
+  output logic [3:0]  mark_last,
+  output logic [3:0]  lane_err,
+  output logic        grant_slot,
+  output logic        replay_slot,
+  output logic        header_slot
+);
+
+  // Two stages let the placer put the last register of each chain near its
+  // partition.
+  localparam int RESET_STAGES = 2;
+  localparam logic [4:0] GAP_SLOT = 5'(SLOTS - 1);
+
+  // The TX copy runs 2 cycles ahead of the partitions' counters, so that the
+  // trainer's link_up edge falls on the first flit word at the pins. Its
+  // slot therefore belongs to the pin cycle 3 cycles ahead.
+  localparam logic [4:0] TX_START = 5'd1;
+
+  // Slots whose path lands on the gap: a grant reaches the pins 5 cycles
+  // after the copy's pin cycle, a NAK 1 cycle before it.
+  localparam logic [4:0] GRANT_GAP = 5'(SLOTS - 6);
+  localparam logic [4:0] HEADER_GAP = 5'd0;
+
+  // The RX copy runs 1 cycle ahead of R4 for the same reason. It is loaded
+  // 2 below slot 0 (mod 32) and reaches slot 0 one cycle before the first
+  // word read after the go reaches R4.
+  localparam logic [4:0] RX_START = 5'd30;
+
+  logic [3:0][RESET_STAGES-1:0] reset_pipe;
+  logic [4:0]  tx_slot;
+  logic [4:0]  rx_slot;
+  logic        rx_on;
+  logic [3:0]  tx_valid_q;
+
+  // synchronize core reset
+  d2d_sync u_rst_sync (
+    .clk (clk_core),
+    .d   (rst_core_n),
+    .q   (rst_n)
+  );
+
+  // run equal reset pipelines to the partitions
+  always_ff @(posedge clk_core) begin
+    for (int m = 0; m < MODULES; m++) begin
+      reset_pipe[m] <= {reset_pipe[m][RESET_STAGES-2:0], rst_n};
+    end
+  end
+
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      t2m_rst_n[m] = reset_pipe[m][RESET_STAGES-1];
+    end
+  end
+
+  // register training controls, one copy per partition
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t2m_train <= '0;
+      t2m_tx_go <= '0;
+      t2m_align_arm <= '0;
+      t2m_rx_rd_go <= '0;
+    end else begin
+      t2m_train <= {MODULES{train_mode}};
+      t2m_tx_go <= {MODULES{tx_go}};
+      t2m_align_arm <= {MODULES{align_arm}};
+      t2m_rx_rd_go <= {MODULES{rx_rd_go}};
+    end
+  end
+
+  // capture partition pulses
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      mark_first <= '0;
+      mark_last <= '0;
+      lane_err <= '0;
+      tx_valid_q <= '0;
+      fab_err <= 1'b0;
+    end else begin
+      mark_first <= m2t_mark_first;
+      mark_last <= m2t_mark_last;
+      lane_err <= m2t_lane_err;
+      tx_valid_q <= m2t_tx_valid;
+      fab_err <= (tx_valid_q != 4'h0) && (tx_valid_q != 4'hF);
+    end
+  end
+
+  assign tx_accept = tx_valid_q[0];
+
+  // count TX slots and words ahead of the partitions
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tx_slot <= GAP_SLOT;
+      tx_lwc <= '0;
+    end else if (tx_go) begin
+      tx_slot <= TX_START;
+      tx_lwc <= 16'(TX_START);
+    end else begin
+      tx_slot <= (tx_slot == GAP_SLOT) ? 5'd0 : tx_slot + 5'd1;
+      tx_lwc <= tx_lwc + 16'(tx_slot != GAP_SLOT);
+    end
+  end
+
+  assign tx_slot_word = (tx_slot != GAP_SLOT);
+
+  // decode flit slots for grants, replay reads and NAK headers
+  assign grant_slot = link_up && (tx_slot != GRANT_GAP);
+  assign replay_slot = link_up && (tx_slot != GAP_SLOT);
+  assign header_slot = link_up && (tx_slot != HEADER_GAP);
+
+  // follow the common RX read schedule ahead of R4
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rx_on <= 1'b0;
+      rx_slot <= GAP_SLOT;
+    end else if (rx_rd_go) begin
+      rx_on <= 1'b1;
+      rx_slot <= RX_START;
+    end else begin
+      rx_slot <= (rx_slot == GAP_SLOT) ? 5'd0 : rx_slot + 5'd1;
+    end
+  end
+
+  assign rx_word = rx_on && !rx_slot[4];
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      r4_word <= 1'b0;
+    end else begin
+      r4_word <= rx_word;
+    end
+  end
+
+  // count RX words, upper byte from the word after each marker at R4
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rx_lwc <= '0;
+    end else if (rx_rd_go) begin
+      rx_lwc <= '0;
+    end else if (r4_word && !rx_flit_on && (rx_lwc[7:0] == 8'd2)) begin
+      rx_lwc <= {rx_header_byte, rx_lwc[7:0] + 8'(rx_word)};
+    end else begin
+      rx_lwc <= rx_lwc + 16'(rx_word);
+    end
+  end
+
+endmodule
