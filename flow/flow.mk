@@ -1,0 +1,110 @@
+# Layout flow targets
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 4
+FLOW_LEVELS = d2d_module mataram_d2d
+FLOW_PYTHON ?= python3
+PICTURE_EXE ?= openroad
+
+# The router's executable and the synthesis rules come from the tool settings.
+ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
+-include $(FLOW_ROOT)/tools/tools.mk
+endif
+
+# synthesized netlists and functional constraints
+# The netlist paths are spelled as the synthesis rules spell them, from the
+# repository's root, so that make finds the rule that writes them.
+FLOW_NETLIST_d2d_module ?= build/syn/d2d_module/synth.v
+FLOW_NETLIST_mataram_d2d ?= build/syn/mataram_d2d/synth.v
+FLOW_SDC_d2d_module = $(FLOW_ROOT)/constraints/d2d_module.func.sdc
+FLOW_SDC_mataram_d2d = $(FLOW_ROOT)/constraints/mataram_d2d.func.sdc
+
+# The platform bars the scan flops and clock gates. The netlist needs both, so the
+# list is given on the command line, where it overrides the platform's own.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
+
+# hooks by stage
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
+FLOW_FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl macros.tcl pins.tcl post_floorplan.tcl) \
+                       $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
+FLOW_PDN_d2d_module = $(FLOW_SCRIPTS)/pdn_module.tcl
+FLOW_PDN_mataram_d2d = $(FLOW_SCRIPTS)/pdn_top.tcl
+FLOW_PLACE_HOOKS = $(FLOW_SCRIPTS)/post_global_place.tcl $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+FLOW_PLACE_HOOKS_mataram_d2d = $(FLOW_SCRIPTS)/pre_global_place.tcl
+
+# partition abstract for the top
+PARTITION_VIEWS = $(FLOW_BUILD)/d2d_module/d2d_module.lef $(FLOW_BUILD)/d2d_module/d2d_module.lib
+FLOW_VIEWS_mataram_d2d = $(PARTITION_VIEWS)
+
+router_exe = $(or $(ROUTER_EXE),$(error ROUTER_EXE is not set, and the tool settings must give it))
+
+flow_make = $(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk FLOW_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(FLOW_BUILD)/$(1) RESULTS_DIR=$(FLOW_BUILD)/$(1) LOG_DIR=$(FLOW_BUILD)/$(1)/logs \
+	REPORTS_DIR=$(FLOW_BUILD)/$(1)/reports OBJECTS_DIR=$(FLOW_BUILD)/$(1)/objects \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST_$(1))) SDC_FILE=$(FLOW_SDC_$(1)) \
+	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(router_exe) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+flow_router = cd $(FLOW_BUILD)/$(1) && OMP_NUM_THREADS=$(FLOW_THREADS) FLOW_ROOT=$(FLOW_ROOT) \
+	FLOW_LEVEL=$(1) $(router_exe) -threads $(FLOW_THREADS) -exit
+
+.PHONY: flow-place check-floorplan check-floorplan-bad $(foreach L,$(FLOW_LEVELS),$(L)-floorplan $(L)-place)
+
+flow-place: $(foreach L,$(FLOW_LEVELS),$(L)-place)
+
+define flow_level
+$(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
+$(1)-place: $(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.png
+
+# read the netlist
+$(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_VIEWS_$(1))
+	mkdir -p $(FLOW_BUILD)/$(1)/logs
+	rm -f $(FLOW_BUILD)/$(1)/[1-6]_*
+	cp $(abspath $(FLOW_NETLIST_$(1))) $(FLOW_BUILD)/$(1)/1_2_yosys.v
+	echo "source $(FLOW_SDC_$(1))" > $(FLOW_BUILD)/$(1)/1_2_yosys.sdc
+	$$(call flow_make,$(1)) do-1_synth
+
+# floorplan, macros, taps and power grid
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS) $(FLOW_PDN_$(1))
+	$$(call flow_make,$(1)) clean_floorplan clean_place
+	$$(call flow_make,$(1)) do-floorplan
+
+# global placement, scan stitch, resizing and detailed placement
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_PLACE_HOOKS) $(FLOW_PLACE_HOOKS_$(1)) \
+                                $(FLOW_ROOT)/flow/$(1)/config.mk
+	$$(call flow_make,$(1)) clean_place
+	$$(call flow_make,$(1)) do-place
+
+$(FLOW_BUILD)/$(1)/3_place.def: $(FLOW_BUILD)/$(1)/3_place.odb $(FLOW_SCRIPTS)/write_def.tcl
+	$$(call flow_router,$(1)) $(FLOW_SCRIPTS)/write_def.tcl
+
+$(FLOW_BUILD)/$(1)/3_place.png: $(FLOW_BUILD)/$(1)/3_place.def $(FLOW_SCRIPTS)/picture.tcl
+	cd $(FLOW_BUILD)/$(1) && QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_LEVEL=$(1) \
+	  $(PICTURE_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl
+endef
+
+$(foreach L,$(FLOW_LEVELS),$(eval $(call flow_level,$(L))))
+
+# Until the partition is routed, its abstract and timing view come from the
+# placed database, so top-level figures that use them are estimates.
+$(PARTITION_VIEWS) &: $(FLOW_BUILD)/d2d_module/3_place.odb $(FLOW_SCRIPTS)/abstract.tcl
+	$(call flow_router,d2d_module) $(FLOW_SCRIPTS)/abstract.tcl
+
+# floorplan and scan targets
+FLOW_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+FLOW_CHECK_LEFS = $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(FLOW_LEF_DIR)/fakeram7_64x256.lef $(FLOW_LEF_DIR)/fakeram7_256x32.lef \
+                  $(FLOW_BUILD)/d2d_module/d2d_module.lef
+check_floorplan = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level $(1) --def $(2) \
+	--config $(FLOW_ROOT)/flow/$(1)/config.mk $(addprefix --lef ,$(FLOW_CHECK_LEFS))
+
+check-floorplan: $(foreach L,$(FLOW_LEVELS),$(FLOW_BUILD)/$(L)/3_place.def)
+	$(call check_floorplan,d2d_module,$(FLOW_BUILD)/d2d_module/3_place.def)
+	$(call check_floorplan,mataram_d2d,$(FLOW_BUILD)/mataram_d2d/3_place.def)
+
+# The check must fail on a partition whose SRAM is turned.
+check-floorplan-bad: $(FLOW_BUILD)/d2d_module/3_place.def
+	sed -E '/fakeram7_64x256 \+ (FIXED|PLACED)/{s/ N ;/ FN ;/;}' $< > $(FLOW_BUILD)/d2d_module/turned_sram.def
+	! $(call check_floorplan,d2d_module,$(FLOW_BUILD)/d2d_module/turned_sram.def)

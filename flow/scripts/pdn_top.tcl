@@ -1,0 +1,41 @@
+# Top power grid
+
+# connect supplies, partitions included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The mesh's M9 straps are the block's supply pins. M8 and M9 carry power only.
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+
+# cell rails
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+
+# straps and mesh
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+
+# vias
+# The stacked via from the rails to M7 and the M8 to M9 array take a cut pitch, since
+# the default arrays break the V6 and V8 spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# join the partitions' M6 supply pins to the M7 straps
+define_pdn_grid -name partition -voltage_domains CORE -macro -cells d2d_module -orient {R0}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# Cross the mailboxes' M4 supply rails with M5 straps, and those with M6 straps that
+# reach the M7 straps. M5 and M7 both run north to south and never cross.
+define_pdn_grid -name mailbox -voltage_domains CORE -macro -cells fakeram7_256x32 \
+  -orient {R0} -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid mailbox -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid mailbox -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid mailbox -layers {M4 M5}
+add_pdn_connect -grid mailbox -layers {M5 M6}
+add_pdn_connect -grid mailbox -layers {M6 M7} -cut_pitch 0.078
