@@ -1,0 +1,1468 @@
+// Far-die link partner
+
+`timescale 1ns/1ps
+
+module d2d_far_die
+  import d2d_pkg::*;
+  import d2d_ref_pkg::*;
+#(
+  parameter int REPLAY_TIMEOUT = 1024,
+  parameter int NAK_TIMEOUT = 512,
+  parameter int HOLDOFF = 128
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  // lanes
+  output logic [2175:0]     tx_data,
+  output logic [271:0]      tx_valid,
+  input  logic [2175:0]     rx_data,
+  input  logic [271:0]      rx_valid,
+  input  logic [271:0][3:0] rx_delay,
+
+  // sideband
+  output logic [31:0]       sb_tx_data,
+  output logic              sb_tx_valid,
+  input  logic              sb_tx_ready,
+  input  logic [31:0]       sb_rx_data,
+  input  logic              sb_rx_valid,
+
+  // flits to the DUT
+  input  logic [2047:0]     src_flit,
+  input  logic              src_valid,
+  output logic              src_ready,
+
+  // flits from the DUT
+  output logic [2047:0]     snk_flit,
+  output logic              snk_valid,
+
+  // knobs
+  input  logic [15:0]       start_lwc,
+  input  logic              corrupt_first_marker,
+  input  logic              withhold_ack,
+  input  logic [3:0]        drop_nak_count,
+  input  logic              drop_map_ack,
+  input  logic [8:0]        bad_rx_lane,
+  input  logic              bad_rx_lane_valid,
+  input  logic              link_enable,
+
+  // status
+  output logic              link_up,
+  output logic [15:0]       replays,
+  output logic [15:0]       naks_sent,
+  output logic [15:0]       naks_rcvd,
+  output logic [15:0]       crc_errors,
+  output logic [31:0]       flits_sent,
+  output logic [31:0]       flits_rcvd
+);
+
+  localparam int HISTORY = 16;
+  localparam int SETTLE_CYCLES = 1024;
+  localparam int LOCK_CYCLES = 1024;
+  localparam int LOCK_WORDS = 256;
+  localparam int COMMIT_ATTEMPTS = 4;
+  localparam int STEP_WATCHDOG = 65536;
+  localparam int SB_PAIR_TIMEOUT = 64;
+
+  typedef enum int {
+    TRAIN_IDLE,
+    TRAIN_PARAM,
+    TRAIN_PATTERN,
+    TRAIN_ALIGN,
+    TRAIN_CHECK,
+    TRAIN_COMMIT,
+    TRAIN_READY,
+    TRAIN_START,
+    TRAIN_UP,
+    TRAIN_FAIL
+  } train_state_t;
+
+  typedef enum int {
+    REPAIR_NONE,
+    REPAIR_SPARES,
+    REPAIR_LOCK,
+    REPAIR_COMMIT
+  } repair_state_t;
+
+  typedef enum int {
+    COMMIT_IDLE,
+    COMMIT_REQUESTS,
+    COMMIT_SWITCH,
+    COMMIT_DONE,
+    COMMIT_FAILED
+  } commit_state_t;
+
+  typedef struct {
+    logic [63:0] message;
+    bit from_trainer;
+  } request_t;
+
+  // ---------------------------------------------------------------------------
+  // State
+
+  // lane maps, per module and half
+  half_map_t tx_map [MODULES][2];
+  half_map_t rx_map [MODULES][2];
+  int tx_lane_of [MODULES][DATA_LANES];
+  int rx_lane_of [MODULES][DATA_LANES];
+  bit rx_lane_used [LINK_LANES];
+  bit tx_lane_on [LINK_LANES];
+
+  // pending map switches at an agreed word
+  half_map_t tx_map_pending [MODULES][2];
+  half_map_t rx_map_pending [MODULES][2];
+  bit tx_switch_armed;
+  bit rx_switch_armed;
+  logic [15:0] tx_switch_w;
+  logic [15:0] rx_switch_w;
+
+  // training pattern of every position, and the position of every lane
+  logic [7:0] pattern_table [PHYS_LANES][256];
+  int lane_position [LINK_LANES];
+  flit_t idle_flit;
+
+  // transmit word schedule
+  bit tx_running;
+  bit tx_training;
+  bit tx_flits_armed;
+  bit tx_gap_next;
+  logic [15:0] tx_lwc;
+  logic [15:0] tx_flit_w;
+  bit first_marker_pending;
+  bit flits_up;
+
+  // receive deskew, word count and lane checks
+  logic [2175:0] rx_history_data [HISTORY];
+  logic [271:0] rx_history_valid [HISTORY];
+  int rx_history_pointer;
+  logic [2175:0] rx_word_data;
+  logic [271:0] rx_word_valid;
+  bit rx_aligned;
+  bit rx_marker_seen;
+  bit rx_flits_on;
+  bit rx_flits_armed;
+  logic [15:0] rx_lwc;
+  logic [15:0] rx_flit_w;
+  int rx_lane_errors [LINK_LANES];
+  int rx_lane_clean [LINK_LANES];
+  int rx_realigns;
+
+  // bad receive lanes, reported by the bench or found at training
+  bit rx_lane_reported [LINK_LANES];
+  bit rx_lane_bad [LINK_LANES];
+
+  // transmitter retry state
+  flit_t source_queue [$];
+  flit_t retry_buffer [RETRY_WINDOW];
+  logic [7:0] tx_seq;
+  logic [7:0] last_ack;
+  bit replaying;
+  logic [7:0] replay_next;
+  logic [7:0] replay_end;
+  logic [7:0] replay_start_ack;
+  int holdoff_count;
+  int replay_timer;
+
+  // receiver retry state
+  logic [7:0] rx_expected;
+  bit nak_wait;
+  bit nak_pending;
+  bit nak_timer_running;
+  int nak_timer;
+  int naks_to_drop;
+  logic [3:0] drop_nak_count_seen;
+
+  // sideband transmitter and request slot
+  logic [63:0] response_queue [$];
+  request_t trainer_requests [$];
+  request_t mailbox_requests [$];
+  request_t request;
+  bit request_in_flight;
+  bit request_send_due;
+  int request_timer;
+  bit request_sent_once;
+  logic [3:0] next_tag;
+  logic [63:0] sb_tx_message;
+  bit sb_tx_second;
+
+  // sideband receiver and responder memory
+  logic [31:0] sb_rx_first;
+  bit sb_rx_holding;
+  int sb_rx_age;
+  bit responder_memory_valid;
+  logic [7:0] responder_opcode;
+  logic [3:0] responder_tag;
+  logic [63:0] responder_response;
+  bit map_ack_drop_armed;
+  logic drop_map_ack_seen;
+
+  // trainer
+  train_state_t train_state;
+  int train_timer;
+  int step_timer;
+  bit far_param_seen;
+  bit far_train_seen;
+  bit far_rx_ready_seen;
+  bit trainer_answer_valid;
+  logic [63:0] trainer_answer;
+  bit own_answered;
+  bit align_started;
+  logic link_enable_seen;
+
+  // commit of RX maps at one word
+  commit_state_t commit_state;
+  half_map_t commit_maps [MODULES][2];
+  logic [15:0] commit_w;
+  int commit_half;
+  int commit_attempt;
+
+  // repair under traffic
+  repair_state_t repair_state;
+  int repair_partition;
+  int repair_timer;
+  logic bad_rx_lane_valid_seen;
+  int repair_queue [$];
+
+  // mailboxes, reached by the testbench through the tasks below
+  logic [31:0] mailbox_rx [256];
+  logic [31:0] mailbox_last [$];
+  int unsigned mailbox_messages;
+  int unsigned mailbox_sent;
+  bit mailbox_echo;
+  bit mailbox_busy;
+
+  // trace of sideband messages and trainer states, with +far_die_trace
+  bit trace;
+  longint unsigned cycle;
+
+  // counters
+  int unsigned count_replays;
+  int unsigned count_naks_sent;
+  int unsigned count_naks_rcvd;
+  int unsigned count_crc_errors;
+  int unsigned count_flits_sent;
+  int unsigned count_flits_rcvd;
+  int unsigned count_sb_crc;
+  int unsigned count_sb_unexpected;
+  int unsigned count_trainings;
+  int unsigned count_commits;
+
+  // ---------------------------------------------------------------------------
+  // Lane layer
+
+  function automatic int lane_index(int module_index, int physical);
+    return PHYS_LANES * module_index + physical;
+  endfunction
+
+  // Rebuild the logical-to-physical tables from the active maps
+  task automatic update_lane_tables();
+    for (int l = 0; l < LINK_LANES; l++)
+      rx_lane_used[l] = 1'b0;
+    for (int m = 0; m < MODULES; m++) begin
+      // Keep the lane loops rolled, because unrolled copies of the map functions take minutes to compile.
+      /*verilator unroll_disable*/
+      for (int l = 0; l < DATA_LANES; l++) begin
+        tx_lane_of[m][l] = lane_index(m, logical_to_physical(l, tx_map[m][0], tx_map[m][1]));
+        rx_lane_of[m][l] = lane_index(m, logical_to_physical(l, rx_map[m][0], rx_map[m][1]));
+        rx_lane_used[rx_lane_of[m][l]] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic build_pattern_table();
+    logic [22:0] state;
+    logic [30:0] step;
+    for (int p = 0; p < PHYS_LANES; p++) begin
+      state = prbs23_seed(p);
+      pattern_table[p][0] = MARKER_BYTE;
+      pattern_table[p][1] = '0;
+      for (int index = 2; index < 256; index++) begin
+        step = prbs23_step_byte(state);
+        state = step[22:0];
+        pattern_table[p][index] = step[30:23];
+      end
+    end
+  endtask
+
+  function automatic logic [7:0] pattern_byte(int lane, logic [15:0] lwc);
+    if (lwc[7:0] == 8'd1)
+      return lwc[15:8];
+    return pattern_table[lane_position[lane]][lwc[7:0]];
+  endfunction
+
+  // Undo each lane's channel delay, so every lane shows the word that the DUT sent in one cycle
+  task automatic rx_deskew();
+    logic [3:0] deepest;
+    int slot_of_delay [HISTORY];
+    int slot;
+    rx_history_pointer = (rx_history_pointer + 1) % HISTORY;
+    rx_history_data[rx_history_pointer] = rx_data;
+    rx_history_valid[rx_history_pointer] = rx_valid;
+    deepest = '0;
+    for (int l = 0; l < LINK_LANES; l++)
+      if (rx_delay[l] > deepest)
+        deepest = rx_delay[l];
+    for (int d = 0; d < HISTORY; d++)
+      slot_of_delay[d] = (rx_history_pointer + HISTORY - int'(deepest) + d) % HISTORY;
+    for (int l = 0; l < LINK_LANES; l++) begin
+      slot = slot_of_delay[rx_delay[l]];
+      rx_word_data[8*l +: 8] = rx_history_data[slot][8*l +: 8];
+      rx_word_valid[l] = rx_history_valid[slot][l];
+    end
+  endtask
+
+  // Take a word as present when a quarter of all lanes are valid, so a dead lane cannot fake or hide one
+  function automatic bit word_present(logic [271:0] valid);
+    int count;
+    count = 0;
+    for (int l = 0; l < LINK_LANES; l++)
+      count += int'(valid[l]);
+    return count > LINK_LANES / 4;
+  endfunction
+
+  // Bitwise majority of physical lanes 0 to 4 of every module
+  function automatic logic [7:0] majority_byte(logic [2175:0] data);
+    logic [7:0] result;
+    int ones;
+    /*verilator unroll_disable*/
+    for (int k = 0; k < 8; k++) begin
+      ones = 0;
+      for (int m = 0; m < MODULES; m++)
+        for (int p = 0; p < 5; p++)
+          ones += int'(data[8 * lane_index(m, p) + k]);
+      result[k] = ones > 10;
+    end
+    return result;
+  endfunction
+
+  // Check one lane against the pattern at the RX word count
+  task automatic rx_check_lane(int lane);
+    if (rx_word_valid[lane] && rx_word_data[8*lane +: 8] == pattern_byte(lane, rx_lwc)) begin
+      rx_lane_clean[lane]++;
+    end else begin
+      rx_lane_errors[lane]++;
+      rx_lane_clean[lane] = 0;
+    end
+  endtask
+
+  // Align on the marker, reload lwc[15:8] at every marker and check every lane
+  task automatic rx_training_word();
+    logic [7:0] high_byte;
+    if (!rx_aligned) begin
+      if (rx_marker_seen) begin
+        rx_lwc = {majority_byte(rx_word_data), 8'h01};
+        rx_aligned = 1'b1;
+        for (int l = 0; l < LINK_LANES; l++) begin
+          rx_lane_errors[l] = 0;
+          rx_lane_clean[l] = 0;
+        end
+      end
+      rx_marker_seen = majority_byte(rx_word_data) == MARKER_BYTE;
+      return;
+    end
+    if (rx_lwc[7:0] == 8'd1) begin
+      high_byte = majority_byte(rx_word_data);
+      if (high_byte != rx_lwc[15:8]) begin
+        rx_lwc[15:8] = high_byte;
+        rx_realigns++;
+      end
+    end
+    for (int l = 0; l < LINK_LANES; l++)
+      rx_check_lane(l);
+  endtask
+
+  // Gather a flit from the lanes through the RX map
+  function automatic flit_t rx_gather_flit();
+    flit_t flit;
+    for (int m = 0; m < MODULES; m++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < DATA_LANES; l++)
+        flit[8 * (SLICE_BYTES * m + l) +: 8] = rx_word_data[8 * rx_lane_of[m][l] +: 8];
+    end
+    return flit;
+  endfunction
+
+  // Spread a flit onto the lanes through the TX map, with the pattern on enabled lanes that no logical lane uses
+  task automatic tx_spread_flit(flit_t flit, output logic [2175:0] data, output logic [271:0] valid);
+    for (int l = 0; l < LINK_LANES; l++) begin
+      valid[l] = tx_lane_on[l];
+      data[8*l +: 8] = tx_lane_on[l] ? pattern_byte(l, tx_lwc) : 8'h00;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      /*verilator unroll_disable*/
+      for (int l = 0; l < DATA_LANES; l++) begin
+        data[8 * tx_lane_of[m][l] +: 8] = flit[8 * (SLICE_BYTES * m + l) +: 8];
+        valid[tx_lane_of[m][l]] = 1'b1;
+      end
+    end
+  endtask
+
+  task automatic tx_pattern_word(output logic [2175:0] data, output logic [271:0] valid);
+    for (int l = 0; l < LINK_LANES; l++) begin
+      valid[l] = tx_lane_on[l];
+      data[8*l +: 8] = tx_lane_on[l] ? pattern_byte(l, tx_lwc) : 8'h00;
+      if (tx_lwc[7:0] == 8'd0 && first_marker_pending)
+        data[8*l +: 8] = ~MARKER_BYTE;
+    end
+    if (tx_lwc[7:0] == 8'd0)
+      first_marker_pending = 1'b0;
+  endtask
+
+  // Switch the maps at the agreed word
+  task automatic tx_map_switch_check();
+    if (tx_switch_armed && tx_lwc == tx_switch_w) begin
+      tx_map = tx_map_pending;
+      tx_switch_armed = 1'b0;
+      update_lane_tables();
+      $display("far die: TX maps switched at word %0d", tx_lwc);
+    end
+  endtask
+
+  task automatic rx_map_switch_check();
+    if (rx_switch_armed && rx_lwc == rx_switch_w) begin
+      rx_map = rx_map_pending;
+      rx_switch_armed = 1'b0;
+      update_lane_tables();
+      $display("far die: RX maps switched at word %0d", rx_lwc);
+    end
+  endtask
+
+  task automatic disarm_switches();
+    tx_switch_armed = 1'b0;
+    rx_switch_armed = 1'b0;
+    tx_map_pending = tx_map;
+    rx_map_pending = rx_map;
+  endtask
+
+  // Words from the count to a word W ahead of it, mod 2^16
+  function automatic int words_ahead(logic [15:0] word, logic [15:0] count);
+    return int'(16'(word - count));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flit layer, transmitter
+
+  function automatic int unacked();
+    return int'(8'(tx_seq - last_ack - 8'd1));
+  endfunction
+
+  task automatic start_replay();
+    holdoff_count = HOLDOFF;
+    replay_timer = 0;
+    replay_start_ack = last_ack;
+    if (unacked() == 0) begin
+      replaying = 1'b0;
+      return;
+    end
+    replaying = 1'b1;
+    replay_next = last_ack + 8'd1;
+    replay_end = tx_seq;
+    count_replays++;
+  endtask
+
+  // Take the ACK fields of a good received header
+  task automatic take_ack(header_t header);
+    logic [7:0] advance;
+    advance = header.ack - last_ack;
+    if (int'(advance) > unacked())
+      return;
+    if (advance != 8'd0) begin
+      last_ack = header.ack;
+      replay_timer = 0;
+    end
+    if (!header.nak)
+      return;
+    count_naks_rcvd++;
+    if (replaying && holdoff_count > 0 && header.ack == replay_start_ack)
+      return;
+    start_replay();
+  endtask
+
+  // Choose the flit of this word slot: a replayed flit, then a new one, then an idle flit
+  task automatic tx_next_flit(output flit_t flit);
+    logic [7:0] ack;
+    logic ack_valid;
+    logic nak;
+    if (replaying) begin
+      flit = retry_buffer[int'(replay_next) % RETRY_WINDOW];
+      replay_next++;
+      if (replay_next == replay_end)
+        replaying = 1'b0;
+    end else if (source_queue.size() != 0 && unacked() < RETRY_WINDOW) begin
+      flit = flit_build_data(source_queue.pop_front(), tx_seq);
+      retry_buffer[int'(tx_seq) % RETRY_WINDOW] = flit;
+      tx_seq++;
+      count_flits_sent++;
+    end else begin
+      flit = idle_flit;
+    end
+
+    // insert the ACK fields and at most one NAK
+    ack = rx_expected - 8'd1;
+    nak = 1'b0;
+    if (nak_pending) begin
+      nak_pending = 1'b0;
+      nak_timer_running = 1'b1;
+      nak_timer = 0;
+      if (naks_to_drop > 0) begin
+        naks_to_drop--;
+        $display("far die: NAK with ACK %0d dropped", ack);
+      end else begin
+        nak = 1'b1;
+        count_naks_sent++;
+      end
+    end
+    ack_valid = rx_flits_on && (nak || !withhold_ack);
+    flit = flit_set_ack(flit, ack, ack_valid, nak);
+  endtask
+
+  task automatic tx_retry_timers();
+    if (holdoff_count > 0)
+      holdoff_count--;
+    if (!flits_up || unacked() == 0 || replaying) begin
+      replay_timer = 0;
+    end else begin
+      replay_timer++;
+      if (REPLAY_TIMEOUT != 0 && replay_timer >= REPLAY_TIMEOUT)
+        start_replay();
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Flit layer, receiver
+
+  task automatic error_event();
+    if (nak_wait)
+      return;
+    nak_wait = 1'b1;
+    nak_pending = 1'b1;
+    nak_timer_running = 1'b0;
+  endtask
+
+  task automatic rx_flit_word();
+    flit_t flit;
+    header_t header;
+    logic [7:0] distance;
+
+    flit = rx_gather_flit();
+    header = flit_header(flit);
+
+    // check the spares and unused lanes that carry the pattern
+    for (int l = 0; l < LINK_LANES; l++)
+      if (!rx_lane_used[l])
+        rx_check_lane(l);
+
+    if (!flit_crc_good(flit) || !header_crc_good(flit)) begin
+      count_crc_errors++;
+      error_event();
+      return;
+    end
+
+    if (header.ack_valid)
+      take_ack(header);
+
+    if (header.kind != FLIT_DATA)
+      return;
+    distance = header.seq - rx_expected;
+    if (distance == 8'd0) begin
+      snk_flit <= flit_deliver_view(flit);
+      snk_valid <= 1'b1;
+      rx_expected++;
+      count_flits_rcvd++;
+      nak_wait = 1'b0;
+      nak_pending = 1'b0;
+      nak_timer_running = 1'b0;
+    end else if (distance < 8'd128) begin
+      error_event();
+    end
+  endtask
+
+  task automatic rx_retry_timers();
+    if (!nak_wait || !nak_timer_running)
+      return;
+    nak_timer++;
+    if (NAK_TIMEOUT != 0 && nak_timer >= NAK_TIMEOUT) begin
+      nak_pending = 1'b1;
+      nak_timer_running = 1'b0;
+    end
+  endtask
+
+  // Clear what a retrain abandons, keeping the sequence state and the retry buffer
+  task automatic retry_retrain_clear();
+    replaying = 1'b0;
+    replay_timer = 0;
+    holdoff_count = 0;
+    nak_wait = 1'b0;
+    nak_pending = 1'b0;
+    nak_timer_running = 1'b0;
+    nak_timer = 0;
+  endtask
+
+  // Start the sequence state afresh, as the DUT does after its core reset
+  task automatic retry_reset();
+    tx_seq = '0;
+    last_ack = 8'hFF;
+    replay_start_ack = 8'hFF;
+    rx_expected = '0;
+    retry_retrain_clear();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sideband, requests and responses
+
+  task automatic queue_trainer_request(logic [7:0] opcode, logic [39:0] payload);
+    request_t entry;
+    entry.message = sb_encode(opcode, 4'd0, SB_DONE, payload);
+    entry.from_trainer = 1'b1;
+    trainer_requests.push_back(entry);
+  endtask
+
+  task automatic queue_mailbox_request(logic [7:0] opcode, logic [39:0] payload);
+    request_t entry;
+    entry.message = sb_encode(opcode, 4'd0, SB_DONE, payload);
+    entry.from_trainer = 1'b0;
+    mailbox_requests.push_back(entry);
+  endtask
+
+  // Put the next request into the slot, with the next tag
+  task automatic issue_request();
+    sb_message_t message;
+    if (request_in_flight)
+      return;
+    if (trainer_requests.size() != 0)
+      request = trainer_requests.pop_front();
+    else if (mailbox_requests.size() != 0)
+      request = mailbox_requests.pop_front();
+    else
+      return;
+    message = sb_decode(request.message);
+    request.message = sb_encode(message.opcode, next_tag, SB_DONE, message.payload);
+    next_tag = (next_tag == 4'd15) ? 4'd1 : next_tag + 4'd1;
+    request_in_flight = 1'b1;
+    request_send_due = 1'b1;
+    request_timer = 0;
+  endtask
+
+  // Free the trainer's slot on a restart, keeping a mailbox request for later
+  task automatic free_trainer_requests();
+    trainer_requests.delete();
+    if (request_in_flight && !request.from_trainer)
+      mailbox_requests.push_front(request);
+    request_in_flight = 1'b0;
+    request_send_due = 1'b0;
+  endtask
+
+  task automatic sb_request_timer();
+    if (!request_in_flight || request_send_due || !request_sent_once)
+      return;
+    request_timer++;
+    if (request_timer >= SB_RESEND_CYCLES) begin
+      request_send_due = 1'b1;
+      request_timer = 0;
+      $display("far die: resend %s tag %0d", sb_name(request.message[63:56]), request.message[55:52]);
+    end
+  endtask
+
+  // Send two words per message, a response ahead of the request
+  task automatic sb_transmit();
+    if (sb_tx_valid && sb_tx_ready) begin
+      if (!sb_tx_second) begin
+        sb_tx_second = 1'b1;
+        sb_tx_data <= sb_tx_message[31:0];
+        return;
+      end
+      sb_tx_second = 1'b0;
+      sb_tx_valid <= 1'b0;
+    end else if (sb_tx_valid) begin
+      return;
+    end
+
+    if (response_queue.size() != 0) begin
+      sb_tx_message = response_queue.pop_front();
+    end else if (request_in_flight && request_send_due) begin
+      sb_tx_message = request.message;
+      request_send_due = 1'b0;
+      request_sent_once = 1'b1;
+      request_timer = 0;
+    end else begin
+      return;
+    end
+    sb_tx_data <= sb_tx_message[63:32];
+    sb_tx_valid <= 1'b1;
+    if (trace)
+      $display("far die: cycle %0d, sent %s tag %0d status %0d payload %h", cycle, sb_name(sb_tx_message[63:56]),
+               sb_tx_message[55:52], sb_tx_message[51:48], sb_tx_message[47:8]);
+  endtask
+
+  // Pair the received words into messages
+  task automatic sb_receive();
+    logic [63:0] message;
+    if (sb_rx_valid) begin
+      if (sb_rx_holding) begin
+        message = {sb_rx_first, sb_rx_data};
+        sb_rx_holding = 1'b0;
+        sb_message(message);
+      end else begin
+        sb_rx_first = sb_rx_data;
+        sb_rx_holding = 1'b1;
+        sb_rx_age = 0;
+      end
+    end else if (sb_rx_holding) begin
+      sb_rx_age++;
+      if (sb_rx_age >= SB_PAIR_TIMEOUT)
+        sb_rx_holding = 1'b0;
+    end
+  endtask
+
+  task automatic sb_message(logic [63:0] message);
+    sb_message_t fields;
+    fields = sb_decode(message);
+    if (trace)
+      $display("far die: cycle %0d, received %s tag %0d status %0d payload %h", cycle, sb_name(fields.opcode), fields.tag,
+               fields.status, fields.payload);
+    if (!sb_crc_good(message)) begin
+      count_sb_crc++;
+      $display("far die: sideband message %h dropped for its CRC", message);
+      return;
+    end
+    if (!sb_is_response(message)) begin
+      sb_request(message);
+      return;
+    end
+    if (!request_in_flight || fields.opcode != (SB_RESPONSE | request.message[63:56]) ||
+        fields.tag != request.message[55:52]) begin
+      count_sb_unexpected++;
+      return;
+    end
+    if (fields.status == SB_BUSY) begin
+      request_timer = 0;
+      return;
+    end
+    request_in_flight = 1'b0;
+    request_send_due = 1'b0;
+    request_sent_once = 1'b0;
+    if (request.from_trainer) begin
+      trainer_answer = message;
+      trainer_answer_valid = 1'b1;
+    end else if (fields.opcode == (SB_RESPONSE | SB_MB_DONE)) begin
+      mailbox_sent++;
+      $display("far die: mailbox message sent");
+    end
+  endtask
+
+  // Carry out a request and queue its response
+  task automatic sb_request(logic [63:0] message);
+    sb_message_t fields;
+    logic [3:0] status;
+    logic [39:0] payload;
+    logic [63:0] response;
+    bit drop;
+    fields = sb_decode(message);
+
+    // answer a repeat from memory
+    if (fields.tag != 4'd0 && responder_memory_valid && fields.opcode == responder_opcode &&
+        fields.tag == responder_tag) begin
+      response_queue.push_back(responder_response);
+      return;
+    end
+
+    status = SB_DONE;
+    payload = fields.payload;
+    drop = 1'b0;
+    case (fields.opcode)
+      SB_PARAM: begin
+        if (fields.tag == 4'd0) begin
+          $display("far die: PARAM with tag 0, the DUT was reset");
+          retry_reset();
+        end
+        if (train_state inside {TRAIN_PATTERN, TRAIN_ALIGN, TRAIN_CHECK, TRAIN_COMMIT, TRAIN_READY,
+                                TRAIN_START, TRAIN_UP, TRAIN_FAIL})
+          restart_training("PARAM from the DUT");
+        far_param_seen = 1'b1;
+        if (sb_version(message) != PROTOCOL_VERSION)
+          $display("far die: DUT protocol version %0d", sb_version(message));
+        payload = sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH));
+      end
+      SB_TRAIN:
+        far_train_seen = 1'b1;
+      SB_RX_READY:
+        far_rx_ready_seen = 1'b1;
+      SB_TX_START: begin
+        rx_flit_w = sb_word(message);
+        rx_flits_armed = 1'b1;
+      end
+      SB_SPARE_ON: begin
+        if (sb_direction(message)) begin
+          for (int i = 0; i < SPARE_LANES; i++)
+            if (sb_spares(message)[i])
+              tx_lane_on[lane_index(sb_partition(message), 32 + i)] = 1'b1;
+        end
+      end
+      SB_MAP_REQ:
+        status = map_request(message, drop);
+      SB_MB_DATA: begin
+        if (mailbox_busy)
+          status = SB_BUSY;
+        else
+          mailbox_rx[sb_mb_index(message)] = sb_mb_word(message);
+      end
+      SB_MB_DONE: begin
+        if (mailbox_busy)
+          status = SB_BUSY;
+        else
+          mailbox_complete(sb_mb_index(message));
+      end
+      default: begin
+        count_sb_unexpected++;
+        return;
+      end
+    endcase
+
+    response = sb_encode(SB_RESPONSE | fields.opcode, fields.tag, status, payload);
+    if (status != SB_BUSY) begin
+      responder_memory_valid = 1'b1;
+      responder_opcode = fields.opcode;
+      responder_tag = fields.tag;
+      responder_response = response;
+    end
+    if (!drop)
+      response_queue.push_back(response);
+  endtask
+
+  // Arm a switch of the named direction, or refuse W
+  function automatic logic [3:0] map_request(logic [63:0] message, output bit drop);
+    int partition;
+    int half;
+    int ahead;
+    partition = sb_partition(message);
+    half = sb_half(message);
+    drop = 1'b0;
+    if (sb_direction(message)) begin
+      ahead = words_ahead(sb_word(message), tx_lwc);
+      if (ahead < int'(COMMIT_MARGIN) || ahead > 32767) begin
+        $display("far die: MAP_REQ TX partition %0d half %0d refused, W %0d words ahead", partition, half, ahead);
+        return SB_REFUSED;
+      end
+      tx_map_pending[partition][half] = sb_map(message);
+      tx_switch_w = sb_word(message);
+      tx_switch_armed = 1'b1;
+    end else begin
+      ahead = words_ahead(sb_word(message), rx_lwc);
+      if (ahead < int'(COMMIT_MARGIN) || ahead > 32767 || commit_state inside {COMMIT_REQUESTS, COMMIT_SWITCH})
+        return SB_REFUSED;
+      rx_map_pending[partition][half] = sb_map(message);
+      rx_switch_w = sb_word(message);
+      rx_switch_armed = 1'b1;
+    end
+    if (map_ack_drop_armed) begin
+      map_ack_drop_armed = 1'b0;
+      drop = 1'b1;
+      $display("far die: MAP_ACK of partition %0d half %0d dropped", partition, half);
+    end
+    return SB_DONE;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Mailboxes
+
+  task automatic mailbox_complete(logic [7:0] last);
+    mailbox_last.delete();
+    for (int a = 0; a <= int'(last); a++)
+      mailbox_last.push_back(mailbox_rx[a]);
+    mailbox_messages++;
+    $display("far die: mailbox message of %0d words received", int'(last) + 1);
+    if (mailbox_echo)
+      send_mailbox(mailbox_last);
+  endtask
+
+  // Send a mailbox message to the DUT, one MB_DATA per word and then MB_DONE
+  task automatic send_mailbox(logic [31:0] words [$]);
+    for (int a = 0; a < words.size(); a++)
+      queue_mailbox_request(SB_MB_DATA, sb_mb_data_payload(8'(a), words[a]));
+    queue_mailbox_request(SB_MB_DONE, sb_mb_done_payload(8'(words.size() - 1)));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Trainer
+
+  task automatic enter(train_state_t state);
+    if (trace)
+      $display("far die: cycle %0d, trainer %s, TX lwc %0d, RX lwc %0d", cycle, state.name(), tx_lwc, rx_lwc);
+    train_state = state;
+    train_timer = 0;
+    step_timer = 0;
+  endtask
+
+  task automatic restart_training(string reason);
+    $display("far die: training restarts, %s", reason);
+    count_trainings++;
+    flits_up = 1'b0;
+    rx_flits_on = 1'b0;
+    rx_flits_armed = 1'b0;
+    tx_flits_armed = 1'b0;
+    tx_training = 1'b1;
+    disarm_switches();
+    retry_retrain_clear();
+    free_trainer_requests();
+    trainer_answer_valid = 1'b0;
+    commit_state = COMMIT_IDLE;
+    repair_state = REPAIR_NONE;
+    if (train_state != TRAIN_IDLE && train_state != TRAIN_PARAM)
+      far_param_seen = 1'b0;
+    far_train_seen = 1'b0;
+    far_rx_ready_seen = 1'b0;
+    own_answered = 1'b0;
+    queue_trainer_request(SB_PARAM, sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH)));
+    enter(TRAIN_PARAM);
+  endtask
+
+  // Start the TX word count and the pattern on every lane, spares included
+  task automatic start_pattern();
+    for (int l = 0; l < LINK_LANES; l++)
+      tx_lane_on[l] = 1'b1;
+    tx_running = 1'b1;
+    tx_training = 1'b1;
+    tx_gap_next = 1'b0;
+    tx_lwc = start_lwc;
+    first_marker_pending = corrupt_first_marker;
+    queue_trainer_request(SB_TRAIN, '0);
+    enter(TRAIN_PATTERN);
+  endtask
+
+  // Compute the RX maps from the bad lanes, in position order of each half
+  function automatic bit compute_maps(output half_map_t maps [MODULES][2]);
+    int found [2];
+    int q;
+    int physical;
+    bit fits;
+    fits = 1'b1;
+    for (int m = 0; m < MODULES; m++) begin
+      for (int h = 0; h < 2; h++) begin
+        found[0] = 127;
+        found[1] = 127;
+        /*verilator unroll_disable*/
+        for (q = 0; q < HALF_POSITIONS; q++) begin
+          physical = half_physical(h, q);
+          if (!rx_lane_bad[lane_index(m, physical)])
+            continue;
+          if (found[0] == 127) begin
+            found[0] = q;
+          end else if (found[1] == 127) begin
+            found[1] = q;
+          end else begin
+            fits = 1'b0;
+            $display("far die: partition %0d half %0d has a third bad lane at position %0d", m, h, q);
+          end
+        end
+        maps[m][h] = map_from_bad(found[0], found[1]);
+      end
+    end
+    return fits;
+  endfunction
+
+  // Spares of a partition that the RX maps select
+  function automatic logic [3:0] selected_spares(half_map_t maps [MODULES][2], int partition);
+    return spare_enables(maps[partition][0], maps[partition][1]);
+  endfunction
+
+  task automatic send_map_request();
+    int partition;
+    int half;
+    partition = commit_half / 2;
+    half = commit_half % 2;
+    queue_trainer_request(SB_MAP_REQ, sb_map_payload(1'b1, partition, half, commit_maps[partition][half], commit_w));
+  endtask
+
+  task automatic commit_begin(half_map_t maps [MODULES][2]);
+    commit_maps = maps;
+    commit_attempt = 0;
+    commit_new_attempt();
+  endtask
+
+  task automatic commit_new_attempt();
+    commit_w = rx_lwc + COMMIT_LEAD;
+    commit_half = 0;
+    commit_state = COMMIT_REQUESTS;
+    send_map_request();
+  endtask
+
+  // Judge one MAP_REQ answer of the commit
+  task automatic commit_answer(logic [63:0] message);
+    int ahead;
+    ahead = words_ahead(commit_w, rx_lwc);
+    if (message[51:48] != SB_DONE || ahead < int'(COMMIT_MARGIN) || ahead > 32767) begin
+      commit_attempt++;
+      $display("far die: commit attempt %0d at W %0d failed, status %0d, %0d words ahead", commit_attempt,
+               commit_w, message[51:48], ahead);
+      if (commit_attempt >= COMMIT_ATTEMPTS)
+        commit_state = COMMIT_FAILED;
+      else
+        commit_new_attempt();
+      return;
+    end
+    commit_half++;
+    if (commit_half < 2 * MODULES) begin
+      send_map_request();
+      return;
+    end
+    rx_map_pending = commit_maps;
+    rx_switch_w = commit_w;
+    rx_switch_armed = 1'b1;
+    commit_state = COMMIT_SWITCH;
+  endtask
+
+  task automatic commit_step();
+    if (commit_state == COMMIT_REQUESTS && trainer_answer_valid &&
+        trainer_answer[63:56] == (SB_RESPONSE | SB_MAP_REQ)) begin
+      trainer_answer_valid = 1'b0;
+      commit_answer(trainer_answer);
+    end else if (commit_state == COMMIT_SWITCH && !rx_switch_armed) begin
+      commit_state = COMMIT_DONE;
+      count_commits++;
+    end
+  endtask
+
+  // Take the answer to the trainer's own request of the given opcode
+  function automatic bit answered(logic [7:0] opcode);
+    if (!trainer_answer_valid || trainer_answer[63:56] != (SB_RESPONSE | opcode))
+      return 1'b0;
+    trainer_answer_valid = 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic trainer_step();
+    bit fits;
+    half_map_t maps [MODULES][2];
+    int ahead;
+    logic [3:0] spares;
+
+    // restart on a rise of link_enable, stop when it falls
+    if (link_enable && !link_enable_seen)
+      restart_training("link enabled");
+    if (!link_enable && train_state != TRAIN_IDLE) begin
+      restart_training("link disabled");
+      free_trainer_requests();
+      enter(TRAIN_IDLE);
+    end
+
+    train_timer++;
+    step_timer++;
+    if (!(train_state inside {TRAIN_IDLE, TRAIN_UP, TRAIN_FAIL}) && step_timer >= STEP_WATCHDOG) begin
+      restart_training("watchdog");
+      return;
+    end
+
+    case (train_state)
+      TRAIN_IDLE: ;
+
+      TRAIN_PARAM: begin
+        if (answered(SB_PARAM)) begin
+          own_answered = 1'b1;
+          if (sb_version(trainer_answer) != PROTOCOL_VERSION)
+            $display("far die: PARAM answered with version %0d", sb_version(trainer_answer));
+        end
+        if (own_answered && far_param_seen)
+          start_pattern();
+      end
+
+      TRAIN_PATTERN: begin
+        if (answered(SB_TRAIN))
+          own_answered = 1'b1;
+        if (own_answered && far_train_seen) begin
+          own_answered = 1'b0;
+          align_started = 1'b0;
+          enter(TRAIN_ALIGN);
+        end
+      end
+
+      // let the pattern settle, then align on a marker and count lane errors
+      TRAIN_ALIGN: begin
+        if (!align_started && train_timer >= SETTLE_CYCLES) begin
+          align_started = 1'b1;
+          rx_aligned = 1'b0;
+          rx_marker_seen = 1'b0;
+        end
+        if (align_started && rx_aligned)
+          enter(TRAIN_CHECK);
+      end
+
+      TRAIN_CHECK: begin
+        if (train_timer >= LOCK_CYCLES) begin
+          for (int l = 0; l < LINK_LANES; l++) begin
+            rx_lane_bad[l] = rx_lane_reported[l] || rx_lane_errors[l] != 0;
+            if (rx_lane_errors[l] != 0 && !rx_lane_reported[l])
+              $display("far die: RX lane %0d bad at training, %0d pattern errors", l, rx_lane_errors[l]);
+          end
+          fits = compute_maps(maps);
+          if (!fits) begin
+            $display("far die: training failed, a half has more than two bad lanes");
+            enter(TRAIN_FAIL);
+          end else begin
+            commit_begin(maps);
+            enter(TRAIN_COMMIT);
+          end
+        end
+      end
+
+      TRAIN_COMMIT: begin
+        commit_step();
+        if (commit_state == COMMIT_FAILED) begin
+          restart_training("commit failed four times");
+        end else if (commit_state == COMMIT_DONE) begin
+          commit_state = COMMIT_IDLE;
+          queue_trainer_request(SB_RX_READY, '0);
+          own_answered = 1'b0;
+          enter(TRAIN_READY);
+        end
+      end
+
+      TRAIN_READY: begin
+        if (answered(SB_RX_READY))
+          own_answered = 1'b1;
+        if (own_answered && far_rx_ready_seen) begin
+          own_answered = 1'b0;
+          for (int m = 0; m < MODULES; m++) begin
+            spares = spare_enables(tx_map[m][0], tx_map[m][1]);
+            for (int i = 0; i < SPARE_LANES; i++)
+              tx_lane_on[lane_index(m, 32 + i)] = spares[i];
+          end
+          tx_flit_w = tx_lwc + COMMIT_LEAD;
+          tx_flits_armed = 1'b1;
+          queue_trainer_request(SB_TX_START, sb_word_payload(tx_flit_w));
+          enter(TRAIN_START);
+        end
+      end
+
+      TRAIN_START: begin
+        if (answered(SB_TX_START)) begin
+          ahead = words_ahead(tx_flit_w, tx_lwc);
+          if (ahead < int'(COMMIT_MARGIN) || ahead > 32767)
+            restart_training("TX_START answered late");
+          else
+            own_answered = 1'b1;
+        end
+        if (own_answered && flits_up) begin
+          $display("far die: link up, TX flits from word %0d", tx_flit_w);
+          enter(TRAIN_UP);
+        end
+      end
+
+      TRAIN_UP:
+        repair_step();
+
+      TRAIN_FAIL: ;
+
+      default: ;
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Repair of a receive lane under traffic
+
+  task automatic repair_step();
+    half_map_t maps [MODULES][2];
+    bit fits;
+    case (repair_state)
+      REPAIR_NONE: begin
+        if (repair_queue.size() == 0)
+          return;
+        rx_lane_bad[repair_queue[0]] = 1'b1;
+        rx_lane_reported[repair_queue.pop_front()] = 1'b1;
+        fits = compute_maps(maps);
+        if (!fits) begin
+          $display("far die: lane repair impossible, a half has more than two bad lanes");
+          return;
+        end
+        commit_maps = maps;
+        repair_partition = 0;
+        queue_trainer_request(SB_SPARE_ON, sb_spare_payload(1'b1, 0, selected_spares(commit_maps, 0)));
+        repair_state = REPAIR_SPARES;
+      end
+
+      REPAIR_SPARES: begin
+        if (answered(SB_SPARE_ON)) begin
+          repair_partition++;
+          if (repair_partition < MODULES) begin
+            queue_trainer_request(SB_SPARE_ON, sb_spare_payload(1'b1, repair_partition,
+                                                                selected_spares(commit_maps, repair_partition)));
+          end else begin
+            repair_timer = 0;
+            repair_state = REPAIR_LOCK;
+          end
+        end
+      end
+
+      // wait for the spares to carry the pattern, then commit
+      REPAIR_LOCK: begin
+        repair_timer++;
+        if (repair_timer >= LOCK_CYCLES) begin
+          for (int m = 0; m < MODULES; m++) begin
+            for (int i = 0; i < SPARE_LANES; i++) begin
+              if (selected_spares(commit_maps, m)[i] && !rx_lane_used[lane_index(m, 32 + i)] &&
+                  rx_lane_clean[lane_index(m, 32 + i)] < LOCK_WORDS) begin
+                $display("far die: spare lane %0d not locked, repair given up", lane_index(m, 32 + i));
+                repair_state = REPAIR_NONE;
+                return;
+              end
+            end
+          end
+          maps = commit_maps;
+          commit_begin(maps);
+          repair_state = REPAIR_COMMIT;
+        end
+      end
+
+      REPAIR_COMMIT: begin
+        commit_step();
+        if (commit_state == COMMIT_FAILED) begin
+          restart_training("repair commit failed four times");
+        end else if (commit_state == COMMIT_DONE) begin
+          commit_state = COMMIT_IDLE;
+          repair_state = REPAIR_NONE;
+          $display("far die: RX lane repair committed at word %0d", commit_w);
+        end
+      end
+
+      default: ;
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset
+
+  task automatic reset_model();
+    for (int m = 0; m < MODULES; m++) begin
+      for (int h = 0; h < 2; h++) begin
+        tx_map[m][h] = MAP_IDENTITY;
+        rx_map[m][h] = MAP_IDENTITY;
+      end
+    end
+    update_lane_tables();
+    disarm_switches();
+    tx_switch_w = '0;
+    rx_switch_w = '0;
+    for (int l = 0; l < LINK_LANES; l++) begin
+      tx_lane_on[l] = 1'b1;
+      rx_lane_errors[l] = 0;
+      rx_lane_clean[l] = 0;
+      rx_lane_bad[l] = 1'b0;
+      rx_lane_reported[l] = 1'b0;
+    end
+
+    tx_running = 1'b0;
+    tx_training = 1'b1;
+    tx_flits_armed = 1'b0;
+    tx_gap_next = 1'b0;
+    tx_lwc = '0;
+    tx_flit_w = '0;
+    first_marker_pending = 1'b0;
+    flits_up = 1'b0;
+
+    for (int k = 0; k < HISTORY; k++) begin
+      rx_history_data[k] = '0;
+      rx_history_valid[k] = '0;
+    end
+    rx_history_pointer = 0;
+    rx_aligned = 1'b0;
+    rx_marker_seen = 1'b0;
+    rx_flits_on = 1'b0;
+    rx_flits_armed = 1'b0;
+    rx_lwc = '0;
+    rx_flit_w = '0;
+    rx_realigns = 0;
+
+    source_queue.delete();
+    retry_reset();
+    naks_to_drop = 0;
+    drop_nak_count_seen = '0;
+
+    response_queue.delete();
+    trainer_requests.delete();
+    mailbox_requests.delete();
+    request_in_flight = 1'b0;
+    request_send_due = 1'b0;
+    request_sent_once = 1'b0;
+    request_timer = 0;
+    next_tag = 4'd0;
+    sb_tx_second = 1'b0;
+    sb_rx_holding = 1'b0;
+    sb_rx_age = 0;
+    responder_memory_valid = 1'b0;
+    map_ack_drop_armed = 1'b0;
+    drop_map_ack_seen = 1'b0;
+
+    train_state = TRAIN_IDLE;
+    train_timer = 0;
+    step_timer = 0;
+    far_param_seen = 1'b0;
+    far_train_seen = 1'b0;
+    far_rx_ready_seen = 1'b0;
+    trainer_answer_valid = 1'b0;
+    own_answered = 1'b0;
+    align_started = 1'b0;
+    link_enable_seen = 1'b0;
+    commit_state = COMMIT_IDLE;
+    commit_attempt = 0;
+    repair_state = REPAIR_NONE;
+    repair_queue.delete();
+    bad_rx_lane_valid_seen = 1'b0;
+
+    mailbox_last.delete();
+    mailbox_messages = 0;
+    mailbox_sent = 0;
+
+    count_replays = 0;
+    count_naks_sent = 0;
+    count_naks_rcvd = 0;
+    count_crc_errors = 0;
+    count_flits_sent = 0;
+    count_flits_rcvd = 0;
+    count_sb_crc = 0;
+    count_sb_unexpected = 0;
+    count_trainings = 0;
+    count_commits = 0;
+  endtask
+
+  initial begin
+    mailbox_echo = 1'b0;
+    mailbox_busy = 1'b0;
+    trace = $test$plusargs("far_die_trace");
+    cycle = 0;
+    build_pattern_table();
+    for (int l = 0; l < LINK_LANES; l++)
+      lane_position[l] = l % PHYS_LANES;
+    idle_flit = flit_build_idle();
+    reset_model();
+
+    // drive every output from time zero, so that no X reaches the channel before the first edge
+    tx_data = '0;
+    tx_valid = '0;
+    sb_tx_data = '0;
+    sb_tx_valid = 1'b0;
+    src_ready = 1'b0;
+    snk_flit = '0;
+    snk_valid = 1'b0;
+    link_up = 1'b0;
+    replays = '0;
+    naks_sent = '0;
+    naks_rcvd = '0;
+    crc_errors = '0;
+    flits_sent = '0;
+    flits_rcvd = '0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Cycle
+
+  always @(posedge clk) begin
+    logic [2175:0] data;
+    logic [271:0] valid;
+    flit_t flit;
+
+    snk_valid <= 1'b0;
+    cycle++;
+
+    if (!rst_n) begin
+      reset_model();
+      tx_data <= '0;
+      tx_valid <= '0;
+      sb_tx_data <= '0;
+      sb_tx_valid <= 1'b0;
+      src_ready <= 1'b0;
+      snk_flit <= '0;
+      link_up <= 1'b0;
+    end else begin
+
+      // take a fabric flit
+      if (src_valid && src_ready)
+        source_queue.push_back(src_flit);
+
+      // Take the knobs' events. A rise of drop_nak_count by n drops n more NAKs, and a fall caps those still
+      // to drop, so the testbench can count up without going back to zero.
+      if (drop_nak_count > drop_nak_count_seen)
+        naks_to_drop += int'(4'(drop_nak_count - drop_nak_count_seen));
+      else if (drop_nak_count < drop_nak_count_seen && int'(drop_nak_count) < naks_to_drop)
+        naks_to_drop = int'(drop_nak_count);
+      drop_nak_count_seen = drop_nak_count;
+      if (drop_map_ack && !drop_map_ack_seen)
+        map_ack_drop_armed = 1'b1;
+      drop_map_ack_seen = drop_map_ack;
+      if (bad_rx_lane_valid && !bad_rx_lane_valid_seen) begin
+        $display("far die: RX lane %0d reported bad", bad_rx_lane);
+        if (train_state == TRAIN_UP)
+          repair_queue.push_back(int'(bad_rx_lane));
+        else
+          rx_lane_reported[bad_rx_lane] = 1'b1;
+      end
+      bad_rx_lane_valid_seen = bad_rx_lane_valid;
+
+      // receive one word
+      rx_deskew();
+      if (word_present(rx_word_valid)) begin
+        if (rx_aligned) begin
+          rx_map_switch_check();
+          if (rx_flits_armed && rx_lwc == rx_flit_w) begin
+            rx_flits_on = 1'b1;
+            rx_flits_armed = 1'b0;
+          end
+        end
+        if (rx_flits_on)
+          rx_flit_word();
+        else
+          rx_training_word();
+        if (rx_aligned)
+          rx_lwc++;
+      end
+      rx_retry_timers();
+
+      // run the sideband and the trainer
+      sb_receive();
+      trainer_step();
+      link_enable_seen = link_enable;
+      issue_request();
+      sb_request_timer();
+      sb_transmit();
+
+      // send one word or the gap
+      data = '0;
+      valid = '0;
+      if (tx_running) begin
+        if (tx_gap_next) begin
+          tx_gap_next = 1'b0;
+        end else begin
+          tx_map_switch_check();
+          if (tx_flits_armed && tx_lwc == tx_flit_w) begin
+            tx_training = 1'b0;
+            tx_flits_armed = 1'b0;
+            flits_up = 1'b1;
+            start_replay();
+          end
+          if (tx_training) begin
+            tx_pattern_word(data, valid);
+          end else begin
+            tx_next_flit(flit);
+            tx_spread_flit(flit, data, valid);
+          end
+          tx_gap_next = tx_lwc[3:0] == 4'd15;
+          tx_lwc++;
+        end
+      end
+      tx_retry_timers();
+      tx_data <= data;
+      tx_valid <= valid;
+
+      // offer the fabric a slot while the window has room
+      link_up <= flits_up;
+      src_ready <= flits_up && source_queue.size() < 2 &&
+                   unacked() + source_queue.size() < RETRY_WINDOW - 1;
+    end
+
+    replays <= 16'(count_replays);
+    naks_sent <= 16'(count_naks_sent);
+    naks_rcvd <= 16'(count_naks_rcvd);
+    crc_errors <= 16'(count_crc_errors);
+    flits_sent <= count_flits_sent;
+    flits_rcvd <= count_flits_rcvd;
+  end
+
+endmodule
