@@ -1,0 +1,95 @@
+// TX input stages
+
+module d2d_tx_in
+  import d2d_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  rst_core_n,
+  input  logic                  position_0,
+  input  logic                  position_3,
+  input  logic [SLICE_BITS-1:0] fab_tx_data,
+  input  logic                  fab_tx_valid,
+  output logic                  fab_tx_ready,
+  input  logic                  t2m_tx_ready,
+  input  logic                  sequence_load,
+  input  logic [7:0]            sequence_data,
+  output logic [7:0]            next_sequence,
+  output logic                  m2t_tx_valid,
+  output logic [SLICE_BITS-1:0] t2_data,
+  output logic                  t2_valid,
+  output logic [5:0]            t2_address
+);
+
+  logic ready;
+  logic accept;
+  logic [SLICE_BITS-1:0] t1_data;
+  logic [7:0] t1_sequence;
+  logic t1_valid;
+  logic [SLICE_BITS-1:0] header_data;
+
+  // register ready, forced low by the raw reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= t2m_tx_ready;
+    end
+  end
+
+  assign fab_tx_ready = ready & rst_core_n;
+  assign accept = fab_tx_valid & fab_tx_ready;
+
+  // count sequence numbers from the own accept
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_sequence <= '0;
+    end else if (sequence_load) begin
+      next_sequence <= sequence_data;
+    end else if (accept) begin
+      next_sequence <= next_sequence + 1'b1;
+    end
+  end
+
+  // register the fabric slice (T1)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t1_valid <= 1'b0;
+    end else begin
+      t1_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t1_data <= fab_tx_data;
+    t1_sequence <= next_sequence;
+  end
+
+  assign m2t_tx_valid = t1_valid;
+
+  // insert the header at position 0, clear the CRC field at position 3
+  always_comb begin
+    header_data = t1_data;
+    if (position_0) begin
+      header_data[31:0] = {20'h00000, 2'b00, t1_sequence, FLIT_DATA};
+    end
+    if (position_3) begin
+      header_data[SLICE_BITS-1 -: 32] = '0;
+    end
+  end
+
+  // register the slice (T2)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      t2_valid <= 1'b0;
+    end else begin
+      t2_valid <= t1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    t2_data <= header_data;
+    t2_address <= t1_sequence[5:0];
+  end
+
+endmodule
