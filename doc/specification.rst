@@ -1,0 +1,126 @@
+Mataram-D2D specification
+=========================
+
+Mataram-D2D is the die-to-die adapter and lane-repair datapath of a x256 chiplet link. It sits in a strip along the die edge of the compute chiplet, between the analog PHY to the south and the on-die fabric to the north, and moves one 256-byte flit per PHY word in each direction, 16 of every 17 core cycles. It is built on ASAP7 for a 15-year automotive grade at a core clock of 1.0625 GHz.
+
+The block has two levels. Four copies of the hardened partition ``d2d_module`` (``u_mod0`` to ``u_mod3``, west to east) each carry 64 data lanes and 4 spare lanes per direction and a 512-bit slice of every flit. The top ``mataram_d2d`` sits between the second and third partition and along the north edge. It runs the sideband, training, repair and retry, combines the four partial CRCs and holds the AHB-Lite register slave.
+
+The ports, registers and messages are given in the interface document (Mataram-D2D interface), the lanes, words and flits in the link protocol document, the retry rules in the retry document and the training and repair sequence in the training document. This document gives the structure, the pipeline, the clocks and resets, and the budgets from which the floorplan and constraints are derived.
+
+Partition
+---------
+
+================= ==========================================================================================
+Unit              Function
+================= ==========================================================================================
+``d2d_rx_lane``   68 copies: input register, deskew FIFO of ``DESKEW_DEPTH`` words, marker detection, pattern checker and error counter, lane clock gate
+``d2d_rx_remap``  3:1 shift mux of each logical lane per half, active and pending maps, switch at the agreed word
+``d2d_crc512``    2 copies: zero-initialised CRC-32 of a 512-bit slice, for RX and TX
+``d2d_rx_out``    Header and CRC field extraction, data delay, delivery and ``fab_rx_valid``
+``d2d_tx_in``     Fabric input register, ready, TX sequence count, header insert at position 0
+``d2d_tx_insert`` CRC insert at position 3, retry-buffer write
+``d2d_retry_buf`` Two ``fakeram7_64x256`` behind ``d2d_sram_64x256``, 512 bits at one address
+``d2d_tx_remap``  New, replay or idle select, ACK insert, 68 x 8-bit shift mux, output register, training pattern generators
+``d2d_mod_ctrl``  Link word counts, read schedule, map switch compare, lane enables, partition register slave
+================= ==========================================================================================
+
+Every partition is the same netlist. The strap ``mod_pos`` tells a copy its position. Position 0 inserts and extracts the header and position 3 the flit CRC, and the pins that only one position uses exist on every copy and are left open at the top on the others.
+
+``DESKEW_DEPTH`` in the package ``d2d_pkg`` sets the FIFO depth, 3 to 6 words, and with it the skew tolerance of depth less one word. It is the parameter that moves the partition's area most, because each word of depth costs 68 x 8 flip-flops per partition.
+
+Top
+---
+
+===================== ======================================================================================
+Unit                  Function
+===================== ======================================================================================
+``d2d_ahb_slave``     AHB-Lite slave on ``clk_fab``, 4 KB, ERROR while either side of the bridge is in reset
+``d2d_cdc_bridge``    Request and acknowledge toggles through two-flop synchronizers between the clocks
+``d2d_csr``           Registers, counters and interrupts, and the narrow bus to the partitions' registers
+``d2d_sideband``      Sideband messages with CRC, acknowledge and resend, and the two mailboxes in ``fakeram7_256x32``
+``d2d_train``         Parameter exchange, training, alignment, repair, spare enable and map commit
+``d2d_retry``         Credits, ACK and NAK, replay pointers, timers and the retrain limit
+``d2d_crc_combine``   TX combine and RX check of the four partial CRCs
+``d2d_link_ctrl``     Reset synchronizer and equal reset pipelines, copies of the TX and RX word schedules
+===================== ======================================================================================
+
+Pipeline
+--------
+
+Every stage is one register. Each crossing between a partition and the top is one cycle from a register at one end to a register at the other, so the combine of the partial CRCs sits inside that cycle.
+
+===== ======================================================== ===== =====================================================
+Stage RX                                                       Stage TX
+===== ======================================================== ===== =====================================================
+R1    Lane input register                                      T1    Fabric input register, accept is valid and ready
+R2    Deskew FIFO write, scheduled read                        T2    Header type and sequence inserted (position 0)
+R3    RX remap register                                        T3    TX partial CRC registered, leaves the partition
+R4    RX partial CRC and header fields leave the partition     T4    Top combines the TX CRC
+R5    Top combines and checks, registers CRC good and match    T5    CRC inserted (position 3), retry-buffer write
+R6    Delivery formed in each partition, ``fab_rx_valid``      T6    ACK insert, TX remap, output register at the pins
+===== ======================================================== ===== =====================================================
+
+The latency limits follow from this table. The RX path is 6 cycles from the last-arriving lane's word at the pins to ``fab_rx_valid``, against a limit of 6, because the last lane's word is written in R2 and read in the next cycle. The TX path is 6 cycles from the fabric accept to the word at the pins, CRC insertion included, against a limit of 6. A replay is 3 cycles from the registered read address to the pins, against a limit of 4. The CRC partials are combined and checked in the cycle after they leave the partitions.
+
+The worst output bit of the CRC-32 of a 512-bit slice XORs 271 inputs, nine levels of two-input XOR. The tree has R3 to R4 to itself. If placed timing needs more room, the deskew read and the remap share R2, so that the tree spans R3 and R4 without changing the latency.
+
+Clocks
+------
+
+============ ============ ============================= ===================================================
+Clock        Period       Reaches                       Notes
+============ ============ ============================= ===================================================
+``clk_core`` 941.176 ps   Every partition and the top   Enters at the north center; 100 ps skew over all registers
+``clk_fab``  1250 ps      AHB slave and bridge only     Asynchronous to ``clk_core``
+Scan shift   10 ns        Both clocks                   ``scan_en`` high; one clock domain per chain
+============ ============ ============================= ===================================================
+
+The core clock trunk runs east and west on M6 in the north corridor and drops on M7 to each partition's clock pin. Inside a partition the trunk is on M5 and M6, with leaf drivers below. The top balances the four partition clock pins and its own leaves so that the skew over every core-clock register of the block is at most 100 ps, which is checked by flat timing across both levels.
+
+Clock gates are ICG cells behind the wrapper ``d2d_clock_gate``. Their test enable is ``scan_en``, and each enable is forced on while its local reset is asserted so that the gated flip-flops see the reset. A lane whose enable is off has its logic gated, which is how a spare stands by cold until a map selects it (the reference paper on dynamic reconfiguration for GPGPU reliability, section III-A).
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer at the top. Flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The core reset reaches every partition through register pipelines of equal depth, so all partitions leave reset in the same cycle. Each partition also gets the raw ``rst_core_n``, which holds ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low from the moment it is asserted, so that no port accepts or presents a transfer while the reset is still on its way through the pipeline. What a reset of one domain alone does at the ports and registers is given in the interface document.
+
+Test
+----
+
+The design has full scan. Each partition has 8 chains and the top has 4, each in one clock domain, on ``scan_in[35:0]`` and ``scan_out[35:0]``. Flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched by location after a first global placement. ``scan_en`` drives the clock gates' test enable and reaches every scan flip-flop through a buffer tree.
+
+Budgets
+-------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow and the fast corner. The budget of one core cycle is:
+
+=========================================== ===========
+Item                                        Value
+=========================================== ===========
+Period                                      941.18 ps
+Setup uncertainty, 3% of the period         28.24 ps
+Left for clock-to-output, logic and setup   912.94 ps
+Late cell derate (5% OCV and 4% automotive) 1.09
+Usable logic at nominal delay               about 837 ps
+=========================================== ===========
+
+The late clock-net derate is 1.08 and the early derate 0.95. Hold carries 8 ps of uncertainty and an extra 3% derate on the capture clock path. The SRAMs have a typical timing view only, and the kit's SS cells are about 1.45 times slower than its TT cells, so the SRAMs carry a derate of 1.5 at the slow corner, more than the 10% that is the least for a typical-only view. With the kit's 218 ps clock-to-output, a retry-buffer read therefore counts as 327 ps.
+
+Port delays are 330 ps for the PHY lanes and sideband, 425 ps for the fabric slices and 690 ps for AHB-Lite, input and output, counted from the mean clock arrival at the registers. Every port is registered at its pin, so each port budget is one flip-flop and a buffer.
+
+The static IR-drop limit is 3% of the supply per rail in all. Because the drops of the two levels add, it is split as 1% inside a partition and 2% at the top, with 3 mW for each 64x256 SRAM and 1.5 mW for each 256x32 SRAM.
+
+SLVT cells are at most 35% of the cells of each level and of the whole block. Transitions are at most 70 ps on data nets and 40 ps on clock nets at every corner.
+
+============ ============================ ===================
+Level        Cells, planned               SRAMs
+============ ============================ ===================
+Partition    about 26,000 (about 12,000 flip-flops) 2 x 64x256
+Top, own     about 16,000                 2 x 256x32
+Block        about 120,000                10
+============ ============================ ===================
+
+Verification
+------------
+
+The link protocol and the retry rules come with a SystemVerilog reference model, and the retry and map-commit protocols are model-checked (see the protocol models document). The top-level testbench drives the block through its ports only and models the far die, the PHY's latency and skew, and lane errors. Its runs cover training, sustained traffic with the throughput figures, lane errors with replay, a lane map committed under traffic, lane failure and repair, each reset alone, and the AHB-Lite registers and mailboxes. The design review's findings are each tied to a run in the design review document.
