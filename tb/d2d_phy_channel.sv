@@ -1,0 +1,310 @@
+// PHY channel model between the two dies
+
+module d2d_phy_channel (
+  input  logic               clk,
+
+  // lanes, DUT to far die
+  input  logic [2175:0]      dut_tx_data,
+  input  logic [271:0]       dut_tx_valid,
+  output logic [2175:0]      far_rx_data,
+  output logic [271:0]       far_rx_valid,
+  output logic [271:0][3:0]  far_rx_delay,
+
+  // lanes, far die to DUT
+  input  logic [2175:0]      far_tx_data,
+  input  logic [271:0]       far_tx_valid,
+  output logic [2175:0]      dut_rx_data,
+  output logic [271:0]       dut_rx_valid,
+
+  // sideband, DUT to far die
+  input  logic [31:0]        dut_sb_tx_data,
+  input  logic               dut_sb_tx_valid,
+  output logic               dut_sb_tx_ready,
+  output logic [31:0]        far_sb_rx_data,
+  output logic               far_sb_rx_valid,
+
+  // sideband, far die to DUT
+  input  logic [31:0]        far_sb_tx_data,
+  input  logic               far_sb_tx_valid,
+  output logic               far_sb_tx_ready,
+  output logic [31:0]        dut_sb_rx_data,
+  output logic               dut_sb_rx_valid
+);
+
+  localparam int LANES = 272;
+  localparam int HISTORY = 64;
+  localparam int TO_FAR_MAX_DELAY = 15;
+
+  typedef struct {
+    logic [31:0] data;
+    longint unsigned due;
+  } sideband_word_t;
+
+  // Per-lane settings, one array per direction. Index 0 is DUT to far die, 1 is far die to DUT.
+  int unsigned delay [2][LANES];
+  int unsigned longest [2];
+  int unsigned error_words [2][LANES];
+  bit error_data_only [2];
+  bit dead [2][LANES];
+  bit dead_valid_low [2][LANES];
+
+  // Sideband settings
+  int unsigned sideband_latency [2];
+  int unsigned sideband_drop_count [2];
+  logic [31:0] sideband_drop_mask [2];
+  logic [31:0] sideband_drop_match [2];
+  int unsigned sideband_dropped [2];
+  int unsigned sideband_words [2];
+  logic [7:0] sideband_capture_opcodes [$];
+  logic [63:0] sideband_captured [$];
+
+  longint unsigned cycle;
+  logic [7:0] history_data [2][HISTORY][LANES];
+  logic history_valid [2][HISTORY][LANES];
+  sideband_word_t sideband_queue [2][$];
+  bit sideband_dropping [2];
+  bit sideband_capturing;
+  logic [31:0] sideband_first_word;
+  bit trace_sideband;
+  int unsigned sideband_opcodes [2][256];
+
+  initial begin
+    cycle = 0;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        delay[direction][lane] = 2;
+        if (direction == 0)
+          far_rx_delay[lane] = 4'd2;
+        error_words[direction][lane] = 0;
+        dead[direction][lane] = 1'b0;
+        dead_valid_low[direction][lane] = 1'b0;
+        for (int slot = 0; slot < HISTORY; slot++) begin
+          history_data[direction][slot][lane] = '0;
+          history_valid[direction][slot][lane] = 1'b0;
+        end
+      end
+      longest[direction] = 2;
+      error_data_only[direction] = 1'b0;
+      sideband_latency[direction] = 4;
+      sideband_drop_count[direction] = 0;
+      sideband_drop_mask[direction] = '0;
+      sideband_drop_match[direction] = '0;
+      sideband_dropped[direction] = 0;
+      sideband_words[direction] = 0;
+      sideband_dropping[direction] = 1'b0;
+    end
+    sideband_capturing = 1'b0;
+    sideband_first_word = '0;
+    trace_sideband = $test$plusargs("trace_sideband");
+    for (int direction = 0; direction < 2; direction++)
+      for (int opcode = 0; opcode < 256; opcode++)
+        sideband_opcodes[direction][opcode] = 0;
+    far_sb_rx_data = '0;
+    far_sb_rx_valid = 1'b0;
+    dut_sb_rx_data = '0;
+    dut_sb_rx_valid = 1'b0;
+  end
+
+  // Settings
+
+  task automatic set_delay(input int direction, input int lane, input int unsigned cycles);
+    int unsigned limit;
+    limit = (direction == 0) ? TO_FAR_MAX_DELAY : HISTORY - 1;
+    if (cycles < 1 || cycles > limit)
+      $error("channel: delay %0d out of range on lane %0d", cycles, lane);
+    delay[direction][lane] = cycles;
+
+    // Report the DUT-to-far delays so that the far die can deskew
+    if (direction == 0)
+      far_rx_delay[lane] = 4'(cycles);
+    longest[direction] = 0;
+    for (int index = 0; index < LANES; index++)
+      if (delay[direction][index] > longest[direction])
+        longest[direction] = delay[direction][index];
+  endtask
+
+  task automatic inject_errors(input int direction, input int lane, input int unsigned words, input bit data_only);
+    error_words[direction][lane] += words;
+    error_data_only[direction] = data_only;
+  endtask
+
+  task automatic kill_lane(input int direction, input int lane, input bit valid_low);
+    dead[direction][lane] = 1'b1;
+    dead_valid_low[direction][lane] = valid_low;
+  endtask
+
+  task automatic drop_sideband(input int direction, input int unsigned count, input logic [31:0] mask,
+                               input logic [31:0] match);
+    sideband_drop_count[direction] = count;
+    sideband_drop_mask[direction] = mask;
+    sideband_drop_match[direction] = match;
+  endtask
+
+  // Divert DUT messages with one of these opcodes to the testbench instead of the far die
+  task automatic capture_sideband(input logic [7:0] opcode);
+    sideband_capture_opcodes.push_back(opcode);
+  endtask
+
+  // Queue a message to the DUT between two messages of the far die
+  task automatic inject_sideband(input logic [63:0] message);
+    sideband_word_t entry;
+    while (sideband_words[1] % 2 != 0)
+      @(posedge clk);
+    entry.due = cycle + sideband_latency[1];
+    entry.data = message[63:32];
+    sideband_queue[1].push_back(entry);
+    entry.data = message[31:0];
+    sideband_queue[1].push_back(entry);
+  endtask
+
+  function automatic int unsigned max_delay(input int direction);
+    return longest[direction];
+  endfunction
+
+  // Unpack and pack the lane buses once, so the delay lines index bytes and not wide vectors
+  logic [7:0] lane_in_data [2][LANES];
+  logic lane_in_valid [2][LANES];
+  logic [7:0] lane_out_data [2][LANES];
+  logic lane_out_valid [2][LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : lane_bytes
+    assign lane_in_data[0][lane] = dut_tx_data[8*lane +: 8];
+    assign lane_in_valid[0][lane] = dut_tx_valid[lane];
+    assign lane_in_data[1][lane] = far_tx_data[8*lane +: 8];
+    assign lane_in_valid[1][lane] = far_tx_valid[lane];
+    assign far_rx_data[8*lane +: 8] = lane_out_data[0][lane];
+    assign far_rx_valid[lane] = lane_out_valid[0][lane];
+    assign dut_rx_data[8*lane +: 8] = lane_out_data[1][lane];
+    assign dut_rx_valid[lane] = lane_out_valid[1][lane];
+  end
+
+  // Lane delay lines
+  logic [5:0] write_slot;
+  logic [7:0] staged_data [2][LANES];
+  logic staged_valid [2][LANES];
+  logic [31:0] staged_sideband_data [2];
+  logic staged_sideband_valid [2];
+
+  initial begin
+    write_slot = '0;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_out_data[direction][lane] = '0;
+        lane_out_valid[direction][lane] = 1'b0;
+        staged_data[direction][lane] = '0;
+        staged_valid[direction][lane] = 1'b0;
+      end
+      staged_sideband_data[direction] = '0;
+      staged_sideband_valid[direction] = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    logic [7:0] word;
+    logic data_flit;
+    logic [5:0] read_slot;
+    logic [7:0] next_data [2][LANES];
+    logic next_valid [2][LANES];
+
+    cycle <= cycle + 1;
+    for (int direction = 0; direction < 2; direction++) begin
+
+      // Store this cycle's words, corrupting where asked. The data-flit test reads the type bits on physical lane 0.
+      data_flit = lane_in_valid[direction][0] && lane_in_data[direction][0][1:0] == 2'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        word = lane_in_data[direction][lane];
+        if (lane_in_valid[direction][lane] && error_words[direction][lane] != 0 &&
+            (data_flit || !error_data_only[direction])) begin
+          word = word ^ 8'h5A;
+          error_words[direction][lane]--;
+        end
+        history_data[direction][write_slot][lane] = word;
+        history_valid[direction][write_slot][lane] = lane_in_valid[direction][lane];
+      end
+
+      // Present each lane's word after its own delay
+      for (int lane = 0; lane < LANES; lane++) begin
+        read_slot = write_slot + 6'd1 - 6'(delay[direction][lane]);
+        next_valid[direction][lane] = history_valid[direction][read_slot][lane] &&
+                                      !(dead[direction][lane] && dead_valid_low[direction][lane]);
+        next_data[direction][lane] = dead[direction][lane] ? 8'($urandom) : history_data[direction][read_slot][lane];
+      end
+    end
+    staged_data = next_data;
+    staged_valid = next_valid;
+    write_slot = write_slot + 6'd1;
+  end
+
+  // Change the outputs just after the rising edge rather than in its update region, so that flip-flops on
+  // gated clocks inside the DUT see the old values whatever order a simulator gives the derived clocks
+  always @(posedge clk) begin
+    #0.01;
+    lane_out_data = staged_data;
+    lane_out_valid = staged_valid;
+    far_sb_rx_data = staged_sideband_data[0];
+    far_sb_rx_valid = staged_sideband_valid[0];
+    dut_sb_rx_data = staged_sideband_data[1];
+    dut_sb_rx_valid = staged_sideband_valid[1];
+  end
+
+  // Sideband, each direction a queue with a fixed latency that takes a word in every cycle
+  assign dut_sb_tx_ready = 1'b1;
+  assign far_sb_tx_ready = 1'b1;
+
+  always @(posedge clk) begin
+    logic [31:0] word;
+    logic valid;
+    sideband_word_t entry;
+
+    for (int direction = 0; direction < 2; direction++) begin
+      word = (direction == 0) ? dut_sb_tx_data : far_sb_tx_data;
+      valid = (direction == 0) ? (dut_sb_tx_valid && dut_sb_tx_ready) : (far_sb_tx_valid && far_sb_tx_ready);
+
+      // Print every word with +trace_sideband
+      if (valid && trace_sideband)
+        $display("%0t sideband %s word %0d: %08h", $time, (direction == 0) ? "to far die" : "to DUT",
+                 sideband_words[direction] % 2, word);
+
+      // Drop a whole message of two words when its first word matches, or hand it to the testbench
+      if (valid) begin
+        if (sideband_words[direction] % 2 == 0) begin
+          sideband_opcodes[direction][word[31:24]]++;
+          sideband_dropping[direction] = sideband_drop_count[direction] != 0 &&
+                                         (word & sideband_drop_mask[direction]) == sideband_drop_match[direction];
+          if (direction == 0) begin
+            sideband_capturing = 1'b0;
+            foreach (sideband_capture_opcodes[index])
+              if (word[31:24] == sideband_capture_opcodes[index])
+                sideband_capturing = 1'b1;
+            sideband_first_word = word;
+          end
+        end
+        if (direction == 0 && sideband_capturing) begin
+          if (sideband_words[direction] % 2 == 1)
+            sideband_captured.push_back({sideband_first_word, word});
+        end else if (sideband_dropping[direction]) begin
+          if (sideband_words[direction] % 2 == 1) begin
+            sideband_drop_count[direction]--;
+            sideband_dropped[direction]++;
+          end
+        end else begin
+          entry.data = word;
+          entry.due = cycle + sideband_latency[direction];
+          sideband_queue[direction].push_back(entry);
+        end
+        sideband_words[direction]++;
+      end
+    end
+
+    // Deliver one word per cycle once it is due
+    for (int direction = 0; direction < 2; direction++) begin
+      staged_sideband_valid[direction] = 1'b0;
+      if (sideband_queue[direction].size() != 0 && sideband_queue[direction][0].due <= cycle) begin
+        entry = sideband_queue[direction].pop_front();
+        staged_sideband_data[direction] = entry.data;
+        staged_sideband_valid[direction] = 1'b1;
+      end
+    end
+  end
+
+endmodule

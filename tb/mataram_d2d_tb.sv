@@ -1,0 +1,1745 @@
+// Mataram-D2D top-level testbench
+
+`timescale 1ns/1ps
+
+module mataram_d2d_tb;
+
+  import d2d_pkg::*;
+  import d2d_ref_pkg::*;
+
+  localparam logic [31:0] TX_TAG = 32'h1000_0000;
+  localparam logic [31:0] RX_TAG = 32'h2000_0000;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+
+  real core_period_ns;
+  logic clk_core;
+  logic clk_fab;
+  logic rst_core_n;
+  logic rst_fab_n;
+  logic far_rst_n;
+  int unsigned cycle;
+
+  initial begin
+    core_period_ns = 0.941176;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    clk_core = 1'b0;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    clk_fab = 1'b0;
+    #0.3;
+    forever begin
+      #0.625;
+      clk_fab = ~clk_fab;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge clk_core)
+    cycle++;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+
+  logic [35:0] scan_out;
+  logic [2175:0] phy_rx_data;
+  logic [271:0] phy_rx_valid;
+  logic [2175:0] phy_tx_data;
+  logic [271:0] phy_tx_valid;
+  logic [31:0] phy_sb_rx_data;
+  logic phy_sb_rx_valid;
+  logic [31:0] phy_sb_tx_data;
+  logic phy_sb_tx_valid;
+  logic phy_sb_tx_ready;
+  logic [2047:0] fab_tx_data;
+  logic [3:0] fab_tx_valid;
+  logic [3:0] fab_tx_ready;
+  logic [2047:0] fab_rx_data;
+  logic [3:0] fab_rx_valid;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic ahb_irq;
+
+  mataram_d2d dut (
+    .clk_core        (clk_core),
+    .clk_fab         (clk_fab),
+    .rst_core_n      (rst_core_n),
+    .rst_fab_n       (rst_fab_n),
+    .scan_en         (1'b0),
+    .scan_mode       (1'b0),
+    .scan_in         (36'd0),
+    .scan_out        (scan_out),
+    .phy_rx_data     (phy_rx_data),
+    .phy_rx_valid    (phy_rx_valid),
+    .phy_tx_data     (phy_tx_data),
+    .phy_tx_valid    (phy_tx_valid),
+    .phy_sb_rx_data  (phy_sb_rx_data),
+    .phy_sb_rx_valid (phy_sb_rx_valid),
+    .phy_sb_tx_data  (phy_sb_tx_data),
+    .phy_sb_tx_valid (phy_sb_tx_valid),
+    .phy_sb_tx_ready (phy_sb_tx_ready),
+    .fab_tx_data     (fab_tx_data),
+    .fab_tx_valid    (fab_tx_valid),
+    .fab_tx_ready    (fab_tx_ready),
+    .fab_rx_data     (fab_rx_data),
+    .fab_rx_valid    (fab_rx_valid),
+    .ahb_hsel        (ahb_hsel),
+    .ahb_haddr       (ahb_haddr),
+    .ahb_htrans      (ahb_htrans),
+    .ahb_hwrite      (ahb_hwrite),
+    .ahb_hsize       (ahb_hsize),
+    .ahb_hwdata      (ahb_hwdata),
+    .ahb_hready      (ahb_hready),
+    .ahb_hrdata      (ahb_hrdata),
+    .ahb_hreadyout   (ahb_hreadyout),
+    .ahb_hresp       (ahb_hresp),
+    .ahb_irq         (ahb_irq)
+  );
+
+  // ---------------------------------------------------------------------------
+  // PHY channel and far die
+
+  logic [2175:0] far_tx_data;
+  logic [271:0] far_tx_valid;
+  logic [2175:0] far_rx_data;
+  logic [271:0] far_rx_valid;
+  logic [271:0][3:0] far_rx_delay;
+  logic [31:0] far_sb_tx_data;
+  logic far_sb_tx_valid;
+  logic far_sb_tx_ready;
+  logic [31:0] far_sb_rx_data;
+  logic far_sb_rx_valid;
+
+  d2d_phy_channel channel (
+    .clk             (clk_core),
+    .dut_tx_data     (phy_tx_data),
+    .dut_tx_valid    (phy_tx_valid),
+    .far_rx_data     (far_rx_data),
+    .far_rx_valid    (far_rx_valid),
+    .far_rx_delay    (far_rx_delay),
+    .far_tx_data     (far_tx_data),
+    .far_tx_valid    (far_tx_valid),
+    .dut_rx_data     (phy_rx_data),
+    .dut_rx_valid    (phy_rx_valid),
+    .dut_sb_tx_data  (phy_sb_tx_data),
+    .dut_sb_tx_valid (phy_sb_tx_valid),
+    .dut_sb_tx_ready (phy_sb_tx_ready),
+    .far_sb_rx_data  (far_sb_rx_data),
+    .far_sb_rx_valid (far_sb_rx_valid),
+    .far_sb_tx_data  (far_sb_tx_data),
+    .far_sb_tx_valid (far_sb_tx_valid),
+    .far_sb_tx_ready (far_sb_tx_ready),
+    .dut_sb_rx_data  (phy_sb_rx_data),
+    .dut_sb_rx_valid (phy_sb_rx_valid)
+  );
+
+  logic [2047:0] src_flit;
+  logic src_valid;
+  logic src_ready;
+  logic [2047:0] snk_flit;
+  logic snk_valid;
+  logic [15:0] start_lwc;
+  logic corrupt_first_marker;
+  logic withhold_ack;
+  logic [3:0] drop_nak_count;
+  logic drop_map_ack;
+  logic [8:0] bad_rx_lane;
+  logic bad_rx_lane_valid;
+  logic link_enable;
+  logic far_link_up;
+  logic [15:0] far_replays;
+  logic [15:0] far_naks_sent;
+  logic [15:0] far_naks_rcvd;
+  logic [15:0] far_crc_errors;
+  logic [31:0] far_flits_sent;
+  logic [31:0] far_flits_rcvd;
+
+  d2d_far_die far (
+    .clk                  (clk_core),
+    .rst_n                (far_rst_n),
+    .tx_data              (far_tx_data),
+    .tx_valid             (far_tx_valid),
+    .rx_data              (far_rx_data),
+    .rx_valid             (far_rx_valid),
+    .rx_delay             (far_rx_delay),
+    .sb_tx_data           (far_sb_tx_data),
+    .sb_tx_valid          (far_sb_tx_valid),
+    .sb_tx_ready          (far_sb_tx_ready),
+    .sb_rx_data           (far_sb_rx_data),
+    .sb_rx_valid          (far_sb_rx_valid),
+    .src_flit             (src_flit),
+    .src_valid            (src_valid),
+    .src_ready            (src_ready),
+    .snk_flit             (snk_flit),
+    .snk_valid            (snk_valid),
+    .start_lwc            (start_lwc),
+    .corrupt_first_marker (corrupt_first_marker),
+    .withhold_ack         (withhold_ack),
+    .drop_nak_count       (drop_nak_count),
+    .drop_map_ack         (drop_map_ack),
+    .bad_rx_lane          (bad_rx_lane),
+    .bad_rx_lane_valid    (bad_rx_lane_valid),
+    .link_enable          (link_enable),
+    .link_up              (far_link_up),
+    .replays              (far_replays),
+    .naks_sent            (far_naks_sent),
+    .naks_rcvd            (far_naks_rcvd),
+    .crc_errors           (far_crc_errors),
+    .flits_sent           (far_flits_sent),
+    .flits_rcvd           (far_flits_rcvd)
+  );
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+
+  d2d_ahb_master ahb (
+    .hclk      (clk_fab),
+    .hresetn   (rst_fab_n),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hrdata    (ahb_hrdata),
+    .hreadyout (ahb_hreadyout),
+    .hresp     (ahb_hresp)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Failure reporting
+
+  string test_name;
+  int unsigned failures;
+  int unsigned checks;
+
+  initial begin
+    failures = 0;
+    checks = 0;
+  end
+
+  function automatic void fail(input string message);
+    failures++;
+    $display("ERROR %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
+    if (failures >= 20) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%10.1f ns  %s", $realtime, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Flits
+
+  // Draw payload from one generator seeded by +seed, so that every simulator sends the same flits
+  logic [63:0] random_state;
+
+  initial random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic logic [2047:0] make_flit(input logic [31:0] tag);
+    logic [2047:0] flit;
+    for (int word = 0; word < 64; word++)
+      flit[32*word +: 32] = random_word();
+    flit[31:0] = '0;
+    flit[63:32] = tag;
+    flit[2047:2016] = '0;
+    return flit;
+  endfunction
+
+  function automatic string tag_text(input logic [2047:0] flit);
+    return $sformatf("%08h", flit[63:32]);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fabric transmit driver, sampled at the falling edge and driven just after the rising edge
+
+  bit tx_enable;
+  int unsigned tx_percent;
+  int unsigned tx_count;
+  logic [2047:0] tx_flit;
+  logic tx_flit_valid;
+  logic [2047:0] tx_queue_expected [$];
+  int unsigned tx_accept_cycle [logic [31:0]];
+  int unsigned tx_accepted;
+
+  initial begin
+    tx_enable = 1'b0;
+    tx_percent = 100;
+    tx_count = 0;
+    tx_flit = '0;
+    tx_flit_valid = 1'b0;
+    tx_accepted = 0;
+    fab_tx_data = '0;
+    fab_tx_valid = '0;
+  end
+
+  always @(negedge clk_core) begin
+    if (tx_flit_valid && fab_tx_ready[0] === 1'b1) begin
+      tx_queue_expected.push_back(tx_flit);
+      tx_accept_cycle[tx_flit[63:32]] = cycle;
+      tx_accepted++;
+      tx_flit_valid = 1'b0;
+      link_accept();
+    end
+    if (!tx_flit_valid && tx_enable && random_word() % 100 < tx_percent) begin
+      tx_flit = make_flit(TX_TAG | tx_count);
+      tx_count++;
+      tx_flit_valid = 1'b1;
+    end
+  end
+
+  // Drive just after the edge, as the channel does
+  always @(posedge clk_core) begin
+    #0.01;
+    fab_tx_data = tx_flit;
+    fab_tx_valid = {4{tx_flit_valid}};
+  end
+
+  // ---------------------------------------------------------------------------
+  // Far-die source driver
+
+  bit rx_enable;
+  int unsigned rx_percent;
+  int unsigned rx_count;
+  logic [2047:0] rx_flit;
+  logic rx_flit_valid;
+  logic [2047:0] rx_queue_expected [$];
+  int unsigned rx_delivered;
+
+  initial begin
+    rx_enable = 1'b0;
+    rx_percent = 100;
+    rx_count = 0;
+    rx_flit = '0;
+    rx_flit_valid = 1'b0;
+    rx_delivered = 0;
+    src_flit = '0;
+    src_valid = 1'b0;
+  end
+
+  always @(negedge clk_core) begin
+    if (rx_flit_valid && src_ready === 1'b1) begin
+      rx_queue_expected.push_back(rx_flit);
+      rx_flit_valid = 1'b0;
+    end
+    if (!rx_flit_valid && rx_enable && random_word() % 100 < rx_percent) begin
+      rx_flit = make_flit(RX_TAG | rx_count);
+      rx_count++;
+      rx_flit_valid = 1'b1;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    src_flit <= rx_flit;
+    src_valid <= rx_flit_valid;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard: every flit delivered once, in order, unchanged
+
+  // A bad input to each check, to see it fail: +bad_input=rx_flit, tx_flit, window, reset_ports or figures
+  string bad_input;
+  int unsigned far_received;
+
+  initial begin
+    far_received = 0;
+    if (!$value$plusargs("bad_input=%s", bad_input))
+      bad_input = "";
+  end
+
+  always @(negedge clk_core) begin
+    logic [2047:0] expected;
+
+    // Fabric receive port against the far die's source
+    if (fab_rx_valid !== 4'b0000 && fab_rx_valid !== 4'b1111)
+      fail($sformatf("fab_rx_valid slices differ: %b", fab_rx_valid));
+    if (fab_rx_valid[0] === 1'b1) begin
+      checks++;
+      rx_delivered++;
+      if (rx_queue_expected.size() == 0) begin
+        fail($sformatf("fab_rx_data delivered flit %s that the far die never sent", tag_text(fab_rx_data)));
+      end else begin
+        expected = rx_queue_expected.pop_front();
+        if (bad_input == "rx_flit" && rx_delivered == 100)
+          expected[100] = ~expected[100];
+        if (fab_rx_data !== flit_payload(expected))
+          fail($sformatf("fab_rx_data flit %s, expected flit %s", tag_text(fab_rx_data), tag_text(expected)));
+        rx_latency_sample(fab_rx_data[63:32]);
+      end
+    end
+
+    // Far die's sink against the fabric transmit port
+    if (snk_valid === 1'b1) begin
+      checks++;
+      far_received++;
+      if (tx_queue_expected.size() == 0) begin
+        fail($sformatf("far die received flit %s that the fabric never gave", tag_text(snk_flit)));
+      end else begin
+        expected = tx_queue_expected.pop_front();
+        if (bad_input == "tx_flit" && far_received == 100)
+          expected[1000] = ~expected[1000];
+        if (flit_payload(snk_flit) !== flit_payload(expected))
+          fail($sformatf("far die received flit %s, expected flit %s", tag_text(snk_flit), tag_text(expected)));
+        if (tx_accept_cycle.exists(expected[63:32]))
+          tx_accept_cycle.delete(expected[63:32]);
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Port rules while the core is in reset
+
+  function automatic void check_reset_ports(input string when);
+    if (rst_core_n === 1'b0 || (bad_input == "reset_ports" && tx_accepted == 100)) begin
+      checks++;
+      if (fab_rx_valid !== 4'b0000)
+        fail($sformatf("fab_rx_valid %b during core reset (%s)", fab_rx_valid, when));
+      if (fab_tx_ready !== 4'b0000)
+        fail($sformatf("fab_tx_ready %b during core reset (%s)", fab_tx_ready, when));
+      if (phy_tx_valid !== '0)
+        fail($sformatf("phy_tx_valid high during core reset (%s)", when));
+    end
+  endfunction
+
+  always @(negedge clk_core)
+    check_reset_ports("falling edge");
+
+  always @(posedge clk_core)
+    check_reset_ports("rising edge");
+
+  always @(negedge rst_core_n) begin
+    #0.001;
+    check_reset_ports("reset assertion");
+  end
+
+  always @(negedge clk_core) begin
+    if (fab_tx_ready !== 4'b0000 && fab_tx_ready !== 4'b1111 && rst_core_n === 1'b1)
+      fail($sformatf("fab_tx_ready slices differ: %b", fab_tx_ready));
+  end
+
+  // ---------------------------------------------------------------------------
+  // Link monitors at the lanes
+  //
+  // Physical lanes 0 to 7 of module 0 carry the header and the tag in every test, because no test moves a
+  // lane of positions 0 to 7 of module 0, so both can be read without knowing the maps.
+
+  int unsigned tx_sequence_accepted;
+  int unsigned tx_sequence_acked;
+  logic [7:0] last_ack_seen;
+  typedef struct {
+    int unsigned due;
+    logic [7:0] ack;
+  } ack_event_t;
+  ack_event_t ack_events [$];
+
+  bit dut_tx_seq_known;
+  logic [7:0] dut_tx_last_seq;
+  int unsigned dut_replays_seen;
+  int unsigned dut_nak_words;
+  bit far_tx_seq_known;
+  logic [7:0] far_tx_last_seq;
+  int unsigned far_replays_seen;
+  int unsigned far_nak_arrival;
+  int unsigned rx_arrival [logic [31:0]];
+
+  // Latency records
+  int unsigned tx_latency_min;
+  int unsigned tx_latency_max;
+  int unsigned rx_latency_min;
+  int unsigned rx_latency_max;
+  int unsigned tx_latency_samples;
+  int unsigned rx_latency_samples;
+  int unsigned nak_to_replay_cycles;
+  bit measure_replay;
+
+  initial begin
+    tx_sequence_accepted = 0;
+    tx_sequence_acked = 0;
+    last_ack_seen = 8'd255;
+    dut_tx_seq_known = 1'b0;
+    dut_tx_last_seq = '0;
+    dut_replays_seen = 0;
+    dut_nak_words = 0;
+    far_tx_seq_known = 1'b0;
+    far_tx_last_seq = '0;
+    far_replays_seen = 0;
+    far_nak_arrival = 0;
+    tx_latency_min = '1;
+    tx_latency_max = 0;
+    rx_latency_min = '1;
+    rx_latency_max = 0;
+    tx_latency_samples = 0;
+    rx_latency_samples = 0;
+    nak_to_replay_cycles = 0;
+    measure_replay = 1'b0;
+  end
+
+  // Forget the transmit window on a core reset, which restarts the sequence at 0 and Last ACK at 255
+  task automatic clear_window();
+    tx_sequence_accepted = 0;
+    tx_sequence_acked = 0;
+    last_ack_seen = 8'd255;
+    ack_events.delete();
+    dut_tx_seq_known = 1'b0;
+  endtask
+
+  // Count an accept and hold the window of 64
+  function automatic void link_accept();
+    tx_sequence_accepted++;
+    checks++;
+    if (tx_sequence_accepted - tx_sequence_acked > RETRY_WINDOW - ((bad_input == "window") ? 1 : 0))
+      fail($sformatf("fab_tx_ready accepted flit %0d with only %0d acknowledged: more than %0d unacknowledged",
+                     tx_sequence_accepted, tx_sequence_acked, RETRY_WINDOW));
+  endfunction
+
+  // Take an ACK that has reached the DUT's pins on its last lane
+  function automatic void take_ack(input logic [7:0] ack);
+    logic [7:0] delta;
+    delta = ack - last_ack_seen;
+    if (delta != 0 && delta <= tx_sequence_accepted - tx_sequence_acked) begin
+      tx_sequence_acked += delta;
+      last_ack_seen = ack;
+    end
+  endfunction
+
+  function automatic logic header_usable(input logic [31:0] header);
+    return header_crc8(header) == header[31:24] && header[1:0] <= FLIT_DATA;
+  endfunction
+
+  // DUT transmit lanes: sequence continuity, replays and transmit latency
+  always @(negedge clk_core) begin
+    header_t header;
+    logic [31:0] tag;
+    if (rst_core_n === 1'b1 && phy_tx_valid[0] === 1'b1 && far_link_up === 1'b1 &&
+        header_usable(phy_tx_data[31:0])) begin
+      header = header_t'(phy_tx_data[31:0]);
+      if (header.nak)
+        dut_nak_words++;
+      if (header.kind == FLIT_DATA) begin
+        tag = phy_tx_data[63:32];
+        if (dut_tx_seq_known && header.seq != 8'(dut_tx_last_seq + 1)) begin
+          dut_replays_seen++;
+          if (measure_replay) begin
+            nak_to_replay_cycles = cycle - far_nak_arrival;
+            measure_replay = 1'b0;
+          end
+          note($sformatf("DUT replays from sequence %0d after %0d", header.seq, dut_tx_last_seq));
+        end
+        dut_tx_seq_known = 1'b1;
+        dut_tx_last_seq = header.seq;
+        if (tx_accept_cycle.exists(tag) && tx_accept_cycle[tag] != 0) begin
+          latency_sample(cycle - tx_accept_cycle[tag], tx_latency_min, tx_latency_max, tx_latency_samples);
+          tx_accept_cycle[tag] = 0;
+        end
+      end
+    end
+  end
+
+  // Far-die transmit lanes: ACK and NAK as the DUT will see them, replays and arrival of the last lane
+  always @(negedge clk_core) begin
+    header_t header;
+    ack_event_t event_entry;
+    int unsigned last_lane;
+    last_lane = cycle + channel.max_delay(1);
+    if (far_tx_valid[0] === 1'b1 && far_link_up === 1'b1 && header_usable(far_tx_data[31:0])) begin
+      header = header_t'(far_tx_data[31:0]);
+      if (header.ack_valid) begin
+        event_entry.due = last_lane;
+        event_entry.ack = header.ack;
+        ack_events.push_back(event_entry);
+      end
+      if (header.nak)
+        far_nak_arrival = last_lane;
+      if (header.kind == FLIT_DATA) begin
+        if (far_tx_seq_known && header.seq != 8'(far_tx_last_seq + 1)) begin
+          far_replays_seen++;
+          note($sformatf("far die replays from sequence %0d after %0d", header.seq, far_tx_last_seq));
+        end
+        far_tx_seq_known = 1'b1;
+        far_tx_last_seq = header.seq;
+        rx_arrival[far_tx_data[63:32]] = last_lane;
+      end
+    end
+    while (ack_events.size() != 0 && ack_events[0].due <= cycle) begin
+      event_entry = ack_events.pop_front();
+      take_ack(event_entry.ack);
+    end
+  end
+
+  function automatic void latency_sample(input int unsigned value, inout int unsigned minimum,
+                                         inout int unsigned maximum, inout int unsigned samples);
+    if (value < minimum)
+      minimum = value;
+    if (value > maximum)
+      maximum = value;
+    samples++;
+  endfunction
+
+  function automatic void rx_latency_sample(input logic [31:0] tag);
+    if (rx_arrival.exists(tag)) begin
+      latency_sample(cycle - rx_arrival[tag], rx_latency_min, rx_latency_max, rx_latency_samples);
+      rx_arrival.delete(tag);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Registers
+
+  localparam logic [11:0] ID = 12'h000;
+  localparam logic [11:0] CTRL = 12'h004;
+  localparam logic [11:0] STATUS = 12'h008;
+  localparam logic [11:0] IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] ERR_THRESH = 12'h014;
+  localparam logic [11:0] RETRY_TIMERS = 12'h018;
+  localparam logic [11:0] RETRY_LIMITS = 12'h01C;
+  localparam logic [11:0] RETRY_STATE = 12'h020;
+  localparam logic [11:0] CNT_CRC_ERR = 12'h040;
+  localparam logic [11:0] CNT_REPLAY = 12'h04C;
+  localparam logic [11:0] CNT_SEQ_DROP = 12'h054;
+  localparam logic [11:0] CNT_LANE_ERR = 12'h05C;
+  localparam logic [11:0] CNT_SB_CRC = 12'h060;
+  localparam logic [11:0] CNT_SB_UNEXP = 12'h064;
+  localparam logic [11:0] RX_MAP0 = 12'h080;
+  localparam logic [11:0] TX_MAP0 = 12'h090;
+  localparam logic [11:0] MB_TX_CTRL = 12'h0A0;
+  localparam logic [11:0] MB_RX_STATUS = 12'h0A4;
+  localparam logic [11:0] TX_MAILBOX = 12'h400;
+  localparam logic [11:0] RX_MAILBOX = 12'h800;
+  localparam logic [11:0] PARTITION_WINDOW = 12'hC00;
+
+  localparam logic [31:0] CTRL_LINK_EN = 32'h1;
+  localparam logic [31:0] CTRL_COMMIT = 32'h4;
+  localparam int STATUS_LINK_UP = 4;
+  localparam int STATUS_MB_TX_BUSY = 12;
+  localparam int STATUS_MB_RX_FULL = 13;
+  localparam int IRQ_LINK_UP = 0;
+  localparam int IRQ_LINK_DOWN = 1;
+  localparam int IRQ_COMMIT_DONE = 3;
+  localparam int IRQ_COMMIT_ABORT = 4;
+  localparam int IRQ_MB_TX_DONE = 5;
+  localparam int IRQ_MB_RX_FULL = 6;
+  localparam int IRQ_RETRAIN = 8;
+
+  // partition registers, word addresses
+  localparam int RX_LANE_ON = 'h00;
+  localparam int RX_MAP_H0 = 'h10;
+  localparam int TX_MAP_H0 = 'h12;
+  localparam int RX_LWC = 'h1C;
+
+  logic [31:0] ctrl_value;
+
+  initial ctrl_value = CTRL_LINK_EN;
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    logic error;
+    ahb.write32(address, data, error);
+    checks++;
+    if (error)
+      fail($sformatf("AHB write of %08h to 0x%03h ended with ERROR", data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    logic error;
+    ahb.read32(address, data, error);
+    checks++;
+    if (error)
+      fail($sformatf("AHB read of 0x%03h ended with ERROR", address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s at 0x%03h reads %08h, expected %08h", name, address, data, expected));
+  endtask
+
+  // Read a partition register through the window
+  task automatic partition_read(input int partition, input int register_index, output logic [15:0] data);
+    logic [31:0] word;
+    ctrl_value[5:4] = 2'(partition);
+    reg_write(CTRL, ctrl_value);
+    reg_read(PARTITION_WINDOW + 12'(4 * register_index), word);
+    data = word[15:0];
+  endtask
+
+  // Print what each partition holds about its RX lanes, after a failed training
+  task automatic report_rx_lanes();
+    logic [15:0] on [5];
+    logic [15:0] lock [5];
+    logic [15:0] fifo [5];
+    logic [15:0] count;
+    int unsigned errored;
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        partition_read(p, RX_LANE_ON + k, on[k]);
+        partition_read(p, 'h20 + k, lock[k]);
+        partition_read(p, 'h28 + k, fifo[k]);
+      end
+      note($sformatf("partition %0d RX_LANE_ON %04h %04h %04h %04h %04h", p, on[0], on[1], on[2], on[3], on[4]));
+      note($sformatf("partition %0d RX_LOCK %04h %04h %04h %04h %04h", p, lock[0], lock[1], lock[2], lock[3], lock[4]));
+      note($sformatf("partition %0d RX_FIFO_ERR %04h %04h %04h %04h %04h", p, fifo[0], fifo[1], fifo[2], fifo[3],
+                     fifo[4]));
+      errored = 0;
+      for (int lane = 0; lane < PHYS_LANES; lane += 9) begin
+        partition_read(p, 'h40 + lane, count);
+        if (count != 0)
+          errored++;
+      end
+      note($sformatf("partition %0d: %0d of 8 lanes sampled show pattern errors (RX_ERR_CNT)", p, errored));
+    end
+  endtask
+
+  task automatic report_fifo_errors();
+    logic [15:0] fifo [5];
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++)
+        partition_read(p, 'h28 + k, fifo[k]);
+      note($sformatf("partition %0d RX_FIFO_ERR %04h %04h %04h %04h %04h", p, fifo[0], fifo[1], fifo[2], fifo[3],
+                     fifo[4]));
+    end
+  endtask
+
+  task automatic wait_status_bit(input int bit_index, input logic value, input int unsigned limit, input string name);
+    logic [31:0] status;
+    int unsigned start;
+    start = cycle;
+    do begin
+      reg_read(STATUS, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("STATUS.%s not %b after %0d cycles (STATUS %08h)", name, value, limit, status));
+        return;
+      end
+    end while (status[bit_index] !== value);
+  endtask
+
+  // Wait for an interrupt status bit, then clear it
+  task automatic wait_irq(input int bit_index, input int unsigned limit, input string name, output logic [31:0] seen);
+    int unsigned start;
+    start = cycle;
+    do begin
+      reg_read(IRQ_STATUS, seen);
+      if (cycle - start > limit) begin
+        fail($sformatf("IRQ_STATUS.%s not set after %0d cycles (IRQ_STATUS %08h)", name, limit, seen));
+        return;
+      end
+      if (seen[bit_index] !== 1'b1)
+        cycles(64);
+    end while (seen[bit_index] !== 1'b1);
+    reg_write(IRQ_STATUS, seen);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sideband peer for the mailboxes
+  //
+  // The testbench answers the DUT's MB_DATA and MB_DONE itself and sends its own, so the mailboxes are
+  // checked without the far die. Both travel through the channel like any other message.
+
+  localparam logic [7:0] MB_DATA = 8'h07;
+  localparam logic [7:0] MB_DONE = 8'h08;
+  localparam logic [7:0] RESPONSE = 8'h80;
+
+  logic [31:0] peer_words [256];
+  int peer_last;
+  int unsigned peer_done;
+  int unsigned peer_data;
+  logic [63:0] peer_responses [$];
+  logic [3:0] peer_tag;
+  logic [63:0] peer_last_request;
+
+  initial begin
+    peer_last = -1;
+    peer_done = 0;
+    peer_data = 0;
+    peer_tag = 4'd1;
+    peer_last_request = '0;
+  end
+
+  function automatic logic [63:0] sideband_message(input logic [7:0] opcode, input logic [3:0] tag,
+                                                   input logic [3:0] status, input logic [39:0] payload);
+    logic [63:0] message;
+    message = {opcode, tag, status, payload, 8'h00};
+    message[7:0] = crc8_bits(64'(message[63:8]), 56);
+    return message;
+  endfunction
+
+  always @(negedge clk_core) begin
+    logic [63:0] message;
+    while (channel.sideband_captured.size() != 0) begin
+      message = channel.sideband_captured.pop_front();
+      checks++;
+      if (message[7:0] !== crc8_bits(64'(message[63:8]), 56))
+        fail($sformatf("DUT sideband message %016h has a bad CRC-8", message));
+      else if (message[63])
+        peer_responses.push_back(message);
+      else
+        answer_mailbox(message);
+    end
+  end
+
+  task automatic answer_mailbox(input logic [63:0] request);
+    logic repeated;
+    repeated = request[63:52] == peer_last_request[63:52] && request[55:52] != 4'd0;
+    if (!repeated) begin
+      if (request[63:56] == MB_DATA) begin
+        peer_words[request[47:40]] = request[39:8];
+        peer_data++;
+      end else begin
+        peer_last = int'(request[47:40]);
+        peer_done++;
+      end
+    end
+    peer_last_request = request;
+    fork
+      channel.inject_sideband(sideband_message(RESPONSE | request[63:56], request[55:52], 4'd0, request[47:8]));
+    join_none
+  endtask
+
+  // Send one mailbox request to the DUT and wait for its answer
+  task automatic peer_request(input logic [7:0] opcode, input logic [39:0] payload, output logic [3:0] status);
+    logic [63:0] response;
+    int unsigned start;
+    peer_tag = (peer_tag == 4'd15) ? 4'd1 : peer_tag + 4'd1;
+    channel.inject_sideband(sideband_message(opcode, peer_tag, 4'd0, payload));
+    start = cycle;
+    while (peer_responses.size() == 0 && cycle - start < 2000)
+      @(negedge clk_core);
+    if (peer_responses.size() == 0) begin
+      fail($sformatf("no answer to mailbox request %02h", opcode));
+      status = 4'hF;
+      return;
+    end
+    response = peer_responses.pop_front();
+    checks++;
+    if (response[63:56] != (RESPONSE | opcode) || response[55:52] != peer_tag)
+      fail($sformatf("answer %016h does not match request %02h tag %0d", response, opcode, peer_tag));
+    status = response[51:48];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test control
+
+  int unsigned watchdog_cycles;
+
+  task automatic cycles(input int unsigned count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // Assert every reset, then release the fabric and core domains and the far die
+  task automatic reset_all();
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    far_rst_n = 1'b0;
+    cycles(8);
+    @(negedge clk_fab);
+    rst_fab_n = 1'b1;
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    far_rst_n = 1'b1;
+    clear_window();
+    note("resets released");
+
+    // Let the bridge leave reset before the first access
+    repeat (20) @(posedge clk_fab);
+  endtask
+
+  // Wait for the far die and the DUT to carry flits
+  task automatic wait_link_up(input int unsigned limit);
+    int unsigned start;
+    logic [31:0] status;
+    start = cycle;
+    status = '0;
+
+    // Look at the trainer now and then, so that a failed training ends the wait at once
+    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < limit && status[3:0] != 4'd15) begin
+      @(negedge clk_core);
+      if ((cycle - start) % 2048 == 2047)
+        reg_read(STATUS, status);
+    end
+    if (far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) begin
+      note($sformatf("link up after %0d cycles", cycle - start));
+    end else begin
+      reg_read(STATUS, status);
+      fail($sformatf("link not up after %0d cycles (far die link_up %b, fab_tx_ready %b)", cycle - start, far_link_up,
+                     fab_tx_ready));
+      note($sformatf("STATUS %08h: TRAIN_STATE %0d, FAIL_CODE %0d", status, status[3:0], status[11:8]));
+      if (status[11:8] == 4'd3)
+        report_rx_lanes();
+    end
+  endtask
+
+  task automatic start_traffic(input int unsigned percent);
+    tx_percent = percent;
+    rx_percent = percent;
+    tx_enable = 1'b1;
+    rx_enable = 1'b1;
+  endtask
+
+  // Stop both sources and wait until every flit offered has arrived
+  task automatic drain(input int unsigned limit);
+    int unsigned start;
+    tx_enable = 1'b0;
+    rx_enable = 1'b0;
+    start = cycle;
+    while ((tx_flit_valid || rx_flit_valid || tx_queue_expected.size() != 0 || rx_queue_expected.size() != 0) &&
+           cycle - start < limit)
+      @(negedge clk_core);
+    if (cycle - start >= limit)
+      fail($sformatf("drain: %0d flits to the far die and %0d to the fabric still missing after %0d cycles",
+                     tx_queue_expected.size() + tx_flit_valid, rx_queue_expected.size() + rx_flit_valid, limit));
+    else
+      note($sformatf("drained: %0d flits reached the far die, %0d reached the fabric", far_received, rx_delivered));
+  endtask
+
+  // Forget flits in flight when a reset takes them
+  task automatic forget_in_flight();
+    note($sformatf("reset drops %0d flits to the far die and %0d to the fabric in flight",
+                   tx_queue_expected.size(), rx_queue_expected.size()));
+    tx_queue_expected.delete();
+    rx_queue_expected.delete();
+    tx_accept_cycle.delete();
+    rx_arrival.delete();
+    far_tx_seq_known = 1'b0;
+    clear_window();
+  endtask
+
+  task automatic expect_equal(input int unsigned value, input int unsigned expected, input string name);
+    checks++;
+    if (value != expected)
+      fail($sformatf("%s is %0d, expected %0d", name, value, expected));
+    else
+      note($sformatf("%s is %0d as expected", name, value));
+  endtask
+
+  task automatic finish_test();
+    if (checks == 0)
+      fail("no check ran");
+    $display("%0d checks, %0d errors", checks, failures);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    watchdog_cycles = 45000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    #1;
+    wait (cycle >= watchdog_cycles);
+    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    int unsigned seed;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    far_rst_n = 1'b0;
+    start_lwc = '0;
+    corrupt_first_marker = 1'b0;
+    withhold_ack = 1'b0;
+    drop_nak_count = '0;
+    drop_map_ack = 1'b0;
+    bad_rx_lane = '0;
+    bad_rx_lane_valid = 1'b0;
+    link_enable = 1'b1;
+
+    // Configure after the channel's own initial values are set
+    #0.01;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ {32'(seed), 32'(seed)};
+    note($sformatf("test %s, seed %0d, core period %0.6f ns", test_name, seed, core_period_ns));
+    case (test_name)
+      "train_commit": test_train_commit();
+      "workload": test_workload();
+      "replay": test_replay();
+      "lane_dead": test_lane_dead();
+      "remap": test_remap();
+      "reset_core": test_reset_core();
+      "reset_fab": test_reset_fab();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_test();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+
+  // Give every lane a delay: a base per module and direction, and one word more on every third lane
+  task automatic set_delays(input int unsigned to_far_base [4], input int unsigned to_dut_base [4],
+                            input bit scatter);
+    for (int m = 0; m < MODULES; m++) begin
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        channel.set_delay(0, PHYS_LANES * m + p, to_far_base[m] + ((scatter && p % 3 == 1) ? 1 : 0));
+        channel.set_delay(1, PHYS_LANES * m + p, to_dut_base[m] + ((scatter && p % 3 == 2) ? 1 : 0));
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] map_word(input half_map_t half0, input half_map_t half1);
+    return {2'b00, half1, 2'b00, half0};
+  endfunction
+
+  function automatic int unsigned half_lane(input int partition, input int half, input int position);
+    return PHYS_LANES * partition + half_physical(half, position);
+  endfunction
+
+  // Commit new RX maps under traffic and check that every copy shows them
+  task automatic commit_maps(input logic [31:0] maps [4], input int unsigned limit);
+    logic [31:0] seen;
+    logic [15:0] half_map;
+    logic [15:0] lock;
+    int unsigned start;
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    for (int p = 0; p < MODULES; p++)
+      reg_write(RX_MAP0 + 12'(4 * p), maps[p]);
+    reg_write(CTRL, ctrl_value | CTRL_COMMIT);
+    note("commit started");
+
+    // Wait for the switch, or for an abort
+    start = cycle;
+    do begin
+      cycles(128);
+      reg_read(IRQ_STATUS, seen);
+    end while (!seen[IRQ_COMMIT_DONE] && !seen[IRQ_COMMIT_ABORT] && cycle - start < limit);
+    reg_write(IRQ_STATUS, seen);
+    checks++;
+    if (!seen[IRQ_COMMIT_DONE] && !seen[IRQ_COMMIT_ABORT])
+      fail($sformatf("commit not done after %0d cycles (IRQ_STATUS %08h)", limit, seen));
+    if (seen[IRQ_COMMIT_ABORT]) begin
+      fail($sformatf("commit aborted (IRQ_STATUS %08h)", seen));
+      for (int p = 0; p < MODULES; p++) begin
+        partition_read(p, RX_LANE_ON + 2, half_map);
+        partition_read(p, 'h22, lock);
+        note($sformatf("partition %0d lanes 32 to 47: RX_LANE_ON %04h, RX_LOCK %04h", p, half_map, lock));
+      end
+    end
+    for (int p = 0; p < MODULES; p++) begin
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("RX_MAP%0d", p));
+      partition_read(p, RX_MAP_H0, half_map);
+      if (half_map !== 16'(maps[p][13:0]))
+        fail($sformatf("partition %0d active RX map of half 0 is %04h, expected %04h", p, half_map, maps[p][13:0]));
+      partition_read(p, RX_MAP_H0 + 1, half_map);
+      if (half_map !== 16'(maps[p][29:16]))
+        fail($sformatf("partition %0d active RX map of half 1 is %04h, expected %04h", p, half_map, maps[p][29:16]));
+    end
+  endtask
+
+  // Compare each partition's RX word count with the count the far die sent
+  task automatic check_rx_lwc();
+    logic [15:0] count;
+    logic [15:0] distance;
+    for (int p = 0; p < MODULES; p++) begin
+      partition_read(p, RX_LWC, count);
+      distance = far.tx_lwc - count;
+      checks++;
+      if (distance > 16'd128)
+        fail($sformatf("partition %0d RX lwc %04h is %0d words behind the far die's TX lwc %04h", p, count,
+                       $signed(distance), far.tx_lwc));
+      else
+        note($sformatf("partition %0d RX lwc %04h, far die TX lwc %04h", p, count, far.tx_lwc));
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] address, output int unsigned value);
+    logic [31:0] data;
+    reg_read(address, data);
+    value = data[15:0];
+  endtask
+
+  task automatic expect_counter(input logic [11:0] address, input int unsigned expected, input string name);
+    int unsigned value;
+    read_counter(address, value);
+    expect_equal(value, expected, name);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  // Training with unequal skew per module and the far die at a non-zero count with a corrupted first
+  // marker. Then the DUT commits under traffic a map that removes the one late lane of partition 2 and
+  // changes five halves at one W, while the far die loses one MAP_ACK. While the DUT waits for its W, the
+  // far die repairs a DUT TX lane, and the DUT's first answer to it is lost.
+  task automatic test_train_commit();
+    int unsigned to_far [4] = '{2, 6, 4, 9};
+    int unsigned to_dut [4] = '{3, 4, 3, 2};
+    logic [31:0] maps [4];
+    logic [31:0] tx_map;
+    int unsigned late_lane;
+    int unsigned answers_before;
+    int unsigned start;
+
+    // Every partition has its own delay, and one lane of partition 2 arrives after every other lane
+    late_lane = half_lane(2, 0, 20);
+    for (int m = 0; m < MODULES; m++)
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        channel.set_delay(0, PHYS_LANES * m + p, to_far[m] + p % 2);
+        channel.set_delay(1, PHYS_LANES * m + p, to_dut[m] + ((m != 1 && p % 3 == 2) ? 1 : 0));
+      end
+    channel.set_delay(1, late_lane, 5);
+    start_lwc = 16'h0B37;
+    corrupt_first_marker = 1'b1;
+
+    reset_all();
+    wait_link_up(20000);
+    check_rx_lwc();
+    start_traffic(100);
+    cycles(200);
+
+    // Once the far die has answered all eight MAP_REQs of the DUT's commit, it repairs DUT TX lane 27 of
+    // partition 3, half 1, while the DUT waits for its W. The DUT's first answer to it is lost.
+    channel.drop_sideband(0, 1, 32'hFF00_0000, 32'h8600_0000);
+    bad_rx_lane = 9'(half_lane(3, 1, 27));
+    answers_before = channel.sideband_opcodes[1][8'h86];
+    fork
+      begin
+        while (channel.sideband_opcodes[1][8'h86] < answers_before + 8)
+          @(negedge clk_core);
+        cycles(100);
+        note("far die reports a bad RX lane");
+        bad_rx_lane_valid = 1'b1;
+      end
+    join_none
+
+    // The DUT commits five halves at one W, and the far die loses its first answer
+    drop_map_ack = 1'b1;
+    maps[0] = map_word(MAP_IDENTITY, map_from_bad(12, NO_LANE));
+    maps[1] = map_word(map_from_bad(10, NO_LANE), map_from_bad(3, 9));
+    maps[2] = map_word(map_from_bad(20, NO_LANE), MAP_IDENTITY);
+    maps[3] = map_word(map_from_bad(30, NO_LANE), MAP_IDENTITY);
+    commit_maps(maps, 10000);
+
+    // The removed lanes now carry no flit byte, so garbage on them must not matter
+    channel.kill_lane(1, late_lane, 1'b0);
+    channel.kill_lane(1, half_lane(0, 1, 12), 1'b0);
+    channel.kill_lane(1, half_lane(1, 0, 10), 1'b0);
+    channel.kill_lane(1, half_lane(1, 1, 3), 1'b0);
+    channel.kill_lane(1, half_lane(1, 1, 9), 1'b0);
+    channel.kill_lane(1, half_lane(3, 0, 30), 1'b0);
+
+    // Wait for the far die's repair to show in TX_MAP3
+    start = cycle;
+    do begin
+      reg_read(TX_MAP0 + 12'd12, tx_map);
+      if (tx_map != map_word(MAP_IDENTITY, map_from_bad(27, NO_LANE)))
+        cycles(200);
+    end while (tx_map != map_word(MAP_IDENTITY, map_from_bad(27, NO_LANE)) && cycle - start < 8000);
+    reg_expect(TX_MAP0 + 12'd12, map_word(MAP_IDENTITY, map_from_bad(27, NO_LANE)),
+               "TX_MAP3 after the far die's repair");
+    channel.kill_lane(0, half_lane(3, 1, 27), 1'b0);
+    expect_equal(channel.sideband_dropped[0], 1, "DUT answers to MAP_REQ lost");
+
+    cycles(300);
+    drain(3000);
+    check_rx_lwc();
+    expect_counter(CNT_CRC_ERR, 0, "DUT CRC errors");
+    expect_equal(far_crc_errors, 0, "far die CRC errors");
+    expect_equal(dut_replays_seen + far_replays_seen, 0, "replays");
+  endtask
+
+  // Sustained traffic both ways: throughput, latencies and one replay
+  task automatic test_workload();
+    int unsigned to_far [4] = '{3, 3, 4, 3};
+    int unsigned to_dut [4] = '{3, 4, 3, 3};
+    int unsigned tx_start;
+    int unsigned rx_start;
+    int unsigned tx_window;
+    int unsigned rx_window;
+    int unsigned lane_errors;
+    int unsigned lane_errors_before;
+    int unsigned throughput_target;
+    int unsigned latency_limit;
+
+    throughput_target = (bad_input == "figures") ? 1601 : 1600;
+    latency_limit = (bad_input == "figures") ? 5 : 6;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+
+    start_traffic(100);
+    cycles(300);
+    read_counter(CNT_LANE_ERR, lane_errors_before);
+
+    // Start the window on a clock edge, so that it holds exactly 1,700 sampling points
+    @(posedge clk_core);
+    tx_start = tx_accepted;
+    rx_start = rx_delivered;
+    cycles(1700);
+    tx_window = tx_accepted - tx_start;
+    rx_window = rx_delivered - rx_start;
+    $display("FIGURE tx_flits_per_1700 %0d", tx_window);
+    $display("FIGURE rx_flits_per_1700 %0d", rx_window);
+    checks++;
+    if (tx_window < throughput_target || rx_window < throughput_target)
+      fail($sformatf("saturated throughput %0d and %0d flits in 1700 cycles, expected %0d", tx_window, rx_window,
+                     throughput_target));
+
+    // More traffic as activity for power
+    cycles(600);
+    expect_equal(dut_replays_seen, 0, "DUT replays before the error");
+    expect_equal(far_replays_seen, 0, "far die replays before the error");
+
+    // One flit to the far die corrupted: time the DUT's replay
+    measure_replay = 1'b1;
+    channel.inject_errors(0, 10, 1, 1'b1);
+    cycles(400);
+    drain(3000);
+    expect_equal(dut_replays_seen, 1, "DUT replays after one error");
+    checks++;
+    if (measure_replay)
+      fail("no replay seen after the error");
+
+    // Replay latency: the cycles from the NAK word's last lane at phy_rx_data to the first replayed word at
+    // phy_tx_data, less the 12 cycles that the specification puts ahead of the buffer read (5 cycles to R5,
+    // where the top takes the NAK, and 7 cycles of drain and read issue). What is left is the read to the pins.
+    $display("FIGURE nak_to_replay_cycles %0d", nak_to_replay_cycles);
+    $display("FIGURE replay_latency_cycles %0d", int'(nak_to_replay_cycles) - 12);
+    $display("FIGURE tx_latency_cycles %0d", tx_latency_max);
+    $display("FIGURE rx_latency_cycles %0d", rx_latency_max);
+    note($sformatf("latency ranges: TX %0d to %0d over %0d flits, RX %0d to %0d over %0d flits", tx_latency_min,
+                   tx_latency_max, tx_latency_samples, rx_latency_min, rx_latency_max, rx_latency_samples));
+    checks++;
+    if (tx_latency_samples == 0 || rx_latency_samples == 0)
+      fail("no latency measured");
+    if (tx_latency_max > latency_limit || rx_latency_max > latency_limit)
+      fail($sformatf("latency TX %0d, RX %0d cycles, above the limit of %0d", tx_latency_max, rx_latency_max,
+                     latency_limit));
+    if (int'(nak_to_replay_cycles) - 12 > latency_limit - 2)
+      fail($sformatf("replay latency %0d cycles, above the limit of 4", int'(nak_to_replay_cycles) - 12));
+
+    // Traffic on a clean link raises no lane error, which includes a new and a replayed flit meeting in one slot
+    read_counter(CNT_LANE_ERR, lane_errors);
+    expect_equal(lane_errors - lane_errors_before, 0, "DUT CNT_LANE_ERR under traffic");
+    if (lane_errors != lane_errors_before)
+      report_fifo_errors();
+  endtask
+
+  // Corrupt some consecutive data flits in one direction and count what each end does about it
+  task automatic replay_case(input int direction, input int unsigned words, input bit lose_nak, input string name);
+    int unsigned crc_before;
+    int unsigned replays_before;
+    int unsigned counter_before;
+    int unsigned far_crc_before;
+    int unsigned far_naks_before;
+    int unsigned dut_naks_before;
+    int unsigned far_replays_before;
+    int unsigned value;
+
+    note($sformatf("case: %s", name));
+    read_counter(CNT_CRC_ERR, crc_before);
+    read_counter(CNT_REPLAY, counter_before);
+    far_crc_before = far_crc_errors;
+    far_naks_before = far_naks_sent;
+    dut_naks_before = dut_nak_words;
+    replays_before = dut_replays_seen;
+    far_replays_before = far_replays_seen;
+    if (lose_nak)
+      drop_nak_count = drop_nak_count + 4'd1;
+    channel.inject_errors(direction, (direction == 0) ? 12 : 21, words, 1'b1);
+    cycles(lose_nak ? 1000 : 400);
+
+    if (direction == 0) begin
+      expect_equal(far_crc_errors - far_crc_before, words, {name, ": far die CRC errors"});
+      expect_equal(far_naks_sent - far_naks_before, 1, {name, ": far die NAKs sent"});
+      expect_equal(dut_replays_seen - replays_before, 1, {name, ": DUT replays seen at the lanes"});
+      read_counter(CNT_REPLAY, value);
+      expect_equal(value - counter_before, 1, {name, ": DUT CNT_REPLAY"});
+    end else begin
+      read_counter(CNT_CRC_ERR, value);
+      expect_equal(value - crc_before, words, {name, ": DUT CNT_CRC_ERR"});
+      expect_equal(dut_nak_words - dut_naks_before, 1, {name, ": DUT NAKs seen at the lanes"});
+      expect_equal(far_replays_seen - far_replays_before, 1, {name, ": far die replays seen at the lanes"});
+    end
+  endtask
+
+  // CRC errors with replay in both directions at long PHY latency, then ACKs withheld until the window is
+  // full and a NAK, then an idle link that must not replay
+  task automatic test_replay();
+    int unsigned to_far [4] = '{13, 14, 13, 13};
+    int unsigned to_dut [4] = '{40, 41, 40, 42};
+    logic [31:0] state;
+    int unsigned replays_before;
+    int unsigned far_replays_before;
+    int unsigned counter_before;
+    int unsigned received_before;
+    int unsigned start;
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    start_traffic(100);
+    cycles(300);
+
+    // Clean lanes report no lane error through training and the start of flits
+    expect_counter(CNT_LANE_ERR, 0, "DUT CNT_LANE_ERR after link-up");
+    replay_case(0, 1, 1'b0, "one error to the far die");
+    replay_case(1, 1, 1'b0, "one error to the DUT");
+    replay_case(0, 2, 1'b0, "two errors in a row to the far die");
+    replay_case(1, 2, 1'b0, "two errors in a row to the DUT");
+    replay_case(0, 1, 1'b1, "one error to the far die, first NAK lost");
+    drain(3000);
+    expect_counter(CNT_SEQ_DROP, 0, "DUT CNT_SEQ_DROP");
+
+    // ACKs withheld: the window fills to exactly 64, a NAK acknowledges part of it and replays the rest
+    note("ACKs withheld");
+    withhold_ack = 1'b1;
+    tx_enable = 1'b1;
+    start = cycle;
+    received_before = far_received;
+    while (far_received < received_before + 20 && cycle - start < 2000)
+      @(negedge clk_core);
+    replays_before = dut_replays_seen;
+    channel.inject_errors(0, 14, 1, 1'b1);
+    cycles(500);
+    note($sformatf("ACKs withheld: %0d flits accepted, %0d acknowledged", tx_sequence_accepted, tx_sequence_acked));
+    expect_equal(tx_sequence_accepted - tx_sequence_acked, RETRY_WINDOW, "flits accepted beyond the last ACK");
+    reg_read(RETRY_STATE, state);
+    expect_equal(state[22:16], RETRY_WINDOW, "RETRY_STATE unacknowledged flits");
+    expect_equal(dut_replays_seen - replays_before, 1, "DUT replays after the NAK");
+    withhold_ack = 1'b0;
+    cycles(200);
+    drain(3000);
+
+    // Idle and fully acknowledged: three replay timeouts pass without a replay. The last ACK needs a round trip
+    // after the drain.
+    cycles(200);
+    reg_write(RETRY_TIMERS, 32'h0200_0100);
+    replays_before = dut_replays_seen;
+    far_replays_before = far_replays_seen;
+    read_counter(CNT_REPLAY, counter_before);
+    reg_read(RETRY_STATE, state);
+    expect_equal(state[22:16], 0, "RETRY_STATE unacknowledged flits when idle");
+    cycles(900);
+    expect_equal(dut_replays_seen, replays_before, "DUT replays while idle");
+    expect_equal(far_replays_seen, far_replays_before, "far die replays while idle");
+    expect_counter(CNT_REPLAY, counter_before, "DUT CNT_REPLAY while idle");
+  endtask
+
+  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it
+  task automatic test_lane_dead();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 4, 3};
+    logic [31:0] seen;
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    reg_write(RETRY_TIMERS, 32'h0200_0100);
+    reg_write(RETRY_LIMITS, 32'h0000_8004);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    start_traffic(100);
+    cycles(300);
+
+    channel.kill_lane(1, half_lane(1, 0, 9), 1'b0);
+    note("lane 9 of partition 1 to the DUT dead");
+    wait_irq(IRQ_LINK_DOWN, 8000, "LINK_DOWN", seen);
+    checks++;
+    if (!seen[IRQ_RETRAIN])
+      fail($sformatf("link went down without a retrain request (IRQ_STATUS %08h)", seen));
+    wait_link_up(20000);
+    reg_expect(RX_MAP0 + 12'd4, map_word(map_from_bad(9, NO_LANE), MAP_IDENTITY), "RX_MAP1 after retraining");
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // Core reset alone in mid-traffic and mid-access, then an access in the first fabric cycle after it. The
+  // trainer must start again with the far die.
+  task automatic core_reset_step();
+    logic error_in_flight;
+    logic error_first;
+    logic error_during;
+    logic [31:0] data;
+    bit in_flight_done;
+    int unsigned waited;
+    int unsigned start;
+
+    start_traffic(100);
+    cycles(300);
+
+    // Write in its data phase when the core reset asserts, off the clock edges
+    in_flight_done = 1'b0;
+    fork
+      begin
+        ahb.write32(IRQ_ENABLE, 32'h0000_00AA, error_in_flight);
+        in_flight_done = 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge clk_fab);
+    #0.37;
+    checks++;
+    if (in_flight_done)
+      fail("the write ended before the reset could meet it");
+    rst_core_n = 1'b0;
+    note("core reset asserted in mid-access and mid-traffic");
+
+    // The far die is reset with the DUT's core, because the DUT's restart at sequence 0 cannot meet a far die
+    // that keeps its own retry state
+    far_rst_n = 1'b0;
+    forget_in_flight();
+    while (!in_flight_done)
+      @(negedge clk_fab);
+    checks++;
+    if (!error_in_flight)
+      fail("a write in its data phase when the core reset asserted ended with OKAY");
+
+    // Every transfer from 8 fabric cycles after the core reset asserts ends with ERROR
+    repeat (8) @(posedge clk_fab);
+    ahb.read32(ID, data, error_during);
+    checks++;
+    if (!error_during)
+      fail("a read during the core reset ended with OKAY");
+    cycles(4);
+
+    // Release off the clock edges, then access at once
+    #0.29;
+    rst_core_n = 1'b1;
+    far_rst_n = 1'b1;
+    ahb.write32(IRQ_ENABLE, 32'h0000_0155, error_first);
+    note($sformatf("first write after the core reset ended with %s", error_first ? "ERROR" : "OKAY"));
+    read_until_okay(IRQ_ENABLE, 40, data, waited);
+    checks++;
+    if (data !== (error_first ? 32'h0 : 32'h155))
+      fail($sformatf("IRQ_ENABLE reads %08h after a first write that ended with %s", data,
+                     error_first ? "ERROR" : "OKAY"));
+
+    // Training starts again: PARAM is exchanged and both patterns run
+    start = cycle;
+    do
+      reg_read(STATUS, data);
+    while (data[3:0] < 4'd2 && cycle - start < 3000);
+    checks++;
+    if (data[3:0] < 4'd2 || data[3:0] == 4'd15)
+      fail($sformatf("training did not start again after the core reset (STATUS %08h)", data));
+    else
+      note($sformatf("training under way after the core reset, TRAIN_STATE %0d", data[3:0]));
+  endtask
+
+  // Core reset alone: the link comes up again and carries every flit offered after it
+  task automatic test_reset_core();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 4, 3, 3};
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    core_reset_step();
+    wait_link_up(20000);
+    cycles(400);
+    drain(3000);
+  endtask
+
+  task automatic test_reset_fab();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    fabric_reset_step();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets
+
+  int unsigned far_link_drops;
+
+  initial far_link_drops = 0;
+
+  always @(negedge far_link_up)
+    if (far_rst_n === 1'b1)
+      far_link_drops++;
+
+  // Poll a register until the bridge answers OKAY
+  task automatic read_until_okay(input logic [11:0] address, input int unsigned limit, output logic [31:0] data,
+                                 output int unsigned waited);
+    logic error;
+    waited = 0;
+    do begin
+      ahb.read32(address, data, error);
+      waited++;
+    end while (error && waited < limit);
+    checks++;
+    if (error)
+      fail($sformatf("AHB still answers ERROR after %0d reads", limit));
+  endtask
+
+  // Fabric reset alone in mid-access, then an access in the first fabric cycle after it: the link and
+  // traffic carry on
+  task automatic fabric_reset_step();
+    logic error_in_flight;
+    logic error_first;
+    logic [31:0] data;
+    bit in_flight_done;
+    int unsigned waited;
+    int unsigned drops_before;
+
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_LINK_UP);
+    start_traffic(100);
+    cycles(200);
+    @(negedge clk_fab);
+    checks++;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low with LINK_UP pending and enabled");
+    drops_before = far_link_drops;
+
+    // Read in flight when the reset asserts
+    in_flight_done = 1'b0;
+    fork
+      begin
+        ahb.read32(ID, data, error_in_flight);
+        in_flight_done = 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge clk_fab);
+    #0.41;
+    rst_fab_n = 1'b0;
+    note("fabric reset asserted in mid-access and mid-traffic");
+
+    // The slave's flip-flops reset synchronously, so give it 4 cycles to react
+    repeat (4) @(negedge clk_fab);
+    repeat (4) begin
+      @(negedge clk_fab);
+      checks++;
+      if (ahb_irq !== 1'b0 || ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("during the fabric reset ahb_irq %b, ahb_hreadyout %b, ahb_hresp %b", ahb_irq, ahb_hreadyout,
+                       ahb_hresp));
+    end
+    while (!in_flight_done)
+      @(negedge clk_fab);
+
+    // Release off the clock edges, then access in the first cycle after the slave's own reset ends, which is
+    // the second rising edge. A transfer before that gets OKAY without effect, as for any slave in reset.
+    #0.13;
+    rst_fab_n = 1'b1;
+    @(posedge clk_fab);
+    ahb.write32(IRQ_ENABLE, 32'h3, error_first);
+    note($sformatf("first write after the fabric reset ended with %s", error_first ? "ERROR" : "OKAY"));
+    read_until_okay(IRQ_ENABLE, 40, data, waited);
+    checks++;
+    if (data !== (error_first ? 32'h1 : 32'h3))
+      fail($sformatf("IRQ_ENABLE reads %08h after a first write that ended with %s", data,
+                     error_first ? "ERROR" : "OKAY"));
+    @(negedge clk_fab);
+    checks++;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq low after the fabric reset with LINK_UP pending and enabled");
+
+    cycles(300);
+    expect_equal(far_link_drops - drops_before, 0, "link drops during the fabric reset");
+    reg_read(IRQ_STATUS, data);
+    checks++;
+    if (data[IRQ_LINK_DOWN])
+      fail("LINK_DOWN raised by a fabric reset");
+    drain(3000);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Remap, registers and mailboxes
+
+  // Bad lane pairs {5,6}, {31,32} and {32,33} in both halves of one partition each, in both directions, found
+  // by training, then traffic over the maps
+  task automatic test_remap();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+    int bad [3][2] = '{'{5, 6}, '{31, 32}, '{32, 33}};
+    logic [15:0] half_word;
+    half_map_t expected;
+    int partition;
+
+    // Partition 1 to 3 to the DUT get {5,6}, {31,32} and {32,33}; to the far die the same pairs go to
+    // partitions 3, 1 and 2, so that no lane of the header and tag of partition 0 is touched
+    set_delays(to_far, to_dut, 1'b1);
+    for (int c = 0; c < 3; c++)
+      for (int h = 0; h < 2; h++)
+        for (int k = 0; k < 2; k++) begin
+          channel.kill_lane(1, half_lane(c + 1, h, bad[c][k]), 1'b0);
+          channel.kill_lane(0, half_lane((c + 2) % 3 + 1, h, bad[c][k]), 1'b0);
+        end
+
+    reset_all();
+    wait_link_up(20000);
+    reg_expect(RX_MAP0, 32'h3FFF_3FFF, "RX_MAP0");
+    reg_expect(TX_MAP0, 32'h3FFF_3FFF, "TX_MAP0");
+    for (int c = 0; c < 3; c++) begin
+      expected = map_from_bad(bad[c][0], bad[c][1]);
+      reg_expect(RX_MAP0 + 12'(4 * (c + 1)), map_word(expected, expected), $sformatf("RX_MAP%0d", c + 1));
+      partition = (c + 2) % 3 + 1;
+      reg_expect(TX_MAP0 + 12'(4 * partition), map_word(expected, expected), $sformatf("TX_MAP%0d", partition));
+      partition_read(c + 1, RX_MAP_H0, half_word);
+      checks++;
+      if (half_word !== 16'(expected))
+        fail($sformatf("partition %0d active RX map of half 0 is %04h, expected %04h", c + 1, half_word, expected));
+      partition_read(partition, TX_MAP_H0 + 1, half_word);
+      checks++;
+      if (half_word !== 16'(expected))
+        fail($sformatf("partition %0d active TX map of half 1 is %04h, expected %04h", partition, half_word,
+                       expected));
+    end
+
+    // Part load, so that idle flits fall between data flits
+    start_traffic(70);
+    cycles(600);
+    drain(3000);
+    expect_counter(CNT_CRC_ERR, 0, "DUT CRC errors");
+    expect_equal(far_crc_errors, 0, "far die CRC errors");
+  endtask
+
+  // Register access and both mailboxes
+  task automatic test_registers();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+    logic [31:0] data;
+    logic [15:0] half_word;
+    logic error;
+    logic [3:0] status;
+    logic [31:0] words [4] = '{32'h1234_5678, 32'h9ABC_DEF0, 32'h0F1E_2D3C, 32'hA5A5_5A5A};
+    logic [15:0] lane_on [5] = '{16'hFFFF, 16'hFFFF, 16'hFFF0, 16'hFFFF, 16'h000F};
+    int unsigned start;
+
+    set_delays(to_far, to_dut, 1'b0);
+    reset_all();
+
+    // Reset values, read before training writes the maps
+    reg_expect(ID, 32'hD2D0_0001, "ID");
+    reg_expect(CTRL, 32'h0000_0001, "CTRL");
+    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    reg_expect(ERR_THRESH, 32'h0, "ERR_THRESH");
+    reg_expect(RETRY_TIMERS, 32'h0200_0400, "RETRY_TIMERS");
+    reg_expect(RETRY_LIMITS, 32'h0000_8008, "RETRY_LIMITS");
+    reg_expect(MB_TX_CTRL, 32'h0, "MB_TX_CTRL");
+    reg_expect(MB_RX_STATUS, 32'h0, "MB_RX_STATUS");
+    for (int p = 0; p < MODULES; p++) begin
+      reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d", p));
+      reg_expect(TX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("TX_MAP%0d", p));
+    end
+
+    // Read and write, read-only, unlisted, wrong size and misaligned
+    reg_write(ERR_THRESH, 32'h0000_005A);
+    reg_expect(ERR_THRESH, 32'h0000_005A, "ERR_THRESH after a write");
+    reg_write(ERR_THRESH, 32'h0);
+    reg_write(ID, 32'h0);
+    reg_expect(ID, 32'hD2D0_0001, "ID after a write");
+    reg_write(12'h3F0, 32'hFFFF_FFFF);
+    reg_expect(12'h3F0, 32'h0, "unlisted address");
+    ahb.transfer(1'b0, ID, '0, 3'd1, data, error);
+    checks++;
+    if (!error)
+      fail("a 16-bit read ended with OKAY");
+    ahb.transfer(1'b1, ERR_THRESH + 12'd2, 32'h0000_0033, 3'd2, data, error);
+    checks++;
+    if (!error)
+      fail("a misaligned write ended with OKAY");
+    reg_expect(ERR_THRESH, 32'h0, "ERR_THRESH after a misaligned write");
+
+    wait_link_up(20000);
+    wait_status_bit(STATUS_LINK_UP, 1'b1, 2000, "LINK_UP");
+    for (int k = 0; k < 5; k++) begin
+      partition_read(0, RX_LANE_ON + k, half_word);
+      checks++;
+      if (half_word !== lane_on[k])
+        fail($sformatf("partition 0 RX_LANE_ON%0d is %04h, expected %04h", k, half_word, lane_on[k]));
+    end
+
+    // TX mailbox: four words to the far end
+    channel.capture_sideband(MB_DATA);
+    channel.capture_sideband(MB_DONE);
+    channel.capture_sideband(RESPONSE | MB_DATA);
+    channel.capture_sideband(RESPONSE | MB_DONE);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_MB_TX_DONE);
+    for (int k = 0; k < 4; k++)
+      reg_write(TX_MAILBOX + 12'(4 * k), words[k]);
+    for (int k = 0; k < 4; k++)
+      reg_expect(TX_MAILBOX + 12'(4 * k), words[k], $sformatf("TX mailbox word %0d", k));
+    reg_write(MB_TX_CTRL, 32'h0000_0103);
+
+    // A write while the message is on its way is ignored
+    reg_write(TX_MAILBOX, 32'hDEAD_BEEF);
+    reg_expect(TX_MAILBOX, words[0], "TX mailbox word 0 written while busy");
+    start = cycle;
+    while (peer_done == 0 && cycle - start < 4000)
+      @(negedge clk_core);
+    expect_equal(peer_data, 4, "MB_DATA messages received");
+    expect_equal(peer_done, 1, "MB_DONE messages received");
+    expect_equal(peer_last, 3, "MB_DONE last index");
+    for (int k = 0; k < 4; k++) begin
+      checks++;
+      if (peer_words[k] !== words[k])
+        fail($sformatf("far end received mailbox word %0d as %08h, expected %08h", k, peer_words[k], words[k]));
+    end
+    wait_irq(IRQ_MB_TX_DONE, 2000, "MB_TX_DONE", data);
+    repeat (10) @(negedge clk_fab);
+    checks++;
+    if (ahb_irq !== 1'b0)
+      fail("ahb_irq still high after MB_TX_DONE was cleared");
+    wait_status_bit(STATUS_MB_TX_BUSY, 1'b0, 2000, "MB_TX_BUSY");
+
+    // RX mailbox: three words from the far end
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_MB_RX_FULL);
+    for (int k = 0; k < 3; k++) begin
+      peer_request(MB_DATA, {8'(k), ~words[k]}, status);
+      expect_equal(status, 0, $sformatf("answer to MB_DATA %0d", k));
+    end
+    peer_request(MB_DONE, {8'd2, 32'h0}, status);
+    expect_equal(status, 0, "answer to MB_DONE");
+    start = cycle;
+    while (ahb_irq !== 1'b1 && cycle - start < 200)
+      @(negedge clk_core);
+    checks++;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq not raised by MB_RX_FULL");
+    wait_irq(IRQ_MB_RX_FULL, 2000, "MB_RX_FULL", data);
+    reg_expect(MB_RX_STATUS, 32'h0000_0102, "MB_RX_STATUS when full");
+    for (int k = 0; k < 3; k++)
+      reg_expect(RX_MAILBOX + 12'(4 * k), ~words[k], $sformatf("RX mailbox word %0d", k));
+
+    // While full, a new word is answered BUSY and changes nothing
+    peer_request(MB_DATA, {8'd0, 32'h0BAD_0BAD}, status);
+    expect_equal(status, 2, "answer to MB_DATA while full");
+    reg_expect(RX_MAILBOX, ~words[0], "RX mailbox word 0 after a BUSY answer");
+    reg_write(RX_MAILBOX, 32'h0);
+    reg_expect(RX_MAILBOX, ~words[0], "RX mailbox word 0 after an AHB write");
+    reg_write(MB_RX_STATUS, 32'h0000_0100);
+    wait_status_bit(STATUS_MB_RX_FULL, 1'b0, 2000, "MB_RX_FULL");
+    peer_request(MB_DATA, {8'd0, 32'h600D_600D}, status);
+    expect_equal(status, 0, "answer to MB_DATA after the release");
+    reg_expect(RX_MAILBOX, 32'h600D_600D, "RX mailbox word 0 after the release");
+
+    // A clean sideband counts no error
+    expect_counter(CNT_SB_CRC, 0, "CNT_SB_CRC");
+    expect_counter(CNT_SB_UNEXP, 0, "CNT_SB_UNEXP");
+  endtask
+
+endmodule
