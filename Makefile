@@ -1,0 +1,28 @@
+# Mataram-D2D build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+LEVELS := d2d_module mataram_d2d
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+include scripts/checks.mk
+
+.PHONY: help bench unit ci early lock-check signoff
+
+help:
+	@echo "make bench        top-level testbench, every run"
+	@echo "make model        protocol models (outside CI)"
+	@echo "make syn          synthesis of both levels"
+	@echo "make flow-place   both levels through detailed placement"
+	@echo "make ci           the checks that run on every landing"
+	@echo "make signoff      every level from a clean checkout to GDS and sign-off"
+
+# testbench
+bench:
+	tests/run_bench.sh
+
+# checks on every landing
+ci:
+	scripts/ci_checks.sh

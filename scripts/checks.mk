@@ -1,0 +1,42 @@
+# Scan and reset checks
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+# The router and the simulator come from the tool settings.
+ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
+-include $(CHECKS_ROOT)/tools/tools.mk
+endif
+
+# four-state simulator and its flag that turns off the cells' timing, from the tool settings
+
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+checks_env = ROUTER_EXE='$(ROUTER_EXE)' SIM_FOUR_STATE='$(SIM_FOUR_STATE)' SIM_GATE_FLAGS='$(SIM_GATE_FLAGS)' \
+	FLOW_HOME='$(or $(FLOW_HOME),/opt/orfs/flow)'
+
+.PHONY: check-scan check-scan-bad check-reset-x check-reset-x-bad
+
+# scan shift through every chain of the placed levels
+check-scan:
+	$(checks_env) SCAN_CHECK_DIR=$(CHECKS_BUILD)/scan $(CHECKS_ROOT)/scripts/scan_shift_check.sh
+
+# The check must fail where one flop's scan input is tied, on that chain alone.
+check-scan-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(checks_env) SCAN_CHECK_DIR=$(CHECKS_BUILD)/scan_bad SCAN_BREAK=1 $(CHECKS_ROOT)/scripts/scan_shift_check.sh \
+	  > $(CHECKS_BUILD)/scan_bad.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/scan_bad.log; \
+	  test $$status -ne 0 && grep -q 'tied low' $(CHECKS_BUILD)/scan_bad.log \
+	  && grep -q 'FAIL, broken' $(CHECKS_BUILD)/scan_bad.log \
+	  && echo "check-scan-bad: the broken chains were found"
+
+# no unknown control output after reset
+check-reset-x:
+	$(checks_env) RESET_X_DIR=$(CHECKS_BUILD)/reset_x $(CHECKS_ROOT)/scripts/reset_x_check.sh
+
+# The check must fail on a copy of the RTL with a valid register left without its reset.
+check-reset-x-bad:
+	@mkdir -p $(CHECKS_BUILD)
+	$(checks_env) RESET_X_DIR=$(CHECKS_BUILD)/reset_x_bad RESET_X_BREAK=1 $(CHECKS_ROOT)/scripts/reset_x_check.sh \
+	  > $(CHECKS_BUILD)/reset_x_bad.log 2>&1; status=$$?; cat $(CHECKS_BUILD)/reset_x_bad.log; \
+	  test $$status -ne 0 && grep -q 'reset of tx_state removed' $(CHECKS_BUILD)/reset_x_bad.log \
+	  && grep -q 'control phy_sb_tx_valid unknown in [1-9]' $(CHECKS_BUILD)/reset_x_bad.log \
+	  && echo "check-reset-x-bad: the unknown valid was found"

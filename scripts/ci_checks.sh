@@ -1,0 +1,64 @@
+#!/bin/bash
+# Landing checks
+#
+# Each step runs even when an earlier one failed, unless it needs that step's
+# output. The last line counts the steps that passed and failed.
+
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=""
+mkdir -p build/ci
+
+# run_step NAME COMMAND...: run one step, log it, and count it
+run_step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "ci: $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "ci: $name: PASS ($((SECONDS - start)) s)"
+    return 0
+  fi
+  failed=$((failed + 1))
+  failures="$failures $name"
+  echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
+  tail -25 "$log" | sed 's/^/    /'
+  return 1
+}
+
+# signoff_step NAME CONFIG ARGS...: a sign-off run passes only with PARTIAL, OPEN or PASS
+signoff_step() {
+  local name=$1
+  shift
+  run_step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' signoff "$@"
+}
+
+# Check the locked limits, the design description and the testbench.
+signoff_step top-bench signoff/mataram_d2d.toml --only lock,design,bench
+signoff_step partition-bench signoff/d2d_module.toml --only lock,design,bench
+
+# Draw mutants over the whole RTL.
+signoff_step top-mutants signoff/mataram_d2d.toml --only mutants
+
+# Synthesize both levels.
+if run_step synthesis make syn; then
+  signoff_step top-early signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
+
+  # Place the partition, then the top on the partition's placed abstract.
+  if run_step partition-place make d2d_module-place; then
+    signoff_step partition-early signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
+    run_step partition-equivalence make eq-placed-d2d_module
+    if run_step top-place make mataram_d2d-place; then
+      run_step floorplan-check make check-floorplan
+    fi
+  fi
+fi
+
+echo "ci: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

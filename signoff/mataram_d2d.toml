@@ -1,0 +1,43 @@
+include = "signoff/mataram_d2d.limits.toml"
+design = "designs/mataram_d2d.json"
+
+[files]
+synth = "build/syn/mataram_d2d/synth.v"
+def = "build/flow/mataram_d2d/6_final.def"
+gds = "build/flow/mataram_d2d/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mataram_d2d.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mataram_d2d.shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "d2d_module"
+lef = "build/flow/d2d_module/d2d_module.lef"
+gds = "build/flow/d2d_module/6_final.gds"
+lib = { slow = "build/flow/d2d_module/d2d_module_SS.lib", typical = "build/flow/d2d_module/d2d_module_TT.lib", fast = "build/flow/d2d_module/d2d_module_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# drivers and loads of every port interface, as the constraints state
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
