@@ -27,12 +27,25 @@ TRAIN_STATE Phase      Work
 15          FAIL       Training stopped with a failure code
 =========== ========== =====================================================================================
 
-Every state except IDLE, UP and FAIL has a watchdog of 65,536 cycles, restarted at each change of state. When it expires the trainer restarts training. No step that works takes that long: the longest is a wait for a word W, at most 4,096 words.
+Every state except IDLE, UP and FAIL has a watchdog of 65,536 cycles, restarted at each change of state. When it expires the trainer restarts training. No step that works takes that long: the longest is a wait for a word W, at most 1,024 words.
+
+The waits are constants of ``d2d_pkg``, which a far die model should take from there:
+
+===================== ============ ============================================================
+Constant              Value        Use
+===================== ============ ============================================================
+``SETTLE_CYCLES``     512 cycles   Pattern settling before the first arm
+``READ_GO_DELAY``     269 cycles   Decision cycle to ``rx_rd_go``
+``LOCK_CYCLES``       512 cycles   ``rx_rd_go`` to the lane check
+``SPARE_LOCK_CYCLES`` 1,024 cycles RX spares enabled under traffic to their lock check
+``COMMIT_LEAD``       1,024 words  W ahead of the ``lwc`` when a commit or TX_START picks it
+``COMMIT_MARGIN``     256 words    Least distance of W ahead of the ``lwc`` for an answer in time
+===================== ============ ============================================================
 
 Alignment
 ---------
 
-The pattern is allowed to settle for 1,024 cycles after both TRAIN messages have been exchanged. The trainer then pulses ``align_arm`` and waits for the first ``mark_first`` of any partition. Because that arm may have fallen between the markers of two lanes, it waits 136 cycles, half a marker period, and arms again. The second arm is the one measured.
+The pattern is allowed to settle for 512 cycles after both TRAIN messages have been exchanged. The trainer then pulses ``align_arm`` and waits for the first ``mark_first`` of any partition. Because that arm may have fallen between the markers of two lanes, it waits 136 cycles, half a marker period, and arms again. The second arm is the one measured.
 
 Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO and is found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
 
@@ -52,36 +65,51 @@ A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the nex
 Bad lanes and maps
 ------------------
 
-The trainer waits 1,024 cycles after ``rx_rd_go`` for the checkers to lock. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at this point, spares included, so every lane is judged.
+The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at this point, spares included, so every lane is judged.
 
 The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. A half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 
-The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. With ``n`` bad lanes in the half, position ``q`` is used when ``q`` is below ``32 + n`` and is neither ``b0`` nor ``b1``. The data lanes (physical lanes other than 32 to 35) are never disabled by the trainer.
+The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. The logical lanes take the first 32 good positions, so position 32 is used when it is good and at least one bad lane lies below it, and position 33 when it is good and both bad lanes lie below it. A bad spare at 33 alone therefore selects no spare. The data lanes (physical lanes other than 32 to 35) are never disabled by the trainer.
 
 Commit at a word
 ----------------
 
-A commit changes the RX maps of this die and the TX maps of the far die at one word W. The trainer sets W to its RX ``lwc`` plus 4,096 and sends one MAP_REQ per half, in the order partition 0 half 0, partition 0 half 1, up to partition 3 half 1, each after the answer to the one before. An answer is late when it arrives with W less than 256 words ahead of the RX ``lwc``. A REFUSED or late answer ends the attempt at once, and the next attempt starts with a new W. After the fourth failed attempt the trainer restarts training.
+A commit changes the RX maps of this die and the TX maps of the far die at one word W. The trainer sets W to its RX ``lwc`` plus 1,024 and sends one MAP_REQ per half, in the order partition 0 half 0, partition 0 half 1, up to partition 3 half 1, each after the answer to the one before. An answer is late when it arrives with W less than 256 words ahead of the RX ``lwc``.
+
+An attempt ends at once on a REFUSED or late answer, and also when the RX ``lwc`` comes within 256 words of W while an answer is still missing. In the second case the trainer frees its request slot, so the missing answer later arrives unexpected. The next attempt starts at once with a new W, and its first MAP_REQ moves every armed half of the far die to that W. After the fourth failed attempt the trainer restarts training.
 
 When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. The commit is done when the RX ``lwc`` reaches W. The far die arms its TX switch before it answers, so both ends switch at word W.
 
-The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were answered DONE, those halves stay armed at the far die with the old W. The next attempt's MAP_REQs replace that W before it is reached, because every W is 4,096 words ahead when it is sent. Should a replacement still come too late, the two ends decode with different maps, every flit fails its CRC, and the retry limit retrains the link. No flit is lost, because the retry state survives the retrain.
+As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it.
 
-Under traffic the trainer first enables the spares that the new maps select in its RX partitions and sends one SPARE_ON per partition, waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. A selected spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent.
+The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were armed at the far die, those halves keep the old W until the next attempt's first MAP_REQ replaces it. That request leaves at least 256 words before the old W, which is far more than the sideband latency. Should it still come too late, for example because it is lost, the two ends decode with different maps, every flit fails its CRC, and the retry limit retrains the link. No flit is lost, because the retry state survives the retrain.
+
+Under traffic the trainer first sends one SPARE_ON per partition, so that the far die's TX spares carry the pattern, and then enables the spares that the new maps select in its RX partitions. It waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. A selected spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent.
+
+A spare is brought up as follows. The partition restarts a lane when it is enabled, and until the lane locks it reports no lane error, holds its FIFO error and error count clear, and restarts the lane after every error. The lane therefore aligns on the first marker that it really receives, even if its far end came on late. Its first marker read comes within 272 cycles, a stale alignment can cost one more marker period, and the lock takes 272 cycles, so 1,024 cycles leave about 200 cycles of margin.
+
+Retraining
+----------
+
+A retrain runs the whole sequence again from PARAM and keeps the retry state. The far die may restart its TX ``lwc`` at zero, as this die does at ``tx_go``, so nothing that rests on the old word count is kept:
+
+* Every lane is enabled again and every switch is disarmed at the start of PATTERN.
+* The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. No lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
+* The RX maps are computed afresh from the check, and the commit uses a new W.
 
 Link up
 -------
 
 The trainer lowers ``train_mode`` and raises ``link_up`` on the clock edge that ends the cycle in which ``tx_slot_word`` is high and ``tx_lwc`` equals ``tx_flit_w``. It raises ``rx_flit_on`` on the edge that ends the cycle in which ``rx_word`` is high and ``rx_lwc`` equals the W of the far die's TX_START. The top aligns its copies of the word schedules so that these edges fall on the right words at the pins and at R4.
 
-Before TX_START, the trainer writes TX_SEQ of every partition with the top's TX sequence. This repairs the partitions' counters after a fabric protocol error and changes nothing otherwise.
+Before TX_START, whose W is the TX ``lwc`` plus 1,024, the trainer writes TX_SEQ of every partition with the top's TX sequence. This repairs the partitions' counters after a fabric protocol error and changes nothing otherwise.
 
 Sideband engine
 ---------------
 
-``d2d_sideband`` holds one request slot and one response slot. The transmitter sends the response slot first, then the request slot, and moves the two words of a message in consecutive accepted cycles. Its request slot is fed by the trainer first and by the mailbox engine second. A new request takes the next tag, and the slot is freed by a matching answer or by the trainer when it restarts training. A mailbox request answered BUSY waits 1,024 cycles and is then sent as a new request, so a full mailbox at the far die never holds up the trainer.
+``d2d_sideband`` holds one request slot and one response slot. The transmitter sends the response slot first, then the request slot, and moves the two words of a message in consecutive accepted cycles. Its request slot is fed by the trainer first and by the mailbox engine second. A new request takes the next tag, and the slot is freed by a matching answer, or by the trainer when it restarts training or ends a commit attempt at the margin. A mailbox request answered BUSY waits 1,024 cycles and is then sent as a new request, so a full mailbox at the far die never holds up the trainer.
 
-The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON and MAP_REQ) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes well under the 3,840 words that the margin allows, even with one resend.
+The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON and MAP_REQ) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes a few hundred cycles, well inside the 768 words that the margin allows. A lost message costs a resend after 1,024 cycles, which no attempt can absorb, so the attempt ends at the margin and the next one starts.
 
 Bridge resets
 -------------

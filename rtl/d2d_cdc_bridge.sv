@@ -135,7 +135,8 @@ module d2d_cdc_bridge (
     end
   end
 
-  // pass the interrupt to the fabric clock
+  // Pass the interrupt to the fabric clock, held low until both halves
+  // are out of reset.
   d2d_sync u_irq_sync (
     .clk (clk_fab),
     .d   (core_irq),
@@ -143,7 +144,7 @@ module d2d_cdc_bridge (
   );
 
   always_ff @(posedge clk_fab) begin
-    if (!fab_rst_n) begin
+    if (fab_hold) begin
       fab_irq <= 1'b0;
     end else begin
       fab_irq <= irq_f;

@@ -153,6 +153,9 @@ module d2d_link_ctrl
       rx_on <= 1'b1;
       rx_slot <= RX_START;
     end else begin
+      if (align_arm) begin
+        rx_on <= 1'b0;
+      end
       rx_slot <= (rx_slot == GAP_SLOT) ? 5'd0 : rx_slot + 5'd1;
     end
   end

@@ -122,6 +122,9 @@ module d2d_mod_ctrl
   logic        rx_switch;
   logic        tx_switch;
   logic [PHYS_LANES-1:0] rx_lane_on_last;
+  logic [PHYS_LANES-1:0] lane_enabled;
+  logic [PHYS_LANES-1:0] lane_starting;
+  logic [PHYS_LANES-1:0] starting_restart;
   logic [PHYS_LANES-1:0] watched;
   logic [PHYS_LANES-1:0] marker_seen;
   logic [PHYS_LANES-1:0] marker_seen_next;
@@ -172,11 +175,13 @@ module d2d_mod_ctrl
     end
 
     // decode the per-lane clears
-    assign error_count_clear[p] = t2m_align_arm | (write & (request_addr == ADDR_RX_ERR_CNT + 8'(p)));
-    assign fifo_error_clear[p] = t2m_align_arm | (write & (request_addr == ADDR_RX_FIFO_ERR + REG) & request_wdata[p % 16]);
+    assign error_count_clear[p] = t2m_align_arm | lane_starting[p]
+                                  | (write & (request_addr == ADDR_RX_ERR_CNT + 8'(p)));
+    assign fifo_error_clear[p] = t2m_align_arm | lane_starting[p]
+                                 | (write & (request_addr == ADDR_RX_FIFO_ERR + REG) & request_wdata[p % 16]);
   end
 
-  // restart a lane when it is enabled or the schedule starts
+  // restart a lane when it is enabled, at an arm and when the schedule starts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_lane_on_last <= LANE_ON_RESET;
@@ -185,7 +190,29 @@ module d2d_mod_ctrl
     end
   end
 
-  assign rx_restart = (rx_lane_on & ~rx_lane_on_last) | {PHYS_LANES{t2m_rx_rd_go}};
+  assign lane_enabled = rx_lane_on & ~rx_lane_on_last;
+  assign rx_restart = lane_enabled | starting_restart | {PHYS_LANES{t2m_align_arm | t2m_rx_rd_go}};
+
+  // A lane enabled under traffic, a spare for a commit, may come on before
+  // the far die sends on it. Until it locks, hide its errors and restart
+  // it after each one, so that it aligns on the first marker it really
+  // receives. An arm or the schedule start ends this, so that training
+  // judges every lane.
+  always_ff @(posedge clk) begin
+    if (!rst_n || t2m_align_arm || t2m_rx_rd_go) begin
+      lane_starting <= '0;
+    end else begin
+      lane_starting <= (lane_enabled | (lane_starting & ~lane_lock)) & rx_lane_on;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      starting_restart <= '0;
+    end else begin
+      starting_restart <= lane_error & lane_starting;
+    end
+  end
 
   // The RX side takes the training flag one cycle late, which is far
   // inside the link latency, to keep the port off the marker watch.
@@ -241,7 +268,9 @@ module d2d_mod_ctrl
                          | (votes[2] & votes[3] & votes[4]);
   end
 
-  // compute the next schedule state
+  // Compute the next schedule state. An arm stops the schedule until
+  // t2m_rx_rd_go, because after a retrain the far die's TX count may
+  // have restarted, and reads on the old schedule would count errors.
   always_comb begin
     rx_run_next = rx_run;
     rx_slot_next = rx_slot;
@@ -252,6 +281,10 @@ module d2d_mod_ctrl
       rx_slot_next = '0;
       rx_lwc_next = '0;
       count_load_due_next = 1'b1;
+    end else if (t2m_align_arm) begin
+      rx_run_next = 1'b0;
+      rx_slot_next = '0;
+      count_load_due_next = 1'b0;
     end else if (rx_run) begin
       if (rx_slot == 5'(LAST_SLOT)) begin
         rx_slot_next = '0;
@@ -411,7 +444,7 @@ module d2d_mod_ctrl
     if (!rst_n) begin
       m2t_lane_err <= 1'b0;
     end else begin
-      m2t_lane_err <= |lane_error | slot_error;
+      m2t_lane_err <= |(lane_error & ~lane_starting) | slot_error;
     end
   end
 

@@ -37,8 +37,11 @@ package d2d_pkg;
   parameter logic [7:0] CRC8_POLY = 8'h07;
 
   // training and repair timing
+  parameter int SETTLE_CYCLES = 512;
   parameter int READ_GO_DELAY = 269;
-  parameter logic [15:0] COMMIT_LEAD = 16'd4096;
+  parameter int LOCK_CYCLES = 512;
+  parameter int SPARE_LOCK_CYCLES = 1024;
+  parameter logic [15:0] COMMIT_LEAD = 16'd1024;
   parameter logic [15:0] COMMIT_MARGIN = 16'd256;
   parameter logic [7:0] PROTOCOL_VERSION = 8'd1;
 

@@ -87,7 +87,10 @@ module d2d_train
   localparam logic [7:0] P_RX_ERR_CNT = 8'h40;
 
   localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
-  localparam logic [10:0] WAIT_CYCLES = 11'd1023;
+  localparam logic [10:0] SETTLE_LAST = 11'(SETTLE_CYCLES - 1);
+  localparam logic [10:0] MARKER_LAST = 11'd1023;
+  localparam logic [10:0] LOCK_LAST = 11'(LOCK_CYCLES - 1);
+  localparam logic [10:0] SPARE_LAST = 11'(SPARE_LOCK_CYCLES - 1);
   localparam logic [10:0] ARM_GAP = 11'd135;
   localparam logic [10:0] DESKEW_LAST = 11'(DESKEW_DEPTH - 1);
   localparam logic [10:0] GO_LAST = 11'(READ_GO_DELAY - 1);
@@ -139,17 +142,17 @@ module d2d_train
     R_HOLD
   } serve_t;
 
-  // find the spares that a half map selects
+  // Find the spares that some logical lane of a half uses. Position 32 is
+  // used when it is good and a bad lane lies below it, position 33 when it
+  // is good and both bad lanes lie below it.
   function automatic logic [1:0] half_spares(input logic [13:0] map);
     logic [6:0] b0;
     logic [6:0] b1;
-    logic [6:0] used;
     logic [1:0] spares;
     b0 = map[6:0];
     b1 = map[13:7];
-    used = 7'd32 + 7'(b0 != NO_LANE) + 7'(b1 != NO_LANE);
-    spares[0] = used > 7'd32 && b0 != 7'd32 && b1 != 7'd32;
-    spares[1] = used > 7'd33 && b0 != 7'd33 && b1 != 7'd33;
+    spares[0] = b0 != 7'd32 && b1 != 7'd32 && (b0 < 7'd32 || b1 < 7'd32);
+    spares[1] = b0 != 7'd33 && b1 != 7'd33 && b0 < 7'd33 && b1 < 7'd33;
     return spares;
   endfunction
 
@@ -183,6 +186,8 @@ module d2d_train
   logic        restart;
   logic        far_restart;
   logic        give_up;
+  logic        deadline;
+  logic        attempt_end;
   logic        far_param;
   logic        far_train;
   logic        far_ready;
@@ -212,6 +217,13 @@ module d2d_train
   logic [1:0]  index_mod;
   logic        index_half;
   logic [13:0] index_rx_map;
+  logic [7:0][13:0] tx_pending;
+  logic        tx_switched;
+  logic        scan_write;
+  logic        serve_write;
+  logic        publish_write;
+  logic        publishing;
+  logic [2:0]  publish_index;
 
   // main sequence requests
   logic        main_valid;
@@ -270,7 +282,6 @@ module d2d_train
       ev_commit_done <= 1'b0;
       ev_commit_abort <= 1'b0;
       sb_req_cancel <= 1'b0;
-      map_wr <= 1'b0;
       give_up <= 1'b0;
     end else begin
       link_en_q <= link_en;
@@ -282,7 +293,6 @@ module d2d_train
       ev_commit_done <= 1'b0;
       ev_commit_abort <= sw_commit && state != S_UP;
       sb_req_cancel <= 1'b0;
-      map_wr <= serve_go && serve_step == 2'd2 && sb_ind_opcode == SB_MAP_REQ;
       if (!link_en) begin
         state <= S_IDLE;
         train_mode <= 1'b0;
@@ -349,7 +359,7 @@ module d2d_train
 
           // align on the markers
           S_SETTLE: begin
-            if (timer == WAIT_CYCLES) begin
+            if (timer == SETTLE_LAST) begin
               state <= S_ARM1_WAIT;
               align_arm <= 1'b1;
               timer <= '0;
@@ -361,7 +371,7 @@ module d2d_train
             if (|mark_first) begin
               state <= S_ARM_GAP;
               timer <= '0;
-            end else if (timer == WAIT_CYCLES) begin
+            end else if (timer == MARKER_LAST) begin
               state <= S_FAIL;
               train_fail <= 1'b1;
               fail_code <= 4'd2;
@@ -386,7 +396,7 @@ module d2d_train
             end else if (|mark_first) begin
               state <= S_MEASURE;
               timer <= 11'd1;
-            end else if (timer == WAIT_CYCLES) begin
+            end else if (timer == MARKER_LAST) begin
               state <= S_FAIL;
               train_fail <= 1'b1;
               fail_code <= 4'd2;
@@ -415,7 +425,7 @@ module d2d_train
 
           // let the checkers lock, then read the lane registers
           S_LOCK_WAIT: begin
-            if (timer == WAIT_CYCLES) begin
+            if (timer == LOCK_LAST) begin
               state <= S_CHECK_READ;
               index <= '0;
             end else begin
@@ -443,7 +453,6 @@ module d2d_train
           // because both write maps into the registers through one port.
           S_MAP_SCAN: begin
             if (!serve_valid && timer == 11'd33) begin
-              map_wr <= 1'b1;
               timer <= '0;
               index <= index + 7'd1;
               if (scan_count == 2'd3) begin
@@ -461,15 +470,8 @@ module d2d_train
             end
           end
 
-          // bring up the spares of a repair under traffic
-          S_SPARE_WRITE: begin
-            if (main_go && index == 7'd3) begin
-              state <= S_SPARE_SEND;
-              index <= '0;
-            end else if (main_go) begin
-              index <= index + 7'd1;
-            end
-          end
+          // Bring up the spares of a repair under traffic. The far die's TX
+          // spares go on first, so that the RX spares find the pattern.
           S_SPARE_SEND: begin
             if (sb_req_ready) begin
               state <= S_SPARE_WAIT;
@@ -477,15 +479,23 @@ module d2d_train
           end
           S_SPARE_WAIT: begin
             if (sb_resp_valid && index == 7'd3) begin
-              state <= S_SPARE_SETTLE;
-              timer <= '0;
+              state <= S_SPARE_WRITE;
+              index <= '0;
             end else if (sb_resp_valid) begin
               state <= S_SPARE_SEND;
               index <= index + 7'd1;
             end
           end
+          S_SPARE_WRITE: begin
+            if (main_go && index == 7'd3) begin
+              state <= S_SPARE_SETTLE;
+              timer <= '0;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
           S_SPARE_SETTLE: begin
-            if (timer == WAIT_CYCLES) begin
+            if (timer == SPARE_LAST) begin
               state <= S_SPARE_READ;
             end else begin
               timer <= timer + 11'd1;
@@ -509,13 +519,9 @@ module d2d_train
           end
 
           // send one MAP_REQ per half, all with one W
-          S_MAP_SEND: begin
-            if (sb_req_ready) begin
-              state <= S_MAP_WAIT;
-            end
-          end
-          S_MAP_WAIT: begin
-            if (sb_resp_valid && (sb_resp_status != SB_DONE || late(commit_w, rx_lwc))) begin
+          S_MAP_SEND, S_MAP_WAIT: begin
+            if (attempt_end) begin
+              sb_req_cancel <= deadline;
               if (attempt == LAST_ATTEMPT) begin
                 give_up <= 1'b1;
               end else begin
@@ -523,10 +529,12 @@ module d2d_train
                 index <= '0;
                 attempt <= attempt + 2'd1;
               end
-            end else if (sb_resp_valid && index == 7'd7) begin
+            end else if (state == S_MAP_SEND && sb_req_ready) begin
+              state <= S_MAP_WAIT;
+            end else if (state == S_MAP_WAIT && sb_resp_valid && index == 7'd7) begin
               state <= S_ARM_WRITE;
               index <= '0;
-            end else if (sb_resp_valid) begin
+            end else if (state == S_MAP_WAIT && sb_resp_valid) begin
               state <= S_MAP_SEND;
               index <= index + 7'd1;
             end
@@ -610,7 +618,7 @@ module d2d_train
           // carry traffic, repair on request
           S_UP: begin
             if (sw_commit) begin
-              state <= S_SPARE_WRITE;
+              state <= S_SPARE_SEND;
               repair <= 1'b1;
               index <= '0;
             end
@@ -633,11 +641,18 @@ module d2d_train
     end
   end
 
+  // End an attempt on a refused or late answer, or when W comes within
+  // the margin with answers missing. The far die arms each half before it
+  // answers, so waiting on past that point could let it switch alone.
+  // The next attempt's first MAP_REQ moves every armed half to the new W.
+  assign deadline = (state == S_MAP_SEND || (state == S_MAP_WAIT && !sb_resp_valid)) && late(commit_w, rx_lwc);
+  assign attempt_end = deadline || (state == S_MAP_WAIT && sb_resp_valid
+                                    && (sb_resp_status != SB_DONE || late(commit_w, rx_lwc)));
+
   // pick the word W of a commit, and of the first flit
   always_ff @(posedge clk) begin
-    if ((state == S_MAP_SCAN && timer == 11'd33 && index == 7'd7) || (state == S_SPARE_CHECK && pt_rvalid)) begin
-      commit_w <= rx_lwc + COMMIT_LEAD;
-    end else if (state == S_MAP_WAIT && sb_resp_valid && (sb_resp_status != SB_DONE || late(commit_w, rx_lwc))) begin
+    if ((state == S_MAP_SCAN && timer == 11'd33 && index == 7'd7) || (state == S_SPARE_CHECK && pt_rvalid)
+        || attempt_end) begin
       commit_w <= rx_lwc + COMMIT_LEAD;
     end
   end
@@ -700,18 +715,61 @@ module d2d_train
     end
   end
 
-  // write own RX maps and the far die's TX maps to the registers
+  // Mirror the pending TX maps of the partitions, which only the far
+  // die's MAP_REQs write, so that TX_MAP can show them once they switch.
   always_ff @(posedge clk) begin
-    if (state == S_MAP_SCAN && !serve_valid) begin
+    if (!rst_n) begin
+      tx_pending <= {8{MAP_IDENTITY}};
+    end else if (serve_go && serve_step == 2'd0 && sb_ind_opcode == SB_MAP_REQ && ind_dir) begin
+      tx_pending[2*ind_mod + 3'(ind_half)] <= ind_map;
+    end
+  end
+
+  assign tx_switched = tx_armed && tx_slot_word && tx_lwc == tx_arm_w;
+
+  // copy the switched TX maps to the registers, one half a cycle
+  assign scan_write = state == S_MAP_SCAN && !serve_valid && timer == 11'd33;
+  assign serve_write = serve_go && serve_step == 2'd2 && sb_ind_opcode == SB_MAP_REQ && !ind_dir;
+  assign publish_write = publishing && !scan_write && !serve_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      publishing <= 1'b0;
+      publish_index <= '0;
+    end else if (tx_switched) begin
+      publishing <= 1'b1;
+      publish_index <= '0;
+    end else if (publish_write) begin
+      publishing <= publish_index != 3'd7;
+      publish_index <= publish_index + 3'd1;
+    end
+  end
+
+  // write own RX maps, RX maps that the far die sends and switched TX maps
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_wr <= 1'b0;
+    end else begin
+      map_wr <= scan_write || serve_write || publish_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_write) begin
       map_tx <= 1'b0;
       map_mod <= index_mod;
       map_half <= index_half;
       map_value <= {scan_b1, scan_b0};
-    end else begin
-      map_tx <= ind_dir;
+    end else if (serve_write) begin
+      map_tx <= 1'b0;
       map_mod <= ind_mod;
       map_half <= ind_half;
       map_value <= ind_map;
+    end else begin
+      map_tx <= 1'b1;
+      map_mod <= publish_index[2:1];
+      map_half <= publish_index[0];
+      map_value <= tx_pending[publish_index];
     end
   end
 
@@ -964,7 +1022,7 @@ module d2d_train
       if (rx_armed && rx_word && rx_lwc == rx_arm_w) begin
         rx_armed <= 1'b0;
       end
-      if (tx_armed && tx_slot_word && tx_lwc == tx_arm_w) begin
+      if (tx_switched) begin
         tx_armed <= 1'b0;
       end
       if (main_go && state == S_ARM_WRITE && index == 7'd9) begin

@@ -489,6 +489,8 @@ module sb_train_tb;
       check($sformatf("partition %0d TX_SEQ written", m), tx_seq_written[0][m] == 8'h2A && tx_seq_written[1][m] == 8'h2A);
     end
 
+    // The resend time is longer than the lead less the margin, so the lost
+    // answer ends the first attempt at the margin and a second one commits.
     $display("sb_train: commit a map under traffic at die 0, one MAP_REQ answer lost");
     drop_opcode[1] = 8'h86;
     register(0, 1'b1, 12'h080, {2'd0, MAP_IDENTITY, 2'd0, MAP_10}, value);
@@ -505,7 +507,7 @@ module sb_train_tb;
     check("die 1 shows the new TX map", map_of(tx_maps[1], 0, 0) == MAP_10);
     check("link stayed up", link_up[0] && link_up[1]);
     register(0, 1'b0, 12'h068, '0, value);
-    check($sformatf("die 0 resent the MAP_REQ (%0d resends)", value), value == 1);
+    check($sformatf("die 0 ended the attempt at the margin instead of resending (%0d resends)", value), value == 0);
     check("new spare enabled at both ends",
           g_die[0].u_model.regs[8'h02][0] == 16'hFFF1 && g_die[1].u_model.regs[8'h0A][0] == 16'hFFF1);
     register(0, 1'b0, 12'h008, '0, value);
@@ -525,7 +527,7 @@ module sb_train_tb;
     check("die 1 RX maps found again", active_maps[1][1][0] == MAP_5_6 && active_maps[1][2][1] == MAP_27);
     check("die 0 TX maps follow", active_maps[0][1][2] == MAP_5_6 && active_maps[0][2][3] == MAP_27);
     register(0, 1'b0, 12'h068, '0, value);
-    check($sformatf("die 0 resent after the loss (%0d resends in all)", value), value >= 2);
+    check($sformatf("die 0 resent after the loss (%0d resends in all)", value), value >= 1);
 
     if (failures == 0) begin
       $display("PASS");
