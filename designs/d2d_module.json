@@ -49,6 +49,7 @@
    "rtl/d2d_sync.sv",
    "rtl/d2d_train.sv",
    "rtl/mataram_d2d.sv",
+   "tb/macros/fakeram7_256x32.sv",
    "model/d2d_ref_pkg.sv",
    "tb/d2d_phy_channel.sv",
    "tb/d2d_ahb_master.sv",

@@ -125,7 +125,7 @@ t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the next cyc
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
-t2m_tx_crc       32    Combined TX flit CRC of the flit at T4, inserted at T5 by position 3
+t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, inserted at T5 by position 3
 t2m_tx_ack       8     ACK field for the header of the flit leaving T6
 t2m_tx_ackv      1     ACK valid field
 t2m_tx_nak       1     NAK field
@@ -146,7 +146,7 @@ Partition to top
 Port             Width Description
 ================ ===== ==============================================================
 m2t_rx_valid     1     R4: a deskewed word was read for the flit at R4
-m2t_rx_crc       32    R4: zero-initialised CRC-32 of the received slice; position 3 XORs in the received CRC field
+m2t_rx_crc       32    R4: CRC term of the received slice, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``; position 3 XORs in the received CRC field
 m2t_rx_type      2     R4: header type (used from position 0)
 m2t_rx_seq       8     R4: header sequence number
 m2t_rx_ack       8     R4: header ACK field
@@ -154,7 +154,7 @@ m2t_rx_ackv      1     R4: header ACK valid
 m2t_rx_nak       1     R4: header NAK
 m2t_rx_hdr_ok    1     R4: the header CRC-8 is good
 m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
-m2t_tx_crc       32    T3: zero-initialised CRC-32 of the slice to transmit
+m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
 m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
@@ -174,8 +174,8 @@ Cycle Work
 ===== ===================================================================================
 g     ``fab_tx_valid`` and ``fab_tx_ready``: the slice is accepted (T1 register loads)
 g+1   T2: position 0 inserts type 1 and the sequence number; ``m2t_tx_valid`` is high
-g+2   T3: the TX partial CRC is registered and leaves on ``m2t_tx_crc``
-g+3   T4: the top combines the four partials into ``t2m_tx_crc``
+g+2   T3: the shifted TX partial CRC is registered and leaves on ``m2t_tx_crc``
+g+3   T4: the top XORs the four terms and ``K`` into ``t2m_tx_crc``
 g+4   T5: position 3 inserts the CRC; the retry buffer is written at the sequence number mod 64
 g+5   T6: position 0 inserts the ACK fields from ``t2m_tx_ack``, ``t2m_tx_ackv`` and ``t2m_tx_nak``; TX remap; the output register loads
 g+6   The word is on ``phy_tx_data``
@@ -251,7 +251,7 @@ Address Name          Access Reset         Fields
 0x048   CNT_NAK_RCVD  WC     0             Valid NAKs received
 0x04C   CNT_REPLAY    WC     0             Counted replays
 0x050   CNT_RETRAIN   WC     0             Retrain requests from the retry limit
-0x054   CNT_SEQ_DROP  WC     0             Good data flits dropped for their sequence number
+0x054   CNT_SEQ_DROP  WC     0             Good data flits dropped for their sequence number: behind E, or ahead of E outside the NAK wait
 0x058   CNT_FAB_ERR   WC     0             Fabric protocol errors
 0x05C   CNT_LANE_ERR  WC     0             Cycles in which any partition reported a lane error while the link was up
 0x060   CNT_SB_CRC    WC     0             Sideband messages dropped for a bad CRC-8
@@ -261,7 +261,7 @@ Address Name          Access Reset         Fields
 0x084   RX_MAP1       RW     0x3FFF_3FFF   Partition 1, as RX_MAP0
 0x088   RX_MAP2       RW     0x3FFF_3FFF   Partition 2
 0x08C   RX_MAP3       RW     0x3FFF_3FFF   Partition 3
-0x090   TX_MAP0       RO     0x3FFF_3FFF   TX maps of partition 0 that the far die last committed, as RX_MAP0
+0x090   TX_MAP0       RO     0x3FFF_3FFF   TX maps of partition 0 in use, as RX_MAP0. They change within 8 cycles after the TX switch at W
 0x094   TX_MAP1       RO     0x3FFF_3FFF   Partition 1
 0x098   TX_MAP2       RO     0x3FFF_3FFF   Partition 2
 0x09C   TX_MAP3       RO     0x3FFF_3FFF   Partition 3
@@ -269,7 +269,7 @@ Address Name          Access Reset         Fields
 0x0A4   MB_RX_STATUS  RO/W1C 0             Bits 7:0 LAST of the message received. Bit 8 FULL, write 1 to release the RX mailbox
 ======= ============= ====== ============= ===========================================================================
 
-The trainer writes RX_MAP with the maps that it computed and TX_MAP with the maps that the far die sends. Maps use the encoding of the link protocol document. A write to RX_MAP while STATUS.COMMIT_BUSY is set, or while the link is not up, is ignored.
+The trainer writes RX_MAP with the maps that it computed. It writes TX_MAP with the maps that the far die sends when the TX switch at their W is done, so a lane that TX_MAP no longer uses carries no flit byte. Maps use the encoding of the link protocol document. A write to RX_MAP while STATUS.COMMIT_BUSY is set, or while the link is not up, is ignored.
 
 === ============= ===============================================================================
 Bit Event         Set when
@@ -284,7 +284,7 @@ Bit Event         Set when
 7   FAB_ERR       A fabric protocol error was seen
 8   RETRAIN       The retry limit asked for a retrain
 9   SB_ERR        A sideband message was dropped for its CRC or as unexpected
-10  LANE_ERR      A partition reported a lane error while the link was up
+10  LANE_ERR      A partition reported a lane error while the link was up. A spare that is being brought up reports none until it locks
 === ============= ===============================================================================
 
 Training failure codes (STATUS.FAIL_CODE):
@@ -345,7 +345,7 @@ Direction 1 names the recipient's TX side and direction 0 its RX side. The respo
 Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
 
-Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1.
+Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. The only exception is a MAP_REQ whose commit attempt ends at the margin (see Training and repair), which is dropped unanswered. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1.
 
 The responder remembers the opcode, tag and response of the last request that it carried out. A request with the same opcode and a non-zero tag gets that response again and has no second effect. A request answered BUSY is not remembered, so its resend is judged again. A resend that arrives while the first copy is still being carried out is dropped. A request with tag 0 is always carried out, which lets a die that was reset start afresh.
 
@@ -375,13 +375,13 @@ The trainer of each die runs the same sequence, so two copies of Mataram-D2D con
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN.
 #. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
-#. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 4,096. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. Otherwise it gives this W up and tries again with a new W, up to four times, then restarts training.
+#. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training.
 #. After its RX switch at W it sets its RX spare enables to the spares that its maps select, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
-#. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 4,096. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
+#. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 1,024. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
 
-A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. Before the MAP_REQs, the die enables every spare that the new maps select in its own RX partitions and sends SPARE_ON with direction 1 to the far die for each partition. After 1,024 cycles it checks RX_LOCK of those spares, and a spare that has not locked gives up the commit with COMMIT_ABORT. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and its TX_MAP registers show it.
+A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, and after the four answers it enables every spare that the new maps select in its own RX partitions. After 1,024 cycles it checks RX_LOCK of those spares, and a spare that has not locked gives up the commit with COMMIT_ABORT. Until it locks, a spare that is being enabled reports no lane error and keeps its FIFO error and error count clear. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
 
-Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
+Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2, and in step 3 the first arm stops the RX read schedule and restarts every RX lane, so the far die may restart its TX ``lwc`` at zero. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
 
 Requests can meet on the maps and the trainer as follows:
 
@@ -399,7 +399,7 @@ Each reset alone acts as follows. Either reset must be held low for at least two
 Reset               Effect
 =================== =========================================================================================================
 ``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0, so the far die retrains too
-``rst_fab_n`` only  The AHB slave and both halves of the bridge reset, and ``ahb_irq`` is low. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
+``rst_fab_n`` only  The AHB slave and both halves of the bridge reset. ``ahb_irq`` is low from at most 3 ``clk_fab`` cycles after ``rst_fab_n`` falls until both halves of the bridge are out of reset. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
 =================== =========================================================================================================
 
 The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

@@ -67,6 +67,8 @@ Each module computes the partial ``C_m``, the same CRC with initial value zero o
 
     ``CRC = K ^ M(C_0, 1536) ^ M(C_1, 1024) ^ M(C_2, 512) ^ C_3``
 
-where ``M(c, n)`` is ``c * x^n mod G`` and ``K`` is ``M(32'hFFFFFFFF, 2048)``. Position 3 XORs the received CRC field into its own RX partial, so the receiver's check is that the same sum is zero.
+where ``M(c, n)`` is ``c * x^n mod G``, the value that ``c`` takes after ``n`` zero bits, and ``K`` is ``M(32'hFFFFFFFF, 2048)``. Module position ``m`` applies its own shift ``M(C_m, 512 * (3 - m))`` before the partial leaves the partition, so the top only XORs the four terms with ``K``. Position 3 has no shift.
+
+On the receive side, position 3 also XORs the received CRC field into its term. The flit passes its check when ``K`` and the four terms XOR to zero.
 
 The header CRC-8 uses the polynomial ``8'h07`` and initial value zero, over header bits 23 down to 12.

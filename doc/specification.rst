@@ -47,22 +47,22 @@ Unit                  Function
 Pipeline
 --------
 
-Every stage is one register. Each crossing between a partition and the top is one cycle from a register at one end to a register at the other, so the combine of the partial CRCs sits inside that cycle.
+Every stage is one register. Each crossing between a partition and the top is one cycle from a register at one end to a register at the other, and the combine of the partial CRCs sits inside that cycle. The hop to the center column takes most of that cycle, so each partition shifts its own partial to its flit position before it leaves (R3 to R4 and T2 to T3), and the top only XORs the four terms with a constant and, on the receive side, tests the sum for zero.
 
 ===== ======================================================== ===== =====================================================
 Stage RX                                                       Stage TX
 ===== ======================================================== ===== =====================================================
 R1    Lane input register                                      T1    Fabric input register, accept is valid and ready
 R2    Deskew FIFO write, scheduled read                        T2    Header type and sequence inserted (position 0)
-R3    RX remap register                                        T3    TX partial CRC registered, leaves the partition
-R4    RX partial CRC and header fields leave the partition     T4    Top combines the TX CRC
+R3    RX remap register                                        T3    Shifted TX partial CRC registered, leaves the partition
+R4    Shifted RX partial CRC and header fields leave           T4    Top combines the TX CRC
 R5    Top combines and checks, registers CRC good and match    T5    CRC inserted (position 3), retry-buffer write
 R6    Delivery formed in each partition, ``fab_rx_valid``      T6    ACK insert, TX remap, output register at the pins
 ===== ======================================================== ===== =====================================================
 
 The latency limits follow from this table. The RX path is 6 cycles from the last-arriving lane's word at the pins to ``fab_rx_valid``, against a limit of 6, because the last lane's word is written in R2 and read in the next cycle. The TX path is 6 cycles from the fabric accept to the word at the pins, CRC insertion included, against a limit of 6. A replay is 3 cycles from the registered read address to the pins, against a limit of 4. The CRC partials are combined and checked in the cycle after they leave the partitions.
 
-The worst output bit of the CRC-32 of a 512-bit slice XORs 271 inputs, nine levels of two-input XOR. The tree has R3 to R4 to itself. If placed timing needs more room, the deskew read and the remap share R2, so that the tree spans R3 and R4 without changing the latency.
+The worst output bit of the CRC-32 of a 512-bit slice XORs 271 inputs, nine levels of two-input XOR. The position shift that follows it in the same stage adds an AND level and at most five XOR levels, because each shifted bit XORs at most 32 bits of the partial. If placed timing needs more room, the deskew read and the remap share R2, so that the tree spans R3 and R4 without changing the latency.
 
 Clocks
 ------

@@ -97,6 +97,8 @@ module d2d_module
   logic r3_valid;
   logic [SLICE_BITS-1:0] rx_crc_data;
   logic [31:0] rx_crc_value;
+  logic [3:0] rx_crc_position;
+  logic [3:0] tx_crc_position;
   logic [SLICE_BITS-1:0] t2_data;
   logic t2_valid;
   logic [5:0] t2_address;
@@ -160,9 +162,10 @@ module d2d_module
     .r3_valid(r3_valid)
   );
 
-  // compute the RX partial
+  // compute the shifted RX partial
   d2d_crc512 u_rx_crc (
     .data(rx_crc_data),
+    .position(rx_crc_position),
     .crc(rx_crc_value)
   );
 
@@ -173,9 +176,11 @@ module d2d_module
     .rst_core_n(rst_core_n),
     .position_0(position_0),
     .position_3(position_3),
+    .mod_pos(mod_pos),
     .r3_data(r3_data),
     .r3_valid(r3_valid),
     .crc_data(rx_crc_data),
+    .crc_position(rx_crc_position),
     .crc_value(rx_crc_value),
     .m2t_rx_valid(m2t_rx_valid),
     .m2t_rx_crc(m2t_rx_crc),
@@ -200,6 +205,7 @@ module d2d_module
     .rst_core_n(rst_core_n),
     .position_0(position_0),
     .position_3(position_3),
+    .mod_pos(mod_pos),
     .fab_tx_data(fab_tx_data),
     .fab_tx_valid(fab_tx_valid),
     .fab_tx_ready(fab_tx_ready),
@@ -210,12 +216,14 @@ module d2d_module
     .m2t_tx_valid(m2t_tx_valid),
     .t2_data(t2_data),
     .t2_valid(t2_valid),
-    .t2_address(t2_address)
+    .t2_address(t2_address),
+    .crc_position(tx_crc_position)
   );
 
-  // compute the TX partial
+  // compute the shifted TX partial
   d2d_crc512 u_tx_crc (
     .data(t2_data),
+    .position(tx_crc_position),
     .crc(tx_crc_value)
   );
 

@@ -8,9 +8,11 @@ module d2d_rx_out
   input  logic                  rst_core_n,
   input  logic                  position_0,
   input  logic                  position_3,
+  input  logic [1:0]            mod_pos,
   input  logic [SLICE_BITS-1:0] r3_data,
   input  logic                  r3_valid,
   output logic [SLICE_BITS-1:0] crc_data,
+  output logic [3:0]            crc_position,
   input  logic [31:0]           crc_value,
   output logic                  m2t_rx_valid,
   output logic [31:0]           m2t_rx_crc,
@@ -49,6 +51,16 @@ module d2d_rx_out
   logic [31:0] received_crc;
   logic deliver;
   logic delivered;
+  logic position_1;
+  logic position_2;
+
+  // register the middle positions for the CRC shift
+  always_ff @(posedge clk) begin
+    position_1 <= mod_pos == 2'd1;
+    position_2 <= mod_pos == 2'd2;
+  end
+
+  assign crc_position = {position_3, position_2, position_1, position_0};
 
   // zero the ACK fields and the CRC field for the partial
   always_comb begin
@@ -63,7 +75,7 @@ module d2d_rx_out
 
   assign received_crc = position_3 ? r3_data[SLICE_BITS-1 -: 32] : 32'h0;
 
-  // register the partial and header fields (R4)
+  // register the shifted partial and header fields (R4)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m2t_rx_valid <= 1'b0;

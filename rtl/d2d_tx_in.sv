@@ -8,6 +8,7 @@ module d2d_tx_in
   input  logic                  rst_core_n,
   input  logic                  position_0,
   input  logic                  position_3,
+  input  logic [1:0]            mod_pos,
   input  logic [SLICE_BITS-1:0] fab_tx_data,
   input  logic                  fab_tx_valid,
   output logic                  fab_tx_ready,
@@ -18,7 +19,8 @@ module d2d_tx_in
   output logic                  m2t_tx_valid,
   output logic [SLICE_BITS-1:0] t2_data,
   output logic                  t2_valid,
-  output logic [5:0]            t2_address
+  output logic [5:0]            t2_address,
+  output logic [3:0]            crc_position
 );
 
   logic ready;
@@ -27,6 +29,8 @@ module d2d_tx_in
   logic [7:0] t1_sequence;
   logic t1_valid;
   logic [SLICE_BITS-1:0] header_data;
+  logic position_1;
+  logic position_2;
 
   // register ready, forced low by the raw reset
   always_ff @(posedge clk) begin
@@ -77,6 +81,14 @@ module d2d_tx_in
       header_data[SLICE_BITS-1 -: 32] = '0;
     end
   end
+
+  // register the middle positions for the CRC shift
+  always_ff @(posedge clk) begin
+    position_1 <= mod_pos == 2'd1;
+    position_2 <= mod_pos == 2'd2;
+  end
+
+  assign crc_position = {position_3, position_2, position_1, position_0};
 
   // register the slice (T2)
   always_ff @(posedge clk) begin

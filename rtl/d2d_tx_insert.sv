@@ -26,7 +26,7 @@ module d2d_tx_insert
   logic t3_valid;
   logic t4_valid;
 
-  // register the partial and delay the data (T3, T4)
+  // register the shifted partial and delay the data (T3, T4)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t3_valid <= 1'b0;

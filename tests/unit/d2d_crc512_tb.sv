@@ -4,11 +4,15 @@ module d2d_crc512_tb;
   import d2d_pkg::*;
 
   logic [SLICE_BITS-1:0] data;
+  logic [3:0] position;
   logic [31:0] crc;
+  logic [31:0] expected;
   int failures;
+  int cases;
 
   d2d_crc512 dut (
     .data(data),
+    .position(position),
     .crc(crc)
   );
 
@@ -29,11 +33,28 @@ module d2d_crc512_tb;
     return remainder;
   endfunction
 
-  initial begin
-    failures = 0;
+  // append n zero bits, c * x^n mod G
+  function automatic logic [31:0] append_zeros(input logic [31:0] value, input int bits);
+    for (int i = 0; i < bits; i++) begin
+      value = value[31] ? ({value[30:0], 1'b0} ^ CRC32_POLY) : {value[30:0], 1'b0};
+    end
+    return value;
+  endfunction
 
-    // check single bits, then random slices
-    for (int n = 0; n < 600; n++) begin
+  initial begin
+    int m;
+    int n;
+    failures = 0;
+    cases = 0;
+
+    // check each position on single bits, then random slices
+    for (int step = 0; step < 4 * 600; step++) begin
+      m = step / 600;
+      n = step % 600;
+      if (n == 0) begin
+        position = 4'b0001 << m;
+        $display("d2d_crc512_tb: position %0d, shift %0d", m, 512 * (3 - m));
+      end
       if (n < SLICE_BITS) begin
         data = '0;
         data[n] = 1'b1;
@@ -43,12 +64,16 @@ module d2d_crc512_tb;
         end
       end
       #1;
-      if (crc !== serial_crc(data)) begin
+      expected = append_zeros(serial_crc(data), 512 * (3 - m));
+      cases++;
+      if (crc !== expected) begin
         failures++;
-        $display("mismatch at case %0d: %h against %h", n, crc, serial_crc(data));
+        if (failures <= 10) begin
+          $display("d2d_crc512_tb: position %0d case %0d: %h against %h", m, n, crc, expected);
+        end
       end
     end
-    $display("checked 600 slices, %0d mismatches", failures);
+    $display("d2d_crc512_tb: checked %0d slices, %0d mismatches", cases, failures);
 
     if (failures == 0) begin
       $display("PASS");

@@ -157,8 +157,50 @@ module d2d_module_loop_tb;
 
   initial crc_constant = crc_shift(32'hFFFF_FFFF, 2048);
 
-  assign tx_sum = crc_constant ^ crc_shift(m2t_tx_crc[0], 1536) ^ crc_shift(m2t_tx_crc[1], 1024) ^ crc_shift(m2t_tx_crc[2], 512) ^ m2t_tx_crc[3];
-  assign rx_sum = crc_constant ^ crc_shift(m2t_rx_crc[0], 1536) ^ crc_shift(m2t_rx_crc[1], 1024) ^ crc_shift(m2t_rx_crc[2], 512) ^ m2t_rx_crc[3];
+  // sum the partials, which arrive already shifted to their positions
+  assign tx_sum = crc_constant ^ m2t_tx_crc[0] ^ m2t_tx_crc[1] ^ m2t_tx_crc[2] ^ m2t_tx_crc[3];
+  assign rx_sum = crc_constant ^ m2t_rx_crc[0] ^ m2t_rx_crc[1] ^ m2t_rx_crc[2] ^ m2t_rx_crc[3];
+
+  // serial flit CRC, bytes 0 to 255, bit 7 first
+  function automatic logic [31:0] serial_flit_crc(input logic [4*SLICE_BITS-1:0] flit);
+    logic [31:0] remainder;
+    logic feedback;
+    remainder = 32'hFFFF_FFFF;
+    for (int j = 0; j < 4 * SLICE_BYTES; j++) begin
+      for (int k = 7; k >= 0; k--) begin
+        feedback = remainder[31] ^ flit[8*j+k];
+        remainder = {remainder[30:0], 1'b0};
+        if (feedback) begin
+          remainder = remainder ^ CRC32_POLY;
+        end
+      end
+    end
+    return remainder;
+  endfunction
+
+  // check the combined TX CRC against the serial CRC of the slices at T2
+  logic [4*SLICE_BITS-1:0] t2_flit;
+  logic [31:0] tx_expected;
+  logic tx_expected_valid;
+  int tx_crc_checks;
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_t2_flit
+    assign t2_flit[SLICE_BITS*m +: SLICE_BITS] = g_module[m].u_module.t2_data;
+  end
+
+  always_ff @(posedge clk) begin
+    tx_expected_valid <= g_module[0].u_module.t2_valid;
+    if (g_module[0].u_module.t2_valid) begin
+      tx_expected <= serial_flit_crc(t2_flit);
+    end
+    if (tx_expected_valid) begin
+      tx_crc_checks <= tx_crc_checks + 1;
+      if (tx_sum !== tx_expected) begin
+        failures <= failures + 1;
+        $display("cycle %0d: TX flit CRC %h, serial CRC %h", cycle, tx_sum, tx_expected);
+      end
+    end
+  end
 
   // top model: slot copy, grants, CRC combine, RX judge
   logic [4:0] slot;
@@ -383,6 +425,7 @@ module d2d_module_loop_tb;
     delivered_last = 1'b0;
     expected_seq = '0;
     crc_errors = 0;
+    tx_crc_checks = 0;
     header_errors = 0;
     lane_errors = 0;
     replay_seen = 0;
@@ -589,6 +632,10 @@ module d2d_module_loop_tb;
     tick(80);
     $display("cycle %0d: %0d flits delivered", cycle, delivered_count);
     if (delivered_count != 2 * FLITS) begin
+      failures++;
+    end
+    $display("%0d TX flit CRCs checked against the serial CRC", tx_crc_checks);
+    if (tx_crc_checks == 0) begin
       failures++;
     end
     if (crc_errors != 0 || header_errors != 0 || lane_errors != 0) begin

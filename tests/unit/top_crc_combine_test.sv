@@ -6,7 +6,7 @@ module top_crc_combine_test;
 
   localparam int FLITS = 40;
 
-  logic         clk_core = 1'b0;
+  logic         clk_core;
   logic [127:0] tx_partial;
   logic [127:0] rx_partial;
   logic [31:0]  tx_crc;
@@ -21,6 +21,7 @@ module top_crc_combine_test;
     .rx_crc_zero (rx_crc_zero)
   );
 
+  initial clk_core = 1'b0;
   always #1 clk_core = !clk_core;
 
   // step a CRC-32 over one byte, most significant bit first
@@ -53,12 +54,21 @@ module top_crc_combine_test;
     return crc;
   endfunction
 
+  // append n zero bits, c * x^n mod G
+  function automatic logic [31:0] append_zeros(logic [31:0] value, int bits);
+    for (int i = 0; i < bits; i++) begin
+      value = value[31] ? ((value << 1) ^ CRC32_POLY) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  // form the partial as a partition sends it, shifted to its position
   function automatic logic [31:0] slice_crc(logic [2047:0] flit, int position);
     logic [31:0] crc = 32'h0;
     for (int j = 0; j < 64; j++) begin
       crc = crc_byte(crc, flit[512*position + 8*j +: 8]);
     end
-    return crc;
+    return append_zeros(crc, 512 * (3 - position));
   endfunction
 
   task automatic check(string name, logic condition);
@@ -84,6 +94,9 @@ module top_crc_combine_test;
     check("serial model", check_value == 32'h0376_E6E7);
 
     for (int f = 0; f < FLITS; f++) begin
+      if (f % 10 == 0) begin
+        $display("top_crc_combine_test: flit %0d", f);
+      end
       flit = (f == 0) ? '0 : sample_flit(f);
       expected = flit_crc(flit);
 
