@@ -112,13 +112,15 @@ The static IR-drop limit is 3% of the supply per rail in all. Because the drops 
 
 SLVT cells are at most 35% of the cells of each level and of the whole block. Transitions are at most 70 ps on data nets and 40 ps on clock nets at every corner.
 
-============ ============================ ===================
-Level        Cells, planned               SRAMs
-============ ============================ ===================
-Partition    about 26,000 (about 12,000 flip-flops) 2 x 64x256
-Top, own     about 16,000                 2 x 256x32
-Block        about 120,000                10
-============ ============================ ===================
+============ ========================================= =============
+Level        Cells, planned                            SRAMs
+============ ========================================= =============
+Partition    about 26,000 (about 12,000 flip-flops)    2 x 64x256
+Top, own     about 16,000                              2 x 256x32
+Block        about 120,000                             10
+============ ========================================= =============
+
+The partition synthesizes to more than twice its planned size, because the function that it must hold is larger than the plan assumed. The two CRC-32 trees of 512 bits take about a third of its gates and the 68 deskew FIFOs about a tenth, and most flip-flops of the kit have only an inverted output, so synthesis adds an inverter behind each register that keeps its polarity. The README gives the counts of the current netlists, and the floorplan document derives the outline from them. No function is cut and no logic is added to meet a count.
 
 Verification
 ------------
