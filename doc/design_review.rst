@@ -117,8 +117,34 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The timer runs only while flits are unacknowledged.
      - Testbench idle period after traffic with no replay, and the liveness check of the message model.
      - Message model passes. Testbench open
+   * - DR-18
+     - High
+     - The outline was sized from a first netlist of 60,748 cells. The netlist with the shared pattern generators has 50,981 cells and 7,455 um2 of standard cells, which with scan and the SRAMs fill only 46.1% of the 203.04 x 122.04 um core, against the required 52%.
+     - Re-derive the outline from the netlist of the current RTL, pre-shifted partials included, at 52%.
+     - Floorplan check in CI (utilization) and the floorplan document.
+     - Open
+   * - DR-19
+     - High
+     - With the partials shifted inside the partition, R3 to R4 holds the 9-level CRC tree, an AND level and up to 5 more XOR levels, about 15 levels behind the field masks. At the review's 100 ps a level that is about 1,530 ps.
+     - Low-Vt cells on the cone. If placed timing still misses, the deskew read and the remap share R2 and the tree is split over R2 to R3 and R3 to R4, as DR-15 allows.
+     - Placed timing of R3 to R4 at SS. The synthesis estimate gives the path 4.6 ps of slack.
+     - Open
+   * - DR-20
+     - Medium
+     - If the TX tree were moved to T1 to T2 to make room for the shift, it would cover the fabric's bytes 0 to 3 and 252 to 255 instead of the header and the zeroed CRC field, and every copy of such a flit, replays included, would fail its CRC.
+     - Not taken: the TX tree stays after T2, where the header and the zeroed field are already in place, and T2 to T3 meets the clock at the estimate with the shift.
+     - The partition loop test checks each TX partial against a serial CRC of the slice at T2.
+     - Closed, the option was not taken
+   * - DR-21
+     - Low
+     - The requirements plan about 26,000 cells per partition and 120,000 in all. The netlists have about 54,000 per partition and about 228,000 in all, and the plan did not say so.
+     - The specification states the size against the plan and its causes.
+     - The specification and the README.
+     - Closed
 
-The review also corrected the plan where it placed the clock trunk on M4 (the trunk runs east and west on M6 and north and south on M7 at the top), and it noted that the kit's don't-use list bars the scan flip-flops and clock gates, which the flow therefore overrides.
+Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
+
+The first review also corrected the plan where it placed the clock trunk on M4 (the trunk runs east and west on M6 and north and south on M7 at the top), and it noted that the kit's don't-use list bars the scan flip-flops and clock gates, which the flow therefore overrides.
 
 Findings of the protocol models
 -------------------------------
