@@ -282,7 +282,7 @@ package d2d_ref_pkg;
   endfunction
 
   // Whether a half map selects spare position q (32 or 33). The 32 logical lanes take the first 32 good
-  // positions, so a bad spare at 33 alone selects neither spare.
+  // positions, so a bad spare at 33 alone selects neither spare. The trainer enables exactly these spares.
   function automatic bit map_selects(half_map_t map, int spare_position);
     int bad_below;
     if (spare_position == int'(map_b0(map)) || spare_position == int'(map_b1(map)))
@@ -295,21 +295,6 @@ package d2d_ref_pkg;
   function automatic logic [3:0] map_spares(half_map_t map_half0, half_map_t map_half1);
     return {map_selects(map_half1, 32), map_selects(map_half1, 33), map_selects(map_half0, 33),
             map_selects(map_half0, 32)};
-  endfunction
-
-  // Trainer's enable rule for spare position q of a half: q below 32 plus the bad count, and not bad. It also
-  // enables spare 32 for a bad spare 33 alone, which no logical lane then uses.
-  function automatic bit spare_enable_rule(half_map_t map, int spare_position);
-    int bad_count;
-    bad_count = int'(map_b0(map) != NO_LANE) + int'(map_b1(map) != NO_LANE);
-    return spare_position < 32 + bad_count && spare_position != int'(map_b0(map)) &&
-           spare_position != int'(map_b1(map));
-  endfunction
-
-  // Spares that the trainer enables for two half maps, bit i for physical lane 32 + i
-  function automatic logic [3:0] spare_enables(half_map_t map_half0, half_map_t map_half1);
-    return {spare_enable_rule(map_half1, 32), spare_enable_rule(map_half1, 33), spare_enable_rule(map_half0, 33),
-            spare_enable_rule(map_half0, 32)};
   endfunction
 
   // ---------------------------------------------------------------------------

@@ -57,8 +57,6 @@ module d2d_far_die
 );
 
   localparam int HISTORY = 16;
-  localparam int SETTLE_CYCLES = 1024;
-  localparam int LOCK_CYCLES = 1024;
   localparam int LOCK_WORDS = 256;
   localparam int COMMIT_ATTEMPTS = 4;
   localparam int STEP_WATCHDOG = 65536;
@@ -99,6 +97,14 @@ module d2d_far_die
 
   // ---------------------------------------------------------------------------
   // State
+
+  // Drop the flit handshakes as soon as the reset asserts, because the testbench resets this die between clock
+  // edges and counts the flits in flight at that moment.
+  logic source_ready;
+  logic sink_valid;
+
+  assign src_ready = source_ready && rst_n;
+  assign snk_valid = sink_valid && rst_n;
 
   // lane maps, per module and half
   half_map_t tx_map [MODULES][2];
@@ -246,6 +252,8 @@ module d2d_far_die
   int unsigned count_sb_unexpected;
   int unsigned count_trainings;
   int unsigned count_commits;
+  int unsigned count_commit_deadlines;
+  int unsigned count_map_resends;
 
   // ---------------------------------------------------------------------------
   // Lane layer
@@ -566,7 +574,7 @@ module d2d_far_die
     distance = header.seq - rx_expected;
     if (distance == 8'd0) begin
       snk_flit <= flit_deliver_view(flit);
-      snk_valid <= 1'b1;
+      sink_valid <= 1'b1;
       rx_expected++;
       count_flits_rcvd++;
       nak_wait = 1'b0;
@@ -659,6 +667,8 @@ module d2d_far_die
     if (request_timer >= SB_RESEND_CYCLES) begin
       request_send_due = 1'b1;
       request_timer = 0;
+      if (request.message[63:56] == SB_MAP_REQ)
+        count_map_resends++;
       $display("far die: resend %s tag %0d", sb_name(request.message[63:56]), request.message[55:52]);
     end
   endtask
@@ -920,6 +930,7 @@ module d2d_far_die
   task automatic start_pattern();
     for (int l = 0; l < LINK_LANES; l++)
       tx_lane_on[l] = 1'b1;
+    disarm_switches();
     tx_running = 1'b1;
     tx_training = 1'b1;
     tx_gap_next = 1'b0;
@@ -962,7 +973,7 @@ module d2d_far_die
 
   // Spares of a partition that the RX maps select
   function automatic logic [3:0] selected_spares(half_map_t maps [MODULES][2], int partition);
-    return spare_enables(maps[partition][0], maps[partition][1]);
+    return map_spares(maps[partition][0], maps[partition][1]);
   endfunction
 
   task automatic send_map_request();
@@ -986,18 +997,46 @@ module d2d_far_die
     send_map_request();
   endtask
 
-  // Judge one MAP_REQ answer of the commit
-  task automatic commit_answer(logic [63:0] message);
+  // Check whether W is within the margin of the RX word count, or passed
+  function automatic bit commit_w_near();
     int ahead;
     ahead = words_ahead(commit_w, rx_lwc);
-    if (message[51:48] != SB_DONE || ahead < int'(COMMIT_MARGIN) || ahead > 32767) begin
-      commit_attempt++;
-      $display("far die: commit attempt %0d at W %0d failed, status %0d, %0d words ahead", commit_attempt,
-               commit_w, message[51:48], ahead);
-      if (commit_attempt >= COMMIT_ATTEMPTS)
-        commit_state = COMMIT_FAILED;
-      else
-        commit_new_attempt();
+    return ahead < int'(COMMIT_MARGIN) || ahead > 32767;
+  endfunction
+
+  // End an attempt, then start the next one at once or give up after the last
+  task automatic commit_attempt_failed(string reason);
+    commit_attempt++;
+    $display("far die: commit attempt %0d at W %0d failed, %s, %0d words ahead", commit_attempt, commit_w, reason,
+             words_ahead(commit_w, rx_lwc));
+    if (commit_attempt >= COMMIT_ATTEMPTS)
+      commit_state = COMMIT_FAILED;
+    else
+      commit_new_attempt();
+  endtask
+
+  // Drop the unanswered MAP_REQ, from the slot or the queue, so that it is never resent
+  task automatic free_map_request();
+    request_t kept [$];
+    foreach (trainer_requests[k])
+      if (trainer_requests[k].message[63:56] != SB_MAP_REQ)
+        kept.push_back(trainer_requests[k]);
+    trainer_requests = kept;
+    if (request_in_flight && request.from_trainer && request.message[63:56] == SB_MAP_REQ) begin
+      request_in_flight = 1'b0;
+      request_send_due = 1'b0;
+      request_sent_once = 1'b0;
+    end
+  endtask
+
+  // Judge one MAP_REQ answer of the commit
+  task automatic commit_answer(logic [63:0] message);
+    if (message[51:48] != SB_DONE) begin
+      commit_attempt_failed($sformatf("status %0d", message[51:48]));
+      return;
+    end
+    if (commit_w_near()) begin
+      commit_attempt_failed("answer late");
       return;
     end
     commit_half++;
@@ -1016,6 +1055,10 @@ module d2d_far_die
         trainer_answer[63:56] == (SB_RESPONSE | SB_MAP_REQ)) begin
       trainer_answer_valid = 1'b0;
       commit_answer(trainer_answer);
+    end else if (commit_state == COMMIT_REQUESTS && commit_w_near()) begin
+      count_commit_deadlines++;
+      free_map_request();
+      commit_attempt_failed("answer missing at the margin");
     end else if (commit_state == COMMIT_SWITCH && !rx_switch_armed) begin
       commit_state = COMMIT_DONE;
       count_commits++;
@@ -1122,7 +1165,7 @@ module d2d_far_die
         if (own_answered && far_rx_ready_seen) begin
           own_answered = 1'b0;
           for (int m = 0; m < MODULES; m++) begin
-            spares = spare_enables(tx_map[m][0], tx_map[m][1]);
+            spares = map_spares(tx_map[m][0], tx_map[m][1]);
             for (int i = 0; i < SPARE_LANES; i++)
               tx_lane_on[lane_index(m, 32 + i)] = spares[i];
           end
@@ -1195,7 +1238,7 @@ module d2d_far_die
       // wait for the spares to carry the pattern, then commit
       REPAIR_LOCK: begin
         repair_timer++;
-        if (repair_timer >= LOCK_CYCLES) begin
+        if (repair_timer >= SPARE_LOCK_CYCLES) begin
           for (int m = 0; m < MODULES; m++) begin
             for (int i = 0; i < SPARE_LANES; i++) begin
               if (selected_spares(commit_maps, m)[i] && !rx_lane_used[lane_index(m, 32 + i)] &&
@@ -1321,6 +1364,8 @@ module d2d_far_die
     count_sb_unexpected = 0;
     count_trainings = 0;
     count_commits = 0;
+    count_commit_deadlines = 0;
+    count_map_resends = 0;
   endtask
 
   initial begin
@@ -1339,9 +1384,9 @@ module d2d_far_die
     tx_valid = '0;
     sb_tx_data = '0;
     sb_tx_valid = 1'b0;
-    src_ready = 1'b0;
+    source_ready = 1'b0;
     snk_flit = '0;
-    snk_valid = 1'b0;
+    sink_valid = 1'b0;
     link_up = 1'b0;
     replays = '0;
     naks_sent = '0;
@@ -1359,7 +1404,7 @@ module d2d_far_die
     logic [271:0] valid;
     flit_t flit;
 
-    snk_valid <= 1'b0;
+    sink_valid <= 1'b0;
     cycle++;
 
     if (!rst_n) begin
@@ -1368,13 +1413,13 @@ module d2d_far_die
       tx_valid <= '0;
       sb_tx_data <= '0;
       sb_tx_valid <= 1'b0;
-      src_ready <= 1'b0;
+      source_ready <= 1'b0;
       snk_flit <= '0;
       link_up <= 1'b0;
     end else begin
 
       // take a fabric flit
-      if (src_valid && src_ready)
+      if (src_valid && source_ready)
         source_queue.push_back(src_flit);
 
       // Take the knobs' events. A rise of drop_nak_count by n drops n more NAKs, and a fall caps those still
@@ -1453,8 +1498,8 @@ module d2d_far_die
 
       // offer the fabric a slot while the window has room
       link_up <= flits_up;
-      src_ready <= flits_up && source_queue.size() < 2 &&
-                   unacked() + source_queue.size() < RETRY_WINDOW - 1;
+      source_ready <= flits_up && source_queue.size() < 2 &&
+                      unacked() + source_queue.size() < RETRY_WINDOW - 1;
     end
 
     replays <= 16'(count_replays);

@@ -96,6 +96,9 @@ module ref_far_die_loop;
   int write_pointer;
   logic [31:0] sideband_queue [2][$];
   longint unsigned sideband_due [2][$];
+  bit drop_map_req [2];
+  bit sideband_second [2];
+  bit sideband_dropping [2];
 
   always_comb
     for (int lane = 0; lane < LANES; lane++) begin
@@ -135,11 +138,22 @@ module ref_far_die_loop;
     end
     write_pointer = (write_pointer + 1) % HISTORY;
 
-    // sideband with a latency of 4
+    // Pass the sideband with a latency of 4. A message's two words come in consecutive cycles, so the first
+    // word names the opcode of a MAP_REQ to lose.
     for (int to = 0; to < 2; to++) begin
       if (sb_tx_valid[1 - to]) begin
-        sideband_queue[to].push_back(sb_tx_data[1 - to]);
-        sideband_due[to].push_back(cycle + 4);
+        if (!sideband_second[to]) begin
+          sideband_dropping[to] = drop_map_req[to] && sb_tx_data[1 - to][31:24] == SB_MAP_REQ;
+          if (sideband_dropping[to]) begin
+            drop_map_req[to] = 1'b0;
+            $display("ref_far_die_loop: MAP_REQ toward die %0d lost", to);
+          end
+        end
+        if (!sideband_dropping[to]) begin
+          sideband_queue[to].push_back(sb_tx_data[1 - to]);
+          sideband_due[to].push_back(cycle + 4);
+        end
+        sideband_second[to] = !sideband_second[to];
       end
       sb_rx_valid[to] <= 1'b0;
       if (sideband_due[to].size() != 0 && sideband_due[to][0] <= cycle) begin
@@ -252,6 +266,9 @@ module ref_far_die_loop;
       drop_map_ack[to] = 1'b0;
       bad_rx_lane[to] = '0;
       bad_rx_lane_valid[to] = 1'b0;
+      drop_map_req[to] = 1'b0;
+      sideband_second[to] = 1'b0;
+      sideband_dropping[to] = 1'b0;
       traffic_on[to] = 1'b0;
       sent[to] = 0;
       received[to] = 0;
@@ -327,6 +344,27 @@ module ref_far_die_loop;
       expect_true("full rate after the repair", received[1] - moved >= 1590);
     end
 
+    // lose die 1's first MAP_REQ of a repair, so its attempt must end at the margin
+    if (test_name == "commit_deadline") begin
+      dead[1][68 + 20] = 1'b1;
+      drop_map_req[0] = 1'b1;
+      wait_cycles(50);
+      bad_rx_lane[1] = 9'(68 + 20);
+      bad_rx_lane_valid[1] = 1'b1;
+      wait_cycles(2);
+      bad_rx_lane_valid[1] = 1'b0;
+      wait_cycles(14000);
+      expect_true("MAP_REQ lost", !drop_map_req[0]);
+      expect_true("attempt ended at the margin", die1.count_commit_deadlines == 1);
+      expect_true("no MAP_REQ resent", die1.count_map_resends == 0);
+      expect_true("die 1 committed its repair", die1.count_commits >= 2);
+      expect_true("die 0 TX map follows", die0.tx_map[1][0] == map_from_bad(20, 127) &&
+                                          die1.rx_map[1][0] == map_from_bad(20, 127));
+      moved = received[1];
+      wait_cycles(1700);
+      expect_true("full rate after the repair", received[1] - moved >= 1590);
+    end
+
     if (test_name == "repair_mirrored") begin
       dead[1][68 * 2 + 50] = 1'b1;
       dead[1][68 * 2 + 33] = 1'b1;
@@ -378,6 +416,10 @@ module ref_far_die_loop;
       withhold_ack[1] = 1'b0;
       wait_cycles(2000);
     end
+
+    if (test_name == "map_ack")
+      expect_true("lost MAP_ACK ends an attempt at the margin, not resent",
+                  die1.count_commit_deadlines >= 1 && die1.count_map_resends == 0);
 
     if (test_name == "retrain") begin
       die1.restart_training("test");

@@ -61,6 +61,28 @@ module ref_pkg_test;
     return position(logical, map_from_bad(bad0, bad1)) - logical;
   endfunction
 
+  // Spares of a map in both halves, bit i for physical lane 32 + i, as the specification words the rule. The
+  // wrong rule, for a fault injection, takes q below 32 plus the bad count, which adds spare 32 for a bad 33 alone.
+  function automatic logic [3:0] spare_rule(half_map_t map, bit wrong_rule);
+    logic [3:0] spares;
+    int bad [2];
+    int bad_count;
+    bad[0] = int'(map_b0(map));
+    bad[1] = int'(map_b1(map));
+    bad_count = int'(bad[0] != 127) + int'(bad[1] != 127);
+    for (int q = 32; q < 34; q++) begin
+      bit good;
+      int below;
+      good = q != bad[0] && q != bad[1];
+      below = int'(bad[0] < q) + int'(bad[1] < q);
+      if (wrong_rule)
+        spares[q - 32] = good && q < 32 + bad_count;
+      else
+        spares[q - 32] = good && below >= q - 31;
+    end
+    return {spares[0], spares[1], spares[1], spares[0]};
+  endfunction
+
   initial begin
     flit_t flit;
     flit_t built;
@@ -177,15 +199,23 @@ module ref_pkg_test;
           failures++;
         end
 
-        // The trainer's enable rule may only add spare 32 for a bad spare 33 alone
-        if ((spare_enables(map, map) & used) !== used ||
-            (spare_enables(map, map) !== used && map != map_from_bad(33, 127))) begin
-          $display("ref_pkg_test: enables of map %h FAILED, rule %b, lanes %b", map, spare_enables(map, map), used);
+        // Check the specification's wording: 32 when good with a bad lane below, 33 when good with both below
+        if (map_spares(map, map) !== spare_rule(map, fault == 6)) begin
+          $display("ref_pkg_test: spare rule of map %h FAILED, map_spares %b, rule %b", map, map_spares(map, map),
+                   spare_rule(map, fault == 6));
           failures++;
         end
       end
     end
     $display("ref_pkg_test: spare selection of every map checked");
+    check("spares of {5}", map_spares(map_from_bad(5, 127), MAP_IDENTITY), 4'b0001);
+    check("spares of {5,6}", map_spares(map_from_bad(5, 6), MAP_IDENTITY), 4'b0011);
+    check("spares of {31,32}", map_spares(map_from_bad(31, 32), MAP_IDENTITY), 4'b0010);
+    check("spares of {32,33}", map_spares(map_from_bad(32, 33), MAP_IDENTITY), 4'b0000);
+    check("spares of {33}", map_spares(map_from_bad(33, 127), MAP_IDENTITY), 4'b0000);
+    check("spares of {32}", map_spares(map_from_bad(32, 127), MAP_IDENTITY), 4'b0000);
+    check("spares of half 1 {33}", map_spares(MAP_IDENTITY, map_from_bad(33, 127)), 4'b0000);
+    check("spares of half 1 {0,33}", map_spares(MAP_IDENTITY, map_from_bad(0, 33)), 4'b1000);
 
     // check sideband messages
     begin

@@ -60,12 +60,12 @@ fi
 # Run the package test, then see it fail on each injected fault
 run pkg_verilator pass "$work/pkg/Vref_pkg_test"
 run pkg_poppy pass poppy sim -f "$work/pkg.f" --top ref_pkg_test
-for fault in 1 2 3 4 5; do
+for fault in 1 2 3 4 5 6; do
   run pkg_fault_$fault fail "$work/pkg/Vref_pkg_test" +fault=$fault
 done
 
 # Run the far die against itself
-for test in traffic errors lost_nak lost_naks repair repair_mirrored mailbox withhold retrain marker dead_at_training map_ack; do
+for test in traffic errors lost_nak lost_naks repair repair_mirrored commit_deadline mailbox withhold retrain marker dead_at_training map_ack; do
   run loop_$test pass "$work/loop/Vref_far_die_loop" +test=$test
 done
 run loop_poppy_errors pass poppy sim -f "$work/loop.f" --top ref_far_die_loop +test=errors
