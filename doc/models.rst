@@ -85,7 +85,7 @@ Sequence numbers          mod 4        mod 256
 Words in flight           2 each way   Set by the PHY latency and the pipelines
 Data directions           1            2
 Halves per commit         2            8
-Margin, W ahead           3, 8 words   256, 4,096 words
+Margin, W ahead           3, 8 words   256, 1,024 words
 Sideband latency          1 word       A few tens of cycles
 ========================= ============ ===================================================================
 
@@ -117,11 +117,11 @@ Findings
 Commit ends on answers only
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The training document ends an attempt only when a late or refused answer arrives. The far die arms a half before it answers, so a lost answer leaves that half armed while this die waits for its resend. If no answer comes before W, the far die switches alone at W. In the model one lost answer does it, because the resend is unbounded. In the design it needs enough lost messages in one attempt to use up the 3,840 words between the first request and the margin, at 1,024 cycles per resend, or a far die that stops answering.
+The first training sequence ended an attempt only when a late or refused answer arrived. The far die arms a half before it answers, so a lost answer leaves that half armed while this die waits for its resend. If no answer comes before W, the far die switches alone at W. In the model one lost answer does it, because the resend is unbounded. In the design, with a lead of 1,024 words and a resend every 1,024 cycles, one lost answer can be enough.
 
-The model passes when this die also gives up the attempt as soon as its RX ``lwc`` is within the margin of W with answers missing. It then frees its request slot and sends the next attempt's first MAP_REQ at once, and that request moves every armed half of the far die to the new W. The interface document already gives the far die this rule, so only the trainer changes. Note that the answer to the abandoned request then arrives unexpected and is counted in CNT_SB_UNEXP.
+The model passes when this die also gives up the attempt as soon as its RX ``lwc`` is within the margin of W with answers missing. It then frees its request slot and sends the next attempt's first MAP_REQ at once, and that request moves every armed half of the far die to the new W. The interface document already gives the far die this rule, so only the trainer changed, and the training document now states the deadline. Note that the answer to the abandoned request then arrives unexpected and is counted in CNT_SB_UNEXP.
 
-Test: the testbench far die arms every MAP_REQ, but drops its answers from the third MAP_REQ of an attempt on until the RX ``lwc`` of the block is within 256 words of W. Expect the block to send a MAP_REQ with a new W before W, no word decoded with different maps at W (no flit CRC error), and the commit done at the new W.
+Test: the testbench far die arms every MAP_REQ, but drops its answers from the third MAP_REQ of an attempt on until the RX ``lwc`` of the block is within 256 words of W. Expect the block to send a MAP_REQ with a new W before W, no word decoded with different maps at W (no flit CRC error), and the commit done at the new W. The bench's ``train_commit`` run covers the case of one dropped answer, and the far-die loop test ``commit_deadline`` covers a lost MAP_REQ. A run that drops answers from the third MAP_REQ on is not in the bench, because the far die can drop only one answer.
 
 Two lost messages at the deadline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
