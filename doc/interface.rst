@@ -95,7 +95,7 @@ Port           Width Direction Description
 ============== ===== ========= ==========================================================
 clk_core       1     in        Core clock
 rst_core_n     1     in        Raw core reset; holds ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low while asserted
-t2m_rst_n      1     in        Synchronous core reset from the top's equal-depth pipeline
+t2m_rst_n      1     in        Synchronous core reset from the top's equal-depth pipeline; the partition registers it once more, so it acts one cycle after it arrives
 scan_en        1     in        Scan shift enable
 scan_mode      1     in        Test mode
 scan_in        8     in        Scan chain inputs
@@ -120,8 +120,8 @@ Port             Width Description
 ================ ===== ==============================================================
 t2m_train        1     Training: every enabled TX lane sends the training pattern, and RX lane checkers count errors on every enabled lane
 t2m_tx_go        1     Pulse: the TX slot counter and TX link word count start at slot 0 and count 0 in the next cycle
-t2m_align_arm    1     Pulse: clear the marker records and watch for the next marker on every enabled RX lane
-t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the next cycle reads slot 0, which holds a marker word
+t2m_align_arm    1     Pulse: in the next cycle, clear the marker records and watch for the next marker on every enabled RX lane
+t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the second cycle after it reads slot 0, which holds a marker word
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
@@ -159,11 +159,13 @@ m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
 m2t_csr_rvalid   1     Read data valid
-m2t_csr_rdata    16    Read data
+m2t_csr_rdata    16    Read data, zero while ``m2t_csr_rvalid`` is low
 ================ ===== ==============================================================
 
 Partition timing
 ~~~~~~~~~~~~~~~~
+
+The partition registers ``t2m_rst_n``, ``t2m_align_arm``, ``t2m_rx_rd_go`` and the ``t2m_csr_`` request once at its edge, because they fan out to every lane. Each of them therefore acts one cycle after it arrives. ``t2m_tx_go``, ``t2m_train`` at the TX lanes and the data-path inputs (``t2m_tx_ready``, ``t2m_rp_rd``, ``t2m_rp_addr``, ``t2m_tx_crc``, the ACK fields and the ``t2m_rx_`` R5 bits) are used in the cycle in which they arrive, and the latencies below count from there.
 
 The TX slot counter and TX ``lwc`` of every partition start from the same ``t2m_tx_go`` and the top keeps a copy of both, so every partition and the top agree in every cycle on whether the next cycle at the TX pins is a word slot or the gap.
 

@@ -35,7 +35,7 @@ The waits are constants of ``d2d_pkg``, which a far die model should take from t
 Constant              Value        Use
 ===================== ============ ============================================================
 ``SETTLE_CYCLES``     512 cycles   Pattern settling before the first arm
-``READ_GO_DELAY``     269 cycles   Decision cycle to ``rx_rd_go``
+``READ_GO_DELAY``     268 cycles   Decision cycle to ``rx_rd_go``
 ``LOCK_CYCLES``       512 cycles   ``rx_rd_go`` to the lane check
 ``SPARE_LOCK_CYCLES`` 1,024 cycles RX spares enabled under traffic to their lock check
 ``COMMIT_LEAD``       1,024 words  W ahead of the ``lwc`` when a commit or TX_START picks it
@@ -49,7 +49,7 @@ The pattern is allowed to settle for 512 cycles after both TRAIN messages have b
 
 Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO and is found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
 
-``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 269 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
+``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 268 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
 
 ====================================================================== ======
 Step                                                                   Cycles
@@ -57,10 +57,10 @@ Step                                                                   Cycles
 Marker written into the FIFO to ``m2t_mark_last`` high                 1
 ``m2t_mark_last`` to the trainer's ``mark_last`` (top register)        1
 Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
-``t2m_rx_rd_go`` to the read of slot 0                                 1
+``t2m_rx_rd_go`` to the read of slot 0                                 2
 ====================================================================== ======
 
-A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes two cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 269. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
+A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
 Bad lanes and maps
 ------------------

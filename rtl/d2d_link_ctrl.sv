@@ -58,10 +58,11 @@ module d2d_link_ctrl
   localparam logic [4:0] GRANT_GAP = 5'(SLOTS - 6);
   localparam logic [4:0] HEADER_GAP = 5'd0;
 
-  // The RX copy runs 1 cycle ahead of R4 for the same reason. It is loaded
-  // 2 below slot 0 (mod 32) and reaches slot 0 one cycle before the first
-  // word read after the go reaches R4.
-  localparam logic [4:0] RX_START = 5'd30;
+  // The RX copy runs 1 cycle ahead of R4 for the same reason. A partition
+  // reads slot 0 two cycles after t2m_rx_rd_go, so the copy is loaded 3
+  // below slot 0 (mod 32) and reaches slot 0 one cycle before that word
+  // reaches R4.
+  localparam logic [4:0] RX_START = 5'd29;
 
   logic [3:0][RESET_STAGES-1:0] reset_pipe;
   logic [4:0]  tx_slot;

@@ -2,14 +2,18 @@
 
 module d2d_mod_ctrl
   import d2d_pkg::*;
-(
+#(
+  parameter int LANE_GROUPS = 8
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [1:0]              mod_pos,
   input  logic                    t2m_train,
   input  logic                    t2m_tx_go,
-  input  logic                    t2m_align_arm,
-  input  logic                    t2m_rx_rd_go,
+  input  logic                    align_arm,
+  input  logic                    rx_rd_go,
+  input  logic [LANE_GROUPS-1:0]  lane_align_arm,
+  input  logic [LANE_GROUPS-1:0]  lane_rx_rd_go,
   input  logic                    t2m_csr_valid,
   input  logic                    t2m_csr_write,
   input  logic [7:0]              t2m_csr_addr,
@@ -39,9 +43,11 @@ module d2d_mod_ctrl
   output logic [PHYS_LANES-1:0]   error_count_clear,
   output logic [PHYS_LANES-1:0]   fifo_error_clear,
   output logic                    read_enable,
-  output logic                    read_marker,
   output logic                    read_count_load,
-  output logic                    read_fixed,
+  output logic [LANE_GROUPS-1:0]  lane_read_enable,
+  output logic [LANE_GROUPS-1:0]  lane_read_marker,
+  output logic [LANE_GROUPS-1:0]  lane_read_count_load,
+  output logic [LANE_GROUPS-1:0]  lane_read_fixed,
   output logic [7:0]              fixed_byte,
   output logic [63:0]             pattern_basis,
   output logic                    word_slot,
@@ -54,10 +60,13 @@ module d2d_mod_ctrl
   output logic                    sequence_load,
   output logic [7:0]              sequence_data,
   output logic                    position_0,
+  output logic                    position_1,
+  output logic                    position_2,
   output logic                    position_3
 );
 
   localparam int MASK_REGS = (PHYS_LANES + 15) / 16;
+  localparam int GROUP_LANES = (PHYS_LANES + LANE_GROUPS - 1) / LANE_GROUPS;
   localparam int LAST_SLOT = SLOTS - 1;
   localparam logic [PHYS_LANES-1:0] LANE_ON_RESET = {{(PHYS_LANES - 36){1'b1}}, 4'b0000, 32'hFFFF_FFFF};
 
@@ -94,6 +103,7 @@ module d2d_mod_ctrl
   logic        request_valid;
   logic        request_write;
   logic [7:0]  request_addr;
+  logic [7:0]  read_addr;
   logic [15:0] request_wdata;
   logic        write;
   logic        read;
@@ -110,13 +120,17 @@ module d2d_mod_ctrl
   logic [4:0]  rx_slot_next;
   logic [15:0] rx_lwc_next;
   logic        count_load_due_next;
+  logic        read_enable_next;
+  logic        count_load_next;
   logic [7:0]  count_high;
   logic        rx_train;
   logic        read_count_word;
   logic [7:0]  count_selected;
-  logic [6:0]  request_index;
+  logic [6:0]  read_index;
   logic [15:0] rx_switch_word;
   logic [15:0] tx_switch_word;
+  logic [15:0] rx_switch_less;
+  logic [15:0] tx_switch_less;
   logic        rx_arm;
   logic        tx_arm;
   logic        rx_switch;
@@ -125,6 +139,8 @@ module d2d_mod_ctrl
   logic [PHYS_LANES-1:0] lane_enabled;
   logic [PHYS_LANES-1:0] lane_starting;
   logic [PHYS_LANES-1:0] starting_restart;
+  logic [PHYS_LANES-1:0] lane_arm;
+  logic [PHYS_LANES-1:0] lane_go;
   logic [PHYS_LANES-1:0] watched;
   logic [PHYS_LANES-1:0] marker_seen;
   logic [PHYS_LANES-1:0] marker_seen_next;
@@ -147,9 +163,12 @@ module d2d_mod_ctrl
     end
   end
 
+  // The read select takes its own copy of the address, apart from the
+  // write decodes of every lane.
   always_ff @(posedge clk) begin
     request_write <= t2m_csr_write;
     request_addr <= t2m_csr_addr;
+    read_addr <= t2m_csr_addr;
     request_wdata <= t2m_csr_wdata;
   end
 
@@ -159,6 +178,10 @@ module d2d_mod_ctrl
   // hold the lane enables
   for (genvar p = 0; p < PHYS_LANES; p++) begin : g_lane_on
     localparam logic [7:0] REG = 8'(p / 16);
+
+    // take the arm and the schedule start of the lane's group
+    assign lane_arm[p] = lane_align_arm[p / GROUP_LANES];
+    assign lane_go[p] = lane_rx_rd_go[p / GROUP_LANES];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -175,9 +198,9 @@ module d2d_mod_ctrl
     end
 
     // decode the per-lane clears
-    assign error_count_clear[p] = t2m_align_arm | lane_starting[p]
+    assign error_count_clear[p] = lane_arm[p] | lane_starting[p]
                                   | (write & (request_addr == ADDR_RX_ERR_CNT + 8'(p)));
-    assign fifo_error_clear[p] = t2m_align_arm | lane_starting[p]
+    assign fifo_error_clear[p] = lane_arm[p] | lane_starting[p]
                                  | (write & (request_addr == ADDR_RX_FIFO_ERR + REG) & request_wdata[p % 16]);
   end
 
@@ -191,7 +214,7 @@ module d2d_mod_ctrl
   end
 
   assign lane_enabled = rx_lane_on & ~rx_lane_on_last;
-  assign rx_restart = lane_enabled | starting_restart | {PHYS_LANES{t2m_align_arm | t2m_rx_rd_go}};
+  assign rx_restart = lane_enabled | starting_restart | lane_arm | lane_go;
 
   // A lane enabled under traffic, a spare for a commit, may come on before
   // the far die sends on it. Until it locks, hide its errors and restart
@@ -199,10 +222,10 @@ module d2d_mod_ctrl
   // receives. An arm or the schedule start ends this, so that training
   // judges every lane.
   always_ff @(posedge clk) begin
-    if (!rst_n || t2m_align_arm || t2m_rx_rd_go) begin
+    if (!rst_n) begin
       lane_starting <= '0;
     end else begin
-      lane_starting <= (lane_enabled | (lane_starting & ~lane_lock)) & rx_lane_on;
+      lane_starting <= (lane_enabled | (lane_starting & ~lane_lock)) & rx_lane_on & ~lane_arm & ~lane_go;
     end
   end
 
@@ -226,27 +249,31 @@ module d2d_mod_ctrl
 
   assign pattern_on = {PHYS_LANES{rx_train}} | ~rx_lane_used;
 
-  // count TX slots and words
+  // Count TX slots and words. The word slot flag is a register of its
+  // own, because it reaches every TX lane and the map switch compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_run <= 1'b0;
       tx_slot <= '0;
       tx_lwc <= '0;
+      word_slot <= 1'b0;
     end else if (t2m_tx_go) begin
       tx_run <= 1'b1;
       tx_slot <= '0;
       tx_lwc <= '0;
+      word_slot <= 1'b1;
     end else if (tx_run) begin
       tx_lwc <= tx_next;
       if (tx_slot == 5'(LAST_SLOT)) begin
         tx_slot <= '0;
+        word_slot <= 1'b1;
       end else begin
         tx_slot <= tx_slot + 1'b1;
+        word_slot <= tx_slot != 5'(LAST_SLOT - 1);
       end
     end
   end
 
-  assign word_slot = tx_run & (tx_slot != 5'(LAST_SLOT));
   assign tx_next = tx_lwc + 16'(word_slot);
 
   // schedule the RX reads
@@ -268,20 +295,20 @@ module d2d_mod_ctrl
                          | (votes[2] & votes[3] & votes[4]);
   end
 
-  // Compute the next schedule state. An arm stops the schedule until
-  // t2m_rx_rd_go, because after a retrain the far die's TX count may
-  // have restarted, and reads on the old schedule would count errors.
+  // Compute the next schedule state. An arm stops the schedule until the
+  // next start, because after a retrain the far die's TX count may have
+  // restarted, and reads on the old schedule would count errors.
   always_comb begin
     rx_run_next = rx_run;
     rx_slot_next = rx_slot;
     rx_lwc_next = rx_lwc;
     count_load_due_next = count_load_due;
-    if (t2m_rx_rd_go) begin
+    if (rx_rd_go) begin
       rx_run_next = 1'b1;
       rx_slot_next = '0;
       rx_lwc_next = '0;
       count_load_due_next = 1'b1;
-    end else if (t2m_align_arm) begin
+    end else if (align_arm) begin
       rx_run_next = 1'b0;
       rx_slot_next = '0;
       count_load_due_next = 1'b0;
@@ -300,8 +327,12 @@ module d2d_mod_ctrl
     end
   end
 
-  // The read strobes are registered here, because they fan out to
-  // every lane at the start of the deskew read path.
+  assign read_enable_next = rx_run_next & (rx_slot_next != 5'(LAST_SLOT));
+  assign count_load_next = read_enable_next & count_load_due_next & (rx_lwc_next[7:0] == 8'd1);
+
+  // The read strobes are registered here, because they start the deskew
+  // read path. Each lane group gets its own copy, so that no strobe drives
+  // all 68 lanes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_run <= 1'b0;
@@ -309,21 +340,25 @@ module d2d_mod_ctrl
       rx_lwc <= '0;
       count_load_due <= 1'b0;
       read_enable <= 1'b0;
-      read_marker <= 1'b1;
       read_count_word <= 1'b0;
       read_count_load <= 1'b0;
-      read_fixed <= 1'b1;
+      lane_read_enable <= '0;
+      lane_read_marker <= '1;
+      lane_read_count_load <= '0;
+      lane_read_fixed <= '1;
       fixed_byte <= MARKER_BYTE;
     end else begin
       rx_run <= rx_run_next;
       rx_slot <= rx_slot_next;
       rx_lwc <= rx_lwc_next;
       count_load_due <= count_load_due_next;
-      read_enable <= rx_run_next & (rx_slot_next != 5'(LAST_SLOT));
-      read_marker <= rx_lwc_next[7:0] == 8'd0;
+      read_enable <= read_enable_next;
       read_count_word <= rx_lwc_next[7:0] == 8'd1;
-      read_count_load <= rx_run_next & (rx_slot_next != 5'(LAST_SLOT)) & count_load_due_next & (rx_lwc_next[7:0] == 8'd1);
-      read_fixed <= rx_lwc_next[7:1] == 7'd0;
+      read_count_load <= count_load_next;
+      lane_read_enable <= {LANE_GROUPS{read_enable_next}};
+      lane_read_marker <= {LANE_GROUPS{rx_lwc_next[7:0] == 8'd0}};
+      lane_read_count_load <= {LANE_GROUPS{count_load_next}};
+      lane_read_fixed <= {LANE_GROUPS{rx_lwc_next[7:1] == 7'd0}};
       if (rx_lwc_next[0]) begin
         fixed_byte <= rx_lwc_next[15:8];
       end else begin
@@ -332,9 +367,10 @@ module d2d_mod_ctrl
     end
   end
 
-  // switch the maps at word W
-  assign rx_switch = rx_arm & (rx_next == rx_switch_word);
-  assign tx_switch = tx_arm & (tx_next == tx_switch_word);
+  // Switch the maps at word W. The count is compared with W and W - 1
+  // apart, to keep the increment out of the switch path.
+  assign rx_switch = rx_arm & (read_enable ? (rx_lwc == rx_switch_less) : (rx_lwc == rx_switch_word));
+  assign tx_switch = tx_arm & (word_slot ? (tx_lwc == tx_switch_less) : (tx_lwc == tx_switch_word));
   assign rx_map_load = rx_switch | (write & (request_addr == ADDR_SWITCH_CTRL) & request_wdata[2]);
   assign tx_map_load = tx_switch | (write & (request_addr == ADDR_SWITCH_CTRL) & request_wdata[3]);
   assign rx_pending_write[0] = write & (request_addr == ADDR_PENDING_MAP);
@@ -346,13 +382,17 @@ module d2d_mod_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_switch_word <= '0;
+      rx_switch_less <= '1;
       tx_switch_word <= '0;
+      tx_switch_less <= '1;
     end else if (write) begin
       if (request_addr == ADDR_RX_SWITCH_W) begin
         rx_switch_word <= request_wdata;
+        rx_switch_less <= request_wdata - 1'b1;
       end
       if (request_addr == ADDR_TX_SWITCH_W) begin
         tx_switch_word <= request_wdata;
+        tx_switch_less <= request_wdata - 1'b1;
       end
     end
   end
@@ -399,6 +439,8 @@ module d2d_mod_ctrl
   // register the position strap
   always_ff @(posedge clk) begin
     position_0 <= mod_pos == 2'd0;
+    position_1 <= mod_pos == 2'd1;
+    position_2 <= mod_pos == 2'd2;
     position_3 <= mod_pos == 2'd3;
   end
 
@@ -419,7 +461,7 @@ module d2d_mod_ctrl
       markers_complete <= 1'b0;
       m2t_mark_first <= 1'b0;
       m2t_mark_last <= 1'b0;
-    end else if (t2m_align_arm) begin
+    end else if (align_arm) begin
       watching <= 1'b1;
       marker_seen <= '0;
       markers_complete <= 1'b0;
@@ -444,7 +486,7 @@ module d2d_mod_ctrl
     if (!rst_n) begin
       m2t_lane_err <= 1'b0;
     end else begin
-      m2t_lane_err <= |(lane_error & ~lane_starting) | slot_error;
+      m2t_lane_err <= |(lane_error & ~(lane_starting | lane_enabled)) | slot_error;
     end
   end
 
@@ -453,35 +495,30 @@ module d2d_mod_ctrl
   assign tx_on_padded = (16*MASK_REGS)'(tx_lane_on);
   assign lock_padded = (16*MASK_REGS)'(lane_lock);
   assign fifo_error_padded = (16*MASK_REGS)'(fifo_error);
-  // Select the error count in the request cycle, because the full
-  // register select does not fit in the cycle after it.
-  assign request_index = 7'(t2m_csr_addr - ADDR_RX_ERR_CNT);
+  assign read_index = 7'(read_addr - ADDR_RX_ERR_CNT);
   assign error_count_padded = (8*128)'(error_count);
-
-  always_ff @(posedge clk) begin
-    count_selected <= error_count_padded[8*request_index +: 8];
-  end
+  assign count_selected = error_count_padded[8*read_index +: 8];
 
   always_comb begin
     read_value = '0;
-    if (request_addr >= ADDR_RX_ERR_CNT && request_addr < ADDR_RX_ERR_CNT + 8'(PHYS_LANES)) begin
+    if (read_addr >= ADDR_RX_ERR_CNT && read_addr < ADDR_RX_ERR_CNT + 8'(PHYS_LANES)) begin
       read_value = {8'h00, count_selected};
     end
     for (int k = 0; k < MASK_REGS; k++) begin
-      if (request_addr == ADDR_RX_LANE_ON + 8'(k)) begin
+      if (read_addr == ADDR_RX_LANE_ON + 8'(k)) begin
         read_value = rx_on_padded[16*k +: 16];
       end
-      if (request_addr == ADDR_TX_LANE_ON + 8'(k)) begin
+      if (read_addr == ADDR_TX_LANE_ON + 8'(k)) begin
         read_value = tx_on_padded[16*k +: 16];
       end
-      if (request_addr == ADDR_RX_LOCK + 8'(k)) begin
+      if (read_addr == ADDR_RX_LOCK + 8'(k)) begin
         read_value = lock_padded[16*k +: 16];
       end
-      if (request_addr == ADDR_RX_FIFO_ERR + 8'(k)) begin
+      if (read_addr == ADDR_RX_FIFO_ERR + 8'(k)) begin
         read_value = fifo_error_padded[16*k +: 16];
       end
     end
-    case (request_addr)
+    case (read_addr)
       ADDR_ACTIVE_MAP: read_value = {2'b00, rx_active_map[0]};
       ADDR_ACTIVE_MAP + 8'd1: read_value = {2'b00, rx_active_map[1]};
       ADDR_ACTIVE_MAP + 8'd2: read_value = {2'b00, tx_active_map[0]};
@@ -502,16 +539,16 @@ module d2d_mod_ctrl
     endcase
   end
 
-  // return read data two cycles after the request
+  // Return read data two cycles after the request. The data register
+  // loads zero between reads and has no hold path, so that it drives the
+  // pin alone and is placed next to it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m2t_csr_rvalid <= 1'b0;
       m2t_csr_rdata <= '0;
     end else begin
       m2t_csr_rvalid <= read;
-      if (read) begin
-        m2t_csr_rdata <= read_value;
-      end
+      m2t_csr_rdata <= read ? read_value : 16'h0000;
     end
   end
 

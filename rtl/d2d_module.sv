@@ -56,6 +56,18 @@ module d2d_module
   output logic [15:0]             m2t_csr_rdata
 );
 
+  localparam int LANE_GROUPS = 8;
+  localparam int GROUP_LANES = (PHYS_LANES + LANE_GROUPS - 1) / LANE_GROUPS;
+
+  logic [LANE_GROUPS-1:0] lane_rst_n;
+  logic [LANE_GROUPS-1:0] lane_align_arm;
+  logic [LANE_GROUPS-1:0] lane_rx_rd_go;
+  logic ctrl_rst_n;
+  logic rx_rst_n;
+  logic tx_rst_n;
+  logic tx_remap_rst_n;
+  logic align_arm;
+  logic rx_rd_go;
   logic test_enable;
   logic [PHYS_LANES-1:0] rx_lane_on;
   logic [PHYS_LANES-1:0] tx_lane_on;
@@ -71,12 +83,16 @@ module d2d_module
   logic [8*PHYS_LANES-1:0] error_count;
   logic [8*PHYS_LANES-1:0] lane_words;
   logic read_enable;
-  logic read_marker;
   logic read_count_load;
-  logic read_fixed;
+  logic [LANE_GROUPS-1:0] lane_read_enable;
+  logic [LANE_GROUPS-1:0] lane_read_marker;
+  logic [LANE_GROUPS-1:0] lane_read_count_load;
+  logic [LANE_GROUPS-1:0] lane_read_fixed;
   logic [7:0] fixed_byte;
   logic [63:0] pattern_basis;
   logic position_0;
+  logic position_1;
+  logic position_2;
   logic position_3;
   logic word_slot;
   logic [15:0] tx_lwc;
@@ -116,22 +132,40 @@ module d2d_module
   assign scan_out = '0;
   assign test_enable = scan_en | scan_mode;
 
+  // Register the top's reset and training pulses at the edge, one copy per
+  // lane group and per block, so that no register drives more than a few
+  // hundred loads. Each takes effect one cycle after it arrives.
+  always_ff @(posedge clk_core) begin
+    lane_rst_n <= {LANE_GROUPS{t2m_rst_n}};
+    ctrl_rst_n <= t2m_rst_n;
+    rx_rst_n <= t2m_rst_n;
+    tx_rst_n <= t2m_rst_n;
+    tx_remap_rst_n <= t2m_rst_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    lane_align_arm <= {LANE_GROUPS{t2m_align_arm}};
+    lane_rx_rd_go <= {LANE_GROUPS{t2m_rx_rd_go}};
+    align_arm <= t2m_align_arm;
+    rx_rd_go <= t2m_rx_rd_go;
+  end
+
   // receive the lanes
   for (genvar p = 0; p < PHYS_LANES; p++) begin : g_rx_lane
     d2d_rx_lane #(
       .LANE(p)
     ) u_lane (
       .clk(clk_core),
-      .rst_n(t2m_rst_n),
+      .rst_n(lane_rst_n[p / GROUP_LANES]),
       .test_enable(test_enable),
       .lane_on(rx_lane_on[p]),
       .rx_data(phy_rx_data[8*p +: 8]),
       .rx_valid(phy_rx_valid[p]),
       .restart(rx_restart[p]),
-      .read_enable(read_enable),
-      .read_marker(read_marker),
-      .read_count_load(read_count_load),
-      .read_fixed(read_fixed),
+      .read_enable(lane_read_enable[p / GROUP_LANES]),
+      .read_marker(lane_read_marker[p / GROUP_LANES]),
+      .read_count_load(lane_read_count_load[p / GROUP_LANES]),
+      .read_fixed(lane_read_fixed[p / GROUP_LANES]),
       .fixed_byte(fixed_byte),
       .pattern_basis(pattern_basis),
       .pattern_on(pattern_on[p]),
@@ -149,7 +183,7 @@ module d2d_module
   // remap the RX lanes
   d2d_rx_remap u_rx_remap (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(rx_rst_n),
     .lane_words(lane_words),
     .read_enable(read_enable),
     .pending_write(rx_pending_write),
@@ -172,11 +206,12 @@ module d2d_module
   // check headers and deliver
   d2d_rx_out u_rx_out (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(rx_rst_n),
     .rst_core_n(rst_core_n),
     .position_0(position_0),
+    .position_1(position_1),
+    .position_2(position_2),
     .position_3(position_3),
-    .mod_pos(mod_pos),
     .r3_data(r3_data),
     .r3_valid(r3_valid),
     .crc_data(rx_crc_data),
@@ -201,11 +236,12 @@ module d2d_module
   // take the fabric slice
   d2d_tx_in u_tx_in (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(tx_rst_n),
     .rst_core_n(rst_core_n),
     .position_0(position_0),
+    .position_1(position_1),
+    .position_2(position_2),
     .position_3(position_3),
-    .mod_pos(mod_pos),
     .fab_tx_data(fab_tx_data),
     .fab_tx_valid(fab_tx_valid),
     .fab_tx_ready(fab_tx_ready),
@@ -230,7 +266,7 @@ module d2d_module
   // insert the flit CRC
   d2d_tx_insert u_tx_insert (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(tx_rst_n),
     .position_3(position_3),
     .t2_data(t2_data),
     .t2_valid(t2_valid),
@@ -248,7 +284,7 @@ module d2d_module
   // keep the retry buffer
   d2d_retry_buf u_retry_buf (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(tx_rst_n),
     .write(retry_write),
     .write_address(retry_address),
     .write_data(retry_data),
@@ -261,7 +297,7 @@ module d2d_module
   // remap and send the TX lanes
   d2d_tx_remap u_tx_remap (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(tx_remap_rst_n),
     .rst_core_n(rst_core_n),
     .test_enable(test_enable),
     .position_0(position_0),
@@ -288,14 +324,18 @@ module d2d_module
   );
 
   // control the partition
-  d2d_mod_ctrl u_ctrl (
+  d2d_mod_ctrl #(
+    .LANE_GROUPS(LANE_GROUPS)
+  ) u_ctrl (
     .clk(clk_core),
-    .rst_n(t2m_rst_n),
+    .rst_n(ctrl_rst_n),
     .mod_pos(mod_pos),
     .t2m_train(t2m_train),
     .t2m_tx_go(t2m_tx_go),
-    .t2m_align_arm(t2m_align_arm),
-    .t2m_rx_rd_go(t2m_rx_rd_go),
+    .align_arm(align_arm),
+    .rx_rd_go(rx_rd_go),
+    .lane_align_arm(lane_align_arm),
+    .lane_rx_rd_go(lane_rx_rd_go),
     .t2m_csr_valid(t2m_csr_valid),
     .t2m_csr_write(t2m_csr_write),
     .t2m_csr_addr(t2m_csr_addr),
@@ -325,9 +365,11 @@ module d2d_module
     .error_count_clear(error_count_clear),
     .fifo_error_clear(fifo_error_clear),
     .read_enable(read_enable),
-    .read_marker(read_marker),
     .read_count_load(read_count_load),
-    .read_fixed(read_fixed),
+    .lane_read_enable(lane_read_enable),
+    .lane_read_marker(lane_read_marker),
+    .lane_read_count_load(lane_read_count_load),
+    .lane_read_fixed(lane_read_fixed),
     .fixed_byte(fixed_byte),
     .pattern_basis(pattern_basis),
     .word_slot(word_slot),
@@ -340,6 +382,8 @@ module d2d_module
     .sequence_load(sequence_load),
     .sequence_data(sequence_data),
     .position_0(position_0),
+    .position_1(position_1),
+    .position_2(position_2),
     .position_3(position_3)
   );
 

@@ -38,7 +38,7 @@ package d2d_pkg;
 
   // training and repair timing
   parameter int SETTLE_CYCLES = 512;
-  parameter int READ_GO_DELAY = 269;
+  parameter int READ_GO_DELAY = 268;
   parameter int LOCK_CYCLES = 512;
   parameter int SPARE_LOCK_CYCLES = 1024;
   parameter logic [15:0] COMMIT_LEAD = 16'd1024;

@@ -7,8 +7,9 @@ module d2d_rx_out
   input  logic                  rst_n,
   input  logic                  rst_core_n,
   input  logic                  position_0,
+  input  logic                  position_1,
+  input  logic                  position_2,
   input  logic                  position_3,
-  input  logic [1:0]            mod_pos,
   input  logic [SLICE_BITS-1:0] r3_data,
   input  logic                  r3_valid,
   output logic [SLICE_BITS-1:0] crc_data,
@@ -51,14 +52,6 @@ module d2d_rx_out
   logic [31:0] received_crc;
   logic deliver;
   logic delivered;
-  logic position_1;
-  logic position_2;
-
-  // register the middle positions for the CRC shift
-  always_ff @(posedge clk) begin
-    position_1 <= mod_pos == 2'd1;
-    position_2 <= mod_pos == 2'd2;
-  end
 
   assign crc_position = {position_3, position_2, position_1, position_0};
 

@@ -7,8 +7,9 @@ module d2d_tx_in
   input  logic                  rst_n,
   input  logic                  rst_core_n,
   input  logic                  position_0,
+  input  logic                  position_1,
+  input  logic                  position_2,
   input  logic                  position_3,
-  input  logic [1:0]            mod_pos,
   input  logic [SLICE_BITS-1:0] fab_tx_data,
   input  logic                  fab_tx_valid,
   output logic                  fab_tx_ready,
@@ -29,8 +30,6 @@ module d2d_tx_in
   logic [7:0] t1_sequence;
   logic t1_valid;
   logic [SLICE_BITS-1:0] header_data;
-  logic position_1;
-  logic position_2;
 
   // register ready, forced low by the raw reset
   always_ff @(posedge clk) begin
@@ -55,12 +54,15 @@ module d2d_tx_in
     end
   end
 
-  // register the fabric slice (T1)
+  // Register the fabric slice (T1). The accept flag to the top has a
+  // register of its own, so that it drives the pin alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t1_valid <= 1'b0;
+      m2t_tx_valid <= 1'b0;
     end else begin
       t1_valid <= accept;
+      m2t_tx_valid <= accept;
     end
   end
 
@@ -68,8 +70,6 @@ module d2d_tx_in
     t1_data <= fab_tx_data;
     t1_sequence <= next_sequence;
   end
-
-  assign m2t_tx_valid = t1_valid;
 
   // insert the header at position 0, clear the CRC field at position 3
   always_comb begin
@@ -80,12 +80,6 @@ module d2d_tx_in
     if (position_3) begin
       header_data[SLICE_BITS-1 -: 32] = '0;
     end
-  end
-
-  // register the middle positions for the CRC shift
-  always_ff @(posedge clk) begin
-    position_1 <= mod_pos == 2'd1;
-    position_2 <= mod_pos == 2'd2;
   end
 
   assign crc_position = {position_3, position_2, position_1, position_0};

@@ -510,8 +510,9 @@ module d2d_module_loop_tb;
       end
     end
 
-    // read start at the next marker of the latest lane
-    while (cycle < last_marker + 272 + 271) begin
+    // Start the reads at the next marker of the latest lane. The partition
+    // reads slot 0 two cycles after t2m_rx_rd_go.
+    while (cycle < last_marker + 272 + 270) begin
       tick(1);
     end
     t2m_rx_rd_go = 1'b1;
@@ -585,13 +586,14 @@ module d2d_module_loop_tb;
     end
     $display("cycle %0d: replay checked", cycle);
 
-    // bring up spare 32 of partition 0 under traffic
+    // Bring up spare 32 of partition 0 under traffic, its far end 100 cycles
+    // late. The lane restarts itself when it is enabled and after each error
+    // until it locks, with no arm, which would stop the read schedule. It
+    // must lock within the trainer's wait and report no error.
     csr_write_to(0, 8'h02, 16'hFFF1);
+    tick(100);
     csr_write_to(0, 8'h0A, 16'hFFF1);
-    t2m_align_arm = 1'b1;
-    tick(1);
-    t2m_align_arm = 1'b0;
-    tick(700);
+    tick(SPARE_LOCK_CYCLES - 100);
     csr_read_from(0, 8'h22, value);
     if (value != 16'hFFF1) begin
       failures++;
@@ -600,9 +602,19 @@ module d2d_module_loop_tb;
     csr_read_from(0, 8'h1E, value);
     if (value != 16'h3) begin
       failures++;
-      $display("spare 32: status %h, marker not seen", value);
+      $display("spare 32: status %h, read schedule stopped", value);
     end
-    $display("cycle %0d: spare 32 of partition 0 locked", cycle);
+    csr_read_from(0, 8'h2A, value);
+    if (value != 16'h0) begin
+      failures++;
+      $display("spare 32: FIFO errors %h", value);
+    end
+    csr_read_from(0, 8'h60, value);
+    if (value != 16'h0) begin
+      failures++;
+      $display("spare 32: %0d pattern errors", value);
+    end
+    $display("cycle %0d: spare 32 of partition 0 locked, %0d lane error cycles so far", cycle, lane_errors);
 
     // commit map {127, 5} on half 0 at a common word W
     csr_read_from(0, 8'h1D, value);
