@@ -70,9 +70,13 @@ set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
 
 # raw core reset
 set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
-# rst_core_n is asserted asynchronously and forces fab_tx_ready, fab_rx_valid and
-# phy_tx_valid low through gates. One core period bounds it, so that the outputs
-# fall within the cycle of assertion.
+set reset_outputs [get_ports {fab_tx_ready fab_rx_valid phy_tx_valid[*]}]
+# rst_core_n is asserted asynchronously and forces the handshake outputs low through
+# gates. The far end samples them on its own clock, and the reset pipeline takes
+# longer, so they must fall within two core cycles of the pin.
+set_max_delay -ignore_clock_latency 1882 -from [get_ports rst_core_n] -to $reset_outputs
+# rst_core_n also reaches the TX sequence count through the gated ready. One core
+# period bounds those paths.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_core_n]
 # The raw core reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_core_n]

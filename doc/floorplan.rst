@@ -1,29 +1,29 @@
 Mataram-D2D floorplan
 =====================
 
-Mataram-D2D is a strip of 896.832 x 148.5 um, 6.04:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` abut the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
+Mataram-D2D is a strip of 872.64 x 144.18 um, 6.05:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` abut the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
 
 ``make mataram_d2d-place`` draws the placed top in ``build/flow/mataram_d2d/3_place.png`` and its center in ``3_place_center.png``.
 
-Sizing from the first synthesis
--------------------------------
+Sizing from synthesis
+---------------------
 
-The outline is derived from the first synthesis of the partition at a utilization of 52%, counted as standard-cell plus SRAM area over the partition's core area. The first plan's partition of about 175 x 100 um assumed about 26,000 cells. Synthesis gives more than twice that, so the partition and the die grew, and the strip keeps its ratio of about 6:1.
+The outline is derived from the synthesized partition at a utilization of 52%, counted as standard-cell plus SRAM area over the partition's core area. Cell areas are those of the LEF views, which the floorplan check also uses. The first plan's partition of about 175 x 100 um assumed about 26,000 cells. Synthesis gives more than twice that, so the partition and the die grew, and the strip keeps its ratio of about 6:1. The outline is derived again whenever the partition's netlist moves the utilization by more than 2 points.
 
 ================================================== ===============
 Partition figure                                   Value
 ================================================== ===============
-Cells after synthesis                              60,748
-Flip-flops                                         14,020
-Standard-cell area after synthesis                 8,738 um2
-Scan flip-flops (SDFHx1 is 0.0729 um2 larger)      \+ 1,022 um2
-Standard-cell area with scan                       9,760 um2
+Cells after synthesis                              56,935
+Flip-flops                                         12,128
+Standard-cell area after synthesis                 8,088 um2
+Scan flip-flops (SDFHx1 is 0.0729 um2 larger)      \+ 884 um2
+Standard-cell area with scan                       8,972 um2
 Retry SRAMs, 2 x 33.25 x 46.8 um                   3,112 um2
-Partition area                                     12,872 um2
-Core area at 52%                                   24,754 um2
+Partition area                                     12,084 um2
+Core area at 52%                                   23,238 um2
 ================================================== ===============
 
-The core height was chosen first, so that the whole strip stays at about 6:1 with the corridor and the column below. A core of 452 rows (122.04 um) then needs 203.0 um of width, and 3,760 sites (203.04 um) give 24,779 um2, or 51.9%. A margin of 1.08 um on every side keeps the edge pins clear of the core's straps, so the partition is 205.2 x 124.2 um.
+The core height was chosen first, so that the whole strip stays at about 6:1 with the corridor and the column below. A core of 436 rows (117.72 um) then needs 197.4 um of width. The outline was set at 3,648 sites (196.992 um, 23,190 um2) from a netlist of 56,729 cells, and the present netlist fills it to 52.1%. The site count is a multiple of 8, so that the partition's width is a multiple of 0.432 um. A margin of 1.08 um on every side keeps the edge pins clear of the core's straps, so the partition is 199.152 x 119.88 um.
 
 Top outline
 -----------
@@ -33,18 +33,20 @@ Every horizontal size of the top is a multiple of 0.432 um, the common multiple 
 ============== ============== ========== ==================================================
 Item           x (um)         Width (um) Notes
 ============== ============== ========== ==================================================
-``u_mod0``     0              205.2      abuts the west and south edges
-channel        205.2          5.184      no rows, routing only
-``u_mod1``     210.384        205.2
-channel        415.584        5.184
-center column  420.768        55.296     the top's logic and both mailbox SRAMs
-channel        476.064        5.184
-``u_mod2``     481.248        205.2
-channel        686.448        5.184
-``u_mod3``     691.632        205.2      abuts the east edge
+``u_mod0``     0              199.152    abuts the west and south edges
+channel        199.152        5.184      no rows, routing only
+``u_mod1``     204.336        199.152
+channel        403.488        5.184
+center column  408.672        55.296     the top's logic and both mailbox SRAMs
+channel        463.968        5.184
+``u_mod2``     469.152        199.152
+channel        668.304        5.184
+``u_mod3``     673.488        199.152    abuts the east edge
 ============== ============== ========== ==================================================
 
-The partitions are 124.2 um tall and sit at y = 0. The corridor above them is 24.3 um (90 rows) over the full width, so the die is 148.5 um tall. The top's core has a 1.08 um margin, which keeps the cell rails off the die edge. The partitions lie across the south margin, so they are placed through the database rather than with ``place_macro``.
+The partitions are 119.88 um tall and sit at y = 0. The corridor above them is 24.3 um (90 rows) over the full width, so the die is 144.18 um tall. The top's core has a 1.08 um margin, which keeps the cell rails off the die edge. The partitions lie across the south margin, so they are placed through the database rather than with ``place_macro``.
+
+The top's registers that capture an ``m2t_`` pin or launch a ``t2m_`` pin are held during global placement where the corridor enters the center column, on the side of their partition, or at the middle of the column when they serve partitions on both sides.
 
 The channels are 5.184 um, within the specification's 10 um. Their rows are removed by a row halo of 2.7 um around each partition, more than half a channel, because rows that short would get no tap cell. The top's own cells therefore sit only in the center column and the corridor.
 
@@ -53,30 +55,32 @@ Each partition has 214 signals other than its lanes and slices, 191 of them ``t2
 Partition inside
 ----------------
 
-Both retry SRAMs are stacked at the east edge of the core, with their pins on the west edge facing the TX datapath. No fence is used. The lane pins below, the slice pins above and the SRAMs draw the RX registers into the west part (mean x of 40 to 61 um) and the TX registers into the middle, next to the SRAMs (mean x of 143 to 159 um).
+Both retry SRAMs are stacked at the east edge of the core, with their pins on the west edge facing the TX datapath. No fence is used. The lane pins below, the slice pins above and the SRAMs draw the RX registers into the west part (mean x of 35 to 60 um by unit) and the TX registers into the middle, next to the SRAMs (mean x of 139 to 152 um).
 
 ============================ ========================= ====================================
 SRAM                         Origin (um)               Notes
 ============================ ========================= ====================================
-``u_retry_buf.u_sram_high``  (170.856, 15.120)         R0, east edge 0.014 um inside the core
-``u_retry_buf.u_sram_low``   (170.856, 62.640)         R0, 0.72 um above the first
+``u_retry_buf.u_sram_high``  (164.808, 12.960)         R0, east edge 0.014 um inside the core
+``u_retry_buf.u_sram_low``   (164.808, 60.480)         R0, 0.72 um above the first
 ============================ ========================= ====================================
 
-The stack is centered in the core height. Each origin is a multiple of 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the SRAM pins sit on M4 tracks. A halo of 2 um around each SRAM has no rows. The fakeram pins need room for hold buffers, which the open rows west of the stack give.
+The stack is centered in the core height. Each origin's y is a multiple of 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the SRAM pins, which leave the west edge on M4, sit on M4 tracks. The x of the origins is on the site grid, as far east as the core allows. A halo of 2 um around each SRAM has no rows. The fakeram pins need room for hold buffers, which the open rows west of the stack give.
+
+Every ``m2t_`` output register, and every ``t2m_`` input register that its pin reaches through buffers alone, is held in the rows just below its pin during global placement and then freed for legalization. The wire from the partition's edge to its register is then short at both ends, and the hop to the top is the top's own.
 
 Pin plan
 --------
 
-Every signal pin is on M5, on the south or north edge, and no partition pin lies east of 168.856 um, where the SRAM column and its halo begin. Within a group, pins are spread evenly and snap to M5 tracks at two tracks apart or more.
+Every signal pin is on M5, on the south or north edge, and no partition pin lies east of 162.808 um, where the SRAM column and its halo begin. Within a group, pins are spread evenly and snap to M5 tracks at two tracks apart or more.
 
 ===== =============================================================== ==== ==================== ==========
 Edge  Partition pins                                                  Pins x (um)                Pitch (um)
 ===== =============================================================== ==== ==================== ==========
-south RX lanes 0 to 67, each lane's 8 data bits then its valid        612  2.080 to 83.968      0.134
-south TX lanes 0 to 67, in the same order                             612  85.968 to 167.856    0.134
-north ``fab_rx_data``, ``fab_rx_valid``                               513  2.080 to 68.954      0.130
-north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  70.954 to 98.851     0.130
-north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  100.851 to 167.856   0.130
+south RX lanes 0 to 67, each lane's 8 data bits then its valid        612  2.080 to 80.944      0.129
+south TX lanes 0 to 67, in the same order                             612  82.944 to 161.808    0.129
+north ``fab_rx_data``, ``fab_rx_valid``                               513  2.080 to 66.454      0.125
+north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  68.454 to 95.308     0.125
+north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  97.308 to 161.808    0.125
 ===== =============================================================== ==== ==================== ==========
 
 At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin on the north edge straight above it, at the same x and on the same layer. The 9,004 nets between them keep no port buffer, because a buffer could only sit in the corridor, far from the south edge. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets and the scan ports (165 pins) are on the north edge of the center column.
@@ -92,6 +96,8 @@ top          M2 to M7          rails on M1 and M2, straps on M7, mesh on M8 and 
 ============ ================= ============================================
 
 M8 and M9 carry power only. M7 runs north and south, so no top wire crosses a partition from east to west. The fabric pins cross the corridor on M5.
+
+Every net on a partition's ``t2m_`` or ``m2t_`` pin is held to M4 to M7 for the router, and buffers added to it later take the same range. The top's placement estimates signal wires with the M4 and M5 values (about 20 ohm/um), the slower pair of that range, where the kit's default is 32 ohm/um. The partition keeps the kit's value.
 
 Power grid
 ----------
@@ -122,6 +128,8 @@ Running the flow
 
 The layout targets are in ``flow/flow.mk`` and read the synthesized netlists and the functional constraints. The tool settings give the router's executable as ``ROUTER_EXE``. Each stage writes its database under ``build/flow/<level>/`` and runs again only when its inputs or its scripts change.
 
+Each level runs on its own run-time copy of the kit under ``build/automotive/<level>/``, which ``scripts/automotive_setup.tcl`` writes. It sets the clock and signal wire estimates of the level and mends the clock gates' falling arc, so that gated registers are timed in shift. The placement step repairs setup after the slew repair and before legalization, at the slow corner with the automotive derates, the clock uncertainty and the scan flip-flops and clock gates in place.
+
 ================================ =================================================================
 Target                           Result
 ================================ =================================================================
@@ -143,11 +151,11 @@ Floorplan check
 =================== ============================================================================
 Check               Rule
 =================== ============================================================================
-utilization         netlist cells and SRAMs over the partition core, 52% within 5 points
+utilization         synthesized cells (flip-flops at their scan twins' size) and SRAMs over the partition core, 52% within 2 points
 utilization:placed  every placed cell, taps and repair buffers included, at most 70%
 macros              R0, inside the die, no overlap, no cell within the row halos
 retry SRAMs         two, in one column, east edges within 1 um of the core edge
-outline             top aspect 5.5 to 6.5, partitions on the south edge in order, channels at most 10 um, corridor at least 20 um and within track capacity
+outline             partition width a multiple of 0.432 um and height a multiple of 0.27 um, top aspect 5.5 to 6.5, partitions on the south edge in order, channels at most 10 um, corridor at least 20 um and within track capacity
 pins                partition: lanes south in PHY order, RX west of TX, none over the SRAM column, north groups in order; top: lanes and slices over their partition pins, the rest in the center column
 layers              top signal layer M6 in the partition and M7 at the top, no signal pin or wire above it, supply pins on M5 or M6 in the partition and on M8 or M9 at the top
 scan                8 stitched chains in the partition and 4 at the top, traced from ``scan_in`` to ``scan_out``

@@ -25,14 +25,24 @@ FLOW_SDC_mataram_d2d = $(FLOW_ROOT)/constraints/mataram_d2d.func.sdc
 # list is given on the command line, where it overrides the platform's own.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7*
 
+# Each level runs on its own run-time copy of the kit, with the automotive clock and
+# signal wire estimates and the mended clock gate arcs.
+FLOW_AUTOMOTIVE = $(FLOW_ROOT)/build/automotive
+FLOW_KIT_d2d_module = $(FLOW_AUTOMOTIVE)/d2d_module/automotive.mk
+FLOW_KIT_mataram_d2d = $(FLOW_AUTOMOTIVE)/mataram_d2d/automotive.mk
+
+$(FLOW_KIT_d2d_module) $(FLOW_KIT_mataram_d2d) &: $(FLOW_ROOT)/scripts/automotive_setup.tcl
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/automotive_setup.tcl $(FLOW_AUTOMOTIVE)
+
 # hooks by stage
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 FLOW_FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl macros.tcl pins.tcl post_floorplan.tcl) \
                        $(wildcard $(FLOW_SCRIPTS)/scan_swap.tcl)
 FLOW_PDN_d2d_module = $(FLOW_SCRIPTS)/pdn_module.tcl
 FLOW_PDN_mataram_d2d = $(FLOW_SCRIPTS)/pdn_top.tcl
-FLOW_PLACE_HOOKS = $(FLOW_SCRIPTS)/post_global_place.tcl $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
-FLOW_PLACE_HOOKS_mataram_d2d = $(FLOW_SCRIPTS)/pre_global_place.tcl
+FLOW_PLACE_HOOKS = $(FLOW_SCRIPTS)/crossing_registers.tcl $(FLOW_SCRIPTS)/post_global_place.tcl \
+                   $(FLOW_SCRIPTS)/post_resize.tcl $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+FLOW_PLACE_HOOKS_mataram_d2d = $(FLOW_SCRIPTS)/pre_global_place.tcl $(FLOW_SCRIPTS)/corridor_layers.tcl
 
 # partition abstract for the top
 PARTITION_VIEWS = $(FLOW_BUILD)/d2d_module/d2d_module.lef $(FLOW_BUILD)/d2d_module/d2d_module.lib
@@ -48,7 +58,7 @@ flow_make = $(MAKE) --no-print-directory -C $(FLOW_BUILD)/$(1) -f $(FLOW_HOME)/M
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(router_exe) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 flow_router = cd $(FLOW_BUILD)/$(1) && OMP_NUM_THREADS=$(FLOW_THREADS) FLOW_ROOT=$(FLOW_ROOT) \
-	FLOW_LEVEL=$(1) $(router_exe) -threads $(FLOW_THREADS) -exit
+	FLOW_LEVEL=$(1) PLATFORM_DIR=$(FLOW_AUTOMOTIVE)/$(1)/asap7 $(router_exe) -threads $(FLOW_THREADS) -exit
 
 .PHONY: flow-place check-floorplan check-floorplan-bad $(foreach L,$(FLOW_LEVELS),$(L)-floorplan $(L)-place)
 
@@ -59,7 +69,8 @@ $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.png
 
 # read the netlist
-$(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_VIEWS_$(1))
+$(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_VIEWS_$(1)) \
+                                $(FLOW_KIT_$(1))
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	rm -f $(FLOW_BUILD)/$(1)/[1-6]_*
 	cp $(abspath $(FLOW_NETLIST_$(1))) $(FLOW_BUILD)/$(1)/1_2_yosys.v
@@ -98,7 +109,7 @@ FLOW_CHECK_LEFS = $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_22
                   $(FLOW_LEF_DIR)/fakeram7_64x256.lef $(FLOW_LEF_DIR)/fakeram7_256x32.lef \
                   $(FLOW_BUILD)/d2d_module/d2d_module.lef
 check_floorplan = $(FLOW_PYTHON) $(FLOW_ROOT)/scripts/check_floorplan.py --level $(1) --def $(2) \
-	--config $(FLOW_ROOT)/flow/$(1)/config.mk $(addprefix --lef ,$(FLOW_CHECK_LEFS))
+	--config $(FLOW_ROOT)/flow/$(1)/config.mk --netlist $(abspath $(FLOW_NETLIST_$(1))) $(addprefix --lef ,$(FLOW_CHECK_LEFS))
 
 check-floorplan: $(foreach L,$(FLOW_LEVELS),$(FLOW_BUILD)/$(L)/3_place.def)
 	$(call check_floorplan,d2d_module,$(FLOW_BUILD)/d2d_module/3_place.def)

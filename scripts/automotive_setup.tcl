@@ -11,6 +11,13 @@ set clock_layers {
   mataram_d2d {M6 M7 M6 M7}
 }
 
+# Signal wires at the top are mostly the corridor's long runs, which the placement
+# script holds to M4 to M7, so they are estimated with M4 and M5, the slower pair.
+# The partition keeps the kit's correlated value.
+set signal_layers {
+  mataram_d2d {M4 M5}
+}
+
 # Mirror a folder of the kit by links, so that only the files written later differ.
 proc mirror {source target} {
   file mkdir $target
@@ -58,8 +65,16 @@ dict for {level layers} $clock_layers {
 
   # estimate clock wires on the trunk layers
   set rc_text [string map [list $clock_rc "set_wire_rc -clock -layers {$horizontal $vertical}"] $stock_rc]
-  write_file $platform/setRC.tcl $rc_text
   puts "automotive_setup: clock wire estimate from $horizontal and $vertical"
+
+  # estimate signal wires on the corridor layers
+  if {[dict exists $signal_layers $level]} {
+    set layers [dict get $signal_layers $level]
+    set count [regsub -line {^set_wire_rc -signal .*$} $rc_text "set_wire_rc -signal -layers {$layers}" rc_text]
+    if {$count != 1} { error "automotive_setup: $kit/setRC.tcl has no set_wire_rc -signal line" }
+    puts "automotive_setup: signal wire estimate from [join $layers { and }]"
+  }
+  write_file $platform/setRC.tcl $rc_text
 
   # route clock nets that drive no register or macro on the trunk layers
   write_file $platform/fastroute.tcl [string map [list $clock_range $lowest-$highest] $stock_route]

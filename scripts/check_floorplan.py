@@ -7,7 +7,7 @@ import sys
 
 # targets of the floorplan plan
 UTILIZATION_TARGET = 52.0
-UTILIZATION_TOLERANCE = 5.0
+UTILIZATION_TOLERANCE = 2.0
 PLACED_CEILING = 70.0
 MAX_CHANNEL_UM = 10.0
 MIN_CORRIDOR_UM = 20.0
@@ -16,6 +16,8 @@ SCAN_CHAINS = {"d2d_module": 8, "mataram_d2d": 4}
 TOP_LAYER = {"d2d_module": "M6", "mataram_d2d": "M7"}
 SUPPLY_PIN_LAYERS = {"d2d_module": {"M5", "M6"}, "mataram_d2d": {"M8", "M9"}}
 POSITION_TOLERANCE_UM = 0.05
+TOP_GRID_UM = 0.432
+ROW_UM = 0.27
 CORRIDOR_PITCH = {"M4": 0.048, "M6": 0.064}
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
@@ -219,6 +221,27 @@ def trace_scan(components, classes, nets):
     return chains
 
 
+def synthesized_area(path, sizes):
+    total, cells = 0.0, 0
+    try:
+        handle = open(path)
+    except OSError:
+        return None
+    with handle:
+        for line in handle:
+            words = line.split()
+            if len(words) < 2 or words[0] not in sizes:
+                continue
+            master = words[0]
+            twin = re.match(r"DFF(H|L)QN(x\d+)_ASAP7_75t_(R|L|SL)$", master)
+            if twin:
+                master = "SDF%s%s_ASAP7_75t_%s" % twin.groups()
+            if master in sizes and not master.startswith("fakeram"):
+                total += sizes[master][0] * sizes[master][1]
+                cells += 1
+    return total if cells else None
+
+
 def check_level(args):
     level = args.level
     result = Checker()
@@ -292,16 +315,28 @@ def check_level(args):
     macro_area = sum(sizes[c[0]][0] * sizes[c[0]][1] for c in macros.values())
 
     if level == "d2d_module":
-        # Utilization counts the netlist's cells and the SRAMs over the core, as the
-        # outline was derived. Buffers, taps and the later tree come on top of it.
-        utilization = 100.0 * (netlist_area + macro_area) / core_area if core_area else 0.0
-        result.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-                     "%.1f%% (netlist cells %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.0f%% +- %.0f" % (
-                         utilization, netlist_area, macro_area, core_area, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
+        # Utilization counts the synthesized cells, each flip-flop at the size of its
+        # scan twin, and the SRAMs over the core, as the outline was derived. The
+        # layout's own sizing, buffers, taps and the later tree come on top of it.
+        synthesized = synthesized_area(args.netlist, sizes) if args.netlist else None
+        if synthesized is None:
+            result.check("utilization", False, "no synthesized netlist given or read")
+        else:
+            utilization = 100.0 * (synthesized + macro_area) / core_area if core_area else 0.0
+            result.check("utilization", abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
+                         "%.1f%% (synthesized cells with scan %.0f um2, SRAMs %.0f um2, core %.0f um2), target %.0f%% +- %.0f" % (
+                             utilization, synthesized, macro_area, core_area, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
         placed = 100.0 * (placed_area + macro_area) / core_area if core_area else 100.0
         result.check("utilization:placed", placed <= PLACED_CEILING,
                      "%.1f%% with %.0f um2 of buffers, taps and repairs, ceiling %.0f%%" % (
                          placed, placed_area - netlist_area, PLACED_CEILING))
+
+        # The partition's width must be a multiple of the top's grid and its height a
+        # whole number of rows, so that every copy keeps its pins on tracks.
+        off_grid = [value for value, step in ((die_width, TOP_GRID_UM), (die_height, ROW_UM))
+                    if abs(value / step - round(value / step)) > 1e-6]
+        result.check("outline:grid", not off_grid, "%.3f x %.3f um on the %.3f um grid and %.2f um rows" % (
+            die_width, die_height, TOP_GRID_UM, ROW_UM))
 
         # retry SRAMs stacked at the east core edge
         srams = sorted((name for name, c in macros.items() if c[0] == "fakeram7_64x256"), key=lambda n: boxes[n][1])
@@ -439,6 +474,7 @@ def main():
     parser.add_argument("--def", dest="definition", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--netlist", help="synthesized netlist, which the partition's utilization counts")
     return check_level(parser.parse_args())
 
 

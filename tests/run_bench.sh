@@ -3,9 +3,11 @@
 
 set -u
 
+# --four-state runs the four-state simulator that make passes in SIM_FOUR_STATE
 simulator=verilator
-if [ "${1:-}" = "--poppy" ]; then
-  simulator=poppy
+if [ "${1:-}" = "--four-state" ]; then
+  simulator=four-state
+  [ -n "${SIM_FOUR_STATE:-}" ] || { echo "SIM_FOUR_STATE is not set; run make bench-four-state"; echo "0 passed, 1 failed"; exit 1; }
   shift
 fi
 
@@ -40,8 +42,7 @@ for name in $tests; do
   if [ "$simulator" = verilator ]; then
     "$out/obj/Vmataram_d2d_tb" +test="$name" +period_ns=$period_ns >"$log" 2>&1
   else
-    poppy sim -f tb/bench.f --top mataram_d2d_tb --threads 4 --build-threads 4 --cache "$out/poppy" \
-      +test="$name" +period_ns=$period_ns >"$log" 2>&1
+    $SIM_FOUR_STATE -f tb/bench.f --top mataram_d2d_tb +test="$name" +period_ns=$period_ns >"$log" 2>&1
   fi
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = d2d_module
 export PLATFORM = asap7
 export FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 
+# run-time copy of the kit with the automotive settings
+include $(FLOW_ROOT)/build/automotive/d2d_module/automotive.mk
+
 # design and constraints
 export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/syn/d2d_module/synth.v
 export SDC_FILE ?= $(FLOW_ROOT)/constraints/d2d_module.func.sdc
@@ -14,10 +17,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # floorplan
-# The outline is derived in the floorplan document: 3,760 sites by 452 rows of core
+# The outline is derived in the floorplan document: 3,648 sites by 436 rows of core
 # inside a 1.08 um margin, so that edge pins never meet the core's straps.
-export DIE_AREA = 0 0 205.2 124.2
-export CORE_AREA = 1.08 1.08 204.12 123.12
+export DIE_AREA = 0 0 199.152 119.88
+export CORE_AREA = 1.08 1.08 198.072 118.8
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export PIN_LAYER = M5
@@ -38,7 +41,9 @@ export SCAN_CHAINS = 8
 export SCAN_FIRST = 0
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/crossing_registers.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl

@@ -5,6 +5,9 @@ export DESIGN_NICKNAME = mataram_d2d
 export PLATFORM = asap7
 export FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 
+# run-time copy of the kit with the automotive settings
+include $(FLOW_ROOT)/build/automotive/mataram_d2d/automotive.mk
+
 # design and constraints
 export SYNTH_NETLIST_FILES ?= $(FLOW_ROOT)/build/syn/mataram_d2d/synth.v
 export SDC_FILE ?= $(FLOW_ROOT)/constraints/mataram_d2d.func.sdc
@@ -15,12 +18,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARTITION_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_DIR)/d2d_module.lib
 
 # floorplan
-# Four partitions of 205.2 um, four channels of 5.184 um and a center column of
-# 55.296 um give 896.832 um. The partitions are 124.2 um tall and the corridor above
+# Four partitions of 199.152 um, four channels of 5.184 um and a center column of
+# 55.296 um give 872.64 um. The partitions are 119.88 um tall and the corridor above
 # them 24.3 um. The partitions abut the south edge, inside the core's margin, which
 # keeps the cell rails off the die edge.
-export DIE_AREA = 0 0 896.832 148.5
-export CORE_AREA = 1.08 1.08 895.752 147.42
+export DIE_AREA = 0 0 872.64 144.18
+export CORE_AREA = 1.08 1.08 871.56 143.1
 export PARTITION_CHANNEL = 5.184
 export CENTER_COLUMN = 55.296
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -51,6 +54,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/post_resize.tcl
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

@@ -1,5 +1,5 @@
 # Partition abstract and timing view
-set platform [file join $::env(FLOW_HOME) platforms asap7]
+set platform $::env(PLATFORM_DIR)
 
 # read the slow corner
 foreach vt {RVT LVT SLVT} {

@@ -1,7 +1,17 @@
-# Scan chain stitch
-set scan_stitch [file join $::env(FLOW_SCRIPTS) scan_stitch.tcl]
+# Crossing register release and scan chain stitch
 
-# Chains are stitched by location, so this runs after the first global placement.
+# free the crossing registers for legalization
+set released 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] ne "BLOCK"} {
+    $inst setPlacementStatus PLACED
+    incr released
+  }
+}
+puts "crossing_registers: $released registers freed"
+
+# Stitch the scan chains by location, which needs the first global placement.
+set scan_stitch [file join $::env(FLOW_SCRIPTS) scan_stitch.tcl]
 if {[file exists $scan_stitch]} {
   puts "Scan: stitching chains with $scan_stitch"
   source $scan_stitch

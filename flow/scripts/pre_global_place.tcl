@@ -17,3 +17,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "feedthroughs: $feedthroughs port nets kept unbuffered"
+
+# hold the partition links to the corridor layers
+source [file join $::env(FLOW_SCRIPTS) corridor_layers.tcl]
+
+# hold the crossing registers
+source [file join $::env(FLOW_SCRIPTS) crossing_registers.tcl]

@@ -13,7 +13,8 @@ pass() { echo "ref_run: $1 passed"; }
 fail() { echo "ref_run: $1 FAILED"; status=1; }
 
 # Check that both simulators are installed
-for tool in verilator poppy; do
+[ -n "${SIM_FOUR_STATE:-}" ] || { echo "ref_run: SIM_FOUR_STATE is not set; run make unit"; exit 1; }
+for tool in verilator "${SIM_FOUR_STATE%% *}"; do
   if ! command -v $tool > /dev/null; then
     echo "ref_run: $tool not found"
     exit 1
@@ -59,7 +60,7 @@ fi
 
 # Run the package test, then see it fail on each injected fault
 run pkg_verilator pass "$work/pkg/Vref_pkg_test"
-run pkg_poppy pass poppy sim -f "$work/pkg.f" --top ref_pkg_test
+run pkg_four_state pass $SIM_FOUR_STATE -f "$work/pkg.f" --top ref_pkg_test
 for fault in 1 2 3 4 5 6; do
   run pkg_fault_$fault fail "$work/pkg/Vref_pkg_test" +fault=$fault
 done
@@ -68,7 +69,7 @@ done
 for test in traffic errors lost_nak lost_naks repair repair_mirrored commit_deadline mailbox withhold retrain marker dead_at_training map_ack; do
   run loop_$test pass "$work/loop/Vref_far_die_loop" +test=$test
 done
-run loop_poppy_errors pass poppy sim -f "$work/loop.f" --top ref_far_die_loop +test=errors
+run loop_four_state_errors pass $SIM_FOUR_STATE -f "$work/loop.f" --top ref_far_die_loop +test=errors
 run loop_fault_1 fail "$work/loop/Vref_far_die_loop" +test=traffic +fault=1
 
 if [ $status -eq 0 ]; then

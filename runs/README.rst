@@ -1,0 +1,37 @@
+Layout runs
+===========
+
+These are the placement runs of the partition ``d2d_module`` and the top ``mataram_d2d`` that decided something about the floorplan or the flow. Each has a record in this folder, and the pictures of the last run are in ``pictures/``. You repeat the last run with ``make flow-place check-floorplan``, which synthesizes both levels if the RTL has changed.
+
+Figures are from the placement estimate at the slow corner, with the automotive derates, the clock uncertainty, the scan flip-flops and the clock gates, and with ideal clocks. WNS is the worst setup slack (positive where met), hold is with ideal clocks, overflow is that of global placement at its end, and area is the placed design area, the top's including the four partitions' outlines. No run was routed, so there is no DRC count beyond the legal placement that every finished run had.
+
+======================== ============ ================================= ========= =========== ========= ======== ======= ==========
+Run                      Level        Stage reached                     WNS (ps)  TNS (ps)    Hold (ps) Overflow DRC     Area (um2)
+======================== ============ ================================= ========= =========== ========= ======== ======= ==========
+module-outline           d2d_module   detailed placement                -131.4    -618.3      not kept  0.099    n/a     14,046
+module-crossing-hook     d2d_module   stopped in global placement       none      none        none      none     n/a     none
+module-crossing          d2d_module   detailed placement                -3.3      -4.8        -9.7      0.099    n/a     14,068
+top-corridor             mataram_d2d  detailed placement                -185.1    -1,008.6    -5.7      0.099    n/a     98,088
+module-repair            d2d_module   detailed placement                +52.6     0           -9.6      0.099    n/a     14,383
+top-repair               mataram_d2d  detailed placement                +64.5     0           -5.5      0.100    n/a     98,172
+outline-check            d2d_module   floorplan check failed            +51.3     0           not kept  0.100    n/a     not kept
+outline-check            mataram_d2d  detailed placement                +48.4     0           not kept  0.099    n/a     not kept
+flow-place-1             d2d_module   detailed placement, check passed  +58.0     0           -9.5      0.100    n/a     14,628
+flow-place-1             mataram_d2d  detailed placement, check passed  +51.4     0           -2.8      0.098    n/a     98,931
+top-stock-rc             mataram_d2d  detailed placement                +66.4     0           -2.7      0.099    n/a     98,900
+flow-place               d2d_module   detailed placement, check passed  +50.1     0           -8.2      0.100    n/a     14,615
+flow-place               mataram_d2d  detailed placement, check passed  +54.2     0           -5.8      0.100    n/a     98,930
+======================== ============ ================================= ========= =========== ========= ======== ======= ==========
+
+================================ =======================================================================
+Record                           Runs
+================================ =======================================================================
+``module-outline.rst``           ``module-outline``
+``module-crossing.rst``          ``module-crossing-hook``, ``module-crossing``
+``top-corridor.rst``             ``top-corridor``, ``top-stock-rc``
+``placement-repair.rst``         ``module-repair``, ``top-repair``
+``outline-check.rst``            ``outline-check``, ``flow-place-1``
+``design-review-paths.rst``      ``flow-place``
+================================ =======================================================================
+
+In run ``flow-place`` the partition has 56,935 cells from synthesis and 83,180 placed, 10.2% of them SLVT, and the top 11,524 and 19,893, 15.7% SLVT. The specification allows 35%. Each level took under two minutes from the netlist to the placed DEF with 4 threads (partition 104 s, top 64 s, by the steps' logs), and synthesis took about 2.5 and 1 minute. Run ``flow-place-1`` differs from it only by the control RTL of the partition.
