@@ -1,5 +1,7 @@
 # Layout flow targets
 
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)/scripts/content.mk
+
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
@@ -69,8 +71,9 @@ $(1)-floorplan: $(FLOW_BUILD)/$(1)/2_floorplan.odb
 $(1)-place: $(FLOW_BUILD)/$(1)/3_place.def $(FLOW_BUILD)/$(1)/3_place.png
 
 # read the netlist
-$(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_VIEWS_$(1)) \
-                                $(FLOW_KIT_$(1))
+$$(eval $$(call content_rule,$(1)-synth,$(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROOT)/constraints/automotive.sdc \
+                                $(FLOW_ROOT)/flow/$(1)/config.mk $(FLOW_VIEWS_$(1)) $(FLOW_KIT_$(1))))
+$(FLOW_BUILD)/$(1)/1_synth.odb: $$(call content_stamp,$(1)-synth)
 	mkdir -p $(FLOW_BUILD)/$(1)/logs
 	rm -f $(FLOW_BUILD)/$(1)/[1-6]_*
 	cp $(abspath $(FLOW_NETLIST_$(1))) $(FLOW_BUILD)/$(1)/1_2_yosys.v
@@ -78,13 +81,14 @@ $(FLOW_BUILD)/$(1)/1_synth.odb: $(FLOW_NETLIST_$(1)) $(FLOW_SDC_$(1)) $(FLOW_ROO
 	$$(call flow_make,$(1)) do-1_synth
 
 # floorplan, macros, taps and power grid
-$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS) $(FLOW_PDN_$(1))
+$$(eval $$(call content_rule,$(1)-floorplan,$(FLOW_FLOORPLAN_HOOKS) $(FLOW_PDN_$(1))))
+$(FLOW_BUILD)/$(1)/2_floorplan.odb: $(FLOW_BUILD)/$(1)/1_synth.odb $$(call content_stamp,$(1)-floorplan)
 	$$(call flow_make,$(1)) clean_floorplan clean_place
 	$$(call flow_make,$(1)) do-floorplan
 
 # global placement, scan stitch, resizing and detailed placement
-$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $(FLOW_PLACE_HOOKS) $(FLOW_PLACE_HOOKS_$(1)) \
-                                $(FLOW_ROOT)/flow/$(1)/config.mk
+$$(eval $$(call content_rule,$(1)-place,$(FLOW_PLACE_HOOKS) $(FLOW_PLACE_HOOKS_$(1)) $(FLOW_ROOT)/flow/$(1)/config.mk))
+$(FLOW_BUILD)/$(1)/3_place.odb: $(FLOW_BUILD)/$(1)/2_floorplan.odb $$(call content_stamp,$(1)-place)
 	$$(call flow_make,$(1)) clean_place
 	$$(call flow_make,$(1)) do-place
 
