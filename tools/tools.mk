@@ -1,5 +1,7 @@
 # Tool rules for synthesis and equivalence
 
+include $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)/scripts/content.mk
+
 GATESYN ?= gatesyn
 EQCHECK ?= eqcheck
 LAYPNR ?= /usr/local/bin/laypnr
@@ -38,14 +40,16 @@ eq: eq-d2d_module eq-mataram_d2d
 syn-d2d_module: $(SYN_DIR)/d2d_module/synth.v
 syn-mataram_d2d: $(SYN_DIR)/mataram_d2d/synth.v
 
-$(SYN_DIR)/d2d_module/synth.v: $(RTL_FILES) constraints/d2d_module.func.sdc constraints/automotive.sdc tools/synth.tcl
+$(eval $(call content_rule,syn-d2d_module,$(RTL_FILES) constraints/d2d_module.func.sdc constraints/automotive.sdc tools/synth.tcl))
+$(SYN_DIR)/d2d_module/synth.v: $(call content_stamp,syn-d2d_module)
 	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(RTL_FILES) $(@D)/rtl/
 	@printf '$(@D)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(@D)/files.f
 	$(GATESYN) tools/synth.tcl d2d_module constraints/d2d_module.func.sdc $(@D) $(@D)/files.f > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 
-$(SYN_DIR)/mataram_d2d/synth.v: $(RTL_FILES) constraints/mataram_d2d.func.sdc constraints/automotive.sdc tools/synth.tcl
+$(eval $(call content_rule,syn-mataram_d2d,$(RTL_FILES) constraints/mataram_d2d.func.sdc constraints/automotive.sdc tools/synth.tcl))
+$(SYN_DIR)/mataram_d2d/synth.v: $(call content_stamp,syn-mataram_d2d)
 	@rm -rf $(@D)/rtl && mkdir -p $(@D)/rtl && cp $(RTL_FILES) $(@D)/rtl/
 	@printf '$(@D)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(@D)/files.f
 	$(GATESYN) tools/synth.tcl mataram_d2d constraints/mataram_d2d.func.sdc $(@D) $(@D)/files.f d2d_module > $(@D)/synth.log 2>&1 \
