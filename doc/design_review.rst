@@ -20,115 +20,115 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Each partition read its deskew FIFOs when its own lanes had a word. With the lanes of ``u_mod3`` two words later than the rest, R5 combined flit k from three partitions with flit k - 2 from ``u_mod3``, so every CRC failed and the four RX ``lwc`` copies started apart. A per-cycle condition across the link instead costs two hops and 8 cycles of RX latency.
      - One read schedule for the whole link, set once at training from the latest marker of every partition. A FIFO never stalls the read, and a missing word is a lane error. Skew is judged across all 272 lanes.
      - Testbench runs with a different skew per partition, and a map commit that removes the only late lane of a partition.
-     - Open
+     - Closed: bench run ``train_commit`` passes
    * - DR-2
      - Critical
      - Two ``fakeram7_64x256`` (33.25 x 46.8 um, pins on the west edge only) stacked are 93.6 um tall, more than the 88 um partition. Flip-flops, SRAMs and CRC trees need about 17,500 um2 at 52%, not 12,300, and the row of partitions came to 625 um on a 600 um die.
      - Partition about 175 x 100 um with both SRAMs stacked R0 at the east edge facing the TX datapath, die about 780 x 125 um, all re-derived from the first synthesis.
      - Floorplan check in CI (macro fit, orientation, halos, utilization) and the placement picture.
-     - Open
+     - Closed: the outline is re-derived from synthesis (see DR-18) and the floorplan check passes on the placed partition
    * - DR-3
      - Critical
      - About 300 ``t2m_`` and ``m2t_`` wires per partition, 600 beside the top column, had 437 tracks in a 12 um corridor.
      - Corridor about 24 um wide, at most 200 signals per partition, and a narrow register bus for maps, counters and status.
      - Top global route without overflow, and the floorplan check counts crossing wires against tracks.
-     - Open
+     - Open: the top is placed with 428 corridor wires on each side against 885 tracks, but it has not been routed
    * - DR-4
      - High
      - R4 to R5 at SS with RVT cells (250 um hop, 6 XOR levels, 32-bit compare, delivery and the E update) came to about 1,190 ps against 941 ps.
      - Position 3 folds the received CRC into its partial. R5 registers only CRC good and the matches against E and E + 1, delivery is formed at R6 in each partition, and this cone uses low-Vt cells.
      - Placed timing of R4 to R5 at SS, the pipeline model, and back-to-back data flits in the testbench.
-     - Pipeline model passes. Timing and testbench open
+     - Closed at placement: +92.0 ps at SS (run ``flow-place``), pipeline model and bench run ``workload`` pass. Routed timing open
    * - DR-5
      - High
      - The TX sequence number came from the top, two hops away, so the second of two back-to-back flits left with the number of the first, and sustained traffic became a stream of NAKs.
      - Each partition counts its TX sequence numbers from the common accept, and the top keeps a copy.
      - Testbench far die checks every sequence number under sustained traffic.
-     - Open
+     - Closed: bench run ``workload`` passes
    * - DR-6
      - High
      - Ready went through two registered hops and the accept came back through one, so with ACKs withheld 67 flits were accepted, flits 65 to 67 overwrote unacknowledged entries, and a later replay sent the wrong flit forever.
      - Credits are charged when ready is granted and returned when a grant goes unused.
      - Testbench run with ACKs withheld and then a NAK, the message model and the pipeline model.
-     - Both models pass. Testbench open
+     - Closed: both models and bench run ``replay`` pass
    * - DR-7
      - High
      - NAK was set in every header until the expected flit came, so NAKs still in flight after a short replay restarted it, and a duplicate taken for a gap drove a loop that never left replay.
      - One NAK per error event, sent again only by the NAK timer. A NAK with the same ACK within a hold-off after the start of a replay is ignored, and flits behind E are dropped without a NAK.
      - The message model with two headers in flight, and a testbench run with one error at long PHY latency that counts exactly one replay.
-     - Message model passes. Testbench open
+     - Closed: the message model and bench run ``replay`` pass
    * - DR-8
      - High
      - The bridge toggles were reset on their own side only. A core-only reset left the request toggle set, so a write answered with ERROR was carried out after the reset. A fabric-only reset made the core side perform an access with the reset address and data.
      - Both halves of the bridge are held in reset while either domain is in reset, and the slave answers ERROR, without raising a request, until both are out.
      - Testbench: each reset alone in the middle of an access, and an access in the first cycle after each reset ends.
-     - Open
+     - Closed: bench runs ``reset_core`` and ``reset_fab`` pass
    * - DR-9
      - High
      - The marker gave the receiver ``lwc`` only mod 256, so after a missed first marker its count was 3,072 off, and a commit at W decoded 3,072 words with the wrong map.
      - The word after each marker carries ``lwc[15:8]``, and the receiver loads the full count and checks it at every later marker.
      - Testbench with the far die starting at a non-zero count and a corrupted first marker, followed by a commit.
-     - Open
+     - Closed: bench run ``train_commit`` passes
    * - DR-10
      - High
      - A lost MAP_ACK left one die switched and the other not. Every flit then failed its CRC and the replays never ended. A data lane that died under traffic ended the same way.
      - Sideband messages carry a CRC and are acknowledged and resent, and a repeated request is answered alike. A limit on replays without ACK progress retrains the link with the retry state kept.
      - Testbench drops a MAP answer, and testbench kills a data lane under traffic and checks that no flit is lost or duplicated. The message model.
-     - Open. The message model finds that an attempt which ends only on a late or refused answer can still leave the far die switched alone
+     - Closed: the message model and bench runs ``train_commit`` and ``lane_dead`` pass, with the deadline rule in the training sequence
    * - DR-11
      - Medium
      - The map of one direction is 112 bits, so a MAP_REQ with W did not fit a 64-bit message.
      - One MAP_REQ per half, all with the same W.
      - Testbench repair that changes several halves at one W. The message model commits two halves at one W.
-     - Message model passes with the deadline rule of DR-10. Testbench open
+     - Closed: the message model and bench run ``train_commit`` pass
    * - DR-12
      - Medium
      - The reset reached the partitions through the pipeline about 4 cycles after ``rst_core_n`` fell, so the ports kept accepting flits that were then lost, and gated spare flip-flops never saw their synchronous reset and stayed unknown.
      - The raw ``rst_core_n`` also forces the handshake outputs inactive at once, and every clock-gate enable is forced on during reset.
      - Testbench reset in the middle of traffic, and the four-state reset simulation.
-     - Open
+     - Closed: bench runs ``reset_core`` and ``workload`` and the four-state reset check pass
    * - DR-13
      - Medium
      - The rule "shift past the bad lanes at or before it" moved lane 5 onto bad lane 6 when lanes 5 and 6 were bad, and lane 31 onto bad spare 32 when lanes 31 and 32 were bad.
      - Shift by 0 if l < b0, by 1 if l < b1 - 1, else by 2.
      - Remap cases {5, 6}, {31, 32} and {32, 33}, and their mirrors in half 1.
-     - Open
+     - Closed: bench run ``remap`` passes
    * - DR-14
      - Medium
      - Registering both ends of each crossing made every hop between a partition and the top two cycles, so RX and TX became 7 stages.
      - Each crossing is one cycle from register to register, with the combine inside that cycle.
      - Latency figures printed by the testbench and held by the goals.
-     - Open
+     - Closed: bench run ``workload`` gives RX 6, TX 6 and replay 3
    * - DR-15
      - Medium
      - The worst CRC-32 output bit XORs 271 inputs in 9 levels, about 920 ps at RVT from R3 to R4.
      - Low-Vt cells on the tree, or the deskew read and the remap share R2 so that the tree spans R3 and R4.
      - Placed timing at SS.
-     - Open
+     - Closed at placement: +56.2 ps at SS (run ``flow-place``). Routed timing open
    * - DR-16
      - Medium
      - The SRAMs have a typical view only, and the kit's SS cells are about 1.45 times slower than TT, so the 10% derate of sign-off understates the replay path.
      - A derate of 1.5 on the SRAMs at the slow corner in the project's constraints.
      - Placed timing of the replay path at SS.
-     - Open
+     - Closed at placement: +183.8 ps at SS (run ``flow-place``). Routed timing open
    * - DR-17
      - Low
      - The replay timer ran whenever the ACK stood still, so it fired on an idle, fully acknowledged link, and the empty replay range could be read as a full wrap.
      - The timer runs only while flits are unacknowledged.
      - Testbench idle period after traffic with no replay, and the liveness check of the message model.
-     - Message model passes. Testbench open
+     - Closed: the message model and bench run ``replay`` pass
    * - DR-18
      - High
      - The outline was sized from a first netlist of 60,748 cells. The netlist with the shared pattern generators has 50,981 cells and 7,455 um2 of standard cells, which with scan and the SRAMs fill only 46.1% of the 203.04 x 122.04 um core, against the required 52%.
      - Re-derive the outline from the netlist of the current RTL, pre-shifted partials included, at 52%.
      - Floorplan check in CI (utilization) and the floorplan document.
-     - Open
+     - Closed: the partition is 199.152 x 119.88 um at 52.1% (run ``flow-place``)
    * - DR-19
      - High
      - With the partials shifted inside the partition, R3 to R4 holds the 9-level CRC tree, an AND level and up to 5 more XOR levels, about 15 levels behind the field masks. At the review's 100 ps a level that is about 1,530 ps.
      - Low-Vt cells on the cone. If placed timing still misses, the deskew read and the remap share R2 and the tree is split over R2 to R3 and R3 to R4, as DR-15 allows.
      - Placed timing of R3 to R4 at SS. The synthesis estimate gives the path 4.6 ps of slack.
-     - Open
+     - Closed at placement: R3 to R4 has +56.2 ps at SS (run ``flow-place``). Routed timing open
    * - DR-20
      - Medium
      - If the TX tree were moved to T1 to T2 to make room for the shift, it would cover the fabric's bytes 0 to 3 and 252 to 255 instead of the header and the zeroed CRC field, and every copy of such a flit, replays included, would fail its CRC.
@@ -137,7 +137,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Closed, the option was not taken
    * - DR-21
      - Low
-     - The requirements plan about 26,000 cells per partition and 120,000 in all. The netlists have about 54,000 per partition and about 228,000 in all, and the plan did not say so.
+     - The requirements plan about 26,000 cells per partition and 120,000 in all. The netlists have 56,935 cells per partition and 239,264 in all after synthesis, and 83,180 and 352,613 after placement, and the plan did not say so.
      - The specification states the size against the plan and its causes.
      - The specification and the README.
      - Closed
@@ -149,4 +149,4 @@ The first review also corrected the plan where it placed the clock trunk on M4 (
 Findings of the protocol models
 -------------------------------
 
-The message model found one fault that the review did not. The training sequence ends a commit attempt only when a late or refused answer arrives, while the far die arms a half before it answers. A lost answer near the end of an attempt can therefore leave the far die switched alone at W. The model passes when the attempt is also given up as soon as the RX ``lwc`` is within the margin of W with answers missing, and the first MAP_REQ of the next attempt is sent at once. Two lost messages at that moment can still leave the ends on different maps, which the retry limit then repairs by retraining. This finding is open until the training sequence and its testbench run carry the change.
+The message model found one fault that the review did not. The training sequence ends a commit attempt only when a late or refused answer arrives, while the far die arms a half before it answers. A lost answer near the end of an attempt can therefore leave the far die switched alone at W. The model passes when the attempt is also given up as soon as the RX ``lwc`` is within the margin of W with answers missing, and the first MAP_REQ of the next attempt is sent at once. Two lost messages at that moment can still leave the ends on different maps, which the retry limit then repairs by retraining. The training sequence now carries the change, and bench run ``train_commit`` passes with a dropped answer.
