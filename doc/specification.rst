@@ -106,7 +106,7 @@ Usable logic at nominal delay               about 837 ps
 
 The late clock-net derate is 1.08 and the early derate 0.95. Hold carries 8 ps of uncertainty and an extra 3% derate on the capture clock path. The SRAMs have a typical timing view only, and the kit's SS cells are about 1.45 times slower than its TT cells, so the SRAMs carry a derate of 1.5 at the slow corner, more than the 10% that is the least for a typical-only view. With the kit's 218 ps clock-to-output, a retry-buffer read therefore counts as 327 ps.
 
-Port delays are 330 ps for the PHY lanes and sideband, 425 ps for the fabric slices and 690 ps for AHB-Lite, input and output, counted from the mean clock arrival at the registers. Every port is registered at its pin, so each port budget is one flip-flop and a buffer.
+Port delays are 330 ps for the PHY lanes and sideband, 425 ps for the fabric slices and 690 ps for AHB-Lite, input and output, counted from the mean clock arrival at the registers. Every port is registered at its pin, so each port budget is one flip-flop and a buffer. For timing, every input is taken as driven by a ``BUFx4_ASAP7_75t_R`` and every output as loaded with 4 fF, which stands for the port buffer at the far end, whether in the PHY, the fabric or the top.
 
 The static IR-drop limit is 3% of the supply per rail in all. Because the drops of the two levels add, it is split as 1% inside a partition and 2% at the top, with 3 mW for each 64x256 SRAM and 1.5 mW for each 256x32 SRAM.
 
