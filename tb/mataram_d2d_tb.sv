@@ -997,13 +997,40 @@ module mataram_d2d_tb;
   // ---------------------------------------------------------------------------
   // Test steps
 
-  // Give every lane a delay: a base per module and direction, and one word more on every third lane
+  // Deskew tolerance in words, the FIFO depth less one
+  localparam int unsigned SKEW_LIMIT = DESKEW_DEPTH - 1;
+
+  // Delay of one lane: the earliest delay of its direction, its partition's offset and one extra word on some
+  // lanes. The offset is cut where needed so that the lane lies at most reach words after the earliest, because
+  // a lane beyond the tolerance is found bad at training.
+  function automatic int unsigned lane_delay(input int unsigned earliest, input int unsigned offset, input bit extra,
+                                             input int unsigned reach);
+    int unsigned room;
+    room = reach - (extra ? 1 : 0);
+    return earliest + ((offset < room) ? offset : room) + (extra ? 1 : 0);
+  endfunction
+
+  // Give every lane a delay from a base per module and direction, and one word more on every third lane. A base
+  // is lowered where needed to keep each direction within the deskew tolerance.
   task automatic set_delays(input int unsigned to_far_base [4], input int unsigned to_dut_base [4],
                             input bit scatter);
+    int unsigned far_earliest;
+    int unsigned dut_earliest;
+    far_earliest = to_far_base[0];
+    dut_earliest = to_dut_base[0];
+    for (int m = 1; m < MODULES; m++) begin
+      if (to_far_base[m] < far_earliest)
+        far_earliest = to_far_base[m];
+      if (to_dut_base[m] < dut_earliest)
+        dut_earliest = to_dut_base[m];
+    end
+
     for (int m = 0; m < MODULES; m++) begin
       for (int p = 0; p < PHYS_LANES; p++) begin
-        channel.set_delay(0, PHYS_LANES * m + p, to_far_base[m] + ((scatter && p % 3 == 1) ? 1 : 0));
-        channel.set_delay(1, PHYS_LANES * m + p, to_dut_base[m] + ((scatter && p % 3 == 2) ? 1 : 0));
+        channel.set_delay(0, PHYS_LANES * m + p,
+                          lane_delay(far_earliest, to_far_base[m] - far_earliest, scatter && p % 3 == 1, SKEW_LIMIT));
+        channel.set_delay(1, PHYS_LANES * m + p,
+                          lane_delay(dut_earliest, to_dut_base[m] - dut_earliest, scatter && p % 3 == 2, SKEW_LIMIT));
       end
     end
   endtask
@@ -1101,14 +1128,16 @@ module mataram_d2d_tb;
     int unsigned answers_before;
     int unsigned start;
 
-    // Every partition has its own delay, and one lane of partition 2 arrives after every other lane
+    // Every partition has its own delay, and one lane of partition 2 arrives after every other lane. Put that
+    // lane exactly at the deskew tolerance and every other lane at least a word earlier. The late lane then sets
+    // the link's read schedule at training and stays good, so the commit below really removes it.
     late_lane = half_lane(2, 0, 20);
     for (int m = 0; m < MODULES; m++)
       for (int p = 0; p < PHYS_LANES; p++) begin
-        channel.set_delay(0, PHYS_LANES * m + p, to_far[m] + p % 2);
-        channel.set_delay(1, PHYS_LANES * m + p, to_dut[m] + ((m != 1 && p % 3 == 2) ? 1 : 0));
+        channel.set_delay(0, PHYS_LANES * m + p, lane_delay(2, to_far[m] - 2, p % 2 == 1, SKEW_LIMIT));
+        channel.set_delay(1, PHYS_LANES * m + p, lane_delay(2, to_dut[m] - 2, m != 1 && p % 3 == 2, SKEW_LIMIT - 1));
       end
-    channel.set_delay(1, late_lane, 5);
+    channel.set_delay(1, late_lane, 2 + SKEW_LIMIT);
     start_lwc = 16'h0B37;
     corrupt_first_marker = 1'b1;
 
