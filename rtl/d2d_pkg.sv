@@ -3,7 +3,7 @@
 package d2d_pkg;
 
   // sizing
-  parameter int DESKEW_DEPTH = 4;
+  parameter int DESKEW_DEPTH = 3;
 
   // lanes of one module partition
   parameter int DATA_LANES = 64;
