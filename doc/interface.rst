@@ -94,7 +94,7 @@ Partition ports
 Port           Width Direction Description
 ============== ===== ========= ==========================================================
 clk_core       1     in        Core clock
-rst_core_n     1     in        Raw core reset; holds ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low while asserted
+rst_core_n     1     in        Raw core reset; holds ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low while asserted, and reaches no register
 t2m_rst_n      1     in        Synchronous core reset from the top's equal-depth pipeline; the partition registers it once more, so it acts one cycle after it arrives
 scan_en        1     in        Scan shift enable
 scan_mode      1     in        Test mode
@@ -381,7 +381,7 @@ The trainer of each die runs the same sequence, so two copies of Mataram-D2D con
 #. After its RX switch at W it sets its RX spare enables to the spares that its maps select, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
 #. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 1,024. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
 
-A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, and after the four answers it enables every spare that the new maps select in its own RX partitions. After 1,024 cycles it checks RX_LOCK of those spares, and a spare that has not locked gives up the commit with COMMIT_ABORT. Until it locks, a spare that is being enabled reports no lane error and keeps its FIFO error and error count clear. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
+A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. The commit brings up only the added spares, the spares that the new maps select and the active maps (RX_MAP_H0 and RX_MAP_H1 of the partition) do not use. A spare that the active map uses carries flits, so it cannot show lock, and it keeps its enable at both ends without a restart. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, naming only the added spares of that partition, possibly none. After the four answers it enables the added spares in its own RX partitions. After 1,024 cycles it checks RX_LOCK of the added spares, and one that has not locked gives up the commit with COMMIT_ABORT. The lock bits of the other spares are ignored. Until it locks, a spare that is being enabled reports no lane error and keeps its FIFO error and error count clear. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
 
 Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2, and in step 3 the first arm stops the RX read schedule and restarts every RX lane, so the far die may restart its TX ``lwc`` at zero. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
 
@@ -403,5 +403,7 @@ Reset               Effect
 ``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0, so the far die retrains too
 ``rst_fab_n`` only  The AHB slave and both halves of the bridge reset. ``ahb_irq`` is low from at most 3 ``clk_fab`` cycles after ``rst_fab_n`` falls until both halves of the bridge are out of reset. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
 =================== =========================================================================================================
+
+The core reset reaches the partitions through the synchronizer and the reset pipeline, so their registers reset a few cycles after ``rst_core_n`` falls. In the cycles between, ``fab_tx_ready`` is already low at every port. A flit that the fabric presents in these cycles is not accepted at the port, and no sequence number, retry entry or counter that outlasts the reset counts it. The fabric must present it again after the reset. The partition's own ready register can still be high in these cycles, so the partition may load the flit into its TX pipeline. That copy never reaches the far die, because ``phy_tx_valid`` is low, and the reset clears everything that it reached. Note that the raw reset gates only the ports, so it never reaches a register through logic.
 
 The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

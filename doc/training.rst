@@ -84,7 +84,11 @@ As responder, the trainer writes the pending map, the switch word and the arm bi
 
 The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were armed at the far die, those halves keep the old W until the next attempt's first MAP_REQ replaces it. That request leaves at least 256 words before the old W, which is far more than the sideband latency. Should it still come too late, for example because it is lost, the two ends decode with different maps, every flit fails its CRC, and the retry limit retrains the link. No flit is lost, because the retry state survives the retrain.
 
-Under traffic the trainer first sends one SPARE_ON per partition, so that the far die's TX spares carry the pattern, and then enables the spares that the new maps select in its RX partitions. It waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. A selected spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent.
+Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
+
+The trainer first sends one SPARE_ON per partition, naming only the added spares of that partition (none, where the new maps add none), so that the far die's TX spares carry the pattern. It then enables the added spares in its RX partitions, waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. An added spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent. The lock bits of the other spares are ignored. A spare that both maps use keeps its enable at both ends and is never restarted.
+
+As responder, the trainer enables the TX spares that a SPARE_ON names, in addition to those already on, and leaves every other spare as it is. The named spares carry the pattern until the TX switch at W. A model of the far die must do the same. Note that a SPARE_ON can name no spare at all, and never names a spare that the recipient's active TX maps use.
 
 A spare is brought up as follows. The partition restarts a lane when it is enabled, and until the lane locks it reports no lane error, holds its FIFO error and error count clear, and restarts the lane after every error. The lane therefore aligns on the first marker that it really receives, even if its far end came on late. Its first marker read comes within 272 cycles, a stale alignment can cost one more marker period, and the lock takes 272 cycles, so 1,024 cycles leave about 200 cycles of margin.
 

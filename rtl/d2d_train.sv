@@ -206,6 +206,8 @@ module d2d_train
   logic [3:0][3:0] tx_spares;
   logic [3:0]  new_spares;
   logic [3:0][3:0] rx_map_spares;
+  logic [3:0][3:0] rx_used_spares;
+  logic [3:0][3:0] rx_added_spares;
   logic [3:0][3:0] tx_map_spares;
   logic [127:0] scan_row;
   logic        rx_armed;
@@ -782,10 +784,24 @@ module d2d_train
     end
   end
 
-  // check that the new spares have locked
+  // track the spares that the active RX maps use
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_used_spares <= '0;
+    end else if (rx_armed && rx_word && rx_lwc == rx_arm_w) begin
+      rx_used_spares <= rx_map_spares;
+    end
+  end
+
+  // A spare that the active map already uses carries flits, so it never
+  // shows lock under traffic. Bring up and check only the spares that the
+  // new maps add, and leave the others as they are.
+  assign rx_added_spares = rx_map_spares & ~rx_used_spares;
+
+  // check that the added spares have locked
   always_comb begin
     for (int m = 0; m < MODULES; m++) begin
-      new_spares[m] = |(rx_map_spares[m] & ~pt_rdata[16*m +: 4]);
+      new_spares[m] = |(rx_added_spares[m] & ~pt_rdata[16*m +: 4]);
     end
   end
 
@@ -819,11 +835,15 @@ module d2d_train
           main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
         end
       end
-      S_SPARE_WRITE, S_RX_SPARES: begin
+      S_SPARE_WRITE: begin
         main_valid = 1'b1;
         main_mods = 4'b0001 << index[1:0];
-        main_wdata = {12'hFFF, rx_spares[index[1:0]] & (state == S_RX_SPARES ? 4'h0 : 4'hF)
-                      | rx_map_spares[index[1:0]]};
+        main_wdata = {12'hFFF, rx_spares[index[1:0]] | rx_added_spares[index[1:0]]};
+      end
+      S_RX_SPARES: begin
+        main_valid = 1'b1;
+        main_mods = 4'b0001 << index[1:0];
+        main_wdata = {12'hFFF, rx_map_spares[index[1:0]]};
       end
       S_SPARE_READ: begin
         main_valid = 1'b1;
@@ -903,7 +923,7 @@ module d2d_train
       end
       S_SPARE_SEND: begin
         sb_req_opcode = SB_SPARE_ON;
-        sb_req_payload = {1'b1, 1'b0, index[1:0], 16'd0, rx_map_spares[index[1:0]], 16'd0};
+        sb_req_payload = {1'b1, 1'b0, index[1:0], 16'd0, rx_added_spares[index[1:0]], 16'd0};
       end
       S_MAP_SEND: begin
         sb_req_opcode = SB_MAP_REQ;

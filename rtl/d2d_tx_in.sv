@@ -31,7 +31,7 @@ module d2d_tx_in
   logic t1_valid;
   logic [SLICE_BITS-1:0] header_data;
 
-  // register ready, forced low by the raw reset
+  // register ready
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
@@ -40,10 +40,14 @@ module d2d_tx_in
     end
   end
 
+  // Force the port low while the raw reset is asserted, and count accepts
+  // from the register alone, so that the raw reset reaches no register. A
+  // flit taken in the few cycles before the pipeline reset never leaves
+  // (phy_tx_valid is forced low too) and that reset clears what it reached.
   assign fab_tx_ready = ready & rst_core_n;
-  assign accept = fab_tx_valid & fab_tx_ready;
+  assign accept = fab_tx_valid & ready;
 
-  // count sequence numbers from the own accept
+  // count sequence numbers from the accept
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_sequence <= '0;

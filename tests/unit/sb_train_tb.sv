@@ -59,6 +59,17 @@ module sb_train_tb;
   logic        dropping [2] = '{1'b0, 1'b0};
   int          sent_words [2] = '{0, 0};
   int unsigned link_drops [2] = '{0, 0};
+  logic [3:0][3:0] spare_on_sent [2];
+
+  // find the spares that a map uses, bit i for lane 32 + i of its half
+  function automatic logic [1:0] used_spares(input logic [13:0] map);
+    logic [6:0] b0;
+    logic [6:0] b1;
+    b0 = map[6:0];
+    b1 = map[13:7];
+    return {b0 != 7'd33 && b1 != 7'd33 && b0 < 7'd33 && b1 < 7'd33,
+            b0 != 7'd32 && b1 != 7'd32 && (b0 < 7'd32 || b1 < 7'd32)};
+  endfunction
 
   for (genvar e = 0; e < 2; e++) begin : g_die
     logic        train_mode;
@@ -100,6 +111,8 @@ module sb_train_tb;
     logic [15:0] csr_wdata;
     logic [3:0]  csr_rvalid;
     logic [63:0] csr_rdata;
+    logic [63:0] model_rdata;
+    logic [63:0] carrying;
     logic        req_valid;
     logic [7:0]  req_opcode;
     logic [39:0] req_payload;
@@ -340,12 +353,36 @@ module sb_train_tb;
       .csr_addr       (csr_addr),
       .csr_wdata      (csr_wdata),
       .csr_rvalid     (csr_rvalid),
-      .csr_rdata      (csr_rdata),
+      .csr_rdata      (model_rdata),
       .active_maps    (active_maps[e]),
       .rx_switch_lwc  (rx_switch_lwc[e]),
       .tx_switch_lwc  (tx_switch_lwc[e]),
       .tx_seq_written (tx_seq_written[e])
     );
+
+    // A spare that the active RX map uses carries flits once the link is
+    // up, so its checker shows no lock. Clear it in RX_LOCK of lanes 32 to 47.
+    always_comb begin
+      carrying = '0;
+      for (int m = 0; m < 4; m++) begin
+        carrying[16*m +: 2] = used_spares(active_maps[e][m][0]);
+        carrying[16*m + 3] = used_spares(active_maps[e][m][1])[0];
+        carrying[16*m + 2] = used_spares(active_maps[e][m][1])[1];
+      end
+      csr_rdata = model_rdata;
+      if (link_up[e] && u_model.read_addr[1] == 8'h22) begin
+        csr_rdata = model_rdata & ~carrying;
+      end
+    end
+
+    // record the spares that each SPARE_ON names
+    always @(posedge clk) begin
+      if (!rst_n) begin
+        spare_on_sent[e] <= '0;
+      end else if (req_valid && req_ready && req_opcode == SB_SPARE_ON) begin
+        spare_on_sent[e][req_payload[37:36]] <= req_payload[19:16];
+      end
+    end
 
     // sideband line to the other die, dropping a chosen message
     logic last_link_up = 1'b0;
@@ -528,6 +565,27 @@ module sb_train_tb;
     check("die 0 TX maps follow", active_maps[0][1][2] == MAP_5_6 && active_maps[0][2][3] == MAP_27);
     register(0, 1'b0, 12'h068, '0, value);
     check($sformatf("die 0 resent after the loss (%0d resends in all)", value), value >= 1);
+
+    // Die 1 uses spares in partitions 1 and 2, which carry flits and show no
+    // lock. The commit adds spare 32 of partition 0 and must keep the others.
+    $display("sb_train: commit a map under traffic at die 1 while spares carry flits");
+    register(1, 1'b1, 12'h080, {2'd0, MAP_IDENTITY, 2'd0, MAP_10}, value);
+    register(1, 1'b1, 12'h004, 32'h0000_0005, value);
+    cycles = 0;
+    while (!commit_done[1] && !g_die[1].ev_commit_abort && cycles < LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check($sformatf("commit done, not aborted, after %0d cycles", cycles), commit_done[1]);
+    check("SPARE_ON names only the added spare",
+          spare_on_sent[1] == {4'h0, 4'h0, 4'h0, 4'h1});
+    check("die 1 RX map 0.0 switched, spare maps kept", active_maps[1][0][0] == MAP_10
+          && active_maps[1][1][0] == MAP_5_6 && active_maps[1][2][1] == MAP_27);
+    check("die 0 TX map 0.0 switched", active_maps[0][0][2] == MAP_10);
+    check("added spare on at both ends, spares in use kept",
+          g_die[1].u_model.regs[8'h02][0] == 16'hFFF1 && g_die[0].u_model.regs[8'h0A][0] == 16'hFFF1
+          && g_die[1].u_model.regs[8'h02][1] == SPARES[1] && g_die[1].u_model.regs[8'h02][2] == SPARES[2]);
+    check("link stayed up", link_up[0] && link_up[1]);
 
     if (failures == 0) begin
       $display("PASS");
