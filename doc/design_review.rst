@@ -38,7 +38,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - R4 to R5 at SS with RVT cells (250 um hop, 6 XOR levels, 32-bit compare, delivery and the E update) came to about 1,190 ps against 941 ps.
      - Position 3 folds the received CRC into its partial. R5 registers only CRC good and the matches against E and E + 1, delivery is formed at R6 in each partition, and this cone uses low-Vt cells.
      - Placed timing of R4 to R5 at SS, the pipeline model, and back-to-back data flits in the testbench.
-     - Closed at placement: +92.0 ps at SS (run ``flow-place``), pipeline model and bench run ``workload`` pass. Routed timing open
+     - Closed at placement: +112.0 ps at SS (run ``deskew-outline``), pipeline model and bench run ``workload`` pass. Routed timing open
    * - DR-5
      - High
      - The TX sequence number came from the top, two hops away, so the second of two back-to-back flits left with the number of the first, and sustained traffic became a stream of NAKs.
@@ -104,13 +104,13 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The worst CRC-32 output bit XORs 271 inputs in 9 levels, about 920 ps at RVT from R3 to R4.
      - Low-Vt cells on the tree, or the deskew read and the remap share R2 so that the tree spans R3 and R4.
      - Placed timing at SS.
-     - Closed at placement: +56.2 ps at SS (run ``flow-place``). Routed timing open
+     - Closed at placement: +113.2 ps at SS (run ``deskew-outline``). Routed timing open
    * - DR-16
      - Medium
      - The SRAMs have a typical view only, and the kit's SS cells are about 1.45 times slower than TT, so the 10% derate of sign-off understates the replay path.
      - A derate of 1.5 on the SRAMs at the slow corner in the project's constraints.
      - Placed timing of the replay path at SS.
-     - Closed at placement: +183.8 ps at SS (run ``flow-place``). Routed timing open
+     - Closed at placement: +198.2 ps at SS (run ``deskew-outline``). Routed timing open
    * - DR-17
      - Low
      - The replay timer ran whenever the ACK stood still, so it fired on an idle, fully acknowledged link, and the empty replay range could be read as a full wrap.
@@ -122,13 +122,13 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The outline was sized from a first netlist of 60,748 cells. The netlist with the shared pattern generators has 50,981 cells and 7,455 um2 of standard cells, which with scan and the SRAMs fill only 46.1% of the 203.04 x 122.04 um core, against the required 52%.
      - Re-derive the outline from the netlist of the current RTL, pre-shifted partials included, at 52%.
      - Floorplan check in CI (utilization) and the floorplan document.
-     - Closed: the partition is 199.152 x 119.88 um at 52.1% (run ``flow-place``)
+     - Closed: the partition is 194.832 x 117.72 um at 52.0% (run ``deskew-outline``)
    * - DR-19
      - High
      - With the partials shifted inside the partition, R3 to R4 holds the 9-level CRC tree, an AND level and up to 5 more XOR levels, about 15 levels behind the field masks. At the review's 100 ps a level that is about 1,530 ps.
      - Low-Vt cells on the cone. If placed timing still misses, the deskew read and the remap share R2 and the tree is split over R2 to R3 and R3 to R4, as DR-15 allows.
      - Placed timing of R3 to R4 at SS. The synthesis estimate gives the path 4.6 ps of slack.
-     - Closed at placement: R3 to R4 has +56.2 ps at SS (run ``flow-place``). Routed timing open
+     - Closed at placement: R3 to R4 has +113.2 ps at SS (run ``deskew-outline``). Routed timing open
    * - DR-20
      - Medium
      - If the TX tree were moved to T1 to T2 to make room for the shift, it would cover the fabric's bytes 0 to 3 and 252 to 255 instead of the header and the zeroed CRC field, and every copy of such a flit, replays included, would fail its CRC.
@@ -137,7 +137,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Closed, the option was not taken
    * - DR-21
      - Low
-     - The requirements plan about 26,000 cells per partition and 120,000 in all. The netlists have 56,935 cells per partition and 239,264 in all after synthesis, and 83,180 and 352,613 after placement, and the plan did not say so.
+     - The requirements plan about 26,000 cells per partition and 120,000 in all. The netlists have 53,570 cells per partition and 225,960 in all after synthesis, and 78,382 and 333,801 after placement, and the plan did not say so.
      - The specification states the size against the plan and its causes.
      - The specification and the README.
      - Closed

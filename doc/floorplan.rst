@@ -1,7 +1,7 @@
 Mataram-D2D floorplan
 =====================
 
-Mataram-D2D is a strip of 872.64 x 144.18 um, 6.05:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` abut the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
+Mataram-D2D is a strip of 855.36 x 142.02 um, 6.02:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` abut the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
 
 ``make mataram_d2d-place`` draws the placed top in ``build/flow/mataram_d2d/3_place.png`` and its center in ``3_place_center.png``.
 
@@ -13,17 +13,17 @@ The outline is derived from the synthesized partition at a utilization of 52%, c
 ================================================== ===============
 Partition figure                                   Value
 ================================================== ===============
-Cells after synthesis                              56,935
-Flip-flops                                         12,128
-Standard-cell area after synthesis                 8,088 um2
-Scan flip-flops (SDFHx1 is 0.0729 um2 larger)      \+ 884 um2
-Standard-cell area with scan                       8,972 um2
+Cells after synthesis                              53,570
+Flip-flops                                         11,516
+Standard-cell area after synthesis                 7,622 um2
+Scan flip-flops (SDFHx1 is 0.0729 um2 larger)      \+ 840 um2
+Standard-cell area with scan                       8,461 um2
 Retry SRAMs, 2 x 33.25 x 46.8 um                   3,112 um2
-Partition area                                     12,084 um2
-Core area at 52%                                   23,238 um2
+Partition area                                     11,573 um2
+Core area at 52%                                   22,256 um2
 ================================================== ===============
 
-The core height was chosen first, so that the whole strip stays at about 6:1 with the corridor and the column below. A core of 436 rows (117.72 um) then needs 197.4 um of width. The outline was set at 3,648 sites (196.992 um, 23,190 um2) from a netlist of 56,729 cells, and the present netlist fills it to 52.1%. The site count is a multiple of 8, so that the partition's width is a multiple of 0.432 um. A margin of 1.08 um on every side keeps the edge pins clear of the core's straps, so the partition is 199.152 x 119.88 um.
+The core height was chosen first, so that the whole strip stays at about 6:1 with the corridor and the column below. A core of 428 rows (115.56 um) then needs 192.6 um of width. The outline is set at 3,568 sites (192.672 um, 22,265 um2), which the present netlist fills to 52.0%. The site count is a multiple of 8, so that the partition's width is a multiple of 0.432 um. A margin of 1.08 um on every side keeps the edge pins clear of the core's straps, so the partition is 194.832 x 117.72 um. A core 4 rows taller would take the strip to 5.93:1, and one 4 rows shorter to 6.12:1.
 
 Top outline
 -----------
@@ -33,18 +33,18 @@ Every horizontal size of the top is a multiple of 0.432 um, the common multiple 
 ============== ============== ========== ==================================================
 Item           x (um)         Width (um) Notes
 ============== ============== ========== ==================================================
-``u_mod0``     0              199.152    abuts the west and south edges
-channel        199.152        5.184      no rows, routing only
-``u_mod1``     204.336        199.152
-channel        403.488        5.184
-center column  408.672        55.296     the top's logic and both mailbox SRAMs
-channel        463.968        5.184
-``u_mod2``     469.152        199.152
-channel        668.304        5.184
-``u_mod3``     673.488        199.152    abuts the east edge
+``u_mod0``     0              194.832    abuts the west and south edges
+channel        194.832        5.184      no rows, routing only
+``u_mod1``     200.016        194.832
+channel        394.848        5.184
+center column  400.032        55.296     the top's logic and both mailbox SRAMs
+channel        455.328        5.184
+``u_mod2``     460.512        194.832
+channel        655.344        5.184
+``u_mod3``     660.528        194.832    abuts the east edge
 ============== ============== ========== ==================================================
 
-The partitions are 119.88 um tall and sit at y = 0. The corridor above them is 24.3 um (90 rows) over the full width, so the die is 144.18 um tall. The top's core has a 1.08 um margin, which keeps the cell rails off the die edge. The partitions lie across the south margin, so they are placed through the database rather than with ``place_macro``.
+The partitions are 117.72 um tall and sit at y = 0. The corridor above them is 24.3 um (90 rows) over the full width, so the die is 142.02 um tall. The top's core has a 1.08 um margin, which keeps the cell rails off the die edge. The partitions lie across the south margin, so they are placed through the database rather than with ``place_macro``.
 
 The top's registers that capture an ``m2t_`` pin or launch a ``t2m_`` pin are held during global placement where the corridor enters the center column, on the side of their partition, or at the middle of the column when they serve partitions on both sides.
 
@@ -55,13 +55,13 @@ Each partition has 214 signals other than its lanes and slices, 191 of them ``t2
 Partition inside
 ----------------
 
-Both retry SRAMs are stacked at the east edge of the core, with their pins on the west edge facing the TX datapath. No fence is used. The lane pins below, the slice pins above and the SRAMs draw the RX registers into the west part (mean x of 35 to 60 um by unit) and the TX registers into the middle, next to the SRAMs (mean x of 139 to 152 um).
+Both retry SRAMs are stacked at the east edge of the core, with their pins on the west edge facing the TX datapath. No fence is used. The lane pins below, the slice pins above and the SRAMs draw the RX registers into the west part (mean x of 34 to 55 um by unit) and the TX registers into the middle, next to the SRAMs (mean x of 134 to 146 um).
 
 ============================ ========================= ====================================
 SRAM                         Origin (um)               Notes
 ============================ ========================= ====================================
-``u_retry_buf.u_sram_high``  (164.808, 12.960)         R0, east edge 0.014 um inside the core
-``u_retry_buf.u_sram_low``   (164.808, 60.480)         R0, 0.72 um above the first
+``u_retry_buf.u_sram_high``  (160.488, 12.960)         R0, east edge 0.014 um inside the core
+``u_retry_buf.u_sram_low``   (160.488, 60.480)         R0, 0.72 um above the first
 ============================ ========================= ====================================
 
 The stack is centered in the core height. Each origin's y is a multiple of 2.16 um, the common multiple of the row height (0.27 um) and the M4 pitch (0.048 um), so the SRAM pins, which leave the west edge on M4, sit on M4 tracks. The x of the origins is on the site grid, as far east as the core allows. A halo of 2 um around each SRAM has no rows. The fakeram pins need room for hold buffers, which the open rows west of the stack give.
@@ -71,16 +71,16 @@ Every ``m2t_`` output register, and every ``t2m_`` input register that its pin r
 Pin plan
 --------
 
-Every signal pin is on M5, on the south or north edge, and no partition pin lies east of 162.808 um, where the SRAM column and its halo begin. Within a group, pins are spread evenly and snap to M5 tracks at two tracks apart or more.
+Every signal pin is on M5, on the south or north edge, and no partition pin lies east of 158.488 um, where the SRAM column and its halo begin. Within a group, pins are spread evenly and snap to M5 tracks at two tracks apart or more.
 
 ===== =============================================================== ==== ==================== ==========
 Edge  Partition pins                                                  Pins x (um)                Pitch (um)
 ===== =============================================================== ==== ==================== ==========
-south RX lanes 0 to 67, each lane's 8 data bits then its valid        612  2.080 to 80.944      0.129
-south TX lanes 0 to 67, in the same order                             612  82.944 to 161.808    0.129
-north ``fab_rx_data``, ``fab_rx_valid``                               513  2.080 to 66.454      0.125
-north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  68.454 to 95.308     0.125
-north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  97.308 to 161.808    0.125
+south RX lanes 0 to 67, each lane's 8 data bits then its valid        612  2.080 to 78.784      0.125
+south TX lanes 0 to 67, in the same order                             612  80.784 to 157.488    0.125
+north ``fab_rx_data``, ``fab_rx_valid``                               513  2.080 to 64.668      0.122
+north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  66.668 to 92.778     0.122
+north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  94.778 to 157.488    0.122
 ===== =============================================================== ==== ==================== ==========
 
 At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin on the north edge straight above it, at the same x and on the same layer. The 9,004 nets between them keep no port buffer, because a buffer could only sit in the corridor, far from the south edge. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets and the scan ports (165 pins) are on the north edge of the center column.

@@ -21,6 +21,8 @@ flow-place-1             mataram_d2d  detailed placement, check passed  +51.4   
 top-stock-rc             mataram_d2d  detailed placement                +66.4     0           -2.7      0.099    n/a     98,900
 flow-place               d2d_module   detailed placement, check passed  +50.1     0           -8.2      0.100    n/a     14,615
 flow-place               mataram_d2d  detailed placement, check passed  +54.2     0           -5.8      0.100    n/a     98,930
+deskew-outline           d2d_module   detailed placement, check passed  +69.2     0           -8.4      0.100    n/a     13,952
+deskew-outline           mataram_d2d  detailed placement, check passed  +58.6     0           -8.7      0.100    n/a     95,200
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -31,7 +33,8 @@ Record                           Runs
 ``top-corridor.rst``             ``top-corridor``, ``top-stock-rc``
 ``placement-repair.rst``         ``module-repair``, ``top-repair``
 ``outline-check.rst``            ``outline-check``, ``flow-place-1``
-``design-review-paths.rst``      ``flow-place``
+``design-review-paths.rst``      ``deskew-outline``
+``deskew-outline.rst``           ``deskew-outline``
 ================================ =======================================================================
 
-In run ``flow-place`` the partition has 56,935 cells from synthesis and 83,180 placed, 10.2% of them SLVT, and the top 11,524 and 19,893, 15.7% SLVT. The specification allows 35%. Each level took under two minutes from the netlist to the placed DEF with 4 threads (partition 104 s, top 64 s, by the steps' logs), and synthesis took about 2.5 and 1 minute. Run ``flow-place-1`` differs from it only by the control RTL of the partition.
+In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.

@@ -17,10 +17,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
 # floorplan
-# The outline is derived in the floorplan document: 3,648 sites by 436 rows of core
+# The outline is derived in the floorplan document: 3,568 sites by 428 rows of core
 # inside a 1.08 um margin, so that edge pins never meet the core's straps.
-export DIE_AREA = 0 0 199.152 119.88
-export CORE_AREA = 1.08 1.08 198.072 118.8
+export DIE_AREA = 0 0 194.832 117.72
+export CORE_AREA = 1.08 1.08 193.752 116.64
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
 export PIN_LAYER = M5

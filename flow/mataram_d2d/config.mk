@@ -18,12 +18,12 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PARTITION_DIR
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_DIR)/d2d_module.lib
 
 # floorplan
-# Four partitions of 199.152 um, four channels of 5.184 um and a center column of
-# 55.296 um give 872.64 um. The partitions are 119.88 um tall and the corridor above
+# Four partitions of 194.832 um, four channels of 5.184 um and a center column of
+# 55.296 um give 855.36 um. The partitions are 117.72 um tall and the corridor above
 # them 24.3 um. The partitions abut the south edge, inside the core's margin, which
 # keeps the cell rails off the die edge.
-export DIE_AREA = 0 0 872.64 144.18
-export CORE_AREA = 1.08 1.08 871.56 143.1
+export DIE_AREA = 0 0 855.36 142.02
+export CORE_AREA = 1.08 1.08 854.28 140.94
 export PARTITION_CHANNEL = 5.184
 export CENTER_COLUMN = 55.296
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
