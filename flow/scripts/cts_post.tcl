@@ -1,0 +1,123 @@
+# Clock tree completion and timing repair
+set block [ord::get_db_block]
+
+# Follow a clock net back through buffers and inverters to the clock port. Returns the
+# count of inverters passed, or -1 where a clock gate or any other cell comes first.
+proc clock_inversions {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return $inversions }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return -1 }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      incr inversions
+    } elseif {![string match BUF* $master]} {
+      return -1
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return -1
+}
+
+# collect the leaf buffers of the free tree
+# A leaf buffer drives register clock pins, reaches the port through buffers and an
+# even count of inverters, and passes no clock gate.
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master]} continue
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      incr sinks
+    }
+  }
+  if {$sinks == 0} continue
+  if {[clock_inversions [[$inst findITerm A] getNet]] % 2 != 0} continue
+  lappend leaves $inst
+}
+if {![llength $leaves]} { error "cts_post: no free leaf buffer found on the clock tree" }
+
+# Drive each SRAM clock pin from a buffer of its own beside the pin, fed by the net
+# that feeds the nearest free leaf buffer. The SRAM clock then arrives with the
+# registers around it, and its 25 fF stay off the leaf nets.
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry name
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest NULL
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set feed [[$nearest findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {$pin_x - [ord::microns_to_dbu 4.0]}] [expr {$pin_y - [ord::microns_to_dbu 0.5]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_post: %s clock from %s, fed like leaf %s at %.1f um" $name [$buffer getName] \
+    [$nearest getName] [ord::dbu_to_microns $best]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Source the constraints again now that the tree stands, so that the port delays
+# count from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+source $::env(BACKEND_SDC)
+set_propagated_clock [all_clocks]
+
+# Keep the test ports free, so that the repairs time the scan enable and test mode
+# trees and keep them within the slew limit. The later stages read the constraints
+# as written here.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+
+# report the tree
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_check_types -max_delay -min_delay -corner slow
+report_check_types -min_delay -corner fast
+report_tns
+
+# repair setup and hold
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# report the repaired tree
+puts "cts_post: after repair"
+report_clock_skew -setup -corner slow
+report_clock_skew -hold -corner fast
+report_check_types -max_delay -min_delay -corner slow
+report_check_types -min_delay -corner fast
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -corner slow
