@@ -32,3 +32,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# the position strap is tied to a constant at the top
+[[crossing]]
+scheme = "static"
+from = ["mod_pos"]
+reason = "position strap tied to a constant at the top, so it never changes while the clock runs"
