@@ -133,6 +133,11 @@ module d2d_phy_channel (
     dead_valid_low[direction][lane] = valid_low;
   endtask
 
+  task automatic revive_lane(input int direction, input int lane);
+    dead[direction][lane] = 1'b0;
+    dead_valid_low[direction][lane] = 1'b0;
+  endtask
+
   task automatic drop_sideband(input int direction, input int unsigned count, input logic [31:0] mask,
                                input logic [31:0] match);
     sideband_drop_count[direction] = count;

@@ -635,6 +635,7 @@ module mataram_d2d_tb;
   localparam logic [11:0] PARTITION_WINDOW = 12'hC00;
 
   localparam logic [31:0] CTRL_LINK_EN = 32'h1;
+  localparam logic [31:0] CTRL_RETRAIN = 32'h2;
   localparam logic [31:0] CTRL_COMMIT = 32'h4;
   localparam int STATUS_LINK_UP = 4;
   localparam int STATUS_MB_TX_BUSY = 12;
@@ -649,9 +650,13 @@ module mataram_d2d_tb;
 
   // partition registers, word addresses
   localparam int RX_LANE_ON = 'h00;
+  localparam int TX_LANE_ON = 'h08;
   localparam int RX_MAP_H0 = 'h10;
   localparam int TX_MAP_H0 = 'h12;
   localparam int RX_LWC = 'h1C;
+  localparam int RX_LOCK = 'h20;
+  localparam int RX_FIFO_ERR = 'h28;
+  localparam int RX_ERR_CNT = 'h40;
 
   logic [31:0] ctrl_value;
 
@@ -687,6 +692,33 @@ module mataram_d2d_tb;
     reg_write(CTRL, ctrl_value);
     reg_read(PARTITION_WINDOW + 12'(4 * register_index), word);
     data = word[15:0];
+  endtask
+
+  task automatic partition_write(input int partition, input int register_index, input logic [15:0] data);
+    ctrl_value[5:4] = 2'(partition);
+    reg_write(CTRL, ctrl_value);
+    reg_write(PARTITION_WINDOW + 12'(4 * register_index), {16'h0, data});
+  endtask
+
+  task automatic partition_expect(input int partition, input int register_index, input logic [15:0] expected,
+                                  input logic [15:0] mask, input string name);
+    logic [15:0] data;
+    partition_read(partition, register_index, data);
+    checks++;
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("partition %0d %s reads %04h, expected %04h in the bits of %04h", partition, name, data,
+                     expected, mask));
+  endtask
+
+  // Check a sticky FIFO error: two reads leave it, a write of 1 clears it and it stays clear
+  task automatic fifo_error_clear(input int partition, input int register_index, input logic [15:0] lane_bit,
+                                  input string name);
+    partition_expect(partition, register_index, lane_bit, lane_bit, {"RX_FIFO_ERR of ", name});
+    partition_expect(partition, register_index, lane_bit, lane_bit, {"RX_FIFO_ERR of ", name, " read again"});
+    partition_write(partition, register_index, lane_bit);
+    partition_expect(partition, register_index, 16'h0, lane_bit, {"RX_FIFO_ERR of ", name, " after a write of 1"});
+    cycles(300);
+    partition_expect(partition, register_index, 16'h0, lane_bit, {"RX_FIFO_ERR of ", name, " 300 cycles later"});
   endtask
 
   // Print what each partition holds about its RX lanes, after a failed training
@@ -841,6 +873,51 @@ module mataram_d2d_tb;
       fail($sformatf("answer %016h does not match request %02h tag %0d", response, opcode, peer_tag));
     status = response[51:48];
   endtask
+
+  // ---------------------------------------------------------------------------
+  // Request tags at the DUT's sideband pins
+  //
+  // The first request after a core reset has tag 0, and every new request takes the next tag of 1 to 15. A resend
+  // repeats the whole message, tag included.
+
+  logic [31:0] sideband_first_word;
+  bit sideband_second_word;
+  bit request_seen;
+  logic [63:0] last_request;
+
+  initial begin
+    sideband_second_word = 1'b0;
+    request_seen = 1'b0;
+    last_request = '0;
+  end
+
+  function automatic void check_request_tag(input logic [63:0] message);
+    logic [3:0] expected;
+    if (message[63])
+      return;
+    expected = !request_seen ? 4'd0 : (last_request[55:52] == 4'd15) ? 4'd1 : last_request[55:52] + 4'd1;
+    checks++;
+    if (request_seen && message == last_request)
+      return;
+    if (message[55:52] !== expected)
+      fail($sformatf("DUT request %016h has tag %0d, expected %0d", message, message[55:52], expected));
+    request_seen = 1'b1;
+    last_request = message;
+  endfunction
+
+  // Sample at the falling edge, where a word with valid and ready high is taken at the next rising edge
+  always @(negedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      sideband_second_word = 1'b0;
+      request_seen = 1'b0;
+    end else if (phy_sb_tx_valid === 1'b1 && phy_sb_tx_ready === 1'b1) begin
+      if (sideband_second_word)
+        check_request_tag({sideband_first_word, phy_sb_tx_data});
+      else
+        sideband_first_word = phy_sb_tx_data;
+      sideband_second_word = !sideband_second_word;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Test control
@@ -1055,10 +1132,16 @@ module mataram_d2d_tb;
     reg_write(CTRL, ctrl_value | CTRL_COMMIT);
     note("commit started");
 
-    // Wait for the switch, or for an abort
+    // Wait for the switch, or for an abort, reading a partition register through the window meanwhile so that
+    // window accesses meet the trainer's own
     start = cycle;
     do begin
-      cycles(128);
+      repeat (3) begin
+        reg_read(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), seen);
+        checks++;
+        if (seen !== 32'h0000_FFFF)
+          fail($sformatf("RX_LANE_ON0 reads %08h through the window during the commit, expected 0000ffff", seen));
+      end
       reg_read(IRQ_STATUS, seen);
     end while (!seen[IRQ_COMMIT_DONE] && !seen[IRQ_COMMIT_ABORT] && cycle - start < limit);
     reg_write(IRQ_STATUS, seen);
@@ -1125,6 +1208,9 @@ module mataram_d2d_tb;
     logic [31:0] maps [4];
     logic [31:0] tx_map;
     int unsigned late_lane;
+    int unsigned dead_lane;
+    logic [15:0] lanes_on;
+    logic [31:0] lock;
     int unsigned answers_before;
     int unsigned start;
 
@@ -1165,7 +1251,7 @@ module mataram_d2d_tb;
     // The DUT commits five halves at one W, and the far die loses its first answer
     drop_map_ack = 1'b1;
     maps[0] = map_word(MAP_IDENTITY, map_from_bad(12, NO_LANE));
-    maps[1] = map_word(map_from_bad(10, NO_LANE), map_from_bad(3, 9));
+    maps[1] = map_word(map_from_bad(10, NO_LANE), map_from_bad(9, 29));
     maps[2] = map_word(map_from_bad(20, NO_LANE), MAP_IDENTITY);
     maps[3] = map_word(map_from_bad(30, NO_LANE), MAP_IDENTITY);
     commit_maps(maps, 10000);
@@ -1174,7 +1260,6 @@ module mataram_d2d_tb;
     channel.kill_lane(1, late_lane, 1'b0);
     channel.kill_lane(1, half_lane(0, 1, 12), 1'b0);
     channel.kill_lane(1, half_lane(1, 0, 10), 1'b0);
-    channel.kill_lane(1, half_lane(1, 1, 3), 1'b0);
     channel.kill_lane(1, half_lane(1, 1, 9), 1'b0);
     channel.kill_lane(1, half_lane(3, 0, 30), 1'b0);
 
@@ -1189,6 +1274,29 @@ module mataram_d2d_tb;
                "TX_MAP3 after the far die's repair");
     channel.kill_lane(0, half_lane(3, 1, 27), 1'b0);
     expect_equal(channel.sideband_dropped[0], 1, "DUT answers to MAP_REQ lost");
+
+    // Lane 58 (half 1, position 9) of partition 1 no longer carries flit bytes. It loses its words for a while,
+    // which underflows its FIFO, and then comes back. The sticky error survives reads and clears on a write of 1.
+    dead_lane = half_lane(1, 1, 9);
+    partition_expect(1, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    channel.kill_lane(1, dead_lane, 1'b1);
+    cycles(100);
+    channel.revive_lane(1, dead_lane);
+    cycles(200);
+    fifo_error_clear(1, RX_FIFO_ERR + 3, 16'h0400, "lane 58");
+
+    // Lane 38 (half 1, position 29) of partition 1 now carries the pattern. Disabled and enabled again, it
+    // restarts, shows no lock until it has checked 256 words, and locks again within 1,024 cycles.
+    partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 carrying the pattern");
+    partition_read(1, RX_LANE_ON + 2, lanes_on);
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on & ~16'h0040});
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on});
+    reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + 2)), lock);
+    checks++;
+    if (lock[6] !== 1'b0)
+      fail($sformatf("partition 1 RX_LOCK2 reads %04h just after lane 38 was enabled again", lock[15:0]));
+    cycles(1024);
+    partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 1,024 cycles after its enable");
 
     cycles(300);
     drain(3000);
@@ -1323,6 +1431,7 @@ module mataram_d2d_tb;
     int unsigned far_replays_before;
     int unsigned counter_before;
     int unsigned received_before;
+    int unsigned far_crc_before;
     int unsigned start;
 
     set_delays(to_far, to_dut, 1'b1);
@@ -1338,6 +1447,20 @@ module mataram_d2d_tb;
     replay_case(0, 2, 1'b0, "two errors in a row to the far die");
     replay_case(1, 2, 1'b0, "two errors in a row to the DUT");
     replay_case(0, 1, 1'b1, "one error to the far die, first NAK lost");
+
+    // A replayed flit is corrupted too, so the far die's resent NAK replays the same flits a second time, and
+    // they must still come from the buffer unchanged
+    note("case: one error to the far die and one in the replay");
+    replays_before = dut_replays_seen;
+    far_crc_before = far_crc_errors;
+    channel.inject_errors(0, 12, 1, 1'b1);
+    start = cycle;
+    while (dut_replays_seen == replays_before && cycle - start < 1000)
+      @(negedge clk_core);
+    channel.inject_errors(0, 12, 1, 1'b1);
+    cycles(1000);
+    expect_equal(far_crc_errors - far_crc_before, 2, "error in the replay: far die CRC errors");
+    expect_equal(dut_replays_seen - replays_before, 2, "error in the replay: DUT replays seen at the lanes");
     drain(3000);
     expect_counter(CNT_SEQ_DROP, 0, "DUT CNT_SEQ_DROP");
 
@@ -1361,6 +1484,28 @@ module mataram_d2d_tb;
     cycles(200);
     drain(3000);
 
+    // ACKs withheld again and the first new flit lost with its NAK: the window fills with flits that the far die
+    // does not hold, idle flits pass, and the far die's resent NAK replays the whole window
+    cycles(200);
+    note("ACKs withheld, first flit and its NAK lost");
+    withhold_ack = 1'b1;
+    drop_nak_count = drop_nak_count + 4'd1;
+    channel.inject_errors(0, 14, 1, 1'b1);
+    replays_before = dut_replays_seen;
+    received_before = far_received;
+    tx_enable = 1'b1;
+    cycles(300);
+    expect_equal(tx_sequence_accepted - tx_sequence_acked, RETRY_WINDOW, "flits accepted behind the lost one");
+    expect_equal(far_received - received_before, 0, "flits received behind the lost one");
+    start = cycle;
+    while (far_received < received_before + RETRY_WINDOW && cycle - start < 1500)
+      @(negedge clk_core);
+    expect_equal(far_received - received_before, RETRY_WINDOW, "flits received after the NAK was resent");
+    expect_equal(dut_replays_seen - replays_before, 1, "DUT replays of the whole window");
+    withhold_ack = 1'b0;
+    cycles(200);
+    drain(3000);
+
     // Idle and fully acknowledged: three replay timeouts pass without a replay. The last ACK needs a round trip
     // after the drain.
     cycles(200);
@@ -1374,6 +1519,14 @@ module mataram_d2d_tb;
     expect_equal(dut_replays_seen, replays_before, "DUT replays while idle");
     expect_equal(far_replays_seen, far_replays_before, "far die replays while idle");
     expect_counter(CNT_REPLAY, counter_before, "DUT CNT_REPLAY while idle");
+
+    // A retrain with every flit acknowledged leaves an empty range to resend, which is not a replay
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    wait_link_up(20000);
+    cycles(300);
+    expect_counter(CNT_REPLAY, counter_before, "DUT CNT_REPLAY after a retrain with nothing to resend");
+    expect_equal(dut_replays_seen, replays_before, "DUT replays after a retrain with nothing to resend");
   endtask
 
   // A data lane to the DUT dies under traffic and the retry limit retrains the link around it
@@ -1381,6 +1534,9 @@ module mataram_d2d_tb;
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
     logic [31:0] seen;
+    logic [31:0] status;
+    logic [31:0] lock;
+    int unsigned start;
 
     set_delays(to_far, to_dut, 1'b1);
     reset_all();
@@ -1397,6 +1553,23 @@ module mataram_d2d_tb;
     checks++;
     if (!seen[IRQ_RETRAIN])
       fail($sformatf("link went down without a retrain request (IRQ_STATUS %08h)", seen));
+
+    // The first arm of the retrain restarts every RX lane, so no lane of partition 1 shows lock as the check
+    // starts. Locks take 272 cycles from the start of the read schedule, longer than a status read and a window read.
+    ctrl_value[5:4] = 2'd1;
+    reg_write(CTRL, ctrl_value);
+    start = cycle;
+    do
+      reg_read(STATUS, status);
+    while (status[3:0] < 4'd4 && cycle - start < 20000);
+    reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + 2)), lock);
+    checks++;
+    if (status[3:0] != 4'd4)
+      fail($sformatf("retrain seen in TRAIN_STATE %0d, not at the start of CHECK", status[3:0]));
+    else if (lock !== 32'h0)
+      fail($sformatf("partition 1 RX_LOCK2 reads %08h at the start of CHECK, expected 0", lock));
+    else
+      note("no lane locked at the start of CHECK");
     wait_link_up(20000);
     reg_expect(RX_MAP0 + 12'd4, map_word(map_from_bad(9, NO_LANE), MAP_IDENTITY), "RX_MAP1 after retraining");
     cycles(300);
@@ -1606,6 +1779,8 @@ module mataram_d2d_tb;
     logic [15:0] half_word;
     half_map_t expected;
     int partition;
+    half_map_t rx_maps [4];
+    half_map_t tx_maps [4];
 
     // Partition 1 to 3 to the DUT get {5,6}, {31,32} and {32,33}; to the far die the same pairs go to
     // partitions 3, 1 and 2, so that no lane of the header and tag of partition 0 is touched
@@ -1637,6 +1812,18 @@ module mataram_d2d_tb;
                        expected));
     end
 
+    // Each side enables exactly the spares that its maps select
+    rx_maps[0] = MAP_IDENTITY;
+    for (int c = 0; c < 3; c++)
+      rx_maps[c + 1] = map_from_bad(bad[c][0], bad[c][1]);
+    tx_maps[0] = MAP_IDENTITY;
+    for (int c = 0; c < 3; c++)
+      tx_maps[(c + 2) % 3 + 1] = rx_maps[c + 1];
+    for (int p = 0; p < MODULES; p++) begin
+      partition_expect(p, RX_LANE_ON + 2, {12'hFFF, map_spares(rx_maps[p], rx_maps[p])}, 16'hFFFF, "RX_LANE_ON2");
+      partition_expect(p, TX_LANE_ON + 2, {12'hFFF, map_spares(tx_maps[p], tx_maps[p])}, 16'hFFFF, "TX_LANE_ON2");
+    end
+
     // Part load, so that idle flits fall between data flits
     start_traffic(70);
     cycles(600);
@@ -1656,8 +1843,13 @@ module mataram_d2d_tb;
     logic [31:0] words [4] = '{32'h1234_5678, 32'h9ABC_DEF0, 32'h0F1E_2D3C, 32'hA5A5_5A5A};
     logic [15:0] lane_on [5] = '{16'hFFFF, 16'hFFFF, 16'hFFF0, 16'hFFFF, 16'h000F};
     int unsigned start;
+    bit injected;
 
+    // Lane 23 of partition 2 and lane 58 (half 1, position 9) of partition 3 lie one word beyond the deskew
+    // tolerance, so training finds them bad
     set_delays(to_far, to_dut, 1'b0);
+    channel.set_delay(1, half_lane(2, 0, 23), to_dut[2] + SKEW_LIMIT + 1);
+    channel.set_delay(1, half_lane(3, 1, 9), to_dut[3] + SKEW_LIMIT + 1);
     reset_all();
 
     // Reset values, read before training writes the maps
@@ -1692,14 +1884,67 @@ module mataram_d2d_tb;
       fail("a misaligned write ended with OKAY");
     reg_expect(ERR_THRESH, 32'h0, "ERR_THRESH after a misaligned write");
 
+    // Read a partition register through the window again and again while the trainer uses the same bus. Once
+    // the lanes have been checked, three words of lane 3 of partition 0 get pattern errors.
+    injected = 1'b0;
+    data = '0;
+    start = cycle;
+    ctrl_value[5:4] = 2'd0;
+    reg_write(CTRL, ctrl_value);
+    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < 20000 && data[3:0] != 4'd15) begin
+      reg_read(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), data);
+      checks++;
+      if (data !== 32'h0000_FFFF)
+        fail($sformatf("partition 0 RX_LANE_ON0 reads %08h during training, expected 0000ffff", data));
+      reg_read(STATUS, data);
+      if (!injected && data[3:0] >= 4'd5 && data[3:0] != 4'd15) begin
+        checks++;
+        if (data[3:0] > 4'd7)
+          fail($sformatf("TRAIN_STATE %0d: no time left to inject pattern errors", data[3:0]));
+        channel.inject_errors(1, 3, 3, 1'b0);
+        note($sformatf("pattern errors on lane 3 of partition 0 in TRAIN_STATE %0d", data[3:0]));
+        injected = 1'b1;
+      end
+    end
     wait_link_up(20000);
     wait_status_bit(STATUS_LINK_UP, 1'b1, 2000, "LINK_UP");
+    checks++;
+    if (!injected)
+      fail("training ended before the pattern errors were injected");
     for (int k = 0; k < 5; k++) begin
       partition_read(0, RX_LANE_ON + k, half_word);
       checks++;
       if (half_word !== lane_on[k])
         fail($sformatf("partition 0 RX_LANE_ON%0d is %04h, expected %04h", k, half_word, lane_on[k]));
     end
+
+    // TX maps are the identity, so no TX spare is on and none carries a word
+    for (int k = 0; k < 5; k++)
+      partition_expect(0, TX_LANE_ON + k, lane_on[k], 16'hFFFF, $sformatf("TX_LANE_ON%0d", k));
+    repeat (34) begin
+      @(negedge clk_core);
+      for (int m = 0; m < MODULES; m++) begin
+        checks++;
+        if (phy_tx_valid[PHYS_LANES * m + 32 +: 4] !== 4'b0000)
+          fail($sformatf("phy_tx_valid of TX spares 32 to 35 of partition %0d is %b", m,
+                         phy_tx_valid[PHYS_LANES * m + 32 +: 4]));
+      end
+    end
+
+    // The late lanes underflowed their FIFOs at training
+    reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(23, NO_LANE), MAP_IDENTITY), "RX_MAP2");
+    reg_expect(RX_MAP0 + 12'd12, map_word(MAP_IDENTITY, map_from_bad(9, NO_LANE)), "RX_MAP3");
+    partition_expect(2, RX_FIFO_ERR + 1, 16'h0080, 16'h0080, "RX_FIFO_ERR1 of the late lane 23");
+    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "the late lane 58");
+
+    // Pattern errors counted during training stay until a write clears them
+    partition_read(0, RX_ERR_CNT + 3, half_word);
+    checks++;
+    if (half_word == 16'd0)
+      fail("partition 0 RX_ERR_CNT of lane 3 reads 0 after pattern errors in training");
+    partition_write(0, RX_ERR_CNT + 3, 16'h0);
+    partition_expect(0, RX_ERR_CNT + 3, 16'd0, 16'hFFFF, "RX_ERR_CNT of lane 3 after a write");
+
 
     // TX mailbox: four words to the far end
     channel.capture_sideband(MB_DATA);
@@ -1711,7 +1956,11 @@ module mataram_d2d_tb;
     for (int k = 0; k < 4; k++)
       reg_write(TX_MAILBOX + 12'(4 * k), words[k]);
     for (int k = 0; k < 4; k++)
+      reg_write(TX_MAILBOX + 12'(4 * (128 + k)), ~words[k]);
+    for (int k = 0; k < 4; k++) begin
       reg_expect(TX_MAILBOX + 12'(4 * k), words[k], $sformatf("TX mailbox word %0d", k));
+      reg_expect(TX_MAILBOX + 12'(4 * (128 + k)), ~words[k], $sformatf("TX mailbox word %0d", 128 + k));
+    end
     reg_write(MB_TX_CTRL, 32'h0000_0103);
 
     // A write while the message is on its way is ignored
