@@ -87,10 +87,10 @@ set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 # rst_core_n is asserted asynchronously and goes to the reset synchronizer. One core
 # period bounds it there.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_core_n]
-set reset_outputs [get_ports {fab_tx_ready[*] fab_rx_valid[*] phy_tx_valid[*]}]
-# In each partition rst_core_n forces the handshake outputs low through gates. The far
-# end samples them on its own clock, and the reset pipeline takes longer, so they
-# must fall within two core cycles of the pin.
+set reset_outputs [get_ports {fab_tx_ready[*] fab_rx_valid[*] phy_tx_valid[*] phy_sb_tx_valid}]
+# In each partition, and at the sideband, rst_core_n forces the handshake outputs low
+# through gates. The far end samples them on its own clock, and the reset pipeline
+# takes longer, so they must fall within two core cycles of the pin.
 set_max_delay -ignore_clock_latency 1882 -from [get_ports rst_core_n] -to $reset_outputs
 # The raw core reset has no hold relation to any clock.
 set_false_path -hold -from [get_ports rst_core_n]

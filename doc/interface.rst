@@ -14,7 +14,7 @@ Port           Width Direction Description
 ============== ===== ========= ==========================================================
 clk_core       1     in        Core clock, 1.0625 GHz (941.176 ps)
 clk_fab        1     in        Fabric clock, 800 MHz, asynchronous to ``clk_core``
-rst_core_n     1     in        Core reset, asserted asynchronously, released through a synchronizer; forces ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low within two core cycles (1,882 ps) of its assertion
+rst_core_n     1     in        Core reset, asserted asynchronously, released through a synchronizer; forces ``fab_tx_ready``, ``fab_rx_valid``, ``phy_tx_valid`` and ``phy_sb_tx_valid`` low within two core cycles (1,882 ps) of its assertion
 rst_fab_n      1     in        Fabric reset, asserted asynchronously, released through a synchronizer
 scan_en        1     in        Scan shift enable, low in functional mode
 scan_mode      1     in        Test mode, low in functional mode

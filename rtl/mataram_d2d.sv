@@ -425,12 +425,14 @@ module mataram_d2d
     .ev_sb_resend       (ev_sb_resend)
   );
 
+  logic sideband_tx_valid;
+
   // sideband
   d2d_sideband u_sideband (
     .clk             (clk_core),
     .rst_n           (rst_n),
     .phy_sb_tx_data  (phy_sb_tx_data),
-    .phy_sb_tx_valid (phy_sb_tx_valid),
+    .phy_sb_tx_valid (sideband_tx_valid),
     .phy_sb_tx_ready (phy_sb_tx_ready),
     .phy_sb_rx_data  (phy_sb_rx_data),
     .phy_sb_rx_valid (phy_sb_rx_valid),
@@ -465,6 +467,10 @@ module mataram_d2d
     .ev_sb_unexp     (ev_sb_unexp),
     .ev_sb_resend    (ev_sb_resend)
   );
+
+  // Force the sideband valid low from the moment the raw reset asserts, because the
+  // sideband's own registers see the reset only after the synchronizer.
+  assign phy_sb_tx_valid = sideband_tx_valid & rst_core_n;
 
   // training and repair
   d2d_train u_train (
