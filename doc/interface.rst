@@ -158,6 +158,7 @@ m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialis
 m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
+m2t_rx_count     8     R4: bitwise majority of physical lanes 0 to 4 in the word at R4 (used from position 0)
 m2t_csr_rvalid   1     Read data valid
 m2t_csr_rdata    16    Read data, zero while ``m2t_csr_rvalid`` is low
 ================ ===== ==============================================================

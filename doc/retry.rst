@@ -184,6 +184,6 @@ Signal           Meaning in cycle ``x``
 ``rx_lwc``       The RX ``lwc`` of that word
 ================ =====================================================================================
 
-The TX copy starts 1 cycle after ``tx_go`` at slot 1 and count 1, and the RX copy reaches slot 0 three cycles after ``rx_rd_go``. The RX copy takes ``lwc[15:8]`` from header byte 0 of position 0 (logical lane 0) in the word after each marker while flits are off, where the partitions take the majority of lanes 0 to 4. A bad physical lane under logical lane 0 can therefore make the top's copy differ, but training maps such a lane out before flits are turned on, and every later marker reloads the copy.
+The TX copy starts 1 cycle after ``tx_go`` at slot 1 and count 1, and the RX copy reaches slot 0 three cycles after ``rx_rd_go``. The RX copy takes ``lwc[15:8]`` from ``m2t_rx_count`` of position 0 in the word after each marker while flits are off. That is the same vote over physical lanes 0 to 4 that the partitions load, so the copy equals their RX ``lwc`` even when a lane under logical lane 0 is bad. Training takes the W of its commit from the copy before its map takes effect, so a copy from logical lane 0 alone would send a wrong W in that case.
 
 With these offsets, the trainer's rule for ``link_up`` (the edge after ``tx_slot_word`` and ``tx_lwc`` = ``tx_flit_w``) makes the word with TX ``lwc`` = ``tx_flit_w`` the first one without the pattern, and its rule for ``rx_flit_on`` makes the first checked R4 word the far die's first flit word.

@@ -171,7 +171,7 @@ module d2d_link_ctrl
     end
   end
 
-  // count RX words, upper byte from the word after each marker at R4
+  // count RX words, upper byte from partition 0's vote on the word after each marker
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       rx_lwc <= '0;

@@ -21,6 +21,7 @@ module d2d_mod_ctrl
   output logic                    m2t_mark_first,
   output logic                    m2t_mark_last,
   output logic                    m2t_lane_err,
+  output logic [7:0]              m2t_rx_count,
   output logic                    m2t_csr_rvalid,
   output logic [15:0]             m2t_csr_rdata,
   input  logic [PHYS_LANES-1:0]   marker_write,
@@ -293,6 +294,15 @@ module d2d_mod_ctrl
                          | (votes[1] & votes[2] & votes[4])
                          | (votes[1] & votes[3] & votes[4])
                          | (votes[2] & votes[3] & votes[4]);
+  end
+
+  // Carry the voted count byte to R4, so that the top's RX count copy takes
+  // the same byte as the partitions and not logical lane 0 alone.
+  logic [7:0] count_r3;
+
+  always_ff @(posedge clk) begin
+    count_r3 <= count_high;
+    m2t_rx_count <= count_r3;
   end
 
   // Compute the next schedule state. An arm stops the schedule until the

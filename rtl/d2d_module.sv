@@ -52,6 +52,7 @@ module d2d_module
   output logic                    m2t_mark_first,
   output logic                    m2t_mark_last,
   output logic                    m2t_lane_err,
+  output logic [7:0]              m2t_rx_count,
   output logic                    m2t_csr_rvalid,
   output logic [15:0]             m2t_csr_rdata
 );
@@ -343,6 +344,7 @@ module d2d_module
     .m2t_mark_first(m2t_mark_first),
     .m2t_mark_last(m2t_mark_last),
     .m2t_lane_err(m2t_lane_err),
+    .m2t_rx_count(m2t_rx_count),
     .m2t_csr_rvalid(m2t_csr_rvalid),
     .m2t_csr_rdata(m2t_csr_rdata),
     .marker_write(marker_write),

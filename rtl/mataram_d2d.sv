@@ -199,6 +199,7 @@ module mataram_d2d
   logic [3:0]   m2t_lane_err;
   logic [1:0]   m2t_rx_type;
   logic [7:0]   m2t_rx_seq;
+  logic [7:0]   m2t_rx_count;
   logic [7:0]   m2t_rx_ack;
   logic         m2t_rx_ackv;
   logic         m2t_rx_nak;
@@ -224,7 +225,7 @@ module mataram_d2d
     .m2t_mark_first (m2t_mark_first),
     .m2t_mark_last  (m2t_mark_last),
     .m2t_lane_err   (m2t_lane_err),
-    .rx_header_byte ({m2t_rx_seq[5:0], m2t_rx_type}),
+    .rx_header_byte (m2t_rx_count),
     .t2m_rst_n      (t2m_rst_n),
     .t2m_train      (t2m_train),
     .t2m_tx_go      (t2m_tx_go),
@@ -586,6 +587,7 @@ module mataram_d2d
     .m2t_mark_first   (m2t_mark_first[0]),
     .m2t_mark_last    (m2t_mark_last[0]),
     .m2t_lane_err     (m2t_lane_err[0]),
+    .m2t_rx_count     (m2t_rx_count),
     .m2t_csr_rvalid   (csr_rvalid[0]),
     .m2t_csr_rdata    (csr_rdata[15:0])
   );
@@ -640,6 +642,7 @@ module mataram_d2d
     .m2t_mark_first   (m2t_mark_first[1]),
     .m2t_mark_last    (m2t_mark_last[1]),
     .m2t_lane_err     (m2t_lane_err[1]),
+    .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[1]),
     .m2t_csr_rdata    (csr_rdata[31:16])
   );
@@ -694,6 +697,7 @@ module mataram_d2d
     .m2t_mark_first   (m2t_mark_first[2]),
     .m2t_mark_last    (m2t_mark_last[2]),
     .m2t_lane_err     (m2t_lane_err[2]),
+    .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[2]),
     .m2t_csr_rdata    (csr_rdata[47:32])
   );
@@ -748,6 +752,7 @@ module mataram_d2d
     .m2t_mark_first   (m2t_mark_first[3]),
     .m2t_mark_last    (m2t_mark_last[3]),
     .m2t_lane_err     (m2t_lane_err[3]),
+    .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[3]),
     .m2t_csr_rdata    (csr_rdata[63:48])
   );

@@ -561,14 +561,18 @@ module mataram_d2d_tb;
     end
   end
 
-  // Far-die transmit lanes: ACK and NAK as the DUT will see them, replays and arrival of the last lane
+  // Far-die transmit lanes: ACK and NAK as the DUT will see them, replays and arrival of the last lane. Bytes 0
+  // to 7 of the flit are taken through the far die's TX map, because training may move them off lanes 0 to 7.
   always @(negedge clk_core) begin
     header_t header;
     ack_event_t event_entry;
     int unsigned last_lane;
+    logic [63:0] head;
+    for (int l = 0; l < 8; l++)
+      head[8*l +: 8] = far_tx_data[8*far.tx_lane_of[0][l] +: 8];
     last_lane = cycle + channel.max_delay(1);
-    if (far_tx_valid[0] === 1'b1 && far_link_up === 1'b1 && header_usable(far_tx_data[31:0])) begin
-      header = header_t'(far_tx_data[31:0]);
+    if (far_tx_valid[far.tx_lane_of[0][0]] === 1'b1 && far_link_up === 1'b1 && header_usable(head[31:0])) begin
+      header = header_t'(head[31:0]);
       if (header.ack_valid) begin
         event_entry.due = last_lane;
         event_entry.ack = header.ack;
@@ -583,7 +587,7 @@ module mataram_d2d_tb;
         end
         far_tx_seq_known = 1'b1;
         far_tx_last_seq = header.seq;
-        rx_arrival[far_tx_data[63:32]] = last_lane;
+        rx_arrival[head[63:32]] = last_lane;
       end
     end
     while (ack_events.size() != 0 && ack_events[0].due <= cycle) begin
@@ -1200,7 +1204,7 @@ module mataram_d2d_tb;
 
   // Training with unequal skew per module and the far die at a non-zero count with a corrupted first
   // marker. Then the DUT commits under traffic a map that removes the one late lane of partition 2 and
-  // changes five halves at one W, while the far die loses one MAP_ACK. While the DUT waits for its W, the
+  // changes six halves at one W, while the far die loses one MAP_ACK. While the DUT waits for its W, the
   // far die repairs a DUT TX lane, and the DUT's first answer to it is lost.
   task automatic test_train_commit();
     int unsigned to_far [4] = '{2, 6, 4, 9};
@@ -1212,6 +1216,7 @@ module mataram_d2d_tb;
     logic [15:0] lanes_on;
     logic [31:0] lock;
     int unsigned answers_before;
+    int unsigned crc_errors;
     int unsigned start;
 
     // Every partition has its own delay, and one lane of partition 2 arrives after every other lane. Put that
@@ -1248,12 +1253,12 @@ module mataram_d2d_tb;
       end
     join_none
 
-    // The DUT commits five halves at one W, and the far die loses its first answer
+    // The DUT commits six halves at one W, and the far die loses its first answer
     drop_map_ack = 1'b1;
     maps[0] = map_word(MAP_IDENTITY, map_from_bad(12, NO_LANE));
     maps[1] = map_word(map_from_bad(10, NO_LANE), map_from_bad(9, 29));
     maps[2] = map_word(map_from_bad(20, NO_LANE), MAP_IDENTITY);
-    maps[3] = map_word(map_from_bad(30, NO_LANE), MAP_IDENTITY);
+    maps[3] = map_word(map_from_bad(30, NO_LANE), map_from_bad(9, NO_LANE));
     commit_maps(maps, 10000);
 
     // The removed lanes now carry no flit byte, so garbage on them must not matter
@@ -1284,6 +1289,18 @@ module mataram_d2d_tb;
     channel.revive_lane(1, dead_lane);
     cycles(200);
     fifo_error_clear(1, RX_FIFO_ERR + 3, 16'h0400, "lane 58");
+
+    // Lane 58 of partition 3 is the only lane mapped out of its half. Losing its words must set its FIFO error
+    // and must not touch the flits.
+    dead_lane = half_lane(3, 1, 9);
+    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    read_counter(CNT_CRC_ERR, crc_errors);
+    channel.kill_lane(1, dead_lane, 1'b1);
+    cycles(100);
+    channel.revive_lane(1, dead_lane);
+    cycles(200);
+    expect_counter(CNT_CRC_ERR, crc_errors, "DUT CRC errors after lane 58 of partition 3 lost its words");
+    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "lane 58 of partition 3");
 
     // Lane 38 (half 1, position 29) of partition 1 now carries the pattern. Disabled and enabled again, it
     // restarts, shows no lock until it has checked 256 words, and locks again within 1,024 cycles.
@@ -1610,6 +1627,15 @@ module mataram_d2d_tb;
     // that keeps its own retry state
     far_rst_n = 1'b0;
     forget_in_flight();
+
+    // Train again with every lane to the DUT at 3 cycles and noise on lane 0 of partition 0 and on lane 58 of
+    // partitions 1 and 3. Those lanes show no marker, so the read schedule starts at the deskew cap, and the
+    // count byte on logical lane 0 is noise until the training map takes effect.
+    for (int lane = 0; lane < MODULES * PHYS_LANES; lane++)
+      channel.set_delay(1, lane, 3);
+    channel.kill_lane(1, half_lane(0, 0, 0), 1'b0);
+    channel.kill_lane(1, half_lane(1, 1, 9), 1'b0);
+    channel.kill_lane(1, half_lane(3, 1, 9), 1'b0);
     while (!in_flight_done)
       @(negedge clk_fab);
     checks++;
@@ -1648,7 +1674,7 @@ module mataram_d2d_tb;
       note($sformatf("training under way after the core reset, TRAIN_STATE %0d", data[3:0]));
   endtask
 
-  // Core reset alone: the link comes up again and carries every flit offered after it
+  // Core reset alone: the link trains again round noisy lanes, comes up and carries every flit offered after it
   task automatic test_reset_core();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 4, 3, 3};
@@ -1658,6 +1684,10 @@ module mataram_d2d_tb;
     wait_link_up(20000);
     core_reset_step();
     wait_link_up(20000);
+    reg_expect(RX_MAP0, map_word(map_from_bad(0, NO_LANE), MAP_IDENTITY), "RX_MAP0 after the noisy training");
+    reg_expect(RX_MAP0 + 12'd4, map_word(MAP_IDENTITY, map_from_bad(9, NO_LANE)), "RX_MAP1 after the noisy training");
+    reg_expect(RX_MAP0 + 12'd12, map_word(MAP_IDENTITY, map_from_bad(9, NO_LANE)), "RX_MAP3 after the noisy training");
+    check_rx_lwc();
     cycles(400);
     drain(3000);
   endtask
