@@ -102,23 +102,24 @@ eq-%: $(SYN_DIR)/%/synth.v tools/eqcheck.yaml.in
 	cd $(SYN_REAL_DIR)/eq_$* && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' eq.log || tail -5 eq.log; exit $$status
 
-# equivalence of the placed partition, scan included, with the RTL
-# The chains exist only in the layout, so scan_en is held low and the scan outputs
-# are taken off both designs.
+# equivalence of the placed partition, scan included, with the synthesized netlist
+# The placed netlist is proved equal to the synthesized one register by register,
+# which eq-d2d_module proves equal to the RTL, so the two proofs together take the
+# placed netlist to the RTL. A direct proof against the RTL did not end within 30
+# minutes once placement repair rebuilt logic. The chains exist only in the
+# layout, so scan_en is held low, the scan outputs are taken off both netlists,
+# and the control rule is off because each chain's flops read their neighbours.
 .PHONY: eq-placed-d2d_module
 PLACED_EQ_DIR = $(SYN_REAL_DIR)/eq_placed_d2d_module
-eq-placed-d2d_module: build/flow/d2d_module/3_place.odb tools/eqcheck.yaml.in scripts/drop_port.py
+eq-placed-d2d_module: build/flow/d2d_module/3_place.odb $(SYN_DIR)/d2d_module/synth.v tools/eqcheck_netlists.yaml.in scripts/drop_port.py
 	@rm -rf $(PLACED_EQ_DIR) && mkdir -p $(PLACED_EQ_DIR)/in
 	echo "read_db $(realpath build/flow/d2d_module/3_place.odb); write_verilog -remove_cells {TAPCELL*} $(PLACED_EQ_DIR)/placed_full.v" \
 	  > $(PLACED_EQ_DIR)/write_netlist.tcl
 	$(ROUTER_EXE) -threads 4 -exit $(PLACED_EQ_DIR)/write_netlist.tcl > $(PLACED_EQ_DIR)/write_netlist.log 2>&1 \
 	  || { tail -20 $(PLACED_EQ_DIR)/write_netlist.log; exit 1; }
-	python3 scripts/drop_port.py $(PLACED_EQ_DIR)/placed_full.v $(PLACED_EQ_DIR)/in/synth.v d2d_module scan_out
-	$(GATESYN) ref --top d2d_module --remove-port scan_out $(addprefix --lib ,$(SYN_LIBS)) \
-	  --findings $(PLACED_EQ_DIR)/in/findings.txt -o $(PLACED_EQ_DIR)/in/ref.v $(addprefix $(SYN_DIR)/d2d_module/rtl/,$(notdir $(RTL_FILES))) \
-	  > $(PLACED_EQ_DIR)/ref.log 2>&1 || { tail -20 $(PLACED_EQ_DIR)/ref.log; exit 1; }
-	@cp -r $(SYN_DIR)/d2d_module/stages $(PLACED_EQ_DIR)/in/stages
+	python3 scripts/drop_port.py $(PLACED_EQ_DIR)/placed_full.v $(PLACED_EQ_DIR)/in/placed.v d2d_module scan_out
+	python3 scripts/drop_port.py $(SYN_DIR)/d2d_module/synth.v $(PLACED_EQ_DIR)/in/golden.v d2d_module scan_out
 	@sed -e "s|@TOP@|d2d_module|" -e "s|@LIBS@|$(call quoted,$(SYN_LIBS))|" -e "s|@CLOCKS@|'clk_core'|" \
-	  -e "s|@EXTRA@||" tools/eqcheck.yaml.in > $(PLACED_EQ_DIR)/job.yaml
+	  tools/eqcheck_netlists.yaml.in > $(PLACED_EQ_DIR)/job.yaml
 	cd $(PLACED_EQ_DIR) && $(EQCHECK) --config job.yaml > eq.log 2>&1; status=$$?; \
 	  grep -m1 'Verdict' eq.log || tail -5 eq.log; exit $$status
