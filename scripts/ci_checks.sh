@@ -52,7 +52,9 @@ if run_step synthesis make syn; then
   # Place the partition, then the top on the partition's placed abstract.
   if run_step partition-place make d2d_module-place; then
     signoff_step partition-early signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
-    run_step partition-equivalence make eq-placed-d2d_module
+    if run_step partition-equivalence-synthesis make eq-d2d_module; then
+      run_step partition-equivalence-placed make eq-placed-d2d_module
+    fi
     if run_step top-place make mataram_d2d-place; then
       run_step floorplan-check make check-floorplan
     fi
