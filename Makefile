@@ -7,6 +7,7 @@ LEVELS := d2d_module mataram_d2d
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/backend_top.mk
 include model/murphi/model.mk
 include scripts/checks.mk
 

@@ -143,6 +143,21 @@ Target                           Result
 
 The flow runs with 4 threads. Until the partition is routed, the top reads an abstract and a timing view written from the placed partition, at the slow corner only, so top-level timing is an estimate.
 
+Routing
+-------
+
+The back end of the partition is in ``flow/backend.mk`` and that of the top in ``flow/backend_top.mk``. Global route derates the signal layers by 20% in the partition and by 15% at the top, where the platform derates them by 25%. In the partition, the TX logic west of the SRAM column is near its track capacity, and placement blockages in front of the SRAM pins only moved the overflow into it. At the top, M6 is short just above the partitions' north edges, because each abstract blocks M6 up to its edge. The top's core clock trunk, down to the partition clock pins, is held to M6 and M7.
+
+================================= =================================================================
+Target                            Result
+================================= =================================================================
+``make d2d_module-views``         clock tree, routing, final report, GDS and the SS, TT and FF views
+``make d2d_module-publish``       the routed views, DEF and GDS copied where the top and sign-off read them
+``make mataram_d2d-final``        the top's clock tree, routing, final report and GDS, from its placement
+================================= =================================================================
+
+Each level's placement is taken into its back-end folder on request (``make d2d_module-take-placement``, ``make mataram_d2d-take-placement``), so that a placement in progress never restarts the later stages. Once the routed views are published, ``make mataram_d2d-place`` places the top on them again.
+
 Floorplan check
 ---------------
 

@@ -34,7 +34,8 @@ BACKEND_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPT
 BACKEND_REPAIR = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
 
 # routing
-BACKEND_ROUTE = POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_post_global.tcl \
+BACKEND_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_pre_global.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_post_global.tcl \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -congestion_report_iter_step 10 -verbose'
 
 # Pass a global route log only if the total overflow of its final congestion report is 0.
@@ -94,7 +95,7 @@ $(BACKEND_DIR)/4_cts.odb: $(BACKEND_DIR)/3_place.odb $(BACKEND_DIR)/3_place.sdc 
 d2d_module-grt: $(BACKEND_DIR)/5_1_grt.odb
 
 $(BACKEND_DIR)/5_1_grt.odb: $(BACKEND_DIR)/4_cts.odb $(BACKEND_DIR)/route.settings \
-                            $(FLOW_SCRIPTS)/route_post_global.tcl
+                            $(FLOW_SCRIPTS)/route_pre_global.tcl $(FLOW_SCRIPTS)/route_post_global.tcl
 	$(call backend_make) clean_route clean_finish
 	$(call backend_make) do-5_1_grt
 	@$(call grt_overflow_free,$(BACKEND_DIR)/logs/5_1_grt.log) || { mv $@ $(BACKEND_DIR)/5_1_grt.overflow.odb; exit 1; }

@@ -2,33 +2,34 @@
 set block [ord::get_db_block]
 
 # Follow a clock net back through buffers and inverters to the clock port. Returns the
-# count of inverters passed, or -1 where a clock gate or any other cell comes first.
-proc clock_inversions {net} {
+# port's net and the count of inverters passed, or an empty list where a clock gate or
+# any other cell comes first.
+proc clock_root {net} {
   set inversions 0
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return $inversions }
+      if {[$bterm getIoType] eq "INPUT"} { return [list [$net getName] $inversions] }
     }
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver $iterm }
     }
-    if {$driver eq "NULL"} { return -1 }
+    if {$driver eq "NULL"} { return {} }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match INV* $master]} {
       incr inversions
     } elseif {![string match BUF* $master]} {
-      return -1
+      return {}
     }
     set net [[$inst findITerm A] getNet]
   }
-  return -1
+  return {}
 }
 
-# collect the leaf buffers of the free tree
-# A leaf buffer drives register clock pins, reaches the port through buffers and an
-# even count of inverters, and passes no clock gate.
+# collect the leaf buffers of the free trees
+# A leaf buffer drives register clock pins, reaches a clock port through buffers and
+# an even count of inverters, and passes no clock gate.
 set leaves {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -43,18 +44,20 @@ foreach inst [$block getInsts] {
     }
   }
   if {$sinks == 0} continue
-  if {[clock_inversions [[$inst findITerm A] getNet]] % 2 != 0} continue
-  lappend leaves $inst
+  set root [clock_root [[$inst findITerm A] getNet]]
+  if {![llength $root] || [lindex $root 1] % 2 != 0} continue
+  dict lappend leaves [lindex $root 0] $inst
 }
 if {![llength $leaves]} { error "cts_post: no free leaf buffer found on the clock tree" }
 
 # Drive each SRAM clock pin from a buffer of its own beside the pin, fed by the net
-# that feeds the nearest free leaf buffer. The SRAM clock then arrives with the
-# registers around it, and its 25 fF stay off the leaf nets.
+# that feeds the nearest free leaf buffer of the same clock. The SRAM clock then
+# arrives with the registers around it, and its 25 fF stay off the leaf nets.
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry name
+  lassign $entry name port_net
+  if {![dict exists $leaves $port_net]} { error "cts_post: no free leaf buffer of $port_net for $name" }
   set sram [$block findInst $name]
   set pin [$sram findITerm clk]
   set pin_box [$pin getBBox]
@@ -63,7 +66,7 @@ foreach entry $::sram_clock_pins {
 
   set nearest NULL
   set best 0
-  foreach leaf $leaves {
+  foreach leaf [dict get $leaves $port_net] {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest eq "NULL" || $distance < $best} {

@@ -1,0 +1,105 @@
+# Top back end: routed partition views, clock tree, routing and final report
+
+ifeq ($(filter %flow/backend.mk,$(MAKEFILE_LIST)),)
+include $(dir $(lastword $(MAKEFILE_LIST)))backend.mk
+endif
+
+TOP_DIR = $(BACKEND_BUILD)/mataram_d2d
+TOP_PLACED = $(FLOW_BUILD)/mataram_d2d
+PARTITION_DIR = $(FLOW_BUILD)/d2d_module
+
+# corners
+# The partition's SS and FF views go with the cells of the same corner. The mailbox
+# SRAM view is the same file in both, and its corner derates come from the constraints.
+TOP_CORNERS = CORNERS='slow fast' \
+	SLOW_LIB_FILES='$$(WC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_DIR)/d2d_module_SS.lib' \
+	FAST_LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITION_DIR)/d2d_module_FF.lib' \
+	BACKEND_SDC=$(FLOW_SDC_mataram_d2d)
+
+# clock tree
+# The tree builder balances each partition's clock pin by the inner tree delay of
+# its timing view, so the partitions' registers and the top's own are balanced alike.
+# Only the root nets get the wide clock rule. With the rule on every level, the drops
+# to the partition clock pins overflowed M6 just above the partitions' north edges.
+TOP_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPTS)/cts_post.tcl \
+	SKIP_CTS_REPAIR_TIMING=1 \
+	CTS_ARGS='-buf_list {$(BACKEND_CTS_BUFFERS)} -max_slew 32 -max_skew 40 -apply_ndr root_only'
+
+# routing and final report
+TOP_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/top_route_pre_global.tcl \
+	POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_post_global.tcl \
+	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -congestion_report_iter_step 10 -verbose'
+TOP_FINAL = POST_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/top_final_post.tcl \
+	ADDITIONAL_GDS='$(PARTITION_DIR)/6_final.gds'
+
+top_make = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/mataram_d2d/config.mk FLOW_ROOT=$(FLOW_ROOT) \
+	WORK_HOME=$(TOP_DIR) RESULTS_DIR=$(TOP_DIR) LOG_DIR=$(TOP_DIR)/logs \
+	REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects \
+	SYNTH_NETLIST_FILES=$(TOP_DIR)/synth.v SDC_FILE=$(FLOW_SDC_mataram_d2d) \
+	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(router_exe) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(TOP_CORNERS) $(TOP_CTS) $(BACKEND_REPAIR) $(TOP_ROUTE) $(TOP_FINAL)
+
+.PHONY: d2d_module-publish mataram_d2d-take-placement mataram_d2d-cts mataram_d2d-grt mataram_d2d-route \
+        mataram_d2d-final
+
+# Put the routed partition where the top and sign-off read it. The placement's
+# abstract is replaced by the routed one, and its single view by the SS view, so
+# that the top is placed again on the routed partition. Like taking a placement,
+# this is done only on request.
+d2d_module-publish:
+	test -f $(BACKEND_DIR)/6_final.gds
+	cp $(BACKEND_VIEWS)/d2d_module.lef $(foreach corner,SS TT FF,$(BACKEND_VIEWS)/d2d_module_$(corner).lib) $(PARTITION_DIR)/
+	cp $(BACKEND_VIEWS)/d2d_module_SS.lib $(PARTITION_DIR)/d2d_module.lib
+	cp $(BACKEND_DIR)/6_final.def $(BACKEND_DIR)/6_final.gds $(BACKEND_DIR)/6_final.odb $(BACKEND_DIR)/6_final.v \
+	  $(BACKEND_DIR)/6_final.spef $(PARTITION_DIR)/
+	sha256sum $(PARTITION_DIR)/d2d_module.lef $(PARTITION_DIR)/d2d_module.lib
+
+# Copy the placed top into its back-end folder, on request only.
+mataram_d2d-take-placement:
+	mkdir -p $(TOP_DIR)
+	cp $(TOP_PLACED)/3_place.odb $(TOP_PLACED)/3_place.sdc $(TOP_PLACED)/1_2_yosys.v $(TOP_DIR)/
+	cp $(TOP_PLACED)/1_2_yosys.v $(TOP_DIR)/synth.v
+	sha256sum $(TOP_DIR)/3_place.odb
+
+$(TOP_DIR)/cts.settings: FORCE
+	$(call backend_settings,$(TOP_CORNERS) $(TOP_CTS) $(BACKEND_REPAIR))
+$(TOP_DIR)/route.settings: FORCE
+	$(call backend_settings,$(TOP_ROUTE))
+$(TOP_DIR)/final.settings: FORCE
+	$(call backend_settings,$(TOP_FINAL))
+
+# clock tree, with mailbox clock buffers and timing repair
+mataram_d2d-cts: $(TOP_DIR)/4_cts.odb
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/3_place.sdc $(TOP_DIR)/cts.settings \
+                      $(FLOW_SCRIPTS)/cts_pre.tcl $(FLOW_SCRIPTS)/cts_post.tcl $(FLOW_SDC_mataram_d2d)
+	$(call top_make) clean_cts clean_route clean_finish
+	$(call top_make) do-cts
+
+# global route with repair, passed on only without overflow
+mataram_d2d-grt: $(TOP_DIR)/5_1_grt.odb
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.settings \
+                        $(FLOW_SCRIPTS)/top_route_pre_global.tcl $(FLOW_SCRIPTS)/route_post_global.tcl
+	$(call top_make) clean_route clean_finish
+	$(call top_make) do-5_1_grt
+	@$(call grt_overflow_free,$(TOP_DIR)/logs/5_1_grt.log) || { mv $@ $(TOP_DIR)/5_1_grt.overflow.odb; exit 1; }
+
+# detailed route and fill
+mataram_d2d-route: $(TOP_DIR)/5_route.odb
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb
+	$(call top_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final report, DEF, netlist and merged GDS, put where sign-off reads them
+mataram_d2d-final: $(TOP_DIR)/6_final.gds
+	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_PLACED)/
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.settings \
+                                              $(FLOW_SCRIPTS)/top_final_post.tcl
+	$(call top_make) clean_finish
+	$(call top_make) do-finish
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
+	$(call top_make) do-gds

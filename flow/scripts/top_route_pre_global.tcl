@@ -1,0 +1,42 @@
+# Top global route settings
+set block [ord::get_db_block]
+
+# collect the trunk
+# The trunk is every core clock net whose loads are all tree buffers and inverters,
+# and every net that reaches a partition's clock pin.
+set trunk {}
+set pending [list [[$block findBTerm clk_core] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set outputs {}
+  set sinks 0
+  set partitions 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      lappend outputs [[$inst findITerm Y] getNet]
+    } elseif {$master eq "d2d_module"} {
+      incr partitions
+    } else {
+      incr sinks
+    }
+  }
+  if {$sinks == 0 || $partitions > 0} { lappend trunk [$net getName] }
+  foreach output $outputs {
+    if {$output ne "NULL"} { lappend pending $output }
+  }
+}
+
+# Hold the trunk to M6 and M7, where the corridor's east-west and the drops' north-south
+# tracks are. The last hop into a partition pin on M5 leaves the range.
+source [file join $::env(FLOW_ROOT) tools hooks net_layers.tcl]
+hold_net_layers $trunk M6 M7
+puts "top_route_pre_global: [llength $trunk] core clock trunk nets held to M6-M7"
+
+# Derate the signal layers by 15% rather than by the platform's quarter. With a
+# quarter, M6 overflowed by a track on a few gcell edges just above the partitions'
+# north edges, where their abstracts block M6 up to the edge, and with a fifth M3 and
+# M4 still did on two edges. The top uses under a tenth of its tracks.
+set_global_routing_layer_adjustment M2-M7 0.15
