@@ -32,7 +32,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - About 300 ``t2m_`` and ``m2t_`` wires per partition, 600 beside the top column, had 437 tracks in a 12 um corridor.
      - Corridor about 24 um wide, at most 200 signals per partition, and a narrow register bus for maps, counters and status.
      - Top global route without overflow, and the floorplan check counts crossing wires against tracks.
-     - Open: the top is placed with 428 corridor wires on each side against 885 tracks, but it has not been routed
+     - Open: the corridor routes, but the top's global route leaves one gcell edge one track over on M3 in the center column, where a supply via stack leaves 3 tracks (run ``top-route``)
    * - DR-4
      - High
      - R4 to R5 at SS with RVT cells (250 um hop, 6 XOR levels, 32-bit compare, delivery and the E update) came to about 1,190 ps against 941 ps.
