@@ -50,7 +50,7 @@ The top's registers that capture an ``m2t_`` pin or launch a ``t2m_`` pin are he
 
 The channels are 5.184 um, within the specification's 10 um. Their rows are removed by a row halo of 2.7 um around each partition, more than half a channel, because rows that short would get no tap cell. The top's own cells therefore sit only in the center column and the corridor.
 
-Each partition has 214 signals other than its lanes and slices, 191 of them ``t2m_`` and ``m2t_``. Beside the column, 428 of them run east or west in the corridor on each side. The corridor holds 506 M4 and 379 M6 tracks, 885 in all, and the floorplan check holds the busier side to half of them.
+Each partition has 222 signals other than its lanes and slices, 199 of them ``t2m_`` and ``m2t_``. Pins that only one position uses are left open on the other partitions, so 397 wires run west of the column and 368 east of it in the corridor. The corridor holds 506 M4 and 379 M6 tracks, 885 in all, and the floorplan check holds the busier side to half of them, counting only nets that reach beyond their partition pin.
 
 Partition inside
 ----------------

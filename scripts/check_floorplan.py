@@ -404,8 +404,11 @@ def check_level(args):
         # Every partition signal other than the lanes and slices runs east or west in
         # the corridor on M4 and M6, so the busier side of the column is held to half
         # of those tracks, leaving the rest to the top's own wiring.
+        # A net that reaches nothing but its partition pin is no wire, so it is not counted.
         side_wires = {"west": 0, "east": 0}
         for members, _ in nets.values():
+            if len(members) < 2:
+                continue
             for owner, pin in members:
                 if owner in partitions and not (pin.startswith("phy_") or pin.startswith("fab_")):
                     side_wires["west" if boxes[owner][2] <= column[0] else "east"] += 1
