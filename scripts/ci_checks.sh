@@ -38,8 +38,9 @@ signoff_step() {
   run_step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' signoff "$@"
 }
 
-# Check the locked limits, the design description and the testbench.
-signoff_step top-bench signoff/mataram_d2d.toml --only lock,design,bench
+# Check the locked limits, the design description, the testbench and the line and
+# branch coverage of its runs over the whole RTL.
+signoff_step top-bench signoff/mataram_d2d.toml --only lock,design,bench,coverage
 signoff_step partition-bench signoff/d2d_module.toml --only lock,design,bench
 
 # Draw mutants over the whole RTL.
