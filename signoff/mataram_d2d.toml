@@ -27,6 +27,9 @@ name = "d2d_module"
 lef = "build/flow/d2d_module/d2d_module.lef"
 gds = "build/flow/d2d_module/6_final.gds"
 lib = { slow = "build/flow/d2d_module/d2d_module_SS.lib", typical = "build/flow/d2d_module/d2d_module_TT.lib", fast = "build/flow/d2d_module/d2d_module_FF.lib" }
+# The partition's whole run gives each copy its power in the top's IR-drop analysis,
+# so the top's grid carries the partitions' current as well as its own.
+report = "build/signoff/d2d_module/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
