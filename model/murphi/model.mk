@@ -9,8 +9,8 @@ MODEL_CFLAGS := -O2 -mcx16
 RUMUR ?= rumur
 RUMUR_FLAGS := --value-type int16_t --deadlock-detection off --threads $(MODEL_THREADS)
 
-# Each variant changes one constant of retry_link.m and must fail.
-MODEL_VARIANTS := commit_late_answer:DEADLINE_ABORT:false commit_two_losses:SB_LOSSES:2
+# Each variant changes constants of retry_link.m and must fail.
+MODEL_VARIANTS := commit_late_answer:DEADLINE_ABORT:false commit_no_hold:HOLD:false:SB_LOSSES:2
 
 .PHONY: model model-variants model-tool
 
@@ -43,6 +43,21 @@ define check_model
 	fi
 endef
 
+# configure NAME CONSTANT:VALUE...: write retry_link.m with other constants
+define configure
+	mkdir -p $(MODEL_BUILD); \
+	settings=$(2); script=""; \
+	while [ -n "$$settings" ]; do \
+	  constant=$${settings%%:*}; settings=$${settings#*:}; value=$${settings%%:*}; \
+	  case $$settings in *:*) settings=$${settings#*:} ;; *) settings="" ;; esac; \
+	  grep -q "^  $$constant: .*;" $(MODEL_DIR)/retry_link.m \
+	    || { echo "model $(1): FAIL, constant $$constant not found"; exit 1; }; \
+	  script="$$script s/^  $$constant: .*;/  $$constant: $$value;/;"; \
+	done; \
+	echo "model $(1): retry_link with $(2)"; \
+	sed "$$script" $(MODEL_DIR)/retry_link.m > $(MODEL_BUILD)/$(1).m
+endef
+
 model: model-tool
 	@failed=0; \
 	for name in $(MODEL_NAMES); do \
@@ -54,13 +69,8 @@ model: model-tool
 model-variants: model-tool
 	@failed=0; \
 	for variant in $(MODEL_VARIANTS); do \
-	  name=$${variant%%:*}; rest=$${variant#*:}; constant=$${rest%%:*}; value=$${rest#*:}; \
-	  mkdir -p $(MODEL_BUILD); \
-	  sed "s/^  $$constant: .*;/  $$constant: $$value;/" $(MODEL_DIR)/retry_link.m > $(MODEL_BUILD)/$$name.m; \
-	  if cmp -s $(MODEL_DIR)/retry_link.m $(MODEL_BUILD)/$$name.m; then \
-	    echo "model $$name: FAIL, constant $$constant not found"; failed=$$((failed + 1)); continue; \
-	  fi; \
-	  ( $(call check_model,$$name,$(MODEL_BUILD)/$$name.m) ); \
+	  name=$${variant%%:*}; \
+	  ( $(call configure,$$name,$${variant#*:}); $(call check_model,$$name,$(MODEL_BUILD)/$$name.m) ); \
 	  if [ $$? -eq 2 ]; then \
 	    echo "model $$name: counterexample found as expected"; \
 	  else \

@@ -23,6 +23,7 @@ const
   SB_LOSSES: 1;
   ATTEMPTS: 2;
   DEADLINE_ABORT: true;
+  HOLD: true;
 
 type
   side_t: 0..1;
@@ -78,8 +79,8 @@ type
   switch_t: 0..LAST_WORD+LEAD;
   half_t: 0..HALVES-1;
   map_t: 0..2;
-  tag_t: 0..ATTEMPTS*HALVES;
-  sb_kind_t: enum {MAP_REQ, MAP_RSP};
+  tag_t: 0..ATTEMPTS*HALVES+1;
+  sb_kind_t: enum {MAP_REQ, MAP_RSP, COMMIT_DONE, COMMIT_DONE_RSP};
   status_t: enum {ANSWER_DONE, REFUSED};
   sb_msg_t: record
     kind: sb_kind_t;
@@ -94,7 +95,10 @@ type
     count: 0..SB_DEPTH;
     item: array [0..SB_DEPTH-1] of sb_msg_t;
   end;
-  phase_t: enum {REQUEST, COMMITTED, DONE, RETRAIN};
+  phase_t: enum {REQUEST, COMMITTED, CONFIRM, DONE, RETRAIN};
+
+  -- word between the far die's grant or replay read and its pins
+  pipe_t: enum {EMPTY, NEW, REPLAYED};
 
   part_t: enum {RETRY_PART, COMMIT_PART};
 
@@ -125,6 +129,12 @@ var
   far_status: status_t;
   sb: array [side_t] of sb_wire_t;
   sb_losses: 0..SB_LOSSES;
+
+  -- far die's TX data under the commit
+  far_latest: switch_t;
+  far_hold: boolean;
+  pipe: pipe_t;
+  owed: boolean;
 
 -- sequence arithmetic
 function seq_of(id: id_t): seq_t;
@@ -426,10 +436,16 @@ procedure send_request();
 var
   m: sb_msg_t;
 begin
-  m.kind := MAP_REQ;
+  if phase = CONFIRM then
+    m.kind := COMMIT_DONE;
+    undefine m.half;
+    undefine m.map;
+  else
+    m.kind := MAP_REQ;
+    m.half := half;
+    m.map := init_pending[half];
+  end;
   m.tag := tag;
-  m.half := half;
-  m.map := init_pending[half];
   m.switch_word := switch_word;
   undefine m.status;
   m.sent := word;
@@ -443,12 +459,28 @@ begin
   send_request();
 end;
 
+-- Take the link down and stop the check, because training disarms every
+-- switch and computes the maps afresh.
+procedure retrain();
+begin
+  phase := RETRAIN;
+  undefine switch_word;
+  undefine half;
+  undefine far_switch;
+  undefine far_latest;
+  far_hold := false;
+  pipe := EMPTY;
+  owed := false;
+  for s: side_t do
+    sb[s].count := 0;
+    undefine sb[s].item;
+  end;
+end;
+
 procedure new_attempt();
 begin
   if attempts = ATTEMPTS then
-    phase := RETRAIN;
-    undefine switch_word;
-    undefine half;
+    retrain();
   else
     attempts := attempts + 1;
     switch_word := word + LEAD;
@@ -487,9 +519,24 @@ begin
   return false;
 end;
 
+function maps_differ(): boolean;
+begin
+  return exists h: half_t do init_map[h] != far_map[h] end;
+end;
+
+-- the far die's TX switch happened at this word
+function switched_now(): boolean;
+begin
+  if isundefined(far_latest) then
+    return false;
+  end;
+  return word = far_latest;
+end;
+
 -- side 0 commits its RX maps, side 1 switches its TX maps
-rule "resend MAP_REQ"
-  part = COMMIT_PART & phase = REQUEST & !covered() & sb[0].count < SB_DEPTH
+rule "resend request"
+  part = COMMIT_PART & (phase = REQUEST | phase = CONFIRM) & !covered()
+  & sb[0].count < SB_DEPTH
 ==>
   send_request();
 end;
@@ -511,6 +558,13 @@ ruleset s: side_t do
   end;
 end;
 
+procedure release_hold();
+begin
+  assert !maps_differ() "hold released while the two maps differ";
+  far_hold := false;
+  undefine far_latest;
+end;
+
 rule "far die receives"
   part = COMMIT_PART & sb[0].count > 0 & sb[1].count < SB_DEPTH
 ==>
@@ -520,14 +574,26 @@ var
 begin
   m := sb[0].item[0];
   sb_pop(0);
-  assert m.kind = MAP_REQ "far die got an unexpected message";
+  assert m.kind = MAP_REQ | m.kind = COMMIT_DONE "far die got an unexpected message";
 
   reply := m;
-  reply.kind := MAP_RSP;
+  if m.kind = MAP_REQ then
+    reply.kind := MAP_RSP;
+  else
+    reply.kind := COMMIT_DONE_RSP;
+  end;
   reply.sent := word;
   if far_done & m.tag = far_tag then
     -- a repeated request gets the same answer and no second effect
     reply.status := far_status;
+  elsif m.kind = COMMIT_DONE then
+    -- release the hold on the W of the latest TX switch
+    if far_hold then
+      if m.switch_word = far_latest then
+        release_hold();
+      end;
+    end;
+    reply.status := ANSWER_DONE;
   elsif m.switch_word < word + MARGIN then
     reply.status := REFUSED;
   else
@@ -551,10 +617,15 @@ var
 begin
   m := sb[1].item[0];
   sb_pop(1);
-  assert m.kind = MAP_RSP "initiator got an unexpected message";
+  assert m.kind = MAP_RSP | m.kind = COMMIT_DONE_RSP "initiator got an unexpected message";
 
   -- an answer to an earlier request is dropped
-  if phase = REQUEST & m.tag = tag then
+  if m.kind = COMMIT_DONE_RSP then
+    if phase = CONFIRM & m.tag = tag then
+      phase := DONE;
+      undefine switch_word;
+    end;
+  elsif phase = REQUEST & m.tag = tag then
     assert m.half = half & m.switch_word = switch_word "answer does not match its request";
     if m.status = ANSWER_DONE & word + MARGIN <= switch_word then
       if half = HALVES - 1 then
@@ -569,19 +640,48 @@ begin
   end;
 end;
 
-rule "next word"
-  part = COMMIT_PART & word < LAST_WORD & in_time()
-==>
-  word := word + 1;
+-- load a new flit or a replayed one outside the hold
+ruleset replay: boolean do
+  rule "grant or replay read"
+    part = COMMIT_PART & phase != RETRAIN & pipe = EMPTY & !far_hold
+    & (!replay | owed)
+  ==>
+    if replay then
+      pipe := REPLAYED;
+    else
+      pipe := NEW;
+    end;
+  end;
+end;
 
-  -- switch both ends at W
+-- Fire the hold timeout only at the last word, because 8,192 cycles are
+-- longer than every commit that the model can run.
+rule "hold timeout"
+  part = COMMIT_PART & phase != RETRAIN & far_hold & word = LAST_WORD
+==>
+  retrain();
+end;
+
+-- The last word stands for every later word, so words go on at it.
+rule "next word"
+  part = COMMIT_PART & phase != RETRAIN & in_time()
+==>
+  if word < LAST_WORD then
+    word := word + 1;
+  end;
+
+  -- switch the RX maps at W and confirm to the far die
   if phase = COMMITTED & word = switch_word then
     for h: half_t do
       init_map[h] := init_pending[h];
     end;
-    phase := DONE;
-    undefine switch_word;
+    phase := CONFIRM;
+    tag := tag + 1;
+    if sb[0].count < SB_DEPTH then
+      send_request();
+    end;
   end;
+  -- switch the far TX maps at W and hold the far transmitter
   if !isundefined(far_switch) then
     if word = far_switch then
       for h: half_t do
@@ -591,8 +691,25 @@ rule "next word"
           undefine far_pending[h];
         end;
       end;
+      far_latest := far_switch;
+      far_hold := HOLD;
       undefine far_switch;
     end;
+  end;
+
+  -- Let a flit that was past its grant at the switch cross with differing
+  -- maps, because it fails its CRC there and waits for a replay.
+  if pipe != EMPTY then
+    if maps_differ() then
+      assert switched_now() "data word sent with a map that the far end does not use";
+      owed := true;
+    elsif pipe = REPLAYED then
+      owed := false;
+    end;
+    pipe := EMPTY;
+  end;
+  if !far_hold then
+    undefine far_latest;
   end;
 
   -- give the attempt up once the answers can no longer be in time
@@ -638,6 +755,10 @@ startstate "commit"
   undefine far_tag;
   undefine far_status;
   undefine far_switch;
+  undefine far_latest;
+  far_hold := false;
+  pipe := EMPTY;
+  owed := false;
   for h: half_t do
     init_map[h] := 0;
     init_pending[h] := 1;
@@ -659,10 +780,17 @@ invariant "window never overwritten"
   part = RETRY_PART ->
   forall s: side_t do window_ok(s) & unacked(s) <= WINDOW end;
 
-invariant "both ends use one map at every word"
-  part = COMMIT_PART & phase != RETRAIN ->
-  forall h: half_t do init_map[h] = far_map[h] end;
+-- Keep the deadline rule's own promise, because under the hold a split
+-- switch no longer shows as a data error.
+invariant "one lost message never splits the switch"
+  part = COMMIT_PART & phase != RETRAIN & sb_losses <= 1 -> !maps_differ();
+
+invariant "a confirmed commit leaves no hold"
+  part = COMMIT_PART & phase = DONE -> !far_hold;
 
 liveness "every accepted flit is acknowledged"
   part = COMMIT_PART |
   forall s: side_t do unacked(s) = 0 & tx[s].mode = NORMAL end;
+
+liveness "a flit lost at the switch is replayed"
+  part = RETRY_PART | !owed;
