@@ -9,6 +9,9 @@ MODEL_CFLAGS := -O2 -mcx16
 RUMUR ?= rumur
 RUMUR_FLAGS := --value-type int16_t --deadlock-detection off --threads $(MODEL_THREADS)
 
+# Each configuration changes constants of retry_link.m and must pass.
+MODEL_CONFIGS := commit_two_losses:SB_LOSSES:2
+
 # Each variant changes constants of retry_link.m and must fail.
 MODEL_VARIANTS := commit_late_answer:DEADLINE_ABORT:false commit_no_hold:HOLD:false:SB_LOSSES:2
 
@@ -63,7 +66,12 @@ model: model-tool
 	for name in $(MODEL_NAMES); do \
 	  ( $(call check_model,$$name,$(MODEL_DIR)/$$name.m) ) || failed=$$((failed + 1)); \
 	done; \
-	echo "model: $$(( $(words $(MODEL_NAMES)) - failed )) passed, $$failed failed"; \
+	for config in $(MODEL_CONFIGS); do \
+	  name=$${config%%:*}; \
+	  ( $(call configure,$$name,$${config#*:}); $(call check_model,$$name,$(MODEL_BUILD)/$$name.m) ) \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "model: $$(( $(words $(MODEL_NAMES) $(MODEL_CONFIGS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 model-variants: model-tool
