@@ -6,15 +6,16 @@ The retry protocol and the lane-map commit are checked with two Murphi models be
 Running the models
 ------------------
 
-You run both models with ``make model``. It needs the Debian package ``rumur`` and a C compiler, and it fails with a message when either is missing. Each verifier is generated, compiled with ``-O2 -mcx16``, and run with 4 threads and a limit of 300 seconds. A model that reaches the limit fails. The run prints one verdict per model and a closing count:
+You run both models with ``make model``. It needs the Debian package ``rumur`` and a C compiler, and it fails with a message when either is missing. Each verifier is generated, compiled with ``-O2 -mcx16``, and run with 4 threads and a limit of 300 seconds. A model that reaches the limit fails. Besides the two models, the run checks ``retry_link`` with two lost sideband messages (``commit_two_losses``, ``SB_LOSSES`` 2), and prints one verdict per run and a closing count:
 
 .. code-block:: text
 
-   model retry_link: PASS, 462180 states, 1706105 rules fired in 10 s
-   model rx_pipeline: PASS, 32050 states, 111288 rules fired in 1 s
-   model: 2 passed, 0 failed
+   model retry_link: PASS, 462575 states, 1707047 rules fired in 10 s
+   model rx_pipeline: PASS, 32050 states, 111288 rules fired in 0 s
+   model commit_two_losses: PASS, 463972 states, 1710300 rules fired in 11 s
+   model: 3 passed, 0 failed
 
-``make model-variants`` runs two configurations of ``retry_link`` that must produce a counterexample: the commit rule as the training document states it, and the proposed commit rule with two lost sideband messages. It fails if either passes, so you can see that the map check is able to fail. Logs and traces go to ``build/murphi/``.
+``make model-variants`` runs two configurations of ``retry_link`` that must produce a counterexample: the commit without the deadline rule (``commit_late_answer``, ``DEADLINE_ABORT`` false), and the commit without the hold of the far transmitter and with two lost sideband messages (``commit_no_hold``, ``HOLD`` false and ``SB_LOSSES`` 2). It fails if either passes, so you can see that the map checks are able to fail. Logs and traces go to ``build/murphi/``.
 
 Results
 -------
@@ -23,12 +24,17 @@ Results
 Model       Part    Size                                                                States       Time     Verdict
 =========== ======= =================================================================== ============ ======== =======
 retry_link  retry   Window 2, sequence mod 4, 2 words in flight each way, 2 bad words   461,928      10 s     Pass
-retry_link  commit  2 halves, 2 attempts, 16 words, 1 lost message                      252          < 1 s    Pass
+retry_link  commit  2 halves, 2 attempts, 16 words, 1 lost message                      647          < 1 s    Pass
+retry_link  commit  The same with 2 lost messages                                       2,044        < 1 s    Pass
 rx_pipeline RX      Sequence mod 4, any word in every cycle                             84           < 1 s    Pass
 rx_pipeline TX      Window 3, 17-cycle word schedule                                    31,966       < 1 s    Pass
 =========== ======= =================================================================== ============ ======== =======
 
+Both parts of ``retry_link`` run in one verifier, so ``commit_two_losses`` takes as long as ``retry_link`` although its commit part alone takes less than a second.
+
 Two larger runs of ``retry_link`` also passed, and neither is part of ``make model``. A window of 3 with sequence numbers mod 6 (``WINDOW``, ``SEQS`` and ``IDS`` set to 3, 6 and 12) took 2,121,708 states and 50 seconds. Three bad words, with the replay limit raised to match (``LOSSES`` 3, ``REPLAYS`` 4), took 2,495,740 states and 54 seconds.
+
+Two larger commits passed as well, each in 12 to 13 seconds with the retry part. Three attempts with three lost messages (``ATTEMPTS`` 3, ``SB_LOSSES`` 3, ``LAST_WORD`` 24) took 9,891 commit states. Three halves, three attempts and four lost messages (``HALVES`` 3, ``LEAD`` 10, ``SB_DEPTH`` 3, ``ATTEMPTS`` 3, ``SB_LOSSES`` 4, ``LAST_WORD`` 30) took 49,103. Note that the lead must leave room for every round trip of an attempt before its deadline. With three halves and the lead of 8, an attempt without loss misses its deadline, and one lost message then splits the switch.
 
 Message model
 -------------
@@ -72,7 +78,33 @@ This die commits its RX maps and the far die its TX maps at one word W, as the t
 * This die commits when every answer is DONE and arrived at least the margin before W. A late or refused answer starts a new attempt with a new W. After the last attempt the link retrains, and the check stops because the link is down and training disarms every switch.
 * Both ends switch every armed half when their word count reaches W. An answer to an earlier request is dropped. Any other unexpected message is an error.
 
-The check is that both ends use the same map of every half at every word while the link is up.
+Under traffic the far die also holds its transmitter from its TX switch until this die confirms the commit:
+
+* From the word of its TX switch on, the far transmitter sends only idle words. It issues no grant and no replay read, its replay timer is held, and it ignores NAKs.
+* When this die's RX word count reaches the W of a completed commit, it sends COMMIT_DONE with that W. The request is answered and resent like every other request.
+* The far die releases the hold when a COMMIT_DONE arrives with the W of its latest TX switch, and then replays the unacknowledged flits, if there are any. It answers every COMMIT_DONE with DONE, whether it releases the hold or not.
+* A later attempt that arms the far die again moves the awaited W to its own W when that switch happens.
+* A hold that lasts 8,192 cycles retrains the link with the retry state kept. The check stops there, as after the last failed attempt.
+
+The commit part also carries the far die's data toward this die, one word per word count. Before each word the far transmitter can load a new flit, or a replayed one after a flit was lost, unless it is held. A loaded flit reaches the pins at the next word whatever happens in between, so a flit loaded just before a switch crosses at W with the new TX map.
+
+The following checks are made. Each was run once with the changed rule of the last column and failed:
+
+=============================================== ========= ==========================================================
+Check                                           Kind      Fails on
+=============================================== ========= ==========================================================
+No data word crosses while the two maps differ  Assertion A grant after a switch that only the far die made
+The hold ends only while the maps agree         Assertion A far die that releases the hold on a new MAP_REQ
+A confirmed commit leaves no hold               Invariant A far die that never releases the hold
+A flit lost at the switch is replayed           Liveness  A far die that sends no replay after the hold
+One lost message never splits the switch        Invariant A commit without the deadline rule
+=============================================== ========= ==========================================================
+
+The first check covers new and replayed flits alike. Its only exception is a flit that was past its grant when the switch came, and such a flit must be replayed. A word that crosses with differing maps is taken to fail its CRC, so this die never accepts it, and the check at the far pins covers both ends. Idle words may cross with differing maps.
+
+The last check is the deadline rule's own promise, which the hold does not replace. It applies only while at most one message has been lost, because two lost messages can split the switch (see Two lost messages at the deadline), and the first four checks then show that the split switch carries no data. Without the deadline rule one lost answer splits the switch, but the hold still keeps the data safe, so ``commit_late_answer`` fails on the last check only.
+
+The W in COMMIT_DONE never decides in the model. A run that releases the hold on any COMMIT_DONE also passes, because only one commit runs and every COMMIT_DONE that arrives during a hold carries the W of the latest switch.
 
 Sizes and what is left out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -87,6 +119,8 @@ Data directions           1            2
 Halves per commit         2            8
 Margin, W ahead           3, 8 words   256, 1,024 words
 Sideband latency          1 word       A few tens of cycles
+Grant to pins             1 word       8 cycles
+Hold timeout              Last word    8,192 cycles
 ========================= ============ ===================================================================
 
 The model was cut down in these points, and you should read its result with them in mind:
@@ -97,6 +131,11 @@ The model was cut down in these points, and you should read its result with them
 * Retrain is not modeled. The model instead asserts that the retrain limit is never reached by replays without progress when at most two words are lost.
 * Training, the fabric protocol error and the TX_SEQ reload are left out.
 * In the commit part a lost message is resent at any later time, because the resend timer (1,024 cycles) is longer than the margin. One lost message in the model therefore stands for any number of losses that delay an attempt.
+* The commit part carries the far die's data as words only. Sequence numbers, ACKs and NAKs are left to the retry part, and a replay can start at any word outside the hold, which stands for the NAK, the replay timer and the replay at release.
+* The last word stands for every later word, and the hold timeout fires only there, because 8,192 cycles are longer than every commit of the model.
+* Only one commit runs, so no COMMIT_DONE of an earlier commit can arrive during a hold.
+* This die's data toward the far die is left out of the commit part. While the maps differ, the far die's idle words fail their CRC here, so the ACKs in them are lost and this die's replay timer runs.
+* The NAK count of this die's receiver is left out. While the maps differ, every word fails its CRC here, so the receiver sends a NAK every NAK timeout (512 cycles) without a delivery and reaches the retrain limit of 8 after 3,584 cycles. A split switch therefore retrains the link long before the hold timeout, unless this die commits, confirms and receives a flit within that time. Four attempts can take 2,304 words (2,448 cycles) from the first W to the last, and one lost COMMIT_DONE after that costs 1,024 cycles more, which leaves about 100 cycles for the sideband and the replay.
 
 Pipeline model
 --------------
