@@ -1,7 +1,7 @@
 Mataram-D2D floorplan
 =====================
 
-Mataram-D2D is a strip of 855.36 x 142.02 um, 6.02:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` abut the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
+Mataram-D2D is a strip of 855.36 x 150.66 um, 5.68:1, along the die edge, with the PHY to the south and the fabric to the north. Four copies of the partition ``d2d_module`` stand in a row just above the south edge, west to east ``u_mod0``, ``u_mod1``, the top's center column, ``u_mod2`` and ``u_mod3``. The top ``mataram_d2d`` owns the center column and a corridor along the whole north edge. Every macro is placed R0.
 
 ``make mataram_d2d-place`` draws the placed top in ``build/flow/mataram_d2d/3_place.png`` and its center in ``3_place_center.png``.
 
@@ -33,7 +33,7 @@ Every horizontal size of the top is a multiple of 0.432 um, the common multiple 
 ============== ============== ========== ==================================================
 Item           x (um)         Width (um) Notes
 ============== ============== ========== ==================================================
-``u_mod0``     0              194.832    abuts the west and south edges
+``u_mod0``     0              194.832    abuts the west edge
 channel        194.832        5.184      no rows, routing only
 ``u_mod1``     200.016        194.832
 channel        394.848        5.184
@@ -44,7 +44,7 @@ channel        655.344        5.184
 ``u_mod3``     660.528        194.832    abuts the east edge
 ============== ============== ========== ==================================================
 
-The partitions are 117.72 um tall and sit at y = 0. The corridor above them is 24.3 um (90 rows) over the full width, so the die is 142.02 um tall. The top's core has a 1.08 um margin, which keeps the cell rails off the die edge. The partitions lie across the south margin, so they are placed through the database rather than with ``place_macro``.
+The partitions are 117.72 um tall and sit at y = 8.64 um, above a port strip along the south edge. The strip holds the buffers between the lane ports and the partition pins, with the hold buffers that those inputs need. It is a multiple of 2.16 um, so the partitions' rows and M4 tracks stay on the top's grid, and after the top's 1.08 um core margin and the 2 um halo above it about 20 rows remain for cells. The corridor above the partitions is 24.3 um (90 rows) over the full width, so the die is 150.66 um tall. The partitions lie across the top's west and east core margins, so they are placed through the database rather than with ``place_macro``.
 
 The top's registers that capture an ``m2t_`` pin or launch a ``t2m_`` pin are held during global placement where the corridor enters the center column, on the side of their partition, or at the middle of the column when they serve partitions on both sides.
 
@@ -83,7 +83,7 @@ north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  66.66
 north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  94.778 to 157.488    0.122
 ===== =============================================================== ==== ==================== ==========
 
-At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin on the north edge straight above it, at the same x and on the same layer. The 9,004 nets between them keep no port buffer, because a buffer could only sit in the corridor, far from the south edge. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets and the scan ports (165 pins) are on the north edge of the center column.
+At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin on the north edge straight above it, at the same x and on the same layer. Every port has a buffer, lane buffers in the port strip and slice buffers in the corridor, so each net between a port and a partition pin has a wire that extraction sees, and hold repair can add delay to it. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets and the scan ports (165 pins) are on the north edge of the center column.
 
 Layers
 ------
@@ -115,13 +115,13 @@ SRAM straps                     M5         0.12       5.4        over each SRAM'
 Top grid                        Layer      Width (um)  Pitch (um) Notes
 =============================== ========== =========== ========== ==============================
 rails                           M1, M2     0.018       0.54       stacked vias to M7, cut pitch 0.078 um
-straps                          M7         0.544       10.8       joined to the partitions' M6 pins, cut pitch 0.078 um
+straps                          M7         0.544       5.4        joined to the partitions' M6 pins, cut pitch 0.078 um
 mesh                            M8         1.6         21.6       spacing 1.0 um
 mesh                            M9         1.6         21.6       supply pins, M8 to M9 cut pitch 0.114 um
-mailbox straps                  M5, M6     0.12, 0.288 2.7, 5.4   M5 and M7 both run north and south, so M6 joins them
+mailbox straps                  M5, M6     0.12, 0.288 1.35, 2.7  M5 and M7 both run north and south, so M6 joins them
 =============================== ========== =========== ========== ==============================
 
-The cut pitches keep pdngen's via arrays within the V6 and V8 spacing rules. The platform gives M8 and M9 no resistance, so the final report sets the kit's extraction values on them before the supply analysis. The IR budget is 1% inside a partition and 2% at the top.
+The cut pitches keep the grid's via arrays within the V6 and V8 spacing rules. Each partition draws about 95 mA (67 mW in its own run), all of it through the M7 straps over it, so they stand twice as dense as the mesh. A mailbox draws its whole current through its own M4 pins, so its straps are dense too. The platform gives M8 and M9 no resistance, so the final report sets the kit's extraction values on them before the supply analysis. The IR budget is 1% inside a partition and 2% at the top.
 
 Running the flow
 ----------------
@@ -170,7 +170,7 @@ utilization         synthesized cells (flip-flops at their scan twins' size) and
 utilization:placed  every placed cell, taps and repair buffers included, at most 70%
 macros              R0, inside the die, no overlap, no cell within the row halos
 retry SRAMs         two, in one column, east edges within 1 um of the core edge
-outline             partition width a multiple of 0.432 um and height a multiple of 0.27 um, top aspect 5.5 to 6.5, partitions on the south edge in order, channels at most 10 um, corridor at least 20 um and within track capacity
+outline             partition width a multiple of 0.432 um and height a multiple of 0.27 um, top aspect 5.5 to 6.5, partitions in order on the port strip above the south edge, channels at most 10 um, corridor at least 20 um and within track capacity
 pins                partition: lanes south in PHY order, RX west of TX, none over the SRAM column, north groups in order; top: lanes and slices over their partition pins, the rest in the center column
 layers              top signal layer M6 in the partition and M7 at the top, no signal pin or wire above it, supply pins on M5 or M6 in the partition and on M8 or M9 at the top
 scan                8 stitched chains in the partition and 4 at the top, traced from ``scan_in`` to ``scan_out``

@@ -383,8 +383,10 @@ def check_level(args):
         partitions = sorted((name for name, c in macros.items() if c[0] == "d2d_module"), key=lambda n: boxes[n][0])
         result.check("partitions:count", partitions == ["u_mod0", "u_mod1", "u_mod2", "u_mod3"],
                      "west to east %s" % partitions)
-        south_edge = [name for name in partitions if abs(boxes[name][1] - die[1]) > 1e-6]
-        result.check("partitions:south edge", not south_edge, "abutting the south edge" if not south_edge else "off: %s" % south_edge)
+        strip = float(settings.get("PORT_STRIP", "0"))
+        south_edge = [name for name in partitions if abs(boxes[name][1] - die[1] - strip) > 1e-6]
+        result.check("partitions:south edge", not south_edge and strip > 0,
+                     "above the port strip of %.3f um" % strip if not south_edge else "off: %s" % south_edge)
         gaps = [boxes[partitions[i + 1]][0] - boxes[partitions[i]][2] for i in range(len(partitions) - 1)]
         column = (boxes[partitions[1]][2], boxes[partitions[2]][0]) if len(partitions) == 4 else (0.0, 0.0)
         channel = float(settings.get("PARTITION_CHANNEL", "0"))
@@ -419,10 +421,34 @@ def check_level(args):
                          side_wires["west"], side_wires["east"], tracks))
 
         # pins straight below and above their partition pins
+        # A port may reach its partition pin through a chain of buffers (the port
+        # buffer and the ones that timing repair adds), which is followed net by net.
+        cell_nets = {}
+        for net_name, (members, _) in nets.items():
+            for owner, pin in members:
+                if owner in cells:
+                    cell_nets.setdefault(owner, []).append(net_name)
         partition_pin = {}
         for members, _ in nets.values():
             ports = [pin for owner, pin in members if owner == "PIN"]
-            blocks = [(owner, pin) for owner, pin in members if owner in boxes and macros[owner][0] == "d2d_module"]
+            if not ports:
+                continue
+            reached = list(members)
+            seen = {id(members)}
+            current = members
+            came_from = None
+            for _ in range(8):
+                buffers = [owner for owner, pin in current if owner in cells and owner != came_from]
+                if len(buffers) != 1 or len(current) != 2:
+                    break
+                came_from = buffers[0]
+                others = [nets[other][0] for other in cell_nets.get(buffers[0], []) if id(nets[other][0]) not in seen]
+                if len(others) != 1:
+                    break
+                current = others[0]
+                seen.add(id(current))
+                reached += current
+            blocks = [(owner, pin) for owner, pin in reached if owner in boxes and macros[owner][0] == "d2d_module"]
             for port in ports:
                 if blocks:
                     partition_pin[port] = blocks[0]

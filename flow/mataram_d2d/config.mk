@@ -19,11 +19,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PARTITIO
 
 # floorplan
 # Four partitions of 194.832 um, four channels of 5.184 um and a center column of
-# 55.296 um give 855.36 um. The partitions are 117.72 um tall and the corridor above
-# them 24.3 um. The partitions abut the south edge, inside the core's margin, which
-# keeps the cell rails off the die edge.
-export DIE_AREA = 0 0 855.36 142.02
-export CORE_AREA = 1.08 1.08 854.28 140.94
+# 55.296 um give 855.36 um. The partitions are 117.72 um tall, with a port strip of
+# 8.64 um below them and the corridor of 24.3 um above. The strip holds the buffers
+# between the lane ports on the south edge and the partition pins.
+export DIE_AREA = 0 0 855.36 150.66
+export CORE_AREA = 1.08 1.08 854.28 149.58
+export PORT_STRIP = 8.64
 export PARTITION_CHANNEL = 5.184
 export CENTER_COLUMN = 55.296
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -48,7 +49,6 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST = 32
 
 # placement
-# Lane and slice ports reach the partitions' pins straight, so they get no port buffer.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1

@@ -46,19 +46,20 @@ foreach name [lsort -dictionary $retry_srams] {
   set y [expr {ceil(($y + $height) / $macro_grid) * $macro_grid}]
 }
 
-# Line the partitions along the south edge, u_mod0 and u_mod1 west of the center
-# column and u_mod2 and u_mod3 east of it. Channel and column widths are multiples of
-# 0.432 um, so every copy keeps its pins on the top's M5 tracks and its rows on sites.
-# place_macro keeps a macro inside the core, and the partitions sit below the core's
-# margin on the die edge, so they are placed through the database.
+# Line the partitions along the south edge, above the port strip, u_mod0 and u_mod1
+# west of the center column and u_mod2 and u_mod3 east of it. Channel and column
+# widths are multiples of 0.432 um, so every copy keeps its pins on the top's M5
+# tracks and its rows on sites. The strip is a multiple of 2.16 um for the same
+# reason in y.
 set x $die_lx
 set index 0
 foreach name [lsort -dictionary $partitions] {
+  set partition_y [expr {$die_ly + $::env(PORT_STRIP)}]
   set inst [$block findInst $name]
   set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
   $inst setOrient R0
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $die_ly]
-  puts [format "macros: %s at (%.3f, %.3f) R0" $name $x $die_ly]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $partition_y]
+  puts [format "macros: %s at (%.3f, %.3f) R0" $name $x $partition_y]
   set x [expr {$x + $width + $::env(PARTITION_CHANNEL)}]
   incr index
   if {$index == 2} {
