@@ -14,7 +14,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps and mesh
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+# Each partition draws about 95 mA through the M7 straps over it, so they stand
+# twice as dense as the M8 and M9 mesh.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
 
@@ -34,8 +36,10 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 # reach the M7 straps. M5 and M7 both run north to south and never cross.
 define_pdn_grid -name mailbox -voltage_domains CORE -macro -cells fakeram7_256x32 \
   -orient {R0} -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid mailbox -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_stripe -grid mailbox -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+# Each mailbox draws its whole current through its own pins, so its straps are
+# dense.
+add_pdn_stripe -grid mailbox -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.5
+add_pdn_stripe -grid mailbox -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid mailbox -layers {M4 M5}
 add_pdn_connect -grid mailbox -layers {M5 M6}
 add_pdn_connect -grid mailbox -layers {M6 M7} -cut_pitch 0.078
