@@ -73,8 +73,10 @@ set_input_delay {*}$core_edge 0 [get_ports rst_core_n]
 set reset_outputs [get_ports {fab_tx_ready fab_rx_valid phy_tx_valid[*]}]
 # rst_core_n is asserted asynchronously and forces the handshake outputs low through
 # gates. The far end samples them on its own clock, and the reset pipeline takes
-# longer, so they must fall within two core cycles of the pin.
-set_max_delay -ignore_clock_latency 1882 -from [get_ports rst_core_n] -to $reset_outputs
+# longer, so at the top they must fall within two core cycles (1,882 ps) of the pin.
+# Of that, the output delay takes 330 ps and the partition 800 ps from its pin to its
+# outputs, which leaves 752 ps for the top's own buffers to the farthest partition.
+set_max_delay -ignore_clock_latency 1130 -from [get_ports rst_core_n] -to $reset_outputs
 # rst_core_n also reaches the TX sequence count through the gated ready. One core
 # period bounds those paths.
 set_max_delay -ignore_clock_latency 941 -from [get_ports rst_core_n]
