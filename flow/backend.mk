@@ -30,8 +30,10 @@ BACKEND_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPT
 
 # repair margins
 # Hold keeps 10 ps in hand, because hold inside a partition reads a few picoseconds
-# worse in flat timing across the levels than alone.
-BACKEND_REPAIR = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0
+# worse in flat timing across the levels than alone. Repair rebuilds no cone of logic
+# (SKIP_PIN_SWAP turns that off with the pin swaps), because rebuilt CRC trees left the
+# sign-off's comparison of the layout with the synthesized netlist undecided.
+BACKEND_REPAIR = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=0 SKIP_PIN_SWAP=1
 
 # routing
 BACKEND_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_pre_global.tcl \
