@@ -1,4 +1,4 @@
-# Scan and reset checks
+# Scan, reset and final layout checks
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
@@ -40,3 +40,26 @@ check-reset-x-bad:
 	  test $$status -ne 0 && grep -q 'reset of tx_state removed' $(CHECKS_BUILD)/reset_x_bad.log \
 	  && grep -q 'control phy_sb_tx_valid unknown in [1-9]' $(CHECKS_BUILD)/reset_x_bad.log \
 	  && echo "check-reset-x-bad: the unknown valid was found"
+
+# final databases that the checks below read
+# Point CHECKS_INPUT at another build folder to check its databases, or set a path
+# alone.
+CHECKS_INPUT ?= $(CHECKS_ROOT)/build
+FINAL_TOP_NETLIST ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.v
+FINAL_PARTITION_NETLIST ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.v
+
+.PHONY: check-vt-share check-vt-share-bad
+
+# SLVT share of each level and of the block
+check-vt-share:
+	python3 $(CHECKS_ROOT)/scripts/vt_share.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PARTITION_NETLIST)
+
+# The check must fail on a partition whose RVT cells are all swapped for SLVT.
+VT_BAD_DIR = $(CHECKS_BUILD)/vt_share_bad
+check-vt-share-bad:
+	@rm -rf $(VT_BAD_DIR) && mkdir -p $(VT_BAD_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_PARTITION_NETLIST) > $(VT_BAD_DIR)/d2d_module.v
+	python3 $(CHECKS_ROOT)/scripts/vt_share.py --top $(FINAL_TOP_NETLIST) --partition $(VT_BAD_DIR)/d2d_module.v \
+	  > $(VT_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VT_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q '^vt_share: FAIL, .*over: partition, block' $(VT_BAD_DIR)/check.log \
+	  && echo "check-vt-share-bad: the SLVT partition was found"
