@@ -47,8 +47,10 @@ check-reset-x-bad:
 CHECKS_INPUT ?= $(CHECKS_ROOT)/build
 FINAL_TOP_NETLIST ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.v
 FINAL_PARTITION_NETLIST ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.v
+SIGNOFF_PARTITION ?= $(CHECKS_INPUT)/signoff/d2d_module
+SIGNOFF_TOP ?= $(CHECKS_INPUT)/signoff/mataram_d2d
 
-.PHONY: check-vt-share check-vt-share-bad
+.PHONY: check-vt-share check-vt-share-bad check-ir-budget check-ir-budget-bad
 
 # SLVT share of each level and of the block
 check-vt-share:
@@ -63,3 +65,19 @@ check-vt-share-bad:
 	  > $(VT_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VT_BAD_DIR)/check.log; \
 	  test $$status -ne 0 && grep -q '^vt_share: FAIL, .*over: partition, block' $(VT_BAD_DIR)/check.log \
 	  && echo "check-vt-share-bad: the SLVT partition was found"
+
+# static IR drop of both levels against the shared budget
+check-ir-budget:
+	python3 $(CHECKS_ROOT)/scripts/ir_budget.py --partition $(SIGNOFF_PARTITION) --top $(SIGNOFF_TOP)
+
+# The check must fail on a top whose drop is 2.5% on VDD and 1.9% on VSS, so that
+# VDD alone is over the budget with the partition's drop added.
+IR_BAD_DIR = $(CHECKS_BUILD)/ir_budget_bad
+check-ir-budget-bad:
+	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)/ir
+	printf 'Net              : VDD\nPercentage drop  : 2.50 %%\n' > $(IR_BAD_DIR)/ir/VDD.log
+	printf 'Net              : VSS\nPercentage drop  : 1.90 %%\n' > $(IR_BAD_DIR)/ir/VSS.log
+	python3 $(CHECKS_ROOT)/scripts/ir_budget.py --partition $(SIGNOFF_PARTITION) --top $(IR_BAD_DIR) \
+	  > $(IR_BAD_DIR)/check.log 2>&1; status=$$?; cat $(IR_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q '^ir_budget: FAIL, .*over: VDD$$' $(IR_BAD_DIR)/check.log \
+	  && echo "check-ir-budget-bad: the top's VDD drop was found over the budget"
