@@ -43,14 +43,26 @@ check-reset-x-bad:
 
 # final databases that the checks below read
 # Point CHECKS_INPUT at another build folder to check its databases, or set a path
-# alone.
+# alone. Sign-off writes OUT/parasitics/CORNER.spef for each level, which the
+# FINAL_*_SS and FINAL_*_FF paths can name.
 CHECKS_INPUT ?= $(CHECKS_ROOT)/build
 FINAL_TOP_NETLIST ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.v
+FINAL_TOP_ODB ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.odb
+FINAL_TOP_SPEF_SS ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.spef
+FINAL_TOP_SPEF_FF ?= $(FINAL_TOP_SPEF_SS)
 FINAL_PARTITION_NETLIST ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.v
+FINAL_PARTITION_ODB ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.odb
+FINAL_PARTITION_SPEF_SS ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.spef
+FINAL_PARTITION_SPEF_FF ?= $(FINAL_PARTITION_SPEF_SS)
+FINAL_PARTITION_VIEWS ?= $(CHECKS_INPUT)/flow/d2d_module
 SIGNOFF_PARTITION ?= $(CHECKS_INPUT)/signoff/d2d_module
 SIGNOFF_TOP ?= $(CHECKS_INPUT)/signoff/mataram_d2d
 
-.PHONY: check-vt-share check-vt-share-bad check-ir-budget check-ir-budget-bad
+# kit copy with the mended clock gate arcs, from the tool settings
+FINAL_LIB_DIR ?= $(CHECKS_ROOT)/$(AUTOMOTIVE_LIBS)
+
+.PHONY: check-vt-share check-vt-share-bad check-ir-budget check-ir-budget-bad \
+        clock-report clock-report-bad clock-report-record
 
 # SLVT share of each level and of the block
 check-vt-share:
@@ -65,6 +77,47 @@ check-vt-share-bad:
 	  > $(VT_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VT_BAD_DIR)/check.log; \
 	  test $$status -ne 0 && grep -q '^vt_share: FAIL, .*over: partition, block' $(VT_BAD_DIR)/check.log \
 	  && echo "check-vt-share-bad: the SLVT partition was found"
+
+# clock trunk and transitions of both routed levels, and the hand-off report
+CLOCK_DIR = $(CHECKS_BUILD)/clock_report
+CLOCK_REPORT = $(CLOCK_DIR)/clock-transition-report.txt
+clock_session = LEVEL=$(1) ODB=$(2) SPEF_SS=$(3) SPEF_FF=$(4) LIB_DIR=$(FINAL_LIB_DIR) VIEWS=$(FINAL_PARTITION_VIEWS) \
+	SDC=$(CHECKS_ROOT)/constraints/$(1).func.sdc REPORT=$(5)/$(1).txt \
+	$(ROUTER_EXE) -threads 2 -exit $(CHECKS_ROOT)/scripts/clock_report.tcl 2>&1 \
+	| tee $(5)/$(1).log | grep --line-buffered '^clock_report'
+
+clock-report: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@set -o pipefail; failed=0; \
+	$(call clock_session,d2d_module,$(FINAL_PARTITION_ODB),$(FINAL_PARTITION_SPEF_SS),$(FINAL_PARTITION_SPEF_FF),$(CLOCK_DIR)) \
+	  || failed=$$((failed + 1)); \
+	$(call clock_session,mataram_d2d,$(FINAL_TOP_ODB),$(FINAL_TOP_SPEF_SS),$(FINAL_TOP_SPEF_FF),$(CLOCK_DIR)) \
+	  || failed=$$((failed + 1)); \
+	{ echo "Clock trunk and transitions, written by scripts/clock_report.tcl (make clock-report)"; \
+	  echo; \
+	  cat $(CLOCK_DIR)/d2d_module.txt; echo; cat $(CLOCK_DIR)/mataram_d2d.txt; } > $(CLOCK_REPORT); \
+	echo "clock-report: $$([ $$failed = 0 ] && echo PASS || echo FAIL); $$(grep -h '^[a-z_0-9]*: \(PASS\|FAIL\)' \
+	  $(CLOCK_DIR)/d2d_module.txt $(CLOCK_DIR)/mataram_d2d.txt | paste -sd'|' - | sed 's/|/; /g')"; \
+	echo "clock-report: report in $(CLOCK_REPORT)"; \
+	test $$failed = 0
+
+# Copy the hand-off report into runs/, whether the levels passed or not.
+clock-report-record:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report
+	test -s $(CLOCK_REPORT)
+	cp $(CLOCK_REPORT) $(CHECKS_ROOT)/runs/clock-transition-report.txt
+
+# The check must fail where one leaf clock net of the partition has 50 times its
+# resistance, which slows the transition at its registers.
+CLOCK_BAD_DIR = $(CHECKS_BUILD)/clock_report_bad
+CLOCK_BAD_NET ?= clknet_leaf_0_clk_core
+clock-report-bad: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(CLOCK_BAD_DIR) && mkdir -p $(CLOCK_BAD_DIR)
+	python3 $(CHECKS_ROOT)/scripts/scale_spef_net.py $(FINAL_PARTITION_SPEF_SS) $(CLOCK_BAD_DIR)/d2d_module.spef \
+	  $(CLOCK_BAD_NET) 50
+	@set -o pipefail; $(call clock_session,d2d_module,$(FINAL_PARTITION_ODB),$(CLOCK_BAD_DIR)/d2d_module.spef,$(FINAL_PARTITION_SPEF_FF),$(CLOCK_BAD_DIR)); \
+	  status=$$?; test $$status -ne 0 && grep -q '^d2d_module: FAIL,.*missed: clock transition at SS' $(CLOCK_BAD_DIR)/d2d_module.txt \
+	  && echo "clock-report-bad: the slow leaf clock net was found"
 
 # static IR drop of both levels against the shared budget
 check-ir-budget:
