@@ -43,8 +43,8 @@ check-reset-x-bad:
 
 # final databases that the checks below read
 # Point CHECKS_INPUT at another build folder to check its databases, or set a path
-# alone. Sign-off writes OUT/parasitics/CORNER.spef for each level, which the
-# FINAL_*_SS and FINAL_*_FF paths can name.
+# alone. Sign-off writes OUT/layout/final.v and OUT/parasitics/CORNER.spef for each
+# level, which the FINAL_* paths can name.
 CHECKS_INPUT ?= $(CHECKS_ROOT)/build
 FINAL_TOP_NETLIST ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.v
 FINAL_TOP_ODB ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.odb
@@ -62,7 +62,7 @@ SIGNOFF_TOP ?= $(CHECKS_INPUT)/signoff/mataram_d2d
 FINAL_LIB_DIR ?= $(CHECKS_ROOT)/$(AUTOMOTIVE_LIBS)
 
 .PHONY: check-vt-share check-vt-share-bad check-ir-budget check-ir-budget-bad \
-        clock-report clock-report-bad clock-report-record
+        clock-report clock-report-bad clock-report-record check-flat-timing check-flat-timing-bad
 
 # SLVT share of each level and of the block
 check-vt-share:
@@ -134,3 +134,36 @@ check-ir-budget-bad:
 	  > $(IR_BAD_DIR)/check.log 2>&1; status=$$?; cat $(IR_BAD_DIR)/check.log; \
 	  test $$status -ne 0 && grep -q '^ir_budget: FAIL, .*over: VDD$$' $(IR_BAD_DIR)/check.log \
 	  && echo "check-ir-budget-bad: the top's VDD drop was found over the budget"
+
+# flat timing of both levels
+# Each mode and corner is a session of its own, two at a time, with two threads each.
+FLAT_DIR = $(CHECKS_BUILD)/flat_timing
+FLAT_THREADS ?= 2
+flat_session = MODE=$(1) CORNER=$(2) LIB_DIR=$(FINAL_LIB_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) TOP_SPEF=$(or $(4),$(FINAL_TOP_SPEF_$(2))) \
+	PARTITION_SPEF=$(FINAL_PARTITION_SPEF_$(2)) SDC=$(CHECKS_ROOT)/constraints/mataram_d2d.$(1).sdc \
+	REPORTS=$(3)/$(1).$(2) $(STA) -no_splash -threads $(FLAT_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	2>&1 | tee $(3)/$(1).$(2).log | grep --line-buffered '^flat_timing'
+
+check-flat-timing: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@set -o pipefail; failed=0; for mode in func shift; do \
+	  { $(call flat_session,$$mode,SS,$(FLAT_DIR)); } & slow=$$!; \
+	  { $(call flat_session,$$mode,FF,$(FLAT_DIR)); } & fast=$$!; \
+	  wait $$slow || failed=$$((failed + 1)); wait $$fast || failed=$$((failed + 1)); done; \
+	grep -h '^flat_timing: \(PASS\|FAIL\)' $(FLAT_DIR)/func.SS.log $(FLAT_DIR)/func.FF.log \
+	  $(FLAT_DIR)/shift.SS.log $(FLAT_DIR)/shift.FF.log | sed 's/^flat_timing: /  /'; \
+	echo "check-flat-timing: $$([ $$failed = 0 ] && echo PASS || echo FAIL), $$((4 - failed)) of 4 sessions passed, reports in $(FLAT_DIR)"; \
+	test $$failed = 0
+
+# The check must fail where the top's clock net to u_mod3 has 100 times its
+# resistance, which delays that partition's clock.
+FLAT_BAD_DIR = $(CHECKS_BUILD)/flat_timing_bad
+FLAT_BAD_NET ?= clknet_leaf_3_clk_core
+check-flat-timing-bad: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
+	python3 $(CHECKS_ROOT)/scripts/scale_spef_net.py $(FINAL_TOP_SPEF_SS) $(FLAT_BAD_DIR)/top.spef $(FLAT_BAD_NET) 100
+	@set -o pipefail; $(call flat_session,func,SS,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/top.spef); status=$$?; \
+	  test $$status -ne 0 && grep -q '^flat_timing: FAIL func SS,.*missed:.*skew' $(FLAT_BAD_DIR)/func.SS.log \
+	  && grep -q 'latest .* at u_mod3/' $(FLAT_BAD_DIR)/func.SS.log \
+	  && echo "check-flat-timing-bad: the late partition clock was found"
