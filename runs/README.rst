@@ -41,6 +41,7 @@ Record                           Runs
 ``partition-signoff-trial.rst``  ``partition-signoff-trial``
 ``partition-route.rst``          ``partition-route``
 ``top-route.rst``                ``top-route``
+``block-checks.rst``             ``block-checks``, the flat timing, SLVT, clock and IR checks of both levels
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
