@@ -1,4 +1,4 @@
-# Scan and reset checks
+# Scan, reset and final layout checks
 
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
@@ -40,3 +40,130 @@ check-reset-x-bad:
 	  test $$status -ne 0 && grep -q 'reset of tx_state removed' $(CHECKS_BUILD)/reset_x_bad.log \
 	  && grep -q 'control phy_sb_tx_valid unknown in [1-9]' $(CHECKS_BUILD)/reset_x_bad.log \
 	  && echo "check-reset-x-bad: the unknown valid was found"
+
+# final databases that the checks below read
+# Point CHECKS_INPUT at another build folder to check its databases, or set a path
+# alone. Sign-off writes OUT/layout/final.v and OUT/parasitics/CORNER.spef for each
+# level, which the FINAL_* paths can name.
+CHECKS_INPUT ?= $(CHECKS_ROOT)/build
+FINAL_TOP_NETLIST ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.v
+FINAL_TOP_ODB ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.odb
+FINAL_TOP_SPEF_SS ?= $(CHECKS_INPUT)/backend/mataram_d2d/6_final.spef
+FINAL_TOP_SPEF_FF ?= $(FINAL_TOP_SPEF_SS)
+FINAL_PARTITION_NETLIST ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.v
+FINAL_PARTITION_ODB ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.odb
+FINAL_PARTITION_SPEF_SS ?= $(CHECKS_INPUT)/flow/d2d_module/6_final.spef
+FINAL_PARTITION_SPEF_FF ?= $(FINAL_PARTITION_SPEF_SS)
+FINAL_PARTITION_VIEWS ?= $(CHECKS_INPUT)/flow/d2d_module
+SIGNOFF_PARTITION ?= $(CHECKS_INPUT)/signoff/d2d_module
+SIGNOFF_TOP ?= $(CHECKS_INPUT)/signoff/mataram_d2d
+
+# kit copy with the mended clock gate arcs, from the tool settings
+FINAL_LIB_DIR ?= $(CHECKS_ROOT)/$(AUTOMOTIVE_LIBS)
+
+.PHONY: check-vt-share check-vt-share-bad check-ir-budget check-ir-budget-bad \
+        clock-report clock-report-bad clock-report-record check-flat-timing check-flat-timing-bad
+
+# SLVT share of each level and of the block
+check-vt-share:
+	python3 $(CHECKS_ROOT)/scripts/vt_share.py --top $(FINAL_TOP_NETLIST) --partition $(FINAL_PARTITION_NETLIST)
+
+# The check must fail on a partition whose RVT cells are all swapped for SLVT.
+VT_BAD_DIR = $(CHECKS_BUILD)/vt_share_bad
+check-vt-share-bad:
+	@rm -rf $(VT_BAD_DIR) && mkdir -p $(VT_BAD_DIR)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_PARTITION_NETLIST) > $(VT_BAD_DIR)/d2d_module.v
+	python3 $(CHECKS_ROOT)/scripts/vt_share.py --top $(FINAL_TOP_NETLIST) --partition $(VT_BAD_DIR)/d2d_module.v \
+	  > $(VT_BAD_DIR)/check.log 2>&1; status=$$?; cat $(VT_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q '^vt_share: FAIL, .*over: partition, block' $(VT_BAD_DIR)/check.log \
+	  && echo "check-vt-share-bad: the SLVT partition was found"
+
+# clock trunk and transitions of both routed levels, and the hand-off report
+CLOCK_DIR = $(CHECKS_BUILD)/clock_report
+CLOCK_REPORT = $(CLOCK_DIR)/clock-transition-report.txt
+clock_session = LEVEL=$(1) ODB=$(2) SPEF_SS=$(3) SPEF_FF=$(4) LIB_DIR=$(FINAL_LIB_DIR) VIEWS=$(FINAL_PARTITION_VIEWS) \
+	SDC=$(CHECKS_ROOT)/constraints/$(1).func.sdc REPORT=$(5)/$(1).txt \
+	$(ROUTER_EXE) -threads 2 -exit $(CHECKS_ROOT)/scripts/clock_report.tcl 2>&1 \
+	| tee $(5)/$(1).log | grep --line-buffered '^clock_report'
+
+clock-report: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(CLOCK_DIR) && mkdir -p $(CLOCK_DIR)
+	@set -o pipefail; failed=0; \
+	$(call clock_session,d2d_module,$(FINAL_PARTITION_ODB),$(FINAL_PARTITION_SPEF_SS),$(FINAL_PARTITION_SPEF_FF),$(CLOCK_DIR)) \
+	  || failed=$$((failed + 1)); \
+	$(call clock_session,mataram_d2d,$(FINAL_TOP_ODB),$(FINAL_TOP_SPEF_SS),$(FINAL_TOP_SPEF_FF),$(CLOCK_DIR)) \
+	  || failed=$$((failed + 1)); \
+	{ echo "Clock trunk and transitions, written by scripts/clock_report.tcl (make clock-report)"; \
+	  echo; \
+	  cat $(CLOCK_DIR)/d2d_module.txt; echo; cat $(CLOCK_DIR)/mataram_d2d.txt; } > $(CLOCK_REPORT); \
+	echo "clock-report: $$([ $$failed = 0 ] && echo PASS || echo FAIL); $$(grep -h '^[a-z_0-9]*: \(PASS\|FAIL\)' \
+	  $(CLOCK_DIR)/d2d_module.txt $(CLOCK_DIR)/mataram_d2d.txt | paste -sd'|' - | sed 's/|/; /g')"; \
+	echo "clock-report: report in $(CLOCK_REPORT)"; \
+	test $$failed = 0
+
+# Copy the hand-off report into runs/, whether the levels passed or not.
+clock-report-record:
+	-$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-report
+	test -s $(CLOCK_REPORT)
+	cp $(CLOCK_REPORT) $(CHECKS_ROOT)/runs/clock-transition-report.txt
+
+# The check must fail where one leaf clock net of the partition has 50 times its
+# resistance, which slows the transition at its registers.
+CLOCK_BAD_DIR = $(CHECKS_BUILD)/clock_report_bad
+CLOCK_BAD_NET ?= clknet_leaf_0_clk_core
+clock-report-bad: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(CLOCK_BAD_DIR) && mkdir -p $(CLOCK_BAD_DIR)
+	python3 $(CHECKS_ROOT)/scripts/scale_spef_net.py $(FINAL_PARTITION_SPEF_SS) $(CLOCK_BAD_DIR)/d2d_module.spef \
+	  $(CLOCK_BAD_NET) 50
+	@set -o pipefail; $(call clock_session,d2d_module,$(FINAL_PARTITION_ODB),$(CLOCK_BAD_DIR)/d2d_module.spef,$(FINAL_PARTITION_SPEF_FF),$(CLOCK_BAD_DIR)); \
+	  status=$$?; test $$status -ne 0 && grep -q '^d2d_module: FAIL,.*missed: clock transition at SS' $(CLOCK_BAD_DIR)/d2d_module.txt \
+	  && echo "clock-report-bad: the slow leaf clock net was found"
+
+# static IR drop of both levels against the shared budget
+check-ir-budget:
+	python3 $(CHECKS_ROOT)/scripts/ir_budget.py --partition $(SIGNOFF_PARTITION) --top $(SIGNOFF_TOP)
+
+# The check must fail on a top whose drop is 2.5% on VDD and 1.9% on VSS, so that
+# VDD alone is over the budget with the partition's drop added.
+IR_BAD_DIR = $(CHECKS_BUILD)/ir_budget_bad
+check-ir-budget-bad:
+	@rm -rf $(IR_BAD_DIR) && mkdir -p $(IR_BAD_DIR)/ir
+	printf 'Net              : VDD\nPercentage drop  : 2.50 %%\n' > $(IR_BAD_DIR)/ir/VDD.log
+	printf 'Net              : VSS\nPercentage drop  : 1.90 %%\n' > $(IR_BAD_DIR)/ir/VSS.log
+	python3 $(CHECKS_ROOT)/scripts/ir_budget.py --partition $(SIGNOFF_PARTITION) --top $(IR_BAD_DIR) \
+	  > $(IR_BAD_DIR)/check.log 2>&1; status=$$?; cat $(IR_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q '^ir_budget: FAIL, .*over: VDD$$' $(IR_BAD_DIR)/check.log \
+	  && echo "check-ir-budget-bad: the top's VDD drop was found over the budget"
+
+# flat timing of both levels
+# Each mode and corner is a session of its own, two at a time, with two threads each.
+FLAT_DIR = $(CHECKS_BUILD)/flat_timing
+FLAT_THREADS ?= 2
+flat_session = MODE=$(1) CORNER=$(2) LIB_DIR=$(FINAL_LIB_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
+	PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) TOP_SPEF=$(or $(4),$(FINAL_TOP_SPEF_$(2))) \
+	PARTITION_SPEF=$(FINAL_PARTITION_SPEF_$(2)) SDC=$(CHECKS_ROOT)/constraints/mataram_d2d.$(1).sdc \
+	REPORTS=$(3)/$(1).$(2) $(STA) -no_splash -threads $(FLAT_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	2>&1 | tee $(3)/$(1).$(2).log | grep --line-buffered '^flat_timing'
+
+check-flat-timing: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
+	@set -o pipefail; failed=0; for mode in func shift; do \
+	  { $(call flat_session,$$mode,SS,$(FLAT_DIR)); } & slow=$$!; \
+	  { $(call flat_session,$$mode,FF,$(FLAT_DIR)); } & fast=$$!; \
+	  wait $$slow || failed=$$((failed + 1)); wait $$fast || failed=$$((failed + 1)); done; \
+	grep -h '^flat_timing: \(PASS\|FAIL\)' $(FLAT_DIR)/func.SS.log $(FLAT_DIR)/func.FF.log \
+	  $(FLAT_DIR)/shift.SS.log $(FLAT_DIR)/shift.FF.log | sed 's/^flat_timing: /  /'; \
+	echo "check-flat-timing: $$([ $$failed = 0 ] && echo PASS || echo FAIL), $$((4 - failed)) of 4 sessions passed, reports in $(FLAT_DIR)"; \
+	test $$failed = 0
+
+# The check must fail where the top's clock net to u_mod3 has 100 times its
+# resistance, which delays that partition's clock.
+FLAT_BAD_DIR = $(CHECKS_BUILD)/flat_timing_bad
+FLAT_BAD_NET ?= clknet_leaf_3_clk_core
+check-flat-timing-bad: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
+	python3 $(CHECKS_ROOT)/scripts/scale_spef_net.py $(FINAL_TOP_SPEF_SS) $(FLAT_BAD_DIR)/top.spef $(FLAT_BAD_NET) 100
+	@set -o pipefail; $(call flat_session,func,SS,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/top.spef); status=$$?; \
+	  test $$status -ne 0 && grep -q '^flat_timing: FAIL func SS,.*missed:.*skew' $(FLAT_BAD_DIR)/func.SS.log \
+	  && grep -q 'latest .* at u_mod3/' $(FLAT_BAD_DIR)/func.SS.log \
+	  && echo "check-flat-timing-bad: the late partition clock was found"
