@@ -30,6 +30,7 @@ module d2d_csr
   input  logic [7:0]   rx_expected,
   input  logic [6:0]   unacked,
   input  logic         fab_err,
+  input  logic         ev_tx_cancel,
 
   // partition register bus
   output logic [3:0]   csr_valid,
@@ -53,10 +54,13 @@ module d2d_csr
   input  logic         commit_busy,
   input  logic         link_up,
   input  logic         rx_flit_on,
+  input  logic         tx_hold,
   input  logic         ev_train_fail,
   input  logic         ev_commit_done,
   input  logic         ev_commit_abort,
   input  logic         ev_lane_err,
+  input  logic         seq_lost,
+  input  logic         seq_clear,
   input  logic         map_wr,
   input  logic         map_tx,
   input  logic [1:0]   map_mod,
@@ -91,8 +95,8 @@ module d2d_csr
   input  logic         ev_sb_resend
 );
 
-  localparam int COUNTERS = 11;
-  localparam int IRQ_BITS = 11;
+  localparam int COUNTERS = 13;
+  localparam int IRQ_BITS = 12;
   localparam logic [31:0] BLOCK_ID = 32'hD2D0_0001;
 
   // top register word addresses
@@ -141,7 +145,8 @@ module d2d_csr
   logic        link_up_q;
   logic        rx_full;
   logic [7:0]  rx_last;
-  logic [COUNTERS-1:0] count_event;
+  logic [COUNTERS-1:0][6:0] count_add;
+  logic [COUNTERS-1:0][16:0] count_sum;
   logic [COUNTERS-1:0][15:0] counter;
   logic [3:0][1:0][13:0] rx_map;
   logic [3:0][1:0][13:0] tx_map;
@@ -361,9 +366,17 @@ module d2d_csr
 
   assign mb_rx_full = rx_full;
 
-  // count events
-  assign count_event = {ev_sb_resend, ev_sb_unexp, ev_sb_crc, ev_lane_err, fab_err, ev_seq_drop,
-                        ev_retrain, ev_replay, ev_nak_rcvd, ev_nak_sent, ev_crc_err};
+  // count events, and the flits discarded by a sequence clear
+  assign count_add = {7'(ev_tx_cancel), seq_clear ? unacked : 7'd0,
+                      7'(ev_sb_resend), 7'(ev_sb_unexp), 7'(ev_sb_crc), 7'(ev_lane_err), 7'(fab_err),
+                      7'(ev_seq_drop), 7'(ev_retrain), 7'(ev_replay), 7'(ev_nak_rcvd), 7'(ev_nak_sent),
+                      7'(ev_crc_err)};
+
+  always_comb begin
+    for (int k = 0; k < COUNTERS; k++) begin
+      count_sum[k] = {1'b0, counter[k]} + 17'(count_add[k]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -372,8 +385,8 @@ module d2d_csr
       for (int k = 0; k < COUNTERS; k++) begin
         if (top_write && cmd_word == A_COUNTER + 8'(k)) begin
           counter[k] <= 16'd0;
-        end else if (count_event[k] && counter[k] != 16'hFFFF) begin
-          counter[k] <= counter[k] + 16'd1;
+        end else begin
+          counter[k] <= count_sum[k][16] ? 16'hFFFF : count_sum[k][15:0];
         end
       end
     end
@@ -388,7 +401,7 @@ module d2d_csr
     end
   end
 
-  assign irq_event = {ev_lane_err, ev_sb_crc || ev_sb_unexp, ev_retrain, fab_err, mb_rx_done, mb_tx_done,
+  assign irq_event = {seq_clear, ev_lane_err, ev_sb_crc || ev_sb_unexp, ev_retrain, fab_err, mb_rx_done, mb_tx_done,
                       ev_commit_abort, ev_commit_done, ev_train_fail, link_up_q && !link_up, link_up && !link_up_q};
 
   always_ff @(posedge clk) begin
@@ -413,7 +426,7 @@ module d2d_csr
     case (cmd_word)
       A_ID: top_rdata = BLOCK_ID;
       A_CTRL: top_rdata = {26'd0, part_sel, 3'd0, link_en};
-      A_STATUS: top_rdata = {18'd0, rx_full, mb_tx_busy, fail_code, commit_busy, train_fail, rx_flit_on, link_up, train_state};
+      A_STATUS: top_rdata = {16'd0, tx_hold, seq_lost, rx_full, mb_tx_busy, fail_code, commit_busy, train_fail, rx_flit_on, link_up, train_state};
       A_IRQ_STATUS: top_rdata = 32'(irq_status);
       A_IRQ_ENABLE: top_rdata = 32'(irq_enable);
       A_ERR_THRESH: top_rdata = {24'd0, err_thresh};

@@ -11,20 +11,25 @@ module d2d_link_ctrl
   input  logic        tx_go,
   input  logic        align_arm,
   input  logic        rx_rd_go,
+  input  logic [3:0]  rx_gap,
   input  logic        link_up,
   input  logic        rx_flit_on,
+  input  logic        tx_pipe_empty,
 
   // partitions
   input  logic [3:0]  m2t_tx_valid,
   input  logic [3:0]  m2t_mark_first,
   input  logic [3:0]  m2t_mark_last,
   input  logic [3:0]  m2t_lane_err,
+  input  logic [15:0] m2t_gap_dist,
   input  logic [7:0]  rx_header_byte,
   output logic [3:0]  t2m_rst_n,
   output logic [3:0]  t2m_train,
   output logic [3:0]  t2m_tx_go,
   output logic [3:0]  t2m_align_arm,
   output logic [3:0]  t2m_rx_rd_go,
+  output logic [3:0]  t2m_tx_cancel,
+  output logic [15:0] t2m_rx_gap,
 
   // top core logic
   output logic        rst_n,
@@ -35,9 +40,12 @@ module d2d_link_ctrl
   output logic        r4_word,
   output logic        fab_err,
   output logic        tx_accept,
+  output logic        tx_cancel,
+  output logic        ev_tx_cancel,
   output logic [3:0]  mark_first,
   output logic [3:0]  mark_last,
   output logic [3:0]  lane_err,
+  output logic [15:0] gap_dist,
   output logic        grant_slot,
   output logic        replay_slot,
   output logic        header_slot
@@ -59,14 +67,14 @@ module d2d_link_ctrl
   localparam logic [4:0] HEADER_GAP = 5'd0;
 
   // The RX copy runs 1 cycle ahead of R4 for the same reason. A partition
-  // reads slot 0 two cycles after t2m_rx_rd_go, so the copy is loaded 3
-  // below slot 0 (mod 32) and reaches slot 0 one cycle before that word
-  // reaches R4.
-  localparam logic [4:0] RX_START = 5'd29;
+  // reads slot 0 two cycles after t2m_rx_rd_go, so the copy waits 3 cycles
+  // and reaches slot 0 one cycle before that word reaches R4.
+  localparam logic [1:0] RX_LEAD = 2'd3;
 
   logic [3:0][RESET_STAGES-1:0] reset_pipe;
   logic [4:0]  tx_slot;
-  logic [4:0]  rx_slot;
+  logic [1:0]  rx_lead;
+  logic        rx_gap_slot;
   logic        rx_on;
   logic [3:0]  tx_valid_q;
 
@@ -105,24 +113,59 @@ module d2d_link_ctrl
     end
   end
 
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      t2m_rx_gap <= '1;
+    end else begin
+      t2m_rx_gap <= {MODULES{rx_gap}};
+    end
+  end
+
   // capture partition pulses
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       mark_first <= '0;
       mark_last <= '0;
       lane_err <= '0;
+      gap_dist <= '1;
       tx_valid_q <= '0;
       fab_err <= 1'b0;
     end else begin
       mark_first <= m2t_mark_first;
       mark_last <= m2t_mark_last;
       lane_err <= m2t_lane_err;
+      gap_dist <= m2t_gap_dist;
       tx_valid_q <= m2t_tx_valid;
       fab_err <= (tx_valid_q != 4'h0) && (tx_valid_q != 4'hF);
     end
   end
 
-  assign tx_accept = tx_valid_q[0];
+  // Cancel every flit from the first one that the slices disagree on until
+  // the link is down and no grant is open. The compare is taken from the
+  // ports, so that the cancel reaches the partitions with the flit's T3.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      tx_cancel <= 1'b0;
+      t2m_tx_cancel <= '0;
+    end else if ((m2t_tx_valid != 4'h0) && (m2t_tx_valid != 4'hF)) begin
+      tx_cancel <= 1'b1;
+      t2m_tx_cancel <= '1;
+    end else if (!link_up && tx_pipe_empty) begin
+      tx_cancel <= 1'b0;
+      t2m_tx_cancel <= '0;
+    end
+  end
+
+  // count the top's accepts and the cancelled flits at T3
+  assign tx_accept = tx_valid_q[0] && !tx_cancel;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ev_tx_cancel <= 1'b0;
+    end else begin
+      ev_tx_cancel <= tx_cancel && (tx_valid_q != 4'h0);
+    end
+  end
 
   // count TX slots and words ahead of the partitions
   always_ff @(posedge clk_core) begin
@@ -145,23 +188,30 @@ module d2d_link_ctrl
   assign replay_slot = link_up && (tx_slot != GAP_SLOT);
   assign header_slot = link_up && (tx_slot != HEADER_GAP);
 
-  // follow the common RX read schedule ahead of R4
+  // Follow the common RX read schedule ahead of R4. The gap follows the
+  // word whose lwc[3:0] is the trainer's gap phase, 15 when every lane's
+  // empty cycle came after that word.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       rx_on <= 1'b0;
-      rx_slot <= GAP_SLOT;
+      rx_lead <= '0;
+      rx_gap_slot <= 1'b0;
     end else if (rx_rd_go) begin
       rx_on <= 1'b1;
-      rx_slot <= RX_START;
+      rx_lead <= RX_LEAD;
+      rx_gap_slot <= 1'b0;
     end else begin
       if (align_arm) begin
         rx_on <= 1'b0;
       end
-      rx_slot <= (rx_slot == GAP_SLOT) ? 5'd0 : rx_slot + 5'd1;
+      if (rx_lead != 2'd0) begin
+        rx_lead <= rx_lead - 2'd1;
+      end
+      rx_gap_slot <= rx_word && (rx_lwc[3:0] == rx_gap);
     end
   end
 
-  assign rx_word = rx_on && !rx_slot[4];
+  assign rx_word = rx_on && (rx_lead == 2'd0) && !rx_gap_slot;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -44,6 +44,7 @@ package d2d_pkg;
   parameter logic [15:0] COMMIT_LEAD = 16'd1024;
   parameter logic [15:0] COMMIT_MARGIN = 16'd256;
   parameter logic [7:0] PROTOCOL_VERSION = 8'd1;
+  parameter int HOLD_TIMEOUT = 8192;
 
   // sideband messages
   parameter int SB_RESEND_CYCLES = 1024;
@@ -53,10 +54,14 @@ package d2d_pkg;
   parameter logic [7:0] SB_TX_START = 8'h04;
   parameter logic [7:0] SB_SPARE_ON = 8'h05;
   parameter logic [7:0] SB_MAP_REQ = 8'h06;
-  parameter logic [7:0] SB_MB_DATA = 8'h07;
-  parameter logic [7:0] SB_MB_DONE = 8'h08;
+  parameter logic [7:0] SB_COMMIT_DONE = 8'h07;
+  parameter logic [7:0] SB_MB_DATA = 8'h08;
+  parameter logic [7:0] SB_MB_DONE = 8'h09;
   parameter logic [3:0] SB_DONE = 4'd0;
   parameter logic [3:0] SB_REFUSED = 4'd1;
   parameter logic [3:0] SB_BUSY = 4'd2;
+
+  // SEQ_LOST flag of PARAM, payload bit 12 (message bit 20)
+  parameter int PARAM_SEQ_LOST = 12;
 
 endpackage

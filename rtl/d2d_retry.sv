@@ -8,12 +8,14 @@ module d2d_retry
 
   // link state and slots
   input  logic        link_up,
+  input  logic        tx_hold,
   input  logic        rx_flit_on,
   input  logic        r4_word,
   input  logic        grant_slot,
   input  logic        replay_slot,
   input  logic        header_slot,
   input  logic        tx_accept,
+  input  logic        seq_clear,
 
   // R4 from the partitions
   input  logic        rx_crc_zero,
@@ -32,11 +34,12 @@ module d2d_retry
 
   // to the partitions
   output logic [3:0]  t2m_tx_ready,
+  output logic        tx_pipe_empty,
   output logic [3:0]  t2m_rp_rd,
   output logic [23:0] t2m_rp_addr,
-  output logic [7:0]  t2m_tx_ack,
-  output logic        t2m_tx_ackv,
-  output logic        t2m_tx_nak,
+  output logic [15:0] t2m_tx_ack,
+  output logic [1:0]  t2m_tx_ackv,
+  output logic [1:0]  t2m_tx_nak,
   output logic [3:0]  t2m_rx_crc_ok,
   output logic [3:0]  t2m_rx_data,
   output logic [3:0]  t2m_rx_match_e,
@@ -55,11 +58,12 @@ module d2d_retry
   output logic [6:0]  unacked
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     NORMAL,
     DRAIN,
     REPLAY,
-    DOWN
+    DOWN,
+    HOLD
   } state_t;
 
   // Six cycles cover the last grant's flit up to its retry-buffer write,
@@ -152,7 +156,7 @@ module d2d_retry
   assign deliver = good_data && (delivered_q ? t2m_rx_match_e1[0] : t2m_rx_match_e[0]);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || seq_clear) begin
       rx_expected <= 8'd0;
       expected_next <= 8'd1;
       delivered_q <= 1'b0;
@@ -175,7 +179,7 @@ module d2d_retry
   assign nak_expired = (cfg_nak_timeout != 16'd0) && (nak_timer >= cfg_nak_timeout);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || seq_clear) begin
       nak_wait <= 1'b0;
       nak_pending <= 1'b0;
       nak_timer <= '0;
@@ -202,7 +206,7 @@ module d2d_retry
   assign nak_retrain_now = nak_send && (cfg_retrain_limit != 8'd0) && (nak_count + 8'd1 >= cfg_retrain_limit);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!rst_n || seq_clear) begin
       nak_count <= '0;
     end else if (!rx_flit_on || deliver || nak_retrain_now) begin
       nak_count <= '0;
@@ -211,20 +215,21 @@ module d2d_retry
     end
   end
 
-  // insert ACK fields, refreshed every cycle
+  // Insert ACK fields, refreshed every cycle. Position 0 inserts them and
+  // position 3 adds their CRC term, each from a copy of its own.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      t2m_tx_ack <= 8'hFF;
-      t2m_tx_ackv <= 1'b0;
-      t2m_tx_nak <= 1'b0;
+      t2m_tx_ack <= 16'hFFFF;
+      t2m_tx_ackv <= '0;
+      t2m_tx_nak <= '0;
     end else begin
-      t2m_tx_ack <= rx_expected - 8'd1;
-      t2m_tx_ackv <= rx_flit_on;
-      t2m_tx_nak <= nak_send;
+      t2m_tx_ack <= {2{rx_expected - 8'd1}};
+      t2m_tx_ackv <= {2{rx_flit_on}};
+      t2m_tx_nak <= {2{nak_send}};
     end
   end
 
-  assign ev_nak_sent = t2m_tx_nak;
+  assign ev_nak_sent = t2m_tx_nak[0];
 
   // take ACK and NAK from a fully good header
   assign ack_usable = flit_word_q && t2m_rx_crc_ok[0] && hdr_ok_q && ackv_q;
@@ -235,11 +240,19 @@ module d2d_retry
   assign nak_valid = ack_valid && nak_q;
 
   // grant credits, charged now and returned when the grant goes unused
-  assign grant = (state == NORMAL) && grant_slot && (credits != 7'd0);
+  assign grant = (state == NORMAL) && !tx_hold && grant_slot && (credits != 7'd0);
   assign grant_unused = grant_pipe[2] && !tx_accept;
+  assign tx_pipe_empty = !t2m_tx_ready[0] && (grant_pipe == 3'd0);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
+      t2m_tx_ready <= '0;
+      grant_pipe <= '0;
+      credits <= FULL_WINDOW;
+      unacked <= '0;
+      tx_seq <= '0;
+      last_ack <= 8'hFF;
+    end else if (seq_clear) begin
       t2m_tx_ready <= '0;
       grant_pipe <= '0;
       credits <= FULL_WINDOW;
@@ -259,12 +272,12 @@ module d2d_retry
   end
 
   // decide replay start, drain and reads
-  assign nak_take = nak_valid && (state != DRAIN) && (state != DOWN) && !((holdoff_count != 8'd0) && (ack_q == replay_ack));
+  assign nak_take = nak_valid && (state == NORMAL || state == REPLAY) && !((holdoff_count != 8'd0) && (ack_q == replay_ack));
   assign replay_expired = (state == NORMAL) && (cfg_replay_timeout != 16'd0) && (replay_timer >= cfg_replay_timeout);
-  assign drain_done = (state == DRAIN) && (drain_count == DRAIN_LAST);
+  assign drain_done = (state == DRAIN) && (drain_count == DRAIN_LAST) && !tx_hold;
   assign replay_start = drain_done && (unacked != 7'd0);
   assign replay_done = (replay_pointer == tx_seq);
-  assign replay_read = (state == REPLAY) && !nak_take && !replay_done && replay_slot;
+  assign replay_read = (state == REPLAY) && !tx_hold && !nak_take && !replay_done && replay_slot;
   assign retrain_now = replay_start && (cfg_retrain_limit != 8'd0) && (replay_count + 8'd1 >= cfg_retrain_limit);
 
   always_ff @(posedge clk_core) begin
@@ -273,9 +286,11 @@ module d2d_retry
       drain_count <= '0;
     end else if (!link_up) begin
       state <= DOWN;
+    end else if (tx_hold) begin
+      state <= HOLD;
     end else begin
       case (state)
-        DOWN: begin
+        DOWN, HOLD: begin
           state <= DRAIN;
           drain_count <= '0;
         end
@@ -291,13 +306,16 @@ module d2d_retry
             state <= replay_start ? REPLAY : NORMAL;
           end
         end
-        default: begin
+        REPLAY: begin
           if (nak_take) begin
             state <= DRAIN;
             drain_count <= '0;
           end else if (replay_done) begin
             state <= NORMAL;
           end
+        end
+        default: begin
+          state <= DOWN;
         end
       endcase
     end

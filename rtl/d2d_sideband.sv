@@ -29,6 +29,7 @@ module d2d_sideband
   output logic [39:0] ind_payload,
   input  logic        ind_done,
   input  logic [3:0]  ind_status,
+  input  logic        seq_lost,
 
   // mailbox control
   input  logic        mb_tx_start,
@@ -55,6 +56,7 @@ module d2d_sideband
 );
 
   localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
+  localparam logic [39:0] SEQ_LOST_BIT = 40'd1 << PARAM_SEQ_LOST;
   localparam int HELD_LIMIT = 63;
 
   typedef enum logic [1:0] {
@@ -142,6 +144,7 @@ module d2d_sideband
   logic        repeat_request;
   logic        new_request;
   logic        rx_write;
+  logic [39:0] own_param;
 
   // transmitter
   tx_state_t   tx_state;
@@ -332,6 +335,9 @@ module d2d_sideband
     end
   end
 
+  // answer PARAM with this die's own parameters and SEQ_LOST flag
+  assign own_param = OWN_PARAM | (seq_lost ? SEQ_LOST_BIT : '0);
+
   // serve far die requests
   assign rx_write = new_request && rx_opcode == SB_MB_DATA && !mb_rx_full;
 
@@ -379,7 +385,7 @@ module d2d_sideband
       slot_opcode <= {1'b1, ind_opcode[6:0]};
       slot_tag <= cur_tag;
       slot_status <= ind_status;
-      slot_payload <= ind_opcode == SB_PARAM ? OWN_PARAM : ind_payload;
+      slot_payload <= ind_opcode == SB_PARAM ? own_param : ind_payload;
     end
   end
 
@@ -394,7 +400,7 @@ module d2d_sideband
       last_opcode <= ind_opcode;
       last_tag <= cur_tag;
       last_status <= ind_status;
-      last_payload <= ind_opcode == SB_PARAM ? OWN_PARAM : ind_payload;
+      last_payload <= ind_opcode == SB_PARAM ? own_param : ind_payload;
     end
   end
 

@@ -11,14 +11,17 @@ module d2d_train
   output logic         tx_go,
   output logic         align_arm,
   output logic         rx_rd_go,
+  output logic [3:0]   rx_gap,
   output logic         link_up,
   output logic [15:0]  tx_flit_w,
   output logic         rx_flit_on,
+  output logic         tx_hold,
   input  logic         retrain_req,
   input  logic         fab_err,
   input  logic [3:0]   mark_first,
   input  logic [3:0]   mark_last,
   input  logic [3:0]   lane_err,
+  input  logic [15:0]  gap_dist,
   input  logic         tx_slot_word,
   input  logic [15:0]  tx_lwc,
   input  logic [15:0]  rx_lwc,
@@ -40,6 +43,8 @@ module d2d_train
   output logic         ev_commit_done,
   output logic         ev_commit_abort,
   output logic         ev_lane_err,
+  output logic         seq_lost,
+  output logic         seq_clear,
   output logic         map_wr,
   output logic         map_tx,
   output logic [1:0]   map_mod,
@@ -87,6 +92,7 @@ module d2d_train
   localparam logic [7:0] P_RX_ERR_CNT = 8'h40;
 
   localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
+  localparam logic [39:0] SEQ_LOST_BIT = 40'd1 << PARAM_SEQ_LOST;
   localparam logic [10:0] SETTLE_LAST = 11'(SETTLE_CYCLES - 1);
   localparam logic [10:0] MARKER_LAST = 11'd1023;
   localparam logic [10:0] LOCK_LAST = 11'(LOCK_CYCLES - 1);
@@ -94,6 +100,7 @@ module d2d_train
   localparam logic [10:0] ARM_GAP = 11'd135;
   localparam logic [10:0] DESKEW_LAST = 11'(DESKEW_DEPTH - 1);
   localparam logic [10:0] GO_LAST = 11'(READ_GO_DELAY - 1);
+  localparam logic [10:0] GAP_SAMPLE = 11'd32;
   localparam int CHECK_READS = 10 + PHYS_LANES;
   localparam logic [1:0] LAST_ATTEMPT = 2'd3;
 
@@ -124,6 +131,8 @@ module d2d_train
     S_MAP_WAIT,
     S_ARM_WRITE,
     S_SWITCH_WAIT,
+    S_DONE_SEND,
+    S_DONE_WAIT,
     S_RX_SPARES,
     S_READY_SEND,
     S_READY_WAIT,
@@ -191,7 +200,11 @@ module d2d_train
   logic        far_param;
   logic        far_train;
   logic        far_ready;
+  logic        far_lost;
+  logic        param_done;
   logic [3:0]  got_last;
+  logic [3:0]  gap_mask;
+  logic [3:0]  gap_least;
   logic [3:0][PHYS_LANES-1:0] bad;
   logic [1:0]  bad_count;
   logic [6:0]  bad0;
@@ -221,6 +234,10 @@ module d2d_train
   logic [13:0] index_rx_map;
   logic [7:0][13:0] tx_pending;
   logic        tx_switched;
+  logic [15:0] hold_w;
+  logic [13:0] hold_timer;
+  logic        hold_expired;
+  logic        done_match;
   logic        scan_write;
   logic        serve_write;
   logic        publish_write;
@@ -258,7 +275,8 @@ module d2d_train
   // decide restarts
   assign far_restart = serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_PARAM
                        && state != S_IDLE && state != S_PARAM_SEND && state != S_PARAM_WAIT && state != S_FAIL;
-  assign restart = sw_retrain || retrain_req || fab_err || far_restart || give_up || watchdog == 16'hFFFF;
+  assign restart = sw_retrain || retrain_req || fab_err || far_restart || give_up || hold_expired
+                   || watchdog == 16'hFFFF;
   assign start = link_en && (state == S_IDLE
                              || (state == S_FAIL && (sw_retrain || !link_en_q))
                              || (state != S_FAIL && (restart || !link_en_q)));
@@ -325,7 +343,7 @@ module d2d_train
               train_fail <= 1'b1;
               fail_code <= 4'd1;
               ev_train_fail <= 1'b1;
-            end else if ((acked || sb_resp_valid) && far_param) begin
+            end else if (param_done) begin
               state <= S_ENABLE;
               index <= '0;
               acked <= 1'b0;
@@ -551,11 +569,23 @@ module d2d_train
             end
           end
           S_SWITCH_WAIT: begin
-            if (!rx_armed && repair) begin
+            if (!rx_armed) begin
+              state <= S_DONE_SEND;
+            end
+          end
+
+          // confirm the switch, so that the far die's transmitter resumes
+          S_DONE_SEND: begin
+            if (sb_req_ready) begin
+              state <= S_DONE_WAIT;
+            end
+          end
+          S_DONE_WAIT: begin
+            if (sb_resp_valid && repair) begin
               state <= S_UP;
               repair <= 1'b0;
               ev_commit_done <= 1'b1;
-            end else if (!rx_armed) begin
+            end else if (sb_resp_valid) begin
               state <= S_RX_SPARES;
               index <= '0;
             end
@@ -673,6 +703,32 @@ module d2d_train
       got_last <= mark_last;
     end else if (state == S_MEASURE) begin
       got_last <= got_last | mark_last;
+    end
+  end
+
+  // note the partitions whose mark_last came in the decision cycle
+  always_ff @(posedge clk) begin
+    if (state == S_ARM2_WAIT || state == S_MEASURE) begin
+      gap_mask <= mark_last;
+    end
+  end
+
+  // Take the gap phase from those partitions, well after their gap
+  // distances have settled (24 cycles after mark_last at the latest).
+  always_comb begin
+    gap_least = 4'd15;
+    for (int m = 0; m < MODULES; m++) begin
+      if (gap_mask[m] && gap_dist[4*m +: 4] < gap_least) begin
+        gap_least = gap_dist[4*m +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_gap <= 4'd15;
+    end else if (state == S_GO_WAIT && timer == GAP_SAMPLE) begin
+      rx_gap <= gap_least;
     end
   end
 
@@ -916,7 +972,7 @@ module d2d_train
     sb_req_payload = '0;
     case (state)
       S_PARAM_SEND: begin
-        sb_req_payload = OWN_PARAM;
+        sb_req_payload = OWN_PARAM | (seq_lost ? SEQ_LOST_BIT : '0);
       end
       S_TRAIN_SEND: begin
         sb_req_opcode = SB_TRAIN;
@@ -935,6 +991,10 @@ module d2d_train
       S_START_SEND: begin
         sb_req_opcode = SB_TX_START;
         sb_req_payload = {24'd0, tx_flit_w};
+      end
+      S_DONE_SEND: begin
+        sb_req_opcode = SB_COMMIT_DONE;
+        sb_req_payload = {24'd0, commit_w};
       end
       default: begin
         sb_req_valid = 1'b0;
@@ -1033,6 +1093,38 @@ module d2d_train
     end
   end
 
+  // The parameter exchange ends when this die's PARAM is answered and the far
+  // die's PARAM has come, in either order.
+  assign param_done = state == S_PARAM_WAIT && (acked || sb_resp_valid) && far_param
+                      && !(sb_resp_valid && sb_resp_payload[7:0] != PROTOCOL_VERSION);
+
+  // Latch a SEQ_LOST flag from the far die until this die's next clear, so
+  // that a restart between the two loses nothing.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      far_lost <= 1'b0;
+    end else if ((serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_PARAM && sb_ind_payload[PARAM_SEQ_LOST])
+                 || (state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_SEQ_LOST])) begin
+      far_lost <= 1'b1;
+    end else if (seq_clear) begin
+      far_lost <= 1'b0;
+    end
+  end
+
+  // clear the retry state after a lost sequence at either end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seq_lost <= 1'b1;
+      seq_clear <= 1'b0;
+    end else begin
+      seq_clear <= param_done && link_en && !start
+                   && (seq_lost || far_lost || (sb_resp_valid && sb_resp_payload[PARAM_SEQ_LOST]));
+      if (seq_clear) begin
+        seq_lost <= 1'b0;
+      end
+    end
+  end
+
   // track the armed switches until their word passes
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -1067,6 +1159,33 @@ module d2d_train
     end
   end
 
+  // Hold the transmitter from a TX switch under traffic until the far die
+  // confirms its RX switch at the same W. A switch at a later W moves the
+  // awaited W and restarts the timeout.
+  assign done_match = serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_COMMIT_DONE && ind_w == hold_w;
+  assign hold_expired = tx_hold && hold_timer == 14'(HOLD_TIMEOUT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || !link_en) begin
+      tx_hold <= 1'b0;
+    end else if (tx_switched && link_up) begin
+      tx_hold <= 1'b1;
+    end else if (done_match) begin
+      tx_hold <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tx_switched) begin
+      hold_w <= tx_arm_w;
+    end
+    if (tx_switched || !tx_hold) begin
+      hold_timer <= '0;
+    end else begin
+      hold_timer <= hold_timer + 14'd1;
+    end
+  end
+
   // turn flits on at the far die's first flit word
   always_ff @(posedge clk) begin
     if (!rst_n || start || !link_en) begin
@@ -1095,7 +1214,7 @@ module d2d_train
     end
   end
 
-  assign commit_busy = repair || (state >= S_MAP_SCAN && state <= S_SWITCH_WAIT);
+  assign commit_busy = repair || (state >= S_MAP_SCAN && state <= S_DONE_WAIT);
 
   always_comb begin
     case (state)

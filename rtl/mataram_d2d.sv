@@ -57,9 +57,13 @@ module mataram_d2d
   logic         r4_word;
   logic         fab_err;
   logic         tx_accept;
+  logic         tx_cancel;
+  logic         ev_tx_cancel;
+  logic         tx_pipe_empty;
   logic [3:0]   mark_first;
   logic [3:0]   mark_last;
   logic [3:0]   lane_err;
+  logic [15:0]  gap_dist;
   logic         grant_slot;
   logic         replay_slot;
   logic         header_slot;
@@ -69,8 +73,10 @@ module mataram_d2d
   logic         tx_go;
   logic         align_arm;
   logic         rx_rd_go;
+  logic [3:0]   rx_gap;
   logic         link_up;
   logic         rx_flit_on;
+  logic         tx_hold;
   logic         retrain_req;
 
   // retry and CRC
@@ -123,6 +129,8 @@ module mataram_d2d
   logic         ev_commit_done;
   logic         ev_commit_abort;
   logic         ev_lane_err;
+  logic         seq_lost;
+  logic         seq_clear;
   logic         map_wr;
   logic         map_tx;
   logic [1:0]   map_mod;
@@ -181,12 +189,15 @@ module mataram_d2d
   logic [3:0]   t2m_tx_go;
   logic [3:0]   t2m_align_arm;
   logic [3:0]   t2m_rx_rd_go;
+  logic [3:0]   t2m_tx_cancel;
+  logic [15:0]  t2m_rx_gap;
+  logic [15:0]  m2t_gap_dist;
   logic [3:0]   t2m_tx_ready;
   logic [3:0]   t2m_rp_rd;
   logic [23:0]  t2m_rp_addr;
-  logic [7:0]   t2m_tx_ack;
-  logic         t2m_tx_ackv;
-  logic         t2m_tx_nak;
+  logic [15:0]  t2m_tx_ack;
+  logic [1:0]   t2m_tx_ackv;
+  logic [1:0]   t2m_tx_nak;
   logic [3:0]   t2m_rx_crc_ok;
   logic [3:0]   t2m_rx_data;
   logic [3:0]   t2m_rx_match_e;
@@ -208,6 +219,8 @@ module mataram_d2d
   // Tie the scan outputs low. The flow stitches the chains after placement.
   assign scan_out = '0;
 
+  assign m2t_gap_dist = '1;
+
   // Leave open the outputs that only one position drives.
   // verilator lint_off PINCONNECTEMPTY
 
@@ -219,18 +232,23 @@ module mataram_d2d
     .tx_go          (tx_go),
     .align_arm      (align_arm),
     .rx_rd_go       (rx_rd_go),
+    .rx_gap         (rx_gap),
     .link_up        (link_up),
     .rx_flit_on     (rx_flit_on),
+    .tx_pipe_empty  (tx_pipe_empty),
     .m2t_tx_valid   (m2t_tx_valid),
     .m2t_mark_first (m2t_mark_first),
     .m2t_mark_last  (m2t_mark_last),
     .m2t_lane_err   (m2t_lane_err),
+    .m2t_gap_dist   (m2t_gap_dist),
     .rx_header_byte (m2t_rx_count),
     .t2m_rst_n      (t2m_rst_n),
     .t2m_train      (t2m_train),
     .t2m_tx_go      (t2m_tx_go),
     .t2m_align_arm  (t2m_align_arm),
     .t2m_rx_rd_go   (t2m_rx_rd_go),
+    .t2m_tx_cancel  (t2m_tx_cancel),
+    .t2m_rx_gap     (t2m_rx_gap),
     .rst_n          (rst_n),
     .tx_slot_word   (tx_slot_word),
     .tx_lwc         (tx_lwc),
@@ -239,9 +257,12 @@ module mataram_d2d
     .r4_word        (r4_word),
     .fab_err        (fab_err),
     .tx_accept      (tx_accept),
+    .tx_cancel      (tx_cancel),
+    .ev_tx_cancel   (ev_tx_cancel),
     .mark_first     (mark_first),
     .mark_last      (mark_last),
     .lane_err       (lane_err),
+    .gap_dist       (gap_dist),
     .grant_slot     (grant_slot),
     .replay_slot    (replay_slot),
     .header_slot    (header_slot)
@@ -250,6 +271,7 @@ module mataram_d2d
   // flit CRC combine
   d2d_crc_combine u_crc_combine (
     .clk_core    (clk_core),
+    .tx_cancel   (tx_cancel),
     .tx_partial  (m2t_tx_crc),
     .rx_partial  (m2t_rx_crc),
     .tx_crc      (tx_crc),
@@ -261,12 +283,14 @@ module mataram_d2d
     .clk_core           (clk_core),
     .rst_n              (rst_n),
     .link_up            (link_up),
+    .tx_hold            (tx_hold),
     .rx_flit_on         (rx_flit_on),
     .r4_word            (r4_word),
     .grant_slot         (grant_slot),
     .replay_slot        (replay_slot),
     .header_slot        (header_slot),
     .tx_accept          (tx_accept),
+    .seq_clear          (seq_clear),
     .rx_crc_zero        (rx_crc_zero),
     .m2t_rx_type        (m2t_rx_type),
     .m2t_rx_seq         (m2t_rx_seq),
@@ -279,6 +303,7 @@ module mataram_d2d
     .cfg_retrain_limit  (cfg_retrain_limit),
     .cfg_holdoff        (cfg_holdoff),
     .t2m_tx_ready       (t2m_tx_ready),
+    .tx_pipe_empty      (tx_pipe_empty),
     .t2m_rp_rd          (t2m_rp_rd),
     .t2m_rp_addr        (t2m_rp_addr),
     .t2m_tx_ack         (t2m_tx_ack),
@@ -371,6 +396,7 @@ module mataram_d2d
     .rx_expected        (rx_expected),
     .unacked            (unacked),
     .fab_err            (fab_err),
+    .ev_tx_cancel       (ev_tx_cancel),
     .csr_valid          (csr_valid),
     .csr_write          (csr_write),
     .csr_addr           (csr_addr),
@@ -390,10 +416,13 @@ module mataram_d2d
     .commit_busy        (commit_busy),
     .link_up            (link_up),
     .rx_flit_on         (rx_flit_on),
+    .tx_hold            (tx_hold),
     .ev_train_fail      (ev_train_fail),
     .ev_commit_done     (ev_commit_done),
     .ev_commit_abort    (ev_commit_abort),
     .ev_lane_err        (ev_lane_err),
+    .seq_lost           (seq_lost),
+    .seq_clear          (seq_clear),
     .map_wr             (map_wr),
     .map_tx             (map_tx),
     .map_mod            (map_mod),
@@ -450,6 +479,7 @@ module mataram_d2d
     .ind_payload     (ind_payload),
     .ind_done        (ind_done),
     .ind_status      (ind_status),
+    .seq_lost        (seq_lost),
     .mb_tx_start     (mb_tx_start),
     .mb_tx_last      (mb_tx_last),
     .mb_tx_busy      (mb_tx_busy),
@@ -481,14 +511,17 @@ module mataram_d2d
     .tx_go           (tx_go),
     .align_arm       (align_arm),
     .rx_rd_go        (rx_rd_go),
+    .rx_gap          (rx_gap),
     .link_up         (link_up),
     .tx_flit_w       (),
     .rx_flit_on      (rx_flit_on),
+    .tx_hold         (tx_hold),
     .retrain_req     (retrain_req),
     .fab_err         (fab_err),
     .mark_first      (mark_first),
     .mark_last       (mark_last),
     .lane_err        (lane_err),
+    .gap_dist        (gap_dist),
     .tx_slot_word    (tx_slot_word),
     .tx_lwc          (tx_lwc),
     .rx_lwc          (rx_lwc),
@@ -508,6 +541,8 @@ module mataram_d2d
     .ev_commit_done  (ev_commit_done),
     .ev_commit_abort (ev_commit_abort),
     .ev_lane_err     (ev_lane_err),
+    .seq_lost        (seq_lost),
+    .seq_clear       (seq_clear),
     .map_wr          (map_wr),
     .map_tx          (map_tx),
     .map_mod         (map_mod),
@@ -563,9 +598,9 @@ module mataram_d2d
     .t2m_rp_rd        (t2m_rp_rd[0]),
     .t2m_rp_addr      (t2m_rp_addr[5:0]),
     .t2m_tx_crc       (32'h0),
-    .t2m_tx_ack       (t2m_tx_ack),
-    .t2m_tx_ackv      (t2m_tx_ackv),
-    .t2m_tx_nak       (t2m_tx_nak),
+    .t2m_tx_ack       (t2m_tx_ack[7:0]),
+    .t2m_tx_ackv      (t2m_tx_ackv[0]),
+    .t2m_tx_nak       (t2m_tx_nak[0]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[0]),
     .t2m_rx_data      (t2m_rx_data[0]),
     .t2m_rx_match_e   (t2m_rx_match_e[0]),
@@ -728,9 +763,9 @@ module mataram_d2d
     .t2m_rp_rd        (t2m_rp_rd[3]),
     .t2m_rp_addr      (t2m_rp_addr[23:18]),
     .t2m_tx_crc       (tx_crc),
-    .t2m_tx_ack       (8'h0),
-    .t2m_tx_ackv      (1'b0),
-    .t2m_tx_nak       (1'b0),
+    .t2m_tx_ack       (t2m_tx_ack[15:8]),
+    .t2m_tx_ackv      (t2m_tx_ackv[1]),
+    .t2m_tx_nak       (t2m_tx_nak[1]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[3]),
     .t2m_rx_data      (t2m_rx_data[3]),
     .t2m_rx_match_e   (t2m_rx_match_e[3]),

@@ -85,6 +85,7 @@ module sb_sideband_tb;
       .ind_payload     (ind_payload[e]),
       .ind_done        (drive[e].ind_done),
       .ind_status      (SB_DONE),
+      .seq_lost        (e == 0),
       .mb_tx_start     (drive[e].mb_tx_start),
       .mb_tx_last      (drive[e].mb_tx_last),
       .mb_tx_busy      (mb_tx_busy[e]),
@@ -271,6 +272,7 @@ module sb_sideband_tb;
         int cycles0;
         request(0, SB_PARAM, 40'h0, status0, answer0, cycles0);
         check("end 0 got PARAM answer with version 1", status0 == SB_DONE && answer0[7:0] == PROTOCOL_VERSION);
+        check("end 0 got PARAM answer without SEQ_LOST", !answer0[PARAM_SEQ_LOST]);
       end
       begin
         logic [3:0] status1;
@@ -278,6 +280,7 @@ module sb_sideband_tb;
         int cycles1;
         request(1, SB_PARAM, 40'h0, status1, answer1, cycles1);
         check("end 1 got PARAM answer with version 1", status1 == SB_DONE && answer1[7:0] == PROTOCOL_VERSION);
+        check("end 1 got PARAM answer with SEQ_LOST", answer1[PARAM_SEQ_LOST]);
       end
     join
     check("each end carried out one PARAM", indications[0][SB_PARAM] == 1 && indications[1][SB_PARAM] == 1);
@@ -303,6 +306,11 @@ module sb_sideband_tb;
     check("bad CRC-8 counted at the far end", crc_drops[1] == crc_before + 1);
     check("RX_READY answered after a resend", status == SB_DONE && resends[0] == 3);
     check("far end carried RX_READY out once", indications[1][SB_RX_READY] == 1);
+
+    $display("sb_sideband: COMMIT_DONE goes to the trainer");
+    request(0, SB_COMMIT_DONE, 40'h00_0000_1234, status, answer, cycles);
+    check("COMMIT_DONE answered DONE with its W", status == SB_DONE && answer[15:0] == 16'h1234);
+    check("far end carried COMMIT_DONE out once", indications[1][SB_COMMIT_DONE] == 1);
 
     $display("sb_sideband: mailbox of four words");
     for (int i = 0; i < 4; i++) begin

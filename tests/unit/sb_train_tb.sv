@@ -22,8 +22,15 @@ module sb_train_tb;
   localparam logic [3:0][3:0] FIRST_SKEW [2] = '{{4'd1, 4'd0, 4'd1, 4'd0}, {4'd2, 4'd1, 4'd0, 4'd1}};
   localparam logic [3:0][3:0] LAST_SKEW [2] = '{{4'd2, 4'd1, 4'd2, 4'd1}, {4'd6, 4'd2, 4'd1, 4'd2}};
 
+  // gap distance that each partition reports for its last lane
+  localparam logic [3:0][3:0] GAP_DIST [2] = '{{4'd3, 4'd9, 4'd5, 4'd1}, {4'd0, 4'd7, 4'd2, 4'd4}};
+
+  // retry state that the register block sees, so that a clear shows in its counter
+  localparam logic [6:0] UNACKED = 7'd5;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
+  logic die_reset [2] = '{1'b0, 1'b0};
 
   always #(HALF) clk = !clk;
 
@@ -51,6 +58,14 @@ module sb_train_tb;
   logic [3:0][15:0] tx_switch_lwc [2];
   logic [3:0][7:0]  tx_seq_written [2];
   logic        commit_done [2];
+  logic        tx_hold [2];
+  logic        seq_lost [2];
+  int unsigned seq_clears [2] = '{0, 0};
+  int unsigned hold_rises [2] = '{0, 0};
+  int unsigned hold_cycles [2] = '{0, 0};
+  int unsigned hold_longest [2] = '{0, 0};
+  logic [7:0]  drop_every [2] = '{8'h00, 8'h00};
+  int unsigned gap_checks [2] = '{0, 0};
 
   int unsigned failures = 0;
   logic        bad_expect;
@@ -72,6 +87,9 @@ module sb_train_tb;
   endfunction
 
   for (genvar e = 0; e < 2; e++) begin : g_die
+    logic        die_rst_n;
+    logic        seq_clear;
+    logic [3:0]  rx_gap;
     logic        train_mode;
     logic        tx_go;
     logic        align_arm;
@@ -151,19 +169,22 @@ module sb_train_tb;
 
     d2d_train u_train (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (die_rst_n),
       .train_mode      (train_mode),
       .tx_go           (tx_go),
       .align_arm       (align_arm),
       .rx_rd_go        (rx_rd_go),
+      .rx_gap          (rx_gap),
       .link_up         (link_up[e]),
       .tx_flit_w       (tx_flit_w),
       .rx_flit_on      (rx_flit_on[e]),
+      .tx_hold         (tx_hold[e]),
       .retrain_req     (1'b0),
       .fab_err         (1'b0),
       .mark_first      (mark_first),
       .mark_last       (mark_last),
       .lane_err        (4'd0),
+      .gap_dist        (GAP_DIST[e]),
       .tx_slot_word    (tx_word[e]),
       .tx_lwc          (tx_lwc[e]),
       .rx_lwc          (rx_lwc),
@@ -183,6 +204,8 @@ module sb_train_tb;
       .ev_commit_done  (commit_done[e]),
       .ev_commit_abort (ev_commit_abort),
       .ev_lane_err     (ev_lane_err),
+      .seq_lost        (seq_lost[e]),
+      .seq_clear       (seq_clear),
       .map_wr          (map_wr),
       .map_tx          (map_tx),
       .map_mod         (map_mod),
@@ -213,7 +236,7 @@ module sb_train_tb;
 
     d2d_sideband u_sideband (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (die_rst_n),
       .phy_sb_tx_data  (sb_data[e]),
       .phy_sb_tx_valid (sb_valid[e]),
       .phy_sb_tx_ready (1'b1),
@@ -232,6 +255,7 @@ module sb_train_tb;
       .ind_payload     (ind_payload),
       .ind_done        (ind_done),
       .ind_status      (ind_status),
+      .seq_lost        (seq_lost[e]),
       .mb_tx_start     (mb_tx_start),
       .mb_tx_last      (mb_tx_last),
       .mb_tx_busy      (mb_tx_busy),
@@ -253,7 +277,7 @@ module sb_train_tb;
 
     d2d_csr u_csr (
       .clk                (clk),
-      .rst_n              (rst_n),
+      .rst_n              (die_rst_n),
       .bus_req            (bus_req[e]),
       .bus_write          (bus_write[e]),
       .bus_addr           (bus_addr[e]),
@@ -273,8 +297,9 @@ module sb_train_tb;
       .ev_seq_drop        (1'b0),
       .tx_seq             (8'h2A),
       .rx_expected        (8'd0),
-      .unacked            (7'd0),
+      .unacked            (UNACKED),
       .fab_err            (1'b0),
+      .ev_tx_cancel       (1'b0),
       .csr_valid          (csr_valid),
       .csr_write          (csr_write),
       .csr_addr           (csr_addr),
@@ -294,10 +319,13 @@ module sb_train_tb;
       .commit_busy        (commit_busy),
       .link_up            (link_up[e]),
       .rx_flit_on         (rx_flit_on[e]),
+      .tx_hold            (tx_hold[e]),
       .ev_train_fail      (ev_train_fail),
       .ev_commit_done     (commit_done[e]),
       .ev_commit_abort    (ev_commit_abort),
       .ev_lane_err        (ev_lane_err),
+      .seq_lost           (seq_lost[e]),
+      .seq_clear          (seq_clear),
       .map_wr             (map_wr),
       .map_tx             (map_tx),
       .map_mod            (map_mod),
@@ -336,7 +364,7 @@ module sb_train_tb;
       .LAST_SKEW  (LAST_SKEW[e])
     ) u_model (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (die_rst_n),
       .tx_go          (tx_go),
       .align_arm      (align_arm),
       .rx_rd_go       (rx_rd_go),
@@ -359,6 +387,30 @@ module sb_train_tb;
       .tx_switch_lwc  (tx_switch_lwc[e]),
       .tx_seq_written (tx_seq_written[e])
     );
+
+    assign die_rst_n = rst_n && !die_reset[e];
+
+    // count sequence clears and the transmitter's holds
+    logic hold_last = 1'b0;
+    int unsigned hold_length;
+
+    always @(posedge clk) begin
+      if (seq_clear) begin
+        seq_clears[e]++;
+      end
+      if (tx_hold[e] === 1'b1 && !hold_last) begin
+        hold_rises[e]++;
+        hold_length = 0;
+      end
+      if (tx_hold[e] === 1'b1) begin
+        hold_cycles[e]++;
+        hold_length++;
+        if (hold_length > hold_longest[e]) begin
+          hold_longest[e] = hold_length;
+        end
+      end
+      hold_last <= tx_hold[e] === 1'b1;
+    end
 
     // A spare that the active RX map uses carries flits once the link is
     // up, so its checker shows no lock. Clear it in RX_LOCK of lanes 32 to 47.
@@ -390,7 +442,8 @@ module sb_train_tb;
     always @(posedge clk) begin
       if (sb_valid[e] && sent_words[e] % 2 == 0) begin
         dropping[e] = sent_words[e] / 2 == drop_at[e]
-                             || (drop_opcode[e] != 8'h00 && sb_data[e][31:24] == drop_opcode[e]);
+                             || (drop_opcode[e] != 8'h00 && sb_data[e][31:24] == drop_opcode[e])
+                             || (drop_every[e] != 8'h00 && sb_data[e][31:24] == drop_every[e]);
         if (dropping[e]) begin
           $display("  die %0d: message %0d, opcode 0x%02x, dropped on the line", e, sent_words[e] / 2, sb_data[e][31:24]);
           drop_opcode[e] = 8'h00;
@@ -410,24 +463,51 @@ module sb_train_tb;
       end
     end
 
-    // check the read start against the markers of the last arm
+    // check the read start and the gap phase against the markers of the last arm
     int unsigned cycle;
     int unsigned first_seen;
     int unsigned last_seen;
+    int unsigned last_cycle [4];
     logic        any_first;
     int unsigned want_go;
+    int unsigned decision;
+    logic [3:0]  want_gap;
 
     always @(posedge clk) begin
       cycle <= cycle + 1;
       if (align_arm) begin
         any_first <= 1'b0;
+        for (int m = 0; m < 4; m++) begin
+          last_cycle[m] <= 0;
+        end
       end else if (|mark_first && !any_first) begin
         any_first <= 1'b1;
         first_seen <= cycle;
         last_seen <= cycle;
       end
+      for (int m = 0; m < 4; m++) begin
+        if (mark_last[m] && (any_first || |mark_first)) begin
+          last_cycle[m] <= cycle;
+        end
+      end
       if (|mark_last && any_first) begin
         last_seen <= cycle;
+      end
+      if (rx_rd_go && rst_n) begin
+        decision = last_seen - first_seen < DESKEW_DEPTH - 1 ? last_seen : first_seen + DESKEW_DEPTH - 1;
+        want_gap = 4'd15;
+        for (int m = 0; m < 4; m++) begin
+          if (last_cycle[m] == decision && GAP_DIST[e][m] < want_gap) begin
+            want_gap = GAP_DIST[e][m];
+          end
+        end
+        gap_checks[e]++;
+        if (rx_gap == want_gap) begin
+          $display("  ok: die %0d gap phase %0d from the partitions of the decision cycle", e, rx_gap);
+        end else begin
+          $display("FAIL: die %0d gap phase %0d, expected %0d", e, rx_gap, want_gap);
+          failures++;
+        end
       end
       if (rx_rd_go && rst_n) begin
         want_go = (last_seen - first_seen < DESKEW_DEPTH - 1 ? last_seen : first_seen + DESKEW_DEPTH - 1) + READ_GO_DELAY;
@@ -526,6 +606,17 @@ module sb_train_tb;
       check($sformatf("partition %0d TX_SEQ written", m), tx_seq_written[0][m] == 8'h2A && tx_seq_written[1][m] == 8'h2A);
     end
 
+    for (int e = 0; e < 2; e++) begin
+      check($sformatf("die %0d cleared its retry state once after the reset", e), seq_clears[e] == 1);
+      register(e, 1'b0, 12'h008, '0, value);
+      check($sformatf("die %0d STATUS.SEQ_LOST is clear", e), !value[14]);
+      register(e, 1'b0, 12'h06C, '0, value);
+      check($sformatf("die %0d counted %0d discarded flits", e, value), value == 32'(UNACKED));
+      register(e, 1'b0, 12'h00C, '0, value);
+      check($sformatf("die %0d IRQ_STATUS.SEQ_LOST is set", e), value[11]);
+      check($sformatf("die %0d gap phase checked", e), gap_checks[e] >= 1);
+    end
+
     // The resend time is longer than the lead less the margin, so the lost
     // answer ends the first attempt at the margin and a second one commits.
     $display("sb_train: commit a map under traffic at die 0, one MAP_REQ answer lost");
@@ -549,6 +640,11 @@ module sb_train_tb;
           g_die[0].u_model.regs[8'h02][0] == 16'hFFF1 && g_die[1].u_model.regs[8'h0A][0] == 16'hFFF1);
     register(0, 1'b0, 12'h008, '0, value);
     check("STATUS shows link up, not busy", value[3:0] == 4'd9 && value[4] && !value[7]);
+    check($sformatf("die 1 held its transmitter once, for %0d cycles", hold_longest[1]),
+          hold_rises[1] == 1 && hold_longest[1] > 0 && hold_longest[1] < SB_RESEND_CYCLES);
+    check("die 1 released the hold on COMMIT_DONE", !tx_hold[1]);
+    check("die 0 never held its transmitter", hold_rises[0] == 0);
+    check("no retry state cleared by the commit", seq_clears[0] == 1 && seq_clears[1] == 1);
 
     $display("sb_train: software retrain at die 1, one sideband message of die 0 lost");
     drop_at[0] = sent_words[0] / 2 + 2;
@@ -565,10 +661,12 @@ module sb_train_tb;
     check("die 0 TX maps follow", active_maps[0][1][2] == MAP_5_6 && active_maps[0][2][3] == MAP_27);
     register(0, 1'b0, 12'h068, '0, value);
     check($sformatf("die 0 resent after the loss (%0d resends in all)", value), value >= 1);
+    check("a retrain keeps the retry state", seq_clears[0] == 1 && seq_clears[1] == 1);
 
     // Die 1 uses spares in partitions 1 and 2, which carry flits and show no
     // lock. The commit adds spare 32 of partition 0 and must keep the others.
-    $display("sb_train: commit a map under traffic at die 1 while spares carry flits");
+    $display("sb_train: commit a map under traffic at die 1 while spares carry flits, COMMIT_DONE lost once");
+    drop_opcode[1] = SB_COMMIT_DONE;
     register(1, 1'b1, 12'h080, {2'd0, MAP_IDENTITY, 2'd0, MAP_10}, value);
     register(1, 1'b1, 12'h004, 32'h0000_0005, value);
     cycles = 0;
@@ -586,6 +684,46 @@ module sb_train_tb;
           g_die[1].u_model.regs[8'h02][0] == 16'hFFF1 && g_die[0].u_model.regs[8'h0A][0] == 16'hFFF1
           && g_die[1].u_model.regs[8'h02][1] == SPARES[1] && g_die[1].u_model.regs[8'h02][2] == SPARES[2]);
     check("link stayed up", link_up[0] && link_up[1]);
+    check($sformatf("die 0 held its transmitter until the resent COMMIT_DONE, %0d cycles", hold_longest[0]),
+          hold_rises[0] == 1 && hold_longest[0] > SB_RESEND_CYCLES && hold_longest[0] < HOLD_TIMEOUT && !tx_hold[0]);
+
+    $display("sb_train: reset die 1 alone");
+    die_reset[1] = 1'b1;
+    repeat (4) @(posedge clk);
+    die_reset[1] = 1'b0;
+    cycles = 0;
+    while (!(link_up[0] && link_up[1] && rx_flit_on[0] && rx_flit_on[1]) && cycles < LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check($sformatf("both links up again after %0d cycles", cycles), cycles < LIMIT);
+    check($sformatf("die 0 cleared its retry state for the far flag (%0d clears)", seq_clears[0]), seq_clears[0] == 2);
+    check($sformatf("die 1 cleared its retry state after its reset (%0d clears)", seq_clears[1]), seq_clears[1] == 2);
+    register(0, 1'b0, 12'h06C, '0, value);
+    check($sformatf("die 0 counted %0d discarded flits", value), value == 2 * 32'(UNACKED));
+
+    $display("sb_train: commit under traffic at die 0 with every COMMIT_DONE lost");
+    drop_every[0] = SB_COMMIT_DONE;
+    hold_longest[1] = 0;
+    link_drops[0] = 0;
+    link_drops[1] = 0;
+    register(0, 1'b1, 12'h080, {2'd0, MAP_IDENTITY, 2'd0, MAP_27}, value);
+    register(0, 1'b1, 12'h004, 32'h0000_0005, value);
+    cycles = 0;
+    while (link_drops[1] == 0 && cycles < LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check($sformatf("die 1 restarted training after holding %0d cycles", hold_longest[1]),
+          link_drops[1] == 1 && hold_longest[1] == HOLD_TIMEOUT);
+    drop_every[0] = 8'h00;
+    cycles = 0;
+    while (!(link_up[0] && link_up[1] && rx_flit_on[0] && rx_flit_on[1]) && cycles < LIMIT) begin
+      @(posedge clk);
+      cycles++;
+    end
+    check($sformatf("both links up again after %0d cycles", cycles), cycles < LIMIT);
+    check("the retrain kept the retry state", seq_clears[0] == 2 && seq_clears[1] == 2);
 
     if (failures == 0) begin
       $display("PASS");

@@ -7,6 +7,7 @@ module top_crc_combine_test;
   localparam int FLITS = 40;
 
   logic         clk_core;
+  logic         tx_cancel = 1'b0;
   logic [127:0] tx_partial;
   logic [127:0] rx_partial;
   logic [31:0]  tx_crc;
@@ -15,6 +16,7 @@ module top_crc_combine_test;
 
   d2d_crc_combine dut (
     .clk_core    (clk_core),
+    .tx_cancel   (tx_cancel),
     .tx_partial  (tx_partial),
     .rx_partial  (rx_partial),
     .tx_crc      (tx_crc),
@@ -80,7 +82,9 @@ module top_crc_combine_test;
 
   initial begin
     logic [2047:0] flit;
+    logic [2047:0] received;
     logic [31:0]   expected;
+    logic [31:0]   received_crc;
     logic [31:0]   check_value;
     string         sample;
 
@@ -98,21 +102,27 @@ module top_crc_combine_test;
         $display("top_crc_combine_test: flit %0d", f);
       end
       flit = (f == 0) ? '0 : sample_flit(f);
-      expected = flit_crc(flit);
+      tx_cancel = f % 7 == 3;
+      expected = tx_cancel ? flit_crc('0) : flit_crc(flit);
 
       // combine the TX partials
       for (int m = 0; m < 4; m++) begin
         tx_partial[32*m +: 32] = slice_crc(flit, m);
       end
 
-      // fold the received CRC field into position 3
+      // Receive the flit with its ACK fields set, which the check now covers,
+      // and fold the received CRC field into position 3.
+      received = flit;
+      received[31:12] = 20'($urandom(f));
+      received_crc = flit_crc(received);
       for (int m = 0; m < 4; m++) begin
-        rx_partial[32*m +: 32] = slice_crc(flit, m);
+        rx_partial[32*m +: 32] = slice_crc(received, m);
       end
-      rx_partial[127:96] = rx_partial[127:96] ^ expected;
+      rx_partial[127:96] = rx_partial[127:96] ^ received_crc;
       @(posedge clk_core);
       #0.5;
-      check($sformatf("flit %0d TX CRC %h, expected %h", f, tx_crc, expected), tx_crc == expected);
+      check($sformatf("flit %0d TX CRC %h, expected %h%s", f, tx_crc, expected, tx_cancel ? " for a cancelled flit" : ""),
+            tx_crc == expected);
       check($sformatf("flit %0d RX zero test", f), rx_crc_zero);
 
       // corrupt one bit of one partial

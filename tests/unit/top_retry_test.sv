@@ -25,6 +25,9 @@ module top_retry_test;
   logic [15:0] cfg_nak_timeout = 16'd300;
   logic [7:0]  cfg_retrain_limit = '0;
   logic [7:0]  cfg_holdoff = 8'd250;
+  logic        tx_hold = 1'b0;
+  logic        seq_clear = 1'b0;
+  logic [3:0]  rx_gap = 4'd15;
 
   logic        rst_n;
   logic        tx_slot_word;
@@ -34,6 +37,12 @@ module top_retry_test;
   logic        r4_word;
   logic        fab_err;
   logic        tx_accept;
+  logic        tx_cancel;
+  logic        ev_tx_cancel;
+  logic        tx_pipe_empty;
+  logic [3:0]  t2m_tx_cancel;
+  logic [15:0] t2m_rx_gap;
+  logic [15:0] gap_dist;
   logic        grant_slot;
   logic        replay_slot;
   logic        header_slot;
@@ -49,9 +58,9 @@ module top_retry_test;
   logic [3:0]  t2m_tx_ready;
   logic [3:0]  t2m_rp_rd;
   logic [23:0] t2m_rp_addr;
-  logic [7:0]  t2m_tx_ack;
-  logic        t2m_tx_ackv;
-  logic        t2m_tx_nak;
+  logic [15:0] t2m_tx_ack;
+  logic [1:0]  t2m_tx_ackv;
+  logic [1:0]  t2m_tx_nak;
   logic [3:0]  t2m_rx_crc_ok;
   logic [3:0]  t2m_rx_data;
   logic [3:0]  t2m_rx_match_e;
@@ -74,18 +83,23 @@ module top_retry_test;
     .tx_go          (tx_go),
     .align_arm      (1'b0),
     .rx_rd_go       (rx_rd_go),
+    .rx_gap         (rx_gap),
     .link_up        (link_up),
     .rx_flit_on     (rx_flit_on),
+    .tx_pipe_empty  (tx_pipe_empty),
     .m2t_tx_valid   (m2t_tx_valid),
     .m2t_mark_first (4'h0),
     .m2t_mark_last  (4'h0),
     .m2t_lane_err   (4'h0),
+    .m2t_gap_dist   (16'hFFFF),
     .rx_header_byte ({rx_seq[5:0], rx_type}),
     .t2m_rst_n      (t2m_rst_n),
     .t2m_train      (t2m_train),
     .t2m_tx_go      (t2m_tx_go),
     .t2m_align_arm  (t2m_align_arm),
     .t2m_rx_rd_go   (t2m_rx_rd_go),
+    .t2m_tx_cancel  (t2m_tx_cancel),
+    .t2m_rx_gap     (t2m_rx_gap),
     .rst_n          (rst_n),
     .tx_slot_word   (tx_slot_word),
     .tx_lwc         (tx_lwc),
@@ -94,9 +108,12 @@ module top_retry_test;
     .r4_word        (r4_word),
     .fab_err        (fab_err),
     .tx_accept      (tx_accept),
+    .tx_cancel      (tx_cancel),
+    .ev_tx_cancel   (ev_tx_cancel),
     .mark_first     (mark_first),
     .mark_last      (mark_last),
     .lane_err       (lane_err),
+    .gap_dist       (gap_dist),
     .grant_slot     (grant_slot),
     .replay_slot    (replay_slot),
     .header_slot    (header_slot)
@@ -106,12 +123,14 @@ module top_retry_test;
     .clk_core           (clk_core),
     .rst_n              (rst_n),
     .link_up            (link_up),
+    .tx_hold            (tx_hold),
     .rx_flit_on         (rx_flit_on),
     .r4_word            (r4_word),
     .grant_slot         (grant_slot),
     .replay_slot        (replay_slot),
     .header_slot        (header_slot),
     .tx_accept          (tx_accept),
+    .seq_clear          (seq_clear),
     .rx_crc_zero        (rx_crc_zero),
     .m2t_rx_type        (rx_type),
     .m2t_rx_seq         (rx_seq),
@@ -124,6 +143,7 @@ module top_retry_test;
     .cfg_retrain_limit  (cfg_retrain_limit),
     .cfg_holdoff        (cfg_holdoff),
     .t2m_tx_ready       (t2m_tx_ready),
+    .tx_pipe_empty      (tx_pipe_empty),
     .t2m_rp_rd          (t2m_rp_rd),
     .t2m_rp_addr        (t2m_rp_addr),
     .t2m_tx_ack         (t2m_tx_ack),
@@ -151,6 +171,15 @@ module top_retry_test;
   int   cycle = 0;
   int   failures = 0;
   logic fab_valid = 1'b1;
+  logic split_next = 1'b0;
+  int   cancels = 0;
+  int   cancel_cycles = 0;
+  int   hold_grants = 0;
+  int   hold_reads = 0;
+  int   rx_words_seen = 0;
+  int   rx_gaps_bad = 0;
+  logic hold_q = 1'b0;
+  logic [3:0] rx_gap_q = 4'd15;
   logic ready_q = 1'b0;
   logic accept_q = 1'b0;
   int   model_seq = 0;
@@ -193,6 +222,10 @@ module top_retry_test;
     accept = ready_q && fab_valid;
     ready_q = t2m_tx_ready[0];
     m2t_tx_valid = {4{accept_q}};
+    if (accept_q && split_next) begin
+      m2t_tx_valid[1] = 1'b0;
+      split_next = 1'b0;
+    end
     accept_q = accept;
     if (accept) begin
       if (pin_kind[cycle + 6] != 0) fail("new flit meets another flit");
@@ -218,7 +251,21 @@ module top_retry_test;
     end
 
     // NAK header on the flit loaded in this cycle
-    if (t2m_tx_nak && !(pin_word[cycle + 1] && pin_lwc[cycle + 1] >= FLIT_WORD)) fail("NAK outside a flit word");
+    if (t2m_tx_nak[0] && !(pin_word[cycle + 1] && pin_lwc[cycle + 1] >= FLIT_WORD)) fail("NAK outside a flit word");
+    if (t2m_tx_ack[15:8] != t2m_tx_ack[7:0] || t2m_tx_ackv[1] != t2m_tx_ackv[0] || t2m_tx_nak[1] != t2m_tx_nak[0])
+      fail("ACK field copies differ");
+
+    // nothing issued from the first cycle of a hold
+    if (hold_q && t2m_tx_ready[0]) hold_grants++;
+    if (hold_q && t2m_rp_rd[0]) hold_reads++;
+    hold_q = tx_hold;
+
+    // cancel copies and cancelled flits
+    if (t2m_tx_cancel != {4{tx_cancel}}) fail("cancel copies differ");
+    if (tx_cancel) cancel_cycles++;
+    if (ev_tx_cancel) cancels++;
+    if (t2m_rx_gap != {4{rx_gap_q}}) fail("gap phase copies differ");
+    rx_gap_q = rx_gap;
 
     if (t2m_tx_ready != {4{t2m_tx_ready[0]}}) fail("ready copies differ");
     if (ev_replay) replays++;
@@ -412,7 +459,7 @@ module top_retry_test;
     wait_cycles(400);
     if (rx_expected != 8'd5) fail($sformatf("E is %0d after flits 3 and 4", rx_expected));
     if (naks_sent != naks_before + 2) fail("NAK sent after the wait ended");
-    $display("top_retry_test: E %0d, %0d NAKs sent, ACK field %0d", rx_expected, naks_sent - naks_before, t2m_tx_ack);
+    $display("top_retry_test: E %0d, %0d NAKs sent, ACK field %0d", rx_expected, naks_sent - naks_before, t2m_tx_ack[7:0]);
 
     // retrain after three NAKs without a delivery
     retrains_before = retrains;
@@ -422,6 +469,90 @@ module top_retry_test;
     if (naks_sent != naks_before + 3) fail($sformatf("%0d NAKs before the retrain", naks_sent - naks_before));
     if (retrains != retrains_before + 1) fail("no retrain request after three NAKs without a delivery");
     $display("top_retry_test: retrain requested after %0d NAKs without a delivery", naks_sent - naks_before);
+
+    // hold the transmitter with flits unacknowledged, then release it
+    $display("top_retry_test: transmitter hold");
+    rx_ackv = 1'b1;
+    cfg_retrain_limit = 8'd0;
+    fab_valid = 1'b1;
+    wait_cycles(60);
+    tx_hold = 1'b1;
+    wait_cycles(12);
+    replays_before = replays;
+    phase_start = cycle;
+    far_header(8'(tx_seq - 8'd40), 1'b1);
+    wait_cycles(2000);
+    if (hold_grants != 0) fail($sformatf("%0d grants while held", hold_grants));
+    if (hold_reads != 0) fail($sformatf("%0d replay reads while held", hold_reads));
+    if (replays != replays_before) fail("replay while held");
+    if (unacked != 7'd39) fail($sformatf("unacked %0d while held", unacked));
+    $display("top_retry_test: held for 2000 cycles with %0d flits unacknowledged, NAK ignored", unacked);
+    replayed.delete();
+    tx_hold = 1'b0;
+    wait_cycles(100);
+    if (replays != replays_before + 1) fail("no replay after the hold");
+    check_replay("replay after the hold", int'(dut.replay_ack) + 1, 39, 1);
+
+    // split the slices of one flit, cancel until the link is down
+    $display("top_retry_test: fabric valid mismatch");
+    far_header(8'(tx_seq - 8'd1), 1'b0);
+    wait_cycles(30);
+    begin
+      logic [7:0] seq_before;
+      logic [7:0] seq_at_error;
+      int accepts_before;
+      fab_valid = 1'b0;
+      wait_cycles(12);
+      seq_before = tx_seq;
+      accepts_before = accepts;
+      split_next = 1'b1;
+      fab_valid = 1'b1;
+      wait_cycles(2);
+      while (!fab_err) wait_cycles(1);
+      seq_at_error = tx_seq;
+      wait_cycles(1);
+      link_up = 1'b0;
+      wait_cycles(30);
+      if (tx_cancel) fail("cancel still high with the link down and no grant open");
+      if (cancels == 0) fail("no flit cancelled");
+      if (tx_seq != seq_at_error) fail($sformatf("TX sequence moved by %0d after the mismatch", tx_seq - seq_at_error));
+      if (tx_seq != seq_before || cancels != accepts - accepts_before)
+        fail($sformatf("%0d counted and %0d cancelled of %0d accepted", 8'(tx_seq - seq_before), cancels, accepts - accepts_before));
+      if (dut.credits + unacked != 7'(RETRY_WINDOW)) fail($sformatf("%0d credits and %0d unacked after cancelled flits", dut.credits, unacked));
+      $display("top_retry_test: %0d flits cancelled over %0d cycles, TX sequence kept at %0d", cancels, cancel_cycles,
+               tx_seq);
+    end
+
+    // clear the sequence state with the link down
+    $display("top_retry_test: sequence clear");
+    far_flit(FLIT_DATA, 8'd5, 1'b1);
+    wait_cycles(2);
+    @(negedge clk_core);
+    seq_clear = 1'b1;
+    @(negedge clk_core);
+    seq_clear = 1'b0;
+    wait_cycles(2);
+    if (tx_seq != 8'd0 || unacked != 7'd0 || rx_expected != 8'd0) fail($sformatf("state after the clear: TX %0d, unacked %0d, E %0d", tx_seq, unacked, rx_expected));
+    if (dut.credits != 7'(RETRY_WINDOW) || dut.last_ack != 8'hFF) fail("credits or Last ACK after the clear");
+    if (t2m_tx_ack[7:0] != 8'hFF) fail($sformatf("ACK field %0d after the clear", t2m_tx_ack[7:0]));
+
+    // read with a gap phase of 5
+    $display("top_retry_test: read schedule with gap phase 5");
+    rx_flit_on = 1'b0;
+    rx_gap = 4'd5;
+    wait_cycles(4);
+    rx_rd_go = 1'b1;
+    wait_cycles(1);
+    rx_rd_go = 1'b0;
+    while (!rx_word) wait_cycles(1);
+    for (int c = 0; c < 120; c++) begin
+      if (rx_word) rx_words_seen++;
+      if (!rx_word && (c == 0 || rx_lwc[3:0] != 4'd6)) rx_gaps_bad++;
+      wait_cycles(1);
+    end
+    if (rx_gaps_bad != 0) fail($sformatf("%0d read gaps not after lwc[3:0] = 5", rx_gaps_bad));
+    if (rx_words_seen < 112 || rx_words_seen > 113) fail($sformatf("%0d words in 120 cycles", rx_words_seen));
+    $display("top_retry_test: %0d words in 120 cycles, every gap after lwc[3:0] = 5", rx_words_seen);
 
     // check every landing against the slot schedule
     for (int c = 0; c < cycle; c++) begin
