@@ -122,6 +122,7 @@ t2m_train        1     Training: every enabled TX lane sends the training patter
 t2m_tx_go        1     Pulse: the TX slot counter and TX link word count start at slot 0 and count 0 in the next cycle
 t2m_align_arm    1     Pulse: in the next cycle, clear the marker records and watch for the next marker on every enabled RX lane
 t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the second cycle after it reads slot 0, which holds a marker word
+t2m_rx_gap       4     Gap phase ``G`` of the read schedule: the idle read cycle follows the word whose RX ``lwc[3:0]`` is ``G``. Held from the cycle of ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
@@ -129,6 +130,7 @@ t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_t
 t2m_tx_ack       8     ACK field for the header of the flit leaving T6
 t2m_tx_ackv      1     ACK valid field
 t2m_tx_nak       1     NAK field
+t2m_tx_cancel    1     Cancels the flit at T3 in this cycle, the one accepted two cycles before: it is not written to the retry buffer, and its slot carries an idle flit
 t2m_rx_crc_ok    1     R5: the flit at R5 passed the flit CRC
 t2m_rx_data      1     R5: the flit at R5 is a data flit with a good header CRC
 t2m_rx_match_e   1     R5: its sequence number equals the expected number E
@@ -157,6 +159,7 @@ m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
 m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
 m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
+m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last``. It is 15 from the second cycle after ``t2m_align_arm``, and its final value ``d`` holds from ``d`` cycles after ``m2t_mark_last`` until the next arm
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
 m2t_rx_count     8     R4: bitwise majority of physical lanes 0 to 4 in the word at R4 (used from position 0)
 m2t_csr_rvalid   1     Read data valid

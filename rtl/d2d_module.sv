@@ -24,6 +24,7 @@ module d2d_module
   input  logic                    t2m_tx_go,
   input  logic                    t2m_align_arm,
   input  logic                    t2m_rx_rd_go,
+  input  logic [3:0]              t2m_rx_gap,
   input  logic                    t2m_tx_ready,
   input  logic                    t2m_rp_rd,
   input  logic [5:0]              t2m_rp_addr,
@@ -31,6 +32,7 @@ module d2d_module
   input  logic [7:0]              t2m_tx_ack,
   input  logic                    t2m_tx_ackv,
   input  logic                    t2m_tx_nak,
+  input  logic                    t2m_tx_cancel,
   input  logic                    t2m_rx_crc_ok,
   input  logic                    t2m_rx_data,
   input  logic                    t2m_rx_match_e,
@@ -51,6 +53,7 @@ module d2d_module
   output logic [31:0]             m2t_tx_crc,
   output logic                    m2t_mark_first,
   output logic                    m2t_mark_last,
+  output logic [3:0]              m2t_gap_dist,
   output logic                    m2t_lane_err,
   output logic [7:0]              m2t_rx_count,
   output logic                    m2t_csr_rvalid,
@@ -131,6 +134,10 @@ module d2d_module
   // The scan chains are stitched in the layout flow, so the
   // output is tied here.
   assign scan_out = '0;
+
+  // Until the gap phase is measured, report the fixed gap after lwc[3:0]
+  // = 15 and send every flit that reaches T3.
+  assign m2t_gap_dist = 4'd15;
   assign test_enable = scan_en | scan_mode;
 
   // Register the top's reset and training pulses at the edge, one copy per
