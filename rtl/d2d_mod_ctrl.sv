@@ -12,6 +12,7 @@ module d2d_mod_ctrl
   input  logic                    t2m_tx_go,
   input  logic                    align_arm,
   input  logic                    rx_rd_go,
+  input  logic [3:0]              t2m_rx_gap,
   input  logic [LANE_GROUPS-1:0]  lane_align_arm,
   input  logic [LANE_GROUPS-1:0]  lane_rx_rd_go,
   input  logic                    t2m_csr_valid,
@@ -20,11 +21,13 @@ module d2d_mod_ctrl
   input  logic [15:0]             t2m_csr_wdata,
   output logic                    m2t_mark_first,
   output logic                    m2t_mark_last,
+  output logic [3:0]              m2t_gap_dist,
   output logic                    m2t_lane_err,
   output logic [7:0]              m2t_rx_count,
   output logic                    m2t_csr_rvalid,
   output logic [15:0]             m2t_csr_rdata,
   input  logic [PHYS_LANES-1:0]   marker_write,
+  input  logic [PHYS_LANES-1:0]   word_write,
   input  logic [PHYS_LANES-1:0]   lane_error,
   input  logic [PHYS_LANES-1:0]   lane_lock,
   input  logic [PHYS_LANES-1:0]   fifo_error,
@@ -112,13 +115,13 @@ module d2d_mod_ctrl
   logic [4:0]  tx_slot;
   logic        tx_run;
   logic [15:0] tx_next;
-  logic [4:0]  rx_slot;
   logic        rx_run;
+  logic [3:0]  rx_gap;
+  logic        gap_due;
   logic        count_load_due;
   logic [15:0] rx_lwc;
   logic [15:0] rx_next;
   logic        rx_run_next;
-  logic [4:0]  rx_slot_next;
   logic [15:0] rx_lwc_next;
   logic        count_load_due_next;
   logic        read_enable_next;
@@ -149,6 +152,9 @@ module d2d_mod_ctrl
   logic        first_marker;
   logic        all_markers;
   logic        markers_complete;
+  logic [PHYS_LANES-1:0] last_lanes;
+  logic        last_written;
+  logic        gap_counting;
   logic [16*MASK_REGS-1:0] rx_on_padded;
   logic [16*MASK_REGS-1:0] tx_on_padded;
   logic [16*MASK_REGS-1:0] lock_padded;
@@ -310,24 +316,16 @@ module d2d_mod_ctrl
   // restarted, and reads on the old schedule would count errors.
   always_comb begin
     rx_run_next = rx_run;
-    rx_slot_next = rx_slot;
     rx_lwc_next = rx_lwc;
     count_load_due_next = count_load_due;
     if (rx_rd_go) begin
       rx_run_next = 1'b1;
-      rx_slot_next = '0;
       rx_lwc_next = '0;
       count_load_due_next = 1'b1;
     end else if (align_arm) begin
       rx_run_next = 1'b0;
-      rx_slot_next = '0;
       count_load_due_next = 1'b0;
     end else if (rx_run) begin
-      if (rx_slot == 5'(LAST_SLOT)) begin
-        rx_slot_next = '0;
-      end else begin
-        rx_slot_next = rx_slot + 1'b1;
-      end
       if (read_count_load) begin
         rx_lwc_next = {count_high, rx_next[7:0]};
         count_load_due_next = 1'b0;
@@ -337,7 +335,19 @@ module d2d_mod_ctrl
     end
   end
 
-  assign read_enable_next = rx_run_next & (rx_slot_next != 5'(LAST_SLOT));
+  // Leave one idle read cycle after each word whose lwc[3:0] is the gap
+  // phase G. The phase is registered once, since the top holds it from
+  // before the schedule starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_gap <= 4'd15;
+    end else begin
+      rx_gap <= t2m_rx_gap;
+    end
+  end
+
+  assign gap_due = read_enable & (rx_lwc[3:0] == rx_gap);
+  assign read_enable_next = rx_run_next & (rx_rd_go | ~gap_due);
   assign count_load_next = read_enable_next & count_load_due_next & (rx_lwc_next[7:0] == 8'd1);
 
   // The read strobes are registered here, because they start the deskew
@@ -346,7 +356,6 @@ module d2d_mod_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_run <= 1'b0;
-      rx_slot <= '0;
       rx_lwc <= '0;
       count_load_due <= 1'b0;
       read_enable <= 1'b0;
@@ -359,7 +368,6 @@ module d2d_mod_ctrl
       fixed_byte <= MARKER_BYTE;
     end else begin
       rx_run <= rx_run_next;
-      rx_slot <= rx_slot_next;
       rx_lwc <= rx_lwc_next;
       count_load_due <= count_load_due_next;
       read_enable <= read_enable_next;
@@ -488,6 +496,37 @@ module d2d_mod_ctrl
     end else begin
       m2t_mark_first <= 1'b0;
       m2t_mark_last <= 1'b0;
+    end
+  end
+
+  // Measure the gap distance of the lanes whose marker completed the set:
+  // count the words that all of them write after it, up to the first cycle
+  // in which one of them writes none, and stop at 15.
+  assign last_written = &(word_write | ~last_lanes);
+
+  always_ff @(posedge clk) begin
+    if (watching & all_markers) begin
+      last_lanes <= marker_write & watched & ~marker_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_counting <= 1'b0;
+      m2t_gap_dist <= 4'd15;
+    end else if (align_arm) begin
+      gap_counting <= 1'b0;
+      m2t_gap_dist <= 4'd15;
+    end else if (watching & all_markers) begin
+      gap_counting <= 1'b1;
+      m2t_gap_dist <= 4'd0;
+    end else if (gap_counting) begin
+      if (last_written) begin
+        m2t_gap_dist <= m2t_gap_dist + 1'b1;
+      end
+      if (~last_written | (m2t_gap_dist == 4'd14)) begin
+        gap_counting <= 1'b0;
+      end
     end
   end
 

@@ -80,6 +80,7 @@ module d2d_module
   logic [PHYS_LANES-1:0] error_count_clear;
   logic [PHYS_LANES-1:0] fifo_error_clear;
   logic [PHYS_LANES-1:0] marker_write;
+  logic [PHYS_LANES-1:0] word_write;
   logic [PHYS_LANES-1:0] lane_error;
   logic [PHYS_LANES-1:0] lane_lock;
   logic [PHYS_LANES-1:0] fifo_error;
@@ -134,10 +135,6 @@ module d2d_module
   // The scan chains are stitched in the layout flow, so the
   // output is tied here.
   assign scan_out = '0;
-
-  // Until the gap phase is measured, report the fixed gap after lwc[3:0]
-  // = 15 and send every flit that reaches T3.
-  assign m2t_gap_dist = 4'd15;
   assign test_enable = scan_en | scan_mode;
 
   // Register the top's reset and training pulses at the edge, one copy per
@@ -181,6 +178,7 @@ module d2d_module
       .fifo_error_clear(fifo_error_clear[p]),
       .read_word(lane_words[8*p +: 8]),
       .marker_write(marker_write[p]),
+      .word_write(word_write[p]),
       .lane_error(lane_error[p]),
       .fifo_error(fifo_error[p]),
       .lock(lane_lock[p]),
@@ -342,6 +340,7 @@ module d2d_module
     .t2m_tx_go(t2m_tx_go),
     .align_arm(align_arm),
     .rx_rd_go(rx_rd_go),
+    .t2m_rx_gap(t2m_rx_gap),
     .lane_align_arm(lane_align_arm),
     .lane_rx_rd_go(lane_rx_rd_go),
     .t2m_csr_valid(t2m_csr_valid),
@@ -350,11 +349,13 @@ module d2d_module
     .t2m_csr_wdata(t2m_csr_wdata),
     .m2t_mark_first(m2t_mark_first),
     .m2t_mark_last(m2t_mark_last),
+    .m2t_gap_dist(m2t_gap_dist),
     .m2t_lane_err(m2t_lane_err),
     .m2t_rx_count(m2t_rx_count),
     .m2t_csr_rvalid(m2t_csr_rvalid),
     .m2t_csr_rdata(m2t_csr_rdata),
     .marker_write(marker_write),
+    .word_write(word_write),
     .lane_error(lane_error),
     .lane_lock(lane_lock),
     .fifo_error(fifo_error),

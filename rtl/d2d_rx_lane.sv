@@ -23,6 +23,7 @@ module d2d_rx_lane
   input  logic        fifo_error_clear,
   output logic [7:0]  read_word,
   output logic        marker_write,
+  output logic        word_write,
   output logic        lane_error,
   output logic        fifo_error,
   output logic        lock,
@@ -126,6 +127,7 @@ module d2d_rx_lane
   // A marker byte counts only after the two pattern bytes that end
   // the previous period, because 8'hBC also occurs in the PRBS.
   assign write = lane_on & r1_valid;
+  assign word_write = write;
   assign marker_write = write & (r1_word == MARKER_BYTE) & tail_255_seen;
 
   always_ff @(posedge lane_clk) begin
