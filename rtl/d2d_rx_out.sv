@@ -55,12 +55,9 @@ module d2d_rx_out
 
   assign crc_position = {position_3, position_2, position_1, position_0};
 
-  // zero the ACK fields and the CRC field for the partial
+  // zero the CRC field for the partial
   always_comb begin
     crc_data = r3_data;
-    if (position_0) begin
-      crc_data[31:12] = '0;
-    end
     if (position_3) begin
       crc_data[SLICE_BITS-1 -: 32] = '0;
     end

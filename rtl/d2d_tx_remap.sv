@@ -61,6 +61,38 @@ module d2d_tx_remap
     return remainder;
   endfunction
 
+  // Compute the CRC term of the header bits 31 to 12 for one set of ACK
+  // fields: the zero-initialised CRC-32 of a flit that is zero elsewhere.
+  function automatic logic [31:0] ack_crc(input logic [9:0] fields);
+    logic [31:0] header;
+    logic [31:0] remainder;
+    logic feedback;
+    header = {header_crc({2'b00, fields}), 2'b00, fields, 12'h000};
+    remainder = '0;
+    for (int i = 0; i < MODULES * SLICE_BITS; i++) begin
+      feedback = remainder[31];
+      if (i < 32) begin
+        feedback = feedback ^ header[8 * (i / 8) + 7 - (i % 8)];
+      end
+      remainder = {remainder[30:0], 1'b0};
+      if (feedback) begin
+        remainder = remainder ^ CRC32_POLY;
+      end
+    end
+    return remainder;
+  endfunction
+
+  // pick the ACK fields that reach one bit of the term
+  function automatic logic [9:0] ack_row(input int out_bit);
+    logic [9:0] row;
+    logic [31:0] column;
+    for (int i = 0; i < 10; i++) begin
+      column = ack_crc(10'(1) << i);
+      row[i] = column[out_bit];
+    end
+    return row;
+  endfunction
+
   // step the PRBS-23 eight times
   function automatic logic [30:0] prbs_step(input logic [22:0] state);
     logic [22:0] next;
@@ -89,6 +121,7 @@ module d2d_tx_remap
   logic [SLICE_BITS-1:0] selected;
   logic [SLICE_BITS-1:0] flit;
   logic [11:0] ack_fields;
+  logic [31:0] ack_term;
   logic [PHYS_LANES-1:0] lane_used;
   logic [PHYS_LANES-1:0] valid;
   logic fixed_word;
@@ -138,11 +171,20 @@ module d2d_tx_remap
   // insert the ACK fields and header CRC-8 at position 0
   assign ack_fields = {2'b00, nak, ack_valid, ack};
 
+  // The flit CRC was formed with the ACK fields as zero, so position 3 adds
+  // their term to the CRC field here. Each term bit is an XOR of at most ten
+  // fields from the top's register, which settles well before the replay read.
+  for (genvar o = 0; o < 32; o++) begin : g_ack_term
+    localparam logic [9:0] ROW = ack_row(o);
+    assign ack_term[o] = position_3 & ^(ack_fields[9:0] & ROW);
+  end
+
   always_comb begin
     flit = selected;
     if (position_0) begin
       flit[31:12] = {header_crc(ack_fields), ack_fields};
     end
+    flit[SLICE_BITS-1 -: 32] = selected[SLICE_BITS-1 -: 32] ^ ack_term;
   end
 
   // select the marker and count bytes
