@@ -280,6 +280,7 @@ module d2d_module
     .crc_value(tx_crc_value),
     .m2t_tx_crc(m2t_tx_crc),
     .t2m_tx_crc(t2m_tx_crc),
+    .t2m_tx_cancel(t2m_tx_cancel),
     .retry_write(retry_write),
     .retry_address(retry_address),
     .retry_data(retry_data),

@@ -12,6 +12,7 @@ module d2d_tx_insert
   input  logic [31:0]           crc_value,
   output logic [31:0]           m2t_tx_crc,
   input  logic [31:0]           t2m_tx_crc,
+  input  logic                  t2m_tx_cancel,
   output logic                  retry_write,
   output logic [5:0]            retry_address,
   output logic [SLICE_BITS-1:0] retry_data,
@@ -26,19 +27,21 @@ module d2d_tx_insert
   logic t3_valid;
   logic t4_valid;
 
-  // register the shifted partial and delay the data (T3, T4)
+  // Drop the valid of a cancelled flit at T3, so that it is never written
+  // to the retry buffer and its slot takes the idle flit at the output stage.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       t3_valid <= 1'b0;
       t4_valid <= 1'b0;
       t5_valid <= 1'b0;
     end else begin
-      t3_valid <= t2_valid;
+      t3_valid <= t2_valid & ~t2m_tx_cancel;
       t4_valid <= t3_valid;
       t5_valid <= t4_valid;
     end
   end
 
+  // register the shifted partial and delay the data (T3, T4)
   always_ff @(posedge clk) begin
     t3_data <= t2_data;
     t3_address <= t2_address;
