@@ -219,8 +219,6 @@ module mataram_d2d
   // Tie the scan outputs low. The flow stitches the chains after placement.
   assign scan_out = '0;
 
-  assign m2t_gap_dist = '1;
-
   // Leave open the outputs that only one position drives.
   // verilator lint_off PINCONNECTEMPTY
 
@@ -594,6 +592,7 @@ module mataram_d2d
     .t2m_tx_go        (t2m_tx_go[0]),
     .t2m_align_arm    (t2m_align_arm[0]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[0]),
+    .t2m_rx_gap       (t2m_rx_gap[3:0]),
     .t2m_tx_ready     (t2m_tx_ready[0]),
     .t2m_rp_rd        (t2m_rp_rd[0]),
     .t2m_rp_addr      (t2m_rp_addr[5:0]),
@@ -601,6 +600,7 @@ module mataram_d2d
     .t2m_tx_ack       (t2m_tx_ack[7:0]),
     .t2m_tx_ackv      (t2m_tx_ackv[0]),
     .t2m_tx_nak       (t2m_tx_nak[0]),
+    .t2m_tx_cancel    (t2m_tx_cancel[0]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[0]),
     .t2m_rx_data      (t2m_rx_data[0]),
     .t2m_rx_match_e   (t2m_rx_match_e[0]),
@@ -621,6 +621,7 @@ module mataram_d2d
     .m2t_tx_crc       (m2t_tx_crc[31:0]),
     .m2t_mark_first   (m2t_mark_first[0]),
     .m2t_mark_last    (m2t_mark_last[0]),
+    .m2t_gap_dist     (m2t_gap_dist[3:0]),
     .m2t_lane_err     (m2t_lane_err[0]),
     .m2t_rx_count     (m2t_rx_count),
     .m2t_csr_rvalid   (csr_rvalid[0]),
@@ -649,6 +650,7 @@ module mataram_d2d
     .t2m_tx_go        (t2m_tx_go[1]),
     .t2m_align_arm    (t2m_align_arm[1]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[1]),
+    .t2m_rx_gap       (t2m_rx_gap[7:4]),
     .t2m_tx_ready     (t2m_tx_ready[1]),
     .t2m_rp_rd        (t2m_rp_rd[1]),
     .t2m_rp_addr      (t2m_rp_addr[11:6]),
@@ -656,6 +658,7 @@ module mataram_d2d
     .t2m_tx_ack       (8'h0),
     .t2m_tx_ackv      (1'b0),
     .t2m_tx_nak       (1'b0),
+    .t2m_tx_cancel    (t2m_tx_cancel[1]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[1]),
     .t2m_rx_data      (t2m_rx_data[1]),
     .t2m_rx_match_e   (t2m_rx_match_e[1]),
@@ -676,6 +679,7 @@ module mataram_d2d
     .m2t_tx_crc       (m2t_tx_crc[63:32]),
     .m2t_mark_first   (m2t_mark_first[1]),
     .m2t_mark_last    (m2t_mark_last[1]),
+    .m2t_gap_dist     (m2t_gap_dist[7:4]),
     .m2t_lane_err     (m2t_lane_err[1]),
     .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[1]),
@@ -704,6 +708,7 @@ module mataram_d2d
     .t2m_tx_go        (t2m_tx_go[2]),
     .t2m_align_arm    (t2m_align_arm[2]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[2]),
+    .t2m_rx_gap       (t2m_rx_gap[11:8]),
     .t2m_tx_ready     (t2m_tx_ready[2]),
     .t2m_rp_rd        (t2m_rp_rd[2]),
     .t2m_rp_addr      (t2m_rp_addr[17:12]),
@@ -711,6 +716,7 @@ module mataram_d2d
     .t2m_tx_ack       (8'h0),
     .t2m_tx_ackv      (1'b0),
     .t2m_tx_nak       (1'b0),
+    .t2m_tx_cancel    (t2m_tx_cancel[2]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[2]),
     .t2m_rx_data      (t2m_rx_data[2]),
     .t2m_rx_match_e   (t2m_rx_match_e[2]),
@@ -731,6 +737,7 @@ module mataram_d2d
     .m2t_tx_crc       (m2t_tx_crc[95:64]),
     .m2t_mark_first   (m2t_mark_first[2]),
     .m2t_mark_last    (m2t_mark_last[2]),
+    .m2t_gap_dist     (m2t_gap_dist[11:8]),
     .m2t_lane_err     (m2t_lane_err[2]),
     .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[2]),
@@ -759,6 +766,7 @@ module mataram_d2d
     .t2m_tx_go        (t2m_tx_go[3]),
     .t2m_align_arm    (t2m_align_arm[3]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[3]),
+    .t2m_rx_gap       (t2m_rx_gap[15:12]),
     .t2m_tx_ready     (t2m_tx_ready[3]),
     .t2m_rp_rd        (t2m_rp_rd[3]),
     .t2m_rp_addr      (t2m_rp_addr[23:18]),
@@ -766,6 +774,7 @@ module mataram_d2d
     .t2m_tx_ack       (t2m_tx_ack[15:8]),
     .t2m_tx_ackv      (t2m_tx_ackv[1]),
     .t2m_tx_nak       (t2m_tx_nak[1]),
+    .t2m_tx_cancel    (t2m_tx_cancel[3]),
     .t2m_rx_crc_ok    (t2m_rx_crc_ok[3]),
     .t2m_rx_data      (t2m_rx_data[3]),
     .t2m_rx_match_e   (t2m_rx_match_e[3]),
@@ -786,6 +795,7 @@ module mataram_d2d
     .m2t_tx_crc       (m2t_tx_crc[127:96]),
     .m2t_mark_first   (m2t_mark_first[3]),
     .m2t_mark_last    (m2t_mark_last[3]),
+    .m2t_gap_dist     (m2t_gap_dist[15:12]),
     .m2t_lane_err     (m2t_lane_err[3]),
     .m2t_rx_count     (),
     .m2t_csr_rvalid   (csr_rvalid[3]),
