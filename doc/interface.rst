@@ -122,15 +122,15 @@ t2m_train        1     Training: every enabled TX lane sends the training patter
 t2m_tx_go        1     Pulse: the TX slot counter and TX link word count start at slot 0 and count 0 in the next cycle
 t2m_align_arm    1     Pulse: in the next cycle, clear the marker records and watch for the next marker on every enabled RX lane
 t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the second cycle after it reads slot 0, which holds a marker word
-t2m_rx_gap       4     Gap phase ``G`` of the read schedule: the idle read cycle follows the word whose RX ``lwc[3:0]`` is ``G``. Held from the cycle of ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
+t2m_rx_gap       4     Gap phase ``G`` of the read schedule: the idle read cycle follows the word whose RX ``lwc[3:0]`` is ``G``. Stable from at least 200 cycles before ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
-t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, inserted at T5 by position 3
-t2m_tx_ack       8     ACK field for the header of the flit leaving T6
-t2m_tx_ackv      1     ACK valid field
-t2m_tx_nak       1     NAK field
-t2m_tx_cancel    1     Cancels the flit at T3 in this cycle, the one accepted two cycles before: it is not written to the retry buffer, and its slot carries an idle flit
+t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, or ``K`` alone for a cancelled flit, inserted at T5 by position 3
+t2m_tx_ack       8     ACK field for the header of the flit leaving T6. Position 0 inserts the ACK fields and position 3 adds their CRC term, each from a register copy of its own
+t2m_tx_ackv      1     ACK valid field, as ``t2m_tx_ack``
+t2m_tx_nak       1     NAK field, as ``t2m_tx_ack``
+t2m_tx_cancel    1     Cancels the flit at T3 in this cycle, the one accepted two cycles before: it is not written to the retry buffer, and its slot carries an idle flit. High from the cycle after the first ``m2t_tx_valid`` mismatch until the link is down and no grant is open
 t2m_rx_crc_ok    1     R5: the flit at R5 passed the flit CRC
 t2m_rx_data      1     R5: the flit at R5 is a data flit with a good header CRC
 t2m_rx_match_e   1     R5: its sequence number equals the expected number E
@@ -159,7 +159,7 @@ m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
 m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
 m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
-m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last``. It is 15 from the second cycle after ``t2m_align_arm``, and its final value ``d`` holds from ``d`` cycles after ``m2t_mark_last`` until the next arm
+m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last``: the words a lane writes after the marker word before its first cycle without a word, 0 to 15. It is 15 from the second cycle after ``t2m_align_arm``, and its final value ``d`` holds from ``d`` cycles after ``m2t_mark_last``, at most 24, until the next arm
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
 m2t_rx_count     8     R4: bitwise majority of physical lanes 0 to 4 in the word at R4 (used from position 0)
 m2t_csr_rvalid   1     Read data valid
@@ -240,40 +240,42 @@ Address        Region
 
 A write to a read-only register or field, or to the RX mailbox, is ignored and ends with OKAY. Counters (access WC) are 16 bits, stop at 0xFFFF, and clear on any write.
 
-======= ============= ====== ============= ===========================================================================
-Address Name          Access Reset         Fields
-======= ============= ====== ============= ===========================================================================
-0x000   ID            RO     0xD2D0_0001   Block identifier
-0x004   CTRL          RW     0x0000_0001   Bit 0 LINK_EN: the trainer may train and hold the link. Bit 1 RETRAIN: writing 1 retrains the link, reads 0. Bit 2 COMMIT: writing 1 commits the RX maps of RX_MAP under traffic, reads 0. Bits 5:4 PART_SEL: partition of the window
-0x008   STATUS        RO     0             Bits 3:0 TRAIN_STATE (see the training document). Bit 4 LINK_UP. Bit 5 RX_FLIT_ON. Bit 6 TRAIN_FAIL. Bit 7 COMMIT_BUSY. Bits 11:8 FAIL_CODE. Bit 12 MB_TX_BUSY. Bit 13 MB_RX_FULL
-0x00C   IRQ_STATUS    W1C    0             One sticky bit per event, listed in the next table
-0x010   IRQ_ENABLE    RW     0             Same bits. ``ahb_irq`` is high while any bit is set in both registers
-0x014   ERR_THRESH    RW     0             Bits 7:0: a lane whose pattern error count exceeds this value when training checks the lanes is bad
-0x018   RETRY_TIMERS  RW     0x0200_0400   Bits 15:0 REPLAY_TIMEOUT, bits 31:16 NAK_TIMEOUT (the retry document)
-0x01C   RETRY_LIMITS  RW     0x0000_8008   Bits 7:0 RETRAIN_LIMIT, bits 15:8 HOLDOFF (the retry document)
-0x020   RETRY_STATE   RO     0             Bits 7:0 TX sequence, bits 15:8 expected sequence E, bits 22:16 unacknowledged flits
-0x040   CNT_CRC_ERR   WC     0             Received words that failed the flit CRC or the header CRC-8
-0x044   CNT_NAK_SENT  WC     0             NAKs sent
-0x048   CNT_NAK_RCVD  WC     0             Valid NAKs received
-0x04C   CNT_REPLAY    WC     0             Counted replays
-0x050   CNT_RETRAIN   WC     0             Retrain requests from the retry limit
-0x054   CNT_SEQ_DROP  WC     0             Good data flits dropped for their sequence number: behind E, or ahead of E outside the NAK wait
-0x058   CNT_FAB_ERR   WC     0             Fabric protocol errors
-0x05C   CNT_LANE_ERR  WC     0             Cycles in which any partition reported a lane error while the link was up
-0x060   CNT_SB_CRC    WC     0             Sideband messages dropped for a bad CRC-8
-0x064   CNT_SB_UNEXP  WC     0             Sideband messages dropped as unexpected
-0x068   CNT_SB_RESEND WC     0             Sideband requests resent after a timeout
-0x080   RX_MAP0       RW     0x3FFF_3FFF   RX maps of partition 0: bits 13:0 half 0, bits 29:16 half 1
-0x084   RX_MAP1       RW     0x3FFF_3FFF   Partition 1, as RX_MAP0
-0x088   RX_MAP2       RW     0x3FFF_3FFF   Partition 2
-0x08C   RX_MAP3       RW     0x3FFF_3FFF   Partition 3
-0x090   TX_MAP0       RO     0x3FFF_3FFF   TX maps of partition 0 in use, as RX_MAP0. They change within 8 cycles after the TX switch at W
-0x094   TX_MAP1       RO     0x3FFF_3FFF   Partition 1
-0x098   TX_MAP2       RO     0x3FFF_3FFF   Partition 2
-0x09C   TX_MAP3       RO     0x3FFF_3FFF   Partition 3
-0x0A0   MB_TX_CTRL    RW     0             Bits 7:0 LAST: index of the last word to send. Bit 8 START: writing 1 sends words 0 to LAST, reads as MB_TX_BUSY
-0x0A4   MB_RX_STATUS  RO/W1C 0             Bits 7:0 LAST of the message received. Bit 8 FULL, write 1 to release the RX mailbox
-======= ============= ====== ============= ===========================================================================
+======= ============== ====== ============= ===========================================================================
+Address Name           Access Reset         Fields
+======= ============== ====== ============= ===========================================================================
+0x000   ID             RO     0xD2D0_0001   Block identifier
+0x004   CTRL           RW     0x0000_0001   Bit 0 LINK_EN: the trainer may train and hold the link. Bit 1 RETRAIN: writing 1 retrains the link, reads 0. Bit 2 COMMIT: writing 1 commits the RX maps of RX_MAP under traffic, reads 0. Bits 5:4 PART_SEL: partition of the window
+0x008   STATUS         RO     0x0000_4000   Bits 3:0 TRAIN_STATE (see the training document). Bit 4 LINK_UP. Bit 5 RX_FLIT_ON. Bit 6 TRAIN_FAIL. Bit 7 COMMIT_BUSY. Bits 11:8 FAIL_CODE. Bit 12 MB_TX_BUSY. Bit 13 MB_RX_FULL. Bit 14 SEQ_LOST: this die's own flag, set by the core reset. Bit 15 TX_HOLD: the transmitter is held after a TX switch under traffic
+0x00C   IRQ_STATUS     W1C    0             One sticky bit per event, listed in the next table
+0x010   IRQ_ENABLE     RW     0             Same bits. ``ahb_irq`` is high while any bit is set in both registers
+0x014   ERR_THRESH     RW     0             Bits 7:0: a lane whose pattern error count exceeds this value when training checks the lanes is bad
+0x018   RETRY_TIMERS   RW     0x0200_0400   Bits 15:0 REPLAY_TIMEOUT, bits 31:16 NAK_TIMEOUT (the retry document)
+0x01C   RETRY_LIMITS   RW     0x0000_8008   Bits 7:0 RETRAIN_LIMIT, bits 15:8 HOLDOFF (the retry document)
+0x020   RETRY_STATE    RO     0             Bits 7:0 TX sequence, bits 15:8 expected sequence E, bits 22:16 unacknowledged flits
+0x040   CNT_CRC_ERR    WC     0             Received words that failed the flit CRC or the header CRC-8
+0x044   CNT_NAK_SENT   WC     0             NAKs sent
+0x048   CNT_NAK_RCVD   WC     0             Valid NAKs received
+0x04C   CNT_REPLAY     WC     0             Counted replays
+0x050   CNT_RETRAIN    WC     0             Retrain requests from the retry limit
+0x054   CNT_SEQ_DROP   WC     0             Good data flits dropped for their sequence number: behind E, or ahead of E outside the NAK wait
+0x058   CNT_FAB_ERR    WC     0             Cycles in which the registered ``m2t_tx_valid`` of the four slices differ
+0x05C   CNT_LANE_ERR   WC     0             Cycles in which any partition reported a lane error while the link was up
+0x060   CNT_SB_CRC     WC     0             Sideband messages dropped for a bad CRC-8
+0x064   CNT_SB_UNEXP   WC     0             Sideband messages dropped as unexpected
+0x068   CNT_SB_RESEND  WC     0             Sideband requests resent after a timeout
+0x06C   CNT_SEQ_LOST   WC     0             Unacknowledged TX flits discarded by sequence clears, Unacked added at each clear
+0x070   CNT_FAB_CANCEL WC     0             Cancelled flits that the fabric had presented in at least one slice
+0x080   RX_MAP0        RW     0x3FFF_3FFF   RX maps of partition 0: bits 13:0 half 0, bits 29:16 half 1
+0x084   RX_MAP1        RW     0x3FFF_3FFF   Partition 1, as RX_MAP0
+0x088   RX_MAP2        RW     0x3FFF_3FFF   Partition 2
+0x08C   RX_MAP3        RW     0x3FFF_3FFF   Partition 3
+0x090   TX_MAP0        RO     0x3FFF_3FFF   TX maps of partition 0 in use, as RX_MAP0. They change within 8 cycles after the TX switch at W
+0x094   TX_MAP1        RO     0x3FFF_3FFF   Partition 1
+0x098   TX_MAP2        RO     0x3FFF_3FFF   Partition 2
+0x09C   TX_MAP3        RO     0x3FFF_3FFF   Partition 3
+0x0A0   MB_TX_CTRL     RW     0             Bits 7:0 LAST: index of the last word to send. Bit 8 START: writing 1 sends words 0 to LAST, reads as MB_TX_BUSY
+0x0A4   MB_RX_STATUS   RO/W1C 0             Bits 7:0 LAST of the message received. Bit 8 FULL, write 1 to release the RX mailbox
+======= ============== ====== ============= ===========================================================================
 
 The trainer writes RX_MAP with the maps that it computed. It writes TX_MAP with the maps that the far die sends when the TX switch at their W is done, so a lane that TX_MAP no longer uses carries no flit byte. Maps use the encoding of the link protocol document. A write to RX_MAP while STATUS.COMMIT_BUSY is set, or while the link is not up, is ignored.
 
@@ -283,7 +285,7 @@ Bit Event         Set when
 0   LINK_UP       ``link_up`` rises
 1   LINK_DOWN     ``link_up`` falls
 2   TRAIN_FAIL    Training stops with a failure code
-3   COMMIT_DONE   A commit under traffic switched at its word W
+3   COMMIT_DONE   A commit under traffic switched at its word W and its COMMIT_DONE was answered
 4   COMMIT_ABORT  A commit under traffic was given up or refused
 5   MB_TX_DONE    The far die answered the MB_DONE of the TX mailbox
 6   MB_RX_FULL    An MB_DONE filled the RX mailbox
@@ -291,6 +293,7 @@ Bit Event         Set when
 8   RETRAIN       The retry limit asked for a retrain
 9   SB_ERR        A sideband message was dropped for its CRC or as unexpected
 10  LANE_ERR      A partition reported a lane error while the link was up. A spare that is being brought up reports none until it locks
+11  SEQ_LOST      The retry state was cleared because this die or the far die had lost its sequence state
 === ============= ===============================================================================
 
 Training failure codes (STATUS.FAIL_CODE):
@@ -333,20 +336,21 @@ Bits      Field        Meaning
 
 The receiver pairs words strictly: a received word is the first word of a message unless a first word is held, in which case the two form a message. A first word that has waited 64 cycles without its second word is dropped. A message with a bad CRC-8 is dropped and counted in CNT_SB_CRC, and both of its words are consumed.
 
-========== ====== ========================================================================================================
-Request    OPCODE Payload fields (message bit positions)
-========== ====== ========================================================================================================
-PARAM      0x01   15:8 protocol version (1), 19:16 ``DESKEW_DEPTH``
-TRAIN      0x02   None. The sender's TX lanes carry the training pattern from now on
-RX_READY   0x03   None. The sender's RX side is aligned and its RX maps are committed
-TX_START   0x04   23:8 word W: the sender's first TX word that is not pattern
-SPARE_ON   0x05   47 direction, 45:44 partition, 27:24 spares to enable (bit ``i`` is physical lane ``32 + i``)
-MAP_REQ    0x06   47 direction, 45:44 partition, 40 half, 37:24 map, 23:8 word W
-MB_DATA    0x07   47:40 word index, 39:8 word
-MB_DONE    0x08   47:40 index of the last word
-========== ====== ========================================================================================================
+=========== ====== ========================================================================================================
+Request     OPCODE Payload fields (message bit positions)
+=========== ====== ========================================================================================================
+PARAM       0x01   15:8 protocol version (1), 19:16 ``DESKEW_DEPTH``, 20 SEQ_LOST
+TRAIN       0x02   None. The sender's TX lanes carry the training pattern from now on
+RX_READY    0x03   None. The sender's RX side is aligned and its RX maps are committed
+TX_START    0x04   23:8 word W: the sender's first TX word that is not pattern
+SPARE_ON    0x05   47 direction, 45:44 partition, 27:24 spares to enable (bit ``i`` is physical lane ``32 + i``)
+MAP_REQ     0x06   47 direction, 45:44 partition, 40 half, 37:24 map, 23:8 word W
+COMMIT_DONE 0x07   23:8 word W: the sender's RX maps switched at W
+MB_DATA     0x08   47:40 word index, 39:8 word
+MB_DONE     0x09   47:40 index of the last word
+=========== ====== ========================================================================================================
 
-Direction 1 names the recipient's TX side and direction 0 its RX side. The response to each request has OPCODE ``0x80`` plus the request's opcode and carries the request's tag and payload, except PARAM's response, which carries the responder's own version and depth. REFUSED and BUSY are defined below. Any other opcode, a response whose opcode and tag do not match the request in flight, and a response while no request is in flight, are counted in CNT_SB_UNEXP and dropped.
+Direction 1 names the recipient's TX side and direction 0 its RX side. The response to each request has OPCODE ``0x80`` plus the request's opcode and carries the request's tag and payload, except PARAM's response, which carries the responder's own version, depth and SEQ_LOST flag. SEQ_LOST is set by the core reset and cleared when the die clears its retry state (see the retry document). REFUSED and BUSY are defined below. Any other opcode, a response whose opcode and tag do not match the request in flight, and a response while no request is in flight, are counted in CNT_SB_UNEXP and dropped.
 
 Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
@@ -357,18 +361,19 @@ The responder remembers the opcode, tag and response of the last request that it
 
 Responders carry out requests as follows:
 
-========== ======================================================================================================
-Request    Effect at the recipient
-========== ======================================================================================================
-PARAM      Records that the far die has started training. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
-TRAIN      Records that the far die's pattern runs. Answered DONE
-RX_READY   Records that the far die's RX side is ready. Answered DONE
-TX_START   Stores W, and ``rx_flit_on`` rises at the RX word W. Answered DONE
-SPARE_ON   Enables the spares in the named direction and partition, in addition to those already on. Answered DONE after the partition register is written
-MAP_REQ    Writes the pending map of the half and the switch word W, and arms the switch of that direction. REFUSED, with no effect, when W is less than 256 or more than 32,767 words ahead of the recipient's own ``lwc`` of that direction, or when the direction is RX and the recipient's own commit is in progress. Otherwise answered DONE after the arm
-MB_DATA    Writes the word to the RX mailbox. BUSY while RX FULL is set
-MB_DONE    Sets FULL and LAST. BUSY while RX FULL is set
-========== ======================================================================================================
+=========== ======================================================================================================
+Request     Effect at the recipient
+=========== ======================================================================================================
+PARAM       Records that the far die has started training, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
+TRAIN       Records that the far die's pattern runs. Answered DONE
+RX_READY    Records that the far die's RX side is ready. Answered DONE
+TX_START    Stores W, and ``rx_flit_on`` rises at the RX word W. Answered DONE
+SPARE_ON    Enables the spares in the named direction and partition, in addition to those already on. Answered DONE after the partition register is written
+MAP_REQ     Writes the pending map of the half and the switch word W, and arms the switch of that direction. REFUSED, with no effect, when W is less than 256 or more than 32,767 words ahead of the recipient's own ``lwc`` of that direction, or when the direction is RX and the recipient's own commit is in progress. Otherwise answered DONE after the arm
+COMMIT_DONE Releases the transmitter hold when W is the W of the recipient's latest TX switch, and has no effect otherwise. Answered DONE
+MB_DATA     Writes the word to the RX mailbox. BUSY while RX FULL is set
+MB_DONE     Sets FULL and LAST. BUSY while RX FULL is set
+=========== ======================================================================================================
 
 Requests from the trainer go ahead of mailbox requests, and a response goes ahead of any request, one message at a time.
 
@@ -377,17 +382,19 @@ Training and repair
 
 The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
 
-#. After the core reset, or when training restarts, the die sends PARAM. It goes on when its PARAM is answered with version 1 and it has received the far die's PARAM.
+#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 1 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN.
 #. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
-#. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training.
+#. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
 #. After its RX switch at W it sets its RX spare enables to the spares that its maps select, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
 #. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 1,024. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
 
 A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. The commit brings up only the added spares, the spares that the new maps select and the active maps (RX_MAP_H0 and RX_MAP_H1 of the partition) do not use. A spare that the active map uses carries flits, so it cannot show lock, and it keeps its enable at both ends without a restart. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, naming only the added spares of that partition, possibly none. After the four answers it enables the added spares in its own RX partitions. After 1,024 cycles it checks RX_LOCK of the added spares, and one that has not locked gives up the commit with COMMIT_ABORT. The lock bits of the other spares are ignored. Until it locks, a spare that is being enabled reports no lane error and keeps its FIFO error and error count clear. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
 
-Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2, and in step 3 the first arm stops the RX read schedule and restarts every RX lane, so the far die may restart its TX ``lwc`` at zero. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
+A die whose TX maps switch while ``link_up`` is high holds its transmitter from that switch until a COMMIT_DONE with the same W arrives, and sends only idle flits meanwhile (the retry document gives the transmitter's rules). A switch at a later W, from a later attempt's MAP_REQs, moves the awaited W to that one. If no matching COMMIT_DONE arrives within ``HOLD_TIMEOUT`` cycles of the latest switch, the die restarts training. No data flit is therefore decoded with a map that the other end does not use, except the flits that were already between the grant and the pins at W. Those fail their CRC at a far die that did not switch, and the replay after the hold resends them.
+
+Training restarts, with the retry state kept, on any of: CTRL.RETRAIN, a rise of CTRL.LINK_EN, a retrain request from the retry limit, a fabric protocol error, a PARAM from the far die while past the exchange, a transmitter hold that has lasted ``HOLD_TIMEOUT`` cycles, and a training step that has waited 65,536 cycles. When it restarts, ``link_up`` and ``rx_flit_on`` fall at once and the die sends PARAM. Every armed switch is disarmed in step 2, and in step 3 the first arm stops the RX read schedule and restarts every RX lane, so the far die may restart its TX ``lwc`` at zero. Clearing CTRL.LINK_EN takes the link down in the same way and holds the trainer idle. After a failure, the trainer answers requests but restarts only on CTRL.RETRAIN or a rise of LINK_EN.
 
 Requests can meet on the maps and the trainer as follows:
 
@@ -404,7 +411,7 @@ Each reset alone acts as follows. Either reset must be held low for at least two
 =================== =========================================================================================================
 Reset               Effect
 =================== =========================================================================================================
-``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0, so the far die retrains too
+``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0 and SEQ_LOST set, so the far die retrains too, and both dies clear their retry state at the end of the parameter exchange
 ``rst_fab_n`` only  The AHB slave and both halves of the bridge reset. ``ahb_irq`` is low from at most 3 ``clk_fab`` cycles after ``rst_fab_n`` falls until both halves of the bridge are out of reset. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
 =================== =========================================================================================================
 

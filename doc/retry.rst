@@ -22,6 +22,18 @@ E            8     0     Expected receive sequence number
 
 The unacknowledged flits are therefore Last ACK + 1 to TX sequence - 1, mod 256. Because Last ACK starts at 255, an ACK of 255 from a far die that has received nothing moves nothing.
 
+Sequence clear
+~~~~~~~~~~~~~~
+
+A die that was reset has lost its sequence numbers, so the far die's retry state no longer matches it. Each die therefore keeps a flag SEQ_LOST, which the core reset sets and which travels in PARAM and in the answer to PARAM (see the interface document). A flag received from the far die, in its PARAM or in the answer to this die's PARAM, is latched until this die's next clear, so a training restart in between loses nothing.
+
+When a die ends the parameter exchange (its PARAM answered and the far die's PARAM received) with its own flag or a received flag set, it clears its retry state in the next cycle, long before any flit:
+
+* TX sequence 0, Last ACK 255, Unacked 0, credits 64 and E 0,
+* the receiver's NAK wait, NAK timer, count of NAKs without progress and any NAK not yet sent.
+
+In the same cycle it adds Unacked, the flits that it discards, to CNT_SEQ_LOST, raises IRQ_STATUS.SEQ_LOST and clears its own flag. The TX_SEQ write before TX_START then loads 0 into every partition. Without a flag, a retrain keeps the retry state.
+
 Transmitter
 -----------
 
@@ -32,7 +44,7 @@ A credit is charged in the cycle in which ready is granted, before the fabric ha
 
 A flit granted in cycle ``a`` reaches the TX pins in cycle ``a + 8`` whether it comes or not. A grant is issued only when all of the following hold:
 
-* the transmitter is in normal operation (no drain, replay or retrain in progress),
+* the transmitter is in normal operation (no drain, replay, hold or retrain in progress),
 * at least one credit is free,
 * ``link_up`` is high, and the pin cycle ``a + 8`` is a word slot.
 
@@ -53,6 +65,11 @@ Relative to the cycle ``n`` in which the top takes a NAK, the last new flit reac
 The ACK and NAK fields of a replayed flit are inserted fresh at T6, like those of a new flit, so a replay never carries an old ACK or NAK. The rest of the header and the flit CRC come from the buffer unchanged.
 
 ACKs taken during a drain or a replay update Last ACK, the credits and Unacked as usual. A replay that has started still resends its whole range, and the far die drops the flits that it already holds.
+
+Hold after a TX switch
+~~~~~~~~~~~~~~~~~~~~~~
+
+A TX map switch under traffic holds the transmitter until the far die confirms the switch (see the sequence in the interface document). The trainer raises ``tx_hold`` in the cycle after its TX word schedule copy reaches the word W, three cycles before that word is at the pins. From that cycle no grant and no replay read is issued, a NAK is ignored, the replay timer does not run, and a replay or drain in progress is abandoned. ACKs are taken as usual. When ``tx_hold`` falls with ``link_up`` high, a replay starts at once (drain first), as after a retrain, so the flits that were sent across the switch are resent if the far die has not acknowledged them.
 
 Received ACK and NAK
 ~~~~~~~~~~~~~~~~~~~~
@@ -81,7 +98,7 @@ The receiver's count is needed because a dead lane that still delivers bytes let
 
 While ``link_up`` is low, no grant or buffer read is issued, and replays, timers and the hold-off are abandoned. When ``link_up`` returns, a replay starts at once (drain first), so the unacknowledged flits reach the pins ahead of any new flit.
 
-The following survive a retrain: TX sequence, Last ACK, Unacked, credits, E, the retry buffers and the sequence counters in the partitions. The replay in progress, the replay timer, the hold-off and the count of replays without progress are cleared while ``link_up`` is low. The receiver's NAK wait, its NAK timer, its count of NAKs without progress and a NAK not yet sent are cleared while ``rx_flit_on`` is low.
+The following survive a retrain unless a sequence clear takes place: TX sequence, Last ACK, Unacked, credits, E, the retry buffers and the sequence counters in the partitions. The replay in progress, the replay timer, the hold-off and the count of replays without progress are cleared while ``link_up`` is low. The receiver's NAK wait, its NAK timer, its count of NAKs without progress and a NAK not yet sent are cleared while ``rx_flit_on`` is low.
 
 Receiver
 --------
@@ -119,7 +136,7 @@ A sequence ``s`` is ahead of E when ``s - E`` (mod 256) is 1 to 127 and behind i
 ACK generation
 ~~~~~~~~~~~~~~
 
-The ACK field of every outgoing header is E - 1, the last in-order data sequence received, and ACK valid is set in every header while ``rx_flit_on`` is high. Both are inserted at T6 at position 0, from registers that the top loads every cycle, so they are never older than one cycle. ACKs are not coalesced or delayed: every flit, idle or data, new or replayed, carries the newest ACK.
+The ACK field of every outgoing header is E - 1, the last in-order data sequence received, and ACK valid is set in every header while ``rx_flit_on`` is high. Both are inserted at T6 at position 0, from registers that the top loads every cycle, so they are never older than one cycle. A second copy of the same registers reaches position 3, which adds the CRC term of the ACK fields to the flit CRC in the same cycle. ACKs are not coalesced or delayed: every flit, idle or data, new or replayed, carries the newest ACK.
 
 NAK generation
 ~~~~~~~~~~~~~~
@@ -147,7 +164,7 @@ The hold-off must cover the round trip from the replay's first flit to the far d
 Events and status
 -----------------
 
-``d2d_retry`` gives ``d2d_csr`` one pulse per event and the state as levels, which RETRY_STATE shows.
+``d2d_retry`` gives ``d2d_csr`` one pulse per event and the state as levels, which RETRY_STATE shows. The cancel event comes from ``d2d_link_ctrl`` and the clear from the trainer.
 
 =================== =============================================================================
 Signal              Meaning
@@ -158,6 +175,8 @@ Signal              Meaning
 ``ev_replay``       A counted replay started
 ``ev_retrain``      Either retrain limit was reached (with ``retrain_req``)
 ``ev_seq_drop``     A data flit with good CRCs was dropped for its sequence: behind E, or ahead of E outside the NAK wait
+``ev_tx_cancel``    A cancelled flit at T3 had been presented in at least one slice
+``seq_clear``       The retry state was cleared (from the trainer)
 ``tx_seq``          TX sequence
 ``rx_expected``     E
 ``unacked``         Unacked
@@ -168,7 +187,11 @@ Flits dropped during the NAK wait are not counted in ``ev_seq_drop``, because th
 Fabric protocol error
 ---------------------
 
-The four slices of a flit must be presented in the same cycle. The top registers the four ``m2t_tx_valid`` and raises ``fab_err`` for one cycle whenever they differ. The error is counted and the link is taken down for retraining. The top follows position 0's accept for its TX sequence, and the flit of that cycle is not repaired. The partitions' sequence counters may then differ, so the trainer reloads their TX_SEQ registers with the top's TX sequence before the link comes up again.
+The four slices of a flit must be presented in the same cycle. The top compares the four ``m2t_tx_valid`` as they arrive, in the T2 cycle of the flit, and from the first cycle in which they differ it drives ``t2m_tx_cancel`` high to every partition until ``link_up`` is low and no grant is open (``t2m_tx_ready`` and the three cycles of grants behind it are all clear). A partition that sees ``t2m_tx_cancel`` in cycle ``c`` cancels the flit at T3 in ``c``, so the flit that showed the mismatch and every later one is cancelled in all four partitions alike. A cancelled flit is never written to the retry buffer, and its slot carries an idle flit, for which the top puts ``K`` on ``t2m_tx_crc``.
+
+The top counts no cancelled flit in its TX sequence or Unacked and returns its credit. Each cancelled flit that the fabric presented in at least one slice adds one to CNT_FAB_CANCEL. The top also registers the four ``m2t_tx_valid`` once more and raises ``fab_err`` for one cycle whenever they differ. Each such cycle is counted in CNT_FAB_ERR and raises IRQ_STATUS.FAB_ERR, and the trainer restarts training. The fabric sees the cancelled flits as accepted, so they are lost, and the fabric must recover them.
+
+The partitions' sequence counters count their own accepts and may then differ from the top's. The trainer writes the top's TX sequence to TX_SEQ of every partition before TX_START, so every later flit is written to the same retry-buffer address in all four partitions.
 
 Word schedule copies
 --------------------
@@ -184,6 +207,6 @@ Signal           Meaning in cycle ``x``
 ``rx_lwc``       The RX ``lwc`` of that word
 ================ =====================================================================================
 
-The TX copy starts 1 cycle after ``tx_go`` at slot 1 and count 1, and the RX copy reaches slot 0 three cycles after ``rx_rd_go``. The RX copy takes ``lwc[15:8]`` from ``m2t_rx_count`` of position 0 in the word after each marker while flits are off. That is the same vote over physical lanes 0 to 4 that the partitions load, so the copy equals their RX ``lwc`` even when a lane under logical lane 0 is bad. Training takes the W of its commit from the copy before its map takes effect, so a copy from logical lane 0 alone would send a wrong W in that case.
+The TX copy starts 1 cycle after ``tx_go`` at slot 1 and count 1, and the RX copy reaches slot 0 three cycles after ``rx_rd_go``. The RX copy leaves its idle cycle after the word whose ``rx_lwc[3:0]`` equals the gap phase G, exactly as the partitions' read schedule does (see the training document). The RX copy takes ``lwc[15:8]`` from ``m2t_rx_count`` of position 0 in the word after each marker while flits are off. That is the same vote over physical lanes 0 to 4 that the partitions load, so the copy equals their RX ``lwc`` even when a lane under logical lane 0 is bad. Training takes the W of its commit from the copy before its map takes effect, so a copy from logical lane 0 alone would send a wrong W in that case.
 
 With these offsets, the trainer's rule for ``link_up`` (the edge after ``tx_slot_word`` and ``tx_lwc`` = ``tx_flit_w``) makes the word with TX ``lwc`` = ``tx_flit_w`` the first one without the pattern, and its rule for ``rx_flit_on`` makes the first checked R4 word the far die's first flit word.

@@ -14,16 +14,16 @@ The trainer is one state machine. STATUS.TRAIN_STATE shows the phase below.
 TRAIN_STATE Phase      Work
 =========== ========== =====================================================================================
 0           IDLE       CTRL.LINK_EN is low, or the core reset has just ended
-1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM
+1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM, then the sequence clear if a SEQ_LOST flag is set
 2           PATTERN    Lanes enabled, switches disarmed, TX pattern started, TRAIN exchanged
 3           ALIGN      Settling, marker arms and the start of the read schedule
 4           CHECK      Waiting for lock, then reading the lock, FIFO error and error count registers
 5           MAP        Computing the RX map of each half
-6           COMMIT     Committing the RX maps at W (training)
+6           COMMIT     Committing the RX maps at W and sending COMMIT_DONE (training)
 7           READY      RX spares set, RX_READY exchanged, TX spares set
 8           START      TX_SEQ written, TX_START answered, waiting for TX word W
 9           UP         ``link_up`` high
-10          REPAIR     Committing the RX maps under traffic
+10          REPAIR     Committing the RX maps under traffic and sending COMMIT_DONE
 15          FAIL       Training stopped with a failure code
 =========== ========== =====================================================================================
 
@@ -40,6 +40,7 @@ Constant              Value        Use
 ``SPARE_LOCK_CYCLES`` 1,024 cycles RX spares enabled under traffic to their lock check
 ``COMMIT_LEAD``       1,024 words  W ahead of the ``lwc`` when a commit or TX_START picks it
 ``COMMIT_MARGIN``     256 words    Least distance of W ahead of the ``lwc`` for an answer in time
+``HOLD_TIMEOUT``      8,192 cycles Longest transmitter hold after a TX switch under traffic
 ===================== ============ ============================================================
 
 Alignment
@@ -62,6 +63,15 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
+Gap phase
+---------
+
+The PHY delivers 16 words in 17 core cycles, but its words arrive on the PHY's own clock, so the empty cycle of a lane can follow any word and not only the one with ``lwc[3:0]`` = 15. The read schedule must leave its idle cycle no later than the empty cycle of the latest lanes, or they underflow. Each partition therefore reports on ``m2t_gap_dist`` the gap distance ``d`` of the lanes that wrote the watched marker in the cycle of its ``m2t_mark_last``: the number of words that they write after the marker word before their first cycle without a word, the least over those lanes, 0 to 15.
+
+The trainer notes which partitions' ``mark_last`` came in the decision cycle ``t``. In cycle ``t + 32``, when every gap distance has settled, it takes the gap phase G as the least ``m2t_gap_dist`` of those partitions, or 15 if none of them had its ``mark_last`` in cycle ``t`` (the cap was reached). G is registered onto ``t2m_rx_gap`` of every partition two cycles later and held until the next measurement, so it is stable from about 234 cycles before ``t2m_rx_rd_go`` until after the next ``align_arm``.
+
+The read schedule then reads the marker word (slot 0) and the words up to ``lwc[3:0]`` = G, leaves one idle cycle, and from then on reads 16 words and leaves one idle cycle. The idle cycle therefore follows every word whose RX ``lwc[3:0]`` is G, and with G = 15 the schedule is the fixed one of the link protocol document. This keeps out of underflow every lane whose marker is at most one cycle earlier than the latest, and every latest lane whose gap does not come earlier than G. The RX latency from the last-arriving lane stays 6 cycles. The top's copy of the RX word schedule follows the same G.
+
 Bad lanes and maps
 ------------------
 
@@ -78,11 +88,11 @@ A commit changes the RX maps of this die and the TX maps of the far die at one w
 
 An attempt ends at once on a REFUSED or late answer, and also when the RX ``lwc`` comes within 256 words of W while an answer is still missing. In the second case the trainer frees its request slot, so the missing answer later arrives unexpected. The next attempt starts at once with a new W, and its first MAP_REQ moves every armed half of the far die to that W. After the fourth failed attempt the trainer restarts training.
 
-When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. The commit is done when the RX ``lwc`` reaches W. The far die arms its TX switch before it answers, so both ends switch at word W.
+When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. When the RX ``lwc`` reaches W it sends COMMIT_DONE with W, and the commit is done when that request is answered. Under traffic, IRQ_STATUS.COMMIT_DONE is raised and COMMIT_BUSY falls at that answer. The far die arms its TX switch before it answers, so both ends switch at word W.
 
-As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it.
+As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it. If ``link_up`` is high at that switch, it raises ``tx_hold`` in the next cycle, records W as the awaited W and starts the hold timer. A COMMIT_DONE whose W equals the awaited W lowers ``tx_hold``, and a hold that reaches ``HOLD_TIMEOUT`` cycles restarts training. Another switch during the hold records its own W and starts the timer again.
 
-The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were armed at the far die, those halves keep the old W until the next attempt's first MAP_REQ replaces it. That request leaves at least 256 words before the old W, which is far more than the sideband latency. Should it still come too late, for example because it is lost, the two ends decode with different maps, every flit fails its CRC, and the retry limit retrains the link. No flit is lost, because the retry state survives the retrain.
+The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were armed at the far die, those halves keep the old W until the next attempt's first MAP_REQ replaces it. That request leaves at least 256 words before the old W, which is far more than the sideband latency. Should it still come too late, for example because it is lost, the far die's TX switches alone, and under traffic its transmitter hold keeps data flits off the wrong map until a later attempt's switch is confirmed or the hold times out and the link is retrained. No flit is lost, because the retry state survives the retrain. Each attempt picks a W 1,024 words ahead, so the attempts that remain switch well inside ``HOLD_TIMEOUT``.
 
 Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
 
@@ -113,7 +123,7 @@ Sideband engine
 
 ``d2d_sideband`` holds one request slot and one response slot. The transmitter sends the response slot first, then the request slot, and moves the two words of a message in consecutive accepted cycles. Its request slot is fed by the trainer first and by the mailbox engine second. A new request takes the next tag, and the slot is freed by a matching answer, or by the trainer when it restarts training or ends a commit attempt at the margin. A mailbox request answered BUSY waits 1,024 cycles and is then sent as a new request, so a full mailbox at the far die never holds up the trainer.
 
-The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON and MAP_REQ) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes a few hundred cycles, well inside the 768 words that the margin allows. A lost message costs a resend after 1,024 cycles, which no attempt can absorb, so the attempt ends at the margin and the next one starts.
+The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON, MAP_REQ and COMMIT_DONE) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes a few hundred cycles, well inside the 768 words that the margin allows. A lost message costs a resend after 1,024 cycles, which no attempt can absorb, so the attempt ends at the margin and the next one starts.
 
 Bridge resets
 -------------
