@@ -122,15 +122,15 @@ t2m_train        1     Training: every enabled TX lane sends the training patter
 t2m_tx_go        1     Pulse: the TX slot counter and TX link word count start at slot 0 and count 0 in the next cycle
 t2m_align_arm    1     Pulse: in the next cycle, clear the marker records and watch for the next marker on every enabled RX lane
 t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the second cycle after it reads slot 0, which holds a marker word
-t2m_rx_gap       4     Gap phase ``G`` of the read schedule: the idle read cycle follows the word whose RX ``lwc[3:0]`` is ``G``. Held from the cycle of ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
+t2m_rx_gap       4     Gap phase ``G`` of the read schedule (see Partition timing). Held from the cycle of ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
-t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, inserted at T5 by position 3
-t2m_tx_ack       8     ACK field for the header of the flit leaving T6
+t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, inserted at T5 by position 3. It covers header bits 31:12 as zero
+t2m_tx_ack       8     ACK field for the header of the flit leaving T6, inserted by position 0 and covered by position 3's CRC correction
 t2m_tx_ackv      1     ACK valid field
 t2m_tx_nak       1     NAK field
-t2m_tx_cancel    1     Cancels the flit at T3 in this cycle, the one accepted two cycles before: it is not written to the retry buffer, and its slot carries an idle flit
+t2m_tx_cancel    1     Cancels the flit at T3 in this cycle, the one accepted two cycles before (see Partition timing)
 t2m_rx_crc_ok    1     R5: the flit at R5 passed the flit CRC
 t2m_rx_data      1     R5: the flit at R5 is a data flit with a good header CRC
 t2m_rx_match_e   1     R5: its sequence number equals the expected number E
@@ -159,7 +159,7 @@ m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
 m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
 m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
-m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last``. It is 15 from the second cycle after ``t2m_align_arm``, and its final value ``d`` holds from ``d`` cycles after ``m2t_mark_last`` until the next arm
+m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last`` (see Partition timing)
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
 m2t_rx_count     8     R4: bitwise majority of physical lanes 0 to 4 in the word at R4 (used from position 0)
 m2t_csr_rvalid   1     Read data valid
@@ -169,7 +169,7 @@ m2t_csr_rdata    16    Read data, zero while ``m2t_csr_rvalid`` is low
 Partition timing
 ~~~~~~~~~~~~~~~~
 
-The partition registers ``t2m_rst_n``, ``t2m_align_arm``, ``t2m_rx_rd_go`` and the ``t2m_csr_`` request once at its edge, because they fan out to every lane. Each of them therefore acts one cycle after it arrives. ``t2m_tx_go``, ``t2m_train`` at the TX lanes and the data-path inputs (``t2m_tx_ready``, ``t2m_rp_rd``, ``t2m_rp_addr``, ``t2m_tx_crc``, the ACK fields and the ``t2m_rx_`` R5 bits) are used in the cycle in which they arrive, and the latencies below count from there.
+The partition registers ``t2m_rst_n``, ``t2m_align_arm``, ``t2m_rx_rd_go``, ``t2m_rx_gap`` and the ``t2m_csr_`` request once at its edge, because they fan out to every lane or steer the read schedule. Each of them therefore acts one cycle after it arrives. ``t2m_tx_go``, ``t2m_train`` at the TX lanes and the data-path inputs (``t2m_tx_ready``, ``t2m_rp_rd``, ``t2m_rp_addr``, ``t2m_tx_crc``, ``t2m_tx_cancel``, the ACK fields and the ``t2m_rx_`` R5 bits) are used in the cycle in which they arrive, and the latencies below count from there.
 
 The TX slot counter and TX ``lwc`` of every partition start from the same ``t2m_tx_go`` and the top keeps a copy of both, so every partition and the top agree in every cycle on whether the next cycle at the TX pins is a word slot or the gap.
 
@@ -180,16 +180,26 @@ Cycle Work
 ===== ===================================================================================
 g     ``fab_tx_valid`` and ``fab_tx_ready``: the slice is accepted (T1 register loads)
 g+1   T2: position 0 inserts type 1 and the sequence number; ``m2t_tx_valid`` is high
-g+2   T3: the shifted TX partial CRC is registered and leaves on ``m2t_tx_crc``
+g+2   T3: the shifted TX partial CRC is registered and leaves on ``m2t_tx_crc``. ``t2m_tx_cancel`` high in this cycle cancels the flit
 g+3   T4: the top XORs the four terms and ``K`` into ``t2m_tx_crc``
 g+4   T5: position 3 inserts the CRC; the retry buffer is written at the sequence number mod 64
-g+5   T6: position 0 inserts the ACK fields from ``t2m_tx_ack``, ``t2m_tx_ackv`` and ``t2m_tx_nak``; TX remap; the output register loads
+g+5   T6: position 0 inserts the ACK fields from ``t2m_tx_ack``, ``t2m_tx_ackv`` and ``t2m_tx_nak``, and position 3 XORs their CRC term into the CRC field; TX remap; the output register loads
 g+6   The word is on ``phy_tx_data``
 ===== ===================================================================================
 
+The ACK fields of a flit are chosen in its T6 cycle, after its CRC was formed with header bits 31:12 as zero. Position 3 therefore receives the same ``t2m_tx_ack``, ``t2m_tx_ackv`` and ``t2m_tx_nak`` as position 0 and XORs their term ``A``, defined in the link protocol document, into the CRC field in the same cycle. This applies to new, replayed and idle flits alike, so the CRC field of an idle flit is ``K`` XOR ``A`` and changes with its ACK fields.
+
+A cancelled flit is dropped at the end of its T3 cycle in every partition. It is not written to the retry buffer, and the output register treats its slot as one without a new flit, so the slot carries an idle flit unless the top read a replay for it. ``m2t_tx_crc`` of a cancelled flit still leaves at T3, and ``t2m_tx_crc`` in its T5 cycle is not used. The partition's TX sequence count has already counted the flit, so it stays ahead of the top's until the top writes TX_SEQ, which the trainer does before TX_START.
+
 A replay read requested in cycle ``r`` (``t2m_rp_rd`` high) loads the output register at the end of cycle ``r + 1``, so the word is on the pins in cycle ``r + 2``, three cycles after the top registered the address. In each cycle whose next cycle is a word slot, the output register loads a new flit from T5 if one is there, else a replayed flit if one was read, else an idle flit. The top grants ready and issues replay reads so that no flit lands on a gap and no two land in one slot. A partition that finds both a new and a replayed flit for one slot sends the new flit and raises ``m2t_lane_err``; this is a design error and the testbench asserts that it never happens.
 
-On the RX side, the FIFOs are read on the common schedule from ``t2m_rx_rd_go``: 16 reads then one idle cycle, the same pattern as the transmitter's gap. The word read in cycle ``d`` passes the remap into the R3 register at the end of ``d``, leaves as R4 on the ``m2t_rx_`` outputs at the end of ``d + 1``, is judged by the top into the ``t2m_rx_`` R5 bits at the end of ``d + 2``, and is delivered at the end of ``d + 3`` (R6), when ``fab_rx_valid`` is high if ``t2m_rx_crc_ok`` and ``t2m_rx_data`` are high and the sequence matched: ``t2m_rx_match_e1`` if the partition delivered a flit in the previous cycle, else ``t2m_rx_match_e``. The top updates E with the same rule in the same cycle.
+On the RX side, the PHY delivers each lane's words on its own clock, so the cycle without a word that a lane shows once in 17 can follow any word. The gap distance of a lane is the number of words that it writes into its FIFO after the watched marker word and before its first cycle without a write, from 0 to 15 (a lane that writes 15 words after the marker has distance 15 whether or not the 16th follows). ``m2t_gap_dist`` is the smallest gap distance of the lanes whose marker write raised ``m2t_mark_last``, that is, of the lanes that wrote the watched marker in the cycle before ``m2t_mark_last``. It reads 15 from the second cycle after ``t2m_align_arm`` until ``m2t_mark_last``, and 0 while ``m2t_mark_last`` is high. It then counts the cycles in which every one of those lanes writes a word, and stops at the first cycle in which one of them writes none or at 15. Its final value ``d`` therefore holds from ``d`` cycles after ``m2t_mark_last``, at most 15 cycles, until the second cycle after the next ``t2m_align_arm``.
+
+The FIFOs are read on the common schedule from ``t2m_rx_rd_go``. The schedule reads the marker word at slot 0 and the following words up to the one whose RX ``lwc[3:0]`` is ``G`` (the value on ``t2m_rx_gap``). It then leaves one idle cycle, and from then on repeats 16 reads and one idle cycle, so every idle cycle follows the word whose ``lwc[3:0]`` is ``G``. With ``G`` = 15 the idle cycle follows the transmitter's gap.
+
+Let a lane write its watched marker ``s`` cycles before the schedule reads slot 0, and let ``d`` be its gap distance. Its FIFO never underflows if ``s`` is at least 1, or at least 2 when ``d`` is less than ``G``. It never overflows if ``s`` is at most ``DESKEW_DEPTH``, or at most ``DESKEW_DEPTH`` - 1 when ``d`` is greater than ``G``. A lane whose gap differs from ``G`` thus costs one cycle of skew tolerance on one side.
+
+The word read in cycle ``c`` passes the remap into the R3 register at the end of ``c``, leaves as R4 on the ``m2t_rx_`` outputs at the end of ``c + 1``, is judged by the top into the ``t2m_rx_`` R5 bits at the end of ``c + 2``, and is delivered at the end of ``c + 3`` (R6), when ``fab_rx_valid`` is high if ``t2m_rx_crc_ok`` and ``t2m_rx_data`` are high and the sequence matched: ``t2m_rx_match_e1`` if the partition delivered a flit in the previous cycle, else ``t2m_rx_match_e``. The top updates E with the same rule in the same cycle.
 
 The RX ``lwc`` of a partition is zero at the marker word read first after ``t2m_rx_rd_go`` (bits 7:0) and takes bits 15:8 from the next word, as the bitwise majority of physical lanes 0 to 4. It then counts every word read. An enabled lane that carries the pattern is checked against the pattern of its own position at the RX ``lwc``, the marker and the ``lwc[15:8]`` byte included, so a wrong count shows as pattern errors at the next marker.
 

@@ -6,7 +6,7 @@ This document defines what travels on the PHY lanes: the word schedule, the trai
 Word schedule
 -------------
 
-Each transmitter keeps a 16-bit link word count ``lwc`` that starts at zero and counts every word it sends. A word is sent in every cycle but one of each 17: the cycle after each word whose ``lwc[3:0]`` is 15 is a gap, with ``phy_tx_valid`` low on every lane. The gap therefore always follows the same words, whatever count the transmitter starts at, and 16 words pass in every 17 cycles. Every lane of one direction carries its word of the same ``lwc`` in the same cycle at the transmitter. The PHY delivers each lane with its own latency, so lanes arrive with skew, and each arriving word comes with its lane's valid bit.
+Each transmitter keeps a 16-bit link word count ``lwc`` that starts at zero and counts every word it sends. A word is sent in every cycle but one of each 17: the cycle after each word whose ``lwc[3:0]`` is 15 is a gap, with ``phy_tx_valid`` low on every lane. The gap therefore always follows the same words, whatever count the transmitter starts at, and 16 words pass in every 17 cycles. Every lane of one direction carries its word of the same ``lwc`` in the same cycle at the transmitter. The PHY delivers each lane with its own latency, so lanes arrive with skew, and each arriving word comes with its lane's valid bit. The PHY moves the words at 1 GHz, slower than the core clock, so the cycle without a word that each lane shows at the receiver once in 17 cycles can follow any word, not only the one whose ``lwc[3:0]`` is 15, and it can fall after a different word on each lane. The receiver places the idle cycle of its read schedule to match (see the partition timing in the interface document).
 
 The receiver counts the words that it reads from its deskew FIFOs in its own ``lwc``. After alignment it equals the transmitter's count of the same word.
 
@@ -41,34 +41,36 @@ A flit is 256 bytes. Module position ``m`` carries bytes ``64m`` to ``64m+63``, 
 
 The header is bytes 0 to 3, read as a little-endian 32-bit value ``h``, and the flit CRC is bytes 252 to 255, a little-endian 32-bit value. The fabric must leave both at zero, and the receiver delivers them as zero.
 
-============ ====================================================== =============== ===================
-Header bits  Field                                                  In the flit CRC In the retry buffer
-============ ====================================================== =============== ===================
-1:0          Type: 0 idle, 1 data                                   yes             yes
-9:2          Sequence number of a data flit, mod 256                yes             yes
-11:10        Reserved, zero                                         yes             yes
-19:12        ACK: the last in-order good data sequence received     no, as zero     no
-20           ACK valid                                              no, as zero     no
-21           NAK: replay from ACK + 1                               no, as zero     no
-23:22        Reserved, zero                                         no, as zero     no
-31:24        CRC-8 over bits 23:12                                  no, as zero     no
-============ ====================================================== =============== ===================
+============ ====================================================== ===================
+Header bits  Field                                                  In the retry buffer
+============ ====================================================== ===================
+1:0          Type: 0 idle, 1 data                                   yes
+9:2          Sequence number of a data flit, mod 256                yes
+11:10        Reserved, zero                                         yes
+19:12        ACK: the last in-order good data sequence received     no, as zero
+20           ACK valid                                              no, as zero
+21           NAK: replay from ACK + 1                               no, as zero
+23:22        Reserved, zero                                         no, as zero
+31:24        CRC-8 over bits 23:12                                  no, as zero
+============ ====================================================== ===================
 
-An idle flit has type 0, sequence number 0 and zero payload. Its ACK fields are filled like those of any other flit.
+The flit CRC covers every header bit. An idle flit has type 0, sequence number 0 and zero payload. Its ACK fields are filled like those of any other flit, so its CRC field depends on them.
 
 CRCs
 ----
 
 All three CRCs are non-reflected, with no final XOR, and take their input most significant bit first.
 
-The flit CRC is CRC-32 with the polynomial ``32'h04C11DB7`` and the initial value ``32'hFFFFFFFF``, over the flit's bytes in order 0 to 255, each from bit 7 to bit 0, with header bits 31:12 and bytes 252 to 255 taken as zero.
+The flit CRC is CRC-32 with the polynomial ``32'h04C11DB7`` and the initial value ``32'hFFFFFFFF``, over the flit's bytes in order 0 to 255, each from bit 7 to bit 0, with bytes 252 to 255 taken as zero.
 
-Each module computes the partial ``C_m``, the same CRC with initial value zero over its own 64 bytes in the same order, with the same bits taken as zero. Because the CRC is linear, the flit CRC is
+Each module computes the partial ``C_m``, the same CRC with initial value zero over its own 64 bytes in the same order, with the same bytes taken as zero. Because the CRC is linear, the flit CRC is
 
     ``CRC = K ^ M(C_0, 1536) ^ M(C_1, 1024) ^ M(C_2, 512) ^ C_3``
 
-where ``M(c, n)`` is ``c * x^n mod G``, the value that ``c`` takes after ``n`` zero bits, and ``K`` is ``M(32'hFFFFFFFF, 2048)``. Module position ``m`` applies its own shift ``M(C_m, 512 * (3 - m))`` before the partial leaves the partition, so the top only XORs the four terms with ``K``. Position 3 has no shift.
+where ``M(c, n)`` is ``c * x^n mod G``, the value that ``c`` takes after ``n`` zero bits, and ``K`` is ``M(32'hFFFFFFFF, 2048)`` (``32'hE55E964F``). Module position ``m`` applies its own shift ``M(C_m, 512 * (3 - m))`` before the partial leaves the partition, so the top only XORs the four terms with ``K``. Position 3 has no shift.
 
-On the receive side, position 3 also XORs the received CRC field into its term. The flit passes its check when ``K`` and the four terms XOR to zero.
+On the transmit side the ACK fields are inserted after the partials are formed, so position 0's partial takes header bits 31:12 as zero. Position 3 then XORs the term ``A`` into the CRC field, where ``A`` is the CRC-32 with initial value zero of a flit that is zero except for header bits 31:12. Because the CRC-8 and the reserved bits follow from ACK, ACK valid and NAK, ``A`` is a linear function of these 10 bits, and each of its bits is the XOR of at most 7 of them. For example, an idle flit with ACK ``8'h5A``, ACK valid 1 and NAK 0 carries the CRC field ``32'h2C89FDBC``, and one with all three zero carries ``K``.
+
+On the receive side, every header bit enters position 0's partial, and position 3 also XORs the received CRC field into its term. The flit passes its check when ``K`` and the four terms XOR to zero.
 
 The header CRC-8 uses the polynomial ``8'h07`` and initial value zero, over header bits 23 down to 12.
