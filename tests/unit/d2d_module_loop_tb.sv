@@ -4,7 +4,6 @@ module d2d_module_loop_tb;
   import d2d_pkg::*;
 
   localparam int FLITS = 6;
-  localparam logic [7:0] ACK_VALUE = 8'h5A;
 
   logic clk;
   logic rst_core_n;
@@ -13,6 +12,8 @@ module d2d_module_loop_tb;
   int failures;
 
   // per partition ports
+  logic [7:0]              pin_count [MODULES];
+  logic [7:0]              rx_count_tag [MODULES][PHYS_LANES];
   logic [8*PHYS_LANES-1:0] phy_tx_data [MODULES];
   logic [PHYS_LANES-1:0]   phy_tx_valid [MODULES];
   logic [8*PHYS_LANES-1:0] phy_rx_data [MODULES];
@@ -33,6 +34,7 @@ module d2d_module_loop_tb;
   logic [31:0]             m2t_tx_crc [MODULES];
   logic [MODULES-1:0]      m2t_mark_first;
   logic [MODULES-1:0]      m2t_mark_last;
+  logic [3:0]              m2t_gap_dist [MODULES];
   logic [MODULES-1:0]      m2t_lane_err;
   logic [MODULES-1:0]      m2t_csr_rvalid;
   logic [15:0]             m2t_csr_rdata [MODULES];
@@ -48,6 +50,11 @@ module d2d_module_loop_tb;
   logic        t2m_tx_go;
   logic        t2m_align_arm;
   logic        t2m_rx_rd_go;
+  logic [3:0]  t2m_rx_gap;
+  logic        t2m_tx_cancel;
+  logic [7:0]  t2m_tx_ack;
+  logic        t2m_tx_ackv;
+  logic        t2m_tx_nak;
   logic        t2m_tx_ready;
   logic        t2m_rp_rd;
   logic [5:0]  t2m_rp_addr;
@@ -83,13 +90,15 @@ module d2d_module_loop_tb;
       .t2m_tx_go(t2m_tx_go),
       .t2m_align_arm(t2m_align_arm),
       .t2m_rx_rd_go(t2m_rx_rd_go),
+      .t2m_rx_gap(t2m_rx_gap),
       .t2m_tx_ready(t2m_tx_ready),
       .t2m_rp_rd(t2m_rp_rd),
       .t2m_rp_addr(t2m_rp_addr),
       .t2m_tx_crc(t2m_tx_crc),
-      .t2m_tx_ack(ACK_VALUE),
-      .t2m_tx_ackv(1'b1),
-      .t2m_tx_nak(1'b0),
+      .t2m_tx_ack(t2m_tx_ack),
+      .t2m_tx_ackv(t2m_tx_ackv),
+      .t2m_tx_nak(t2m_tx_nak),
+      .t2m_tx_cancel(t2m_tx_cancel),
       .t2m_rx_crc_ok(t2m_rx_crc_ok),
       .t2m_rx_data(t2m_rx_data),
       .t2m_rx_match_e(t2m_rx_match_e),
@@ -110,23 +119,40 @@ module d2d_module_loop_tb;
       .m2t_tx_crc(m2t_tx_crc[m]),
       .m2t_mark_first(m2t_mark_first[m]),
       .m2t_mark_last(m2t_mark_last[m]),
+      .m2t_gap_dist(m2t_gap_dist[m]),
       .m2t_lane_err(m2t_lane_err[m]),
       .m2t_csr_rvalid(m2t_csr_rvalid[m]),
       .m2t_csr_rdata(m2t_csr_rdata[m])
     );
 
-    // PHY loop, 1 to 3 cycles per lane
+    // Tag each word at the pins with its TX lwc[7:0], for the marker watch.
+    always_ff @(posedge clk) begin
+      pin_count[m] <= u_module.tx_lwc[7:0];
+    end
+
+    // PHY loop, 1 or 2 cycles per lane. Each lane also moves its empty
+    // cycle from after lwc[3:0] = 15 to after lwc[3:0] = GAP_AFTER, as a PHY
+    // on its own clock does, by holding the later words one cycle longer.
+    // The smallest GAP_AFTER of partition m is 2 + m.
     for (genvar p = 0; p < PHYS_LANES; p++) begin : g_lane
-      localparam int DELAY = 1 + (m * 7 + p * 5) % 3;
-      logic [8:0] line [DELAY];
+      localparam int DELAY = 1 + (m * 7 + p * 5) % 2;
+      localparam int GAP_AFTER = 2 + m + (p * 7) % (14 - m);
+      logic [16:0] line [DELAY + 1];
+      logic hold_late;
+      logic take_early;
+
       always_ff @(posedge clk) begin
-        line[0] <= {phy_tx_valid[m][p], phy_tx_data[m][8*p +: 8]};
-        for (int k = 1; k < DELAY; k++) begin
+        line[0] <= {phy_tx_valid[m][p], pin_count[m], phy_tx_data[m][8*p +: 8]};
+        for (int k = 1; k <= DELAY; k++) begin
           line[k] <= line[k-1];
         end
       end
-      assign phy_rx_valid[m][p] = line[DELAY-1][8];
-      assign phy_rx_data[m][8*p +: 8] = line[DELAY-1][7:0];
+
+      assign hold_late = line[DELAY][16] & (line[DELAY][11:8] > 4'(GAP_AFTER));
+      assign take_early = line[DELAY-1][16] & (line[DELAY-1][11:8] <= 4'(GAP_AFTER));
+      assign phy_rx_valid[m][p] = hold_late | take_early;
+      assign phy_rx_data[m][8*p +: 8] = hold_late ? line[DELAY][7:0] : line[DELAY-1][7:0];
+      assign rx_count_tag[m][p] = hold_late ? line[DELAY][15:8] : line[DELAY-1][15:8];
     end
   end
 
@@ -202,6 +228,102 @@ module d2d_module_loop_tb;
     end
   end
 
+  // Change the ACK fields every cycle, as the top's retry unit may, so
+  // that position 3 must take its CRC term from the same cycle as the
+  // header that position 0 inserts.
+  always_ff @(posedge clk) begin
+    {t2m_tx_nak, t2m_tx_ackv, t2m_tx_ack} <= 10'($urandom);
+  end
+
+  // check the flit CRC of every flit at the pins, ACK fields included
+  logic [4*SLICE_BITS-1:0] wire_flit;
+  logic [4*SLICE_BITS-1:0] wire_flit_cleared;
+  int wire_checks [3];
+  logic [9:0] sent_fields [65536];
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_wire_flit
+    assign wire_flit[SLICE_BITS*m +: SLICE_BITS] = g_module[m].u_module.u_tx_remap.flit;
+  end
+
+  always_comb begin
+    wire_flit_cleared = wire_flit;
+    wire_flit_cleared[4*SLICE_BITS-1 -: 32] = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (g_module[0].u_module.word_slot & ~t2m_train & running) begin
+      automatic int kind = g_module[3].u_module.t5_valid ? 0 : (g_module[3].u_module.replay_valid ? 1 : 2);
+      wire_checks[kind] <= wire_checks[kind] + 1;
+      if (serial_flit_crc(wire_flit_cleared) !== wire_flit[4*SLICE_BITS-1 -: 32]) begin
+        failures <= failures + 1;
+        $display("cycle %0d: %s flit at the pins carries CRC %h, serial CRC %h", cycle,
+                 kind == 0 ? "new" : (kind == 1 ? "replayed" : "idle"),
+                 wire_flit[4*SLICE_BITS-1 -: 32], serial_flit_crc(wire_flit_cleared));
+      end
+      sent_fields[g_module[0].u_module.tx_lwc] <= {t2m_tx_nak, t2m_tx_ackv, t2m_tx_ack};
+    end
+  end
+
+  // follow the RX lwc of partition 0 from the read to R4
+  logic [15:0] read_count [2];
+
+  always_ff @(posedge clk) begin
+    read_count[0] <= g_module[0].u_module.u_ctrl.rx_lwc;
+    read_count[1] <= read_count[0];
+  end
+
+  // Watch the markers at the lane inputs after the arm, as the partition
+  // does, and find each lane's gap distance: the words after the marker
+  // before the first empty cycle, at most 15.
+  logic gap_watch;
+  int marker_arrival [MODULES][PHYS_LANES];
+  int lane_gap [MODULES][PHYS_LANES];
+  logic gap_open [MODULES][PHYS_LANES];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < MODULES; m++) begin
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        if (gap_watch & lanes_on[m][p]) begin
+          if (marker_arrival[m][p] < 0) begin
+            if (phy_rx_valid[m][p] & (rx_count_tag[m][p] == 8'd0)) begin
+              marker_arrival[m][p] <= cycle;
+              lane_gap[m][p] <= 0;
+              gap_open[m][p] <= 1'b1;
+            end
+          end else if (gap_open[m][p]) begin
+            if (phy_rx_valid[m][p]) begin
+              lane_gap[m][p] <= lane_gap[m][p] + 1;
+              gap_open[m][p] <= lane_gap[m][p] < 14;
+            end else begin
+              gap_open[m][p] <= 1'b0;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // cancel the flit at T3 that the top saw valid in its T2 cycle
+  logic cancel_armed;
+  int cancelled;
+  int retry_writes [MODULES];
+
+  always_ff @(posedge clk) begin
+    t2m_tx_cancel <= cancel_armed & m2t_tx_valid[0];
+    if (cancel_armed & m2t_tx_valid[0]) begin
+      cancel_armed <= 1'b0;
+      cancelled <= cancelled + 1;
+    end
+  end
+
+  for (genvar m = 0; m < MODULES; m++) begin : g_retry_count
+    always_ff @(posedge clk) begin
+      if (g_module[m].u_module.retry_write) begin
+        retry_writes[m] <= retry_writes[m] + 1;
+      end
+    end
+  end
+
   // top model: slot copy, grants, CRC combine, RX judge
   logic [4:0] slot;
   logic running;
@@ -258,8 +380,9 @@ module d2d_module_loop_tb;
 
   assign fab_tx_valid = traffic & (accepted < flit_limit) & t2m_rst_n;
 
+  // The fabric presents a cancelled flit's data again, to keep the order.
   for (genvar m = 0; m < MODULES; m++) begin : g_fabric
-    assign fab_tx_data[m] = flits[accepted % FLITS][m];
+    assign fab_tx_data[m] = flits[(accepted - cancelled) % FLITS][m];
   end
 
   // TX training pattern of partition 0 against the protocol
@@ -315,7 +438,8 @@ module d2d_module_loop_tb;
       if (m2t_rx_valid[0] & (rx_sum != 32'h0)) begin
         crc_errors <= crc_errors + 1;
       end
-      if (m2t_rx_valid[0] & (~m2t_rx_hdr_ok[0] | (m2t_rx_ack[0] != ACK_VALUE) | ~m2t_rx_ackv[0])) begin
+      if (m2t_rx_valid[0] & (~m2t_rx_hdr_ok[0]
+          | ({m2t_rx_nak[0], m2t_rx_ackv[0], m2t_rx_ack[0]} != sent_fields[read_count[1]]))) begin
         header_errors <= header_errors + 1;
       end
       if (|m2t_lane_err) begin
@@ -399,6 +523,9 @@ module d2d_module_loop_tb;
   logic [15:0] switch_word;
   int last_marker;
   int marker_cycle [MODULES];
+  int latest_arrival;
+  int expected_gap;
+  logic [3:0] read_gap;
 
   initial begin
     failures = 0;
@@ -409,7 +536,21 @@ module d2d_module_loop_tb;
     t2m_tx_go = 1'b0;
     t2m_align_arm = 1'b0;
     t2m_rx_rd_go = 1'b0;
+    t2m_rx_gap = 4'd15;
     t2m_rp_rd = 1'b0;
+    cancel_armed = 1'b0;
+    cancelled = 0;
+    gap_watch = 1'b0;
+    for (int m = 0; m < MODULES; m++) begin
+      retry_writes[m] = 0;
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        marker_arrival[m][p] = -1;
+        gap_open[m][p] = 1'b0;
+      end
+    end
+    for (int k = 0; k < 3; k++) begin
+      wire_checks[k] = 0;
+    end
     t2m_rp_addr = '0;
     csr_valid = '0;
     csr_write = 1'b0;
@@ -485,6 +626,7 @@ module d2d_module_loop_tb;
     tick(1);
     t2m_tx_go = 1'b0;
     tick(100);
+    gap_watch = 1'b1;
     t2m_align_arm = 1'b1;
     tick(1);
     t2m_align_arm = 1'b0;
@@ -509,6 +651,42 @@ module d2d_module_loop_tb;
         last_marker = marker_cycle[m];
       end
     end
+
+    gap_watch = 1'b0;
+
+    // Each partition reports the smallest gap distance of the lanes whose
+    // marker came last. The read gap follows the smallest of the partitions
+    // whose last marker came last.
+    read_gap = 4'd15;
+    for (int m = 0; m < MODULES; m++) begin
+      latest_arrival = -1;
+      expected_gap = 15;
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        if (lanes_on[m][p] && marker_arrival[m][p] > latest_arrival) begin
+          latest_arrival = marker_arrival[m][p];
+        end
+      end
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        if (lanes_on[m][p] && marker_arrival[m][p] == latest_arrival && lane_gap[m][p] < expected_gap) begin
+          expected_gap = lane_gap[m][p];
+        end
+      end
+      $display("partition %0d: gap distance %0d, expected %0d", m, m2t_gap_dist[m], expected_gap);
+      if (m2t_gap_dist[m] !== 4'(expected_gap) || expected_gap == 15) begin
+        failures++;
+      end
+      if (marker_cycle[m] == last_marker && m2t_gap_dist[m] < read_gap) begin
+        read_gap = m2t_gap_dist[m];
+      end
+    end
+    if (read_gap == 4'd15) begin
+      failures++;
+    end
+    if ($test$plusargs("fixed_gap")) begin
+      read_gap = 4'd15;
+    end
+    t2m_rx_gap = read_gap;
+    $display("cycle %0d: read gap after lwc[3:0] = %0d", cycle, read_gap);
 
     // Start the reads at the next marker of the latest lane. The partition
     // reads slot 0 two cycles after t2m_rx_rd_go.
@@ -646,8 +824,44 @@ module d2d_module_loop_tb;
     if (delivered_count != 2 * FLITS) begin
       failures++;
     end
+
+    // Cancel the next flit at T3. Its slot must carry an idle flit with a
+    // good CRC, and no partition may write it to the retry buffer.
+    for (int m = 0; m < MODULES; m++) begin
+      retry_writes[m] = 0;
+    end
+    cancel_armed = 1'b1;
+    flit_limit = 2 * FLITS + 1;
+    tick(80);
+    $display("cycle %0d: %0d flit cancelled, %0d delivered, retry writes %0d %0d %0d %0d", cycle, cancelled,
+             delivered_count, retry_writes[0], retry_writes[1], retry_writes[2], retry_writes[3]);
+    if (cancelled != 1 || delivered_count != 2 * FLITS) begin
+      failures++;
+    end
+    for (int m = 0; m < MODULES; m++) begin
+      if (retry_writes[m] != 0) begin
+        failures++;
+      end
+    end
+
+    // reload the sequence, as before TX_START, and send the flit again
+    for (int m = 0; m < MODULES; m++) begin
+      csr_write_to(m, 8'h1B, 16'(2 * FLITS));
+    end
+    flit_limit = 2 * FLITS + 2;
+    tick(80);
+    $display("cycle %0d: %0d flits delivered after the sequence reload", cycle, delivered_count);
+    if (delivered_count != 2 * FLITS + 1) begin
+      failures++;
+    end
+
     $display("%0d TX flit CRCs checked against the serial CRC", tx_crc_checks);
     if (tx_crc_checks == 0) begin
+      failures++;
+    end
+    $display("flit CRCs at the pins checked: %0d new, %0d replayed, %0d idle", wire_checks[0], wire_checks[1],
+             wire_checks[2]);
+    if (wire_checks[0] == 0 || wire_checks[1] == 0 || wire_checks[2] == 0) begin
       failures++;
     end
     if (crc_errors != 0 || header_errors != 0 || lane_errors != 0) begin
