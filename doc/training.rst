@@ -66,11 +66,9 @@ A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the nex
 Gap phase
 ---------
 
-The PHY delivers 16 words in 17 core cycles, but its words arrive on the PHY's own clock, so the empty cycle of a lane can follow any word and not only the one with ``lwc[3:0]`` = 15. The read schedule must leave its idle cycle no later than the empty cycle of the latest lanes, or they underflow. Each partition therefore reports on ``m2t_gap_dist`` the gap distance ``d`` of the lanes that wrote the watched marker in the cycle of its ``m2t_mark_last``: the number of words that they write after the marker word before their first cycle without a word, the least over those lanes, 0 to 15.
+The PHY's cycle without a word can follow any word of a lane, so the read schedule places its idle cycle after the word whose RX ``lwc[3:0]`` is the gap phase G, and each partition reports the gap distance of its latest lanes on ``m2t_gap_dist``. Partition timing in the interface document defines both and the skew that a lane then tolerates.
 
-The trainer notes which partitions' ``mark_last`` came in the decision cycle ``t``. In cycle ``t + 32``, when every gap distance has settled, it takes the gap phase G as the least ``m2t_gap_dist`` of those partitions, or 15 if none of them had its ``mark_last`` in cycle ``t`` (the cap was reached). G is registered onto ``t2m_rx_gap`` of every partition two cycles later and held until the next measurement, so it is stable from about 234 cycles before ``t2m_rx_rd_go`` until after the next ``align_arm``.
-
-The read schedule then reads the marker word (slot 0) and the words up to ``lwc[3:0]`` = G, leaves one idle cycle, and from then on reads 16 words and leaves one idle cycle. The idle cycle therefore follows every word whose RX ``lwc[3:0]`` is G, and with G = 15 the schedule is the fixed one of the link protocol document. This keeps out of underflow every lane whose marker is at most one cycle earlier than the latest, and every latest lane whose gap does not come earlier than G. The RX latency from the last-arriving lane stays 6 cycles. The top's copy of the RX word schedule follows the same G.
+The trainer notes which partitions' ``mark_last`` came in the decision cycle ``t``. In cycle ``t + 32``, when every gap distance has settled, it takes G as the least ``m2t_gap_dist`` of those partitions, or 15 if none of them had its ``mark_last`` in cycle ``t`` (the cap was reached). G reaches ``t2m_rx_gap`` of every partition two cycles later and is held until the next measurement, so it is stable from 235 cycles before ``t2m_rx_rd_go`` until after the next ``align_arm``. The top's copy of the RX word schedule follows the same G, and with G = 15 both schedules are the fixed ones of the link protocol document. The RX latency from the last-arriving lane stays 6 cycles.
 
 Bad lanes and maps
 ------------------
