@@ -71,7 +71,12 @@
    "+test=remap",
    "+test=reset_core",
    "+test=reset_fab",
-   "+test=registers"
+   "+test=registers",
+   "+test=reset_alone",
+   "+test=gap_phase",
+   "+test=commit_hold",
+   "+test=ack_garble",
+   "+test=fab_mismatch"
   ]
  },
  "spec": "doc/specification.rst",

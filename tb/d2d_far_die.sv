@@ -237,6 +237,14 @@ module d2d_far_die
   bit mailbox_echo;
   bit mailbox_busy;
 
+  // what the testbench watches: TX map switches, and the raw header lanes of every received flit word
+  int unsigned tx_switches;
+  logic [15:0] tx_switch_word;
+  bit tx_switch_under_traffic;
+  int unsigned rx_flit_words;
+  logic [15:0] rx_flit_lwc;
+  logic [31:0] rx_raw_header;
+
   // trace of sideband messages and trainer states, with +far_die_trace
   bit trace;
   longint unsigned cycle;
@@ -422,6 +430,9 @@ module d2d_far_die
       tx_map = tx_map_pending;
       tx_switch_armed = 1'b0;
       update_lane_tables();
+      tx_switches++;
+      tx_switch_word = tx_lwc;
+      tx_switch_under_traffic = flits_up;
       $display("far die: TX maps switched at word %0d", tx_lwc);
     end
   endtask
@@ -554,6 +565,9 @@ module d2d_far_die
 
     flit = rx_gather_flit();
     header = flit_header(flit);
+    rx_flit_lwc = rx_lwc;
+    rx_raw_header = rx_word_data[31:0];
+    rx_flit_words++;
 
     // check the spares and unused lanes that carry the pattern
     for (int l = 0; l < LINK_LANES; l++)
@@ -781,10 +795,6 @@ module d2d_far_die
     drop = 1'b0;
     case (fields.opcode)
       SB_PARAM: begin
-        if (fields.tag == 4'd0) begin
-          $display("far die: PARAM with tag 0, the DUT was reset");
-          retry_reset();
-        end
         if (train_state inside {TRAIN_PATTERN, TRAIN_ALIGN, TRAIN_CHECK, TRAIN_COMMIT, TRAIN_READY,
                                 TRAIN_START, TRAIN_UP, TRAIN_FAIL})
           restart_training("PARAM from the DUT");
@@ -1369,6 +1379,12 @@ module d2d_far_die
   endtask
 
   initial begin
+    tx_switches = 0;
+    tx_switch_word = '0;
+    tx_switch_under_traffic = 1'b0;
+    rx_flit_words = 0;
+    rx_flit_lwc = '0;
+    rx_raw_header = '0;
     mailbox_echo = 1'b0;
     mailbox_busy = 1'b0;
     trace = $test$plusargs("far_die_trace");

@@ -48,6 +48,20 @@ module d2d_phy_channel (
   bit dead [2][LANES];
   bit dead_valid_low [2][LANES];
 
+  // Gap point per lane: the words of each 16-word group after word gap_point arrive one cycle late, so the
+  // lane's empty cycle follows that word, as when the 1 GHz PHY clock slips against the core clock
+  int unsigned gap_point [2][LANES];
+  int unsigned run_length [2][LANES];
+  logic [7:0] held_data [2][LANES];
+  bit held_valid [2][LANES];
+
+  // Garbling of the masked bits of some lanes with random bits, in a share of the words
+  logic [7:0] garble_mask [2][LANES];
+  int unsigned garble_remaining [2];
+  int unsigned garble_percent [2];
+  int unsigned garbled [2];
+  logic [63:0] garble_state;
+
   // Sideband settings
   int unsigned sideband_latency [2];
   int unsigned sideband_drop_count [2];
@@ -78,12 +92,20 @@ module d2d_phy_channel (
         error_words[direction][lane] = 0;
         dead[direction][lane] = 1'b0;
         dead_valid_low[direction][lane] = 1'b0;
+        gap_point[direction][lane] = 15;
+        run_length[direction][lane] = 0;
+        held_data[direction][lane] = '0;
+        held_valid[direction][lane] = 1'b0;
+        garble_mask[direction][lane] = '0;
         for (int slot = 0; slot < HISTORY; slot++) begin
           history_data[direction][slot][lane] = '0;
           history_valid[direction][slot][lane] = 1'b0;
         end
       end
       longest[direction] = 2;
+      garble_remaining[direction] = 0;
+      garble_percent[direction] = 0;
+      garbled[direction] = 0;
       error_data_only[direction] = 1'b0;
       sideband_latency[direction] = 4;
       sideband_drop_count[direction] = 0;
@@ -93,6 +115,7 @@ module d2d_phy_channel (
       sideband_words[direction] = 0;
       sideband_dropping[direction] = 1'b0;
     end
+    garble_state = 64'h2545_F491_4F6C_DD1D;
     sideband_capturing = 1'b0;
     sideband_first_word = '0;
     trace_sideband = $test$plusargs("trace_sideband");
@@ -137,6 +160,43 @@ module d2d_phy_channel (
     dead[direction][lane] = 1'b0;
     dead_valid_low[direction][lane] = 1'b0;
   endtask
+
+  // Move the lane's empty cycle to follow word point (0 to 15) of each 16-word group
+  task automatic set_gap_point(input int direction, input int lane, input int unsigned point);
+    if (point > 15)
+      $error("channel: gap point %0d out of range on lane %0d", point, lane);
+    gap_point[direction][lane] = point;
+  endtask
+
+  // Replace the bits of mask on a lane with random bits, in percent of the next words
+  task automatic garble_lane(input int direction, input int lane, input logic [7:0] mask);
+    garble_mask[direction][lane] = mask;
+  endtask
+
+  task automatic garble_words(input int direction, input int unsigned words, input int unsigned percent);
+    garble_remaining[direction] = words;
+    garble_percent[direction] = percent;
+  endtask
+
+  function automatic logic [31:0] garble_random();
+    garble_state ^= garble_state << 13;
+    garble_state ^= garble_state >> 7;
+    garble_state ^= garble_state << 17;
+    return garble_state[63:32];
+  endfunction
+
+  // Cycles from a word at the input to its last lane at the output, for the word at place index of its group
+  function automatic int unsigned arrival_delay(input int direction, input int unsigned index);
+    int unsigned latest;
+    int unsigned lane_delay;
+    latest = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_delay = delay[direction][lane] + ((index > gap_point[direction][lane]) ? 1 : 0);
+      if (lane_delay > latest)
+        latest = lane_delay;
+    end
+    return latest;
+  endfunction
 
   task automatic drop_sideband(input int direction, input int unsigned count, input logic [31:0] mask,
                                input logic [31:0] match);
@@ -206,7 +266,11 @@ module d2d_phy_channel (
 
   always @(posedge clk) begin
     logic [7:0] word;
+    logic valid;
     logic data_flit;
+    logic garble;
+    logic [7:0] moved_data;
+    logic moved_valid;
     logic [5:0] read_slot;
     logic [7:0] next_data [2][LANES];
     logic next_valid [2][LANES];
@@ -216,15 +280,39 @@ module d2d_phy_channel (
 
       // Store this cycle's words, corrupting where asked. The data-flit test reads the type bits on physical lane 0.
       data_flit = lane_in_valid[direction][0] && lane_in_data[direction][0][1:0] == 2'd1;
+      garble = 1'b0;
+      if (lane_in_valid[direction][0] && garble_remaining[direction] != 0) begin
+        garble_remaining[direction]--;
+        garble = garble_random() % 100 < garble_percent[direction];
+        if (garble)
+          garbled[direction]++;
+      end
       for (int lane = 0; lane < LANES; lane++) begin
         word = lane_in_data[direction][lane];
-        if (lane_in_valid[direction][lane] && error_words[direction][lane] != 0 &&
+        valid = lane_in_valid[direction][lane];
+        if (valid && error_words[direction][lane] != 0 &&
             (data_flit || !error_data_only[direction])) begin
           word = word ^ 8'h5A;
           error_words[direction][lane]--;
         end
-        history_data[direction][write_slot][lane] = word;
-        history_valid[direction][write_slot][lane] = lane_in_valid[direction][lane];
+        if (valid && garble)
+          word = (word & ~garble_mask[direction][lane]) | (8'(garble_random()) & garble_mask[direction][lane]);
+
+        // Hold the words after the gap point for one cycle, and every word behind a held one, so that order is
+        // kept; the next empty input cycle lets the held word out
+        moved_valid = held_valid[direction][lane];
+        moved_data = held_data[direction][lane];
+        held_valid[direction][lane] = 1'b0;
+        if (valid && (run_length[direction][lane] > gap_point[direction][lane] || moved_valid)) begin
+          held_valid[direction][lane] = 1'b1;
+          held_data[direction][lane] = word;
+        end else if (!moved_valid) begin
+          moved_valid = valid;
+          moved_data = word;
+        end
+        run_length[direction][lane] = valid ? run_length[direction][lane] + 1 : 0;
+        history_data[direction][write_slot][lane] = moved_data;
+        history_valid[direction][write_slot][lane] = moved_valid;
       end
 
       // Present each lane's word after its own delay

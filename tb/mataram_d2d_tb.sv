@@ -299,8 +299,29 @@ module mataram_d2d_tb;
     fab_tx_valid = '0;
   end
 
+  // One flit presented with the valid of slice 3 low, on request: the fabric breaks its protocol, so the flit
+  // is never expected at the far die
+  bit mismatch_request;
+  bit mismatch_now;
+  logic [31:0] mismatch_tag;
+  int unsigned mismatch_cycle;
+
+  initial begin
+    mismatch_request = 1'b0;
+    mismatch_now = 1'b0;
+    mismatch_tag = '0;
+    mismatch_cycle = 0;
+  end
+
   always @(negedge clk_core) begin
-    if (tx_flit_valid && fab_tx_ready[0] === 1'b1) begin
+    if (mismatch_now) begin
+      mismatch_now = 1'b0;
+      mismatch_tag = tx_flit[63:32];
+      mismatch_cycle = cycle;
+      tx_flit_valid = 1'b0;
+      note($sformatf("flit %08h presented with fab_tx_valid %b and fab_tx_ready %b", mismatch_tag, fab_tx_valid,
+                     fab_tx_ready));
+    end else if (tx_flit_valid && fab_tx_ready[0] === 1'b1) begin
       tx_queue_expected.push_back(tx_flit);
       tx_accept_cycle[tx_flit[63:32]] = cycle;
       tx_accepted++;
@@ -319,6 +340,11 @@ module mataram_d2d_tb;
     #0.01;
     fab_tx_data = tx_flit;
     fab_tx_valid = {4{tx_flit_valid}};
+    if (mismatch_request && tx_flit_valid && fab_tx_ready === 4'b1111) begin
+      fab_tx_valid = 4'b0111;
+      mismatch_request = 1'b0;
+      mismatch_now = 1'b1;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -373,8 +399,66 @@ module mataram_d2d_tb;
       bad_input = "";
   end
 
+  // Flits that a reset or a cancel may take, by tag: each may arrive once, in order, or be lost
+  bit tx_may_lose [logic [31:0]];
+  bit rx_may_lose [logic [31:0]];
+  int unsigned tx_lost;
+  int unsigned rx_lost;
+
+  initial begin
+    tx_lost = 0;
+    rx_lost = 0;
+  end
+
+  function automatic int unsigned required(ref logic [2047:0] queue [$], ref bit may_lose [logic [31:0]]);
+    int unsigned count;
+    count = 0;
+    foreach (queue[k])
+      if (!may_lose.exists(queue[k][63:32]))
+        count++;
+    return count;
+  endfunction
+
+  // Take a delivered flit off its queue. Flits passed over that may be lost are counted as lost. Any other flit
+  // passed over, or a flit found nowhere in the queue, is an error.
+  function automatic void take_delivery(ref logic [2047:0] queue [$], ref bit may_lose [logic [31:0]],
+                                        ref int unsigned lost, input logic [2047:0] flit, input string where);
+    int found;
+    int unsigned missing;
+    logic [31:0] first_missing;
+    found = -1;
+    for (int k = 0; k < queue.size() && found < 0; k++)
+      if (flit_payload(queue[k]) === flit)
+        found = k;
+    if (found < 0) begin
+      if (queue.size() == 0)
+        fail($sformatf("%s flit %s that was never sent", where, tag_text(flit)));
+      else
+        fail($sformatf("%s flit %s, expected flit %s: not in the queue, so corrupted, repeated or never sent", where,
+                       tag_text(flit), tag_text(queue[0])));
+      return;
+    end
+    missing = 0;
+    for (int k = 0; k < found; k++) begin
+      if (may_lose.exists(queue[0][63:32])) begin
+        lost++;
+        may_lose.delete(queue[0][63:32]);
+      end else begin
+        if (missing == 0)
+          first_missing = queue[0][63:32];
+        missing++;
+      end
+      void'(queue.pop_front());
+    end
+    if (missing != 0)
+      fail($sformatf("%s flit %s: %0d flits lost before it, from flit %08h", where, tag_text(flit), missing,
+                     first_missing));
+    may_lose.delete(queue[0][63:32]);
+    void'(queue.pop_front());
+  endfunction
+
   always @(negedge clk_core) begin
-    logic [2047:0] expected;
+    logic [2047:0] delivered;
 
     // Fabric receive port against the far die's source
     if (fab_rx_valid !== 4'b0000 && fab_rx_valid !== 4'b1111)
@@ -382,33 +466,23 @@ module mataram_d2d_tb;
     if (fab_rx_valid[0] === 1'b1) begin
       checks++;
       rx_delivered++;
-      if (rx_queue_expected.size() == 0) begin
-        fail($sformatf("fab_rx_data delivered flit %s that the far die never sent", tag_text(fab_rx_data)));
-      end else begin
-        expected = rx_queue_expected.pop_front();
-        if (bad_input == "rx_flit" && rx_delivered == 100)
-          expected[100] = ~expected[100];
-        if (fab_rx_data !== flit_payload(expected))
-          fail($sformatf("fab_rx_data flit %s, expected flit %s", tag_text(fab_rx_data), tag_text(expected)));
-        rx_latency_sample(fab_rx_data[63:32]);
-      end
+      delivered = fab_rx_data;
+      if (bad_input == "rx_flit" && rx_delivered == 100)
+        delivered[100] = ~delivered[100];
+      take_delivery(rx_queue_expected, rx_may_lose, rx_lost, delivered, "fab_rx_data delivered");
+      rx_latency_sample(fab_rx_data[63:32]);
     end
 
     // Far die's sink against the fabric transmit port
     if (snk_valid === 1'b1) begin
       checks++;
       far_received++;
-      if (tx_queue_expected.size() == 0) begin
-        fail($sformatf("far die received flit %s that the fabric never gave", tag_text(snk_flit)));
-      end else begin
-        expected = tx_queue_expected.pop_front();
-        if (bad_input == "tx_flit" && far_received == 100)
-          expected[1000] = ~expected[1000];
-        if (flit_payload(snk_flit) !== flit_payload(expected))
-          fail($sformatf("far die received flit %s, expected flit %s", tag_text(snk_flit), tag_text(expected)));
-        if (tx_accept_cycle.exists(expected[63:32]))
-          tx_accept_cycle.delete(expected[63:32]);
-      end
+      delivered = flit_payload(snk_flit);
+      if (bad_input == "tx_flit" && far_received == 100)
+        delivered[1000] = ~delivered[1000];
+      take_delivery(tx_queue_expected, tx_may_lose, tx_lost, delivered, "far die received");
+      if (tx_accept_cycle.exists(snk_flit[63:32]))
+        tx_accept_cycle.delete(snk_flit[63:32]);
     end
   end
 
@@ -441,6 +515,42 @@ module mataram_d2d_tb;
   always @(negedge clk_core) begin
     if (fab_tx_ready !== 4'b0000 && fab_tx_ready !== 4'b1111 && rst_core_n === 1'b1)
       fail($sformatf("fab_tx_ready slices differ: %b", fab_tx_ready));
+  end
+
+  // Transmitter holds, watched below
+  localparam logic [7:0] COMMIT_DONE_OPCODE = 8'h07;
+  localparam int unsigned HOLD_GRACE = 8;
+
+  bit dut_tx_armed;
+  logic [15:0] dut_tx_arm_word;
+  bit dut_hold;
+  logic [15:0] dut_hold_word;
+  int unsigned dut_holds;
+  int unsigned dut_hold_data;
+  bit far_hold;
+  logic [15:0] far_hold_word;
+  int unsigned far_holds;
+  int unsigned far_hold_data;
+  int unsigned far_switches_seen;
+  int unsigned far_rx_words_seen;
+  logic [31:0] dut_sb_rx_first;
+  bit dut_sb_rx_second;
+
+  initial begin
+    dut_tx_armed = 1'b0;
+    dut_tx_arm_word = '0;
+    dut_hold = 1'b0;
+    dut_hold_word = '0;
+    dut_holds = 0;
+    dut_hold_data = 0;
+    far_hold = 1'b0;
+    far_hold_word = '0;
+    far_holds = 0;
+    far_hold_data = 0;
+    far_switches_seen = 0;
+    far_rx_words_seen = 0;
+    dut_sb_rx_first = '0;
+    dut_sb_rx_second = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -509,13 +619,27 @@ module mataram_d2d_tb;
     dut_tx_seq_known = 1'b0;
   endtask
 
-  // Count an accept and hold the window of 64
+  // Count an accept and hold the window of 64, reporting each excursion beyond it once
+  bit window_exceeded;
+  int unsigned window_excess;
+
+  initial begin
+    window_exceeded = 1'b0;
+    window_excess = 0;
+  end
+
   function automatic void link_accept();
     tx_sequence_accepted++;
     checks++;
-    if (tx_sequence_accepted - tx_sequence_acked > RETRY_WINDOW - ((bad_input == "window") ? 1 : 0))
-      fail($sformatf("fab_tx_ready accepted flit %0d with only %0d acknowledged: more than %0d unacknowledged",
-                     tx_sequence_accepted, tx_sequence_acked, RETRY_WINDOW));
+    if (tx_sequence_accepted - tx_sequence_acked > RETRY_WINDOW - ((bad_input == "window") ? 1 : 0)) begin
+      window_excess++;
+      if (!window_exceeded)
+        fail($sformatf("fab_tx_ready accepted flit %0d with only %0d acknowledged: more than %0d unacknowledged",
+                       tx_sequence_accepted, tx_sequence_acked, RETRY_WINDOW));
+      window_exceeded = 1'b1;
+    end else begin
+      window_exceeded = 1'b0;
+    end
   endfunction
 
   // Take an ACK that has reached the DUT's pins on its last lane
@@ -570,7 +694,7 @@ module mataram_d2d_tb;
     logic [63:0] head;
     for (int l = 0; l < 8; l++)
       head[8*l +: 8] = far_tx_data[8*far.tx_lane_of[0][l] +: 8];
-    last_lane = cycle + channel.max_delay(1);
+    last_lane = cycle + channel.arrival_delay(1, 4'(far.tx_lwc - 16'd1));
     if (far_tx_valid[far.tx_lane_of[0][0]] === 1'b1 && far_link_up === 1'b1 && header_usable(head[31:0])) begin
       header = header_t'(head[31:0]);
       if (header.ack_valid) begin
@@ -580,6 +704,12 @@ module mataram_d2d_tb;
       end
       if (header.nak)
         far_nak_arrival = last_lane;
+      if (header.kind == FLIT_DATA && far_hold) begin
+        far_hold_data++;
+        if (far_hold_data == 1)
+          fail($sformatf("far die sent data flit %0d at TX word %0d during its hold after the switch at W %0d",
+                         header.seq, far.tx_lwc - 16'd1, far_hold_word));
+      end
       if (header.kind == FLIT_DATA) begin
         if (far_tx_seq_known && header.seq != 8'(far_tx_last_seq + 1)) begin
           far_replays_seen++;
@@ -915,11 +1045,94 @@ module mataram_d2d_tb;
       sideband_second_word = 1'b0;
       request_seen = 1'b0;
     end else if (phy_sb_tx_valid === 1'b1 && phy_sb_tx_ready === 1'b1) begin
-      if (sideband_second_word)
+      if (sideband_second_word) begin
         check_request_tag({sideband_first_word, phy_sb_tx_data});
+        watch_dut_message({sideband_first_word, phy_sb_tx_data});
+      end
       else
         sideband_first_word = phy_sb_tx_data;
       sideband_second_word = !sideband_second_word;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Transmitter hold after a TX map switch under traffic
+  //
+  // A transmitter whose TX map switched while the link was up sends only idle flits until a COMMIT_DONE that
+  // names its switch word arrives. The DUT's switch words come from its DONE answers to MAP_REQs for its TX side,
+  // and its words are read at the far die's receiver on the header lanes, which no test moves. The DUT may still
+  // send the flits that were granted or read before the switch, in the first HOLD_GRACE words.
+
+  // Messages that the DUT sends
+  function automatic void watch_dut_message(input logic [63:0] message);
+    if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
+      dut_tx_armed = 1'b1;
+      dut_tx_arm_word = message[23:8];
+    end
+    if (message[63:56] == COMMIT_DONE_OPCODE && far_hold && message[23:8] == far_hold_word) begin
+      far_hold = 1'b0;
+      note($sformatf("DUT sends COMMIT_DONE for W %0d, which ends the far die's hold", message[23:8]));
+    end
+  endfunction
+
+  // Messages that reach the DUT
+  function automatic void watch_far_message(input logic [63:0] message);
+    if (message[63:56] == COMMIT_DONE_OPCODE && dut_hold && message[23:8] == dut_hold_word) begin
+      dut_hold = 1'b0;
+      note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which ends its hold", message[23:8]));
+    end
+  endfunction
+
+  always @(negedge clk_core) begin
+    if (phy_sb_rx_valid === 1'b1) begin
+      if (dut_sb_rx_second)
+        watch_far_message({dut_sb_rx_first, phy_sb_rx_data});
+      else
+        dut_sb_rx_first = phy_sb_rx_data;
+      dut_sb_rx_second = !dut_sb_rx_second;
+    end
+  end
+
+  // A training commit switches with the link down, so forget every arm and hold while the link is down
+  always @(negedge clk_core) begin
+    logic [15:0] word;
+    logic [31:0] header;
+    if (far_link_up !== 1'b1) begin
+      dut_tx_armed = 1'b0;
+      dut_hold = 1'b0;
+      far_hold = 1'b0;
+    end
+
+    // far die's own switch
+    if (far.tx_switches != far_switches_seen) begin
+      far_switches_seen = far.tx_switches;
+      if (far.tx_switch_under_traffic) begin
+        if (!far_hold)
+          far_holds++;
+        far_hold = 1'b1;
+        far_hold_word = far.tx_switch_word;
+        note($sformatf("far die TX maps switched under traffic at W %0d, hold expected", far_hold_word));
+      end
+    end
+
+    // DUT's switch and its words, as the far die receives them
+    if (far.rx_flit_words != far_rx_words_seen) begin
+      far_rx_words_seen = far.rx_flit_words;
+      word = far.rx_flit_lwc;
+      header = far.rx_raw_header;
+      if (dut_tx_armed && word == dut_tx_arm_word) begin
+        dut_tx_armed = 1'b0;
+        if (!dut_hold)
+          dut_holds++;
+        dut_hold = 1'b1;
+        dut_hold_word = word;
+        note($sformatf("DUT TX maps switched under traffic at W %0d, hold expected", word));
+      end else if (dut_hold && header[1:0] == FLIT_DATA && 16'(word - dut_hold_word) >= HOLD_GRACE) begin
+        dut_hold_data++;
+        if (dut_hold_data == 1)
+          fail($sformatf("DUT sent data flit %0d at TX word %0d, %0d words after its TX switch at W %0d, before COMMIT_DONE",
+                         header[9:2], word, 16'(word - dut_hold_word), dut_hold_word));
+      end
     end
   end
 
@@ -982,20 +1195,29 @@ module mataram_d2d_tb;
     rx_enable = 1'b1;
   endtask
 
-  // Stop both sources and wait until every flit offered has arrived
+  // Stop both sources and wait until every flit offered has arrived. Flits still missing then that may be lost
+  // are counted as lost.
   task automatic drain(input int unsigned limit);
     int unsigned start;
     tx_enable = 1'b0;
     rx_enable = 1'b0;
     start = cycle;
-    while ((tx_flit_valid || rx_flit_valid || tx_queue_expected.size() != 0 || rx_queue_expected.size() != 0) &&
-           cycle - start < limit)
+    while ((tx_flit_valid || rx_flit_valid || required(tx_queue_expected, tx_may_lose) != 0 ||
+            required(rx_queue_expected, rx_may_lose) != 0) && cycle - start < limit)
       @(negedge clk_core);
-    if (cycle - start >= limit)
+    if (cycle - start >= limit) begin
       fail($sformatf("drain: %0d flits to the far die and %0d to the fabric still missing after %0d cycles",
-                     tx_queue_expected.size() + tx_flit_valid, rx_queue_expected.size() + rx_flit_valid, limit));
-    else
+                     required(tx_queue_expected, tx_may_lose) + tx_flit_valid,
+                     required(rx_queue_expected, rx_may_lose) + rx_flit_valid, limit));
+    end else begin
+      tx_lost += tx_queue_expected.size();
+      rx_lost += rx_queue_expected.size();
+      tx_queue_expected.delete();
+      rx_queue_expected.delete();
+      tx_may_lose.delete();
+      rx_may_lose.delete();
       note($sformatf("drained: %0d flits reached the far die, %0d reached the fabric", far_received, rx_delivered));
+    end
   endtask
 
   // Forget flits in flight when a reset takes them
@@ -1004,10 +1226,27 @@ module mataram_d2d_tb;
                    tx_queue_expected.size(), rx_queue_expected.size()));
     tx_queue_expected.delete();
     rx_queue_expected.delete();
+    tx_may_lose.delete();
+    rx_may_lose.delete();
     tx_accept_cycle.delete();
     rx_arrival.delete();
     far_tx_seq_known = 1'b0;
     clear_window();
+  endtask
+
+  // Let a reset take the flits queued, from the tag given on
+  task automatic allow_loss_tx(input logic [31:0] from_tag);
+    foreach (tx_queue_expected[k])
+      if (tx_queue_expected[k][63:32] >= from_tag)
+        tx_may_lose[tx_queue_expected[k][63:32]] = 1'b1;
+    note($sformatf("%0d flits to the far die may be lost", tx_may_lose.num()));
+  endtask
+
+  task automatic allow_loss_rx(input logic [31:0] from_tag);
+    foreach (rx_queue_expected[k])
+      if (rx_queue_expected[k][63:32] >= from_tag)
+        rx_may_lose[rx_queue_expected[k][63:32]] = 1'b1;
+    note($sformatf("%0d flits to the fabric may be lost", rx_may_lose.num()));
   endtask
 
   task automatic expect_equal(input int unsigned value, input int unsigned expected, input string name);
@@ -1070,6 +1309,11 @@ module mataram_d2d_tb;
       "reset_core": test_reset_core();
       "reset_fab": test_reset_fab();
       "registers": test_registers();
+      "reset_alone": test_reset_alone();
+      "gap_phase": test_gap_phase();
+      "commit_hold": test_commit_hold();
+      "ack_garble": test_ack_garble();
+      "fab_mismatch": test_fab_mismatch();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2048,6 +2292,340 @@ module mataram_d2d_tb;
     // A clean sideband counts no error
     expect_counter(CNT_SB_CRC, 0, "CNT_SB_CRC");
     expect_counter(CNT_SB_UNEXP, 0, "CNT_SB_UNEXP");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequence state after a reset of one die, lane gap phase, lost commit answers, false ACKs and fabric valid
+  // mismatch
+
+  localparam int IRQ_FAB_ERR = 7;
+  localparam logic [11:0] CNT_FAB_ERR = 12'h058;
+
+  task automatic wait_far_link(input logic value, input int unsigned limit, input string what);
+    int unsigned start;
+    start = cycle;
+    while (far_link_up !== value && cycle - start < limit)
+      @(negedge clk_core);
+    checks++;
+    if (far_link_up !== value)
+      fail($sformatf("far die link_up not %b after %0d cycles (%s)", value, limit, what));
+  endtask
+
+  // Core reset of the DUT alone while the far die keeps its sequence state, at far E = 40. Then a reset of the
+  // far die alone while the DUT keeps its own, at far TX sequence 100. Every flit accepted after the link went
+  // down at the end that was not reset must arrive once and in order, and so must every flit accepted after it.
+  task automatic test_reset_alone();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 4, 3, 3};
+    logic [31:0] seen;
+    int unsigned start;
+    int unsigned tx_lost_before;
+    int unsigned rx_lost_before;
+
+    watchdog_cycles = 90000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    start_traffic(100);
+
+    // DUT alone
+    start = cycle;
+    while (far.rx_expected != 8'd40 && cycle - start < 2000)
+      @(negedge clk_core);
+    note($sformatf("case: DUT core reset alone, far die E %0d, TX sequence %0d", far.rx_expected, far.tx_seq));
+    tx_lost_before = tx_lost;
+    rx_lost_before = rx_lost;
+    #0.2;
+    rst_core_n = 1'b0;
+    allow_loss_tx(0);
+    clear_window();
+    dut_tx_seq_known = 1'b0;
+    cycles(6);
+    #0.29;
+    rst_core_n = 1'b1;
+    note("DUT core reset released");
+
+    // The far die may lose what it sent before its link went down
+    wait_far_link(1'b0, 4000, "after the DUT core reset");
+    allow_loss_rx(0);
+    far_tx_seq_known = 1'b0;
+    wait_link_up(20000);
+    cycles(1500);
+    drain(5000);
+    note($sformatf("DUT reset: %0d flits to the far die and %0d to the fabric lost from before the reset",
+                   tx_lost - tx_lost_before, rx_lost - rx_lost_before));
+
+    // Far die alone
+    start_traffic(100);
+    start = cycle;
+    while (far.tx_seq != 8'd100 && cycle - start < 3000)
+      @(negedge clk_core);
+    note($sformatf("case: far die reset alone, far die E %0d, TX sequence %0d", far.rx_expected, far.tx_seq));
+    tx_lost_before = tx_lost;
+    rx_lost_before = rx_lost;
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    #0.2;
+    far_rst_n = 1'b0;
+    allow_loss_rx(0);
+    far_tx_seq_known = 1'b0;
+    cycles(6);
+    far_rst_n = 1'b1;
+    note("far die reset released");
+
+    // The DUT may lose what it accepted before its link went down
+    wait_irq(IRQ_LINK_DOWN, 4000, "LINK_DOWN after the far die reset", seen);
+    allow_loss_tx(0);
+    clear_window();
+    dut_tx_seq_known = 1'b0;
+    wait_link_up(20000);
+    cycles(1500);
+    drain(5000);
+    note($sformatf("far die reset: %0d flits to the far die and %0d to the fabric lost from before the reset",
+                   tx_lost - tx_lost_before, rx_lost - rx_lost_before));
+    expect_counter(CNT_CRC_ERR, 0, "DUT CRC errors");
+  endtask
+
+  // Words arrive at 1 GHz in the 1.0625 GHz core domain, so each lane's empty cycle can follow any word. Give each
+  // partition a delay and a gap point, and make every fifth lane of partitions 0 and 2 a word early with a gap
+  // point of its own where those partitions are the latest.
+  task automatic gap_training(input int unsigned to_dut [4], input int unsigned gaps [4], input string name);
+    int unsigned lane;
+    int unsigned latest;
+    note($sformatf("case: %s", name));
+    latest = 0;
+    for (int m = 0; m < MODULES; m++)
+      if (to_dut[m] > latest)
+        latest = to_dut[m];
+    for (int m = 0; m < MODULES; m++)
+      for (int p = 0; p < PHYS_LANES; p++) begin
+        lane = PHYS_LANES * m + p;
+        channel.set_delay(1, lane, to_dut[m]);
+        channel.set_gap_point(1, lane, gaps[m]);
+        if (m % 2 == 0 && p % 5 == 4 && to_dut[m] == latest) begin
+          channel.set_delay(1, lane, to_dut[m] - 1);
+          channel.set_gap_point(1, lane, (gaps[m] + 7) % 16);
+        end
+      end
+  endtask
+
+  task automatic gap_check(input string name);
+    logic [15:0] fifo;
+    int unsigned latency_before;
+    rx_latency_max = 0;
+    start_traffic(100);
+    cycles(1500);
+    drain(3000);
+    for (int p = 0; p < MODULES; p++) begin
+      reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d after %s", p, name));
+      for (int k = 0; k < 5; k++)
+        partition_expect(p, RX_FIFO_ERR + k, 16'h0, 16'hFFFF, $sformatf("RX_FIFO_ERR%0d after %s", k, name));
+    end
+    expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
+    expect_counter(CNT_LANE_ERR, 0, {name, ": DUT CNT_LANE_ERR"});
+    check_rx_lwc();
+    checks++;
+    note($sformatf("%s: RX latency %0d to %0d cycles over %0d flits", name, rx_latency_min, rx_latency_max,
+                   rx_latency_samples));
+    if (rx_latency_max > 6 || rx_latency_samples == 0)
+      fail($sformatf("%s: RX latency %0d cycles from the last lane, above the limit of 6", name, rx_latency_max));
+  endtask
+
+  // Partition 0 has its gap after word 8 and partition 1 after word 0 at the same delay, so both markers land in
+  // one cycle and partition 1 lags by most of a word. Partition 2 keeps its gap after word 15 and partition 3 is a
+  // word early. Training must find no bad lane, and traffic must pass without FIFO or CRC errors at an RX latency
+  // of at most 6 cycles from the last lane. A retraining with other gaps follows.
+  task automatic test_gap_phase();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 2};
+    int unsigned gaps [4] = '{8, 0, 15, 5};
+    int unsigned to_dut_second [4] = '{2, 3, 3, 3};
+    int unsigned gaps_second [4] = '{0, 11, 6, 14};
+
+    set_delays(to_far, to_dut, 1'b0);
+    gap_training(to_dut, gaps, "gaps after words 8, 0, 15 and 5");
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    gap_check("the first training");
+
+    // Retrain with other gaps: the latest partitions have theirs after words 11 and 6
+    gap_training(to_dut_second, gaps_second, "gaps after words 0, 11, 6 and 14, partition 0 a word early");
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    reg_write(CNT_CRC_ERR, 32'h0);
+    reg_write(CNT_LANE_ERR, 32'h0);
+    gap_check("the retraining");
+  endtask
+
+  // Drop the answer to the last MAP_REQ of a commit attempt (partition 3, half 1) in one direction, and then the
+  // first MAP_REQ of the next attempt in the other, so that the responder's TX switches alone at W
+  localparam logic [31:0] HALF_MASK = 32'hFF00_B100;
+
+  task automatic lose_commit_messages(input int answer_direction);
+    int unsigned dropped;
+    dropped = channel.sideband_dropped[answer_direction];
+    channel.drop_sideband(answer_direction, 1, HALF_MASK, {RESPONSE | SB_MAP_REQ, 24'h00_B100});
+    fork
+      begin
+        while (channel.sideband_dropped[answer_direction] == dropped)
+          @(negedge clk_core);
+        note("answer to the last MAP_REQ lost");
+        channel.drop_sideband(1 - answer_direction, 1, HALF_MASK, {SB_MAP_REQ, 24'h00_8000});
+        dropped = channel.sideband_dropped[1 - answer_direction];
+        while (channel.sideband_dropped[1 - answer_direction] == dropped)
+          @(negedge clk_core);
+        note("first MAP_REQ of the next attempt lost");
+      end
+    join_none
+  endtask
+
+  // A commit under traffic whose last answer is lost and whose next attempt's first MAP_REQ is lost too, first with
+  // the DUT committing its RX maps and the far die answering, then with the far die repairing a lane and the DUT
+  // answering. No flit may be lost or delivered corrupted, and the transmitter that switched alone must send only
+  // idle flits until COMMIT_DONE.
+  task automatic test_commit_hold();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 4, 3};
+    logic [31:0] maps [4];
+    logic [31:0] tx_map;
+    int unsigned crc_before;
+    int unsigned far_crc_before;
+    int unsigned commits_before;
+    int unsigned start;
+    int unsigned value;
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    start_traffic(100);
+    cycles(300);
+
+    // DUT commits, far die answers
+    note("case: DUT commits its RX maps, far die loses the last answer and the next first MAP_REQ");
+    read_counter(CNT_CRC_ERR, crc_before);
+    lose_commit_messages(1);
+    maps[0] = 32'h3FFF_3FFF;
+    maps[1] = 32'h3FFF_3FFF;
+    maps[2] = map_word(map_from_bad(10, NO_LANE), MAP_IDENTITY);
+    maps[3] = 32'h3FFF_3FFF;
+    commit_maps(maps, 12000);
+    cycles(500);
+    drain(6000);
+    read_counter(CNT_CRC_ERR, value);
+    note($sformatf("DUT commit: %0d DUT CRC errors, %0d far die commit deadlines, %0d far die holds, %0d data flits in them",
+                   value - crc_before, far.count_commit_deadlines, far_holds, far_hold_data));
+    expect_equal(channel.sideband_dropped[1], 1, "answers to the DUT lost");
+    expect_equal(channel.sideband_dropped[0], 1, "MAP_REQs to the far die lost");
+    checks++;
+    if (far_holds == 0)
+      fail("the far die's TX never switched alone under traffic");
+
+    // Far die repairs its RX lane 10 of partition 2, half 0, and the DUT answers
+    note("case: far die repairs a lane, DUT loses the last answer and the next first MAP_REQ");
+    far_crc_before = far_crc_errors;
+    commits_before = far.count_commits;
+    start_traffic(100);
+    cycles(300);
+    lose_commit_messages(0);
+    bad_rx_lane = 9'(half_lane(2, 0, 10));
+    bad_rx_lane_valid = 1'b1;
+    start = cycle;
+    while (far.count_commits == commits_before && cycle - start < 12000)
+      @(negedge clk_core);
+    checks++;
+    if (far.count_commits == commits_before)
+      fail("the far die's repair commit did not finish");
+    reg_expect(TX_MAP0 + 12'd8, map_word(map_from_bad(10, NO_LANE), MAP_IDENTITY), "TX_MAP2 after the far die's repair");
+    cycles(500);
+    drain(6000);
+    note($sformatf("far die repair: %0d far die CRC errors, %0d far die commit deadlines, %0d DUT holds, %0d data flits in them",
+                   far_crc_errors - far_crc_before, far.count_commit_deadlines, dut_holds, dut_hold_data));
+    expect_equal(channel.sideband_dropped[0], 2, "answers to the far die lost");
+    expect_equal(channel.sideband_dropped[1], 2, "MAP_REQs to the DUT lost");
+    checks++;
+    if (dut_holds == 0)
+      fail("the DUT's TX never switched alone under traffic");
+  endtask
+
+  // Random bits on header bits 31:12 of every word to the DUT for 1,000 words, while DUT flits to the far die are
+  // corrupted now and then, so that the DUT holds flits that the far die has not received. A garbled header passes
+  // the CRC-8 once in 256. A false ACK that it carries must never free a flit.
+  task automatic test_ack_garble();
+    int unsigned to_far [4] = '{10, 10, 11, 10};
+    int unsigned to_dut [4] = '{10, 11, 10, 10};
+    int unsigned far_crc_before;
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    start_traffic(100);
+    cycles(300);
+
+    note("case: header bits 31:12 to the DUT garbled for 1,000 words");
+    far_crc_before = far_crc_errors;
+    channel.garble_lane(1, 1, 8'hF0);
+    channel.garble_lane(1, 2, 8'hFF);
+    channel.garble_lane(1, 3, 8'hFF);
+    channel.garble_words(1, 1000, 100);
+    while (channel.garble_remaining[1] != 0) begin
+      channel.inject_errors(0, 12, 1, 1'b1);
+      cycles(150);
+    end
+    note($sformatf("%0d words garbled, %0d far die CRC errors", channel.garbled[1], far_crc_errors - far_crc_before));
+    cycles(1000);
+    drain(8000);
+    expect_equal(window_excess, 0, "flits accepted beyond the window of the far die's real ACKs");
+  endtask
+
+  // One flit with fab_tx_valid 1,1,1,0 of slices 0 to 3 while ready is high: the error is counted, the link
+  // retrains, and a bit error then needs a replay. Every flit accepted before the mismatch or after the retrain
+  // arrives exactly once, and no part of the mismatched flit arrives.
+  task automatic test_fab_mismatch();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+    logic [31:0] seen;
+    logic [31:0] first_after;
+    int unsigned replays_before;
+
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_FAB_ERR);
+    start_traffic(100);
+    cycles(300);
+
+    note("case: fab_tx_valid 0111 for one flit");
+    mismatch_request = 1'b1;
+    while (mismatch_request || mismatch_now)
+      @(negedge clk_core);
+    first_after = mismatch_tag + 1;
+    wait_irq(IRQ_FAB_ERR, 2000, "FAB_ERR", seen);
+    checks++;
+    if (!seen[IRQ_LINK_DOWN])
+      wait_irq(IRQ_LINK_DOWN, 2000, "LINK_DOWN", seen);
+    allow_loss_tx(first_after);
+    expect_counter(CNT_FAB_ERR, 1, "CNT_FAB_ERR");
+    wait_link_up(20000);
+    cycles(300);
+
+    note("case: one flit to the far die corrupted after the retrain");
+    replays_before = dut_replays_seen;
+    channel.inject_errors(0, 12, 1, 1'b1);
+    cycles(1000);
+    drain(6000);
+    expect_equal(dut_replays_seen - replays_before, 1, "DUT replays after the error");
+    note($sformatf("%0d flits accepted between the mismatch and the link going down were lost", tx_lost));
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (seen[IRQ_FAB_ERR])
+      fail($sformatf("a second fabric error was raised (IRQ_STATUS %08h)", seen));
   endtask
 
 endmodule

@@ -19,14 +19,15 @@ mkdir -p "$out"
 if [ $# -gt 0 ]; then
   tests="$*"
 else
-  tests="train_commit workload replay lane_dead remap reset_core reset_fab registers"
+  tests="train_commit workload replay lane_dead remap reset_core reset_fab registers reset_alone gap_phase commit_hold
+         ack_garble fab_mismatch"
 fi
 
 # Build once
 if [ "$simulator" = verilator ]; then
   echo "building the testbench in $out/obj"
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-       --top-module mataram_d2d_tb -f tb/bench.f -Mdir "$out/obj" -j 4 >"$out/build.log" 2>&1; then
+       --top-module mataram_d2d_tb -f tb/bench.f -Mdir "$out/obj" -j 3 >"$out/build.log" 2>&1; then
     tail -20 "$out/build.log"
     echo "build failed"
     echo "0 passed, 1 failed"
