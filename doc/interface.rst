@@ -193,7 +193,7 @@ A cancelled flit is dropped at the end of its T3 cycle in every partition. It is
 
 A replay read requested in cycle ``r`` (``t2m_rp_rd`` high) loads the output register at the end of cycle ``r + 1``, so the word is on the pins in cycle ``r + 2``, three cycles after the top registered the address. In each cycle whose next cycle is a word slot, the output register loads a new flit from T5 if one is there, else a replayed flit if one was read, else an idle flit. The top grants ready and issues replay reads so that no flit lands on a gap and no two land in one slot. A partition that finds both a new and a replayed flit for one slot sends the new flit and raises ``m2t_lane_err``; this is a design error and the testbench asserts that it never happens.
 
-On the RX side, the PHY delivers each lane's words on its own clock, so the cycle without a word that a lane shows once in 17 can follow any word. The gap distance of a lane is the number of words that it writes into its FIFO after the watched marker word and before its first cycle without a write, from 0 to 15 (a lane that writes 15 words after the marker has distance 15 whether or not the 16th follows). ``m2t_gap_dist`` is the smallest gap distance of the lanes whose marker write raised ``m2t_mark_last``, that is, of the lanes that wrote the watched marker in the cycle before ``m2t_mark_last``. It reads 15 from the second cycle after ``t2m_align_arm`` until ``m2t_mark_last``, and 0 while ``m2t_mark_last`` is high. It then counts the cycles in which every one of those lanes writes a word, and stops at the first cycle in which one of them writes none or at 15. Its final value ``d`` therefore holds from ``d`` cycles after ``m2t_mark_last``, at most 15 cycles, until the second cycle after the next ``t2m_align_arm``.
+On the RX side, the PHY delivers each lane's words on its own clock, so the cycle without a word that a lane shows once in 17 can follow any word. The gap distance of a lane is the number of words that it writes into its FIFO after the watched marker word and before its first cycle without a write, from 0 to 15 (a lane that writes 15 words after the marker has distance 15 whether or not the 16th follows). ``m2t_gap_dist`` is the smallest gap distance of the lanes whose marker write raised ``m2t_mark_last``, that is, of the lanes that wrote the watched marker in the cycle before ``m2t_mark_last``. It reads 15 from the third cycle after ``t2m_align_arm`` until the cycle after ``m2t_mark_last``, in which it reads 0. It then counts the cycles in which every one of those lanes writes a word, and stops at the first cycle in which one of them writes none or at 15. Its final value ``d`` therefore holds from ``d`` + 1 cycles after ``m2t_mark_last``, at most 16 cycles, until the third cycle after the next ``t2m_align_arm``.
 
 The FIFOs are read on the common schedule from ``t2m_rx_rd_go``. The schedule reads the marker word at slot 0 and the following words up to the one whose RX ``lwc[3:0]`` is ``G`` (the value on ``t2m_rx_gap``). It then leaves one idle cycle, and from then on repeats 16 reads and one idle cycle, so every idle cycle follows the word whose ``lwc[3:0]`` is ``G``. With ``G`` = 15 the idle cycle follows the transmitter's gap.
 

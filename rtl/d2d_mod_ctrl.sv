@@ -155,6 +155,7 @@ module d2d_mod_ctrl
   logic [PHYS_LANES-1:0] last_lanes;
   logic        last_written;
   logic        gap_counting;
+  logic [3:0]  gap_distance;
   logic [16*MASK_REGS-1:0] rx_on_padded;
   logic [16*MASK_REGS-1:0] tx_on_padded;
   logic [16*MASK_REGS-1:0] lock_padded;
@@ -513,20 +514,29 @@ module d2d_mod_ctrl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gap_counting <= 1'b0;
-      m2t_gap_dist <= 4'd15;
+      gap_distance <= 4'd15;
     end else if (align_arm) begin
       gap_counting <= 1'b0;
-      m2t_gap_dist <= 4'd15;
+      gap_distance <= 4'd15;
     end else if (watching & all_markers) begin
       gap_counting <= 1'b1;
-      m2t_gap_dist <= 4'd0;
+      gap_distance <= 4'd0;
     end else if (gap_counting) begin
       if (last_written) begin
-        m2t_gap_dist <= m2t_gap_dist + 1'b1;
+        gap_distance <= gap_distance + 1'b1;
       end
-      if (~last_written | (m2t_gap_dist == 4'd14)) begin
+      if (~last_written | (gap_distance == 4'd14)) begin
         gap_counting <= 1'b0;
       end
+    end
+  end
+
+  // The port takes a register of its own, so that it drives the pin alone.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m2t_gap_dist <= 4'd15;
+    end else begin
+      m2t_gap_dist <= gap_distance;
     end
   end
 

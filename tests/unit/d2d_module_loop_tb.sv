@@ -524,6 +524,7 @@ module d2d_module_loop_tb;
   int last_marker;
   int marker_cycle [MODULES];
   int latest_arrival;
+  logic [3:0] gap_trace [MODULES][18];
   int expected_gap;
   logic [3:0] read_gap;
 
@@ -638,6 +639,9 @@ module d2d_module_loop_tb;
         if (m2t_mark_last[m]) begin
           marker_cycle[m] = cycle;
         end
+        if (marker_cycle[m] >= 0 && cycle - marker_cycle[m] <= 17) begin
+          gap_trace[m][cycle - marker_cycle[m]] = m2t_gap_dist[m];
+        end
       end
       tick(1);
     end
@@ -674,6 +678,14 @@ module d2d_module_loop_tb;
       $display("partition %0d: gap distance %0d, expected %0d", m, m2t_gap_dist[m], expected_gap);
       if (m2t_gap_dist[m] !== 4'(expected_gap) || expected_gap == 15) begin
         failures++;
+      end
+
+      // 15 with the marker pulse, then 0, then one more per written word
+      for (int k = 0; k <= 17; k++) begin
+        if (gap_trace[m][k] !== ((k == 0) ? 4'd15 : 4'((k - 1 < expected_gap) ? k - 1 : expected_gap))) begin
+          failures++;
+          $display("partition %0d: gap distance %0d in cycle %0d after the marker pulse", m, gap_trace[m][k], k);
+        end
       end
       if (marker_cycle[m] == last_marker && m2t_gap_dist[m] < read_gap) begin
         read_gap = m2t_gap_dist[m];
