@@ -122,6 +122,8 @@ module d2d_tx_remap
   logic [SLICE_BITS-1:0] flit;
   logic [11:0] ack_fields;
   logic [31:0] ack_term;
+  logic [9:0] term_fields;
+  logic term_enable;
   logic [PHYS_LANES-1:0] lane_used;
   logic [PHYS_LANES-1:0] valid;
   logic fixed_word;
@@ -172,11 +174,18 @@ module d2d_tx_remap
   assign ack_fields = {2'b00, nak, ack_valid, ack};
 
   // The flit CRC was formed with the ACK fields as zero, so position 3 adds
-  // their term to the CRC field here. Each term bit is an XOR of at most ten
-  // fields from the top's register, which settles well before the replay read.
+  // their term to the CRC field here. Each term bit is an XOR of at most
+  // seven fields. The fields are gated with a copy of the position flag of
+  // its own, to keep these loads off the flag that steers the CRC trees.
+  always_ff @(posedge clk) begin
+    term_enable <= position_3;
+  end
+
+  assign term_fields = ack_fields[9:0] & {10{term_enable}};
+
   for (genvar o = 0; o < 32; o++) begin : g_ack_term
     localparam logic [9:0] ROW = ack_row(o);
-    assign ack_term[o] = position_3 & ^(ack_fields[9:0] & ROW);
+    assign ack_term[o] = ^(term_fields & ROW);
   end
 
   always_comb begin
