@@ -126,7 +126,7 @@ t2m_rx_gap       4     Gap phase ``G`` of the read schedule (see Partition timin
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
-t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, or ``K`` alone for a cancelled flit, inserted at T5 by position 3. It covers header bits 31:12 as zero
+t2m_tx_crc       32    TX flit CRC of the flit at T4, ``K`` XOR the four ``m2t_tx_crc``, inserted at T5 by position 3. It covers header bits 31:12 as zero
 t2m_tx_ack       8     ACK field for the header of the flit leaving T6. Position 0 inserts it and position 3 adds its CRC term, each from a register copy of its own
 t2m_tx_ackv      1     ACK valid field, as ``t2m_tx_ack``
 t2m_tx_nak       1     NAK field, as ``t2m_tx_ack``

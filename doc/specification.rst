@@ -64,7 +64,7 @@ The latency limits follow from this table. The RX path is 6 cycles from the last
 
 Two controls take the same kind of crossing. The four ``m2t_tx_valid`` of a flit are compared in the top in the flit's T2 cycle and registered into ``t2m_tx_cancel``, so a cancel reaches every partition with the flit's T3. The ACK fields leave the top from two registers, one for position 0, which inserts them at T6, and one for position 3, which adds their CRC term at T6 in the same cycle.
 
-The T4 register of the TX CRC loads ``K`` instead of the combined sum for a cancelled flit. Its select is a top register, so this adds one gate after the XOR, the only logic that the flit-cancel rule puts on a combine path.
+A cancelled flit leaves the partitions' T3 stage as no flit at all, so its slot carries the idle flit with the idle CRC, and the combine paths carry no cancel logic.
 
 The worst output bit of the CRC-32 of a 512-bit slice XORs 271 inputs, nine levels of two-input XOR. The position shift that follows it in the same stage adds an AND level and at most five XOR levels, because each shifted bit XORs at most 32 bits of the partial. If placed timing needs more room, the deskew read and the remap share R2, so that the tree spans R3 and R4 without changing the latency.
 

@@ -4,7 +4,6 @@ module d2d_crc_combine
   import d2d_pkg::*;
 (
   input  logic         clk_core,
-  input  logic         tx_cancel,
   input  logic [127:0] tx_partial,
   input  logic [127:0] rx_partial,
   output logic [31:0]  tx_crc,
@@ -36,11 +35,8 @@ module d2d_crc_combine
   // combine TX partials, registered at T4
   assign tx_sum = INIT_TERM ^ tx_partial[31:0] ^ tx_partial[63:32] ^ tx_partial[95:64] ^ tx_partial[127:96];
 
-  // A cancelled flit leaves T4 as an idle flit, whose CRC before the ACK
-  // term is the initial-value term alone. The select is a register, so it
-  // adds one gate at the end of the combine.
   always_ff @(posedge clk_core) begin
-    tx_crc <= tx_cancel ? INIT_TERM : tx_sum;
+    tx_crc <= tx_sum;
   end
 
   // test RX sum for zero, registered by the caller at R5

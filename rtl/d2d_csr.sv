@@ -96,6 +96,7 @@ module d2d_csr
 );
 
   localparam int COUNTERS = 13;
+  localparam int SEQ_LOST_COUNTER = 11;
   localparam int IRQ_BITS = 12;
   localparam logic [31:0] BLOCK_ID = 32'hD2D0_0001;
 
@@ -145,8 +146,8 @@ module d2d_csr
   logic        link_up_q;
   logic        rx_full;
   logic [7:0]  rx_last;
-  logic [COUNTERS-1:0][6:0] count_add;
-  logic [COUNTERS-1:0][16:0] count_sum;
+  logic [COUNTERS-1:0] count_event;
+  logic [16:0] lost_sum;
   logic [COUNTERS-1:0][15:0] counter;
   logic [3:0][1:0][13:0] rx_map;
   logic [3:0][1:0][13:0] tx_map;
@@ -366,17 +367,11 @@ module d2d_csr
 
   assign mb_rx_full = rx_full;
 
-  // count events, and the flits discarded by a sequence clear
-  assign count_add = {7'(ev_tx_cancel), seq_clear ? unacked : 7'd0,
-                      7'(ev_sb_resend), 7'(ev_sb_unexp), 7'(ev_sb_crc), 7'(ev_lane_err), 7'(fab_err),
-                      7'(ev_seq_drop), 7'(ev_retrain), 7'(ev_replay), 7'(ev_nak_rcvd), 7'(ev_nak_sent),
-                      7'(ev_crc_err)};
-
-  always_comb begin
-    for (int k = 0; k < COUNTERS; k++) begin
-      count_sum[k] = {1'b0, counter[k]} + 17'(count_add[k]);
-    end
-  end
+  // Count events, one a cycle. CNT_SEQ_LOST instead adds the unacknowledged
+  // flits that each sequence clear discards.
+  assign count_event = {ev_tx_cancel, 1'b0, ev_sb_resend, ev_sb_unexp, ev_sb_crc, ev_lane_err, fab_err,
+                        ev_seq_drop, ev_retrain, ev_replay, ev_nak_rcvd, ev_nak_sent, ev_crc_err};
+  assign lost_sum = {1'b0, counter[SEQ_LOST_COUNTER]} + 17'(unacked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -385,8 +380,10 @@ module d2d_csr
       for (int k = 0; k < COUNTERS; k++) begin
         if (top_write && cmd_word == A_COUNTER + 8'(k)) begin
           counter[k] <= 16'd0;
-        end else begin
-          counter[k] <= count_sum[k][16] ? 16'hFFFF : count_sum[k][15:0];
+        end else if (count_event[k] && counter[k] != 16'hFFFF) begin
+          counter[k] <= counter[k] + 16'd1;
+        end else if (k == SEQ_LOST_COUNTER && seq_clear) begin
+          counter[k] <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
         end
       end
     end

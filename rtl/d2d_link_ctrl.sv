@@ -40,7 +40,6 @@ module d2d_link_ctrl
   output logic        r4_word,
   output logic        fab_err,
   output logic        tx_accept,
-  output logic        tx_cancel,
   output logic        ev_tx_cancel,
   output logic [3:0]  mark_first,
   output logic [3:0]  mark_last,
@@ -77,6 +76,7 @@ module d2d_link_ctrl
   logic        rx_gap_slot;
   logic        rx_on;
   logic [3:0]  tx_valid_q;
+  logic        tx_cancel;
 
   // synchronize core reset
   d2d_sync u_rst_sync (

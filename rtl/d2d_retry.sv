@@ -58,12 +58,11 @@ module d2d_retry
   output logic [6:0]  unacked
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     NORMAL,
     DRAIN,
     REPLAY,
-    DOWN,
-    HOLD
+    DOWN
   } state_t;
 
   // Six cycles cover the last grant's flit up to its retry-buffer write,
@@ -245,14 +244,7 @@ module d2d_retry
   assign tx_pipe_empty = !t2m_tx_ready[0] && (grant_pipe == 3'd0);
 
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      t2m_tx_ready <= '0;
-      grant_pipe <= '0;
-      credits <= FULL_WINDOW;
-      unacked <= '0;
-      tx_seq <= '0;
-      last_ack <= 8'hFF;
-    end else if (seq_clear) begin
+    if (!rst_n || seq_clear) begin
       t2m_tx_ready <= '0;
       grant_pipe <= '0;
       credits <= FULL_WINDOW;
@@ -272,7 +264,7 @@ module d2d_retry
   end
 
   // decide replay start, drain and reads
-  assign nak_take = nak_valid && (state == NORMAL || state == REPLAY) && !((holdoff_count != 8'd0) && (ack_q == replay_ack));
+  assign nak_take = nak_valid && (state != DRAIN) && (state != DOWN) && !((holdoff_count != 8'd0) && (ack_q == replay_ack));
   assign replay_expired = (state == NORMAL) && (cfg_replay_timeout != 16'd0) && (replay_timer >= cfg_replay_timeout);
   assign drain_done = (state == DRAIN) && (drain_count == DRAIN_LAST) && !tx_hold;
   assign replay_start = drain_done && (unacked != 7'd0);
@@ -284,13 +276,11 @@ module d2d_retry
     if (!rst_n) begin
       state <= DOWN;
       drain_count <= '0;
-    end else if (!link_up) begin
+    end else if (!link_up || tx_hold) begin
       state <= DOWN;
-    end else if (tx_hold) begin
-      state <= HOLD;
     end else begin
       case (state)
-        DOWN, HOLD: begin
+        DOWN: begin
           state <= DRAIN;
           drain_count <= '0;
         end
@@ -306,16 +296,13 @@ module d2d_retry
             state <= replay_start ? REPLAY : NORMAL;
           end
         end
-        REPLAY: begin
+        default: begin
           if (nak_take) begin
             state <= DRAIN;
             drain_count <= '0;
           end else if (replay_done) begin
             state <= NORMAL;
           end
-        end
-        default: begin
-          state <= DOWN;
         end
       endcase
     end

@@ -57,7 +57,6 @@ module mataram_d2d
   logic         r4_word;
   logic         fab_err;
   logic         tx_accept;
-  logic         tx_cancel;
   logic         ev_tx_cancel;
   logic         tx_pipe_empty;
   logic [3:0]   mark_first;
@@ -255,7 +254,6 @@ module mataram_d2d
     .r4_word        (r4_word),
     .fab_err        (fab_err),
     .tx_accept      (tx_accept),
-    .tx_cancel      (tx_cancel),
     .ev_tx_cancel   (ev_tx_cancel),
     .mark_first     (mark_first),
     .mark_last      (mark_last),
@@ -269,7 +267,6 @@ module mataram_d2d
   // flit CRC combine
   d2d_crc_combine u_crc_combine (
     .clk_core    (clk_core),
-    .tx_cancel   (tx_cancel),
     .tx_partial  (m2t_tx_crc),
     .rx_partial  (m2t_rx_crc),
     .tx_crc      (tx_crc),

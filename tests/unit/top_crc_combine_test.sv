@@ -7,7 +7,6 @@ module top_crc_combine_test;
   localparam int FLITS = 40;
 
   logic         clk_core;
-  logic         tx_cancel = 1'b0;
   logic [127:0] tx_partial;
   logic [127:0] rx_partial;
   logic [31:0]  tx_crc;
@@ -16,7 +15,6 @@ module top_crc_combine_test;
 
   d2d_crc_combine dut (
     .clk_core    (clk_core),
-    .tx_cancel   (tx_cancel),
     .tx_partial  (tx_partial),
     .rx_partial  (rx_partial),
     .tx_crc      (tx_crc),
@@ -102,8 +100,7 @@ module top_crc_combine_test;
         $display("top_crc_combine_test: flit %0d", f);
       end
       flit = (f == 0) ? '0 : sample_flit(f);
-      tx_cancel = f % 7 == 3;
-      expected = tx_cancel ? flit_crc('0) : flit_crc(flit);
+      expected = flit_crc(flit);
 
       // combine the TX partials
       for (int m = 0; m < 4; m++) begin
@@ -121,8 +118,7 @@ module top_crc_combine_test;
       rx_partial[127:96] = rx_partial[127:96] ^ received_crc;
       @(posedge clk_core);
       #0.5;
-      check($sformatf("flit %0d TX CRC %h, expected %h%s", f, tx_crc, expected, tx_cancel ? " for a cancelled flit" : ""),
-            tx_crc == expected);
+      check($sformatf("flit %0d TX CRC %h, expected %h", f, tx_crc, expected), tx_crc == expected);
       check($sformatf("flit %0d RX zero test", f), rx_crc_zero);
 
       // corrupt one bit of one partial

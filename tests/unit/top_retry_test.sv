@@ -37,7 +37,6 @@ module top_retry_test;
   logic        r4_word;
   logic        fab_err;
   logic        tx_accept;
-  logic        tx_cancel;
   logic        ev_tx_cancel;
   logic        tx_pipe_empty;
   logic [3:0]  t2m_tx_cancel;
@@ -108,7 +107,6 @@ module top_retry_test;
     .r4_word        (r4_word),
     .fab_err        (fab_err),
     .tx_accept      (tx_accept),
-    .tx_cancel      (tx_cancel),
     .ev_tx_cancel   (ev_tx_cancel),
     .mark_first     (mark_first),
     .mark_last      (mark_last),
@@ -261,8 +259,8 @@ module top_retry_test;
     hold_q = tx_hold;
 
     // cancel copies and cancelled flits
-    if (t2m_tx_cancel != {4{tx_cancel}}) fail("cancel copies differ");
-    if (tx_cancel) cancel_cycles++;
+    if (t2m_tx_cancel != {4{t2m_tx_cancel[0]}}) fail("cancel copies differ");
+    if (t2m_tx_cancel[0]) cancel_cycles++;
     if (ev_tx_cancel) cancels++;
     if (t2m_rx_gap != {4{rx_gap_q}}) fail("gap phase copies differ");
     rx_gap_q = rx_gap;
@@ -513,7 +511,7 @@ module top_retry_test;
       wait_cycles(1);
       link_up = 1'b0;
       wait_cycles(30);
-      if (tx_cancel) fail("cancel still high with the link down and no grant open");
+      if (t2m_tx_cancel[0]) fail("cancel still high with the link down and no grant open");
       if (cancels == 0) fail("no flit cancelled");
       if (tx_seq != seq_at_error) fail($sformatf("TX sequence moved by %0d after the mismatch", tx_seq - seq_at_error));
       if (tx_seq != seq_before || cancels != accepts - accepts_before)
