@@ -50,16 +50,13 @@ package d2d_ref_pkg;
     return crc;
   endfunction
 
-  // Clear the bits that no CRC covers: header bits 31:12 and the CRC field
+  // Clear the CRC field, the only bits that the flit CRC does not cover
   function automatic flit_t flit_crc_view(flit_t flit);
-    flit[31:12] = '0;
     flit[2047:2016] = '0;
     return flit;
   endfunction
 
   function automatic slice_t slice_crc_view(slice_t slice, int position);
-    if (position == 0)
-      slice[31:12] = '0;
     if (position == 3)
       slice[511:480] = '0;
     return slice;
@@ -98,6 +95,17 @@ package d2d_ref_pkg;
     for (int m = 0; m < MODULES; m++)
       partial[m] = slice_crc(flit[512*m +: 512], m);
     return crc_combine(partial[0], partial[1], partial[2], partial[3]);
+  endfunction
+
+  // CRC term of header bits 31:12, the zero-initialised CRC-32 of a flit that is zero elsewhere. The ACK fields are
+  // inserted after the CRC is formed, so the transmitter XORs this term into the CRC field.
+  function automatic logic [31:0] header_crc_term(logic [31:0] header);
+    logic [31:0] crc;
+    header[11:0] = '0;
+    crc = '0;
+    for (int j = 0; j < 4; j++)
+      crc = crc32_byte(crc, header[8*j +: 8]);
+    return crc32_shift(crc, 8 * (FLIT_BYTES - 4));
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -144,7 +152,7 @@ package d2d_ref_pkg;
     return flit;
   endfunction
 
-  // Build a data flit from fabric bytes, with its flit CRC and no ACK fields
+  // Build a data flit from fabric bytes, with the flit CRC of zero ACK fields
   function automatic flit_t flit_build_data(flit_t fabric, logic [7:0] seq);
     flit_t flit;
     header_t header;
@@ -164,16 +172,19 @@ package d2d_ref_pkg;
     return flit;
   endfunction
 
-  // Fill the ACK fields and the header CRC-8
+  // Fill the ACK fields and the header CRC-8, and move the flit CRC from the old fields' term to the new one's
   function automatic flit_t flit_set_ack(flit_t flit, logic [7:0] ack, logic ack_valid, logic nak);
     header_t header;
+    logic [31:0] old_term;
     header = flit_header(flit);
+    old_term = header_crc_term(header);
     header.ack = ack;
     header.ack_valid = ack_valid;
     header.nak = nak;
     header.reserved_high = '0;
     header.crc8 = header_crc8(header);
     flit[31:0] = header;
+    flit[2047:2016] = flit[2047:2016] ^ old_term ^ header_crc_term(header);
     return flit;
   endfunction
 
@@ -340,10 +351,11 @@ package d2d_ref_pkg;
   endfunction
 
   // Payload fields, placed at their message bit positions less 8
-  function automatic logic [39:0] sb_param_payload(logic [7:0] version, logic [3:0] depth);
+  function automatic logic [39:0] sb_param_payload(logic [7:0] version, logic [3:0] depth, logic seq_lost);
     logic [39:0] payload = '0;
     payload[7:0] = version;
     payload[11:8] = depth;
+    payload[PARAM_SEQ_LOST] = seq_lost;
     return payload;
   endfunction
 
@@ -389,6 +401,10 @@ package d2d_ref_pkg;
     return message[19:16];
   endfunction
 
+  function automatic logic sb_seq_lost(logic [63:0] message);
+    return message[8 + PARAM_SEQ_LOST];
+  endfunction
+
   function automatic logic [15:0] sb_word(logic [63:0] message);
     return message[23:8];
   endfunction
@@ -424,14 +440,15 @@ package d2d_ref_pkg;
   function automatic string sb_name(logic [7:0] opcode);
     string name;
     case (opcode & 8'h7F)
-      8'h01: name = "PARAM";
-      8'h02: name = "TRAIN";
-      8'h03: name = "RX_READY";
-      8'h04: name = "TX_START";
-      8'h05: name = "SPARE_ON";
-      8'h06: name = "MAP_REQ";
-      8'h07: name = "MB_DATA";
-      8'h08: name = "MB_DONE";
+      SB_PARAM: name = "PARAM";
+      SB_TRAIN: name = "TRAIN";
+      SB_RX_READY: name = "RX_READY";
+      SB_TX_START: name = "TX_START";
+      SB_SPARE_ON: name = "SPARE_ON";
+      SB_MAP_REQ: name = "MAP_REQ";
+      SB_COMMIT_DONE: name = "COMMIT_DONE";
+      SB_MB_DATA: name = "MB_DATA";
+      SB_MB_DONE: name = "MB_DONE";
       default: name = $sformatf("OPCODE_%02h", opcode);
     endcase
     return opcode[7] ? {name, "_ACK"} : name;

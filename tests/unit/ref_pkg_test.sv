@@ -105,12 +105,23 @@ module ref_pkg_test;
       check($sformatf("flit crc by partials, seed %0d", seed), flit_crc_by_partials(flit), expected_crc);
     end
 
-    // check that the header and CRC field do not change the flit CRC
+    // check that the CRC field alone is left out of the flit CRC, and that the header's top bits are not
     flit = sample_flit(9);
     built = flit;
-    built[31:12] = ~built[31:12];
     built[2047:2016] = 32'h1234_5678;
-    check("flit crc ignores header top and field", flit_crc(built), flit_crc(flit));
+    check("flit crc ignores its field", flit_crc(built), flit_crc(flit));
+    built[19] = ~built[19];
+    check("flit crc covers the ack field", flit_crc(built) != flit_crc(flit), 1);
+
+    // check that the header's CRC term is the change that its top bits make to the flit CRC
+    for (int seed = 0; seed < 4; seed++) begin
+      flit = sample_flit(seed);
+      flit[31:12] = '0;
+      built = flit;
+      built[31:12] = 20'(32'h9E37_79B9 >> (3 * seed));
+      check($sformatf("header crc term, seed %0d", seed), flit_crc(flit) ^ header_crc_term(built[31:0]),
+            (fault == 7) ? flit_crc(flit) : flit_crc(built));
+    end
 
     // check the receiver's zero sum on a built flit
     built = flit_set_ack(flit_build_data(sample_flit(3), 8'd77), 8'd12, 1'b1, 1'b0);
@@ -124,12 +135,18 @@ module ref_pkg_test;
     flit = built;
     flit[14] = ~flit[14];
     check("corrupted ack crc bad", header_crc_good(flit), 0);
-    check("corrupted ack leaves flit crc", flit_crc_good(flit), 1);
+    check("corrupted ack fails flit crc", flit_crc_good(flit), 0);
+    flit = flit_set_ack(built, 8'd200, 1'b1, 1'b1);
+    check("ack fields replaced, flit crc good", flit_crc_good(flit), 1);
     check("partials zero sum", crc_combine(slice_crc(built[511:0], 0), slice_crc(built[1023:512], 1),
                                            slice_crc(built[1535:1024], 2),
                                            slice_crc(built[2047:1536], 3) ^ flit_crc_field(built)), 0);
     check("idle flit crc good", flit_crc_good(flit_build_idle()), 1);
-    check("idle crc constant", flit_crc_field(flit_build_idle()), flit_crc(flit_t'(0)));
+    check("idle crc of zero ack fields is K", flit_crc_field(flit_build_idle()), 32'hE55E_964F);
+    check("idle crc with ack 5a, the protocol's example", flit_crc_field(flit_set_ack(flit_build_idle(), 8'h5A, 1'b1,
+                                                                                      1'b0)), 32'h2C89_FDBC);
+    flit = flit_set_ack(flit_build_idle(), 8'd5, 1'b1, 1'b0);
+    check("idle crc follows its ack fields", flit_crc_good(flit) && flit_crc_field(flit) != flit_crc(flit_t'(0)), 1);
 
     // check the training pattern against a running generator
     for (int p = 0; p < PHYS_LANES; p += 13) begin
@@ -237,8 +254,10 @@ module ref_pkg_test;
       check("sideband crc good", sb_crc_good(message), 1);
       message[30] = ~message[30];
       check("sideband crc catches a flipped bit", sb_crc_good(message), 0);
-      message = sb_encode(SB_PARAM, 4'd0, SB_DONE, sb_param_payload(PROTOCOL_VERSION, 4'd4));
-      check("param fields", {sb_version(message), sb_depth(message)}, {8'd1, 4'd4});
+      message = sb_encode(SB_PARAM, 4'd0, SB_DONE, sb_param_payload(PROTOCOL_VERSION, 4'd4, 1'b0));
+      check("param fields", {sb_version(message), sb_depth(message), sb_seq_lost(message)}, {8'd1, 4'd4, 1'b0});
+      message = sb_encode(SB_PARAM, 4'd0, SB_DONE, sb_param_payload(PROTOCOL_VERSION, 4'd4, 1'b1));
+      check("param sequence lost at message bit 20", {message[20], sb_seq_lost(message)}, 2'b11);
       message = sb_encode(SB_SPARE_ON, 4'd3, SB_DONE, sb_spare_payload(1'b1, 3, 4'b1010));
       check("spare fields", {sb_direction(message), 2'(sb_partition(message)), sb_spares(message)},
             {1'b1, 2'd3, 4'b1010});

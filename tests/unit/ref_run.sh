@@ -47,12 +47,12 @@ run() {
 
 # Build both tests in Verilator
 echo "ref_run: building with Verilator"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ref_pkg_test \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module ref_pkg_test \
      -Mdir "$work/pkg" -f "$work/pkg.f" > "$work/build_pkg.log" 2>&1; then
   fail "build of ref_pkg_test"
   exit 1
 fi
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module ref_far_die_loop \
+if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --top-module ref_far_die_loop \
      -Mdir "$work/loop" -f "$work/loop.f" > "$work/build_loop.log" 2>&1; then
   fail "build of ref_far_die_loop"
   exit 1
@@ -61,7 +61,7 @@ fi
 # Run the package test, then see it fail on each injected fault
 run pkg_verilator pass "$work/pkg/Vref_pkg_test"
 run pkg_four_state pass $SIM_FOUR_STATE -f "$work/pkg.f" --top ref_pkg_test
-for fault in 1 2 3 4 5 6; do
+for fault in 1 2 3 4 5 6 7; do
   run pkg_fault_$fault fail "$work/pkg/Vref_pkg_test" +fault=$fault
 done
 
