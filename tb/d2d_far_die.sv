@@ -86,6 +86,7 @@ module d2d_far_die
     COMMIT_IDLE,
     COMMIT_REQUESTS,
     COMMIT_SWITCH,
+    COMMIT_CONFIRM,
     COMMIT_DONE,
     COMMIT_FAILED
   } commit_state_t;
@@ -168,6 +169,15 @@ module d2d_far_die
   logic [7:0] replay_start_ack;
   int holdoff_count;
   int replay_timer;
+
+  // sequence state lost by a reset, this die's own flag and the far die's, latched until the next clear
+  bit seq_lost;
+  bit far_seq_lost;
+
+  // transmitter held after a TX map switch under traffic, until COMMIT_DONE names its word
+  bit tx_hold;
+  logic [15:0] tx_hold_word;
+  int tx_hold_timer;
 
   // receiver retry state
   logic [7:0] rx_expected;
@@ -262,6 +272,11 @@ module d2d_far_die
   int unsigned count_commits;
   int unsigned count_commit_deadlines;
   int unsigned count_map_resends;
+  int unsigned count_seq_clears;
+  int unsigned count_seq_discards;
+  int unsigned count_holds;
+  int unsigned count_hold_timeouts;
+  int unsigned count_commit_done_sent;
 
   // ---------------------------------------------------------------------------
   // Lane layer
@@ -434,6 +449,16 @@ module d2d_far_die
       tx_switch_word = tx_lwc;
       tx_switch_under_traffic = flits_up;
       $display("far die: TX maps switched at word %0d", tx_lwc);
+
+      // hold the transmitter until the initiator confirms its RX switch; a later switch moves the awaited word
+      if (flits_up) begin
+        if (!tx_hold)
+          count_holds++;
+        tx_hold = 1'b1;
+        tx_hold_word = tx_lwc;
+        tx_hold_timer = 0;
+        $display("far die: transmitter held from word %0d", tx_lwc);
+      end
     end
   endtask
 
@@ -492,6 +517,8 @@ module d2d_far_die
     if (!header.nak)
       return;
     count_naks_rcvd++;
+    if (tx_hold)
+      return;
     if (replaying && holdoff_count > 0 && header.ack == replay_start_ack)
       return;
     start_replay();
@@ -502,7 +529,9 @@ module d2d_far_die
     logic [7:0] ack;
     logic ack_valid;
     logic nak;
-    if (replaying) begin
+    if (tx_hold) begin
+      flit = idle_flit;
+    end else if (replaying) begin
       flit = retry_buffer[int'(replay_next) % RETRY_WINDOW];
       replay_next++;
       if (replay_next == replay_end)
@@ -538,6 +567,14 @@ module d2d_far_die
   task automatic tx_retry_timers();
     if (holdoff_count > 0)
       holdoff_count--;
+    if (tx_hold) begin
+      tx_hold_timer++;
+      if (tx_hold_timer >= HOLD_TIMEOUT) begin
+        count_hold_timeouts++;
+        restart_training("no COMMIT_DONE within the hold timeout");
+      end
+      return;
+    end
     if (!flits_up || unacked() == 0 || replaying) begin
       replay_timer = 0;
     end else begin
@@ -575,6 +612,9 @@ module d2d_far_die
         rx_check_lane(l);
 
     if (!flit_crc_good(flit) || !header_crc_good(flit)) begin
+      if (trace)
+        $display("far die: cycle %0d, RX word %0d fails its CRC, header %08h, tag %08h", cycle, rx_lwc, flit[31:0],
+                 flit[63:32]);
       count_crc_errors++;
       error_event();
       return;
@@ -611,6 +651,8 @@ module d2d_far_die
 
   // Clear what a retrain abandons, keeping the sequence state and the retry buffer
   task automatic retry_retrain_clear();
+    tx_hold = 1'b0;
+    tx_hold_timer = 0;
     replaying = 1'b0;
     replay_timer = 0;
     holdoff_count = 0;
@@ -627,6 +669,18 @@ module d2d_far_die
     replay_start_ack = 8'hFF;
     rx_expected = '0;
     retry_retrain_clear();
+  endtask
+
+  // Clear the sequence state after the parameter exchange when either die lost its own, discarding what is
+  // unacknowledged
+  task automatic sequence_clear();
+    count_seq_clears++;
+    count_seq_discards += unacked();
+    $display("far die: sequence state cleared, own flag %0d, far flag %0d, %0d unacknowledged flits discarded, E was %0d",
+             seq_lost, far_seq_lost, unacked(), rx_expected);
+    retry_reset();
+    seq_lost = 1'b0;
+    far_seq_lost = 1'b0;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -795,13 +849,15 @@ module d2d_far_die
     drop = 1'b0;
     case (fields.opcode)
       SB_PARAM: begin
+        if (sb_seq_lost(message))
+          far_seq_lost = 1'b1;
         if (train_state inside {TRAIN_PATTERN, TRAIN_ALIGN, TRAIN_CHECK, TRAIN_COMMIT, TRAIN_READY,
                                 TRAIN_START, TRAIN_UP, TRAIN_FAIL})
           restart_training("PARAM from the DUT");
         far_param_seen = 1'b1;
         if (sb_version(message) != PROTOCOL_VERSION)
           $display("far die: DUT protocol version %0d", sb_version(message));
-        payload = sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH));
+        payload = sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH), seq_lost);
       end
       SB_TRAIN:
         far_train_seen = 1'b1;
@@ -820,6 +876,13 @@ module d2d_far_die
       end
       SB_MAP_REQ:
         status = map_request(message, drop);
+      SB_COMMIT_DONE: begin
+        if (tx_hold && sb_word(message) == tx_hold_word) begin
+          tx_hold = 1'b0;
+          $display("far die: COMMIT_DONE for word %0d ends the hold, %0d flits to resend", sb_word(message), unacked());
+          start_replay();
+        end
+      end
       SB_MB_DATA: begin
         if (mailbox_busy)
           status = SB_BUSY;
@@ -868,7 +931,7 @@ module d2d_far_die
       tx_switch_armed = 1'b1;
     end else begin
       ahead = words_ahead(sb_word(message), rx_lwc);
-      if (ahead < int'(COMMIT_MARGIN) || ahead > 32767 || commit_state inside {COMMIT_REQUESTS, COMMIT_SWITCH})
+      if (ahead < int'(COMMIT_MARGIN) || ahead > 32767 || commit_state inside {COMMIT_REQUESTS, COMMIT_SWITCH, COMMIT_CONFIRM})
         return SB_REFUSED;
       rx_map_pending[partition][half] = sb_map(message);
       rx_switch_w = sb_word(message);
@@ -932,7 +995,7 @@ module d2d_far_die
     far_train_seen = 1'b0;
     far_rx_ready_seen = 1'b0;
     own_answered = 1'b0;
-    queue_trainer_request(SB_PARAM, sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH)));
+    queue_trainer_request(SB_PARAM, sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH), seq_lost));
     enter(TRAIN_PARAM);
   endtask
 
@@ -1070,8 +1133,12 @@ module d2d_far_die
       free_map_request();
       commit_attempt_failed("answer missing at the margin");
     end else if (commit_state == COMMIT_SWITCH && !rx_switch_armed) begin
-      commit_state = COMMIT_DONE;
+      commit_state = COMMIT_CONFIRM;
       count_commits++;
+      count_commit_done_sent++;
+      queue_trainer_request(SB_COMMIT_DONE, sb_word_payload(commit_w));
+    end else if (commit_state == COMMIT_CONFIRM && answered(SB_COMMIT_DONE)) begin
+      commit_state = COMMIT_DONE;
     end
   endtask
 
@@ -1111,11 +1178,16 @@ module d2d_far_die
       TRAIN_PARAM: begin
         if (answered(SB_PARAM)) begin
           own_answered = 1'b1;
+          if (sb_seq_lost(trainer_answer))
+            far_seq_lost = 1'b1;
           if (sb_version(trainer_answer) != PROTOCOL_VERSION)
             $display("far die: PARAM answered with version %0d", sb_version(trainer_answer));
         end
-        if (own_answered && far_param_seen)
+        if (own_answered && far_param_seen) begin
+          if (seq_lost || far_seq_lost)
+            sequence_clear();
           start_pattern();
+        end
       end
 
       TRAIN_PATTERN: begin
@@ -1326,6 +1398,8 @@ module d2d_far_die
 
     source_queue.delete();
     retry_reset();
+    seq_lost = 1'b1;
+    far_seq_lost = 1'b0;
     naks_to_drop = 0;
     drop_nak_count_seen = '0;
 
@@ -1376,6 +1450,11 @@ module d2d_far_die
     count_commits = 0;
     count_commit_deadlines = 0;
     count_map_resends = 0;
+    count_seq_clears = 0;
+    count_seq_discards = 0;
+    count_holds = 0;
+    count_hold_timeouts = 0;
+    count_commit_done_sent = 0;
   endtask
 
   initial begin
