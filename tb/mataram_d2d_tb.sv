@@ -518,7 +518,6 @@ module mataram_d2d_tb;
   end
 
   // Transmitter holds, watched below
-  localparam logic [7:0] COMMIT_DONE_OPCODE = 8'h07;
   localparam int unsigned HOLD_GRACE = 8;
 
   bit dut_tx_armed;
@@ -656,10 +655,16 @@ module mataram_d2d_tb;
     return header_crc8(header) == header[31:24] && header[1:0] <= FLIT_DATA;
   endfunction
 
-  // DUT transmit lanes: sequence continuity, replays and transmit latency
+  // DUT transmit lanes: sequence continuity, replays and transmit latency. +trace_flits prints every data header.
+  bit trace_flits;
+
+  initial trace_flits = $test$plusargs("trace_flits");
+
   always @(negedge clk_core) begin
     header_t header;
     logic [31:0] tag;
+    if (trace_flits && phy_tx_valid[0] === 1'b1 && phy_tx_data[1:0] == FLIT_DATA)
+      note($sformatf("DUT sends data seq %0d tag %08h", phy_tx_data[9:2], phy_tx_data[63:32]));
     if (rst_core_n === 1'b1 && phy_tx_valid[0] === 1'b1 && far_link_up === 1'b1 &&
         header_usable(phy_tx_data[31:0])) begin
       header = header_t'(phy_tx_data[31:0]);
@@ -927,8 +932,8 @@ module mataram_d2d_tb;
   // The testbench answers the DUT's MB_DATA and MB_DONE itself and sends its own, so the mailboxes are
   // checked without the far die. Both travel through the channel like any other message.
 
-  localparam logic [7:0] MB_DATA = 8'h07;
-  localparam logic [7:0] MB_DONE = 8'h08;
+  localparam logic [7:0] MB_DATA = SB_MB_DATA;
+  localparam logic [7:0] MB_DONE = SB_MB_DONE;
   localparam logic [7:0] RESPONSE = 8'h80;
 
   logic [31:0] peer_words [256];
@@ -1069,7 +1074,7 @@ module mataram_d2d_tb;
       dut_tx_armed = 1'b1;
       dut_tx_arm_word = message[23:8];
     end
-    if (message[63:56] == COMMIT_DONE_OPCODE && far_hold && message[23:8] == far_hold_word) begin
+    if (message[63:56] == SB_COMMIT_DONE && far_hold && message[23:8] == far_hold_word) begin
       far_hold = 1'b0;
       note($sformatf("DUT sends COMMIT_DONE for W %0d, which ends the far die's hold", message[23:8]));
     end
@@ -1077,7 +1082,7 @@ module mataram_d2d_tb;
 
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
-    if (message[63:56] == COMMIT_DONE_OPCODE && dut_hold && message[23:8] == dut_hold_word) begin
+    if (message[63:56] == SB_COMMIT_DONE && dut_hold && message[23:8] == dut_hold_word) begin
       dut_hold = 1'b0;
       note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which ends its hold", message[23:8]));
     end
@@ -2299,7 +2304,12 @@ module mataram_d2d_tb;
   // mismatch
 
   localparam int IRQ_FAB_ERR = 7;
+  localparam int IRQ_SEQ_LOST = 11;
+  localparam int STATUS_SEQ_LOST = 14;
+  localparam int STATUS_TX_HOLD = 15;
   localparam logic [11:0] CNT_FAB_ERR = 12'h058;
+  localparam logic [11:0] CNT_SEQ_LOST = 12'h06C;
+  localparam logic [11:0] CNT_FAB_CANCEL = 12'h070;
 
   task automatic wait_far_link(input logic value, input int unsigned limit, input string what);
     int unsigned start;
@@ -2321,6 +2331,12 @@ module mataram_d2d_tb;
     int unsigned start;
     int unsigned tx_lost_before;
     int unsigned rx_lost_before;
+    int unsigned clears_before;
+    int unsigned discards_before;
+    int unsigned unacked_at_reset;
+    logic [31:0] status;
+    logic [31:0] raised;
+    int unsigned crc_errors;
 
     watchdog_cycles = 90000;
     set_delays(to_far, to_dut, 1'b1);
@@ -2336,6 +2352,8 @@ module mataram_d2d_tb;
     note($sformatf("case: DUT core reset alone, far die E %0d, TX sequence %0d", far.rx_expected, far.tx_seq));
     tx_lost_before = tx_lost;
     rx_lost_before = rx_lost;
+    clears_before = far.count_seq_clears;
+    discards_before = far.count_seq_discards;
     #0.2;
     rst_core_n = 1'b0;
     allow_loss_tx(0);
@@ -2355,6 +2373,21 @@ module mataram_d2d_tb;
     drain(5000);
     note($sformatf("DUT reset: %0d flits to the far die and %0d to the fabric lost from before the reset",
                    tx_lost - tx_lost_before, rx_lost - rx_lost_before));
+    expect_equal(far.count_seq_clears - clears_before, 1, "far die sequence clears after the DUT reset");
+    note($sformatf("far die discarded %0d unacknowledged flits", far.count_seq_discards - discards_before));
+    checks++;
+    if (far.count_seq_discards - discards_before < rx_lost - rx_lost_before)
+      fail($sformatf("far die discarded %0d flits, but %0d of its flits were lost",
+                     far.count_seq_discards - discards_before, rx_lost - rx_lost_before));
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (!seen[IRQ_SEQ_LOST])
+      fail($sformatf("IRQ_STATUS.SEQ_LOST not raised by the DUT's own clear (IRQ_STATUS %08h)", seen));
+    reg_read(STATUS, status);
+    checks++;
+    if (status[STATUS_SEQ_LOST])
+      fail($sformatf("STATUS.SEQ_LOST still set after the clear (STATUS %08h)", status));
+    expect_counter(CNT_SEQ_LOST, 0, "DUT CNT_SEQ_LOST after its own reset");
 
     // Far die alone
     start_traffic(100);
@@ -2365,6 +2398,8 @@ module mataram_d2d_tb;
     tx_lost_before = tx_lost;
     rx_lost_before = rx_lost;
     reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(CNT_SEQ_LOST, 32'h0);
+    read_counter(CNT_CRC_ERR, crc_errors);
     #0.2;
     far_rst_n = 1'b0;
     allow_loss_rx(0);
@@ -2375,7 +2410,9 @@ module mataram_d2d_tb;
 
     // The DUT may lose what it accepted before its link went down
     wait_irq(IRQ_LINK_DOWN, 4000, "LINK_DOWN after the far die reset", seen);
+    raised = seen;
     allow_loss_tx(0);
+    unacked_at_reset = tx_sequence_accepted - tx_sequence_acked;
     clear_window();
     dut_tx_seq_known = 1'b0;
     wait_link_up(20000);
@@ -2383,7 +2420,20 @@ module mataram_d2d_tb;
     drain(5000);
     note($sformatf("far die reset: %0d flits to the far die and %0d to the fabric lost from before the reset",
                    tx_lost - tx_lost_before, rx_lost - rx_lost_before));
-    expect_counter(CNT_CRC_ERR, 0, "DUT CRC errors");
+    reg_read(IRQ_STATUS, seen);
+    raised |= seen;
+    checks++;
+    if (!raised[IRQ_SEQ_LOST])
+      fail($sformatf("IRQ_STATUS.SEQ_LOST not raised by the clear after the far die reset (IRQ_STATUS %08h)", raised));
+    expect_counter(CNT_SEQ_LOST, unacked_at_reset, "DUT CNT_SEQ_LOST, its flits unacknowledged at the far die reset");
+    checks++;
+    if (unacked_at_reset < tx_lost - tx_lost_before)
+      fail($sformatf("%0d DUT flits were lost, more than the %0d unacknowledged", tx_lost - tx_lost_before,
+                     unacked_at_reset));
+
+    // The words of the far die in reset fail their CRC until the DUT's link goes down
+    read_counter(CNT_CRC_ERR, status);
+    note($sformatf("%0d DUT CRC errors while the far die was reset", status[15:0] - crc_errors));
   endtask
 
   // Words arrive at 1 GHz in the 1.0625 GHz core domain, so each lane's empty cycle can follow any word. Give each
@@ -2409,8 +2459,19 @@ module mataram_d2d_tb;
       end
   endtask
 
+  // Print every RX lane with pattern errors
+  task automatic report_pattern_errors();
+    logic [15:0] count;
+    for (int p = 0; p < MODULES; p++)
+      for (int lane = 0; lane < PHYS_LANES; lane++) begin
+        partition_read(p, RX_ERR_CNT + lane, count);
+        if (count != 0)
+          note($sformatf("partition %0d lane %0d: RX_ERR_CNT %0d", p, lane, count));
+      end
+  endtask
+
   task automatic gap_check(input string name);
-    logic [15:0] fifo;
+    int unsigned lane_errors;
     int unsigned latency_before;
     rx_latency_max = 0;
     start_traffic(100);
@@ -2422,7 +2483,10 @@ module mataram_d2d_tb;
         partition_expect(p, RX_FIFO_ERR + k, 16'h0, 16'hFFFF, $sformatf("RX_FIFO_ERR%0d after %s", k, name));
     end
     expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
-    expect_counter(CNT_LANE_ERR, 0, {name, ": DUT CNT_LANE_ERR"});
+    read_counter(CNT_LANE_ERR, lane_errors);
+    expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
+    if (lane_errors != 0)
+      report_pattern_errors();
     check_rx_lwc();
     checks++;
     note($sformatf("%s: RX latency %0d to %0d cycles over %0d flits", name, rx_latency_min, rx_latency_max,
@@ -2592,6 +2656,8 @@ module mataram_d2d_tb;
     logic [31:0] seen;
     logic [31:0] first_after;
     int unsigned replays_before;
+    int unsigned accepted_before;
+    int unsigned accepted_after;
 
     set_delays(to_far, to_dut, 1'b1);
     reset_all();
@@ -2605,12 +2671,17 @@ module mataram_d2d_tb;
     mismatch_request = 1'b1;
     while (mismatch_request || mismatch_now)
       @(negedge clk_core);
+    accepted_before = tx_accepted;
     first_after = mismatch_tag + 1;
     wait_irq(IRQ_FAB_ERR, 2000, "FAB_ERR", seen);
     checks++;
     if (!seen[IRQ_LINK_DOWN])
       wait_irq(IRQ_LINK_DOWN, 2000, "LINK_DOWN", seen);
+    accepted_after = tx_accepted - accepted_before;
     allow_loss_tx(first_after);
+
+    // The cancelled flits take no sequence number, so they leave the window
+    tx_sequence_accepted -= accepted_after;
     expect_counter(CNT_FAB_ERR, 1, "CNT_FAB_ERR");
     wait_link_up(20000);
     cycles(300);
@@ -2621,7 +2692,8 @@ module mataram_d2d_tb;
     cycles(1000);
     drain(6000);
     expect_equal(dut_replays_seen - replays_before, 1, "DUT replays after the error");
-    note($sformatf("%0d flits accepted between the mismatch and the link going down were lost", tx_lost));
+    expect_equal(tx_lost, accepted_after, "flits accepted after the mismatch and lost, all of them cancelled");
+    expect_counter(CNT_FAB_CANCEL, 1 + accepted_after, "CNT_FAB_CANCEL, the mismatched flit and those after it");
     reg_read(IRQ_STATUS, seen);
     checks++;
     if (seen[IRQ_FAB_ERR])
