@@ -31,7 +31,7 @@ run() {
   shift
   echo "build $name"
   mkdir -p "$out/$name"
-  if ! (cd "$out/$name" && verilator --binary --timing -Wno-fatal -j 4 --top-module "$name" "$@" -o sim > build.log 2>&1); then
+  if ! (cd "$out/$name" && verilator --binary --timing -Wno-fatal -j 3 --top-module "$name" "$@" -o sim > build.log 2>&1); then
     echo "FAIL: $name does not build, see $out/$name/build.log"
     failed=1
     return
