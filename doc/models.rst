@@ -128,7 +128,9 @@ Two lost messages at the deadline
 
 With the deadline rule above and two lost messages, the far die can still switch alone. Trace: MAP_REQ for half 0 is lost and resent late. Its answer arrives in time and MAP_REQ for half 1 goes out. At the deadline this die starts a new attempt, and its MAP_REQ is lost. The old MAP_REQ for half 1 is refused, and the far die switches half 0 at the old W. No sideband protocol with a deadline can rule this out over a lossy channel. The training document's recovery holds: every flit fails its CRC, the replays make no progress, the retry limit retrains the link, and the retry state survives.
 
-Test: drop the answer to the last MAP_REQ of an attempt and then the first MAP_REQ of the next attempt. Expect flit CRC errors from W on, a retrain at the retry limit, a commit after training, and every flit delivered exactly once and in order.
+The transmitter hold after a TX switch under traffic (see the training document) closes this gap in the design. The end whose TX maps switched alone sends only idle flits until the initiator's COMMIT_DONE names the switch word, so no data flit is decoded with maps that the other end does not use. The message model does not have the hold.
+
+Test: drop the answer to the last MAP_REQ of an attempt and then the first MAP_REQ of the next attempt. Expect the switched transmitter to send only idle flits until COMMIT_DONE, the commit done at the next attempt's W, and every flit delivered exactly once and in order. Bench run ``commit_hold`` does this in both roles.
 
 Margin against sideband latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,3 +185,83 @@ These points are not fixed by the retry or training documents, and the models ta
 * The far die's TX ``lwc`` and this die's RX ``lwc`` are treated as one word count. In the design the far TX count leads by the link latency, which only makes the far die's refusal earlier.
 * An answer with the current tag but another half or W is treated as an error, because the interface document does not say what the requester does with it. It never occurs.
 * The hold-off is taken as at least the round trip and below the far die's NAK timeout, as the retry document requires. A shorter hold-off was not checked.
+
+Testbench
+---------
+
+The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh`` and in the ``plusargs`` of both design files, and the two lists must stay equal.
+
+The protocol models above have no sequence clear, transmitter hold, gap phase or cancel, so the runs below are the only check of these rules.
+
+Far die
+~~~~~~~
+
+The far die follows the rules of the block, including these:
+
+* The flit CRC covers header bits 31:12. The far die keeps each flit in its retry buffer with zero ACK fields and the CRC of that flit. When it inserts the ACK fields into a new, replayed or idle flit, it XORs their CRC term (``header_crc_term``) into the CRC field. Its receiver checks the whole flit.
+* Its reset sets its SEQ_LOST flag, which it sends in PARAM and in its answer to PARAM. When it ends the parameter exchange with its own flag or the block's flag set, it clears its retry state, counts the unacknowledged flits that it discards and clears its own flag. The block's flag is latched until that clear.
+* When its TX maps switch while its link is up, it sends only idle flits, ignores NAKs and stops its replay timer until a COMMIT_DONE with the switch word arrives. It then replays what is unacknowledged. A later switch moves the awaited word, and a hold of ``HOLD_TIMEOUT`` cycles restarts training.
+* After the RX switch of each of its own commits it sends COMMIT_DONE with W and waits for the answer.
+* A PARAM with tag 0 leaves its retry state alone. An earlier far die cleared it there, which no document gives, and that hid the flits lost after a reset of the block alone.
+
+The PHY channel delays each lane by whole cycles. It can also give a lane a gap point ``g``, so that the words of each 16-word group after word ``g`` arrive one cycle late and the lane's empty cycle follows word ``g``, as when the 1 GHz PHY clock slips against the core clock. It can replace chosen bits of chosen lanes with random bits in a share of the words, and it can drop sideband messages that match a mask.
+
+Checks
+~~~~~~
+
+=========================================== ==========================================================================
+Check                                       Fails on
+=========================================== ==========================================================================
+Scoreboard, both directions                 A flit lost, repeated, corrupted or never sent. Flits that a reset or a cancel may take are named by the run, and each of them may arrive once, in order, or be lost
+Window                                      An accept with 64 flits unacknowledged by the ACKs that the far die really sent
+Transmitter hold                            A data flit from a transmitter whose TX map switched under traffic, before a COMMIT_DONE with the switch word. The block may still send what it granted or read before the switch, in the first 8 words
+Ports in reset                              ``fab_tx_ready``, ``fab_rx_valid`` or ``phy_tx_valid`` high while ``rst_core_n`` is low
+Registers, counters and figures             A value that the interface document or the run's own count does not give
+=========================================== ==========================================================================
+
+You can see each check fail with ``+bad_input=`` and one of ``rx_flit``, ``tx_flit``, ``window``, ``reset_ports``, ``figures`` or ``counters``, which spoils the expected value of the check. The scoreboard, the window check and the hold check were also seen to fail on the RTL before the rules below.
+
+Test plan
+~~~~~~~~~
+
+============== ===========================================================================================================
+Run            What it does and checks
+============== ===========================================================================================================
+train_commit   Training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer
+workload       Saturated traffic both ways: throughput, TX, RX and replay latency, and one replay
+replay         CRC errors both ways at long PHY latency, a lost NAK, an error in a replay, a full window, and an idle link that must not replay
+lane_dead      A data lane dies under traffic, and the retry limit retrains round it
+remap          Bad lane pairs found by training in both directions, then traffic over the maps
+reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic
+reset_fab      Fabric reset alone: the link and traffic go on
+registers      Reset values, access rules, the partition window during training and both mailboxes
+reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
+gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles
+commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE
+ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
+fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
+============== ===========================================================================================================
+
+Results of the runs for the protocol rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five runs were first made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules. Each failed as follows:
+
+============ =============================================================================================================
+Run          First error on the RTL before the rules
+============ =============================================================================================================
+reset_alone  ``cycle 9152: far die received flit 1000005d: 43 flits lost before it``, then 33 flits to the fabric and 39 to the far die never arrive
+gap_phase    ``cycle 2110: link not up``, training failed with code 3, every lane of partition 1 with a FIFO error
+commit_hold  ``cycle 7087: far die sent data flit 120 at TX word 6643 during its hold`` and ``cycle 12107: DUT sent data flit 241 at TX word 11356, 8 words after its TX switch at W 11348``. No flit was lost, but 1,538 words failed their CRC in each role until the next attempt's W
+ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowledged``, then 111 flits to the far die never arrive
+fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
+============ =============================================================================================================
+
+On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold`` and ``ack_garble`` pass, with every other run. ``gap_phase`` and ``fab_mismatch`` fail, as given in the next section.
+
+Open failures
+~~~~~~~~~~~~~
+
+``fab_mismatch``: the flit accepted in the cycle before the mismatched one leaves with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry holds the same CRC, every replay of it fails. ``d2d_crc_combine`` selects ``K`` with the cancel of the flit at T3, but the sum that it registers in that cycle is that of the flit at T4, one flit earlier. The select needs the cancel one cycle later.
+
+``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase.
