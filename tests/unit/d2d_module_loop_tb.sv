@@ -130,13 +130,14 @@ module d2d_module_loop_tb;
       pin_count[m] <= u_module.tx_lwc[7:0];
     end
 
-    // PHY loop, 1 or 2 cycles per lane. Each lane also moves its empty
+    // PHY loop, 1 to 3 cycles per lane. Each lane also moves its empty
     // cycle from after lwc[3:0] = 15 to after lwc[3:0] = GAP_AFTER, as a PHY
     // on its own clock does, by holding the later words one cycle longer.
-    // The smallest GAP_AFTER of partition m is 2 + m.
+    // The lanes two cycles early keep their gap at or before the read gap,
+    // the most skew that the partition timing allows them.
     for (genvar p = 0; p < PHYS_LANES; p++) begin : g_lane
-      localparam int DELAY = 1 + (m * 7 + p * 5) % 2;
-      localparam int GAP_AFTER = 2 + m + (p * 7) % (14 - m);
+      localparam int DELAY = 1 + (m * 7 + p * 5) % 3;
+      localparam int GAP_AFTER = (DELAY == 1) ? (p % 3) : 3 + m + (p * 7) % (13 - m);
       logic [16:0] line [DELAY + 1];
       logic hold_late;
       logic take_early;
