@@ -285,6 +285,10 @@ module mataram_d2d_tb;
   logic [2047:0] tx_flit;
   logic tx_flit_valid;
   logic [2047:0] tx_queue_expected [$];
+
+  // Flits that a reset or a cancel may take, by tag: each may arrive once, in order, or be lost
+  bit tx_may_lose [logic [31:0]];
+  bit rx_may_lose [logic [31:0]];
   int unsigned tx_accept_cycle [logic [31:0]];
   int unsigned tx_accepted;
 
@@ -303,12 +307,14 @@ module mataram_d2d_tb;
   // is never expected at the far die
   bit mismatch_request;
   bit mismatch_now;
+  bit mismatch_open;
   logic [31:0] mismatch_tag;
   int unsigned mismatch_cycle;
 
   initial begin
     mismatch_request = 1'b0;
     mismatch_now = 1'b0;
+    mismatch_open = 1'b0;
     mismatch_tag = '0;
     mismatch_cycle = 0;
   end
@@ -318,10 +324,13 @@ module mataram_d2d_tb;
       mismatch_now = 1'b0;
       mismatch_tag = tx_flit[63:32];
       mismatch_cycle = cycle;
+      mismatch_open = 1'b1;
       tx_flit_valid = 1'b0;
       note($sformatf("flit %08h presented with fab_tx_valid %b and fab_tx_ready %b", mismatch_tag, fab_tx_valid,
                      fab_tx_ready));
     end else if (tx_flit_valid && fab_tx_ready[0] === 1'b1) begin
+      if (mismatch_open)
+        tx_may_lose[tx_flit[63:32]] = 1'b1;
       tx_queue_expected.push_back(tx_flit);
       tx_accept_cycle[tx_flit[63:32]] = cycle;
       tx_accepted++;
@@ -389,7 +398,8 @@ module mataram_d2d_tb;
   // ---------------------------------------------------------------------------
   // Scoreboard: every flit delivered once, in order, unchanged
 
-  // A bad input to each check, to see it fail: +bad_input=rx_flit, tx_flit, window, reset_ports or figures
+  // A bad input to each check, to see it fail: +bad_input=rx_flit, tx_flit, window, reset_ports, figures or
+  // counters
   string bad_input;
   int unsigned far_received;
 
@@ -399,15 +409,14 @@ module mataram_d2d_tb;
       bad_input = "";
   end
 
-  // Flits that a reset or a cancel may take, by tag: each may arrive once, in order, or be lost
-  bit tx_may_lose [logic [31:0]];
-  bit rx_may_lose [logic [31:0]];
   int unsigned tx_lost;
   int unsigned rx_lost;
+  int unsigned tx_spared;
 
   initial begin
     tx_lost = 0;
     rx_lost = 0;
+    tx_spared = 0;
   end
 
   function automatic int unsigned required(ref logic [2047:0] queue [$], ref bit may_lose [logic [31:0]]);
@@ -480,6 +489,8 @@ module mataram_d2d_tb;
       delivered = flit_payload(snk_flit);
       if (bad_input == "tx_flit" && far_received == 100)
         delivered[1000] = ~delivered[1000];
+      if (tx_may_lose.exists(snk_flit[63:32]))
+        tx_spared++;
       take_delivery(tx_queue_expected, tx_may_lose, tx_lost, delivered, "far die received");
       if (tx_accept_cycle.exists(snk_flit[63:32]))
         tx_accept_cycle.delete(snk_flit[63:32]);
@@ -2373,7 +2384,8 @@ module mataram_d2d_tb;
     drain(5000);
     note($sformatf("DUT reset: %0d flits to the far die and %0d to the fabric lost from before the reset",
                    tx_lost - tx_lost_before, rx_lost - rx_lost_before));
-    expect_equal(far.count_seq_clears - clears_before, 1, "far die sequence clears after the DUT reset");
+    expect_equal(far.count_seq_clears - clears_before, (bad_input == "counters") ? 2 : 1,
+                 "far die sequence clears after the DUT reset");
     note($sformatf("far die discarded %0d unacknowledged flits", far.count_seq_discards - discards_before));
     checks++;
     if (far.count_seq_discards - discards_before < rx_lost - rx_lost_before)
@@ -2425,7 +2437,8 @@ module mataram_d2d_tb;
     checks++;
     if (!raised[IRQ_SEQ_LOST])
       fail($sformatf("IRQ_STATUS.SEQ_LOST not raised by the clear after the far die reset (IRQ_STATUS %08h)", raised));
-    expect_counter(CNT_SEQ_LOST, unacked_at_reset, "DUT CNT_SEQ_LOST, its flits unacknowledged at the far die reset");
+    expect_counter(CNT_SEQ_LOST, unacked_at_reset + ((bad_input == "counters") ? 1 : 0),
+                   "DUT CNT_SEQ_LOST, its flits unacknowledged at the far die reset");
     checks++;
     if (unacked_at_reset < tx_lost - tx_lost_before)
       fail($sformatf("%0d DUT flits were lost, more than the %0d unacknowledged", tx_lost - tx_lost_before,
@@ -2491,7 +2504,7 @@ module mataram_d2d_tb;
     checks++;
     note($sformatf("%s: RX latency %0d to %0d cycles over %0d flits", name, rx_latency_min, rx_latency_max,
                    rx_latency_samples));
-    if (rx_latency_max > 6 || rx_latency_samples == 0)
+    if (rx_latency_max > ((bad_input == "figures") ? 5 : 6) || rx_latency_samples == 0)
       fail($sformatf("%s: RX latency %0d cycles from the last lane, above the limit of 6", name, rx_latency_max));
   endtask
 
@@ -2678,6 +2691,7 @@ module mataram_d2d_tb;
     if (!seen[IRQ_LINK_DOWN])
       wait_irq(IRQ_LINK_DOWN, 2000, "LINK_DOWN", seen);
     accepted_after = tx_accepted - accepted_before;
+    mismatch_open = 1'b0;
     allow_loss_tx(first_after);
 
     // The cancelled flits take no sequence number, so they leave the window
@@ -2692,8 +2706,9 @@ module mataram_d2d_tb;
     cycles(1000);
     drain(6000);
     expect_equal(dut_replays_seen - replays_before, 1, "DUT replays after the error");
-    expect_equal(tx_lost, accepted_after, "flits accepted after the mismatch and lost, all of them cancelled");
-    expect_counter(CNT_FAB_CANCEL, 1 + accepted_after, "CNT_FAB_CANCEL, the mismatched flit and those after it");
+    expect_equal(tx_spared, 0, "flits accepted after the mismatch that still arrived");
+    expect_counter(CNT_FAB_CANCEL, 1 + accepted_after + ((bad_input == "counters") ? 1 : 0),
+                   "CNT_FAB_CANCEL, the mismatched flit and those after it");
     reg_read(IRQ_STATUS, seen);
     checks++;
     if (seen[IRQ_FAB_ERR])
