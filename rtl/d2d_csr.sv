@@ -30,6 +30,7 @@ module d2d_csr
   input  logic [7:0]   rx_expected,
   input  logic [6:0]   unacked,
   input  logic         fab_err,
+  input  logic         ev_tx_cancel,
 
   // partition register bus
   output logic [3:0]   csr_valid,
@@ -53,10 +54,13 @@ module d2d_csr
   input  logic         commit_busy,
   input  logic         link_up,
   input  logic         rx_flit_on,
+  input  logic         tx_hold,
   input  logic         ev_train_fail,
   input  logic         ev_commit_done,
   input  logic         ev_commit_abort,
   input  logic         ev_lane_err,
+  input  logic         seq_lost,
+  input  logic         seq_clear,
   input  logic         map_wr,
   input  logic         map_tx,
   input  logic [1:0]   map_mod,
@@ -91,8 +95,9 @@ module d2d_csr
   input  logic         ev_sb_resend
 );
 
-  localparam int COUNTERS = 11;
-  localparam int IRQ_BITS = 11;
+  localparam int COUNTERS = 13;
+  localparam int SEQ_LOST_COUNTER = 11;
+  localparam int IRQ_BITS = 12;
   localparam logic [31:0] BLOCK_ID = 32'hD2D0_0001;
 
   // top register word addresses
@@ -142,6 +147,7 @@ module d2d_csr
   logic        rx_full;
   logic [7:0]  rx_last;
   logic [COUNTERS-1:0] count_event;
+  logic [16:0] lost_sum;
   logic [COUNTERS-1:0][15:0] counter;
   logic [3:0][1:0][13:0] rx_map;
   logic [3:0][1:0][13:0] tx_map;
@@ -361,9 +367,11 @@ module d2d_csr
 
   assign mb_rx_full = rx_full;
 
-  // count events
-  assign count_event = {ev_sb_resend, ev_sb_unexp, ev_sb_crc, ev_lane_err, fab_err, ev_seq_drop,
-                        ev_retrain, ev_replay, ev_nak_rcvd, ev_nak_sent, ev_crc_err};
+  // Count events, one a cycle. CNT_SEQ_LOST instead adds the unacknowledged
+  // flits that each sequence clear discards.
+  assign count_event = {ev_tx_cancel, 1'b0, ev_sb_resend, ev_sb_unexp, ev_sb_crc, ev_lane_err, fab_err,
+                        ev_seq_drop, ev_retrain, ev_replay, ev_nak_rcvd, ev_nak_sent, ev_crc_err};
+  assign lost_sum = {1'b0, counter[SEQ_LOST_COUNTER]} + 17'(unacked);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -374,6 +382,8 @@ module d2d_csr
           counter[k] <= 16'd0;
         end else if (count_event[k] && counter[k] != 16'hFFFF) begin
           counter[k] <= counter[k] + 16'd1;
+        end else if (k == SEQ_LOST_COUNTER && seq_clear) begin
+          counter[k] <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
         end
       end
     end
@@ -388,7 +398,7 @@ module d2d_csr
     end
   end
 
-  assign irq_event = {ev_lane_err, ev_sb_crc || ev_sb_unexp, ev_retrain, fab_err, mb_rx_done, mb_tx_done,
+  assign irq_event = {seq_clear, ev_lane_err, ev_sb_crc || ev_sb_unexp, ev_retrain, fab_err, mb_rx_done, mb_tx_done,
                       ev_commit_abort, ev_commit_done, ev_train_fail, link_up_q && !link_up, link_up && !link_up_q};
 
   always_ff @(posedge clk) begin
@@ -413,7 +423,7 @@ module d2d_csr
     case (cmd_word)
       A_ID: top_rdata = BLOCK_ID;
       A_CTRL: top_rdata = {26'd0, part_sel, 3'd0, link_en};
-      A_STATUS: top_rdata = {18'd0, rx_full, mb_tx_busy, fail_code, commit_busy, train_fail, rx_flit_on, link_up, train_state};
+      A_STATUS: top_rdata = {16'd0, tx_hold, seq_lost, rx_full, mb_tx_busy, fail_code, commit_busy, train_fail, rx_flit_on, link_up, train_state};
       A_IRQ_STATUS: top_rdata = 32'(irq_status);
       A_IRQ_ENABLE: top_rdata = 32'(irq_enable);
       A_ERR_THRESH: top_rdata = {24'd0, err_thresh};

@@ -24,6 +24,7 @@ module d2d_module
   input  logic                    t2m_tx_go,
   input  logic                    t2m_align_arm,
   input  logic                    t2m_rx_rd_go,
+  input  logic [3:0]              t2m_rx_gap,
   input  logic                    t2m_tx_ready,
   input  logic                    t2m_rp_rd,
   input  logic [5:0]              t2m_rp_addr,
@@ -31,6 +32,7 @@ module d2d_module
   input  logic [7:0]              t2m_tx_ack,
   input  logic                    t2m_tx_ackv,
   input  logic                    t2m_tx_nak,
+  input  logic                    t2m_tx_cancel,
   input  logic                    t2m_rx_crc_ok,
   input  logic                    t2m_rx_data,
   input  logic                    t2m_rx_match_e,
@@ -51,6 +53,7 @@ module d2d_module
   output logic [31:0]             m2t_tx_crc,
   output logic                    m2t_mark_first,
   output logic                    m2t_mark_last,
+  output logic [3:0]              m2t_gap_dist,
   output logic                    m2t_lane_err,
   output logic [7:0]              m2t_rx_count,
   output logic                    m2t_csr_rvalid,
@@ -77,6 +80,7 @@ module d2d_module
   logic [PHYS_LANES-1:0] error_count_clear;
   logic [PHYS_LANES-1:0] fifo_error_clear;
   logic [PHYS_LANES-1:0] marker_write;
+  logic [PHYS_LANES-1:0] word_write;
   logic [PHYS_LANES-1:0] lane_error;
   logic [PHYS_LANES-1:0] lane_lock;
   logic [PHYS_LANES-1:0] fifo_error;
@@ -174,6 +178,7 @@ module d2d_module
       .fifo_error_clear(fifo_error_clear[p]),
       .read_word(lane_words[8*p +: 8]),
       .marker_write(marker_write[p]),
+      .word_write(word_write[p]),
       .lane_error(lane_error[p]),
       .fifo_error(fifo_error[p]),
       .lock(lane_lock[p]),
@@ -275,6 +280,7 @@ module d2d_module
     .crc_value(tx_crc_value),
     .m2t_tx_crc(m2t_tx_crc),
     .t2m_tx_crc(t2m_tx_crc),
+    .t2m_tx_cancel(t2m_tx_cancel),
     .retry_write(retry_write),
     .retry_address(retry_address),
     .retry_data(retry_data),
@@ -335,6 +341,7 @@ module d2d_module
     .t2m_tx_go(t2m_tx_go),
     .align_arm(align_arm),
     .rx_rd_go(rx_rd_go),
+    .t2m_rx_gap(t2m_rx_gap),
     .lane_align_arm(lane_align_arm),
     .lane_rx_rd_go(lane_rx_rd_go),
     .t2m_csr_valid(t2m_csr_valid),
@@ -343,11 +350,13 @@ module d2d_module
     .t2m_csr_wdata(t2m_csr_wdata),
     .m2t_mark_first(m2t_mark_first),
     .m2t_mark_last(m2t_mark_last),
+    .m2t_gap_dist(m2t_gap_dist),
     .m2t_lane_err(m2t_lane_err),
     .m2t_rx_count(m2t_rx_count),
     .m2t_csr_rvalid(m2t_csr_rvalid),
     .m2t_csr_rdata(m2t_csr_rdata),
     .marker_write(marker_write),
+    .word_write(word_write),
     .lane_error(lane_error),
     .lane_lock(lane_lock),
     .fifo_error(fifo_error),

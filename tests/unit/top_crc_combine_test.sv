@@ -80,7 +80,9 @@ module top_crc_combine_test;
 
   initial begin
     logic [2047:0] flit;
+    logic [2047:0] received;
     logic [31:0]   expected;
+    logic [31:0]   received_crc;
     logic [31:0]   check_value;
     string         sample;
 
@@ -105,11 +107,15 @@ module top_crc_combine_test;
         tx_partial[32*m +: 32] = slice_crc(flit, m);
       end
 
-      // fold the received CRC field into position 3
+      // Receive the flit with its ACK fields set, which the check now covers,
+      // and fold the received CRC field into position 3.
+      received = flit;
+      received[31:12] = 20'($urandom(f));
+      received_crc = flit_crc(received);
       for (int m = 0; m < 4; m++) begin
-        rx_partial[32*m +: 32] = slice_crc(flit, m);
+        rx_partial[32*m +: 32] = slice_crc(received, m);
       end
-      rx_partial[127:96] = rx_partial[127:96] ^ expected;
+      rx_partial[127:96] = rx_partial[127:96] ^ received_crc;
       @(posedge clk_core);
       #0.5;
       check($sformatf("flit %0d TX CRC %h, expected %h", f, tx_crc, expected), tx_crc == expected);
