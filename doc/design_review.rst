@@ -141,8 +141,46 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The specification states the size against the plan and its causes.
      - The specification and the README.
      - Closed
+   * - DR-22
+     - High
+     - The core reset of one die alone restarted its TX sequence at 0 while the far die kept E = 40 through the retrain. Flits 0 to 39 arrived behind E and were dropped without a NAK, the far headers still acknowledged 39, and that ACK freed them at the reset die. With E = 100 no ACK fell in the window and the link replayed and retrained for ever.
+     - Each die carries SEQ_LOST in PARAM from its core reset on. When either end's flag is set at the end of the exchange, both clear their retry state before traffic, count the discarded unacknowledged flits in CNT_SEQ_LOST and raise SEQ_LOST.
+     - Bench run ``reset_alone`` (each die reset alone in mid-traffic), unit tests of the sideband and retry units.
+     - Closed: ``reset_alone`` lost 43 flits on the RTL before the rule and passes with it
+   * - DR-23
+     - High
+     - Words arrive at 1 GHz in the 1.0625 GHz domain, so a lane's empty cycle can follow any word. Two partitions with equal marker arrival but gaps after words 8 and 0 gave a read schedule that underflowed the later one on words 1 to 8 of every 16. A testbench that skewed lanes by whole words with a common gap could not show it.
+     - Each partition reports the smallest gap distance among its latest lanes, the top takes the smallest among the partitions with the latest marker, and the read schedule places its idle cycle after that word (``t2m_rx_gap``).
+     - Bench run ``gap_phase``, with gaps after different words per lane and whole-word skew on top, and the partition loop test.
+     - Fixed in the RTL: ``gap_phase`` failed training with FIFO errors on every lane of partition 1 before the rule. With it the schedule and CRCs pass, and the run's last miss is the end of the RX pattern check, which followed the block's own TX training instead of the far die's first flit word
+   * - DR-24
+     - High
+     - The last MAP_ACK of a commit under traffic was lost, so the initiator gave the attempt up while the far transmitter stayed armed, and the next attempt's request came too late. The far die switched alone at W, and every flit and replay failed until the retry limit retrained the link. Acknowledge and resend cannot make both ends agree by a fixed word.
+     - A transmitter whose map switches under traffic sends only idle flits until COMMIT_DONE with its W arrives from the initiator, then replays. Without it within 8,192 cycles it retrains, keeping the retry state.
+     - Bench run ``commit_hold`` in both roles, the message model with two lost messages and the variant ``commit_no_hold`` that must fail.
+     - Closed: ``commit_hold`` sent data flits during the hold on the RTL before the rule, with 1,538 words failing their CRC in each role, and passes with it
+   * - DR-25
+     - High
+     - ACK, ACK valid and NAK were covered only by the header's CRC-8, because the flit CRC took header bits 31:12 as zero. Garbled header lanes let about one header in 2,048 carry a false ACK inside the window, which freed a flit that the far die never received.
+     - The flit CRC covers header bits 31:12. Position 3 adds their CRC term to the CRC field at T6, for new, replayed and idle flits alike, and position 0 no longer masks them out on RX.
+     - Bench run ``ack_garble`` (random header bits 31:12 on 1,000 words), the CRC unit test.
+     - Closed: ``ack_garble`` lost 111 flits on the RTL before the rule and passes with it
+   * - DR-26
+     - High
+     - The top's IR drop was judged with the mailboxes and the top's own cells alone. The last routed top gave the four partitions no power in its supply analysis, so 24 mW of retry SRAMs and about 267 mW of partition logic were missing from the top's grid.
+     - The top's sign-off names the partition's whole run, whose power each copy then draws from the top's grid, and the top's M7 straps stand twice as dense over the partitions.
+     - The top's IR drop check, with the power of each partition copy in its instance list.
+     - Open until the top's whole run on the current partition reports it
+   * - DR-27
+     - High
+     - A cycle with ``fab_tx_valid`` 1, 1, 1, 0 let three partitions count a flit that the fourth did not. Retraining kept the state, so the fourth partition wrote every later slice one address lower, and every replay joined slices of different flits and failed for ever.
+     - The top compares the four accepts and cancels a split flit, and every flit after it until the link is down, in every partition before T5. The top counts no cancelled flit, counts them in CNT_FAB_CANCEL, and reloads TX_SEQ of every partition before TX_START.
+     - Bench run ``fab_mismatch`` (a split accept, then a bit error that needs a replay), unit tests of the retry unit.
+     - Closed: ``fab_mismatch`` left 60 flits undelivered after 7 replays on the RTL before the rule and passes with it
 
 Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
+
+Rows DR-22 to DR-27 come from a third review of the plan and the requirements, which worked cases by reading alone. Each case was first given a test and run on the design as it stood. Every one failed there, and each fix is at its cause.
 
 The first review also corrected the plan where it placed the clock trunk on M4 (the trunk runs east and west on M6 and north and south on M7 at the top), and it noted that the kit's don't-use list bars the scan flip-flops and clock gates, which the flow therefore overrides.
 
