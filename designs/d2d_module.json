@@ -73,7 +73,8 @@
    "+test=gap_phase",
    "+test=commit_hold",
    "+test=ack_garble",
-   "+test=fab_mismatch"
+   "+test=fab_mismatch",
+   "+test=hold_timeout"
   ]
  },
  "spec": "doc/specification.rst",

@@ -240,12 +240,13 @@ gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one dela
 commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
 fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
+hold_timeout   Every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The five runs were first made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules. Each failed as follows:
+The first five of these runs were made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules, and each failed as follows. ``hold_timeout`` needs the hold and was written after it.
 
 ============ =============================================================================================================
 Run          First error on the RTL before the rules
@@ -257,7 +258,7 @@ ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowle
 fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
 ============ =============================================================================================================
 
-On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold`` and ``ack_garble`` pass, with every other run. ``gap_phase`` and ``fab_mismatch`` fail, as given in the next section.
+On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold``, ``ack_garble`` and ``hold_timeout`` pass, with every older run. ``gap_phase`` and ``fab_mismatch`` fail, as given in the next section.
 
 Open failures
 ~~~~~~~~~~~~~

@@ -545,6 +545,8 @@ module mataram_d2d_tb;
   int unsigned far_rx_words_seen;
   logic [31:0] dut_sb_rx_first;
   bit dut_sb_rx_second;
+  logic [31:0] far_sb_rx_first;
+  bit far_sb_rx_second;
 
   initial begin
     dut_tx_armed = 1'b0;
@@ -561,6 +563,8 @@ module mataram_d2d_tb;
     far_rx_words_seen = 0;
     dut_sb_rx_first = '0;
     dut_sb_rx_second = 1'b0;
+    far_sb_rx_first = '0;
+    far_sb_rx_second = 1'b0;
   end
 
   // ---------------------------------------------------------------------------
@@ -1085,9 +1089,13 @@ module mataram_d2d_tb;
       dut_tx_armed = 1'b1;
       dut_tx_arm_word = message[23:8];
     end
+  endfunction
+
+  // Messages that reach the far die
+  function automatic void watch_dut_arrival(input logic [63:0] message);
     if (message[63:56] == SB_COMMIT_DONE && far_hold && message[23:8] == far_hold_word) begin
       far_hold = 1'b0;
-      note($sformatf("DUT sends COMMIT_DONE for W %0d, which ends the far die's hold", message[23:8]));
+      note($sformatf("COMMIT_DONE for W %0d reaches the far die, which ends its hold", message[23:8]));
     end
   endfunction
 
@@ -1100,6 +1108,13 @@ module mataram_d2d_tb;
   endfunction
 
   always @(negedge clk_core) begin
+    if (far_sb_rx_valid === 1'b1) begin
+      if (far_sb_rx_second)
+        watch_dut_arrival({far_sb_rx_first, far_sb_rx_data});
+      else
+        far_sb_rx_first = far_sb_rx_data;
+      far_sb_rx_second = !far_sb_rx_second;
+    end
     if (phy_sb_rx_valid === 1'b1) begin
       if (dut_sb_rx_second)
         watch_far_message({dut_sb_rx_first, phy_sb_rx_data});
@@ -1330,6 +1345,7 @@ module mataram_d2d_tb;
       "commit_hold": test_commit_hold();
       "ack_garble": test_ack_garble();
       "fab_mismatch": test_fab_mismatch();
+      "hold_timeout": test_hold_timeout();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2713,6 +2729,88 @@ module mataram_d2d_tb;
     checks++;
     if (seen[IRQ_FAB_ERR])
       fail($sformatf("a second fabric error was raised (IRQ_STATUS %08h)", seen));
+  endtask
+
+  // Every COMMIT_DONE lost, first from the DUT after its commit, then from the far die after its repair. The
+  // transmitter that switched stays on idle flits until HOLD_TIMEOUT and then retrains, and no flit is lost.
+  task automatic wait_hold_timeout(input string who);
+    logic [31:0] seen;
+    logic [31:0] status;
+    int unsigned start;
+    bit held;
+    start = cycle;
+    held = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if (status[STATUS_TX_HOLD])
+        held = 1'b1;
+      reg_read(IRQ_STATUS, seen);
+      if (!seen[IRQ_LINK_DOWN])
+        cycles(256);
+    end while (!seen[IRQ_LINK_DOWN] && cycle - start < HOLD_TIMEOUT + 8000);
+    reg_write(IRQ_STATUS, seen);
+    checks++;
+    if (!seen[IRQ_LINK_DOWN])
+      fail($sformatf("%s: link still up %0d cycles after the commit started", who, cycle - start));
+    else
+      note($sformatf("%s: link down %0d cycles after the commit started", who, cycle - start));
+    if (who == "DUT") begin
+      checks++;
+      if (!held)
+        fail("STATUS.TX_HOLD never seen set during the DUT's hold");
+    end
+  endtask
+
+  task automatic test_hold_timeout();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+    logic [31:0] maps [4];
+    int unsigned timeouts_before;
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    start_traffic(100);
+    cycles(300);
+
+    // DUT commits, every COMMIT_DONE to the far die lost
+    note("case: DUT commits its RX maps and every COMMIT_DONE to the far die is lost");
+    timeouts_before = far.count_hold_timeouts;
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    channel.drop_sideband(0, 16, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
+    maps[0] = 32'h3FFF_3FFF;
+    maps[1] = map_word(MAP_IDENTITY, map_from_bad(20, NO_LANE));
+    maps[2] = 32'h3FFF_3FFF;
+    maps[3] = 32'h3FFF_3FFF;
+    for (int p = 0; p < MODULES; p++)
+      reg_write(RX_MAP0 + 12'(4 * p), maps[p]);
+    reg_write(CTRL, ctrl_value | CTRL_COMMIT);
+    wait_hold_timeout("far die");
+    channel.drop_sideband(0, 0, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
+    expect_equal(far.count_hold_timeouts - timeouts_before, 1, "far die hold timeouts");
+    wait_link_up(20000);
+    cycles(300);
+    drain(5000);
+
+    // Far die repairs a lane, every COMMIT_DONE to the DUT lost
+    note("case: far die repairs a lane and every COMMIT_DONE to the DUT is lost");
+    start_traffic(100);
+    cycles(300);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    channel.drop_sideband(1, 16, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
+    bad_rx_lane = 9'(half_lane(2, 1, 5));
+    bad_rx_lane_valid = 1'b1;
+    wait_hold_timeout("DUT");
+    channel.drop_sideband(1, 0, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
+    wait_link_up(20000);
+    cycles(300);
+    drain(5000);
+    note($sformatf("%0d far die holds with %0d data flits, %0d DUT holds with %0d data flits", far_holds,
+                   far_hold_data, dut_holds, dut_hold_data));
+    checks++;
+    if (far_holds == 0 || dut_holds == 0)
+      fail("a transmitter never switched under traffic");
   endtask
 
 endmodule
