@@ -258,11 +258,22 @@ ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowle
 fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
 ============ =============================================================================================================
 
-On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold``, ``ack_garble`` and ``hold_timeout`` pass, with every older run. ``gap_phase`` and ``fab_mismatch`` fail, as given in the next section.
+On the RTL with the rules and the far die above, every run but ``gap_phase`` passes:
+
+============ =============================================================================================================
+Run          Result on the RTL with the rules
+============ =============================================================================================================
+reset_alone  Pass. The far die discards 29 flits after the block's reset and the block 27 after the far die's, and CNT_SEQ_LOST reads 27
+gap_phase    Fail, ``cycle 6756: the first training: DUT CNT_LANE_ERR is 5``. Training finds no bad lane, no FIFO or CRC error is counted, and the RX latency is 6 cycles in both trainings
+commit_hold  Pass. Each switched transmitter sends no data flit in its hold, and the words between W and the next attempt's W carry idle flits
+ack_garble   Pass. No flit is accepted beyond the far die's real ACKs
+fab_mismatch Pass. The mismatched flit and the 4 accepted after it are cancelled, CNT_FAB_CANCEL reads 5, and the replay after the retrain succeeds
+hold_timeout Pass. Each hold ends in a retrain about 10,540 cycles after the commit started
+============ =============================================================================================================
 
 Open failures
 ~~~~~~~~~~~~~
 
-``fab_mismatch``: the flit accepted in the cycle before the mismatched one leaves with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry holds the same CRC, every replay of it fails. ``d2d_crc_combine`` selects ``K`` with the cancel of the flit at T3, but the sum that it registers in that cycle is that of the flit at T4, one flit earlier. The select needs the cancel one cycle later.
+``fab_mismatch`` failed on the first RTL with the cancel. The flit accepted in the cycle before the mismatched one left with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry held the same CRC, every replay of it failed. ``d2d_crc_combine`` selected ``K`` with the cancel of the flit at T3 for the sum of the flit at T4. The select has since been removed, and the run passes.
 
 ``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase.
