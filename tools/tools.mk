@@ -85,9 +85,7 @@ syn-check-mataram_d2d: $(SYN_DIR)/mataram_d2d/synth.v $(SYN_DIR)/d2d_module/synt
 # the real build folder with its inputs one folder below.
 eq-d2d_module: EQ_BOXES :=
 eq-d2d_module: EQ_CLOCKS := 'clk_core'
-# The partition is compared from its reset, held for the edge register and the
-# pipeline behind it, since synthesis recodes some counters.
-eq-d2d_module: EQ_EXTRA := reset: {t2m_rst_n: 0}\nreset_cycles: 4
+eq-d2d_module: EQ_EXTRA :=
 eq-mataram_d2d: EQ_BOXES := --blackbox d2d_module
 eq-mataram_d2d: EQ_CLOCKS := 'clk_core', 'clk_fab'
 eq-mataram_d2d: EQ_EXTRA := control_rule: off
