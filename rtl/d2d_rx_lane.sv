@@ -78,6 +78,7 @@ module d2d_rx_lane
   logic [PTR_BITS-1:0] marker_ptr;
   logic [PTR_BITS-1:0] write_ptr_next;
   logic [PTR_BITS-1:0] read_ptr_next;
+  logic [7:0] head_word;
   logic [COUNT_BITS-1:0] count;
   logic [SINCE_BITS-1:0] since_marker;
   logic       aligned;
@@ -150,7 +151,20 @@ module d2d_rx_lane
   assign underflow = (normal_read & (count == '0)) | (align & ~marker_kept);
   assign overflow = write & aligned & (count == FULL_COUNT) & ~pop;
   assign push = write & ~overflow;
-  assign read_word = head_taken ? fifo[read_ptr] : 8'h00;
+
+  // The read pointer holds a code past the last entry only until the first
+  // marker after reset, while no word is taken. Those codes read the last
+  // entry, so that the read has a value at every code.
+  always_comb begin
+    head_word = fifo[DESKEW_DEPTH-1];
+    for (int i = 0; i < DESKEW_DEPTH - 1; i++) begin
+      if (read_ptr == PTR_BITS'(i)) begin
+        head_word = fifo[i];
+      end
+    end
+  end
+
+  assign read_word = head_taken ? head_word : 8'h00;
 
   assign write_ptr_next = (write_ptr == LAST_PTR) ? '0 : write_ptr + 1'b1;
   assign read_ptr_next = (read_ptr == LAST_PTR) ? '0 : read_ptr + 1'b1;
