@@ -49,13 +49,15 @@ signoff_step top-mutants signoff/mataram_d2d.toml --only mutants
 # Synthesize both levels.
 if run_step synthesis make syn; then
   signoff_step top-early signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
+  run_step top-equivalence-rtl make eq-mataram_d2d
 
   # Place the partition, then the top on the partition's placed abstract.
   if run_step partition-place make d2d_module-place; then
     signoff_step partition-early signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
-    # Prove the placed partition equal to its synthesized netlist. The proof of
-    # that netlist against the RTL (make eq-d2d_module) had given no answer after
-    # 10 minutes at a deskew depth of 3, so it is left out here and listed as open.
+    # Prove the synthesized partition equal to the RTL, and the placed partition
+    # equal to its synthesized netlist, so that the placed netlist is proved
+    # against the RTL.
+    run_step partition-equivalence-rtl make eq-d2d_module
     run_step partition-equivalence-placed make eq-placed-d2d_module
     if run_step top-place make mataram_d2d-place; then
       run_step floorplan-check make check-floorplan
