@@ -349,7 +349,7 @@ The receiver pairs words strictly: a received word is the first word of a messag
 =========== ====== ========================================================================================================
 Request     OPCODE Payload fields (message bit positions)
 =========== ====== ========================================================================================================
-PARAM       0x01   15:8 protocol version (1), 19:16 ``DESKEW_DEPTH``, 20 SEQ_LOST
+PARAM       0x01   15:8 protocol version (2), 19:16 ``DESKEW_DEPTH``, 20 SEQ_LOST
 TRAIN       0x02   None. The sender's TX lanes carry the training pattern from now on
 RX_READY    0x03   None. The sender's RX side is aligned and its RX maps are committed
 TX_START    0x04   23:8 word W: the sender's first TX word that is not pattern
@@ -392,7 +392,7 @@ Training and repair
 
 The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
 
-#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 1 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
+#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN.
 #. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.

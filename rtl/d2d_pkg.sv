@@ -43,7 +43,7 @@ package d2d_pkg;
   parameter int SPARE_LOCK_CYCLES = 1024;
   parameter logic [15:0] COMMIT_LEAD = 16'd1024;
   parameter logic [15:0] COMMIT_MARGIN = 16'd256;
-  parameter logic [7:0] PROTOCOL_VERSION = 8'd1;
+  parameter logic [7:0] PROTOCOL_VERSION = 8'd2;
   parameter int HOLD_TIMEOUT = 8192;
 
   // sideband messages

@@ -255,7 +255,7 @@ module ref_pkg_test;
       message[30] = ~message[30];
       check("sideband crc catches a flipped bit", sb_crc_good(message), 0);
       message = sb_encode(SB_PARAM, 4'd0, SB_DONE, sb_param_payload(PROTOCOL_VERSION, 4'd4, 1'b0));
-      check("param fields", {sb_version(message), sb_depth(message), sb_seq_lost(message)}, {8'd1, 4'd4, 1'b0});
+      check("param fields", {sb_version(message), sb_depth(message), sb_seq_lost(message)}, {PROTOCOL_VERSION, 4'd4, 1'b0});
       message = sb_encode(SB_PARAM, 4'd0, SB_DONE, sb_param_payload(PROTOCOL_VERSION, 4'd4, 1'b1));
       check("param sequence lost at message bit 20", {message[20], sb_seq_lost(message)}, 2'b11);
       message = sb_encode(SB_SPARE_ON, 4'd3, SB_DONE, sb_spare_payload(1'b1, 3, 4'b1010));

@@ -271,7 +271,7 @@ module sb_sideband_tb;
         logic [39:0] answer0;
         int cycles0;
         request(0, SB_PARAM, 40'h0, status0, answer0, cycles0);
-        check("end 0 got PARAM answer with version 1", status0 == SB_DONE && answer0[7:0] == PROTOCOL_VERSION);
+        check("end 0 got PARAM answer with the protocol version", status0 == SB_DONE && answer0[7:0] == PROTOCOL_VERSION);
         check("end 0 got PARAM answer without SEQ_LOST", !answer0[PARAM_SEQ_LOST]);
       end
       begin
@@ -279,7 +279,7 @@ module sb_sideband_tb;
         logic [39:0] answer1;
         int cycles1;
         request(1, SB_PARAM, 40'h0, status1, answer1, cycles1);
-        check("end 1 got PARAM answer with version 1", status1 == SB_DONE && answer1[7:0] == PROTOCOL_VERSION);
+        check("end 1 got PARAM answer with the protocol version", status1 == SB_DONE && answer1[7:0] == PROTOCOL_VERSION);
         check("end 1 got PARAM answer with SEQ_LOST", answer1[PARAM_SEQ_LOST]);
       end
     join
