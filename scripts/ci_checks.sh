@@ -43,6 +43,9 @@ signoff_step() {
 signoff_step top-bench signoff/mataram_d2d.toml --only lock,design,bench,coverage
 signoff_step partition-bench signoff/d2d_module.toml --only lock,design,bench
 
+# Run the unit tests of the model, the top's units and the partition.
+run_step unit make unit
+
 # Draw mutants over the whole RTL.
 signoff_step top-mutants signoff/mataram_d2d.toml --only mutants
 
