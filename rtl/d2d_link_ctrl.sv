@@ -14,6 +14,8 @@ module d2d_link_ctrl
   input  logic [3:0]  rx_gap,
   input  logic        link_up,
   input  logic        rx_flit_on,
+  input  logic        rx_flit_armed,
+  input  logic [15:0] rx_flit_w,
   input  logic        tx_pipe_empty,
 
   // partitions
@@ -25,6 +27,7 @@ module d2d_link_ctrl
   input  logic [7:0]  rx_header_byte,
   output logic [3:0]  t2m_rst_n,
   output logic [3:0]  t2m_train,
+  output logic [3:0]  t2m_rx_train,
   output logic [3:0]  t2m_tx_go,
   output logic [3:0]  t2m_align_arm,
   output logic [3:0]  t2m_rx_rd_go,
@@ -75,6 +78,14 @@ module d2d_link_ctrl
   logic [1:0]  rx_lead;
   logic        rx_gap_slot;
   logic        rx_on;
+  logic        rx_count_load;
+  logic        rx_early_on;
+  logic        rx_early_gap_slot;
+  logic        rx_early_word;
+  logic [15:0] rx_early_lwc;
+  logic        rx_flit_due;
+  logic        rx_train;
+  logic        rx_train_next;
   logic [3:0]  tx_valid_q;
   logic        tx_cancel;
 
@@ -222,15 +233,67 @@ module d2d_link_ctrl
   end
 
   // count RX words, upper byte from partition 0's vote on the word after each marker
+  assign rx_count_load = r4_word && !rx_flit_on && (rx_lwc[7:0] == 8'd2);
+
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       rx_lwc <= '0;
     end else if (rx_rd_go) begin
       rx_lwc <= '0;
-    end else if (r4_word && !rx_flit_on && (rx_lwc[7:0] == 8'd2)) begin
+    end else if (rx_count_load) begin
       rx_lwc <= {rx_header_byte, rx_lwc[7:0] + 8'(rx_word)};
     end else begin
       rx_lwc <= rx_lwc + 16'(rx_word);
+    end
+  end
+
+  // The early RX copy runs 3 cycles ahead of rx_word, 2 cycles ahead of the
+  // partitions' reads, so that the RX training flag, registered once more
+  // in the partition, falls at the read of the far die's first flit word.
+  // It takes the upper byte with the copy above, at a low byte of 4 or 5.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rx_early_on <= 1'b0;
+      rx_early_gap_slot <= 1'b0;
+    end else if (rx_rd_go) begin
+      rx_early_on <= 1'b1;
+      rx_early_gap_slot <= 1'b0;
+    end else begin
+      if (align_arm) begin
+        rx_early_on <= 1'b0;
+      end
+      rx_early_gap_slot <= rx_early_word && (rx_early_lwc[3:0] == rx_gap);
+    end
+  end
+
+  assign rx_early_word = rx_early_on && !rx_early_gap_slot;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rx_early_lwc <= '0;
+    end else if (rx_rd_go) begin
+      rx_early_lwc <= '0;
+    end else if (rx_count_load) begin
+      rx_early_lwc <= {rx_header_byte, rx_early_lwc[7:0] + 8'(rx_early_word)};
+    end else begin
+      rx_early_lwc <= rx_early_lwc + 16'(rx_early_word);
+    end
+  end
+
+  // End the RX pattern check at the far die's first flit word, whatever
+  // this die's own TX does. rx_flit_on also ends it, in case TX_START came
+  // after the early copy had passed W.
+  assign rx_flit_due = rx_flit_armed && rx_early_word && (rx_early_lwc == rx_flit_w);
+  assign rx_train_next = (train_mode || link_up) && !rx_flit_on && !rx_flit_due
+                         && (rx_train || !rx_flit_armed);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      rx_train <= 1'b0;
+      t2m_rx_train <= '0;
+    end else begin
+      rx_train <= rx_train_next;
+      t2m_rx_train <= {MODULES{rx_train_next}};
     end
   end
 

@@ -8,7 +8,7 @@ module d2d_mod_ctrl
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [1:0]              mod_pos,
-  input  logic                    t2m_train,
+  input  logic                    t2m_rx_train,
   input  logic                    t2m_tx_go,
   input  logic                    align_arm,
   input  logic                    rx_rd_go,
@@ -245,13 +245,13 @@ module d2d_mod_ctrl
     end
   end
 
-  // The RX side takes the training flag one cycle late, which is far
-  // inside the link latency, to keep the port off the marker watch.
+  // Register the RX training flag once, to keep the port off the marker
+  // watch and the lane checkers. The top sends it early by this cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rx_train <= 1'b0;
     end else begin
-      rx_train <= t2m_train;
+      rx_train <= t2m_rx_train;
     end
   end
 

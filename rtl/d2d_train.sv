@@ -15,6 +15,8 @@ module d2d_train
   output logic         link_up,
   output logic [15:0]  tx_flit_w,
   output logic         rx_flit_on,
+  output logic         rx_flit_armed,
+  output logic [15:0]  rx_flit_w,
   output logic         tx_hold,
   input  logic         retrain_req,
   input  logic         fab_err,
@@ -227,8 +229,6 @@ module d2d_train
   logic        tx_armed;
   logic [15:0] rx_arm_w;
   logic [15:0] tx_arm_w;
-  logic [15:0] rx_flit_w;
-  logic        rx_flit_armed;
   logic [1:0]  index_mod;
   logic        index_half;
   logic [13:0] index_rx_map;

@@ -75,6 +75,8 @@ module mataram_d2d
   logic [3:0]   rx_gap;
   logic         link_up;
   logic         rx_flit_on;
+  logic         rx_flit_armed;
+  logic [15:0]  rx_flit_w;
   logic         tx_hold;
   logic         retrain_req;
 
@@ -185,6 +187,7 @@ module mataram_d2d
   // partition crossings
   logic [3:0]   t2m_rst_n;
   logic [3:0]   t2m_train;
+  logic [3:0]   t2m_rx_train;
   logic [3:0]   t2m_tx_go;
   logic [3:0]   t2m_align_arm;
   logic [3:0]   t2m_rx_rd_go;
@@ -232,6 +235,8 @@ module mataram_d2d
     .rx_gap         (rx_gap),
     .link_up        (link_up),
     .rx_flit_on     (rx_flit_on),
+    .rx_flit_armed  (rx_flit_armed),
+    .rx_flit_w      (rx_flit_w),
     .tx_pipe_empty  (tx_pipe_empty),
     .m2t_tx_valid   (m2t_tx_valid),
     .m2t_mark_first (m2t_mark_first),
@@ -241,6 +246,7 @@ module mataram_d2d
     .rx_header_byte (m2t_rx_count),
     .t2m_rst_n      (t2m_rst_n),
     .t2m_train      (t2m_train),
+    .t2m_rx_train   (t2m_rx_train),
     .t2m_tx_go      (t2m_tx_go),
     .t2m_align_arm  (t2m_align_arm),
     .t2m_rx_rd_go   (t2m_rx_rd_go),
@@ -510,6 +516,8 @@ module mataram_d2d
     .link_up         (link_up),
     .tx_flit_w       (),
     .rx_flit_on      (rx_flit_on),
+    .rx_flit_armed   (rx_flit_armed),
+    .rx_flit_w       (rx_flit_w),
     .tx_hold         (tx_hold),
     .retrain_req     (retrain_req),
     .fab_err         (fab_err),
@@ -586,6 +594,7 @@ module mataram_d2d
     .fab_rx_data      (fab_rx_data[511:0]),
     .fab_rx_valid     (fab_rx_valid[0]),
     .t2m_train        (t2m_train[0]),
+    .t2m_rx_train     (t2m_rx_train[0]),
     .t2m_tx_go        (t2m_tx_go[0]),
     .t2m_align_arm    (t2m_align_arm[0]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[0]),
@@ -644,6 +653,7 @@ module mataram_d2d
     .fab_rx_data      (fab_rx_data[1023:512]),
     .fab_rx_valid     (fab_rx_valid[1]),
     .t2m_train        (t2m_train[1]),
+    .t2m_rx_train     (t2m_rx_train[1]),
     .t2m_tx_go        (t2m_tx_go[1]),
     .t2m_align_arm    (t2m_align_arm[1]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[1]),
@@ -702,6 +712,7 @@ module mataram_d2d
     .fab_rx_data      (fab_rx_data[1535:1024]),
     .fab_rx_valid     (fab_rx_valid[2]),
     .t2m_train        (t2m_train[2]),
+    .t2m_rx_train     (t2m_rx_train[2]),
     .t2m_tx_go        (t2m_tx_go[2]),
     .t2m_align_arm    (t2m_align_arm[2]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[2]),
@@ -760,6 +771,7 @@ module mataram_d2d
     .fab_rx_data      (fab_rx_data[2047:1536]),
     .fab_rx_valid     (fab_rx_valid[3]),
     .t2m_train        (t2m_train[3]),
+    .t2m_rx_train     (t2m_rx_train[3]),
     .t2m_tx_go        (t2m_tx_go[3]),
     .t2m_align_arm    (t2m_align_arm[3]),
     .t2m_rx_rd_go     (t2m_rx_rd_go[3]),

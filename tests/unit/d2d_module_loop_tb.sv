@@ -87,6 +87,7 @@ module d2d_module_loop_tb;
       .fab_rx_data(fab_rx_data[m]),
       .fab_rx_valid(fab_rx_valid[m]),
       .t2m_train(t2m_train),
+      .t2m_rx_train(t2m_train),
       .t2m_tx_go(t2m_tx_go),
       .t2m_align_arm(t2m_align_arm),
       .t2m_rx_rd_go(t2m_rx_rd_go),

@@ -178,6 +178,8 @@ module sb_train_tb;
       .link_up         (link_up[e]),
       .tx_flit_w       (tx_flit_w),
       .rx_flit_on      (rx_flit_on[e]),
+      .rx_flit_armed   (),
+      .rx_flit_w       (),
       .tx_hold         (tx_hold[e]),
       .retrain_req     (1'b0),
       .fab_err         (1'b0),

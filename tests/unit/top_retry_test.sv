@@ -47,6 +47,7 @@ module top_retry_test;
   logic        header_slot;
   logic [3:0]  t2m_rst_n;
   logic [3:0]  t2m_train;
+  logic [3:0]  t2m_rx_train;
   logic [3:0]  t2m_tx_go;
   logic [3:0]  t2m_align_arm;
   logic [3:0]  t2m_rx_rd_go;
@@ -85,6 +86,8 @@ module top_retry_test;
     .rx_gap         (rx_gap),
     .link_up        (link_up),
     .rx_flit_on     (rx_flit_on),
+    .rx_flit_armed  (1'b0),
+    .rx_flit_w      (16'h0000),
     .tx_pipe_empty  (tx_pipe_empty),
     .m2t_tx_valid   (m2t_tx_valid),
     .m2t_mark_first (4'h0),
@@ -94,6 +97,7 @@ module top_retry_test;
     .rx_header_byte ({rx_seq[5:0], rx_type}),
     .t2m_rst_n      (t2m_rst_n),
     .t2m_train      (t2m_train),
+    .t2m_rx_train   (t2m_rx_train),
     .t2m_tx_go      (t2m_tx_go),
     .t2m_align_arm  (t2m_align_arm),
     .t2m_rx_rd_go   (t2m_rx_rd_go),
