@@ -118,11 +118,12 @@ Top to partition
 ================ ===== ==============================================================
 Port             Width Description
 ================ ===== ==============================================================
-t2m_train        1     Training: every enabled TX lane sends the training pattern, and RX lane checkers count errors on every enabled lane
+t2m_train        1     TX training: every enabled TX lane sends the training pattern
+t2m_rx_train     1     RX training: the RX lane checkers count pattern errors on every enabled lane. It ends at the far die's first flit word (see Partition timing)
 t2m_tx_go        1     Pulse: the TX slot counter and TX link word count start at slot 0 and count 0 in the next cycle
 t2m_align_arm    1     Pulse: in the next cycle, clear the marker records and watch for the next marker on every enabled RX lane
 t2m_rx_rd_go     1     Pulse: the common FIFO read schedule starts; the second cycle after it reads slot 0, which holds a marker word
-t2m_rx_gap       4     Gap phase ``G`` of the read schedule (see Partition timing). Stable from at least 200 cycles before ``t2m_rx_rd_go`` until the next ``t2m_align_arm``
+t2m_rx_gap       4     Gap phase ``G`` of the read schedule (see Partition timing). Stable before ``t2m_rx_rd_go`` by the margin that the training document gives under Gap phase, and until the next ``t2m_align_arm``
 t2m_tx_ready     1     Fabric ready for the next cycle, registered into ``fab_tx_ready``
 t2m_rp_rd        1     Replay: read the retry buffer at ``t2m_rp_addr``
 t2m_rp_addr      6     Replay read address, the sequence number mod 64
@@ -169,7 +170,7 @@ m2t_csr_rdata    16    Read data, zero while ``m2t_csr_rvalid`` is low
 Partition timing
 ~~~~~~~~~~~~~~~~
 
-The partition registers ``t2m_rst_n``, ``t2m_align_arm``, ``t2m_rx_rd_go``, ``t2m_rx_gap`` and the ``t2m_csr_`` request once at its edge, because they fan out to every lane or steer the read schedule. Each of them therefore acts one cycle after it arrives. ``t2m_tx_go``, ``t2m_train`` at the TX lanes and the data-path inputs (``t2m_tx_ready``, ``t2m_rp_rd``, ``t2m_rp_addr``, ``t2m_tx_crc``, ``t2m_tx_cancel``, the ACK fields and the ``t2m_rx_`` R5 bits) are used in the cycle in which they arrive, and the latencies below count from there.
+The partition registers ``t2m_rst_n``, ``t2m_align_arm``, ``t2m_rx_rd_go``, ``t2m_rx_gap``, ``t2m_rx_train`` and the ``t2m_csr_`` request once at its edge, because they fan out to every lane or steer the read schedule. Each of them therefore acts one cycle after it arrives. ``t2m_tx_go``, ``t2m_train`` at the TX lanes and the data-path inputs (``t2m_tx_ready``, ``t2m_rp_rd``, ``t2m_rp_addr``, ``t2m_tx_crc``, ``t2m_tx_cancel``, the ACK fields and the ``t2m_rx_`` R5 bits) are used in the cycle in which they arrive, and the latencies below count from there.
 
 The TX slot counter and TX ``lwc`` of every partition start from the same ``t2m_tx_go`` and the top keeps a copy of both, so every partition and the top agree in every cycle on whether the next cycle at the TX pins is a word slot or the gap.
 
@@ -203,6 +204,8 @@ The word read in cycle ``c`` passes the remap into the R3 register at the end of
 
 The RX ``lwc`` of a partition is zero at the marker word read first after ``t2m_rx_rd_go`` (bits 7:0) and takes bits 15:8 from the next word, as the bitwise majority of physical lanes 0 to 4. It then counts every word read. An enabled lane that carries the pattern is checked against the pattern of its own position at the RX ``lwc``, the marker and the ``lwc[15:8]`` byte included, so a wrong count shows as pattern errors at the next marker.
 
+Let the partition read the far die's first flit word, the word whose RX ``lwc`` is the W of the far die's TX_START, in cycle ``r``. ``t2m_rx_train`` is low from cycle ``r - 1``, so the checkers see it low from cycle ``r``. The word read in ``r`` is therefore the first one that they skip, and the word read before it is the last one that they check. This holds whether the far die's first flit word arrives before or after this die's own first flit word leaves, because ``t2m_rx_train`` does not depend on this die's own W. When training starts or restarts, ``t2m_rx_train`` rises or falls in the same cycle as ``t2m_train``.
+
 A map switch is armed by writing the pending map and the switch word ``W`` and setting the arm bit. The TX remap uses the new map from the word whose TX ``lwc`` is ``W``, and the RX remap from the word whose RX ``lwc`` is ``W``.
 
 Partition registers
@@ -232,7 +235,7 @@ Address      Name              Access Description
 0x40 to 0x83 RX_ERR_CNT        RW     Per lane at 0x40 + p: pattern errors, 8 bits, saturating; a write or ``t2m_align_arm`` clears it
 ============ ================= ====== ==============================================================================
 
-Pattern errors are counted only while the lane carries the pattern: during training, or while it is enabled and no logical lane of the active RX map uses it.
+Pattern errors are counted only while the lane carries the pattern: while ``t2m_rx_train`` is high, or while it is enabled and no logical lane of the active RX map uses it.
 
 Top registers
 -------------

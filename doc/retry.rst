@@ -62,7 +62,7 @@ A replay is started by an accepted NAK, by the replay timer, or by the return of
 
 Relative to the cycle ``n`` in which the top takes a NAK, the last new flit reaches the pins in cycle ``n + 8`` and the first replayed flit in cycle ``n + 10`` at the earliest. The first buffer read is at least 2 cycles after the T5 stage of the last drained flit, so it always reads the flit that was written.
 
-The ACK and NAK fields of a replayed flit are inserted fresh at T6, like those of a new flit, so a replay never carries an old ACK or NAK. The rest of the header and the flit CRC come from the buffer unchanged.
+The ACK and NAK fields of a replayed flit are inserted fresh at T6, like those of a new flit, and position 3 XORs their CRC term into the CRC field read from the buffer (see the CRCs section of the link protocol document). A replay therefore never carries an old ACK or NAK, nor a CRC formed for one. The rest of the header comes from the buffer unchanged.
 
 ACKs taken during a drain or a replay update Last ACK, the credits and Unacked as usual. A replay that has started still resends its whole range, and the far die drops the flits that it already holds.
 

@@ -114,6 +114,8 @@ Link up
 
 The trainer lowers ``train_mode`` and raises ``link_up`` on the clock edge that ends the cycle in which ``tx_slot_word`` is high and ``tx_lwc`` equals ``tx_flit_w``. It raises ``rx_flit_on`` on the edge that ends the cycle in which ``rx_word`` is high and ``rx_lwc`` equals the W of the far die's TX_START. The top aligns its copies of the word schedules so that these edges fall on the right words at the pins and at R4.
 
+The RX pattern check ends at the same word W, on an edge three cycles before the one that raises ``rx_flit_on``. The top keeps a second copy of the RX word schedule that runs three cycles ahead of ``rx_word``, and lowers ``t2m_rx_train`` on the edge that ends the cycle in which that copy is at the word whose ``lwc`` equals W. The partitions register it once, so their checkers stop at the read of W. ``t2m_rx_train`` rises with ``t2m_train`` at the start of training and falls with it when training restarts. Otherwise it falls only on that edge, or when ``rx_flit_on`` rises if TX_START arrived too late for the early copy, so it does not depend on the order in which the two dies' first flit words arrive. ``t2m_train`` still ends the TX pattern at this die's own W.
+
 Before TX_START, whose W is the TX ``lwc`` plus 1,024, the trainer writes TX_SEQ of every partition with the top's TX sequence. This repairs the partitions' counters after a fabric protocol error and changes nothing otherwise.
 
 Sideband engine
