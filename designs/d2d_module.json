@@ -73,7 +73,8 @@
    "+test=gap_phase",
    "+test=commit_hold",
    "+test=ack_garble",
-   "+test=fab_mismatch"
+   "+test=fab_mismatch",
+   "+test=flit_edge"
   ]
  },
  "spec": "doc/specification.rst",

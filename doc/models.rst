@@ -279,6 +279,7 @@ gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one dela
 commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
 fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
+flit_edge      The far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules
@@ -296,11 +297,11 @@ ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowle
 fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
 ============ =============================================================================================================
 
-On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold`` and ``ack_garble`` pass, with every other run. ``gap_phase`` and ``fab_mismatch`` fail, as given in the next section.
+On the RTL with the rules and the far die above, ``reset_alone``, ``commit_hold`` and ``ack_garble`` passed, with every other run. ``gap_phase`` and ``fab_mismatch`` failed, as given in the next section, and both pass since their fixes.
 
-Open failures
-~~~~~~~~~~~~~
+Failures after the rules
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-``fab_mismatch``: the flit accepted in the cycle before the mismatched one leaves with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry holds the same CRC, every replay of it fails. ``d2d_crc_combine`` selects ``K`` with the cancel of the flit at T3, but the sum that it registers in that cycle is that of the flit at T4, one flit earlier. The select needs the cancel one cycle later.
+``fab_mismatch``: the flit accepted in the cycle before the mismatched one leaves with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry holds the same CRC, every replay of it fails. ``d2d_crc_combine`` selects ``K`` with the cancel of the flit at T3, but the sum that it registers in that cycle is that of the flit at T4, one flit earlier. The select needs the cancel one cycle later. The fix keeps the cancel off the combine: the partitions drop a cancelled flit at T3 and send an idle flit with the idle CRC in its slot, so the top's ``t2m_tx_crc`` for it is not used.
 
-``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase.
+``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase. The fix gives the partitions ``t2m_rx_train``, which the top lowers from an early copy of the RX word schedule so that the check ends at the far die's first flit word (see Link up in the training document). ``flit_edge`` holds that edge to the exact word in both orders.

@@ -39,6 +39,7 @@ module d2d_far_die
   // knobs
   input  logic [15:0]       start_lwc,
   input  logic              corrupt_first_marker,
+  input  logic              corrupt_last_pattern,
   input  logic              withhold_ack,
   input  logic [3:0]        drop_nak_count,
   input  logic              drop_map_ack,
@@ -428,13 +429,20 @@ module d2d_far_die
     end
   endtask
 
+  // Flip the last pattern word before the first flit word on every lane but positions 1 to 4, so that the
+  // receiver's vote of lwc[15:8] over positions 0 to 4 still holds if that word is the count word
   task automatic tx_pattern_word(output logic [2175:0] data, output logic [271:0] valid);
     for (int l = 0; l < LINK_LANES; l++) begin
       valid[l] = tx_lane_on[l];
       data[8*l +: 8] = tx_lane_on[l] ? pattern_byte(l, tx_lwc) : 8'h00;
       if (tx_lwc[7:0] == 8'd0 && first_marker_pending)
         data[8*l +: 8] = ~MARKER_BYTE;
+      if (corrupt_last_pattern && tx_flits_armed && tx_lwc == tx_flit_w - 16'd1 && tx_lane_on[l] &&
+          !(lane_position[l] >= 1 && lane_position[l] <= 4))
+        data[8*l +: 8] = data[8*l +: 8] ^ 8'h5A;
     end
+    if (corrupt_last_pattern && tx_flits_armed && tx_lwc == tx_flit_w - 16'd1)
+      $display("far die: last pattern word %0d flipped", tx_lwc);
     if (tx_lwc[7:0] == 8'd0)
       first_marker_pending = 1'b0;
   endtask
