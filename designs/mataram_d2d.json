@@ -77,7 +77,8 @@
    "+test=commit_hold",
    "+test=ack_garble",
    "+test=fab_mismatch",
-   "+test=hold_timeout"
+   "+test=hold_timeout",
+   "+test=flit_edge"
   ]
  },
  "spec": "doc/specification.rst",

@@ -280,6 +280,7 @@ commit_hold    A commit under traffic whose last answer and the next attempt's f
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
 fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
 hold_timeout   Every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
+flit_edge      The far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules
@@ -297,22 +298,12 @@ ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowle
 fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
 ============ =============================================================================================================
 
-On the RTL with the rules and the far die above, every run but ``gap_phase`` passes:
+On the RTL with the rules and the far die above, every run passed but ``gap_phase``, which passes since the end of the RX pattern check was fixed (next section):
 
-============ =============================================================================================================
-Run          Result on the RTL with the rules
-============ =============================================================================================================
-reset_alone  Pass. The far die discards 29 flits after the block's reset and the block 27 after the far die's, and CNT_SEQ_LOST reads 27
-gap_phase    Fail, ``cycle 6756: the first training: DUT CNT_LANE_ERR is 5``. Training finds no bad lane, no FIFO or CRC error is counted, and the RX latency is 6 cycles in both trainings
-commit_hold  Pass. Each switched transmitter sends no data flit in its hold, and the words between W and the next attempt's W carry idle flits
-ack_garble   Pass. No flit is accepted beyond the far die's real ACKs
-fab_mismatch Pass. The mismatched flit and the 4 accepted after it are cancelled, CNT_FAB_CANCEL reads 5, and the replay after the retrain succeeds
-hold_timeout Pass. Each hold ends in a retrain about 10,540 cycles after the commit started
-============ =============================================================================================================
-
-Open failures
-~~~~~~~~~~~~~
+============ ======================================================================================================
+Failures after the rules
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``fab_mismatch`` failed on the first RTL with the cancel. The flit accepted in the cycle before the mismatched one left with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry held the same CRC, every replay of it failed. ``d2d_crc_combine`` selected ``K`` with the cancel of the flit at T3 for the sum of the flit at T4. The select has since been removed, and the run passes.
 
-``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase.
+``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase. The fix gives the partitions ``t2m_rx_train``, which the top lowers from an early copy of the RX word schedule so that the check ends at the far die's first flit word (see Link up in the training document). ``flit_edge`` holds that edge to the exact word in both orders.
