@@ -67,15 +67,12 @@
    "+test=lane_dead",
    "+test=remap",
    "+test=reset_core",
-   "+test=reset_fab",
    "+test=registers",
    "+test=reset_alone",
    "+test=gap_phase",
    "+test=commit_hold",
    "+test=ack_garble",
-   "+test=fab_mismatch",
-   "+test=hold_timeout",
-   "+test=flit_edge"
+   "+test=fab_mismatch"
   ]
  },
  "spec": "doc/specification.rst",

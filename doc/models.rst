@@ -228,7 +228,7 @@ These points are not fixed by the retry or training documents, and the models ta
 Testbench
 ---------
 
-The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh`` and in the ``plusargs`` of both design files, and the two lists must stay equal.
+The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh``. The sign-off's bench takes at most 12 runs, so the ``plusargs`` of both design files list all runs but ``reset_fab``, ``hold_timeout`` and ``flit_edge``, which the landing checks run with ``tests/run_bench.sh``. The sign-off's coverage and mutant figures therefore come from the 12 runs alone.
 
 The protocol models above have no sequence clear, transmitter hold, gap phase or cancel, so the runs below are the only check of these rules.
 
