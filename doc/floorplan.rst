@@ -115,13 +115,14 @@ SRAM straps                     M5         0.12       5.4        over each SRAM'
 Top grid                        Layer      Width (um)  Pitch (um) Notes
 =============================== ========== =========== ========== ==============================
 rails                           M1, M2     0.018       0.54       stacked vias to M7, cut pitch 0.078 um
-straps                          M7         0.544       5.4        joined to the partitions' M6 pins, cut pitch 0.078 um
-mesh                            M8         1.6         21.6       spacing 1.0 um
-mesh                            M9         1.6         21.6       supply pins, M8 to M9 cut pitch 0.114 um
+straps                          M7         0.544       5.4        outside the partitions, cut pitch 0.078 um
+partition straps                M7         0.544       2.7        over each partition, joined to its M6 pins
+mesh                            M8         1.6         10.8       spacing 1.0 um
+mesh                            M9         1.6         10.8       supply pins, M8 to M9 cut pitch 0.114 um
 mailbox straps                  M5, M6     0.12, 0.288 1.35, 2.7  M5 and M7 both run north and south, so M6 joins them
 =============================== ========== =========== ========== ==============================
 
-The cut pitches keep the grid's via arrays within the V6 and V8 spacing rules. Each partition draws about 95 mA (67 mW in its own run), all of it through the M7 straps over it, so they stand twice as dense as the mesh. A mailbox draws its whole current through its own M4 pins, so its straps are dense too. The platform gives M8 and M9 no resistance, so the final report sets the kit's extraction values on them before the supply analysis. The IR budget is 1% inside a partition and 2% at the top.
+The cut pitches keep the grid's via arrays within the V6 and V8 spacing rules. Each partition draws about 85 mA (59.8 mW in its own run), all of it through the M7 straps over it, so those stand at 2.7 um, while the corridor keeps 5.4 um, where denser via stacks would close its M6 tracks. The M8 straps beside their vias to M9 carried the largest currents, so the mesh stands at 10.8 um. A mailbox draws its whole current through its own M4 pins, so it needs two M7 straps across it and dense straps of its own. With every partition loaded by its own run, the top's drop is 1.08% on VDD and 0.69% on VSS (run ``top-grid-5``). The platform gives M8 and M9 no resistance, so the final report sets the kit's extraction values on them before the supply analysis. The IR budget is 1% inside a partition and 2% at the top.
 
 Running the flow
 ----------------

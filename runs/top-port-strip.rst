@@ -36,6 +36,7 @@ top-grid-1     M7 2.7 um everywhere, M8 and M9 10.8 um                     1 M6 
 top-grid-2     M7 5.4 um, M8 and M9 10.8 um                                1 M3 edge over    not run
 top-grid-3     M7 10.8 um, M8 and M9 10.8 um                               0                 5.04% and 6.06% at the TX mailbox; about 2.4% at the partitions
 top-grid-4     M7 5.4 um and 2.7 um over the partitions, M8 and M9 10.8 um  1 M3 edge over    not run
+top-grid-5     as top-grid-4, M7 offset moved by 2.7 um, route derate 5%   0                 1.08% and 0.69%
 ============== =========================================================== ================= ===========================
 
-Each mailbox draws its current through its own pins and needs two M7 straps across it, so M7 at 10.8 um brought its drop back. M7 at 2.7 um across the whole top blocked the corridor's M6 tracks with the stacked supply vias. The partition grid therefore carries its own M7 straps at 2.7 um over each partition, while the core grid keeps 5.4 um elsewhere. The single overflowed edges of runs ``top-grid-2`` and ``top-grid-4`` lay at the north end of the center column, one track over beside a supply via stack, where the center column's clock leaves meet the corridor.
+Each mailbox draws its current through its own pins and needs two M7 straps across it, so M7 at 10.8 um brought its drop back. M7 at 2.7 um across the whole top blocked the corridor's M6 tracks with the stacked supply vias. The partition grid therefore carries its own M7 straps at 2.7 um over each partition, while the core grid keeps 5.4 um elsewhere. The single overflowed edges of runs ``top-grid-2`` and ``top-grid-4`` lay at the north end of the center column, one track over beside a supply via stack, where the center column's clock leaves meet the corridor. Run ``top-grid-5`` moves the core grid's M7 straps by half a pitch, off that spot, and derates the signal layers by 5% instead of 10%, which the top's 9.3% use of its tracks allows. It has no overflow, and with every partition loaded by its own run the drop is 1.08% on VDD and 0.69% on VSS against the top's 2%. The grid of run ``top-grid-5`` is the one committed.

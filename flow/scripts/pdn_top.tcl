@@ -14,11 +14,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # straps and mesh
-# Each partition draws about 95 mA through the M7 straps over it, so they stand
-# twice as dense as the M8 and M9 mesh.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 3.0
+# The M8 straps beside their vias to M9 carried the largest currents, so the mesh
+# stands at 10.8 um. M7 stands at 5.4 um, which puts two straps across each
+# mailbox, and its offset keeps a strap's via stacks off the north end of the
+# center column, where the clock leaves meet the corridor.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 4.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 3.0
 
 # vias
 # The stacked via from the rails to M7 and the M8 to M9 array take a cut pitch, since
@@ -28,9 +30,14 @@ add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# join the partitions' M6 supply pins to the M7 straps
+# Join the partitions' M6 supply pins to M7 straps of their own at 2.7 um, because
+# each partition draws about 85 mA through them. The core grid's M7 steps aside
+# over the partitions, and the corridor keeps its wider pitch, where denser via
+# stacks would close its M6 tracks.
 define_pdn_grid -name partition -voltage_domains CORE -macro -cells d2d_module -orient {R0}
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.128 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partition -layers {M7 M8}
 
 # Cross the mailboxes' M4 supply rails with M5 straps, and those with M6 straps that
 # reach the M7 straps. M5 and M7 both run north to south and never cross.

@@ -35,9 +35,9 @@ source [file join $::env(FLOW_ROOT) tools hooks net_layers.tcl]
 hold_net_layers $trunk M6 M7
 puts "top_route_pre_global: [llength $trunk] core clock trunk nets held to M6-M7"
 
-# Derate the signal layers by 10% rather than by the platform's quarter. With a
+# Derate the signal layers by 5% rather than by the platform's quarter. With a
 # quarter, M6 overflowed by a track on a few gcell edges just above the partitions'
-# north edges, where their abstracts block M6 up to the edge, and with 15% three such
-# edges and one M3 edge beside the center column's clock leaves still did, once the
-# M7 straps stood twice as dense. The top uses under a tenth of its tracks.
-set_global_routing_layer_adjustment M2-M7 0.10
+# north edges, where their abstracts block M6 up to the edge. With the grid's denser
+# M7 straps, 15% and 10% still left single M3 or M6 edges a track over beside the
+# supply via stacks. The top uses under a tenth of its tracks.
+set_global_routing_layer_adjustment M2-M7 0.05
