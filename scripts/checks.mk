@@ -142,7 +142,7 @@ FLAT_THREADS ?= 2
 flat_session = MODE=$(1) CORNER=$(2) LIB_DIR=$(FINAL_LIB_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
 	PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) TOP_SPEF=$(or $(4),$(FINAL_TOP_SPEF_$(2))) \
 	PARTITION_SPEF=$(FINAL_PARTITION_SPEF_$(2)) SDC=$(CHECKS_ROOT)/constraints/mataram_d2d.$(1).sdc \
-	REPORTS=$(3)/$(1).$(2) $(STA) -no_splash -threads $(FLAT_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
+	REPORTS=$(3)/$(1).$(2) $(ROUTER_EXE) -no_splash -threads $(FLAT_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
 	2>&1 | tee $(3)/$(1).$(2).log | grep --line-buffered '^flat_timing'
 
 check-flat-timing: $(AUTOMOTIVE_LIBS)
