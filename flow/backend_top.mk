@@ -103,3 +103,10 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(TOP_DIR)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
 	$(call top_make) do-gds
+
+# picture of the routed top, from the DEF that sign-off reads
+mataram_d2d-picture: $(TOP_PLACED)/6_final.png
+
+$(TOP_PLACED)/6_final.png: $(TOP_PLACED)/6_final.def $(FLOW_SCRIPTS)/picture.tcl
+	cd $(TOP_PLACED) && QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_LEVEL=mataram_d2d PICTURE_STAGE=6_final \
+	  $(PICTURE_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl

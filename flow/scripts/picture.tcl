@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 set platform [file join $::env(FLOW_HOME) platforms asap7]
 set level $::env(FLOW_LEVEL)
 
@@ -13,11 +13,15 @@ if {$level eq "mataram_d2d"} {
   read_lef [file join $::env(FLOW_ROOT) build flow d2d_module d2d_module.lef]
 }
 
-# draw the placed design without the supply grid, so that cells and macros show
-read_def 3_place.def
+# draw the placed or routed design without the supply grid, so that cells and macros show
+set stage 3_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $stage.def
 set hide_grid {-display_option {Nets/Power false} -display_option {Nets/Ground false}}
-save_image -width 1200 {*}$hide_grid 3_place.png
-puts "picture: [file normalize 3_place.png]"
+save_image -width 1200 {*}$hide_grid $stage.png
+puts "picture: [file normalize $stage.png]"
 
 # The top's cells are too small to draw at the whole die's scale, so the center
 # column and the corridor above it get a picture of their own.
@@ -25,6 +29,6 @@ if {$level eq "mataram_d2d"} {
   set die [[ord::get_db_block] getDieArea]
   set center [ord::dbu_to_microns [expr {([$die xMin] + [$die xMax]) / 2}]]
   set top [ord::dbu_to_microns [$die yMax]]
-  save_image -area [list [expr {$center - 50}] 0 [expr {$center + 50}] $top] -width 1200 {*}$hide_grid 3_place_center.png
-  puts "picture: [file normalize 3_place_center.png]"
+  save_image -area [list [expr {$center - 50}] 0 [expr {$center + 50}] $top] -width 1200 {*}$hide_grid ${stage}_center.png
+  puts "picture: [file normalize ${stage}_center.png]"
 }
