@@ -126,6 +126,24 @@ Block        about 120,000                             10
 
 The partition synthesizes to more than twice its planned size, because the function that it must hold is larger than the plan assumed. The two CRC-32 trees of 512 bits take about a third of its gates and the 68 deskew FIFOs about a tenth, and most flip-flops of the kit have only an inverted output, so synthesis adds an inverter behind each register that keeps its polarity. The README gives the counts of the current netlists, and the floorplan document derives the outline from them. No function is cut and no logic is added to meet a count.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit that carries this section. From here on, an RTL change needs a reason from a report, a review finding or a failing test, and each one is recorded with that reason. The outline is fixed with it, at a partition utilization of 52% (52.3% of standard-cell and SRAM area over the partition's core area in the frozen netlist):
+
+=============================== ===============================================
+Item                            Size
+=============================== ===============================================
+Die                             855.36 x 150.66 um, 128,868 um2, 5.68:1
+Partition                       194.832 x 117.72 um, core 192.672 x 115.56 um
+Channels between partitions     5.184 um
+Center column                   55.296 um wide, between ``u_mod1`` and ``u_mod2``
+Corridor                        24.3 um over the full width, along the north edge
+Port strip                      8.64 um along the south edge, below the partitions
+=============================== ===============================================
+
+The floorplan document derives each size.
+
 Verification
 ------------
 

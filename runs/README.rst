@@ -3,7 +3,7 @@ Layout runs
 
 These are the placement runs of the partition ``d2d_module`` and the top ``mataram_d2d`` that decided something about the floorplan or the flow. Each has a record in this folder, and the pictures of the last run are in ``pictures/``. You repeat the last run with ``make flow-place check-floorplan``, which synthesizes both levels if the RTL has changed.
 
-Figures are from the placement estimate at the slow corner, with the automotive derates, the clock uncertainty, the scan flip-flops and the clock gates, and with ideal clocks. WNS is the worst setup slack (positive where met), hold is with ideal clocks, overflow is that of global placement at its end, and area is the placed design area, the top's including the four partitions' outlines. Runs ``partition-signoff-trial``, ``partition-route`` and ``top-route`` were routed: their hold is at the fast corner (the sign-off's for the trial, the final report's for the others), their overflow that of global route in gcell edges, their DRC count the router's, and their area the die's. The WNS of run ``top-route`` is that of the reset output limit, and its core clock setup slack is +79.2 ps. The other runs have no DRC count beyond the legal placement.
+Figures are from the placement estimate at the slow corner, with the automotive derates, the clock uncertainty, the scan flip-flops and the clock gates, and with ideal clocks. WNS is the worst setup slack (positive where met), hold is with ideal clocks, overflow is that of global placement at its end, and area is the placed design area, the top's including the four partitions' outlines. Runs ``partition-signoff-trial``, ``partition-route`` and ``top-route`` were routed: their hold is at the fast corner (the sign-off's for the trial, the final report's for the others), their overflow that of global route in gcell edges, their DRC count the router's, and their area the die's. The WNS of run ``top-route`` is that of the reset output limit, and its core clock setup slack is +79.2 ps. The other runs have no DRC count beyond the legal placement. From run ``partition-signoff`` on, routed figures are those of the flow's final report at SS for setup and FF for hold, unless the record gives the sign-off's, and the top's area is the die's, 855.36 x 150.66 um.
 
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 Run                      Level        Stage reached                     WNS (ps)  TNS (ps)    Hold (ps) Overflow DRC     Area (um2)
@@ -26,6 +26,15 @@ deskew-outline           mataram_d2d  detailed placement, check passed  +58.6   
 partition-signoff-trial  d2d_module   sign-off, SIGNOFF FAIL             +34.2     0           +8.4      0 (grt)  0       23,667
 partition-route          d2d_module   views                             +21.1     0           +9.7      0 (grt)  0       22,936
 top-route                mataram_d2d  GDS, not signed off               -163.6    -6,032.2    -25.7     1 (grt)  0       121,478
+partition-signoff        d2d_module   sign-off, SIGNOFF FAIL             +38.8     0           +7.9      0 (grt)  0       22,936
+top-port-strip           mataram_d2d  GDS, power and IR checked         +14.7     0           +8.1      0 (grt)  0       128,868
+top-grid-1               mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
+top-grid-2               mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
+top-grid-3               mataram_d2d  GDS, power and IR checked         not kept  not kept    not kept  0 (grt)  0       128,868
+top-grid-4               mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
+top-grid-5               mataram_d2d  GDS, power and IR checked         not kept  not kept    not kept  0 (grt)  0       128,868
+partition-final          d2d_module   sign-off, see its record          +37.6     0           +8.4      0 (grt)  0       22,936
+top-final                mataram_d2d  sign-off, see its record          +11.1     0           +9.6      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -42,6 +51,9 @@ Record                           Runs
 ``partition-route.rst``          ``partition-route``
 ``top-route.rst``                ``top-route``
 ``block-checks.rst``             ``block-checks``, the flat timing, SLVT, clock and IR checks of both levels
+``partition-signoff.rst``        ``partition-signoff``
+``top-port-strip.rst``           ``top-port-strip``, ``top-grid-1`` to ``top-grid-5``
+``final.rst``                    ``partition-final``, ``top-final``, the frozen RTL's layout and sign-off
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
