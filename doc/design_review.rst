@@ -32,13 +32,13 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - About 300 ``t2m_`` and ``m2t_`` wires per partition, 600 beside the top column, had 437 tracks in a 12 um corridor.
      - Corridor about 24 um wide, at most 200 signals per partition, and a narrow register bus for maps, counters and status.
      - Top global route without overflow, and the floorplan check counts crossing wires against tracks.
-     - Open: the corridor routes, but the top's global route leaves one gcell edge one track over on M3 in the center column, where a supply via stack leaves 3 tracks (run ``top-route``)
+     - Closed: the top's global route has no overflow and the router no violation (run ``top-final``), with 417 and 388 wires west and east of the column on 885 M4 and M6 tracks
    * - DR-4
      - High
      - R4 to R5 at SS with RVT cells (250 um hop, 6 XOR levels, 32-bit compare, delivery and the E update) came to about 1,190 ps against 941 ps.
      - Position 3 folds the received CRC into its partial. R5 registers only CRC good and the matches against E and E + 1, delivery is formed at R6 in each partition, and this cone uses low-Vt cells.
      - Placed timing of R4 to R5 at SS, the pipeline model, and back-to-back data flits in the testbench.
-     - Closed at placement: +112.0 ps at SS (run ``deskew-outline``), pipeline model and bench run ``workload`` pass. Routed timing open
+     - Closed: R4 to R5 has +65.8 ps at SS in flat timing of the routed levels (run ``top-final``), and the pipeline model and bench run ``workload`` pass
    * - DR-5
      - High
      - The TX sequence number came from the top, two hops away, so the second of two back-to-back flits left with the number of the first, and sustained traffic became a stream of NAKs.
@@ -104,13 +104,13 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The worst CRC-32 output bit XORs 271 inputs in 9 levels, about 920 ps at RVT from R3 to R4.
      - Low-Vt cells on the tree, or the deskew read and the remap share R2 so that the tree spans R3 and R4.
      - Placed timing at SS.
-     - Closed at placement: +113.2 ps at SS (run ``deskew-outline``). Routed timing open
+     - Closed: the RX tree (R3 to R4) has +37.6 ps and the TX tree (T2 to T3) +55.3 ps at SS in flat timing of the routed levels (run ``top-final``)
    * - DR-16
      - Medium
      - The SRAMs have a typical view only, and the kit's SS cells are about 1.45 times slower than TT, so the 10% derate of sign-off understates the replay path.
      - A derate of 1.5 on the SRAMs at the slow corner in the project's constraints.
      - Placed timing of the replay path at SS.
-     - Closed at placement: +198.2 ps at SS (run ``deskew-outline``). Routed timing open
+     - Closed: the replay read into the TX output register has +124.5 ps at SS with the 1.5 derate, in flat timing of the routed levels (run ``top-final``)
    * - DR-17
      - Low
      - The replay timer ran whenever the ACK stood still, so it fired on an idle, fully acknowledged link, and the empty replay range could be read as a full wrap.
@@ -128,7 +128,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - With the partials shifted inside the partition, R3 to R4 holds the 9-level CRC tree, an AND level and up to 5 more XOR levels, about 15 levels behind the field masks. At the review's 100 ps a level that is about 1,530 ps.
      - Low-Vt cells on the cone. If placed timing still misses, the deskew read and the remap share R2 and the tree is split over R2 to R3 and R3 to R4, as DR-15 allows.
      - Placed timing of R3 to R4 at SS. The synthesis estimate gives the path 4.6 ps of slack.
-     - Closed at placement: R3 to R4 has +113.2 ps at SS (run ``deskew-outline``). Routed timing open
+     - Closed: R3 to R4 has +37.6 ps at SS in flat timing of the routed levels (run ``top-final``)
    * - DR-20
      - Medium
      - If the TX tree were moved to T1 to T2 to make room for the shift, it would cover the fabric's bytes 0 to 3 and 252 to 255 instead of the header and the zeroed CRC field, and every copy of such a flit, replays included, would fail its CRC.
@@ -152,7 +152,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Words arrive at 1 GHz in the 1.0625 GHz domain, so a lane's empty cycle can follow any word. Two partitions with equal marker arrival but gaps after words 8 and 0 gave a read schedule that underflowed the later one on words 1 to 8 of every 16. A testbench that skewed lanes by whole words with a common gap could not show it.
      - Each partition reports the smallest gap distance among its latest lanes, the top takes the smallest among the partitions with the latest marker, and the read schedule places its idle cycle after that word (``t2m_rx_gap``).
      - Bench run ``gap_phase``, with gaps after different words per lane and whole-word skew on top, and the partition loop test.
-     - Fixed in the RTL: ``gap_phase`` failed training with FIFO errors on every lane of partition 1 before the rule. With it the schedule and CRCs pass, and the run's last miss is the end of the RX pattern check, which followed the block's own TX training instead of the far die's first flit word
+     - Closed: ``gap_phase`` failed training with FIFO errors on every lane of partition 1 before the rule. With it the schedule and CRCs passed, and the run's last miss, the end of the RX pattern check, which followed the block's own TX training instead of the far die's first flit word, is fixed by ``t2m_rx_train``. The run passes, and ``flit_edge`` holds the end of the check to the exact word
    * - DR-24
      - High
      - The last MAP_ACK of a commit under traffic was lost, so the initiator gave the attempt up while the far transmitter stayed armed, and the next attempt's request came too late. The far die switched alone at W, and every flit and replay failed until the retry limit retrained the link. Acknowledge and resend cannot make both ends agree by a fixed word.
