@@ -44,3 +44,36 @@ input_ns = [0.0, 0.330]
 output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# clock-domain crossings of the register bridge and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_bridge.ack_toggle", "u_cdc_bridge.core_half_rst", "u_cdc_bridge.fab_half_rst", "u_cdc_bridge.req_toggle", "u_csr.irq"]
+reason = "request and acknowledge toggles, the halves' resets and the interrupt, each into a two-flop synchronizer of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_link_ctrl.u_rst_sync.meta"]
+reason = "raw core reset into its synchronizer at the top"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_cdc_bridge.u_fab_rst_sync.meta"]
+reason = "raw fabric reset into its synchronizer in the bridge"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_cdc_bridge.u_fab_rst_sync.q"]
+reason = "synchronized fabric reset, which puts the bridge's core half in reset through a synchronizer of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.write_hold", "u_cdc_bridge.wdata_hold", "u_cdc_bridge.addr_hold"]
+reason = "request held stable from before its toggle until the acknowledge, and taken by the core half only on the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_bridge.rdata_hold"]
+reason = "read data held stable from before the acknowledge toggle, and taken by the fabric half only on the synchronized acknowledge toggle"
