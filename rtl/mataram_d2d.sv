@@ -218,8 +218,11 @@ module mataram_d2d
   logic         m2t_rx_nak;
   logic         m2t_rx_hdr_ok;
 
-  // Tie the scan outputs low. The flow stitches the chains after placement.
-  assign scan_out = '0;
+  // Take each partition's eight chains to its scan outputs, and tie the top's own
+  // four low. The flow stitches the top's chains after placement.
+  logic [31:0]  partition_scan_out;
+
+  assign scan_out = {4'b0000, partition_scan_out};
 
   // Leave open the outputs that only one position drives.
   // verilator lint_off PINCONNECTEMPTY
@@ -582,7 +585,7 @@ module mataram_d2d
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[7:0]),
-    .scan_out         (),
+    .scan_out         (partition_scan_out[7:0]),
     .mod_pos          (2'd0),
     .phy_rx_data      (phy_rx_data[543:0]),
     .phy_rx_valid     (phy_rx_valid[67:0]),
@@ -641,7 +644,7 @@ module mataram_d2d
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[15:8]),
-    .scan_out         (),
+    .scan_out         (partition_scan_out[15:8]),
     .mod_pos          (2'd1),
     .phy_rx_data      (phy_rx_data[1087:544]),
     .phy_rx_valid     (phy_rx_valid[135:68]),
@@ -700,7 +703,7 @@ module mataram_d2d
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[23:16]),
-    .scan_out         (),
+    .scan_out         (partition_scan_out[23:16]),
     .mod_pos          (2'd2),
     .phy_rx_data      (phy_rx_data[1631:1088]),
     .phy_rx_valid     (phy_rx_valid[203:136]),
@@ -759,7 +762,7 @@ module mataram_d2d
     .scan_en          (scan_en),
     .scan_mode        (scan_mode),
     .scan_in          (scan_in[31:24]),
-    .scan_out         (),
+    .scan_out         (partition_scan_out[31:24]),
     .mod_pos          (2'd3),
     .phy_rx_data      (phy_rx_data[2175:1632]),
     .phy_rx_valid     (phy_rx_valid[271:204]),

@@ -78,12 +78,7 @@ scheme = "qualified"
 from = ["u_cdc_bridge.rdata_hold"]
 reason = "read data held stable from before the acknowledge toggle, and taken by the fabric half only on the synchronized acknowledge toggle"
 
-# ports that the RTL holds constant or leaves unread
-[[allow]]
-what = "constant_output"
-names = ["scan_out"]
-reason = "the partitions' scan chains exist only in their layout, and their RTL ties scan_out low, so the top's scan outputs from the partitions are constant in the top's netlist"
-
+# an input that the RTL leaves unread
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]
