@@ -242,6 +242,7 @@ The far die follows the rules of the block, including these:
 * When its TX maps switch while its link is up, it sends only idle flits, ignores NAKs and stops its replay timer until a COMMIT_DONE with the switch word arrives. It then replays what is unacknowledged. A later switch moves the awaited word, and a hold of ``HOLD_TIMEOUT`` cycles restarts training.
 * After the RX switch of each of its own commits it sends COMMIT_DONE with W and waits for the answer.
 * A PARAM with tag 0 leaves its retry state alone. An earlier far die cleared it there, which no document gives, and that hid the flits lost after a reset of the block alone.
+* On request it sends a data flit whose header CRC-8 is inverted while its flit CRC stays good. The copy in its retry buffer is clean, so the replay carries a good header.
 
 The PHY channel delays each lane by whole cycles. It can also give a lane a gap point ``g``, so that the words of each 16-word group after word ``g`` arrive one cycle late and the lane's empty cycle follows word ``g``, as when the 1 GHz PHY clock slips against the core clock. It can replace chosen bits of chosen lanes with random bits in a share of the words, and it can drop sideband messages that match a mask.
 
@@ -268,7 +269,7 @@ Run            What it does and checks
 ============== ===========================================================================================================
 train_commit   Training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer
 workload       Saturated traffic both ways: throughput, TX, RX and replay latency, and one replay
-replay         CRC errors both ways at long PHY latency, a lost NAK, an error in a replay, a full window, and an idle link that must not replay
+replay         CRC errors both ways at long PHY latency, a lost NAK, a bad header CRC-8 under a good flit CRC, an error in a replay, a full window, and an idle link that must not replay. The bad header counts in CNT_CRC_ERR and is answered with one NAK and one replay
 lane_dead      A data lane dies under traffic, and the retry limit retrains round it
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic

@@ -187,6 +187,7 @@ module d2d_far_die
   int nak_timer;
   int naks_to_drop;
   logic [3:0] drop_nak_count_seen;
+  int header_errors_to_send;
 
   // sideband transmitter and request slot
   logic [63:0] response_queue [$];
@@ -529,6 +530,7 @@ module d2d_far_die
     logic [7:0] ack;
     logic ack_valid;
     logic nak;
+    logic [31:0] old_term;
     if (tx_hold) begin
       flit = idle_flit;
     end else if (replaying) begin
@@ -562,6 +564,20 @@ module d2d_far_die
     end
     ack_valid = rx_flits_on && (nak || !withhold_ack);
     flit = flit_set_ack(flit, ack, ack_valid, nak);
+
+    // Spoil the header CRC-8 of a data flit on request. The flit CRC moves with the header term, so only the
+    // CRC-8 is bad, and the buffered copy stays clean for the replay.
+    if (header_errors_to_send > 0 && flit_header(flit).kind == FLIT_DATA) begin
+      header_errors_to_send--;
+      old_term = header_crc_term(flit[31:0]);
+      flit[31:24] = ~flit[31:24];
+      flit[2047:2016] = flit[2047:2016] ^ old_term ^ header_crc_term(flit[31:0]);
+    end
+  endtask
+
+  // Send the next data flits with a bad header CRC-8
+  task automatic spoil_header_crc(input int words);
+    header_errors_to_send += words;
   endtask
 
   task automatic tx_retry_timers();
@@ -1402,6 +1418,7 @@ module d2d_far_die
     far_seq_lost = 1'b0;
     naks_to_drop = 0;
     drop_nak_count_seen = '0;
+    header_errors_to_send = 0;
 
     response_queue.delete();
     trainer_requests.delete();

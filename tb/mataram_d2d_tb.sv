@@ -1714,6 +1714,27 @@ module mataram_d2d_tb;
     end
   endtask
 
+  // A data flit to the DUT whose header CRC-8 alone is bad. The header is not used, so the flit is dropped as an
+  // error event and the far die replays it. The lane monitor cannot read that header, so the far die's own replay
+  // count is taken.
+  task automatic header_error_case();
+    int unsigned crc_before;
+    int unsigned naks_before;
+    int unsigned replays_before;
+    int unsigned value;
+
+    note("case: one header CRC-8 error to the DUT under a good flit CRC");
+    read_counter(CNT_CRC_ERR, crc_before);
+    naks_before = dut_nak_words;
+    replays_before = far_replays;
+    far.spoil_header_crc(1);
+    cycles(400);
+    read_counter(CNT_CRC_ERR, value);
+    expect_equal(value - crc_before, 1, "header CRC-8 error: DUT CNT_CRC_ERR");
+    expect_equal(dut_nak_words - naks_before, 1, "header CRC-8 error: DUT NAKs seen at the lanes");
+    expect_equal(far_replays - replays_before, 1, "header CRC-8 error: far die replays");
+  endtask
+
   // CRC errors with replay in both directions at long PHY latency, then ACKs withheld until the window is
   // full and a NAK, then an idle link that must not replay
   task automatic test_replay();
@@ -1740,6 +1761,7 @@ module mataram_d2d_tb;
     replay_case(0, 2, 1'b0, "two errors in a row to the far die");
     replay_case(1, 2, 1'b0, "two errors in a row to the DUT");
     replay_case(0, 1, 1'b1, "one error to the far die, first NAK lost");
+    header_error_case();
 
     // A replayed flit is corrupted too, so the far die's resent NAK replays the same flits a second time, and
     // they must still come from the buffer unchanged
