@@ -273,7 +273,7 @@ replay         CRC errors both ways at long PHY latency, a lost NAK, a bad heade
 lane_dead      A data lane dies under traffic, and the retry limit retrains round it
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic
-reset_fab      Fabric reset alone: the link and traffic go on
+reset_fab      Fabric reset alone: the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity
 registers      Reset values, access rules, the partition window during training and both mailboxes
 reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
 gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles

@@ -1994,9 +1994,14 @@ module mataram_d2d_tb;
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 3, 3};
 
+    // Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, so it alone sets the read
+    // schedule at training and must stay good
     set_delays(to_far, to_dut, 1'b1);
+    channel.set_delay(1, half_lane(0, 1, 31), to_dut[0] + SKEW_LIMIT);
     reset_all();
     wait_link_up(20000);
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d with lane 36 of partition 0 the latest", p));
     fabric_reset_step();
   endtask
 
