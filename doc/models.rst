@@ -274,7 +274,7 @@ lane_dead      A data lane dies under traffic, and the retry limit retrains roun
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic
 reset_fab      Fabric reset alone: the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity
-registers      Reset values, access rules, the partition window during training and both mailboxes
+registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
 reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
 gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles
 commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE

@@ -807,6 +807,9 @@ module mataram_d2d_tb;
   localparam int TX_LANE_ON = 'h08;
   localparam int RX_MAP_H0 = 'h10;
   localparam int TX_MAP_H0 = 'h12;
+  localparam int PENDING_MAP_H0 = 'h14;
+  localparam int SWITCH_CTRL = 'h1A;
+  localparam int PARTITION_STATUS = 'h1E;
   localparam int RX_LWC = 'h1C;
   localparam int RX_LOCK = 'h20;
   localparam int RX_FIFO_ERR = 'h28;
@@ -2165,6 +2168,75 @@ module mataram_d2d_tb;
     expect_equal(far_crc_errors, 0, "far die CRC errors");
   endtask
 
+  // Each corrupted word is counted once on its lane, and the clean lanes count none. The counts are read before the
+  // link comes up, while every lane still carries the pattern.
+  task automatic check_error_counts();
+    logic [31:0] data;
+    for (int lane = 0; lane < PHYS_LANES; lane++) begin
+      reg_read(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + lane)), data);
+      checks++;
+      if (data !== ((lane < 3) ? 32'd0 : 32'd3))
+        fail($sformatf("partition 0 RX_ERR_CNT of lane %0d reads %0d during training, expected %0d", lane, data,
+                       (lane < 3) ? 0 : 3));
+    end
+  endtask
+
+  // A lane locks at its 256th checked word, which is the marker after the one that started the read schedule.
+  // Read the locks of lanes 0 to 31 of partition 0 over the first period: none may be set while the RX lwc can still
+  // be short of that marker. The lwc is read once, and from then on it moves by at most 16 words in 17 cycles. The
+  // first read may have sampled it up to 17 cycles before it ended.
+  task automatic check_lock_start();
+    logic [31:0] first;
+    logic [31:0] lock;
+    int unsigned start;
+    int unsigned bound;
+    int unsigned late_samples;
+
+    reg_read(PARTITION_WINDOW + 12'(4 * RX_LWC), first);
+    start = cycle;
+    note($sformatf("partition 0 RX lwc %04h as the checkers start", first[15:0]));
+    checks++;
+    if (first[7:0] > 8'h40) begin
+      fail($sformatf("partition 0 RX lwc %04h is not near the marker that started the schedule", first[15:0]));
+      return;
+    end
+    late_samples = 0;
+    for (int k = 0; ; k++) begin
+      reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + k % 2)), lock);
+      bound = first[7:0] + ((cycle - start + 17) * 16 + 16) / 17;
+      if (bound > 255)
+        break;
+      checks++;
+      if (lock[15:0] !== 16'h0000)
+        fail($sformatf("partition 0 RX_LOCK%0d reads %04h at RX lwc %0d at most after the schedule started", k % 2,
+                       lock[15:0], bound));
+      if (bound >= 200)
+        late_samples++;
+    end
+    checks++;
+    if (late_samples < 2)
+      fail($sformatf("only %0d lock reads in the last quarter of the first period", late_samples));
+  endtask
+
+  // TX lanes of partition 0 switched off by the test, and the words that they must keep
+  logic [PHYS_LANES-1:0] gated_lanes;
+  logic [8*PHYS_LANES-1:0] gated_words;
+
+  initial gated_lanes = '0;
+
+  always @(negedge clk_core) begin
+    for (int lane = 0; lane < PHYS_LANES; lane++) begin
+      if (gated_lanes[lane]) begin
+        checks++;
+        if (phy_tx_valid[lane] !== 1'b0)
+          fail($sformatf("phy_tx_valid of the gated TX lane %0d of partition 0 is high", lane));
+        if (phy_tx_data[8*lane +: 8] !== gated_words[8*lane +: 8])
+          fail($sformatf("phy_tx_data of the gated TX lane %0d of partition 0 changed from %02h to %02h", lane,
+                         gated_words[8*lane +: 8], phy_tx_data[8*lane +: 8]));
+      end
+    end
+  end
+
   // Register access and both mailboxes
   task automatic test_registers();
     int unsigned to_far [4] = '{3, 3, 3, 3};
@@ -2175,8 +2247,15 @@ module mataram_d2d_tb;
     logic [3:0] status;
     logic [31:0] words [4] = '{32'h1234_5678, 32'h9ABC_DEF0, 32'h0F1E_2D3C, 32'hA5A5_5A5A};
     logic [15:0] lane_on [5] = '{16'hFFFF, 16'hFFFF, 16'hFFF0, 16'hFFFF, 16'h000F};
+    logic [15:0] lost_lanes [5] = '{16'hFFF0, 16'hFFFF, 16'hFFF0, 16'hFFFF, 16'h000F};
+    string map_names [8] = '{"RX_MAP_H0", "RX_MAP_H1", "TX_MAP_H0", "TX_MAP_H1", "RX_PEND_H0", "RX_PEND_H1",
+                             "TX_PEND_H0", "TX_PEND_H1"};
+    logic [31:0] spare_words [4];
+    int unsigned lane_errors;
+    int unsigned value;
     int unsigned start;
     bit injected;
+    bit lock_checked;
 
     // Lane 23 of partition 2 and lane 58 (half 1, position 9) of partition 3 lie one word beyond the deskew
     // tolerance, so training finds them bad
@@ -2218,8 +2297,10 @@ module mataram_d2d_tb;
     reg_expect(ERR_THRESH, 32'h0, "ERR_THRESH after a misaligned write");
 
     // Read a partition register through the window again and again while the trainer uses the same bus. Once
-    // the lanes have been checked, three words of lane 3 of partition 0 get pattern errors.
+    // the lanes have been checked, three words of every lane of partition 0 from lane 3 on get pattern errors.
+    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds.
     injected = 1'b0;
+    lock_checked = 1'b0;
     data = '0;
     start = cycle;
     ctrl_value[5:4] = 2'd0;
@@ -2234,9 +2315,16 @@ module mataram_d2d_tb;
         checks++;
         if (data[3:0] > 4'd7)
           fail($sformatf("TRAIN_STATE %0d: no time left to inject pattern errors", data[3:0]));
-        channel.inject_errors(1, 3, 3, 1'b0);
-        note($sformatf("pattern errors on lane 3 of partition 0 in TRAIN_STATE %0d", data[3:0]));
+        for (int lane = 3; lane < PHYS_LANES; lane++)
+          channel.inject_errors(1, lane, 3, 1'b0);
+        note($sformatf("pattern errors on lanes 3 to 67 of partition 0 in TRAIN_STATE %0d", data[3:0]));
         injected = 1'b1;
+        cycles(40);
+        check_error_counts();
+      end
+      if (!lock_checked && data[3:0] == 4'd4) begin
+        check_lock_start();
+        lock_checked = 1'b1;
       end
     end
     wait_link_up(20000);
@@ -2244,6 +2332,8 @@ module mataram_d2d_tb;
     checks++;
     if (!injected)
       fail("training ended before the pattern errors were injected");
+    if (!lock_checked)
+      fail("the lane locks were never read while the checkers waited to lock");
     for (int k = 0; k < 5; k++) begin
       partition_read(0, RX_LANE_ON + k, half_word);
       checks++;
@@ -2251,9 +2341,12 @@ module mataram_d2d_tb;
         fail($sformatf("partition 0 RX_LANE_ON%0d is %04h, expected %04h", k, half_word, lane_on[k]));
     end
 
-    // TX maps are the identity, so no TX spare is on and none carries a word
+    // TX maps are the identity, so no TX spare is on and none carries a word. A gated spare keeps its last word.
     for (int k = 0; k < 5; k++)
       partition_expect(0, TX_LANE_ON + k, lane_on[k], 16'hFFFF, $sformatf("TX_LANE_ON%0d", k));
+    @(negedge clk_core);
+    for (int m = 0; m < MODULES; m++)
+      spare_words[m] = phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32];
     repeat (34) begin
       @(negedge clk_core);
       for (int m = 0; m < MODULES; m++) begin
@@ -2261,8 +2354,28 @@ module mataram_d2d_tb;
         if (phy_tx_valid[PHYS_LANES * m + 32 +: 4] !== 4'b0000)
           fail($sformatf("phy_tx_valid of TX spares 32 to 35 of partition %0d is %b", m,
                          phy_tx_valid[PHYS_LANES * m + 32 +: 4]));
+        if (phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32] !== spare_words[m])
+          fail($sformatf("phy_tx_data of the gated TX spares 32 to 35 of partition %0d changed from %08h to %08h", m,
+                         spare_words[m], phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32]));
       end
     end
+
+    // Partition 0 shows the identity in its active and pending maps, with no switch armed and the read schedule
+    // running after a complete marker set
+    for (int k = 0; k < 8; k++)
+      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF, 16'hFFFF, map_names[k]);
+    partition_expect(0, SWITCH_CTRL, 16'h0000, 16'hFFFF, "SWITCH_CTRL");
+    partition_expect(0, PARTITION_STATUS, 16'h0003, 16'hFFFF, "STATUS");
+
+    // The pending maps take a write each and read it back, then the identity again
+    for (int k = 0; k < 4; k++)
+      partition_write(0, PENDING_MAP_H0 + k, map_from_bad(k + 5, k + 20));
+    for (int k = 0; k < 4; k++)
+      partition_expect(0, PENDING_MAP_H0 + k, map_from_bad(k + 5, k + 20), 16'hFFFF, map_names[k + 4]);
+    for (int k = 0; k < 4; k++)
+      partition_write(0, PENDING_MAP_H0 + k, MAP_IDENTITY);
+    for (int k = 0; k < 8; k++)
+      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF, 16'hFFFF, {map_names[k], " after the pending maps were restored"});
 
     // The late lanes underflowed their FIFOs at training
     reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(23, NO_LANE), MAP_IDENTITY), "RX_MAP2");
@@ -2351,6 +2464,68 @@ module mataram_d2d_tb;
     // A clean sideband counts no error
     expect_counter(CNT_SB_CRC, 0, "CNT_SB_CRC");
     expect_counter(CNT_SB_UNEXP, 0, "CNT_SB_UNEXP");
+
+    // Switch off every lane of partition 0 in both directions under traffic. A gated TX lane keeps its word with
+    // valid low, and a gated RX lane neither writes nor reads, so it reports no lane error. The enables are then
+    // written back and the link is retrained round the lanes that lost their alignment. The late lanes of
+    // partitions 2 and 3 are switched off first, because their pattern checks fail in every word.
+    note("case: every lane of partition 0 switched off under traffic");
+    partition_write(2, RX_LANE_ON + 1, 16'hFF7F);
+    partition_write(3, RX_LANE_ON + 3, 16'hFBFF);
+    start_traffic(100);
+    cycles(300);
+    read_counter(CNT_LANE_ERR, lane_errors);
+    cycles(100);
+    read_counter(CNT_LANE_ERR, value);
+    expect_equal(value - lane_errors, 0, "DUT CNT_LANE_ERR with the late lanes off");
+    lane_errors = value;
+    for (int k = 0; k < 5; k++) begin
+      partition_write(0, TX_LANE_ON + k, 16'h0000);
+      cycles(8);
+      gated_words[128*k +: 128] = phy_tx_data[128*k +: 128];
+      gated_lanes[16*k +: 16] = '1;
+    end
+    for (int k = 0; k < 5; k++)
+      partition_write(0, RX_LANE_ON + k, 16'h0000);
+    cycles(40);
+    read_counter(CNT_LANE_ERR, value);
+    expect_equal(value - lane_errors, 0, "DUT CNT_LANE_ERR with every RX lane of partition 0 off");
+    gated_lanes = '0;
+    for (int k = 0; k < 5; k++) begin
+      partition_write(0, RX_LANE_ON + k, lane_on[k]);
+      partition_write(0, TX_LANE_ON + k, lane_on[k]);
+    end
+    partition_write(2, RX_LANE_ON + 1, 16'hFFFF);
+    partition_write(3, RX_LANE_ON + 3, 16'hFFFF);
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    wait_link_up(20000);
+    cycles(300);
+    drain(3000);
+
+    // A loss of three words on lanes 4 to 31 and 36 to 67 of partition 0 underflows their FIFOs. The error holds
+    // until a write of 1, and the lanes then run on without another one. The loss is repeated at other phases of
+    // the read schedule, because its idle cycle can fall inside the loss. Idle flits carry zero bytes on these
+    // lanes, so no flit is touched.
+    cycles(200);
+    for (int round = 1; round <= 3; round++) begin
+      note($sformatf("case: three words lost on 60 lanes of partition 0, round %0d", round));
+      for (int lane = 4; lane < PHYS_LANES; lane++)
+        if (lane < 32 || lane > 35)
+          channel.kill_lane(1, lane, 1'b1);
+      cycles(3);
+      for (int lane = 4; lane < PHYS_LANES; lane++)
+        channel.revive_lane(1, lane);
+      cycles(100 + 5 * round);
+      for (int k = 0; k < 5; k++)
+        partition_expect(0, RX_FIFO_ERR + k, lost_lanes[k], 16'hFFFF, $sformatf("RX_FIFO_ERR%0d after the loss", k));
+      for (int k = 0; k < 5; k++)
+        partition_write(0, RX_FIFO_ERR + k, lost_lanes[k]);
+      cycles(300);
+      for (int k = 0; k < 5; k++)
+        partition_expect(0, RX_FIFO_ERR + k, 16'h0000, 16'hFFFF,
+                         $sformatf("RX_FIFO_ERR%0d 300 cycles after a write of 1", k));
+    end
   endtask
 
   // ---------------------------------------------------------------------------
