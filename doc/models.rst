@@ -242,6 +242,7 @@ The far die follows the rules of the block, including these:
 * When its TX maps switch while its link is up, it sends only idle flits, ignores NAKs and stops its replay timer until a COMMIT_DONE with the switch word arrives. It then replays what is unacknowledged. A later switch moves the awaited word, and a hold of ``HOLD_TIMEOUT`` cycles restarts training.
 * After the RX switch of each of its own commits it sends COMMIT_DONE with W and waits for the answer.
 * A PARAM with tag 0 leaves its retry state alone. An earlier far die cleared it there, which no document gives, and that hid the flits lost after a reset of the block alone.
+* On request it sends a data flit whose header CRC-8 is inverted while its flit CRC stays good. The copy in its retry buffer is clean, so the replay carries a good header.
 
 The PHY channel delays each lane by whole cycles. It can also give a lane a gap point ``g``, so that the words of each 16-word group after word ``g`` arrive one cycle late and the lane's empty cycle follows word ``g``, as when the 1 GHz PHY clock slips against the core clock. It can replace chosen bits of chosen lanes with random bits in a share of the words, and it can drop sideband messages that match a mask.
 
@@ -258,7 +259,7 @@ Ports in reset                              ``fab_tx_ready``, ``fab_rx_valid`` o
 Registers, counters and figures             A value that the interface document or the run's own count does not give
 =========================================== ==========================================================================
 
-You can see each check fail with ``+bad_input=`` and one of ``rx_flit``, ``tx_flit``, ``window``, ``reset_ports``, ``figures`` or ``counters``, which spoils the expected value of the check. The scoreboard, the window check and the hold check were also seen to fail on the RTL before the rules below.
+You can see each check fail with ``+bad_input=`` and one of ``rx_flit``, ``tx_flit``, ``window``, ``reset_ports``, ``figures``, ``counters`` or ``partition``, which spoils the expected value of the check. ``partition`` spoils the partition register checks of ``registers``. The scoreboard, the window check and the hold check were also seen to fail on the RTL before the rules below.
 
 Test plan
 ~~~~~~~~~
@@ -268,12 +269,12 @@ Run            What it does and checks
 ============== ===========================================================================================================
 train_commit   Training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer
 workload       Saturated traffic both ways: throughput, TX, RX and replay latency, and one replay
-replay         CRC errors both ways at long PHY latency, a lost NAK, an error in a replay, a full window, and an idle link that must not replay
+replay         CRC errors both ways at long PHY latency, a lost NAK, a bad header CRC-8 under a good flit CRC, an error in a replay, a full window, and an idle link that must not replay. The bad header counts in CNT_CRC_ERR and is answered with one NAK and one replay
 lane_dead      A data lane dies under traffic, and the retry limit retrains round it
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic
-reset_fab      Fabric reset alone: the link and traffic go on
-registers      Reset values, access rules, the partition window during training and both mailboxes
+reset_fab      Fabric reset alone: the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity
+registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
 reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
 gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles
 commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE
