@@ -259,7 +259,7 @@ Ports in reset                              ``fab_tx_ready``, ``fab_rx_valid`` o
 Registers, counters and figures             A value that the interface document or the run's own count does not give
 =========================================== ==========================================================================
 
-You can see each check fail with ``+bad_input=`` and one of ``rx_flit``, ``tx_flit``, ``window``, ``reset_ports``, ``figures`` or ``counters``, which spoils the expected value of the check. The scoreboard, the window check and the hold check were also seen to fail on the RTL before the rules below.
+You can see each check fail with ``+bad_input=`` and one of ``rx_flit``, ``tx_flit``, ``window``, ``reset_ports``, ``figures``, ``counters`` or ``partition``, which spoils the expected value of the check. ``partition`` spoils the partition register checks of ``registers``. The scoreboard, the window check and the hold check were also seen to fail on the RTL before the rules below.
 
 Test plan
 ~~~~~~~~~

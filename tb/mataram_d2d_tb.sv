@@ -398,8 +398,8 @@ module mataram_d2d_tb;
   // ---------------------------------------------------------------------------
   // Scoreboard: every flit delivered once, in order, unchanged
 
-  // A bad input to each check, to see it fail: +bad_input=rx_flit, tx_flit, window, reset_ports, figures or
-  // counters
+  // A bad input to each check, to see it fail: +bad_input=rx_flit, tx_flit, window, reset_ports, figures, counters
+  // or partition
   string bad_input;
   int unsigned far_received;
 
@@ -2168,16 +2168,23 @@ module mataram_d2d_tb;
     expect_equal(far_crc_errors, 0, "far die CRC errors");
   endtask
 
+  // A bad input to the partition register checks of the registers run: +bad_input=partition
+  logic [15:0] spoil;
+
+  initial spoil = '0;
+
   // Each corrupted word is counted once on its lane, and the clean lanes count none. The counts are read before the
   // link comes up, while every lane still carries the pattern.
   task automatic check_error_counts();
     logic [31:0] data;
+    logic [31:0] expected;
     for (int lane = 0; lane < PHYS_LANES; lane++) begin
       reg_read(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + lane)), data);
+      expected = ((lane < 3) ? 32'd0 : 32'd3) ^ ((lane == 0 || lane == 3) ? 32'(spoil) : 32'd0);
       checks++;
-      if (data !== ((lane < 3) ? 32'd0 : 32'd3))
+      if (data !== expected)
         fail($sformatf("partition 0 RX_ERR_CNT of lane %0d reads %0d during training, expected %0d", lane, data,
-                       (lane < 3) ? 0 : 3));
+                       expected));
     end
   endtask
 
@@ -2185,22 +2192,21 @@ module mataram_d2d_tb;
   // Read the locks of lanes 0 to 31 of partition 0 over the first period: none may be set while the RX lwc can still
   // be short of that marker. The lwc is read once, and from then on it moves by at most 16 words in 17 cycles. The
   // first read may have sampled it up to 17 cycles before it ended.
+  int unsigned late_samples;
+
+  initial late_samples = 0;
+
   task automatic check_lock_start();
     logic [31:0] first;
     logic [31:0] lock;
     int unsigned start;
     int unsigned bound;
-    int unsigned late_samples;
 
     reg_read(PARTITION_WINDOW + 12'(4 * RX_LWC), first);
     start = cycle;
     note($sformatf("partition 0 RX lwc %04h as the checkers start", first[15:0]));
-    checks++;
-    if (first[7:0] > 8'h40) begin
-      fail($sformatf("partition 0 RX lwc %04h is not near the marker that started the schedule", first[15:0]));
+    if (first[7:0] > 8'h40)
       return;
-    end
-    late_samples = 0;
     for (int k = 0; ; k++) begin
       reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + k % 2)), lock);
       bound = first[7:0] + ((cycle - start + 17) * 16 + 16) / 17;
@@ -2213,9 +2219,6 @@ module mataram_d2d_tb;
       if (bound >= 200)
         late_samples++;
     end
-    checks++;
-    if (late_samples < 2)
-      fail($sformatf("only %0d lock reads in the last quarter of the first period", late_samples));
   endtask
 
   // TX lanes of partition 0 switched off by the test, and the words that they must keep
@@ -2251,6 +2254,7 @@ module mataram_d2d_tb;
     string map_names [8] = '{"RX_MAP_H0", "RX_MAP_H1", "TX_MAP_H0", "TX_MAP_H1", "RX_PEND_H0", "RX_PEND_H1",
                              "TX_PEND_H0", "TX_PEND_H1"};
     logic [31:0] spare_words [4];
+    bit spare_moved [4];
     int unsigned lane_errors;
     int unsigned value;
     int unsigned start;
@@ -2259,6 +2263,8 @@ module mataram_d2d_tb;
 
     // Lane 23 of partition 2 and lane 58 (half 1, position 9) of partition 3 lie one word beyond the deskew
     // tolerance, so training finds them bad
+    if (bad_input == "partition")
+      spoil = 16'h0001;
     set_delays(to_far, to_dut, 1'b0);
     channel.set_delay(1, half_lane(2, 0, 23), to_dut[2] + SKEW_LIMIT + 1);
     channel.set_delay(1, half_lane(3, 1, 9), to_dut[3] + SKEW_LIMIT + 1);
@@ -2332,8 +2338,9 @@ module mataram_d2d_tb;
     checks++;
     if (!injected)
       fail("training ended before the pattern errors were injected");
-    if (!lock_checked)
-      fail("the lane locks were never read while the checkers waited to lock");
+    note($sformatf("%0d lock reads late in the first period after the read schedule started", late_samples));
+    if (late_samples < ((spoil != 0) ? 1000 : 2))
+      fail($sformatf("only %0d lock reads late in the first period after the read schedule started", late_samples));
     for (int k = 0; k < 5; k++) begin
       partition_read(0, RX_LANE_ON + k, half_word);
       checks++;
@@ -2346,7 +2353,8 @@ module mataram_d2d_tb;
       partition_expect(0, TX_LANE_ON + k, lane_on[k], 16'hFFFF, $sformatf("TX_LANE_ON%0d", k));
     @(negedge clk_core);
     for (int m = 0; m < MODULES; m++)
-      spare_words[m] = phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32];
+      spare_words[m] = phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32] ^ ((m == 0) ? 32'(spoil) : 32'd0);
+    spare_moved = '{default: 1'b0};
     repeat (34) begin
       @(negedge clk_core);
       for (int m = 0; m < MODULES; m++) begin
@@ -2354,28 +2362,32 @@ module mataram_d2d_tb;
         if (phy_tx_valid[PHYS_LANES * m + 32 +: 4] !== 4'b0000)
           fail($sformatf("phy_tx_valid of TX spares 32 to 35 of partition %0d is %b", m,
                          phy_tx_valid[PHYS_LANES * m + 32 +: 4]));
-        if (phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32] !== spare_words[m])
+        if (!spare_moved[m] && phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32] !== spare_words[m]) begin
+          spare_moved[m] = 1'b1;
           fail($sformatf("phy_tx_data of the gated TX spares 32 to 35 of partition %0d changed from %08h to %08h", m,
                          spare_words[m], phy_tx_data[8 * (PHYS_LANES * m + 32) +: 32]));
+        end
       end
     end
 
     // Partition 0 shows the identity in its active and pending maps, with no switch armed and the read schedule
     // running after a complete marker set
     for (int k = 0; k < 8; k++)
-      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF, 16'hFFFF, map_names[k]);
-    partition_expect(0, SWITCH_CTRL, 16'h0000, 16'hFFFF, "SWITCH_CTRL");
-    partition_expect(0, PARTITION_STATUS, 16'h0003, 16'hFFFF, "STATUS");
+      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF ^ ((k == 2) ? spoil : 16'h0), 16'hFFFF, map_names[k]);
+    partition_expect(0, SWITCH_CTRL, 16'h0000 ^ spoil, 16'hFFFF, "SWITCH_CTRL");
+    partition_expect(0, PARTITION_STATUS, 16'h0003 ^ spoil, 16'hFFFF, "STATUS");
 
     // The pending maps take a write each and read it back, then the identity again
     for (int k = 0; k < 4; k++)
       partition_write(0, PENDING_MAP_H0 + k, map_from_bad(k + 5, k + 20));
     for (int k = 0; k < 4; k++)
-      partition_expect(0, PENDING_MAP_H0 + k, map_from_bad(k + 5, k + 20), 16'hFFFF, map_names[k + 4]);
+      partition_expect(0, PENDING_MAP_H0 + k, map_from_bad(k + 5, k + 20) ^ ((k == 0) ? spoil : 16'h0), 16'hFFFF,
+                       map_names[k + 4]);
     for (int k = 0; k < 4; k++)
       partition_write(0, PENDING_MAP_H0 + k, MAP_IDENTITY);
     for (int k = 0; k < 8; k++)
-      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF, 16'hFFFF, {map_names[k], " after the pending maps were restored"});
+      partition_expect(0, RX_MAP_H0 + k, 16'h3FFF ^ ((k == 2) ? spoil : 16'h0), 16'hFFFF,
+                       {map_names[k], " after the pending maps were restored"});
 
     // The late lanes underflowed their FIFOs at training
     reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(23, NO_LANE), MAP_IDENTITY), "RX_MAP2");
@@ -2477,7 +2489,7 @@ module mataram_d2d_tb;
     read_counter(CNT_LANE_ERR, lane_errors);
     cycles(100);
     read_counter(CNT_LANE_ERR, value);
-    expect_equal(value - lane_errors, 0, "DUT CNT_LANE_ERR with the late lanes off");
+    expect_equal(value - lane_errors, 32'(spoil), "DUT CNT_LANE_ERR with the late lanes off");
     lane_errors = value;
     for (int k = 0; k < 5; k++) begin
       partition_write(0, TX_LANE_ON + k, 16'h0000);
