@@ -154,6 +154,7 @@ module mataram_d2d_tb;
   logic snk_valid;
   logic [15:0] start_lwc;
   logic corrupt_first_marker;
+  logic corrupt_last_pattern;
   logic withhold_ack;
   logic [3:0] drop_nak_count;
   logic drop_map_ack;
@@ -188,6 +189,7 @@ module mataram_d2d_tb;
     .snk_valid            (snk_valid),
     .start_lwc            (start_lwc),
     .corrupt_first_marker (corrupt_first_marker),
+    .corrupt_last_pattern (corrupt_last_pattern),
     .withhold_ack         (withhold_ack),
     .drop_nak_count       (drop_nak_count),
     .drop_map_ack         (drop_map_ack),
@@ -792,6 +794,7 @@ module mataram_d2d_tb;
   localparam logic [31:0] CTRL_RETRAIN = 32'h2;
   localparam logic [31:0] CTRL_COMMIT = 32'h4;
   localparam int STATUS_LINK_UP = 4;
+  localparam int STATUS_RX_FLIT_ON = 5;
   localparam int STATUS_MB_TX_BUSY = 12;
   localparam int STATUS_MB_RX_FULL = 13;
   localparam int IRQ_LINK_UP = 0;
@@ -1319,6 +1322,7 @@ module mataram_d2d_tb;
     far_rst_n = 1'b0;
     start_lwc = '0;
     corrupt_first_marker = 1'b0;
+    corrupt_last_pattern = 1'b0;
     withhold_ack = 1'b0;
     drop_nak_count = '0;
     drop_map_ack = 1'b0;
@@ -1349,6 +1353,7 @@ module mataram_d2d_tb;
       "ack_garble": test_ack_garble();
       "fab_mismatch": test_fab_mismatch();
       "hold_timeout": test_hold_timeout();
+      "flit_edge": test_flit_edge();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -2767,6 +2772,64 @@ module mataram_d2d_tb;
     reg_write(CNT_CRC_ERR, 32'h0);
     reg_write(CNT_LANE_ERR, 32'h0);
     gap_check("the retraining");
+  endtask
+
+  // Read a sample of RX lanes in every partition after the far die flipped its last pattern word. A lane that
+  // carries it counts exactly one pattern error, and positions 1 to 4 and the spares that are off count none. A
+  // check that ends a word early counts none, and one that ends a word late counts a flit word too.
+  task automatic edge_check(input string name, input bit far_after);
+    int unsigned positions [10] = '{0, 1, 4, 5, 17, 31, 33, 36, 50, 67};
+    int unsigned expected;
+    int unsigned lane_errors;
+    logic [15:0] count;
+    logic [15:0] lanes_on;
+    wait_status_bit(STATUS_RX_FLIT_ON, 1'b1, 2000, "RX_FLIT_ON");
+    for (int m = 0; m < MODULES; m++)
+      foreach (positions[k]) begin
+        partition_read(m, RX_LANE_ON + positions[k] / 16, lanes_on);
+        expected = (lanes_on[positions[k] % 16] && !(positions[k] >= 1 && positions[k] <= 4)) ? 1 : 0;
+        partition_read(m, RX_ERR_CNT + positions[k], count);
+        expect_equal(count, expected, $sformatf("%s: partition %0d lane %0d RX_ERR_CNT", name, m, positions[k]));
+      end
+
+    // The flipped word is counted as one cycle of lane errors only if the block's own link was already up
+    read_counter(CNT_LANE_ERR, lane_errors);
+    expect_equal(lane_errors, far_after ? 1 : 0, {name, ": DUT CNT_LANE_ERR"});
+  endtask
+
+  // The RX pattern check must end exactly at the far die's first flit word, whichever die's first flit word comes
+  // first. The far die flips its last pattern word in two trainings. In the first, with the delays and gaps of
+  // gap_phase, its first flit word reaches the block before the block's own leaves. The retraining adds about 37
+  // cycles to the far die's words, which puts them after the block's own.
+  task automatic test_flit_edge();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 2};
+    int unsigned gaps [4] = '{8, 0, 15, 5};
+    int unsigned to_far_second [4] = '{13, 14, 13, 13};
+    int unsigned to_dut_second [4] = '{40, 41, 40, 42};
+
+    corrupt_last_pattern = 1'b1;
+    set_delays(to_far, to_dut, 1'b0);
+    gap_training(to_dut, gaps, "gaps after words 8, 0, 15 and 5");
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    edge_check("the first training", 1'b0);
+
+    note("case: long delays of the replay run, gaps after word 15");
+    for (int lane = 0; lane < LINK_LANES; lane++)
+      channel.set_gap_point(1, lane, 15);
+    set_delays(to_far_second, to_dut_second, 1'b1);
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+
+    // Clear the errors of the delay change, which came while the link was up
+    reg_write(CNT_LANE_ERR, 32'h0);
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    edge_check("the retraining", 1'b1);
   endtask
 
   // Drop the answer to the last MAP_REQ of a commit attempt (partition 3, half 1) in one direction, and then the
