@@ -1,0 +1,20 @@
+name,figure,value
+d2d_module,bench_nak_to_replay_cycles,15
+d2d_module,bench_replay_latency_cycles,3
+d2d_module,bench_rx_flits_per_1700,1600
+d2d_module,bench_rx_latency_cycles,6
+d2d_module,bench_tx_flits_per_1700,1600
+d2d_module,bench_tx_latency_cycles,6
+d2d_module,cell_area_um2,11777.3
+d2d_module,core_area_um2,22265.2
+d2d_module,die_area_um2,22935.6
+d2d_module,excepted_endpoints,366
+d2d_module,exceptions,13
+d2d_module,hold_slack_ns,0.005519
+d2d_module,max_delays_ns,12.071
+d2d_module,period_ns,0.941176
+d2d_module,power_mw,63.1913
+d2d_module,setup_slack_ns,0.046679
+d2d_module,synth_cells,54223
+d2d_module,timed_endpoints,50270
+d2d_module,wire_length_um,511935
