@@ -170,7 +170,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The top's IR drop was judged with the mailboxes and the top's own cells alone. The last routed top gave the four partitions no power in its supply analysis, so 24 mW of retry SRAMs and about 267 mW of partition logic were missing from the top's grid.
      - The top's sign-off names the partition's whole run, whose power each copy then draws from the top's grid, and the top's M7 straps stand twice as dense over the partitions.
      - The top's IR drop check, with the power of each partition copy in its instance list.
-     - Open until the top's whole run on the current partition reports it
+     - Closed: with each copy loaded by its own run (63.2 mW), the top's drop read 2.70% and 2.63% on the earlier grid and reads 1.14% on VDD and 0.73% on VSS on the present one (run ``top-final``)
    * - DR-27
      - High
      - A cycle with ``fab_tx_valid`` 1, 1, 1, 0 let three partitions count a flit that the fourth did not. Retraining kept the state, so the fourth partition wrote every later slice one address lower, and every replay joined slices of different flits and failed for ever.

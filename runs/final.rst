@@ -29,7 +29,28 @@ The testbench then gained checks for the surviving mutants, from the specificati
 Top
 ---
 
-TOP_RESULTS
+The whole run of the top started before the partition's run had written its report, so its power and IR checks stopped with ``there is no file build/signoff/d2d_module/report.json``. Those two were run again on the same layout once the report existed (``--only power,ir,levels``). The whole run had not ended when these records were written: its DRC, mutants, levels and record checks were still running, and their results are not in this record.
+
+============== ======== ===========================================================================
+Check          Result   Figures
+============== ======== ===========================================================================
+slack          pass     only the stale pending row failed (the hold and reset-bound misses of run ``top-route`` are gone)
+parasitics     pass     only the stale pending row failed (every lane net now has a wire)
+clocks         pass     16 of 16 items
+crossings      pass     8 of 8, with the bridge and reset crossings listed
+structure      pass     with the 32 constant scan outputs allowed, an allowance withdrawn since
+equiv, rtl     pass
+bench, gatesim pass     16 and 24 items
+coverage       pass     at least 90% of lines and branches over the whole RTL
+power          pass     each partition copy counts with the 63.2 mW of its own run
+ir             pass     1.14% on VDD and 0.73% on VSS against 2%, 277.8 mW in all with every partition copy loaded
+electrical     open     33 pins over the 70 ps slew limit, worst ``scan_out[0]`` at 194 ps (SS)
+lvs            fail     ``d2d_module is not drawn as in its library``
+============== ======== ===========================================================================
+
+The slew miss showed a fault of the top's RTL: it left every partition's ``scan_out`` open and tied ``scan_out[31:0]`` low, so one tie net drove 32 ports across the corridor and the partitions' 32 chains could not be shifted out at the block's ports. The RTL now connects them (a change after RTL freeze, with this run as its reason). A first layout with the change, whose global route had one M3 edge a track over at the north end of the center column and was routed regardless to see the effect, has one scan output pin at 71.7 ps, but misses the functional output budget of ``scan_out`` by 23.6 ps and one sideband path by 39 ps. The scan outputs carry data only in shift mode, so their budget belongs to the shift mode's constraints alone. That layout is not the one of this record.
+
+The LVS miss comes from the GDS merge. The top's GDS and the partition's both hold cells of the same name (vias, fillers, decaps), and the merge adds the partition's copy to the top's cell, so those cells hold every shape twice and the ``d2d_module`` cell no longer matches its library (for example ``VIA_VIA12`` has 6 shapes where the library has 3).
 
 Flat timing and the project's checks
 ------------------------------------
