@@ -58,7 +58,7 @@ handoff:
 	cp $(BACKEND_DIR)/6_final.gds $(BACKEND_DIR)/6_final.v $(BACKEND_DIR)/6_final.spef $(BACKEND_DIR)/6_final.sdc \
 	  $(BACKEND_VIEWS)/d2d_module.lef $(BACKEND_VIEWS)/d2d_module_SS.lib $(BACKEND_VIEWS)/d2d_module_TT.lib \
 	  $(BACKEND_VIEWS)/d2d_module_FF.lib $(HANDOFF_DIR)/d2d_module/
-	cp $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc $(HANDOFF_DIR)/mataram_d2d/
+	cp $(TOP_PLACED)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc $(HANDOFF_DIR)/mataram_d2d/
 	cp constraints/*.sdc $(HANDOFF_DIR)/
 	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"

@@ -22,15 +22,18 @@ TOP_CORNERS = CORNERS='slow fast' \
 # Only the root nets get the wide clock rule. With the rule on every level, the drops
 # to the partition clock pins overflowed M6 just above the partitions' north edges.
 TOP_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPTS)/cts_post.tcl \
-	SKIP_CTS_REPAIR_TIMING=1 \
+	SKIP_CTS_REPAIR_TIMING=1 STATIC_TEST_PORTS=1 \
 	CTS_ARGS='-buf_list {$(BACKEND_CTS_BUFFERS)} -max_slew 32 -max_skew 40 -apply_ndr root_only'
 
 # routing and final report
 TOP_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/top_route_pre_global.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_post_global.tcl \
 	GLOBAL_ROUTE_ARGS='-congestion_iterations 100 -congestion_report_iter_step 10 -verbose'
+# The top is streamed with the partition's cell empty, and the partition's GDS is
+# merged into it by merge_gds.py, which reuses shared cells (standard cells, vias)
+# instead of drawing them a second time.
 TOP_FINAL = POST_FINAL_REPORT_TCL=$(FLOW_SCRIPTS)/top_final_post.tcl \
-	ADDITIONAL_GDS='$(PARTITION_DIR)/6_final.gds'
+	GDS_ALLOW_EMPTY='d2d_module|fakeram.*'
 
 top_make = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/mataram_d2d/config.mk FLOW_ROOT=$(FLOW_ROOT) \
@@ -93,8 +96,9 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb
 	$(call top_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # final report, DEF, netlist and merged GDS, put where sign-off reads them
-mataram_d2d-final: $(TOP_DIR)/6_final.gds
-	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_PLACED)/
+mataram_d2d-final: $(TOP_DIR)/6_final.merged.gds
+	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.v $(TOP_PLACED)/
+	cp $(TOP_DIR)/6_final.merged.gds $(TOP_PLACED)/6_final.gds
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.settings \
                                               $(FLOW_SCRIPTS)/top_final_post.tcl
@@ -103,6 +107,12 @@ $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(TOP_DIR)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
 	$(call top_make) do-gds
+
+# the top's GDS with the partition drawn as its own GDS draws it
+$(TOP_DIR)/6_final.merged.gds: $(TOP_DIR)/6_final.gds $(PARTITION_DIR)/6_final.gds $(FLOW_SCRIPTS)/merge_gds.py
+	$(KLAYOUT_PYTHON) $(FLOW_SCRIPTS)/merge_gds.py $< $@ $(PARTITION_DIR)/6_final.gds > $(TOP_DIR)/logs/6_merge_blocks.log 2>&1 \
+	  || { cat $(TOP_DIR)/logs/6_merge_blocks.log; rm -f $@; exit 1; }
+	@cat $(TOP_DIR)/logs/6_merge_blocks.log
 
 # picture of the routed top, from the DEF that sign-off reads
 mataram_d2d-picture: $(TOP_PLACED)/6_final.png

@@ -8,6 +8,8 @@ FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
 FLOW_THREADS ?= 4
 FLOW_LEVELS = d2d_module mataram_d2d
 FLOW_PYTHON ?= python3
+# a Python with the klayout module, for the GDS merge
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_EXE ?= openroad
 
 # The router's executable and the synthesis rules come from the tool settings.
