@@ -83,7 +83,7 @@ north ``t2m_``, ``clk_core``, resets, scan, ``mod_pos``, ``m2t_``     214  66.66
 north ``fab_tx_data``, ``fab_tx_valid``, ``fab_tx_ready``             514  94.778 to 157.488    0.122
 ===== =============================================================== ==== ==================== ==========
 
-At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin on the north edge straight above it, at the same x and on the same layer. Every port has a buffer, lane buffers in the port strip and slice buffers in the corridor, so each net between a port and a partition pin has a wire that extraction sees, and hold repair can add delay to it. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets and the scan ports (165 pins) are on the north edge of the center column.
+At the top, each lane pin sits on the south edge straight below its partition pin, and each slice pin and each scan pin of a partition chain (``scan_in`` and ``scan_out`` 0 to 31) on the north edge straight above it, at the same x and on the same layer, so that the chains' nets cross the corridor rather than run along it to the center. Every port has a buffer, lane buffers in the port strip and slice buffers in the corridor, so each net between a port and a partition pin has a wire that extraction sees, and hold repair can add delay to it. The PHY sideband (67 pins) is on the south edge of the center column, west of the mailboxes. AHB-Lite, both clocks, both resets, ``scan_en``, ``scan_mode`` and the scan ports of the top's own chains (101 pins) are on the north edge of the center column.
 
 Layers
 ------

@@ -12,7 +12,7 @@ The outline, the partition sizes and the pin plan are given in the floorplan doc
 Edge        Pins
 =========== ====================================================================================
 South       ``phy_rx_*`` and ``phy_tx_*`` of each partition straight below it, in the PHY's lane order; the sideband ``phy_sb_*`` below the center column
-North       ``fab_rx_*`` and ``fab_tx_*`` slice ``m`` above partition ``u_mod<m>``; ``ahb_*``, ``clk_core``, ``clk_fab``, both resets and the scan ports at the center
+North       ``fab_rx_*``, ``fab_tx_*`` slice ``m`` and ``scan_in``/``scan_out`` ``8m+7:8m`` above partition ``u_mod<m>``; ``ahb_*``, ``clk_core``, ``clk_fab``, both resets, ``scan_en``, ``scan_mode`` and scan chains 32 to 35 at the center
 =========== ====================================================================================
 
 The block uses M1 to M7 for signals and clocks, and M8 and M9 for power only. Keep your own routing off M1 to M7 over the block.

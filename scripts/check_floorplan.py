@@ -164,6 +164,15 @@ def overlaps(a, b):
     return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
 
 
+def aligned_port(name):
+    """A top port that stands straight over its partition pin: lanes, fabric slices,
+    and the scan ports of the partitions' chains (0 to 31)."""
+    if name.startswith("phy_rx") or name.startswith("phy_tx") or name.startswith("fab_"):
+        return True
+    match = re.match(r"scan_(in|out)\[(\d+)\]$", name)
+    return bool(match) and int(match.group(2)) < 32
+
+
 def pin_center(pin):
     if not pin[1]:
         return (float("nan"), float("nan"))
@@ -454,7 +463,7 @@ def check_level(args):
                     partition_pin[port] = blocks[0]
         misaligned, sides = [], []
         for name, pin in pins.items():
-            if pin[0] != "SIGNAL" or not (name.startswith("phy_rx") or name.startswith("phy_tx") or name.startswith("fab_")):
+            if pin[0] != "SIGNAL" or not aligned_port(name):
                 continue
             if name not in partition_pin:
                 misaligned.append(name + " (no partition pin)")
@@ -468,13 +477,14 @@ def check_level(args):
             if abs(pin_center(pin)[0] - x) > POSITION_TOLERANCE_UM:
                 misaligned.append(name)
             y = pin_center(pin)[1]
-            if (name.startswith("phy_") and y > die[1] + 1.0) or (name.startswith("fab_") and y < die[3] - 1.0):
+            if (name.startswith("phy_") and y > die[1] + 1.0) or (not name.startswith("phy_") and y < die[3] - 1.0):
                 sides.append(name)
         result.check("pins:aligned", not misaligned,
-                     "lane and slice pins over their partition pins" if not misaligned else "%d off, first %s" % (len(misaligned), misaligned[:3]))
-        result.check("pins:sides", not sides, "lanes south, slices north" if not sides else "wrong side: %s" % sides[:5])
-        center = [name for name, pin in pins.items() if pin[0] == "SIGNAL" and not (
-            name.startswith("phy_rx") or name.startswith("phy_tx") or name.startswith("fab_"))]
+                     "lane, slice and partition scan pins over their partition pins" if not misaligned
+                     else "%d off, first %s" % (len(misaligned), misaligned[:3]))
+        result.check("pins:sides", not sides, "lanes south, slices and partition scan pins north" if not sides
+                     else "wrong side: %s" % sides[:5])
+        center = [name for name, pin in pins.items() if pin[0] == "SIGNAL" and not aligned_port(name)]
         off_center = [name for name in center if not column[0] <= pin_center(pins[name])[0] <= column[1]]
         wrong_side = [name for name in center if (name.startswith("phy_sb") and pin_center(pins[name])[1] > die[1] + 1.0)
                       or (not name.startswith("phy_sb") and pin_center(pins[name])[1] < die[3] - 1.0)]

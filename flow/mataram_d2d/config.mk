@@ -50,7 +50,10 @@ export SCAN_FIRST = 32
 
 # placement
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/pre_global_place.tcl
-export PLACE_DENSITY = 0.55
+# The top's control logic (registers, AHB-Lite slave, link control) gathers in the
+# corridor at the north end of the center column, near its ports. At 0.55 it packed
+# there to 63% of the area, and global routing left M2 and M3 edges a track over.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl

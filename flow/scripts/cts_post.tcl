@@ -101,6 +101,14 @@ set_propagated_clock [all_clocks]
 # trees and keep them within the slew limit. The later stages read the constraints
 # as written here.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+# Where the test ports cross the whole level (the top), their paths into the scan
+# flops' enables and the test-mode bypasses would lead the setup repair, which goes by
+# the worst end, away from the functional paths. Both modes hold these ports
+# constant, so sign-off never times them as data; only their trees' slew matters,
+# which the design repair keeps.
+if {[info exists ::env(STATIC_TEST_PORTS)] && $::env(STATIC_TEST_PORTS)} {
+  set_false_path -from [get_ports {scan_en scan_mode}]
+}
 estimate_parasitics -placement
 
 # report the tree

@@ -130,13 +130,18 @@ if {[llength $partitions] == 0} {
     }
   }
 
-  # Put each lane and slice pin straight below or above its partition pin.
+  # Put each lane and slice pin straight below or above its partition pin, and so each
+  # scan input and output of a partition chain (chains 0 to 31), so that the chains'
+  # nets cross the corridor instead of running along it to the center.
   set aligned 0
+  set aligned_scan {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![string match phy_rx* $name] && ![string match phy_tx* $name] && ![string match fab_* $name]} {
+    set scan_chain [expr {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> _ chain] && $chain < 32}]
+    if {![string match phy_rx* $name] && ![string match phy_tx* $name] && ![string match fab_* $name] && !$scan_chain} {
       continue
     }
+    if {$scan_chain} { lappend aligned_scan $name }
     set partition_pin {}
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "d2d_module"} {
@@ -163,9 +168,12 @@ if {[llength $partitions] == 0} {
   set sideband [port_bits phy_sb_*]
   spread_pins $sideband $pin_layer $die_ly [expr {$column_lx + 1.0}] [expr {$mailbox_lx - $halo - 1.0}] $track_step
 
-  # place AHB-Lite, clocks, resets and scan at the north center
+  # place AHB-Lite, clocks, resets and the top's own scan chains at the north center
   set center [concat [port_bits ahb_*] [port_bits clk_fab] [port_bits rst_fab_n] [port_bits clk_core] \
-    [port_bits rst_core_n] [port_bits scan_en] [port_bits scan_mode] [port_bits scan_in*] [port_bits scan_out*]]
+    [port_bits rst_core_n] [port_bits scan_en] [port_bits scan_mode]]
+  foreach name [concat [port_bits scan_in*] [port_bits scan_out*]] {
+    if {[lsearch -exact $aligned_scan $name] < 0} { lappend center $name }
+  }
   spread_pins $center $pin_layer $die_uy [expr {$column_lx + 1.0}] [expr {$column_ux - 1.0}] $track_step
 
   # check that every port is placed
