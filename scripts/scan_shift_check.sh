@@ -111,5 +111,71 @@ for level in $levels; do
   fi
 done
 
+# shift the whole block: the routed netlists of the top and of the partition, with
+# every partition chain entered and read at the top's ports
+# The partition's chain c of copy m is the top's chain 8m+c.
+if [ "${SCAN_BLOCK:-1}" = 1 ]; then
+  dir=$work/block
+  rm -rf "$dir"
+  mkdir -p "$dir"
+  echo "scan_shift: block"
+  top_netlist=$flow_build/mataram_d2d/6_final.v
+  module_netlist=$flow_build/d2d_module/6_final.v
+  top_chains=$flow_build/mataram_d2d/scan_chains.txt
+  module_chains=$flow_build/d2d_module/scan_chains.txt
+  copies=4
+  missing=""
+  for file in "$top_netlist" "$module_netlist" "$top_chains" "$module_chains"; do
+    [ -f "$file" ] || missing="$missing $file"
+  done
+  if [ -n "$missing" ]; then
+    echo "scan_shift: block FAIL, missing$missing"
+    failed=$((failed + 1))
+  else
+    # The routed netlists carry physical cells that have no model: drop them.
+    for pair in "top:$top_netlist" "module:$module_netlist"; do
+      awk '$1 ~ /^(TAPCELL|FILLER|DECAP)/ && $NF == "(" { skip = 1 }
+           $1 ~ /^(TAPCELL|FILLER|DECAP)/ && /\);$/ { next }
+           skip { if ($0 ~ /\);$/) skip = 0; next }
+           { print }' "${pair#*:}" > "$dir/${pair%%:*}.v"
+    done
+    if [ "$scan_break" = 1 ]; then
+      flop=$(awk '$1 == "chain" { print $(5 + int($4 / 2)); exit }' "$module_chains" | sed -e 's/^{//' -e 's/}$//' -e 's/\\//g')
+      FLOP="\\$flop" awk '
+        $1 ~ /^SDFH/ && $2 == ENVIRON["FLOP"] { inside = 1 }
+        inside && /\.SI\(/ { sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); inside = 0; tied++ }
+        { print }
+        END { if (tied != 1) exit 1 }' "$dir/module.v" > "$dir/module_broken.v" && mv "$dir/module_broken.v" "$dir/module.v" \
+        || die "could not tie the scan input of $flop in the block's partition netlist"
+      echo "scan_shift: block scan input of $flop tied low in every partition copy"
+    fi
+    {
+      grep '^chain ' "$top_chains"
+      for ((copy = 0; copy < copies; copy++)); do
+        awk -v base=$((8 * copy)) '$1 == "chain" { $2 = $2 + base; print }' "$module_chains"
+      done
+    } > "$dir/chains.txt"
+    if ! $python "$root/scripts/scan_shift_tb.py" --level mataram_d2d --netlist "$dir/top.v" --chains "$dir/chains.txt" \
+         --kit-cells "$kit_cells" --extra-cells "$root/tb/cells/ICG_models.sv" \
+         --macros "$root"/tb/macros/fakeram7_*.sv --with-netlist "$dir/module.v" --out "$dir/bench"; then
+      echo "scan_shift: block FAIL, no testbench"
+      failed=$((failed + 1))
+    else
+      (cd "$dir/bench" && $SIM_FOUR_STATE ${SIM_GATE_FLAGS:-} -f files.f --top scan_shift_tb) > "$dir/sim.log" 2>&1
+      status=$?
+      grep '^scan_shift:' "$dir/sim.log" | sed "s/^scan_shift: /scan_shift: block /"
+      chain_pass=$(grep -c '^scan_shift: chain .* PASS' "$dir/sim.log")
+      chain_fail=$(grep -c '^scan_shift: chain .* FAIL' "$dir/sim.log")
+      expected=$(grep -c '^chain ' "$dir/chains.txt")
+      if [ "$status" -ne 0 ] || [ $((chain_pass + chain_fail)) -ne "$expected" ]; then
+        [ "$chain_fail" -gt 0 ] || tail -20 "$dir/sim.log"
+        echo "scan_shift: block simulation exit $status, $chain_pass of $expected chains passed"
+      fi
+      passed=$((passed + chain_pass))
+      failed=$((failed + expected - chain_pass))
+    fi
+  fi
+fi
+
 echo "scan_shift: $passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -235,10 +235,12 @@ def main():
     parser.add_argument("--extra-cells", nargs="*", default=[], type=Path)
     parser.add_argument("--macros", nargs="*", default=[], type=Path)
     parser.add_argument("--stub", nargs=2, action="append", default=[], metavar=("MODULE", "NETLIST"))
+    parser.add_argument("--with-netlist", action="append", default=[], type=Path,
+                        help="netlist of a hardened block, simulated whole instead of stubbed")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
-    for path in [args.netlist, args.chains, *args.extra_cells, *args.macros]:
+    for path in [args.netlist, args.chains, *args.extra_cells, *args.macros, *args.with_netlist]:
         if not path.exists():
             fail(f"missing {path}")
     args.out.mkdir(parents=True, exist_ok=True)
@@ -272,7 +274,7 @@ def main():
     bench = args.out / "scan_shift_tb.sv"
     cycles = write_bench(args.level, ports, chains, bench)
     files = [cell_file, *[p.resolve() for p in args.extra_cells], *[p.resolve() for p in args.macros],
-             *stub_files, args.netlist.resolve(), bench]
+             *stub_files, *[p.resolve() for p in args.with_netlist], args.netlist.resolve(), bench]
     (args.out / "files.f").write_text("\n".join(str(Path(p).resolve()) for p in files) + "\n")
     print(f"scan_shift_tb: {bench}, {cycles} shift cycles")
 
