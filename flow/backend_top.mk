@@ -114,6 +114,15 @@ $(TOP_DIR)/6_final.merged.gds: $(TOP_DIR)/6_final.gds $(PARTITION_DIR)/6_final.g
 	  || { cat $(TOP_DIR)/logs/6_merge_blocks.log; rm -f $@; exit 1; }
 	@cat $(TOP_DIR)/logs/6_merge_blocks.log
 
+# The merge must refuse a top whose partition cell is already drawn, as the merged
+# GDS is, since merging it again would draw the partition twice.
+.PHONY: mataram_d2d-merge-check-bad
+mataram_d2d-merge-check-bad: $(TOP_DIR)/6_final.merged.gds
+	! $(KLAYOUT_PYTHON) $(FLOW_SCRIPTS)/merge_gds.py $< $(TOP_DIR)/merge_bad.gds $(PARTITION_DIR)/6_final.gds \
+	  > $(TOP_DIR)/logs/merge_bad.log 2>&1
+	grep 'd2d_module is not empty' $(TOP_DIR)/logs/merge_bad.log
+	test ! -f $(TOP_DIR)/merge_bad.gds
+
 # picture of the routed top, from the DEF that sign-off reads
 mataram_d2d-picture: $(TOP_PLACED)/6_final.png
 

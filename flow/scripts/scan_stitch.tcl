@@ -193,6 +193,13 @@ foreach chain $scan_chains {
         if {[regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
       }
       odb::dbNet_destroy $old
+    } elseif {[$scan_block findBTerm [string map {\\ {}} [$old getName]]] ne "NULL"} {
+      # The tie still drives other constant loads. Its net must not keep a port's
+      # name (the RTL may have tied several scan outputs to one net, named after the
+      # first), or the netlist shows a second driver on that port.
+      set tie_name "scan_tie_$chain_index"
+      if {[$scan_block findNet $tie_name] ne "NULL"} { error "scan_stitch: net $tie_name exists" }
+      $old rename $tie_name
     }
   }
 
