@@ -61,17 +61,13 @@ for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-# The scan outputs are sampled only while shifting, where the shift mode holds them to
-# their tester budget. In this mode they carry the last flop of each chain but nobody
-# samples them, so they are held to the cycle alone (no outside delay), which keeps
-# every output constrained without a functional budget that the tester never uses.
 set_input_delay {*}$core_edge -max 330 [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core_edge -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core_edge -max 330 [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
 set_input_delay {*}$fab_edge -max 330 [get_ports {scan_in[35]}]
 set_input_delay {*}$fab_edge -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$fab_edge -max 0 [get_ports {scan_out[35]}]
+set_output_delay {*}$fab_edge -max 330 [get_ports {scan_out[35]}]
 set_output_delay {*}$fab_edge -min 0 [get_ports {scan_out[35]}]
 
 # clock domain crossings

@@ -91,7 +91,7 @@ Both resets are asserted asynchronously and released through a synchronizer at t
 Test
 ----
 
-The design has full scan. Each partition has 8 chains and the top has 4, each in one clock domain, on ``scan_in[35:0]`` and ``scan_out[35:0]``. Flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched by location after a first global placement. ``scan_en`` drives the clock gates' test enable and reaches every scan flip-flop through a buffer tree. The tester samples ``scan_out`` only while shifting, so the scan outputs have their budget in the shift mode's constraints (2.5 ns outside a 10 ns shift cycle); in functional mode they carry the last flip-flop of each chain but are not sampled, and the functional constraints hold them to the core cycle alone, with no outside delay. The scan inputs keep 330 ps outside in both modes.
+The design has full scan. Each partition has 8 chains and the top has 4, each in one clock domain, on ``scan_in[35:0]`` and ``scan_out[35:0]``. Flip-flops are swapped for scan flip-flops after the floorplan and the chains are stitched by location after a first global placement. ``scan_en`` drives the clock gates' test enable and reaches every scan flip-flop through a buffer tree.
 
 Budgets
 -------

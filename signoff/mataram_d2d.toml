@@ -38,21 +38,12 @@ stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
 # drivers and loads of every port interface, as the constraints state
-# Every input has at least 330 ps outside. Outputs get their budgets by interface:
-# PHY, fabric and AHB-Lite in functional mode from the specification's limits, and
-# the scan outputs their tester budget in shift mode. In functional mode nobody
-# samples the scan outputs, so there they are held to the cycle alone.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.330]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.330]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["shift"]
-output_ns = [0.0, 2.5]
 
 # clock-domain crossings of the register bridge and the resets
 [[crossing]]
