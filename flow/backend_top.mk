@@ -25,6 +25,11 @@ TOP_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPTS)/c
 	SKIP_CTS_REPAIR_TIMING=1 STATIC_TEST_PORTS=1 \
 	CTS_ARGS='-buf_list {$(BACKEND_CTS_BUFFERS)} -max_slew 32 -max_skew 40 -apply_ndr root_only'
 
+# repair
+# The top's repairs keep 10 ps of setup in hand. Its worst path, the sideband CRC
+# of 15 XOR levels, ended at +2.9 ps in the flow with none, where sign-off read +8.6.
+TOP_REPAIR = HOLD_SLACK_MARGIN=10 SETUP_SLACK_MARGIN=10 SKIP_PIN_SWAP=1
+
 # routing and final report
 TOP_ROUTE = PRE_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/top_route_pre_global.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_SCRIPTS)/route_post_global.tcl \
@@ -41,7 +46,7 @@ top_make = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 	REPORTS_DIR=$(TOP_DIR)/reports OBJECTS_DIR=$(TOP_DIR)/objects \
 	SYNTH_NETLIST_FILES=$(TOP_DIR)/synth.v SDC_FILE=$(FLOW_SDC_mataram_d2d) \
 	NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(router_exe) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
-	$(TOP_CORNERS) $(TOP_CTS) $(BACKEND_REPAIR) $(TOP_ROUTE) $(TOP_FINAL)
+	$(TOP_CORNERS) $(TOP_CTS) $(TOP_REPAIR) $(TOP_ROUTE) $(TOP_FINAL)
 
 .PHONY: d2d_module-publish mataram_d2d-take-placement mataram_d2d-cts mataram_d2d-grt mataram_d2d-route \
         mataram_d2d-final
@@ -66,7 +71,7 @@ mataram_d2d-take-placement:
 	sha256sum $(TOP_DIR)/3_place.odb
 
 $(TOP_DIR)/cts.settings: FORCE
-	$(call backend_settings,$(TOP_CORNERS) $(TOP_CTS) $(BACKEND_REPAIR))
+	$(call backend_settings,$(TOP_CORNERS) $(TOP_CTS) $(TOP_REPAIR))
 $(TOP_DIR)/route.settings: FORCE
 	$(call backend_settings,$(TOP_ROUTE))
 $(TOP_DIR)/final.settings: FORCE

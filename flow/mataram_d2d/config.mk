@@ -29,6 +29,8 @@ export PARTITION_CHANNEL = 5.184
 export CENTER_COLUMN = 55.296
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+# each constant input of a partition gets its own tie cell
+export SPLIT_BLOCK_TIES = 1
 export PIN_LAYER = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
