@@ -1,15 +1,4 @@
-"""Put hardened blocks' layouts into a top's GDS, each exactly as its own GDS draws it.
-
-Usage: python3 merge_gds.py TOP.gds OUT.gds BLOCK.gds [BLOCK.gds ...]
-
-The top's GDS is streamed with each block's cell left empty. For every block, the
-cells under its top cell are taken from its own GDS: a cell that the top does not
-have is added, a cell that the top already has (a standard cell, a filler, a via
-from the technology) is reused where it draws the same shapes and instances, and
-where the two differ (a via that each level's power grid generated under one name)
-the top's cell is renamed with the top's name as a prefix. No cell is drawn twice,
-so the block's cell in the top reads as its own GDS does.
-"""
+# GDS merge of hardened blocks
 
 import sys
 
@@ -21,8 +10,8 @@ def fail(message):
     sys.exit(1)
 
 
+# shapes per layer and datatype, and instances by child name
 def shape_key(cell, layout):
-    """Shapes per layer and datatype, and instances by child name, sorted."""
     shapes = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -53,11 +42,13 @@ def merge_block(top, path):
     if not target.is_empty() or target.child_cells() != 0:
         fail(f"{root.name} is not empty in the top's GDS: stream it without the block")
 
+    # The top streams the block's cell empty, and its contents come from here.
     called = set(root.called_cells())
     mapping = {}
     added = reused = 0
     renamed = []
     top_name = top.top_cell().name
+    # copy the block's cells bottom up, reusing the top's equal cells
     for index in block.each_cell_bottom_up():
         if index != root.cell_index() and index not in called:
             continue
