@@ -147,15 +147,19 @@ The flow runs with 4 threads. Until the partition is routed, the top reads an ab
 Routing
 -------
 
-The back end of the partition is in ``flow/backend.mk`` and that of the top in ``flow/backend_top.mk``. Global route derates the signal layers by 20% in the partition and by 15% at the top, where the platform derates them by 25%. In the partition, the TX logic west of the SRAM column is near its track capacity, and placement blockages in front of the SRAM pins only moved the overflow into it. At the top, M6 is short just above the partitions' north edges, because each abstract blocks M6 up to its edge. The top's core clock trunk, down to the partition clock pins, is held to M6 and M7.
+The back end of the partition is in ``flow/backend.mk`` and that of the top in ``flow/backend_top.mk``. Global route derates the signal layers by 20% in the partition and by 5% at the top, where the platform derates them by 25%. In the partition, the TX logic west of the SRAM column is near its track capacity, and placement blockages in front of the SRAM pins only moved the overflow into it. At the top, M6 is short just above the partitions' north edges, because each abstract blocks M6 up to its edge, and the top's control logic gathers in the corridor at the north end of the center column, near its ports: at a placement density of 0.55 it packed there to 63% of the area and left M2 and M3 edges a track over, so the top places at 0.45. The top's core clock trunk, down to the partition clock pins, is held to M6 and M7.
+
+At the top, each constant input of a partition gets a tie cell of its own at the pin (``SPLIT_BLOCK_TIES``), since the tie fan-out repair leaves a tie whose loads are a block's pins. The top's repairs after the clock tree do not time ``scan_en`` and ``scan_mode`` as data (``STATIC_TEST_PORTS``): both modes hold them constant, and their paths into every scan enable across the die would lead the setup repair, which goes by the worst end. Their trees are still repaired for slew. The top's repairs keep 10 ps of setup in hand, the partition's none.
 
 ================================= =================================================================
 Target                            Result
 ================================= =================================================================
 ``make d2d_module-views``         clock tree, routing, final report, GDS and the SS, TT and FF views
 ``make d2d_module-publish``       the routed views, DEF and GDS copied where the top and sign-off read them
-``make mataram_d2d-final``        the top's clock tree, routing, final report and GDS, from its placement
+``make mataram_d2d-final``        the top's clock tree, routing, final report and GDS, from its placement; the partition's GDS merged in
 ================================= =================================================================
+
+The top's GDS is streamed with the partition's cell empty, and ``flow/scripts/merge_gds.py`` then copies the partition in from its own GDS. A cell that both levels hold (a standard cell, a filler, a technology via) is reused where it draws the same shapes; where the two levels' power grids generated a via of one name with different enclosures, the partition keeps its own and the top's copy is renamed with the prefix ``mataram_d2d_``. So no shape is drawn twice and the partition's cell in the top's GDS reads as its own GDS does. The merge refuses a top whose partition cell is already drawn (``make mataram_d2d-merge-check-bad``).
 
 Each level's placement is taken into its back-end folder on request (``make d2d_module-take-placement``, ``make mataram_d2d-take-placement``), so that a placement in progress never restarts the later stages. Once the routed views are published, ``make mataram_d2d-place`` places the top on them again.
 
@@ -172,7 +176,7 @@ utilization:placed  every placed cell, taps and repair buffers included, at most
 macros              R0, inside the die, no overlap, no cell within the row halos
 retry SRAMs         two, in one column, east edges within 1 um of the core edge
 outline             partition width a multiple of 0.432 um and height a multiple of 0.27 um, top aspect 5.5 to 6.5, partitions in order on the port strip above the south edge, channels at most 10 um, corridor at least 20 um and within track capacity
-pins                partition: lanes south in PHY order, RX west of TX, none over the SRAM column, north groups in order; top: lanes and slices over their partition pins, the rest in the center column
+pins                partition: lanes south in PHY order, RX west of TX, none over the SRAM column, north groups in order; top: lanes, slices and the partition chains' scan pins over their partition pins, the rest in the center column
 layers              top signal layer M6 in the partition and M7 at the top, no signal pin or wire above it, supply pins on M5 or M6 in the partition and on M8 or M9 at the top
 scan                8 stitched chains in the partition and 4 at the top, traced from ``scan_in`` to ``scan_out``
 =================== ============================================================================

@@ -36,6 +36,13 @@ top-grid-5               mataram_d2d  GDS, power and IR checked         not kept
 partition-final          d2d_module   sign-off, see its record          +37.6     0           +8.4      0 (grt)  0       22,936
 top-final                mataram_d2d  sign-off, see its record          +11.1     0           +9.6      0 (grt)  0       128,868
 partition-mutants        d2d_module   mutants only, 90% and 85%, pass   n/a       n/a         n/a       n/a      n/a     n/a
+partition-pass           d2d_module   sign-off, SIGNOFF PASS            +37.6     0           +8.4      0 (grt)  0       22,936
+top-scan-pins-1          mataram_d2d  global route, overflow            -44.9     -4,981.3    not kept  1 (grt)  n/a     128,868
+top-scan-pins-2          mataram_d2d  global route, overflow            +20.3     0           not kept  2 (grt)  n/a     128,868
+top-scan-pins-3          mataram_d2d  GDS, checks only                  +26.6     0           not kept  0 (grt)  0       128,868
+top-scan-pins-4          mataram_d2d  GDS, constraints refused          +26.6     0           not kept  0 (grt)  0       128,868
+top-scan-pins-5          mataram_d2d  GDS, checks only                  +2.9      0           not kept  0 (grt)  0       128,868
+top-pass                 mataram_d2d  sign-off, see its record          +31.8     0           +6.3      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -55,8 +62,9 @@ Record                           Runs
 ``partition-signoff.rst``        ``partition-signoff``
 ``top-port-strip.rst``           ``top-port-strip``, ``top-grid-1`` to ``top-grid-5``
 ``final.rst``                    ``partition-final``, ``top-final``, ``partition-mutants``, the frozen RTL's layout and sign-off
+``signoff-pass.rst``             ``partition-pass``, ``top-scan-pins-1`` to ``top-scan-pins-5``, ``top-pass``, both levels' sign-off
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here run ``partition-final``.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``partition-pass`` and ``top-pass``.
