@@ -228,7 +228,7 @@ These points are not fixed by the retry or training documents, and the models ta
 Testbench
 ---------
 
-The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh``. The sign-off's bench takes at most 12 runs, so the ``plusargs`` of both design files list all runs but ``reset_fab``, ``hold_timeout`` and ``flit_edge``, which the landing checks run with ``tests/run_bench.sh``. The sign-off's coverage and mutant figures therefore come from the 12 runs alone.
+The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh``. The sign-off's bench takes at most 12 runs, so the ``plusargs`` of both design files list all runs but ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w``, which the landing checks run with ``tests/run_bench.sh``. The sign-off's coverage and mutant figures therefore come from the 12 runs alone.
 
 The protocol models above have no sequence clear, transmitter hold, gap phase or cancel, so the runs below are the only check of these rules.
 
@@ -243,6 +243,7 @@ The far die follows the rules of the block, including these:
 * After the RX switch of each of its own commits it sends COMMIT_DONE with W and waits for the answer.
 * A PARAM with tag 0 leaves its retry state alone. An earlier far die cleared it there, which no document gives, and that hid the flits lost after a reset of the block alone.
 * On request it sends a data flit whose header CRC-8 is inverted while its flit CRC stays good. The copy in its retry buffer is clean, so the replay carries a good header.
+* On request it sends, after the RX switch of a commit under traffic, one COMMIT_DONE each with W xor 1, W + 256 and the W of every failed attempt of that commit. It waits for their answers and 512 cycles more, and then sends the COMMIT_DONE with W.
 
 The PHY channel delays each lane by whole cycles. It can also give a lane a gap point ``g``, so that the words of each 16-word group after word ``g`` arrive one cycle late and the lane's empty cycle follows word ``g``, as when the 1 GHz PHY clock slips against the core clock. It can replace chosen bits of chosen lanes with random bits in a share of the words, and it can drop sideband messages that match a mask.
 
@@ -282,6 +283,7 @@ ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, whi
 fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
 hold_timeout   Every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
 flit_edge      The far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
+commit_stale_w The far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules

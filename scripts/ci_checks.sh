@@ -47,9 +47,9 @@ signoff_step partition-bench signoff/d2d_module.toml --only lock,design,bench
 run_step unit make unit
 
 # Run the testbench runs that the sign-off's bench leaves out. The sign-off takes
-# at most 12 runs, so the fabric reset alone, the hold timeout and the exact end
-# of the RX pattern check run here.
-run_step bench-extra tests/run_bench.sh reset_fab hold_timeout flit_edge
+# at most 12 runs, so the fabric reset alone, the hold timeout, the exact end
+# of the RX pattern check and the COMMIT_DONE with a wrong W run here.
+run_step bench-extra tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
 
 # Draw mutants over the whole RTL.
 signoff_step top-mutants signoff/mataram_d2d.toml --only mutants

@@ -43,6 +43,7 @@ module d2d_far_die
   input  logic              withhold_ack,
   input  logic [3:0]        drop_nak_count,
   input  logic              drop_map_ack,
+  input  logic              stale_commit_done,
   input  logic [8:0]        bad_rx_lane,
   input  logic              bad_rx_lane_valid,
   input  logic              link_enable,
@@ -62,6 +63,7 @@ module d2d_far_die
   localparam int COMMIT_ATTEMPTS = 4;
   localparam int STEP_WATCHDOG = 65536;
   localparam int SB_PAIR_TIMEOUT = 64;
+  localparam int STALE_GAP = 512;
 
   typedef enum int {
     TRAIN_IDLE,
@@ -87,6 +89,8 @@ module d2d_far_die
     COMMIT_IDLE,
     COMMIT_REQUESTS,
     COMMIT_SWITCH,
+    COMMIT_STALE,
+    COMMIT_STALE_WAIT,
     COMMIT_CONFIRM,
     COMMIT_DONE,
     COMMIT_FAILED
@@ -233,6 +237,9 @@ module d2d_far_die
   logic [15:0] commit_w;
   int commit_half;
   int commit_attempt;
+  logic [15:0] failed_words [$];
+  logic [15:0] stale_words [$];
+  int stale_timer;
 
   // repair under traffic
   repair_state_t repair_state;
@@ -279,6 +286,8 @@ module d2d_far_die
   int unsigned count_holds;
   int unsigned count_hold_timeouts;
   int unsigned count_commit_done_sent;
+  int unsigned count_stale_done_sent;
+  int unsigned count_stale_done_answered;
 
   // ---------------------------------------------------------------------------
   // Lane layer
@@ -1084,6 +1093,7 @@ module d2d_far_die
   task automatic commit_begin(half_map_t maps [MODULES][2]);
     commit_maps = maps;
     commit_attempt = 0;
+    failed_words.delete();
     commit_new_attempt();
   endtask
 
@@ -1106,6 +1116,7 @@ module d2d_far_die
     commit_attempt++;
     $display("far die: commit attempt %0d at W %0d failed, %s, %0d words ahead", commit_attempt, commit_w, reason,
              words_ahead(commit_w, rx_lwc));
+    failed_words.push_back(commit_w);
     if (commit_attempt >= COMMIT_ATTEMPTS)
       commit_state = COMMIT_FAILED;
     else
@@ -1157,13 +1168,52 @@ module d2d_far_die
       free_map_request();
       commit_attempt_failed("answer missing at the margin");
     end else if (commit_state == COMMIT_SWITCH && !rx_switch_armed) begin
-      commit_state = COMMIT_CONFIRM;
       count_commits++;
-      count_commit_done_sent++;
-      queue_trainer_request(SB_COMMIT_DONE, sb_word_payload(commit_w));
+      if (stale_commit_done && flits_up) begin
+        stale_words = '{commit_w ^ 16'd1, commit_w + 16'd256};
+        foreach (failed_words[k])
+          stale_words.push_back(failed_words[k]);
+        send_stale_commit_done();
+        commit_state = COMMIT_STALE;
+      end else begin
+        send_commit_done();
+        commit_state = COMMIT_CONFIRM;
+      end
+    end else if (commit_state == COMMIT_STALE && trainer_answer_valid &&
+               trainer_answer[63:56] == (SB_RESPONSE | SB_COMMIT_DONE)) begin
+      trainer_answer_valid = 1'b0;
+      if (trainer_answer[51:48] == SB_DONE)
+        count_stale_done_answered++;
+      else
+        $display("far die: COMMIT_DONE for stale word %0d answered with status %0d", sb_word(trainer_answer),
+                 trainer_answer[51:48]);
+      if (stale_words.size() != 0) begin
+        send_stale_commit_done();
+      end else begin
+        stale_timer = 0;
+        commit_state = COMMIT_STALE_WAIT;
+      end
+    end else if (commit_state == COMMIT_STALE_WAIT) begin
+      stale_timer++;
+      if (stale_timer >= STALE_GAP) begin
+        send_commit_done();
+        commit_state = COMMIT_CONFIRM;
+      end
     end else if (commit_state == COMMIT_CONFIRM && answered(SB_COMMIT_DONE)) begin
       commit_state = COMMIT_DONE;
     end
+  endtask
+
+  task automatic send_commit_done();
+    count_commit_done_sent++;
+    queue_trainer_request(SB_COMMIT_DONE, sb_word_payload(commit_w));
+  endtask
+
+  // Send a COMMIT_DONE that names a word other than W. The recipient must answer it and keep its hold.
+  task automatic send_stale_commit_done();
+    $display("far die: COMMIT_DONE with stale word %0d, before the one with W %0d", stale_words[0], commit_w);
+    count_stale_done_sent++;
+    queue_trainer_request(SB_COMMIT_DONE, sb_word_payload(stale_words.pop_front()));
   endtask
 
   // Take the answer to the trainer's own request of the given opcode
@@ -1455,6 +1505,9 @@ module d2d_far_die
     link_enable_seen = 1'b0;
     commit_state = COMMIT_IDLE;
     commit_attempt = 0;
+    failed_words.delete();
+    stale_words.delete();
+    stale_timer = 0;
     repair_state = REPAIR_NONE;
     repair_queue.delete();
     bad_rx_lane_valid_seen = 1'b0;
@@ -1480,6 +1533,8 @@ module d2d_far_die
     count_holds = 0;
     count_hold_timeouts = 0;
     count_commit_done_sent = 0;
+    count_stale_done_sent = 0;
+    count_stale_done_answered = 0;
   endtask
 
   initial begin

@@ -158,6 +158,7 @@ module mataram_d2d_tb;
   logic withhold_ack;
   logic [3:0] drop_nak_count;
   logic drop_map_ack;
+  logic stale_commit_done;
   logic [8:0] bad_rx_lane;
   logic bad_rx_lane_valid;
   logic link_enable;
@@ -193,6 +194,7 @@ module mataram_d2d_tb;
     .withhold_ack         (withhold_ack),
     .drop_nak_count       (drop_nak_count),
     .drop_map_ack         (drop_map_ack),
+    .stale_commit_done    (stale_commit_done),
     .bad_rx_lane          (bad_rx_lane),
     .bad_rx_lane_valid    (bad_rx_lane_valid),
     .link_enable          (link_enable),
@@ -539,6 +541,9 @@ module mataram_d2d_tb;
   logic [15:0] dut_hold_word;
   int unsigned dut_holds;
   int unsigned dut_hold_data;
+  int unsigned dut_stale_done;
+  logic [15:0] dut_hold_first_word;
+  bit dut_first_word_sent;
   bit far_hold;
   logic [15:0] far_hold_word;
   int unsigned far_holds;
@@ -557,6 +562,9 @@ module mataram_d2d_tb;
     dut_hold_word = '0;
     dut_holds = 0;
     dut_hold_data = 0;
+    dut_stale_done = 0;
+    dut_hold_first_word = '0;
+    dut_first_word_sent = 1'b0;
     far_hold = 1'b0;
     far_hold_word = '0;
     far_holds = 0;
@@ -1110,6 +1118,12 @@ module mataram_d2d_tb;
     if (message[63:56] == SB_COMMIT_DONE && dut_hold && message[23:8] == dut_hold_word) begin
       dut_hold = 1'b0;
       note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which ends its hold", message[23:8]));
+    end else if (message[63:56] == SB_COMMIT_DONE && dut_hold) begin
+      dut_stale_done++;
+      if (message[23:8] == dut_hold_first_word)
+        dut_first_word_sent = 1'b1;
+      note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which must keep its hold for W %0d", message[23:8],
+                     dut_hold_word));
     end
   endfunction
 
@@ -1159,8 +1173,11 @@ module mataram_d2d_tb;
       header = far.rx_raw_header;
       if (dut_tx_armed && word == dut_tx_arm_word) begin
         dut_tx_armed = 1'b0;
-        if (!dut_hold)
+        if (!dut_hold) begin
           dut_holds++;
+          dut_hold_first_word = word;
+          dut_first_word_sent = 1'b0;
+        end
         dut_hold = 1'b1;
         dut_hold_word = word;
         note($sformatf("DUT TX maps switched under traffic at W %0d, hold expected", word));
@@ -1326,6 +1343,7 @@ module mataram_d2d_tb;
     withhold_ack = 1'b0;
     drop_nak_count = '0;
     drop_map_ack = 1'b0;
+    stale_commit_done = 1'b0;
     bad_rx_lane = '0;
     bad_rx_lane_valid = 1'b0;
     link_enable = 1'b1;
@@ -1354,6 +1372,7 @@ module mataram_d2d_tb;
       "fab_mismatch": test_fab_mismatch();
       "hold_timeout": test_hold_timeout();
       "flit_edge": test_flit_edge();
+      "commit_stale_w": test_commit_stale_w();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -3088,6 +3107,129 @@ module mataram_d2d_tb;
     checks++;
     if (far_holds == 0 || dut_holds == 0)
       fail("a transmitter never switched under traffic");
+  endtask
+
+  // The far die repairs a lane under traffic and sends COMMIT_DONE with wrong words (W xor 1, W + 256) before the
+  // one with W. In the second case its last answer and the next first MAP_REQ are lost, so the DUT switches alone
+  // at the first attempt's W and again at a later one, and the W of every failed attempt is sent as a wrong word
+  // too. Only the COMMIT_DONE with the latest switch word may end the DUT's hold.
+  task automatic stale_w_case(input int unsigned lane, input bit split);
+    int unsigned holds_before;
+    int unsigned data_before;
+    int unsigned seen_before;
+    int unsigned sent_before;
+    int unsigned answered_before;
+    int unsigned held_reads;
+    int unsigned clear_reads;
+    int unsigned start;
+    logic [15:0] awaited;
+    logic [31:0] status;
+    logic [31:0] seen;
+
+    start_traffic(100);
+    cycles(300);
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    holds_before = dut_holds;
+    data_before = dut_hold_data;
+    seen_before = dut_stale_done;
+    sent_before = far.count_stale_done_sent;
+    answered_before = far.count_stale_done_answered;
+
+    // Report the lane bad at the far die
+    if (split)
+      lose_commit_messages(0);
+    stale_commit_done = 1'b1;
+    bad_rx_lane = 9'(lane);
+    bad_rx_lane_valid = 1'b1;
+
+    // Wait for the first wrong word to reach the DUT during its hold
+    start = cycle;
+    while (dut_stale_done == seen_before && far_link_up === 1'b1 && cycle - start < 20000)
+      @(negedge clk_core);
+    checks++;
+    if (dut_stale_done == seen_before) begin
+      fail("no COMMIT_DONE with a wrong W reached the DUT during its hold");
+      stale_commit_done = 1'b0;
+      bad_rx_lane_valid = 1'b0;
+      return;
+    end
+
+    // Read STATUS.TX_HOLD until the COMMIT_DONE with W arrives. A read that ends after that arrival is not judged.
+    held_reads = 0;
+    clear_reads = 0;
+    while (dut_hold && far_link_up === 1'b1 && cycle - start < 20000) begin
+      reg_read(STATUS, status);
+      if (dut_hold) begin
+        held_reads++;
+        if (!status[STATUS_TX_HOLD])
+          clear_reads++;
+      end
+    end
+    awaited = dut_hold_word;
+    note($sformatf("%0d COMMIT_DONEs with a wrong W reached the DUT, %0d STATUS reads during the hold, %0d of them with TX_HOLD clear",
+                   dut_stale_done - seen_before, held_reads, clear_reads));
+    checks++;
+    if (clear_reads != 0 || held_reads == 0)
+      fail($sformatf("STATUS.TX_HOLD clear in %0d of %0d reads after a COMMIT_DONE with a wrong W", clear_reads,
+                     held_reads));
+    expect_equal(dut_hold_data - data_before, 0, "DUT data flits during the hold");
+
+    // Check that the COMMIT_DONE with W ends the hold
+    checks++;
+    if (dut_hold || far_link_up !== 1'b1) begin
+      fail($sformatf("no COMMIT_DONE with W %0d reached the DUT while the link was up", awaited));
+    end else begin
+      start = cycle;
+      do begin
+        reg_read(STATUS, status);
+      end while (status[STATUS_TX_HOLD] && cycle - start < 1000);
+      checks++;
+      if (status[STATUS_TX_HOLD])
+        fail($sformatf("STATUS.TX_HOLD still set %0d cycles after the COMMIT_DONE with W %0d", cycle - start, awaited));
+      else
+        note($sformatf("STATUS.TX_HOLD clear within %0d cycles of the COMMIT_DONE with W %0d", cycle - start, awaited));
+    end
+    stale_commit_done = 1'b0;
+    bad_rx_lane_valid = 1'b0;
+
+    // Drain and check that the hold ended without a retrain
+    cycles(500);
+    drain(6000);
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (seen[IRQ_LINK_DOWN])
+      fail($sformatf("the link went down during the case (IRQ_STATUS %08h)", seen));
+    expect_equal(dut_holds - holds_before, 1, "DUT holds");
+    expect_equal(dut_stale_done - seen_before, far.count_stale_done_sent - sent_before,
+                 "COMMIT_DONEs with a wrong W that reached the DUT during its hold");
+    expect_equal(far.count_stale_done_answered - answered_before, far.count_stale_done_sent - sent_before,
+                 "COMMIT_DONEs with a wrong W answered DONE");
+    if (split) begin
+      checks++;
+      if (!dut_first_word_sent || dut_hold_first_word == awaited)
+        fail($sformatf("no COMMIT_DONE with the W %0d of the DUT's first switch reached it during the hold",
+                       dut_hold_first_word));
+      else
+        note($sformatf("the DUT switched at W %0d and %0d, and kept its hold on a COMMIT_DONE with the first",
+                       dut_hold_first_word, awaited));
+    end
+  endtask
+
+  task automatic test_commit_stale_w();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 4, 3, 3};
+
+    watchdog_cycles = 60000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+
+    note("case: far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before W");
+    stale_w_case(half_lane(1, 0, 12), 1'b0);
+    cycles(100);
+
+    note("case: far die repairs a lane after a split switch and also sends the W of every failed attempt before W");
+    stale_w_case(half_lane(3, 1, 7), 1'b1);
   endtask
 
 endmodule
