@@ -60,7 +60,7 @@ Run                 What it showed                                              
                     partition inputs across the die
 =================== ====================================================================== ==========================================================================
 
-Run ``top-pass`` (commit ``b78fe86``) placed the top on the published views of run ``partition-pass`` (4 threads, about 6 minutes from synthesis to the merged GDS) and was signed off whole with ``signoff run signoff/mataram_d2d.toml --record`` after the partition's run, so that the top's power, IR and levels checks read the partition's report. The whole run took 53 minutes and gave ``SIGNOFF PASS mataram_d2d: 29 passed``; frozen, antenna, rebuilt, faults and record had nothing to judge.
+Run ``top-pass`` (commit ``b78fe86``) placed the top on the published views of run ``partition-pass`` (4 threads, about 5 minutes from synthesis to the merged GDS) and was signed off whole with ``signoff run signoff/mataram_d2d.toml --record`` after the partition's run, so that the top's power, IR and levels checks read the partition's report. The whole run took 53 minutes and gave ``SIGNOFF PASS mataram_d2d: 29 passed``; frozen, antenna, rebuilt, faults and record had nothing to judge.
 
 ============= ======== ===========================================================================
 Check         Result   Figures
