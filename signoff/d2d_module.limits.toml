@@ -34,3 +34,8 @@ ir_drop_pct = 1.0
 
 [power.macro_mw]
 fakeram7_64x256 = 3.0
+
+# outline fixed at RTL freeze: 194.832 x 117.72 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 22936

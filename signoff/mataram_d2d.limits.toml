@@ -86,3 +86,8 @@ max = 6
 [[goal]]
 figure = "bench_replay_latency_cycles"
 max = 4
+
+# outline fixed at RTL freeze: 855.36 x 150.66 um, about 5.7:1
+[[goal]]
+figure = "die_area_um2"
+max = 128869
