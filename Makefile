@@ -64,12 +64,15 @@ handoff:
 	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
 
 # sign-off of every level, partition first, then the project's own checks
-# Every step runs, and the last line counts those that failed.
-SIGNOFF_CHECKS := check-scan check-reset-x check-vt-share clock-report check-ir-budget check-flat-timing
+# Every step runs, and the last line counts those that failed. RELEASE=1 applies
+# the release bars, under which an open item fails.
+SIGNOFF_CHECKS := check-floorplan check-scan check-reset-x check-vt-share clock-report check-ir-budget \
+	check-flat-timing
+SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout
 	@failed=0; \
 	for level in d2d_module mataram_d2d; do \
-	  echo "signoff: $$level"; signoff run signoff/$$level.toml --record || failed=$$((failed + 1)); \
+	  echo "signoff: $$level $(SIGNOFF_FLAGS)"; signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || failed=$$((failed + 1)); \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
