@@ -56,6 +56,22 @@ $(SYN_DIR)/mataram_d2d/synth.v: $(call content_stamp,syn-mataram_d2d)
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
 
+# synthesis of the partition with every module kept, counted by module
+# The level's own netlist is flat, so this run gives the count of each unit. The
+# result is not used for layout.
+SYN_UNITS_DIR := $(SYN_DIR)/d2d_module_units
+SYN_UNITS_THREADS ?= 2
+
+.PHONY: syn-units
+syn-units: $(SYN_UNITS_DIR)/units.rpt
+
+$(SYN_UNITS_DIR)/units.rpt: $(RTL_FILES) constraints/d2d_module.func.sdc constraints/automotive.sdc tools/synth_units.tcl
+	@rm -rf $(@D) && mkdir -p $(@D)/rtl && cp $(RTL_FILES) $(@D)/rtl/
+	@printf '$(@D)/rtl/%s\n' $(notdir $(RTL_FILES)) > $(@D)/files.f
+	SYN_THREADS=$(SYN_UNITS_THREADS) $(GATESYN) tools/synth_units.tcl d2d_module constraints/d2d_module.func.sdc $(@D) $(@D)/files.f \
+	  > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log
+
 # automotive setup over the kit
 AUTOMOTIVE_LIBS := build/automotive/d2d_module/asap7/lib/NLDM
 
