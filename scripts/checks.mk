@@ -167,3 +167,45 @@ check-flat-timing-bad: $(AUTOMOTIVE_LIBS)
 	  test $$status -ne 0 && grep -q '^flat_timing: FAIL func SS,.*missed:.*skew' $(FLAT_BAD_DIR)/func.SS.log \
 	  && grep -q 'latest .* at u_mod3/' $(FLAT_BAD_DIR)/func.SS.log \
 	  && echo "check-flat-timing-bad: the late partition clock was found"
+
+# placed cells by kind, each level and the block
+.PHONY: cell-counts cell-counts-bad partition-units partition-units-bad
+CELL_DIR = $(CHECKS_BUILD)/cell_counts
+CELL_RUN_PARTITION ?= partition-pass
+CELL_RUN_TOP ?= top-pass
+cell_session = LEVEL=$(1) ODB=$(2) REPORT=$(3)/$(1).txt TRACE_HOLD=$(4) \
+	$(ROUTER_EXE) -threads 2 -exit $(CHECKS_ROOT)/scripts/cell_counts.tcl 2>&1 \
+	| tee $(3)/$(1).log | grep --line-buffered '^cell_counts'
+
+cell-counts:
+	@rm -rf $(CELL_DIR) && mkdir -p $(CELL_DIR)
+	@set -o pipefail; $(call cell_session,d2d_module,$(FINAL_PARTITION_ODB),$(CELL_DIR),0) \
+	  && $(call cell_session,mataram_d2d,$(FINAL_TOP_ODB),$(CELL_DIR),1)
+	python3 $(CHECKS_ROOT)/scripts/cell_table.py --partition $(CELL_DIR)/d2d_module.txt --top $(CELL_DIR)/mataram_d2d.txt \
+	  --partition-run $(CELL_RUN_PARTITION) --top-run $(CELL_RUN_TOP) --output $(CHECKS_ROOT)/runs/cell-counts.txt
+
+# The count must fail where the partition's database is missing.
+CELL_BAD_DIR = $(CHECKS_BUILD)/cell_counts_bad
+cell-counts-bad:
+	@rm -rf $(CELL_BAD_DIR) && mkdir -p $(CELL_BAD_DIR)
+	@set -o pipefail; $(call cell_session,d2d_module,$(CELL_BAD_DIR)/missing.odb,$(CELL_BAD_DIR),0); status=$$?; \
+	  test $$status -ne 0 && grep -q '^cell_counts: d2d_module: FAIL, missing database' $(CELL_BAD_DIR)/d2d_module.log \
+	  && ! test -e $(CELL_BAD_DIR)/d2d_module.txt \
+	  && echo "cell-counts-bad: the missing database was found"
+
+# partition cells by unit, from the synthesis with every module kept
+FLAT_PARTITION_CELLS ?= $(CHECKS_INPUT)/syn/d2d_module/cells.rpt
+UNITS_REPORT = $(CHECKS_ROOT)/build/syn/d2d_module_units
+partition-units: syn-units
+	python3 $(CHECKS_ROOT)/scripts/partition_units.py --units $(UNITS_REPORT)/units.rpt --netlist $(UNITS_REPORT)/units.v \
+	  --flat $(FLAT_PARTITION_CELLS) --output $(CHECKS_ROOT)/runs/partition-units.txt
+
+# The table must fail where a module of the report belongs to no unit.
+UNITS_BAD_DIR = $(CHECKS_BUILD)/partition_units_bad
+partition-units-bad: syn-units
+	@rm -rf $(UNITS_BAD_DIR) && mkdir -p $(UNITS_BAD_DIR)
+	sed 's/d2d_tx_remap/d2d_tx_lanes/' $(UNITS_REPORT)/units.rpt > $(UNITS_BAD_DIR)/units.rpt
+	python3 $(CHECKS_ROOT)/scripts/partition_units.py --units $(UNITS_BAD_DIR)/units.rpt --flat $(FLAT_PARTITION_CELLS) \
+	  > $(UNITS_BAD_DIR)/check.log 2>&1; status=$$?; cat $(UNITS_BAD_DIR)/check.log; \
+	  test $$status -ne 0 && grep -q '^partition_units: FAIL, modules of no unit: d2d_tx_lanes' $(UNITS_BAD_DIR)/check.log \
+	  && echo "partition-units-bad: the module of no unit was found"
