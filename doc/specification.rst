@@ -124,7 +124,20 @@ Top, own     about 16,000                              2 x 256x32
 Block        about 120,000                             10
 ============ ========================================= =============
 
-The partition synthesizes to more than twice its planned size, because the function that it must hold is larger than the plan assumed. The two CRC-32 trees of 512 bits take about a third of its gates and the 68 deskew FIFOs about a tenth, and most flip-flops of the kit have only an inverted output, so synthesis adds an inverter behind each register that keeps its polarity. The README gives the counts of the current netlists, and the floorplan document derives the outline from them. No function is cut and no logic is added to meet a count.
+The partition synthesizes to more than twice its planned size, because the function that it must hold is larger than the plan assumed. Synthesized from the frozen RTL with every module kept (``make partition-units``), it has 55,719 cells, 2.8% more than its flat netlist, which merges logic across module borders. They divide among its units as follows:
+
+========================================== ======== ======= ===========
+Unit                                       Cells    Share   Flip-flops
+========================================== ======== ======= ===========
+Deskew FIFOs and lane checkers, 68 lanes   23,484   42.1%   5,032
+CRC trees, 2 x 512 bits                    10,803   19.4%   0
+Pipeline registers, header and CRC fields  8,673    15.6%   4,224
+Lane remap, RX and TX                      7,872    14.1%   1,422
+Partition control and training            4,739    8.5%    900
+Partition edge and retry slice             148      0.3%    31
+========================================== ======== ======= ===========
+
+The 68 lanes are the largest unit, at 345 cells each: 48 flip-flops for the deskew FIFO and its alignment, 26 for the pattern checker, a clock gate and about 270 gates. Most flip-flops of the kit have only an inverted output, so synthesis adds an inverter behind each register that keeps its polarity. The two CRC-32 trees take a fifth of the cells. Scan adds no cell at synthesis, since each flip-flop is swapped for its scan twin in place. The README gives the counts of the routed netlists, and the floorplan document derives the outline from them. No function is cut and no logic is added to meet a count.
 
 RTL freeze and outline
 ----------------------
