@@ -133,7 +133,7 @@ Deskew FIFOs and lane checkers, 68 lanes   23,484   42.1%   5,032
 CRC trees, 2 x 512 bits                    10,803   19.4%   0
 Pipeline registers, header and CRC fields  8,673    15.6%   4,224
 Lane remap, RX and TX                      7,872    14.1%   1,422
-Partition control and training            4,739    8.5%    900
+Partition control and training             4,739    8.5%    900
 Partition edge and retry slice             148      0.3%    31
 ========================================== ======== ======= ===========
 

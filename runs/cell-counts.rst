@@ -16,11 +16,11 @@ Setup repair (``rebuffer``)                   25,021      10,316    110,400
 Hold repair (``hold``)                        6,689       8,489     35,245
 Slew and length repair (``load_slew``, ...)   1,083       260       4,592
 Port buffers (``input``, ``output``)          2,329       8,774     18,090
-**Placed, without physical-only**             **88,862**  **40,201** **395,649**
+Placed, without physical-only                 88,862      40,201    395,649
 Taps                                          2,186       3,163     11,907
 Decaps                                        36,758      86,573    233,605
 Fill                                          38,024      23,648    175,744
-**Placed, with physical-only**                **165,830** **153,585** **816,905**
+Placed, with physical-only                    165,830     153,585   816,905
 ============================================= =========== ========= =========
 
 The block is the top and its four partition copies. The top's 125 ties are among its logic. In the partition, 14,998 of the setup repair's cells are inverters and the rest buffers. The partition's logic and registers (52,492 with the clock gates) are 3.2% fewer than its 54,223 synthesized cells, and the clock tree, the repairs and the port buffers add 36,370 cells to them, of which the setup repair alone is 25,021.
