@@ -38,6 +38,27 @@ FLOW_KIT_mataram_d2d = $(FLOW_AUTOMOTIVE)/mataram_d2d/automotive.mk
 $(FLOW_KIT_d2d_module) $(FLOW_KIT_mataram_d2d) &: $(FLOW_ROOT)/scripts/automotive_setup.tcl
 	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/automotive_setup.tcl $(FLOW_AUTOMOTIVE)
 
+# every automotive item over the stock kit, each with its value before and after
+.PHONY: automotive automotive-bad
+automotive:
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) tclsh scripts/automotive_setup.tcl $(FLOW_AUTOMOTIVE)
+
+# The setup must fail on a copy of the kit whose RVT SS clock gates have lost the
+# falling arc's condition, so that no arc is left to mend.
+AUTOMOTIVE_BAD = $(FLOW_ROOT)/build/automotive_bad
+AUTOMOTIVE_BAD_LIB = lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+automotive-bad:
+	rm -rf $(AUTOMOTIVE_BAD) && mkdir -p $(AUTOMOTIVE_BAD)
+	cp -rs $(FLOW_HOME)/platforms/asap7 $(AUTOMOTIVE_BAD)/kit
+	rm $(AUTOMOTIVE_BAD)/kit/$(AUTOMOTIVE_BAD_LIB)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $(FLOW_HOME)/platforms/asap7/$(AUTOMOTIVE_BAD_LIB) \
+	  > $(AUTOMOTIVE_BAD)/kit/$(AUTOMOTIVE_BAD_LIB)
+	cd $(FLOW_ROOT) && AUTOMOTIVE_KIT=$(AUTOMOTIVE_BAD)/kit FLOW_HOME=$(FLOW_HOME) \
+	  tclsh scripts/automotive_setup.tcl $(AUTOMOTIVE_BAD)/out > $(AUTOMOTIVE_BAD)/setup.log 2>&1; \
+	  status=$$?; cat $(AUTOMOTIVE_BAD)/setup.log; \
+	  test $$status -ne 0 && grep -q 'FAIL, ICGx1_ASAP7_75t_R has no falling arc' $(AUTOMOTIVE_BAD)/setup.log \
+	  && echo "automotive-bad: the kit without the clock gate arc was refused"
+
 # hooks by stage
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/scripts
 FLOW_FLOORPLAN_HOOKS = $(addprefix $(FLOW_SCRIPTS)/,floorplan.tcl macros.tcl pins.tcl post_floorplan.tcl) \
