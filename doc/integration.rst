@@ -17,20 +17,152 @@ North       ``fab_rx_*``, ``fab_tx_*`` slice ``m`` and ``scan_in``/``scan_out`` 
 
 The block uses M1 to M7 for signals and clocks, and M8 and M9 for power only. Keep your own routing off M1 to M7 over the block.
 
+Placing the second link
+-----------------------
+
+The block was laid out and signed off in R0 only, and the floorplan document places every macro inside it in R0. Its signal pins are on M5 and its supply pins on M9, both vertical layers, so a flipped copy keeps its pins on their layers but may move them off your tracks. No layer's track grid is symmetric about the middle of the die, so the figures below give, for each orientation, where the copy's origin must sit for its M5 and M9 pins to land on the tracks of a copy placed in R0 (runs ``partition-pass`` and ``top-pass``, ``make integration-figures``).
+
+=========== ============================================= ===============================================================
+Orientation Pin tracks of the copy                         Use
+=========== ============================================= ===============================================================
+R0 (N)      as signed off                                  A link on the same die edge as the first, PHY to the south
+MY (FN)     origin x at 72 nm modulo 240 nm off the grid   Same edge, lane order reversed along the edge
+MX (FS)     on track                                       Not useful: the PHY pins face away from the die edge
+R180 (S)    origin x at 72 nm modulo 240 nm off the grid   A link on the opposite die edge, PHY toward that edge
+=========== ============================================= ===============================================================
+
+Note that the inner layers M1 to M7 of a flipped copy are then off your grid, which is harmless only because you route nothing over the block. MY and R180 reverse the order of the lanes along the edge, and the lane remap shifts a lane by at most two positions, so the PHY of that link must be placed in the same orientation as the block. A rotation by 90 degrees would swap the preferred direction of every layer and is not possible. A link on a die edge that runs north to south therefore needs its own layout, with the strip and its pin plan turned, and is not served by this block.
+
 Clocks
 ------
 
 ``clk_core`` runs at 1.0625 GHz and ``clk_fab`` at 800 MHz. The two are asynchronous. Both enter at the north center. The block's port budgets count from the mean arrival of the clock at the block's registers, so your timing of a port must use the same reference: 330 ps outside the block for the PHY lanes and the sideband, 425 ps for the fabric slices and 690 ps for AHB-Lite, in each direction. Every port is registered inside the block behind one buffer.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` high. ``scan_mode`` must be low in functional mode.
+Balance your clock tree to the insertion delay of the block, from its clock pin to its registers. The figures are from flat timing of both levels linked, in functional mode, with the constraints' derates and their BUFx4 driver on the clock pin (runs ``partition-pass`` and ``top-pass``, ``make integration-figures``). Each gives the mean over every register of the clock, top and partitions together, with the smallest and largest in parentheses, in ps. SRAMs and clock gates are left out.
+
+======== ====== =========================== ===========================
+Clock    Corner Late arrival                Early arrival
+======== ====== =========================== ===========================
+clk_core SS     515.9 (500.5 to 533.2)      429.1 (416.0 to 447.4)
+clk_core FF     318.8 (306.7 to 332.2)      267.6 (258.5 to 278.3)
+clk_fab  SS     88.1 (86.9 to 89.2)         71.4 (70.6 to 72.1)
+clk_fab  FF     50.4 (48.8 to 51.3)         41.6 (40.4 to 42.3)
+======== ====== =========================== ===========================
+
+The core clock reaches 48,852 registers (2,416 at the top, 11,609 in each partition) and the fabric clock 136, all at the top.
+
+Port timing
+-----------
+
+The constraints take every port budget from the mean clock arrival of the level's registers, each register counted midway between its early and late arrival, and the port delays refer to the register nearest that mean. Your timing of a port must use the same reference. The sign-off of the top, which sees the partitions through their timing views, measured these means over the top's own registers. Timed flat, the same constraints take the mean over the whole block, partitions included, where most port registers are.
+
+======== ====== ===================== ==================== ==========================
+Clock    Corner Top, sign-off (ps)    Block, flat (ps)     Partition, sign-off (ps)
+======== ====== ===================== ==================== ==========================
+clk_core SS     494.7                 472.5                238.2
+clk_core FF     306.8                 293.2                145.0
+clk_fab  SS     80.3                  79.7
+clk_fab  FF     46.3                  46.0
+======== ====== ===================== ==================== ==========================
+
+Every minimum input and output delay is 0 ps from this reference, so the block assumes that your side adds no hold margin and needs none. The top's hold repair met that assumption with buffers on the port nets. The routed top holds 8,489 hold buffers (instances named ``hold<N>``), and 8,262 of them are on nets between a port and a partition pin or a top register, mostly on the outputs.
+
+================== ============
+Port net           Hold buffers
+================== ============
+``phy_tx_data``    3,397
+``fab_rx_data``    3,358
+``phy_rx_data``    474
+``phy_tx_valid``   471
+``fab_tx_data``    436
+``phy_rx_valid``   60
+``phy_sb_rx_data`` 47
+``scan_in``        14
+``fab_rx_valid``   5
+other nets         227
+================== ============
+
+If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +4.5 ps at FF from the fabric ports into the partitions' first registers in flat timing.
 
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` may be asserted asynchronously, and must be held for at least two cycles of their own clock while it runs. The block releases each through its own synchronizer. While ``rst_core_n`` is low the block holds ``fab_tx_ready``, ``fab_rx_valid`` and every ``phy_tx_valid`` low, within two core cycles of the assertion at the pin, so neither the PHY nor the fabric sees a transfer while the core logic is in reset. The interface document gives what each reset alone does.
+``rst_core_n`` and ``rst_fab_n`` may be asserted asynchronously, and must be held for at least two cycles of their own clock while it runs. The block releases each through its own synchronizer. While ``rst_core_n`` is low the block holds ``fab_tx_ready``, ``fab_rx_valid`` and every ``phy_tx_valid`` low, within two core cycles of the assertion at the pin, so neither the PHY nor the fabric sees a transfer while the core logic is in reset.
+
+A core reset alone returns every core register to its reset value and takes the link down. The mailbox SRAMs keep their words, and the AHB-Lite slave answers every transfer with ERROR until the bridge is out of reset. After the release the trainer starts at once, so the far die retrains too. A fabric reset alone resets the AHB-Lite slave and the bridge and leaves the link and its traffic running. After either release, the first transfer that gets OKAY is carried out exactly once. The interface document (section Resets) gives the cycle counts and what happens to a transfer in flight.
+
+Scan
+----
+
+The block has full scan on 36 chains, each in one clock domain. Partition ``u_mod<m>`` carries chains 8m to 8m+7, whose ports sit on the north edge above it, and the top carries chains 32 to 35 at the center (runs ``partition-pass`` and ``top-pass``, ``make integration-figures``).
+
+=============== ======== =====================
+Chains          Clock    Flip-flops per chain
+=============== ======== =====================
+8m to 8m+6      clk_core 1,451
+8m+7            clk_core 1,452
+32 and 33       clk_core 805
+34              clk_core 806
+35              clk_fab  136
+=============== ======== =====================
+
+To shift, hold ``scan_mode`` and ``scan_en`` high and run both clocks at 100 MHz (10 ns). A load takes 1,452 shift cycles. Chain 35 is on ``clk_fab``, so pulse it with the fabric clock. The modes of the constraints are set by these case values:
+
+========== ============================= ===========================
+Mode       Clock periods                 Case values
+========== ============================= ===========================
+Functional ``clk_core`` 0.941 ns,        ``scan_en`` = 0,
+           ``clk_fab`` 1.250 ns          ``scan_mode`` = 0
+Shift      both 10 ns                    ``scan_en`` = 1, ``scan_mode`` = 1
+========== ============================= ===========================
+
+Capture is not a mode of the constraints, so its timing at speed is not signed off.
+
+Automotive setup
+----------------
+
+The automotive grade adds margins and limits to the stock ASAP7 kit. ``make automotive`` builds a run-time copy of the kit for each level under ``build/automotive/<level>/asap7``, links every file that it leaves unchanged, and prints one line per item with the value before and after. The derates and transition limits live in the constraints, and the same command reads them there and checks them. It fails on a kit that it can't apply to, such as one whose clock gate lacks the arc that it mends (``make automotive-bad``). The copy that it builds is byte for byte the one that runs ``partition-pass`` and ``top-pass`` used.
+
+=================================== ===================================== ================== ==================
+Item                                Requirement served                    Stock              Automotive
+=================================== ===================================== ================== ==================
+Late cell derate                    4% late derate on cell delays, setup  1.05 (5% OCV)      1.09
+Late clock net derate               3% on capture clock paths, hold       1.05               1.08, cells 1.09
+Data transition limit               70 ps on data nets                    320 ps (Liberty)   70 ps
+Clock transition limit              40 ps on clock nets                   320 ps (Liberty)   40 ps
+Clock nets above the leaf drivers   M5-M6 in a partition                  M4-M6              M5-M6
+Clock nets above the leaf drivers   M6-M7 at the top                      M4-M7              M6-M7
+Clock wire estimate, partition      clock trunk on M5-M6                  kit's RC per um    M6 and M5 layers
+Clock wire estimate, top            clock trunk on M6-M7                  kit's RC per um    M6 and M7 layers
+Signal wire estimate, top           setup at SS on the corridor's wires   kit's RC per um    M4 and M5 layers
+Clock gate falling arc              full scan with clock gating           conditional        unconditional
+=================================== ===================================== ================== ==================
+
+The clock gate change needs a word. The kit's ICG cells give the falling arc from ``CLK`` to ``GCLK`` the condition ``(ENA) + (!ENA * SE)``, and that condition also turns off the cell's default arc in the timer. A gate that ``scan_en`` holds open then passes no rising clock edge, so every register behind it goes untimed in shift mode. The setup removes the condition from the copy of every SEQ library (90 arcs in 9 libraries, every Vt and corner), so the arc holds whatever ``ENA`` and ``SE`` are. The kit's own files are never changed, and the cell's function is the same.
+
+What the sign-off estimated
+---------------------------
+
+The record of runs ``partition-pass`` and ``top-pass`` lists what the sign-off left out or estimated. In short:
+
+* The SRAMs have a typical timing view only, so paths through them are estimates, and so are their power and IR drop.
+* DRC ran its deck on a sample of windows, 48 of the partition's 240 and 276 of the top's 1,376. Markers in rules that stock blocks break too are not judged (21,349 in the partition and 500,929 at the top).
+* ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices, and took the SRAMs as their LEF pins.
+* The RTL comparison rests some compare points on 20,000 random cycles rather than a proof: 69 of 36,602 in the partition (``u_ctrl.m2t_csr_rdata``) and 8 of 17,234 at the top (``u_sideband.crc_good`` and ``u_sideband.tx_message``).
+* The top's sign-off times the partitions through their timing views. Flat timing of both levels is the project's own check.
+* The crossings check did not search the shift mode.
 
 Power
 -----
+
+The block has two supply pins, ``VDD`` and ``VSS``, each drawn as 79 shapes on M9. On the workload run at TT, the block takes 278.2 mW, which is 397 mA at 0.70 V, and each partition 63.2 mW (90 mA) of it (runs ``partition-pass`` and ``top-pass``). The sign-off reports power at TT only, so no SS figure exists.
+
+==== =============== ========= ====== ======================
+Rail Partition       Top       Block  Left to the chip of 3%
+==== =============== ========= ====== ======================
+VDD  0.54%           1.14%     1.68%  1.32%
+VSS  0.35%           0.73%     1.08%  1.92%
+==== =============== ========= ====== ======================
 
 The block's grid is fed from M9 and M8 straps. The static IR-drop limit of 3% per rail is split as 2% for the top level and 1% inside each partition, so your own grid above the block must keep its drop to the block's M9 pins within the chip's own share.
 
