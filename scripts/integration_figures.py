@@ -7,6 +7,7 @@ import math
 import os
 import re
 import sys
+import tomllib
 
 
 class Missing(Exception):
@@ -43,6 +44,38 @@ def figure(report, path, name):
     if not isinstance(value, (int, float)):
         raise Missing("%s has no figure %s" % (path, name))
     return value
+
+
+def workload_power(path, limits_path):
+    found = {"sram_count": {}}
+    for line in read_lines(path):
+        fields = line.split()
+        if fields[:1] == ["sram_count"] and len(fields) == 3:
+            found["sram_count"][fields[1]] = int(fields[2])
+        elif fields[:1] in (["level"], ["corner"]) and len(fields) == 2:
+            found[fields[0]] = fields[1]
+        elif fields[:1] == ["annotated"] and len(fields) == 3:
+            found["annotated"] = (int(fields[1]), int(fields[2]))
+        elif len(fields) == 2 and (fields[0] == "voltage" or fields[0].endswith("_mw")):
+            found[fields[0]] = float(fields[1])
+        else:
+            raise Missing("%s: line not understood: %s" % (path, line))
+    for name in ("level", "corner", "voltage", "annotated", "leakage_mw", "sram_liberty_mw", "total_mw"):
+        if name not in found:
+            raise Missing("%s has no %s" % (path, name))
+    if not os.path.isfile(limits_path):
+        raise Missing("missing %s" % limits_path)
+    with open(limits_path, "rb") as handle:
+        estimates = tomllib.load(handle).get("power", {}).get("macro_mw", {})
+    found["sram_estimate_mw"] = 0.0
+    for cell, count in found["sram_count"].items():
+        if cell not in estimates:
+            raise Missing("%s gives no power estimate of %s" % (limits_path, cell))
+        found["sram_estimate_mw"] += count * float(estimates[cell])
+    found["srams_mw"] = found["sram_liberty_mw"] + found["sram_estimate_mw"]
+    found["cells_mw"] = found["total_mw"] - found["sram_liberty_mw"]
+    found["power_mw"] = found["total_mw"] + found["sram_estimate_mw"]
+    return found
 
 
 def insertion(paths):
@@ -148,6 +181,9 @@ def main():
     parser.add_argument("--scan-partition", required=True)
     parser.add_argument("--scan-top", required=True)
     parser.add_argument("--constraints", required=True)
+    parser.add_argument("--power", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--tolerance", type=float, default=2.0)
     parser.add_argument("--runs", required=True)
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
@@ -192,30 +228,61 @@ def main():
         print("integration_figures: %d hold buffers, %d on port nets" % (found["hold_total"], on_ports))
 
         # supply pins, current and IR share
-        voltage = None
-        for line in read_lines(os.path.join(options.signoff_top, "ir", "VDD.log")):
-            match = re.match(r"Supply voltage\s*:\s*(\S+) V", line)
-            if match:
-                voltage = float(match.group(1))
-        if voltage is None:
-            raise Missing("no supply voltage in %s" % os.path.join(options.signoff_top, "ir", "VDD.log"))
         out += ["Supply pins of the block", ""]
         out += table(["Pin", "Use", "Layer", "Shapes"], found["supply"])
         out += table(["Signal pins, layer", "Edge", "Shapes"], found["signal_pins"])
-        power_rows = []
+        signoff_mw = {}
         for level, report, path in (("d2d_module", partition, partition_path), ("mataram_d2d", top, top_path)):
             power = check(report, path, "power")
             corners = [re.search(r"corner (\S+)", item.get("text", "")) for item in power.get("items", [])
                        if item.get("name") == "total"]
-            if not corners or not corners[0]:
-                raise Missing("%s: the power total names no corner" % path)
-            milliwatts = figure(report, path, "power_mw")
-            power_rows.append([level, corners[0].group(1), "%.1f" % milliwatts,
-                               "%.0f" % (milliwatts / voltage)])
-            if corners[0].group(1) != "SS":
-                power_rows.append([level, "SS", "not run by sign-off", "-"])
-        out += ["Power on the workload run and supply current at %.2f V" % voltage, ""]
-        out += table(["Level", "Corner", "Power (mW)", "Current (mA)"], power_rows)
+            if not corners or not corners[0] or corners[0].group(1) != "TT":
+                raise Missing("%s: the power total names no corner TT" % path)
+            signoff_mw[level] = figure(report, path, "power_mw")
+        own = {}
+        for level in ("d2d_module", "mataram_d2d"):
+            for corner in ("TT", "SS"):
+                level_power = workload_power(os.path.join(options.power, "%s.%s.txt" % (level, corner)),
+                                       os.path.join(options.limits, "%s.limits.toml" % level))
+                if (level_power["level"], level_power["corner"]) != (level, corner):
+                    raise Missing("the power report of %s %s holds %s %s"
+                                  % (level, corner, level_power["level"], level_power["corner"]))
+                if level_power["annotated"][0] != level_power["annotated"][1]:
+                    print("integration_figures: %s %s has %d of %d pins annotated"
+                          % (level, corner, level_power["annotated"][0], level_power["annotated"][1]))
+                own[level, corner] = level_power
+        power_rows = []
+        for corner in ("TT", "SS"):
+            partition_power, top_power = own["d2d_module", corner], own["mataram_d2d", corner]
+            if partition_power["voltage"] != top_power["voltage"]:
+                raise Missing("the levels disagree on the %s supply" % corner)
+            voltage = top_power["voltage"]
+            block = {name: top_power[name] + 4 * partition_power[name]
+                     for name in ("cells_mw", "leakage_mw", "srams_mw", "power_mw")}
+            for level, level_power in (("d2d_module", partition_power), ("mataram_d2d, top", top_power),
+                                 ("block, top + 4 partitions", block)):
+                power_rows.append([level, corner, "%.2f" % voltage, "%.1f" % level_power["cells_mw"],
+                                   "%.2f" % level_power["leakage_mw"], "%.1f" % level_power["srams_mw"],
+                                   "%.1f" % level_power["power_mw"], "%.0f" % (level_power["power_mw"] / voltage)])
+            own["block", corner] = block
+        out += ["Power and supply current on the workload run, from scripts/workload_power.tcl", ""]
+        out += table(["Level", "Corner", "Supply (V)", "Cells (mW)", "Leakage (mW)", "SRAMs (mW)",
+                      "Total (mW)", "Current (mA)"], power_rows)
+        compare_rows, missed = [], []
+        for level, mine in (("d2d_module", own["d2d_module", "TT"]["power_mw"]),
+                            ("mataram_d2d, block", own["block", "TT"]["power_mw"])):
+            reference = signoff_mw[level.split(",")[0]]
+            difference = 100.0 * (mine - reference) / reference
+            compare_rows.append([level, "%.1f" % reference, "%.1f" % mine, "%+.1f%%" % difference])
+            if abs(difference) > options.tolerance:
+                missed.append(level)
+        out += ["Power at TT against sign-off, tolerance %.1f%%" % options.tolerance, ""]
+        out += table(["Level", "Sign-off (mW)", "Script (mW)", "Difference"], compare_rows)
+        for row in power_rows:
+            print("integration_figures: power %s" % " ".join(row))
+        if missed:
+            raise Missing("the script's TT power is off sign-off's by more than %.1f%% at %s"
+                          % (options.tolerance, ", ".join(missed)))
         drops = {}
         for level, report, path in (("d2d_module", partition, partition_path), ("mataram_d2d", top, top_path)):
             for item in check(report, path, "ir").get("items", []):
