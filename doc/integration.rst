@@ -155,7 +155,18 @@ The record of runs ``partition-pass`` and ``top-pass`` lists what the sign-off l
 Power
 -----
 
-The block has two supply pins, ``VDD`` and ``VSS``, each drawn as 79 shapes on M9. On the workload run at TT, the block takes 278.2 mW, which is 397 mA at 0.70 V, and each partition 63.2 mW (90 mA) of it (runs ``partition-pass`` and ``top-pass``). The sign-off reports power at TT only, so no SS figure exists.
+The block has two supply pins, ``VDD`` and ``VSS``, each drawn as 79 shapes on M9. On the workload run, at the sign-off clock periods, the block takes the power and supply current below (runs ``partition-pass`` and ``top-pass``, ``make integration-figures``). Each level is computed by the router's timing engine from its routed database, the corner's cell Liberty at the supply that the Liberty names, the corner's SPEF and the switching activity recorded by the sign-off's workload run of that level. The block is the top plus four partitions.
+
+====== ====== ========= ======= ======== =============
+Corner Supply Partition Top     Block    Block current
+====== ====== ========= ======= ======== =============
+TT     0.70 V 63.7 mW   26.9 mW 281.6 mW 402 mA
+SS     0.63 V 54.5 mW   23.9 mW 241.9 mW 384 mA
+====== ====== ========= ======= ======== =============
+
+Leakage rises from 2.0 mW at TT to 6.2 mW at SS, but the switching and internal power fall with the lower supply, so the block draws less current at SS on the same workload. The sign-off reports 63.2 mW for the partition and 278.2 mW for the block at TT. The figures above are within 2% of these, and ``make integration-figures`` fails beyond that. The top's figure includes 1.3 mW for the top's wires driven from the partitions' outputs, which the partitions' own figures leave out.
+
+The SRAMs have a typical Liberty only, so they are counted at their typical figure at both corners, with the power estimate per SRAM of the sign-off settings added (3.0 mW for each of the two in a partition, 1.5 mW for each of the two at the top). That is 57 mW of the block's figure at either corner. Note that the sign-off's activity record is not SAIF or VCD, so the script reads its per-pin transition rates and duty cycles as data and sets them on every pin, which covers all 291,627 connected pins of the partition and 118,654 of the top. The activity comes from a run without cell delays, so glitch power is left out.
 
 ==== =============== ========= ====== ======================
 Rail Partition       Top       Block  Left to the chip of 3%

@@ -20,12 +20,14 @@ The automotive setup became one command, ``make automotive``, which builds the r
   automotive_setup: FAIL, ICGx1_ASAP7_75t_R has no falling arc under the condition when : "(ENA) + (!ENA * SE)"; in asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
   automotive-bad: the kit without the clock gate arc was refused
 
-``make integration-figures`` read the layouts and sign-off reports of runs ``partition-pass`` and ``top-pass`` and wrote ``runs/integration-figures.txt`` in about 70 seconds. ``make integration-figures-bad`` saw each of its three scripts fail on a bad input:
+``make integration-figures`` read the layouts and sign-off reports of runs ``partition-pass`` and ``top-pass`` and wrote ``runs/integration-figures.txt`` in about two and a half minutes, with the four power sessions two at a time on one thread each. ``make integration-figures-bad`` saw each of its four scripts fail on a bad input:
 
 ::
 
   clock_insertion: FAIL SS, constraints: Error: no_fab.sdc, 29 STA-2204
   top_database: FAIL, .../flow/d2d_module/6_final.odb holds d2d_module, not mataram_d2d
+  workload_power: FAIL d2d_module SS, missing ACTIVITY .../integration_bad/missing.tcl
+  workload_power: FAIL d2d_module TT, only 5.86% of the pins have a recorded activity (at least 99%)
   integration_figures: FAIL, .../integration_bad/signoff/report.json has no power check
 
-The routed top holds 8,489 hold buffers by their name, of which 8,262 are on port nets. The README's figure of about 7,200 on the port nets was not made by a script and differs from this count. The sign-off reports power at TT only, so the supply current at SS is not known.
+The routed top holds 8,489 hold buffers by their name, of which 8,262 are on port nets. The README's figure of about 7,200 on the port nets was not made by a script and differs from this count. The sign-off reports power at TT only. The project's own power session gives 281.6 mW (402 mA at 0.70 V) for the block at TT, 1.2% over the sign-off's 278.2 mW, and 241.9 mW (384 mA at 0.63 V) at SS, with leakage 3.1 times that of TT. The SRAMs are counted at their typical Liberty at both corners.
