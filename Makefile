@@ -47,7 +47,7 @@ ci:
 # placement that it takes.
 LAYOUT_STEPS := syn d2d_module-place d2d_module-take-placement d2d_module-route d2d_module-final \
 	d2d_module-views d2d_module-publish mataram_d2d-place check-floorplan mataram_d2d-take-placement \
-	mataram_d2d-route mataram_d2d-final
+	mataram_d2d-route mataram_d2d-final mataram_d2d-views
 layout:
 	@for step in $(LAYOUT_STEPS); do echo "layout: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 

@@ -49,7 +49,7 @@ top_make = $(MAKE) --no-print-directory -C $(TOP_DIR) -f $(FLOW_HOME)/Makefile \
 	$(TOP_CORNERS) $(TOP_CTS) $(TOP_REPAIR) $(TOP_ROUTE) $(TOP_FINAL)
 
 .PHONY: d2d_module-publish mataram_d2d-take-placement mataram_d2d-cts mataram_d2d-grt mataram_d2d-route \
-        mataram_d2d-final
+        mataram_d2d-final mataram_d2d-views
 
 # Put the routed partition where the top and sign-off read it. The placement's
 # abstract is replaced by the routed one, and its single view by the SS view, so
@@ -134,3 +134,31 @@ mataram_d2d-picture: $(TOP_PLACED)/6_final.png
 $(TOP_PLACED)/6_final.png: $(TOP_PLACED)/6_final.def $(FLOW_SCRIPTS)/picture.tcl
 	cd $(TOP_PLACED) && QT_QPA_PLATFORM=offscreen FLOW_ROOT=$(FLOW_ROOT) FLOW_LEVEL=mataram_d2d PICTURE_STAGE=6_final \
 	  $(PICTURE_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# abstract and one timing view per corner, each corner in a session of its own
+# The views time the top flat, with the routed partitions linked in and their
+# parasitics read per copy, so that paths across a partition edge are timed on
+# the partitions' own cells and wires and not on a second model.
+TOP_VIEWS ?= $(TOP_DIR)/views
+TOP_PLATFORM = $(FLOW_AUTOMOTIVE)/mataram_d2d/asap7
+TOP_VIEW_FILES = $(TOP_VIEWS)/mataram_d2d.lef $(foreach corner,SS TT FF,$(TOP_VIEWS)/mataram_d2d_$(corner).lib)
+
+top_router = cd $(TOP_DIR) && $(1) OMP_NUM_THREADS=$(FLOW_THREADS) FLOW_ROOT=$(FLOW_ROOT) \
+	PLATFORM_DIR=$(TOP_PLATFORM) TOP_VIEWS=$(TOP_VIEWS) $(router_exe) -no_splash -threads $(FLOW_THREADS) -exit
+
+mataram_d2d-views: $(TOP_VIEW_FILES)
+
+$(TOP_VIEWS)/mataram_d2d.lef: $(TOP_DIR)/6_final.odb $(FLOW_SCRIPTS)/top_views_abstract.tcl
+	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	$(call top_router) $(FLOW_SCRIPTS)/top_views_abstract.tcl > $(TOP_DIR)/logs/views_abstract.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_abstract.log; exit 1; }
+	@grep '^top_views_abstract' $(TOP_DIR)/logs/views_abstract.log
+
+$(TOP_VIEWS)/mataram_d2d_%.lib: $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(PARTITION_DIR)/6_final.v \
+                                $(PARTITION_DIR)/6_final.spef $(FLOW_SCRIPTS)/top_views_timing.tcl $(FLOW_SDC_mataram_d2d)
+	mkdir -p $(TOP_VIEWS) $(TOP_DIR)/logs
+	$(call top_router,VIEW_CORNER=$* TOP_NETLIST=$(TOP_DIR)/6_final.v TOP_SPEF=$(TOP_DIR)/6_final.spef \
+	  PARTITION_NETLIST=$(PARTITION_DIR)/6_final.v PARTITION_SPEF=$(PARTITION_DIR)/6_final.spef \
+	  TOP_SDC=$(FLOW_SDC_mataram_d2d)) $(FLOW_SCRIPTS)/top_views_timing.tcl > $(TOP_DIR)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/views_$*.log; exit 1; }
+	@grep '^top_views_timing' $(TOP_DIR)/logs/views_$*.log | tail -1
