@@ -167,3 +167,59 @@ check-flat-timing-bad: $(AUTOMOTIVE_LIBS)
 	  test $$status -ne 0 && grep -q '^flat_timing: FAIL func SS,.*missed:.*skew' $(FLAT_BAD_DIR)/func.SS.log \
 	  && grep -q 'latest .* at u_mod3/' $(FLAT_BAD_DIR)/func.SS.log \
 	  && echo "check-flat-timing-bad: the late partition clock was found"
+
+# timing views of both levels against their routed databases
+# Each level's view is compared at SS and FF with its own routed netlist, the top's
+# with the four partitions linked, once with the flow's parasitics, from which the
+# views are written, and once with the sign-off's, which the hand-off carries.
+# Sessions run one at a time.
+.PHONY: check-model-accuracy check-model-accuracy-bad
+FINAL_TOP_VIEWS ?= $(CHECKS_INPUT)/backend/mataram_d2d/views
+MODEL_DIR = $(CHECKS_BUILD)/model_accuracy
+MODEL_THREADS ?= 4
+MODEL_EXTRACTIONS ?= flow signoff
+# Optimism allowed in any arc, less than half the thinnest margin of both levels
+# (flat hold of +4.5 ps at FF).
+MODEL_TOLERANCE ?= 2.0
+# Input hold is left out where the constraints give a port no hold relation (the
+# strap and the raw resets), so a view needs no hold arc there.
+MODEL_EXEMPT_HOLD ?= d2d_module:mod_pos[*] d2d_module:rst_core_n mataram_d2d:rst_core_n mataram_d2d:rst_fab_n
+model_view = $(if $(filter d2d_module,$(1)),$(FINAL_PARTITION_VIEWS)/d2d_module_$(2).lib,$(FINAL_TOP_VIEWS)/mataram_d2d_$(2).lib)
+model_netlist = $(if $(filter d2d_module,$(1)),$(FINAL_PARTITION_NETLIST),$(FINAL_TOP_NETLIST))
+model_spef = $(if $(filter signoff,$(3)),$(if $(filter d2d_module,$(1)),$(SIGNOFF_PARTITION),$(SIGNOFF_TOP))/parasitics/$(2).spef,$(if \
+	$(filter d2d_module,$(1)),$(FINAL_PARTITION_SPEF_$(2)),$(FINAL_TOP_SPEF_$(2))))
+# arguments: level, corner, database or model, folder, extraction, view in place of the level's own
+model_session = SIDE=$(3) LEVEL=$(1) CORNER=$(2) LIB_DIR=$(FINAL_LIB_DIR) AUTOMOTIVE_SDC=$(CHECKS_ROOT)/constraints/automotive.sdc \
+	NETLIST=$(call model_netlist,$(1)) SPEF=$(call model_spef,$(1),$(2),$(5)) \
+	PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) PARTITION_SPEF=$(call model_spef,d2d_module,$(2),$(5)) \
+	MODEL_LIB=$(or $(6),$(call model_view,$(1),$(2))) REPORT=$(4)/$(1).$(2).$(3)$(if $(5),-$(5)).tsv \
+	$(ROUTER_EXE) -no_splash -threads $(MODEL_THREADS) -exit $(CHECKS_ROOT)/scripts/model_accuracy.tcl \
+	2>&1 | tee $(4)/$(1).$(2).$(3)$(if $(5),-$(5)).log | grep --line-buffered '^model_accuracy'
+# arguments: folder, levels, corners, extractions
+model_compare = python3 $(CHECKS_ROOT)/scripts/model_accuracy.py --folder $(1) --levels $(2) --corners $(3) \
+	--extractions $(4) --tolerance $(MODEL_TOLERANCE) --exempt-hold $(foreach entry,$(MODEL_EXEMPT_HOLD),'$(entry)') \
+	--table $(1)/table.rst
+
+check-model-accuracy: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(MODEL_DIR) && mkdir -p $(MODEL_DIR)
+	@set -o pipefail; \
+	$(foreach level,d2d_module mataram_d2d,$(foreach corner,SS FF,\
+	  $(call model_session,$(level),$(corner),model,$(MODEL_DIR)) || exit 1; \
+	  $(foreach extraction,$(MODEL_EXTRACTIONS),\
+	    $(call model_session,$(level),$(corner),database,$(MODEL_DIR),$(extraction)) || exit 1;)))
+	$(call model_compare,$(MODEL_DIR),d2d_module mataram_d2d,SS FF,$(MODEL_EXTRACTIONS))
+	@echo "check-model-accuracy: table in $(MODEL_DIR)/table.rst"
+
+# The check must fail on a partition view whose first setup arc is 20 ps too small
+# at SS, so that the view is optimistic there.
+MODEL_BAD_DIR = $(CHECKS_BUILD)/model_accuracy_bad
+check-model-accuracy-bad: $(AUTOMOTIVE_LIBS)
+	@rm -rf $(MODEL_BAD_DIR) && mkdir -p $(MODEL_BAD_DIR)
+	python3 $(CHECKS_ROOT)/scripts/model_accuracy_bad.py $(call model_view,d2d_module,SS) $(MODEL_BAD_DIR)/d2d_module_SS.lib 20
+	@set -o pipefail; \
+	  $(call model_session,d2d_module,SS,model,$(MODEL_BAD_DIR),,$(MODEL_BAD_DIR)/d2d_module_SS.lib) || exit 1; \
+	  $(call model_session,d2d_module,SS,database,$(MODEL_BAD_DIR),flow) || exit 1
+	$(call model_compare,$(MODEL_BAD_DIR),d2d_module,SS,flow) > $(MODEL_BAD_DIR)/check.log 2>&1; status=$$?; \
+	  cat $(MODEL_BAD_DIR)/check.log; test $$status -ne 0 \
+	  && grep -q '^model_accuracy: FAIL, .*d2d_module SS flow input setup optimistic by \(19\.9[0-9]\|20\.[0-9][0-9]\) ps' \
+	  $(MODEL_BAD_DIR)/check.log && echo "check-model-accuracy-bad: the optimistic setup arc was found"
