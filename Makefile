@@ -10,6 +10,7 @@ include flow/backend.mk
 include flow/backend_top.mk
 include model/murphi/model.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 .PHONY: help bench unit ci signoff layout handoff
 
