@@ -12,7 +12,7 @@ include model/murphi/model.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 
-.PHONY: help bench unit ci signoff layout handoff
+.PHONY: help bench unit ci signoff layout handoff handoff-bad
 
 help:
 	@echo "make bench        top-level testbench, every run"
@@ -52,17 +52,70 @@ LAYOUT_STEPS := syn d2d_module-place d2d_module-take-placement d2d_module-route 
 layout:
 	@for step in $(LAYOUT_STEPS); do echo "layout: $$step"; $(MAKE) --no-print-directory $$step || exit 1; done
 
-# hand-off views: GDS, abstract, timing views, netlists, parasitics and constraints
+# hand-off views of both levels
+# Each level gets its GDS (the top's with the partitions merged in), abstract, timing
+# view per corner, final netlist, the sign-off's parasitics per corner and the
+# standalone constraints of each mode. The automotive setup, the clock report, a
+# manifest and the checksums go beside them. Every input must exist, and the
+# constraints must read alone in STA on the gathered files.
 HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_CLOCK_REPORT ?= runs/clock-transition-report.txt
+handoff_files_d2d_module = \
+	$(PARTITION_DIR)/6_final.gds:d2d_module.gds \
+	$(BACKEND_VIEWS)/d2d_module.lef:d2d_module.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BACKEND_VIEWS)/d2d_module_$(corner).lib:d2d_module_$(corner).lib) \
+	$(PARTITION_DIR)/6_final.v:d2d_module.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_d2d_module)/$(corner).spef:d2d_module_$(corner).spef) \
+	$(foreach mode,func shift,$(STANDALONE_DIR)/d2d_module.$(mode).sdc:d2d_module.$(mode).sdc)
+handoff_files_mataram_d2d = \
+	$(TOP_DIR)/6_final.merged.gds:mataram_d2d.gds \
+	$(TOP_VIEWS)/mataram_d2d.lef:mataram_d2d.lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/mataram_d2d_$(corner).lib:mataram_d2d_$(corner).lib) \
+	$(TOP_DIR)/6_final.v:mataram_d2d.v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_PARASITICS_mataram_d2d)/$(corner).spef:mataram_d2d_$(corner).spef) \
+	$(foreach mode,func shift,$(STANDALONE_DIR)/mataram_d2d.$(mode).sdc:mataram_d2d.$(mode).sdc)
+handoff_files = $(foreach level,$(LEVELS),$(addprefix $(level):,$(handoff_files_$(level)))) \
+	.:$(HANDOFF_CLOCK_REPORT):clock-transition-report.txt .:scripts/automotive_setup.tcl:automotive_setup.tcl
+handoff_path = $(abspath $(HANDOFF_DIR))
+handoff_check = $(call standalone_check,$(1),$(2),$(handoff_path)/$(1)/$(1).$(2).sdc,$(CHECKS_BUILD)/handoff/$(1).$(2).log,$(handoff_path)/automotive/$(1)/asap7/lib/NLDM,$(handoff_path)/$(1)/$(1).v,$(handoff_path)/d2d_module/d2d_module_SS.lib)
+
 handoff:
-	mkdir -p $(HANDOFF_DIR)/d2d_module $(HANDOFF_DIR)/mataram_d2d
-	cp $(BACKEND_DIR)/6_final.gds $(BACKEND_DIR)/6_final.v $(BACKEND_DIR)/6_final.spef $(BACKEND_DIR)/6_final.sdc \
-	  $(BACKEND_VIEWS)/d2d_module.lef $(BACKEND_VIEWS)/d2d_module_SS.lib $(BACKEND_VIEWS)/d2d_module_TT.lib \
-	  $(BACKEND_VIEWS)/d2d_module_FF.lib $(HANDOFF_DIR)/d2d_module/
-	cp $(TOP_PLACED)/6_final.gds $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.sdc $(HANDOFF_DIR)/mataram_d2d/
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
-	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR)"
+	@missing=0; for entry in $(handoff_files); do source=$$(echo "$$entry" | cut -d: -f2); \
+	  test -s "$$source" || { echo "handoff: missing $$source"; missing=$$((missing + 1)); }; done; \
+	  for level in $(LEVELS); do test -d $(FLOW_AUTOMOTIVE)/$$level/asap7/lib/NLDM \
+	  || { echo "handoff: missing $(FLOW_AUTOMOTIVE)/$$level"; missing=$$((missing + 1)); }; done; \
+	  test $$missing = 0 || { echo "handoff: FAIL, $$missing inputs missing"; exit 1; }
+	rm -rf $(HANDOFF_DIR) $(CHECKS_BUILD)/handoff && mkdir -p $(HANDOFF_DIR)/d2d_module $(HANDOFF_DIR)/mataram_d2d $(CHECKS_BUILD)/handoff
+
+	@# copy each level's files and the shared ones under their hand-off names
+	@for entry in $(handoff_files); do IFS=: read folder source name <<< "$$entry"; \
+	  cp "$$source" $(HANDOFF_DIR)/$$folder/$$name || exit 1; echo "handoff: $$folder/$$name from $$source"; done
+	cmp $(TOP_DIR)/6_final.merged.gds $(TOP_PLACED)/6_final.gds
+
+	@# Keep the automotive setup's links into the kit as links: they name the kit's own files.
+	cp -a $(FLOW_AUTOMOTIVE) $(HANDOFF_DIR)/automotive
+
+	@# manifest and checksums
+	{ echo "Mataram-D2D hand-off views"; echo; \
+	  echo "commit: $$(git describe --always --dirty)"; \
+	  $(foreach level,$(LEVELS),echo "$(level): GDS, netlist and views from the layout of run $(HANDOFF_RUN_$(level)), SPEF from its sign-off";) \
+	  for level in $(LEVELS); do cmp -s $(HANDOFF_DIR)/$$level/$${level}_SS.spef $(HANDOFF_DIR)/$$level/$${level}_TT.spef \
+	    && cmp -s $(HANDOFF_DIR)/$$level/$${level}_SS.spef $(HANDOFF_DIR)/$$level/$${level}_FF.spef \
+	    && echo "$$level: the sign-off times every corner with one extraction, so its three SPEF files are the same"; done; \
+	  echo "links in automotive/ name files of the kit at $(FLOW_HOME)/platforms/asap7"; } > $(HANDOFF_DIR)/MANIFEST
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+
+	@# read the constraints alone on the gathered files
+	@set -o pipefail; $(foreach level,$(LEVELS),$(foreach mode,func shift,$(call handoff_check,$(level),$(mode)) || exit 1;))
+	@echo "handoff: $$(wc -l < $(HANDOFF_DIR)/SHA256SUMS) files in $(HANDOFF_DIR), commit $$(git describe --always --dirty)"
+
+# The hand-off must stop on a missing input, here the clock report.
+handoff-bad:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_bad HANDOFF_CLOCK_REPORT=build/handoff_bad.txt \
+	  > build/handoff_bad.log 2>&1; status=$$?; cat build/handoff_bad.log; rm -rf build/handoff_bad; \
+	  test $$status -ne 0 && grep -q '^handoff: missing build/handoff_bad.txt' build/handoff_bad.log \
+	  && echo "handoff-bad: the missing clock report stopped the hand-off"
 
 # sign-off of every level, partition first, then the project's own checks
 # Every step runs, and the last line counts those that failed.

@@ -34,9 +34,11 @@ standalone-sdc: $(AUTOMOTIVE_LIBS)
 
 # Read each file in STA with nothing but the level's netlist, the cells and, at the
 # top, the partition's view, and see that every port has its budget.
-standalone_check = LEVEL=$(1) MODE=$(2) LIB_DIR=$(FINAL_LIB_DIR) \
-	NETLIST=$(if $(filter d2d_module,$(1)),$(FINAL_PARTITION_NETLIST),$(FINAL_TOP_NETLIST)) \
-	PARTITION_VIEW=$(FINAL_PARTITION_VIEWS)/d2d_module_SS.lib SDC=$(3) \
+# arguments: level, mode, constraints, log, and the Liberty folder, netlist and
+# partition view in place of the final ones
+standalone_check = LEVEL=$(1) MODE=$(2) LIB_DIR=$(or $(5),$(FINAL_LIB_DIR)) \
+	NETLIST=$(or $(6),$(if $(filter d2d_module,$(1)),$(FINAL_PARTITION_NETLIST),$(FINAL_TOP_NETLIST))) \
+	PARTITION_VIEW=$(or $(7),$(FINAL_PARTITION_VIEWS)/d2d_module_SS.lib) SDC=$(3) \
 	$(STA) -no_splash -exit $(HANDOFF_ROOT)/scripts/standalone_sdc_check.tcl 2>&1 | tee $(4) | grep '^standalone_sdc_check'
 
 check-standalone-sdc: $(AUTOMOTIVE_LIBS)
