@@ -37,4 +37,27 @@ The block's grid is fed from M9 and M8 straps. The static IR-drop limit of 3% pe
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout: GDS, the abstract LEF, a Liberty timing view for each corner, the final netlist, the SPEF of each corner and the SDC of each mode. The Liberty views of the partition are written one corner per session, from constraints without driving cells, so the fast view carries fast clock-to-output delays.
+``make handoff`` gathers the hand-off views of both levels in ``build/handoff``, with a folder for each level. It reads a finished layout and sign-off, so run ``make layout`` first, whose last step (``make mataram_d2d-views``) writes the top's abstract and timing views, and then the sign-off of both levels. The target stops if any input is missing, and it reads each constraints file in STA with nothing but the gathered netlist, the cells and, for the top, the partition's timing view.
+
+=================================================== =========================================================================================================
+File                                                Contents
+=================================================== =========================================================================================================
+``LEVEL/LEVEL.gds``                                 GDS; the top's is the merged one, with each partition drawn as its own GDS draws it
+``LEVEL/LEVEL.lef``                                 Abstract: the outline, every signal pin with its layer and position, the supply pins and the obstructions
+``LEVEL/LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``    Liberty timing view of each corner
+``LEVEL/LEVEL.v``                                   Final netlist
+``LEVEL/LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef`` Parasitics of each corner from the sign-off's extraction
+``LEVEL/LEVEL.func.sdc``, ``LEVEL.shift.sdc``       Standalone constraints of each mode
+``automotive/``, ``automotive_setup.tcl``           The automotive setup's output folder and the script that writes it
+``clock-transition-report.txt``                     Clock trunk and transitions of both routed levels
+``MANIFEST``                                        The commit, and the runs that the layouts and parasitics come from
+``SHA256SUMS``                                      Checksums of every file
+=================================================== =========================================================================================================
+
+``LEVEL`` is ``d2d_module`` or ``mataram_d2d``. The partition's supply pins are on M6 and every layer that it uses is blocked. The top's supply pins are the M8 and M9 straps, and only M1 to M7 are blocked, so you may route over the block on M8 and M9 between the straps. The sign-off times every corner with one extraction, so the three SPEF files of a level are the same. The links in ``automotive/`` name files of the kit in place and are not copied, and the checksums cover the files alone.
+
+Each timing view is written in a session of its own corner, from the functional constraints without driving cells and with no source latency, so you add the clock's source latency and the port drivers yourself. The top's view times the top flat, with the four routed partitions linked and their parasitics read for each copy, so that a path across a partition edge is timed on the partition's own cells and wires rather than through its view. The views' setup and hold checks carry the automotive derates, but their clock-to-output arcs do not, so read the views under the derates of the constraints, as the block's own timing does.
+
+``make check-model-accuracy`` compares each view with its routed level at SS and FF, port by port. Against the parasitics that the views were written from, no arc of the views of runs ``partition-pass`` and ``top-pass`` is optimistic by more than 1.22 ps. Against the sign-off's extraction, which has about 13% less wire capacitance, the input hold and clock-to-output arcs are optimistic by up to 10.4 ps in the partition and 15.6 ps at the top. Keep that much hold margin where you close timing on the views, or time flat with the netlists and SPEF. The record of the view accuracy in the runs gives every figure.
+
+The standalone constraints are written by ``make standalone-sdc`` and kept in the repository. Each inlines the automotive derates and refers every port budget to one register of the routed level, the one nearest the mean clock arrival at SS, TT and FF, which it names. That register lies within 0.1 ps of the mean at every corner. The SRAM derates follow ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) and are the slow corner's without it.
