@@ -119,9 +119,10 @@ $(BACKEND_DIR)/5_route.odb: $(BACKEND_DIR)/5_1_grt.odb
 d2d_module-final: $(BACKEND_DIR)/6_final.gds
 
 $(BACKEND_DIR)/6_final.def $(BACKEND_DIR)/6_final.v &: $(BACKEND_DIR)/5_route.odb $(BACKEND_DIR)/final.settings \
-                                                      $(FLOW_SCRIPTS)/final_post.tcl
+                                                      $(FLOW_SCRIPTS)/final_post.tcl $(FLOW_SCRIPTS)/extract_rcx.tcl
 	$(call backend_make) clean_finish
 	$(call backend_make) do-finish
+	$(call extract_rcx,$(BACKEND_DIR),$(BACKEND_PLATFORM),$(BACKEND_PLATFORM)/lef/fakeram7_64x256.lef)
 
 $(BACKEND_DIR)/6_final.gds: $(BACKEND_DIR)/6_final.def
 	$(call backend_make) do-gds

@@ -106,9 +106,10 @@ mataram_d2d-final: $(TOP_DIR)/6_final.merged.gds
 	cp $(TOP_DIR)/6_final.merged.gds $(TOP_PLACED)/6_final.gds
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(TOP_DIR)/5_route.odb $(TOP_DIR)/final.settings \
-                                              $(FLOW_SCRIPTS)/top_final_post.tcl
+                                              $(FLOW_SCRIPTS)/top_final_post.tcl $(FLOW_SCRIPTS)/extract_rcx.tcl
 	$(call top_make) clean_finish
 	$(call top_make) do-finish
+	$(call extract_rcx,$(TOP_DIR),$(FLOW_AUTOMOTIVE)/mataram_d2d/asap7,$(FLOW_AUTOMOTIVE)/mataram_d2d/asap7/lef/fakeram7_256x32.lef $(PARTITION_DIR)/d2d_module.lef)
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def
 	$(call top_make) do-gds

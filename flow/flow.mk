@@ -12,6 +12,13 @@ FLOW_PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 PICTURE_EXE ?= openroad
 
+# OpenRCX, which extracts the final parasitics as sign-off does
+EXTRACT_EXE ?= openroad
+extract_rcx = mv $(1)/6_final.spef $(1)/6_final.router.spef && cd $(1) && PLATFORM_DIR=$(2) EXTRACT_LEFS='$(3)' \
+	EXTRACT_DEF=$(1)/6_final.def EXTRACT_SPEF=$(1)/6_final.spef \
+	$(EXTRACT_EXE) -no_init -threads $(FLOW_THREADS) -exit $(FLOW_SCRIPTS)/extract_rcx.tcl > $(1)/logs/6_extract_rcx.log 2>&1 \
+	|| { tail -20 $(1)/logs/6_extract_rcx.log; rm -f $(1)/6_final.spef; exit 1; }
+
 # The router's executable and the synthesis rules come from the tool settings.
 ifeq ($(filter %tools/tools.mk,$(MAKEFILE_LIST)),)
 -include $(FLOW_ROOT)/tools/tools.mk

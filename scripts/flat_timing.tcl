@@ -68,7 +68,8 @@ progress "read $::env(TOP_SPEF), and $::env(PARTITION_SPEF) on [join $copies {, 
 
 # count loaded nets without parasitics
 # Unloaded outputs, such as an adder's spare CON, have no wire and are no miss. A
-# net that reaches a hierarchical pin or a port counts as loaded.
+# net that reaches a hierarchical pin or an output port counts as loaded, and an
+# input port that drives nothing (an unread input) is no miss.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
@@ -84,7 +85,7 @@ foreach line [split $annotation "\n"] {
   set net [get_nets -quiet -of_objects $pin]
   if {$net in {"" NULL}} continue
   set loads [get_pins -quiet -of_objects $net -filter "direction == input || is_hierarchical == 1"]
-  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net]]} {
+  if {[llength $loads] || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
     lappend missing $name
   }
 }
