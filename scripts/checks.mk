@@ -137,15 +137,19 @@ check-ir-budget-bad:
 
 # flat timing of both levels
 # Each mode and corner is a session of its own, two at a time, with two threads each.
+# The port budgets refer to the register that the top's own timing takes as its mean
+# clock arrival, which flat-sdc writes for the current layout, because the mean over
+# every register of the block lies about 30 ps earlier and would time the block's
+# ports against another reference than the one that it is signed off to.
 FLAT_DIR = $(CHECKS_BUILD)/flat_timing
 FLAT_THREADS ?= 2
 flat_session = MODE=$(1) CORNER=$(2) LIB_DIR=$(FINAL_LIB_DIR) TOP_NETLIST=$(FINAL_TOP_NETLIST) \
 	PARTITION_NETLIST=$(FINAL_PARTITION_NETLIST) TOP_SPEF=$(or $(4),$(FINAL_TOP_SPEF_$(2))) \
-	PARTITION_SPEF=$(FINAL_PARTITION_SPEF_$(2)) SDC=$(CHECKS_ROOT)/constraints/mataram_d2d.$(1).sdc \
+	PARTITION_SPEF=$(FINAL_PARTITION_SPEF_$(2)) SDC=$(CHECKS_BUILD)/flat_sdc/mataram_d2d.$(1).sdc \
 	REPORTS=$(3)/$(1).$(2) $(ROUTER_EXE) -no_splash -threads $(FLAT_THREADS) -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl \
 	2>&1 | tee $(3)/$(1).$(2).log | grep --line-buffered '^flat_timing'
 
-check-flat-timing: $(AUTOMOTIVE_LIBS)
+check-flat-timing: $(AUTOMOTIVE_LIBS) flat-sdc
 	@rm -rf $(FLAT_DIR) && mkdir -p $(FLAT_DIR)
 	@set -o pipefail; failed=0; for mode in func shift; do \
 	  { $(call flat_session,$$mode,SS,$(FLAT_DIR)); } & slow=$$!; \
@@ -160,7 +164,7 @@ check-flat-timing: $(AUTOMOTIVE_LIBS)
 # resistance, which delays that partition's clock.
 FLAT_BAD_DIR = $(CHECKS_BUILD)/flat_timing_bad
 FLAT_BAD_NET ?= clknet_leaf_3_clk_core
-check-flat-timing-bad: $(AUTOMOTIVE_LIBS)
+check-flat-timing-bad: $(AUTOMOTIVE_LIBS) flat-sdc
 	@rm -rf $(FLAT_BAD_DIR) && mkdir -p $(FLAT_BAD_DIR)
 	python3 $(CHECKS_ROOT)/scripts/scale_spef_net.py $(FINAL_TOP_SPEF_SS) $(FLAT_BAD_DIR)/top.spef $(FLAT_BAD_NET) 100
 	@set -o pipefail; $(call flat_session,func,SS,$(FLAT_BAD_DIR),$(FLAT_BAD_DIR)/top.spef); status=$$?; \

@@ -18,9 +18,9 @@ HANDOFF_PARASITICS_mataram_d2d ?= $(SIGNOFF_TOP)/parasitics
 # budgets referred to fixed registers of the routed layout. The files are committed.
 standalone_session = LEVEL=$(1) MODE=$(2) LIB_DIR=$(FINAL_LIB_DIR) \
 	ODB=$(if $(filter d2d_module,$(1)),$(FINAL_PARTITION_ODB),$(FINAL_TOP_ODB)) \
-	SPEF=$(HANDOFF_PARASITICS_$(1))/SS.spef PARTITION_VIEWS=$(FINAL_PARTITION_VIEWS) \
+	SPEF=$(or $(4),$(HANDOFF_PARASITICS_$(1))/SS.spef) PARTITION_VIEWS=$(FINAL_PARTITION_VIEWS) \
 	SDC=$(HANDOFF_ROOT)/constraints/$(1).$(2).sdc AUTOMOTIVE_SDC=$(HANDOFF_ROOT)/constraints/automotive.sdc \
-	OUTPUT=$(STANDALONE_DIR)/$(1).$(2).sdc RUN=$(HANDOFF_RUN_$(1)) \
+	OUTPUT=$(or $(3),$(STANDALONE_DIR))/$(1).$(2).sdc RUN='$(or $(5),$(HANDOFF_RUN_$(1)))' \
 	$(ROUTER_EXE) -no_splash -threads $(FLOW_THREADS) -exit $(HANDOFF_ROOT)/scripts/standalone_sdc.tcl \
 	> $(CHECKS_BUILD)/standalone_sdc/$(1).$(2).log 2>&1; status=$$?; grep '^standalone_sdc' $(CHECKS_BUILD)/standalone_sdc/$(1).$(2).log; \
 	test $$status = 0 || { tail -5 $(CHECKS_BUILD)/standalone_sdc/$(1).$(2).log; exit 1; }
@@ -31,6 +31,15 @@ standalone-sdc: $(AUTOMOTIVE_LIBS)
 	@$(call standalone_session,d2d_module,shift)
 	@$(call standalone_session,mataram_d2d,func)
 	@$(call standalone_session,mataram_d2d,shift)
+
+# The top's constraints with the budgets referred to the registers that the top's
+# own timing takes, for flat timing of the block on the current layout
+FLAT_SDC_DIR = $(CHECKS_BUILD)/flat_sdc
+.PHONY: flat-sdc
+flat-sdc: $(AUTOMOTIVE_LIBS)
+	@mkdir -p $(FLAT_SDC_DIR) $(CHECKS_BUILD)/standalone_sdc
+	@$(call standalone_session,mataram_d2d,func,$(FLAT_SDC_DIR),$(FINAL_TOP_SPEF_SS),the current build)
+	@$(call standalone_session,mataram_d2d,shift,$(FLAT_SDC_DIR),$(FINAL_TOP_SPEF_SS),the current build)
 
 # Read each file in STA with nothing but the level's netlist, the cells and, at the
 # top, the partition's view, and see that every port has its budget.
