@@ -122,7 +122,7 @@ handoff-bad:
 # Every step runs, and the last line counts those that failed. RELEASE=1 applies
 # the release bars, under which an open item fails.
 SIGNOFF_CHECKS := check-floorplan check-scan check-reset-x check-vt-share clock-report check-ir-budget \
-	check-flat-timing
+	check-flat-timing check-model-accuracy cell-counts
 SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
 signoff: layout
 	@failed=0; \
