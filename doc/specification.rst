@@ -26,7 +26,7 @@ Unit              Function
 
 Every partition is the same netlist. The strap ``mod_pos`` tells a copy its position. Position 0 inserts and extracts the header and position 3 the flit CRC, and the pins that only one position uses exist on every copy and are left open at the top on the others.
 
-``DESKEW_DEPTH`` in the package ``d2d_pkg`` sets the FIFO depth, 3 to 6 words, and with it the skew tolerance of depth less one word. It is the parameter that moves the partition's area most, because each word of depth costs 68 x 8 flip-flops per partition.
+``DESKEW_DEPTH`` in the package ``d2d_pkg`` sets the FIFO depth, 3 to 6 words, and with it the skew tolerance: depth less one word, and depth less two words for an early lane whose empty cycle comes after a later word than the read schedule's (the training document derives both under Gap phase). It is the parameter that moves the partition's area most, because each word of depth costs 68 x 8 flip-flops per partition.
 
 Top
 ---

@@ -70,6 +70,17 @@ The PHY's cycle without a word can follow any word of a lane, so the read schedu
 
 The trainer notes which partitions' ``mark_last`` came in the decision cycle ``t``. In cycle ``t + 32``, when every gap distance has settled, it takes G as the least ``m2t_gap_dist`` of those partitions, or 15 if none of them had its ``mark_last`` in cycle ``t`` (the cap was reached). G reaches ``t2m_rx_gap`` of every partition two cycles later and is held until the next measurement, so it is stable from 235 cycles before ``t2m_rx_rd_go`` until after the next ``align_arm``. The top's copy of the RX word schedule follows the same G, and with G = 15 both schedules are the fixed ones of the link protocol document. The RX latency from the last-arriving lane stays 6 cycles.
 
+The skew that a lane tolerates follows from the rule for ``s`` and ``d`` in the partition timing. The latest lanes write their watched marker one cycle before the schedule reads slot 0 (``s`` = 1), and their gap distances are at least G, because G is the least of them. A lane that writes its marker ``k`` cycles earlier has ``s`` = 1 + ``k``. With ``DESKEW_DEPTH`` = 3 its limits are:
+
+=========================================== ================================== ====================
+Early lane                                  Tolerated                          In cycles and words
+=========================================== ================================== ====================
+Gap after word G or before it (``d`` <= G)  ``DESKEW_DEPTH`` - 1 cycles early  2
+Gap after a later word (``d`` > G)          ``DESKEW_DEPTH`` - 2 cycles early  1
+=========================================== ================================== ====================
+
+The worst-case skew tolerance is therefore 1 cycle, one word, between the marker of the latest lane and that of an early lane whose empty cycle comes after a later word than G. The cause is the schedule's idle cycle, which follows word G of the 17-cycle word schedule. Such a lane still writes words G + 1 to ``d`` while the schedule idles, so between its own gap and the schedule's it holds one word more than its marker skew. The skew between the earliest and the latest marker of the link is also capped at ``DESKEW_DEPTH`` - 1 = 2 cycles by the decision cycle (see Alignment). A lane beyond its limit overflows its FIFO, and the check below finds it bad through RX_FIFO_ERR, so its half's map moves it onto a spare like any failed lane. A half with three such lanes stops training with code 3. Bench run ``skew_limit`` trains with a lane 1 cycle early and a later gap as a good lane, and a retraining with the same lane 2 cycles early maps it out.
+
 Bad lanes and maps
 ------------------
 
@@ -88,9 +99,17 @@ An attempt ends at once on a REFUSED or late answer, and also when the RX ``lwc`
 
 When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. When the RX ``lwc`` reaches W it sends COMMIT_DONE with W, and the commit is done when that request is answered. Under traffic, IRQ_STATUS.COMMIT_DONE is raised and COMMIT_BUSY falls at that answer. The far die arms its TX switch before it answers, so both ends switch at word W.
 
-As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it. If ``link_up`` is high at that switch, it raises ``tx_hold`` in the next cycle, records W as the awaited W and starts the hold timer. A COMMIT_DONE whose W equals the awaited W lowers ``tx_hold``, and a hold that reaches ``HOLD_TIMEOUT`` cycles restarts training. Another switch during the hold records its own W and starts the timer again.
+As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it. If ``link_up`` is high at that switch, it raises ``tx_hold`` in the next cycle, records W as the awaited W and starts the hold timer. A COMMIT_DONE whose W equals the awaited W in all 16 bits lowers ``tx_hold``. A COMMIT_DONE with any other W is answered DONE and changes nothing, the hold timer included. Without a matching COMMIT_DONE, ``tx_hold`` is high for exactly ``HOLD_TIMEOUT`` cycles (8,192), and training restarts on the clock edge that ends the last of them, so ``link_up`` is low from the next cycle. Another switch during the hold records its own W and starts the timer again.
 
 The far die refuses W when it is less than 256 words ahead of its TX ``lwc``. If an attempt ends after some halves were armed at the far die, those halves keep the old W until the next attempt's first MAP_REQ replaces it. That request leaves at least 256 words before the old W, which is far more than the sideband latency. Should it still come too late, for example because it is lost, the far die's TX switches alone, and under traffic its transmitter hold keeps data flits off the wrong map until a later attempt's switch is confirmed or the hold times out and the link is retrained. No flit is lost, because the retry state survives the retrain. Each attempt picks a W 1,024 words ahead, so the attempts that remain switch well inside ``HOLD_TIMEOUT``.
+
+COMMIT_DONE names the switch by its W alone, and W is a 16-bit link word count that wraps every 65,536 words, which is 69,632 cycles at 16 words in 17 cycles. A COMMIT_DONE from an earlier switch still cannot release a later hold, for these reasons:
+
+* A hold ends within ``HOLD_TIMEOUT`` = 8,192 cycles of its latest switch, in which the count moves 7,710 words. That is 57,826 words short of a wrap, so during one hold a W equal to the awaited W always names the same word.
+* The initiator sends COMMIT_DONE only with the W of its own RX switch, and resends it until it is answered. It starts no later commit before that answer, so the last copy of a COMMIT_DONE leaves no later than the later commit picks its W, and that W is ``COMMIT_LEAD`` = 1,024 words ahead of the initiator's RX ``lwc``. The responder's TX ``lwc`` is ahead of that RX ``lwc`` only by the lane latency, about 10 words. A copy could therefore meet the later hold only if the sideband took more than about 1,014 words (1,077 cycles) to deliver it.
+* The sideband delivers a message within a few tens of cycles, and it must never take as long as 1,000 cycles.
+
+An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, against the 1,024 words that the nearest earlier commit can be. Bench run ``commit_w_reach`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
 
 Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
 
