@@ -271,7 +271,7 @@ Address Name           Access Reset         Fields
 0x04C   CNT_REPLAY     WC     0             Counted replays
 0x050   CNT_RETRAIN    WC     0             Retrain requests from the retry limit
 0x054   CNT_SEQ_DROP   WC     0             Good data flits dropped for their sequence number: behind E, or ahead of E outside the NAK wait
-0x058   CNT_FAB_ERR    WC     0             Cycles in which the registered ``m2t_tx_valid`` of the four slices differ
+0x058   CNT_FAB_ERR    WC     0             Fabric protocol errors, one count per error however many cycles its slices differ (see Discarded flits)
 0x05C   CNT_LANE_ERR   WC     0             Cycles in which any partition reported a lane error while the link was up
 0x060   CNT_SB_CRC     WC     0             Sideband messages dropped for a bad CRC-8
 0x064   CNT_SB_UNEXP   WC     0             Sideband messages dropped as unexpected
@@ -308,6 +308,15 @@ Bit Event         Set when
 10  LANE_ERR      A partition reported a lane error while the link was up. A spare that is being brought up reports none until it locks
 11  SEQ_LOST      The retry state was cleared because this die or the far die had lost its sequence state
 === ============= ===============================================================================
+
+Discarded flits
+~~~~~~~~~~~~~~~
+
+Two events discard TX flits that the fabric port has already accepted: a sequence clear and a fabric protocol error. The fabric learns of each through a counter and an interrupt, and never which flits they were. The block carries no tag of the fabric's own and no sequence number at the fabric port, and it has no per-flit acknowledgement towards the fabric. This is a missing feature and stays open.
+
+A fabric protocol error is a cycle in which the four ``fab_tx_valid`` slices that the port accepts differ (with ``fab_tx_ready`` high). The error starts at the first such cycle and lasts until the link is down and no grant is open, and CNT_FAB_ERR and IRQ_STATUS.FAB_ERR count it once, however many cycles the slices keep differing in that time. Training then restarts. Every flit accepted from the first differing cycle until ``link_up`` returns is cancelled, because no flit is accepted while the link is down. Each of them that the fabric presented in at least one slice adds one to CNT_FAB_CANCEL. The fabric sees all of them as accepted, and none reaches the far die.
+
+A sequence clear at the end of the parameter exchange (see the retry document) discards Unacked, the flits that the far die had not acknowledged. Flits are acknowledged in order and none is accepted while the link is down, so they are the last Unacked flits that the port accepted before ``link_up`` fell. Unacked is added to CNT_SEQ_LOST and IRQ_STATUS.SEQ_LOST is raised. Some of them may still have reached the far die's fabric, and the block cannot tell which. After a core reset of this die, CNT_SEQ_LOST gains nothing: the reset clears Unacked, the counters and the retry buffer, so the flits accepted before the reset and not yet acknowledged are lost without a count, and the fabric learns only of the reset.
 
 Training failure codes (STATUS.FAIL_CODE):
 

@@ -189,7 +189,7 @@ Fabric protocol error
 
 The four slices of a flit must be presented in the same cycle. The top compares the four ``m2t_tx_valid`` as they arrive, in the T2 cycle of the flit, and from the first cycle in which they differ it drives ``t2m_tx_cancel`` high to every partition until ``link_up`` is low and no grant is open (``t2m_tx_ready`` and the three cycles of grants behind it are all clear). A partition that sees ``t2m_tx_cancel`` in cycle ``c`` cancels the flit at T3 in ``c``, so the flit that showed the mismatch and every later one is cancelled in all four partitions alike. A cancelled flit is never written to the retry buffer, and its slot carries the partitions' idle flit with the idle CRC. The top's ``t2m_tx_crc`` for that flit is not used, so the top leaves it as it is and keeps the cancel off the combine path.
 
-The top counts no cancelled flit in its TX sequence or Unacked and returns its credit. Each cancelled flit that the fabric presented in at least one slice adds one to CNT_FAB_CANCEL. The top also registers the four ``m2t_tx_valid`` once more and raises ``fab_err`` for one cycle whenever they differ. Each such cycle is counted in CNT_FAB_ERR and raises IRQ_STATUS.FAB_ERR, and the trainer restarts training. The fabric sees the cancelled flits as accepted, so they are lost, and the fabric must recover them.
+The top counts no cancelled flit in its TX sequence or Unacked and returns its credit. Each cancelled flit that the fabric presented in at least one slice adds one to CNT_FAB_CANCEL. The top also registers the four ``m2t_tx_valid`` once more and raises ``fab_err`` for one cycle when they first differ while no cancel is in force. That cycle is counted once in CNT_FAB_ERR and raises IRQ_STATUS.FAB_ERR, and the trainer restarts training. Further differing cycles before the cancel ends belong to the same error and count no more. The fabric sees the cancelled flits as accepted, so they are lost, and the fabric must recover them.
 
 The partitions' sequence counters count their own accepts and may then differ from the top's. The trainer writes the top's TX sequence to TX_SEQ of every partition before TX_START, so every later flit is written to the same retry-buffer address in all four partitions.
 
