@@ -241,6 +241,12 @@ module d2d_far_die
   logic [15:0] stale_words [$];
   int stale_timer;
 
+  // Wrong words that the testbench adds to the stale list, W xor a mask and W less a distance, and whether the
+  // COMMIT_DONE with W is never sent. The testbench sets them by reference.
+  logic [15:0] stale_xor [$];
+  logic [15:0] stale_minus [$];
+  bit stale_only;
+
   // repair under traffic
   repair_state_t repair_state;
   int repair_partition;
@@ -1173,6 +1179,10 @@ module d2d_far_die
         stale_words = '{commit_w ^ 16'd1, commit_w + 16'd256};
         foreach (failed_words[k])
           stale_words.push_back(failed_words[k]);
+        foreach (stale_xor[k])
+          stale_words.push_back(commit_w ^ stale_xor[k]);
+        foreach (stale_minus[k])
+          stale_words.push_back(commit_w - stale_minus[k]);
         send_stale_commit_done();
         commit_state = COMMIT_STALE;
       end else begin
@@ -1195,7 +1205,11 @@ module d2d_far_die
       end
     end else if (commit_state == COMMIT_STALE_WAIT) begin
       stale_timer++;
-      if (stale_timer >= STALE_GAP) begin
+      if (stale_timer >= STALE_GAP && stale_only) begin
+        stale_words = '{commit_w ^ 16'd1, commit_w + 16'd256};
+        send_stale_commit_done();
+        commit_state = COMMIT_STALE;
+      end else if (stale_timer >= STALE_GAP) begin
         send_commit_done();
         commit_state = COMMIT_CONFIRM;
       end
