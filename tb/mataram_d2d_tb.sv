@@ -1373,6 +1373,10 @@ module mataram_d2d_tb;
       "hold_timeout": test_hold_timeout();
       "flit_edge": test_flit_edge();
       "commit_stale_w": test_commit_stale_w();
+      "hold_wrong_w": test_hold_wrong_w();
+      "commit_w_reach": test_commit_w_reach();
+      "fab_err_event": test_fab_err_event();
+      "skew_limit": test_skew_limit();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -3230,6 +3234,355 @@ module mataram_d2d_tb;
 
     note("case: far die repairs a lane after a split switch and also sends the W of every failed attempt before W");
     stale_w_case(half_lane(3, 1, 7), 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Hold length, COMMIT_DONE words, fabric error events and the skew limit
+
+  // Time a hold at the DUT's TX pins. The trainer raises tx_hold two cycles before the word W is at the pins, and
+  // the restart that ends the hold lowers ACK valid from the header at the pins three cycles after the last cycle
+  // of tx_hold. A hold of N cycles therefore ends with the first header without ACK valid N cycles after W, or
+  // one cycle later when that cycle is the gap. The pin cycle of W is the far die's read cycle of W less its
+  // latency, which is measured on data flits.
+  bit hold_probe;
+  bit probe_armed;
+  logic [15:0] probe_arm_word;
+  int unsigned probe_far_words;
+  int unsigned probe_latency;
+  int unsigned probe_w_cycle;
+  int unsigned probe_set_cycle;
+  int unsigned probe_clear_cycle;
+  int unsigned pin_data_cycle [256];
+  bit pin_word_at [int unsigned];
+
+  initial begin
+    hold_probe = 1'b0;
+    probe_armed = 1'b0;
+    probe_arm_word = '0;
+    probe_far_words = 0;
+    probe_latency = 0;
+    probe_w_cycle = 0;
+    probe_set_cycle = 0;
+    probe_clear_cycle = 0;
+    foreach (pin_data_cycle[k])
+      pin_data_cycle[k] = 0;
+  end
+
+  // Record data words and ACK valid at the DUT's pins
+  always @(negedge clk_core) begin
+    logic [31:0] header;
+    header = phy_tx_data[31:0];
+    if (probe_w_cycle != 0 && cycle + 4 >= probe_w_cycle + HOLD_TIMEOUT && cycle <= probe_w_cycle + HOLD_TIMEOUT + 4)
+      pin_word_at[cycle] = phy_tx_valid[0] === 1'b1;
+    if (hold_probe && phy_tx_valid[0] === 1'b1 && header_usable(header)) begin
+      if (header[1:0] == FLIT_DATA)
+        pin_data_cycle[header[9:2]] = cycle;
+      if (probe_w_cycle != 0 && probe_clear_cycle == 0) begin
+        if (header[20])
+          probe_set_cycle = cycle;
+        else
+          probe_clear_cycle = cycle;
+      end
+    end
+  end
+
+  // Find W at the far die's receiver
+  always @(negedge clk_core) begin
+    logic [31:0] header;
+    if (hold_probe && dut_tx_armed && !probe_armed) begin
+      probe_armed = 1'b1;
+      probe_arm_word = dut_tx_arm_word;
+    end
+    if (far.rx_flit_words != probe_far_words) begin
+      probe_far_words = far.rx_flit_words;
+      header = far.rx_raw_header;
+      if (hold_probe && header_usable(header) && header[1:0] == FLIT_DATA && pin_data_cycle[header[9:2]] != 0)
+        probe_latency = cycle - pin_data_cycle[header[9:2]];
+      if (probe_armed && probe_w_cycle == 0 && far.rx_flit_lwc == probe_arm_word && probe_latency != 0)
+        probe_w_cycle = cycle - probe_latency;
+    end
+  end
+
+  // The far die repairs a lane under traffic and sends only COMMIT_DONEs with a wrong W (W xor 1 and W + 256,
+  // again every 512 cycles), never the one with W. The DUT must keep its hold for exactly HOLD_TIMEOUT cycles,
+  // from the first cycle of tx_hold to the last, and retrain on the edge that ends the last, so that link_up is
+  // low in the cycle after it. No flit may be lost.
+  task automatic test_hold_wrong_w();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 4, 3};
+    logic [31:0] status;
+    logic [31:0] seen;
+    int unsigned start;
+    int unsigned stale_before;
+    int unsigned done_before;
+    int unsigned length;
+    int unsigned expected;
+    bit held_seen;
+    bit gap;
+
+    watchdog_cycles = 60000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(300);
+
+    note("case: far die repairs a lane and sends only COMMIT_DONEs with a wrong W");
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    stale_before = dut_stale_done;
+    done_before = far.count_commit_done_sent;
+    hold_probe = 1'b1;
+    far.stale_only = 1'b1;
+    stale_commit_done = 1'b1;
+    bad_rx_lane = 9'(half_lane(1, 1, 9));
+    bad_rx_lane_valid = 1'b1;
+
+    // Read STATUS.TX_HOLD now and then until the link goes down
+    start = cycle;
+    held_seen = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if (status[STATUS_TX_HOLD])
+        held_seen = 1'b1;
+      reg_read(IRQ_STATUS, seen);
+      if (!seen[IRQ_LINK_DOWN])
+        cycles(200);
+    end while (!seen[IRQ_LINK_DOWN] && cycle - start < HOLD_TIMEOUT + 12000);
+    far.stale_only = 1'b0;
+    stale_commit_done = 1'b0;
+    bad_rx_lane_valid = 1'b0;
+    hold_probe = 1'b0;
+
+    checks++;
+    if (probe_w_cycle == 0 || probe_clear_cycle == 0) begin
+      fail($sformatf("hold not timed: W at the pins in cycle %0d, first header without ACK valid in cycle %0d",
+                     probe_w_cycle, probe_clear_cycle));
+      return;
+    end
+
+    // The first header without ACK valid must be the first word at or after W + N, and the last with it before
+    expected = HOLD_TIMEOUT - ((bad_input == "hold_count") ? 1 : 0);
+    gap = !(pin_word_at.exists(probe_w_cycle + expected) && pin_word_at[probe_w_cycle + expected]);
+    length = probe_clear_cycle - probe_w_cycle;
+    note($sformatf("W %0d at the pins in cycle %0d, last header with ACK valid in cycle %0d, first without in cycle %0d",
+                   probe_arm_word, probe_w_cycle, probe_set_cycle, probe_clear_cycle));
+    $display("FIGURE hold_cycles=%0d", length - (gap ? 1 : 0));
+    checks++;
+    if (probe_clear_cycle != probe_w_cycle + expected + (gap ? 1 : 0) || probe_set_cycle >= probe_w_cycle + expected)
+      fail($sformatf("hold of %0d cycles from W at the pins to the first header without ACK valid, expected %0d%s",
+                     length, expected, gap ? " and the gap" : ""));
+    else
+      note($sformatf("hold of %0d cycles as expected%s", expected, gap ? ", and the gap" : ""));
+    checks++;
+    if (!held_seen)
+      fail("STATUS.TX_HOLD never seen set during the hold");
+    checks++;
+    if (dut_stale_done - stale_before < 8)
+      fail($sformatf("only %0d COMMIT_DONEs with a wrong W reached the DUT during its hold",
+                     dut_stale_done - stale_before));
+    else
+      note($sformatf("%0d COMMIT_DONEs with a wrong W reached the DUT during its hold",
+                     dut_stale_done - stale_before));
+    expect_equal(far.count_commit_done_sent - done_before, 0, "COMMIT_DONEs with W sent by the far die");
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (!seen[IRQ_LINK_DOWN])
+      fail($sformatf("IRQ_STATUS.LINK_DOWN not set after the hold (IRQ_STATUS %08h)", seen));
+
+    // Let the link come back and check that no flit was lost
+    wait_link_up(20000);
+    cycles(300);
+    drain(6000);
+  endtask
+
+  // The far die repairs a lane under traffic and, before the COMMIT_DONE with W, sends COMMIT_DONEs with W xor
+  // each single bit, W - 1,024 (the nearest W of an earlier commit) and W - 65,535 (one word short of a wrap).
+  // Each must leave the hold on, so every bit of the 16-bit W is compared. +bad_input=stale_w puts W itself first.
+  task automatic test_commit_w_reach();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 4};
+
+    watchdog_cycles = 45000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+
+    note("case: far die sends COMMIT_DONE with W xor every single bit, W - 1,024 and W - 65,535 before W");
+    far.stale_xor.delete();
+    if (bad_input == "stale_w")
+      far.stale_xor.push_back(16'h0000);
+    for (int b = 0; b < 16; b++)
+      far.stale_xor.push_back(16'h0001 << b);
+    far.stale_minus = '{16'd1024, 16'd65535};
+    stale_w_case(half_lane(2, 0, 14), 1'b0);
+    far.stale_xor.delete();
+    far.stale_minus.delete();
+  endtask
+
+  // A split held for several cycles: slice 3's valid is low in every cycle with ready high, until split_left such
+  // cycles have passed or the test clears it. Every flit from the first split cycle on may be lost.
+  int unsigned split_left;
+  int unsigned split_cycles;
+  int unsigned split_base;
+
+  initial begin
+    split_left = 0;
+    split_cycles = 0;
+    split_base = 0;
+  end
+
+  always @(posedge clk_core) begin
+    #0.02;
+    if (split_left != 0 && tx_flit_valid && fab_tx_ready === 4'b1111) begin
+      if (!mismatch_open) begin
+        mismatch_open = 1'b1;
+        split_base = tx_accepted;
+      end
+      fab_tx_valid[3] = 1'b0;
+      split_left--;
+      split_cycles++;
+    end
+  end
+
+  // One fabric protocol error event: slice 3 held low for several accepted cycles, then the link goes down
+  task automatic split_event(input int unsigned length, output int unsigned cancelled, output int unsigned held);
+    logic [31:0] seen;
+    int unsigned start;
+    split_cycles = 0;
+    split_left = length;
+    start = cycle;
+    while (split_cycles == 0 && cycle - start < 2000)
+      @(negedge clk_core);
+    wait_irq(IRQ_FAB_ERR, 2000, "FAB_ERR", seen);
+    if (!seen[IRQ_LINK_DOWN])
+      wait_irq(IRQ_LINK_DOWN, 2000, "LINK_DOWN", seen);
+    split_left = 0;
+    held = split_cycles;
+    cancelled = tx_accepted - split_base;
+    mismatch_open = 1'b0;
+
+    // The cancelled flits take no sequence number, so they leave the window
+    tx_sequence_accepted -= cancelled;
+    note($sformatf("slice 3 low in %0d accepted cycles, %0d flits accepted from the first of them on", held,
+                   cancelled));
+  endtask
+
+  // Two fabric protocol errors, each a split held for several cycles. CNT_FAB_ERR must count one per error, and
+  // CNT_FAB_CANCEL every flit accepted from the first split cycle until the link went down.
+  task automatic test_fab_err_event();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{3, 3, 3, 3};
+    int unsigned cancelled [2];
+    int unsigned held [2];
+    int unsigned value;
+
+    watchdog_cycles = 60000;
+    set_delays(to_far, to_dut, 1'b1);
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    start_traffic(100);
+    cycles(300);
+
+    for (int event_index = 0; event_index < 2; event_index++) begin
+      note($sformatf("case: fabric error %0d, slice 3 low for up to 4 accepted cycles", event_index + 1));
+      split_event(4, cancelled[event_index], held[event_index]);
+      checks++;
+      if (held[event_index] < 2)
+        fail($sformatf("the split lasted %0d accepted cycles, so the error was not held", held[event_index]));
+      read_counter(CNT_FAB_ERR, value);
+      $display("FIGURE fab_err_count_%0d=%0d", event_index + 1, value);
+      expect_equal(value, event_index + 1 + ((bad_input == "counters") ? 1 : 0),
+                   $sformatf("CNT_FAB_ERR after %0d errors of %0d and %0d cycles", event_index + 1, held[0],
+                             held[event_index]));
+      wait_link_up(20000);
+      if (far_link_up !== 1'b1)
+        return;
+      cycles(300);
+    end
+    drain(6000);
+    expect_equal(tx_spared, 0, "flits accepted from a split cycle on that still arrived");
+    expect_counter(CNT_FAB_CANCEL, cancelled[0] + cancelled[1], "CNT_FAB_CANCEL, the flits of both errors");
+  endtask
+
+  // Delays and gaps of the skew cases. Every lane to the DUT has delay 4 and its empty cycle after word 4, so
+  // the gap phase G is 4. Lane A (partition 1, position 10 of half 0) is early by the given cycles with its gap
+  // after word 12, later than G. Lane B (partition 3, position 17 of half 1) is 2 cycles early with its gap after
+  // word 1, and lane C (partition 2, position 20 of half 0) is 2 cycles early with its gap after word 4.
+  localparam int unsigned SKEW_LANE_A = PHYS_LANES * 1 + 10;
+  localparam int unsigned SKEW_LANE_B = PHYS_LANES * 3 + 50;
+  localparam int unsigned SKEW_LANE_C = PHYS_LANES * 2 + 20;
+
+  task automatic skew_setup(input int unsigned early);
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.set_delay(1, lane, 4);
+      channel.set_gap_point(1, lane, 4);
+    end
+    channel.set_delay(1, SKEW_LANE_A, 4 - early);
+    channel.set_gap_point(1, SKEW_LANE_A, 12);
+    channel.set_delay(1, SKEW_LANE_B, 2);
+    channel.set_gap_point(1, SKEW_LANE_B, 1);
+    channel.set_delay(1, SKEW_LANE_C, 2);
+    channel.set_gap_point(1, SKEW_LANE_C, 4);
+    note($sformatf("case: lane A %0d cycles early with a later gap, lanes B and C 2 cycles early", early));
+  endtask
+
+  // Check the maps and FIFO errors after a training, then carry traffic without a CRC error
+  task automatic skew_check(input string name, input bit lane_a_bad);
+    logic [31:0] maps [4];
+    int unsigned lane_errors;
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    if (lane_a_bad)
+      maps[1] = map_word(map_from_bad(10, NO_LANE), MAP_IDENTITY);
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("RX_MAP%0d after %s", p, name));
+    partition_expect(1, RX_FIFO_ERR, lane_a_bad ? 16'h0400 : 16'h0000, 16'h0400,
+                     {"RX_FIFO_ERR of lane A after ", name});
+    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0004, {"RX_FIFO_ERR of lane B after ", name});
+    partition_expect(2, RX_FIFO_ERR + 1, 16'h0000, 16'h0010, {"RX_FIFO_ERR of lane C after ", name});
+    reg_write(CNT_CRC_ERR, 32'h0);
+    reg_write(CNT_LANE_ERR, 32'h0);
+    start_traffic(100);
+    cycles(1500);
+    drain(3000);
+    expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
+    read_counter(CNT_LANE_ERR, lane_errors);
+    note($sformatf("%s: CNT_LANE_ERR %0d under traffic", name, lane_errors));
+    if (!lane_a_bad)
+      expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
+    check_rx_lwc();
+  endtask
+
+  // Lane A at the limit of the gap-phase rule, 1 cycle early with a later gap, must train as a good lane. One cycle
+  // further it must be found bad at training and replaced by the spare of its half. +bad_input=skew moves lane A
+  // to 2 cycles in the first training.
+  task automatic test_skew_limit();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+
+    watchdog_cycles = 60000;
+    set_delays(to_far, to_dut, 1'b0);
+    skew_setup((bad_input == "skew") ? 2 : 1);
+    reset_all();
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    skew_check("lane A 1 cycle early", 1'b0);
+
+    skew_setup(2);
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    skew_check("lane A 2 cycles early", 1'b1);
   endtask
 
 endmodule
