@@ -3319,6 +3319,7 @@ module mataram_d2d_tb;
     int unsigned expected;
     bit held_seen;
     bit gap;
+    string gap_text;
 
     watchdog_cycles = 60000;
     set_delays(to_far, to_dut, 1'b1);
@@ -3369,12 +3370,15 @@ module mataram_d2d_tb;
     note($sformatf("W %0d at the pins in cycle %0d, last header with ACK valid in cycle %0d, first without in cycle %0d",
                    probe_arm_word, probe_w_cycle, probe_set_cycle, probe_clear_cycle));
     $display("FIGURE hold_cycles=%0d", length - (gap ? 1 : 0));
+    gap_text = "";
+    if (gap)
+      gap_text = " and the gap";
     checks++;
     if (probe_clear_cycle != probe_w_cycle + expected + (gap ? 1 : 0) || probe_set_cycle >= probe_w_cycle + expected)
       fail($sformatf("hold of %0d cycles from W at the pins to the first header without ACK valid, expected %0d%s",
-                     length, expected, gap ? " and the gap" : ""));
+                     length, expected, gap_text));
     else
-      note($sformatf("hold of %0d cycles as expected%s", expected, gap ? ", and the gap" : ""));
+      note($sformatf("hold of %0d cycles as expected%s", expected, gap_text));
     checks++;
     if (!held_seen)
       fail("STATUS.TX_HOLD never seen set during the hold");
