@@ -109,7 +109,7 @@ COMMIT_DONE names the switch by its W alone, and W is a 16-bit link word count t
 * The initiator sends COMMIT_DONE only with the W of its own RX switch, and resends it until it is answered. It starts no later commit before that answer, so the last copy of a COMMIT_DONE leaves no later than the later commit picks its W, and that W is ``COMMIT_LEAD`` = 1,024 words ahead of the initiator's RX ``lwc``. The responder's TX ``lwc`` is ahead of that RX ``lwc`` only by the lane latency, about 10 words. A copy could therefore meet the later hold only if the sideband took more than about 1,014 words (1,077 cycles) to deliver it.
 * The sideband delivers a message within a few tens of cycles, and it must never take as long as 1,000 cycles.
 
-An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, against the 1,024 words that the nearest earlier commit can be. Bench run ``commit_w_reach`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
+An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, whereas the W of the nearest earlier commit can be as close as 1,024 words. Bench run ``commit_w_reach`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
 
 Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
 
