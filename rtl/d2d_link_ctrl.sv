@@ -88,6 +88,7 @@ module d2d_link_ctrl
   logic        rx_train_next;
   logic [3:0]  tx_valid_q;
   logic        tx_cancel;
+  logic        tx_cancel_q;
 
   // synchronize core reset
   d2d_sync u_rst_sync (
@@ -140,6 +141,7 @@ module d2d_link_ctrl
       lane_err <= '0;
       gap_dist <= '1;
       tx_valid_q <= '0;
+      tx_cancel_q <= 1'b0;
       fab_err <= 1'b0;
     end else begin
       mark_first <= m2t_mark_first;
@@ -147,7 +149,9 @@ module d2d_link_ctrl
       lane_err <= m2t_lane_err;
       gap_dist <= m2t_gap_dist;
       tx_valid_q <= m2t_tx_valid;
-      fab_err <= (tx_valid_q != 4'h0) && (tx_valid_q != 4'hF);
+      tx_cancel_q <= tx_cancel;
+      // Report a mismatch once: later ones fall inside the cancel that the first opened.
+      fab_err <= (tx_valid_q != 4'h0) && (tx_valid_q != 4'hF) && !tx_cancel_q;
     end
   end
 
