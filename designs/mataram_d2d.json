@@ -69,10 +69,10 @@
    "+test=replay",
    "+test=lane_dead",
    "+test=remap",
-   "+test=reset_core",
+   "+test=reset_core_fab",
    "+test=registers",
    "+test=reset_alone",
-   "+test=gap_phase",
+   "+test=gap_flit_edge",
    "+test=commit_hold",
    "+test=ack_garble",
    "+test=fab_mismatch"

@@ -1322,15 +1322,72 @@ module mataram_d2d_tb;
     $finish;
   endtask
 
+  // Each phase of a run has its own watchdog, counted from the phase's start
+  string phase_name;
+  int unsigned phase_start;
+  int unsigned watchdog_default;
+
   initial begin
     watchdog_cycles = 45000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    watchdog_default = watchdog_cycles;
+    phase_start = 0;
     #1;
-    wait (cycle >= watchdog_cycles);
-    fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    wait (cycle - phase_start >= watchdog_cycles);
+    fail($sformatf("watchdog: test %s, phase %s, still running after %0d cycles", test_name, phase_name,
+                   watchdog_cycles));
     $display("BENCH FAIL");
     $finish;
   end
+
+  // Start a later phase of a run as a run of its own: stop the sources, take back the far die's knobs and the
+  // channel's faults, and restart the counts that a test reads whole. The phase then resets and trains again.
+  task automatic start_phase(input string name);
+    tx_enable = 1'b0;
+    rx_enable = 1'b0;
+    start_lwc = '0;
+    corrupt_first_marker = 1'b0;
+    corrupt_last_pattern = 1'b0;
+    withhold_ack = 1'b0;
+    drop_nak_count = '0;
+    drop_map_ack = 1'b0;
+    stale_commit_done = 1'b0;
+    bad_rx_lane_valid = 1'b0;
+    link_enable = 1'b1;
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int lane = 0; lane < LINK_LANES; lane++) begin
+        channel.revive_lane(direction, lane);
+        channel.set_gap_point(direction, lane, 15);
+        channel.garble_lane(direction, lane, 8'h00);
+      end
+      channel.garble_words(direction, 0, 0);
+      channel.drop_sideband(direction, 0, '0, '0);
+      channel.sideband_dropped[direction] = 0;
+    end
+    cycles(2);
+
+    dut_replays_seen = 0;
+    far_replays_seen = 0;
+    far_tx_seq_known = 1'b0;
+    dut_holds = 0;
+    dut_hold_data = 0;
+    dut_stale_done = 0;
+    far_holds = 0;
+    far_hold_data = 0;
+    window_excess = 0;
+    tx_spared = 0;
+    tx_latency_min = '1;
+    tx_latency_max = 0;
+    tx_latency_samples = 0;
+    rx_latency_min = '1;
+    rx_latency_max = 0;
+    rx_latency_samples = 0;
+
+    phase_name = name;
+    phase_start = cycle;
+    watchdog_cycles = watchdog_default;
+    note($sformatf("phase %s", name));
+  endtask
 
   initial begin
     int unsigned seed;
@@ -1352,6 +1409,7 @@ module mataram_d2d_tb;
     #0.01;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    phase_name = test_name;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ {32'(seed), 32'(seed)};
@@ -1362,17 +1420,29 @@ module mataram_d2d_tb;
       "replay": test_replay();
       "lane_dead": test_lane_dead();
       "remap": test_remap();
-      "reset_core": test_reset_core();
-      "reset_fab": test_reset_fab();
+      "reset_core_fab": begin
+        phase_name = "reset_fab";
+        test_reset_fab();
+        start_phase("reset_core");
+        test_reset_core();
+      end
       "registers": test_registers();
       "reset_alone": test_reset_alone();
-      "gap_phase": test_gap_phase();
-      "commit_hold": test_commit_hold();
+      "gap_flit_edge": begin
+        phase_name = "gap_phase";
+        test_gap_phase();
+        start_phase("flit_edge");
+        test_flit_edge();
+      end
+      "commit_hold": begin
+        test_commit_hold();
+        start_phase("commit_stale_w");
+        test_commit_stale_w();
+        start_phase("hold_timeout");
+        test_hold_timeout();
+      end
       "ack_garble": test_ack_garble();
       "fab_mismatch": test_fab_mismatch();
-      "hold_timeout": test_hold_timeout();
-      "flit_edge": test_flit_edge();
-      "commit_stale_w": test_commit_stale_w();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();

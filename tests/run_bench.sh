@@ -19,8 +19,8 @@ mkdir -p "$out"
 if [ $# -gt 0 ]; then
   tests="$*"
 else
-  tests="train_commit workload replay lane_dead remap reset_core reset_fab registers reset_alone gap_phase commit_hold
-         ack_garble fab_mismatch hold_timeout flit_edge commit_stale_w"
+  tests="train_commit workload replay lane_dead remap reset_core_fab registers reset_alone gap_flit_edge commit_hold
+         ack_garble fab_mismatch"
 fi
 
 # Build once
