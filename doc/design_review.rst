@@ -62,7 +62,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The bridge toggles were reset on their own side only. A core-only reset left the request toggle set, so a write answered with ERROR was carried out after the reset. A fabric-only reset made the core side perform an access with the reset address and data.
      - Both halves of the bridge are held in reset while either domain is in reset, and the slave answers ERROR, without raising a request, until both are out.
      - Testbench: each reset alone in the middle of an access, and an access in the first cycle after each reset ends.
-     - Closed: bench runs ``reset_core`` and ``reset_fab`` pass
+     - Closed: both phases of bench run ``reset_core_fab``, ``reset_core`` and ``reset_fab``, pass
    * - DR-9
      - High
      - The marker gave the receiver ``lwc`` only mod 256, so after a missed first marker its count was 3,072 off, and a commit at W decoded 3,072 words with the wrong map.
@@ -86,7 +86,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The reset reached the partitions through the pipeline about 4 cycles after ``rst_core_n`` fell, so the ports kept accepting flits that were then lost, and gated spare flip-flops never saw their synchronous reset and stayed unknown.
      - The raw ``rst_core_n`` also forces the handshake outputs inactive at once, and every clock-gate enable is forced on during reset.
      - Testbench reset in the middle of traffic, and the four-state reset simulation.
-     - Closed: bench runs ``reset_core`` and ``workload`` and the four-state reset check pass
+     - Closed: bench runs ``reset_core_fab`` and ``workload`` and the four-state reset check pass
    * - DR-13
      - Medium
      - The rule "shift past the bad lanes at or before it" moved lane 5 onto bad lane 6 when lanes 5 and 6 were bad, and lane 31 onto bad spare 32 when lanes 31 and 32 were bad.
@@ -151,8 +151,8 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - High
      - Words arrive at 1 GHz in the 1.0625 GHz domain, so a lane's empty cycle can follow any word. Two partitions with equal marker arrival but gaps after words 8 and 0 gave a read schedule that underflowed the later one on words 1 to 8 of every 16. A testbench that skewed lanes by whole words with a common gap could not show it.
      - Each partition reports the smallest gap distance among its latest lanes, the top takes the smallest among the partitions with the latest marker, and the read schedule places its idle cycle after that word (``t2m_rx_gap``).
-     - Bench run ``gap_phase``, with gaps after different words per lane and whole-word skew on top, and the partition loop test.
-     - Closed: ``gap_phase`` failed training with FIFO errors on every lane of partition 1 before the rule. With it the schedule and CRCs passed, and the run's last miss, the end of the RX pattern check, which followed the block's own TX training instead of the far die's first flit word, is fixed by ``t2m_rx_train``. The run passes, and ``flit_edge`` holds the end of the check to the exact word
+     - Phase ``gap_phase`` of bench run ``gap_flit_edge``, with gaps after different words per lane and whole-word skew on top, and the partition loop test.
+     - Closed: ``gap_phase`` failed training with FIFO errors on every lane of partition 1 before the rule. With it the schedule and CRCs passed, and the run's last miss, the end of the RX pattern check, which followed the block's own TX training instead of the far die's first flit word, is fixed by ``t2m_rx_train``. The phase passes, and the run's phase ``flit_edge`` holds the end of the check to the exact word
    * - DR-24
      - High
      - The last MAP_ACK of a commit under traffic was lost, so the initiator gave the attempt up while the far transmitter stayed armed, and the next attempt's request came too late. The far die switched alone at W, and every flit and replay failed until the retry limit retrained the link. Acknowledge and resend cannot make both ends agree by a fixed word.

@@ -228,7 +228,9 @@ These points are not fixed by the retry or training documents, and the models ta
 Testbench
 ---------
 
-The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh``. The sign-off's bench takes at most 12 runs, so the ``plusargs`` of both design files list all runs but ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w``, which the landing checks run with ``tests/run_bench.sh``. The sign-off's coverage and mutant figures therefore come from the 12 runs alone.
+The top-level testbench drives the block through its ports against the far-die model ``d2d_far_die``, a second link end written from the link protocol, retry and training documents. Both take flits, CRCs, patterns, maps and sideband messages from the reference package ``d2d_ref_pkg``. You run every run with ``make bench``, or some of them with ``tests/run_bench.sh NAME...``. Each run prints its progress and ends with BENCH PASS or BENCH FAIL, and each ERROR line names the cycle. The runs are listed in ``tests/run_bench.sh``, and the ``plusargs`` of both design files list the same 12, which is as many as the sign-off's bench takes.
+
+Some runs hold several phases in sequence. Each later phase stops the sources, takes back the far die's knobs and the channel's faults, restarts the counts that its checks read whole, resets both dies and trains again, so its checks are those it made as a run of its own. A phase has its own watchdog of 45,000 cycles, which a phase that needs longer raises, and the log names each phase as it starts.
 
 The protocol models above have no sequence clear, transmitter hold, gap phase or cancel, so the runs below are the only check of these rules.
 
@@ -273,23 +275,19 @@ workload       Saturated traffic both ways: throughput, TX, RX and replay latenc
 replay         CRC errors both ways at long PHY latency, a lost NAK, a bad header CRC-8 under a good flit CRC, an error in a replay, a full window, and an idle link that must not replay. The bad header counts in CNT_CRC_ERR and is answered with one NAK and one replay
 lane_dead      A data lane dies under traffic, and the retry limit retrains round it
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
-reset_core     Core reset of the block and the far die together, in mid-access and mid-traffic
-reset_fab      Fabric reset alone: the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity
+reset_core_fab Phase ``reset_fab``: fabric reset alone, and the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity. Phase ``reset_core``: core reset of the block and the far die together, in mid-access and mid-traffic
 registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
 reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
-gap_phase      Lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles
-commit_hold    A commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE
+gap_flit_edge  Phase ``gap_phase``: lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles. Phase ``flit_edge``: the far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
+commit_hold    Phase ``commit_hold``: a commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE. Phase ``commit_stale_w``: the far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost. Phase ``hold_timeout``: every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
 fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
-hold_timeout   Every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
-flit_edge      The far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
-commit_stale_w The far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first five of these runs were made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules, and each failed as follows. ``hold_timeout`` needs the hold and was written after it.
+The first five of these runs were made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules, and each failed as follows. ``gap_phase`` was then a run of its own and is now the first phase of run ``gap_flit_edge``. Phase ``hold_timeout`` of run ``commit_hold`` needs the hold and was written after it.
 
 ============ =============================================================================================================
 Run          First error on the RTL before the rules
@@ -309,4 +307,4 @@ Failures after the rules
 
 ``fab_mismatch`` failed on the first RTL with the cancel. The flit accepted in the cycle before the mismatched one left with a bad CRC (``cycle 4866, RX word 4541 fails its CRC, header 6b112065, tag 10000119``), and because its retry-buffer entry held the same CRC, every replay of it failed. ``d2d_crc_combine`` selected ``K`` with the cancel of the flit at T3 for the sum of the flit at T4. The select has since been removed, and the run passes.
 
-``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase. The fix gives the partitions ``t2m_rx_train``, which the top lowers from an early copy of the RX word schedule so that the check ends at the far die's first flit word (see Link up in the training document). ``flit_edge`` holds that edge to the exact word in both orders.
+``gap_phase``: the read schedule, the FIFOs and the CRCs pass, but 5 cycles of lane errors are counted while ``link_up`` is high. The far die's flits reach the block a few cycles before the block's own TX leaves the pattern, and the RX pattern check follows the block's TX training (``t2m_train``) rather than ``rx_flit_on``, so every RX lane reports pattern errors in those cycles. This does not depend on the gap phase. The fix gives the partitions ``t2m_rx_train``, which the top lowers from an early copy of the RX word schedule so that the check ends at the far die's first flit word (see Link up in the training document). Phase ``flit_edge`` of run ``gap_flit_edge`` holds that edge to the exact word in both orders.
