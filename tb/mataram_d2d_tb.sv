@@ -1366,6 +1366,9 @@ module mataram_d2d_tb;
     end
     cycles(2);
 
+    // Leave the clock edge, so that the reset that follows never meets the port checks in the edge's own time step
+    #0.2;
+
     dut_replays_seen = 0;
     far_replays_seen = 0;
     far_tx_seq_known = 1'b0;
