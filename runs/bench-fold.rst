@@ -1,0 +1,77 @@
+Bench runs folded into the sign-off's 12
+========================================
+
+The testbench had 16 runs and the sign-off's bench takes at most 12, so ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w`` ran only in the landing checks, and the sign-off's bench, gate-level simulation, coverage and mutants left them out. Each of the four is now a phase of one of the 12 runs, and both design files and ``tests/run_bench.sh`` list the same 12.
+
+============== ========================================================
+Run            Phases, in order, each an old run of that name
+============== ========================================================
+reset_core_fab ``reset_fab``, ``reset_core``
+gap_flit_edge  ``gap_phase``, ``flit_edge``
+commit_hold    ``commit_hold``, ``commit_stale_w``, ``hold_timeout``
+============== ========================================================
+
+The other nine runs are unchanged. Every phase runs its old test task unchanged. A later phase stops the sources, clears the far die's knobs and the channel's faults, sets the monitor counts that its checks read whole back to zero, and then resets both dies and trains again, as the old run did at its start. Each phase has its own watchdog, counted from its start, so the 45,000-cycle default and the raised limits of ``commit_hold`` (80,000), ``commit_stale_w`` (60,000) and ``hold_timeout`` (80,000) hold as before. The folded runs make the same checks as the runs that they replace: 4,194 checks in ``reset_core_fab`` against 1,606 and 2,588, 9,144 in ``gap_flit_edge`` against 8,684 and 457, and 76,546 in ``commit_hold`` against 18,765, 18,307 and 39,471. The few extra checks are those of the port rules during the reset at each phase start.
+
+The first build of the folded bench failed at every phase start with ``fab_tx_ready 1111 during core reset (rising edge)`` and ``phy_tx_valid high during core reset (rising edge)``. The phase asserted the core reset at a rising edge, and the port checks at that edge ran before the outputs that the reset forces low had settled. The phase now starts 0.2 ns after the edge. Every other check passed in that build.
+
+Run times
+---------
+
+Times are wall-clock seconds of ``tests/run_bench.sh`` (the simulator that the sign-off uses, built as the runner builds it), one run at a time, on a machine with a load average of about 9.6 from other builds. Before is commit ``55ed909``, after is commit ``cf93501`` (the port-check fix adds 0.2 ns a phase). Simulated time is the last logged time of the run.
+
+============== ============ ============ ============ ============
+Run            Before (s)   Before (ns)  After (s)    After (ns)
+============== ============ ============ ============ ============
+train_commit   5.3          12,913       5.7          12,913
+workload       2.6          7,133        2.7          7,133
+replay         8.1          16,187       6.8          16,187
+lane_dead      3.3          10,690       3.9          10,690
+remap          2.0          5,379        2.0          5,379
+reset_core     3.4          9,382        see below
+reset_fab      2.7          4,865        see below
+reset_core_fab                           5.0          14,248
+registers      6.4          14,418       6.4          14,418
+reset_alone    4.9          16,040       7.1          16,040
+gap_phase      5.5          12,998       see below
+flit_edge      4.1          13,395       see below
+gap_flit_edge                            10.8         26,394
+commit_hold    5.2          13,459       26.7         59,816
+commit_stale_w 5.5          12,745       see above
+hold_timeout   13.7         33,609       see above
+ack_garble     2.5          6,648        2.8          6,648
+fab_mismatch   4.3          10,108       3.7          10,108
+============== ============ ============ ============ ============
+
+The sign-off's 12 runs took 53.5 s before (135,354 ns simulated) and 83.6 s after (199,973 ns), against 79.5 s for all 16 runs before. The folded bench therefore does not keep the sign-off's bench within its 40 s on this loaded machine, and neither did the old 12 runs. Each phase still trains from reset (about 4,500 cycles, 4.3 us), so sharing one training between ``reset_fab`` and ``reset_core``, and between ``gap_phase`` and the first training of ``flit_edge``, which uses the same delays and gaps, would save about 8.6 us simulated. ``hold_timeout`` takes 33.6 us alone, because it waits two hold timeouts of 8,192 cycles and two retrainings. The times on an unloaded machine were not measured.
+
+Fault checks
+------------
+
+Each folded scenario is to fail once on the fault that it was written for, in its new place. The faults are set in a scratch copy of the RTL, never in the committed tree, each behind a plusarg of the scratch copy alone, and are run with the folded bench:
+
+================ ==================== ===============================================================================================
+Phase            Plusarg              Fault in the scratch copy
+================ ==================== ===============================================================================================
+reset_fab        fault_fab_reset      ``rst_fab_n`` also resets the core domain (``u_link_ctrl`` takes ``rst_core_n & rst_fab_n``)
+flit_edge        fault_edge_early     the early RX copy ends the pattern check at W - 1, one word early
+hold_timeout     fault_hold_forever   ``hold_expired`` never rises, so a hold with no COMMIT_DONE never times out
+commit_stale_w   fault_done_lost      no COMMIT_DONE ever ends the hold (``done_match`` never rises)
+commit_stale_w   fault_w_low8         COMMIT_DONE ends the hold on a match of W bits 7:0 alone, so W + 256 ends it
+================ ==================== ===============================================================================================
+
+These runs were not finished by the time of this record: the scratch build was still compiling. They are open.
+
+Coverage and mutants
+--------------------
+
+The sign-off's bench, coverage and mutants checks were not run on the folded bench by the time of this record, so the last figures stand (runs ``partition-pass`` and ``top-pass``, on the old 12 runs). The commands are these:
+
+.. code-block:: sh
+
+   signoff run signoff/mataram_d2d.toml --only lock,design,bench,coverage --out build/so-top-bench -j 3
+   signoff run signoff/d2d_module.toml --only lock,design,bench,coverage --out build/so-mod-bench -j 3
+   signoff run signoff/mataram_d2d.toml --only mutants --out build/so-top-mutants -j 3
+   signoff run signoff/d2d_module.toml --only mutants --out build/so-mod-mutants -j 3
+
+The landing checks still run ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w`` as runs of their own in their ``bench-extra`` step, which now fails with ``unknown test`` until that step is removed.
