@@ -48,7 +48,7 @@ The sign-off's 12 runs took 53.5 s before (135,354 ns simulated) and 83.6 s afte
 Fault checks
 ------------
 
-Each folded scenario is to fail once on the fault that it was written for, in its new place. The faults are set in a scratch copy of the RTL, never in the committed tree, each behind a plusarg of the scratch copy alone, and are run with the folded bench:
+Each folded scenario was run once on the fault that it was written for, in its new place. The faults were set in a scratch copy of the RTL, never in the committed tree, each behind a plusarg of that copy alone, and the copy was built with the folded bench of commit ``cf93501``:
 
 ================ ==================== ===============================================================================================
 Phase            Plusarg              Fault in the scratch copy
@@ -56,11 +56,17 @@ Phase            Plusarg              Fault in the scratch copy
 reset_fab        fault_fab_reset      ``rst_fab_n`` also resets the core domain (``u_link_ctrl`` takes ``rst_core_n & rst_fab_n``)
 flit_edge        fault_edge_early     the early RX copy ends the pattern check at W - 1, one word early
 hold_timeout     fault_hold_forever   ``hold_expired`` never rises, so a hold with no COMMIT_DONE never times out
-commit_stale_w   fault_done_lost      no COMMIT_DONE ever ends the hold (``done_match`` never rises)
 commit_stale_w   fault_w_low8         COMMIT_DONE ends the hold on a match of W bits 7:0 alone, so W + 256 ends it
+commit_stale_w   fault_done_lost      no COMMIT_DONE ever ends the hold (``done_match`` never rises)
 ================ ==================== ===============================================================================================
 
-These runs were not finished by the time of this record: the scratch build was still compiling. They are open.
+That bench predates the port-check fix, so every phase start also printed the two port-check lines, with or without a fault. Without a plusarg the copy gave those lines alone (2 in ``reset_core_fab`` and ``gap_flit_edge``, 4 in ``commit_hold``) and no other error. Each fault failed its run with BENCH FAIL and these first lines in the phase that it was written for:
+
+* ``fault_fab_reset``, run ``reset_core_fab``, phase ``reset_fab`` (5 errors): ``ERROR 4537.6 ns, cycle 4817: DUT request 01000000001302b9 has tag 0, expected 13``, because the core's sideband restarted its tags, ``ERROR 4554.1 ns, cycle 4834: IRQ_ENABLE reads 00000000 after a first write that ended with ERROR``, ``ERROR 4555.3 ns, cycle 4836: ahb_irq low after the fabric reset with LINK_UP pending and enabled`` and ``ERROR 4837.6 ns, cycle 5135: link drops during the fabric reset is 1, expected 0``, then a failed drain. The flits that this phase lost are reported again in phase ``reset_core``.
+* ``fault_edge_early``, run ``gap_flit_edge``: phase ``gap_phase`` passed, as it did on this fault when ``flit_edge`` was written, and phase ``flit_edge`` stopped at the error limit with ``ERROR 17335.3 ns, cycle 18403: the first training: partition 0 lane 0 RX_ERR_CNT is 0, expected 1`` and the same on every sampled lane that carries the flipped word.
+* ``fault_hold_forever``, run ``commit_hold``: phases ``commit_hold`` and ``commit_stale_w`` passed, and phase ``hold_timeout`` gave ``ERROR 60996.6 ns, cycle 64752: DUT: link still up 16473 cycles after the commit started``.
+* ``fault_w_low8``, run ``commit_hold``: phases ``commit_hold`` and ``hold_timeout`` passed, and phase ``commit_stale_w`` gave ``ERROR 20134.3 ns, cycle 21374: DUT sent data flit 50 at TX word 6628, 46 words after its TX switch at W 6582, before COMMIT_DONE``, ``STATUS.TX_HOLD clear in 38 of 39 reads after a COMMIT_DONE with a wrong W`` and ``DUT data flits during the hold is 477, expected 0``, and the same in its split case.
+* ``fault_done_lost``, run ``commit_hold``: phase ``commit_hold`` failed its drain, and phase ``commit_stale_w`` gave ``ERROR 27204.0 ns, cycle 28879: STATUS.TX_HOLD still set 1002 cycles after the COMMIT_DONE with W 6582`` and, in its split case, ``no COMMIT_DONE with a wrong W reached the DUT during its hold``.
 
 Coverage and mutants
 --------------------
