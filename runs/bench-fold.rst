@@ -43,7 +43,7 @@ ack_garble     2.5          6,648        2.8          6,648
 fab_mismatch   4.3          10,108       3.7          10,108
 ============== ============ ============ ============ ============
 
-The sign-off's 12 runs took 53.5 s before (135,354 ns simulated) and 83.6 s after (199,973 ns), against 79.5 s for all 16 runs before. The folded bench therefore does not keep the sign-off's bench within its 40 s on this loaded machine, and neither did the old 12 runs. Each phase still trains from reset (about 4,500 cycles, 4.3 us), so sharing one training between ``reset_fab`` and ``reset_core``, and between ``gap_phase`` and the first training of ``flit_edge``, which uses the same delays and gaps, would save about 8.6 us simulated. ``hold_timeout`` takes 33.6 us alone, because it waits two hold timeouts of 8,192 cycles and two retrainings. The times on an unloaded machine were not measured.
+The sign-off's 12 runs took 53.5 s before (135,354 ns simulated) and 83.6 s after (199,973 ns), against 79.5 s for all 16 runs before. The folded bench therefore does not keep the sign-off's bench within its 40 s on this loaded machine, and neither did the old 12 runs. Each phase still trains from reset (about 4,500 cycles, 4.3 us), so sharing one training between ``reset_fab`` and ``reset_core``, and between ``gap_phase`` and the first training of ``flit_edge``, which uses the same delays and gaps, would save about 8.6 us simulated. ``hold_timeout`` takes 33.6 us alone, because it waits two hold timeouts of 8,192 cycles and two retrainings. The times on an unloaded machine were not measured. The sign-off's bench check passes with a note, not a failure, over 40 s: on commit ``9d78053`` it gave ``note: the runs took 82 s in all; over 40 s makes gatesim and mutants slow`` at the top and 86 s at the partition, with its runs side by side on the same loaded machine.
 
 Fault checks
 ------------
@@ -71,13 +71,25 @@ That bench predates the port-check fix, so every phase start also printed the tw
 Coverage and mutants
 --------------------
 
-The sign-off's bench, coverage and mutants checks were not run on the folded bench by the time of this record, so the last figures stand (runs ``partition-pass`` and ``top-pass``, on the old 12 runs). The commands are these:
+The sign-off's bench, coverage and mutants checks ran on commit ``9d78053`` with these commands, as working figures. The final figures come from a whole sign-off run.
 
 .. code-block:: sh
 
-   signoff run signoff/mataram_d2d.toml --only lock,design,bench,coverage --out build/so-top-bench -j 3
-   signoff run signoff/d2d_module.toml --only lock,design,bench,coverage --out build/so-mod-bench -j 3
-   signoff run signoff/mataram_d2d.toml --only mutants --out build/so-top-mutants -j 3
-   signoff run signoff/d2d_module.toml --only mutants --out build/so-mod-mutants -j 3
+   signoff run signoff/mataram_d2d.toml --only lock,design,bench,coverage --out build/so-top-bench -j 2
+   signoff run signoff/d2d_module.toml --only lock,design,bench,coverage --out build/so-mod-bench -j 1
+   signoff run signoff/d2d_module.toml --only mutants --out build/so-mod-mutants -j 2
+
+Both levels gave ``SIGNOFF PARTIAL`` with lock, design, bench and coverage passed, and every one of the 12 runs passed.
+
+===================== ==================== ========================== ==========================
+Check                 Bar                  Before (old 12 runs)       After (folded 12 runs)
+===================== ==================== ========================== ==========================
+Top coverage          90% lines, branches  95.9% / 93.9% (top-pass)   96.0% (1,928 of 2,008) / 94.1% (876 of 931)
+Partition coverage    90% lines, branches  99.8% / 99.6%              99.8% (559 of 560) / 99.6% (235 of 236)
+Partition mutants     85% all, 70% control 90% / 85%                  93.3% (28 of 30) / 85% (17 of 20)
+Top mutants           85% all, 70% control 93.3% / 90% (top-pass)     not run
+===================== ==================== ========================== ==========================
+
+The partition's figures before are those of runs ``partition-pass`` and ``partition-mutants``. The partition's mutant draw is the same as in the last partition run on record, where mutant 1 (``rtl/d2d_mod_ctrl.sv:471: u_ctrl.watched[36] inverted``), the lane watch bit that only the fabric reset scenario reaches, survived. It is now caught by ``test=reset_core_fab``. The survivors left are the RX CRC bit 27 of ``d2d_rx_out``, the FIFO pointer bit in the ``marker_kept`` branch of ``d2d_rx_lane``, and in control logic the ``word_slot`` term of ``slot_error``, a lane reset of ``r1_valid`` and the reset of ``r3_valid`` in ``d2d_rx_remap``, as before. The top's coverage gained 3 lines and 2 branches from the four scenarios. The partition's one line and branch left uncovered is still ``rtl/d2d_mod_ctrl.sv:594``. The top's mutants check was not run in the time of this record (``signoff run signoff/mataram_d2d.toml --only mutants --out build/so-top-mutants -j 3``), so its figure is open.
 
 The landing checks still run ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w`` as runs of their own in their ``bench-extra`` step, which now fails with ``unknown test`` until that step is removed.
