@@ -18,7 +18,7 @@ The first build of the folded bench failed at every phase start with ``fab_tx_re
 Run times
 ---------
 
-Times are wall-clock seconds of ``tests/run_bench.sh`` (the simulator that the sign-off uses, built as the runner builds it), one run at a time, on a machine with a load average of about 9.6 from other builds. Before is commit ``55ed909``, after is commit ``cf93501`` (the port-check fix adds 0.2 ns a phase). Simulated time is the last logged time of the run.
+Times are wall-clock seconds of each run in the simulator that the sign-off uses, built and run one at a time as ``tests/run_bench.sh`` builds and runs them, on a machine with a load average of about 9.6 from other builds. Before is commit ``55ed909``, after is commit ``cf93501`` (the port-check fix adds 0.2 ns a phase). Simulated time is the last logged time of the run.
 
 ============== ============ ============ ============ ============
 Run            Before (s)   Before (ns)  After (s)    After (ns)
