@@ -10,7 +10,8 @@ POPPY ?= poppy
 STA ?= sta
 
 # four-state simulation, with the cells' timing off for netlists
-SIM_FOUR_STATE ?= $(POPPY) sim --threads 4
+SIM_THREADS ?= 4
+SIM_FOUR_STATE ?= $(POPPY) sim --threads $(SIM_THREADS)
 SIM_GATE_FLAGS ?= +nospecify
 
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
