@@ -1,78 +1,196 @@
 #!/bin/bash
 # Landing checks
 #
-# Each step runs even when an earlier one failed, unless it needs that step's
-# output. The last line counts the steps that passed and failed.
+# The steps run side by side on at most CI_CORES cores, each with its thread
+# count pinned, and a step starts once every step it needs has passed. A step
+# whose needed step failed does not run and is counted as failed. Each step
+# writes build/ci/NAME.log, and each sign-off run its own folder build/ci/NAME,
+# because a run empties its folder first. The last line counts the steps that
+# passed and failed.
 
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=""
+CI_CORES=${CI_CORES:-12}
 mkdir -p build/ci
 
-# run_step NAME COMMAND...: run one step, log it, and count it
-run_step() {
+names=()
+declare -A cores needs command shown state started pid_name
+
+# step NAME CORES NEEDS COMMAND...: declare a step, NEEDS a space-separated list
+step() {
   local name=$1
-  shift
-  local log=build/ci/$name.log
-  local start=$SECONDS
-  echo "ci: $name: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ci: $name: PASS ($((SECONDS - start)) s)"
-    return 0
-  fi
-  failed=$((failed + 1))
-  failures="$failures $name"
-  echo "ci: $name: FAIL ($((SECONDS - start)) s), last lines of $log:"
-  tail -25 "$log" | sed 's/^/    /'
-  return 1
+  names+=("$name")
+  cores[$name]=$2
+  needs[$name]=$3
+  shift 3
+  command[$name]=$(printf '%q ' "$@")
+  shown[$name]="$*"
+  state[$name]=waiting
 }
 
-# signoff_step NAME CONFIG ARGS...: a sign-off run passes only with PARTIAL, OPEN or PASS
+# signoff_step NAME CORES NEEDS ARGS...: a sign-off run on CORES cores in build/ci/NAME
+# It passes with PARTIAL, OPEN or PASS, the verdicts that exit 0.
 signoff_step() {
-  local name=$1
-  shift
-  run_step "$name" bash -c 'signoff run "$@"; status=$?; exit $status' signoff "$@"
+  local name=$1 count=$2 need=$3
+  shift 3
+  step "$name" "$count" "$need" signoff run "$@" -j "$count" --out "build/ci/$name"
 }
+
+# Steps, most urgent first. A step is started in this order whenever its
+# cores are free, so the long sign-off runs and the synthesis chain go first.
+
+# Draw mutants over the whole RTL.
+signoff_step top-mutants 5 "" signoff/mataram_d2d.toml --only mutants
+
+# Synthesize both levels, four threads each, one after the other.
+step synthesis 4 "" make syn
 
 # Check the locked limits, the design description, the testbench and the line and
 # branch coverage of its runs over the whole RTL.
-signoff_step top-bench signoff/mataram_d2d.toml --only lock,design,bench,coverage
-signoff_step partition-bench signoff/d2d_module.toml --only lock,design,bench
+signoff_step top-bench 3 "" signoff/mataram_d2d.toml --only lock,design,bench,coverage
 
-# Run the unit tests of the model, the top's units and the partition.
-run_step unit make unit
+# Place the partition, then the top on the partition's placed abstract. The top
+# waits for its early check, which ran on the synthesized netlist alone before
+# the abstract existed and still should.
+step partition-place 4 "synthesis" make d2d_module-place FLOW_THREADS=4
+signoff_step top-early 2 "synthesis" signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
+signoff_step partition-early 3 "partition-place" signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
+step top-place 4 "partition-place top-early" make mataram_d2d-place FLOW_THREADS=4
+step floorplan-check 1 "top-place" make check-floorplan
+
+# Prove the synthesized netlists equal to the RTL, and the placed partition
+# equal to its synthesized netlist, so that the placed netlist is proved
+# against the RTL. The checker and the router run on four threads.
+step partition-equivalence-rtl 4 "synthesis" make eq-d2d_module
+step top-equivalence-rtl 4 "synthesis" make eq-mataram_d2d
+step partition-equivalence-placed 4 "partition-place" make eq-placed-d2d_module
+
+signoff_step partition-bench 3 "" signoff/d2d_module.toml --only lock,design,bench
+
+# Run the unit tests of the model, the top's units and the partition. The
+# simulators build with three jobs and run with three threads.
+step unit 3 "" make unit SIM_THREADS=3
 
 # Run the testbench runs that the sign-off's bench leaves out. The sign-off takes
 # at most 12 runs, so the fabric reset alone, the hold timeout, the exact end
 # of the RX pattern check and the COMMIT_DONE with a wrong W run here.
-run_step bench-extra tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
+step bench-extra 3 "" tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
 
-# Draw mutants over the whole RTL.
-signoff_step top-mutants signoff/mataram_d2d.toml --only mutants
+passed=0
+failed=0
+failures=""
+not_run=""
+free=$CI_CORES
+running=0
+begin=$SECONDS
 
-# Synthesize both levels.
-if run_step synthesis make syn; then
-  signoff_step top-early signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
-  run_step top-equivalence-rtl make eq-mataram_d2d
+# clock SECONDS: minutes and seconds since the checks began
+clock() {
+  printf '%d:%02d' $(($1 / 60)) $(($1 % 60))
+}
 
-  # Place the partition, then the top on the partition's placed abstract.
-  if run_step partition-place make d2d_module-place; then
-    signoff_step partition-early signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
-    # Prove the synthesized partition equal to the RTL, and the placed partition
-    # equal to its synthesized netlist, so that the placed netlist is proved
-    # against the RTL.
-    run_step partition-equivalence-rtl make eq-d2d_module
-    run_step partition-equivalence-placed make eq-placed-d2d_module
-    if run_step top-place make mataram_d2d-place; then
-      run_step floorplan-check make check-floorplan
-    fi
+# cpu_seconds FILE: user and system time of a step's processes, from the output of times
+cpu_seconds() {
+  sed -n 2p "$1" 2>/dev/null | tr 'ms' '  ' \
+    | awk 'NF == 4 { printf "%d", $1 * 60 + $2 + $3 * 60 + $4; found = 1 } END { if (!found) printf "?" }'
+}
+
+# start NAME: run one step in the background, log it, and keep its processes' times
+start() {
+  local name=$1
+  echo "ci: $name: start at $(clock $((SECONDS - begin))) on ${cores[$name]} cores: ${shown[$name]}"
+  (
+    eval "${command[$name]}" >"build/ci/$name.log" 2>&1
+    status=$?
+    times >"build/ci/$name.times"
+    exit $status
+  ) &
+  pid_name[$!]=$name
+  started[$name]=$SECONDS
+  state[$name]=running
+  free=$((free - cores[$name]))
+  running=$((running + 1))
+}
+
+# finish NAME STATUS: count one ended step
+finish() {
+  local name=$1 status=$2
+  local seconds=$((SECONDS - started[$name]))
+  local span="$seconds s, $(clock $((started[$name] - begin))) to $(clock $((SECONDS - begin))), $(cpu_seconds "build/ci/$name.times") s CPU"
+  free=$((free + cores[$name]))
+  running=$((running - 1))
+  if [ "$status" -eq 0 ]; then
+    state[$name]=pass
+    passed=$((passed + 1))
+    echo "ci: $name: PASS ($span)"
+    return
   fi
-fi
+  state[$name]=fail
+  failed=$((failed + 1))
+  failures="$failures $name"
+  echo "ci: $name: FAIL ($span), last lines of build/ci/$name.log:"
+  tail -25 "build/ci/$name.log" | sed 's/^/    /'
+}
 
+# skip_blocked: mark each waiting step whose needed step failed or did not run
+skip_blocked() {
+  local name need changed=1
+  while [ $changed -eq 1 ]; do
+    changed=0
+    for name in "${names[@]}"; do
+      [ "${state[$name]}" = waiting ] || continue
+      for need in ${needs[$name]}; do
+        case ${state[$need]} in
+          fail | skipped)
+            state[$name]=skipped
+            failed=$((failed + 1))
+            not_run="$not_run $name"
+            echo "ci: $name: NOT RUN, $need did not pass"
+            changed=1
+            break
+            ;;
+        esac
+      done
+    done
+  done
+}
+
+# ready NAME: whether every step that NAME needs has passed
+ready() {
+  local need
+  for need in ${needs[$1]}; do
+    [ "${state[$need]}" = pass ] || return 1
+  done
+}
+
+# Start every ready step whose cores are free, most urgent first, then wait for
+# any step to end. A step that needs more cores than CI_CORES starts alone.
+while :; do
+  skip_blocked
+  for name in "${names[@]}"; do
+    [ "${state[$name]}" = waiting ] && ready "$name" || continue
+    if [ "${cores[$name]}" -le $free ] || [ $running -eq 0 ]; then
+      start "$name"
+    fi
+  done
+  [ $running -gt 0 ] || break
+  wait -n -p ended
+  status=$?
+  finish "${pid_name[$ended]}" $status
+done
+
+# Count a step left waiting, which only a need that is not a step can cause.
+for name in "${names[@]}"; do
+  if [ "${state[$name]}" = waiting ]; then
+    failed=$((failed + 1))
+    not_run="$not_run $name"
+    echo "ci: $name: NOT RUN, its needs were never met"
+  fi
+done
+
+echo "ci: all steps took $((SECONDS - begin)) s"
 echo "ci: failed steps:${failures:- none}"
+echo "ci: steps not run:${not_run:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
