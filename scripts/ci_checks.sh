@@ -1,12 +1,17 @@
 #!/bin/bash
 # Landing checks
 #
-# The steps run side by side on at most CI_CORES cores, each with its thread
-# count pinned, and a step starts once every step it needs has passed. A step
-# whose needed step failed does not run and is counted as failed. Each step
-# writes build/ci/NAME.log, and each sign-off run its own folder build/ci/NAME,
-# because a run empties its folder first. The last line counts the steps that
-# passed and failed.
+# The steps run side by side, and a step starts once every step it needs has
+# passed and its share of CI_CORES is free. A step whose needed step failed does
+# not run and is counted as failed. Each step writes build/ci/NAME.log, and each
+# sign-off run its own folder build/ci/NAME, because a run empties its folder
+# first. The last line counts the steps that passed and failed.
+#
+# Every step's thread count is pinned on its command line. The share that a step
+# holds is the number of cores it keeps busy on average, from the CPU time that
+# each step prints, and may be below its thread count: a sign-off run spends most
+# of its time on one long simulator compile, so its -j is set high enough for its
+# builds to go side by side, and the cores it leaves idle are counted for others.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -17,7 +22,7 @@ mkdir -p build/ci
 names=()
 declare -A cores needs command shown state started pid_name
 
-# step NAME CORES NEEDS COMMAND...: declare a step, NEEDS a space-separated list
+# step NAME SHARE NEEDS COMMAND...: declare a step, NEEDS a space-separated list
 step() {
   local name=$1
   names+=("$name")
@@ -29,53 +34,54 @@ step() {
   state[$name]=waiting
 }
 
-# signoff_step NAME CORES NEEDS ARGS...: a sign-off run on CORES cores in build/ci/NAME
+# signoff_step NAME SHARE THREADS NEEDS ARGS...: a sign-off run with -j THREADS in build/ci/NAME
 # It passes with PARTIAL, OPEN or PASS, the verdicts that exit 0.
 signoff_step() {
-  local name=$1 count=$2 need=$3
-  shift 3
-  step "$name" "$count" "$need" signoff run "$@" -j "$count" --out "build/ci/$name"
+  local name=$1 share=$2 threads=$3 need=$4
+  shift 4
+  step "$name" "$share" "$need" signoff run "$@" -j "$threads" --out "build/ci/$name"
 }
 
-# Steps, most urgent first. A step is started in this order whenever its
-# cores are free, so the long sign-off runs and the synthesis chain go first.
+# Steps, most urgent first. A step is started in this order whenever its share
+# is free, so the mutants, the longest step, and the synthesis chain go first.
 
 # Draw mutants over the whole RTL.
-signoff_step top-mutants 5 "" signoff/mataram_d2d.toml --only mutants
+signoff_step top-mutants 3 6 "" signoff/mataram_d2d.toml --only mutants
 
 # Synthesize both levels, four threads each, one after the other.
-step synthesis 4 "" make syn
+step synthesis 2 "" make syn
 
 # Check the locked limits, the design description, the testbench and the line and
 # branch coverage of its runs over the whole RTL.
-signoff_step top-bench 3 "" signoff/mataram_d2d.toml --only lock,design,bench,coverage
+signoff_step top-bench 3 8 "" signoff/mataram_d2d.toml --only lock,design,bench,coverage
 
 # Place the partition, then the top on the partition's placed abstract. The top
 # waits for its early check, which ran on the synthesized netlist alone before
 # the abstract existed and still should.
-step partition-place 4 "synthesis" make d2d_module-place FLOW_THREADS=4
-signoff_step top-early 2 "synthesis" signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
-signoff_step partition-early 3 "partition-place" signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
-step top-place 4 "partition-place top-early" make mataram_d2d-place FLOW_THREADS=4
+step partition-place 2 "synthesis" make d2d_module-place FLOW_THREADS=4
+signoff_step top-early 2 4 "synthesis" signoff/mataram_d2d.toml --early build/syn/mataram_d2d/synth.v
+signoff_step partition-early 2 4 "partition-place" signoff/d2d_module.toml --early build/flow/d2d_module/3_place.def
+step top-place 2 "partition-place top-early" make mataram_d2d-place FLOW_THREADS=4
 step floorplan-check 1 "top-place" make check-floorplan
 
 # Prove the synthesized netlists equal to the RTL, and the placed partition
 # equal to its synthesized netlist, so that the placed netlist is proved
 # against the RTL. The checker and the router run on four threads.
-step partition-equivalence-rtl 4 "synthesis" make eq-d2d_module
-step top-equivalence-rtl 4 "synthesis" make eq-mataram_d2d
-step partition-equivalence-placed 4 "partition-place" make eq-placed-d2d_module
+step partition-equivalence-rtl 2 "synthesis" make eq-d2d_module
+step top-equivalence-rtl 2 "synthesis" make eq-mataram_d2d
+step partition-equivalence-placed 2 "partition-place" make eq-placed-d2d_module
 
-signoff_step partition-bench 3 "" signoff/d2d_module.toml --only lock,design,bench
+signoff_step partition-bench 2 6 "" signoff/d2d_module.toml --only lock,design,bench
 
 # Run the unit tests of the model, the top's units and the partition. The
 # simulators build with three jobs and run with three threads.
-step unit 3 "" make unit SIM_THREADS=3
+step unit 2 "" make unit SIM_THREADS=3
 
 # Run the testbench runs that the sign-off's bench leaves out. The sign-off takes
 # at most 12 runs, so the fabric reset alone, the hold timeout, the exact end
-# of the RX pattern check and the COMMIT_DONE with a wrong W run here.
-step bench-extra 3 "" tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
+# of the RX pattern check and the COMMIT_DONE with a wrong W run here, built
+# with three jobs.
+step bench-extra 2 "" tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
 
 passed=0
 failed=0
@@ -99,7 +105,7 @@ cpu_seconds() {
 # start NAME: run one step in the background, log it, and keep its processes' times
 start() {
   local name=$1
-  echo "ci: $name: start at $(clock $((SECONDS - begin))) on ${cores[$name]} cores: ${shown[$name]}"
+  echo "ci: $name: start at $(clock $((SECONDS - begin))) with a share of ${cores[$name]}: ${shown[$name]}"
   (
     eval "${command[$name]}" >"build/ci/$name.log" 2>&1
     status=$?
@@ -164,8 +170,8 @@ ready() {
   done
 }
 
-# Start every ready step whose cores are free, most urgent first, then wait for
-# any step to end. A step that needs more cores than CI_CORES starts alone.
+# Start every ready step whose share is free, most urgent first, then wait for
+# any step to end. A step whose share is over CI_CORES starts alone.
 while :; do
   skip_blocked
   for name in "${names[@]}"; do
