@@ -49,11 +49,11 @@ signoff_step() {
 signoff_step top-mutants 3 6 "" signoff/mataram_d2d.toml --only mutants
 
 # Synthesize both levels, four threads each, one after the other.
-step synthesis 2 "" make syn
+step synthesis 1 "" make syn
 
 # Check the locked limits, the design description, the testbench and the line and
 # branch coverage of its runs over the whole RTL.
-signoff_step top-bench 3 8 "" signoff/mataram_d2d.toml --only lock,design,bench,coverage
+signoff_step top-bench 2 8 "" signoff/mataram_d2d.toml --only lock,design,bench,coverage
 
 # Place the partition, then the top on the partition's placed abstract. The top
 # waits for its early check, which ran on the synthesized netlist alone before
@@ -71,7 +71,7 @@ step partition-equivalence-rtl 2 "synthesis" make eq-d2d_module
 step top-equivalence-rtl 2 "synthesis" make eq-mataram_d2d
 step partition-equivalence-placed 2 "partition-place" make eq-placed-d2d_module
 
-signoff_step partition-bench 2 6 "" signoff/d2d_module.toml --only lock,design,bench
+signoff_step partition-bench 1 6 "" signoff/d2d_module.toml --only lock,design,bench
 
 # Run the unit tests of the model, the top's units and the partition. The
 # simulators build with three jobs and run with three threads.
@@ -81,7 +81,7 @@ step unit 2 "" make unit SIM_THREADS=3
 # at most 12 runs, so the fabric reset alone, the hold timeout, the exact end
 # of the RX pattern check and the COMMIT_DONE with a wrong W run here, built
 # with three jobs.
-step bench-extra 2 "" tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
+step bench-extra 1 "" tests/run_bench.sh reset_fab hold_timeout flit_edge commit_stale_w
 
 passed=0
 failed=0
