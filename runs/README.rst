@@ -63,6 +63,7 @@ Record                           Runs
 ``top-port-strip.rst``           ``top-port-strip``, ``top-grid-1`` to ``top-grid-5``
 ``final.rst``                    ``partition-final``, ``top-final``, ``partition-mutants``, the frozen RTL's layout and sign-off
 ``signoff-pass.rst``             ``partition-pass``, ``top-scan-pins-1`` to ``top-scan-pins-5``, ``top-pass``, both levels' sign-off
+``ci-time.rst``                  ``ci-strict``, ``ci-parallel-1``, ``ci-parallel-2``, the landing checks side by side
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.

@@ -1,0 +1,93 @@
+Landing check time
+==================
+
+The landing checks (``make ci``, which ``.ci/run`` calls) ran their 14 steps one after another and took 62 to 73 minutes. They now run side by side, each step as soon as the steps it needs have passed. Run ``ci-parallel-2`` took 25 min 5 s on commit ``b40c9db``, with every step passing, on a machine that other jobs kept busy throughout.
+
+Order of the steps
+------------------
+
+Synthesis comes before both early checks, the three equivalence checks and the partition's placement. The partition's placement comes before the top's placement, the partition's early check and the placed partition's equivalence, and the top's placement comes before the floorplan check. The bench, coverage, mutants and unit steps need nothing and start at once. The top's placement also waits for the top's early check. That check reads the partition's abstract when it exists, and the top's placement writes the abstract, so the check still runs without it, as it did in the sequential order.
+
+Each sign-off run writes its own folder ``build/ci/NAME``, because a run empties its folder first, and the top's bench, mutants and early runs would otherwise share ``build/signoff/mataram_d2d``. Synthesis and the partition's placement are built once, by their own steps, before any step whose make target reads them starts, so no two make calls build the same file at the same time. Each step's log stays in ``build/ci/NAME.log``. A step whose needed step failed is not run and counts as failed, and the last line still gives the steps that passed and failed.
+
+Cores
+-----
+
+Every step's thread count is pinned on its command line. A step starts when its share of ``CI_CORES`` (12 unless set, to leave 3 of the 15 cores to other work) is free, in the order of the list in ``scripts/ci_checks.sh``, so the mutants step, the longest, is started first. The share is the average number of cores the step kept busy, its CPU time over its time, in run ``ci-parallel-1``. A sign-off run gets a ``-j`` above its share, because most of its time goes into simulator compiles that a single large file holds up, and its own pool lets a build start only when its cores are free. Run ``ci-strict`` (commit ``dc57740``) counted each step's whole thread count instead, with the top's bench at ``-j 3``: its bench build waited 9 min 44 s for its coverage build, and the synthesis chain, held to 4 cores, had reached only the partition's early check after 17 minutes, when the run was stopped.
+
+================================== ============================================ =====
+Step                               Threads                                      Share
+================================== ============================================ =====
+``top-mutants``                    sign-off ``-j 6``                            3
+``top-bench``                      sign-off ``-j 8``                            2
+``partition-bench``                sign-off ``-j 6``                            1
+``top-early``, ``partition-early`` sign-off ``-j 4``                            2
+``synthesis``                      4, set in the synthesis script               1
+``partition-place``, ``top-place`` ``FLOW_THREADS=4``                           2
+the three equivalence steps        4 in the checker and in the router           2
+``floorplan-check``                1                                            1
+``unit``                           simulator builds ``-j 3``, ``SIM_THREADS=3`` 2
+``bench-extra``                    simulator build ``-j 3``                     1
+================================== ============================================ =====
+
+Results
+-------
+
+Both runs were made in a fresh clone with ``HOME=$(mktemp -d) bash .ci/run`` (its package install worked) and ``CI_CORES=12``. Start and end are minutes after the checks began, and CPU is the user and system time of each step's processes.
+
+================================ ========================== ===== ===== ===== ======= =====
+Step                             Needs                      Start End   Time  CPU (s) Cores
+================================ ========================== ===== ===== ===== ======= =====
+``top-bench``                    none                       0:00  14:28 14:28 1796    2.1
+``partition-bench``              none                       0:00  14:10 14:10 875     1.0
+``unit``                         none                       0:00  8:39  8:39  741     1.4
+``bench-extra``                  none                       0:00  16:16 16:16 995     1.0
+``top-mutants``                  none                       0:00  25:05 25:05 4032    2.7
+``synthesis``                    none                       0:00  1:53  1:53  140     1.2
+``top-early``                    synthesis                  4:44  9:40  4:56  491     1.7
+``top-equivalence-rtl``          synthesis                  11:43 11:52 0:09  26      2.9
+``partition-place``              synthesis                  1:53  4:44  2:51  183     1.1
+``partition-early``              partition-place            8:39  14:30 5:51  808     2.3
+``partition-equivalence-rtl``    synthesis                  11:08 11:43 0:35  71      2.0
+``partition-equivalence-placed`` partition-place            11:52 11:59 0:07  20      2.9
+``top-place``                    partition-place, top-early 9:40  11:08 1:28  121     1.4
+``floorplan-check``              top-place                  11:08 11:19 0:11  8       0.7
+================================ ========================== ===== ===== ===== ======= =====
+
+Run ``ci-parallel-1`` (commit ``3a7de1f``) gave the top's bench 3, synthesis 2, the partition's bench 2 and the extra bench runs 2. The extra bench runs then waited for a free share until 13:35 and ended last, at 28:09, after the mutants (27:04). Run ``ci-parallel-2`` gave the shares of the table above, and the extra bench runs started at once.
+
+================================ ============== ================= =================
+Step                             Sequential (s) ci-parallel-1 (s) ci-parallel-2 (s)
+================================ ============== ================= =================
+``top-bench``                    600            953               868
+``partition-bench``              508            896               850
+``unit``                         255            503               519
+``bench-extra``                  622            874               976
+``top-mutants``                  988            1624              1505
+``synthesis``                    63             127               113
+``top-early``                    173            335               296
+``top-equivalence-rtl``          9              10                9
+``partition-place``              72             184               171
+``partition-early``              208            421               351
+``partition-equivalence-rtl``    32             37                35
+``partition-equivalence-placed`` 5              7                 7
+``top-place``                    66             105               88
+``floorplan-check``              8              10                11
+================================ ============== ================= =================
+
+The sequential figures are those of the last clean landing run. Every step took 1.0 to 2.6 times as long side by side, and most of that is the load of other jobs. The one-minute load average had a median of 14.1 on 15 cores during ``ci-parallel-1`` and 11.0 during ``ci-parallel-2`` (peak 25.6), while the checks themselves kept 6.3 and 6.8 cores busy on average.
+
+Critical path
+-------------
+
+The total is set by the mutants step alone. Before its first mutant runs it reads the RTL (1 min 23 s in ``ci-parallel-2``), draws and writes the mutated design (1 min 12 s), turns it into C++ (2 min 30 s) and compiles it (10 min 19 s), mostly on one core. Of the 13 object files of that compile, 12 were done after 1 min 18 s, and the last, the testbench module's own C++ (``mataram_d2d_tb``, a single 10 MB file), took 10 minutes alone, so more threads do not shorten it. The same file holds up the top's bench and coverage builds and the extra bench runs' build. The mutant runs and proofs take the rest. Every other chain ends well before it: the synthesis chain (synthesis, both placements, both early checks, the equivalence steps and the floorplan check) by 14:30, the top's bench by 14:28 and the extra bench runs by 16:16.
+
+The whole run used 10,307 s (2 h 52 min) of CPU time, which on 12 free cores is 14 min 19 s. With the machine to itself, the mutants step took 16 min 28 s in the sequential run, which is about the least that the checks can take until the mutants' compile gets shorter.
+
+Open
+----
+
+* 20 minutes was not reached on this shared machine: the mutants step alone took 25 min 5 s in run ``ci-parallel-2``, against 16 min 28 s in the sequential run. The compile of the testbench module's C++ is the largest single part of it.
+* The shares come from one run on a loaded machine, and a step that keeps more cores busy than its share makes the others slower, not wrong.
+* The lock check reported N/A in both runs, which were made in a clone under ``/tmp``. It was not compared with a run in the project's own folder.
+* Taking the extra bench runs out of the checks is a one-line change: delete the ``bench-extra`` step in ``scripts/ci_checks.sh``.
