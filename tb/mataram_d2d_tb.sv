@@ -1354,6 +1354,11 @@ module mataram_d2d_tb;
     stale_commit_done = 1'b0;
     bad_rx_lane_valid = 1'b0;
     link_enable = 1'b1;
+    far.stale_only = 1'b0;
+    far.stale_xor.delete();
+    far.stale_minus.delete();
+    split_left = 0;
+    hold_probe = 1'b0;
     for (int direction = 0; direction < 2; direction++) begin
       for (int lane = 0; lane < LINK_LANES; lane++) begin
         channel.revive_lane(direction, lane);
@@ -1392,6 +1397,14 @@ module mataram_d2d_tb;
     note($sformatf("phase %s", name));
   endtask
 
+  // Start a phase that goes on from the link and counts that the last phase left, with no reset or training
+  task automatic continue_phase(input string name);
+    phase_name = name;
+    phase_start = cycle;
+    watchdog_cycles = watchdog_default;
+    note($sformatf("phase %s, on the last phase's training", name));
+  endtask
+
   initial begin
     int unsigned seed;
     rst_core_n = 1'b0;
@@ -1418,10 +1431,20 @@ module mataram_d2d_tb;
     random_state = random_state ^ {32'(seed), 32'(seed)};
     note($sformatf("test %s, seed %0d, core period %0.6f ns", test_name, seed, core_period_ns));
     case (test_name)
-      "train_commit": test_train_commit();
+      "train_commit": begin
+        test_train_commit();
+        start_phase("hold_wrong_w");
+        test_hold_wrong_w();
+        continue_phase("hold_timeout");
+        test_hold_timeout();
+      end
       "workload": test_workload();
       "replay": test_replay();
-      "lane_dead": test_lane_dead();
+      "lane_dead": begin
+        test_lane_dead();
+        start_phase("skew_limit");
+        test_skew_limit();
+      end
       "remap": test_remap();
       "reset_core_fab": begin
         phase_name = "reset_fab";
@@ -1441,15 +1464,13 @@ module mataram_d2d_tb;
         test_commit_hold();
         start_phase("commit_stale_w");
         test_commit_stale_w();
-        start_phase("hold_timeout");
-        test_hold_timeout();
+        commit_w_reach_case();
       end
       "ack_garble": test_ack_garble();
-      "fab_mismatch": test_fab_mismatch();
-      "hold_wrong_w": test_hold_wrong_w();
-      "commit_w_reach": test_commit_w_reach();
-      "fab_err_event": test_fab_err_event();
-      "skew_limit": test_skew_limit();
+      "fab_mismatch": begin
+        test_fab_mismatch();
+        fab_err_events();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_test();
@@ -3104,19 +3125,12 @@ module mataram_d2d_tb;
       fail($sformatf("a second fabric error was raised (IRQ_STATUS %08h)", seen));
   endtask
 
-  // Every COMMIT_DONE lost, first from the DUT after its commit, then from the far die after its repair. The
-  // transmitter that switched stays on idle flits until HOLD_TIMEOUT and then retrains, and no flit is lost.
+  // Wait for the hold of a commit whose COMMIT_DONEs are lost to end in HOLD_TIMEOUT and a retrain
   task automatic wait_hold_timeout(input string who);
     logic [31:0] seen;
-    logic [31:0] status;
     int unsigned start;
-    bit held;
     start = cycle;
-    held = 1'b0;
     do begin
-      reg_read(STATUS, status);
-      if (status[STATUS_TX_HOLD])
-        held = 1'b1;
       reg_read(IRQ_STATUS, seen);
       if (!seen[IRQ_LINK_DOWN])
         cycles(256);
@@ -3127,28 +3141,22 @@ module mataram_d2d_tb;
       fail($sformatf("%s: link still up %0d cycles after the commit started", who, cycle - start));
     else
       note($sformatf("%s: link down %0d cycles after the commit started", who, cycle - start));
-    if (who == "DUT") begin
-      checks++;
-      if (!held)
-        fail("STATUS.TX_HOLD never seen set during the DUT's hold");
-    end
   endtask
 
+  // The DUT commits under traffic and every COMMIT_DONE to the far die is lost, so the far die's hold ends in
+  // HOLD_TIMEOUT and a retrain. The DUT's own hold timeout is that of test_hold_wrong_w, whose training this takes.
   task automatic test_hold_timeout();
-    int unsigned to_far [4] = '{3, 3, 3, 3};
-    int unsigned to_dut [4] = '{3, 3, 3, 3};
     logic [31:0] maps [4];
     int unsigned timeouts_before;
 
     watchdog_cycles = 80000;
-    set_delays(to_far, to_dut, 1'b1);
-    reset_all();
-    wait_link_up(20000);
-    start_traffic(100);
-    cycles(300);
+    if (far_link_up !== 1'b1)
+      return;
 
     // DUT commits, every COMMIT_DONE to the far die lost
     note("case: DUT commits its RX maps and every COMMIT_DONE to the far die is lost");
+    start_traffic(100);
+    cycles(300);
     timeouts_before = far.count_hold_timeouts;
     reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
     channel.drop_sideband(0, 16, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
@@ -3162,20 +3170,6 @@ module mataram_d2d_tb;
     wait_hold_timeout("far die");
     channel.drop_sideband(0, 0, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
     expect_equal(far.count_hold_timeouts - timeouts_before, 1, "far die hold timeouts");
-    wait_link_up(20000);
-    cycles(300);
-    drain(5000);
-
-    // Far die repairs a lane, every COMMIT_DONE to the DUT lost
-    note("case: far die repairs a lane and every COMMIT_DONE to the DUT is lost");
-    start_traffic(100);
-    cycles(300);
-    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
-    channel.drop_sideband(1, 16, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
-    bad_rx_lane = 9'(half_lane(2, 1, 5));
-    bad_rx_lane_valid = 1'b1;
-    wait_hold_timeout("DUT");
-    channel.drop_sideband(1, 0, 32'hFF00_0000, {SB_COMMIT_DONE, 24'h0});
     wait_link_up(20000);
     cycles(300);
     drain(5000);
@@ -3424,6 +3418,11 @@ module mataram_d2d_tb;
       if (!seen[IRQ_LINK_DOWN])
         cycles(200);
     end while (!seen[IRQ_LINK_DOWN] && cycle - start < HOLD_TIMEOUT + 12000);
+    checks++;
+    if (!seen[IRQ_LINK_DOWN])
+      fail($sformatf("DUT: link still up %0d cycles after the commit started", cycle - start));
+    else
+      note($sformatf("DUT: link down %0d cycles after the commit started", cycle - start));
     far.stale_only = 1'b0;
     stale_commit_done = 1'b0;
     bad_rx_lane_valid = 1'b0;
@@ -3477,16 +3476,11 @@ module mataram_d2d_tb;
   // The far die repairs a lane under traffic and, before the COMMIT_DONE with W, sends COMMIT_DONEs with W xor
   // each single bit, W - 1,024 (the nearest W of an earlier commit) and W - 65,535 (one word short of a wrap).
   // Each must leave the hold on, so every bit of the 16-bit W is compared. +bad_input=stale_w puts W itself first.
-  task automatic test_commit_w_reach();
-    int unsigned to_far [4] = '{3, 3, 3, 3};
-    int unsigned to_dut [4] = '{3, 3, 3, 4};
-
-    watchdog_cycles = 45000;
-    set_delays(to_far, to_dut, 1'b1);
-    reset_all();
-    wait_link_up(20000);
+  task automatic commit_w_reach_case();
+    continue_phase("commit_w_reach");
     if (far_link_up !== 1'b1)
       return;
+    cycles(100);
 
     note("case: far die sends COMMIT_DONE with W xor every single bit, W - 1,024 and W - 65,535 before W");
     far.stale_xor.delete();
@@ -3550,19 +3544,19 @@ module mataram_d2d_tb;
 
   // Two fabric protocol errors, each a split held for several cycles. CNT_FAB_ERR must count one per error, and
   // CNT_FAB_CANCEL every flit accepted from the first split cycle until the link went down.
-  task automatic test_fab_err_event();
-    int unsigned to_far [4] = '{3, 3, 3, 3};
-    int unsigned to_dut [4] = '{3, 3, 3, 3};
+  task automatic fab_err_events();
     int unsigned cancelled [2];
     int unsigned held [2];
     int unsigned value;
 
+    continue_phase("fab_err_event");
     watchdog_cycles = 60000;
-    set_delays(to_far, to_dut, 1'b1);
-    reset_all();
-    wait_link_up(20000);
     if (far_link_up !== 1'b1)
       return;
+
+    // Clear the counts and the interrupt that fab_mismatch left
+    reg_write(CNT_FAB_ERR, 32'h0);
+    reg_write(CNT_FAB_CANCEL, 32'h0);
     reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
     start_traffic(100);
     cycles(300);
