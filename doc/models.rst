@@ -270,24 +270,24 @@ Test plan
 ============== ===========================================================================================================
 Run            What it does and checks
 ============== ===========================================================================================================
-train_commit   Training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer
+train_commit   Phase ``train_commit``: training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer. Phase ``hold_wrong_w``: the far die repairs a lane under traffic and sends only COMMIT_DONEs with a wrong W. The block shows STATUS.TX_HOLD, holds for exactly ``HOLD_TIMEOUT`` cycles, timed at its TX pins, and retrains, and no flit is lost. Phase ``hold_timeout``, on that retraining: a commit of the block whose every COMMIT_DONE is lost, so the far die's hold times out and the link retrains, and no flit is lost
 workload       Saturated traffic both ways: throughput, TX, RX and replay latency, and one replay
 replay         CRC errors both ways at long PHY latency, a lost NAK, a bad header CRC-8 under a good flit CRC, an error in a replay, a full window, and an idle link that must not replay. The bad header counts in CNT_CRC_ERR and is answered with one NAK and one replay
-lane_dead      A data lane dies under traffic, and the retry limit retrains round it
+lane_dead      Phase ``lane_dead``: a data lane dies under traffic, and the retry limit retrains round it. Phase ``skew_limit``: a lane 1 cycle early with its gap after a later word than the others trains as a good lane, and 2 cycles early it is mapped out at a retraining, with no CRC error in traffic after either training
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core_fab Phase ``reset_fab``: fabric reset alone, and the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity. Phase ``reset_core``: core reset of the block and the far die together, in mid-access and mid-traffic
 registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
 reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits
 gap_flit_edge  Phase ``gap_phase``: lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles. Phase ``flit_edge``: the far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
-commit_hold    Phase ``commit_hold``: a commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE. Phase ``commit_stale_w``: the far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost. Phase ``hold_timeout``: every COMMIT_DONE lost, first after a commit of the block, then after a repair by the far die. The switched transmitter sends only idle flits, shows STATUS.TX_HOLD in the block, and retrains after ``HOLD_TIMEOUT``, and no flit is lost
+commit_hold    Phase ``commit_hold``: a commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE. Phase ``commit_stale_w``: the far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost. Phase ``commit_w_reach``, on the same training: the far die sends COMMIT_DONE with W xor each single bit, W - 1,024 and W - 65,535 before the one with W, and the block keeps its hold until the one with W
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
-fab_mismatch   One flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once
+fab_mismatch   Phase ``fab_mismatch``: one flit with ``fab_tx_valid`` 1, 1, 1, 0 of slices 0 to 3, then a bit error after the retrain. The error is counted, the link recovers, the flits accepted after the mismatch are cancelled and counted in CNT_FAB_CANCEL, and every other flit arrives once. Phase ``fab_err_event``, on the same training: two fabric errors, each with slice 3 low for 4 accepted cycles. CNT_FAB_ERR counts 1 and then 2, and CNT_FAB_CANCEL the flits of both errors
 ============== ===========================================================================================================
 
 Results of the runs for the protocol rules
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first five of these runs were made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules, and each failed as follows. ``gap_phase`` was then a run of its own and is now the first phase of run ``gap_flit_edge``. Phase ``hold_timeout`` of run ``commit_hold`` needs the hold and was written after it.
+The first five of these runs were made on the RTL before the sequence clear, the gap phase, the hold, the ACK term and the cancel, with a far die of the old rules, and each failed as follows. ``gap_phase`` was then a run of its own and is now the first phase of run ``gap_flit_edge``. Phase ``hold_timeout``, now of run ``train_commit``, needs the hold and was written after it.
 
 ============ =============================================================================================================
 Run          First error on the RTL before the rules

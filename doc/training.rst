@@ -79,7 +79,7 @@ Gap after word G or before it (``d`` <= G)  ``DESKEW_DEPTH`` - 1 cycles early  2
 Gap after a later word (``d`` > G)          ``DESKEW_DEPTH`` - 2 cycles early  1
 =========================================== ================================== ====================
 
-The worst-case skew tolerance is therefore 1 cycle, one word, between the marker of the latest lane and that of an early lane whose empty cycle comes after a later word than G. The cause is the schedule's idle cycle, which follows word G of the 17-cycle word schedule. Such a lane still writes words G + 1 to ``d`` while the schedule idles, so between its own gap and the schedule's it holds one word more than its marker skew. The skew between the earliest and the latest marker of the link is also capped at ``DESKEW_DEPTH`` - 1 = 2 cycles by the decision cycle (see Alignment). A lane beyond its limit overflows its FIFO, and the check below finds it bad through RX_FIFO_ERR, so its half's map moves it onto a spare like any failed lane. A half with three such lanes stops training with code 3. Bench run ``skew_limit`` trains with a lane 1 cycle early and a later gap as a good lane, and a retraining with the same lane 2 cycles early maps it out.
+The worst-case skew tolerance is therefore 1 cycle, one word, between the marker of the latest lane and that of an early lane whose empty cycle comes after a later word than G. The cause is the schedule's idle cycle, which follows word G of the 17-cycle word schedule. Such a lane still writes words G + 1 to ``d`` while the schedule idles, so between its own gap and the schedule's it holds one word more than its marker skew. The skew between the earliest and the latest marker of the link is also capped at ``DESKEW_DEPTH`` - 1 = 2 cycles by the decision cycle (see Alignment). A lane beyond its limit overflows its FIFO, and the check below finds it bad through RX_FIFO_ERR, so its half's map moves it onto a spare like any failed lane. A half with three such lanes stops training with code 3. Phase ``skew_limit`` of bench run ``lane_dead`` trains with a lane 1 cycle early and a later gap as a good lane, and a retraining with the same lane 2 cycles early maps it out.
 
 Bad lanes and maps
 ------------------
@@ -109,7 +109,7 @@ COMMIT_DONE names the switch by its W alone, and W is a 16-bit link word count t
 * The initiator sends COMMIT_DONE only with the W of its own RX switch, and resends it until it is answered. It starts no later commit before that answer, so the last copy of a COMMIT_DONE leaves no later than the later commit picks its W, and that W is ``COMMIT_LEAD`` = 1,024 words ahead of the initiator's RX ``lwc``. The responder's TX ``lwc`` is ahead of that RX ``lwc`` only by the lane latency, about 10 words. A copy could therefore meet the later hold only if the sideband took more than about 1,014 words (1,077 cycles) to deliver it.
 * The sideband delivers a message within a few tens of cycles, and it must never take as long as 1,000 cycles.
 
-An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, whereas the W of the nearest earlier commit can be as close as 1,024 words. Bench run ``commit_w_reach`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
+An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, whereas the W of the nearest earlier commit can be as close as 1,024 words. Phase ``commit_w_reach`` of bench run ``commit_hold`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
 
 Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
 

@@ -1,11 +1,11 @@
 Weaknesses of the frozen RTL
 ============================
 
-Five weaknesses of the commit, fabric-error and deskew rules were open with no run to show them. Each now has its rule in the specification. Four have a new bench run, made on the frozen RTL (commit ``55ed909``) before anything else, and the fifth, what the fabric learns of discarded flits, is written from the RTL and two existing runs. The new runs are ``hold_wrong_w``, ``commit_w_reach``, ``fab_err_event`` and ``skew_limit``. They stand outside the sign-off's 12 runs. You repeat them with::
+Five weaknesses of the commit, fabric-error and deskew rules were open with no run to show them. Each now has its rule in the specification. Four have a new bench run, made on the frozen RTL (commit ``55ed909``) before anything else, and the fifth, what the fabric learns of discarded flits, is written from the RTL and two existing runs. The new runs were ``hold_wrong_w``, ``commit_w_reach``, ``fab_err_event`` and ``skew_limit``, and this record names them so. Each is now a phase of one of the sign-off's 12 runs (record Bench runs folded into the sign-off's 12, section Second fold): ``hold_wrong_w`` of ``train_commit``, ``commit_w_reach`` of ``commit_hold``, ``fab_err_event`` of ``fab_mismatch`` and ``skew_limit`` of ``lane_dead``. You repeat them with::
 
-    tests/run_bench.sh hold_wrong_w commit_w_reach fab_err_event skew_limit
+    tests/run_bench.sh train_commit commit_hold fab_mismatch lane_dead
 
-and a bad input by running the bench that this script builds with ``+test=NAME +bad_input=VALUE``. Every figure below comes from seed 1.
+and a bad input by running the bench that this script builds with ``+test=RUN +bad_input=VALUE``. The bad input ``counters`` also fails phase ``fab_mismatch`` of its run. Every figure below comes from seed 1.
 
 ================== ======================================== =========== =============================
 Run                Rule                                     Frozen RTL  Bad input
@@ -141,7 +141,6 @@ Bad input ``skew`` puts lane A 2 cycles early in the first training::
 What is left open
 -----------------
 
-* CNT_FAB_ERR counts cycles, not errors, and a held mismatch restarts training once per cycle, until the fix above is made in the RTL. Run ``fab_err_event`` stays failing until then.
 * The fabric is never told which flits a sequence clear or a cancel discarded.
 * A data lane that training maps out stays enabled, because the trainer never disables data lanes. A lane mapped out for its skew keeps overflowing, so CNT_LANE_ERR counted 1,440 of about 1,600 cycles of traffic in run ``skew_limit`` and IRQ_STATUS.LANE_ERR is raised, for a lane that carries no flit byte.
 * No run shows the case that follows from the alignment cap: a single lane more than 2 cycles early makes every other lane late, so a half with three or more such lanes stops training with code 3.
