@@ -93,3 +93,65 @@ Top mutants           85% all, 70% control 93.3% / 90% (top-pass)     not run
 The partition's figures before are those of runs ``partition-pass`` and ``partition-mutants``. The partition's mutant draw is the same as in the last partition run on record, where mutant 1 (``rtl/d2d_mod_ctrl.sv:471: u_ctrl.watched[36] inverted``), the lane watch bit that only the fabric reset scenario reaches, survived. It is now caught by ``test=reset_core_fab``. The survivors left are the RX CRC bit 27 of ``d2d_rx_out``, the FIFO pointer bit in the ``marker_kept`` branch of ``d2d_rx_lane``, and in control logic the ``word_slot`` term of ``slot_error``, a lane reset of ``r1_valid`` and the reset of ``r3_valid`` in ``d2d_rx_remap``, as before. The top's coverage gained 3 lines and 2 branches from the four scenarios. The partition's one line and branch left uncovered is still ``rtl/d2d_mod_ctrl.sv:594``. The top's mutants check was not run in the time of this record (``signoff run signoff/mataram_d2d.toml --only mutants --out build/so-top-mutants -j 3``), so its figure is open.
 
 The landing checks still run ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w`` as runs of their own in their ``bench-extra`` step, which now fails with ``unknown test`` until that step is removed.
+
+Second fold
+===========
+
+The four runs that show the weaknesses of the commit, fabric-error and deskew rules (record Weaknesses of the frozen RTL) were again runs of their own, outside the sign-off's 12. Each is now a phase of one of the 12, and both design files and ``tests/run_bench.sh`` still list the same 12 runs.
+
+============== ==========================================================================================
+Run            Phases, in order
+============== ==========================================================================================
+train_commit   ``train_commit``, ``hold_wrong_w``, ``hold_timeout`` on the retraining that ends ``hold_wrong_w``
+lane_dead      ``lane_dead``, ``skew_limit``
+commit_hold    ``commit_hold``, ``commit_stale_w``, ``commit_w_reach`` on the training of ``commit_stale_w``
+fab_mismatch   ``fab_mismatch``, ``fab_err_event`` on the training of ``fab_mismatch``
+============== ==========================================================================================
+
+The other eight runs are unchanged. ``hold_wrong_w`` and ``skew_limit`` reset and train as their old runs did, because their delays and gaps are set before reset. ``commit_w_reach`` and ``fab_err_event`` go on from the link that the phase before them left, which saves a reset and a training each. ``commit_w_reach`` runs its case 100 cycles after the second case of ``commit_stale_w``, so its link has the delays of that phase (partition 1 one cycle late to the block rather than partition 3). ``fab_err_event`` first writes zero to CNT_FAB_ERR and CNT_FAB_CANCEL and clears IRQ_STATUS, because its checks read those counts whole. A phase on the last phase's training still has its own watchdog, counted from its start.
+
+``hold_timeout`` had two cases, each with every COMMIT_DONE lost: the far die's hold after a commit of the block, and the block's hold after a repair by the far die. The block's case checked that the link went down within ``HOLD_TIMEOUT`` + 8,000 cycles of the commit, that STATUS.TX_HOLD was read set during the hold, and after the retraining that no flit was lost. ``hold_wrong_w`` makes the same hold of the block, ended by the same timer, on COMMIT_DONEs with a wrong W instead of none, and times it to exactly 8,192 cycles at the pins. It reads STATUS.TX_HOLD set and drains without loss. The one check that it lacked, the link drop itself, was added with the message of the old check (``DUT: link still up N cycles after the commit started``). The block's case of ``hold_timeout`` was then dropped, and its far die case runs on the retraining that ends ``hold_wrong_w``. Its last check, that both transmitters switched under traffic, counts the block's hold of ``hold_wrong_w``. The hold timer of the trainer counts every cycle of ``tx_hold`` and only a COMMIT_DONE with W clears the hold, so a hold on which no COMMIT_DONE arrives at all reaches the timeout by the same path.
+
+The folded runs make the checks of the runs that they replace, less those of the trainings they no longer repeat and of the block's case of ``hold_timeout``: 64,416 checks in ``train_commit`` against 24,955, 15,786 and 39,471 (both cases), 11,162 in ``lane_dead`` against 2,584 and 8,576, 46,525 in ``commit_hold`` against 76,544 (with ``hold_timeout``) and 9,486, and 7,226 in ``fab_mismatch`` against 4,559 and 2,695. Most checks are those of the scoreboard, one per flit.
+
+Bad inputs and faults
+---------------------
+
+Each bad input of the four scenarios fails its run in the phase that it was written for, on the folded bench of commit ``3edafac``:
+
+============================== ==================== ==================================================================================================================
+Run, bad input                 Phase                First error
+============================== ==================== ==================================================================================================================
+train_commit, ``hold_count``   ``hold_wrong_w``     ``hold of 8192 cycles from W at the pins to the first header without ACK valid, expected 8191``
+commit_hold, ``stale_w``       ``commit_w_reach``   ``COMMIT_DONEs with a wrong W that reached the DUT during its hold is 2, expected 21``
+fab_mismatch, ``counters``     both                 ``CNT_FAB_CANCEL, the mismatched flit and those after it is 5, expected 6``, then ``CNT_FAB_ERR after 1 errors of 4 and 4 cycles is 1, expected 2``
+lane_dead, ``skew``            ``skew_limit``       ``RX_MAP1 after lane A 1 cycle early at 0x084 reads 3fff3f8a, expected 3fff3fff``
+============================== ==================== ==================================================================================================================
+
+Run times of the second fold
+----------------------------
+
+Times are wall-clock seconds of each run in the simulator that the sign-off uses, one run at a time as ``tests/run_bench.sh`` runs them. Before is commit ``6f1d4e7`` with 16 runs, with a load average of 1.4 at the start and 7.0 at the end. After is commit ``3edafac``, with a load average of 6.4 at the start and 8.1 at the end. Other builds of the testbench and two sign-off runs shared the machine during both. Simulated time is the last logged time of the run.
+
+============== ============ ============ ============ ============
+Run            Before (s)   Before (ns)  After (s)    After (ns)
+============== ============ ============ ============ ============
+train_commit   6.0          12,913       22.6         46,528
+hold_wrong_w   8.4          18,900       see above
+workload       3.2          7,133        3.6          7,133
+replay         7.0          16,187       7.0          16,187
+lane_dead      4.9          10,690       9.6          22,709
+skew_limit     5.1          12,024       see above
+remap          2.3          5,379        2.4          5,379
+reset_core_fab 6.5          14,248       5.8          14,248
+registers      6.9          14,418       6.6          14,418
+reset_alone    7.7          16,040       7.4          16,040
+gap_flit_edge  11.9         26,394       10.9         26,394
+commit_hold    29.6         59,816       16.3         30,030
+commit_w_reach 3.4          7,997        see above
+ack_garble     3.0          6,648        2.7          6,648
+fab_mismatch   4.2          10,108       6.4          19,604
+fab_err_event  5.7          13,720       see above
+============== ============ ============ ============ ============
+
+The 16 runs took 115.8 s before (252,614 ns simulated, of which 93.2 s and 199,973 ns in the 12), and the folded 12 take 101.3 s (225,318 ns). The fold saves 27.3 us of simulated time: the block's hold of ``hold_timeout`` with its retraining (about 15 us), and the resets and trainings of ``hold_timeout``, ``commit_w_reach`` and ``fab_err_event``. ``train_commit`` is now the longest run, at 46.5 us, because it waits for two hold timeouts of 8,192 cycles. The bench simulates about 2.2 us a second on this machine under this load, so the 225 us of the 12 runs need about 100 s, and the sign-off's 40 s is not met. Sharing the trainings of ``reset_fab`` and ``reset_core``, or of ``gap_phase`` and ``flit_edge``, would change their stimulus, because each phase sets its own delays before its reset, and was not done. The cost of the testbench's own processes was not profiled.
