@@ -95,7 +95,7 @@ The partition's figures before are those of runs ``partition-pass`` and ``partit
 The landing checks still run ``reset_fab``, ``hold_timeout``, ``flit_edge`` and ``commit_stale_w`` as runs of their own in their ``bench-extra`` step, which now fails with ``unknown test`` until that step is removed.
 
 Second fold
-===========
+-----------
 
 The four runs that show the weaknesses of the commit, fabric-error and deskew rules (record Weaknesses of the frozen RTL) were again runs of their own, outside the sign-off's 12. Each is now a phase of one of the 12, and both design files and ``tests/run_bench.sh`` still list the same 12 runs.
 
@@ -115,7 +115,7 @@ The other eight runs are unchanged. ``hold_wrong_w`` and ``skew_limit`` reset an
 The folded runs make the checks of the runs that they replace, less those of the trainings they no longer repeat and of the block's case of ``hold_timeout``: 64,416 checks in ``train_commit`` against 24,955, 15,786 and 39,471 (both cases), 11,162 in ``lane_dead`` against 2,584 and 8,576, 46,525 in ``commit_hold`` against 76,544 (with ``hold_timeout``) and 9,486, and 7,226 in ``fab_mismatch`` against 4,559 and 2,695. Most checks are those of the scoreboard, one per flit.
 
 Bad inputs and faults
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Each bad input of the four scenarios fails its run in the phase that it was written for, on the folded bench of commit ``3edafac``:
 
@@ -128,8 +128,17 @@ fab_mismatch, ``counters``     both                 ``CNT_FAB_CANCEL, the mismat
 lane_dead, ``skew``            ``skew_limit``       ``RX_MAP1 after lane A 1 cycle early at 0x084 reads 3fff3f8a, expected 3fff3fff``
 ============================== ==================== ==================================================================================================================
 
+The faults of the first fold were set again in a scratch copy of the RTL of commit ``6f1d4e7``, with the folded bench of commit ``3edafac``, each behind a plusarg of that copy alone. The copy also carries the fabric error count of the frozen RTL behind ``fault_fab_err_cycles``, which raises ``fab_err`` in every differing cycle as before the fix. Without a plusarg, run ``train_commit`` of the copy passes. Each fault fails its run with BENCH FAIL:
+
+* ``fault_hold_forever``, run ``train_commit``: phase ``hold_wrong_w`` gives ``ERROR 36530.3 ns, cycle 38779: DUT: link still up 20228 cycles after the commit started`` and ``hold not timed: W at the pins in cycle 20740, first header without ACK valid in cycle 0``. The timeout is now checked in this phase.
+* ``fault_fab_err_cycles``, run ``fab_mismatch``: phase ``fab_mismatch`` passes, because its error lasts one cycle, and phase ``fab_err_event`` gives ``DUT request 01d00000000302ea has tag 13, expected 12`` and ``CNT_FAB_ERR after 1 errors of 4 and 4 cycles is 4, expected 1``, then 8 against 2 after the second error, as the old run did on the frozen RTL.
+* ``fault_w_low8``, run ``commit_hold``: phase ``commit_stale_w`` fails as before (``DUT sent data flit 50 at TX word 6628, 46 words after its TX switch at W 6582, before COMMIT_DONE``), and phase ``commit_w_reach`` adds ``STATUS.TX_HOLD clear in 62 of 64 reads after a COMMIT_DONE with a wrong W``.
+* ``fault_done_lost``, run ``commit_hold``: phase ``commit_hold`` fails its drain, and phase ``commit_stale_w`` gives ``STATUS.TX_HOLD still set 1002 cycles after the COMMIT_DONE with W 6582`` and ``no COMMIT_DONE with a wrong W reached the DUT during its hold``, as before.
+
+``fault_fab_reset`` and ``fault_edge_early`` act on runs that this fold leaves unchanged and were not run again.
+
 Run times of the second fold
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Times are wall-clock seconds of each run in the simulator that the sign-off uses, one run at a time as ``tests/run_bench.sh`` runs them. Before is commit ``6f1d4e7`` with 16 runs, with a load average of 1.4 at the start and 7.0 at the end. After is commit ``3edafac``, with a load average of 6.4 at the start and 8.1 at the end. Other builds of the testbench and two sign-off runs shared the machine during both. Simulated time is the last logged time of the run.
 
@@ -155,12 +164,3 @@ fab_err_event  5.7          13,720       see above
 ============== ============ ============ ============ ============
 
 The 16 runs took 115.8 s before (252,614 ns simulated, of which 93.2 s and 199,973 ns in the 12), and the folded 12 take 101.3 s (225,318 ns). The fold saves 27.3 us of simulated time: the block's hold of ``hold_timeout`` with its retraining (about 15 us), and the resets and trainings of ``hold_timeout``, ``commit_w_reach`` and ``fab_err_event``. ``train_commit`` is now the longest run, at 46.5 us, because it waits for two hold timeouts of 8,192 cycles. The bench simulates about 2.2 us a second on this machine under this load, so the 225 us of the 12 runs need about 100 s, and the sign-off's 40 s is not met. Sharing the trainings of ``reset_fab`` and ``reset_core``, or of ``gap_phase`` and ``flit_edge``, would change their stimulus, because each phase sets its own delays before its reset, and was not done. The cost of the testbench's own processes was not profiled.
-
-The faults of the first fold were set again in a scratch copy of the RTL of commit ``6f1d4e7``, with the folded bench of commit ``3edafac``, each behind a plusarg of that copy alone. The copy also carries the fabric error count of the frozen RTL behind ``fault_fab_err_cycles``, which raises ``fab_err`` in every differing cycle as before the fix. Without a plusarg, run ``train_commit`` of the copy passes. Each fault fails its run with BENCH FAIL:
-
-* ``fault_hold_forever``, run ``train_commit``: phase ``hold_wrong_w`` gives ``ERROR 36530.3 ns, cycle 38779: DUT: link still up 20228 cycles after the commit started`` and ``hold not timed: W at the pins in cycle 20740, first header without ACK valid in cycle 0``. The timeout is now checked in this phase.
-* ``fault_fab_err_cycles``, run ``fab_mismatch``: phase ``fab_mismatch`` passes, because its error lasts one cycle, and phase ``fab_err_event`` gives ``DUT request 01d00000000302ea has tag 13, expected 12`` and ``CNT_FAB_ERR after 1 errors of 4 and 4 cycles is 4, expected 1``, then 8 against 2 after the second error, as the old run did on the frozen RTL.
-* ``fault_w_low8``, run ``commit_hold``: phase ``commit_stale_w`` fails as before (``DUT sent data flit 50 at TX word 6628, 46 words after its TX switch at W 6582, before COMMIT_DONE``), and phase ``commit_w_reach`` adds ``STATUS.TX_HOLD clear in 62 of 64 reads after a COMMIT_DONE with a wrong W``.
-* ``fault_done_lost``, run ``commit_hold``: phase ``commit_hold`` fails its drain, and phase ``commit_stale_w`` gives ``STATUS.TX_HOLD still set 1002 cycles after the COMMIT_DONE with W 6582`` and ``no COMMIT_DONE with a wrong W reached the DUT during its hold``, as before.
-
-``fault_fab_reset`` and ``fault_edge_early`` act on runs that this fold leaves unchanged and were not run again.
