@@ -299,9 +299,8 @@ ack_garble   ``cycle 5579: fab_tx_ready accepted flit 339 with only 274 acknowle
 fab_mismatch ``cycle 16669: drain: 60 flits to the far die still missing``, after 7 replays from sequence 26 without progress
 ============ =============================================================================================================
 
-On the RTL with the rules and the far die above, every run passed but ``gap_phase``, which passes since the end of the RX pattern check was fixed (next section):
+On the RTL with the rules and the far die above, every run passed but ``gap_phase``, which passes since the end of the RX pattern check was fixed (next section).
 
-============ ======================================================================================================
 Failures after the rules
 ~~~~~~~~~~~~~~~~~~~~~~~~
 

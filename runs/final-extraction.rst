@@ -15,16 +15,14 @@ Fix
 
 With views that carry the faster wires, the top's repair met hold at the partitions' inputs on the new layout, and flat timing then showed a second effect. Its port budgets came from the mean clock arrival over every register of the block, 46,436 of them in the partitions, while the top is signed off against the mean over its own registers, which lies about 30 ps later at FF. The top's sideband inputs were therefore timed against another reference than the one that the block is signed off to. Flat timing now reads the top's constraints with the budgets referred to the register that the top's own timing takes (``make flat-sdc``, written for the current layout by the generator of the standalone constraints).
 
-============================================== ======================= =====================
-Figure                                          Before                  After
-============================================== ======================= =====================
-Views against the routed levels, worst optimism router 1.2 ps,          OpenRCX 1.1 ps
-                                                sign-off 15.6 ps
-Flat FF hold, whole-block mean reference        +4.5 ps (router SPEF),  -5.0 ps
-                                                +2.0 ps (sign-off SPEF)
-Flat FF hold, the top's reference               not run                 +5.2 ps
-Flat SS setup and hold                          +37.6 / +16.8 ps        +21.0 / +20.1 ps
-Top sign-off slack (``--only slack``)           +28.6 / +5.8 ps         +20.5 / +8.0 ps
-============================================== ======================= =====================
+=============================================== ========================================= ===========
+Figure                                          Before                                    After
+=============================================== ========================================= ===========
+Views against the routed levels, most optimism  1.2 ps (router), 15.6 ps (sign-off SPEF)  1.1 ps
+Flat FF hold, whole-block mean reference        +4.5 ps (router), +2.0 ps (sign-off SPEF) -5.0 ps
+Flat FF hold, the top's reference               not run                                   +5.2 ps
+Flat SS setup and hold                          +37.6 / +16.8 ps                          +21.0 / +20.1 ps
+Top sign-off slack (``--only slack``)           +28.6 / +5.8 ps                           +20.5 / +8.0 ps
+=============================================== ========================================= ===========
 
 The "before" figures are those of runs ``partition-pass`` and ``top-pass``. The "after" figures are those of run ``final-rcx``, whose flat FF hold misses at the whole-block reference are the top's sideband inputs (``phy_sb_rx_data`` into ``u_sideband.pair``), 17 endpoints down to -5.0 ps. The accuracy check's comparison with sign-off's parasitics needs a sign-off run of the same layout and was not repeated on run ``final-rcx``.
