@@ -119,11 +119,13 @@ handoff-bad:
 	  && echo "handoff-bad: the missing clock report stopped the hand-off"
 
 # sign-off of every level, partition first, then the project's own checks
-# Every step runs, and the last line counts those that failed. RELEASE=1 applies
-# the release bars, under which an open item fails.
+# Every step runs, and the last line counts those that failed. Each level's run
+# writes its figures to the record. RELEASE=1 applies the release bars instead,
+# under which an open item fails and the figures are compared with the record, so
+# a release follows a recorded run.
 SIGNOFF_CHECKS := check-floorplan check-scan check-reset-x check-vt-share clock-report check-ir-budget \
 	check-flat-timing check-model-accuracy cell-counts
-SIGNOFF_FLAGS := --record $(if $(filter 1,$(RELEASE)),--release)
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release,--record)
 signoff: layout
 	@failed=0; \
 	for level in d2d_module mataram_d2d; do \
