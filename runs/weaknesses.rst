@@ -29,7 +29,7 @@ Result on the frozen RTL: PASS. The word W left the pins in cycle 7031 and the f
     6633.6 ns  COMMIT_DONE for W 6582 reaches the DUT, which must keep its hold for W 6583
     6651.5 ns  COMMIT_DONE for W 6839 reaches the DUT, which must keep its hold for W 6583
    14436.5 ns  W 6583 at the pins in cycle 7031, last header with ACK valid in cycle 15222, first without in cycle 15223
-   FIGURE hold_cycles=8192
+   FIGURE hold_cycles 8192
    14436.5 ns  COMMIT_DONEs with W sent by the far die is 0 as expected
    18900.3 ns  drained: 2639 flits reached the far die, 10359 reached the fabric
 
@@ -111,6 +111,8 @@ Bad input ``counters`` expects one count more. The run already fails on the froz
     ERROR 4601.6 ns, cycle 4885: CNT_FAB_ERR after 1 errors of 4 and 4 cycles is 1, expected 2
     ERROR 9167.8 ns, cycle 9732: CNT_FAB_ERR after 2 errors of 4 and 4 cycles is 2, expected 3
     BENCH FAIL
+
+The fix is in the RTL since commit ``debef7f``, with a comment that gives its reason. On that RTL phase ``fab_err_event`` of run ``fab_mismatch`` passes, ``make unit`` passes (4 of 4 runners), and the top's synthesized netlist is proved equal to the RTL (``make eq-mataram_d2d``: ``Verdict: EQUIVALENT (exit 0)``). The partition's RTL did not change. Both levels were then laid out and signed off again from an empty build folder (record Closure sign-off of both levels).
 
 Discarded flits
 ---------------

@@ -3441,7 +3441,7 @@ module mataram_d2d_tb;
     length = probe_clear_cycle - probe_w_cycle;
     note($sformatf("W %0d at the pins in cycle %0d, last header with ACK valid in cycle %0d, first without in cycle %0d",
                    probe_arm_word, probe_w_cycle, probe_set_cycle, probe_clear_cycle));
-    $display("FIGURE hold_cycles=%0d", length - (gap ? 1 : 0));
+    $display("FIGURE hold_cycles %0d", length - (gap ? 1 : 0));
     gap_text = "";
     if (gap)
       gap_text = " and the gap";
@@ -3568,7 +3568,7 @@ module mataram_d2d_tb;
       if (held[event_index] < 2)
         fail($sformatf("the split lasted %0d accepted cycles, so the error was not held", held[event_index]));
       read_counter(CNT_FAB_ERR, value);
-      $display("FIGURE fab_err_count_%0d=%0d", event_index + 1, value);
+      $display("FIGURE fab_err_count_%0d %0d", event_index + 1, value);
       expect_equal(value, event_index + 1 + ((bad_input == "counters") ? 1 : 0),
                    $sformatf("CNT_FAB_ERR after %0d errors of %0d and %0d cycles", event_index + 1, held[0],
                              held[event_index]));
