@@ -90,3 +90,31 @@ Command                           Time       Result
 ``make handoff``                  89 s       49 files, constraints read alone
 ``make handoff-bad``              1 s        the missing report found
 ================================= ========== =========================================
+
+After the final extraction
+--------------------------
+
+With both levels' final parasitics extracted by OpenRCX (record ``runs/final-extraction.rst``), the views of runs ``release-partition`` and ``release-top`` agree with the routed levels on the flow's parasitics and on sign-off's alike, since the two are now the same extraction. ``make check-model-accuracy`` in the ``make signoff`` of commit ``ef07d07`` gave ``model_accuracy: PASS, 32 arc types compared, no arc optimistic by more than 2 ps``:
+
+=========== ====== ====================== ==================== =====================
+Level       Corner Arc                    Most optimistic (ps) Most pessimistic (ps)
+=========== ====== ====================== ==================== =====================
+d2d_module  SS     input setup            +0.20                -1.65
+d2d_module  SS     input hold             +1.14                -0.28
+d2d_module  SS     clock to output, late  -0.79                -1.89
+d2d_module  SS     clock to output, early +0.25                -0.25
+d2d_module  FF     input setup            +0.14                -1.48
+d2d_module  FF     input hold             +1.02                -0.21
+d2d_module  FF     clock to output, late  -0.53                -1.57
+d2d_module  FF     clock to output, early +0.17                -0.14
+mataram_d2d SS     input setup            +0.13                -2.98
+mataram_d2d SS     input hold             +1.06                -0.21
+mataram_d2d SS     clock to output, late  -0.42                -3.37
+mataram_d2d SS     clock to output, early +0.16                -1.21
+mataram_d2d FF     input setup            +0.08                -2.80
+mataram_d2d FF     input hold             +1.04                -0.11
+mataram_d2d FF     clock to output, late  -0.24                -2.96
+mataram_d2d FF     clock to output, early +0.07                -0.57
+=========== ====== ====================== ==================== =====================
+
+The views are at most 1.14 ps optimistic, for input hold, from the interpolation of the tables at the drivers' slew. The top's view is pessimistic by up to 3.4 ps for clock to output.

@@ -1,4 +1,7 @@
 name,figure,value
+d2d_module,bench_fab_err_count_1,1
+d2d_module,bench_fab_err_count_2,2
+d2d_module,bench_hold_cycles,8192
 d2d_module,bench_nak_to_replay_cycles,15
 d2d_module,bench_replay_latency_cycles,3
 d2d_module,bench_rx_flits_per_1700,1600
@@ -18,22 +21,25 @@ d2d_module,setup_slack_ns,0.046679
 d2d_module,synth_cells,54223
 d2d_module,timed_endpoints,50270
 d2d_module,wire_length_um,511935
+mataram_d2d,bench_fab_err_count_1,1
+mataram_d2d,bench_fab_err_count_2,2
+mataram_d2d,bench_hold_cycles,8192
 mataram_d2d,bench_nak_to_replay_cycles,15
 mataram_d2d,bench_replay_latency_cycles,3
 mataram_d2d,bench_rx_flits_per_1700,1600
 mataram_d2d,bench_rx_latency_cycles,6
 mataram_d2d,bench_tx_flits_per_1700,1600
 mataram_d2d,bench_tx_latency_cycles,6
-mataram_d2d,cell_area_um2,4394.86
+mataram_d2d,cell_area_um2,4288.42
 mataram_d2d,core_area_um2,126700
 mataram_d2d,die_area_um2,128869
 mataram_d2d,excepted_endpoints,1745
 mataram_d2d,exceptions,21
-mataram_d2d,hold_slack_ns,0.005789
+mataram_d2d,hold_slack_ns,0.007009
 mataram_d2d,max_delays_ns,14.073
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,278.172
-mataram_d2d,setup_slack_ns,0.028636
-mataram_d2d,synth_cells,12040
-mataram_d2d,timed_endpoints,29152
-mataram_d2d,wire_length_um,398632
+mataram_d2d,power_mw,277.525
+mataram_d2d,setup_slack_ns,0.030353
+mataram_d2d,synth_cells,12041
+mataram_d2d,timed_endpoints,29156
+mataram_d2d,wire_length_um,391376
