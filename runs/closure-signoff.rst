@@ -73,3 +73,8 @@ cell-counts          pass     394,414 placed cells without physical-only, 817,12
 ==================== ======== ============================================================================
 
 The clock report's trunk figures are 97.0% on M5-M6 in the partition and 99.1% (core clock) and 97.2% (fabric clock) on M6-M7 at the top, and the worst data transitions 68.8 ps (partition) and 53.9 ps (top) at SS. Its one miss is the input of a top clock buffer at the end of the 72.8 um trunk net ``clknet_3_0_0_clk_core`` on M6 and M7, which a BUFx12f, the largest buffer that the tree uses, drives: 40.14 ps at SS against 40 ps. Sign-off's own clocks and electrical checks pass, with a clock slew of 21.0 ps at the registers. The tree needs a shorter segment there, which means a new top layout and its sign-off, and the miss stays in the pending list.
+
+Hand-off
+--------
+
+``make handoff HANDOFF_RUN_d2d_module=release-partition HANDOFF_RUN_mataram_d2d=release-top`` in the same build folder, at commit ``9aebdda`` (records only since ``ef07d07``), gathered 49 files in a minute and read each standalone constraint file alone on the gathered netlists and views. The standalone constraints are those committed from run ``top-pass``: their reference registers were chosen on that layout and were not chosen again on these.
