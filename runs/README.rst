@@ -43,6 +43,8 @@ top-scan-pins-3          mataram_d2d  GDS, checks only                  +26.6   
 top-scan-pins-4          mataram_d2d  GDS, constraints refused          +26.6     0           not kept  0 (grt)  0       128,868
 top-scan-pins-5          mataram_d2d  GDS, checks only                  +2.9      0           not kept  0 (grt)  0       128,868
 top-pass                 mataram_d2d  sign-off, see its record          +31.8     0           +6.3      0 (grt)  0       128,868
+top-trunk-wide           mataram_d2d  GDS, clock report failed          +26.9     0           +9.6      0 (grt)  0       128,868
+top-slew28               mataram_d2d  GDS, checks passed                +24.1     0           +9.3      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -72,6 +74,7 @@ Record                           Runs
 ``weaknesses.rst``               the runs and rules of the weaknesses of the frozen RTL, and the fabric error fix
 ``final-extraction.rst``         ``final-rcx``, the final parasitics by OpenRCX and the flat port reference
 ``closure-signoff.rst``          ``release-partition``, ``release-top``, one ``make signoff`` of both levels at one commit
+``top-clock-transition.rst``     ``top-trunk-wide``, ``top-slew28``, the top's clock transition and its tree
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.

@@ -118,3 +118,20 @@ mataram_d2d FF     clock to output, early +0.07                -0.57
 =========== ====== ====================== ==================== =====================
 
 The views are at most 1.14 ps optimistic, for input hold, from the interpolation of the tables at the drivers' slew. The top's view is pessimistic by up to 3.4 ps for clock to output.
+
+On the top of run ``record-top`` (the tree aimed at 28 ps, record ``runs/top-clock-transition.rst``), with the partition of run ``release-1.0-partition``, ``make check-model-accuracy`` gave ``model_accuracy: PASS, 32 arc types compared, no arc optimistic by more than 2 ps``. The partition's rows are unchanged. The top's:
+
+=========== ====== ====================== ==================== =====================
+Level       Corner Arc                    Most optimistic (ps) Most pessimistic (ps)
+=========== ====== ====================== ==================== =====================
+mataram_d2d SS     input setup            +0.14                -3.19
+mataram_d2d SS     input hold             +1.52                -0.21
+mataram_d2d SS     clock to output, late  -0.35                -3.61
+mataram_d2d SS     clock to output, early +0.16                -1.15
+mataram_d2d FF     input setup            +0.07                -2.95
+mataram_d2d FF     input hold             +1.35                -0.11
+mataram_d2d FF     clock to output, late  -0.21                -3.13
+mataram_d2d FF     clock to output, early +0.04                -0.57
+=========== ====== ====================== ==================== =====================
+
+The top's view is now at most 1.52 ps optimistic, for input hold at ``fab_tx_data[529]``, against its own routed level on the flow's and the sign-off's parasitics alike.

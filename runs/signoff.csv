@@ -30,16 +30,16 @@ mataram_d2d,bench_rx_flits_per_1700,1600
 mataram_d2d,bench_rx_latency_cycles,6
 mataram_d2d,bench_tx_flits_per_1700,1600
 mataram_d2d,bench_tx_latency_cycles,6
-mataram_d2d,cell_area_um2,4288.42
+mataram_d2d,cell_area_um2,4583.56
 mataram_d2d,core_area_um2,126700
 mataram_d2d,die_area_um2,128869
 mataram_d2d,excepted_endpoints,1745
 mataram_d2d,exceptions,21
-mataram_d2d,hold_slack_ns,0.007009
+mataram_d2d,hold_slack_ns,0.007215
 mataram_d2d,max_delays_ns,14.073
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,277.525
-mataram_d2d,setup_slack_ns,0.030353
+mataram_d2d,power_mw,278.482
+mataram_d2d,setup_slack_ns,0.018906
 mataram_d2d,synth_cells,12041
 mataram_d2d,timed_endpoints,29156
-mataram_d2d,wire_length_um,391376
+mataram_d2d,wire_length_um,395926
