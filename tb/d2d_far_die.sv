@@ -338,6 +338,73 @@ module d2d_far_die
     return pattern_table[lane_position[lane]][lwc[7:0]];
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Flit CRC by table
+
+  // The model's CRC runs bit by bit, and at a flit word each way per cycle it took about a tenth of the bench's
+  // run time. The CRC is linear, so a byte table and a term per header bit, both taken from the model's own
+  // functions, give the model's results.
+  logic [31:0] crc_table [256];
+  logic [31:0] header_terms [32];
+
+  task automatic build_crc_tables();
+    for (int value = 0; value < 256; value++)
+      crc_table[value] = crc32_byte(32'h0, 8'(value));
+    for (int b = 0; b < 32; b++)
+      header_terms[b] = header_crc_term(32'h1 << b);
+  endtask
+
+  function automatic logic [31:0] table_flit_crc(flit_t flit);
+    logic [31:0] crc;
+    flit = flit_crc_view(flit);
+    crc = CRC32_INIT;
+    /*verilator unroll_disable*/
+    for (int j = 0; j < FLIT_BYTES; j++)
+      crc = {crc[23:0], 8'h00} ^ crc_table[crc[31:24] ^ flit[8*j +: 8]];
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] table_header_term(logic [31:0] header);
+    logic [31:0] term;
+    term = '0;
+    for (int b = 12; b < 32; b++)
+      if (header[b])
+        term ^= header_terms[b];
+    return term;
+  endfunction
+
+  // The model's flit_build_data, flit_set_ack and flit_crc_good on the tables
+  function automatic flit_t table_build_data(flit_t fabric, logic [7:0] seq);
+    flit_t flit;
+    header_t header;
+    flit = flit_payload(fabric);
+    header = '0;
+    header.kind = FLIT_DATA;
+    header.seq = seq;
+    flit[31:0] = header;
+    flit[2047:2016] = table_flit_crc(flit);
+    return flit;
+  endfunction
+
+  function automatic flit_t table_set_ack(flit_t flit, logic [7:0] ack, logic ack_valid, logic nak);
+    header_t header;
+    logic [31:0] old_term;
+    header = flit_header(flit);
+    old_term = table_header_term(header);
+    header.ack = ack;
+    header.ack_valid = ack_valid;
+    header.nak = nak;
+    header.reserved_high = '0;
+    header.crc8 = header_crc8(header);
+    flit[31:0] = header;
+    flit[2047:2016] = flit[2047:2016] ^ old_term ^ table_header_term(header);
+    return flit;
+  endfunction
+
+  function automatic logic table_crc_good(flit_t flit);
+    return table_flit_crc(flit) == flit_crc_field(flit);
+  endfunction
+
   // Undo each lane's channel delay, so every lane shows the word that the DUT sent in one cycle
   task automatic rx_deskew();
     logic [3:0] deepest;
@@ -361,11 +428,7 @@ module d2d_far_die
 
   // Take a word as present when a quarter of all lanes are valid, so a dead lane cannot fake or hide one
   function automatic bit word_present(logic [271:0] valid);
-    int count;
-    count = 0;
-    for (int l = 0; l < LINK_LANES; l++)
-      count += int'(valid[l]);
-    return count > LINK_LANES / 4;
+    return $countones(valid) > LINK_LANES / 4;
   endfunction
 
   // Bitwise majority of physical lanes 0 to 4 of every module
@@ -562,7 +625,7 @@ module d2d_far_die
       if (replay_next == replay_end)
         replaying = 1'b0;
     end else if (source_queue.size() != 0 && unacked() < RETRY_WINDOW) begin
-      flit = flit_build_data(source_queue.pop_front(), tx_seq);
+      flit = table_build_data(source_queue.pop_front(), tx_seq);
       retry_buffer[int'(tx_seq) % RETRY_WINDOW] = flit;
       tx_seq++;
       count_flits_sent++;
@@ -586,15 +649,15 @@ module d2d_far_die
       end
     end
     ack_valid = rx_flits_on && (nak || !withhold_ack);
-    flit = flit_set_ack(flit, ack, ack_valid, nak);
+    flit = table_set_ack(flit, ack, ack_valid, nak);
 
     // Spoil the header CRC-8 of a data flit on request. The flit CRC moves with the header term, so only the
     // CRC-8 is bad, and the buffered copy stays clean for the replay.
     if (header_errors_to_send > 0 && flit_header(flit).kind == FLIT_DATA) begin
       header_errors_to_send--;
-      old_term = header_crc_term(flit[31:0]);
+      old_term = table_header_term(flit[31:0]);
       flit[31:24] = ~flit[31:24];
-      flit[2047:2016] = flit[2047:2016] ^ old_term ^ header_crc_term(flit[31:0]);
+      flit[2047:2016] = flit[2047:2016] ^ old_term ^ table_header_term(flit[31:0]);
     end
   endtask
 
@@ -650,7 +713,7 @@ module d2d_far_die
       if (!rx_lane_used[l])
         rx_check_lane(l);
 
-    if (!flit_crc_good(flit) || !header_crc_good(flit)) begin
+    if (!table_crc_good(flit) || !header_crc_good(flit)) begin
       if (trace)
         $display("far die: cycle %0d, RX word %0d fails its CRC, header %08h, tag %08h", cycle, rx_lwc, flit[31:0],
                  flit[63:32]);
@@ -1563,6 +1626,7 @@ module d2d_far_die
     trace = $test$plusargs("far_die_trace");
     cycle = 0;
     build_pattern_table();
+    build_crc_tables();
     for (int l = 0; l < LINK_LANES; l++)
       lane_position[l] = l % PHYS_LANES;
     idle_flit = flit_build_idle();
