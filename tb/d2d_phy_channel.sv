@@ -136,6 +136,7 @@ module d2d_phy_channel (
     if (cycles < 1 || cycles > limit)
       $error("channel: delay %0d out of range on lane %0d", cycles, lane);
     delay[direction][lane] = cycles;
+    arrival_stale[direction] = 1'b1;
 
     // Report the DUT-to-far delays so that the far die can deskew
     if (direction == 0)
@@ -166,6 +167,7 @@ module d2d_phy_channel (
     if (point > 15)
       $error("channel: gap point %0d out of range on lane %0d", point, lane);
     gap_point[direction][lane] = point;
+    arrival_stale[direction] = 1'b1;
   endtask
 
   // Replace the bits of mask on a lane with random bits, in percent of the next words
@@ -185,17 +187,30 @@ module d2d_phy_channel (
     return garble_state[63:32];
   endfunction
 
-  // Cycles from a word at the input to its last lane at the output, for the word at place index of its group
+  // Cycles from a word at the input to its last lane at the output, for the word at place index of its group.
+  // The testbench asks for it in every cycle, so the 16 values of a direction are kept and found again only
+  // after a delay or a gap point of that direction changed.
+  int unsigned arrival [2][16];
+  bit arrival_stale [2];
+
+  initial arrival_stale = '{1'b1, 1'b1};
+
   function automatic int unsigned arrival_delay(input int direction, input int unsigned index);
     int unsigned latest;
     int unsigned lane_delay;
-    latest = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_delay = delay[direction][lane] + ((index > gap_point[direction][lane]) ? 1 : 0);
-      if (lane_delay > latest)
-        latest = lane_delay;
+    if (arrival_stale[direction]) begin
+      for (int place = 0; place < 16; place++) begin
+        latest = 0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          lane_delay = delay[direction][lane] + ((place > gap_point[direction][lane]) ? 1 : 0);
+          if (lane_delay > latest)
+            latest = lane_delay;
+        end
+        arrival[direction][place] = latest;
+      end
+      arrival_stale[direction] = 1'b0;
     end
-    return latest;
+    return arrival[direction][index];
   endfunction
 
   task automatic drop_sideband(input int direction, input int unsigned count, input logic [31:0] mask,
