@@ -348,7 +348,8 @@ module mataram_d2d_tb;
     end
   end
 
-  // Drive just after the edge, as the channel does
+  // Drive just after the edge, as the channel does. A split of a fabric error event follows 0.01 ns later, and
+  // only while one is asked for, because a time step in every cycle costs run time.
   always @(posedge clk_core) begin
     #0.01;
     fab_tx_data = tx_flit;
@@ -357,6 +358,10 @@ module mataram_d2d_tb;
       fab_tx_valid = 4'b0111;
       mismatch_request = 1'b0;
       mismatch_now = 1'b1;
+    end
+    if (split_left != 0) begin
+      #0.01;
+      split_step();
     end
   end
 
@@ -3506,8 +3511,7 @@ module mataram_d2d_tb;
     split_base = 0;
   end
 
-  always @(posedge clk_core) begin
-    #0.02;
+  task automatic split_step();
     if (split_left != 0 && tx_flit_valid && fab_tx_ready === 4'b1111) begin
       if (!mismatch_open) begin
         mismatch_open = 1'b1;
@@ -3517,7 +3521,7 @@ module mataram_d2d_tb;
       split_left--;
       split_cycles++;
     end
-  end
+  endtask
 
   // One fabric protocol error event: slice 3 held low for several accepted cycles, then the link goes down
   task automatic split_event(input int unsigned length, output int unsigned cancelled, output int unsigned held);
