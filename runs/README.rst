@@ -69,6 +69,7 @@ Record                           Runs
 ``cell-counts.rst``              placed cells by kind of ``partition-pass`` and ``top-pass``, and where the top's hold buffers sit
 ``partition-units.rst``          the synthesized partition by unit
 ``bench-fold.rst``               the bench's scenarios folded into the sign-off's 12 runs, with their faults
+``bench-time.rst``               where the bench's run time goes, and the testbench changes that cut it
 ``weaknesses.rst``               the runs and rules of the weaknesses of the frozen RTL, and the fabric error fix
 ``final-extraction.rst``         ``final-rcx``, the final parasitics by OpenRCX and the flat port reference
 ``closure-signoff.rst``          ``release-partition``, ``release-top``, one ``make signoff`` of both levels at one commit
