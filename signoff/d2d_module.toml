@@ -1,5 +1,8 @@
 include = "signoff/d2d_module.limits.toml"
 design = "designs/d2d_module.json"
+# The timing audit of each mode at SS takes 45 to 60 minutes on one core, close to
+# the one-hour time-out, and it ran out on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/syn/d2d_module/synth.v"

@@ -1,5 +1,8 @@
 include = "signoff/mataram_d2d.limits.toml"
 design = "designs/mataram_d2d.json"
+# The timing audit of each mode at SS takes 45 to 60 minutes on one core, close to
+# the one-hour time-out, and it ran out on a loaded machine.
+patience = 3
 
 [files]
 synth = "build/syn/mataram_d2d/synth.v"
