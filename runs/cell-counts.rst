@@ -65,3 +65,26 @@ What is open
 * The count says which hold buffers were inserted after the clock tree and which after global route only from the repair log, since both steps use the same name.
 * The hold repair after global route stopped at its buffer limit with endpoints still under its 10 ps margin. A smaller margin on the output ports, or a later reference for their minimum delay, would save most of the 7,228 buffers, and neither was tried.
 * The name patterns are those of the router's repair in run ``top-pass``. A later run whose repair names its buffers otherwise stops the count with a cell of no known kind rather than counting it as logic.
+
+On the release layouts
+----------------------
+
+On the release layouts of runs ``release-1.0-partition`` and ``release-1.0-top``, whose top tree is aimed at 28 ps (record ``runs/top-clock-transition.rst``) and whose partition is the layout of ``partition-pass``, ``runs/cell-counts.txt`` gives 41,331 placed cells at the top without physical-only cells and 153,424 with them, and 396,779 and 816,744 for the block. The partition's counts are unchanged.
+
+The top now holds 9,836 hold buffers, 4,302 inserted after the clock tree and 5,534 after global route by its repair log, and most of them sit on inputs:
+
+================================================ ========= ====================
+Signal that the buffer delays                    Buffers   Path
+================================================ ========= ====================
+``phy_rx_data``, port to partition pin           3,594     input
+``fab_tx_data``, port to partition pin           3,504     input
+``phy_rx_valid``, port to partition pin          452       input
+``phy_tx_data``, partition pin to port           1,011     output
+``fab_rx_data``, partition pin to port           809       output
+``phy_tx_valid``, partition pin to port          142       output
+Other ports, into the top or a partition         101       input
+Top register or logic to top register           202       inside the top
+Top logic to an SRAM                             21        inside the top
+================================================ ========= ====================
+
+The tree aimed at 28 ps clocks the top's own registers earlier than before against the partitions' (at FF, late arrival 316.5 to 323.4 ps at the top and 311.8 to 343.2 ps in the partitions, ``make integration-figures``). The mean that the port budgets count from is the top's own, 295.1 ps at FF in the sign-off, so an input launched at that mean reaches a partition register whose clock comes up to 48 ps later, and the inputs now take the buffers that the outputs took before. The repair log after global route found 1,668 endpoints under its 10 ps margin and inserted 5,534 buffers, without reaching its buffer limit this time. The sign-off of run ``record-top`` found hold met at +27.2 ps at SS and +7.2 ps at FF.

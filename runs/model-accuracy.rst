@@ -119,7 +119,7 @@ mataram_d2d FF     clock to output, early +0.07                -0.57
 
 The views are at most 1.14 ps optimistic, for input hold, from the interpolation of the tables at the drivers' slew. The top's view is pessimistic by up to 3.4 ps for clock to output.
 
-On the top of run ``record-top`` (the tree aimed at 28 ps, record ``runs/top-clock-transition.rst``), with the partition of run ``release-1.0-partition``, ``make check-model-accuracy`` gave ``model_accuracy: PASS, 32 arc types compared, no arc optimistic by more than 2 ps``. The partition's rows are unchanged. The top's:
+On the release layouts, whose top tree is aimed at 28 ps (record ``runs/top-clock-transition.rst``), ``make check-model-accuracy`` gave, on runs ``record-top`` and ``release-1.0-top`` alike, ``model_accuracy: PASS, 32 arc types compared, no arc optimistic by more than 2 ps``. The partition's rows are unchanged. The top's:
 
 =========== ====== ====================== ==================== =====================
 Level       Corner Arc                    Most optimistic (ps) Most pessimistic (ps)

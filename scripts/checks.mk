@@ -176,7 +176,7 @@ check-flat-timing-bad: $(AUTOMOTIVE_LIBS) flat-sdc
 .PHONY: cell-counts cell-counts-bad partition-units partition-units-bad
 CELL_DIR = $(CHECKS_BUILD)/cell_counts
 CELL_RUN_PARTITION ?= release-1.0-partition
-CELL_RUN_TOP ?= record-top
+CELL_RUN_TOP ?= release-1.0-top
 cell_session = LEVEL=$(1) ODB=$(2) REPORT=$(3)/$(1).txt TRACE_HOLD=$(4) \
 	$(ROUTER_EXE) -threads 2 -exit $(CHECKS_ROOT)/scripts/cell_counts.tcl 2>&1 \
 	| tee $(3)/$(1).log | grep --line-buffered '^cell_counts'

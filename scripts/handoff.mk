@@ -6,7 +6,7 @@ STANDALONE_SDC = $(foreach level,d2d_module mataram_d2d,$(foreach mode,func shif
 
 # runs that the routed layouts come from
 HANDOFF_RUN_d2d_module ?= release-1.0-partition
-HANDOFF_RUN_mataram_d2d ?= record-top
+HANDOFF_RUN_mataram_d2d ?= release-1.0-top
 
 # sign-off's parasitics of each level, one file per corner
 HANDOFF_PARASITICS_d2d_module ?= $(SIGNOFF_PARTITION)/parasitics
