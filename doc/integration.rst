@@ -67,21 +67,21 @@ clk_fab  FF     47.1                  47.1
 
 Every minimum input and output delay is 0 ps from this reference, so the block assumes that your side adds no hold margin and needs none. The top's hold repair met that assumption with buffers on the port nets. The routed top holds 9,836 hold buffers (instances named ``hold<N>``), and 9,613 of them are on nets between a port and a partition pin or a top register, mostly on the PHY and fabric inputs, since the partitions' registers are clocked up to 48 ps after the top's mean at FF.
 
-================== ============
-Port net           Hold buffers
-================== ============
-``phy_rx_data``    3,594
-``fab_tx_data``    3,504
-``phy_tx_data``    1,011
-``fab_rx_data``    809
-``phy_rx_valid``   452
-``phy_tx_valid``   142
-``scan_in``        55
+===================== ============
+Port net              Hold buffers
+===================== ============
+``phy_rx_data``       3,594
+``fab_tx_data``       3,504
+``phy_tx_data``       1,011
+``fab_rx_data``       809
+``phy_rx_valid``      452
+``phy_tx_valid``      142
+``scan_in``           55
 ``phy_sb_rx_data`` 43
-``fab_tx_valid``   2
+``fab_tx_valid``      2
 ``phy_sb_rx_valid`` 1
-other nets         223
-================== ============
+other nets            223
+===================== ============
 
 If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +7.2 ps at FF in flat timing and in the top's sign-off.
 

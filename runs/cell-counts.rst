@@ -30,20 +30,20 @@ Hold buffers of the top
 
 The top holds 8,489 hold buffers. Its repair log of run ``top-pass`` shows that 1,261 were inserted after the clock tree and 7,228 after global route. The count traces each hold buffer through the chain of repair and port buffers that it sits in, back to the driver and forward to the loads:
 
-================================================ ========= ====================
-Signal that the buffer delays                    Buffers   Path
-================================================ ========= ====================
-``phy_tx_data``, partition pin to port           3,397     output
-``fab_rx_data``, partition pin to port           3,358     output
-``phy_tx_valid``, partition pin to port          471       output
-``fab_rx_valid``, partition pin to port          5         output
-``phy_rx_data``, port to partition pin           474       input
-``fab_tx_data``, port to partition pin           436       input
-``phy_rx_valid``, port to partition pin          60        input
-``phy_sb_rx_data`` and ``scan_in``, port to top  61        input
-Top register or logic to top register or logic   226       inside the top
-Top logic to an SRAM's write data                1         inside the top
-================================================ ========= ====================
+=============================================== ======= ==============
+Signal that the buffer delays                   Buffers Path
+=============================================== ======= ==============
+``phy_tx_data``, partition pin to port          3,397   output
+``fab_rx_data``, partition pin to port          3,358   output
+``phy_tx_valid``, partition pin to port         471     output
+``fab_rx_valid``, partition pin to port         5       output
+``phy_rx_data``, port to partition pin          474     input
+``fab_tx_data``, port to partition pin          436     input
+``phy_rx_valid``, port to partition pin         60      input
+``phy_sb_rx_data`` and ``scan_in``, port to top 61      input
+Top register or logic to top register or logic  226     inside the top
+Top logic to an SRAM's write data               1       inside the top
+=============================================== ======= ==============
 
 So 7,231 hold buffers (85%) sit on the partitions' PHY and fabric outputs between the partition pin and the top's port, 1,031 on inputs and 227 inside the top. Every one of these outputs is registered in its partition at the pin, so each path is one register's clock-to-output, the partition's output buffer, the wire across the port strip and the top's port buffer.
 
@@ -73,18 +73,18 @@ On the release layouts of runs ``release-1.0-partition`` and ``release-1.0-top``
 
 The top now holds 9,836 hold buffers, 4,302 inserted after the clock tree and 5,534 after global route by its repair log, and most of them sit on inputs:
 
-================================================ ========= ====================
-Signal that the buffer delays                    Buffers   Path
-================================================ ========= ====================
-``phy_rx_data``, port to partition pin           3,594     input
-``fab_tx_data``, port to partition pin           3,504     input
-``phy_rx_valid``, port to partition pin          452       input
-``phy_tx_data``, partition pin to port           1,011     output
-``fab_rx_data``, partition pin to port           809       output
-``phy_tx_valid``, partition pin to port          142       output
-Other ports, into the top or a partition         101       input
-Top register or logic to top register           202       inside the top
-Top logic to an SRAM                             21        inside the top
-================================================ ========= ====================
+======================================== ======= ==============
+Signal that the buffer delays            Buffers Path
+======================================== ======= ==============
+``phy_rx_data``, port to partition pin   3,594   input
+``fab_tx_data``, port to partition pin   3,504   input
+``phy_rx_valid``, port to partition pin  452     input
+``phy_tx_data``, partition pin to port   1,011   output
+``fab_rx_data``, partition pin to port   809     output
+``phy_tx_valid``, partition pin to port  142     output
+Other ports, into the top or a partition 101     input
+Top register or logic to top register    202     inside the top
+Top logic to an SRAM                     21      inside the top
+======================================== ======= ==============
 
 The tree aimed at 28 ps clocks the top's own registers earlier than before against the partitions' (at FF, late arrival 316.5 to 323.4 ps at the top and 311.8 to 343.2 ps in the partitions, ``make integration-figures``). The mean that the port budgets count from is the top's own, 295.1 ps at FF in the sign-off, so an input launched at that mean reaches a partition register whose clock comes up to 48 ps later, and the inputs now take the buffers that the outputs took before. The repair log after global route found 1,668 endpoints under its 10 ps margin and inserted 5,534 buffers, without reaching its buffer limit this time. The sign-off of run ``record-top`` found hold met at +27.2 ps at SS and +7.2 ps at FF.

@@ -20,17 +20,17 @@ Trial 2, tree aimed at 28 ps (kept)
 
 Run ``top-slew28`` (commit ``fa17f1d``): the tree builder aims at 28 ps, everything else unchanged. It places buffers closer together along the corridor, and no trunk net of the top now reaches 40 ps.
 
-=============================================== ============================== ==============================
-Figure                                          Tree at 32 ps (``release-top``) Tree at 28 ps (``top-slew28``)
-=============================================== ============================== ==============================
-Worst clock transition at SS, top               40.1 ps (1 pin over)           37.3 ps
-Worst clock transition at FF, top               34.4 ps                        31.0 ps
-Worst data transition at SS, top                53.9 ps                        53.2 ps
-Clock trunk on M6-M7, clk_core and clk_fab      99.1% and 97.2%                99.2% and 96.9%
-Flat timing, func SS setup                      +30.1 ps                       +18.9 ps
-Flat timing, hold at SS and FF                  +20.1 / +6.9 ps                +20.1 / +7.2 ps
-Core-clock skew over the block, SS late         40.9 ps                        34.3 ps
-Flow's final report, setup and FF hold          not kept                       +24.1 / +9.3 ps
-=============================================== ============================== ==============================
+========================================== ============================================================== ===============
+Figure                                     Tree at 32 ps (``release-top``) Tree at 28 ps (``top-slew28``)
+========================================== ============================================================== ===============
+Worst clock transition at SS, top          40.1 ps (1 pin over)                                           37.3 ps
+Worst clock transition at FF, top          34.4 ps                                                        31.0 ps
+Worst data transition at SS, top           53.9 ps                                                        53.2 ps
+Clock trunk on M6-M7, clk_core and clk_fab 99.1% and 97.2%                                                99.2% and 96.9%
+Flat timing, func SS setup                 +30.1 ps                                                       +18.9 ps
+Flat timing, hold at SS and FF             +20.1 / +6.9 ps                                                +20.1 / +7.2 ps
+Core-clock skew over the block, SS late    40.9 ps                                                        34.3 ps
+Flow's final report, setup and FF hold     not kept                                                       +24.1 / +9.3 ps
+========================================== ============================================================== ===============
 
 The transition and trunk figures are ``make clock-report`` and the flat figures ``make check-flat-timing`` on each layout. Flat setup lost 11 ps on the top's sideband paths, whose clock now arrives through a longer chain of the tree. The sign-off of this layout is in the record Release 1.0.
