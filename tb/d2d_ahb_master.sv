@@ -63,8 +63,8 @@ module d2d_ahb_master (
   endtask
 
   // Run one transfer, address phase then data phase
-  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
-                          input logic [2:0] size, output logic [31:0] read_data, output logic error);
+  task automatic run_transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                              input logic [2:0] size, output logic [31:0] read_data, output logic error);
     logic ignored;
     aborted = 1'b0;
     read_data = '0;
@@ -105,6 +105,42 @@ module d2d_ahb_master (
     transfers++;
     if (error)
       errors++;
+  endtask
+
+  // One process runs every transfer, so that the tasks below stay small where the testbench calls them
+  logic request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [2:0] request_size;
+  logic [31:0] result_data;
+  logic result_error;
+  bit busy;
+  event request_start;
+  event request_end;
+
+  initial begin
+    busy = 1'b0;
+    forever begin
+      @(request_start);
+      run_transfer(request_write, request_address, request_data, request_size, result_data, result_error);
+      busy = 1'b0;
+      -> request_end;
+    end
+  end
+
+  task automatic transfer(input logic write, input logic [11:0] address, input logic [31:0] write_data,
+                          input logic [2:0] size, output logic [31:0] read_data, output logic error);
+    if (busy)
+      $error("AHB master: a transfer was asked for while one is running");
+    busy = 1'b1;
+    request_write = write;
+    request_address = address;
+    request_data = write_data;
+    request_size = size;
+    -> request_start;
+    @(request_end);
+    read_data = result_data;
+    error = result_error;
   endtask
 
   task automatic write32(input logic [11:0] address, input logic [31:0] data, output logic error);

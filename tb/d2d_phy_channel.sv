@@ -42,7 +42,6 @@ module d2d_phy_channel (
 
   // Per-lane settings, one array per direction. Index 0 is DUT to far die, 1 is far die to DUT.
   int unsigned delay [2][LANES];
-  int unsigned longest [2];
   int unsigned error_words [2][LANES];
   bit error_data_only [2];
   bit dead [2][LANES];
@@ -102,7 +101,6 @@ module d2d_phy_channel (
           history_valid[direction][slot][lane] = 1'b0;
         end
       end
-      longest[direction] = 2;
       garble_remaining[direction] = 0;
       garble_percent[direction] = 0;
       garbled[direction] = 0;
@@ -122,10 +120,10 @@ module d2d_phy_channel (
     for (int direction = 0; direction < 2; direction++)
       for (int opcode = 0; opcode < 256; opcode++)
         sideband_opcodes[direction][opcode] = 0;
-    far_sb_rx_data = '0;
-    far_sb_rx_valid = 1'b0;
-    dut_sb_rx_data = '0;
-    dut_sb_rx_valid = 1'b0;
+    far_sb_rx_data <= '0;
+    far_sb_rx_valid <= 1'b0;
+    dut_sb_rx_data <= '0;
+    dut_sb_rx_valid <= 1'b0;
   end
 
   // Settings
@@ -141,10 +139,6 @@ module d2d_phy_channel (
     // Report the DUT-to-far delays so that the far die can deskew
     if (direction == 0)
       far_rx_delay[lane] = 4'(cycles);
-    longest[direction] = 0;
-    for (int index = 0; index < LANES; index++)
-      if (delay[direction][index] > longest[direction])
-        longest[direction] = delay[direction][index];
   endtask
 
   task automatic inject_errors(input int direction, input int lane, input int unsigned words, input bit data_only);
@@ -237,10 +231,6 @@ module d2d_phy_channel (
     sideband_queue[1].push_back(entry);
   endtask
 
-  function automatic int unsigned max_delay(input int direction);
-    return longest[direction];
-  endfunction
-
   // Unpack and pack the lane buses once, so the delay lines index bytes and not wide vectors
   logic [7:0] lane_in_data [2][LANES];
   logic lane_in_valid [2][LANES];
@@ -260,8 +250,6 @@ module d2d_phy_channel (
 
   // Lane delay lines
   logic [5:0] write_slot;
-  logic [7:0] staged_data [2][LANES];
-  logic staged_valid [2][LANES];
   logic [31:0] staged_sideband_data [2];
   logic staged_sideband_valid [2];
 
@@ -269,10 +257,8 @@ module d2d_phy_channel (
     write_slot = '0;
     for (int direction = 0; direction < 2; direction++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        lane_out_data[direction][lane] = '0;
-        lane_out_valid[direction][lane] = 1'b0;
-        staged_data[direction][lane] = '0;
-        staged_valid[direction][lane] = 1'b0;
+        lane_out_data[direction][lane] <= '0;
+        lane_out_valid[direction][lane] <= 1'b0;
       end
       staged_sideband_data[direction] = '0;
       staged_sideband_valid[direction] = 1'b0;
@@ -338,21 +324,11 @@ module d2d_phy_channel (
         next_data[direction][lane] = dead[direction][lane] ? 8'($urandom) : history_data[direction][read_slot][lane];
       end
     end
-    staged_data = next_data;
-    staged_valid = next_valid;
-    write_slot = write_slot + 6'd1;
-  end
 
-  // Change the outputs just after the rising edge rather than in its update region, so that flip-flops on
-  // gated clocks inside the DUT see the old values whatever order a simulator gives the derived clocks
-  always @(posedge clk) begin
-    #0.01;
-    lane_out_data = staged_data;
-    lane_out_valid = staged_valid;
-    far_sb_rx_data = staged_sideband_data[0];
-    far_sb_rx_valid = staged_sideband_valid[0];
-    dut_sb_rx_data = staged_sideband_data[1];
-    dut_sb_rx_valid = staged_sideband_valid[1];
+    // Present in the edge's update region, as a flip-flop would
+    lane_out_data <= next_data;
+    lane_out_valid <= next_valid;
+    write_slot = write_slot + 6'd1;
   end
 
   // Sideband, each direction a queue with a fixed latency that takes a word in every cycle
@@ -413,6 +389,11 @@ module d2d_phy_channel (
         staged_sideband_valid[direction] = 1'b1;
       end
     end
+
+    far_sb_rx_data <= staged_sideband_data[0];
+    far_sb_rx_valid <= staged_sideband_valid[0];
+    dut_sb_rx_data <= staged_sideband_data[1];
+    dut_sb_rx_valid <= staged_sideband_valid[1];
   end
 
 endmodule

@@ -303,8 +303,8 @@ module mataram_d2d_tb;
     tx_flit = '0;
     tx_flit_valid = 1'b0;
     tx_accepted = 0;
-    fab_tx_data = '0;
-    fab_tx_valid = '0;
+    fab_tx_data <= '0;
+    fab_tx_valid <= '0;
   end
 
   // One flit presented with the valid of slice 3 low, on request: the fabric breaks its protocol, so the flit
@@ -348,20 +348,26 @@ module mataram_d2d_tb;
     end
   end
 
-  // Drive just after the edge, as the channel does. A split of a fabric error event follows 0.01 ns later, and
-  // only while one is asked for, because a time step in every cycle costs run time.
+  // Drive in the edge's update region, as the channel does. A mismatch or a split needs this cycle's ready, so
+  // while one is asked for the drive waits 0.01 ns after the edge, and a split step 0.01 ns more. Tests ask for
+  // them at a falling edge, so the drive always sees the request in the same cycle.
   always @(posedge clk_core) begin
-    #0.01;
-    fab_tx_data = tx_flit;
-    fab_tx_valid = {4{tx_flit_valid}};
-    if (mismatch_request && tx_flit_valid && fab_tx_ready === 4'b1111) begin
-      fab_tx_valid = 4'b0111;
-      mismatch_request = 1'b0;
-      mismatch_now = 1'b1;
-    end
-    if (split_left != 0) begin
+    if (mismatch_request || split_left != 0) begin
       #0.01;
-      split_step();
+      fab_tx_data <= tx_flit;
+      fab_tx_valid <= {4{tx_flit_valid}};
+      if (mismatch_request && tx_flit_valid && fab_tx_ready === 4'b1111) begin
+        fab_tx_valid <= 4'b0111;
+        mismatch_request = 1'b0;
+        mismatch_now = 1'b1;
+      end
+      if (split_left != 0) begin
+        #0.01;
+        split_step();
+      end
+    end else begin
+      fab_tx_data <= tx_flit;
+      fab_tx_valid <= {4{tx_flit_valid}};
     end
   end
 
@@ -835,20 +841,52 @@ module mataram_d2d_tb;
 
   initial ctrl_value = CTRL_LINK_EN;
 
-  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+  // One process makes the register accesses of every test, so that each access stays small where a test
+  // calls it
+  logic bus_write;
+  logic [11:0] bus_address;
+  logic [31:0] bus_write_data;
+  logic [31:0] bus_read_data;
+  event bus_start;
+  event bus_end;
+  bit bus_busy;
+
+  initial begin
     logic error;
-    ahb.write32(address, data, error);
-    checks++;
-    if (error)
-      fail($sformatf("AHB write of %08h to 0x%03h ended with ERROR", data, address));
+    bus_busy = 1'b0;
+    forever begin
+      @(bus_start);
+      ahb.transfer(bus_write, bus_address, bus_write_data, 3'd2, bus_read_data, error);
+      checks++;
+      if (error && bus_write)
+        fail($sformatf("AHB write of %08h to 0x%03h ended with ERROR", bus_write_data, bus_address));
+      else if (error)
+        fail($sformatf("AHB read of 0x%03h ended with ERROR", bus_address));
+      bus_busy = 1'b0;
+      -> bus_end;
+    end
+  end
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
+    if (bus_busy)
+      $error("register access asked for while another is running");
+    bus_busy = 1'b1;
+    bus_write = 1'b1;
+    bus_address = address;
+    bus_write_data = data;
+    -> bus_start;
+    @(bus_end);
   endtask
 
   task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
-    logic error;
-    ahb.read32(address, data, error);
-    checks++;
-    if (error)
-      fail($sformatf("AHB read of 0x%03h ended with ERROR", address));
+    if (bus_busy)
+      $error("register access asked for while another is running");
+    bus_busy = 1'b1;
+    bus_write = 1'b0;
+    bus_address = address;
+    -> bus_start;
+    @(bus_end);
+    data = bus_read_data;
   endtask
 
   task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
@@ -3096,6 +3134,7 @@ module mataram_d2d_tb;
     cycles(300);
 
     note("case: fab_tx_valid 0111 for one flit");
+    @(negedge clk_core);
     mismatch_request = 1'b1;
     while (mismatch_request || mismatch_now)
       @(negedge clk_core);
@@ -3517,7 +3556,7 @@ module mataram_d2d_tb;
         mismatch_open = 1'b1;
         split_base = tx_accepted;
       end
-      fab_tx_valid[3] = 1'b0;
+      fab_tx_valid[3] <= 1'b0;
       split_left--;
       split_cycles++;
     end
@@ -3528,6 +3567,7 @@ module mataram_d2d_tb;
     logic [31:0] seen;
     int unsigned start;
     split_cycles = 0;
+    @(negedge clk_core);
     split_left = length;
     start = cycle;
     while (split_cycles == 0 && cycle - start < 2000)
