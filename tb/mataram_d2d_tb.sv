@@ -524,6 +524,8 @@ module mataram_d2d_tb;
         fail($sformatf("fab_tx_ready %b during core reset (%s)", fab_tx_ready, when));
       if (phy_tx_valid !== '0)
         fail($sformatf("phy_tx_valid high during core reset (%s)", when));
+      if (phy_sb_tx_valid !== 1'b0)
+        fail($sformatf("phy_sb_tx_valid %b during core reset (%s)", phy_sb_tx_valid, when));
     end
   endfunction
 
@@ -2743,6 +2745,7 @@ module mataram_d2d_tb;
     logic [31:0] status;
     logic [31:0] raised;
     int unsigned crc_errors;
+    int unsigned words_before;
 
     watchdog_cycles = 90000;
     set_delays(to_far, to_dut, 1'b1);
@@ -2842,6 +2845,32 @@ module mataram_d2d_tb;
     // The words of the far die in reset fail their CRC until the DUT's link goes down
     read_counter(CNT_CRC_ERR, status);
     note($sformatf("%0d DUT CRC errors while the far die was reset", status[15:0] - crc_errors));
+
+    // DUT alone again, in the cycle of the first word of a sideband answer. The gate on phy_sb_tx_valid must keep
+    // the whole answer off the PHY.
+    note("case: DUT core reset in the first word of a sideband answer");
+    channel.inject_sideband(sideband_message(MB_DATA, 4'd1, 4'd0, {8'd0, 32'h5AFE_0001}));
+    start = cycle;
+    while (phy_sb_tx_valid !== 1'b1 && cycle - start < 200)
+      @(negedge clk_core);
+    checks++;
+    if (phy_sb_tx_valid !== 1'b1)
+      fail("no sideband answer from the DUT within 200 cycles to time the core reset on");
+    words_before = channel.sideband_words[0];
+    #0.2;
+    rst_core_n = 1'b0;
+    allow_loss_tx(0);
+    clear_window();
+    dut_tx_seq_known = 1'b0;
+    cycles(6);
+    expect_equal(channel.sideband_words[0] - words_before, 0, "words of the answer that left the DUT");
+    #0.29;
+    rst_core_n = 1'b1;
+    wait_far_link(1'b0, 4000, "after the DUT core reset in a sideband answer");
+    allow_loss_rx(0);
+    far_tx_seq_known = 1'b0;
+    wait_link_up(20000);
+    drain(5000);
   endtask
 
   // Words arrive at 1 GHz in the 1.0625 GHz core domain, so each lane's empty cycle can follow any word. Give each
