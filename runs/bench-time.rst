@@ -23,7 +23,7 @@ At commit ``fa17f1d`` one build took 114 s to convert and 780 s to compile with 
    %Error-IMPURE: tb/mataram_d2d_tb.sv:839:18: Unsupported: External variable referenced by non-inlined function/task: 'reg_write'
    %Error-IMPURE: tb/d2d_ahb_master.sv:118:18: Unsupported: External variable referenced by non-inlined function/task: 'ahb.read32'
 
-A single process that makes every bus transfer for the test tasks would keep the transfer code once, and was not tried.
+A single process that makes every bus transfer for the test tasks would keep the transfer code once. It was not tried here, and record Testbench build gives its result at a later commit: the file fell to 5.0 MB.
 
 Where the run time goes
 -----------------------

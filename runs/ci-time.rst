@@ -84,10 +84,34 @@ The total is set by the mutants step alone. Before its first mutant runs it read
 
 The whole run used 10,307 s (2 h 52 min) of CPU time, which on 12 free cores is 14 min 19 s. With the machine to itself, the mutants step took 16 min 28 s in the sequential run, which is about the least that the checks can take until the mutants' compile gets shorter.
 
+Smaller testbench build
+-----------------------
+
+Commit ``f3c569e`` cut the testbench module's C++ from 11.1 MB to 5.0 MB (record Testbench build), and the step ``bench-extra`` had gone before. Run ``ci-bus`` on that commit, in a fresh clone with ``HOME`` empty, ``CI_CORES=12`` and the machine otherwise idle but for one simulator build in its first nine minutes, passed all 13 steps in 17 min 15 s. The mutants step still ends last, but its build of the bench now takes 5 min 13 s (1 min 21 s to convert, 3 min 52 s to compile) against 12 min 49 s in ``ci-parallel-2``. After that build come its mutant runs (7 min) and its proofs (2 min 40 s), and every other step has ended by 8:25.
+
+================================ ========================== ===== ===== ===== ======= =====
+Step                             Needs                      Start End   Time  CPU (s) Cores
+================================ ========================== ===== ===== ===== ======= =====
+``top-mutants``                  none                       0:00  17:15 17:15 3720    3.6
+``top-bench``                    none                       0:00  6:07  6:07  1003    2.7
+``partition-bench``              none                       0:00  5:11  5:11  473     1.5
+``unit``                         none                       0:00  6:12  6:12  685     1.8
+``synthesis``                    none                       0:00  1:25  1:25  135     1.6
+``partition-place``              synthesis                  1:25  2:59  1:34  178     1.9
+``top-early``                    synthesis                  1:25  6:09  4:44  508     1.8
+``partition-early``              partition-place            2:59  8:25  5:26  779     2.4
+``top-place``                    partition-place, top-early 6:09  7:20  1:11  123     1.7
+``floorplan-check``              top-place                  7:20  7:28  0:08  7       0.9
+``partition-equivalence-rtl``    synthesis                  6:07  6:38  0:31  75      2.4
+``top-equivalence-rtl``          synthesis                  6:12  6:23  0:11  28      2.5
+``partition-equivalence-placed`` partition-place            6:23  6:28  0:05  17      3.4
+================================ ========================== ===== ===== ===== ======= =====
+
+The landing check of the previous release, on commit ``c240188`` with ``CI_CORES=8`` beside a whole sign-off run, took 33 min 32 s. The 20 minutes are now met on an idle machine. What bounds the time is the mutants step: its build of the bench, then the mutant runs, whose length follows the bench's own run time (record Testbench build).
+
 Open
 ----
 
-* 20 minutes was not reached on this shared machine: the mutants step alone took 25 min 5 s in run ``ci-parallel-2``, against 16 min 28 s in the sequential run. The compile of the testbench module's C++ is the largest single part of it.
+* Run ``ci-parallel-2`` did not reach 20 minutes on the shared machine: the mutants step alone took 25 min 5 s, against 16 min 28 s in the sequential run. Run ``ci-bus`` did, on an idle machine. On a loaded one the checks take longer, as the earlier runs show.
 * The shares come from one run on a loaded machine, and a step that keeps more cores busy than its share makes the others slower, not wrong.
 * The lock check reported N/A in both runs, which were made in a clone under ``/tmp``. It was not compared with a run in the project's own folder.
-* Taking the extra bench runs out of the checks is a one-line change: delete the ``bench-extra`` step in ``scripts/ci_checks.sh``.

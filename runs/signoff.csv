@@ -38,7 +38,7 @@ mataram_d2d,exceptions,21
 mataram_d2d,hold_slack_ns,0.007215
 mataram_d2d,max_delays_ns,14.073
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,278.482
+mataram_d2d,power_mw,278.481
 mataram_d2d,setup_slack_ns,0.018906
 mataram_d2d,synth_cells,12041
 mataram_d2d,timed_endpoints,29156
