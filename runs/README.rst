@@ -67,7 +67,7 @@ Record                           Runs
 ``signoff-pass.rst``             ``partition-pass``, ``top-scan-pins-1`` to ``top-scan-pins-5``, ``top-pass``, both levels' sign-off
 ``automotive-setup.rst``         the automotive setup and the integration figures of ``partition-pass`` and ``top-pass``
 ``model-accuracy.rst``           the timing views of ``partition-pass`` and ``top-pass`` against the routed levels, and the hand-off
-``ci-time.rst``                  ``ci-strict``, ``ci-parallel-1``, ``ci-parallel-2``, ``ci-bus``, the landing checks side by side
+``ci-time.rst``                  ``ci-strict``, ``ci-parallel-1``, ``ci-parallel-2``, ``ci-bus``, ``ci-case``, the landing checks side by side
 ``cell-counts.rst``              placed cells by kind of ``partition-pass`` and ``top-pass``, and where the top's hold buffers sit
 ``partition-units.rst``          the synthesized partition by unit
 ``bench-fold.rst``               the bench's scenarios folded into the sign-off's 12 runs, with their faults

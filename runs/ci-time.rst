@@ -107,6 +107,8 @@ Step                             Needs                      Start End   Time  CP
 ``partition-equivalence-placed`` partition-place            6:23  6:28  0:05  17      3.4
 ================================ ========================== ===== ===== ===== ======= =====
 
+On commit ``8670dc2``, with the bench case of commit ``68dbac5``, a fresh clone with ``HOME`` empty passed all 13 steps in 16 min 56 s in the same way (run ``ci-case``), the mutants step again last.
+
 The landing check of the previous release, on commit ``c240188`` with ``CI_CORES=8`` beside a whole sign-off run, took 33 min 32 s. The 20 minutes are now met on an idle machine. What bounds the time is the mutants step: its build of the bench, then the mutant runs, whose length follows the bench's own run time (record Testbench build).
 
 Open
