@@ -13,10 +13,11 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/handoff.mk
 
-.PHONY: help bench unit ci signoff layout handoff handoff-bad
+.PHONY: help bench bench-four-state unit ci signoff layout handoff handoff-bad
 
 help:
 	@echo "make bench        top-level testbench, every run"
+	@echo "make bench-four-state  the same runs in the four-state simulator"
 	@echo "make unit         unit tests of the model, the top's units and the partition"
 	@echo "make model        protocol models (outside CI)"
 	@echo "make syn          synthesis of both levels"
@@ -29,6 +30,10 @@ help:
 # testbench
 bench:
 	tests/run_bench.sh
+
+# every run of the testbench in the four-state simulator
+bench-four-state:
+	SIM_FOUR_STATE='$(SIM_FOUR_STATE)' tests/run_bench.sh --four-state
 
 # unit tests of the reference model, the sideband, the top's retry and CRC units
 # and the partition, each runner in turn

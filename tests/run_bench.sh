@@ -48,8 +48,9 @@ for name in $tests; do
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
 
-  # The simulator's own closing lines start with a dash
-  last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)
+  # Skip the simulator's own lines: closing lines that start with a dash,
+  # and warnings in the form "name: warning:" or "file:line: warning:"
+  last=$(grep -v '^- ' "$log" | grep -Ev '^[A-Za-z0-9_./-]+(:[0-9]+)?: warning: ' | grep -v '^$' | tail -1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
     verdict=PASS
     passed=$((passed + 1))
