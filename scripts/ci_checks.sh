@@ -77,6 +77,9 @@ signoff_step partition-bench 1 6 "" signoff/d2d_module.toml --only lock,design,b
 # simulators build with three jobs and run with three threads.
 step unit 2 "" make unit SIM_THREADS=3
 
+# Run the testbench's 12 runs in the four-state simulator on three threads.
+step bench-four-state 3 "" make bench-four-state SIM_THREADS=3
+
 passed=0
 failed=0
 failures=""
