@@ -247,6 +247,10 @@ module d2d_far_die
   logic [15:0] stale_minus [$];
   bit stale_only;
 
+  // Keep the TX word count over a retraining instead of starting again at start_lwc, which a far die may do. The
+  // testbench sets it by reference.
+  bit keep_tx_lwc;
+
   // repair under traffic
   repair_state_t repair_state;
   int repair_partition;
@@ -1106,10 +1110,12 @@ module d2d_far_die
     for (int l = 0; l < LINK_LANES; l++)
       tx_lane_on[l] = 1'b1;
     disarm_switches();
+    if (!(keep_tx_lwc && tx_running)) begin
+      tx_gap_next = 1'b0;
+      tx_lwc = start_lwc;
+    end
     tx_running = 1'b1;
     tx_training = 1'b1;
-    tx_gap_next = 1'b0;
-    tx_lwc = start_lwc;
     first_marker_pending = corrupt_first_marker;
     queue_trainer_request(SB_TRAIN, '0);
     enter(TRAIN_PATTERN);

@@ -1402,6 +1402,7 @@ module mataram_d2d_tb;
     far.stale_only = 1'b0;
     far.stale_xor.delete();
     far.stale_minus.delete();
+    far.keep_tx_lwc = 1'b0;
     split_left = 0;
     hold_probe = 1'b0;
     for (int direction = 0; direction < 2; direction++) begin
@@ -2024,6 +2025,7 @@ module mataram_d2d_tb;
     int unsigned start;
 
     set_delays(to_far, to_dut, 1'b1);
+    far.keep_tx_lwc = 1'b1;
     reset_all();
     wait_link_up(20000);
     reg_write(RETRY_TIMERS, 32'h0200_0100);
@@ -2041,6 +2043,8 @@ module mataram_d2d_tb;
 
     // The first arm of the retrain restarts every RX lane, so no lane of partition 1 shows lock as the check
     // starts. Locks take 272 cycles from the start of the read schedule, longer than a status read and a window read.
+    // The far die keeps its TX word count, so its pattern matches the old read schedule and no pattern error clears
+    // a lock before that arm.
     ctrl_value[5:4] = 2'd1;
     reg_write(CTRL, ctrl_value);
     start = cycle;
