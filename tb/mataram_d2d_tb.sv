@@ -2022,7 +2022,10 @@ module mataram_d2d_tb;
     logic [31:0] seen;
     logic [31:0] status;
     logic [31:0] lock;
+    logic [63:0] answer;
+    logic [15:0] word;
     int unsigned start;
+    int unsigned sent;
 
     set_delays(to_far, to_dut, 1'b1);
     far.keep_tx_lwc = 1'b1;
@@ -2048,6 +2051,34 @@ module mataram_d2d_tb;
     ctrl_value[5:4] = 2'd1;
     reg_write(CTRL, ctrl_value);
     start = cycle;
+    do
+      reg_read(STATUS, status);
+    while (status[3:0] < 4'd3 && cycle - start < 20000);
+
+    // The first arm also stops the top's RX lwc, so a MAP_REQ for the DUT's RX side whose W lies behind that count
+    // must be refused. Send one with W 512 words behind the far die's TX lwc 300 cycles after the arm, once the next
+    // marker has passed and well before rx_rd_go. Tag 0 is never taken for a repeat, so the far die's own MAP_REQs
+    // that follow keep their answers. +bad_input=map_req puts W 512 words ahead instead.
+    cycles(SETTLE_CYCLES + 300);
+    word = (bad_input == "map_req") ? far.tx_lwc + 16'd512 : far.tx_lwc - 16'd512;
+    channel.capture_sideband(RESPONSE | SB_MAP_REQ);
+    channel.inject_sideband(sideband_message(SB_MAP_REQ, 4'd0, 4'd0, sb_map_payload(1'b0, 1, 0, MAP_IDENTITY, word)));
+    sent = cycle;
+    while (peer_responses.size() == 0 && cycle - sent < 200)
+      @(negedge clk_core);
+    void'(channel.sideband_capture_opcodes.pop_back());
+    checks++;
+    if (peer_responses.size() == 0) begin
+      fail("no answer to a MAP_REQ for the DUT's RX side during ALIGN");
+    end else begin
+      answer = peer_responses.pop_front();
+      if (answer[63:56] != (RESPONSE | SB_MAP_REQ) || answer[51:48] != SB_REFUSED)
+        fail($sformatf("MAP_REQ for the DUT's RX side at W %0d during ALIGN answered %016h, expected REFUSED", word,
+                       answer));
+      else
+        note($sformatf("MAP_REQ for the DUT's RX side at W %0d during ALIGN refused", word));
+    end
+
     do
       reg_read(STATUS, status);
     while (status[3:0] < 4'd4 && cycle - start < 20000);
