@@ -125,7 +125,7 @@ Retraining
 A retrain runs the whole sequence again from PARAM and keeps the retry state. The far die may restart its TX ``lwc`` at zero, as this die does at ``tx_go``, so nothing that rests on the old word count is kept:
 
 * Every lane is enabled again and every switch is disarmed at the start of PATTERN.
-* The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. No lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
+* The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. The read in the arm's own cycle is still judged one cycle later, so a lane whose read there fails shows an error count of 1 until the second arm clears the counts again. After that cycle no lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
 * The RX maps are computed afresh from the check, and the commit uses a new W.
 
 Link up
