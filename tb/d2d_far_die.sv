@@ -105,7 +105,8 @@ module d2d_far_die
   // State
 
   // Drop the flit handshakes as soon as the reset asserts, because the testbench resets this die between clock
-  // edges and counts the flits in flight at that moment.
+  // edges and counts the flits in flight at that moment. A flit delivered at the last rising edge is acknowledged in
+  // the word of that edge when there is one, so the testbench takes it itself when it resets this die alone.
   logic source_ready;
   logic sink_valid;
 

@@ -2811,6 +2811,17 @@ module mataram_d2d_tb;
     reg_write(CNT_SEQ_LOST, 32'h0);
     read_counter(CNT_CRC_ERR, crc_errors);
     #0.2;
+
+    // Take a flit that the far die delivered at the last rising edge and the sink has not sampled yet. The far die
+    // acknowledges it in the word of that edge, and its reset masks snk_valid at once, so the flit would count as lost.
+    if (snk_valid === 1'b1 && tx_queue_expected.size() != 0 &&
+        flit_payload(tx_queue_expected[0]) === flit_payload(snk_flit)) begin
+      checks++;
+      far_received++;
+      note($sformatf("far die reset before the sink sampled flit %08h", snk_flit[63:32]));
+      take_delivery(tx_queue_expected, tx_may_lose, tx_lost, flit_payload(snk_flit), "far die received");
+      tx_accept_cycle.delete(snk_flit[63:32]);
+    end
     far_rst_n = 1'b0;
     allow_loss_rx(0);
     far_tx_seq_known = 1'b0;
