@@ -2742,6 +2742,8 @@ module mataram_d2d_tb;
     int unsigned clears_before;
     int unsigned discards_before;
     int unsigned unacked_at_reset;
+    logic [7:0] far_expected;
+    int unsigned far_unacked;
     logic [31:0] status;
     logic [31:0] raised;
     int unsigned crc_errors;
@@ -2822,6 +2824,7 @@ module mataram_d2d_tb;
       take_delivery(tx_queue_expected, tx_may_lose, tx_lost, flit_payload(snk_flit), "far die received");
       tx_accept_cycle.delete(snk_flit[63:32]);
     end
+    far_expected = far.rx_expected;
     far_rst_n = 1'b0;
     allow_loss_rx(0);
     far_tx_seq_known = 1'b0;
@@ -2834,6 +2837,7 @@ module mataram_d2d_tb;
     raised = seen;
     allow_loss_tx(0);
     unacked_at_reset = tx_sequence_accepted - tx_sequence_acked;
+    far_unacked = 8'(far_expected - 8'd1 - last_ack_seen);
     clear_window();
     dut_tx_seq_known = 1'b0;
     wait_link_up(20000);
@@ -2852,6 +2856,12 @@ module mataram_d2d_tb;
     if (unacked_at_reset < tx_lost - tx_lost_before)
       fail($sformatf("%0d DUT flits were lost, more than the %0d unacknowledged", tx_lost - tx_lost_before,
                      unacked_at_reset));
+
+    // Count the unacknowledged flits that the far die had received before its reset. The DUT discards every
+    // unacknowledged flit, so exactly the others are lost.
+    expect_equal(tx_lost - tx_lost_before, unacked_at_reset - far_unacked + ((bad_input == "counters") ? 1 : 0),
+                 $sformatf("DUT flits lost, of %0d unacknowledged with %0d of them received by the far die",
+                           unacked_at_reset, far_unacked));
 
     // The words of the far die in reset fail their CRC until the DUT's link goes down
     read_counter(CNT_CRC_ERR, status);
