@@ -277,7 +277,7 @@ lane_dead      Phase ``lane_dead``: a data lane dies under traffic, and the retr
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core_fab Phase ``reset_fab``: fabric reset alone, and the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity. Phase ``reset_core``: core reset of the block and the far die together, in mid-access and mid-traffic
 registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
-reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100, then a core reset of the block alone in the cycle of the first word of a sideband answer. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits. No word of the cut answer leaves the block, and ``phy_sb_tx_valid`` is low at every clock edge of every core reset
+reset_alone    Core reset of the block alone at far E = 40, then a reset of the far die alone at far TX sequence 100, then a core reset of the block alone in the cycle of the first word of a sideband answer. Every flit accepted after the link went down at the end that was not reset arrives once and in order, both ends clear their retry state, and SEQ_LOST, its interrupt and CNT_SEQ_LOST show the clear and the discarded flits. Across the far die's reset the block loses exactly those unacknowledged flits that the far die had not received. A flit that the far die received and acknowledged at the rising edge before its reset counts as received, although the reset masks it before the sink samples it. No word of the cut answer leaves the block, and ``phy_sb_tx_valid`` is low at every clock edge of every core reset
 gap_flit_edge  Phase ``gap_phase``: lane gaps after words 8, 0 and 15 in three partitions at one delay, with the fourth and some lanes a word early, then a retrain with other gaps. Training finds no bad lane, and traffic runs without FIFO, CRC or lane errors at an RX latency of at most 6 cycles. Phase ``flit_edge``: the far die flips its last pattern word before its first flit word, in one training where that word reaches the block before the block's own first flit word leaves and one where it comes after. Each RX lane that carries the word counts exactly one pattern error, so the check ends neither a word early nor a word late, and CNT_LANE_ERR counts the word only in the second order
 commit_hold    Phase ``commit_hold``: a commit under traffic whose last answer and the next attempt's first MAP_REQ are lost, first with the block as initiator, then with the far die repairing a lane. No flit is lost or corrupted, and the transmitter that switched alone sends only idle flits until COMMIT_DONE. Phase ``commit_stale_w``: the far die repairs a lane and sends COMMIT_DONE with W xor 1 and W + 256 before the one with W, then repeats this after a split switch and adds the W of every failed attempt, the W of the block's first switch among them. The block keeps STATUS.TX_HOLD set and sends only idle flits until the COMMIT_DONE with its latest switch word, answers every COMMIT_DONE with DONE, does not retrain, and no flit is lost. Phase ``commit_w_reach``, on the same training: the far die sends COMMIT_DONE with W xor each single bit, W - 1,024 and W - 65,535 before the one with W, and the block keeps its hold until the one with W
 ack_garble     Random bits on header bits 31:12 of 1,000 words to the block, while some of its flits to the far die are corrupted. No false ACK frees a flit, and every flit arrives once and in order
