@@ -200,6 +200,8 @@ The FIFOs are read on the common schedule from ``t2m_rx_rd_go``. The schedule re
 
 Let a lane write its watched marker ``s`` cycles before the schedule reads slot 0, and let ``d`` be its gap distance. Its FIFO never underflows if ``s`` is at least 1, or at least 2 when ``d`` is less than ``G``. It never overflows if ``s`` is at most ``DESKEW_DEPTH``, or at most ``DESKEW_DEPTH`` - 1 when ``d`` is greater than ``G``. A lane whose gap differs from ``G`` thus costs one cycle of skew tolerance on one side.
 
+A lane that holds no marker among the last ``DESKEW_DEPTH`` words it wrote when the schedule reads slot 0 underflows at that read, which returns no word and counts as a pattern error. Its FIFO then restarts empty but for the word written in the same cycle, and from then on it delivers the lane's words in the order written, so a lane that writes each word one cycle before the schedule reads it (``s`` = 1) is checked in step with the RX ``lwc`` and can lock.
+
 The word read in cycle ``c`` passes the remap into the R3 register at the end of ``c``, leaves as R4 on the ``m2t_rx_`` outputs at the end of ``c + 1``, is judged by the top into the ``t2m_rx_`` R5 bits at the end of ``c + 2``, and is delivered at the end of ``c + 3`` (R6), when ``fab_rx_valid`` is high if ``t2m_rx_crc_ok`` and ``t2m_rx_data`` are high and the sequence matched: ``t2m_rx_match_e1`` if the partition delivered a flit in the previous cycle, else ``t2m_rx_match_e``. The top updates E with the same rule in the same cycle.
 
 The RX ``lwc`` of a partition is zero at the marker word read first after ``t2m_rx_rd_go`` (bits 7:0) and takes bits 15:8 from the next word, as the bitwise majority of physical lanes 0 to 4. It then counts every word read. An enabled lane that carries the pattern is checked against the pattern of its own position at the RX ``lwc``, the marker and the ``lwc[15:8]`` byte included, so a wrong count shows as pattern errors at the next marker.
