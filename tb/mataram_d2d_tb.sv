@@ -2014,7 +2014,24 @@ module mataram_d2d_tb;
     expect_equal(dut_replays_seen, replays_before, "DUT replays after a retrain with nothing to resend");
   endtask
 
-  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it
+  // Read a register of the partition that CTRL.PART_SEL selects until one of its bits takes a value
+  task automatic wait_window_bit(input int register_index, input int bit_index, input logic value,
+                                 input int unsigned limit, input string name);
+    logic [31:0] data;
+    int unsigned start;
+    start = cycle;
+    do begin
+      reg_read(PARTITION_WINDOW + 12'(4 * register_index), data);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s not %b after %0d cycles", name, value, limit));
+        return;
+      end
+    end while (data[bit_index] !== value);
+  endtask
+
+  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In that retraining
+  // lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the marker that its aligning read
+  // takes, so it underflows there and its FIFO restarts empty (interface document, Partition timing).
   task automatic test_lane_dead();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
@@ -2022,6 +2039,9 @@ module mataram_d2d_tb;
     logic [31:0] status;
     logic [31:0] lock;
     int unsigned start;
+    int unsigned restart_lane;
+    logic [15:0] marker_word;
+    int unsigned failures_before;
 
     set_delays(to_far, to_dut, 1'b1);
     reset_all();
@@ -2038,6 +2058,24 @@ module mataram_d2d_tb;
     checks++;
     if (!seen[IRQ_RETRAIN])
       fail($sformatf("link went down without a retrain request (IRQ_STATUS %08h)", seen));
+
+    // Find the measured marker from partition 2's STATUS. The first arm stops the read schedule (bit 0), and the
+    // marker record (bit 1) is set by the first marker, cleared by the second arm and set by the measured marker.
+    restart_lane = half_lane(2, 1, 23);
+    ctrl_value[5:4] = 2'd2;
+    reg_write(CTRL, ctrl_value);
+    wait_window_bit(PARTITION_STATUS, 0, 1'b0, 4000, "partition 2 read schedule stopped");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared by the second arm");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record");
+
+    // Corrupt the next marker word on the lane as the channel takes it from the far die
+    marker_word = {far.tx_lwc[15:8] + 8'd1, 8'h00};
+    do
+      @(negedge clk_core);
+    while (far.tx_lwc != marker_word + 16'd1);
+    channel.inject_errors(1, restart_lane, 1, 1'b0);
+    note($sformatf("marker of TX word %0d lost on lane 44 of partition 2", marker_word));
 
     // The first arm of the retrain restarts every RX lane, so no lane of partition 1 shows lock as the check
     // starts. Locks take 272 cycles from the start of the read schedule, longer than a status read and a window read.
@@ -2057,7 +2095,20 @@ module mataram_d2d_tb;
       note("no lane locked at the start of CHECK");
     wait_link_up(20000);
     reg_expect(RX_MAP0 + 12'd4, map_word(map_from_bad(9, NO_LANE), MAP_IDENTITY), "RX_MAP1 after retraining");
-    cycles(300);
+
+    // Expect lane 44 of partition 2 mapped out, with the underflowing read as its only pattern error and its
+    // lock kept. The reads run within the 300 cycles of traffic, so that the phase takes no longer.
+    start = cycle;
+    failures_before = failures;
+    reg_expect(RX_MAP0 + 12'd8, map_word(MAP_IDENTITY, map_from_bad(23, NO_LANE)), "RX_MAP2 after retraining");
+    partition_expect(2, RX_FIFO_ERR + 2, 16'h1000, 16'h1000, "RX_FIFO_ERR of lane 44");
+    partition_expect(2, RX_LOCK + 2, 16'h1000, 16'h1000, "RX_LOCK of lane 44");
+    partition_expect(2, RX_ERR_CNT + 44, (bad_input == "counters") ? 16'd2 : 16'd1, 16'h00FF,
+                     "RX_ERR_CNT of lane 44");
+    if (failures == failures_before)
+      note("lane 44 of partition 2 shows its FIFO error, its lock and one pattern error");
+    if (cycle - start < 300)
+      cycles(300 - (cycle - start));
     drain(3000);
   endtask
 
