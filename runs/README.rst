@@ -78,6 +78,7 @@ Record                           Runs
 ``top-clock-transition.rst``     ``top-trunk-wide``, ``top-slew28``, the top's clock transition and its tree
 ``release-1.0.rst``              ``release-trial-partition``, ``record-top``, ``release-trial-top``, ``release-1.0-partition``, ``release-1.0-top``
 ``bench-build.rst``              the testbench build, what bounds the bench's run time, ``bench-build-partition``, ``bench-build-top``, ``bench-case-partition``, ``bench-case-top``
+``mutant-answers.rst``           the surviving mutants answered or shown unobservable, the exact far die reset check, the four-state runs, ``answers-partition``, ``answers-top``
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.

@@ -75,6 +75,8 @@ The new case was first placed before the block's first core reset in ``reset_alo
 
 The other survivors were judged from the RTL alone, without a run: in the partition, an RX CRC bit inverted in all four copies, which the top's XOR of the four partials cancels, a FIFO pointer bit that only an underflowing alignment reads, a slot error term and the resets of two stage-valid registers; at the top, the kept-marker term of the late lane 23 of partition 2, whose FIFO error the bench checks and which a later read underflows in any case, and the arm that stops the top's copy of the RX read schedule, which the next ``rx_rd_go`` restarts anyway.
 
+The record Surviving mutants and the far die reset check later set each of these in a scratch copy and traced it: three are now caught and five are shown to change no defined port or register, and the far die reset check is made exact.
+
 Sign-off
 --------
 
