@@ -67,7 +67,7 @@ Record                           Runs
 ``signoff-pass.rst``             ``partition-pass``, ``top-scan-pins-1`` to ``top-scan-pins-5``, ``top-pass``, both levels' sign-off
 ``automotive-setup.rst``         the automotive setup and the integration figures of ``partition-pass`` and ``top-pass``
 ``model-accuracy.rst``           the timing views of ``partition-pass`` and ``top-pass`` against the routed levels, and the hand-off
-``ci-time.rst``                  ``ci-strict``, ``ci-parallel-1``, ``ci-parallel-2``, ``ci-bus``, ``ci-case``, the landing checks side by side
+``ci-time.rst``                  ``ci-strict``, ``ci-parallel-1``, ``ci-parallel-2``, ``ci-bus``, ``ci-case``, ``ci-answers``, ``ci-rebuild``, ``ci-idle``, the landing checks side by side
 ``cell-counts.rst``              placed cells by kind of ``partition-pass`` and ``top-pass``, and where the top's hold buffers sit
 ``partition-units.rst``          the synthesized partition by unit
 ``bench-fold.rst``               the bench's scenarios folded into the sign-off's 12 runs, with their faults
@@ -83,4 +83,4 @@ Record                           Runs
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``release-partition`` (the partition) and ``record-top`` (the top).
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``answers-partition`` and ``answers-top`` at commit ``a6a2f43``, whose figures are those of runs ``release-partition`` (the partition) and ``record-top`` (the top) again.

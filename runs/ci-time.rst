@@ -13,7 +13,7 @@ Each sign-off run writes its own folder ``build/ci/NAME``, because a run empties
 Cores
 -----
 
-Every step's thread count is pinned on its command line. A step starts when its share of ``CI_CORES`` (12 unless set, to leave 3 of the 15 cores to other work) is free, in the order of the list in ``scripts/ci_checks.sh``, so the mutants step, the longest, is started first. The share is the average number of cores the step kept busy, its CPU time over its time, in run ``ci-parallel-1``. A sign-off run gets a ``-j`` above its share, because most of its time goes into simulator compiles that a single large file holds up, and its own pool lets a build start only when its cores are free. Run ``ci-strict`` (commit ``dc57740``) counted each step's whole thread count instead, with the top's bench at ``-j 3``: its bench build waited 9 min 44 s for its coverage build, and the synthesis chain, held to 4 cores, had reached only the partition's early check after 17 minutes, when the run was stopped.
+Every step's thread count is pinned on its command line. A step starts when its share of ``CI_CORES`` (12 unless set, to leave 3 of the 15 cores to other work) is free, in the order of the list in ``scripts/ci_checks.sh``, so the mutants step, the longest, is started first. The share is the average number of cores the step kept busy, its CPU time over its time, in run ``ci-parallel-1``. The step ``bench-extra`` has gone since, and the step ``bench-four-state`` came later, with a share of 3 from its run on 3 threads. A sign-off run gets a ``-j`` above its share, because most of its time goes into simulator compiles that a single large file holds up, and its own pool lets a build start only when its cores are free. Run ``ci-strict`` (commit ``dc57740``) counted each step's whole thread count instead, with the top's bench at ``-j 3``: its bench build waited 9 min 44 s for its coverage build, and the synthesis chain, held to 4 cores, had reached only the partition's early check after 17 minutes, when the run was stopped.
 
 ================================== ============================================ =====
 Step                               Threads                                      Share
@@ -27,7 +27,7 @@ Step                               Threads                                      
 the three equivalence steps        4 in the checker and in the router           2
 ``floorplan-check``                1                                            1
 ``unit``                           simulator builds ``-j 3``, ``SIM_THREADS=3`` 2
-``bench-extra``                    simulator build ``-j 3``                     1
+``bench-four-state``               four-state simulator, ``SIM_THREADS=3``      3
 ================================== ============================================ =====
 
 Results
@@ -110,6 +110,32 @@ Step                             Needs                      Start End   Time  CP
 On commit ``8670dc2``, with the bench case of commit ``68dbac5``, a fresh clone with ``HOME`` empty passed all 13 steps in 16 min 56 s in the same way (run ``ci-case``), the mutants step again last.
 
 The landing check of the previous release, on commit ``c240188`` with ``CI_CORES=8`` beside a whole sign-off run, took 33 min 32 s. The 20 minutes are now met on an idle machine. What bounds the time is the mutants step: its build of the bench, then the mutant runs, whose length follows the bench's own run time (record Testbench build).
+
+Four-state step
+---------------
+
+Commit ``53d2168`` adds the step ``bench-four-state``, the 12 runs in the four-state simulator on 3 threads. Run ``ci-idle`` on commit ``a6a2f43``, in a fresh clone with ``HOME`` empty, ``CI_CORES=12`` and the machine otherwise idle, passed all 14 steps in 18 min 39 s (18 min 47 s with the package install). The new step ended at 4:05 and kept 4.6 cores busy against its share of 3, so the partition's placement and the top's early check, which wait for a free share, started at 4:05 instead of at the end of synthesis (2:11). Every step of that chain still ended by 12:02, and the mutants step alone set the total, 1 min 24 s more than in run ``ci-bus``. Its mutant runs follow the bench's run time, which varies between runs with the same logs (record Testbench build), so the difference was not traced further.
+
+================================ ========================== ===== ===== ===== ======= =====
+Step                             Needs                      Start End   Time  CPU (s) Cores
+================================ ========================== ===== ===== ===== ======= =====
+``top-mutants``                  none                       0:00  18:39 18:39 3550    3.2
+``top-bench``                    none                       0:00  8:06  8:06  1287    2.6
+``partition-bench``              none                       0:00  7:06  7:06  606     1.4
+``unit``                         none                       0:00  9:30  9:30  971     1.7
+``bench-four-state``             none                       0:00  4:05  4:05  1138    4.6
+``synthesis``                    none                       0:00  2:11  2:11  183     1.4
+``partition-place``              synthesis                  4:05  5:47  1:42  210     2.1
+``top-early``                    synthesis                  4:05  8:44  4:39  514     1.8
+``partition-early``              partition-place            5:47  12:02 6:15  900     2.4
+``top-place``                    partition-place, top-early 8:44  10:09 1:25  153     1.8
+``floorplan-check``              top-place                  10:09 10:18 0:09  8       0.9
+``partition-equivalence-rtl``    synthesis                  8:06  8:45  0:39  86      2.2
+``top-equivalence-rtl``          synthesis                  8:45  8:56  0:11  28      2.5
+``partition-equivalence-placed`` partition-place            8:56  9:02  0:06  21      3.5
+================================ ========================== ===== ===== ===== ======= =====
+
+On the same commit, run ``ci-rebuild`` (``CI_CORES=8``, beside a whole sign-off that laid both levels out from an empty build folder) passed all 14 steps in 24 min 41 s, and run ``ci-answers`` on commit ``1dc885b`` (``CI_CORES=8``, beside a whole sign-off) in 27 min 7 s. A first try of run ``ci-rebuild`` cleared the whole environment instead of ``HOME`` alone, and its synthesis failed at once for want of the flow's install path, which the environment gives, so that try is not counted.
 
 Open
 ----

@@ -61,6 +61,31 @@ Logs and run time
 
 On the RTL all 12 runs pass at commit ``1dc885b``, and ten logs are the same as at commit ``5ffd411`` line for line. In ``reset_alone`` one line is added and the checks rise from 9,505 to 9,506. In ``lane_dead`` the link comes up after the retraining 98 ns later (10,478.8 ns against 10,380.8 ns), because the far die keeps its word count, and the rest of the run follows it by about that much, to an end at 22,812.8 ns against 22,709.0 ns. Its log gains the notes of the three cases and has 11,152 checks against 11,162, since waits on the marker replace some status reads, each counted as a check. No other run takes more simulated time.
 
+Whole sign-off
+--------------
+
+Runs ``answers-partition`` and ``answers-top`` are one ``make signoff`` at commit ``a6a2f43`` in a fresh clone whose build folder started empty. It laid both levels out in 13 minutes, with the landing checks running beside it, and both DEFs came out byte for byte those of release 1.0 (partition md5 ``3d8d7bd5``, top ``c4b2289c``). It then ran the sign-off of each level with ``--record`` and the project's 9 checks, and its last line read ``signoff: 0 of 11 steps failed`` after 2 h 36 min in all.
+
+The verdict lines of the run's log::
+
+    SIGNOFF PASS d2d_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mataram_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 0 of 11 steps failed
+
+====================================== ======================================================= ========================================================
+Item                                   ``answers-partition``                                   ``answers-top``
+====================================== ======================================================= ========================================================
+Result                                 ``SIGNOFF PASS d2d_module: 28 passed`` (47 min)         ``SIGNOFF PASS mataram_d2d: 29 passed`` (77 min)
+Setup at SS, hold at SS and FF         +46.7 ps, +20.1 / +5.5 ps                               +18.9 ps, +27.2 / +7.2 ps
+Static IR drop, power at TT            0.54% VDD, 63.19 mW                                     1.14% VDD, 0.73% VSS, 278.48 mW
+Coverage, lines and branches           99.8% / 99.6%                                           96.0% / 94.2%
+Mutants caught, all and control        29 of 30, 17 of 20                                      30 of 30, 19 of 20
+Survivors                              3, 94, 99, 102                                          97
+Bench note                             70 s for the 12 runs                                    111 s for the 12 runs
+====================================== ======================================================= ========================================================
+
+The survivors are those of the section Survivors that no port shows, and no other. The sign-off wrote ``runs/signoff.csv`` again with the same figures as before. The project's checks gave the figures of release 1.0: flat timing setup +18.9 ps and hold +20.1 / +7.2 ps with a skew of 34.3 ps at SS, SLVT 11.7%, 9.7% and 11.5%, IR 1.68% VDD and 1.08% VSS across the levels, the views within 1.52 ps, the clock report's SS transitions 68.8 / 31.6 ps and 53.2 / 37.3 ps, and the floorplan, scan, four-state reset and cell count checks passing. The bench notes differ from the 88 s and 89 s of runs ``bench-case-partition`` and ``bench-case-top`` by more than the new cases could add, since no run takes more than 104 ns of simulated time longer. The cause of the spread was not found.
+
 Not checked
 -----------
 
