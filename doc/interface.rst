@@ -198,7 +198,7 @@ On the RX side, the PHY delivers each lane's words on its own clock, so the cycl
 
 The FIFOs are read on the common schedule from ``t2m_rx_rd_go``. The schedule reads the marker word at slot 0 and the following words up to the one whose RX ``lwc[3:0]`` is ``G`` (the value on ``t2m_rx_gap``). It then leaves one idle cycle, and from then on repeats 16 reads and one idle cycle, so every idle cycle follows the word whose ``lwc[3:0]`` is ``G``. With ``G`` = 15 the idle cycle follows the transmitter's gap.
 
-Let a lane write its watched marker ``s`` cycles before the schedule reads slot 0, and let ``d`` be its gap distance. Its FIFO never underflows if ``s`` is at least 1, or at least 2 when ``d`` is less than ``G``. It never overflows if ``s`` is at most ``DESKEW_DEPTH``, or at most ``DESKEW_DEPTH`` - 1 when ``d`` is greater than ``G``. A lane whose gap differs from ``G`` thus costs one cycle of skew tolerance on one side.
+Let a lane write its watched marker ``s`` cycles before the schedule reads slot 0, and let ``d`` be its gap distance. Its FIFO never underflows if ``s`` is at least 1, or at least 2 when ``d`` is less than ``G``. It never overflows if ``s`` is at most ``DESKEW_DEPTH``, or at most ``DESKEW_DEPTH`` - 1 when ``d`` is greater than ``G``. A lane whose gap differs from ``G`` thus costs one cycle of skew tolerance on one side. A full FIFO takes a write in a cycle in which it is read, so a lane overflows only when it writes while full in a cycle without a read. The bounds above are sufficient, not exact.
 
 A lane that holds no marker among the last ``DESKEW_DEPTH`` words it wrote when the schedule reads slot 0 underflows at that read, which returns no word and counts as a pattern error. Its FIFO then restarts empty but for the word written in the same cycle, and from then on it delivers the lane's words in the order written, so a lane that writes each word one cycle before the schedule reads it (``s`` = 1) is checked in step with the RX ``lwc`` and can lock.
 
@@ -227,12 +227,12 @@ Address      Name              Access Description
 0x14 to 0x17 ``*_PEND``        RW     Pending maps, in the order of 0x10 to 0x13. Reset: identity
 0x18         RX_SWITCH_W       RW     RX switch word
 0x19         TX_SWITCH_W       RW     TX switch word
-0x1A         SWITCH_CTRL       RW     Bit 0: arm the RX switch. Bit 1: arm the TX switch. Each clears when its switch is done. Writing bit 2 or bit 3 loads the pending RX or TX maps at once
+0x1A         SWITCH_CTRL       RW     Bit 0: arm the RX switch. Bit 1: arm the TX switch. Each clears when its switch is done. Writing bit 2 or bit 3 loads the pending RX or TX maps at once. The switch registers are the trainer's: software must not arm a switch while training runs or the link is up
 0x1B         TX_SEQ            RW     Next TX sequence number; a write loads the counter
 0x1C         RX_LWC            RO     RX link word count
 0x1D         TX_LWC            RO     TX link word count
-0x1E         STATUS            RO     Bit 0: the RX read schedule runs. Bit 1: the last arm saw every enabled lane's marker
-0x20 to 0x24 RX_LOCK           RO     Per lane: 256 consecutive pattern words without error since ``t2m_rx_rd_go`` or the last lane enable
+0x1E         STATUS            RO     Bit 0: the RX read schedule runs. Bit 1: since the last arm, every lane that is enabled now has written its marker
+0x20 to 0x24 RX_LOCK           RO     Per lane: 256 consecutive pattern words without error since ``t2m_rx_rd_go`` or the last lane enable. A pattern error clears it until 256 more words pass without error
 0x28 to 0x2C RX_FIFO_ERR       W1C    Per lane, sticky: a FIFO underflow or overflow. ``t2m_align_arm`` clears it
 0x40 to 0x83 RX_ERR_CNT        RW     Per lane at 0x40 + p: pattern errors, 8 bits, saturating; a write or ``t2m_align_arm`` clears it
 ============ ================= ====== ==============================================================================
@@ -301,7 +301,7 @@ Bit Event         Set when
 1   LINK_DOWN     ``link_up`` falls
 2   TRAIN_FAIL    Training stops with a failure code
 3   COMMIT_DONE   A commit under traffic switched at its word W and its COMMIT_DONE was answered
-4   COMMIT_ABORT  A commit under traffic was given up or refused
+4   COMMIT_ABORT  A commit under traffic ended without a switch, or CTRL.COMMIT was ignored
 5   MB_TX_DONE    The far die answered the MB_DONE of the TX mailbox
 6   MB_RX_FULL    An MB_DONE filled the RX mailbox
 7   FAB_ERR       A fabric protocol error was seen
@@ -358,7 +358,7 @@ Bits      Field        Meaning
 7:0       CRC          CRC-8, polynomial ``8'h07``, initial value zero, over bits 63 down to 8, non-reflected, no final XOR
 ========= ============ =====================================================================
 
-The receiver pairs words strictly: a received word is the first word of a message unless a first word is held, in which case the two form a message. A first word that has waited 64 cycles without its second word is dropped. A message with a bad CRC-8 is dropped and counted in CNT_SB_CRC, and both of its words are consumed.
+The receiver pairs words strictly: a received word is the first word of a message unless a first word is held, in which case the two form a message. A first word that has waited 64 cycles without its second word is dropped and not counted. A message with a bad CRC-8 is dropped and counted in CNT_SB_CRC, and both of its words are consumed.
 
 =========== ====== ========================================================================================================
 Request     OPCODE Payload fields (message bit positions)
@@ -379,7 +379,7 @@ Direction 1 names the recipient's TX side and direction 0 its RX side. The respo
 Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
 
-Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. The only exception is a MAP_REQ whose commit attempt ends at the margin (see Training and repair), which is dropped unanswered. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1.
+Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. The only exception is a MAP_REQ whose commit attempt ends at the margin (see Training and repair), which is dropped unanswered. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1. A request that a restart cancels before it is sent keeps its tag, so the tags on the sideband can skip.
 
 The responder remembers the opcode, tag and response of the last request that it carried out. A request with the same opcode and a non-zero tag gets that response again and has no second effect. A request answered BUSY is not remembered, so its resend is judged again. A resend that arrives while the first copy is still being carried out is dropped. A request with tag 0 is always carried out, which lets a die that was reset start afresh.
 
@@ -407,7 +407,7 @@ Training and repair
 The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
 
 #. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
-#. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN.
+#. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN. From a restart until the TX word count starts at zero, what the TX lanes carry is free.
 #. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
 #. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
@@ -430,7 +430,7 @@ Requests can meet on the maps and the trainer as follows:
 Resets
 ------
 
-Each reset alone acts as follows. Either reset must be held low for at least two cycles of its own clock while that clock runs.
+Each reset alone acts as follows. ``rst_core_n`` must be held low for at least 8 cycles of ``clk_core``, and ``rst_fab_n`` for at least two cycles of ``clk_fab``, while the clock runs.
 
 =================== =========================================================================================================
 Reset               Effect
@@ -441,4 +441,4 @@ Reset               Effect
 
 The core reset reaches the partitions through the synchronizer and the reset pipeline, so their registers reset a few cycles after ``rst_core_n`` falls. In the cycles between, ``fab_tx_ready`` is already low at every port. A flit that the fabric presents in these cycles is not accepted at the port, and no sequence number, retry entry or counter that outlasts the reset counts it. The fabric must present it again after the reset. The partition's own ready register can still be high in these cycles, so the partition may load the flit into its TX pipeline. That copy never reaches the far die, because ``phy_tx_valid`` is low, and the reset clears everything that it reached. Note that the raw reset gates only the ports, so it never reaches a register through logic.
 
-The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.
+The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR, or with OKAY if the core domain carried it out before its reset acted. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

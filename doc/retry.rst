@@ -182,7 +182,7 @@ Signal              Meaning
 ``unacked``         Unacked
 =================== =============================================================================
 
-Flits dropped during the NAK wait are not counted in ``ev_seq_drop``, because the error event that started the wait is already counted. The count therefore shows lost and repeated flits, not the flits that a CRC error discards behind it.
+Flits ahead of E dropped during the NAK wait are not counted in ``ev_seq_drop``, because the error event that started the wait is already counted. Flits behind E always are. The count therefore shows lost and repeated flits, not the flits that a CRC error discards behind it.
 
 Fabric protocol error
 ---------------------

@@ -26,7 +26,7 @@ Unit              Function
 
 Every partition is the same netlist. The strap ``mod_pos`` tells a copy its position. Position 0 inserts and extracts the header and position 3 the flit CRC, and the pins that only one position uses exist on every copy and are left open at the top on the others.
 
-``DESKEW_DEPTH`` in the package ``d2d_pkg`` sets the FIFO depth, 3 to 6 words, and with it the skew tolerance: depth less one word, and depth less two words for an early lane whose empty cycle comes after a later word than the read schedule's (the training document derives both under Gap phase). It is the parameter that moves the partition's area most, because each word of depth costs 68 x 8 flip-flops per partition.
+``DESKEW_DEPTH`` in the package ``d2d_pkg`` sets the FIFO depth, 3 to 6 words, and with it the skew tolerance: depth less one word, and depth less two words for an early lane whose empty cycle comes after a later word than the read schedule's (the training document derives both under Gap phase). It is the parameter that moves the partition's area most, because each word of depth costs 68 x 8 flip-flops per partition. The block is delivered with ``DESKEW_DEPTH`` = 3.
 
 Top
 ---
@@ -60,7 +60,7 @@ R5    Top combines and checks, registers CRC good and match    T5    CRC inserte
 R6    Delivery formed in each partition, ``fab_rx_valid``      T6    ACK insert, TX remap, output register at the pins
 ===== ======================================================== ===== =====================================================
 
-The latency limits follow from this table. The RX path is 6 cycles from the last-arriving lane's word at the pins to ``fab_rx_valid``, against a limit of 6, because the last lane's word is written in R2 and read in the next cycle. The read schedule places its idle cycle by the gap phase that training measures, so this holds whichever word the PHY's empty cycle follows. The TX path is 6 cycles from the fabric accept to the word at the pins, CRC insertion included, against a limit of 6. A replay is 3 cycles from the registered read address to the pins, against a limit of 4. The CRC partials are combined and checked in the cycle after they leave the partitions.
+The latency limits follow from this table. The RX path is 6 cycles from the last-arriving lane's word at the pins to ``fab_rx_valid``, against a limit of 6, because the last lane's word is written in R2 and read in the next cycle. The latency counts from the last-arriving lane that training finds good, spares included, because a commit under traffic can map any of them in on the same read schedule. The read schedule places its idle cycle by the gap phase that training measures, so this holds whichever word the PHY's empty cycle follows. The TX path is 6 cycles from the fabric accept to the word at the pins, CRC insertion included, against a limit of 6. A replay is 3 cycles from the registered read address to the pins, against a limit of 4. The CRC partials are combined and checked in the cycle after they leave the partitions.
 
 Two controls take the same kind of crossing. The four ``m2t_tx_valid`` of a flit are compared in the top in the flit's T2 cycle and registered into ``t2m_tx_cancel``, so a cancel reaches every partition with the flit's T3. The ACK fields leave the top from two registers, one for position 0, which inserts them at T6, and one for position 3, which adds their CRC term at T6 in the same cycle.
 

@@ -27,7 +27,7 @@ TRAIN_STATE Phase      Work
 15          FAIL       Training stopped with a failure code
 =========== ========== =====================================================================================
 
-Every state except IDLE, UP and FAIL has a watchdog of 65,536 cycles, restarted at each change of state. When it expires the trainer restarts training. No step that works takes that long: the longest is a wait for a word W, at most 1,024 words.
+Every state except IDLE, UP and FAIL has a watchdog of 65,536 cycles, restarted at each step of the sequence (each request sent, each answer, each wait), not only when TRAIN_STATE changes. When it expires the trainer restarts training. No step that works takes that long: the longest is a wait for a word W, at most 1,024 words.
 
 The waits are constants of ``d2d_pkg``, which a far die model should take from there:
 
