@@ -85,6 +85,11 @@ other nets            223
 
 If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +7.2 ps at FF in flat timing and in the top's sign-off.
 
+Lane skew
+---------
+
+The block deskews the RX lanes of the whole link with FIFOs of ``DESKEW_DEPTH`` words, 3 in the delivered block. Your PHY must deliver the training marker of every RX lane at most 1 cycle (``DESKEW_DEPTH`` - 2) before the latest lane's marker. A lane whose empty cycle follows the same word as the empty cycle of every latest lane, or an earlier word, may be 2 cycles (``DESKEW_DEPTH`` - 1) early. The training document derives both limits under Gap phase. The requirements ask for a tolerance of the depth less one word in every case, so the first limit misses them by one word. A lane beyond its limit is found bad at training and mapped onto a spare, and a half with three such lanes fails training with code 3.
+
 Resets
 ------
 
