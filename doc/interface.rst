@@ -218,7 +218,7 @@ The top reaches each partition's registers over the ``t2m_csr_`` bus. A request 
 ============ ================= ====== ==============================================================================
 Address      Name              Access Description
 ============ ================= ====== ==============================================================================
-0x00 to 0x04 RX_LANE_ON        RW     RX lane enables; a disabled lane's logic is clock-gated. Reset: all lanes but the spares 32 to 35
+0x00 to 0x04 RX_LANE_ON        RW     RX lane enables. A disabled lane's logic is clock-gated, so it sets no FIFO error and counts no pattern error, but a write or ``t2m_align_arm`` still clears its RX_FIFO_ERR and RX_ERR_CNT. Reset: all lanes but the spares 32 to 35
 0x08 to 0x0C TX_LANE_ON        RW     TX lane enables; a disabled lane's valid is low and its register is clock-gated. Reset as RX_LANE_ON
 0x10         RX_MAP_H0         RO     Active RX map of half 0 (14 bits)
 0x11         RX_MAP_H1         RO     Active RX map of half 1

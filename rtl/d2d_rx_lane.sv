@@ -270,8 +270,10 @@ module d2d_rx_lane
   assign pattern_error = lane_on & check_due & (mismatch != 8'h00);
   assign lane_error = underflow | overflow | pattern_error;
 
-  // count pattern errors, saturating
-  always_ff @(posedge lane_clk) begin
+  // Count pattern errors, saturating, on the free clock, as the FIFO error
+  // below, so that register writes clear both on a disabled lane. Every
+  // set term carries lane_on, so a disabled lane records nothing.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       error_count <= '0;
     end else if (error_count_clear) begin
@@ -282,7 +284,7 @@ module d2d_rx_lane
   end
 
   // hold FIFO errors
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_error <= 1'b0;
     end else if (underflow | overflow) begin
