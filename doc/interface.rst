@@ -158,7 +158,7 @@ m2t_rx_nak       1     R4: header NAK
 m2t_rx_hdr_ok    1     R4: the header CRC-8 is good
 m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
 m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
-m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
+m2t_mark_first   1     Pulse: the third enabled RX lane of one half (physical lanes 0 to 33 or 34 to 67) wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
 m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last`` (see Partition timing)
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle

@@ -48,7 +48,9 @@ Alignment
 
 The pattern is allowed to settle for 512 cycles after both TRAIN messages have been exchanged. The trainer then pulses ``align_arm`` and waits for the first ``mark_first`` of any partition. Because that arm may have fallen between the markers of two lanes, it waits 136 cycles, half a marker period, and arms again. The second arm is the one measured.
 
-Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO and is found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
+A partition raises ``mark_first`` when the third enabled lane of one of its halves has written the marker. A half can replace two lanes, so up to two early lanes of a half may be lanes that training maps out, and they do not start the measurement. The third lane is one that training keeps, or its half has three bad lanes and training fails with code 3.
+
+Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest ``mark_first`` plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO, and a lane that is earlier than its limit under Gap phase overflows it, so both are found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
 
 ``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 268 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
 

@@ -88,6 +88,27 @@ module d2d_mod_ctrl
     return {next, pattern};
   endfunction
 
+  // add two counts, saturating at three
+  function automatic logic [1:0] add_saturated(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return sum[2] ? 2'd3 : sum[1:0];
+  endfunction
+
+  // tell whether three lanes of a half are set, through a balanced tree
+  function automatic logic three_lanes(input logic [HALF_POSITIONS-1:0] lanes);
+    logic [1:0] count [64];
+    for (int i = 0; i < 64; i++) begin
+      count[i] = (i < HALF_POSITIONS) ? {1'b0, lanes[i]} : 2'd0;
+    end
+    for (int width = 32; width > 0; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        count[i] = add_saturated(count[2*i], count[2*i+1]);
+      end
+    end
+    return count[0] == 2'd3;
+  endfunction
+
   // name the register addresses
   localparam logic [7:0] ADDR_RX_LANE_ON = 8'h00;
   localparam logic [7:0] ADDR_TX_LANE_ON = 8'h08;
@@ -149,7 +170,9 @@ module d2d_mod_ctrl
   logic [PHYS_LANES-1:0] marker_seen;
   logic [PHYS_LANES-1:0] marker_seen_next;
   logic        watching;
+  logic [PHYS_LANES-1:0] seen_watched;
   logic        first_marker;
+  logic        first_sent;
   logic        all_markers;
   logic        markers_complete;
   logic [PHYS_LANES-1:0] last_lanes;
@@ -470,25 +493,34 @@ module d2d_mod_ctrl
   // watch the markers of enabled lanes that carry the pattern
   assign watched = rx_lane_on & pattern_on;
   assign marker_seen_next = marker_seen | (marker_write & watched);
-  assign first_marker = ~|(marker_seen & watched) & |(marker_write & watched);
   assign all_markers = &(marker_seen_next | ~watched);
+
+  // The first marker is taken at the third lane of a half. A half can
+  // repair two lanes, so two early lanes may be ones that training maps
+  // out, and they must not open the alignment window.
+  assign seen_watched = marker_seen_next & watched;
+  assign first_marker = three_lanes(seen_watched[HALF_POSITIONS-1:0])
+                        | three_lanes(seen_watched[PHYS_LANES-1:HALF_POSITIONS]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       watching <= 1'b0;
       marker_seen <= '0;
       markers_complete <= 1'b0;
+      first_sent <= 1'b0;
       m2t_mark_first <= 1'b0;
       m2t_mark_last <= 1'b0;
     end else if (align_arm) begin
       watching <= 1'b1;
       marker_seen <= '0;
       markers_complete <= 1'b0;
+      first_sent <= 1'b0;
       m2t_mark_first <= 1'b0;
       m2t_mark_last <= 1'b0;
     end else if (watching) begin
       marker_seen <= marker_seen_next;
-      m2t_mark_first <= first_marker;
+      first_sent <= first_sent | first_marker;
+      m2t_mark_first <= first_marker & ~first_sent;
       m2t_mark_last <= all_markers;
       if (all_markers) begin
         watching <= 1'b0;
