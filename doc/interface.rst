@@ -218,7 +218,7 @@ The top reaches each partition's registers over the ``t2m_csr_`` bus. A request 
 ============ ================= ====== ==============================================================================
 Address      Name              Access Description
 ============ ================= ====== ==============================================================================
-0x00 to 0x04 RX_LANE_ON        RW     RX lane enables. A disabled lane's logic is clock-gated, so it sets no FIFO error and counts no pattern error, but a write or ``t2m_align_arm`` still clears its RX_FIFO_ERR and RX_ERR_CNT. Reset: all lanes but the spares 32 to 35
+0x00 to 0x04 RX_LANE_ON        RW     RX lane enables. A disabled lane's logic is clock-gated, so it sets no FIFO error, counts no pattern error and raises no ``m2t_lane_err``, but a write or ``t2m_align_arm`` still clears its RX_FIFO_ERR and RX_ERR_CNT. Enabling a lane restarts it as the training document gives under Commit at a word. Reset: all lanes but the spares 32 to 35
 0x08 to 0x0C TX_LANE_ON        RW     TX lane enables; a disabled lane's valid is low and its register is clock-gated. Reset as RX_LANE_ON
 0x10         RX_MAP_H0         RO     Active RX map of half 0 (14 bits)
 0x11         RX_MAP_H1         RO     Active RX map of half 1
@@ -237,7 +237,7 @@ Address      Name              Access Description
 0x40 to 0x83 RX_ERR_CNT        RW     Per lane at 0x40 + p: pattern errors, 8 bits, saturating; a write or ``t2m_align_arm`` clears it
 ============ ================= ====== ==============================================================================
 
-Pattern errors are counted only while the lane carries the pattern: while ``t2m_rx_train`` is high, or while it is enabled and no logical lane of the active RX map uses it.
+Pattern errors are counted only on an enabled lane that carries the pattern, which it does while ``t2m_rx_train`` is high or while no logical lane of the active RX map uses it.
 
 Top registers
 -------------
