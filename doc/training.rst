@@ -50,7 +50,7 @@ The pattern is allowed to settle for 512 cycles after both TRAIN messages have b
 
 A partition raises ``mark_first`` when the third enabled lane of one of its halves has written the marker. A half can replace two lanes, so up to two early lanes of a half may be lanes that training maps out, and they do not start the measurement. The third lane is one that training keeps, or its half has three bad lanes and training fails with code 3.
 
-Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest ``mark_first`` plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO, and a lane that is earlier than its limit under Gap phase overflows it, so both are found bad below. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
+Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest ``mark_first`` plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO, and a lane that is earlier than its limit under Gap phase overflows it, so both are found bad below. When the cap is reached, every lane that wrote its marker before the third lane that raised the first ``mark_first`` is read more than ``DESKEW_DEPTH`` cycles after that write, so it overflows even where its skew is within those limits. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
 
 ``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 268 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
 
