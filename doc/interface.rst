@@ -158,7 +158,7 @@ m2t_rx_nak       1     R4: header NAK
 m2t_rx_hdr_ok    1     R4: the header CRC-8 is good
 m2t_tx_valid     1     T1: the slice was accepted (fabric valid and ready)
 m2t_tx_crc       32    T3: CRC term of the slice to transmit, its zero-initialised CRC-32 shifted by ``512 * (3 - m)`` bits at position ``m``
-m2t_mark_first   1     Pulse: the first enabled RX lane wrote the watched marker
+m2t_mark_first   1     Pulse: the third enabled RX lane of one half (physical lanes 0 to 33 or 34 to 67) wrote the watched marker
 m2t_mark_last    1     Pulse: the last enabled RX lane wrote the watched marker
 m2t_gap_dist     4     Smallest gap distance of the lanes whose watched marker raised ``m2t_mark_last`` (see Partition timing)
 m2t_lane_err     1     Pulse: an RX lane error (FIFO underflow or overflow, pattern error) in this cycle
@@ -218,7 +218,7 @@ The top reaches each partition's registers over the ``t2m_csr_`` bus. A request 
 ============ ================= ====== ==============================================================================
 Address      Name              Access Description
 ============ ================= ====== ==============================================================================
-0x00 to 0x04 RX_LANE_ON        RW     RX lane enables; a disabled lane's logic is clock-gated. Reset: all lanes but the spares 32 to 35
+0x00 to 0x04 RX_LANE_ON        RW     RX lane enables. A disabled lane's logic is clock-gated, so it sets no FIFO error, counts no pattern error and raises no ``m2t_lane_err``, but a write or ``t2m_align_arm`` still clears its RX_FIFO_ERR and RX_ERR_CNT. Enabling a lane restarts it as the training document gives under Commit at a word. Reset: all lanes but the spares 32 to 35
 0x08 to 0x0C TX_LANE_ON        RW     TX lane enables; a disabled lane's valid is low and its register is clock-gated. Reset as RX_LANE_ON
 0x10         RX_MAP_H0         RO     Active RX map of half 0 (14 bits)
 0x11         RX_MAP_H1         RO     Active RX map of half 1
@@ -237,7 +237,7 @@ Address      Name              Access Description
 0x40 to 0x83 RX_ERR_CNT        RW     Per lane at 0x40 + p: pattern errors, 8 bits, saturating; a write or ``t2m_align_arm`` clears it
 ============ ================= ====== ==============================================================================
 
-Pattern errors are counted only while the lane carries the pattern: while ``t2m_rx_train`` is high, or while it is enabled and no logical lane of the active RX map uses it.
+Pattern errors are counted only on an enabled lane that carries the pattern, which it does while ``t2m_rx_train`` is high or while no logical lane of the active RX map uses it.
 
 Top registers
 -------------
