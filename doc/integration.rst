@@ -88,7 +88,7 @@ If your minimum delay at a port is positive, these buffers are margin. If your l
 Resets
 ------
 
-``rst_core_n`` and ``rst_fab_n`` may be asserted asynchronously, and must be held for at least two cycles of their own clock while it runs. The block releases each through its own synchronizer. While ``rst_core_n`` is low the block holds ``fab_tx_ready``, ``fab_rx_valid`` and every ``phy_tx_valid`` low, within two core cycles of the assertion at the pin, so neither the PHY nor the fabric sees a transfer while the core logic is in reset.
+``rst_core_n`` and ``rst_fab_n`` may be asserted asynchronously, and must be held for at least two cycles of their own clock while it runs. The block releases ``rst_core_n`` through its own synchronizer. ``rst_fab_n`` is the HRESETn of the AHB-Lite slave and must be released synchronously to ``clk_fab``, because the slave leaves reset with it and takes a transfer in the first cycle after the release. The bridge behind the slave is released through its own synchronizer. While ``rst_core_n`` is low the block holds ``fab_tx_ready``, ``fab_rx_valid`` and every ``phy_tx_valid`` low, within two core cycles of the assertion at the pin, so neither the PHY nor the fabric sees a transfer while the core logic is in reset.
 
 A core reset alone returns every core register to its reset value and takes the link down. The mailbox SRAMs keep their words, and the AHB-Lite slave answers every transfer with ERROR until the bridge is out of reset. After the release the trainer starts at once, so the far die retrains too. A fabric reset alone resets the AHB-Lite slave and the bridge and leaves the link and its traffic running. After either release, the first transfer that gets OKAY is carried out exactly once. The interface document (section Resets) gives the cycle counts and what happens to a transfer in flight.
 

@@ -15,7 +15,7 @@ Port           Width Direction Description
 clk_core       1     in        Core clock, 1.0625 GHz (941.176 ps)
 clk_fab        1     in        Fabric clock, 800 MHz, asynchronous to ``clk_core``
 rst_core_n     1     in        Core reset, asserted asynchronously, released through a synchronizer; forces ``fab_tx_ready``, ``fab_rx_valid``, ``phy_tx_valid`` and ``phy_sb_tx_valid`` low within two core cycles (1,882 ps) of its assertion
-rst_fab_n      1     in        Fabric reset, asserted asynchronously, released through a synchronizer
+rst_fab_n      1     in        Fabric reset and AHB-Lite HRESETn, asserted asynchronously, released synchronously to ``clk_fab``
 scan_en        1     in        Scan shift enable, low in functional mode
 scan_mode      1     in        Test mode, low in functional mode
 scan_in        36    in        Scan chain inputs, bits ``8m+7:8m`` to partition ``u_mod<m>``, bits 35:32 to the top
@@ -436,9 +436,9 @@ Each reset alone acts as follows. Either reset must be held low for at least two
 Reset               Effect
 =================== =========================================================================================================
 ``rst_core_n`` only Every core-domain register returns to its reset value: the top registers and counters, the maps, the retry state, the partitions, and the link, which goes down. The mailbox SRAMs keep their words, but MB_RX_STATUS shows the RX mailbox empty. The AHB slave keeps running and answers every transfer with ERROR from at most 8 ``clk_fab`` cycles after ``rst_core_n`` falls until the bridge is out of reset. After the release the trainer starts at once with a PARAM of tag 0 and SEQ_LOST set, so the far die retrains too, and both dies clear their retry state at the end of the parameter exchange
-``rst_fab_n`` only  The AHB slave and both halves of the bridge reset. ``ahb_irq`` is low from at most 3 ``clk_fab`` cycles after ``rst_fab_n`` falls until both halves of the bridge are out of reset. The core domain is untouched: the link, the registers and traffic go on. While its own synchronized reset lasts, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
+``rst_fab_n`` only  The AHB slave and both halves of the bridge reset. ``ahb_irq`` is low from at most 3 ``clk_fab`` cycles after ``rst_fab_n`` falls until both halves of the bridge are out of reset. The core domain is untouched: the link, the registers and traffic go on. From the first rising edge of ``clk_fab`` at which ``rst_fab_n`` is low until it rises, the slave holds ``ahb_hreadyout`` high and ``ahb_hresp`` low and takes no transfer
 =================== =========================================================================================================
 
 The core reset reaches the partitions through the synchronizer and the reset pipeline, so their registers reset a few cycles after ``rst_core_n`` falls. In the cycles between, ``fab_tx_ready`` is already low at every port. A flit that the fabric presents in these cycles is not accepted at the port, and no sequence number, retry entry or counter that outlasts the reset counts it. The fabric must present it again after the reset. The partition's own ready register can still be high in these cycles, so the partition may load the flit into its TX pipeline. That copy never reaches the far die, because ``phy_tx_valid`` is low, and the reset clears everything that it reached. Note that the raw reset gates only the ports, so it never reaches a register through logic.
 
-The slave leaves reset on the second rising edge of ``clk_fab`` after ``rst_fab_n`` rises. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.
+The slave leaves reset with ``rst_fab_n``, so it takes a transfer whose address phase is at the first rising edge of ``clk_fab`` after the release. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

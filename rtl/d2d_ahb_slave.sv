@@ -2,7 +2,7 @@
 
 module d2d_ahb_slave (
   input  logic        clk_fab,
-  input  logic        fab_rst_n,
+  input  logic        rst_fab_n,
 
   // AHB-Lite
   input  logic        ahb_hsel,
@@ -58,8 +58,11 @@ module d2d_ahb_slave (
 
   // Outputs are registered, so every transfer has at least one wait state and
   // an ERROR takes its two cycles from the state register.
+  // Reset by the raw rst_fab_n, because AHB-Lite releases HRESETn synchronously
+  // to HCLK and a master may start a transfer in the first cycle after it. The
+  // bridge is still in reset in that cycle, so the transfer gets ERROR.
   always_ff @(posedge clk_fab) begin
-    if (!fab_rst_n) begin
+    if (!rst_fab_n) begin
       state <= IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;

@@ -105,7 +105,6 @@ module mataram_d2d
   logic [31:0]  bridge_wdata;
   logic         bridge_done;
   logic [31:0]  bridge_rdata;
-  logic         fab_rst_n;
   logic         core_req;
   logic         core_write;
   logic [9:0]   core_addr;
@@ -332,7 +331,7 @@ module mataram_d2d
   // AHB-Lite slave and clock-domain bridge
   d2d_ahb_slave u_ahb_slave (
     .clk_fab       (clk_fab),
-    .fab_rst_n     (fab_rst_n),
+    .rst_fab_n     (rst_fab_n),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),
@@ -355,7 +354,7 @@ module mataram_d2d
   d2d_cdc_bridge u_cdc_bridge (
     .clk_fab    (clk_fab),
     .rst_fab_n  (rst_fab_n),
-    .fab_rst_n  (fab_rst_n),
+    .fab_rst_n  (),
     .fab_ready  (bridge_ready),
     .fab_req    (bridge_req),
     .fab_write  (bridge_write),

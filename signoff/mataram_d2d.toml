@@ -67,6 +67,12 @@ to = ["u_cdc_bridge.u_fab_rst_sync.meta"]
 reason = "raw fabric reset into its synchronizer in the bridge"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_fab_n"]
+to = ["u_ahb_slave.state", "u_ahb_slave.ahb_hreadyout", "u_ahb_slave.ahb_hresp", "u_ahb_slave.ahb_hrdata"]
+reason = "the fabric reset is the AHB-Lite HRESETn, released synchronously to clk_fab, and resets the slave directly so that the slave leaves reset with its master. An assertion abandons the transfer in flight, because the master is reset with the slave"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_cdc_bridge.u_fab_rst_sync.q"]
 reason = "synchronized fabric reset, which puts the bridge's core half in reset through a synchronizer of the core clock"

@@ -125,7 +125,8 @@ set_false_path -hold -from [get_ports rst_core_n]
 
 # raw fabric reset
 set_input_delay {*}$fab_edge 0 [get_ports rst_fab_n]
-# rst_fab_n is asserted asynchronously and reaches only the fabric reset synchronizer.
+# rst_fab_n is asserted asynchronously and reaches the fabric reset synchronizer and
+# the registers of the AHB-Lite slave, which it resets directly.
 # One shift period bounds it.
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_fab_n]
 # The raw fabric reset has no hold relation to any clock.

@@ -65,7 +65,7 @@ module sb_ahb_bridge_tb;
 
   d2d_ahb_slave u_slave (
     .clk_fab       (clk_fab),
-    .fab_rst_n     (fab_rst_n),
+    .rst_fab_n     (rst_fab_n),
     .ahb_hsel      (hsel),
     .ahb_haddr     (haddr),
     .ahb_htrans    (htrans),
