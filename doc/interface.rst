@@ -441,4 +441,4 @@ Reset               Effect
 
 The core reset reaches the partitions through the synchronizer and the reset pipeline, so their registers reset a few cycles after ``rst_core_n`` falls. In the cycles between, ``fab_tx_ready`` is already low at every port. A flit that the fabric presents in these cycles is not accepted at the port, and no sequence number, retry entry or counter that outlasts the reset counts it. The fabric must present it again after the reset. The partition's own ready register can still be high in these cycles, so the partition may load the flit into its TX pipeline. That copy never reaches the far die, because ``phy_tx_valid`` is low, and the reset clears everything that it reached. Note that the raw reset gates only the ports, so it never reaches a register through logic.
 
-The slave leaves reset with ``rst_fab_n``, so it takes a transfer whose address phase is at the first rising edge of ``clk_fab`` after the release. From then on, every transfer gets ERROR until both halves of the bridge are out of reset, which takes at most 16 ``clk_fab`` cycles after the later of the two releases. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.
+The slave leaves reset with ``rst_fab_n``, so it takes a transfer whose address phase is at the first rising edge of ``clk_fab`` after the release. From then on, every transfer gets ERROR until both halves of the bridge are out of reset. That takes at most 16 ``clk_fab`` cycles after the later of the two releases, or after the end of a register access that was running when the fabric reset asserted, because the bridge lets that access finish first. A transfer in its data phase when the core reset asserts ends with ERROR. One in its data phase when the fabric reset asserts is abandoned, because AHB-Lite resets the master with the slave. Whether either took effect is free. The first transfer that gets OKAY after the bridge is out of reset is carried out exactly once.

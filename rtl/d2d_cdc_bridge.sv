@@ -151,14 +151,16 @@ module d2d_cdc_bridge (
     end
   end
 
-  // hold the core half until the fabric half has been seen in reset
+  // Hold the core half until the fabric half has been seen in reset and the
+  // registers have ended any access begun before. An access that ended after
+  // the toggles were cleared would acknowledge a request not yet made.
   always_ff @(posedge clk_core) begin
     if (!rst_n || !fab_rst_n_c) begin
       core_half_rst <= 1'b1;
       core_seen <= 2'd0;
     end else if (core_seen == 2'd2) begin
-      core_half_rst <= 1'b0;
-    end else if (core_half_rst && fab_half_rst_c) begin
+      core_half_rst <= core_half_rst && busy;
+    end else if (fab_half_rst_c) begin
       core_seen <= core_seen + 2'd1;
     end
   end

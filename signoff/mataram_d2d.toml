@@ -80,7 +80,7 @@ reason = "synchronized fabric reset, which puts the bridge's core half in reset 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cdc_bridge.write_hold", "u_cdc_bridge.wdata_hold", "u_cdc_bridge.addr_hold"]
-reason = "request held stable from before its toggle until the acknowledge, and taken by the core half only on the synchronized request toggle"
+reason = "request held stable from before its toggle until the acknowledge, and taken by the core half only on the synchronized request toggle. The core half leaves a reset only after the registers end any access begun before it, so a stale acknowledge never starts an access from fields that the fabric half is loading"
 
 [[crossing]]
 scheme = "qualified"
