@@ -96,10 +96,8 @@ set_max_delay -ignore_clock_latency 1882 -from [get_ports rst_core_n] -to $reset
 set_false_path -hold -from [get_ports rst_core_n]
 
 # raw fabric reset
-set_input_delay {*}$fab_edge 0 [get_ports rst_fab_n]
-# rst_fab_n is asserted asynchronously and reaches the fabric reset synchronizer and
-# the registers of the AHB-Lite slave, which it resets directly.
-# One fabric period bounds it.
-set_max_delay -ignore_clock_latency 1250 -from [get_ports rst_fab_n]
-# The raw fabric reset has no hold relation to any clock.
-set_false_path -hold -from [get_ports rst_fab_n]
+# rst_fab_n is the AHB-Lite HRESETn, released synchronously to clk_fab. It resets the
+# registers of the AHB-Lite slave directly, so it takes the budget of the AHB-Lite
+# inputs, which also covers its path to the fabric reset synchronizer.
+set_input_delay {*}$fab_edge -max 690 [get_ports rst_fab_n]
+set_input_delay {*}$fab_edge -min 0 [get_ports rst_fab_n]

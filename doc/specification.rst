@@ -86,7 +86,7 @@ Clock gates are ICG cells behind the wrapper ``d2d_clock_gate``. Their test enab
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer at the top. Flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The core reset reaches every partition through register pipelines of equal depth, so all partitions leave reset in the same cycle. Each partition also gets the raw ``rst_core_n``, which forces ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low through gates, as the top does with ``phy_sb_tx_valid``, so that no port accepts or presents a transfer while the reset is still on its way through the pipeline. The gates must bring these outputs low within two core cycles (1,882 ps) of the assertion at the pin, which the constraints hold as a maximum delay. The bound is shared between the levels: 330 ps are the output delay, 800 ps belong to the partition from its ``rst_core_n`` pin to its outputs, and the remaining 752 ps to the top's buffers from the port to the farthest partition pin. The far end samples them on its own clock, and the reset pipeline takes longer. What a reset of one domain alone does at the ports and registers is given in the interface document.
+Both resets are asserted asynchronously and released through a synchronizer at the top. The AHB-Lite slave alone takes ``rst_fab_n`` directly, because it is the AHB-Lite HRESETn, which is released synchronously to ``clk_fab``, and a master may start a transfer in the first cycle after the release. Flip-flops use synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. The core reset reaches every partition through register pipelines of equal depth, so all partitions leave reset in the same cycle. Each partition also gets the raw ``rst_core_n``, which forces ``fab_tx_ready``, ``fab_rx_valid`` and ``phy_tx_valid`` low through gates, as the top does with ``phy_sb_tx_valid``, so that no port accepts or presents a transfer while the reset is still on its way through the pipeline. The gates must bring these outputs low within two core cycles (1,882 ps) of the assertion at the pin, which the constraints hold as a maximum delay. The bound is shared between the levels: 330 ps are the output delay, 800 ps belong to the partition from its ``rst_core_n`` pin to its outputs, and the remaining 752 ps to the top's buffers from the port to the farthest partition pin. The far end samples them on its own clock, and the reset pipeline takes longer. What a reset of one domain alone does at the ports and registers is given in the interface document.
 
 Test
 ----
