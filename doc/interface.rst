@@ -388,16 +388,18 @@ Responders carry out requests as follows:
 =========== ======================================================================================================
 Request     Effect at the recipient
 =========== ======================================================================================================
-PARAM       Records that the far die has started training, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
-TRAIN       Records that the far die's pattern runs. Answered DONE
-RX_READY    Records that the far die's RX side is ready. Answered DONE
-TX_START    Stores W, and ``rx_flit_on`` rises at the RX word W. Answered DONE
+PARAM       Records that the far die has started training, drops any TRAIN recorded before it, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
+TRAIN       Records that the far die's pattern runs, in TRAIN_STATE 2, or in TRAIN_STATE 1 once the far die's PARAM has arrived since training last started. Answered DONE
+RX_READY    Records that the far die's RX side is ready, in TRAIN_STATE 2 to 7. Answered DONE
+TX_START    Stores W in TRAIN_STATE 7 to 10, and ``rx_flit_on`` rises at the RX word W. Answered DONE
 SPARE_ON    Enables the spares in the named direction and partition, in addition to those already on. Answered DONE after the partition register is written
 MAP_REQ     Writes the pending map of the half and the switch word W, and arms the switch of that direction. REFUSED, with no effect, when W is less than 256 or more than 32,767 words ahead of the recipient's own ``lwc`` of that direction, or when the direction is RX and the recipient's own commit is in progress. Otherwise answered DONE after the arm
 COMMIT_DONE Releases the transmitter hold when W is the W of the recipient's latest TX switch, and has no effect otherwise. Answered DONE
 MB_DATA     Writes the word to the RX mailbox. BUSY while RX FULL is set
 MB_DONE     Sets FULL and LAST. BUSY while RX FULL is set
 =========== ======================================================================================================
+
+A TRAIN, RX_READY or TX_START that arrives in any other state is answered DONE and has no effect. The far die may have sent it before a restart, and it must not count for the next training.
 
 Requests from the trainer go ahead of mailbox requests, and a response goes ahead of any request, one message at a time.
 

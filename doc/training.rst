@@ -127,6 +127,7 @@ A retrain runs the whole sequence again from PARAM and keeps the retry state. Th
 * Every lane is enabled again and every switch is disarmed at the start of PATTERN.
 * The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. The read in the arm's own cycle is still judged one cycle later, so a lane whose read there fails shows an error count of 1 until the second arm clears the counts again. After that cycle no lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
 * The RX maps are computed afresh from the check, and the commit uses a new W.
+* A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect.
 
 Link up
 -------

@@ -203,6 +203,10 @@ module d2d_train
   logic        far_train;
   logic        far_ready;
   logic        far_lost;
+  logic        far_request;
+  logic        expect_train;
+  logic        expect_ready;
+  logic        expect_start;
   logic        param_done;
   logic [3:0]  got_last;
   logic [3:0]  gap_mask;
@@ -1073,6 +1077,16 @@ module d2d_train
     end
   end
 
+  // Take the far die's TRAIN, RX_READY and TX_START only in the phases that
+  // wait for them, so that one sent before a restart and received after it
+  // is answered and dropped. A TRAIN may come before this die's PARAM is
+  // answered, so in PARAM it counts once the far die's PARAM has come, which
+  // any stale TRAIN precedes on the sideband.
+  assign far_request = serve == R_IDLE && sb_ind_valid;
+  assign expect_train = far_param && (train_state == 4'd1 || train_state == 4'd2);
+  assign expect_ready = train_state >= 4'd2 && train_state <= 4'd7;
+  assign expect_start = train_state >= 4'd7 && train_state <= 4'd10;
+
   // record what the far die has reported
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -1080,14 +1094,15 @@ module d2d_train
       far_train <= 1'b0;
       far_ready <= 1'b0;
     end
-    if (serve == R_IDLE && sb_ind_valid) begin
+    if (far_request) begin
       if (sb_ind_opcode == SB_PARAM) begin
         far_param <= 1'b1;
+        far_train <= 1'b0;
       end
-      if (sb_ind_opcode == SB_TRAIN) begin
+      if (sb_ind_opcode == SB_TRAIN && expect_train) begin
         far_train <= 1'b1;
       end
-      if (sb_ind_opcode == SB_RX_READY) begin
+      if (sb_ind_opcode == SB_RX_READY && expect_ready) begin
         far_ready <= 1'b1;
       end
     end
@@ -1140,6 +1155,10 @@ module d2d_train
       if (main_go && state == S_ARM_WRITE && index == 7'd9) begin
         rx_armed <= 1'b1;
       end
+      if (main_go && state == S_ENABLE && index == 7'd2) begin
+        rx_armed <= 1'b0;
+        tx_armed <= 1'b0;
+      end
       if (serve_go && serve_step == 2'd2 && sb_ind_opcode == SB_MAP_REQ) begin
         rx_armed <= rx_armed || !ind_dir;
         tx_armed <= tx_armed || ind_dir;
@@ -1191,7 +1210,7 @@ module d2d_train
     if (!rst_n || start || !link_en) begin
       rx_flit_armed <= 1'b0;
       rx_flit_on <= 1'b0;
-    end else if (serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_TX_START) begin
+    end else if (far_request && sb_ind_opcode == SB_TX_START && expect_start) begin
       rx_flit_armed <= 1'b1;
     end else if (rx_flit_armed && rx_word && rx_lwc == rx_flit_w) begin
       rx_flit_armed <= 1'b0;
@@ -1200,7 +1219,7 @@ module d2d_train
   end
 
   always_ff @(posedge clk) begin
-    if (serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_TX_START) begin
+    if (far_request && sb_ind_opcode == SB_TX_START && expect_start) begin
       rx_flit_w <= ind_w;
     end
   end
