@@ -307,7 +307,7 @@ Bit Event         Set when
 7   FAB_ERR       A fabric protocol error was seen
 8   RETRAIN       The retry limit asked for a retrain
 9   SB_ERR        A sideband message was dropped for its CRC or as unexpected
-10  LANE_ERR      A partition reported a lane error while the link was up. A spare that is being brought up reports none until it locks
+10  LANE_ERR      A partition reported a lane error while the link was up. A lane that is being brought up reports none until it locks
 11  SEQ_LOST      The retry state was cleared because this die or the far die had lost its sequence state
 === ============= ===============================================================================
 
@@ -413,10 +413,10 @@ The trainer of each die runs the same sequence, so two copies of Mataram-D2D con
 #. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH.
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
 #. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
-#. After its RX switch at W it sets its RX spare enables to the spares that its maps select, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
+#. After its RX switch at W it enables exactly the RX lanes that its maps use, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.
 #. It writes TX_SEQ of every partition with the top's TX sequence, and sends TX_START with W equal to its TX ``lwc`` plus 1,024. If the answer arrives later than 256 words before W, it restarts training. From TX word W on its lanes carry flits, and ``link_up`` is high.
 
-A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. The commit brings up only the added spares, the spares that the new maps select and the active maps (RX_MAP_H0 and RX_MAP_H1 of the partition) do not use. A spare that the active map uses carries flits, so it cannot show lock, and it keeps its enable at both ends without a restart. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, naming only the added spares of that partition, possibly none. After the four answers it enables the added spares in its own RX partitions. After 1,024 cycles it checks RX_LOCK of the added spares, and one that has not locked gives up the commit with COMMIT_ABORT. The lock bits of the other spares are ignored. Until it locks, a spare that is being enabled reports no lane error and keeps its FIFO error and error count clear. A spare that the old map used and the new map does not stays enabled until the next training. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
+A commit under traffic runs step 5 alone. You start it by writing the new maps to RX_MAP and then CTRL.COMMIT. The commit brings up only the added lanes, the lanes that the new maps use and the active maps (RX_MAP_H0 and RX_MAP_H1 of the partition) do not. A lane that the active map uses carries flits, so it cannot show lock, and it keeps its enable at both ends without a restart. Before the MAP_REQs, the die sends SPARE_ON with direction 1 to the far die for each partition, naming only the added spares of that partition, possibly none. After the four answers it enables the added lanes in its own RX partitions. After 1,024 cycles it checks RX_LOCK of the added lanes, and one that has not locked gives up the commit with COMMIT_ABORT and the added lanes are disabled again. The lock bits of the other lanes are ignored. Until it locks, a lane that is being enabled reports no lane error and keeps its FIFO error and error count clear. After the switch, the lanes that the new maps no longer use are disabled. The far die's TX map follows the MAP_REQs, and TX_MAP shows it once it has switched.
 
 A die whose TX maps switch while ``link_up`` is high holds its transmitter from that switch until a COMMIT_DONE with the same W arrives, and sends only idle flits meanwhile (the retry document gives the transmitter's rules). A switch at a later W, from a later attempt's MAP_REQs, moves the awaited W to that one. If no matching COMMIT_DONE arrives within ``HOLD_TIMEOUT`` cycles of the latest switch, the die restarts training. No data flit is therefore decoded with a map that the other end does not use, except the flits that were already between the grant and the pins at W. Those fail their CRC at a far die that did not switch, and the replay after the hold resends them.
 

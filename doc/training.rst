@@ -20,7 +20,7 @@ TRAIN_STATE Phase      Work
 4           CHECK      Waiting for lock, then reading the lock, FIFO error and error count registers
 5           MAP        Computing the RX map of each half
 6           COMMIT     Committing the RX maps at W and sending COMMIT_DONE (training)
-7           READY      RX spares set, RX_READY exchanged, TX spares set
+7           READY      RX lanes set, RX_READY exchanged, TX spares set
 8           START      TX_SEQ written, TX_START answered, waiting for TX word W
 9           UP         ``link_up`` high
 10          REPAIR     Committing the RX maps under traffic and sending COMMIT_DONE
@@ -37,7 +37,7 @@ Constant              Value        Use
 ``SETTLE_CYCLES``     512 cycles   Pattern settling before the first arm
 ``READ_GO_DELAY``     268 cycles   Decision cycle to ``rx_rd_go``
 ``LOCK_CYCLES``       512 cycles   ``rx_rd_go`` to the lane check
-``SPARE_LOCK_CYCLES`` 1,024 cycles RX spares enabled under traffic to their lock check
+``SPARE_LOCK_CYCLES`` 1,024 cycles RX lanes enabled under traffic to their lock check
 ``COMMIT_LEAD``       1,024 words  W ahead of the ``lwc`` when a commit or TX_START picks it
 ``COMMIT_MARGIN``     256 words    Least distance of W ahead of the ``lwc`` for an answer in time
 ``HOLD_TIMEOUT``      8,192 cycles Longest transmitter hold after a TX switch under traffic
@@ -88,7 +88,9 @@ The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane
 
 The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. A half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 
-The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. The logical lanes take the first 32 good positions, so position 32 is used when it is good and at least one bad lane lies below it, and position 33 when it is good and both bad lanes lie below it. A bad spare at 33 alone therefore selects no spare. The data lanes (physical lanes other than 32 to 35) are never disabled by the trainer.
+The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. The logical lanes take the first 32 good positions, so position 32 is used when it is good and at least one bad lane lies below it, and position 33 when it is good and both bad lanes lie below it. A bad spare at 33 alone therefore selects no spare.
+
+After its RX switch at W the trainer writes RX_LANE_ON of every partition so that exactly the lanes that the active RX maps use are enabled. A bad data lane and a spare that no logical lane uses are therefore gated and report no lane error. Every lane is enabled again at the start of PATTERN, so every training checks it afresh.
 
 Commit at a word
 ----------------
@@ -97,7 +99,7 @@ A commit changes the RX maps of this die and the TX maps of the far die at one w
 
 An attempt ends at once on a REFUSED or late answer, and also when the RX ``lwc`` comes within 256 words of W while an answer is still missing. In the second case the trainer frees its request slot, so the missing answer later arrives unexpected. The next attempt starts at once with a new W, and its first MAP_REQ moves every armed half of the far die to that W. After the fourth failed attempt the trainer restarts training.
 
-When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. When the RX ``lwc`` reaches W it sends COMMIT_DONE with W, and the commit is done when that request is answered. Under traffic, IRQ_STATUS.COMMIT_DONE is raised and COMMIT_BUSY falls at that answer. The far die arms its TX switch before it answers, so both ends switch at word W.
+When all eight answers are DONE and in time, the trainer writes the pending RX maps of every partition, RX_SWITCH_W and the RX arm bit of SWITCH_CTRL. When the RX ``lwc`` reaches W it sends COMMIT_DONE with W. When that request is answered, it disables the lanes that the new maps no longer use (see Bad lanes and maps), and the commit is done. Under traffic, IRQ_STATUS.COMMIT_DONE is raised and COMMIT_BUSY falls once these writes have ended, a few tens of cycles after the answer. The far die arms its TX switch before it answers, so both ends switch at word W.
 
 As responder, the trainer writes the pending map, the switch word and the arm bit of a MAP_REQ into the partitions. It keeps a copy of the pending TX maps, and in the 8 cycles after its TX switch at W it writes all eight halves to TX_MAP, so TX_MAP never shows a map before the lanes use it. If ``link_up`` is high at that switch, it raises ``tx_hold`` in the next cycle, records W as the awaited W and starts the hold timer. A COMMIT_DONE whose W equals the awaited W in all 16 bits lowers ``tx_hold``. A COMMIT_DONE with any other W is answered DONE and changes nothing, the hold timer included. Without a matching COMMIT_DONE, ``tx_hold`` is high for exactly ``HOLD_TIMEOUT`` cycles (8,192), and training restarts on the clock edge that ends the last of them, so ``link_up`` is low from the next cycle. Another switch during the hold records its own W and starts the timer again.
 
@@ -111,13 +113,13 @@ COMMIT_DONE names the switch by its W alone, and W is a 16-bit link word count t
 
 An older COMMIT_DONE therefore arrives before the hold that it could be mistaken for, whatever its W, and a wrong W during a hold can only come from a far die that breaks the protocol. To share the awaited W's 16 bits it would in addition have to name a switch at least 65,536 words older, whereas the W of the nearest earlier commit can be as close as 1,024 words. Phase ``commit_w_reach`` of bench run ``commit_hold`` sends, during one hold, a COMMIT_DONE with W XOR each single bit, with W - 1,024 and with W - 65,535 (one word short of a wrap), and the hold is kept until the one with W arrives.
 
-Under traffic the trainer brings up only the added spares of each partition, the spares that the new maps select and the active maps do not use. A spare that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active spares from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
+Under traffic the trainer brings up only the added lanes of each partition, the data lanes and spares that the new maps use and the active maps do not. A lane that the active map uses carries flits, not the pattern, so its checker cannot show lock under traffic. The trainer takes the active lanes from the maps of its last RX switch, because RX_MAP already holds the new maps during a commit.
 
-The trainer first sends one SPARE_ON per partition, naming only the added spares of that partition (none, where the new maps add none), so that the far die's TX spares carry the pattern. It then enables the added spares in its RX partitions, waits 1,024 cycles and reads RX_LOCK of physical lanes 32 to 47. An added spare that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent. The lock bits of the other spares are ignored. A spare that both maps use keeps its enable at both ends and is never restarted.
+The trainer first sends one SPARE_ON per partition, naming only the added spares of that partition (none, where the new maps add none), so that the far die's TX spares carry the pattern. The far die's TX data lanes need no message, because they stay enabled and a position that its TX map does not use sends the pattern. The trainer then enables the added lanes in its RX partitions, waits 1,024 cycles and reads RX_LOCK of all five lane registers. An added lane that has not locked ends the commit with COMMIT_ABORT before any MAP_REQ is sent, and the added lanes are disabled again before COMMIT_BUSY falls. The lock bits of the other lanes are ignored. A lane that both maps use keeps its enable at both ends and is never restarted.
 
 As responder, the trainer enables the TX spares that a SPARE_ON names, in addition to those already on, and leaves every other spare as it is. The named spares carry the pattern until the TX switch at W. A model of the far die must do the same. Note that a SPARE_ON can name no spare at all, and never names a spare that the recipient's active TX maps use.
 
-A spare is brought up as follows. The partition restarts a lane when it is enabled, and until the lane locks it reports no lane error, holds its FIFO error and error count clear, and restarts the lane after every error. The lane therefore aligns on the first marker that it really receives, even if its far end came on late. Its first marker read comes within 272 cycles, a stale alignment can cost one more marker period, and the lock takes 272 cycles, so 1,024 cycles leave about 200 cycles of margin.
+An added lane is brought up as follows. The partition restarts a lane when it is enabled, and until the lane locks it reports no lane error, holds its FIFO error and error count clear, and restarts the lane after every error. The lane therefore aligns on the first marker that it really receives, even if its far end came on late. Its first marker read comes within 272 cycles, a stale alignment can cost one more marker period, and the lock takes 272 cycles, so 1,024 cycles leave about 200 cycles of margin.
 
 Retraining
 ----------

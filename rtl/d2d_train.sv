@@ -82,6 +82,7 @@ module d2d_train
 );
 
   // partition register addresses
+  localparam logic [7:0] P_RX_LANE_ON = 8'h00;
   localparam logic [7:0] P_RX_SPARES = 8'h02;
   localparam logic [7:0] P_TX_SPARES = 8'h0A;
   localparam logic [7:0] P_PEND = 8'h14;
@@ -105,6 +106,10 @@ module d2d_train
   localparam logic [10:0] GAP_SAMPLE = 11'd32;
   localparam int CHECK_READS = 10 + PHYS_LANES;
   localparam logic [1:0] LAST_ATTEMPT = 2'd3;
+  localparam int HALF_LANES = DATA_LANES / 2;
+  localparam int LANE_REGS = 5;
+  localparam logic [6:0] LANE_WRITES_LAST = 7'(MODULES * LANE_REGS - 1);
+  localparam logic [PHYS_LANES-1:0] LANE_ON_RESET = {{(PHYS_LANES - 36){1'b1}}, 4'b0000, 32'hFFFF_FFFF};
 
   typedef enum logic [5:0] {
     S_IDLE,
@@ -123,19 +128,19 @@ module d2d_train
     S_CHECK_READ,
     S_CHECK_WAIT,
     S_MAP_SCAN,
-    S_SPARE_WRITE,
+    S_LANE_WRITE,
     S_SPARE_SEND,
     S_SPARE_WAIT,
-    S_SPARE_SETTLE,
-    S_SPARE_READ,
-    S_SPARE_CHECK,
+    S_LANE_SETTLE,
+    S_LANE_READ,
+    S_LANE_CHECK,
     S_MAP_SEND,
     S_MAP_WAIT,
     S_ARM_WRITE,
     S_SWITCH_WAIT,
     S_DONE_SEND,
     S_DONE_WAIT,
-    S_RX_SPARES,
+    S_RX_LANES,
     S_READY_SEND,
     S_READY_WAIT,
     S_TX_SPARES,
@@ -153,27 +158,40 @@ module d2d_train
     R_HOLD
   } serve_t;
 
-  // Find the spares that some logical lane of a half uses. Position 32 is
-  // used when it is good and a bad lane lies below it, position 33 when it
-  // is good and both bad lanes lie below it.
-  function automatic logic [1:0] half_spares(input logic [13:0] map);
+  // find the positions of a half that a logical lane uses, as the remap shifts
+  function automatic logic [HALF_POSITIONS-1:0] half_lanes(input logic [13:0] map);
     logic [6:0] b0;
     logic [6:0] b1;
-    logic [1:0] spares;
+    logic [HALF_POSITIONS-1:0] used;
     b0 = map[6:0];
     b1 = map[13:7];
-    spares[0] = b0 != 7'd32 && b1 != 7'd32 && (b0 < 7'd32 || b1 < 7'd32);
-    spares[1] = b0 != 7'd33 && b1 != 7'd33 && b0 < 7'd33 && b1 < 7'd33;
-    return spares;
+    for (int q = 0; q < HALF_POSITIONS; q++) begin
+      used[q] = (q < HALF_LANES && 7'(q) < b0)
+                || (q >= 1 && q <= HALF_LANES && 7'(q - 1) >= b0 && 7'(q) < b1)
+                || (q >= 2 && 7'(q - 2) >= b0 && 7'(q) > b1);
+    end
+    return used;
   endfunction
 
-  // gather the spare enables of a partition, bit i for lane 32 + i
-  function automatic logic [3:0] module_spares(input logic [27:0] maps);
-    logic [1:0] half0;
-    logic [1:0] half1;
-    half0 = half_spares(maps[13:0]);
-    half1 = half_spares(maps[27:14]);
-    return {half1[0], half1[1], half0[1], half0[0]};
+  // gather the used lanes of a partition, half 1 from lane 67 down
+  function automatic logic [PHYS_LANES-1:0] module_lanes(input logic [27:0] maps);
+    logic [HALF_POSITIONS-1:0] half0;
+    logic [HALF_POSITIONS-1:0] half1;
+    logic [PHYS_LANES-1:0] lanes;
+    half0 = half_lanes(maps[13:0]);
+    half1 = half_lanes(maps[27:14]);
+    for (int q = 0; q < HALF_POSITIONS; q++) begin
+      lanes[q] = half0[q];
+      lanes[PHYS_LANES - 1 - q] = half1[q];
+    end
+    return lanes;
+  endfunction
+
+  // pick lane enable register k out of a lane mask
+  function automatic logic [15:0] lane_word(input logic [PHYS_LANES-1:0] lanes, input logic [2:0] k);
+    logic [16*LANE_REGS-1:0] padded;
+    padded = (16*LANE_REGS)'(lanes);
+    return padded[16*k +: 16];
   endfunction
 
   // judge whether W is less than the margin ahead
@@ -207,6 +225,7 @@ module d2d_train
   logic        expect_train;
   logic        expect_ready;
   logic        expect_start;
+  logic        aborting;
   logic        param_done;
   logic [3:0]  got_last;
   logic [3:0]  gap_mask;
@@ -221,13 +240,15 @@ module d2d_train
   logic [6:0]  scan_b1;
   logic [6:0]  scan_phys;
   logic [15:0] commit_w;
-  logic [3:0][3:0] rx_spares;
+  logic [3:0][PHYS_LANES-1:0] rx_on;
   logic [3:0][3:0] tx_spares;
-  logic [3:0]  new_spares;
-  logic [3:0][3:0] rx_map_spares;
-  logic [3:0][3:0] rx_used_spares;
-  logic [3:0][3:0] rx_added_spares;
+  logic [3:0]  unlocked;
+  logic [3:0][PHYS_LANES-1:0] rx_map_lanes;
+  logic [3:0][PHYS_LANES-1:0] rx_used_lanes;
+  logic [3:0][PHYS_LANES-1:0] rx_added_lanes;
   logic [3:0][3:0] tx_map_spares;
+  logic [1:0]  lane_mod;
+  logic [2:0]  lane_reg;
   logic [127:0] scan_row;
   logic        rx_armed;
   logic        tx_armed;
@@ -275,6 +296,8 @@ module d2d_train
   assign index_mod = index[2:1];
   assign index_half = index[0];
   assign index_rx_map = rx_maps[28*index_mod + 14*index_half +: 14];
+  assign lane_mod = index[1:0];
+  assign lane_reg = index[4:2];
 
   // decide restarts
   assign far_restart = serve == R_IDLE && sb_ind_valid && sb_ind_opcode == SB_PARAM
@@ -307,6 +330,7 @@ module d2d_train
       ev_commit_abort <= 1'b0;
       sb_req_cancel <= 1'b0;
       give_up <= 1'b0;
+      aborting <= 1'b0;
     end else begin
       link_en_q <= link_en;
       give_up <= 1'b0;
@@ -324,6 +348,7 @@ module d2d_train
         sb_req_cancel <= 1'b1;
         ev_commit_abort <= repair;
         repair <= 1'b0;
+          aborting <= 1'b0;
       end else if (start) begin
         state <= S_PARAM_SEND;
         train_mode <= 1'b0;
@@ -332,6 +357,7 @@ module d2d_train
         sb_req_cancel <= 1'b1;
         ev_commit_abort <= repair;
         repair <= 1'b0;
+          aborting <= 1'b0;
         acked <= 1'b0;
       end else begin
         case (state)
@@ -358,7 +384,7 @@ module d2d_train
 
           // enable every lane, disarm the switches and start the pattern
           S_ENABLE: begin
-            if (main_go && index == 7'd2) begin
+            if (main_go && index == 7'd6) begin
               state <= S_TRAIN_SEND;
               train_mode <= 1'b1;
               tx_go <= 1'b1;
@@ -494,8 +520,8 @@ module d2d_train
             end
           end
 
-          // Bring up the spares of a repair under traffic. The far die's TX
-          // spares go on first, so that the RX spares find the pattern.
+          // Bring up the lanes that a repair under traffic adds. The far
+          // die's TX spares go on first, so that the RX lanes find the pattern.
           S_SPARE_SEND: begin
             if (sb_req_ready) begin
               state <= S_SPARE_WAIT;
@@ -503,42 +529,46 @@ module d2d_train
           end
           S_SPARE_WAIT: begin
             if (sb_resp_valid && index == 7'd3) begin
-              state <= S_SPARE_WRITE;
+              state <= S_LANE_WRITE;
               index <= '0;
             end else if (sb_resp_valid) begin
               state <= S_SPARE_SEND;
               index <= index + 7'd1;
             end
           end
-          S_SPARE_WRITE: begin
-            if (main_go && index == 7'd3) begin
-              state <= S_SPARE_SETTLE;
+          S_LANE_WRITE: begin
+            if (main_go && index == LANE_WRITES_LAST) begin
+              state <= S_LANE_SETTLE;
               timer <= '0;
             end else if (main_go) begin
               index <= index + 7'd1;
             end
           end
-          S_SPARE_SETTLE: begin
+          S_LANE_SETTLE: begin
             if (timer == SPARE_LAST) begin
-              state <= S_SPARE_READ;
+              state <= S_LANE_READ;
+              index <= '0;
             end else begin
               timer <= timer + 11'd1;
             end
           end
-          S_SPARE_READ: begin
+          S_LANE_READ: begin
             if (main_go) begin
-              state <= S_SPARE_CHECK;
+              state <= S_LANE_CHECK;
             end
           end
-          S_SPARE_CHECK: begin
-            if (pt_rvalid && |new_spares) begin
-              state <= S_UP;
-              repair <= 1'b0;
-              ev_commit_abort <= 1'b1;
-            end else if (pt_rvalid) begin
+          S_LANE_CHECK: begin
+            if (pt_rvalid && |unlocked) begin
+              state <= S_RX_LANES;
+              index <= '0;
+              aborting <= 1'b1;
+            end else if (pt_rvalid && index == 7'(LANE_REGS - 1)) begin
               state <= S_MAP_SEND;
               index <= '0;
               attempt <= '0;
+            end else if (pt_rvalid) begin
+              state <= S_LANE_READ;
+              index <= index + 7'd1;
             end
           end
 
@@ -585,24 +615,28 @@ module d2d_train
             end
           end
           S_DONE_WAIT: begin
-            if (sb_resp_valid && repair) begin
-              state <= S_UP;
-              repair <= 1'b0;
-              ev_commit_done <= 1'b1;
-            end else if (sb_resp_valid) begin
-              state <= S_RX_SPARES;
+            if (sb_resp_valid) begin
+              state <= S_RX_LANES;
               index <= '0;
             end
           end
 
-          // settle the spares and meet the far die
-          S_RX_SPARES: begin
-            if (main_go && index == 7'd3) begin
+          // turn off the lanes that the active maps leave unused
+          S_RX_LANES: begin
+            if (main_go && index == LANE_WRITES_LAST && repair) begin
+              state <= S_UP;
+              repair <= 1'b0;
+              aborting <= 1'b0;
+              ev_commit_done <= !aborting;
+              ev_commit_abort <= aborting || sw_commit;
+            end else if (main_go && index == LANE_WRITES_LAST) begin
               state <= S_READY_SEND;
             end else if (main_go) begin
               index <= index + 7'd1;
             end
           end
+
+          // meet the far die
           S_READY_SEND: begin
             if (sb_req_ready) begin
               state <= S_READY_WAIT;
@@ -687,7 +721,7 @@ module d2d_train
 
   // pick the word W of a commit, and of the first flit
   always_ff @(posedge clk) begin
-    if ((state == S_MAP_SCAN && timer == 11'd33 && index == 7'd7) || (state == S_SPARE_CHECK && pt_rvalid)
+    if ((state == S_MAP_SCAN && timer == 11'd33 && index == 7'd7) || (state == S_LANE_CHECK && pt_rvalid)
         || attempt_end) begin
       commit_w <= rx_lwc + COMMIT_LEAD;
     end
@@ -835,33 +869,33 @@ module d2d_train
     end
   end
 
-  // Register the spares that each map selects, to keep the map decode off
-  // the partition bus path. The maps settle long before they are used.
+  // Register the lanes that each map uses, to keep the map decode off the
+  // partition bus path. The maps settle long before they are used.
   always_ff @(posedge clk) begin
     for (int m = 0; m < MODULES; m++) begin
-      rx_map_spares[m] <= module_spares(rx_maps[28*m +: 28]);
-      tx_map_spares[m] <= module_spares(tx_maps[28*m +: 28]);
+      rx_map_lanes[m] <= module_lanes(rx_maps[28*m +: 28]);
+      tx_map_spares[m] <= 4'(module_lanes(tx_maps[28*m +: 28]) >> 32);
     end
   end
 
-  // track the spares that the active RX maps use
+  // track the lanes that the active RX maps use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_used_spares <= '0;
+      rx_used_lanes <= '0;
     end else if (rx_armed && rx_word && rx_lwc == rx_arm_w) begin
-      rx_used_spares <= rx_map_spares;
+      rx_used_lanes <= rx_map_lanes;
     end
   end
 
-  // A spare that the active map already uses carries flits, so it never
-  // shows lock under traffic. Bring up and check only the spares that the
+  // A lane that the active map already uses carries flits, so it never
+  // shows lock under traffic. Bring up and check only the lanes that the
   // new maps add, and leave the others as they are.
-  assign rx_added_spares = rx_map_spares & ~rx_used_spares;
+  assign rx_added_lanes = rx_map_lanes & ~rx_used_lanes;
 
-  // check that the added spares have locked
+  // check that the added lanes of one lock register have locked
   always_comb begin
     for (int m = 0; m < MODULES; m++) begin
-      new_spares[m] = |(rx_added_spares[m] & ~pt_rdata[16*m +: 4]);
+      unlocked[m] = |(lane_word(rx_added_lanes[m], index[2:0]) & ~pt_rdata[16*m +: 16]);
     end
   end
 
@@ -875,14 +909,14 @@ module d2d_train
     case (state)
       S_ENABLE: begin
         main_valid = 1'b1;
-        case (index[1:0])
-          2'd0: main_addr = P_RX_SPARES;
-          2'd1: main_addr = P_TX_SPARES;
-          default: begin
-            main_addr = P_SWITCH_CTRL;
-            main_wdata = 16'd0;
-          end
-        endcase
+        if (index < 7'(LANE_REGS)) begin
+          main_addr = P_RX_LANE_ON + 8'(index);
+        end else if (index == 7'(LANE_REGS)) begin
+          main_addr = P_TX_SPARES;
+        end else begin
+          main_addr = P_SWITCH_CTRL;
+          main_wdata = 16'd0;
+        end
       end
       S_CHECK_READ: begin
         main_valid = 1'b1;
@@ -895,20 +929,22 @@ module d2d_train
           main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
         end
       end
-      S_SPARE_WRITE: begin
+      S_LANE_WRITE: begin
         main_valid = 1'b1;
-        main_mods = 4'b0001 << index[1:0];
-        main_wdata = {12'hFFF, rx_spares[index[1:0]] | rx_added_spares[index[1:0]]};
+        main_mods = 4'b0001 << lane_mod;
+        main_addr = P_RX_LANE_ON + 8'(lane_reg);
+        main_wdata = lane_word(rx_on[lane_mod] | rx_added_lanes[lane_mod], lane_reg);
       end
-      S_RX_SPARES: begin
+      S_RX_LANES: begin
         main_valid = 1'b1;
-        main_mods = 4'b0001 << index[1:0];
-        main_wdata = {12'hFFF, rx_map_spares[index[1:0]]};
+        main_mods = 4'b0001 << lane_mod;
+        main_addr = P_RX_LANE_ON + 8'(lane_reg);
+        main_wdata = lane_word(rx_used_lanes[lane_mod], lane_reg);
       end
-      S_SPARE_READ: begin
+      S_LANE_READ: begin
         main_valid = 1'b1;
         main_write = 1'b0;
-        main_addr = P_RX_LOCK + 8'd2;
+        main_addr = P_RX_LOCK + 8'(index);
       end
       S_ARM_WRITE: begin
         main_valid = 1'b1;
@@ -950,20 +986,29 @@ module d2d_train
   assign pt_addr = serve_valid ? serve_addr : main_addr;
   assign pt_wdata = serve_valid ? serve_wdata : main_wdata;
 
-  // track the spare enables
+  // follow every RX lane enable written over the bus
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rx_spares <= '0;
+      rx_on <= {MODULES{LANE_ON_RESET}};
+    end else if (pt_valid && pt_ready && pt_write) begin
+      for (int m = 0; m < MODULES; m++) begin
+        for (int p = 0; p < PHYS_LANES; p++) begin
+          if (pt_mods[m] && pt_addr == P_RX_LANE_ON + 8'(p / 16)) begin
+            rx_on[m][p] <= pt_wdata[p % 16];
+          end
+        end
+      end
+    end
+  end
+
+  // track the TX spare enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       tx_spares <= '0;
-    end else if (serve_go && serve_addr == P_RX_SPARES) begin
-      rx_spares[ind_mod] <= serve_wdata[3:0];
     end else if (serve_go && serve_addr == P_TX_SPARES) begin
       tx_spares[ind_mod] <= serve_wdata[3:0];
     end else if (main_go && state == S_ENABLE) begin
-      rx_spares <= '1;
       tx_spares <= '1;
-    end else if (main_go && (state == S_SPARE_WRITE || state == S_RX_SPARES)) begin
-      rx_spares[index[1:0]] <= main_wdata[3:0];
     end else if (main_go && state == S_TX_SPARES) begin
       tx_spares[index[1:0]] <= main_wdata[3:0];
     end
@@ -983,7 +1028,7 @@ module d2d_train
       end
       S_SPARE_SEND: begin
         sb_req_opcode = SB_SPARE_ON;
-        sb_req_payload = {1'b1, 1'b0, index[1:0], 16'd0, rx_added_spares[index[1:0]], 16'd0};
+        sb_req_payload = {1'b1, 1'b0, index[1:0], 16'd0, rx_added_lanes[index[1:0]][35:32], 16'd0};
       end
       S_MAP_SEND: begin
         sb_req_opcode = SB_MAP_REQ;
@@ -1066,7 +1111,7 @@ module d2d_train
     if (sb_ind_opcode == SB_SPARE_ON) begin
       serve_mods = 4'b0001 << ind_mod;
       serve_addr = ind_dir ? P_TX_SPARES : P_RX_SPARES;
-      serve_wdata = {12'hFFF, ind_spares | (ind_dir ? tx_spares[ind_mod] : rx_spares[ind_mod])};
+      serve_wdata = ind_dir ? {12'hFFF, ind_spares | tx_spares[ind_mod]} : lane_word(rx_on[ind_mod], 3'd2) | 16'(ind_spares);
     end else if (serve_step == 2'd0) begin
       serve_mods = 4'b0001 << ind_mod;
       serve_addr = P_PEND + {6'd0, ind_dir, ind_half};
@@ -1155,7 +1200,7 @@ module d2d_train
       if (main_go && state == S_ARM_WRITE && index == 7'd9) begin
         rx_armed <= 1'b1;
       end
-      if (main_go && state == S_ENABLE && index == 7'd2) begin
+      if (main_go && state == S_ENABLE && index == 7'd6) begin
         rx_armed <= 1'b0;
         tx_armed <= 1'b0;
       end
@@ -1243,7 +1288,8 @@ module d2d_train
       S_SETTLE, S_ARM1_WAIT, S_ARM_GAP, S_ARM2_WAIT, S_MEASURE, S_GO_WAIT: train_state = 4'd3;
       S_LOCK_WAIT, S_CHECK_READ, S_CHECK_WAIT: train_state = 4'd4;
       S_MAP_SCAN: train_state = 4'd5;
-      S_RX_SPARES, S_READY_SEND, S_READY_WAIT, S_TX_SPARES: train_state = 4'd7;
+      S_RX_LANES: train_state = repair ? 4'd10 : 4'd7;
+      S_READY_SEND, S_READY_WAIT, S_TX_SPARES: train_state = 4'd7;
       S_SEQ_WRITE, S_START_SEND, S_START_WAIT, S_FLIT_WAIT: train_state = 4'd8;
       S_UP: train_state = 4'd9;
       S_FAIL: train_state = 4'd15;
