@@ -16,7 +16,7 @@ TRAIN_STATE Phase      Work
 0           IDLE       CTRL.LINK_EN is low, or the core reset has just ended
 1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM, then the sequence clear if a SEQ_LOST flag is set
 2           PATTERN    Lanes enabled, switches disarmed, TX pattern started, TRAIN exchanged
-3           ALIGN      Settling, marker arms and the start of the read schedule
+3           ALIGN      Settling (or disabling the bad lanes for a second alignment), marker arms and the start of the read schedule
 4           CHECK      Waiting for lock, then reading the lock, FIFO error and error count registers
 5           MAP        Computing the RX map of each half
 6           COMMIT     Committing the RX maps at W and sending COMMIT_DONE (training)
@@ -63,6 +63,8 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
+A decision at the cap reads every good lane later than it needs to. When the decision was the cap and the check that follows finds bad RX lanes that the maps can repair, the trainer disables those lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, a dead or late lane no longer holds the decision at the cap, and the read schedule follows the last good lane. The second measurement is final, and the lanes disabled for it count as bad in the maps.
+
 Gap phase
 ---------
 
@@ -84,7 +86,7 @@ The worst-case skew tolerance is therefore 1 cycle, one word, between the marker
 Bad lanes and maps
 ------------------
 
-The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at this point, spares included, so every lane is judged.
+The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at the first check, spares included, so every lane is judged. At a second check the lanes disabled for it are bad without being read again.
 
 The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. A half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 

@@ -127,6 +127,7 @@ module d2d_train
     S_LOCK_WAIT,
     S_CHECK_READ,
     S_CHECK_WAIT,
+    S_BAD_OFF,
     S_MAP_SCAN,
     S_LANE_WRITE,
     S_SPARE_SEND,
@@ -225,6 +226,8 @@ module d2d_train
   logic        expect_train;
   logic        expect_ready;
   logic        expect_start;
+  logic        capped;
+  logic        realign;
   logic        aborting;
   logic        param_done;
   logic [3:0]  got_last;
@@ -330,6 +333,7 @@ module d2d_train
       ev_commit_abort <= 1'b0;
       sb_req_cancel <= 1'b0;
       give_up <= 1'b0;
+      realign <= 1'b0;
       aborting <= 1'b0;
     end else begin
       link_en_q <= link_en;
@@ -348,7 +352,8 @@ module d2d_train
         sb_req_cancel <= 1'b1;
         ev_commit_abort <= repair;
         repair <= 1'b0;
-          aborting <= 1'b0;
+        realign <= 1'b0;
+        aborting <= 1'b0;
       end else if (start) begin
         state <= S_PARAM_SEND;
         train_mode <= 1'b0;
@@ -357,7 +362,8 @@ module d2d_train
         sb_req_cancel <= 1'b1;
         ev_commit_abort <= repair;
         repair <= 1'b0;
-          aborting <= 1'b0;
+        realign <= 1'b0;
+        aborting <= 1'b0;
         acked <= 1'b0;
       end else begin
         case (state)
@@ -498,6 +504,18 @@ module d2d_train
             end
           end
 
+          // Turn the bad lanes off and align once more. A capped decision
+          // has read every good lane later than it needs to.
+          S_BAD_OFF: begin
+            if (main_go && index == LANE_WRITES_LAST) begin
+              state <= S_ARM1_WAIT;
+              align_arm <= 1'b1;
+              timer <= '0;
+            end else if (main_go) begin
+              index <= index + 7'd1;
+            end
+          end
+
           // Compute the map of each half, index counting halves and timer
           // positions. The scan holds while a far die request is served,
           // because both write maps into the registers through one port.
@@ -510,6 +528,10 @@ module d2d_train
                 train_fail <= 1'b1;
                 fail_code <= 4'd3;
                 ev_train_fail <= 1'b1;
+              end else if (index == 7'd7 && capped && !realign && |bad) begin
+                state <= S_BAD_OFF;
+                index <= '0;
+                realign <= 1'b1;
               end else if (index == 7'd7) begin
                 state <= S_MAP_SEND;
                 index <= '0;
@@ -744,6 +766,15 @@ module d2d_train
     end
   end
 
+  // note whether the decision cycle was the cap
+  always_ff @(posedge clk) begin
+    if (state == S_ARM2_WAIT) begin
+      capped <= 1'b0;
+    end else if (state == S_MEASURE) begin
+      capped <= (got_last | mark_last) != 4'hF;
+    end
+  end
+
   // note the partitions whose mark_last came in the decision cycle
   always_ff @(posedge clk) begin
     if (state == S_ARM2_WAIT || state == S_MEASURE) begin
@@ -770,9 +801,10 @@ module d2d_train
     end
   end
 
-  // mark the bad lanes from the lock, FIFO error and error count registers
+  // Mark the bad lanes from the lock, FIFO error and error count registers.
+  // The lanes turned off for a second alignment stay bad.
   always_ff @(posedge clk) begin
-    if (state == S_LOCK_WAIT) begin
+    if (state == S_LOCK_WAIT && !realign) begin
       bad <= '0;
     end else if (state == S_CHECK_WAIT && pt_rvalid) begin
       for (int m = 0; m < MODULES; m++) begin
@@ -928,6 +960,12 @@ module d2d_train
         end else begin
           main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
         end
+      end
+      S_BAD_OFF: begin
+        main_valid = 1'b1;
+        main_mods = 4'b0001 << lane_mod;
+        main_addr = P_RX_LANE_ON + 8'(lane_reg);
+        main_wdata = ~lane_word(bad[lane_mod], lane_reg);
       end
       S_LANE_WRITE: begin
         main_valid = 1'b1;
@@ -1285,7 +1323,7 @@ module d2d_train
       S_IDLE: train_state = 4'd0;
       S_PARAM_SEND, S_PARAM_WAIT: train_state = 4'd1;
       S_ENABLE, S_TRAIN_SEND, S_TRAIN_WAIT: train_state = 4'd2;
-      S_SETTLE, S_ARM1_WAIT, S_ARM_GAP, S_ARM2_WAIT, S_MEASURE, S_GO_WAIT: train_state = 4'd3;
+      S_SETTLE, S_ARM1_WAIT, S_ARM_GAP, S_ARM2_WAIT, S_MEASURE, S_GO_WAIT, S_BAD_OFF: train_state = 4'd3;
       S_LOCK_WAIT, S_CHECK_READ, S_CHECK_WAIT: train_state = 4'd4;
       S_MAP_SCAN: train_state = 4'd5;
       S_RX_LANES: train_state = repair ? 4'd10 : 4'd7;
