@@ -63,7 +63,7 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
-A decision at the cap reads every good lane later than it needs to. When the decision was the cap and the check that follows finds bad RX lanes that the maps can repair, the trainer disables those lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, a dead or late lane no longer holds the decision at the cap, and the read schedule follows the last good lane. The second measurement is final, and the lanes disabled for it count as bad in the maps.
+A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. When the check finds a bad RX lane, the trainer therefore disables the bad lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. Its result is final, and a half with three bad lanes then stops training with code 3.
 
 Gap phase
 ---------
@@ -86,9 +86,9 @@ The worst-case skew tolerance is therefore 1 cycle, one word, between the marker
 Bad lanes and maps
 ------------------
 
-The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at the first check, spares included, so every lane is judged. At a second check the lanes disabled for it are bad without being read again.
+The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at each check, spares included, so every lane is judged.
 
-The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. A half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
+The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. At the second check, a half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 
 The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. The logical lanes take the first 32 good positions, so position 32 is used when it is good and at least one bad lane lies below it, and position 33 when it is good and both bad lanes lie below it. A bad spare at 33 alone therefore selects no spare.
 

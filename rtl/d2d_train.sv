@@ -104,6 +104,7 @@ module d2d_train
   localparam logic [10:0] DESKEW_LAST = 11'(DESKEW_DEPTH - 1);
   localparam logic [10:0] GO_LAST = 11'(READ_GO_DELAY - 1);
   localparam logic [10:0] GAP_SAMPLE = 11'd32;
+  localparam logic [10:0] LANES_BACK = 11'd40;
   localparam int CHECK_READS = 10 + PHYS_LANES;
   localparam logic [1:0] LAST_ATTEMPT = 2'd3;
   localparam int HALF_LANES = DATA_LANES / 2;
@@ -226,8 +227,8 @@ module d2d_train
   logic        expect_train;
   logic        expect_ready;
   logic        expect_start;
-  logic        capped;
   logic        realign;
+  logic        lanes_back;
   logic        aborting;
   logic        param_done;
   logic [3:0]  got_last;
@@ -477,6 +478,9 @@ module d2d_train
             end else begin
               timer <= timer + 11'd1;
             end
+            if (lanes_back && main_go) begin
+              index <= index + 7'd1;
+            end
           end
 
           // let the checkers lock, then read the lane registers
@@ -504,13 +508,15 @@ module d2d_train
             end
           end
 
-          // Turn the bad lanes off and align once more. A capped decision
-          // has read every good lane later than it needs to.
+          // Turn the bad lanes off and align once more, so that no bad lane
+          // places the read schedule. They come back on after the decision
+          // and are judged again on the new schedule.
           S_BAD_OFF: begin
             if (main_go && index == LANE_WRITES_LAST) begin
               state <= S_ARM1_WAIT;
               align_arm <= 1'b1;
               timer <= '0;
+              index <= '0;
             end else if (main_go) begin
               index <= index + 7'd1;
             end
@@ -523,15 +529,15 @@ module d2d_train
             if (!serve_valid && timer == 11'd33) begin
               timer <= '0;
               index <= index + 7'd1;
-              if (scan_count == 2'd3) begin
+              if (index == 7'd7 && !realign && |bad) begin
+                state <= S_BAD_OFF;
+                index <= '0;
+                realign <= 1'b1;
+              end else if (scan_count == 2'd3 && realign) begin
                 state <= S_FAIL;
                 train_fail <= 1'b1;
                 fail_code <= 4'd3;
                 ev_train_fail <= 1'b1;
-              end else if (index == 7'd7 && capped && !realign && |bad) begin
-                state <= S_BAD_OFF;
-                index <= '0;
-                realign <= 1'b1;
               end else if (index == 7'd7) begin
                 state <= S_MAP_SEND;
                 index <= '0;
@@ -766,14 +772,9 @@ module d2d_train
     end
   end
 
-  // note whether the decision cycle was the cap
-  always_ff @(posedge clk) begin
-    if (state == S_ARM2_WAIT) begin
-      capped <= 1'b0;
-    end else if (state == S_MEASURE) begin
-      capped <= (got_last | mark_last) != 4'hF;
-    end
-  end
+  // Enable every lane again once the second decision and its gap phase are
+  // taken, well before rx_rd_go restarts the lanes on the new schedule.
+  assign lanes_back = realign && state == S_GO_WAIT && timer >= LANES_BACK && index < 7'(LANE_REGS);
 
   // note the partitions whose mark_last came in the decision cycle
   always_ff @(posedge clk) begin
@@ -801,10 +802,9 @@ module d2d_train
     end
   end
 
-  // Mark the bad lanes from the lock, FIFO error and error count registers.
-  // The lanes turned off for a second alignment stay bad.
+  // mark the bad lanes from the lock, FIFO error and error count registers
   always_ff @(posedge clk) begin
-    if (state == S_LOCK_WAIT && !realign) begin
+    if (state == S_LOCK_WAIT) begin
       bad <= '0;
     end else if (state == S_CHECK_WAIT && pt_rvalid) begin
       for (int m = 0; m < MODULES; m++) begin
@@ -960,6 +960,10 @@ module d2d_train
         end else begin
           main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
         end
+      end
+      S_GO_WAIT: begin
+        main_valid = lanes_back;
+        main_addr = P_RX_LANE_ON + 8'(index);
       end
       S_BAD_OFF: begin
         main_valid = 1'b1;
