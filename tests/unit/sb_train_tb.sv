@@ -17,6 +17,8 @@ module sb_train_tb;
   localparam logic [13:0] MAP_27 = {NO_LANE, 7'd27};
   localparam logic [13:0] MAP_10 = {NO_LANE, 7'd10};
   localparam logic [3:0][15:0] SPARES = {16'hFFF0, 16'hFFF8, 16'hFFF3, 16'hFFF0};
+  // RX lanes 32 to 47 that the maps use: the spares above, less lane 40 of partition 2, which MAP_27 maps out
+  localparam logic [3:0][15:0] RX_USED = {16'hFFF0, 16'hFEF8, 16'hFFF3, 16'hFFF0};
 
   // marker skew per partition, in cycles: die 1 has partition 3 past the cap
   localparam logic [3:0][3:0] FIRST_SKEW [2] = '{{4'd1, 4'd0, 4'd1, 4'd0}, {4'd2, 4'd1, 4'd0, 4'd1}};
@@ -602,8 +604,8 @@ module sb_train_tb;
         check($sformatf("die 0 RX map %0d.%0d stays identity", m, h), active_maps[0][m][h] == MAP_IDENTITY);
       end
       check($sformatf("partition %0d switched at one W at both ends", m), rx_switch_lwc[1][m] == tx_switch_lwc[0][m]);
-      check($sformatf("partition %0d spares on only where a map selects them", m),
-            g_die[0].u_model.regs[8'h0A][m] == SPARES[m] && g_die[1].u_model.regs[8'h02][m] == SPARES[m]
+      check($sformatf("partition %0d spares on only where a map selects them, mapped-out lanes off", m),
+            g_die[0].u_model.regs[8'h0A][m] == SPARES[m] && g_die[1].u_model.regs[8'h02][m] == RX_USED[m]
             && g_die[1].u_model.regs[8'h0A][m] == 16'hFFF0 && g_die[0].u_model.regs[8'h02][m] == 16'hFFF0);
       check($sformatf("partition %0d TX_SEQ written", m), tx_seq_written[0][m] == 8'h2A && tx_seq_written[1][m] == 8'h2A);
     end
@@ -684,7 +686,7 @@ module sb_train_tb;
     check("die 0 TX map 0.0 switched", active_maps[0][0][2] == MAP_10);
     check("added spare on at both ends, spares in use kept",
           g_die[1].u_model.regs[8'h02][0] == 16'hFFF1 && g_die[0].u_model.regs[8'h0A][0] == 16'hFFF1
-          && g_die[1].u_model.regs[8'h02][1] == SPARES[1] && g_die[1].u_model.regs[8'h02][2] == SPARES[2]);
+          && g_die[1].u_model.regs[8'h02][1] == RX_USED[1] && g_die[1].u_model.regs[8'h02][2] == RX_USED[2]);
     check("link stayed up", link_up[0] && link_up[1]);
     check($sformatf("die 0 held its transmitter until the resent COMMIT_DONE, %0d cycles", hold_longest[0]),
           hold_rises[0] == 1 && hold_longest[0] > SB_RESEND_CYCLES && hold_longest[0] < HOLD_TIMEOUT && !tx_hold[0]);
