@@ -41,3 +41,7 @@ puts "top_route_pre_global: [llength $trunk] core clock trunk nets held to M6-M7
 # M7 straps, 15% and 10% still left single M3 or M6 edges a track over beside the
 # supply via stacks. The top uses under a tenth of its tracks.
 set_global_routing_layer_adjustment M2-M7 0.05
+
+# Leave M3 underated. Beside a supply via stack a gcell keeps only 4 M3 tracks, and
+# the derate rounds one of them away, so 4 nets there read as a track of overflow.
+set_global_routing_layer_adjustment M3 0.0
