@@ -1727,40 +1727,51 @@ module mataram_d2d_tb;
     channel.kill_lane(0, half_lane(3, 1, 27), 1'b0);
     expect_equal(channel.sideband_dropped[0], 1, "DUT answers to MAP_REQ lost");
 
-    // Lane 58 (half 1, position 9) of partition 1 no longer carries flit bytes. It loses its words for a while,
-    // which underflows its FIFO, and then comes back. The sticky error survives reads and clears on a write of 1.
+    // Lane 58 (half 1, position 9) of partition 1 no longer carries flit bytes, so the commit turned it off. It
+    // loses its words for a while and then comes back, and reports no FIFO error.
     dead_lane = half_lane(1, 1, 9);
-    partition_expect(1, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    partition_expect(1, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of lane 58 mapped out");
     channel.kill_lane(1, dead_lane, 1'b1);
     cycles(100);
     channel.revive_lane(1, dead_lane);
     cycles(200);
-    fifo_error_clear(1, RX_FIFO_ERR + 3, 16'h0400, "lane 58");
+    partition_expect(1, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 of lane 58 after losing its words");
 
-    // Lane 58 of partition 3 is the only lane mapped out of its half. Losing its words must set its FIFO error
-    // and must not touch the flits.
+    // Lane 58 of partition 3 is the only lane mapped out of its half. Losing its words must not touch the flits
+    // and, with the lane off, sets no FIFO error.
     dead_lane = half_lane(3, 1, 9);
-    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    partition_expect(3, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of lane 58 of partition 3 mapped out");
     read_counter(CNT_CRC_ERR, crc_errors);
     channel.kill_lane(1, dead_lane, 1'b1);
     cycles(100);
     channel.revive_lane(1, dead_lane);
     cycles(200);
     expect_counter(CNT_CRC_ERR, crc_errors, "DUT CRC errors after lane 58 of partition 3 lost its words");
-    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "lane 58 of partition 3");
+    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0400,
+                     "RX_FIFO_ERR3 of lane 58 of partition 3 after losing its words");
 
-    // Lane 38 (half 1, position 29) of partition 1 now carries the pattern. Disabled and enabled again, it
-    // restarts, shows no lock until it has checked 256 words, and locks again within 1,024 cycles.
-    partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 carrying the pattern");
+    // Lane 38 (half 1, position 29) of partition 1 is off too, while the far die sends the pattern on it. Enabled
+    // by a write, it restarts, shows no lock until it has checked 256 words, and locks within 1,024 cycles.
     partition_read(1, RX_LANE_ON + 2, lanes_on);
-    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on & ~16'h0040});
-    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on});
+    checks++;
+    if (lanes_on[6] !== 1'b0)
+      fail($sformatf("partition 1 RX_LANE_ON2 reads %04h after the commit, so lane 38 is still on", lanes_on));
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on | 16'h0040});
     reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + 2)), lock);
     checks++;
     if (lock[6] !== 1'b0)
-      fail($sformatf("partition 1 RX_LOCK2 reads %04h just after lane 38 was enabled again", lock[15:0]));
+      fail($sformatf("partition 1 RX_LOCK2 reads %04h just after lane 38 was enabled", lock[15:0]));
     cycles(1024);
     partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 1,024 cycles after its enable");
+
+    // Lane 38, now on and carrying the pattern, loses its words for a while, which underflows its FIFO. The sticky
+    // error survives reads and clears on a write of 1.
+    dead_lane = half_lane(1, 1, 29);
+    channel.kill_lane(1, dead_lane, 1'b1);
+    cycles(100);
+    channel.revive_lane(1, dead_lane);
+    cycles(200);
+    fifo_error_clear(1, RX_FIFO_ERR + 2, 16'h0040, "lane 38");
 
     cycles(300);
     drain(3000);
@@ -2030,9 +2041,10 @@ module mataram_d2d_tb;
     end while (data[bit_index] !== value);
   endtask
 
-  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In that retraining
-  // lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the marker that its aligning read
-  // takes, so it underflows there and its FIFO restarts empty (interface document, Partition timing).
+  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In the second
+  // alignment of that retraining lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the
+  // marker that its aligning read takes, so it underflows there and its FIFO restarts empty (interface document,
+  // Partition timing).
   task automatic test_lane_dead();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
@@ -2106,6 +2118,13 @@ module mataram_d2d_tb;
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record");
     wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared by the second arm");
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record");
+
+    // Dead lane 9 caps the decision, so training aligns once more on the lanes kept. Wait for that measurement.
+    wait_window_bit(PARTITION_STATUS, 0, 1'b1, 1000, "partition 2 read schedule started");
+    wait_window_bit(PARTITION_STATUS, 0, 1'b0, 4000, "partition 2 read schedule stopped for the second alignment");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record of the second alignment");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared again");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record of the second alignment");
 
     // Corrupt the next marker word on the lane as the channel takes it from the far die
     marker_word = {far.tx_lwc[15:8] + 8'd1, 8'h00};
@@ -2376,6 +2395,7 @@ module mataram_d2d_tb;
     int partition;
     half_map_t rx_maps [4];
     half_map_t tx_maps [4];
+    logic [79:0] used;
 
     // Partition 1 to 3 to the DUT get {5,6}, {31,32} and {32,33}; to the far die the same pairs go to
     // partitions 3, 1 and 2, so that no lane of the header and tag of partition 0 is touched
@@ -2407,7 +2427,7 @@ module mataram_d2d_tb;
                        expected));
     end
 
-    // Each side enables exactly the spares that its maps select
+    // The DUT enables exactly the RX lanes that its maps use, and each side the TX spares that its maps select
     rx_maps[0] = MAP_IDENTITY;
     for (int c = 0; c < 3; c++)
       rx_maps[c + 1] = map_from_bad(bad[c][0], bad[c][1]);
@@ -2415,7 +2435,11 @@ module mataram_d2d_tb;
     for (int c = 0; c < 3; c++)
       tx_maps[(c + 2) % 3 + 1] = rx_maps[c + 1];
     for (int p = 0; p < MODULES; p++) begin
-      partition_expect(p, RX_LANE_ON + 2, {12'hFFF, map_spares(rx_maps[p], rx_maps[p])}, 16'hFFFF, "RX_LANE_ON2");
+      used = '0;
+      for (int l = 0; l < DATA_LANES; l++)
+        used[logical_to_physical(l, rx_maps[p], rx_maps[p])] = 1'b1;
+      for (int k = 0; k < 5; k++)
+        partition_expect(p, RX_LANE_ON + k, used[16 * k +: 16], 16'hFFFF, $sformatf("RX_LANE_ON%0d", k));
       partition_expect(p, TX_LANE_ON + 2, {12'hFFF, map_spares(tx_maps[p], tx_maps[p])}, 16'hFFFF, "TX_LANE_ON2");
     end
 
@@ -2519,6 +2543,7 @@ module mataram_d2d_tb;
     int unsigned start;
     bit injected;
     bit lock_checked;
+    bit realigned;
 
     // Lane 23 of partition 2 and lane 58 (half 1, position 9) of partition 3 lie one word beyond the deskew
     // tolerance, so training finds them bad
@@ -2563,9 +2588,11 @@ module mataram_d2d_tb;
 
     // Read a partition register through the window again and again while the trainer uses the same bus. Once
     // the lanes have been checked, three words of every lane of partition 0 from lane 3 on get pattern errors.
-    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds.
+    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds. The late lanes cap the
+    // alignment's decision, so training aligns once more on the lanes kept, and the errors wait for that check.
     injected = 1'b0;
     lock_checked = 1'b0;
+    realigned = 1'b0;
     data = '0;
     start = cycle;
     ctrl_value[5:4] = 2'd0;
@@ -2576,7 +2603,9 @@ module mataram_d2d_tb;
       if (data !== 32'h0000_FFFF)
         fail($sformatf("partition 0 RX_LANE_ON0 reads %08h during training, expected 0000ffff", data));
       reg_read(STATUS, data);
-      if (!injected && data[3:0] >= 4'd5 && data[3:0] != 4'd15) begin
+      if (lock_checked && data[3:0] == 4'd3)
+        realigned = 1'b1;
+      if (!injected && realigned && data[3:0] >= 4'd5 && data[3:0] != 4'd15) begin
         checks++;
         if (data[3:0] > 4'd7)
           fail($sformatf("TRAIN_STATE %0d: no time left to inject pattern errors", data[3:0]));
@@ -2595,7 +2624,9 @@ module mataram_d2d_tb;
     wait_link_up(20000);
     wait_status_bit(STATUS_LINK_UP, 1'b1, 2000, "LINK_UP");
     checks++;
-    if (!injected)
+    if (!realigned)
+      fail("training did not align again after the late lanes capped its decision");
+    else if (!injected)
       fail("training ended before the pattern errors were injected");
     note($sformatf("%0d lock reads late in the first period after the read schedule started", late_samples));
     if (late_samples < ((spoil != 0) ? 1000 : 2))
@@ -2648,11 +2679,11 @@ module mataram_d2d_tb;
       partition_expect(0, RX_MAP_H0 + k, 16'h3FFF ^ ((k == 2) ? spoil : 16'h0), 16'hFFFF,
                        {map_names[k], " after the pending maps were restored"});
 
-    // The late lanes underflowed their FIFOs at training
+    // The late lanes are mapped out and off
     reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(23, NO_LANE), MAP_IDENTITY), "RX_MAP2");
     reg_expect(RX_MAP0 + 12'd12, map_word(MAP_IDENTITY, map_from_bad(9, NO_LANE)), "RX_MAP3");
-    partition_expect(2, RX_FIFO_ERR + 1, 16'h0080, 16'h0080, "RX_FIFO_ERR1 of the late lane 23");
-    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "the late lane 58");
+    partition_expect(2, RX_LANE_ON + 1, 16'h0000, 16'h0080, "RX_LANE_ON1 of the late lane 23");
+    partition_expect(3, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of the late lane 58");
 
     // Pattern errors counted during training stay until a write clears them
     partition_read(0, RX_ERR_CNT + 3, half_word);
@@ -3811,9 +3842,7 @@ module mataram_d2d_tb;
     drain(3000);
     expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
     read_counter(CNT_LANE_ERR, lane_errors);
-    note($sformatf("%s: CNT_LANE_ERR %0d under traffic", name, lane_errors));
-    if (!lane_a_bad)
-      expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
+    expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
     check_rx_lwc();
   endtask
 
