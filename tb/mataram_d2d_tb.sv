@@ -1490,6 +1490,7 @@ module mataram_d2d_tb;
         test_lane_dead();
         start_phase("skew_limit");
         test_skew_limit();
+        test_lane_gated();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -3844,6 +3845,108 @@ module mataram_d2d_tb;
     read_counter(CNT_LANE_ERR, lane_errors);
     expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
     check_rx_lwc();
+  endtask
+
+  // Dead lane 156 (partition 2, half 0, position 20), and lane 229 (partition 3, half 0, position 25)
+  localparam int unsigned GATED_LANE = PHYS_LANES * 2 + 20;
+  localparam int unsigned EARLY_LANE = PHYS_LANES * 3 + 25;
+  localparam int IRQ_LANE_ERR = 10;
+
+  // Carry traffic for a while and expect no lane error, no CRC error and an RX latency of 6 from the last good lane
+  task automatic gated_traffic(input string name, input int unsigned length);
+    logic [31:0] seen;
+    reg_write(CNT_LANE_ERR, 32'h0);
+    reg_write(CNT_CRC_ERR, 32'h0);
+    reg_write(IRQ_STATUS, 32'h1 << IRQ_LANE_ERR);
+    rx_latency_min = '1;
+    rx_latency_max = 0;
+    rx_latency_samples = 0;
+    start_traffic(100);
+    cycles(length);
+    drain(3000);
+    expect_counter(CNT_LANE_ERR, 0, $sformatf("%s: CNT_LANE_ERR after %0d cycles of traffic", name, length));
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (seen[IRQ_LANE_ERR])
+      fail($sformatf("%s: IRQ_STATUS.LANE_ERR set after %0d cycles of traffic (IRQ_STATUS %08h)", name, length, seen));
+    expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
+    note($sformatf("%s: RX latency %0d to %0d cycles over %0d flits", name, rx_latency_min, rx_latency_max,
+                   rx_latency_samples));
+    checks++;
+    if (rx_latency_samples == 0)
+      fail($sformatf("%s: no flit delivered, so no RX latency measured", name));
+    else if (rx_latency_max > 6)
+      fail($sformatf("%s: RX latency %0d cycles from the last good lane, above the limit of 6", name, rx_latency_max));
+  endtask
+
+  // Expect lane 156 enabled, locked and free of pattern errors
+  task automatic expect_lane_back(input string name);
+    partition_expect(2, RX_LANE_ON + 1, 16'h0010, 16'h0010, {"RX_LANE_ON1 of lane 156 ", name});
+    partition_expect(2, RX_LOCK + 1, 16'h0010, 16'h0010, {"RX_LOCK1 of lane 156 ", name});
+    partition_expect(2, RX_ERR_CNT + 20, 16'h0000, 16'h00FF, {"RX_ERR_CNT of lane 156 ", name});
+  endtask
+
+  // Every lane to the DUT at one delay, and one data lane with no valid through training. The lane must be mapped
+  // out and gated, so it reports no lane error under traffic, and the read schedule must follow the good lanes.
+  // Revived, it must come back with a commit under traffic that maps it in, and be checked and used at the next
+  // training, in which lane 229 is DESKEW_DEPTH cycles earlier than the rest and must be mapped out.
+  task automatic test_lane_gated();
+    logic [31:0] maps [4];
+    logic [31:0] status;
+    int unsigned failures_before;
+
+    continue_phase("lane_gated");
+    watchdog_cycles = 60000;
+    if (far_link_up !== 1'b1)
+      return;
+
+    // Retrain with one dead lane
+    note("case: every lane to the DUT at delay 4, lane 156 with no valid");
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.set_delay(1, lane, 4);
+      channel.set_gap_point(1, lane, 15);
+    end
+    channel.kill_lane(1, GATED_LANE, 1'b1);
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(20, NO_LANE), MAP_IDENTITY), "RX_MAP2 with lane 156 dead");
+    partition_expect(2, RX_LANE_ON + 1, 16'h0000, 16'h0010, "RX_LANE_ON1 of lane 156 mapped out");
+    gated_traffic("lane 156 mapped out", 2000);
+
+    // Revive the lane and map it in under traffic
+    note("case: lane 156 revived and mapped in by a commit under traffic");
+    channel.revive_lane(1, GATED_LANE);
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    start_traffic(100);
+    commit_maps(maps, 8000);
+    expect_lane_back("after the commit");
+    gated_traffic("lane 156 mapped in", 300);
+
+    // Retrain with lane 229 early
+    note($sformatf("case: lane 229 %0d cycles early", DESKEW_DEPTH));
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    channel.set_delay(1, EARLY_LANE, 4 - DESKEW_DEPTH);
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1) begin
+      reg_read(STATUS, status);
+      fail($sformatf("lane 229 %0d cycles early: training failed with STATUS %08h instead of mapping the lane out",
+                     DESKEW_DEPTH, status));
+      return;
+    end
+    failures_before = failures;
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), (p == 3) ? map_word(map_from_bad(25, NO_LANE), MAP_IDENTITY) : 32'h3FFF_3FFF,
+                 $sformatf("RX_MAP%0d with lane 229 early", p));
+    partition_expect(3, RX_LANE_ON + 1, 16'h0000, 16'h0200, "RX_LANE_ON1 of lane 229 mapped out");
+    expect_lane_back("at the retraining");
+    if (failures == failures_before)
+      note("lane 229 mapped out, lane 156 checked and used");
+    gated_traffic("lane 229 mapped out", 500);
   endtask
 
   // Lane A at the limit of the gap-phase rule, 1 cycle early with a later gap, must train as a good lane. One cycle
