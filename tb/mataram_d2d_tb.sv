@@ -1142,8 +1142,34 @@ module mataram_d2d_tb;
   // and its words are read at the far die's receiver on the header lanes, which no test moves. The DUT may still
   // send the flits that were granted or read before the switch, in the first HOLD_GRACE words.
 
+  // Restarts of the DUT, and TX_STARTs of the training that a restart abandoned: those that reach the DUT after its
+  // PARAM and before its TRAIN. The phase that restarts in READY traces these messages.
+  bit dut_restarting;
+  int unsigned dut_param_cycle;
+  int unsigned dut_rx_readys;
+  int unsigned stale_starts;
+  bit trace_restarts;
+
+  initial begin
+    dut_restarting = 1'b0;
+    dut_param_cycle = 0;
+    dut_rx_readys = 0;
+    stale_starts = 0;
+    trace_restarts = 1'b0;
+  end
+
   // Messages that the DUT sends
   function automatic void watch_dut_message(input logic [63:0] message);
+    if (trace_restarts && message[63:56] inside {SB_PARAM, SB_RX_READY, RESPONSE | SB_TX_START})
+      note($sformatf("DUT sends %s", sb_name(message[63:56])));
+    if (message[63:56] == SB_PARAM) begin
+      dut_restarting = 1'b1;
+      dut_param_cycle = cycle;
+    end else if (message[63:56] == SB_TRAIN) begin
+      dut_restarting = 1'b0;
+    end else if (message[63:56] == SB_RX_READY) begin
+      dut_rx_readys++;
+    end
     if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
       dut_tx_armed = 1'b1;
       dut_tx_arm_word = message[23:8];
@@ -1160,6 +1186,13 @@ module mataram_d2d_tb;
 
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
+    if (message[63:56] == SB_TX_START && dut_restarting) begin
+      stale_starts++;
+      note($sformatf("TX_START for W %0d of the abandoned training reaches the DUT %0d cycles after its PARAM",
+                     message[23:8], cycle - dut_param_cycle));
+    end else if (trace_restarts && message[63:56] == SB_TX_START) begin
+      note($sformatf("TX_START for W %0d reaches the DUT", message[23:8]));
+    end
     if (message[63:56] == SB_COMMIT_DONE && dut_hold && message[23:8] == dut_hold_word) begin
       dut_hold = 1'b0;
       note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which ends its hold", message[23:8]));
@@ -3847,6 +3880,79 @@ module mataram_d2d_tb;
     check_rx_lwc();
   endtask
 
+  // Read STATUS until the trainer, restarted, reaches TRAIN_STATE target or fails. RX_FLIT_ON before START means
+  // that a TX_START of the abandoned training was acted on.
+  task automatic watch_training(input logic [3:0] target, input string name, output bit failed,
+                                output logic [31:0] status);
+    int unsigned start;
+    bit restarted;
+    bit flit_on_seen;
+    start = cycle;
+    restarted = 1'b0;
+    flit_on_seen = 1'b0;
+    failed = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if (status[3:0] < 4'd7)
+        restarted = 1'b1;
+      checks++;
+      if (restarted && status[STATUS_RX_FLIT_ON] && status[3:0] < 4'd8 && !flit_on_seen) begin
+        flit_on_seen = 1'b1;
+        fail($sformatf("%s: STATUS %08h, RX_FLIT_ON set in TRAIN_STATE %0d, so a TX_START of the abandoned training was acted on",
+                       name, status, status[3:0]));
+      end
+      if (status[3:0] == 4'd15) begin
+        failed = 1'b1;
+        return;
+      end
+      if (cycle - start > 30000) begin
+        fail($sformatf("%s: TRAIN_STATE %0d not reached after %0d cycles (STATUS %08h)", name, target, cycle - start,
+                       status));
+        failed = 1'b1;
+        return;
+      end
+    end while (!(restarted && status[3:0] >= target));
+  endtask
+
+  // Once the training that the last RETRAIN started shows READY, write RETRAIN again delay cycles after the DUT's
+  // RX_READY leaves its pins, so that the far die's TX_START, sent after the RX_READY exchange, reaches the DUT after
+  // its PARAM. The training that follows must run as if no TX_START had been sent. The far die's messages take 24
+  // cycles, the longest sideband latency, because the RETRAIN takes about 12 cycles to cross from the fabric clock.
+  // The RX_READY, not STATUS, sets the instant, because the time that READY lasts before it depends on the trainer.
+  task automatic restart_in_ready(input int unsigned delay, input string name);
+    int unsigned starts_before;
+    int unsigned readys_before;
+    int unsigned start;
+    logic [31:0] status;
+    bit failed;
+    starts_before = stale_starts;
+    readys_before = dut_rx_readys;
+    channel.sideband_latency[1] = 24;
+    trace_restarts = 1'b1;
+    watch_training(4'd7, name, failed, status);
+    start = cycle;
+    while (!failed && dut_rx_readys == readys_before && cycle - start < 2000)
+      @(negedge clk_core);
+    if (!failed) begin
+      cycles(delay);
+      reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+      note($sformatf("%s: RETRAIN written %0d cycles after the DUT's RX_READY", name, delay));
+      watch_training(4'd9, {name, ", after the restart in READY"}, failed, status);
+      checks++;
+      if (stale_starts == starts_before)
+        fail($sformatf("%s: no TX_START of the abandoned training reached the DUT after its PARAM", name));
+
+      // Retrain once more after a failure, so that the phase goes on
+      if (failed) begin
+        fail($sformatf("%s: the training after a restart in READY failed, STATUS %08h with FAIL_CODE %0d", name, status,
+                       status[11:8]));
+        reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+      end
+    end
+    trace_restarts = 1'b0;
+    channel.sideband_latency[1] = 4;
+  endtask
+
   // Dead lane 156 (partition 2, half 0, position 20), and lane 229 (partition 3, half 0, position 25)
   localparam int unsigned GATED_LANE = PHYS_LANES * 2 + 20;
   localparam int unsigned EARLY_LANE = PHYS_LANES * 3 + 25;
@@ -3889,7 +3995,8 @@ module mataram_d2d_tb;
   // Every lane to the DUT at one delay, and one data lane with no valid through training. The lane must be mapped
   // out and gated, so it reports no lane error under traffic, and the read schedule must follow the good lanes.
   // Revived, it must come back with a commit under traffic that maps it in, and be checked and used at the next
-  // training, in which lane 229 is DESKEW_DEPTH cycles earlier than the rest and must be mapped out.
+  // training, in which lane 229 is DESKEW_DEPTH cycles earlier than the rest and must be mapped out. Each of the
+  // two trainings is first restarted in READY.
   task automatic test_lane_gated();
     logic [31:0] maps [4];
     logic [31:0] status;
@@ -3900,8 +4007,8 @@ module mataram_d2d_tb;
     if (far_link_up !== 1'b1)
       return;
 
-    // Retrain with one dead lane
-    note("case: every lane to the DUT at delay 4, lane 156 with no valid");
+    // Retrain with one dead lane, restarting in READY
+    note("case: every lane to the DUT at delay 4, lane 156 with no valid, a restart in READY");
     reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
     wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
     for (int lane = 0; lane < LINK_LANES; lane++) begin
@@ -3909,6 +4016,7 @@ module mataram_d2d_tb;
       channel.set_gap_point(1, lane, 15);
     end
     channel.kill_lane(1, GATED_LANE, 1'b1);
+    restart_in_ready(0, "lane 156 dead");
     wait_link_up(20000);
     if (far_link_up !== 1'b1)
       return;
@@ -3926,11 +4034,12 @@ module mataram_d2d_tb;
     expect_lane_back("after the commit");
     gated_traffic("lane 156 mapped in", 300);
 
-    // Retrain with lane 229 early
-    note($sformatf("case: lane 229 %0d cycles early", DESKEW_DEPTH));
+    // Retrain with lane 229 early, restarting later in READY
+    note($sformatf("case: lane 229 %0d cycles early, a restart in READY", DESKEW_DEPTH));
     reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
     wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
     channel.set_delay(1, EARLY_LANE, 4 - DESKEW_DEPTH);
+    restart_in_ready(8, "lane 229 early");
     wait_link_up(20000);
     if (far_link_up !== 1'b1) begin
       reg_read(STATUS, status);
