@@ -2153,7 +2153,7 @@ module mataram_d2d_tb;
     wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared by the second arm");
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record");
 
-    // Dead lane 9 caps the decision, so training aligns once more on the lanes kept. Wait for that measurement.
+    // Training finds dead lane 9 bad and aligns once more. Wait for that measurement.
     wait_window_bit(PARTITION_STATUS, 0, 1'b1, 1000, "partition 2 read schedule started");
     wait_window_bit(PARTITION_STATUS, 0, 1'b0, 4000, "partition 2 read schedule stopped for the second alignment");
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record of the second alignment");
@@ -2622,8 +2622,8 @@ module mataram_d2d_tb;
 
     // Read a partition register through the window again and again while the trainer uses the same bus. Once
     // the lanes have been checked, three words of every lane of partition 0 from lane 3 on get pattern errors.
-    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds. The late lanes cap the
-    // alignment's decision, so training aligns once more on the lanes kept, and the errors wait for that check.
+    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds. Training finds the late
+    // lanes bad and aligns once more, and the errors wait for the second check.
     injected = 1'b0;
     lock_checked = 1'b0;
     realigned = 1'b0;
@@ -2659,7 +2659,7 @@ module mataram_d2d_tb;
     wait_status_bit(STATUS_LINK_UP, 1'b1, 2000, "LINK_UP");
     checks++;
     if (!realigned)
-      fail("training did not align again after the late lanes capped its decision");
+      fail("training did not align again after it found the late lanes bad");
     else if (!injected)
       fail("training ended before the pattern errors were injected");
     note($sformatf("%0d lock reads late in the first period after the read schedule started", late_samples));
