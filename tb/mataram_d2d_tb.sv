@@ -1142,8 +1142,34 @@ module mataram_d2d_tb;
   // and its words are read at the far die's receiver on the header lanes, which no test moves. The DUT may still
   // send the flits that were granted or read before the switch, in the first HOLD_GRACE words.
 
+  // Restarts of the DUT, and TX_STARTs of the training that a restart abandoned: those that reach the DUT after its
+  // PARAM and before its TRAIN. The phase that restarts in READY traces these messages.
+  bit dut_restarting;
+  int unsigned dut_param_cycle;
+  int unsigned dut_rx_readys;
+  int unsigned stale_starts;
+  bit trace_restarts;
+
+  initial begin
+    dut_restarting = 1'b0;
+    dut_param_cycle = 0;
+    dut_rx_readys = 0;
+    stale_starts = 0;
+    trace_restarts = 1'b0;
+  end
+
   // Messages that the DUT sends
   function automatic void watch_dut_message(input logic [63:0] message);
+    if (trace_restarts && message[63:56] inside {SB_PARAM, SB_RX_READY, RESPONSE | SB_TX_START})
+      note($sformatf("DUT sends %s", sb_name(message[63:56])));
+    if (message[63:56] == SB_PARAM) begin
+      dut_restarting = 1'b1;
+      dut_param_cycle = cycle;
+    end else if (message[63:56] == SB_TRAIN) begin
+      dut_restarting = 1'b0;
+    end else if (message[63:56] == SB_RX_READY) begin
+      dut_rx_readys++;
+    end
     if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
       dut_tx_armed = 1'b1;
       dut_tx_arm_word = message[23:8];
@@ -1160,6 +1186,13 @@ module mataram_d2d_tb;
 
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
+    if (message[63:56] == SB_TX_START && dut_restarting) begin
+      stale_starts++;
+      note($sformatf("TX_START for W %0d of the abandoned training reaches the DUT %0d cycles after its PARAM",
+                     message[23:8], cycle - dut_param_cycle));
+    end else if (trace_restarts && message[63:56] == SB_TX_START) begin
+      note($sformatf("TX_START for W %0d reaches the DUT", message[23:8]));
+    end
     if (message[63:56] == SB_COMMIT_DONE && dut_hold && message[23:8] == dut_hold_word) begin
       dut_hold = 1'b0;
       note($sformatf("COMMIT_DONE for W %0d reaches the DUT, which ends its hold", message[23:8]));
@@ -1490,6 +1523,7 @@ module mataram_d2d_tb;
         test_lane_dead();
         start_phase("skew_limit");
         test_skew_limit();
+        test_lane_gated();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -1727,40 +1761,51 @@ module mataram_d2d_tb;
     channel.kill_lane(0, half_lane(3, 1, 27), 1'b0);
     expect_equal(channel.sideband_dropped[0], 1, "DUT answers to MAP_REQ lost");
 
-    // Lane 58 (half 1, position 9) of partition 1 no longer carries flit bytes. It loses its words for a while,
-    // which underflows its FIFO, and then comes back. The sticky error survives reads and clears on a write of 1.
+    // Lane 58 (half 1, position 9) of partition 1 no longer carries flit bytes, so the commit turned it off. It
+    // loses its words for a while and then comes back, and reports no FIFO error.
     dead_lane = half_lane(1, 1, 9);
-    partition_expect(1, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    partition_expect(1, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of lane 58 mapped out");
     channel.kill_lane(1, dead_lane, 1'b1);
     cycles(100);
     channel.revive_lane(1, dead_lane);
     cycles(200);
-    fifo_error_clear(1, RX_FIFO_ERR + 3, 16'h0400, "lane 58");
+    partition_expect(1, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 of lane 58 after losing its words");
 
-    // Lane 58 of partition 3 is the only lane mapped out of its half. Losing its words must set its FIFO error
-    // and must not touch the flits.
+    // Lane 58 of partition 3 is the only lane mapped out of its half. Losing its words must not touch the flits
+    // and, with the lane off, sets no FIFO error.
     dead_lane = half_lane(3, 1, 9);
-    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0400, "RX_FIFO_ERR3 before the underflow");
+    partition_expect(3, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of lane 58 of partition 3 mapped out");
     read_counter(CNT_CRC_ERR, crc_errors);
     channel.kill_lane(1, dead_lane, 1'b1);
     cycles(100);
     channel.revive_lane(1, dead_lane);
     cycles(200);
     expect_counter(CNT_CRC_ERR, crc_errors, "DUT CRC errors after lane 58 of partition 3 lost its words");
-    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "lane 58 of partition 3");
+    partition_expect(3, RX_FIFO_ERR + 3, 16'h0000, 16'h0400,
+                     "RX_FIFO_ERR3 of lane 58 of partition 3 after losing its words");
 
-    // Lane 38 (half 1, position 29) of partition 1 now carries the pattern. Disabled and enabled again, it
-    // restarts, shows no lock until it has checked 256 words, and locks again within 1,024 cycles.
-    partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 carrying the pattern");
+    // Lane 38 (half 1, position 29) of partition 1 is off too, while the far die sends the pattern on it. Enabled
+    // by a write, it restarts, shows no lock until it has checked 256 words, and locks within 1,024 cycles.
     partition_read(1, RX_LANE_ON + 2, lanes_on);
-    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on & ~16'h0040});
-    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on});
+    checks++;
+    if (lanes_on[6] !== 1'b0)
+      fail($sformatf("partition 1 RX_LANE_ON2 reads %04h after the commit, so lane 38 is still on", lanes_on));
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_LANE_ON + 2)), {16'h0, lanes_on | 16'h0040});
     reg_read(PARTITION_WINDOW + 12'(4 * (RX_LOCK + 2)), lock);
     checks++;
     if (lock[6] !== 1'b0)
-      fail($sformatf("partition 1 RX_LOCK2 reads %04h just after lane 38 was enabled again", lock[15:0]));
+      fail($sformatf("partition 1 RX_LOCK2 reads %04h just after lane 38 was enabled", lock[15:0]));
     cycles(1024);
     partition_expect(1, RX_LOCK + 2, 16'h0040, 16'h0040, "RX_LOCK2 of lane 38 1,024 cycles after its enable");
+
+    // Lane 38, now on and carrying the pattern, loses its words for a while, which underflows its FIFO. The sticky
+    // error survives reads and clears on a write of 1.
+    dead_lane = half_lane(1, 1, 29);
+    channel.kill_lane(1, dead_lane, 1'b1);
+    cycles(100);
+    channel.revive_lane(1, dead_lane);
+    cycles(200);
+    fifo_error_clear(1, RX_FIFO_ERR + 2, 16'h0040, "lane 38");
 
     cycles(300);
     drain(3000);
@@ -2030,9 +2075,10 @@ module mataram_d2d_tb;
     end while (data[bit_index] !== value);
   endtask
 
-  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In that retraining
-  // lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the marker that its aligning read
-  // takes, so it underflows there and its FIFO restarts empty (interface document, Partition timing).
+  // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In the second
+  // alignment of that retraining lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the
+  // marker that its aligning read takes, so it underflows there and its FIFO restarts empty (interface document,
+  // Partition timing).
   task automatic test_lane_dead();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
@@ -2106,6 +2152,13 @@ module mataram_d2d_tb;
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record");
     wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared by the second arm");
     wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record");
+
+    // Training finds dead lane 9 bad and aligns once more. Wait for that measurement.
+    wait_window_bit(PARTITION_STATUS, 0, 1'b1, 1000, "partition 2 read schedule started");
+    wait_window_bit(PARTITION_STATUS, 0, 1'b0, 4000, "partition 2 read schedule stopped for the second alignment");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 first marker record of the second alignment");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 2 marker record cleared again");
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 1000, "partition 2 measured marker record of the second alignment");
 
     // Corrupt the next marker word on the lane as the channel takes it from the far die
     marker_word = {far.tx_lwc[15:8] + 8'd1, 8'h00};
@@ -2376,6 +2429,7 @@ module mataram_d2d_tb;
     int partition;
     half_map_t rx_maps [4];
     half_map_t tx_maps [4];
+    logic [79:0] used;
 
     // Partition 1 to 3 to the DUT get {5,6}, {31,32} and {32,33}; to the far die the same pairs go to
     // partitions 3, 1 and 2, so that no lane of the header and tag of partition 0 is touched
@@ -2407,7 +2461,7 @@ module mataram_d2d_tb;
                        expected));
     end
 
-    // Each side enables exactly the spares that its maps select
+    // The DUT enables exactly the RX lanes that its maps use, and each side the TX spares that its maps select
     rx_maps[0] = MAP_IDENTITY;
     for (int c = 0; c < 3; c++)
       rx_maps[c + 1] = map_from_bad(bad[c][0], bad[c][1]);
@@ -2415,7 +2469,11 @@ module mataram_d2d_tb;
     for (int c = 0; c < 3; c++)
       tx_maps[(c + 2) % 3 + 1] = rx_maps[c + 1];
     for (int p = 0; p < MODULES; p++) begin
-      partition_expect(p, RX_LANE_ON + 2, {12'hFFF, map_spares(rx_maps[p], rx_maps[p])}, 16'hFFFF, "RX_LANE_ON2");
+      used = '0;
+      for (int l = 0; l < DATA_LANES; l++)
+        used[logical_to_physical(l, rx_maps[p], rx_maps[p])] = 1'b1;
+      for (int k = 0; k < 5; k++)
+        partition_expect(p, RX_LANE_ON + k, used[16 * k +: 16], 16'hFFFF, $sformatf("RX_LANE_ON%0d", k));
       partition_expect(p, TX_LANE_ON + 2, {12'hFFF, map_spares(tx_maps[p], tx_maps[p])}, 16'hFFFF, "TX_LANE_ON2");
     end
 
@@ -2519,6 +2577,7 @@ module mataram_d2d_tb;
     int unsigned start;
     bit injected;
     bit lock_checked;
+    bit realigned;
 
     // Lane 23 of partition 2 and lane 58 (half 1, position 9) of partition 3 lie one word beyond the deskew
     // tolerance, so training finds them bad
@@ -2563,9 +2622,11 @@ module mataram_d2d_tb;
 
     // Read a partition register through the window again and again while the trainer uses the same bus. Once
     // the lanes have been checked, three words of every lane of partition 0 from lane 3 on get pattern errors.
-    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds.
+    // Lanes 0 to 2 stay clean, so that the vote of lanes 0 to 4 on the count byte holds. Training finds the late
+    // lanes bad and aligns once more, and the errors wait for the second check.
     injected = 1'b0;
     lock_checked = 1'b0;
+    realigned = 1'b0;
     data = '0;
     start = cycle;
     ctrl_value[5:4] = 2'd0;
@@ -2576,7 +2637,9 @@ module mataram_d2d_tb;
       if (data !== 32'h0000_FFFF)
         fail($sformatf("partition 0 RX_LANE_ON0 reads %08h during training, expected 0000ffff", data));
       reg_read(STATUS, data);
-      if (!injected && data[3:0] >= 4'd5 && data[3:0] != 4'd15) begin
+      if (lock_checked && data[3:0] == 4'd3)
+        realigned = 1'b1;
+      if (!injected && realigned && data[3:0] >= 4'd5 && data[3:0] != 4'd15) begin
         checks++;
         if (data[3:0] > 4'd7)
           fail($sformatf("TRAIN_STATE %0d: no time left to inject pattern errors", data[3:0]));
@@ -2595,7 +2658,9 @@ module mataram_d2d_tb;
     wait_link_up(20000);
     wait_status_bit(STATUS_LINK_UP, 1'b1, 2000, "LINK_UP");
     checks++;
-    if (!injected)
+    if (!realigned)
+      fail("training did not align again after it found the late lanes bad");
+    else if (!injected)
       fail("training ended before the pattern errors were injected");
     note($sformatf("%0d lock reads late in the first period after the read schedule started", late_samples));
     if (late_samples < ((spoil != 0) ? 1000 : 2))
@@ -2648,11 +2713,11 @@ module mataram_d2d_tb;
       partition_expect(0, RX_MAP_H0 + k, 16'h3FFF ^ ((k == 2) ? spoil : 16'h0), 16'hFFFF,
                        {map_names[k], " after the pending maps were restored"});
 
-    // The late lanes underflowed their FIFOs at training
+    // The late lanes are mapped out and off
     reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(23, NO_LANE), MAP_IDENTITY), "RX_MAP2");
     reg_expect(RX_MAP0 + 12'd12, map_word(MAP_IDENTITY, map_from_bad(9, NO_LANE)), "RX_MAP3");
-    partition_expect(2, RX_FIFO_ERR + 1, 16'h0080, 16'h0080, "RX_FIFO_ERR1 of the late lane 23");
-    fifo_error_clear(3, RX_FIFO_ERR + 3, 16'h0400, "the late lane 58");
+    partition_expect(2, RX_LANE_ON + 1, 16'h0000, 16'h0080, "RX_LANE_ON1 of the late lane 23");
+    partition_expect(3, RX_LANE_ON + 3, 16'h0000, 16'h0400, "RX_LANE_ON3 of the late lane 58");
 
     // Pattern errors counted during training stay until a write clears them
     partition_read(0, RX_ERR_CNT + 3, half_word);
@@ -3811,10 +3876,186 @@ module mataram_d2d_tb;
     drain(3000);
     expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
     read_counter(CNT_LANE_ERR, lane_errors);
-    note($sformatf("%s: CNT_LANE_ERR %0d under traffic", name, lane_errors));
-    if (!lane_a_bad)
-      expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
+    expect_equal(lane_errors, 0, {name, ": DUT CNT_LANE_ERR"});
     check_rx_lwc();
+  endtask
+
+  // Read STATUS until the trainer, restarted, reaches TRAIN_STATE target or fails. RX_FLIT_ON before START means
+  // that a TX_START of the abandoned training was acted on.
+  task automatic watch_training(input logic [3:0] target, input string name, output bit failed,
+                                output logic [31:0] status);
+    int unsigned start;
+    bit restarted;
+    bit flit_on_seen;
+    start = cycle;
+    restarted = 1'b0;
+    flit_on_seen = 1'b0;
+    failed = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if (status[3:0] < 4'd7)
+        restarted = 1'b1;
+      checks++;
+      if (restarted && status[STATUS_RX_FLIT_ON] && status[3:0] < 4'd8 && !flit_on_seen) begin
+        flit_on_seen = 1'b1;
+        fail($sformatf("%s: STATUS %08h, RX_FLIT_ON set in TRAIN_STATE %0d, so a TX_START of the abandoned training was acted on",
+                       name, status, status[3:0]));
+      end
+      if (status[3:0] == 4'd15) begin
+        failed = 1'b1;
+        return;
+      end
+      if (cycle - start > 30000) begin
+        fail($sformatf("%s: TRAIN_STATE %0d not reached after %0d cycles (STATUS %08h)", name, target, cycle - start,
+                       status));
+        failed = 1'b1;
+        return;
+      end
+    end while (!(restarted && status[3:0] >= target));
+  endtask
+
+  // Once the training that the last RETRAIN started shows READY, write RETRAIN again delay cycles after the DUT's
+  // RX_READY leaves its pins, so that the far die's TX_START, sent after the RX_READY exchange, reaches the DUT after
+  // its PARAM. The training that follows must run as if no TX_START had been sent. The far die's messages take 24
+  // cycles, the longest sideband latency, because the RETRAIN takes about 12 cycles to cross from the fabric clock.
+  // The RX_READY, not STATUS, sets the instant, because the time that READY lasts before it depends on the trainer.
+  task automatic restart_in_ready(input int unsigned delay, input string name);
+    int unsigned starts_before;
+    int unsigned readys_before;
+    int unsigned start;
+    logic [31:0] status;
+    bit failed;
+    starts_before = stale_starts;
+    readys_before = dut_rx_readys;
+    channel.sideband_latency[1] = 24;
+    trace_restarts = 1'b1;
+    watch_training(4'd7, name, failed, status);
+    start = cycle;
+    while (!failed && dut_rx_readys == readys_before && cycle - start < 2000)
+      @(negedge clk_core);
+    if (!failed) begin
+      cycles(delay);
+      reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+      note($sformatf("%s: RETRAIN written %0d cycles after the DUT's RX_READY", name, delay));
+      watch_training(4'd9, {name, ", after the restart in READY"}, failed, status);
+      checks++;
+      if (stale_starts == starts_before)
+        fail($sformatf("%s: no TX_START of the abandoned training reached the DUT after its PARAM", name));
+
+      // Retrain once more after a failure, so that the phase goes on
+      if (failed) begin
+        fail($sformatf("%s: the training after a restart in READY failed, STATUS %08h with FAIL_CODE %0d", name, status,
+                       status[11:8]));
+        reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+      end
+    end
+    trace_restarts = 1'b0;
+    channel.sideband_latency[1] = 4;
+  endtask
+
+  // Dead lane 156 (partition 2, half 0, position 20), and lane 229 (partition 3, half 0, position 25)
+  localparam int unsigned GATED_LANE = PHYS_LANES * 2 + 20;
+  localparam int unsigned EARLY_LANE = PHYS_LANES * 3 + 25;
+  localparam int IRQ_LANE_ERR = 10;
+
+  // Carry traffic for a while and expect no lane error, no CRC error and an RX latency of 6 from the last good lane
+  task automatic gated_traffic(input string name, input int unsigned length);
+    logic [31:0] seen;
+    reg_write(CNT_LANE_ERR, 32'h0);
+    reg_write(CNT_CRC_ERR, 32'h0);
+    reg_write(IRQ_STATUS, 32'h1 << IRQ_LANE_ERR);
+    rx_latency_min = '1;
+    rx_latency_max = 0;
+    rx_latency_samples = 0;
+    start_traffic(100);
+    cycles(length);
+    drain(3000);
+    expect_counter(CNT_LANE_ERR, 0, $sformatf("%s: CNT_LANE_ERR after %0d cycles of traffic", name, length));
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (seen[IRQ_LANE_ERR])
+      fail($sformatf("%s: IRQ_STATUS.LANE_ERR set after %0d cycles of traffic (IRQ_STATUS %08h)", name, length, seen));
+    expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
+    note($sformatf("%s: RX latency %0d to %0d cycles over %0d flits", name, rx_latency_min, rx_latency_max,
+                   rx_latency_samples));
+    checks++;
+    if (rx_latency_samples == 0)
+      fail($sformatf("%s: no flit delivered, so no RX latency measured", name));
+    else if (rx_latency_max > 6)
+      fail($sformatf("%s: RX latency %0d cycles from the last good lane, above the limit of 6", name, rx_latency_max));
+  endtask
+
+  // Expect lane 156 enabled, locked and free of pattern errors
+  task automatic expect_lane_back(input string name);
+    partition_expect(2, RX_LANE_ON + 1, 16'h0010, 16'h0010, {"RX_LANE_ON1 of lane 156 ", name});
+    partition_expect(2, RX_LOCK + 1, 16'h0010, 16'h0010, {"RX_LOCK1 of lane 156 ", name});
+    partition_expect(2, RX_ERR_CNT + 20, 16'h0000, 16'h00FF, {"RX_ERR_CNT of lane 156 ", name});
+  endtask
+
+  // Every lane to the DUT at one delay, and one data lane with no valid through training. The lane must be mapped
+  // out and gated, so it reports no lane error under traffic, and the read schedule must follow the good lanes.
+  // Revived, it must come back with a commit under traffic that maps it in, and be checked and used at the next
+  // training, in which lane 229 is DESKEW_DEPTH cycles earlier than the rest and must be mapped out. Each of the
+  // two trainings is first restarted in READY.
+  task automatic test_lane_gated();
+    logic [31:0] maps [4];
+    logic [31:0] status;
+    int unsigned failures_before;
+
+    continue_phase("lane_gated");
+    watchdog_cycles = 60000;
+    if (far_link_up !== 1'b1)
+      return;
+
+    // Retrain with one dead lane, restarting in READY
+    note("case: every lane to the DUT at delay 4, lane 156 with no valid, a restart in READY");
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.set_delay(1, lane, 4);
+      channel.set_gap_point(1, lane, 15);
+    end
+    channel.kill_lane(1, GATED_LANE, 1'b1);
+    restart_in_ready(0, "lane 156 dead");
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    reg_expect(RX_MAP0 + 12'd8, map_word(map_from_bad(20, NO_LANE), MAP_IDENTITY), "RX_MAP2 with lane 156 dead");
+    partition_expect(2, RX_LANE_ON + 1, 16'h0000, 16'h0010, "RX_LANE_ON1 of lane 156 mapped out");
+    gated_traffic("lane 156 mapped out", 2000);
+
+    // Revive the lane and map it in under traffic
+    note("case: lane 156 revived and mapped in by a commit under traffic");
+    channel.revive_lane(1, GATED_LANE);
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    start_traffic(100);
+    commit_maps(maps, 8000);
+    expect_lane_back("after the commit");
+    gated_traffic("lane 156 mapped in", 300);
+
+    // Retrain with lane 229 early, restarting later in READY
+    note($sformatf("case: lane 229 %0d cycles early, a restart in READY", DESKEW_DEPTH));
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_status_bit(STATUS_LINK_UP, 1'b0, 2000, "LINK_UP");
+    channel.set_delay(1, EARLY_LANE, 4 - DESKEW_DEPTH);
+    restart_in_ready(8, "lane 229 early");
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1) begin
+      reg_read(STATUS, status);
+      fail($sformatf("lane 229 %0d cycles early: training failed with STATUS %08h instead of mapping the lane out",
+                     DESKEW_DEPTH, status));
+      return;
+    end
+    failures_before = failures;
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), (p == 3) ? map_word(map_from_bad(25, NO_LANE), MAP_IDENTITY) : 32'h3FFF_3FFF,
+                 $sformatf("RX_MAP%0d with lane 229 early", p));
+    partition_expect(3, RX_LANE_ON + 1, 16'h0000, 16'h0200, "RX_LANE_ON1 of lane 229 mapped out");
+    expect_lane_back("at the retraining");
+    if (failures == failures_before)
+      note("lane 229 mapped out, lane 156 checked and used");
+    gated_traffic("lane 229 mapped out", 500);
   endtask
 
   // Lane A at the limit of the gap-phase rule, 1 cycle early with a later gap, must train as a good lane. One cycle
