@@ -3790,10 +3790,46 @@ module mataram_d2d_tb;
     note($sformatf("case: lane A %0d cycles early with a later gap, lanes B and C 2 cycles early", early));
   endtask
 
+  // Check a register of the partition that CTRL.PART_SEL selects
+  task automatic window_expect(input int register_index, input logic [15:0] expected, input logic [15:0] mask,
+                               input string name);
+    logic [31:0] data;
+    reg_read(PARTITION_WINDOW + 12'(4 * register_index), data);
+    checks++;
+    if ((data[15:0] & mask) !== (expected & mask))
+      fail($sformatf("partition %0d %s reads %04h, expected %04h in the bits of %04h", ctrl_value[5:4], name,
+                     data[15:0], expected, mask));
+  endtask
+
+  // Switch lane A off, unless training did so already, then clear its FIFO error and its pattern error count
+  task automatic lane_a_clear();
+    logic [31:0] data;
+    int unsigned failures_before;
+
+    ctrl_value[5:4] = 2'd1;
+    reg_write(CTRL, ctrl_value);
+    reg_read(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), data);
+    reg_write(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), data & ~32'h0400);
+    reg_read(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + 10)), data);
+    checks++;
+    if (data[7:0] == 0)
+      fail("partition 1 RX_ERR_CNT of lane A reads 0 after training found the lane bad");
+
+    // Write 1 to the FIFO error bit, then write the count
+    failures_before = failures;
+    reg_write(PARTITION_WINDOW + 12'(4 * RX_FIFO_ERR), 32'h0400);
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + 10)), 32'h0);
+    window_expect(RX_FIFO_ERR, 16'h0, 16'h0400, "RX_FIFO_ERR of lane A, switched off, after a write of 1");
+    window_expect(RX_ERR_CNT + 10, 16'h0, 16'h00FF, "RX_ERR_CNT of lane A, switched off, after a write");
+    if (failures == failures_before)
+      note($sformatf("lane A switched off, its FIFO error and count of %0d pattern errors cleared", data[7:0]));
+  endtask
+
   // Check the maps and FIFO errors after a training, then carry traffic without a CRC error
   task automatic skew_check(input string name, input bit lane_a_bad);
     logic [31:0] maps [4];
     int unsigned lane_errors;
+    int unsigned start;
     for (int p = 0; p < MODULES; p++)
       maps[p] = 32'h3FFF_3FFF;
     if (lane_a_bad)
@@ -3807,7 +3843,10 @@ module mataram_d2d_tb;
     reg_write(CNT_CRC_ERR, 32'h0);
     reg_write(CNT_LANE_ERR, 32'h0);
     start_traffic(100);
-    cycles(1500);
+    start = cycle;
+    if (lane_a_bad)
+      lane_a_clear();
+    cycles(1500 - (cycle - start));
     drain(3000);
     expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
     read_counter(CNT_LANE_ERR, lane_errors);
