@@ -2265,6 +2265,7 @@ module mataram_d2d_tb;
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d with lane 36 of partition 0 the latest", p));
     fabric_reset_step();
+    release_access_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2337,7 +2338,7 @@ module mataram_d2d_tb;
       @(negedge clk_fab);
 
     // Release off the clock edges, then access in the first cycle after the slave's own reset ends, which is
-    // the second rising edge. A transfer before that gets OKAY without effect, as for any slave in reset.
+    // the second rising edge
     #0.13;
     rst_fab_n = 1'b1;
     @(posedge clk_fab);
@@ -2360,6 +2361,78 @@ module mataram_d2d_tb;
     if (data[IRQ_LINK_DOWN])
       fail("LINK_DOWN raised by a fabric reset");
     drain(3000);
+  endtask
+
+  // One fabric reset of the given length with a transfer of ERR_THRESH whose address phase is sampled at the first
+  // or the second clk_fab edge after the release. The transfer may wait or end with ERROR, but one that ends with
+  // OKAY must have been carried out.
+  task automatic release_access_case(input int unsigned length, input int unsigned sample_edge, input bit write,
+                                     inout logic [31:0] threshold);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] read_back;
+    logic error;
+    bit done;
+    int unsigned waited;
+    string name;
+
+    if (write)
+      name = $sformatf("write of ERR_THRESH at edge %0d after a %0d-cycle fabric reset", sample_edge, length);
+    else
+      name = $sformatf("read of ERR_THRESH at edge %0d after a %0d-cycle fabric reset", sample_edge, length);
+    value = {24'h0, threshold[7:0] + 8'h11};
+
+    // Assert off the clock edges
+    @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b0;
+    repeat (length - 1) @(posedge clk_fab);
+
+    // Release just after an edge. For the first edge the master drives its address phase in the same cycle,
+    // as one does that leaves reset with the slave.
+    done = 1'b0;
+    if (sample_edge == 1)
+      fork
+        begin
+          ahb.transfer(write, ERR_THRESH, value, 3'd2, data, error);
+          done = 1'b1;
+        end
+      join_none
+    @(posedge clk_fab);
+    #0.05;
+    rst_fab_n = 1'b1;
+    if (sample_edge == 1)
+      wait (done);
+    else
+      ahb.transfer(write, ERR_THRESH, value, 3'd2, data, error);
+    if (error)
+      note({name, " ended with ERROR"});
+    else
+      note({name, " ended with OKAY"});
+
+    // Check the transfer's effect once the bridge is out
+    read_until_okay(ERR_THRESH, 40, read_back, waited);
+    checks++;
+    if (write && !error && read_back !== value)
+      fail($sformatf("%s ended with OKAY, but ERR_THRESH reads %08h, not %08h", name, read_back, value));
+    else if (write && error && read_back !== threshold)
+      fail($sformatf("%s ended with ERROR, but ERR_THRESH reads %08h, not %08h", name, read_back, threshold));
+    else if (!write && !error && data !== threshold)
+      fail($sformatf("%s ended with OKAY and data %08h, but ERR_THRESH holds %08h", name, data, threshold));
+    threshold = read_back;
+  endtask
+
+  // Fabric resets of 2 to 5 cycles, each with a write and a read sampled at either edge after the release
+  task automatic release_access_sweep();
+    logic [31:0] threshold;
+
+    threshold = 32'h5A;
+    reg_write(ERR_THRESH, threshold);
+    for (int unsigned length = 2; length <= 5; length++)
+      for (int unsigned sample_edge = 1; sample_edge <= 2; sample_edge++) begin
+        release_access_case(length, sample_edge, 1'b1, threshold);
+        release_access_case(length, sample_edge, 1'b0, threshold);
+      end
   endtask
 
   // ---------------------------------------------------------------------------
