@@ -2261,6 +2261,7 @@ module mataram_d2d_tb;
     set_delays(to_far, to_dut, 1'b1);
     channel.set_delay(1, half_lane(0, 1, 31), to_dut[0] + SKEW_LIMIT);
     reset_all();
+    window_reset_sweep();
     wait_link_up(20000);
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d with lane 36 of partition 0 the latest", p));
@@ -2433,6 +2434,90 @@ module mataram_d2d_tb;
         release_access_case(length, sample_edge, 1'b1, threshold);
         release_access_case(length, sample_edge, 1'b0, threshold);
       end
+  endtask
+
+  // A two-cycle fabric reset while a window read of RX_LOCK waits behind the trainer's reads of the lane
+  // registers, asserted the given cycles after the read's address phase. Then either ID is read until a read gets
+  // OKAY, or ERR_THRESH is written until a write gets OKAY and ID and ERR_THRESH are read.
+  task automatic window_reset_case(input int unsigned delay, input bit write_first, input logic [7:0] value);
+    logic [31:0] data;
+    logic error;
+    bit done;
+    int unsigned waited;
+    string name;
+
+    name = $sformatf("fabric reset at cycle %0d of a window read", delay);
+
+    // Start the window read and reset after its address phase
+    done = 1'b0;
+    @(negedge clk_fab);
+    fork
+      begin
+        ahb.read32(PARTITION_WINDOW + 12'(4 * RX_LOCK), data, error);
+        done = 1'b1;
+      end
+    join_none
+    repeat (2 + delay) @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b0;
+    repeat (2) @(posedge clk_fab);
+    #0.05;
+    rst_fab_n = 1'b1;
+    wait (done);
+
+    // Access from the third edge after the release
+    @(posedge clk_fab);
+    if (!write_first) begin
+      read_until_okay(ID, 40, data, waited);
+      checks++;
+      if (data !== 32'hD2D0_0001)
+        fail($sformatf("ID reads %08h at the first OKAY after a %s, expected d2d00001", data, name));
+      note($sformatf("%s: ID read %0d times", name, waited));
+      return;
+    end
+    waited = 0;
+    do begin
+      ahb.write32(ERR_THRESH, {24'h0, value}, error);
+      waited++;
+    end while (error && waited < 40);
+    checks++;
+    if (error)
+      fail($sformatf("AHB still answers ERROR after %0d writes", waited));
+    reg_read(ID, data);
+    checks++;
+    if (data !== 32'hD2D0_0001)
+      fail($sformatf("ID reads %08h after a %s and an OKAY write of ERR_THRESH, expected d2d00001", data, name));
+    reg_read(ERR_THRESH, data);
+    checks++;
+    if (data !== {24'h0, value})
+      fail($sformatf("ERR_THRESH reads %08h after a %s and its OKAY write of %02h", data, name, value));
+    note($sformatf("%s: ERR_THRESH written %0d times", name, waited));
+  endtask
+
+  // Window reads with a fabric reset from 490 cycles after CHECK starts, over the trainer's reads of the lane
+  // registers
+  task automatic window_reset_sweep();
+    logic [31:0] status;
+    int unsigned check_start;
+    int unsigned index;
+
+    ctrl_value[5:4] = 2'd2;
+    reg_write(CTRL, ctrl_value);
+    check_start = cycle;
+    do
+      reg_read(STATUS, status);
+    while (status[3:0] != 4'd4 && cycle - check_start < 20000);
+    check_start = cycle;
+    note("training in CHECK");
+
+    cycles(490);
+    index = 0;
+    while (cycle - check_start < 900) begin
+      window_reset_case(index % 4, index / 4 % 2, 8'h50 + 8'(index));
+      index++;
+    end
+    note($sformatf("%0d window reads with a fabric reset, up to %0d cycles into CHECK", index, cycle - check_start));
+    reg_write(ERR_THRESH, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
