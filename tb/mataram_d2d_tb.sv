@@ -2314,10 +2314,12 @@ module mataram_d2d_tb;
     set_delays(to_far, to_dut, 1'b1);
     channel.set_delay(1, half_lane(0, 1, 31), to_dut[0] + SKEW_LIMIT);
     reset_all();
+    window_reset_sweep();
     wait_link_up(20000);
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("RX_MAP%0d with lane 36 of partition 0 the latest", p));
     fabric_reset_step();
+    release_access_sweep();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2390,7 +2392,7 @@ module mataram_d2d_tb;
       @(negedge clk_fab);
 
     // Release off the clock edges, then access in the first cycle after the slave's own reset ends, which is
-    // the second rising edge. A transfer before that gets OKAY without effect, as for any slave in reset.
+    // the second rising edge
     #0.13;
     rst_fab_n = 1'b1;
     @(posedge clk_fab);
@@ -2413,6 +2415,162 @@ module mataram_d2d_tb;
     if (data[IRQ_LINK_DOWN])
       fail("LINK_DOWN raised by a fabric reset");
     drain(3000);
+  endtask
+
+  // One fabric reset of the given length with a transfer of ERR_THRESH whose address phase is sampled at the first
+  // or the second clk_fab edge after the release. The transfer may wait or end with ERROR, but one that ends with
+  // OKAY must have been carried out.
+  task automatic release_access_case(input int unsigned length, input int unsigned sample_edge, input bit write,
+                                     inout logic [31:0] threshold);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] read_back;
+    logic error;
+    bit done;
+    int unsigned waited;
+    string name;
+
+    if (write)
+      name = $sformatf("write of ERR_THRESH at edge %0d after a %0d-cycle fabric reset", sample_edge, length);
+    else
+      name = $sformatf("read of ERR_THRESH at edge %0d after a %0d-cycle fabric reset", sample_edge, length);
+    value = {24'h0, threshold[7:0] + 8'h11};
+
+    // Assert off the clock edges
+    @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b0;
+    repeat (length - 1) @(posedge clk_fab);
+
+    // Release just after an edge. For the first edge the master drives its address phase in the same cycle,
+    // as one does that leaves reset with the slave.
+    done = 1'b0;
+    if (sample_edge == 1)
+      fork
+        begin
+          ahb.transfer(write, ERR_THRESH, value, 3'd2, data, error);
+          done = 1'b1;
+        end
+      join_none
+    @(posedge clk_fab);
+    #0.05;
+    rst_fab_n = 1'b1;
+    if (sample_edge == 1)
+      wait (done);
+    else
+      ahb.transfer(write, ERR_THRESH, value, 3'd2, data, error);
+    if (error)
+      note({name, " ended with ERROR"});
+    else
+      note({name, " ended with OKAY"});
+
+    // Check the transfer's effect once the bridge is out
+    read_until_okay(ERR_THRESH, 40, read_back, waited);
+    checks++;
+    if (write && !error && read_back !== value)
+      fail($sformatf("%s ended with OKAY, but ERR_THRESH reads %08h, not %08h", name, read_back, value));
+    else if (write && error && read_back !== threshold)
+      fail($sformatf("%s ended with ERROR, but ERR_THRESH reads %08h, not %08h", name, read_back, threshold));
+    else if (!write && !error && data !== threshold)
+      fail($sformatf("%s ended with OKAY and data %08h, but ERR_THRESH holds %08h", name, data, threshold));
+    threshold = read_back;
+  endtask
+
+  // Fabric resets of 2 to 5 cycles, each with a write and a read sampled at either edge after the release
+  task automatic release_access_sweep();
+    logic [31:0] threshold;
+
+    threshold = 32'h5A;
+    reg_write(ERR_THRESH, threshold);
+    for (int unsigned length = 2; length <= 5; length++)
+      for (int unsigned sample_edge = 1; sample_edge <= 2; sample_edge++) begin
+        release_access_case(length, sample_edge, 1'b1, threshold);
+        release_access_case(length, sample_edge, 1'b0, threshold);
+      end
+  endtask
+
+  // A two-cycle fabric reset while a window read of RX_LOCK waits behind the trainer's reads of the lane
+  // registers, asserted the given cycles after the read's address phase. Then either ID is read until a read gets
+  // OKAY, or ERR_THRESH is written until a write gets OKAY and ID and ERR_THRESH are read.
+  task automatic window_reset_case(input int unsigned delay, input bit write_first, input logic [7:0] value);
+    logic [31:0] data;
+    logic error;
+    bit done;
+    int unsigned waited;
+    string name;
+
+    name = $sformatf("fabric reset at cycle %0d of a window read", delay);
+
+    // Start the window read and reset after its address phase
+    done = 1'b0;
+    @(negedge clk_fab);
+    fork
+      begin
+        ahb.read32(PARTITION_WINDOW + 12'(4 * RX_LOCK), data, error);
+        done = 1'b1;
+      end
+    join_none
+    repeat (2 + delay) @(posedge clk_fab);
+    #0.2;
+    rst_fab_n = 1'b0;
+    repeat (2) @(posedge clk_fab);
+    #0.05;
+    rst_fab_n = 1'b1;
+    wait (done);
+
+    // Access from the third edge after the release
+    @(posedge clk_fab);
+    if (!write_first) begin
+      read_until_okay(ID, 40, data, waited);
+      checks++;
+      if (data !== 32'hD2D0_0001)
+        fail($sformatf("ID reads %08h at the first OKAY after a %s, expected d2d00001", data, name));
+      note($sformatf("%s: ID read %0d times", name, waited));
+      return;
+    end
+    waited = 0;
+    do begin
+      ahb.write32(ERR_THRESH, {24'h0, value}, error);
+      waited++;
+    end while (error && waited < 40);
+    checks++;
+    if (error)
+      fail($sformatf("AHB still answers ERROR after %0d writes", waited));
+    reg_read(ID, data);
+    checks++;
+    if (data !== 32'hD2D0_0001)
+      fail($sformatf("ID reads %08h after a %s and an OKAY write of ERR_THRESH, expected d2d00001", data, name));
+    reg_read(ERR_THRESH, data);
+    checks++;
+    if (data !== {24'h0, value})
+      fail($sformatf("ERR_THRESH reads %08h after a %s and its OKAY write of %02h", data, name, value));
+    note($sformatf("%s: ERR_THRESH written %0d times", name, waited));
+  endtask
+
+  // Window reads with a fabric reset from 490 cycles after CHECK starts, over the trainer's reads of the lane
+  // registers
+  task automatic window_reset_sweep();
+    logic [31:0] status;
+    int unsigned check_start;
+    int unsigned index;
+
+    ctrl_value[5:4] = 2'd2;
+    reg_write(CTRL, ctrl_value);
+    check_start = cycle;
+    do
+      reg_read(STATUS, status);
+    while (status[3:0] != 4'd4 && cycle - check_start < 20000);
+    check_start = cycle;
+    note("training in CHECK");
+
+    cycles(490);
+    index = 0;
+    while (cycle - check_start < 900) begin
+      window_reset_case(index % 4, index / 4 % 2, 8'h50 + 8'(index));
+      index++;
+    end
+    note($sformatf("%0d window reads with a fabric reset, up to %0d cycles into CHECK", index, cycle - check_start));
+    reg_write(ERR_THRESH, 32'h0);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3855,10 +4013,46 @@ module mataram_d2d_tb;
     note($sformatf("case: lane A %0d cycles early with a later gap, lanes B and C 2 cycles early", early));
   endtask
 
+  // Check a register of the partition that CTRL.PART_SEL selects
+  task automatic window_expect(input int register_index, input logic [15:0] expected, input logic [15:0] mask,
+                               input string name);
+    logic [31:0] data;
+    reg_read(PARTITION_WINDOW + 12'(4 * register_index), data);
+    checks++;
+    if ((data[15:0] & mask) !== (expected & mask))
+      fail($sformatf("partition %0d %s reads %04h, expected %04h in the bits of %04h", ctrl_value[5:4], name,
+                     data[15:0], expected, mask));
+  endtask
+
+  // Switch lane A off, unless training did so already, then clear its FIFO error and its pattern error count
+  task automatic lane_a_clear();
+    logic [31:0] data;
+    int unsigned failures_before;
+
+    ctrl_value[5:4] = 2'd1;
+    reg_write(CTRL, ctrl_value);
+    reg_read(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), data);
+    reg_write(PARTITION_WINDOW + 12'(4 * RX_LANE_ON), data & ~32'h0400);
+    reg_read(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + 10)), data);
+    checks++;
+    if (data[7:0] == 0)
+      fail("partition 1 RX_ERR_CNT of lane A reads 0 after training found the lane bad");
+
+    // Write 1 to the FIFO error bit, then write the count
+    failures_before = failures;
+    reg_write(PARTITION_WINDOW + 12'(4 * RX_FIFO_ERR), 32'h0400);
+    reg_write(PARTITION_WINDOW + 12'(4 * (RX_ERR_CNT + 10)), 32'h0);
+    window_expect(RX_FIFO_ERR, 16'h0, 16'h0400, "RX_FIFO_ERR of lane A, switched off, after a write of 1");
+    window_expect(RX_ERR_CNT + 10, 16'h0, 16'h00FF, "RX_ERR_CNT of lane A, switched off, after a write");
+    if (failures == failures_before)
+      note($sformatf("lane A switched off, its FIFO error and count of %0d pattern errors cleared", data[7:0]));
+  endtask
+
   // Check the maps and FIFO errors after a training, then carry traffic without a CRC error
   task automatic skew_check(input string name, input bit lane_a_bad);
     logic [31:0] maps [4];
     int unsigned lane_errors;
+    int unsigned start;
     for (int p = 0; p < MODULES; p++)
       maps[p] = 32'h3FFF_3FFF;
     if (lane_a_bad)
@@ -3872,7 +4066,10 @@ module mataram_d2d_tb;
     reg_write(CNT_CRC_ERR, 32'h0);
     reg_write(CNT_LANE_ERR, 32'h0);
     start_traffic(100);
-    cycles(1500);
+    start = cycle;
+    if (lane_a_bad)
+      lane_a_clear();
+    cycles(1500 - (cycle - start));
     drain(3000);
     expect_counter(CNT_CRC_ERR, 0, {name, ": DUT CRC errors"});
     read_counter(CNT_LANE_ERR, lane_errors);
