@@ -178,6 +178,69 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Bench run ``fab_mismatch`` (a split accept, then a bit error that needs a replay), unit tests of the retry unit.
      - Closed: ``fab_mismatch`` left 60 flits undelivered after 7 replays on the RTL before the rule and passes with it
 
+   * - DR-28
+     - High
+     - Software retrained 0 to 24 cycles after READY, before the far die's TX_START arrived. The stale TX_START armed ``rx_flit_on`` at the old W, the next training's RX word count met it, the pattern check stopped and training failed with code 3.
+     - The far die's TRAIN, RX_READY and TX_START count only in the states that wait for them, and a restart clears what was recorded of them.
+     - Bench run ``lane_dead``, phase ``lane_gated`` (two restarts in READY with the far die's TX_START on its way).
+     - Closed: ``lane_gated`` failed with FAIL_CODE 3 on release 1.0 and passes
+   * - DR-29
+     - High
+     - A write of ERR_THRESH whose address phase came at the first or second ``clk_fab`` edge after a fabric reset ended OKAY and was lost, because the slave's synchronized reset held it idle with HREADYOUT high.
+     - The slave is reset by ``rst_fab_n``, the AHB-Lite HRESETn, which is released synchronously, and answers ERROR while the bridge is in reset.
+     - Bench run ``reset_core_fab``, phase ``reset_fab`` (16 resets of 2 to 5 cycles, edges 1 and 2).
+     - Closed: every case ended OKAY without effect on release 1.0 and ends with ERROR now
+   * - DR-30
+     - High
+     - A fabric reset during a window read that waited behind the trainer's partition reads let the read's late acknowledge toggle after both halves had cleared their toggles, so the next ID read returned the old read's data.
+     - The core half of the bridge stays in reset until an access begun before the fabric reset has ended.
+     - Bench run ``reset_core_fab``, phase ``reset_fab`` (a reset 0 to 3 cycles into a window read).
+     - Closed: 5 of 12 cases failed on release 1.0 and all pass
+   * - DR-31
+     - High
+     - One lane ``DESKEW_DEPTH`` cycles early opened the measurement, so every other lane underflowed and training failed with code 3. A dead lane held its partition's ``mark_last`` back to the cap, so flits reached the fabric 8 cycles after the last good lane's word.
+     - ``mark_first`` rises at the third lane of a half. A check that finds a bad lane turns the bad lanes off, aligns again on the others and judges every lane on that schedule.
+     - Bench run ``lane_dead``, phase ``lane_gated`` (an early lane, a dead lane and the RX latency).
+     - Closed: both failed on release 1.0 and pass, with RX latency 6. DR-34 remains
+   * - DR-32
+     - Medium
+     - A W1C write of RX_FIFO_ERR and a write of RX_ERR_CNT had no effect on a disabled lane, whose clock the enable gates.
+     - Both registers run on the free clock, and every error term carries the lane's enable.
+     - Bench run ``lane_dead``, phase ``skew_limit``.
+     - Closed: fails on release 1.0 and passes
+   * - DR-33
+     - Medium
+     - A data lane that training mapped out stayed enabled, so CNT_LANE_ERR counted 2,057 errors in 2,000 cycles of traffic and IRQ_STATUS.LANE_ERR was set.
+     - The trainer gates every RX lane that the active maps do not use, and a commit brings up every lane that its new maps add.
+     - Bench run ``lane_dead``, phase ``lane_gated``.
+     - Closed: fails on release 1.0 and passes
+   * - DR-34
+     - High
+     - Partitions 0 to 2 send their markers in cycle 0 with gap distance 0, partition 3 in cycle 2 with gap distances 1 to 14, within the skew limits, and one lane of partition 3 is dead. The cap takes the decision at cycle 2 with G = 15, so partition 3's lanes underflow and are found bad. The second alignment turns them off, is capped again, and every lane of partition 3 is mapped out, so training fails with code 3.
+     - None yet. The second alignment would turn off only the lanes that had not written their marker by the decision, which needs a per-lane marker status that the partition does not report.
+     - None.
+     - Open
+   * - DR-35
+     - High
+     - A far die's RX_READY recorded while this die aligned a second time, followed by a restart of the far die, must not count in the next training.
+     - The trainer clears its records of the far die's TRAIN, RX_READY and TX_START at every restart, and the training document says so.
+     - No bench case of its own. Phase ``lane_gated`` covers a stale TX_START.
+     - Open: rests on the RTL's reading, not on a test
+   * - DR-36
+     - Medium
+     - A lane turned on again for the second check must not be judged more leniently than the others, as it would be if it stayed in bring-up, with errors held clear until lock, up to the check.
+     - A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, as every lane restarts there, and the training document says so.
+     - No bench case of its own.
+     - Open: rests on the RTL's reading, not on a test
+   * - DR-37
+     - Low
+     - The training document's Bridge resets section lacked the new condition that the interface document gives, so a model written from it would release the core half during an access.
+     - The section now gives the condition.
+     - Reading.
+     - Closed
+
+Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents.
+
 Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
 
 Rows DR-22 to DR-27 come from a third review of the plan and the requirements, which worked cases by reading alone. Each case was first given a test and run on the design as it stood. Every one failed there, and each fix is at its cause.

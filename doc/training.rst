@@ -65,7 +65,7 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
-A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. When the check finds a bad RX lane, the trainer therefore disables the bad lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. Its result is final, and a half with three bad lanes then stops training with code 3.
+A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. When the check finds a bad RX lane, the trainer therefore disables the bad lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's. Its result is final, and a half with three bad lanes then stops training with code 3.
 
 Gap phase
 ---------
@@ -133,7 +133,7 @@ A retrain runs the whole sequence again from PARAM and keeps the retry state. Th
 * Every lane is enabled again and every switch is disarmed at the start of PATTERN.
 * The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. The read in the arm's own cycle is still judged one cycle later, so a lane whose read there fails shows an error count of 1 until the second arm clears the counts again. After that cycle no lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
 * The RX maps are computed afresh from the check, and the commit uses a new W.
-* A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect.
+* A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect. A restart also clears what the trainer had recorded of the far die's TRAIN, RX_READY and TX_START.
 
 Link up
 -------
@@ -156,7 +156,7 @@ Bridge resets
 
 The fabric half and the core half of the bridge hold each other in reset so that a toggle left over from a reset can never be taken as a request:
 
-* The core half enters reset when the core reset or the synchronized fabric reset is asserted. It leaves reset only when both are released and it has seen the fabric half in reset for two cycles.
+* The core half enters reset when the core reset or the synchronized fabric reset is asserted. It leaves reset only when both are released, it has seen the fabric half in reset for two cycles, and no register access begun before the fabric reset is still running.
 * The fabric half enters reset when the fabric reset or the synchronized core-half reset is asserted. After the fabric reset it stays in reset until it has seen the core half enter and then leave reset.
 
 Each half therefore leaves reset with its toggles at zero and the other half's toggles already at zero, and the fabric half always leaves last. The AHB slave answers ERROR while the fabric half is in reset.
