@@ -216,7 +216,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Closed: fails on release 1.0 and passes
    * - DR-34
      - High
-     - Partitions 0 to 2 send their markers in cycle 0 with gap distance 0, partition 3 in cycle 2 with gap distances 1 to 14, within the skew limits, and one lane of partition 3 is dead. The cap takes the decision at cycle 2 with G = 15, so partition 3's lanes underflow and are found bad. The second alignment turns them off, is capped again, and every lane of partition 3 is mapped out, so training fails with code 3.
+     - Partitions 0 to 2 send their markers in cycle 0 with gap distance 0, partition 3 in cycle 2 with gap distances 1 to 14, within the skew limits, and one lane of partition 3 is dead. The cap takes the decision at cycle 2 with G = 15, so partition 3's lanes underflow and are found bad. The second alignment turns them off, is capped again, and every lane of partition 3 is mapped out, so training fails with code 3, as it did on release 1.0 after the first alignment.
      - None yet. The second alignment would turn off only the lanes that had not written their marker by the decision, which needs a per-lane marker status that the partition does not report.
      - None.
      - Open

@@ -45,6 +45,9 @@ top-scan-pins-5          mataram_d2d  GDS, checks only                  +2.9    
 top-pass                 mataram_d2d  sign-off, see its record          +31.8     0           +6.3      0 (grt)  0       128,868
 top-trunk-wide           mataram_d2d  GDS, clock report failed          +26.9     0           +9.6      0 (grt)  0       128,868
 top-slew28               mataram_d2d  GDS, checks passed                +24.1     0           +9.3      0 (grt)  0       128,868
+mends-layout-1           d2d_module   GDS                               +21.4     0           +9.6      0 (grt)  0       22,936
+mends-layout-1           mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
+mends-layout-2           mataram_d2d  GDS, sign-off, see its record     +22.8     0           +6.9      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -79,6 +82,7 @@ Record                           Runs
 ``release-1.0.rst``              ``release-trial-partition``, ``record-top``, ``release-trial-top``, ``release-1.0-partition``, ``release-1.0-top``
 ``bench-build.rst``              the testbench build, what bounds the bench's run time, ``bench-build-partition``, ``bench-build-top``, ``bench-case-partition``, ``bench-case-top``
 ``mutant-answers.rst``           the surviving mutants answered or shown unobservable, the exact far die reset check, the four-state runs, ``answers-partition``, ``answers-top``
+``mends.rst``                    the mends after release 1.0 and their bench cases, ``mends-before``, ``mends-after``, ``mends-layout-1``, ``mends-layout-2``, ``mends-partition``, ``mends-top``
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
