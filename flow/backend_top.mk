@@ -21,13 +21,14 @@ TOP_CORNERS = CORNERS='slow fast' \
 # its timing view, so the partitions' registers and the top's own are balanced alike.
 # Only the root nets get the wide clock rule. With the rule on every level, the drops
 # to the partition clock pins overflowed M6 just above the partitions' north edges.
-# The tree aims at 28 ps. Aimed at 32, it left single-load trunk nets of 72 um along
-# the north corridor, and the routed, extracted wire took the input of the next
-# buffer to 40.1 ps at SS against the 40 ps limit; at 28 the worst clock pin reads
-# 37.3 ps (record Top clock transition).
+# The tree aims at 24 ps. The routed, extracted corridor wire has about a fifth more
+# resistance than the tree builder's estimate, so its trunk buffers' inputs read
+# half as much again as the aim: aimed at 32, a buffer input read 40.1 ps at SS
+# against the 40 ps limit, and aimed at 28 after the mends of release 1.0, 42.1 ps
+# (records Top clock transition and Mends after release 1.0).
 TOP_CTS = PRE_CTS_TCL=$(FLOW_SCRIPTS)/cts_pre.tcl POST_CTS_TCL=$(FLOW_SCRIPTS)/cts_post.tcl \
 	SKIP_CTS_REPAIR_TIMING=1 STATIC_TEST_PORTS=1 \
-	CTS_ARGS='-buf_list {$(BACKEND_CTS_BUFFERS)} -max_slew 28 -max_skew 40 -apply_ndr root_only'
+	CTS_ARGS='-buf_list {$(BACKEND_CTS_BUFFERS)} -max_slew 24 -max_skew 40 -apply_ndr root_only'
 
 # repair
 # The top's repairs keep 10 ps of setup in hand. Its worst path, the sideband CRC
