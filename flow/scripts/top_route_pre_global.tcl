@@ -1,11 +1,12 @@
 # Top global route settings
 set block [ord::get_db_block]
 
-# collect the trunk
-# The trunk is every core clock net whose loads are all tree buffers and inverters,
-# and every net that reaches a partition's clock pin.
+# collect the trunks
+# A trunk is every net of a clock whose loads are all tree buffers and inverters,
+# and every net that reaches a partition's clock pin. The fabric clock's trunk is
+# short, so the few microns that it would route below M6 cost it the 95% share.
 set trunk {}
-set pending [list [[$block findBTerm clk_core] getNet]]
+set pending [list [[$block findBTerm clk_core] getNet] [[$block findBTerm clk_fab] getNet]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
   set outputs {}
@@ -29,11 +30,11 @@ while {[llength $pending]} {
   }
 }
 
-# Hold the trunk to M6 and M7, where the corridor's east-west and the drops' north-south
+# Hold the trunks to M6 and M7, where the corridor's east-west and the drops' north-south
 # tracks are. The last hop into a partition pin on M5 leaves the range.
 source [file join $::env(FLOW_ROOT) tools hooks net_layers.tcl]
 hold_net_layers $trunk M6 M7
-puts "top_route_pre_global: [llength $trunk] core clock trunk nets held to M6-M7"
+puts "top_route_pre_global: [llength $trunk] clock trunk nets held to M6-M7"
 
 # Derate the signal layers by 5% rather than by the platform's quarter. With a
 # quarter, M6 overflowed by a track on a few gcell edges just above the partitions'
