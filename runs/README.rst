@@ -47,7 +47,8 @@ top-trunk-wide           mataram_d2d  GDS, clock report failed          +26.9   
 top-slew28               mataram_d2d  GDS, checks passed                +24.1     0           +9.3      0 (grt)  0       128,868
 mends-layout-1           d2d_module   GDS                               +21.4     0           +9.6      0 (grt)  0       22,936
 mends-layout-1           mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
-mends-layout-2           mataram_d2d  GDS, sign-off, see its record     +22.8     0           +6.9      0 (grt)  0       128,868
+mends-layout-2           mataram_d2d  GDS, clock report failed          +22.8     0           +6.9      0 (grt)  0       128,868
+mends-layout-3           mataram_d2d  GDS, sign-off, see its record     +20.7     0           +8.4      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -82,9 +83,9 @@ Record                           Runs
 ``release-1.0.rst``              ``release-trial-partition``, ``record-top``, ``release-trial-top``, ``release-1.0-partition``, ``release-1.0-top``
 ``bench-build.rst``              the testbench build, what bounds the bench's run time, ``bench-build-partition``, ``bench-build-top``, ``bench-case-partition``, ``bench-case-top``
 ``mutant-answers.rst``           the surviving mutants answered or shown unobservable, the exact far die reset check, the four-state runs, ``answers-partition``, ``answers-top``
-``mends.rst``                    the mends after release 1.0 and their bench cases, ``mends-before``, ``mends-after``, ``mends-layout-1``, ``mends-layout-2``, ``mends-partition``, ``mends-top``
+``mends.rst``                    the mends after release 1.0 and their bench cases, ``mends-before``, ``mends-after``, ``mends-layout-1`` to ``mends-layout-3``, ``mends-partition``, ``mends-top``, ``mends-clock-partition``, ``mends-clock-top``
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``answers-partition`` and ``answers-top`` at commit ``a6a2f43``, whose figures are those of runs ``release-partition`` (the partition) and ``record-top`` (the top) again.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``mends-clock-partition`` and ``mends-clock-top`` at commit ``9ad855f``, the first sign-off of the RTL mended after release 1.0 that passed every project check.

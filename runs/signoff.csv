@@ -8,19 +8,19 @@ d2d_module,bench_rx_flits_per_1700,1600
 d2d_module,bench_rx_latency_cycles,6
 d2d_module,bench_tx_flits_per_1700,1600
 d2d_module,bench_tx_latency_cycles,6
-d2d_module,cell_area_um2,11777.3
+d2d_module,cell_area_um2,11690.1
 d2d_module,core_area_um2,22265.2
 d2d_module,die_area_um2,22935.6
 d2d_module,excepted_endpoints,366
 d2d_module,exceptions,13
-d2d_module,hold_slack_ns,0.005519
+d2d_module,hold_slack_ns,0.008103
 d2d_module,max_delays_ns,12.071
 d2d_module,period_ns,0.941176
-d2d_module,power_mw,63.1913
-d2d_module,setup_slack_ns,0.046679
-d2d_module,synth_cells,54223
-d2d_module,timed_endpoints,50270
-d2d_module,wire_length_um,511935
+d2d_module,power_mw,62.3112
+d2d_module,setup_slack_ns,0.044381
+d2d_module,synth_cells,54706
+d2d_module,timed_endpoints,50274
+d2d_module,wire_length_um,502849
 mataram_d2d,bench_fab_err_count_1,1
 mataram_d2d,bench_fab_err_count_2,2
 mataram_d2d,bench_hold_cycles,8192
@@ -30,16 +30,16 @@ mataram_d2d,bench_rx_flits_per_1700,1600
 mataram_d2d,bench_rx_latency_cycles,6
 mataram_d2d,bench_tx_flits_per_1700,1600
 mataram_d2d,bench_tx_latency_cycles,6
-mataram_d2d,cell_area_um2,4583.56
+mataram_d2d,cell_area_um2,5361.15
 mataram_d2d,core_area_um2,126700
 mataram_d2d,die_area_um2,128869
-mataram_d2d,excepted_endpoints,1745
-mataram_d2d,exceptions,21
-mataram_d2d,hold_slack_ns,0.007215
-mataram_d2d,max_delays_ns,14.073
+mataram_d2d,excepted_endpoints,1815
+mataram_d2d,exceptions,19
+mataram_d2d,hold_slack_ns,0.008378
+mataram_d2d,max_delays_ns,12.823
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,278.481
-mataram_d2d,setup_slack_ns,0.018906
-mataram_d2d,synth_cells,12041
-mataram_d2d,timed_endpoints,29156
-mataram_d2d,wire_length_um,395926
+mataram_d2d,power_mw,276.631
+mataram_d2d,setup_slack_ns,0.030382
+mataram_d2d,synth_cells,16774
+mataram_d2d,timed_endpoints,32236
+mataram_d2d,wire_length_um,450112

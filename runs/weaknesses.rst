@@ -144,6 +144,6 @@ What is left open
 -----------------
 
 * The fabric is never told which flits a sequence clear or a cancel discarded.
-* A data lane that training maps out stays enabled, because the trainer never disables data lanes. A lane mapped out for its skew keeps overflowing, so CNT_LANE_ERR counted 1,440 of about 1,600 cycles of traffic in run ``skew_limit`` and IRQ_STATUS.LANE_ERR is raised, for a lane that carries no flit byte.
-* No run shows the case that follows from the alignment cap: a single lane more than 2 cycles early makes every other lane late, so a half with three or more such lanes stops training with code 3.
+* A data lane that training maps out stayed enabled on release 1.0, because the trainer never disabled data lanes, so a lane mapped out for its skew counted 1,440 lane errors in about 1,600 cycles of traffic in run ``skew_limit``. The trainer now gates every lane that the active maps do not use, and the phase expects 0 (record Mends after release 1.0).
+* On release 1.0 a single lane more than 2 cycles early made every other lane late and training failed with code 3. A partition now opens the measurement at the third lane of a half, and phase ``lane_gated`` maps such a lane out (record Mends after release 1.0).
 * The hold in run ``hold_wrong_w`` is timed through the pins. The internal ``tx_hold`` was also timed once with a probe inside the top, which the mutants check cannot take because it replaces the top with a netlist. That probe read ``tx_hold`` high from cycle 7029 to 15220 (8,192 cycles) and ``link_up`` low from cycle 15221.

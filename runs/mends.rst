@@ -1,0 +1,94 @@
+Mends after release 1.0
+=======================
+
+Six defects of release 1.0 (commit ``55c185f``) were seen at the block's ports, and each is mended in the RTL with a bench case that fails on the release RTL and passes on the mend. Both levels were then laid out once more from the mended RTL and signed off again. The deskew skew tolerance, which misses the requirements by one word in its worst case, is stated as a miss in the README and the integration notes and is not changed.
+
+Bench cases
+-----------
+
+Run ``mends-before`` is the bench of commit ``e4387b7`` with the RTL of release 1.0 put back (``git checkout 55c185f -- rtl/`` in a scratch worktree), runs ``lane_dead``, ``reset_core_fab``, ``train_commit``, ``remap`` and ``registers``. All five fail. A run stops at its twentieth error, so run ``lane_dead`` stopped before its case of a lane that arrives ``DESKEW_DEPTH`` cycles early, which was seen to fail on the release RTL only in a scratch build (``training failed with STATUS 0000034f instead of mapping the lane out``). Run ``mends-after`` is the same bench on the mended RTL, where all 12 runs pass.
+
+========================================= ================================= =============================================================================================================
+Defect                                    Run and phase                     First error in run ``mends-before``
+========================================= ================================= =============================================================================================================
+A stale TX_START acted on                 ``lane_dead``, ``lane_gated``     ``lane 156 dead: the training after a restart in READY failed, STATUS 0000034f with FAIL_CODE 3``
+Slave OKAY without effect after a reset   ``reset_core_fab``, ``reset_fab`` ``write of ERR_THRESH at edge 1 after a 2-cycle fabric reset ended with OKAY, but ERR_THRESH reads 0000005a, not 0000006b``
+Bridge halves out of step after a reset   ``reset_core_fab``, ``reset_fab`` ``ID reads 0000ffff at the first OKAY after a fabric reset at cycle 1 of a window read, expected d2d00001``
+A dead lane places the read schedule      ``lane_dead``, ``lane_gated``     ``lane 156 mapped out: RX latency 8 cycles from the last good lane, above the limit of 6``
+Lane register writes on a disabled lane   ``lane_dead``, ``skew_limit``     ``partition 1 RX_FIFO_ERR of lane A, switched off, after a write of 1 reads 0400, expected 0000``
+A mapped-out lane reports lane errors     ``lane_dead``, ``lane_gated``     ``lane 156 mapped out: CNT_LANE_ERR after 2000 cycles of traffic is 2057, expected 0``
+========================================= ================================= =============================================================================================================
+
+The other errors of run ``mends-before`` are the existing checks that now expect the mended behaviour: mapped-out lanes off in ``train_commit``, ``remap`` and ``registers``, and the second alignment in ``lane_dead`` and ``registers``. Phase ``lane_gated`` also brings the dead lane back, maps it in by a commit under traffic and trains again, and on the release RTL the lane came back unlocked and 384 flits failed their CRC.
+
+Mends
+-----
+
+* The trainer takes the far die's TRAIN, RX_READY and TX_START only in the states that wait for them, and answers them DONE without effect elsewhere (interface document, Requests and answers). A TX_START sent before a restart had armed ``rx_flit_on`` at the old W, the new RX word count met it during the next training, the pattern check stopped and no lane locked.
+* The AHB-Lite slave is reset by ``rst_fab_n`` itself, which AHB-Lite releases synchronously to HCLK, so it takes an address phase at the first edge after the release and answers ERROR while the bridge is in reset. Its synchronized reset had held it idle with HREADYOUT high for two edges, so those transfers ended OKAY and were lost. The constraints now time ``rst_fab_n`` with the AHB-Lite input budget.
+* The bridge keeps its core half in reset until a register access begun before a fabric reset has ended. A window access that waited behind the trainer's partition reads outlasted the reset and toggled the acknowledge after both halves had cleared their toggles.
+* A partition raises ``m2t_mark_first`` at the third lane of a half that writes the watched marker, so up to two early lanes of a half no longer open the measurement. When the check finds a bad lane, the trainer turns the bad lanes off, aligns again on the others, turns every lane back on before the new read schedule starts, and judges every lane again (training document, Alignment). A dead lane had held its partition's ``mark_last`` back to the cap.
+* A lane's FIFO error and pattern error count run on the free clock, so register writes and the arm clear them on a disabled lane. A disabled lane still records nothing, because every error term carries the lane's enable.
+* The trainer gates every RX lane that the active maps do not use after each RX switch, and a commit under traffic brings up every lane that its new maps add, data lanes as well as spares. The far die's TX data lanes stay on and send the pattern where the TX map leaves them unused, so a mapped-out data lane can lock again under traffic.
+
+Layout
+------
+
+The mends add a lane mask for each partition to the trainer, so the top's synthesized netlist grew from 12,047 to 16,780 cells (2,370 to 2,947 um2), and the partition's from 54,225 to 54,708 cells. Both levels were laid out again with the flow of release 1.0.
+
+Run ``mends-layout-1`` stopped at the top's global route with one track of overflow on one M3 gcell edge at the center column, near (417, 133) um: 4 nets on a gcell that a supply via stack leaves 4 M3 tracks, of which the 5% derate rounds one away. The top's M3 derate is now 0, and run ``mends-layout-2`` routed both levels with no global-route overflow and no router violation. Its flow estimates were +21.4 ps of setup at the partition and +22.8 ps at the top (release 1.0: +37.6 and +24.1 ps). The first whole sign-off below laid both levels out again in a fresh clone, and both DEFs came out byte for byte those of ``mends-layout-2`` (partition md5 ``14f9e5f9``, top ``646237c1``).
+
+Its clock report failed at the top on two counts. Two trunk buffers along the north corridor read 42.1 and 40.5 ps at their inputs at SS against the 40 ps limit (``clkbuf_5_0_0_clk_core/A`` and ``clkbuf_4_1_0_clk_core/A``), as at the closure's sign-off, where the tree had been aimed at 32 ps and the fix was to aim it at 28 (record Top clock transition). The extracted corridor wire has about a fifth more resistance than the tree builder's estimate, so the tree now aims at 24 ps. The fabric clock's trunk, only 62 um from its pin to the slave and bridge, had 4.2 um below M6, which made 93.1% on M6-M7 against the 95% target, because the global route held only the core clock's trunk to M6-M7. It now holds both. Run ``mends-layout-3`` laid the top out again with both changes, the partition unchanged:
+
+::
+
+    clock_report: trunk clk_fab: 3 nets, 62.7 um, 98.7% on M6-M7 (M2 0.1, M3 0.1, M4 0.3, M5 0.3, M6 52.4, M7 9.5)
+    clock_report: transition SS clock: worst 31.2 ps at clkbuf_15_2_0_clk_core/A, limit 40 ps, 0 pins over
+    clock_report: mataram_d2d: PASS, trunk clk_core 99.1%, clk_fab 98.7% on M6-M7, transitions SS 54.6/31.2 ps and FF 37.7/25.4 ps (data/clock)
+
+Sign-off
+--------
+
+Runs ``mends-partition`` and ``mends-top`` are one ``make signoff`` at commit ``e4387b7`` in a fresh clone with an empty build folder. It took 67 minutes and gave ``SIGNOFF PASS d2d_module: 28 passed`` and ``SIGNOFF PASS mataram_d2d: 29 passed``, and 8 of the 9 project checks passed. The clock report failed at the top, as above (``signoff: 1 of 11 steps failed``).
+
+Runs ``mends-clock-partition`` and ``mends-clock-top`` are the same at commit ``9ad855f``, with the top's tree and trunk changes. It took 75 minutes, laid the partition out as before and the top as in ``mends-layout-3`` (DEF md5 ``7041702d``), and its last lines read::
+
+    SIGNOFF PASS d2d_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mataram_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 0 of 11 steps failed
+
+============================== ================================= ======================= =======================
+Figure                         Release 1.0 (``answers-*``)       ``mends-*``             ``mends-clock-*``
+============================== ================================= ======================= =======================
+Setup at SS, partition and top +46.7 and +18.9 ps                +44.4 and +27.2 ps      +44.4 and +30.4 ps
+Hold at FF, partition and top  +5.5 and +7.2 ps                  +8.1 and +4.7 ps        +8.1 and +8.4 ps
+Worst clock pin of the top, SS 37.3 ps                           42.1 ps                 31.2 ps
+Fabric clock trunk on M6-M7    96.9%                             93.1%                   98.7%
+IR drop, partition and top     0.54% and 1.14%                   0.43% and 1.12%         0.43% and 1.12%
+Power at TT, block             278.5 mW                          277.0 mW                276.6 mW
+Top's own placed cells         41,331                            48,342                  47,827
+Coverage of the whole RTL      96.0% / 94.2%                     96.4% / 94.9%           96.4% / 94.9%
+Mutants, partition and top     29 and 30 of 30                   27 and 28 of 30         27 and 28 of 30
+Bench, partition and top runs  70 and 111 s                      68 and 61 s             71 and 69 s
+============================== ================================= ======================= =======================
+
+The partition's figures are the same in both runs, because its layout is. Flat timing of both levels in ``mends-clock-*`` reads setup +28.2 ps at SS and hold +8.4 ps at FF, with 41.7 ps of core-clock skew, and the IR budget across the levels reads 1.55% on VDD and 1.07% on VSS.
+
+The draw of mutants on the mended RTL leaves new survivors that were not traced in this work: partition 1 and 12, top 24, 29, 98 and 102 (README, section What is closed and what is open).
+
+Landing checks
+--------------
+
+Run ``ci-mends`` is ``.ci/run`` at commit ``9ad855f`` in a fresh clone with an empty ``HOME`` and ``CI_CORES=6``, beside the sign-off. 13 of its 14 steps passed in 20 min 29 s. The equivalence of the synthesized top with its RTL ended undecided (exit 2), which fails the step::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+The checker reported the partition bus write data ``u_csr.csr_wdata`` as the points it could not relate. With the trainer of release 1.0 and every other mend, the same step proves the top equal in a scratch build, and with the mended trainer and the release's slave and bridge it stays undecided, so the mended trainer is what the checker cannot follow. A longer search (900 s), naming both resets for 16 cycles, and the other modes of the checker all ended undecided too. The sign-off's own RTL check proved the final top netlist equal to the RTL in runs ``mends-top`` and ``mends-clock-top``, with 9 of 19,547 compare points on random cycles, so the step's failure is a limit of the landing check and stays open.
+
+What is not checked
+-------------------
+
+* The sign-off's crossing check takes the entry for ``rst_fab_n`` into the slave's registers on its written reason and does not verify it. An assertion of ``rst_fab_n`` close to a ``clk_fab`` edge can leave the slave's registers partly reset for one cycle, while AHB-Lite holds the master in reset too. No test covers it.
+* The bridge now waits for the access that was running at a fabric reset, so the time to its release depends on the longest register access. The documents give no bound for it.
+* The bench's RX latency figure is taken from the latest of all lanes, bad ones included, so its dead-lane case is right only because every other lane has the same delay, and the case of a late lane is not built. A stale TRAIN or RX_READY has no case of its own, only the stale TX_START.
+* The slave's check that an OKAY transfer at the first edges really took effect runs only on the release RTL, because every such transfer now ends with ERROR.
