@@ -20,7 +20,7 @@ The block uses M1 to M7 for signals and clocks, and M8 and M9 for power only. Ke
 Placing the second link
 -----------------------
 
-The block was laid out and signed off in R0 only, and the floorplan document places every macro inside it in R0. Its signal pins are on M5 and its supply pins on M9, both vertical layers, so a flipped copy keeps its pins on their layers but may move them off your tracks. No layer's track grid is symmetric about the middle of the die, so the figures below give, for each orientation, where the copy's origin must sit for its M5 and M9 pins to land on the tracks of a copy placed in R0 (runs ``release-1.0-partition`` and ``release-1.0-top``, ``make integration-figures``).
+The block was laid out and signed off in R0 only, and the floorplan document places every macro inside it in R0. Its signal pins are on M5 and its supply pins on M9, both vertical layers, so a flipped copy keeps its pins on their layers but may move them off your tracks. No layer's track grid is symmetric about the middle of the die, so the figures below give, for each orientation, where the copy's origin must sit for its M5 and M9 pins to land on the tracks of a copy placed in R0 (runs ``mends-clock-partition`` and ``mends-clock-top``, ``make integration-figures``).
 
 =========== ============================================= ===============================================================
 Orientation Pin tracks of the copy                         Use
@@ -38,18 +38,18 @@ Clocks
 
 ``clk_core`` runs at 1.0625 GHz and ``clk_fab`` at 800 MHz. The two are asynchronous. Both enter at the north center. The block's port budgets count from the mean arrival of the clock at the block's registers, so your timing of a port must use the same reference: 330 ps outside the block for the PHY lanes and the sideband, 425 ps for the fabric slices and 690 ps for AHB-Lite, in each direction. Every port is registered inside the block behind one buffer.
 
-Balance your clock tree to the insertion delay of the block, from its clock pin to its registers. The figures are from flat timing of both levels linked, in functional mode, with the constraints' derates and their BUFx4 driver on the clock pin (runs ``release-1.0-partition`` and ``release-1.0-top``, ``make integration-figures``). Each gives the mean over every register of the clock, top and partitions together, with the smallest and largest in parentheses, in ps. SRAMs and clock gates are left out.
+Balance your clock tree to the insertion delay of the block, from its clock pin to its registers. The figures are from flat timing of both levels linked, in functional mode, with the constraints' derates and their BUFx4 driver on the clock pin (runs ``mends-clock-partition`` and ``mends-clock-top``, ``make integration-figures``). Each gives the mean over every register of the clock, top and partitions together, with the smallest and largest in parentheses, in ps. SRAMs and clock gates are left out.
 
 ======== ====== =========================== ===========================
 Clock    Corner Late arrival                Early arrival
 ======== ====== =========================== ===========================
-clk_core SS     526.2 (510.9 to 545.2)      438.2 (425.3 to 454.9)
-clk_core FF     327.1 (311.8 to 343.2)      274.9 (263.5 to 287.8)
-clk_fab  SS     89.9 (88.7 to 91.5)         72.9 (72.3 to 74.0)
-clk_fab  FF     51.6 (50.5 to 52.9)         42.6 (41.9 to 43.6)
+clk_core SS     543.6 (522.0 to 563.7)      453.4 (437.4 to 472.8)
+clk_core FF     336.1 (320.8 to 352.7)      282.8 (270.4 to 295.9)
+clk_fab  SS     89.4 (88.4 to 90.9)         72.3 (71.7 to 73.3)
+clk_fab  FF     52.3 (50.9 to 54.0)         43.0 (42.0 to 44.3)
 ======== ====== =========================== ===========================
 
-The core clock reaches 48,853 registers (2,417 at the top, 11,609 in each partition) and the fabric clock 136, all at the top.
+The core clock reaches 49,627 registers (3,187 at the top, 11,610 in each partition) and the fabric clock 136, all at the top.
 
 Port timing
 -----------
@@ -59,31 +59,31 @@ The constraints take every port budget from the mean clock arrival of the level'
 ======== ====== ===================== ==================== ==========================
 Clock    Corner Top, sign-off (ps)    Block, flat (ps)     Partition, sign-off (ps)
 ======== ====== ===================== ==================== ==========================
-clk_core SS     477.1                 482.2                238.2
-clk_core FF     295.1                 301.0                145.0
-clk_fab  SS     81.4                  81.4
-clk_fab  FF     47.1                  47.1
+clk_core SS     484.3                 498.5                237.4
+clk_core FF     299.2                 309.4                144.1
+clk_fab  SS     80.9                  80.9
+clk_fab  FF     47.7                  47.7
 ======== ====== ===================== ==================== ==========================
 
-Every minimum input and output delay is 0 ps from this reference, so the block assumes that your side adds no hold margin and needs none. The top's hold repair met that assumption with buffers on the port nets. The routed top holds 9,836 hold buffers (instances named ``hold<N>``), and 9,613 of them are on nets between a port and a partition pin or a top register, mostly on the PHY and fabric inputs, since the partitions' registers are clocked up to 48 ps after the top's mean at FF.
+Every minimum input and output delay is 0 ps from this reference, so the block assumes that your side adds no hold margin and needs none. The top's hold repair met that assumption with buffers on the port nets. The routed top holds 9,445 hold buffers (instances named ``hold<N>``), and 9,286 of them are on nets between a port and a partition pin or a top register, mostly on the PHY and fabric inputs, since the partitions' registers are clocked up to 54 ps after the top's mean at FF.
 
 ===================== ============
 Port net              Hold buffers
 ===================== ============
-``phy_rx_data``       3,594
-``fab_tx_data``       3,504
-``phy_tx_data``       1,011
-``fab_rx_data``       809
-``phy_rx_valid``      452
-``phy_tx_valid``      142
-``scan_in``           55
-``phy_sb_rx_data`` 43
-``fab_tx_valid``      2
-``phy_sb_rx_valid`` 1
-other nets            223
+``phy_rx_data``       3,893
+``fab_tx_data``       2,988
+``phy_tx_data``       1,173
+``fab_rx_data``       542
+``phy_rx_valid``      471
+``phy_tx_valid``      71
+``scan_in``           59
+``phy_sb_rx_data`` 80
+``fab_tx_valid``      5
+``phy_sb_rx_valid`` 4
+other nets            159
 ===================== ============
 
-If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +7.2 ps at FF in flat timing and in the top's sign-off.
+If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +8.4 ps at FF in flat timing and in the top's sign-off.
 
 Lane skew
 ---------
@@ -100,15 +100,15 @@ A core reset alone returns every core register to its reset value and takes the 
 Scan
 ----
 
-The block has full scan on 36 chains, each in one clock domain. Partition ``u_mod<m>`` carries chains 8m to 8m+7, whose ports sit on the north edge above it, and the top carries chains 32 to 35 at the center (runs ``release-1.0-partition`` and ``release-1.0-top``, ``make integration-figures``).
+The block has full scan on 36 chains, each in one clock domain. Partition ``u_mod<m>`` carries chains 8m to 8m+7, whose ports sit on the north edge above it, and the top carries chains 32 to 35 at the center (runs ``mends-clock-partition`` and ``mends-clock-top``, ``make integration-figures``).
 
 =============== ======== =====================
 Chains          Clock    Flip-flops per chain
 =============== ======== =====================
-8m to 8m+6      clk_core 1,451
+8m to 8m+6      clk_core 1,451, or 1,452 for 8m+3
 8m+7            clk_core 1,452
-32 and 33       clk_core 805
-34              clk_core 806
+32 and 33       clk_core 1,062
+34              clk_core 1,063
 35              clk_fab  136
 =============== ======== =====================
 
@@ -127,7 +127,7 @@ Capture is not a mode of the constraints, so its timing at speed is not signed o
 Automotive setup
 ----------------
 
-The automotive grade adds margins and limits to the stock ASAP7 kit. ``make automotive`` builds a run-time copy of the kit for each level under ``build/automotive/<level>/asap7``, links every file that it leaves unchanged, and prints one line per item with the value before and after. The derates and transition limits live in the constraints, and the same command reads them there and checks them. It fails on a kit that it can't apply to, such as one whose clock gate lacks the arc that it mends (``make automotive-bad``). The copy that it builds is byte for byte the one that runs ``release-1.0-partition`` and ``release-1.0-top`` used.
+The automotive grade adds margins and limits to the stock ASAP7 kit. ``make automotive`` builds a run-time copy of the kit for each level under ``build/automotive/<level>/asap7``, links every file that it leaves unchanged, and prints one line per item with the value before and after. The derates and transition limits live in the constraints, and the same command reads them there and checks them. It fails on a kit that it can't apply to, such as one whose clock gate lacks the arc that it mends (``make automotive-bad``). The copy that it builds is byte for byte the one that runs ``mends-clock-partition`` and ``mends-clock-top`` used.
 
 =================================== ===================================== ================== ==================
 Item                                Requirement served                    Stock              Automotive
@@ -149,36 +149,36 @@ The clock gate change needs a word. The kit's ICG cells give the falling arc fro
 What the sign-off estimated
 ---------------------------
 
-The release record lists what the sign-off of runs ``release-1.0-partition`` and ``release-1.0-top`` left out or estimated. In short:
+The sign-off of runs ``mends-clock-partition`` and ``mends-clock-top`` left out or estimated the following, as the release record lists for release 1.0:
 
 * The SRAMs have a typical timing view only, so paths through them are estimates, and so are their power and IR drop.
-* DRC ran its deck on a sample of windows, 48 of the partition's 240 and 276 of the top's 1,376. Markers in rules that stock blocks break too are not judged (21,349 in the partition and 496,525 at the top).
+* DRC ran its deck on a sample of windows, 48 of the partition's 240 and 276 of the top's 1,376. Markers in rules that stock blocks break too are not judged (21,227 in the partition and 502,305 at the top).
 * ASAP7 has no LVS deck, so LVS traced the GDS's metal and vias to the cells' pins without extracting devices, and took the SRAMs as their LEF pins.
-* The RTL comparison rests some compare points on 20,000 random cycles rather than a proof: 64 of 36,602 in the partition (``u_rx_out.m2t_rx_crc`` and others) and 6 of 17,237 at the top (``u_sideband.crc_good`` and ``u_sideband.tx_message``).
+* The RTL comparison rests some compare points on 20,000 random cycles rather than a proof: 64 of 36,605 in the partition (``u_rx_out.m2t_rx_crc`` and others) and 9 of 19,547 at the top (``u_sideband.crc_good`` and ``u_sideband.tx_message``).
 * The top's sign-off times the partitions through their timing views. Flat timing of both levels is the project's own check.
 * The crossings check did not search the shift mode.
 
 Power
 -----
 
-The block has two supply pins, ``VDD`` and ``VSS``, each drawn as 79 shapes on M9. On the workload run, at the sign-off clock periods, the block takes the power and supply current below (runs ``release-1.0-partition`` and ``release-1.0-top``, ``make integration-figures``). Each level is computed by the router's timing engine from its routed database, the corner's cell Liberty at the supply that the Liberty names, the corner's SPEF and the switching activity recorded by the sign-off's workload run of that level. The block is the top plus four partitions.
+The block has two supply pins, ``VDD`` and ``VSS``, each drawn as 79 shapes on M9. On the workload run, at the sign-off clock periods, the block takes the power and supply current below (runs ``mends-clock-partition`` and ``mends-clock-top``, ``make integration-figures``). Each level is computed by the router's timing engine from its routed database, the corner's cell Liberty at the supply that the Liberty names, the corner's SPEF and the switching activity recorded by the sign-off's workload run of that level. The block is the top plus four partitions.
 
 ====== ====== ========= ======= ======== =============
 Corner Supply Partition Top     Block    Block current
 ====== ====== ========= ======= ======== =============
-TT     0.70 V 63.7 mW   27.1 mW 281.8 mW 403 mA
-SS     0.63 V 54.5 mW   24.0 mW 242.0 mW 384 mA
+TT     0.70 V 62.8 mW   28.7 mW 280.1 mW 400 mA
+SS     0.63 V 53.4 mW   25.5 mW 239.2 mW 380 mA
 ====== ====== ========= ======= ======== =============
 
-Leakage rises from 2.0 mW at TT to 6.1 mW at SS, but the switching and internal power fall with the lower supply, so the block draws less current at SS on the same workload. The sign-off reports 63.2 mW for the partition and 278.5 mW for the block at TT. The figures above are within 2% of these, and ``make integration-figures`` fails beyond that. The top's figure includes the power of the top's wires driven from the partitions' outputs, which the partitions' own figures leave out.
+Leakage rises from 1.9 mW at TT to 5.6 mW at SS, but the switching and internal power fall with the lower supply, so the block draws less current at SS on the same workload. The sign-off reports 62.3 mW for the partition and 276.6 mW for the block at TT. The figures above are within 2% of these, and ``make integration-figures`` fails beyond that. The top's figure includes the power of the top's wires driven from the partitions' outputs, which the partitions' own figures leave out.
 
-The SRAMs have a typical Liberty only, so they are counted at their typical figure at both corners, with the power estimate per SRAM of the sign-off settings added (3.0 mW for each of the two in a partition, 1.5 mW for each of the two at the top). That is 57 mW of the block's figure at either corner. Note that the sign-off's activity record is not SAIF or VCD, so the script reads its per-pin transition rates and duty cycles as data and sets them on every pin, which covers all 291,627 connected pins of the partition and 120,732 of the top. The activity comes from a run without cell delays, so glitch power is left out.
+The SRAMs have a typical Liberty only, so they are counted at their typical figure at both corners, with the power estimate per SRAM of the sign-off settings added (3.0 mW for each of the two in a partition, 1.5 mW for each of the two at the top). That is 57 mW of the block's figure at either corner. Note that the sign-off's activity record is not SAIF or VCD, so the script reads its per-pin transition rates and duty cycles as data and sets them on every pin, which covers all 288,583 connected pins of the partition and 144,792 of the top. The activity comes from a run without cell delays, so glitch power is left out.
 
 ==== =============== ========= ====== ======================
 Rail Partition       Top       Block  Left to the chip of 3%
 ==== =============== ========= ====== ======================
-VDD  0.54%           1.14%     1.68%  1.32%
-VSS  0.35%           0.73%     1.08%  1.92%
+VDD  0.43%           1.12%     1.55%  1.45%
+VSS  0.35%           0.72%     1.07%  1.93%
 ==== =============== ========= ====== ======================
 
 The block's grid is fed from M9 and M8 straps. The static IR-drop limit of 3% per rail is split as 2% for the top level and 1% inside each partition, so your own grid above the block must keep its drop to the block's M9 pins within the chip's own share.
@@ -207,6 +207,6 @@ File                                                Contents
 
 Each timing view is written in a session of its own corner, from the functional constraints without driving cells and with no source latency, so you add the clock's source latency and the port drivers yourself. The top's view times the top flat, with the four routed partitions linked and their parasitics read for each copy, so that a path across a partition edge is timed on the partition's own cells and wires rather than through its view. The views' setup and hold checks carry the automotive derates, but their clock-to-output arcs do not, so read the views under the derates of the constraints, as the block's own timing does.
 
-``make check-model-accuracy`` compares each view with its routed level at SS and FF, port by port. Both levels' views are written from the same extraction that the sign-off makes and the hand-off carries. No arc of the views of runs ``release-1.0-partition`` and ``release-1.0-top`` is optimistic by more than 1.52 ps (input hold at the top), and the check fails beyond 2 ps. Keep that much hold margin where you close timing on the views, or time flat with the netlists and SPEF. The record of the view accuracy in the runs gives every figure.
+``make check-model-accuracy`` compares each view with its routed level at SS and FF, port by port. Both levels' views are written from the same extraction that the sign-off makes and the hand-off carries. No arc of the views of runs ``mends-clock-partition`` and ``mends-clock-top`` is optimistic by more than 1.57 ps (input hold at the top), and the check fails beyond 2 ps. Keep that much hold margin where you close timing on the views, or time flat with the netlists and SPEF. The record of the view accuracy in the runs gives every figure.
 
 The standalone constraints are written by ``make standalone-sdc`` and kept in the repository. Each inlines the automotive derates and refers every port budget to one register of the routed level, the one nearest the mean clock arrival at SS, TT and FF, which it names. That register lies within 0.1 ps of the mean at every corner. The SRAM derates follow ``SIGNOFF_ROLE`` (``slow``, ``typical`` or ``fast``) and are the slow corner's without it.
