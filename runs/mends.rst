@@ -83,7 +83,7 @@ Run ``ci-mends`` is ``.ci/run`` at commit ``9ad855f`` in a fresh clone with an e
 
     Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
 
-The checker reported the partition bus write data ``u_csr.csr_wdata`` as the points it could not relate. With the trainer of release 1.0 and every other mend, the same step proves the top equal in a scratch build, and with the mended trainer and the release's slave and bridge it stays undecided, so the mended trainer is what the checker cannot follow. A longer search (900 s), naming both resets for 16 cycles, and the other modes of the checker all ended undecided too. The sign-off's own RTL check proved the final top netlist equal to the RTL in runs ``mends-top`` and ``mends-clock-top``, with 9 of 19,547 compare points on random cycles, so the step's failure is a limit of the landing check and stays open.
+The checker reported the partition bus write data ``u_csr.csr_wdata`` as the points it could not relate. With the trainer of release 1.0 and every other mend, the same step proves the top equal in a scratch build, and with the mended trainer and the release's slave and bridge it stays undecided, so the mended trainer is what the checker cannot follow. A longer search (up to 1,500 s on 6 threads), naming both resets for 16 cycles, and the other modes of the checker all ended undecided too. The sign-off's own RTL check proved the final top netlist equal to the RTL in runs ``mends-top`` and ``mends-clock-top``, with 9 of 19,547 compare points on random cycles, so the step's failure is a limit of the landing check and stays open.
 
 What is not checked
 -------------------
