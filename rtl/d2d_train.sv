@@ -189,10 +189,11 @@ module d2d_train
     return lanes;
   endfunction
 
-  // pick lane enable register k out of a lane mask
+  // pick lane enable register k out of a lane mask, zero past the last lane
+  // Every code of k selects defined bits, so no read leaves the lane vector.
   function automatic logic [15:0] lane_word(input logic [PHYS_LANES-1:0] lanes, input logic [2:0] k);
-    logic [16*LANE_REGS-1:0] padded;
-    padded = (16*LANE_REGS)'(lanes);
+    logic [16*8-1:0] padded;
+    padded = (16*8)'(lanes);
     return padded[16*k +: 16];
   endfunction
 
