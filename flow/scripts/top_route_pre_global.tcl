@@ -36,13 +36,9 @@ source [file join $::env(FLOW_ROOT) tools hooks net_layers.tcl]
 hold_net_layers $trunk M6 M7
 puts "top_route_pre_global: [llength $trunk] clock trunk nets held to M6-M7"
 
-# Derate the signal layers by 5% rather than by the platform's quarter. With a
-# quarter, M6 overflowed by a track on a few gcell edges just above the partitions'
-# north edges, where their abstracts block M6 up to the edge. With the grid's denser
-# M7 straps, 15% and 10% still left single M3 or M6 edges a track over beside the
-# supply via stacks. The top uses under a tenth of its tracks.
-set_global_routing_layer_adjustment M2-M7 0.05
-
-# Leave M3 underated. Beside a supply via stack a gcell keeps only 4 M3 tracks, and
-# the derate rounds one of them away, so 4 nets there read as a track of overflow.
-set_global_routing_layer_adjustment M3 0.0
+# Leave the signal layers underated. The top uses about a tenth of its tracks, and
+# every derate tried left single gcell edges a track over where the center column's
+# logic and hold buffers are densest: a quarter on M6 above the partitions' north
+# edges, 5% on M3 beside a supply via stack (4 tracks, one rounded away) and on M2,
+# M4 and M6 around (460, 135) um, where every such edge still had free tracks.
+set_global_routing_layer_adjustment M2-M7 0.0
