@@ -30,16 +30,16 @@ mataram_d2d,bench_rx_flits_per_1700,1600
 mataram_d2d,bench_rx_latency_cycles,6
 mataram_d2d,bench_tx_flits_per_1700,1600
 mataram_d2d,bench_tx_latency_cycles,6
-mataram_d2d,cell_area_um2,5361.15
+mataram_d2d,cell_area_um2,5573.69
 mataram_d2d,core_area_um2,126700
 mataram_d2d,die_area_um2,128869
 mataram_d2d,excepted_endpoints,1815
 mataram_d2d,exceptions,19
-mataram_d2d,hold_slack_ns,0.008378
+mataram_d2d,hold_slack_ns,0.009842
 mataram_d2d,max_delays_ns,12.823
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,276.631
-mataram_d2d,setup_slack_ns,0.030382
-mataram_d2d,synth_cells,16774
+mataram_d2d,power_mw,277.071
+mataram_d2d,setup_slack_ns,0.021383
+mataram_d2d,synth_cells,16657
 mataram_d2d,timed_endpoints,32236
-mataram_d2d,wire_length_um,450112
+mataram_d2d,wire_length_um,465808
