@@ -92,3 +92,21 @@ What is not checked
 * The bridge now waits for the access that was running at a fabric reset, so the time to its release depends on the longest register access. The documents give no bound for it.
 * The bench's RX latency figure is taken from the latest of all lanes, bad ones included, so its dead-lane case is right only because every other lane has the same delay, and the case of a late lane is not built. A stale TRAIN or RX_READY has no case of its own, only the stale TX_START.
 * The slave's check that an OKAY transfer at the first edges really took effect runs only on the release RTL, because every such transfer now ends with ERROR.
+
+The top's equivalence and its second layout
+-------------------------------------------
+
+Run ``ci-mends`` left the top's RTL equivalence undecided. The trainer's lane word of a lane mask read ``padded[16*k +: 16]`` from an 80-bit vector with a 3-bit register number, so numbers 5 to 7 read past its end and those bits were undefined in the RTL. The lane word now reads zeros past the 68 lanes (commit ``8731b65``), and the proof ends equivalent in seconds with the job unchanged. The top's synthesized netlist is 16,663 cells (16,657 in the sign-off's count); the partition's netlist and layout are unchanged.
+
+The first layout of the top at that commit stopped at global route with five M2, M4 and M6 gcell edges one track over, around (460, 135) um in the center column, each with free tracks. With no derate on any signal layer (commit ``776aaac``), the top routed with no overflow and no router violation.
+
+================================ ====================================================================
+Run                              Result
+================================ ====================================================================
+``lane-word-partition``          SIGNOFF PASS, 28 passed; setup +44.4 ps, hold +8.1 ps; same DEF as ``mends-clock-partition``
+``lane-word-top``                SIGNOFF PASS, 29 passed; setup +21.4 ps, hold +9.8 ps, 465,808 um of wire, 277.1 mW
+project checks                   ``signoff: 0 of 11 steps failed`` (flat timing SS setup +20.5 ps, hold +25.9 / +9.2 ps, skew 52.9 ps)
+``ci-lane-word``                 14 passed, 0 failed, 870 s, 12 cores, empty ``HOME``
+================================ ====================================================================
+
+All four runs are at commit ``ff30b4c``, from an empty build folder.
