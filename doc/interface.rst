@@ -200,7 +200,7 @@ The FIFOs are read on the common schedule from ``t2m_rx_rd_go``. The schedule re
 
 Let a lane write its watched marker ``s`` cycles before the schedule reads slot 0, and let ``d`` be its gap distance. Its FIFO never underflows if ``s`` is at least 1, or at least 2 when ``d`` is less than ``G``. It never overflows if ``s`` is at most ``DESKEW_DEPTH``, or at most ``DESKEW_DEPTH`` - 1 when ``d`` is greater than ``G``. A lane whose gap differs from ``G`` thus costs one cycle of skew tolerance on one side. A full FIFO takes a write in a cycle in which it is read, so a lane overflows only when it writes while full in a cycle without a read. The bounds above are sufficient, not exact.
 
-A lane that holds no marker among the last ``DESKEW_DEPTH`` words it wrote when the schedule reads slot 0 underflows at that read, which returns no word and counts as a pattern error. Its FIFO then restarts empty but for the word written in the same cycle, and from then on it delivers the lane's words in the order written, so a lane that writes each word one cycle before the schedule reads it (``s`` = 1) is checked in step with the RX ``lwc`` and can lock.
+A lane that holds no marker among the last ``DESKEW_DEPTH`` words it wrote, or has written none since the last ``t2m_align_arm``, when the schedule reads slot 0 underflows at that read and sets its RX_MARK_MISS bit. The read returns no word and counts as a pattern error. Its FIFO then restarts empty but for the word written in the same cycle, and from then on it delivers the lane's words in the order written, so a lane that writes each word one cycle before the schedule reads it (``s`` = 1) is checked in step with the RX ``lwc`` and can lock.
 
 The word read in cycle ``c`` passes the remap into the R3 register at the end of ``c``, leaves as R4 on the ``m2t_rx_`` outputs at the end of ``c + 1``, is judged by the top into the ``t2m_rx_`` R5 bits at the end of ``c + 2``, and is delivered at the end of ``c + 3`` (R6), when ``fab_rx_valid`` is high if ``t2m_rx_crc_ok`` and ``t2m_rx_data`` are high and the sequence matched: ``t2m_rx_match_e1`` if the partition delivered a flit in the previous cycle, else ``t2m_rx_match_e``. The top updates E with the same rule in the same cycle.
 
@@ -234,6 +234,7 @@ Address      Name              Access Description
 0x1E         STATUS            RO     Bit 0: the RX read schedule runs. Bit 1: since the last arm, every lane that is enabled now has written its marker
 0x20 to 0x24 RX_LOCK           RO     Per lane: 256 consecutive pattern words without error since ``t2m_rx_rd_go`` or the last lane enable. A pattern error clears it until 256 more words pass without error
 0x28 to 0x2C RX_FIFO_ERR       W1C    Per lane, sticky: a FIFO underflow or overflow. ``t2m_align_arm`` clears it
+0x30 to 0x34 RX_MARK_MISS      RO     Per lane, sticky: the aligning read found no marker (Partition timing). ``t2m_align_arm`` clears it
 0x40 to 0x83 RX_ERR_CNT        RW     Per lane at 0x40 + p: pattern errors, 8 bits, saturating; a write or ``t2m_align_arm`` clears it
 ============ ================= ====== ==============================================================================
 
@@ -410,7 +411,7 @@ The trainer of each die runs the same sequence, so two copies of Mataram-D2D con
 
 #. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN. From a restart until the TX word count starts at zero, what the TX lanes carry is free.
-#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more (training document, section Alignment).
+#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes that the read schedule cannot have failed, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more (training document, section Alignment).
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
 #. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
 #. After its RX switch at W it enables exactly the RX lanes that its maps use, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.

@@ -65,7 +65,7 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
-A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. When the check finds a bad RX lane, the trainer therefore disables the bad lanes in RX_LANE_ON and aligns once more on the lanes left enabled: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's. Its result is final, and a half with three bad lanes then stops training with code 3.
+A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. A bad lane can also fail good lanes through the schedule that it placed. Under the cap G is 15, so the latest good lanes underflow, and after a late bad lane the early good lanes can overflow. When the check finds a bad RX lane, the trainer therefore aligns once more: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. For this second alignment it disables in RX_LANE_ON every bad lane except those whose only fault the schedule can cause, a FIFO error on a lane whose aligning read found its marker (RX_MARK_MISS low). A dead lane, a lane later than the cap and a lane that lost its marker show RX_MARK_MISS, and a lane with pattern errors alone shows no FIFO error, so they are all disabled. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's. Its result is final, and a half with three bad lanes then stops training with code 3.
 
 Gap phase
 ---------
@@ -88,7 +88,7 @@ The worst-case skew tolerance is therefore 1 cycle, one word, between the marker
 Bad lanes and maps
 ------------------
 
-The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR and RX_ERR_CNT of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at each check, spares included, so every lane is judged.
+The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR, RX_ERR_CNT and RX_MARK_MISS of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at each check, spares included, so every lane is judged.
 
 The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. At the second check, a half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 

@@ -31,6 +31,7 @@ module d2d_mod_ctrl
   input  logic [PHYS_LANES-1:0]   lane_error,
   input  logic [PHYS_LANES-1:0]   lane_lock,
   input  logic [PHYS_LANES-1:0]   fifo_error,
+  input  logic [PHYS_LANES-1:0]   marker_miss,
   input  logic [8*PHYS_LANES-1:0] error_count,
   input  logic [39:0]             count_words,
   input  logic [PHYS_LANES-1:0]   rx_lane_used,
@@ -123,6 +124,7 @@ module d2d_mod_ctrl
   localparam logic [7:0] ADDR_STATUS = 8'h1E;
   localparam logic [7:0] ADDR_RX_LOCK = 8'h20;
   localparam logic [7:0] ADDR_RX_FIFO_ERR = 8'h28;
+  localparam logic [7:0] ADDR_RX_MARK_MISS = 8'h30;
   localparam logic [7:0] ADDR_RX_ERR_CNT = 8'h40;
 
   logic        request_valid;
@@ -183,6 +185,8 @@ module d2d_mod_ctrl
   logic [16*MASK_REGS-1:0] tx_on_padded;
   logic [16*MASK_REGS-1:0] lock_padded;
   logic [16*MASK_REGS-1:0] fifo_error_padded;
+  logic [PHYS_LANES-1:0] mark_miss;
+  logic [16*MASK_REGS-1:0] mark_miss_padded;
   logic [8*128-1:0] error_count_padded;
 
   // register the request
@@ -233,6 +237,15 @@ module d2d_mod_ctrl
                                   | (write & (request_addr == ADDR_RX_ERR_CNT + 8'(p)));
     assign fifo_error_clear[p] = lane_arm[p] | lane_starting[p]
                                  | (write & (request_addr == ADDR_RX_FIFO_ERR + REG) & request_wdata[p % 16]);
+  end
+
+  // record the lanes whose aligning read found no marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_miss <= '0;
+    end else begin
+      mark_miss <= (mark_miss & ~lane_arm) | marker_miss;
+    end
   end
 
   // restart a lane when it is enabled, at an arm and when the schedule starts
@@ -586,6 +599,7 @@ module d2d_mod_ctrl
   assign tx_on_padded = (16*MASK_REGS)'(tx_lane_on);
   assign lock_padded = (16*MASK_REGS)'(lane_lock);
   assign fifo_error_padded = (16*MASK_REGS)'(fifo_error);
+  assign mark_miss_padded = (16*MASK_REGS)'(mark_miss);
   assign read_index = 7'(read_addr - ADDR_RX_ERR_CNT);
   assign error_count_padded = (8*128)'(error_count);
   assign count_selected = error_count_padded[8*read_index +: 8];
@@ -607,6 +621,9 @@ module d2d_mod_ctrl
       end
       if (read_addr == ADDR_RX_FIFO_ERR + 8'(k)) begin
         read_value = fifo_error_padded[16*k +: 16];
+      end
+      if (read_addr == ADDR_RX_MARK_MISS + 8'(k)) begin
+        read_value = mark_miss_padded[16*k +: 16];
       end
     end
     case (read_addr)

@@ -85,6 +85,7 @@ module d2d_module
   logic [PHYS_LANES-1:0] lane_error;
   logic [PHYS_LANES-1:0] lane_lock;
   logic [PHYS_LANES-1:0] fifo_error;
+  logic [PHYS_LANES-1:0] marker_miss;
   logic [PHYS_LANES-1:0] rx_lane_used;
   logic [8*PHYS_LANES-1:0] error_count;
   logic [8*PHYS_LANES-1:0] lane_words;
@@ -168,6 +169,7 @@ module d2d_module
       .rx_data(phy_rx_data[8*p +: 8]),
       .rx_valid(phy_rx_valid[p]),
       .restart(rx_restart[p]),
+      .arm(lane_align_arm[p / GROUP_LANES]),
       .read_enable(lane_read_enable[p / GROUP_LANES]),
       .read_marker(lane_read_marker[p / GROUP_LANES]),
       .read_count_load(lane_read_count_load[p / GROUP_LANES]),
@@ -182,6 +184,7 @@ module d2d_module
       .word_write(word_write[p]),
       .lane_error(lane_error[p]),
       .fifo_error(fifo_error[p]),
+      .marker_miss(marker_miss[p]),
       .lock(lane_lock[p]),
       .error_count(error_count[8*p +: 8])
     );
@@ -361,6 +364,7 @@ module d2d_module
     .lane_error(lane_error),
     .lane_lock(lane_lock),
     .fifo_error(fifo_error),
+    .marker_miss(marker_miss),
     .error_count(error_count),
     .count_words(lane_words[39:0]),
     .rx_lane_used(rx_lane_used),

@@ -12,6 +12,7 @@ module d2d_rx_lane
   input  logic [7:0]  rx_data,
   input  logic        rx_valid,
   input  logic        restart,
+  input  logic        arm,
   input  logic        read_enable,
   input  logic        read_marker,
   input  logic        read_count_load,
@@ -26,6 +27,7 @@ module d2d_rx_lane
   output logic        word_write,
   output logic        lane_error,
   output logic        fifo_error,
+  output logic        marker_miss,
   output logic        lock,
   output logic [7:0]  error_count
 );
@@ -149,6 +151,7 @@ module d2d_rx_lane
   assign pop = normal_read & (count != '0);
   assign head_taken = pop | (align & marker_kept);
   assign underflow = (normal_read & (count == '0)) | (align & ~marker_kept);
+  assign marker_miss = align & ~marker_kept;
   assign overflow = write & aligned & (count == FULL_COUNT) & ~pop;
   assign push = write & ~overflow;
 
@@ -226,11 +229,15 @@ module d2d_rx_lane
     end
   end
 
+  // Forget the marker at an arm, so that a lane that has stopped writing
+  // since its last marker finds none at the aligning read.
   always_ff @(posedge lane_clk) begin
     if (!rst_n) begin
       since_marker <= '0;
     end else if (marker_write) begin
       since_marker <= SINCE_BITS'(1);
+    end else if (arm) begin
+      since_marker <= '0;
     end else if (write & (since_marker != '0) & (since_marker <= SINCE_LIMIT)) begin
       since_marker <= since_marker + 1'b1;
     end

@@ -92,6 +92,7 @@ module d2d_train
   localparam logic [7:0] P_TX_SEQ = 8'h1B;
   localparam logic [7:0] P_RX_LOCK = 8'h20;
   localparam logic [7:0] P_RX_FIFO_ERR = 8'h28;
+  localparam logic [7:0] P_RX_MARK_MISS = 8'h30;
   localparam logic [7:0] P_RX_ERR_CNT = 8'h40;
 
   localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
@@ -105,7 +106,7 @@ module d2d_train
   localparam logic [10:0] GO_LAST = 11'(READ_GO_DELAY - 1);
   localparam logic [10:0] GAP_SAMPLE = 11'd32;
   localparam logic [10:0] LANES_BACK = 11'd40;
-  localparam int CHECK_READS = 10 + PHYS_LANES;
+  localparam int CHECK_READS = 15 + PHYS_LANES;
   localparam logic [1:0] LAST_ATTEMPT = 2'd3;
   localparam int HALF_LANES = DATA_LANES / 2;
   localparam int LANE_REGS = 5;
@@ -236,6 +237,7 @@ module d2d_train
   logic [3:0]  gap_mask;
   logic [3:0]  gap_least;
   logic [3:0][PHYS_LANES-1:0] bad;
+  logic [3:0][PHYS_LANES-1:0] schedule_fault;
   logic [1:0]  bad_count;
   logic [6:0]  bad0;
   logic [6:0]  bad1;
@@ -510,8 +512,9 @@ module d2d_train
           end
 
           // Turn the bad lanes off and align once more, so that no bad lane
-          // places the read schedule. They come back on after the decision
-          // and are judged again on the new schedule.
+          // places the read schedule. Lanes that the schedule alone may have
+          // failed stay on. The others come back on after the decision, and
+          // every lane is judged again on the new schedule.
           S_BAD_OFF: begin
             if (main_go && index == LANE_WRITES_LAST) begin
               state <= S_ARM1_WAIT;
@@ -824,6 +827,26 @@ module d2d_train
     end
   end
 
+  // A FIFO error on a lane whose aligning read found its marker can come
+  // from a read schedule that another bad lane placed, so such a lane stays
+  // on for the second alignment, where it may place the decision itself.
+  always_ff @(posedge clk) begin
+    if (state == S_LOCK_WAIT) begin
+      schedule_fault <= '0;
+    end else if (state == S_CHECK_WAIT && pt_rvalid) begin
+      for (int m = 0; m < MODULES; m++) begin
+        for (int p = 0; p < PHYS_LANES; p++) begin
+          if (index == 7'(5 + p / 16) && pt_rdata[16*m + p % 16]) begin
+            schedule_fault[m][p] <= 1'b1;
+          end
+          if (index == 7'(10 + PHYS_LANES + p / 16) && pt_rdata[16*m + p % 16]) begin
+            schedule_fault[m][p] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
   // scan the positions of a half in order
   assign scan_phys = index_half ? 7'd67 - 7'(timer) : 7'(timer);
   assign scan_row = {60'd0, bad[index_mod]};
@@ -958,8 +981,10 @@ module d2d_train
           main_addr = P_RX_LOCK + 8'(index);
         end else if (index < 7'd10) begin
           main_addr = P_RX_FIFO_ERR + 8'(index) - 8'd5;
-        end else begin
+        end else if (index < 7'(10 + PHYS_LANES)) begin
           main_addr = P_RX_ERR_CNT + 8'(index) - 8'd10;
+        end else begin
+          main_addr = P_RX_MARK_MISS + 8'(index) - 8'(10 + PHYS_LANES);
         end
       end
       S_GO_WAIT: begin
@@ -970,7 +995,7 @@ module d2d_train
         main_valid = 1'b1;
         main_mods = 4'b0001 << lane_mod;
         main_addr = P_RX_LANE_ON + 8'(lane_reg);
-        main_wdata = ~lane_word(bad[lane_mod], lane_reg);
+        main_wdata = ~lane_word(bad[lane_mod] & ~schedule_fault[lane_mod], lane_reg);
       end
       S_LANE_WRITE: begin
         main_valid = 1'b1;
