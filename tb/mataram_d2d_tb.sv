@@ -1150,12 +1150,18 @@ module mataram_d2d_tb;
   int unsigned stale_starts;
   bit trace_restarts;
 
+  // Trainings that the DUT started, one per PARAM. A resend repeats the message and is not counted.
+  int unsigned dut_params;
+  logic [63:0] dut_last_param;
+
   initial begin
     dut_restarting = 1'b0;
     dut_param_cycle = 0;
     dut_rx_readys = 0;
     stale_starts = 0;
     trace_restarts = 1'b0;
+    dut_params = 0;
+    dut_last_param = '0;
   end
 
   // Messages that the DUT sends
@@ -1165,6 +1171,9 @@ module mataram_d2d_tb;
     if (message[63:56] == SB_PARAM) begin
       dut_restarting = 1'b1;
       dut_param_cycle = cycle;
+      if (message != dut_last_param)
+        dut_params++;
+      dut_last_param = message;
     end else if (message[63:56] == SB_TRAIN) begin
       dut_restarting = 1'b0;
     end else if (message[63:56] == SB_RX_READY) begin
@@ -1524,6 +1533,8 @@ module mataram_d2d_tb;
         start_phase("skew_limit");
         test_skew_limit();
         test_lane_gated();
+        start_phase("dead_beside_late");
+        test_dead_beside_late();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -4278,6 +4289,173 @@ module mataram_d2d_tb;
     if (far_link_up !== 1'b1)
       return;
     skew_check("lane A 2 cycles early", 1'b1);
+  endtask
+
+  // Lanes of the dead-beside-late cases: partition 1 late with its lane 41 (half 1, position 26) dead, then lane 62
+  // of partition 0 (half 1, position 5) late beside lane 1 (half 0, position 1) dead
+  localparam int unsigned BESIDE_DELAY = 3;
+  localparam int unsigned BESIDE_LATE_DELAY = BESIDE_DELAY + DESKEW_DEPTH - 1;
+  localparam int unsigned LATE_PARTITION = 1;
+  localparam int unsigned LATE_PARTITION_DEAD_LANE = PHYS_LANES * LATE_PARTITION + 41;
+  localparam int unsigned SINGLE_LATE_LANE = 62;
+  localparam int unsigned SINGLE_DEAD_LANE = 1;
+  localparam int STATUS_TRAIN_FAIL = 6;
+
+  // Read STATUS until training ends in UP or FAIL, and note the TRAIN_STATE values seen on the way
+  task automatic follow_training(input string name, input int unsigned limit, output logic [31:0] status);
+    string states;
+    logic [3:0] last_state;
+    int unsigned start;
+    start = cycle;
+    states = "";
+    last_state = 4'd0;
+    do begin
+      reg_read(STATUS, status);
+      if (states == "" || status[3:0] != last_state)
+        states = {states, (states == "") ? "" : ", ", $sformatf("%0d", status[3:0])};
+      last_state = status[3:0];
+    end while (status[3:0] != 4'd9 && status[3:0] != 4'd15 && cycle - start < limit);
+    note($sformatf("%s: TRAIN_STATE %s, STATUS %08h after %0d cycles", name, states, status, cycle - start));
+  endtask
+
+  function automatic int lowest_lane(input logic [PHYS_LANES-1:0] lanes);
+    for (int lane = 0; lane < PHYS_LANES; lane++)
+      if (lanes[lane])
+        return lane;
+    return -1;
+  endfunction
+
+  // Expect no FIFO error on any RX lane but the dead one, and lock on every lane that the maps use
+  task automatic check_kept_lanes(input string name, input logic [31:0] maps [4], input int unsigned dead_lane);
+    logic [79:0] fifo;
+    logic [79:0] lock;
+    logic [15:0] word;
+    logic [PHYS_LANES-1:0] used;
+    logic [PHYS_LANES-1:0] judged;
+    logic [PHYS_LANES-1:0] wrong;
+    int unsigned failures_before;
+
+    failures_before = failures;
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        partition_read(p, RX_FIFO_ERR + k, word);
+        fifo[16*k +: 16] = word;
+        partition_read(p, RX_LOCK + k, word);
+        lock[16*k +: 16] = word;
+      end
+      used = '0;
+      for (int l = 0; l < DATA_LANES; l++)
+        used[logical_to_physical(l, maps[p][13:0], maps[p][29:16])] = 1'b1;
+      judged = '1;
+      if (dead_lane / PHYS_LANES == p)
+        judged[dead_lane % PHYS_LANES] = 1'b0;
+
+      checks++;
+      wrong = fifo[PHYS_LANES-1:0] & judged;
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_FIFO_ERR set on good lanes, %0d of them from lane %0d (RX_FIFO_ERR %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), fifo[15:0], fifo[31:16], fifo[47:32],
+                       fifo[63:48], fifo[79:64]));
+      checks++;
+      wrong = used & ~lock[PHYS_LANES-1:0];
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_LOCK clear on lanes that the maps use, %0d of them from lane %0d (RX_LOCK %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), lock[15:0], lock[31:16], lock[47:32],
+                       lock[63:48], lock[79:64]));
+    end
+    if (failures == failures_before)
+      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked", name));
+  endtask
+
+  // Kill the dead lane, train from the core reset and expect that lane alone mapped out, every other lane kept, one
+  // training, the link up and flits 6 cycles after the last good lane's word
+  task automatic dead_late_case(input string name, input int unsigned dead_lane);
+    logic [31:0] maps [4];
+    logic [31:0] status;
+    int unsigned partition;
+    int unsigned physical;
+
+    // Give the dead lane the base delay and no gap shift, so that the latest arrival, from which the RX latency is
+    // measured, is always that of a good lane
+    channel.kill_lane(1, dead_lane, 1'b1);
+    channel.set_delay(1, dead_lane, BESIDE_DELAY);
+    channel.set_gap_point(1, dead_lane, 15);
+
+    partition = dead_lane / PHYS_LANES;
+    physical = dead_lane % PHYS_LANES;
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    if (physical_half(physical) == 0)
+      maps[partition] = map_word(map_from_bad(physical_position(physical), NO_LANE), MAP_IDENTITY);
+    else
+      maps[partition] = map_word(MAP_IDENTITY, map_from_bad(physical_position(physical), NO_LANE));
+
+    // Train from the core reset
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    reset_all();
+    follow_training(name, 30000, status);
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd0)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP and no failure",
+                     name, status, status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8]));
+
+    // Maps, lane registers and trainings
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
+    check_kept_lanes(name, maps, dead_lane);
+    expect_equal(dut_params, 1, {name, ": trainings that the DUT started (PARAM)"});
+    if (status[3:0] != 4'd9)
+      return;
+    partition_expect(partition, RX_LANE_ON + physical / 16, 16'h0, 16'(1 << (physical % 16)),
+                     $sformatf("%s: RX_LANE_ON of dead lane %0d", name, physical));
+
+    // Traffic
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    gated_traffic(name, 300);
+    checks++;
+    if (rx_latency_samples != 0 && rx_latency_min != 6)
+      fail($sformatf("%s: RX latency %0d cycles from the last good lane on some flits, expected 6 on every flit", name,
+                     rx_latency_min));
+  endtask
+
+  // Every lane to the DUT at one delay with its empty cycle right after the marker word, some lanes DESKEW_DEPTH - 1
+  // cycles later with their gaps after words 1 to 14, and one data lane with no valid. The late lanes are within
+  // the gap-phase limit, so they must be kept beside the dead lane.
+  task automatic test_dead_beside_late();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+    int unsigned lane;
+
+    watchdog_cycles = 60000;
+    set_delays(to_far, to_dut, 1'b0);
+
+    // Whole partition late, one of its lanes dead
+    note($sformatf("case: partition %0d %0d cycles late with gaps after words 1 to 14, its lane 41 dead",
+                   LATE_PARTITION, DESKEW_DEPTH - 1));
+    for (lane = 0; lane < LINK_LANES; lane++)
+      channel.set_gap_point(1, lane, 0);
+    for (int p = 0; p < PHYS_LANES; p++) begin
+      lane = PHYS_LANES * LATE_PARTITION + p;
+      channel.set_delay(1, lane, BESIDE_LATE_DELAY);
+      channel.set_gap_point(1, lane, 1 + p % 14);
+    end
+    dead_late_case("late partition 1, lane 41 dead", LATE_PARTITION_DEAD_LANE);
+
+    // One late lane beside a dead lane of the other half
+    note($sformatf("case: lane 62 of partition 0 %0d cycles late with its gap after word 9, lane 1 dead",
+                   DESKEW_DEPTH - 1));
+    channel.revive_lane(1, LATE_PARTITION_DEAD_LANE);
+    for (lane = 0; lane < LINK_LANES; lane++) begin
+      channel.set_delay(1, lane, BESIDE_DELAY);
+      channel.set_gap_point(1, lane, 0);
+    end
+    channel.set_delay(1, SINGLE_LATE_LANE, BESIDE_LATE_DELAY);
+    channel.set_gap_point(1, SINGLE_LATE_LANE, 9);
+    dead_late_case("late lane 62, lane 1 dead", SINGLE_DEAD_LANE);
   endtask
 
 endmodule
