@@ -201,7 +201,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - One lane ``DESKEW_DEPTH`` cycles early opened the measurement, so every other lane underflowed and training failed with code 3. A dead lane held its partition's ``mark_last`` back to the cap, so flits reached the fabric 8 cycles after the last good lane's word.
      - ``mark_first`` rises at the third lane of a half. A check that finds a bad lane turns the bad lanes off, aligns again on the others and judges every lane on that schedule.
      - Bench run ``lane_dead``, phase ``lane_gated`` (an early lane, a dead lane and the RX latency).
-     - Closed: both failed on release 1.0 and pass, with RX latency 6. DR-34 remains
+     - Closed: both failed on release 1.0 and pass, with RX latency 6
    * - DR-32
      - Medium
      - A W1C write of RX_FIFO_ERR and a write of RX_ERR_CNT had no effect on a disabled lane, whose clock the enable gates.
@@ -217,9 +217,9 @@ Each finding is closed by the test or run named in its row. A row is open until 
    * - DR-34
      - High
      - Partitions 0 to 2 send their markers in cycle 0 with gap distance 0, partition 3 in cycle 2 with gap distances 1 to 14, within the skew limits, and one lane of partition 3 is dead. The cap takes the decision at cycle 2 with G = 15, so partition 3's lanes underflow and are found bad. The second alignment turns them off, is capped again, and every lane of partition 3 is mapped out, so training fails with code 3, as it did on release 1.0 after the first alignment.
-     - None yet. The second alignment would turn off only the lanes that had not written their marker by the decision, which needs a per-lane marker status that the partition does not report.
-     - None.
-     - Open
+     - Each lane reports in RX_MARK_MISS whether its aligning read found a marker written since the arm. The second alignment keeps on every bad lane whose FIFO error came with its marker found, and turns off the others, so that the decision follows the last good lane.
+     - Bench run ``lane_dead``, phase ``dead_beside_late`` (this case with partition 1, and a late lane of one half beside a dead lane of the other), at ``DESKEW_DEPTH`` 3 and 6.
+     - Closed: fails on release 1.0 and on commit ``ff30b4c``, and passes
    * - DR-35
      - High
      - A far die's RX_READY recorded while this die aligned a second time, followed by a restart of the far die, must not count in the next training.
