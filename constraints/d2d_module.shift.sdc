@@ -37,8 +37,8 @@ set_input_delay {*}$core_edge -max 425 $fab_inputs
 set_input_delay {*}$core_edge -min 0 $fab_inputs
 # fab_tx_valid enables the load of every T1 register, so its setup time at the pin
 # is long and the top has no room left to pad its hold. The partition therefore
-# pads its short paths to 30 ps before the mean clock arrival.
-set_input_delay {*}$core_edge -min -30 [get_ports fab_tx_valid]
+# pads its short paths to 15 ps before the mean clock arrival.
+set_input_delay {*}$core_edge -min -15 [get_ports fab_tx_valid]
 set_output_delay {*}$core_edge -max 425 $fab_outputs
 set_output_delay {*}$core_edge -min 0 $fab_outputs
 
