@@ -1,0 +1,138 @@
+# Port buffer hold ECO
+# An input whose port buffer feeds a partition pin with a narrow window can miss
+# hold at FF after routing, while the top's hold repair took its buffer back to
+# keep 10 ps of setup. This stage swaps such a port buffer to a slower Vt of the
+# same footprint, so the routing stays as it is.
+#
+# Each pass reads one corner, because with both loaded the partition views' hold
+# at FF read up to 2 ps away from a session of FF alone, as sign-off times it. The
+# hold pass steps the failing port buffers to slower Vts and lists the swaps, the
+# setup pass steps back any swap that leaves the slow corner under the margin, and
+# the check pass reports what still misses hold.
+set platform $::env(PLATFORM_DIR)
+set pass $::env(ECO_PASS)
+set corner [dict get {hold FF setup SS check FF} $pass]
+set hold_target 2.0
+set setup_margin 10.0
+set vts {SL L R}
+
+# read the corner's cells, the SRAM and the partition view
+set releases {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach vt {RVT LVT SLVT} {
+  dict for {group release} $releases {
+    read_liberty [glob [file join $platform lib NLDM asap7sc7p5t_${group}_${vt}_${corner}_nldm_${release}.lib*]]
+  }
+}
+read_liberty [file join $platform lib NLDM fakeram7_256x32.lib]
+read_liberty [file join $::env(PARTITION_DIR) d2d_module_$corner.lib]
+read_db $::env(ECO_ODB)
+
+# extract the routed wires as the final stage does
+set tech [ord::get_db_tech]
+set rc [open [file join $platform setRC.tcl]]
+foreach line [split [read $rc] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+    [$tech findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+  }
+}
+close $rc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef top_route_eco.spef
+read_spef top_route_eco.spef
+
+set ::clock_tree_built 1
+source $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc port_slack {port delay} {
+  set paths [find_timing_paths -from $port -path_delay $delay]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+
+proc port_buffer {port} {
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set buffer [get_cells -of_objects $loads]
+  if {![regexp {^BUF\S+_ASAP7_75t_(SL|L|R)$} [get_property $buffer ref_name]]} {
+    return ""
+  }
+  return $buffer
+}
+
+proc set_vt {buffer vt} {
+  regsub {_(SL|L|R)$} [get_property $buffer ref_name] "_$vt" master
+  replace_cell $buffer $master
+}
+
+if {$pass eq "hold"} {
+  # step each failing port buffer to a slower Vt
+  set swaps {}
+  foreach port [get_ports -filter "direction == input"] {
+    set hold [port_slack $port min]
+    set buffer [port_buffer $port]
+    if {$hold >= $hold_target || $buffer eq ""} {
+      continue
+    }
+    regexp {_(SL|L|R)$} [get_property $buffer ref_name] -> first
+    set vt $first
+    foreach slower [lrange $vts [expr {[lsearch $vts $vt] + 1}] end] {
+      set_vt $buffer $slower
+      set new_hold [port_slack $port min]
+      puts "top_route_eco: [get_full_name $port] [get_full_name $buffer] $vt -> $slower, hold at FF [format %.1f $hold] -> [format %.1f $new_hold] ps"
+      set vt $slower
+      set hold $new_hold
+      if {$hold >= $hold_target} {
+        break
+      }
+    }
+    if {$vt ne $first} {
+      lappend swaps [list [get_full_name $port] $first]
+    }
+  }
+  set list [open $::env(ECO_LIST) w]
+  puts $list [join $swaps "\n"]
+  close $list
+  puts "top_route_eco: [llength $swaps] port buffers swapped"
+} elseif {$pass eq "setup"} {
+  # step back the swaps that leave too little setup
+  set list [open $::env(ECO_LIST)]
+  foreach line [split [string trim [read $list]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line name first
+    set port [get_ports $name]
+    set buffer [port_buffer $port]
+    regexp {_(SL|L|R)$} [get_property $buffer ref_name] -> vt
+    set setup [port_slack $port max]
+    while {$setup < $setup_margin && $vt ne $first} {
+      set vt [lindex $vts [expr {[lsearch $vts $vt] - 1}]]
+      set_vt $buffer $vt
+      set setup [port_slack $port max]
+      puts "top_route_eco: $name stepped back to $vt, setup at SS [format %.1f $setup] ps"
+    }
+    puts "top_route_eco: $name [get_full_name $buffer] at $vt, setup at SS [format %.1f $setup] ps"
+  }
+  close $list
+} else {
+  # report the inputs that still miss hold
+  set misses 0
+  foreach port [get_ports -filter "direction == input"] {
+    set hold [port_slack $port min]
+    if {$hold < 0} {
+      puts "top_route_eco: [get_full_name $port] still misses hold at FF by [format %.1f [expr {-$hold}]] ps"
+      incr misses
+    }
+  }
+  puts "top_route_eco: $misses inputs miss hold at FF"
+}
+
+if {$pass ne "check"} {
+  write_db $::env(ECO_ODB)
+}
