@@ -837,6 +837,7 @@ module mataram_d2d_tb;
   localparam int RX_LWC = 'h1C;
   localparam int RX_LOCK = 'h20;
   localparam int RX_FIFO_ERR = 'h28;
+  localparam int RX_MARK_MISS = 'h30;
   localparam int RX_ERR_CNT = 'h40;
 
   logic [31:0] ctrl_value;
@@ -4329,6 +4330,7 @@ module mataram_d2d_tb;
   task automatic check_kept_lanes(input string name, input logic [31:0] maps [4], input int unsigned dead_lane);
     logic [79:0] fifo;
     logic [79:0] lock;
+    logic [79:0] miss;
     logic [15:0] word;
     logic [PHYS_LANES-1:0] used;
     logic [PHYS_LANES-1:0] judged;
@@ -4342,6 +4344,8 @@ module mataram_d2d_tb;
         fifo[16*k +: 16] = word;
         partition_read(p, RX_LOCK + k, word);
         lock[16*k +: 16] = word;
+        partition_read(p, RX_MARK_MISS + k, word);
+        miss[16*k +: 16] = word;
       end
       used = '0;
       for (int l = 0; l < DATA_LANES; l++)
@@ -4357,6 +4361,10 @@ module mataram_d2d_tb;
                        name, p, $countones(wrong), lowest_lane(wrong), fifo[15:0], fifo[31:16], fifo[47:32],
                        fifo[63:48], fifo[79:64]));
       checks++;
+      if (miss[PHYS_LANES-1:0] != ~judged)
+        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected the dead lane alone",
+                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64]));
+      checks++;
       wrong = used & ~lock[PHYS_LANES-1:0];
       if (wrong != 0)
         fail($sformatf("%s: partition %0d RX_LOCK clear on lanes that the maps use, %0d of them from lane %0d (RX_LOCK %04h %04h %04h %04h %04h)",
@@ -4364,7 +4372,8 @@ module mataram_d2d_tb;
                        lock[63:48], lock[79:64]));
     end
     if (failures == failures_before)
-      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked", name));
+      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked, a marker miss on the dead lane alone",
+                     name));
   endtask
 
   // Kill the dead lane, train from the core reset and expect that lane alone mapped out, every other lane kept, one
@@ -4422,6 +4431,47 @@ module mataram_d2d_tb;
                      rx_latency_min));
   endtask
 
+  // Keep three lanes of each half on time and make every other lane DESKEW_DEPTH + 1 cycles late, beyond the cap.
+  // Training must fail with code 3, and RX_MARK_MISS must read 1 on every late lane and 0 on every lane on time,
+  // so that across two trainings every lane's marker miss is seen both ways.
+  task automatic beyond_cap_case(input int unsigned first_on_time);
+    string name;
+    logic [31:0] status;
+    logic [15:0] word;
+    logic [79:0] miss;
+    logic [PHYS_LANES-1:0] late;
+
+    name = $sformatf("lanes %0d to %0d of each half on time, the rest beyond the cap", first_on_time, first_on_time + 2);
+    note($sformatf("case: %s", name));
+    late = '1;
+    for (int k = 0; k < 3; k++) begin
+      late[first_on_time + k] = 1'b0;
+      late[PHYS_LANES / 2 + first_on_time + k] = 1'b0;
+    end
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.set_gap_point(1, lane, 0);
+      channel.set_delay(1, lane, late[lane % PHYS_LANES] ? BESIDE_DELAY + DESKEW_DEPTH + 1 : BESIDE_DELAY);
+    end
+
+    forget_in_flight();
+    reset_all();
+    follow_training(name, 30000, status);
+    checks++;
+    if (status[3:0] != 4'd15 || status[11:8] != 4'd3)
+      fail($sformatf("%s: STATUS %08h, expected FAIL with FAIL_CODE 3", name, status));
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        partition_read(p, RX_MARK_MISS + k, word);
+        miss[16*k +: 16] = word;
+      end
+      checks++;
+      if (miss[PHYS_LANES-1:0] != late)
+        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected the late lanes",
+                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64]));
+    end
+    note($sformatf("%s: training failed with code 3, RX_MARK_MISS checked on every lane", name));
+  endtask
+
   // Every lane to the DUT at one delay with its empty cycle right after the marker word, some lanes DESKEW_DEPTH - 1
   // cycles later with their gaps after words 1 to 14, and one data lane with no valid. The late lanes are within
   // the gap-phase limit, so they must be kept beside the dead lane.
@@ -4456,6 +4506,11 @@ module mataram_d2d_tb;
     channel.set_delay(1, SINGLE_LATE_LANE, BESIDE_LATE_DELAY);
     channel.set_gap_point(1, SINGLE_LATE_LANE, 9);
     dead_late_case("late lane 62, lane 1 dead", SINGLE_DEAD_LANE);
+
+    // Lanes beyond the cap, in two trainings
+    channel.revive_lane(1, SINGLE_DEAD_LANE);
+    beyond_cap_case(0);
+    beyond_cap_case(3);
   endtask
 
 endmodule
