@@ -219,7 +219,7 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - Partitions 0 to 2 send their markers in cycle 0 with gap distance 0, partition 3 in cycle 2 with gap distances 1 to 14, within the skew limits, and one lane of partition 3 is dead. The cap takes the decision at cycle 2 with G = 15, so partition 3's lanes underflow and are found bad. The second alignment turns them off, is capped again, and every lane of partition 3 is mapped out, so training fails with code 3, as it did on release 1.0 after the first alignment.
      - Each lane reports in RX_MARK_MISS whether its aligning read found a marker written since the arm. The second alignment keeps on every bad lane whose FIFO error came with its marker found, and turns off the others, so that the decision follows the last good lane.
      - Bench run ``lane_dead``, phase ``dead_beside_late`` (this case with partition 1, and a late lane of one half beside a dead lane of the other), at ``DESKEW_DEPTH`` 3 and 6.
-     - Closed: fails on release 1.0 and on commit ``ff30b4c``, and passes
+     - Closed: fails on commit ``ff30b4c`` and passes
    * - DR-35
      - High
      - A far die's RX_READY recorded while this die aligned a second time, followed by a restart of the far die, must not count in the next training.

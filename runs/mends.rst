@@ -110,3 +110,76 @@ project checks                   ``signoff: 0 of 11 steps failed`` (flat timing 
 ================================ ====================================================================
 
 All four runs are at commit ``ff30b4c``, from an empty build folder.
+
+A dead lane beside late lanes
+-----------------------------
+
+Design review DR-34 stayed open after commit ``ff30b4c``. With every RX lane of one partition ``DESKEW_DEPTH`` - 1 cycles late, their gaps after words 1 to 14, and one of them dead, training failed with ``STATUS 0000034f`` (FAIL_CODE 3). With one late lane and a dead lane of the other half, the link came up with both mapped out (RX_MAP0 ``3f853f81`` where ``3fff3f81`` is due). The dead lane held its partition's ``mark_last`` back, so the first decision took the cap with G = 15 and the late lanes, with ``s`` = 1 and ``d`` < G, underflowed. The second alignment turned off every lane that the first check found bad, the late lanes with the dead one, so its decision followed the earlier partitions and the late lanes underflowed again on that schedule. A late bad lane inside the cap does the same to early good lanes through overflow.
+
+Commit ``4f19dc5`` mends the cause. Each RX lane flags an aligning read that finds no marker written since the arm, and the partition holds the flags in the new register RX_MARK_MISS (0x30 to 0x34, cleared by the arm). A lane forgets its last marker at an arm, so a lane that stopped writing since its last marker shows a miss too. The trainer reads RX_MARK_MISS after RX_ERR_CNT and, for the second alignment, turns off only the bad lanes that show no FIFO error or a miss. A lane whose FIFO error came with its marker found stays on, and the second decision follows it when it is the last good lane.
+
+Phase ``dead_beside_late`` of run ``lane_dead`` (commit ``3c4c3e9``) builds both cases: all of partition 1 late with its lane 41 dead, then lane 62 of partition 0 late beside its dead lane 1. It expects only the dead lane mapped out, no FIFO error and lock on every other lane, one training, and flits 6 cycles after the last good lane's word on every flit. On the RTL of ``ff30b4c`` it fails at ``DESKEW_DEPTH`` 3 and 6::
+
+    ERROR ... late partition 1, lane 41 dead: STATUS 0000034f, TRAIN_STATE 15, LINK_UP 0, TRAIN_FAIL 1, FAIL_CODE 3, expected UP and no failure
+    ERROR ... late lane 62, lane 1 dead: RX_MAP0 at 0x080 reads 3f853f81, expected 3fff3f81
+    ERROR ... late lane 62, lane 1 dead: RX latency 4 cycles from the last good lane on some flits, expected 6 on every flit
+
+On the mended RTL run ``lane_dead`` passes at depth 3 (``33981 checks, 0 errors``), and at depth 6, built from a scratch copy of the package, the phase passes with the link up after one training and an RX latency of 6 on every flit in both cases. At depth 6 the run still fails in its earlier phase ``skew_limit``, which expects a lane 2 cycles early to be mapped out, as it is at depth 3 only. The other 11 runs and the unit tests pass unchanged.
+
+Layout
+~~~~~~
+
+The partition grew by 68 flags and their read select, and the top's trainer by a lane mask per partition for the second alignment's choice. Both levels were laid out again from the RTL, with no ECO script or patch of an earlier layout to keep, since none was used before.
+
+The first whole sign-off of the new layouts (run ``dead-late-first``) gave SIGNOFF PASS for the partition and failed the top's hold at FF on all four ``fab_tx_valid`` inputs::
+
+    FAIL  slack        32 of 36 items passed, 111 s
+            fail hold/func/FF: -0.013764 ns (at least 0), fab_tx_valid[1] to u_mod1/fab_tx_valid; 4 of 12047 endpoints miss, by 0.02311 ns in all
+
+``fab_tx_valid`` enables the load of every T1 register and feeds the TX sequence count, so the partition's view gave the pin 117 ps of setup and 99 ps of hold at FF (150 ps at SS), and the top's hold repair took its buffers back because they would have left less than its 10 ps of setup. The partition now pads the valid's short paths itself, with a minimum input delay before the mean clock arrival, and the top closes what is left with a scripted ECO on its routed database that swaps a failing input port buffer to a slower Vt of the same footprint, checked one corner at a time.
+
+=========================== ========================================== ==========================================
+Partition budget            Top in the flow, worst                     Outcome
+=========================== ========================================== ==========================================
+0 ps (``dead-late-first``)  hold -13.2 ps at FF on ``fab_tx_valid[1]`` sign-off FAIL, hold -13.8 ps
+30 ps                       setup -0.85 ps on ``fab_tx_valid[3]``      pin setup at SS 117 to 151 ps, dropped
+20 ps (trial)               setup -30.6 ps on ``fab_tx_valid[1]``      dropped
+15 ps                       hold -1.71 ps, setup +20.2 ps              kept, with the ECO
+15 ps and the ECO           hold +1.63 ps, setup +14.1 ps              signed off below
+=========================== ========================================== ==========================================
+
+The ECO's log on the routed top::
+
+    top_route_eco: fab_tx_valid[1] input2101 L -> R, hold at FF -1.1 -> 1.1 ps
+    top_route_eco: fab_tx_valid[1] input2101 at R, setup at SS 14.5 ps
+    top_route_eco: 0 inputs miss hold at FF
+
+The hold budget of the partition's valid does not scale: the repair's buffers land on the shared trunk or beside it from one run to the next, so 20 ps cost more setup than 30. The ECO leaves ``fab_tx_valid[1]`` about 1 ps of hold at FF, the thinnest margin of the block.
+
+Sign-off
+~~~~~~~~
+
+Run ``dead-late-first`` at commit ``a9a7da2`` is the failing sign-off above. The next whole sign-off, at commit ``9fcd9c8`` with the partition budget and the ECO, gave SIGNOFF PASS at both levels, and its mutants step left two survivors in the new marker miss: a lane whose aligning read never flags a miss (partition 3, lane 28) and a lane whose marker counts as kept without one (partition 2, lane 23). Phase ``dead_beside_late`` now reads RX_MARK_MISS after each training and adds two trainings with all but three lanes of each half beyond the cap (commit ``a1dac04``). Each mutant, set in a scratch copy for that lane of every partition, fails the phase::
+
+    ERROR 76412.8 ns, cycle 81118: lanes 0 to 2 of each half on time, the rest beyond the cap: partition 0 RX_MARK_MISS fff8 efff ffe3 ffff 000f, expected the late lanes
+
+Runs ``dead-late-partition`` and ``dead-late-top`` are one ``make signoff`` at commit ``a1dac04``, which laid both levels out again as at ``9fcd9c8`` and gave::
+
+    SIGNOFF PASS d2d_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mataram_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 0 of 11 steps failed
+
+================================ ========================= =========================
+Figure                           ``lane-word-*``           ``dead-late-*``
+================================ ========================= =========================
+Partition setup at SS, hold      +44.4 ps, +8.1 ps at FF   +49.0 ps, +9.2 ps at FF
+Top setup at SS, hold            +21.4 ps, +9.8 ps at FF   +11.4 ps, +1.1 ps at FF
+Flat timing, SS setup, FF hold   +20.5 ps, +9.2 ps         +11.8 ps, +1.1 ps
+Synthesized cells, partition     54,706                    54,690
+Synthesized cells, top           16,657                    17,933
+Power at TT, partition and block 62.3 mW, 277.1 mW         63.7 mW, 283.2 mW
+Mutants, top, all and control    28 of 30, 17 of 20        28 of 30, 18 of 20
+Sign-off bench, partition, top   71 s, 69 s                69 s, 69 s
+================================ ========================= =========================
+
+Not checked: the bench runs at ``DESKEW_DEPTH`` 6 only from a scratch copy of the package, where phase ``skew_limit`` fails as it was written for depth 3. The hand-off was not gathered on these layouts, and the integration notes keep the figures of runs ``mends-clock-partition`` and ``mends-clock-top`` but for the block's hold slack.
