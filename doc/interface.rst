@@ -364,7 +364,7 @@ The receiver pairs words strictly: a received word is the first word of a messag
 =========== ====== ========================================================================================================
 Request     OPCODE Payload fields (message bit positions)
 =========== ====== ========================================================================================================
-PARAM       0x01   15:8 protocol version (2), 19:16 ``DESKEW_DEPTH``, 20 SEQ_LOST
+PARAM       0x01   15:8 protocol version (2), 19:16 ``DESKEW_DEPTH``, 20 SEQ_LOST, 21 WAITING (answer only, zero in the request)
 TRAIN       0x02   None. The sender's TX lanes carry the training pattern from now on
 RX_READY    0x03   None. The sender's RX side is aligned and its RX maps are committed
 TX_START    0x04   23:8 word W: the sender's first TX word that is not pattern
@@ -375,7 +375,7 @@ MB_DATA     0x08   47:40 word index, 39:8 word
 MB_DONE     0x09   47:40 index of the last word
 =========== ====== ========================================================================================================
 
-Direction 1 names the recipient's TX side and direction 0 its RX side. The response to each request has OPCODE ``0x80`` plus the request's opcode and carries the request's tag and payload, except PARAM's response, which carries the responder's own version, depth and SEQ_LOST flag. SEQ_LOST is set by the core reset and cleared when the die clears its retry state (see the retry document). REFUSED and BUSY are defined below. Any other opcode, a response whose opcode and tag do not match the request in flight, and a response while no request is in flight, are counted in CNT_SB_UNEXP and dropped.
+Direction 1 names the recipient's TX side and direction 0 its RX side. The response to each request has OPCODE ``0x80`` plus the request's opcode and carries the request's tag and payload, except PARAM's response, which carries the responder's own version, depth and SEQ_LOST flag, and WAITING. SEQ_LOST is set by the core reset and cleared when the die clears its retry state (see the retry document). REFUSED and BUSY are defined below. Any other opcode, a response whose opcode and tag do not match the request in flight, and a response while no request is in flight, are counted in CNT_SB_UNEXP and dropped.
 
 Requests and answers
 ~~~~~~~~~~~~~~~~~~~~
@@ -389,7 +389,7 @@ Responders carry out requests as follows:
 =========== ======================================================================================================
 Request     Effect at the recipient
 =========== ======================================================================================================
-PARAM       Records that the far die has started training, drops any TRAIN recorded before it, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE
+PARAM       Records that the far die has started training, drops any TRAIN recorded before it, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE, with WAITING set when the recipient is in TRAIN_STATE 1, its own PARAM answered, and waits only for the far die's PARAM
 TRAIN       Records that the far die's pattern runs, in TRAIN_STATE 2, or in TRAIN_STATE 1 once the far die's PARAM has arrived since training last started. Answered DONE
 RX_READY    Records that the far die's RX side is ready, in TRAIN_STATE 2 to 7. Answered DONE
 TX_START    Stores W in TRAIN_STATE 7 to 10, and ``rx_flit_on`` rises at the RX word W. Answered DONE
@@ -409,9 +409,9 @@ Training and repair
 
 The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
 
-#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
+#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM since it started, or the answer has WAITING set. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN. From a restart until the TX word count starts at zero, what the TX lanes carry is free.
-#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes that the read schedule cannot have failed, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more (training document, section Alignment).
+#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes that the read schedule cannot have failed, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more. It also aligns again after every alignment whose decision was taken at the cap, up to four alignments (training document, section Alignment).
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
 #. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
 #. After its RX switch at W it enables exactly the RX lanes that its maps use, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.

@@ -14,9 +14,9 @@ The trainer is one state machine. STATUS.TRAIN_STATE shows the phase below.
 TRAIN_STATE Phase      Work
 =========== ========== =====================================================================================
 0           IDLE       CTRL.LINK_EN is low, or the core reset has just ended
-1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM, then the sequence clear if a SEQ_LOST flag is set
+1           PARAM      PARAM sent, waiting for its answer and for the far die's PARAM or an answer with WAITING, then the sequence clear if a SEQ_LOST flag is set
 2           PATTERN    Lanes enabled, switches disarmed, TX pattern started, TRAIN exchanged
-3           ALIGN      Settling (or disabling the bad lanes for a second alignment), marker arms and the start of the read schedule
+3           ALIGN      Settling (or disabling the bad lanes for a further alignment), marker arms and the start of the read schedule
 4           CHECK      Waiting for lock, then reading the lock, FIFO error and error count registers
 5           MAP        Computing the RX map of each half
 6           COMMIT     Committing the RX maps at W and sending COMMIT_DONE (training)
@@ -50,7 +50,7 @@ The pattern is allowed to settle for 512 cycles after both TRAIN messages have b
 
 A partition raises ``mark_first`` when the third enabled lane of one of its halves has written the marker. A half can replace two lanes, so up to two early lanes of a half may be lanes that training maps out, and they do not start the measurement. The third lane is one that training keeps, or its half has three bad lanes and training fails with code 3.
 
-Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1. This is the rule of the specification: the latest marker of the link, capped at the earliest ``mark_first`` plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO, and a lane that is earlier than its limit under Gap phase overflows it, so both are found bad below. When the cap is reached, every lane that wrote its marker before the third lane that raised the first ``mark_first`` is read more than ``DESKEW_DEPTH`` cycles after that write, so it overflows even where its skew is within those limits. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
+Let cycle 0 be the cycle in which the trainer sees the first ``mark_first`` after the second arm. The trainer collects ``mark_last`` of all four partitions until all four have come or cycle ``DESKEW_DEPTH`` - 1 has passed. The decision cycle ``t`` is the cycle of the last ``mark_last`` if all four came by then, else ``DESKEW_DEPTH`` - 1, and the decision is then said to be taken at the cap. This is the rule of the specification: the latest marker of the link, capped at the earliest ``mark_first`` plus ``DESKEW_DEPTH`` - 1. A lane that is later than the cap underflows its FIFO, and a lane that is earlier than its limit under Gap phase overflows it, so both are found bad below. When the cap is reached, every lane that wrote its marker before the third lane that raised the first ``mark_first`` is read more than ``DESKEW_DEPTH`` cycles after that write, so it overflows even where its skew is within those limits. If no ``mark_first`` comes within 1,024 cycles of either arm, training fails with code 2.
 
 ``rx_rd_go`` is high in cycle ``t + READ_GO_DELAY``, with ``READ_GO_DELAY`` = 268 in ``d2d_pkg``. The value reads the next marker, 272 cycles after the measured one, one cycle after the latest lane wrote it. It rests on these latencies:
 
@@ -65,7 +65,9 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
-A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. A bad lane can also fail good lanes through the schedule that it placed. Under the cap G is 15, so the latest good lanes underflow, and after a late bad lane the early good lanes can overflow. When the check finds a bad RX lane, the trainer therefore aligns once more: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. For this second alignment it disables in RX_LANE_ON every bad lane except those whose only fault the schedule can cause, a FIFO error on a lane whose aligning read found its marker (RX_MARK_MISS low). A dead lane, a lane later than the cap and a lane that lost its marker show RX_MARK_MISS, and a lane with pattern errors alone shows no FIFO error, so they are all disabled. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's. Its result is final, and a half with three bad lanes then stops training with code 3.
+A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. A bad lane can also fail good lanes through the schedule that it placed. Under the cap G is 15, so the latest good lanes underflow, and after a late bad lane the early good lanes can overflow. When the check finds a bad RX lane, the trainer therefore aligns once more: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. For this second alignment it disables in RX_LANE_ON every bad lane except those whose only fault the schedule can cause, a FIFO error on a lane whose aligning read found its marker (RX_MARK_MISS low). A dead lane, a lane later than the cap and a lane that lost its marker show RX_MARK_MISS, and a lane with pattern errors alone shows no FIFO error, so they are all disabled. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's.
+
+A lane can also stop writing its marker later: it dies after the first alignment's marker or after the first check, or it loses the marker word that the measurement watches. Such a lane is on in that measurement, so its partition's ``mark_last`` does not come and the decision is taken at the cap, where the good lanes can fail or are read later than they need to. The trainer therefore aligns again, in the same way, after every decision taken at the cap, with the lanes that the last check chose, up to four alignments in all. The check after the first alignment is final when it finds no bad lane and the decision was not taken at the cap. The check after a later alignment is final when that decision was not taken at the cap, and the fourth check is always final. At a final check, a half with three bad lanes stops training with code 3.
 
 Gap phase
 ---------
@@ -90,7 +92,7 @@ Bad lanes and maps
 
 The trainer waits 512 cycles after ``rx_rd_go`` for the checkers to lock. A lane locks after 256 checked words, which take 272 cycles from the marker read that ``rx_rd_go`` starts, so the wait leaves 240 cycles of margin. It then reads RX_LOCK, RX_FIFO_ERR, RX_ERR_CNT and RX_MARK_MISS of all four partitions, one register address at a time. An RX lane is bad when it has not locked, has a FIFO error, or has an error count above ERR_THRESH. Every lane is enabled at each check, spares included, so every lane is judged.
 
-The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. At the second check, a half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
+The map of a half takes the positions of its first two bad lanes, in position order ``q`` of the link protocol document, as ``b0`` and ``b1``, with 127 for none. At the final check, a half with a third bad lane stops training with code 3. The maps are written to RX_MAP.
 
 The spares that a half's map selects are the positions 32 and 33 that some logical lane uses. The logical lanes take the first 32 good positions, so position 32 is used when it is good and at least one bad lane lies below it, and position 33 when it is good and both bad lanes lie below it. A bad spare at 33 alone therefore selects no spare.
 
@@ -133,7 +135,8 @@ A retrain runs the whole sequence again from PARAM and keeps the retry state. Th
 * Every lane is enabled again and every switch is disarmed at the start of PATTERN.
 * The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. The read in the arm's own cycle is still judged one cycle later, so a lane whose read there fails shows an error count of 1 until the second arm clears the counts again. After that cycle no lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
 * The RX maps are computed afresh from the check, and the commit uses a new W.
-* A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect. A restart also clears what the trainer had recorded of the far die's TRAIN, RX_READY and TX_START.
+* A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect. A restart also clears what the trainer had recorded of the far die's PARAM, TRAIN, RX_READY and TX_START.
+* A far die can send its PARAM, and have it answered, before this die starts training. It then waits in its parameter exchange for this die's PARAM and does not send its own again. Its answer to this die's PARAM therefore sets WAITING, and that answer stands for the far die's PARAM. A far die past its exchange restarts on this die's PARAM, answers without WAITING and sends a new PARAM, so a PARAM of a training that it has left never counts.
 
 Link up
 -------

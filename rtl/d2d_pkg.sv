@@ -64,4 +64,7 @@ package d2d_pkg;
   // SEQ_LOST flag of PARAM, payload bit 12 (message bit 20)
   parameter int PARAM_SEQ_LOST = 12;
 
+  // WAITING flag of PARAM's answer, payload bit 13 (message bit 21)
+  parameter int PARAM_WAITING = 13;
+
 endpackage

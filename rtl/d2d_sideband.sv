@@ -29,6 +29,7 @@ module d2d_sideband
   output logic [39:0] ind_payload,
   input  logic        ind_done,
   input  logic [3:0]  ind_status,
+  input  logic        ind_waiting,
   input  logic        seq_lost,
 
   // mailbox control
@@ -57,6 +58,7 @@ module d2d_sideband
 
   localparam logic [39:0] OWN_PARAM = {28'd0, 4'(DESKEW_DEPTH), PROTOCOL_VERSION};
   localparam logic [39:0] SEQ_LOST_BIT = 40'd1 << PARAM_SEQ_LOST;
+  localparam logic [39:0] WAITING_BIT = 40'd1 << PARAM_WAITING;
   localparam int HELD_LIMIT = 63;
 
   typedef enum logic [1:0] {
@@ -335,8 +337,8 @@ module d2d_sideband
     end
   end
 
-  // answer PARAM with this die's own parameters and SEQ_LOST flag
-  assign own_param = OWN_PARAM | (seq_lost ? SEQ_LOST_BIT : '0);
+  // answer PARAM with this die's own parameters and flags
+  assign own_param = OWN_PARAM | (seq_lost ? SEQ_LOST_BIT : '0) | (ind_waiting ? WAITING_BIT : '0);
 
   // serve far die requests
   assign rx_write = new_request && rx_opcode == SB_MB_DATA && !mb_rx_full;

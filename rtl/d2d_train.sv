@@ -78,7 +78,8 @@ module d2d_train
   input  logic [7:0]   sb_ind_opcode,
   input  logic [39:0]  sb_ind_payload,
   output logic         sb_ind_done,
-  output logic [3:0]   sb_ind_status
+  output logic [3:0]   sb_ind_status,
+  output logic         sb_ind_waiting
 );
 
   // partition register addresses
@@ -108,6 +109,7 @@ module d2d_train
   localparam logic [10:0] LANES_BACK = 11'd40;
   localparam int CHECK_READS = 15 + PHYS_LANES;
   localparam logic [1:0] LAST_ATTEMPT = 2'd3;
+  localparam logic [1:0] LAST_ALIGNMENT = 2'd3;
   localparam int HALF_LANES = DATA_LANES / 2;
   localparam int LANE_REGS = 5;
   localparam logic [6:0] LANE_WRITES_LAST = 7'(MODULES * LANE_REGS - 1);
@@ -222,6 +224,7 @@ module d2d_train
   logic        deadline;
   logic        attempt_end;
   logic        far_param;
+  logic        far_waiting;
   logic        far_train;
   logic        far_ready;
   logic        far_lost;
@@ -230,6 +233,9 @@ module d2d_train
   logic        expect_ready;
   logic        expect_start;
   logic        realign;
+  logic        capped;
+  logic [1:0]  alignments;
+  logic        align_again;
   logic        lanes_back;
   logic        aborting;
   logic        param_done;
@@ -338,6 +344,7 @@ module d2d_train
       sb_req_cancel <= 1'b0;
       give_up <= 1'b0;
       realign <= 1'b0;
+      alignments <= '0;
       aborting <= 1'b0;
     end else begin
       link_en_q <= link_en;
@@ -357,6 +364,7 @@ module d2d_train
         ev_commit_abort <= repair;
         repair <= 1'b0;
         realign <= 1'b0;
+        alignments <= '0;
         aborting <= 1'b0;
       end else if (start) begin
         state <= S_PARAM_SEND;
@@ -367,6 +375,7 @@ module d2d_train
         ev_commit_abort <= repair;
         repair <= 1'b0;
         realign <= 1'b0;
+        alignments <= '0;
         aborting <= 1'b0;
         acked <= 1'b0;
       end else begin
@@ -533,11 +542,12 @@ module d2d_train
             if (!serve_valid && timer == 11'd33) begin
               timer <= '0;
               index <= index + 7'd1;
-              if (index == 7'd7 && !realign && |bad) begin
+              if (index == 7'd7 && align_again) begin
                 state <= S_BAD_OFF;
                 index <= '0;
                 realign <= 1'b1;
-              end else if (scan_count == 2'd3 && realign) begin
+                alignments <= alignments + 2'd1;
+              end else if (scan_count == 2'd3 && !align_again) begin
                 state <= S_FAIL;
                 train_fail <= 1'b1;
                 fail_code <= 4'd3;
@@ -767,6 +777,20 @@ module d2d_train
     end
   end
 
+  // Align again after a first check that finds a bad lane, and after any
+  // decision that the cap took, because a lane without a marker can place
+  // the cap and fail good lanes under it. Four alignments at most.
+  assign align_again = (!realign && |bad) || (capped && alignments != LAST_ALIGNMENT);
+
+  // note a decision that the cap placed
+  always_ff @(posedge clk) begin
+    if (state == S_ARM2_WAIT) begin
+      capped <= 1'b0;
+    end else if (state == S_MEASURE && (got_last | mark_last) != 4'hF && timer == DESKEW_LAST) begin
+      capped <= 1'b1;
+    end
+  end
+
   // collect the markers
   always_ff @(posedge clk) begin
     if (state == S_ARM2_WAIT) begin
@@ -829,7 +853,7 @@ module d2d_train
 
   // A FIFO error on a lane whose aligning read found its marker can come
   // from a read schedule that another bad lane placed, so such a lane stays
-  // on for the second alignment, where it may place the decision itself.
+  // on for the next alignment, where it may place the decision itself.
   always_ff @(posedge clk) begin
     if (state == S_LOCK_WAIT) begin
       schedule_fault <= '0;
@@ -1166,6 +1190,7 @@ module d2d_train
   always_ff @(posedge clk) begin
     if (serve == R_IDLE && sb_ind_valid) begin
       sb_ind_status <= sb_ind_opcode == SB_MAP_REQ && ind_refuse ? SB_REFUSED : SB_DONE;
+      sb_ind_waiting <= state == S_PARAM_WAIT && acked;
     end
   end
 
@@ -1200,12 +1225,20 @@ module d2d_train
   assign expect_ready = train_state >= 4'd2 && train_state <= 4'd7;
   assign expect_start = train_state >= 4'd7 && train_state <= 4'd10;
 
+  // A far die whose PARAM this die answered before it started, and which
+  // now waits only for this die's PARAM, says so in its answer. That answer
+  // then stands for the far PARAM, which the far die does not send again.
+  assign far_waiting = state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_WAITING];
+
   // record what the far die has reported
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       far_param <= 1'b0;
       far_train <= 1'b0;
       far_ready <= 1'b0;
+    end
+    if (far_waiting) begin
+      far_param <= 1'b1;
     end
     if (far_request) begin
       if (sb_ind_opcode == SB_PARAM) begin
@@ -1222,8 +1255,9 @@ module d2d_train
   end
 
   // The parameter exchange ends when this die's PARAM is answered and the far
-  // die's PARAM has come, in either order.
-  assign param_done = state == S_PARAM_WAIT && (acked || sb_resp_valid) && far_param
+  // die's PARAM has come, in either order, or with an answer that says the
+  // far die waits.
+  assign param_done = state == S_PARAM_WAIT && (acked || sb_resp_valid) && (far_param || far_waiting)
                       && !(sb_resp_valid && sb_resp_payload[7:0] != PROTOCOL_VERSION);
 
   // Latch a SEQ_LOST flag from the far die until this die's next clear, so

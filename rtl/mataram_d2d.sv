@@ -165,6 +165,7 @@ module mataram_d2d
   logic [39:0]  ind_payload;
   logic         ind_done;
   logic [3:0]   ind_status;
+  logic         ind_waiting;
   logic         mb_tx_start;
   logic [7:0]   mb_tx_last;
   logic         mb_tx_busy;
@@ -482,6 +483,7 @@ module mataram_d2d
     .ind_payload     (ind_payload),
     .ind_done        (ind_done),
     .ind_status      (ind_status),
+    .ind_waiting     (ind_waiting),
     .seq_lost        (seq_lost),
     .mb_tx_start     (mb_tx_start),
     .mb_tx_last      (mb_tx_last),
@@ -573,7 +575,8 @@ module mataram_d2d
     .sb_ind_opcode   (ind_opcode),
     .sb_ind_payload  (ind_payload),
     .sb_ind_done     (ind_done),
-    .sb_ind_status   (ind_status)
+    .sb_ind_status   (ind_status),
+    .sb_ind_waiting  (ind_waiting)
   );
 
   // module partitions

@@ -146,6 +146,7 @@ module sb_train_tb;
     logic [39:0] ind_payload;
     logic        ind_done;
     logic [3:0]  ind_status;
+    logic        ind_waiting;
     logic        mb_tx_start;
     logic [7:0]  mb_tx_last;
     logic        mb_tx_busy;
@@ -235,7 +236,8 @@ module sb_train_tb;
       .sb_ind_opcode   (ind_opcode),
       .sb_ind_payload  (ind_payload),
       .sb_ind_done     (ind_done),
-      .sb_ind_status   (ind_status)
+      .sb_ind_status   (ind_status),
+      .sb_ind_waiting  (ind_waiting)
     );
 
     d2d_sideband u_sideband (
@@ -259,6 +261,7 @@ module sb_train_tb;
       .ind_payload     (ind_payload),
       .ind_done        (ind_done),
       .ind_status      (ind_status),
+      .ind_waiting     (ind_waiting),
       .seq_lost        (seq_lost[e]),
       .mb_tx_start     (mb_tx_start),
       .mb_tx_last      (mb_tx_last),
