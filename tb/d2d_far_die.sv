@@ -224,6 +224,7 @@ module d2d_far_die
   int train_timer;
   int step_timer;
   bit far_param_seen;
+  bit own_answer_waiting;
   bit far_train_seen;
   bit far_rx_ready_seen;
   bit trainer_answer_valid;
@@ -231,6 +232,17 @@ module d2d_far_die
   bit own_answered;
   bit align_started;
   logic link_enable_seen;
+
+  // The DUT's PARAM exchange as this die sees it, for the check of WAITING in the DUT's answers. The counts run
+  // over resets of this die, because the DUT keeps an answer that it received before such a reset. An answer
+  // queued at a reset is never sent, so it is taken off the count of those queued.
+  int unsigned param_answers_queued;
+  int unsigned param_answers_sent;
+  int unsigned far_param_answer;
+  logic [63:0] far_param_message;
+  int unsigned param_sent_after;
+  int unsigned count_waiting_errors;
+  string waiting_error;
 
   // commit of RX maps at one word
   commit_state_t commit_state;
@@ -289,6 +301,7 @@ module d2d_far_die
   int unsigned count_sb_crc;
   int unsigned count_sb_unexpected;
   int unsigned count_trainings;
+  int unsigned count_exchanges;
   int unsigned count_commits;
   int unsigned count_commit_deadlines;
   int unsigned count_map_resends;
@@ -864,8 +877,12 @@ module d2d_far_die
 
     if (response_queue.size() != 0) begin
       sb_tx_message = response_queue.pop_front();
+      if (sb_tx_message[63:56] == (SB_RESPONSE | SB_PARAM))
+        param_answers_sent++;
     end else if (request_in_flight && request_send_due) begin
       sb_tx_message = request.message;
+      if (sb_tx_message[63:56] == SB_PARAM)
+        param_sent_after = param_answers_sent;
       request_send_due = 1'b0;
       request_sent_once = 1'b1;
       request_timer = 0;
@@ -923,6 +940,8 @@ module d2d_far_die
       request_timer = 0;
       return;
     end
+    if (fields.opcode == (SB_RESPONSE | SB_PARAM))
+      check_param_answer(message);
     request_in_flight = 1'b0;
     request_send_due = 1'b0;
     request_sent_once = 1'b0;
@@ -935,6 +954,24 @@ module d2d_far_die
     end
   endtask
 
+  task automatic waiting_violation(string message);
+    count_waiting_errors++;
+    waiting_error = message;
+    $display("far die: %s", message);
+  endtask
+
+  // The DUT may set WAITING only once its latest PARAM is answered. Every copy of this die's PARAM sent before
+  // that answer reaches the DUT ahead of it, so the copy that the DUT answered must have followed the answer.
+  task automatic check_param_answer(logic [63:0] message);
+    if (!message[8 + PARAM_WAITING])
+      return;
+    if (far_param_answer == 0)
+      waiting_violation("DUT's answer to PARAM sets WAITING, but no PARAM of the DUT has been answered");
+    else if (param_sent_after < far_param_answer)
+      waiting_violation($sformatf("DUT's answer to PARAM tag %0d sets WAITING, but this die's PARAM went out before its answer to the DUT's latest PARAM",
+                                  message[55:52]));
+  endtask
+
   // Carry out a request and queue its response
   task automatic sb_request(logic [63:0] message);
     sb_message_t fields;
@@ -942,11 +979,14 @@ module d2d_far_die
     logic [39:0] payload;
     logic [63:0] response;
     bit drop;
+    bit waiting;
     fields = sb_decode(message);
 
     // answer a repeat from memory
     if (fields.tag != 4'd0 && responder_memory_valid && fields.opcode == responder_opcode &&
         fields.tag == responder_tag) begin
+      if (fields.opcode == SB_PARAM)
+        param_answers_queued++;
       response_queue.push_back(responder_response);
       return;
     end
@@ -956,15 +996,29 @@ module d2d_far_die
     drop = 1'b0;
     case (fields.opcode)
       SB_PARAM: begin
+        if (message[8 + PARAM_WAITING])
+          waiting_violation($sformatf("PARAM request of the DUT, tag %0d, sets WAITING", fields.tag));
         if (sb_seq_lost(message))
           far_seq_lost = 1'b1;
         if (train_state inside {TRAIN_PATTERN, TRAIN_ALIGN, TRAIN_CHECK, TRAIN_COMMIT, TRAIN_READY,
                                 TRAIN_START, TRAIN_UP, TRAIN_FAIL})
           restart_training("PARAM from the DUT");
+
+        // Set WAITING while this die waits for nothing but the DUT's PARAM
+        waiting = train_state == TRAIN_PARAM && own_answered && !far_param_seen;
         far_param_seen = 1'b1;
         if (sb_version(message) != PROTOCOL_VERSION)
           $display("far die: DUT protocol version %0d", sb_version(message));
         payload = sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH), seq_lost);
+        payload[PARAM_WAITING] = waiting;
+        if (waiting)
+          $display("far die: DUT's PARAM answered with WAITING");
+
+        // Count the answer, and a new PARAM of the DUT, not a resend, as its latest
+        param_answers_queued++;
+        if (message != far_param_message)
+          far_param_answer = param_answers_queued;
+        far_param_message = message;
       end
       SB_TRAIN:
         far_train_seen = 1'b1;
@@ -1102,6 +1156,7 @@ module d2d_far_die
     far_train_seen = 1'b0;
     far_rx_ready_seen = 1'b0;
     own_answered = 1'b0;
+    own_answer_waiting = 1'b0;
     queue_trainer_request(SB_PARAM, sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH), seq_lost));
     enter(TRAIN_PARAM);
   endtask
@@ -1336,12 +1391,14 @@ module d2d_far_die
       TRAIN_PARAM: begin
         if (answered(SB_PARAM)) begin
           own_answered = 1'b1;
+          own_answer_waiting = trainer_answer[8 + PARAM_WAITING];
           if (sb_seq_lost(trainer_answer))
             far_seq_lost = 1'b1;
           if (sb_version(trainer_answer) != PROTOCOL_VERSION)
             $display("far die: PARAM answered with version %0d", sb_version(trainer_answer));
         end
-        if (own_answered && far_param_seen) begin
+        if (own_answered && (far_param_seen || own_answer_waiting)) begin
+          count_exchanges++;
           if (seq_lost || far_seq_lost)
             sequence_clear();
           start_pattern();
@@ -1562,6 +1619,7 @@ module d2d_far_die
     drop_nak_count_seen = '0;
     header_errors_to_send = 0;
 
+    param_answers_queued = param_answers_sent;
     response_queue.delete();
     trainer_requests.delete();
     mailbox_requests.delete();
@@ -1581,6 +1639,7 @@ module d2d_far_die
     train_timer = 0;
     step_timer = 0;
     far_param_seen = 1'b0;
+    own_answer_waiting = 1'b0;
     far_train_seen = 1'b0;
     far_rx_ready_seen = 1'b0;
     trainer_answer_valid = 1'b0;
@@ -1609,6 +1668,7 @@ module d2d_far_die
     count_sb_crc = 0;
     count_sb_unexpected = 0;
     count_trainings = 0;
+    count_exchanges = 0;
     count_commits = 0;
     count_commit_deadlines = 0;
     count_map_resends = 0;
@@ -1630,6 +1690,13 @@ module d2d_far_die
     rx_raw_header = '0;
     mailbox_echo = 1'b0;
     mailbox_busy = 1'b0;
+    param_answers_queued = 0;
+    param_answers_sent = 0;
+    far_param_answer = 0;
+    far_param_message = '0;
+    param_sent_after = 0;
+    count_waiting_errors = 0;
+    waiting_error = "";
     trace = $test$plusargs("far_die_trace");
     cycle = 0;
     build_pattern_table();

@@ -1155,6 +1155,15 @@ module mataram_d2d_tb;
   int unsigned dut_params;
   logic [63:0] dut_last_param;
 
+  // PARAMs of the far die that reach the DUT, counted the same way, and the DUT's answers to them
+  int unsigned far_params;
+  logic [63:0] far_last_param;
+  int unsigned dut_param_answers;
+  int unsigned dut_param_answer_cycle;
+
+  // WAITING of the far die's last answer to a PARAM of the DUT
+  bit far_answer_waiting;
+
   initial begin
     dut_restarting = 1'b0;
     dut_param_cycle = 0;
@@ -1163,6 +1172,11 @@ module mataram_d2d_tb;
     trace_restarts = 1'b0;
     dut_params = 0;
     dut_last_param = '0;
+    far_params = 0;
+    far_last_param = '0;
+    dut_param_answers = 0;
+    dut_param_answer_cycle = 0;
+    far_answer_waiting = 1'b0;
   end
 
   // Messages that the DUT sends
@@ -1179,6 +1193,9 @@ module mataram_d2d_tb;
       dut_restarting = 1'b0;
     end else if (message[63:56] == SB_RX_READY) begin
       dut_rx_readys++;
+    end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
+      dut_param_answers++;
+      dut_param_answer_cycle = cycle;
     end
     if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
       dut_tx_armed = 1'b1;
@@ -1196,6 +1213,13 @@ module mataram_d2d_tb;
 
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
+    if (message[63:56] == SB_PARAM) begin
+      if (message != far_last_param)
+        far_params++;
+      far_last_param = message;
+    end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
+      far_answer_waiting = message[8 + PARAM_WAITING];
+    end
     if (message[63:56] == SB_TX_START && dut_restarting) begin
       stale_starts++;
       note($sformatf("TX_START for W %0d of the abandoned training reaches the DUT %0d cycles after its PARAM",
@@ -1229,6 +1253,18 @@ module mataram_d2d_tb;
       else
         dut_sb_rx_first = phy_sb_rx_data;
       dut_sb_rx_second = !dut_sb_rx_second;
+    end
+  end
+
+  // Report what the far die finds wrong in the DUT's use of WAITING
+  int unsigned far_waiting_errors_seen;
+
+  initial far_waiting_errors_seen = 0;
+
+  always @(negedge clk_core) begin
+    if (far.count_waiting_errors != far_waiting_errors_seen) begin
+      far_waiting_errors_seen = far.count_waiting_errors;
+      fail(far.waiting_error);
     end
   end
 
@@ -1287,8 +1323,9 @@ module mataram_d2d_tb;
     repeat (count) @(posedge clk_core);
   endtask
 
-  // Assert every reset, then release the fabric and core domains and the far die
-  task automatic reset_all();
+  // Assert every reset, then release the fabric and core domains and the far die. With far_held the far die stays
+  // in reset for the test to release.
+  task automatic reset_all(input bit far_held = 1'b0);
     rst_core_n = 1'b0;
     rst_fab_n = 1'b0;
     far_rst_n = 1'b0;
@@ -1297,12 +1334,19 @@ module mataram_d2d_tb;
     rst_fab_n = 1'b1;
     @(negedge clk_core);
     rst_core_n = 1'b1;
-    far_rst_n = 1'b1;
+    far_rst_n = !far_held;
     clear_window();
     note("resets released");
 
     // Let the bridge leave reset before the first access
     repeat (20) @(posedge clk_fab);
+  endtask
+
+  // Move off the clock edges before a reset in mid-phase, so that the reset never meets the port checks in an
+  // edge's own time step
+  task automatic leave_edge();
+    @(posedge clk_core);
+    #0.2;
   endtask
 
   // Wait for the far die and the DUT to carry flits
@@ -1526,6 +1570,12 @@ module mataram_d2d_tb;
         test_hold_wrong_w();
         continue_phase("hold_timeout");
         test_hold_timeout();
+        start_phase("param_before_enable");
+        test_param_before_enable();
+        start_phase("param_in_fail");
+        test_param_in_fail();
+        continue_phase("retrain_param_count");
+        test_retrain_param_count();
       end
       "workload": test_workload();
       "replay": test_replay();
@@ -1536,6 +1586,10 @@ module mataram_d2d_tb;
         test_lane_gated();
         start_phase("dead_beside_late");
         test_dead_beside_late();
+        start_phase("dies_in_check");
+        test_dies_in_check();
+        start_phase("watched_marker_lost");
+        test_watched_marker_lost();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -4326,8 +4380,10 @@ module mataram_d2d_tb;
     return -1;
   endfunction
 
-  // Expect no FIFO error on any RX lane but the dead one, and lock on every lane that the maps use
-  task automatic check_kept_lanes(input string name, input logic [31:0] maps [4], input int unsigned dead_lane);
+  // Expect no FIFO error on any RX lane but the dead one, and lock on every lane that the maps use. RX_MARK_MISS
+  // must be set on the dead lane alone, or on no lane when the dead lane found its marker before it died.
+  task automatic check_kept_lanes(input string name, input logic [31:0] maps [4], input int unsigned dead_lane,
+                                  input bit dead_lane_missed = 1'b1);
     logic [79:0] fifo;
     logic [79:0] lock;
     logic [79:0] miss;
@@ -4336,8 +4392,12 @@ module mataram_d2d_tb;
     logic [PHYS_LANES-1:0] judged;
     logic [PHYS_LANES-1:0] wrong;
     int unsigned failures_before;
+    string missed;
 
     failures_before = failures;
+    missed = "the dead lane alone";
+    if (!dead_lane_missed)
+      missed = "no lane";
     for (int p = 0; p < MODULES; p++) begin
       for (int k = 0; k < 5; k++) begin
         partition_read(p, RX_FIFO_ERR + k, word);
@@ -4361,9 +4421,9 @@ module mataram_d2d_tb;
                        name, p, $countones(wrong), lowest_lane(wrong), fifo[15:0], fifo[31:16], fifo[47:32],
                        fifo[63:48], fifo[79:64]));
       checks++;
-      if (miss[PHYS_LANES-1:0] != ~judged)
-        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected the dead lane alone",
-                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64]));
+      if (miss[PHYS_LANES-1:0] != (dead_lane_missed ? ~judged : '0))
+        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected %s",
+                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64], missed));
       checks++;
       wrong = used & ~lock[PHYS_LANES-1:0];
       if (wrong != 0)
@@ -4372,23 +4432,37 @@ module mataram_d2d_tb;
                        lock[63:48], lock[79:64]));
     end
     if (failures == failures_before)
-      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked, a marker miss on the dead lane alone",
-                     name));
+      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked, a marker miss on %s",
+                     name, missed));
   endtask
 
   // Kill the dead lane, train from the core reset and expect that lane alone mapped out, every other lane kept, one
   // training, the link up and flits 6 cycles after the last good lane's word
   task automatic dead_late_case(input string name, input int unsigned dead_lane);
-    logic [31:0] maps [4];
     logic [31:0] status;
-    int unsigned partition;
-    int unsigned physical;
 
     // Give the dead lane the base delay and no gap shift, so that the latest arrival, from which the RX latency is
     // measured, is always that of a good lane
     channel.kill_lane(1, dead_lane, 1'b1);
     channel.set_delay(1, dead_lane, BESIDE_DELAY);
     channel.set_gap_point(1, dead_lane, 15);
+
+    // Train from the core reset
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    reset_all();
+    follow_training(name, 30000, status);
+    dead_lane_result(name, dead_lane, status);
+  endtask
+
+  // Expect the training that ended in status to have mapped out the dead lane alone, kept every other lane, trained
+  // once, and to carry flits 6 cycles after the last good lane's word
+  task automatic dead_lane_result(input string name, input int unsigned dead_lane, input logic [31:0] status,
+                                  input bit dead_lane_missed = 1'b1);
+    logic [31:0] maps [4];
+    int unsigned partition;
+    int unsigned physical;
 
     partition = dead_lane / PHYS_LANES;
     physical = dead_lane % PHYS_LANES;
@@ -4399,12 +4473,6 @@ module mataram_d2d_tb;
     else
       maps[partition] = map_word(MAP_IDENTITY, map_from_bad(physical_position(physical), NO_LANE));
 
-    // Train from the core reset
-    forget_in_flight();
-    dut_params = 0;
-    dut_last_param = '0;
-    reset_all();
-    follow_training(name, 30000, status);
     checks++;
     if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd0)
       fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP and no failure",
@@ -4413,7 +4481,7 @@ module mataram_d2d_tb;
     // Maps, lane registers and trainings
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
-    check_kept_lanes(name, maps, dead_lane);
+    check_kept_lanes(name, maps, dead_lane, dead_lane_missed);
     expect_equal(dut_params, 1, {name, ": trainings that the DUT started (PARAM)"});
     if (status[3:0] != 4'd9)
       return;
@@ -4511,6 +4579,478 @@ module mataram_d2d_tb;
     channel.revive_lane(1, SINGLE_DEAD_LANE);
     beyond_cap_case(0);
     beyond_cap_case(3);
+  endtask
+
+  // Lanes that die during training: lane 16 of partition 1 (half 0, position 16), lane 60 of partition 0 (half 1,
+  // position 7), lane 45 of partition 3 (half 1, position 22) and lane 10 of partition 2 (half 0, position 10).
+  // Lane 20 of partition 0 takes pattern errors in the first check of the last two cases, so that a second
+  // alignment runs.
+  localparam int unsigned DYING_LANE_FIRST = PHYS_LANES * 1 + 16;
+  localparam int unsigned DYING_LANE_SECOND = 60;
+  localparam int unsigned DYING_LANE_THIRD = PHYS_LANES * 3 + 45;
+  localparam int unsigned DYING_LANE_FOURTH = PHYS_LANES * 2 + 10;
+  localparam int unsigned ERROR_LANE = 20;
+
+  // Read STATUS until training ends in UP or FAIL, as follow_training does, and kill the dying lane delay cycles
+  // after STATUS reads TRAIN_STATE trigger for the occurrence-th time. No STATUS read is made in those cycles, so
+  // the delay is exact from the end of the read. error_words corrupts that many words of the error lane as soon as
+  // the first TRAIN_STATE 4 is read.
+  task automatic follow_dying_lane(input string name, input int unsigned lane, input logic [3:0] trigger,
+                                   input int unsigned occurrence, input int unsigned delay,
+                                   input int unsigned error_words, output logic [31:0] status);
+    string states;
+    logic [3:0] last_state;
+    int unsigned triggers_seen;
+    int unsigned checks_seen;
+    int unsigned start;
+    bit killed;
+    start = cycle;
+    states = "";
+    last_state = 4'd0;
+    triggers_seen = 0;
+    checks_seen = 0;
+    killed = 1'b0;
+    do begin
+      reg_read(STATUS, status);
+      if (states == "" || status[3:0] != last_state)
+        states = {states, (states == "") ? "" : ", ", $sformatf("%0d", status[3:0])};
+      if (status[3:0] == 4'd4 && last_state != 4'd4) begin
+        checks_seen++;
+        if (checks_seen == 1 && error_words != 0) begin
+          channel.inject_errors(1, ERROR_LANE, error_words, 1'b0);
+          note($sformatf("%s: %0d words of lane %0d corrupted in the first CHECK", name, error_words, ERROR_LANE));
+        end
+      end
+      if (status[3:0] == trigger && last_state != trigger) begin
+        triggers_seen++;
+        if (triggers_seen == occurrence && !killed) begin
+          cycles(delay);
+          channel.kill_lane(1, lane, 1'b1);
+          killed = 1'b1;
+          note($sformatf("%s: lane %0d stops %0d cycles after STATUS read TRAIN_STATE %0d, occurrence %0d", name,
+                         lane, delay, trigger, occurrence));
+
+          // Make sure the lane died while the trainer was still there
+          reg_read(STATUS, status);
+          checks++;
+          if (status[3:0] != trigger)
+            fail($sformatf("%s: TRAIN_STATE %0d just after lane %0d died, expected it still in %0d", name,
+                           status[3:0], lane, trigger));
+        end
+      end
+      last_state = status[3:0];
+    end while (status[3:0] != 4'd9 && status[3:0] != 4'd15 && cycle - start < 30000);
+    note($sformatf("%s: TRAIN_STATE %s, STATUS %08h after %0d cycles", name, states, status, cycle - start));
+    checks++;
+    if (!killed)
+      fail($sformatf("%s: training ended before occurrence %0d of TRAIN_STATE %0d, so lane %0d never died", name,
+                     occurrence, trigger, lane));
+  endtask
+
+  // Train from the core reset with every lane alive, the dying lane's partition DESKEW_DEPTH - 1 cycles late with
+  // gaps after words 1 to 14 and every other lane on time with its gap right after the marker word. A lane that
+  // dies in the last lock wait found its marker at that alignment's read, so it shows no marker miss.
+  task automatic dying_lane_case(input string name, input int unsigned lane, input logic [3:0] trigger,
+                                 input int unsigned occurrence, input int unsigned delay,
+                                 input int unsigned error_words, input bit dead_lane_missed);
+    int unsigned partition;
+    logic [31:0] status;
+
+    note($sformatf("case: %s", name));
+    partition = lane / PHYS_LANES;
+    for (int l = 0; l < LINK_LANES; l++) begin
+      channel.revive_lane(1, l);
+      if (l / PHYS_LANES == partition) begin
+        channel.set_delay(1, l, BESIDE_LATE_DELAY);
+        channel.set_gap_point(1, l, 1 + (l % PHYS_LANES) % 14);
+      end else begin
+        channel.set_delay(1, l, BESIDE_DELAY);
+        channel.set_gap_point(1, l, 0);
+      end
+    end
+
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    leave_edge();
+    reset_all();
+    follow_dying_lane(name, lane, trigger, occurrence, delay, error_words, status);
+    dead_lane_result(name, lane, status, dead_lane_missed);
+  endtask
+
+  // A data lane of the late partition dies 40 and 210 cycles into the lock wait after the first alignment, 120
+  // cycles into the second alignment's lock wait, and 20 cycles after the first check, before the second
+  // alignment. Every lane is within its skew limits, so the dying lane alone may be mapped out.
+  task automatic test_dies_in_check();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b0);
+    dying_lane_case("lane 16 of partition 1 dies in the first lock wait", DYING_LANE_FIRST, 4'd4, 1, 40, 0, 1'b1);
+    dying_lane_case("lane 60 of partition 0 dies in the first lock wait", DYING_LANE_SECOND, 4'd4, 1, 210, 0, 1'b1);
+    dying_lane_case("lane 45 of partition 3 dies in the second lock wait", DYING_LANE_THIRD, 4'd4, 2, 120, 8, 1'b0);
+    dying_lane_case("lane 10 of partition 2 dies before the second alignment", DYING_LANE_FOURTH, 4'd5, 1, 20, 8,
+                    1'b1);
+  endtask
+
+  // The far die's PARAM counts for the DUT's next training when it arrives while the DUT is idle or failed, and
+  // that training must then take no longer than one. The DUT's watchdog restarts a training step after 65,536
+  // cycles, so the limit below tells a training that waited for it.
+  localparam int unsigned ONE_TRAINING_LIMIT = 15000;
+  localparam int unsigned FAIL_LANE_FIRST = PHYS_LANES * 2 + 3;
+
+  // Wait for the far die and the DUT to carry flits, at most ONE_TRAINING_LIMIT cycles after the cycle start
+  task automatic wait_one_training(input string name, input int unsigned start);
+    logic [31:0] status;
+    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < ONE_TRAINING_LIMIT)
+      @(negedge clk_core);
+    checks++;
+    if (far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) begin
+      note($sformatf("%s: link up %0d cycles after the DUT's training started", name, cycle - start));
+    end else begin
+      reg_read(STATUS, status);
+      fail($sformatf("%s: link not up %0d cycles after the DUT's training started (STATUS %08h, TRAIN_STATE %0d)",
+                     name, cycle - start, status, status[3:0]));
+    end
+  endtask
+
+  // Wait for the DUT to answer a PARAM of the far die, counted from answers_before
+  task automatic wait_param_answer(input string name, input int unsigned answers_before);
+    int unsigned start;
+    start = cycle;
+    while (dut_param_answers == answers_before && cycle - start < 3000)
+      @(negedge clk_core);
+    checks++;
+    if (dut_param_answers == answers_before)
+      fail($sformatf("%s: the DUT did not answer the far die's PARAM within 3000 cycles", name));
+    else
+      note($sformatf("%s: far die's PARAM answered %0d cycles after the far die started training", name,
+                     dut_param_answer_cycle - start));
+  endtask
+
+  // Forget the PARAMs counted so far, before the DUT's training starts
+  task automatic clear_param_counts();
+    dut_params = 0;
+    dut_last_param = '0;
+    far_params = 0;
+    far_last_param = '0;
+  endtask
+
+  // Expect one PARAM from each die since the PARAM counts were cleared, and the far die's restarts and exchanges of
+  // one training since the counts given
+  task automatic expect_one_training(input string name, input int unsigned far_restarts_before,
+                                     input int unsigned far_restarts_expected, input int unsigned far_exchanges_before);
+    expect_equal(dut_params, 1, {name, ": PARAMs that the DUT sent"});
+    expect_equal(far_params, 1, {name, ": PARAMs of the far die that reached the DUT"});
+    expect_equal(far.count_trainings - far_restarts_before, far_restarts_expected,
+                 {name, ": restarts of the far die's training"});
+    expect_equal(far.count_exchanges - far_exchanges_before, 1, {name, ": parameter exchanges that the far die ended"});
+  endtask
+
+  // Hold the far die in reset while the DUT leaves its core reset and CTRL.LINK_EN is cleared, so that the PARAM
+  // that the DUT sends at once never reaches it. Then start the far die, and set LINK_EN delay cycles after the
+  // DUT answered the far die's PARAM.
+  task automatic param_before_enable_case(input int unsigned delay);
+    string name;
+    int unsigned answers_before;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+
+    name = $sformatf("LINK_EN %0d cycles after the far PARAM's answer", delay);
+    note($sformatf("case: %s", name));
+
+    // Reset, the far die last
+    forget_in_flight();
+    leave_edge();
+    reset_all(1'b1);
+    ctrl_value = ctrl_value & ~CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd0)
+      fail($sformatf("%s: STATUS %08h with LINK_EN low, expected TRAIN_STATE 0", name, status));
+
+    // Start the far die's training
+    clear_param_counts();
+    answers_before = dut_param_answers;
+    @(negedge clk_core);
+    far_rst_n = 1'b1;
+    wait_param_answer(name, answers_before);
+
+    // Set LINK_EN
+    while (cycle - dut_param_answer_cycle < delay)
+      @(negedge clk_core);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+    start = cycle;
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    wait_one_training(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+  endtask
+
+  // Two dies whose LINK_EN rise at different times: the far die's PARAM arrives while the DUT is idle, and the DUT
+  // is enabled after 8, 600 and 2,050 cycles. One training must bring the link up.
+  task automatic test_param_before_enable();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b0);
+    param_before_enable_case(8);
+    param_before_enable_case(600);
+    param_before_enable_case(2050);
+    core_reset_while_far_waits();
+  endtask
+
+  // Start the DUT while the far die is held in reset, so that the DUT's PARAM goes unanswered, then start the far
+  // die. The DUT answers the far PARAM without WAITING, because its own PARAM is not answered, so the far die waits
+  // in its exchange with its PARAM answered. A core reset of the DUT before its next resend of PARAM clears the
+  // DUT's record of the far PARAM, and the far die's answer to the DUT's new PARAM must stand for it.
+  task automatic core_reset_while_far_waits();
+    string name;
+    int unsigned answers_before;
+    int unsigned param_cycle;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+
+    name = "core reset while the far die waits with its PARAM answered";
+    note($sformatf("case: %s", name));
+
+    // Start the DUT alone. CTRL resets to LINK_EN set, so the trainer starts as the core reset ends.
+    forget_in_flight();
+    leave_edge();
+    reset_all(1'b1);
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd1)
+      fail($sformatf("%s: STATUS %08h with the far die in reset, expected TRAIN_STATE 1", name, status));
+
+    // Start the far die and let the DUT answer its PARAM
+    answers_before = dut_param_answers;
+    param_cycle = dut_param_cycle;
+    @(negedge clk_core);
+    far_rst_n = 1'b1;
+    wait_param_answer(name, answers_before);
+    cycles(20);
+    checks++;
+    if (far_link_up === 1'b1 || !far.own_answered || far.far_param_seen)
+      fail($sformatf("%s: far die not waiting for the DUT's PARAM with its own answered (answered %0d, DUT PARAM seen %0d)",
+                     name, far.own_answered, far.far_param_seen));
+    checks++;
+    if (dut_param_cycle != param_cycle)
+      fail($sformatf("%s: the DUT resent its PARAM before its core reset", name));
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+
+    // Core reset of the DUT alone
+    clear_param_counts();
+    leave_edge();
+    rst_core_n = 1'b0;
+    clear_window();
+    cycles(8);
+    #0.2;
+    rst_core_n = 1'b1;
+    start = cycle;
+    note("DUT core reset released");
+    wait_one_training(name, start);
+    expect_equal(dut_params, 1, {name, ": PARAMs that the DUT sent"});
+    expect_equal(far_params, 0, {name, ": PARAMs of the far die that reached the DUT after its core reset"});
+    expect_equal(far.count_trainings - restarts_before, 0, {name, ": restarts of the far die's training"});
+    expect_equal(far.count_exchanges - exchanges_before, 1, {name, ": parameter exchanges that the far die ended"});
+    checks++;
+    if (!far_answer_waiting)
+      fail($sformatf("%s: the far die's answer to the DUT's PARAM has no WAITING", name));
+  endtask
+
+  // Fail the DUT's training with three dead lanes in half 0 of partition 2, restart the far die's training while
+  // the DUT is in FAIL, and write RETRAIN 300 cycles after the DUT answered the far die's PARAM
+  task automatic test_param_in_fail();
+    string name;
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+    int unsigned answers_before;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+
+    watchdog_cycles = 60000;
+    name = "far PARAM while the DUT is in FAIL";
+    note($sformatf("case: %s", name));
+    set_delays(to_far, to_dut, 1'b0);
+    for (int k = 0; k < 3; k++)
+      channel.kill_lane(1, FAIL_LANE_FIRST + k, 1'b1);
+    forget_in_flight();
+    reset_all();
+    follow_training(name, 30000, status);
+    checks++;
+    if (status[3:0] != 4'd15 || status[11:8] != 4'd3)
+      fail($sformatf("%s: STATUS %08h after three dead lanes in one half, expected FAIL with FAIL_CODE 3", name,
+                     status));
+    for (int k = 0; k < 3; k++)
+      channel.revive_lane(1, FAIL_LANE_FIRST + k);
+
+    // Restart the far die's training
+    clear_param_counts();
+    answers_before = dut_param_answers;
+    @(negedge clk_core);
+    link_enable = 1'b0;
+    cycles(4);
+    link_enable = 1'b1;
+    wait_param_answer(name, answers_before);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd15)
+      fail($sformatf("%s: STATUS %08h after the far die's PARAM, expected TRAIN_STATE 15", name, status));
+
+    // Retrain
+    while (cycle - dut_param_answer_cycle < 300)
+      @(negedge clk_core);
+    start = cycle;
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_one_training(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+  endtask
+
+  // With the link up, RETRAIN at the DUT: the DUT sends one PARAM, the far die restarts on it and sends one, and
+  // the far die's PARAM of the training that it left must not count at the DUT. Traffic follows.
+  task automatic test_retrain_param_count();
+    string name;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+
+    name = "RETRAIN with the link up";
+    note($sformatf("case: %s", name));
+    if (far_link_up !== 1'b1) begin
+      note("link down after the last case, so train from the core reset first");
+      forget_in_flight();
+      leave_edge();
+      reset_all();
+      wait_link_up(20000);
+      if (far_link_up !== 1'b1)
+        return;
+    end
+
+    clear_param_counts();
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+    start = cycle;
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    while (far_link_up === 1'b1 && cycle - start < 2000)
+      @(negedge clk_core);
+    checks++;
+    if (far_link_up === 1'b1)
+      fail($sformatf("%s: far die still up 2000 cycles after RETRAIN", name));
+    wait_one_training(name, start);
+    expect_one_training(name, restarts_before, 1, exchanges_before);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(500);
+    drain(3000);
+  endtask
+
+  // Lane 12 of partition 3 (half 0, position 12) loses the marker word that the second arm's measurement watches
+  localparam int unsigned WATCHED_MARKER_PARTITION = 3;
+  localparam int unsigned WATCHED_MARKER_LANE = PHYS_LANES * WATCHED_MARKER_PARTITION + 12;
+
+  // Every lane to the DUT on time and alive, and one lane that loses the marker word that the measurement of the
+  // first alignment watches. Its partition's mark_last never comes, so the decision is taken at the cap with no
+  // lane bad, and the trainer must align again: two checks in one training, no lane mapped out and flits 6 cycles
+  // after the last lane's word.
+  task automatic test_watched_marker_lost();
+    string name;
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+    logic [31:0] maps [4];
+    logic [31:0] status;
+    logic [15:0] marker_word;
+    logic [3:0] last_state;
+    string states;
+    int unsigned checks_seen;
+    int unsigned start;
+
+    name = "lane 12 of partition 3 loses the measured marker";
+    note($sformatf("case: %s", name));
+    set_delays(to_far, to_dut, 1'b0);
+
+    // Train from the core reset, with the window on the lane's partition
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    leave_edge();
+    reset_all();
+    ctrl_value[5:4] = 2'(WATCHED_MARKER_PARTITION);
+    reg_write(CTRL, ctrl_value);
+
+    // Take the measured marker as the one after the first arm's set of markers, and make sure that the second arm
+    // clears that set before the far die sends it
+    wait_window_bit(PARTITION_STATUS, 1, 1'b1, 8000, "partition 3 marker set of the first arm");
+    marker_word = {far.tx_lwc[15:8] + 8'd1, 8'h00};
+    wait_window_bit(PARTITION_STATUS, 1, 1'b0, 1000, "partition 3 marker set cleared by the second arm");
+    checks++;
+    if (16'(marker_word - far.tx_lwc) > 16'd255) begin
+      fail($sformatf("%s: second arm seen at far TX word %0d, after the measured marker %0d", name, far.tx_lwc,
+                     marker_word));
+      return;
+    end
+
+    // Corrupt the measured marker word on the lane as the channel takes it from the far die
+    do
+      @(negedge clk_core);
+    while (far.tx_lwc != marker_word + 16'd1);
+    channel.inject_errors(1, WATCHED_MARKER_LANE, 1, 1'b0);
+    note($sformatf("marker of TX word %0d lost on lane 12 of partition 3", marker_word));
+
+    // Follow the training and count its checks
+    start = cycle;
+    states = "";
+    last_state = 4'd0;
+    checks_seen = 0;
+    do begin
+      reg_read(STATUS, status);
+      if (states == "" || status[3:0] != last_state)
+        states = {states, (states == "") ? "" : ", ", $sformatf("%0d", status[3:0])};
+      if (status[3:0] == 4'd4 && last_state != 4'd4)
+        checks_seen++;
+      last_state = status[3:0];
+    end while (status[3:0] != 4'd9 && status[3:0] != 4'd15 && cycle - start < 30000);
+    note($sformatf("%s: TRAIN_STATE %s, STATUS %08h after %0d cycles", name, states, status, cycle - start));
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd0)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP and no failure",
+                     name, status, status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8]));
+    expect_equal(checks_seen, 2, {name, ": CHECK phases of the training"});
+
+    // Maps, lane registers and trainings
+    for (int p = 0; p < MODULES; p++) begin
+      maps[p] = 32'h3FFF_3FFF;
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
+    end
+    check_kept_lanes(name, maps, LINK_LANES, 1'b0);
+    expect_equal(dut_params, 1, {name, ": trainings that the DUT started (PARAM)"});
+    if (status[3:0] != 4'd9)
+      return;
+
+    // Traffic
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    gated_traffic(name, 300);
+    checks++;
+    if (rx_latency_samples != 0 && rx_latency_min != 6)
+      fail($sformatf("%s: RX latency %0d cycles from the last lane on some flits, expected 6 on every flit", name,
+                     rx_latency_min));
   endtask
 
 endmodule
