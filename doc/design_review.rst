@@ -238,8 +238,38 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - The section now gives the condition.
      - Reading.
      - Closed
+   * - DR-38
+     - High
+     - Every lane of partition 1 is 2 cycles late within its limits, and its lane 16 dies in the lock wait after the first alignment. The check finds it bad with its marker found, so it stays on for the second alignment, writes no marker there, and the cap takes the decision with G = 15. Every lane of partition 1 underflows, and the final check fails training with code 3.
+     - The trainer aligns again after every decision taken at the cap, up to four alignments, with the lanes that the last check chose.
+     - Bench run ``lane_dead``, phase ``dies_in_check``: lanes that die in the first lock wait, in the second, and between the two alignments, at ``DESKEW_DEPTH`` 3 and 6.
+     - Closed: fails on commit ``a1dac04`` and passes
+   * - DR-39
+     - High
+     - The far die starts training while this die's LINK_EN is low, and this die answers its PARAM. LINK_EN rises 8 to 2,050 cycles later, and the start clears the far PARAM. The far die, still waiting for this die's PARAM, goes on when it arrives and never sends its own again, so this die waits in TRAIN_STATE 1 for the 65,536-cycle watchdog. A far PARAM answered while this die is in FAIL is lost in the same way at RETRAIN.
+     - A die in TRAIN_STATE 1 whose own PARAM is answered sets WAITING in its answer to the far die's PARAM, and that answer stands for its PARAM. The record of the far PARAM is still cleared at every start, so a PARAM of a training that the far die has left never counts.
+     - Bench run ``train_commit``, phases ``param_before_enable``, ``param_in_fail`` and ``retrain_param_count``.
+     - Closed: fails on commit ``a1dac04`` and passes
+   * - DR-40
+     - Medium
+     - This die answers the far die's PARAM while its own PARAM is still unanswered, and is then reset alone. Its reset clears the record, and the far die goes on with this die's new PARAM and sends no other, so this die waits for a watchdog.
+     - The WAITING answer of DR-39 covers it: the far die still waits in its exchange and says so.
+     - Bench run ``train_commit``, phase ``param_before_enable``, its core reset case.
+     - Closed: fails on commit ``a1dac04`` and passes
+   * - DR-41
+     - Medium
+     - Every lane is on time, and one lane loses the marker word that the measurement watches. The cap takes the decision, the check finds no bad lane, and the link comes up with an RX latency of 8 cycles from the last lane.
+     - The rule of DR-38: a decision taken at the cap is always followed by another alignment.
+     - Bench run ``lane_dead``, phase ``watched_marker_lost``.
+     - Closed: fails on commit ``a1dac04`` and passes
+   * - DR-42
+     - Low
+     - The answer to the far die's PARAM is lost and this die restarts training before the far die resends it. The resend keeps its tag, so this die's sideband answers it again without telling the trainer, and this die waits for a watchdog while the far die goes on.
+     - None. It needs a lost message and a restart within the resend time, and the watchdog ends it.
+     - No bench case.
+     - Open
 
-Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents.
+Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents. Rows DR-38 and DR-39 are defects of the RTL that carried those mends, seen at the block's ports in simulation. Rows DR-40 to DR-42 come from a review of their mends by a reviewer who had no part in them and read only the requirements and the documents. That review also showed that a first form of the mend of DR-39, which kept the far PARAM across a start, let two dies whose LINK_EN toggle around each other's start restart each other without end, so that form was dropped.
 
 Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
 
