@@ -83,7 +83,7 @@ Port net              Hold buffers
 other nets            159
 ===================== ============
 
-If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +1.1 ps at FF in flat timing and in the top's sign-off of runs ``dead-late-partition`` and ``dead-late-top``, on ``fab_tx_valid[1]``.
+If your minimum delay at a port is positive, these buffers are margin. If your launching clock is earlier than the reference, the difference comes off the block's hold slack, which is +5.5 ps at FF in the top's sign-off and +5.1 ps in flat timing of runs ``dies-param-partition`` and ``dies-param-top``, on ``fab_tx_valid[1]``.
 
 Lane skew
 ---------
