@@ -49,6 +49,8 @@ mends-layout-1           d2d_module   GDS                               +21.4   
 mends-layout-1           mataram_d2d  global route, overflow            none      none        none      1 (grt)  n/a     128,868
 mends-layout-2           mataram_d2d  GDS, clock report failed          +22.8     0           +6.9      0 (grt)  0       128,868
 mends-layout-3           mataram_d2d  GDS, sign-off, see its record     +20.7     0           +8.4      0 (grt)  0       128,868
+dies-param-partition     d2d_module   sign-off, SIGNOFF PASS            +49.0     0           +9.2      0 (grt)  0       22,936
+dies-param-top           mataram_d2d  sign-off, SIGNOFF PASS            +5.0      0           +5.5      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -78,6 +80,7 @@ Record                           Runs
 ``bench-time.rst``               where the bench's run time goes, and the testbench changes that cut it
 ``weaknesses.rst``               the runs and rules of the weaknesses of the frozen RTL, and the fabric error fix
 ``final-extraction.rst``         ``final-rcx``, the final parasitics by OpenRCX and the flat port reference
+``mends.rst``                    the mends after release 1.0 and their layouts, last ``dies-param-partition`` and ``dies-param-top``
 ``closure-signoff.rst``          ``release-partition``, ``release-top``, one ``make signoff`` of both levels at one commit
 ``top-clock-transition.rst``     ``top-trunk-wide``, ``top-slew28``, the top's clock transition and its tree
 ``release-1.0.rst``              ``release-trial-partition``, ``record-top``, ``release-trial-top``, ``release-1.0-partition``, ``release-1.0-top``

@@ -183,3 +183,62 @@ Sign-off bench, partition, top   71 s, 69 s                69 s, 69 s
 ================================ ========================= =========================
 
 Not checked: the bench runs at ``DESKEW_DEPTH`` 6 only from a scratch copy of the package, where phase ``skew_limit`` fails as it was written for depth 3. The hand-off was not gathered on these layouts, and the integration notes keep the figures of runs ``mends-clock-partition`` and ``mends-clock-top`` but for the block's hold slack.
+
+A lane that dies in training, and an early far PARAM
+----------------------------------------------------
+
+Two defects were seen at the block's ports in simulation of the RTL of commit ``a1dac04``, the RTL of runs ``dead-late-partition`` and ``dead-late-top``, at ``DESKEW_DEPTH`` 3 and 6.
+
+A lane that died after the first alignment still placed the second decision. With every lane of one partition ``DESKEW_DEPTH`` - 1 cycles late and within its limits, a data lane of that partition that stopped 20 to 220 cycles into the first lock wait was found bad with a FIFO underflow and its marker found, so the second alignment kept it on. It wrote no marker there, its partition's ``mark_last`` never came, and the cap took the decision with G = 15. Every live lane of the partition underflowed, and the final check failed training with ``STATUS 0000034f`` (FAIL_CODE 3). The choice of lanes for the second alignment covered only lanes that were dead from the start, while the cause is that any lane without a marker can take the decision to the cap. Commit ``5776069`` notes whether each decision was taken at the cap and aligns again after every such decision, with the lanes that the last check chose, up to four alignments. A review of the mend found a second case of the same cause (design review DR-41): one lane that loses the marker word that the measurement watches sends the decision to the cap with no lane bad, and the link came up with an RX latency of 8 cycles. The same rule covers it.
+
+A far PARAM that arrived before this die started was forgotten. The far die's PARAM, answered while LINK_EN was low or while the trainer was in FAIL, was cleared by the start, and the far die, which waits in its exchange for this die's PARAM, never sends its own again, so the link came up only after a 65,536-cycle watchdog. A first form of the mend kept the record across a start until the far die's exchange could be seen to have ended. It passed the bench, but the review showed two dies whose LINK_EN toggle around each other's start restarting each other without end, because no die can see when the far die leaves a training. It was dropped before it landed. Commit ``5776069`` instead has a die in TRAIN_STATE 1, whose own PARAM is answered, set WAITING (payload bit 13) in its answer to the far die's PARAM, and that answer stands for the far PARAM. The record is still cleared at every start. The same answer mends the review's case of a core reset after this die answered the far PARAM (DR-40). A lost PARAM answer followed by a restart within the resend time still waits for the watchdog (DR-42, open).
+
+Bench cases
+~~~~~~~~~~~
+
+Commit ``e7d57f5`` adds phases ``dies_in_check`` and ``watched_marker_lost`` to run ``lane_dead`` and phases ``param_before_enable``, ``param_in_fail`` and ``retrain_param_count`` to run ``train_commit``, and the far die model sets and checks WAITING. On the RTL of ``a1dac04`` they fail as follows, at depth 3 and with the same lines at depth 6::
+
+    ERROR ... lane 16 of partition 1 dies in the first lock wait: STATUS 0000034f, TRAIN_STATE 15, LINK_UP 0, TRAIN_FAIL 1, FAIL_CODE 3, expected UP and no failure
+    ERROR ... partition 1 RX_FIFO_ERR set on good lanes, 67 of them from lane 0 (RX_FIFO_ERR ffff ffff ffff ffff 000f)
+    ERROR ... lane 12 of partition 3 loses the measured marker: RX latency 8 cycles from the last good lane, above the limit of 6
+    ERROR ... LINK_EN 8 cycles after the far PARAM's answer: link not up 15015 cycles after the DUT's training started (STATUS 00004001, TRAIN_STATE 1)
+    ERROR ... far PARAM while the DUT is in FAIL: link not up 15015 cycles after the DUT's training started (STATUS 00000301, TRAIN_STATE 1)
+    ERROR ... core reset while the far die waits with its PARAM answered: link not up 15014 cycles after the DUT's training started (STATUS 00004001, TRAIN_STATE 1)
+
+The case of a lane dying in the second lock wait passes there too, as it should, since that check is final with the lane mapped out. On ``5776069`` all 12 runs pass. At depth 6, from a scratch copy of the package, the new phases pass, while phase ``skew_limit`` of run ``lane_dead`` and the replay count of run ``train_commit`` (``replays is 2, expected 0``) fail as they do on ``a1dac04``.
+
+Layout
+~~~~~~
+
+Only the top's RTL changed: the trainer gained a cap flag, a count of alignments and the WAITING bit, and the sideband unit the bit's input. The package's new constant changes no partition logic, so the partition was synthesized and laid out to the same DEF as before (md5 ``8f7be3cb``). The top was synthesized and laid out again from its RTL with the same flow, and its route step ran the port buffer hold ECO as in every top layout::
+
+    top_route_eco: 0 inputs miss hold at FF
+    top_route_eco: 0 port buffers swapped
+
+No input needed the ECO this time, so the script changed nothing. It stays in the top's route step, where every layout of the top runs it.
+
+Sign-off
+~~~~~~~~
+
+Runs ``dies-param-partition`` and ``dies-param-top`` are one ``make signoff`` at commit ``e7d57f5`` (``bc0524e`` after it changes only documents), which gave::
+
+    SIGNOFF PASS d2d_module: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mataram_d2d: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    signoff: 0 of 11 steps failed
+
+================================ ========================= =========================
+Figure                           ``dead-late-*``           ``dies-param-*``
+================================ ========================= =========================
+Partition setup at SS, hold      +49.0 ps, +9.2 ps at FF   +49.0 ps, +9.2 ps at FF
+Top setup at SS, hold            +11.4 ps, +1.1 ps at FF   +5.0 ps, +5.5 ps at FF
+Flat timing, SS setup, FF hold   +11.8 ps, +1.1 ps         +5.3 ps, +5.1 ps
+Synthesized cells, top           17,933                    17,943
+Top's own placed cells           51,223                    49,996
+Power at TT, block               283.2 mW                  282.7 mW
+Mutants, top, all and control    28 of 30, 18 of 20        28 of 30, 18 of 20
+Sign-off bench, partition, top   69 s, 69 s                90 s, 102 s
+================================ ========================= =========================
+
+The top's worst setup path is again a ``fab_tx_valid`` input into its partition, now ``fab_tx_valid[3]`` at +5.0 ps, and its worst hold is ``fab_tx_valid[1]`` at +5.5 ps at FF. The five new phases add about 20 s to the sign-off's bench. The partition's surviving mutants are of the kinds listed before (an RX CRC bit that the top's XOR cancels, a write term of lane 2's overflow, the slot error term, two resets of a valid), and the top's four are those of run ``dead-late-top`` under new numbers (26, 31, 98 and 102).
+
+Not checked: the bench runs at ``DESKEW_DEPTH`` 6 only from a scratch copy of the package. The hand-off was not gathered on these layouts, and the integration notes keep the figures of runs ``mends-clock-partition`` and ``mends-clock-top`` but for the block's hold slack.
