@@ -264,6 +264,10 @@ module d2d_far_die
   // testbench sets it by reference.
   bit keep_tx_lwc;
 
+  // Protocol version of this die's answers to the DUT's PARAM. Its own PARAM keeps PROTOCOL_VERSION. The testbench
+  // sets it by reference.
+  logic [7:0] answer_version = PROTOCOL_VERSION;
+
   // repair under traffic
   repair_state_t repair_state;
   int repair_partition;
@@ -1009,8 +1013,10 @@ module d2d_far_die
         far_param_seen = 1'b1;
         if (sb_version(message) != PROTOCOL_VERSION)
           $display("far die: DUT protocol version %0d", sb_version(message));
-        payload = sb_param_payload(PROTOCOL_VERSION, 4'(DESKEW_DEPTH), seq_lost);
+        payload = sb_param_payload(answer_version, 4'(DESKEW_DEPTH), seq_lost);
         payload[PARAM_WAITING] = waiting;
+        if (answer_version != PROTOCOL_VERSION)
+          $display("far die: DUT's PARAM answered with version %0d", answer_version);
         if (waiting)
           $display("far die: DUT's PARAM answered with WAITING");
 

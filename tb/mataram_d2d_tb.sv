@@ -1161,8 +1161,9 @@ module mataram_d2d_tb;
   int unsigned dut_param_answers;
   int unsigned dut_param_answer_cycle;
 
-  // WAITING of the far die's last answer to a PARAM of the DUT
+  // WAITING and version of the far die's last answer to a PARAM of the DUT
   bit far_answer_waiting;
+  logic [7:0] far_answer_version;
 
   initial begin
     dut_restarting = 1'b0;
@@ -1177,6 +1178,7 @@ module mataram_d2d_tb;
     dut_param_answers = 0;
     dut_param_answer_cycle = 0;
     far_answer_waiting = 1'b0;
+    far_answer_version = '0;
   end
 
   // Messages that the DUT sends
@@ -1219,6 +1221,7 @@ module mataram_d2d_tb;
       far_last_param = message;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       far_answer_waiting = message[8 + PARAM_WAITING];
+      far_answer_version = sb_version(message);
     end
     if (message[63:56] == SB_TX_START && dut_restarting) begin
       stale_starts++;
@@ -1490,6 +1493,7 @@ module mataram_d2d_tb;
     far.stale_xor.delete();
     far.stale_minus.delete();
     far.keep_tx_lwc = 1'b0;
+    far.answer_version = PROTOCOL_VERSION;
     split_left = 0;
     hold_probe = 1'b0;
     for (int direction = 0; direction < 2; direction++) begin
@@ -1576,6 +1580,8 @@ module mataram_d2d_tb;
         test_param_in_fail();
         continue_phase("retrain_param_count");
         test_retrain_param_count();
+        start_phase("param_version");
+        test_param_version();
       end
       "workload": test_workload();
       "replay": test_replay();
@@ -4957,6 +4963,111 @@ module mataram_d2d_tb;
       return;
     start_traffic(100);
     cycles(500);
+    drain(3000);
+  endtask
+
+  // The far die answers the DUT's PARAM with version 3, so training must stop in FAIL with code 1 and raise the
+  // TRAIN_FAIL interrupt. The far die is held in reset while the DUT leaves its core reset, so that FAIL_CODE can be
+  // read before any answer, and the DUT's resend of its lost PARAM meets the wrong version. RETRAIN with version 2
+  // then brings the link up.
+  localparam logic [7:0] OTHER_VERSION = 8'd3;
+  localparam int IRQ_TRAIN_FAIL = 2;
+
+  task automatic test_param_version();
+    string name;
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+    logic [31:0] seen;
+
+    name = $sformatf("far die answers PARAM with version %0d", OTHER_VERSION);
+    note($sformatf("case: %s", name));
+    set_delays(to_far, to_dut, 1'b0);
+
+    // Start the DUT alone and read FAIL_CODE before the case
+    forget_in_flight();
+    reset_all(1'b1);
+    reg_read(STATUS, status);
+    note($sformatf("%s: STATUS %08h before the answer, FAIL_CODE %0d", name, status, status[11:8]));
+    checks++;
+    if (status[3:0] != 4'd1 || status[STATUS_TRAIN_FAIL] || status[11:8] == 4'd1)
+      fail($sformatf("%s: STATUS %08h with the far die in reset, expected TRAIN_STATE 1, no TRAIN_FAIL and a FAIL_CODE other than 1",
+                     name, status));
+
+    // Enable the TRAIN_FAIL interrupt alone
+    reg_write(IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_TRAIN_FAIL);
+    repeat (10) @(negedge clk_fab);
+    checks++;
+    if (ahb_irq !== 1'b0)
+      fail($sformatf("%s: ahb_irq high before the far die started", name));
+
+    // Start the far die with the other version
+    far.answer_version = OTHER_VERSION;
+    @(negedge clk_core);
+    far_rst_n = 1'b1;
+    follow_training(name, 5000, status);
+    checks++;
+    if (far_answer_version != OTHER_VERSION)
+      fail($sformatf("%s: the far die's last answer to PARAM reached the DUT with version %0d", name,
+                     far_answer_version));
+    checks++;
+    if (status[3:0] != 4'd15 || !status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd1)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected FAIL with TRAIN_FAIL and FAIL_CODE 1",
+                     name, status, status[3:0], status[STATUS_TRAIN_FAIL], status[11:8]));
+
+    // Expect the interrupt at the pin and in IRQ_STATUS, then clear it
+    start = cycle;
+    while (ahb_irq !== 1'b1 && cycle - start < 200)
+      @(negedge clk_core);
+    checks++;
+    if (ahb_irq !== 1'b1)
+      fail($sformatf("%s: ahb_irq not raised by TRAIN_FAIL within 200 cycles", name));
+    reg_read(IRQ_STATUS, seen);
+    checks++;
+    if (!seen[IRQ_TRAIN_FAIL])
+      fail($sformatf("%s: IRQ_STATUS %08h without TRAIN_FAIL", name, seen));
+    reg_write(IRQ_STATUS, 32'h1 << IRQ_TRAIN_FAIL);
+    repeat (10) @(negedge clk_fab);
+    checks++;
+    if (ahb_irq !== 1'b0)
+      fail($sformatf("%s: ahb_irq still high after TRAIN_FAIL was cleared", name));
+    reg_write(IRQ_ENABLE, 32'h0);
+
+    // The far die has gone on to its pattern, and the DUT must stay in FAIL
+    cycles(200);
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd15 || status[11:8] != 4'd1)
+      fail($sformatf("%s: STATUS %08h 200 cycles after the failure, expected FAIL with FAIL_CODE 1 until RETRAIN", name,
+                     status));
+
+    // Retrain with version 2
+    far.answer_version = PROTOCOL_VERSION;
+    name = "RETRAIN after the failure with code 1";
+    note($sformatf("case: %s", name));
+    clear_param_counts();
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+    start = cycle;
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_one_training(name, start);
+    expect_one_training(name, restarts_before, 1, exchanges_before);
+    reg_read(STATUS, status);
+    note($sformatf("%s: STATUS %08h, FAIL_CODE %0d", name, status, status[11:8]));
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL])
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, expected UP", name, status,
+                     status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL]));
+    if (far_link_up !== 1'b1)
+      return;
+
+    // Carry traffic
+    start_traffic(100);
+    cycles(300);
     drain(3000);
   endtask
 
