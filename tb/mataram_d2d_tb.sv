@@ -1165,6 +1165,10 @@ module mataram_d2d_tb;
   bit far_answer_waiting;
   logic [7:0] far_answer_version;
 
+  // Cycles in which the far die's TRAIN and its answer to the DUT's TRAIN last reached the DUT
+  int unsigned far_train_cycle;
+  int unsigned far_train_answer_cycle;
+
   initial begin
     dut_restarting = 1'b0;
     dut_param_cycle = 0;
@@ -1179,6 +1183,8 @@ module mataram_d2d_tb;
     dut_param_answer_cycle = 0;
     far_answer_waiting = 1'b0;
     far_answer_version = '0;
+    far_train_cycle = 0;
+    far_train_answer_cycle = 0;
   end
 
   // Messages that the DUT sends
@@ -1222,6 +1228,10 @@ module mataram_d2d_tb;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       far_answer_waiting = message[8 + PARAM_WAITING];
       far_answer_version = sb_version(message);
+    end else if (message[63:56] == SB_TRAIN) begin
+      far_train_cycle = cycle;
+    end else if (message[63:56] == (RESPONSE | SB_TRAIN)) begin
+      far_train_answer_cycle = cycle;
     end
     if (message[63:56] == SB_TX_START && dut_restarting) begin
       stale_starts++;
@@ -1596,6 +1606,8 @@ module mataram_d2d_tb;
         test_dies_in_check();
         start_phase("watched_marker_lost");
         test_watched_marker_lost();
+        start_phase("no_marker");
+        test_no_marker();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -5162,6 +5174,190 @@ module mataram_d2d_tb;
     if (rx_latency_samples != 0 && rx_latency_min != 6)
       fail($sformatf("%s: RX latency %0d cycles from the last lane on some flits, expected 6 on every flit", name,
                      rx_latency_min));
+  endtask
+
+  // Waits of the alignment: the second arm half a marker period after the first mark_first, and the longest wait
+  // for a marker after either arm
+  localparam int unsigned ARM_GAP_CYCLES = 136;
+  localparam int unsigned MARKER_WAIT = 1024;
+
+  // Allow 32 cycles for the latencies from the pins to the trainer and from its timeout to ahb_irq, about 10 in all.
+  // The allowance stays well below ARM_GAP_CYCLES, so a timeout of the first arm cannot pass for one of the second.
+  localparam int unsigned NO_MARKER_SLACK = 32;
+
+  // Markers at the DUT's RX pins: cycles in which more than half of the lanes carry the marker byte with valid
+  bit marker_watch;
+  int unsigned markers_at_pins;
+  int unsigned marker_pin_cycle;
+
+  initial begin
+    marker_watch = 1'b0;
+    markers_at_pins = 0;
+    marker_pin_cycle = 0;
+  end
+
+  always @(negedge clk_core) begin
+    int unsigned count;
+    if (marker_watch) begin
+      count = 0;
+      for (int lane = 0; lane < LINK_LANES; lane++)
+        if (phy_rx_valid[lane] === 1'b1 && phy_rx_data[8*lane +: 8] === MARKER_BYTE)
+          count++;
+      if (count > LINK_LANES / 2) begin
+        markers_at_pins++;
+        marker_pin_cycle = cycle;
+      end
+    end
+  end
+
+  // Kill every lane to the DUT with its valid low, because random bytes with valid would soon give three lanes of a
+  // half a false marker
+  task automatic set_dut_lanes_dead(input bit dead);
+    for (int lane = 0; lane < LINK_LANES; lane++)
+      if (dead)
+        channel.kill_lane(1, lane, 1'b1);
+      else
+        channel.revive_lane(1, lane);
+  endtask
+
+  task automatic wait_fail_irq(input string name, input int unsigned limit, output int unsigned irq_cycle);
+    int unsigned start;
+    start = cycle;
+    while (ahb_irq !== 1'b1 && cycle - start < limit)
+      @(negedge clk_core);
+    irq_cycle = cycle;
+    checks++;
+    if (ahb_irq !== 1'b1)
+      fail($sformatf("%s: ahb_irq not raised within %0d cycles with TRAIN_FAIL enabled", name, limit));
+  endtask
+
+  // Train from the core reset with no marker after one arm. For the first arm every lane to the DUT is dead from
+  // the start. For the second, every lane stops once partition 0 records the first arm's marker, well before the
+  // second arm. Training must stop in FAIL with FAIL_CODE 2, and ahb_irq must rise MARKER_WAIT cycles after the arm
+  // that timed out: SETTLE_CYCLES after the TRAIN exchange at the pins for the first arm, ARM_GAP_CYCLES after the
+  // first arm's marker at the pins for the second.
+  task automatic no_marker_case(input bit second_arm);
+    string name;
+    string reference_name;
+    logic [31:0] status;
+    logic [31:0] seen;
+    int unsigned exchange;
+    int unsigned reference;
+    int unsigned expected;
+    int unsigned delay;
+    int unsigned irq_cycle;
+    int unsigned markers_before;
+
+    name = second_arm ? "no marker after the second arm" : "no marker after the first arm";
+    note($sformatf("case: %s", name));
+
+    // Train from the core reset
+    set_dut_lanes_dead(!second_arm);
+    forget_in_flight();
+    far_train_cycle = 0;
+    far_train_answer_cycle = 0;
+    markers_at_pins = 0;
+    marker_pin_cycle = 0;
+    marker_watch = 1'b1;
+    leave_edge();
+    reset_all();
+
+    // Start from FAIL_CODE 0, because a trainer that does not set code 2 keeps the code it held
+    reg_read(STATUS, status);
+    note($sformatf("%s: STATUS %08h after the core reset, TRAIN_STATE %0d, FAIL_CODE %0d", name, status, status[3:0],
+                   status[11:8]));
+    checks++;
+    if (status[3:0] == 4'd15 || status[11:8] != 4'd0)
+      fail($sformatf("%s: STATUS %08h after the core reset, expected FAIL_CODE 0 and a training under way", name,
+                     status));
+    reg_write(IRQ_ENABLE, 32'h1 << IRQ_TRAIN_FAIL);
+
+    // Stop every lane on the first arm's marker
+    markers_before = 0;
+    if (second_arm) begin
+      ctrl_value[5:4] = 2'd0;
+      reg_write(CTRL, ctrl_value);
+      wait_window_bit(PARTITION_STATUS, 1, 1'b1, 8000, {name, ": partition 0 marker record of the first arm"});
+      set_dut_lanes_dead(1'b1);
+      markers_before = markers_at_pins;
+      note($sformatf("%s: every lane to the DUT stops %0d cycles after the first arm's marker reached the pins", name,
+                     cycle - marker_pin_cycle));
+      checks++;
+      if (markers_at_pins == 0 || cycle - marker_pin_cycle >= ARM_GAP_CYCLES)
+        fail($sformatf("%s: lanes stopped %0d cycles after the last marker at the pins (%0d markers seen), not before the second arm",
+                       name, cycle - marker_pin_cycle, markers_at_pins));
+    end
+
+    // Wait for the failure and read it
+    wait_fail_irq(name, 8000, irq_cycle);
+    reg_read(STATUS, status);
+    reg_read(IRQ_STATUS, seen);
+    note($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, IRQ_STATUS %08h", name, status,
+                   status[3:0], status[STATUS_TRAIN_FAIL], status[11:8], seen));
+    checks++;
+    if (status[3:0] != 4'd15 || !status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd2)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected FAIL with TRAIN_FAIL and FAIL_CODE 2",
+                     name, status, status[3:0], status[STATUS_TRAIN_FAIL], status[11:8]));
+    checks++;
+    if (!seen[IRQ_TRAIN_FAIL])
+      fail($sformatf("%s: IRQ_STATUS %08h, TRAIN_FAIL not set", name, seen));
+    checks++;
+    if (markers_at_pins != markers_before)
+      fail($sformatf("%s: %0d markers reached the pins with every lane dead", name, markers_at_pins - markers_before));
+
+    // Time the failure from the event at the pins that started the arm's wait
+    exchange = (far_train_cycle > far_train_answer_cycle) ? far_train_cycle : far_train_answer_cycle;
+    if (second_arm) begin
+      reference = marker_pin_cycle;
+      reference_name = "the first arm's marker at the pins";
+      expected = ARM_GAP_CYCLES + MARKER_WAIT;
+    end else begin
+      reference = exchange;
+      reference_name = "the TRAIN exchange at the pins";
+      expected = SETTLE_CYCLES + MARKER_WAIT;
+    end
+    delay = irq_cycle - reference;
+    if (second_arm)
+      note($sformatf("%s: ahb_irq %0d cycles after %s, %0d after the TRAIN exchange", name, delay, reference_name,
+                     irq_cycle - exchange));
+    else
+      note($sformatf("%s: ahb_irq %0d cycles after %s", name, delay, reference_name));
+    checks++;
+    if (far_train_cycle == 0 || far_train_answer_cycle == 0 || reference == 0)
+      fail($sformatf("%s: no TRAIN exchange or marker seen at the pins to time the failure from", name));
+    else if (delay < expected || delay > expected + NO_MARKER_SLACK)
+      fail($sformatf("%s: ahb_irq %0d cycles after %s, expected %0d to %0d", name, delay, reference_name, expected,
+                     expected + NO_MARKER_SLACK));
+    else if (second_arm && irq_cycle - exchange < SETTLE_CYCLES + ARM_GAP_CYCLES + MARKER_WAIT)
+      fail($sformatf("%s: ahb_irq %0d cycles after the TRAIN exchange, too early for a timeout of the second arm",
+                     name, irq_cycle - exchange));
+    reg_write(IRQ_STATUS, seen);
+  endtask
+
+  // Training with no marker after the first arm, then after the second, each from a core reset. The link is then
+  // retrained from FAIL with every lane back.
+  task automatic test_no_marker();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+
+    set_delays(to_far, to_dut, 1'b0);
+    no_marker_case(1'b0);
+    no_marker_case(1'b1);
+
+    // Retrain with every lane back
+    note("case: every lane to the DUT back, RETRAIN from FAIL");
+    marker_watch = 1'b0;
+    set_dut_lanes_dead(1'b0);
+    reg_write(IRQ_ENABLE, 32'h0);
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("no marker, retrained: RX_MAP%0d", p));
+    start_traffic(100);
+    cycles(300);
+    drain(3000);
   endtask
 
 endmodule
