@@ -331,6 +331,8 @@ Code Failure
 3    A half of some partition has more than two bad lanes in the RX direction
 ==== ==============================================================================================
 
+STATUS.TRAIN_FAIL is set when training stops with a failure and cleared when training starts again. FAIL_CODE keeps the code of the latest failure until the core reset, so after a later training that succeeds it still reads that code with LINK_UP set. It reads 0 when no training has failed since the core reset.
+
 Mailboxes
 ~~~~~~~~~
 
