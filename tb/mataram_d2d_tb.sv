@@ -4391,6 +4391,19 @@ module mataram_d2d_tb;
     note($sformatf("%s: TRAIN_STATE %s, STATUS %08h after %0d cycles", name, states, status, cycle - start));
   endtask
 
+  // Expect the link up after a failed training, with TRAIN_FAIL cleared by the restart and FAIL_CODE still holding
+  // the failure's code, which only the core reset clears
+  task automatic expect_kept_fail_code(input string name, input logic [3:0] code);
+    logic [31:0] status;
+    reg_read(STATUS, status);
+    note($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d", name, status,
+                   status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8]));
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != code)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP with TRAIN_FAIL clear and FAIL_CODE %0d kept from the failure",
+                     name, status, status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8], code));
+  endtask
+
   function automatic int lowest_lane(input logic [PHYS_LANES-1:0] lanes);
     for (int lane = 0; lane < PHYS_LANES; lane++)
       if (lanes[lane])
@@ -4981,7 +4994,7 @@ module mataram_d2d_tb;
   // The far die answers the DUT's PARAM with version 3, so training must stop in FAIL with code 1 and raise the
   // TRAIN_FAIL interrupt. The far die is held in reset while the DUT leaves its core reset, so that FAIL_CODE can be
   // read before any answer, and the DUT's resend of its lost PARAM meets the wrong version. RETRAIN with version 2
-  // then brings the link up.
+  // then brings the link up, and FAIL_CODE must still read 1.
   localparam logic [7:0] OTHER_VERSION = 8'd3;
   localparam int IRQ_TRAIN_FAIL = 2;
 
@@ -5068,12 +5081,7 @@ module mataram_d2d_tb;
     reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
     wait_one_training(name, start);
     expect_one_training(name, restarts_before, 1, exchanges_before);
-    reg_read(STATUS, status);
-    note($sformatf("%s: STATUS %08h, FAIL_CODE %0d", name, status, status[11:8]));
-    checks++;
-    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL])
-      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, expected UP", name, status,
-                     status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL]));
+    expect_kept_fail_code(name, 4'd1);
     if (far_link_up !== 1'b1)
       return;
 
@@ -5335,7 +5343,7 @@ module mataram_d2d_tb;
   endtask
 
   // Training with no marker after the first arm, then after the second, each from a core reset. The link is then
-  // retrained from FAIL with every lane back.
+  // retrained from FAIL with every lane back, and FAIL_CODE must still read 2.
   task automatic test_no_marker();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
@@ -5353,6 +5361,7 @@ module mataram_d2d_tb;
     wait_link_up(20000);
     if (far_link_up !== 1'b1)
       return;
+    expect_kept_fail_code("no marker, retrained", 4'd2);
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), 32'h3FFF_3FFF, $sformatf("no marker, retrained: RX_MAP%0d", p));
     start_traffic(100);
