@@ -51,6 +51,8 @@ mends-layout-2           mataram_d2d  GDS, clock report failed          +22.8   
 mends-layout-3           mataram_d2d  GDS, sign-off, see its record     +20.7     0           +8.4      0 (grt)  0       128,868
 dies-param-partition     d2d_module   sign-off, SIGNOFF PASS            +49.0     0           +9.2      0 (grt)  0       22,936
 dies-param-top           mataram_d2d  sign-off, SIGNOFF PASS            +5.0      0           +5.5      0 (grt)  0       128,868
+fail-codes-partition     d2d_module   sign-off, SIGNOFF PASS            +49.0     0           +9.2      0 (grt)  0       22,936
+fail-codes-top           mataram_d2d  sign-off, SIGNOFF PASS            +5.0      0           +5.5      0 (grt)  0       128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -87,8 +89,9 @@ Record                           Runs
 ``bench-build.rst``              the testbench build, what bounds the bench's run time, ``bench-build-partition``, ``bench-build-top``, ``bench-case-partition``, ``bench-case-top``
 ``mutant-answers.rst``           the surviving mutants answered or shown unobservable, the exact far die reset check, the four-state runs, ``answers-partition``, ``answers-top``
 ``mends.rst``                    the mends after release 1.0 and their bench cases, ``mends-before``, ``mends-after``, ``mends-layout-1`` to ``mends-layout-3``, ``mends-partition``, ``mends-top``, ``mends-clock-partition``, ``mends-clock-top``
+``failure-codes.rst``            the bench cases of training failure codes 1 and 2, ``fail-codes-partition``, ``fail-codes-top``
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.
 
-``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``mends-clock-partition`` and ``mends-clock-top`` at commit ``9ad855f``, the first sign-off of the RTL mended after release 1.0 that passed every project check.
+``signoff.csv`` is written by the sign-off command (``signoff run ... --record``) and holds the figures of the last recorded whole run of each level, here runs ``fail-codes-partition`` and ``fail-codes-top`` at commit ``4ef1ec1``, whose figures equal those of runs ``dies-param-*`` on the same layouts.
