@@ -30,6 +30,7 @@ module d2d_sideband
   input  logic        ind_done,
   input  logic [3:0]  ind_status,
   input  logic        ind_waiting,
+  output logic        ind_param_again,
   input  logic        seq_lost,
 
   // mailbox control
@@ -145,6 +146,7 @@ module d2d_sideband
   logic [3:0]  cur_tag;
   logic        repeat_request;
   logic        new_request;
+  logic        answer_again;
   logic        rx_write;
   logic [39:0] own_param;
 
@@ -237,6 +239,7 @@ module d2d_sideband
 
   assign repeat_request = last_valid && rx_tag != 4'd0 && rx_opcode == last_opcode && rx_tag == last_tag;
   assign new_request = rx_request && rx_known && !slot_valid && !serving && !repeat_request;
+  assign answer_again = rx_request && rx_known && repeat_request && !slot_valid && !serving;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,7 +357,7 @@ module d2d_sideband
       if (tx_state == TX_IDLE && slot_valid) begin
         slot_valid <= 1'b0;
       end
-      if (rx_request && rx_known && repeat_request && !slot_valid && !serving) begin
+      if (answer_again) begin
         slot_valid <= 1'b1;
       end else if (new_request && (rx_opcode == SB_MB_DATA || rx_opcode == SB_MB_DONE)) begin
         slot_valid <= 1'b1;
@@ -373,7 +376,7 @@ module d2d_sideband
   end
 
   always_ff @(posedge clk) begin
-    if (rx_request && rx_known && repeat_request && !slot_valid && !serving) begin
+    if (answer_again) begin
       slot_opcode <= {1'b1, last_opcode[6:0]};
       slot_tag <= last_tag;
       slot_status <= last_status;
@@ -415,6 +418,17 @@ module d2d_sideband
   end
 
   assign ind_valid = serving;
+
+  // A resent PARAM gets the stored answer, but the trainer still hears of
+  // it: the far die resends only while it waits in that exchange, and the
+  // trainer may have started since the first copy and forgotten it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ind_param_again <= 1'b0;
+    end else begin
+      ind_param_again <= answer_again && rx_opcode == SB_PARAM;
+    end
+  end
   assign mb_rx_last = slot_payload[39:32];
 
   // transmit a message as two words, answers first

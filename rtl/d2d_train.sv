@@ -79,7 +79,8 @@ module d2d_train
   input  logic [39:0]  sb_ind_payload,
   output logic         sb_ind_done,
   output logic [3:0]   sb_ind_status,
-  output logic         sb_ind_waiting
+  output logic         sb_ind_waiting,
+  input  logic         sb_param_again
 );
 
   // partition register addresses
@@ -234,6 +235,7 @@ module d2d_train
   logic        expect_start;
   logic        realign;
   logic        capped;
+  logic [3:0][PHYS_LANES-1:0] aligned_on;
   logic [1:0]  alignments;
   logic        align_again;
   logic        lanes_back;
@@ -777,10 +779,18 @@ module d2d_train
     end
   end
 
-  // Align again after a first check that finds a bad lane, and after any
-  // decision that the cap took, because a lane without a marker can place
-  // the cap and fail good lanes under it. Four alignments at most.
-  assign align_again = (!realign && |bad) || (capped && alignments != LAST_ALIGNMENT);
+  // Align again after a check that finds bad a lane that was on for the
+  // decision, since that lane may have placed it, and after any decision
+  // that the cap took, because a lane without a marker can place the cap
+  // and fail good lanes under it. Four alignments at most.
+  assign align_again = alignments != LAST_ALIGNMENT && (|(bad & aligned_on) || capped);
+
+  // note the lanes that were on for the decision
+  always_ff @(posedge clk) begin
+    if (state == S_ARM2_WAIT || state == S_MEASURE) begin
+      aligned_on <= rx_on;
+    end
+  end
 
   // note a decision that the cap placed
   always_ff @(posedge clk) begin
@@ -1230,14 +1240,14 @@ module d2d_train
   // then stands for the far PARAM, which the far die does not send again.
   assign far_waiting = state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_WAITING];
 
-  // record what the far die has reported
+  // record what the far die has reported, a resent PARAM too
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       far_param <= 1'b0;
       far_train <= 1'b0;
       far_ready <= 1'b0;
     end
-    if (far_waiting) begin
+    if (far_waiting || sb_param_again) begin
       far_param <= 1'b1;
     end
     if (far_request) begin

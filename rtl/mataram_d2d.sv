@@ -166,6 +166,7 @@ module mataram_d2d
   logic         ind_done;
   logic [3:0]   ind_status;
   logic         ind_waiting;
+  logic         param_again;
   logic         mb_tx_start;
   logic [7:0]   mb_tx_last;
   logic         mb_tx_busy;
@@ -484,6 +485,7 @@ module mataram_d2d
     .ind_done        (ind_done),
     .ind_status      (ind_status),
     .ind_waiting     (ind_waiting),
+    .ind_param_again (param_again),
     .seq_lost        (seq_lost),
     .mb_tx_start     (mb_tx_start),
     .mb_tx_last      (mb_tx_last),
@@ -576,7 +578,8 @@ module mataram_d2d
     .sb_ind_payload  (ind_payload),
     .sb_ind_done     (ind_done),
     .sb_ind_status   (ind_status),
-    .sb_ind_waiting  (ind_waiting)
+    .sb_ind_waiting  (ind_waiting),
+    .sb_param_again  (param_again)
   );
 
   // module partitions

@@ -86,6 +86,7 @@ module sb_sideband_tb;
       .ind_done        (drive[e].ind_done),
       .ind_status      (SB_DONE),
       .ind_waiting     (1'b0),
+      .ind_param_again (),
       .seq_lost        (e == 0),
       .mb_tx_start     (drive[e].mb_tx_start),
       .mb_tx_last      (drive[e].mb_tx_last),

@@ -147,6 +147,7 @@ module sb_train_tb;
     logic        ind_done;
     logic [3:0]  ind_status;
     logic        ind_waiting;
+    logic        param_again;
     logic        mb_tx_start;
     logic [7:0]  mb_tx_last;
     logic        mb_tx_busy;
@@ -237,7 +238,8 @@ module sb_train_tb;
       .sb_ind_payload  (ind_payload),
       .sb_ind_done     (ind_done),
       .sb_ind_status   (ind_status),
-      .sb_ind_waiting  (ind_waiting)
+      .sb_ind_waiting  (ind_waiting),
+      .sb_param_again  (param_again)
     );
 
     d2d_sideband u_sideband (
@@ -262,6 +264,7 @@ module sb_train_tb;
       .ind_done        (ind_done),
       .ind_status      (ind_status),
       .ind_waiting     (ind_waiting),
+      .ind_param_again (param_again),
       .seq_lost        (seq_lost[e]),
       .mb_tx_start     (mb_tx_start),
       .mb_tx_last      (mb_tx_last),
