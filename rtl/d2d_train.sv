@@ -236,6 +236,9 @@ module d2d_train
   logic        realign;
   logic        capped;
   logic [3:0][PHYS_LANES-1:0] aligned_on;
+  logic [3:0][PHYS_LANES-1:0] kept;
+  logic [3:0][PHYS_LANES-1:0] placing;
+  logic [3:0][PHYS_LANES-1:0] spared;
   logic [1:0]  alignments;
   logic        align_again;
   logic        lanes_back;
@@ -779,11 +782,20 @@ module d2d_train
     end
   end
 
-  // Align again after a check that finds bad a lane that was on for the
-  // decision, since that lane may have placed it, and after any decision
-  // that the cap took, because a lane without a marker can place the cap
-  // and fail good lanes under it. Four alignments at most.
-  assign align_again = alignments != LAST_ALIGNMENT && (|(bad & aligned_on) || capped);
+  // Align again after the first check that finds a bad lane, and after any
+  // decision that the cap took, because a lane without a marker can place
+  // the cap and fail good lanes under it. After a later check, align again
+  // too when it finds bad a lane that was on in a partition whose mark_last
+  // came in the decision cycle, since that lane may have placed the
+  // decision, unless no lane passed. Four alignments at most.
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      placing[m] = aligned_on[m] & {PHYS_LANES{gap_mask[m]}};
+    end
+  end
+
+  assign align_again = (!realign && |bad)
+                       || (alignments != LAST_ALIGNMENT && (capped || (|(bad & placing) && !(&bad))));
 
   // note the lanes that were on for the decision
   always_ff @(posedge clk) begin
@@ -878,6 +890,20 @@ module d2d_train
           end
         end
       end
+    end
+  end
+
+  // A lane that the schedule-fault rule kept on and that fails again is
+  // turned off for the next alignment, unless the cap took the decision it
+  // failed under. It then cannot place that decision twice, and it is still
+  // judged on the new schedule at the check.
+  assign spared = schedule_fault & ~(kept & {(MODULES*PHYS_LANES){!capped}});
+
+  always_ff @(posedge clk) begin
+    if (state == S_ENABLE) begin
+      kept <= '0;
+    end else if (state == S_BAD_OFF && main_go && index == LANE_WRITES_LAST) begin
+      kept <= bad & spared;
     end
   end
 
@@ -1029,7 +1055,7 @@ module d2d_train
         main_valid = 1'b1;
         main_mods = 4'b0001 << lane_mod;
         main_addr = P_RX_LANE_ON + 8'(lane_reg);
-        main_wdata = ~lane_word(bad[lane_mod] & ~schedule_fault[lane_mod], lane_reg);
+        main_wdata = ~lane_word(bad[lane_mod] & ~spared[lane_mod], lane_reg);
       end
       S_LANE_WRITE: begin
         main_valid = 1'b1;
@@ -1240,7 +1266,10 @@ module d2d_train
   // then stands for the far PARAM, which the far die does not send again.
   assign far_waiting = state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_WAITING];
 
-  // record what the far die has reported, a resent PARAM too
+  // Record what the far die has reported, a resent PARAM too. A PARAM that
+  // restarts training does not count for the new training, which waits for
+  // a later PARAM or an answer with WAITING: kept, it let two dies that each
+  // held the other's old PARAM restart each other without end.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       far_param <= 1'b0;
@@ -1252,7 +1281,7 @@ module d2d_train
     end
     if (far_request) begin
       if (sb_ind_opcode == SB_PARAM) begin
-        far_param <= 1'b1;
+        far_param <= !far_restart;
         far_train <= 1'b0;
       end
       if (sb_ind_opcode == SB_TRAIN && expect_train) begin
