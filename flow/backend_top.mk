@@ -108,6 +108,7 @@ top_eco = $(call top_router,ECO_PASS=$(1) ECO_ODB=$(TOP_DIR)/5_route.odb ECO_LIS
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_SCRIPTS)/top_route_eco.tcl
 	$(call top_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_eco,clock)
 	$(call top_eco,hold)
 	$(call top_eco,setup)
 	$(call top_eco,check)

@@ -1,19 +1,25 @@
-# Port buffer hold ECO
+# Partition pin ECO
 # An input whose port buffer feeds a partition pin with a narrow window can miss
 # hold at FF after routing, while the top's hold repair took its buffer back to
-# keep 10 ps of setup. This stage swaps such a port buffer to a slower Vt of the
-# same footprint, so the routing stays as it is.
+# keep 10 ps of setup. It can also miss setup at SS, when the partition's clock pin
+# comes out of the tree a few ps early against the mean arrival that the port
+# budget starts from. Both are mended by swapping cells to another Vt of the same
+# footprint, so the routing stays as it is.
 #
 # Each pass reads one corner, because with both loaded the partition views' hold
 # at FF read up to 2 ps away from a session of FF alone, as sign-off times it. The
-# hold pass steps the failing port buffers to slower Vts and lists the swaps, the
-# setup pass steps back any swap that leaves the slow corner under the margin, and
-# the check pass reports what still misses hold.
+# clock pass delays the clock of a partition whose input misses setup at SS by
+# stepping the buffers of its own clock branch to slower Vts, the hold pass steps
+# the failing port buffers to slower Vts and lists the swaps, the setup pass steps
+# back any port buffer swap that leaves the slow corner under the margin, and the
+# check pass reports what still misses hold.
 set platform $::env(PLATFORM_DIR)
 set pass $::env(ECO_PASS)
-set corner [dict get {hold FF setup SS check FF} $pass]
+set corner [dict get {clock SS hold FF setup SS check FF} $pass]
 set hold_target 2.0
 set setup_margin 10.0
+set clock_setup_target 6.0
+set clock_swaps_max 4
 set vts {SL L R}
 
 # read the corner's cells, the SRAM and the partition view
@@ -70,7 +76,77 @@ proc set_vt {buffer vt} {
   replace_cell $buffer $master
 }
 
-if {$pass eq "hold"} {
+# the partition that a port's buffer feeds, or an empty string
+proc port_partition {port} {
+  set buffer [port_buffer $port]
+  if {$buffer eq ""} {
+    return ""
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+    -filter "direction == input"]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set cell [get_cells -of_objects $loads]
+  if {[get_property $cell ref_name] ne "d2d_module"} {
+    return ""
+  }
+  return $cell
+}
+
+# The buffers that clock only this partition pin, from the pin up: each drives a
+# net with one load, the pin or the buffer below it.
+proc clock_branch {pin} {
+  set branch {}
+  set net [get_nets -of_objects $pin]
+  while {[llength $branch] < $::clock_swaps_max} {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    set drivers [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $loads] != 1 || [llength $drivers] != 1} {
+      break
+    }
+    set driver [get_cells -of_objects $drivers]
+    if {![regexp {^BUF\S+_ASAP7_75t_(SL|L)$} [get_property $driver ref_name]]} {
+      break
+    }
+    lappend branch $driver
+    set net [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]]
+  }
+  return $branch
+}
+
+if {$pass eq "clock"} {
+  # delay the clock of each partition whose input misses setup, one buffer at a time
+  set delayed {}
+  foreach port [get_ports -filter "direction == input"] {
+    set setup [port_slack $port max]
+    if {$setup >= $clock_setup_target} {
+      continue
+    }
+    set partition [port_partition $port]
+    if {$partition eq "" || [lsearch $delayed [get_full_name $partition]] >= 0} {
+      continue
+    }
+    lappend delayed [get_full_name $partition]
+    set pin [get_pins [get_full_name $partition]/clk_core]
+    foreach buffer [clock_branch $pin] {
+      regexp {_(SL|L)$} [get_property $buffer ref_name] -> vt
+      set_vt $buffer R
+      set new_setup [port_slack $port max]
+      puts "top_route_eco: clock of [get_full_name $partition], [get_full_name $buffer] $vt -> R,\
+        [get_full_name $port] setup at SS [format %.1f $setup] -> [format %.1f $new_setup] ps"
+      set setup $new_setup
+      if {$setup >= $clock_setup_target} {
+        break
+      }
+    }
+    if {$setup < $clock_setup_target} {
+      puts "top_route_eco: [get_full_name $port] still misses the clock pass target at SS, [format %.1f $setup] ps"
+    }
+  }
+  puts "top_route_eco: [llength $delayed] partition clocks delayed, worst setup at SS\
+    [format %.1f [sta::worst_slack -max]] ps"
+} elseif {$pass eq "hold"} {
   # step each failing port buffer to a slower Vt
   set swaps {}
   foreach port [get_ports -filter "direction == input"] {
@@ -130,7 +206,7 @@ if {$pass eq "hold"} {
       incr misses
     }
   }
-  puts "top_route_eco: $misses inputs miss hold at FF"
+  puts "top_route_eco: $misses inputs miss hold at FF, worst hold at FF [format %.1f [sta::worst_slack -min]] ps"
 }
 
 if {$pass ne "check"} {
