@@ -225,6 +225,7 @@ module d2d_train
   logic        deadline;
   logic        attempt_end;
   logic        far_param;
+  logic        far_started;
   logic        far_waiting;
   logic        far_train;
   logic        far_ready;
@@ -1257,7 +1258,7 @@ module d2d_train
   // answered, so in PARAM it counts once the far die's PARAM has come, which
   // any stale TRAIN precedes on the sideband.
   assign far_request = serve == R_IDLE && sb_ind_valid;
-  assign expect_train = far_param && (train_state == 4'd1 || train_state == 4'd2);
+  assign expect_train = far_started && (train_state == 4'd1 || train_state == 4'd2);
   assign expect_ready = train_state >= 4'd2 && train_state <= 4'd7;
   assign expect_start = train_state >= 4'd7 && train_state <= 4'd10;
 
@@ -1267,21 +1268,25 @@ module d2d_train
   assign far_waiting = state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_WAITING];
 
   // Record what the far die has reported, a resent PARAM too. A PARAM that
-  // restarts training does not count for the new training, which waits for
-  // a later PARAM or an answer with WAITING: kept, it let two dies that each
-  // held the other's old PARAM restart each other without end.
+  // restarts training does not count toward the end of the new exchange,
+  // which waits for a later PARAM or an answer with WAITING: counted, it let
+  // two dies that each held the other's old PARAM restart each other without
+  // end. It still lets the far die's TRAIN count, which follows it.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       far_param <= 1'b0;
+      far_started <= 1'b0;
       far_train <= 1'b0;
       far_ready <= 1'b0;
     end
     if (far_waiting || sb_param_again) begin
       far_param <= 1'b1;
+      far_started <= 1'b1;
     end
     if (far_request) begin
       if (sb_ind_opcode == SB_PARAM) begin
         far_param <= !far_restart;
+        far_started <= 1'b1;
         far_train <= 1'b0;
       end
       if (sb_ind_opcode == SB_TRAIN && expect_train) begin
