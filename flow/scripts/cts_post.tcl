@@ -111,6 +111,54 @@ if {[info exists ::env(STATIC_TEST_PORTS)] && $::env(STATIC_TEST_PORTS)} {
 }
 estimate_parasitics -placement
 
+# Move a partition's clock pin later where the tree left it early. The tree meets
+# each pin on the partition's own insertion delay, within its skew target, while the
+# port budgets count from the mean arrival at the top's registers, and the partition's
+# fab_tx_valid input leaves a window of a few ps between its setup at SS and its hold
+# at FF. From one layout to the next the pins came out up to 15 ps early together,
+# which that window cannot take. A buffer between the pin and its leaf net adds about
+# 15 ps at SS, and the repair below pads the partition inputs' hold on the new clock.
+set partition_setup_target 10.0
+set partition_buffers_max 2
+set delay_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+proc partition_input_slack {name} {
+  set paths [find_timing_paths -from [all_inputs -no_clocks] -to [get_pins $name/*] -path_delay max \
+    -sort_by_slack -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set index 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "d2d_module"} continue
+  set name [$inst getName]
+  set pin [$inst findITerm clk_core]
+  for {set count 0} {$count < $partition_buffers_max} {incr count} {
+    set slack [partition_input_slack $name]
+    if {$slack >= $partition_setup_target} break
+    set pin_box [$pin getBBox]
+    set buffer [odb::dbInst_create $block $delay_master partition_clock_buffer_$index]
+    set net [odb::dbNet_create $block partition_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$pin getNet]
+    $pin disconnect
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [ord::microns_to_dbu 1.0]}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    puts [format "cts_post: %s clock delayed by %s, input setup at SS %.1f -> %.1f ps" $name [$buffer getName] \
+      $slack [partition_input_slack $name]]
+    incr index
+  }
+}
+if {$index > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # report the tree
 report_clock_skew -setup -corner slow
 report_clock_skew -hold -corner fast
