@@ -265,11 +265,29 @@ Each finding is closed by the test or run named in its row. A row is open until 
    * - DR-42
      - Low
      - The answer to the far die's PARAM is lost and this die restarts training before the far die resends it. The resend keeps its tag, so this die's sideband answers it again without telling the trainer, and this die waits for a watchdog while the far die goes on.
-     - None. It needs a lost message and a restart within the resend time, and the watchdog ends it.
-     - No bench case.
-     - Open
+     - The sideband reports a resent PARAM that it answers from its memory, and the trainer records the far PARAM from it, since the far die resends only while it waits in that exchange. The lost answer costs one resend. See DR-44 for the rule that this needs.
+     - Bench run ``train_commit``, phase ``param_answer_lost``: LINK_EN rising, and RETRAIN, between the lost answer and the resend.
+     - Closed: fails on commit ``e7d57f5`` and passes
+   * - DR-43
+     - Medium
+     - A lane that places the second alignment's decision with its own marker, the latest lane once a dead lane is off, dies 20 to 220 cycles into that alignment's check. The check finds it bad and was taken as final, so the link comes up with both lanes mapped out and the schedule on the dead lane's marker: every flit reaches the fabric ``DESKEW_DEPTH`` - 1 cycles later than the 6 cycles from the last good lane.
+     - The trainer notes the lanes that were on in each measurement and the partitions whose ``mark_last`` came in the decision cycle, and aligns again after a check that finds bad a lane that was on in one of them, unless every lane failed, up to four alignments. A lane that places the fourth decision and fails before its check is left, since the fourth check is final.
+     - Bench run ``lane_dead``, phase ``dies_after_placing``, at ``DESKEW_DEPTH`` 3 and 6.
+     - Closed: fails on commit ``e7d57f5`` and passes
+   * - DR-44
+     - High
+     - With the mend of DR-42 alone, this die starts within a cycle of its sideband answering the far die's resent PARAM from memory, or its new PARAM is lost too. The far die goes on with this die's old PARAM and is restarted by the new one, keeps that PARAM as received and goes on again, and this die does the same, every 20 cycles. No state lasts long enough for the watchdog, so the link never comes up.
+     - A PARAM that restarts a die does not count for the new training. The restarted die waits for a later PARAM or for the far die's answer with WAITING, which the far die gives because it has its own answer.
+     - Two-die unit bench of the review: never up in 150,000 cycles with the mend of DR-42 alone, up after the fix.
+     - Closed
+   * - DR-45
+     - Medium
+     - With the mend of DR-43 alone, a lane that is bad of its own but shows only a FIFO error with its marker found, early beyond its limit or dropping words, is kept on at every alignment and fails every check. Every training with such a lane runs four alignments (10,391 cycles against 6,583), and a word-dropping latest lane places all four decisions.
+     - A lane is kept on for a schedule fault only once in a row, unless the decision that it failed under was taken at the cap.
+     - Two-die unit bench of the review; bench run ``lane_dead``, phase ``skew_limit``.
+     - Closed
 
-Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents. Rows DR-38 and DR-39 are defects of the RTL that carried those mends, seen at the block's ports in simulation. Rows DR-40 to DR-42 come from a review of their mends by a reviewer who had no part in them and read only the requirements and the documents. That review also showed that a first form of the mend of DR-39, which kept the far PARAM across a start, let two dies whose LINK_EN toggle around each other's start restart each other without end, so that form was dropped.
+Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents. Rows DR-38 and DR-39 are defects of the RTL that carried those mends, seen at the block's ports in simulation. Rows DR-40 to DR-42 come from a review of their mends by a reviewer who had no part in them and read only the requirements and the documents. That review also showed that a first form of the mend of DR-39, which kept the far PARAM across a start, let two dies whose LINK_EN toggle around each other's start restart each other without end, so that form was dropped. Row DR-43 is a defect of the RTL that carried their mends, seen at the block's ports in simulation, and DR-42 was mended with it. Rows DR-44 and DR-45 come from a review of those two mends by a reviewer who had no part in them, who worked the cases on two dies running the RTL; both were fixed before the mends were laid out.
 
 Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
 

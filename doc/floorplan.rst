@@ -151,6 +151,8 @@ The back end of the partition is in ``flow/backend.mk`` and that of the top in `
 
 At the top, each constant input of a partition gets a tie cell of its own at the pin (``SPLIT_BLOCK_TIES``), since the tie fan-out repair leaves a tie whose loads are a block's pins. The top's repairs after the clock tree do not time ``scan_en`` and ``scan_mode`` as data (``STATIC_TEST_PORTS``): both modes hold them constant, and their paths into every scan enable across the die would lead the setup repair, which goes by the worst end. Their trees are still repaired for slew. The top's repairs keep 10 ps of setup in hand, the partition's none.
 
+The top's tree meets each partition clock pin on the partition's insertion delay, within its 40 ps skew target, while the port budgets count from the mean arrival at the top's registers. The partition's ``fab_tx_valid`` input has a window of 6 to 15 ps between its setup at SS and its hold at FF, and the four pins moved together by up to 15 ps against the budget from one layout to the next. After the tree, the top's post-tree hook therefore times each partition's inputs at SS and, while the worst is under 10 ps, puts a BUFx6f between the partition's clock pin and its leaf net, at most two a pin, about 14 ps each; the setup and hold repair that follows pads the inputs' hold on the moved clock. On the routed top a scripted ECO (``flow/scripts/top_route_eco.tcl``) then steps cells to other Vts of the same footprint, one corner a pass: the buffers that clock only one partition pin to the slow Vt where that partition's input has under 6 ps of setup at SS, failing input port buffers to slower Vts for hold at FF, and back again where that leaves under 10 ps of setup at SS.
+
 ================================= =================================================================
 Target                            Result
 ================================= =================================================================

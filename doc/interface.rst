@@ -384,14 +384,14 @@ Requests and answers
 
 Each end has one request in flight at a time. It resends the request unchanged, with the same tag, every 1,024 cycles until it gets the response. The only exception is a MAP_REQ whose commit attempt ends at the margin (see Training and repair), which is dropped unanswered. After a BUSY answer it sends the request again 1,024 cycles later as a new request, with a new tag. The first request after a core reset has tag 0, and later requests take tags 1 to 15 in turn, wrapping from 15 to 1. A request that a restart cancels before it is sent keeps its tag, so the tags on the sideband can skip.
 
-The responder remembers the opcode, tag and response of the last request that it carried out. A request with the same opcode and a non-zero tag gets that response again and has no second effect. A request answered BUSY is not remembered, so its resend is judged again. A resend that arrives while the first copy is still being carried out is dropped. A request with tag 0 is always carried out, which lets a die that was reset start afresh.
+The responder remembers the opcode, tag and response of the last request that it carried out. A request with the same opcode and a non-zero tag gets that response again and has no second effect, but for one: a resent PARAM still tells the recipient's trainer that the far die's PARAM has come, since the far die resends it only while it waits in that exchange. It does not restart the trainer or latch SEQ_LOST again. A request answered BUSY is not remembered, so its resend is judged again. A resend that arrives while the first copy is still being carried out is dropped. A request with tag 0 is always carried out, which lets a die that was reset start afresh.
 
 Responders carry out requests as follows:
 
 =========== ======================================================================================================
 Request     Effect at the recipient
 =========== ======================================================================================================
-PARAM       Records that the far die has started training, drops any TRAIN recorded before it, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training. Answered DONE, with WAITING set when the recipient is in TRAIN_STATE 1, its own PARAM answered, and waits only for the far die's PARAM
+PARAM       Records that the far die has started training, drops any TRAIN recorded before it, and latches its SEQ_LOST flag until the recipient's next retry-state clear. If the recipient's trainer is past the parameter exchange (TRAIN_STATE 2 to 10), it restarts training, and this PARAM does not count in the new exchange. Answered DONE, with WAITING set when the recipient is in TRAIN_STATE 1, its own PARAM answered, and waits only for the far die's PARAM
 TRAIN       Records that the far die's pattern runs, in TRAIN_STATE 2, or in TRAIN_STATE 1 once the far die's PARAM has arrived since training last started. Answered DONE
 RX_READY    Records that the far die's RX side is ready, in TRAIN_STATE 2 to 7. Answered DONE
 TX_START    Stores W in TRAIN_STATE 7 to 10, and ``rx_flit_on`` rises at the RX word W. Answered DONE
@@ -411,9 +411,9 @@ Training and repair
 
 The trainer of each die runs the same sequence, so two copies of Mataram-D2D connected to each other train. The training document gives the state machine and the timing rules. The sequence seen at the sideband is:
 
-#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM since it started, or the answer has WAITING set. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
+#. After the core reset, or when training restarts, the die sends PARAM with its SEQ_LOST flag. It goes on when its PARAM is answered with version 2 and it has received the far die's PARAM since it started, a resend of a PARAM that it answered before included, or the answer has WAITING set. A far PARAM that restarted it does not count. If its own flag, the flag of the far die's PARAM or the flag of the answer is set, it clears its retry state at this point (see the retry document).
 #. It enables every TX and RX lane, spares included, disarms the map switches, starts its TX word count at zero with every lane sending the pattern, and sends TRAIN. It goes on when its TRAIN is answered and it has received the far die's TRAIN. From a restart until the TX word count starts at zero, what the TX lanes carry is free.
-#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes that the read schedule cannot have failed, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more. It also aligns again after every alignment whose decision was taken at the cap, up to four alignments (training document, section Alignment).
+#. It aligns its RX lanes on the markers, starts the common read schedule, lets the checkers lock, and finds the bad RX lanes: no lock, a FIFO error, or more errors than ERR_THRESH. If it finds a bad lane, it disables the bad lanes that the read schedule cannot have failed, aligns once more on the others, enables every lane again before the read schedule starts and checks every lane once more. It aligns again in the same way after a later check that finds bad a lane that may have placed that alignment's decision, and after every alignment whose decision was taken at the cap, up to four alignments (training document, section Alignment).
 #. It computes the RX map of every half. A half with more than two bad lanes stops training with failure code 3.
 #. It commits its RX maps: one MAP_REQ with direction 1 per half, eight in all, with one W of its RX ``lwc`` plus 1,024. When every answer is DONE and arrived at least 256 words before W, it arms its own RX switch at W. It gives this W up on a REFUSED or late answer, or when its RX ``lwc`` comes within 256 words of W with an answer missing, and then sends the first MAP_REQ of a new attempt with a new W at once. After four attempts it restarts training. When its RX ``lwc`` reaches W, it sends COMMIT_DONE with W and goes on when that is answered.
 #. After its RX switch at W it enables exactly the RX lanes that its maps use, and sends RX_READY. It goes on when its RX_READY is answered and it has received the far die's RX_READY, and then sets its TX spare enables to the spares that its TX maps select.

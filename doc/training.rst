@@ -65,9 +65,9 @@ Trainer's ``rx_rd_go`` to ``t2m_rx_rd_go`` (top register)              1
 
 A marker written in cycle ``w`` is seen by the trainer in ``w + 2``, and the next one is written in ``w + 272``. The read must come in cycle ``w + 273``, which is ``t + 271``. It comes three cycles after ``rx_rd_go``, so ``READ_GO_DELAY`` is 268. If a partition's latencies differ from the table, ``READ_GO_DELAY`` must change by the same amount.
 
-A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. A bad lane can also fail good lanes through the schedule that it placed. Under the cap G is 15, so the latest good lanes underflow, and after a late bad lane the early good lanes can overflow. When the check finds a bad RX lane, the trainer therefore aligns once more: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. For this second alignment it disables in RX_LANE_ON every bad lane except those whose only fault the schedule can cause, a FIFO error on a lane whose aligning read found its marker (RX_MARK_MISS low). A dead lane, a lane later than the cap and a lane that lost its marker show RX_MARK_MISS, and a lane with pattern errors alone shows no FIFO error, so they are all disabled. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's.
+A bad lane can place the decision. A dead lane holds its partition's ``mark_last`` back until the cap, and a late lane inside the cap moves the decision to its own marker, so the good lanes are read later than they need to. A bad lane can also fail good lanes through the schedule that it placed. Under the cap G is 15, so the latest good lanes underflow, and after a late bad lane the early good lanes can overflow. When the check finds a bad RX lane, the trainer therefore aligns once more: both arms, the measurement, ``rx_rd_go``, the lock wait and the check. TRAIN_STATE goes from 5 back to 3 for it. For this second alignment it disables in RX_LANE_ON every bad lane except those whose only fault the schedule can cause, a FIFO error on a lane whose aligning read found its marker (RX_MARK_MISS low). A dead lane, a lane later than the cap and a lane that lost its marker show RX_MARK_MISS, and a lane with pattern errors alone shows no FIFO error, so they are all disabled. A lane is kept on this way only once in a row: if it fails the next check too, it is disabled for the alignment after, unless that check's decision was taken at the cap, under which the schedule can fail it again. So a lane that is bad of its own, early beyond its limit or dropping words, places no second decision. Because ``mark_last`` covers only enabled lanes, the decision then follows the last good lane. In cycle ``t`` + 40 of this second measurement, after its gap phase is taken, the trainer enables every lane again, so that every lane restarts at ``rx_rd_go`` and aligns on the new schedule, and the second check judges every lane. A lane enabled again leaves its bring-up at ``t2m_rx_rd_go``, so its errors count from the same read as every other lane's.
 
-A lane can also stop writing its marker later: it dies after the first alignment's marker or after the first check, or it loses the marker word that the measurement watches. Such a lane is on in that measurement, so its partition's ``mark_last`` does not come and the decision is taken at the cap, where the good lanes can fail or are read later than they need to. The trainer therefore aligns again, in the same way, after every decision taken at the cap, with the lanes that the last check chose, up to four alignments in all. The check after the first alignment is final when it finds no bad lane and the decision was not taken at the cap. The check after a later alignment is final when that decision was not taken at the cap, and the fourth check is always final. At a final check, a half with three bad lanes stops training with code 3.
+A lane can also stop writing its marker later: it dies after the first alignment's marker or after the first check, or it loses the marker word that the measurement watches. Such a lane is on in that measurement, so its partition's ``mark_last`` does not come and the decision is taken at the cap, where the good lanes can fail or are read later than they need to. The trainer therefore aligns again, in the same way, after every decision taken at the cap, with the lanes that the last check chose, up to four alignments in all. A lane can also place a decision with its own marker, as the latest lane, and then die or drop words before that alignment's check. The check finds it bad, but the read schedule is still on its marker, so the good lanes are read later than they need to. The trainer therefore notes the lanes that were on in each measurement and the partitions whose ``mark_last`` came in the decision cycle, since only their lanes can have placed it. The first check is final when it finds no bad lane. A later check is final when the decision was not taken at the cap and it finds bad no lane that was on in one of those partitions, or when every lane failed, since an alignment with no lane on can only fail with code 2. The fourth check is always final, so a lane that places the fourth decision and fails before its check still leaves the schedule on its marker. At a final check, a half with three bad lanes stops training with code 3.
 
 Gap phase
 ---------
@@ -136,7 +136,8 @@ A retrain runs the whole sequence again from PARAM and keeps the retry state. Th
 * The first ``align_arm`` stops the RX read schedule of every partition and of the top, and restarts every RX lane: its alignment, FIFO count and lock. It also clears the FIFO errors and error counts. The read in the arm's own cycle is still judged one cycle later, so a lane whose read there fails shows an error count of 1 until the second arm clears the counts again. After that cycle no lane is read, so none records an error, until ``rx_rd_go`` starts the schedule again with the RX ``lwc`` at zero.
 * The RX maps are computed afresh from the check, and the commit uses a new W.
 * A TRAIN, RX_READY or TX_START of the far die counts only in the states that wait for it (interface document, section Requests and answers), so one that the far die sent before the restart has no effect. A restart also clears what the trainer had recorded of the far die's PARAM, TRAIN, RX_READY and TX_START.
-* A far die can send its PARAM, and have it answered, before this die starts training. It then waits in its parameter exchange for this die's PARAM and does not send its own again. Its answer to this die's PARAM therefore sets WAITING, and that answer stands for the far die's PARAM. A far die past its exchange restarts on this die's PARAM, answers without WAITING and sends a new PARAM, so a PARAM of a training that it has left never counts.
+* A far die can send its PARAM, and have it answered, before this die starts training. It then waits in its parameter exchange for this die's PARAM and does not send its own again. Its answer to this die's PARAM therefore sets WAITING, and that answer stands for the far die's PARAM. A far die past its exchange restarts on this die's PARAM, answers without WAITING and sends a new PARAM, so a PARAM of a training that it has left never counts. The PARAM that restarts a die does not count for its new training either. The die that sent it has its answer and waits, so it answers the restarted die's PARAM with WAITING. Were it counted, a die that went on with the other's old PARAM, after a lost message, could restart the other with its new one while the other did the same, every few tens of cycles and without end, since the watchdog restarts only on a state that lasts.
+* The answer to a far PARAM that this die took before it started can be lost. The far die then resends that PARAM after 1,024 cycles with the same tag, and the sideband answers it from its memory. The sideband still reports the resend, and the trainer records the far PARAM from it, because the far die resends only while it waits in that exchange. The lost answer costs one resend.
 
 Link up
 -------
@@ -152,7 +153,7 @@ Sideband engine
 
 ``d2d_sideband`` holds one request slot and one response slot. The transmitter sends the response slot first, then the request slot, and moves the two words of a message in consecutive accepted cycles. Its request slot is fed by the trainer first and by the mailbox engine second. A new request takes the next tag, and the slot is freed by a matching answer, or by the trainer when it restarts training or ends a commit attempt at the margin. A mailbox request answered BUSY waits 1,024 cycles and is then sent as a new request, so a full mailbox at the far die never holds up the trainer.
 
-The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON, MAP_REQ and COMMIT_DONE) is passed to the trainer, and its answer goes out when the trainer reports it done. Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes a few hundred cycles, well inside the 768 words that the margin allows. A lost message costs a resend after 1,024 cycles, which no attempt can absorb, so the attempt ends at the margin and the next one starts.
+The receiver registers the pair of words, checks the CRC-8 in the next cycle and acts on the message in the cycle after that. A request for the trainer (PARAM, TRAIN, RX_READY, TX_START, SPARE_ON, MAP_REQ and COMMIT_DONE) is passed to the trainer, and its answer goes out when the trainer reports it done. A resend of the last request carried out gets the stored answer and is not passed on, except that a resent PARAM raises ``ind_param_again`` for one cycle, so that the trainer records the far PARAM (see Retraining). Mailbox requests are carried out in the sideband unit. Each MAP_REQ and MB_DATA exchange takes a few tens of cycles, so a commit of eight halves takes a few hundred cycles, well inside the 768 words that the margin allows. A lost message costs a resend after 1,024 cycles, which no attempt can absorb, so the attempt ends at the margin and the next one starts.
 
 Bridge resets
 -------------
