@@ -16,6 +16,9 @@ module sb_die_model #(
   input  logic        align_arm,
   input  logic        rx_rd_go,
 
+  // lanes whose FIFO overflows or underflows, with their markers found
+  input  logic [3:0][67:0] fifo_err,
+
   // the far die's TX schedule
   input  logic        far_tx_word,
   input  logic [15:0] far_tx_lwc,
@@ -172,7 +175,8 @@ module sb_die_model #(
           csr_rdata[16*m + i] = rx_on && !BAD_LANES[m][16 * (read_addr[1] - 8'h20) + i];
         end
         if (read_addr[1] >= 8'h28 && read_addr[1] <= 8'h2C) begin
-          csr_rdata[16*m + i] = 1'b0;
+          csr_rdata[16*m + i] = 16 * (read_addr[1] - 8'h28) + i < 68
+                                && rx_on && fifo_err[m][16 * (read_addr[1] - 8'h28) + i];
         end
       end
       if (read_addr[1] >= 8'h40 && read_addr[1] <= 8'h83) begin

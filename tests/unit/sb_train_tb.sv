@@ -27,6 +27,10 @@ module sb_train_tb;
   // gap distance that each partition reports for its last lane
   localparam logic [3:0][3:0] GAP_DIST [2] = '{{4'd3, 4'd9, 4'd5, 4'd1}, {4'd0, 4'd7, 4'd2, 4'd4}};
 
+  // cycles from a lost PARAM answer to LINK_EN, and from a resend to RETRAIN
+  localparam int ENABLE_DELAYS [3] = '{60, 150, 290};
+  localparam int RESEND_DELAYS [5] = '{9, 10, 11, 12, 13};
+
   // retry state that the register block sees, so that a clear shows in its counter
   localparam logic [6:0] UNACKED = 7'd5;
 
@@ -68,6 +72,7 @@ module sb_train_tb;
   int unsigned hold_longest [2] = '{0, 0};
   logic [7:0]  drop_every [2] = '{8'h00, 8'h00};
   int unsigned gap_checks [2] = '{0, 0};
+  logic [3:0][67:0] fifo_err [2] = '{default: '0};
 
   int unsigned failures = 0;
   logic        bad_expect;
@@ -378,6 +383,7 @@ module sb_train_tb;
       .tx_go          (tx_go),
       .align_arm      (align_arm),
       .rx_rd_go       (rx_rd_go),
+      .fifo_err       (fifo_err[e]),
       .far_tx_word    (tx_word[1-e]),
       .far_tx_lwc     (tx_lwc[1-e]),
       .tx_slot_word   (tx_word[e]),
@@ -571,9 +577,65 @@ module sb_train_tb;
     return maps[28*m + 14*h +: 14];
   endfunction
 
+  // write CTRL of a die
+  task automatic control(input int e, input logic retrain, input logic enable);
+    logic [31:0] unused;
+    register(e, 1'b1, 12'h004, {30'd0, retrain, enable}, unused);
+  endtask
+
+  // wait until the chosen message is lost
+  task automatic wait_drop(input int e);
+    int waited;
+    waited = 0;
+    while (drop_opcode[e] != 8'h00 && waited < 2 * SB_RESEND_CYCLES) begin
+      @(posedge clk);
+      waited++;
+    end
+    check($sformatf("die %0d lost the chosen message", e), drop_opcode[e] == 8'h00);
+    drop_opcode[e] = 8'h00;
+  endtask
+
+  // wait for both links, counting from the call
+  task automatic links_up(input string name, input int limit);
+    int waited;
+    waited = 0;
+    while (link_up[0] && link_up[1] && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    while (!(link_up[0] && link_up[1] && rx_flit_on[0] && rx_flit_on[1]) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited < limit) begin
+      check($sformatf("%s: both links up after %0d cycles, limit %0d", name, waited, limit), 1'b1);
+    end else begin
+      check($sformatf("%s: links not up after %0d cycles, TRAIN_STATE %0d and %0d", name, limit,
+                      train_state[0], train_state[1]), 1'b0);
+    end
+
+    // The dies may now wait for the watchdog or restart each other without
+    // end. Disable and enable both, so that the next case starts from a link.
+    if (waited >= limit) begin
+      control(0, 1'b0, 1'b0);
+      control(1, 1'b0, 1'b0);
+      repeat (50) @(posedge clk);
+      control(0, 1'b0, 1'b1);
+      control(1, 1'b0, 1'b1);
+      waited = 0;
+      while (!(link_up[0] && link_up[1] && rx_flit_on[0] && rx_flit_on[1]) && waited < LIMIT) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+  endtask
+
   int          cycles;
   logic [31:0] value;
   logic [13:0] want;
+  int          train_cycles;
+  int          bound;
+  int unsigned alignments;
 
   initial begin
     bad_expect = $test$plusargs("bad_expect");
@@ -593,6 +655,7 @@ module sb_train_tb;
       cycles++;
     end
     check($sformatf("both links up after %0d cycles", cycles), cycles < LIMIT);
+    train_cycles = cycles;
 
     for (int m = 0; m < 4; m++) begin
       for (int h = 0; h < 2; h++) begin
@@ -734,6 +797,92 @@ module sb_train_tb;
     end
     check($sformatf("both links up again after %0d cycles", cycles), cycles < LIMIT);
     check("the retrain kept the retry state", seq_clears[0] == 2 && seq_clears[1] == 2);
+
+    // Allow one training, one resend and one more resend of margin after
+    // each start below. The watchdog would take 65,536 cycles.
+    bound = train_cycles + 2 * SB_RESEND_CYCLES;
+
+    // Die 0 answers die 1's PARAM with LINK_EN low and the answer is lost.
+    // Only die 1's resend, which die 0 answers from memory, then shows die 0
+    // that die 1 trains.
+    foreach (ENABLE_DELAYS[i]) begin
+      $display("sb_train: die 0 answers die 1's PARAM with LINK_EN low, answer lost, LINK_EN %0d cycles later",
+               ENABLE_DELAYS[i]);
+      control(0, 1'b0, 1'b0);
+      repeat (20) @(posedge clk);
+      drop_opcode[0] = SB_PARAM | 8'h80;
+      control(1, 1'b1, 1'b1);
+      wait_drop(0);
+      repeat (ENABLE_DELAYS[i]) @(posedge clk);
+      control(0, 1'b0, 1'b1);
+      links_up("LINK_EN after the lost answer", bound);
+    end
+
+    // Die 0 answers die 1's PARAM with WAITING set and the answer is lost.
+    // Die 0 restarts before the resend, which it then answers from memory.
+    $display("sb_train: die 0 waits for die 1's PARAM, its WAITING answer lost, RETRAIN before the resend");
+    control(1, 1'b0, 1'b0);
+    repeat (20) @(posedge clk);
+    control(0, 1'b1, 1'b1);
+    repeat (200) @(posedge clk);
+    check("die 0 waits in PARAM with its own PARAM answered", train_state[0] == 4'd1);
+    drop_opcode[0] = SB_PARAM | 8'h80;
+    control(1, 1'b0, 1'b1);
+    wait_drop(0);
+    repeat (100) @(posedge clk);
+    control(0, 1'b1, 1'b1);
+    links_up("RETRAIN after the lost answer", bound);
+
+    // lost answer, then a restart whose PARAM is lost too
+    $display("sb_train: die 1 restarts die 0, die 0's answer lost, die 0 restarts and its PARAM is lost");
+    drop_opcode[0] = SB_PARAM | 8'h80;
+    control(1, 1'b1, 1'b1);
+    wait_drop(0);
+    repeat (20) @(posedge clk);
+    drop_opcode[0] = SB_PARAM;
+    control(0, 1'b1, 1'b1);
+    links_up("two lost PARAM messages", bound);
+
+    // Die 0 restarts in the cycles in which it answers die 1's resend from
+    // memory, so that answer reaches die 1 ahead of die 0's new PARAM.
+    foreach (RESEND_DELAYS[i]) begin
+      $display("sb_train: die 1 restarts die 0, die 0's answer lost, die 0 restarts %0d cycles after die 1 resends",
+               RESEND_DELAYS[i]);
+      drop_opcode[0] = SB_PARAM | 8'h80;
+      control(1, 1'b1, 1'b1);
+      wait_drop(0);
+      cycles = 0;
+      while (!g_die[1].ev_sb_resend && cycles < 2 * SB_RESEND_CYCLES) begin
+        @(posedge clk);
+        cycles++;
+      end
+      repeat (RESEND_DELAYS[i]) @(posedge clk);
+      control(0, 1'b1, 1'b1);
+      links_up("restart beside the resend", bound);
+    end
+
+    // Die 1's TRAIN must count at die 0 although the PARAM before it
+    // restarted die 0 and did not count there.
+    $display("sb_train: die 1 restarts die 0, die 1's WAITING answer lost");
+    drop_opcode[1] = SB_PARAM | 8'h80;
+    control(1, 1'b1, 1'b1);
+    links_up("TRAIN after a restarting PARAM", bound);
+    check("die 1 lost its answer", drop_opcode[1] == 8'h00);
+
+    // A lane that fails at every check with its marker found is kept on for
+    // one more alignment only. Its partition's mark_last comes in the
+    // decision cycle, so it may place the decision.
+    $display("sb_train: die 0 lane 20 of partition 1 has a FIFO error at every check, its marker found");
+    fifo_err[0][1][20] = 1'b1;
+    alignments = gap_checks[0];
+    control(0, 1'b1, 1'b1);
+    links_up("FIFO error on one lane", bound);
+    alignments = gap_checks[0] - alignments;
+    check($sformatf("die 0 aligned %0d times, 3 at most", alignments), alignments <= 3);
+    want = {NO_LANE, 7'd20};
+    check("die 0 RX map 1.0 maps out lane 20", map_of(rx_maps[0], 1, 0) == want && active_maps[0][1][0] == want);
+    check("die 1 TX map 1.0 follows", map_of(tx_maps[1], 1, 0) == want && active_maps[1][1][2] == want);
+    fifo_err[0][1][20] = 1'b0;
 
     if (failures == 0) begin
       $display("PASS");
