@@ -1165,6 +1165,13 @@ module mataram_d2d_tb;
   bit far_answer_waiting;
   logic [7:0] far_answer_version;
 
+  // Cycles at the DUT's pins of the far die's latest new PARAM, of its latest copy, resends included, and of the
+  // far die's latest answer to a PARAM of the DUT, and WAITING of the DUT's latest answer to a far PARAM
+  int unsigned far_param_cycle;
+  int unsigned far_param_copy_cycle;
+  int unsigned far_answer_cycle;
+  bit dut_answer_waiting;
+
   // Cycles in which the far die's TRAIN and its answer to the DUT's TRAIN last reached the DUT
   int unsigned far_train_cycle;
   int unsigned far_train_answer_cycle;
@@ -1183,6 +1190,10 @@ module mataram_d2d_tb;
     dut_param_answer_cycle = 0;
     far_answer_waiting = 1'b0;
     far_answer_version = '0;
+    far_param_cycle = 0;
+    far_param_copy_cycle = 0;
+    far_answer_cycle = 0;
+    dut_answer_waiting = 1'b0;
     far_train_cycle = 0;
     far_train_answer_cycle = 0;
   end
@@ -1204,6 +1215,7 @@ module mataram_d2d_tb;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       dut_param_answers++;
       dut_param_answer_cycle = cycle;
+      dut_answer_waiting = message[8 + PARAM_WAITING];
     end
     if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
       dut_tx_armed = 1'b1;
@@ -1222,12 +1234,16 @@ module mataram_d2d_tb;
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
     if (message[63:56] == SB_PARAM) begin
-      if (message != far_last_param)
+      if (message != far_last_param) begin
         far_params++;
+        far_param_cycle = cycle;
+      end
       far_last_param = message;
+      far_param_copy_cycle = cycle;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       far_answer_waiting = message[8 + PARAM_WAITING];
       far_answer_version = sb_version(message);
+      far_answer_cycle = cycle;
     end else if (message[63:56] == SB_TRAIN) begin
       far_train_cycle = cycle;
     end else if (message[63:56] == (RESPONSE | SB_TRAIN)) begin
@@ -1592,6 +1608,8 @@ module mataram_d2d_tb;
         test_retrain_param_count();
         start_phase("param_version");
         test_param_version();
+        start_phase("param_answer_lost");
+        test_param_answer_lost();
       end
       "workload": test_workload();
       "replay": test_replay();
@@ -4731,10 +4749,11 @@ module mataram_d2d_tb;
   localparam int unsigned ONE_TRAINING_LIMIT = 15000;
   localparam int unsigned FAIL_LANE_FIRST = PHYS_LANES * 2 + 3;
 
-  // Wait for the far die and the DUT to carry flits, at most ONE_TRAINING_LIMIT cycles after the cycle start
-  task automatic wait_one_training(input string name, input int unsigned start);
+  // Wait for the far die and the DUT to carry flits, at most limit cycles after the cycle start
+  task automatic wait_one_training(input string name, input int unsigned start,
+                                   input int unsigned limit = ONE_TRAINING_LIMIT);
     logic [31:0] status;
-    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < ONE_TRAINING_LIMIT)
+    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < limit)
       @(negedge clk_core);
     checks++;
     if (far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) begin
@@ -5089,6 +5108,192 @@ module mataram_d2d_tb;
     start_traffic(100);
     cycles(300);
     drain(3000);
+  endtask
+
+  // A lost answer to the far die's PARAM must cost the far die one resend, SB_RESEND_CYCLES after that PARAM, and no
+  // more. Allow one training and that resend. A training that waits for the DUT's watchdog takes 65,536 cycles more.
+  localparam int unsigned ANSWER_LOST_LIMIT = ONE_TRAINING_LIMIT + SB_RESEND_CYCLES;
+
+  // Make the far die's next request take tag count: with the DUT idle, start and stop the far die's training count
+  // times, each time once the DUT has answered its PARAM
+  task automatic far_tags_used(input string name, input int unsigned count);
+    int unsigned answers_before;
+    int unsigned start;
+    for (int unsigned k = 0; k < count; k++) begin
+      answers_before = dut_param_answers;
+      @(negedge clk_core);
+      link_enable = 1'b1;
+      start = cycle;
+      while (dut_param_answers == answers_before && cycle - start < 3000)
+        @(negedge clk_core);
+      checks++;
+      if (dut_param_answers == answers_before) begin
+        fail($sformatf("%s: the idle DUT did not answer the far PARAM of tag %0d within 3000 cycles", name, k));
+        return;
+      end
+      cycles(20);
+      @(negedge clk_core);
+      link_enable = 1'b0;
+      cycles(4);
+    end
+    checks++;
+    if (far.next_tag != 4'(count))
+      fail($sformatf("%s: the far die's next tag is %0d, expected %0d", name, far.next_tag, count));
+    else
+      note($sformatf("%s: the far die sent %0d PARAMs to the idle DUT, its next tag is %0d", name, count, count));
+  endtask
+
+  // Reset with the DUT's LINK_EN low and the far die idle, the far die last, and use count tags of the far die
+  task automatic reset_far_idle(input string name, input int unsigned count);
+    logic [31:0] status;
+    forget_in_flight();
+    leave_edge();
+    link_enable = 1'b0;
+    reset_all(1'b1);
+    ctrl_value = ctrl_value & ~CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    @(negedge clk_core);
+    far_rst_n = 1'b1;
+    far_tags_used(name, count);
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd0)
+      fail($sformatf("%s: STATUS %08h with LINK_EN low, expected TRAIN_STATE 0", name, status));
+  endtask
+
+  // Start the far die's training and lose the DUT's answer to its PARAM, which must have tag and WAITING as given.
+  // The PARAM counts restart here, so that the case counts one training of each die from this point.
+  task automatic lose_param_answer(input string name, input int unsigned tag, input bit waiting);
+    int unsigned answers_before;
+    channel.drop_sideband(0, 1, 32'hFFF0_0000, {RESPONSE | SB_PARAM, 4'(tag), 20'h0});
+    channel.sideband_dropped[0] = 0;
+    clear_param_counts();
+    answers_before = dut_param_answers;
+    @(negedge clk_core);
+    link_enable = 1'b1;
+    wait_param_answer(name, answers_before);
+    cycles(10);
+    checks++;
+    if (far_params != 1 || far_last_param[55:52] != 4'(tag))
+      fail($sformatf("%s: %0d far PARAMs reached the DUT, the last with tag %0d, expected one with tag %0d", name,
+                     far_params, far_last_param[55:52], tag));
+    checks++;
+    if (channel.sideband_dropped[0] != 1 || dut_answer_waiting != waiting)
+      fail($sformatf("%s: %0d answers of the DUT lost, the last answer to PARAM with WAITING %0d, expected one lost with WAITING %0d",
+                     name, channel.sideband_dropped[0], dut_answer_waiting, waiting));
+    else
+      note($sformatf("%s: DUT's answer to the far PARAM, WAITING %0d, lost", name, waiting));
+  endtask
+
+  // Expect the far die's answer to the DUT's PARAM of the start at cycle start, without WAITING, at the DUT before
+  // the far die's resend. Otherwise the case did not test a start between the lost answer and the resend.
+  task automatic expect_start_before_resend(input string name, input int unsigned start);
+    checks++;
+    if (far_param_copy_cycle == far_param_cycle)
+      fail($sformatf("%s: the far die did not resend its PARAM", name));
+    else if (far_answer_cycle < start || far_answer_cycle > far_param_copy_cycle || far_answer_waiting)
+      fail($sformatf("%s: far answer to the DUT's PARAM %0d cycles after the start, WAITING %0d, the far resend %0d cycles after it; expected the answer first and no WAITING",
+                     name, far_answer_cycle - start, far_answer_waiting, far_param_copy_cycle - start));
+    else
+      note($sformatf("%s: far die answered the DUT's PARAM %0d cycles and resent its PARAM %0d cycles after the start",
+                     name, far_answer_cycle - start, far_param_copy_cycle - start));
+  endtask
+
+  // The DUT is idle with LINK_EN low, and the far die starts with a PARAM of the given tag. The DUT's answer is lost,
+  // and LINK_EN rises delay cycles after that PARAM reached the DUT. The far die, its own PARAM unanswered, answers
+  // the DUT's PARAM without WAITING, and the DUT must take the far die's resend as the far PARAM of its training.
+  task automatic answer_lost_enable_case(input int unsigned tag, input int unsigned delay);
+    string name;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+
+    name = $sformatf("answer to far PARAM tag %0d lost, LINK_EN %0d cycles after it", tag, delay);
+    note($sformatf("case: %s", name));
+    reset_far_idle(name, tag);
+    lose_param_answer(name, tag, 1'b0);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+
+    // Set LINK_EN
+    while (cycle - far_param_cycle < delay)
+      @(negedge clk_core);
+    start = cycle;
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    wait_one_training(name, start, ANSWER_LOST_LIMIT);
+    expect_start_before_resend(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // The idle far die answers the DUT's PARAM, so the DUT waits in TRAIN_STATE 1 for the far PARAM alone. The far die
+  // starts with a PARAM of the given tag, and the DUT's answer, with WAITING, is lost. RETRAIN delay cycles after that
+  // PARAM reached the DUT restarts the DUT, whose new PARAM the far die answers without WAITING. The far die's resend
+  // then gets the DUT's stored answer with WAITING and goes on, and the DUT must take that resend as the far PARAM
+  // of its new training.
+  task automatic answer_lost_retrain_case(input int unsigned tag, input int unsigned delay);
+    string name;
+    int unsigned answer_before;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+
+    name = $sformatf("answer with WAITING to far PARAM tag %0d lost, RETRAIN %0d cycles after it", tag, delay);
+    note($sformatf("case: %s", name));
+    reset_far_idle(name, tag);
+
+    // Start the DUT and let the idle far die answer its PARAM
+    answer_before = far_answer_cycle;
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    start = cycle;
+    while (far_answer_cycle == answer_before && cycle - start < 3000)
+      @(negedge clk_core);
+    cycles(20);
+    reg_read(STATUS, status);
+    checks++;
+    if (far_answer_cycle == answer_before || status[3:0] != 4'd1)
+      fail($sformatf("%s: STATUS %08h after the idle far die's answer, expected TRAIN_STATE 1", name, status));
+
+    lose_param_answer(name, tag, 1'b1);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+
+    // Retrain
+    while (cycle - far_param_cycle < delay)
+      @(negedge clk_core);
+    start = cycle;
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_one_training(name, start, ANSWER_LOST_LIMIT);
+    expect_start_before_resend(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // A lost answer to the far die's PARAM, then a start of the DUT by LINK_EN or RETRAIN before the far die resends
+  // that PARAM, over a spread of delays and tags
+  task automatic test_param_answer_lost();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+
+    watchdog_cycles = 6 * (ANSWER_LOST_LIMIT + 10000);
+    set_delays(to_far, to_dut, 1'b0);
+    answer_lost_enable_case(4, 68);
+    answer_lost_enable_case(9, 180);
+    answer_lost_enable_case(15, 298);
+    answer_lost_retrain_case(3, 90);
+    answer_lost_retrain_case(7, 480);
+    answer_lost_retrain_case(12, 850);
   endtask
 
   // Lane 12 of partition 3 (half 0, position 12) loses the marker word that the second arm's measurement watches
