@@ -1626,6 +1626,8 @@ module mataram_d2d_tb;
         test_watched_marker_lost();
         start_phase("no_marker");
         test_no_marker();
+        start_phase("dies_after_placing");
+        test_dies_after_placing();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -5572,6 +5574,143 @@ module mataram_d2d_tb;
     start_traffic(100);
     cycles(300);
     drain(3000);
+  endtask
+
+  // Lanes of the dies_after_placing cases: lane 29 of partition 1 (half 0, position 29) sends no valid, and lane 63
+  // of partition 2 (half 1, position 4) arrives DESKEW_DEPTH - 1 cycles after every other lane with its gap after
+  // word 3
+  localparam int unsigned SILENT_LANE = PHYS_LANES * 1 + 29;
+  localparam int unsigned PLACING_LANE = PHYS_LANES * 2 + 63;
+  localparam int unsigned PLACING_GAP = 3;
+
+  // Expect no FIFO error on any lane but the two bad ones, lock on every lane that the maps use, and a marker miss
+  // on the silent lane and on no good lane. Whether the placing lane shows a miss depends on whether an alignment
+  // ran after it died, so its bit is not checked.
+  task automatic check_placing_lanes(input string name, input logic [31:0] maps [4]);
+    logic [79:0] fifo;
+    logic [79:0] lock;
+    logic [79:0] miss;
+    logic [15:0] word;
+    logic [PHYS_LANES-1:0] used;
+    logic [PHYS_LANES-1:0] good;
+    logic [PHYS_LANES-1:0] silent;
+    logic [PHYS_LANES-1:0] wrong;
+    int unsigned failures_before;
+
+    failures_before = failures;
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        partition_read(p, RX_FIFO_ERR + k, word);
+        fifo[16*k +: 16] = word;
+        partition_read(p, RX_LOCK + k, word);
+        lock[16*k +: 16] = word;
+        partition_read(p, RX_MARK_MISS + k, word);
+        miss[16*k +: 16] = word;
+      end
+      used = '0;
+      for (int l = 0; l < DATA_LANES; l++)
+        used[logical_to_physical(l, maps[p][13:0], maps[p][29:16])] = 1'b1;
+      good = '1;
+      silent = '0;
+      if (SILENT_LANE / PHYS_LANES == p) begin
+        good[SILENT_LANE % PHYS_LANES] = 1'b0;
+        silent[SILENT_LANE % PHYS_LANES] = 1'b1;
+      end
+      if (PLACING_LANE / PHYS_LANES == p)
+        good[PLACING_LANE % PHYS_LANES] = 1'b0;
+
+      checks++;
+      wrong = fifo[PHYS_LANES-1:0] & good;
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_FIFO_ERR set on good lanes, %0d of them from lane %0d (RX_FIFO_ERR %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), fifo[15:0], fifo[31:16], fifo[47:32],
+                       fifo[63:48], fifo[79:64]));
+      checks++;
+      if ((miss[PHYS_LANES-1:0] & (good | silent)) != silent)
+        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected the silent lane alone among the lanes checked",
+                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64]));
+      checks++;
+      wrong = used & ~lock[PHYS_LANES-1:0];
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_LOCK clear on lanes that the maps use, %0d of them from lane %0d (RX_LOCK %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), lock[15:0], lock[31:16], lock[47:32],
+                       lock[63:48], lock[79:64]));
+    end
+    if (failures == failures_before)
+      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked, a marker miss on the silent lane",
+                     name));
+  endtask
+
+  // Train from the core reset with every lane to the DUT at one delay and its gap right after the marker word, the
+  // silent lane without valid and the placing lane late. The silent lane caps the first decision, so the trainer
+  // aligns again without it, and the placing lane's own marker places that second decision. The placing lane then
+  // dies delay cycles after STATUS first reads the second CHECK. Both lanes must be mapped out, and every flit must
+  // reach the fabric at most 6 cycles after the last good lane's word.
+  task automatic dies_after_placing_case(input int unsigned delay);
+    string name;
+    logic [31:0] maps [4];
+    logic [31:0] status;
+
+    name = $sformatf("lane 63 of partition 2 places the second decision and dies %0d cycles into its check", delay);
+    note($sformatf("case: %s", name));
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.revive_lane(1, lane);
+      channel.set_delay(1, lane, BESIDE_DELAY);
+      channel.set_gap_point(1, lane, 0);
+    end
+    channel.kill_lane(1, SILENT_LANE, 1'b1);
+    channel.set_delay(1, PLACING_LANE, BESIDE_LATE_DELAY);
+    channel.set_gap_point(1, PLACING_LANE, PLACING_GAP);
+
+    // Train from the core reset
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    leave_edge();
+    reset_all();
+    follow_dying_lane(name, PLACING_LANE, 4'd4, 2, delay, 0, status);
+
+    // Give the dead lane the base delay and no gap shift, so that the RX latency is measured from the last good lane
+    channel.set_delay(1, PLACING_LANE, BESIDE_DELAY);
+    channel.set_gap_point(1, PLACING_LANE, 0);
+
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd0)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP and no failure",
+                     name, status, status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8]));
+    note($sformatf("%s: %0d trainings started (PARAM)", name, dut_params));
+
+    // Maps and lane registers
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    maps[1] = map_word(map_from_bad(physical_position(29), NO_LANE), MAP_IDENTITY);
+    maps[2] = map_word(MAP_IDENTITY, map_from_bad(physical_position(63), NO_LANE));
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
+    check_placing_lanes(name, maps);
+    if (status[3:0] != 4'd9)
+      return;
+    partition_expect(1, RX_LANE_ON + 1, 16'h0, 16'h2000, {name, ": RX_LANE_ON of the silent lane"});
+    partition_expect(2, RX_LANE_ON + 3, 16'h0, 16'h8000, {name, ": RX_LANE_ON of the dead placing lane"});
+
+    // Traffic, long enough to cover the link's whole read schedule many times
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    gated_traffic(name, 3000);
+  endtask
+
+  // A lane that places the last alignment's decision with its own marker and dies before that alignment's check, at
+  // three points of the check
+  task automatic test_dies_after_placing();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b0);
+    dies_after_placing_case(20);
+    dies_after_placing_case(120);
+    dies_after_placing_case(220);
   endtask
 
 endmodule
