@@ -225,6 +225,7 @@ module d2d_train
   logic        deadline;
   logic        attempt_end;
   logic        far_param;
+  logic        far_started;
   logic        far_waiting;
   logic        far_train;
   logic        far_ready;
@@ -236,6 +237,9 @@ module d2d_train
   logic        realign;
   logic        capped;
   logic [3:0][PHYS_LANES-1:0] aligned_on;
+  logic [3:0][PHYS_LANES-1:0] kept;
+  logic [3:0][PHYS_LANES-1:0] placing;
+  logic [3:0][PHYS_LANES-1:0] spared;
   logic [1:0]  alignments;
   logic        align_again;
   logic        lanes_back;
@@ -779,11 +783,20 @@ module d2d_train
     end
   end
 
-  // Align again after a check that finds bad a lane that was on for the
-  // decision, since that lane may have placed it, and after any decision
-  // that the cap took, because a lane without a marker can place the cap
-  // and fail good lanes under it. Four alignments at most.
-  assign align_again = alignments != LAST_ALIGNMENT && (|(bad & aligned_on) || capped);
+  // Align again after the first check that finds a bad lane, and after any
+  // decision that the cap took, because a lane without a marker can place
+  // the cap and fail good lanes under it. After a later check, align again
+  // too when it finds bad a lane that was on in a partition whose mark_last
+  // came in the decision cycle, since that lane may have placed the
+  // decision, unless no lane passed. Four alignments at most.
+  always_comb begin
+    for (int m = 0; m < MODULES; m++) begin
+      placing[m] = aligned_on[m] & {PHYS_LANES{gap_mask[m]}};
+    end
+  end
+
+  assign align_again = (!realign && |bad)
+                       || (alignments != LAST_ALIGNMENT && (capped || (|(bad & placing) && !(&bad))));
 
   // note the lanes that were on for the decision
   always_ff @(posedge clk) begin
@@ -878,6 +891,20 @@ module d2d_train
           end
         end
       end
+    end
+  end
+
+  // A lane that the schedule-fault rule kept on and that fails again is
+  // turned off for the next alignment, unless the cap took the decision it
+  // failed under. It then cannot place that decision twice, and it is still
+  // judged on the new schedule at the check.
+  assign spared = schedule_fault & ~(kept & {(MODULES*PHYS_LANES){!capped}});
+
+  always_ff @(posedge clk) begin
+    if (state == S_ENABLE) begin
+      kept <= '0;
+    end else if (state == S_BAD_OFF && main_go && index == LANE_WRITES_LAST) begin
+      kept <= bad & spared;
     end
   end
 
@@ -1029,7 +1056,7 @@ module d2d_train
         main_valid = 1'b1;
         main_mods = 4'b0001 << lane_mod;
         main_addr = P_RX_LANE_ON + 8'(lane_reg);
-        main_wdata = ~lane_word(bad[lane_mod] & ~schedule_fault[lane_mod], lane_reg);
+        main_wdata = ~lane_word(bad[lane_mod] & ~spared[lane_mod], lane_reg);
       end
       S_LANE_WRITE: begin
         main_valid = 1'b1;
@@ -1231,7 +1258,7 @@ module d2d_train
   // answered, so in PARAM it counts once the far die's PARAM has come, which
   // any stale TRAIN precedes on the sideband.
   assign far_request = serve == R_IDLE && sb_ind_valid;
-  assign expect_train = far_param && (train_state == 4'd1 || train_state == 4'd2);
+  assign expect_train = far_started && (train_state == 4'd1 || train_state == 4'd2);
   assign expect_ready = train_state >= 4'd2 && train_state <= 4'd7;
   assign expect_start = train_state >= 4'd7 && train_state <= 4'd10;
 
@@ -1240,19 +1267,26 @@ module d2d_train
   // then stands for the far PARAM, which the far die does not send again.
   assign far_waiting = state == S_PARAM_WAIT && sb_resp_valid && sb_resp_payload[PARAM_WAITING];
 
-  // record what the far die has reported, a resent PARAM too
+  // Record what the far die has reported, a resent PARAM too. A PARAM that
+  // restarts training does not count toward the end of the new exchange,
+  // which waits for a later PARAM or an answer with WAITING: counted, it let
+  // two dies that each held the other's old PARAM restart each other without
+  // end. It still lets the far die's TRAIN count, which follows it.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       far_param <= 1'b0;
+      far_started <= 1'b0;
       far_train <= 1'b0;
       far_ready <= 1'b0;
     end
     if (far_waiting || sb_param_again) begin
       far_param <= 1'b1;
+      far_started <= 1'b1;
     end
     if (far_request) begin
       if (sb_ind_opcode == SB_PARAM) begin
-        far_param <= 1'b1;
+        far_param <= !far_restart;
+        far_started <= 1'b1;
         far_train <= 1'b0;
       end
       if (sb_ind_opcode == SB_TRAIN && expect_train) begin
