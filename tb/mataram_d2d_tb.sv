@@ -2182,7 +2182,9 @@ module mataram_d2d_tb;
   // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In the second
   // alignment of that retraining lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the
   // marker that its aligning read takes, so it underflows there and its FIFO restarts empty (interface document,
-  // Partition timing).
+  // Partition timing). Lane 44 was on in that measurement and partition 2 placed the decision, so the second check
+  // is not final (training document, Alignment). A third alignment runs with lane 44 off, enables it again before
+  // its read schedule starts, and keeps it.
   task automatic test_lane_dead();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
@@ -2190,6 +2192,9 @@ module mataram_d2d_tb;
     logic [31:0] status;
     logic [31:0] lock;
     int unsigned start;
+    string states;
+    logic [3:0] last_state;
+    int unsigned check_entries;
     int unsigned restart_lane;
     logic [15:0] marker_word;
     int unsigned failures_before;
@@ -2291,23 +2296,47 @@ module mataram_d2d_tb;
       fail($sformatf("partition 1 RX_LOCK2 reads %08h at the start of CHECK, expected 0", lock));
     else
       note("no lane locked at the start of CHECK");
+
+    // Count the checks from this one to UP. Exactly one more alignment and check must run.
+    start = cycle;
+    states = $sformatf("%0d", status[3:0]);
+    check_entries = (status[3:0] == 4'd4) ? 1 : 0;
+    last_state = status[3:0];
+    while (status[3:0] != 4'd9 && status[3:0] != 4'd15 && cycle - start < 20000) begin
+      reg_read(STATUS, status);
+      if (status[3:0] != last_state) begin
+        states = {states, $sformatf(", %0d", status[3:0])};
+        if (status[3:0] == 4'd4)
+          check_entries++;
+      end
+      last_state = status[3:0];
+    end
+    note($sformatf("TRAIN_STATE from the second check: %s", states));
+    expect_equal(check_entries, 2, "checks from the second one to UP");
     wait_link_up(20000);
     reg_expect(RX_MAP0 + 12'd4, map_word(map_from_bad(9, NO_LANE), MAP_IDENTITY), "RX_MAP1 after retraining");
 
-    // Expect lane 44 of partition 2 mapped out, with the underflowing read as its only pattern error and its
-    // lock kept. The reads run within the 300 cycles of traffic, so that the phase takes no longer.
+    // Expect lane 44 of partition 2 kept in the map and on, locked, and with no FIFO error, marker miss or pattern
+    // error from the third alignment. The reads run within the 300 cycles of traffic, so that the phase takes no
+    // longer.
     start = cycle;
     failures_before = failures;
-    reg_expect(RX_MAP0 + 12'd8, map_word(MAP_IDENTITY, map_from_bad(23, NO_LANE)), "RX_MAP2 after retraining");
-    partition_expect(2, RX_FIFO_ERR + 2, 16'h1000, 16'h1000, "RX_FIFO_ERR of lane 44");
+    reg_expect(RX_MAP0 + 12'd8, map_word(MAP_IDENTITY, MAP_IDENTITY), "RX_MAP2 after retraining");
+    partition_expect(2, RX_LANE_ON + 2, 16'h1000, 16'h1000, "RX_LANE_ON of lane 44");
+    partition_expect(2, RX_FIFO_ERR + 2, 16'h0000, 16'h1000, "RX_FIFO_ERR of lane 44");
+    partition_expect(2, RX_MARK_MISS + 2, 16'h0000, 16'h1000, "RX_MARK_MISS of lane 44");
     partition_expect(2, RX_LOCK + 2, 16'h1000, 16'h1000, "RX_LOCK of lane 44");
-    partition_expect(2, RX_ERR_CNT + 44, (bad_input == "counters") ? 16'd2 : 16'd1, 16'h00FF,
+    partition_expect(2, RX_ERR_CNT + 44, (bad_input == "counters") ? 16'd1 : 16'd0, 16'h00FF,
                      "RX_ERR_CNT of lane 44");
-    if (failures == failures_before)
-      note("lane 44 of partition 2 shows its FIFO error, its lock and one pattern error");
     if (cycle - start < 300)
       cycles(300 - (cycle - start));
     drain(3000);
+
+    // Read the errors again after the traffic
+    partition_expect(2, RX_FIFO_ERR + 2, 16'h0000, 16'h1000, "RX_FIFO_ERR of lane 44 after traffic");
+    partition_expect(2, RX_ERR_CNT + 44, 16'd0, 16'h00FF, "RX_ERR_CNT of lane 44 after traffic");
+    if (failures == failures_before)
+      note("lane 44 of partition 2 kept, on and locked, with no FIFO error, marker miss or pattern error");
   endtask
 
   // Core reset alone in mid-traffic and mid-access, then an access in the first fabric cycle after it. The
@@ -4509,8 +4538,7 @@ module mataram_d2d_tb;
 
   // Expect the training that ended in status to have mapped out the dead lane alone, kept every other lane, trained
   // once, and to carry flits 6 cycles after the last good lane's word
-  task automatic dead_lane_result(input string name, input int unsigned dead_lane, input logic [31:0] status,
-                                  input bit dead_lane_missed = 1'b1);
+  task automatic dead_lane_result(input string name, input int unsigned dead_lane, input logic [31:0] status);
     logic [31:0] maps [4];
     int unsigned partition;
     int unsigned physical;
@@ -4532,7 +4560,7 @@ module mataram_d2d_tb;
     // Maps, lane registers and trainings
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
-    check_kept_lanes(name, maps, dead_lane, dead_lane_missed);
+    check_kept_lanes(name, maps, dead_lane);
     expect_equal(dut_params, 1, {name, ": trainings that the DUT started (PARAM)"});
     if (status[3:0] != 4'd9)
       return;
@@ -4645,10 +4673,12 @@ module mataram_d2d_tb;
   // Read STATUS until training ends in UP or FAIL, as follow_training does, and kill the dying lane delay cycles
   // after STATUS reads TRAIN_STATE trigger for the occurrence-th time. No STATUS read is made in those cycles, so
   // the delay is exact from the end of the read. error_words corrupts that many words of the error lane as soon as
-  // the first TRAIN_STATE 4 is read.
+  // the first TRAIN_STATE 4 is read. A nonzero alignments is the number of alignments, each seen as one entry into
+  // TRAIN_STATE 4, that the training must run.
   task automatic follow_dying_lane(input string name, input int unsigned lane, input logic [3:0] trigger,
                                    input int unsigned occurrence, input int unsigned delay,
-                                   input int unsigned error_words, output logic [31:0] status);
+                                   input int unsigned error_words, output logic [31:0] status,
+                                   input int unsigned alignments = 0);
     string states;
     logic [3:0] last_state;
     int unsigned triggers_seen;
@@ -4696,14 +4726,15 @@ module mataram_d2d_tb;
     if (!killed)
       fail($sformatf("%s: training ended before occurrence %0d of TRAIN_STATE %0d, so lane %0d never died", name,
                      occurrence, trigger, lane));
+    if (alignments != 0)
+      expect_equal(checks_seen, alignments, {name, ": alignments (entries into CHECK)"});
   endtask
 
   // Train from the core reset with every lane alive, the dying lane's partition DESKEW_DEPTH - 1 cycles late with
-  // gaps after words 1 to 14 and every other lane on time with its gap right after the marker word. A lane that
-  // dies in the last lock wait found its marker at that alignment's read, so it shows no marker miss.
+  // gaps after words 1 to 14 and every other lane on time with its gap right after the marker word
   task automatic dying_lane_case(input string name, input int unsigned lane, input logic [3:0] trigger,
                                  input int unsigned occurrence, input int unsigned delay,
-                                 input int unsigned error_words, input bit dead_lane_missed);
+                                 input int unsigned error_words, input int unsigned alignments = 0);
     int unsigned partition;
     logic [31:0] status;
 
@@ -4725,24 +4756,29 @@ module mataram_d2d_tb;
     dut_last_param = '0;
     leave_edge();
     reset_all();
-    follow_dying_lane(name, lane, trigger, occurrence, delay, error_words, status);
-    dead_lane_result(name, lane, status, dead_lane_missed);
+    follow_dying_lane(name, lane, trigger, occurrence, delay, error_words, status, alignments);
+    dead_lane_result(name, lane, status);
   endtask
 
   // A data lane of the late partition dies 40 and 210 cycles into the lock wait after the first alignment, 120
   // cycles into the second alignment's lock wait, and 20 cycles after the first check, before the second
   // alignment. Every lane is within its skew limits, so the dying lane alone may be mapped out.
+  //
+  // The lane that dies in the second lock wait found its marker there, and its partition placed that decision, so
+  // the second check is not final and the lane, whose only fault is a FIFO error, stays on for a third alignment
+  // (training document, Alignment). It writes no marker there, so the third decision is taken at the cap, and a
+  // fourth alignment runs with the lane off. That alignment's read finds no marker on it, so RX_MARK_MISS shows the
+  // dying lane alone at the end.
   task automatic test_dies_in_check();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
 
     watchdog_cycles = 80000;
     set_delays(to_far, to_dut, 1'b0);
-    dying_lane_case("lane 16 of partition 1 dies in the first lock wait", DYING_LANE_FIRST, 4'd4, 1, 40, 0, 1'b1);
-    dying_lane_case("lane 60 of partition 0 dies in the first lock wait", DYING_LANE_SECOND, 4'd4, 1, 210, 0, 1'b1);
-    dying_lane_case("lane 45 of partition 3 dies in the second lock wait", DYING_LANE_THIRD, 4'd4, 2, 120, 8, 1'b0);
-    dying_lane_case("lane 10 of partition 2 dies before the second alignment", DYING_LANE_FOURTH, 4'd5, 1, 20, 8,
-                    1'b1);
+    dying_lane_case("lane 16 of partition 1 dies in the first lock wait", DYING_LANE_FIRST, 4'd4, 1, 40, 0);
+    dying_lane_case("lane 60 of partition 0 dies in the first lock wait", DYING_LANE_SECOND, 4'd4, 1, 210, 0);
+    dying_lane_case("lane 45 of partition 3 dies in the second lock wait", DYING_LANE_THIRD, 4'd4, 2, 120, 8, 4);
+    dying_lane_case("lane 10 of partition 2 dies before the second alignment", DYING_LANE_FOURTH, 4'd5, 1, 20, 8);
   endtask
 
   // The far die's PARAM counts for the DUT's next training when it arrives while the DUT is idle or failed, and
