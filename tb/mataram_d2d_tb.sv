@@ -1165,6 +1165,13 @@ module mataram_d2d_tb;
   bit far_answer_waiting;
   logic [7:0] far_answer_version;
 
+  // Cycles at the DUT's pins of the far die's latest new PARAM, of its latest copy, resends included, and of the
+  // far die's latest answer to a PARAM of the DUT, and WAITING of the DUT's latest answer to a far PARAM
+  int unsigned far_param_cycle;
+  int unsigned far_param_copy_cycle;
+  int unsigned far_answer_cycle;
+  bit dut_answer_waiting;
+
   // Cycles in which the far die's TRAIN and its answer to the DUT's TRAIN last reached the DUT
   int unsigned far_train_cycle;
   int unsigned far_train_answer_cycle;
@@ -1183,6 +1190,10 @@ module mataram_d2d_tb;
     dut_param_answer_cycle = 0;
     far_answer_waiting = 1'b0;
     far_answer_version = '0;
+    far_param_cycle = 0;
+    far_param_copy_cycle = 0;
+    far_answer_cycle = 0;
+    dut_answer_waiting = 1'b0;
     far_train_cycle = 0;
     far_train_answer_cycle = 0;
   end
@@ -1204,6 +1215,7 @@ module mataram_d2d_tb;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       dut_param_answers++;
       dut_param_answer_cycle = cycle;
+      dut_answer_waiting = message[8 + PARAM_WAITING];
     end
     if (message[63:56] == (RESPONSE | SB_MAP_REQ) && message[51:48] == SB_DONE && message[47]) begin
       dut_tx_armed = 1'b1;
@@ -1222,12 +1234,16 @@ module mataram_d2d_tb;
   // Messages that reach the DUT
   function automatic void watch_far_message(input logic [63:0] message);
     if (message[63:56] == SB_PARAM) begin
-      if (message != far_last_param)
+      if (message != far_last_param) begin
         far_params++;
+        far_param_cycle = cycle;
+      end
       far_last_param = message;
+      far_param_copy_cycle = cycle;
     end else if (message[63:56] == (RESPONSE | SB_PARAM)) begin
       far_answer_waiting = message[8 + PARAM_WAITING];
       far_answer_version = sb_version(message);
+      far_answer_cycle = cycle;
     end else if (message[63:56] == SB_TRAIN) begin
       far_train_cycle = cycle;
     end else if (message[63:56] == (RESPONSE | SB_TRAIN)) begin
@@ -1592,6 +1608,8 @@ module mataram_d2d_tb;
         test_retrain_param_count();
         start_phase("param_version");
         test_param_version();
+        start_phase("param_answer_lost");
+        test_param_answer_lost();
       end
       "workload": test_workload();
       "replay": test_replay();
@@ -1608,6 +1626,8 @@ module mataram_d2d_tb;
         test_watched_marker_lost();
         start_phase("no_marker");
         test_no_marker();
+        start_phase("dies_after_placing");
+        test_dies_after_placing();
       end
       "remap": test_remap();
       "reset_core_fab": begin
@@ -2162,7 +2182,9 @@ module mataram_d2d_tb;
   // A data lane to the DUT dies under traffic and the retry limit retrains the link around it. In the second
   // alignment of that retraining lane 44 of partition 2 (half 1, position 23), one of the latest lanes, loses the
   // marker that its aligning read takes, so it underflows there and its FIFO restarts empty (interface document,
-  // Partition timing).
+  // Partition timing). Lane 44 was on in that measurement and partition 2 placed the decision, so the second check
+  // is not final (training document, Alignment). A third alignment runs with lane 44 off, enables it again before
+  // its read schedule starts, and keeps it.
   task automatic test_lane_dead();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{3, 3, 4, 3};
@@ -2170,6 +2192,9 @@ module mataram_d2d_tb;
     logic [31:0] status;
     logic [31:0] lock;
     int unsigned start;
+    string states;
+    logic [3:0] last_state;
+    int unsigned check_entries;
     int unsigned restart_lane;
     logic [15:0] marker_word;
     int unsigned failures_before;
@@ -2271,23 +2296,47 @@ module mataram_d2d_tb;
       fail($sformatf("partition 1 RX_LOCK2 reads %08h at the start of CHECK, expected 0", lock));
     else
       note("no lane locked at the start of CHECK");
+
+    // Count the checks from this one to UP. Exactly one more alignment and check must run.
+    start = cycle;
+    states = $sformatf("%0d", status[3:0]);
+    check_entries = (status[3:0] == 4'd4) ? 1 : 0;
+    last_state = status[3:0];
+    while (status[3:0] != 4'd9 && status[3:0] != 4'd15 && cycle - start < 20000) begin
+      reg_read(STATUS, status);
+      if (status[3:0] != last_state) begin
+        states = {states, $sformatf(", %0d", status[3:0])};
+        if (status[3:0] == 4'd4)
+          check_entries++;
+      end
+      last_state = status[3:0];
+    end
+    note($sformatf("TRAIN_STATE from the second check: %s", states));
+    expect_equal(check_entries, 2, "checks from the second one to UP");
     wait_link_up(20000);
     reg_expect(RX_MAP0 + 12'd4, map_word(map_from_bad(9, NO_LANE), MAP_IDENTITY), "RX_MAP1 after retraining");
 
-    // Expect lane 44 of partition 2 mapped out, with the underflowing read as its only pattern error and its
-    // lock kept. The reads run within the 300 cycles of traffic, so that the phase takes no longer.
+    // Expect lane 44 of partition 2 kept in the map and on, locked, and with no FIFO error, marker miss or pattern
+    // error from the third alignment. The reads run within the 300 cycles of traffic, so that the phase takes no
+    // longer.
     start = cycle;
     failures_before = failures;
-    reg_expect(RX_MAP0 + 12'd8, map_word(MAP_IDENTITY, map_from_bad(23, NO_LANE)), "RX_MAP2 after retraining");
-    partition_expect(2, RX_FIFO_ERR + 2, 16'h1000, 16'h1000, "RX_FIFO_ERR of lane 44");
+    reg_expect(RX_MAP0 + 12'd8, map_word(MAP_IDENTITY, MAP_IDENTITY), "RX_MAP2 after retraining");
+    partition_expect(2, RX_LANE_ON + 2, 16'h1000, 16'h1000, "RX_LANE_ON of lane 44");
+    partition_expect(2, RX_FIFO_ERR + 2, 16'h0000, 16'h1000, "RX_FIFO_ERR of lane 44");
+    partition_expect(2, RX_MARK_MISS + 2, 16'h0000, 16'h1000, "RX_MARK_MISS of lane 44");
     partition_expect(2, RX_LOCK + 2, 16'h1000, 16'h1000, "RX_LOCK of lane 44");
-    partition_expect(2, RX_ERR_CNT + 44, (bad_input == "counters") ? 16'd2 : 16'd1, 16'h00FF,
+    partition_expect(2, RX_ERR_CNT + 44, (bad_input == "counters") ? 16'd1 : 16'd0, 16'h00FF,
                      "RX_ERR_CNT of lane 44");
-    if (failures == failures_before)
-      note("lane 44 of partition 2 shows its FIFO error, its lock and one pattern error");
     if (cycle - start < 300)
       cycles(300 - (cycle - start));
     drain(3000);
+
+    // Read the errors again after the traffic
+    partition_expect(2, RX_FIFO_ERR + 2, 16'h0000, 16'h1000, "RX_FIFO_ERR of lane 44 after traffic");
+    partition_expect(2, RX_ERR_CNT + 44, 16'd0, 16'h00FF, "RX_ERR_CNT of lane 44 after traffic");
+    if (failures == failures_before)
+      note("lane 44 of partition 2 kept, on and locked, with no FIFO error, marker miss or pattern error");
   endtask
 
   // Core reset alone in mid-traffic and mid-access, then an access in the first fabric cycle after it. The
@@ -4489,8 +4538,7 @@ module mataram_d2d_tb;
 
   // Expect the training that ended in status to have mapped out the dead lane alone, kept every other lane, trained
   // once, and to carry flits 6 cycles after the last good lane's word
-  task automatic dead_lane_result(input string name, input int unsigned dead_lane, input logic [31:0] status,
-                                  input bit dead_lane_missed = 1'b1);
+  task automatic dead_lane_result(input string name, input int unsigned dead_lane, input logic [31:0] status);
     logic [31:0] maps [4];
     int unsigned partition;
     int unsigned physical;
@@ -4512,7 +4560,7 @@ module mataram_d2d_tb;
     // Maps, lane registers and trainings
     for (int p = 0; p < MODULES; p++)
       reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
-    check_kept_lanes(name, maps, dead_lane, dead_lane_missed);
+    check_kept_lanes(name, maps, dead_lane);
     expect_equal(dut_params, 1, {name, ": trainings that the DUT started (PARAM)"});
     if (status[3:0] != 4'd9)
       return;
@@ -4625,10 +4673,12 @@ module mataram_d2d_tb;
   // Read STATUS until training ends in UP or FAIL, as follow_training does, and kill the dying lane delay cycles
   // after STATUS reads TRAIN_STATE trigger for the occurrence-th time. No STATUS read is made in those cycles, so
   // the delay is exact from the end of the read. error_words corrupts that many words of the error lane as soon as
-  // the first TRAIN_STATE 4 is read.
+  // the first TRAIN_STATE 4 is read. A nonzero alignments is the number of alignments, each seen as one entry into
+  // TRAIN_STATE 4, that the training must run.
   task automatic follow_dying_lane(input string name, input int unsigned lane, input logic [3:0] trigger,
                                    input int unsigned occurrence, input int unsigned delay,
-                                   input int unsigned error_words, output logic [31:0] status);
+                                   input int unsigned error_words, output logic [31:0] status,
+                                   input int unsigned alignments = 0);
     string states;
     logic [3:0] last_state;
     int unsigned triggers_seen;
@@ -4676,14 +4726,15 @@ module mataram_d2d_tb;
     if (!killed)
       fail($sformatf("%s: training ended before occurrence %0d of TRAIN_STATE %0d, so lane %0d never died", name,
                      occurrence, trigger, lane));
+    if (alignments != 0)
+      expect_equal(checks_seen, alignments, {name, ": alignments (entries into CHECK)"});
   endtask
 
   // Train from the core reset with every lane alive, the dying lane's partition DESKEW_DEPTH - 1 cycles late with
-  // gaps after words 1 to 14 and every other lane on time with its gap right after the marker word. A lane that
-  // dies in the last lock wait found its marker at that alignment's read, so it shows no marker miss.
+  // gaps after words 1 to 14 and every other lane on time with its gap right after the marker word
   task automatic dying_lane_case(input string name, input int unsigned lane, input logic [3:0] trigger,
                                  input int unsigned occurrence, input int unsigned delay,
-                                 input int unsigned error_words, input bit dead_lane_missed);
+                                 input int unsigned error_words, input int unsigned alignments = 0);
     int unsigned partition;
     logic [31:0] status;
 
@@ -4705,24 +4756,29 @@ module mataram_d2d_tb;
     dut_last_param = '0;
     leave_edge();
     reset_all();
-    follow_dying_lane(name, lane, trigger, occurrence, delay, error_words, status);
-    dead_lane_result(name, lane, status, dead_lane_missed);
+    follow_dying_lane(name, lane, trigger, occurrence, delay, error_words, status, alignments);
+    dead_lane_result(name, lane, status);
   endtask
 
   // A data lane of the late partition dies 40 and 210 cycles into the lock wait after the first alignment, 120
   // cycles into the second alignment's lock wait, and 20 cycles after the first check, before the second
   // alignment. Every lane is within its skew limits, so the dying lane alone may be mapped out.
+  //
+  // The lane that dies in the second lock wait found its marker there, and its partition placed that decision, so
+  // the second check is not final and the lane, whose only fault is a FIFO error, stays on for a third alignment
+  // (training document, Alignment). It writes no marker there, so the third decision is taken at the cap, and a
+  // fourth alignment runs with the lane off. That alignment's read finds no marker on it, so RX_MARK_MISS shows the
+  // dying lane alone at the end.
   task automatic test_dies_in_check();
     int unsigned to_far [4] = '{3, 3, 3, 3};
     int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
 
     watchdog_cycles = 80000;
     set_delays(to_far, to_dut, 1'b0);
-    dying_lane_case("lane 16 of partition 1 dies in the first lock wait", DYING_LANE_FIRST, 4'd4, 1, 40, 0, 1'b1);
-    dying_lane_case("lane 60 of partition 0 dies in the first lock wait", DYING_LANE_SECOND, 4'd4, 1, 210, 0, 1'b1);
-    dying_lane_case("lane 45 of partition 3 dies in the second lock wait", DYING_LANE_THIRD, 4'd4, 2, 120, 8, 1'b0);
-    dying_lane_case("lane 10 of partition 2 dies before the second alignment", DYING_LANE_FOURTH, 4'd5, 1, 20, 8,
-                    1'b1);
+    dying_lane_case("lane 16 of partition 1 dies in the first lock wait", DYING_LANE_FIRST, 4'd4, 1, 40, 0);
+    dying_lane_case("lane 60 of partition 0 dies in the first lock wait", DYING_LANE_SECOND, 4'd4, 1, 210, 0);
+    dying_lane_case("lane 45 of partition 3 dies in the second lock wait", DYING_LANE_THIRD, 4'd4, 2, 120, 8, 4);
+    dying_lane_case("lane 10 of partition 2 dies before the second alignment", DYING_LANE_FOURTH, 4'd5, 1, 20, 8);
   endtask
 
   // The far die's PARAM counts for the DUT's next training when it arrives while the DUT is idle or failed, and
@@ -4731,10 +4787,11 @@ module mataram_d2d_tb;
   localparam int unsigned ONE_TRAINING_LIMIT = 15000;
   localparam int unsigned FAIL_LANE_FIRST = PHYS_LANES * 2 + 3;
 
-  // Wait for the far die and the DUT to carry flits, at most ONE_TRAINING_LIMIT cycles after the cycle start
-  task automatic wait_one_training(input string name, input int unsigned start);
+  // Wait for the far die and the DUT to carry flits, at most limit cycles after the cycle start
+  task automatic wait_one_training(input string name, input int unsigned start,
+                                   input int unsigned limit = ONE_TRAINING_LIMIT);
     logic [31:0] status;
-    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < ONE_TRAINING_LIMIT)
+    while (!(far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) && cycle - start < limit)
       @(negedge clk_core);
     checks++;
     if (far_link_up === 1'b1 && fab_tx_ready[0] === 1'b1) begin
@@ -5091,6 +5148,192 @@ module mataram_d2d_tb;
     drain(3000);
   endtask
 
+  // A lost answer to the far die's PARAM must cost the far die one resend, SB_RESEND_CYCLES after that PARAM, and no
+  // more. Allow one training and that resend. A training that waits for the DUT's watchdog takes 65,536 cycles more.
+  localparam int unsigned ANSWER_LOST_LIMIT = ONE_TRAINING_LIMIT + SB_RESEND_CYCLES;
+
+  // Make the far die's next request take tag count: with the DUT idle, start and stop the far die's training count
+  // times, each time once the DUT has answered its PARAM
+  task automatic far_tags_used(input string name, input int unsigned count);
+    int unsigned answers_before;
+    int unsigned start;
+    for (int unsigned k = 0; k < count; k++) begin
+      answers_before = dut_param_answers;
+      @(negedge clk_core);
+      link_enable = 1'b1;
+      start = cycle;
+      while (dut_param_answers == answers_before && cycle - start < 3000)
+        @(negedge clk_core);
+      checks++;
+      if (dut_param_answers == answers_before) begin
+        fail($sformatf("%s: the idle DUT did not answer the far PARAM of tag %0d within 3000 cycles", name, k));
+        return;
+      end
+      cycles(20);
+      @(negedge clk_core);
+      link_enable = 1'b0;
+      cycles(4);
+    end
+    checks++;
+    if (far.next_tag != 4'(count))
+      fail($sformatf("%s: the far die's next tag is %0d, expected %0d", name, far.next_tag, count));
+    else
+      note($sformatf("%s: the far die sent %0d PARAMs to the idle DUT, its next tag is %0d", name, count, count));
+  endtask
+
+  // Reset with the DUT's LINK_EN low and the far die idle, the far die last, and use count tags of the far die
+  task automatic reset_far_idle(input string name, input int unsigned count);
+    logic [31:0] status;
+    forget_in_flight();
+    leave_edge();
+    link_enable = 1'b0;
+    reset_all(1'b1);
+    ctrl_value = ctrl_value & ~CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    @(negedge clk_core);
+    far_rst_n = 1'b1;
+    far_tags_used(name, count);
+    reg_read(STATUS, status);
+    checks++;
+    if (status[3:0] != 4'd0)
+      fail($sformatf("%s: STATUS %08h with LINK_EN low, expected TRAIN_STATE 0", name, status));
+  endtask
+
+  // Start the far die's training and lose the DUT's answer to its PARAM, which must have tag and WAITING as given.
+  // The PARAM counts restart here, so that the case counts one training of each die from this point.
+  task automatic lose_param_answer(input string name, input int unsigned tag, input bit waiting);
+    int unsigned answers_before;
+    channel.drop_sideband(0, 1, 32'hFFF0_0000, {RESPONSE | SB_PARAM, 4'(tag), 20'h0});
+    channel.sideband_dropped[0] = 0;
+    clear_param_counts();
+    answers_before = dut_param_answers;
+    @(negedge clk_core);
+    link_enable = 1'b1;
+    wait_param_answer(name, answers_before);
+    cycles(10);
+    checks++;
+    if (far_params != 1 || far_last_param[55:52] != 4'(tag))
+      fail($sformatf("%s: %0d far PARAMs reached the DUT, the last with tag %0d, expected one with tag %0d", name,
+                     far_params, far_last_param[55:52], tag));
+    checks++;
+    if (channel.sideband_dropped[0] != 1 || dut_answer_waiting != waiting)
+      fail($sformatf("%s: %0d answers of the DUT lost, the last answer to PARAM with WAITING %0d, expected one lost with WAITING %0d",
+                     name, channel.sideband_dropped[0], dut_answer_waiting, waiting));
+    else
+      note($sformatf("%s: DUT's answer to the far PARAM, WAITING %0d, lost", name, waiting));
+  endtask
+
+  // Expect the far die's answer to the DUT's PARAM of the start at cycle start, without WAITING, at the DUT before
+  // the far die's resend. Otherwise the case did not test a start between the lost answer and the resend.
+  task automatic expect_start_before_resend(input string name, input int unsigned start);
+    checks++;
+    if (far_param_copy_cycle == far_param_cycle)
+      fail($sformatf("%s: the far die did not resend its PARAM", name));
+    else if (far_answer_cycle < start || far_answer_cycle > far_param_copy_cycle || far_answer_waiting)
+      fail($sformatf("%s: far answer to the DUT's PARAM %0d cycles after the start, WAITING %0d, the far resend %0d cycles after it; expected the answer first and no WAITING",
+                     name, far_answer_cycle - start, far_answer_waiting, far_param_copy_cycle - start));
+    else
+      note($sformatf("%s: far die answered the DUT's PARAM %0d cycles and resent its PARAM %0d cycles after the start",
+                     name, far_answer_cycle - start, far_param_copy_cycle - start));
+  endtask
+
+  // The DUT is idle with LINK_EN low, and the far die starts with a PARAM of the given tag. The DUT's answer is lost,
+  // and LINK_EN rises delay cycles after that PARAM reached the DUT. The far die, its own PARAM unanswered, answers
+  // the DUT's PARAM without WAITING, and the DUT must take the far die's resend as the far PARAM of its training.
+  task automatic answer_lost_enable_case(input int unsigned tag, input int unsigned delay);
+    string name;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+
+    name = $sformatf("answer to far PARAM tag %0d lost, LINK_EN %0d cycles after it", tag, delay);
+    note($sformatf("case: %s", name));
+    reset_far_idle(name, tag);
+    lose_param_answer(name, tag, 1'b0);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+
+    // Set LINK_EN
+    while (cycle - far_param_cycle < delay)
+      @(negedge clk_core);
+    start = cycle;
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    wait_one_training(name, start, ANSWER_LOST_LIMIT);
+    expect_start_before_resend(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // The idle far die answers the DUT's PARAM, so the DUT waits in TRAIN_STATE 1 for the far PARAM alone. The far die
+  // starts with a PARAM of the given tag, and the DUT's answer, with WAITING, is lost. RETRAIN delay cycles after that
+  // PARAM reached the DUT restarts the DUT, whose new PARAM the far die answers without WAITING. The far die's resend
+  // then gets the DUT's stored answer with WAITING and goes on, and the DUT must take that resend as the far PARAM
+  // of its new training.
+  task automatic answer_lost_retrain_case(input int unsigned tag, input int unsigned delay);
+    string name;
+    int unsigned answer_before;
+    int unsigned restarts_before;
+    int unsigned exchanges_before;
+    int unsigned start;
+    logic [31:0] status;
+
+    name = $sformatf("answer with WAITING to far PARAM tag %0d lost, RETRAIN %0d cycles after it", tag, delay);
+    note($sformatf("case: %s", name));
+    reset_far_idle(name, tag);
+
+    // Start the DUT and let the idle far die answer its PARAM
+    answer_before = far_answer_cycle;
+    ctrl_value = ctrl_value | CTRL_LINK_EN;
+    reg_write(CTRL, ctrl_value);
+    start = cycle;
+    while (far_answer_cycle == answer_before && cycle - start < 3000)
+      @(negedge clk_core);
+    cycles(20);
+    reg_read(STATUS, status);
+    checks++;
+    if (far_answer_cycle == answer_before || status[3:0] != 4'd1)
+      fail($sformatf("%s: STATUS %08h after the idle far die's answer, expected TRAIN_STATE 1", name, status));
+
+    lose_param_answer(name, tag, 1'b1);
+    restarts_before = far.count_trainings;
+    exchanges_before = far.count_exchanges;
+
+    // Retrain
+    while (cycle - far_param_cycle < delay)
+      @(negedge clk_core);
+    start = cycle;
+    reg_write(CTRL, ctrl_value | CTRL_RETRAIN);
+    wait_one_training(name, start, ANSWER_LOST_LIMIT);
+    expect_start_before_resend(name, start);
+    expect_one_training(name, restarts_before, 0, exchanges_before);
+    if (far_link_up !== 1'b1)
+      return;
+    start_traffic(100);
+    cycles(300);
+    drain(3000);
+  endtask
+
+  // A lost answer to the far die's PARAM, then a start of the DUT by LINK_EN or RETRAIN before the far die resends
+  // that PARAM, over a spread of delays and tags
+  task automatic test_param_answer_lost();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{4, 4, 4, 4};
+
+    watchdog_cycles = 6 * (ANSWER_LOST_LIMIT + 10000);
+    set_delays(to_far, to_dut, 1'b0);
+    answer_lost_enable_case(4, 68);
+    answer_lost_enable_case(9, 180);
+    answer_lost_enable_case(15, 298);
+    answer_lost_retrain_case(3, 90);
+    answer_lost_retrain_case(7, 480);
+    answer_lost_retrain_case(12, 850);
+  endtask
+
   // Lane 12 of partition 3 (half 0, position 12) loses the marker word that the second arm's measurement watches
   localparam int unsigned WATCHED_MARKER_PARTITION = 3;
   localparam int unsigned WATCHED_MARKER_LANE = PHYS_LANES * WATCHED_MARKER_PARTITION + 12;
@@ -5367,6 +5610,143 @@ module mataram_d2d_tb;
     start_traffic(100);
     cycles(300);
     drain(3000);
+  endtask
+
+  // Lanes of the dies_after_placing cases: lane 29 of partition 1 (half 0, position 29) sends no valid, and lane 63
+  // of partition 2 (half 1, position 4) arrives DESKEW_DEPTH - 1 cycles after every other lane with its gap after
+  // word 3
+  localparam int unsigned SILENT_LANE = PHYS_LANES * 1 + 29;
+  localparam int unsigned PLACING_LANE = PHYS_LANES * 2 + 63;
+  localparam int unsigned PLACING_GAP = 3;
+
+  // Expect no FIFO error on any lane but the two bad ones, lock on every lane that the maps use, and a marker miss
+  // on the silent lane and on no good lane. Whether the placing lane shows a miss depends on whether an alignment
+  // ran after it died, so its bit is not checked.
+  task automatic check_placing_lanes(input string name, input logic [31:0] maps [4]);
+    logic [79:0] fifo;
+    logic [79:0] lock;
+    logic [79:0] miss;
+    logic [15:0] word;
+    logic [PHYS_LANES-1:0] used;
+    logic [PHYS_LANES-1:0] good;
+    logic [PHYS_LANES-1:0] silent;
+    logic [PHYS_LANES-1:0] wrong;
+    int unsigned failures_before;
+
+    failures_before = failures;
+    for (int p = 0; p < MODULES; p++) begin
+      for (int k = 0; k < 5; k++) begin
+        partition_read(p, RX_FIFO_ERR + k, word);
+        fifo[16*k +: 16] = word;
+        partition_read(p, RX_LOCK + k, word);
+        lock[16*k +: 16] = word;
+        partition_read(p, RX_MARK_MISS + k, word);
+        miss[16*k +: 16] = word;
+      end
+      used = '0;
+      for (int l = 0; l < DATA_LANES; l++)
+        used[logical_to_physical(l, maps[p][13:0], maps[p][29:16])] = 1'b1;
+      good = '1;
+      silent = '0;
+      if (SILENT_LANE / PHYS_LANES == p) begin
+        good[SILENT_LANE % PHYS_LANES] = 1'b0;
+        silent[SILENT_LANE % PHYS_LANES] = 1'b1;
+      end
+      if (PLACING_LANE / PHYS_LANES == p)
+        good[PLACING_LANE % PHYS_LANES] = 1'b0;
+
+      checks++;
+      wrong = fifo[PHYS_LANES-1:0] & good;
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_FIFO_ERR set on good lanes, %0d of them from lane %0d (RX_FIFO_ERR %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), fifo[15:0], fifo[31:16], fifo[47:32],
+                       fifo[63:48], fifo[79:64]));
+      checks++;
+      if ((miss[PHYS_LANES-1:0] & (good | silent)) != silent)
+        fail($sformatf("%s: partition %0d RX_MARK_MISS %04h %04h %04h %04h %04h, expected the silent lane alone among the lanes checked",
+                       name, p, miss[15:0], miss[31:16], miss[47:32], miss[63:48], miss[79:64]));
+      checks++;
+      wrong = used & ~lock[PHYS_LANES-1:0];
+      if (wrong != 0)
+        fail($sformatf("%s: partition %0d RX_LOCK clear on lanes that the maps use, %0d of them from lane %0d (RX_LOCK %04h %04h %04h %04h %04h)",
+                       name, p, $countones(wrong), lowest_lane(wrong), lock[15:0], lock[31:16], lock[47:32],
+                       lock[63:48], lock[79:64]));
+    end
+    if (failures == failures_before)
+      note($sformatf("%s: no FIFO error on a good lane, every lane that the maps use locked, a marker miss on the silent lane",
+                     name));
+  endtask
+
+  // Train from the core reset with every lane to the DUT at one delay and its gap right after the marker word, the
+  // silent lane without valid and the placing lane late. The silent lane caps the first decision, so the trainer
+  // aligns again without it, and the placing lane's own marker places that second decision. The placing lane then
+  // dies delay cycles after STATUS first reads the second CHECK. Both lanes must be mapped out, and every flit must
+  // reach the fabric at most 6 cycles after the last good lane's word.
+  task automatic dies_after_placing_case(input int unsigned delay);
+    string name;
+    logic [31:0] maps [4];
+    logic [31:0] status;
+
+    name = $sformatf("lane 63 of partition 2 places the second decision and dies %0d cycles into its check", delay);
+    note($sformatf("case: %s", name));
+    for (int lane = 0; lane < LINK_LANES; lane++) begin
+      channel.revive_lane(1, lane);
+      channel.set_delay(1, lane, BESIDE_DELAY);
+      channel.set_gap_point(1, lane, 0);
+    end
+    channel.kill_lane(1, SILENT_LANE, 1'b1);
+    channel.set_delay(1, PLACING_LANE, BESIDE_LATE_DELAY);
+    channel.set_gap_point(1, PLACING_LANE, PLACING_GAP);
+
+    // Train from the core reset
+    forget_in_flight();
+    dut_params = 0;
+    dut_last_param = '0;
+    leave_edge();
+    reset_all();
+    follow_dying_lane(name, PLACING_LANE, 4'd4, 2, delay, 0, status);
+
+    // Give the dead lane the base delay and no gap shift, so that the RX latency is measured from the last good lane
+    channel.set_delay(1, PLACING_LANE, BESIDE_DELAY);
+    channel.set_gap_point(1, PLACING_LANE, 0);
+
+    checks++;
+    if (status[3:0] != 4'd9 || !status[STATUS_LINK_UP] || status[STATUS_TRAIN_FAIL] || status[11:8] != 4'd0)
+      fail($sformatf("%s: STATUS %08h, TRAIN_STATE %0d, LINK_UP %0d, TRAIN_FAIL %0d, FAIL_CODE %0d, expected UP and no failure",
+                     name, status, status[3:0], status[STATUS_LINK_UP], status[STATUS_TRAIN_FAIL], status[11:8]));
+    note($sformatf("%s: %0d trainings started (PARAM)", name, dut_params));
+
+    // Maps and lane registers
+    for (int p = 0; p < MODULES; p++)
+      maps[p] = 32'h3FFF_3FFF;
+    maps[1] = map_word(map_from_bad(physical_position(29), NO_LANE), MAP_IDENTITY);
+    maps[2] = map_word(MAP_IDENTITY, map_from_bad(physical_position(63), NO_LANE));
+    for (int p = 0; p < MODULES; p++)
+      reg_expect(RX_MAP0 + 12'(4 * p), maps[p], $sformatf("%s: RX_MAP%0d", name, p));
+    check_placing_lanes(name, maps);
+    if (status[3:0] != 4'd9)
+      return;
+    partition_expect(1, RX_LANE_ON + 1, 16'h0, 16'h2000, {name, ": RX_LANE_ON of the silent lane"});
+    partition_expect(2, RX_LANE_ON + 3, 16'h0, 16'h8000, {name, ": RX_LANE_ON of the dead placing lane"});
+
+    // Traffic, long enough to cover the link's whole read schedule many times
+    wait_link_up(20000);
+    if (far_link_up !== 1'b1)
+      return;
+    gated_traffic(name, 3000);
+  endtask
+
+  // A lane that places the last alignment's decision with its own marker and dies before that alignment's check, at
+  // three points of the check
+  task automatic test_dies_after_placing();
+    int unsigned to_far [4] = '{3, 3, 3, 3};
+    int unsigned to_dut [4] = '{BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY, BESIDE_DELAY};
+
+    watchdog_cycles = 80000;
+    set_delays(to_far, to_dut, 1'b0);
+    dies_after_placing_case(20);
+    dies_after_placing_case(120);
+    dies_after_placing_case(220);
   endtask
 
 endmodule
