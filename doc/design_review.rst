@@ -278,16 +278,22 @@ Each finding is closed by the test or run named in its row. A row is open until 
      - High
      - With the mend of DR-42 alone, this die starts within a cycle of its sideband answering the far die's resent PARAM from memory, or its new PARAM is lost too. The far die goes on with this die's old PARAM and is restarted by the new one, keeps that PARAM as received and goes on again, and this die does the same, every 20 cycles. No state lasts long enough for the watchdog, so the link never comes up.
      - A PARAM that restarts a die does not count for the new training. The restarted die waits for a later PARAM or for the far die's answer with WAITING, which the far die gives because it has its own answer.
-     - Two-die unit bench of the review: never up in 150,000 cycles with the mend of DR-42 alone, up after the fix.
+     - Two-die unit test (``make unit``): a lost answer and a lost PARAM after a restart, and restarts 9 to 13 cycles after the far resend. Never up in 150,000 cycles on commit ``abd6449``, up within one training and two resends now. A lost WAITING answer after a restarting PARAM, which waited for the watchdog on commit ``666d207``, is a case of it too.
      - Closed
    * - DR-45
      - Medium
      - With the mend of DR-43 alone, a lane that is bad of its own but shows only a FIFO error with its marker found, early beyond its limit or dropping words, is kept on at every alignment and fails every check. Every training with such a lane runs four alignments (10,391 cycles against 6,583), and a word-dropping latest lane places all four decisions.
      - A lane is kept on for a schedule fault only once in a row, unless the decision that it failed under was taken at the cap.
-     - Two-die unit bench of the review; bench run ``lane_dead``, phase ``skew_limit``.
+     - Two-die unit test (``make unit``): a lane with a FIFO error and its marker found at every check trains in three alignments at most, where commit ``abd6449`` took four.
      - Closed
+   * - DR-46
+     - Low
+     - Both dies get RETRAIN 16 to 20 cycles apart. The later die is restarted by the other's PARAM and then by its own RETRAIN before its own PARAM goes out, so the second start clears its record of the far PARAM. The other die's WAITING answer to its PARAM is lost, so the other die's TRAIN reaches it with no record and is answered and dropped; it goes on with the WAITING answer that the resend draws from memory and waits in TRAIN_STATE 2 for a TRAIN that is not sent again, until the watchdog (73,192 cycles).
+     - None yet. It needs two RETRAINs within a few cycles and a lost message, and the watchdog ends it. The RTL before the mends of DR-42 to DR-45 has it too.
+     - Two-die sweep of the review only; no bench or unit case.
+     - Open
 
-Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents. Rows DR-38 and DR-39 are defects of the RTL that carried those mends, seen at the block's ports in simulation. Rows DR-40 to DR-42 come from a review of their mends by a reviewer who had no part in them and read only the requirements and the documents. That review also showed that a first form of the mend of DR-39, which kept the far PARAM across a start, let two dies whose LINK_EN toggle around each other's start restart each other without end, so that form was dropped. Row DR-43 is a defect of the RTL that carried their mends, seen at the block's ports in simulation, and DR-42 was mended with it. Rows DR-44 and DR-45 come from a review of those two mends by a reviewer who had no part in them, who worked the cases on two dies running the RTL; both were fixed before the mends were laid out.
+Rows DR-28 to DR-33 are defects of release 1.0 that simulations showed at the block's ports after the release, each with a bench case that failed on the release RTL. Rows DR-34 to DR-37 come from a review of those mends by reviewers who had no part in them, who read only the requirements and the documents. Rows DR-38 and DR-39 are defects of the RTL that carried those mends, seen at the block's ports in simulation. Rows DR-40 to DR-42 come from a review of their mends by a reviewer who had no part in them and read only the requirements and the documents. That review also showed that a first form of the mend of DR-39, which kept the far PARAM across a start, let two dies whose LINK_EN toggle around each other's start restart each other without end, so that form was dropped. Row DR-43 is a defect of the RTL that carried their mends, seen at the block's ports in simulation, and DR-42 was mended with it. Rows DR-44 to DR-46 come from reviews of those two mends by a reviewer who had no part in them, who worked the cases on two dies running the RTL and swept one lost message over the restart exchange; DR-44 and DR-45 were fixed before the mends were laid out, and DR-46, which the earlier RTL shares, is open.
 
 Rows DR-18 to DR-21 come from a second review, by reviewers who had no part in the design, of three later changes to the plan: the outline re-derived from the first synthesis, the CRC partials shifted to their flit position inside the partitions, and the training pattern built from eight shared generators per direction. The third change showed no fault.
 

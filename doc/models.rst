@@ -271,10 +271,10 @@ Test plan
 ============== ===========================================================================================================
 Run            What it does and checks
 ============== ===========================================================================================================
-train_commit   Phase ``train_commit``: training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer. Phase ``hold_wrong_w``: the far die repairs a lane under traffic and sends only COMMIT_DONEs with a wrong W. The block shows STATUS.TX_HOLD, holds for exactly ``HOLD_TIMEOUT`` cycles, timed at its TX pins, and retrains, and no flit is lost. Phase ``hold_timeout``, on that retraining: a commit of the block whose every COMMIT_DONE is lost, so the far die's hold times out and the link retrains, and no flit is lost. Phase ``param_before_enable``: the far die starts training while the block's LINK_EN is low, and LINK_EN rises 8, 600 and 2,050 cycles after the block answered its PARAM; in a fourth case the block's PARAM goes unanswered, the far die waits with its own PARAM answered, and the block is reset alone. Phase ``param_in_fail``: the far die restarts while the block is in FAIL with code 3, and RETRAIN follows. Phase ``retrain_param_count``, on that training: RETRAIN with the link up. Each case brings the link up within 15,000 cycles, with one PARAM from the block and one exchange at the far die, and the far die's answer carries WAITING exactly where the interface document sets it. Phase ``param_version``: the block leaves its core reset with FAIL_CODE 0 while the far die is held in reset, and the far die then answers its PARAM with version 3. Training stops in TRAIN_STATE 15 with TRAIN_FAIL and FAIL_CODE 1, IRQ_STATUS.TRAIN_FAIL is raised and drives ``ahb_irq``, and the block stays in FAIL. With version 2 again, RETRAIN brings the link up within one training. TRAIN_FAIL is then clear and FAIL_CODE still reads 1 with LINK_UP set, and traffic follows
+train_commit   Phase ``train_commit``: training with skew per partition, a late lane and a corrupted first marker, a commit under traffic with a lost answer, and a repair by the far die with a lost answer. Phase ``hold_wrong_w``: the far die repairs a lane under traffic and sends only COMMIT_DONEs with a wrong W. The block shows STATUS.TX_HOLD, holds for exactly ``HOLD_TIMEOUT`` cycles, timed at its TX pins, and retrains, and no flit is lost. Phase ``hold_timeout``, on that retraining: a commit of the block whose every COMMIT_DONE is lost, so the far die's hold times out and the link retrains, and no flit is lost. Phase ``param_before_enable``: the far die starts training while the block's LINK_EN is low, and LINK_EN rises 8, 600 and 2,050 cycles after the block answered its PARAM; in a fourth case the block's PARAM goes unanswered, the far die waits with its own PARAM answered, and the block is reset alone. Phase ``param_in_fail``: the far die restarts while the block is in FAIL with code 3, and RETRAIN follows. Phase ``retrain_param_count``, on that training: RETRAIN with the link up. Each case brings the link up within 15,000 cycles, with one PARAM from the block and one exchange at the far die, and the far die's answer carries WAITING exactly where the interface document sets it. Phase ``param_version``: the block leaves its core reset with FAIL_CODE 0 while the far die is held in reset, and the far die then answers its PARAM with version 3. Training stops in TRAIN_STATE 15 with TRAIN_FAIL and FAIL_CODE 1, IRQ_STATUS.TRAIN_FAIL is raised and drives ``ahb_irq``, and the block stays in FAIL. With version 2 again, RETRAIN brings the link up within one training. TRAIN_FAIL is then clear and FAIL_CODE still reads 1 with LINK_UP set, and traffic follows. Phase ``param_answer_lost``: the block's answer to the far die's PARAM, of a non-zero tag, is lost, and the block starts before the far die's resend: LINK_EN written 68, 180 or 298 cycles after the far PARAM while the block was idle, or RETRAIN written 90, 480 or 850 cycles after it while the block waited in its exchange and answered with WAITING. Each case brings the link up within 16,024 cycles of the write (one training and one resend), with one PARAM from each die and no restart of the far die, and traffic then flows with nothing lost
 workload       Saturated traffic both ways: throughput, TX, RX and replay latency, and one replay
 replay         CRC errors both ways at long PHY latency, a lost NAK, a bad header CRC-8 under a good flit CRC, an error in a replay, a full window, and an idle link that must not replay. The bad header counts in CNT_CRC_ERR and is answered with one NAK and one replay
-lane_dead      Phase ``lane_dead``: a data lane dies under traffic, and the retry limit retrains round it. The far die keeps its TX word count, so the lanes check good pattern words on the old read schedule until the first arm, and no lane of partition 1 may show lock at the start of CHECK. A MAP_REQ for the block's RX side whose W lies behind the RX ``lwc`` that the first arm stopped is refused. The first check of that retraining finds the dead lane bad, so it aligns twice, and in the second alignment lane 44 of partition 2, one of the latest lanes, loses the marker word that its first read takes, so its FIFO underflows and restarts empty (interface document, Partition timing). The lane is mapped out, and after the traffic that follows it shows its FIFO error, its lock and exactly one pattern error in RX_ERR_CNT. Phase ``skew_limit``: a lane 1 cycle early with its gap after a later word than the others trains as a good lane, and 2 cycles early it is mapped out at a retraining, with no CRC error and no lane error in traffic after either training. Phase ``lane_gated``, on that training: a retraining with every lane to the block at one delay and one data lane with no valid, then one with lane 229 ``DESKEW_DEPTH`` cycles earlier than the rest. The dead or early lane is mapped out and off in RX_LANE_ON, and traffic after each training shows no lane error, no LANE_ERR interrupt, no CRC error and an RX latency of at most 6 cycles from the last good lane. Between the two trainings the dead lane comes back and a commit under traffic maps it in, and it is on, locked and free of pattern errors after that commit and after the second training. Each training is first restarted in READY, a few cycles after the block's RX_READY leaves, while the far die's TX_START takes 24 cycles to arrive, and that TX_START must change nothing in the training that follows. Phase ``dead_beside_late``: every lane of partition 1 ``DESKEW_DEPTH`` - 1 cycles late with its gap after words 1 to 14 and its lane 41 dead, then lane 62 of partition 0 as late beside its dead lane 1. Each trains once with only the dead lane mapped out, no FIFO error and lock on every other lane, RX_MARK_MISS set on the dead lane alone, and an RX latency of exactly 6 cycles from the last good lane. Two more trainings keep three lanes of each half on time and every other lane ``DESKEW_DEPTH`` + 1 cycles late; each fails with code 3, and RX_MARK_MISS reads 1 on exactly the late lanes. Phase ``dies_in_check``: the first case of ``dead_beside_late`` with every lane alive at first, and one data lane of the late partition dying 20 to 210 cycles into the first lock wait (lane 16 of partition 1, lane 60 of partition 0), into the second lock wait, or between the two alignments. Each trains once with only the dead lane mapped out and an RX latency of exactly 6 cycles from the last good lane. Phase ``watched_marker_lost``: every lane on time, and lane 12 of partition 3 loses the marker that the second arm's measurement watches. The trainer aligns a second time, every map stays the identity, and the RX latency is exactly 6 cycles. Phase ``no_marker``: every lane to the block is dead, with its valid low, from a core reset on, so the first arm finds no marker. Training must stop in FAIL with TRAIN_FAIL and FAIL_CODE 2, and ``ahb_irq``, with only TRAIN_FAIL enabled, rises ``SETTLE_CYCLES`` + 1,024 cycles after the TRAIN exchange at the sideband pins, within 32 cycles of latency. After a second core reset the lanes carry the pattern until partition 0 records the first arm's marker and then stop, before the second arm. Training must again stop with FAIL_CODE 2, and ``ahb_irq`` rises 136 + 1,024 cycles after that marker reached the pins, which only a timeout of the second arm gives. FAIL_CODE reads 0 at the start of each case, so a code that was not set shows. The lanes then come back, and a RETRAIN from FAIL brings the link up with every map the identity. TRAIN_FAIL is then clear and FAIL_CODE still reads 2 with LINK_UP set
+lane_dead      Phase ``lane_dead``: a data lane dies under traffic, and the retry limit retrains round it. The far die keeps its TX word count, so the lanes check good pattern words on the old read schedule until the first arm, and no lane of partition 1 may show lock at the start of CHECK. A MAP_REQ for the block's RX side whose W lies behind the RX ``lwc`` that the first arm stopped is refused. The first check of that retraining finds the dead lane bad, so it aligns twice, and in the second alignment lane 44 of partition 2, one of the latest lanes, loses the marker word that its first read takes, so its FIFO underflows and restarts empty (interface document, Partition timing). Lane 44 was on in a partition whose ``mark_last`` came in the decision cycle, so that check is not final: exactly one more alignment and check run before UP, RX_MAP2 stays the identity, and lane 44 is on and locked with no FIFO error, marker miss or pattern error, also after the traffic that follows, while the dead lane is mapped out. Phase ``skew_limit``: a lane 1 cycle early with its gap after a later word than the others trains as a good lane, and 2 cycles early it is mapped out at a retraining, with no CRC error and no lane error in traffic after either training. Phase ``lane_gated``, on that training: a retraining with every lane to the block at one delay and one data lane with no valid, then one with lane 229 ``DESKEW_DEPTH`` cycles earlier than the rest. The dead or early lane is mapped out and off in RX_LANE_ON, and traffic after each training shows no lane error, no LANE_ERR interrupt, no CRC error and an RX latency of at most 6 cycles from the last good lane. Between the two trainings the dead lane comes back and a commit under traffic maps it in, and it is on, locked and free of pattern errors after that commit and after the second training. Each training is first restarted in READY, a few cycles after the block's RX_READY leaves, while the far die's TX_START takes 24 cycles to arrive, and that TX_START must change nothing in the training that follows. Phase ``dead_beside_late``: every lane of partition 1 ``DESKEW_DEPTH`` - 1 cycles late with its gap after words 1 to 14 and its lane 41 dead, then lane 62 of partition 0 as late beside its dead lane 1. Each trains once with only the dead lane mapped out, no FIFO error and lock on every other lane, RX_MARK_MISS set on the dead lane alone, and an RX latency of exactly 6 cycles from the last good lane. Two more trainings keep three lanes of each half on time and every other lane ``DESKEW_DEPTH`` + 1 cycles late; each fails with code 3, and RX_MARK_MISS reads 1 on exactly the late lanes. Phase ``dies_in_check``: the first case of ``dead_beside_late`` with every lane alive at first, and one data lane of the late partition dying 20 to 210 cycles into the first lock wait (lane 16 of partition 1, lane 60 of partition 0), into the second lock wait, or between the two alignments. Each trains once with only the dead lane mapped out and an RX latency of exactly 6 cycles from the last good lane; the lane that dies in the second lock wait takes four alignments, being kept on for the third and having no marker there, and RX_MARK_MISS then reads 1 on it alone. Phase ``watched_marker_lost``: every lane on time, and lane 12 of partition 3 loses the marker that the second arm's measurement watches. The trainer aligns a second time, every map stays the identity, and the RX latency is exactly 6 cycles. Phase ``no_marker``: every lane to the block is dead, with its valid low, from a core reset on, so the first arm finds no marker. Training must stop in FAIL with TRAIN_FAIL and FAIL_CODE 2, and ``ahb_irq``, with only TRAIN_FAIL enabled, rises ``SETTLE_CYCLES`` + 1,024 cycles after the TRAIN exchange at the sideband pins, within 32 cycles of latency. After a second core reset the lanes carry the pattern until partition 0 records the first arm's marker and then stop, before the second arm. Training must again stop with FAIL_CODE 2, and ``ahb_irq`` rises 136 + 1,024 cycles after that marker reached the pins, which only a timeout of the second arm gives. FAIL_CODE reads 0 at the start of each case, so a code that was not set shows. The lanes then come back, and a RETRAIN from FAIL brings the link up with every map the identity. TRAIN_FAIL is then clear and FAIL_CODE still reads 2 with LINK_UP set. Phase ``dies_after_placing``: lane 29 of partition 1 has no valid from the start, so the first decision is taken at the cap, and lane 63 of partition 2, ``DESKEW_DEPTH`` - 1 cycles late with its gap after word 3, places the second decision and dies 20, 120 or 220 cycles into the second check. Each case trains with both lanes mapped out and off in RX_LANE_ON, no FIFO error on any other lane, lock on every lane in use, and 3,000 cycles of traffic with no lane or CRC error and an RX latency of at most 6 cycles from the last good lane
 remap          Bad lane pairs found by training in both directions, then traffic over the maps
 reset_core_fab Phase ``reset_fab``: fabric reset alone, and the link and traffic go on. Lane 36 of partition 0 arrives a word after every other lane, inside the tolerance, and training keeps every RX map at the identity. Phase ``reset_core``: core reset of the block and the far die together, in mid-access and mid-traffic
 registers      Reset values, access rules, the partition window during training and both mailboxes. In partition 0 it also checks the following: no lane locks before its 256th checked word, three corrupted words count exactly 3 in RX_ERR_CNT of lanes 3 to 67, the active and pending maps read back, and gated TX spares keep their words. With every lane switched off under traffic, no lane error is counted and every TX lane keeps its word with valid low until the enables are written back and the link retrains. Three losses of three words on 60 lanes each set RX_FIFO_ERR, which clears on a write of 1 and stays clear
