@@ -99,15 +99,17 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/route.settings \
 	$(call top_make) do-5_1_grt
 	@$(call grt_overflow_free,$(TOP_DIR)/logs/5_1_grt.log) || { mv $@ $(TOP_DIR)/5_1_grt.overflow.odb; exit 1; }
 
-# detailed route and fill, then the port buffer hold ECO on the routed database
+# detailed route, the transition ECO, fill, then the clock and port buffer ECO on the routed database
 mataram_d2d-route: $(TOP_DIR)/5_route.odb
 
-top_eco = $(call top_router,ECO_PASS=$(1) ECO_ODB=$(TOP_DIR)/5_route.odb ECO_LIST=$(TOP_DIR)/top_route_eco.list \
+top_eco = $(call top_router,ECO_PASS=$(1) ECO_ODB=$(or $(2),$(TOP_DIR)/5_route.odb) ECO_LIST=$(TOP_DIR)/top_route_eco.list \
 	ECO_SDC=$(FLOW_SDC_mataram_d2d) PARTITION_DIR=$(PARTITION_DIR)) $(FLOW_SCRIPTS)/top_route_eco.tcl \
 	> $(TOP_DIR)/logs/5_4_eco_$(1).log 2>&1 || { tail -20 $(TOP_DIR)/logs/5_4_eco_$(1).log; exit 1; }
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb $(FLOW_SCRIPTS)/top_route_eco.tcl
-	$(call top_make) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call top_make) do-5_2_route
+	$(call top_eco,slew,$(TOP_DIR)/5_2_route.odb)
+	$(call top_make) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call top_eco,clock)
 	$(call top_eco,hold)
 	$(call top_eco,setup)

@@ -1,10 +1,16 @@
-# Partition pin ECO
+# Partition pin and transition ECO
 # An input whose port buffer feeds a partition pin with a narrow window can miss
 # hold at FF after routing, while the top's hold repair took its buffer back to
 # keep 10 ps of setup. It can also miss setup at SS, when the partition's clock pin
 # comes out of the tree a few ps early against the mean arrival that the port
 # budget starts from. Both are mended by swapping cells to another Vt of the same
 # footprint, so the routing stays as it is.
+#
+# The slew pass runs on the detailed route before the fill: it sizes up the driver of
+# each net whose routed wire takes a pin over the 70 ps data transition limit at SS,
+# legalizes and routes the touched nets again. The detailed router detours short nets
+# in the north corridor beside the center column, which the repairs on the global
+# route did not see.
 #
 # Each pass reads one corner, because with both loaded the partition views' hold
 # at FF read up to 2 ps away from a session of FF alone, as sign-off times it. The
@@ -15,7 +21,7 @@
 # check pass reports what still misses hold.
 set platform $::env(PLATFORM_DIR)
 set pass $::env(ECO_PASS)
-set corner [dict get {clock SS hold FF setup SS check FF} $pass]
+set corner [dict get {slew SS clock SS hold FF setup SS check FF} $pass]
 set hold_target 2.0
 set setup_margin 10.0
 set clock_setup_target 6.0
@@ -115,7 +121,78 @@ proc clock_branch {pin} {
   return $branch
 }
 
-if {$pass eq "clock"} {
+# the next stronger inverter or buffer of the fast Vt, or the fast Vt of the same cell
+set drive_steps {
+  INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13
+  BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f
+}
+proc stronger {master} {
+  if {![regexp {^(\S+)_ASAP7_75t_(SL|L|R)$} $master -> base vt]} {
+    return ""
+  }
+  set at [lsearch $::drive_steps $base]
+  if {$at >= 0 && $at + 2 < [llength $::drive_steps]
+      && [string index $base 0] eq [string index [lindex $::drive_steps [expr {$at + 2}]] 0]} {
+    return "[lindex $::drive_steps [expr {$at + 2}]]_ASAP7_75t_SL"
+  }
+  if {$vt ne "SL"} {
+    return "${base}_ASAP7_75t_SL"
+  }
+  return ""
+}
+
+# the pins over the data transition limit
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable report { report_check_types -max_slew -violators }
+  foreach line [split $report "\n"] {
+    if {[regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+if {$pass eq "slew"} {
+  # Size up the driver of each net whose routed wire takes a pin over the limit,
+  # then legalize and route the touched nets again, before the fill.
+  set drivers {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      puts "top_route_eco: slew at $pin, no single driver"
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {[regexp {clock|clkbuf} $cell]} {
+      puts "top_route_eco: slew at $pin on a clock net, left to the tree"
+      continue
+    }
+    lappend drivers $cell
+    puts "top_route_eco: slew at SS over the limit at $pin, driven by [get_full_name $driver]"
+  }
+  set drivers [lsort -unique $drivers]
+  if {[llength $drivers]} {
+    global_route -start_incremental
+    foreach name $drivers {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set new [stronger $master]
+      if {$new eq ""} {
+        puts "top_route_eco: $name $master has no stronger cell here"
+        continue
+      }
+      replace_cell $cell $new
+      puts "top_route_eco: $name $master -> $new"
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+  }
+  puts "top_route_eco: [llength $drivers] drivers sized up for transition at SS"
+} elseif {$pass eq "clock"} {
   # delay the clock of each partition whose input misses setup, one buffer at a time
   set delayed {}
   foreach port [get_ports -filter "direction == input"] {

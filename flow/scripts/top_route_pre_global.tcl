@@ -42,3 +42,10 @@ puts "top_route_pre_global: [llength $trunk] clock trunk nets held to M6-M7"
 # edges, 5% on M3 beside a supply via stack (4 tracks, one rounded away) and on M2,
 # M4 and M6 around (460, 135) um, where every such edge still had free tracks.
 set_global_routing_layer_adjustment M2-M7 0.0
+
+# Aim the repairs after global route 20% under the 70 ps data transition limit. The
+# detailed router detours short nets in the north corridor beside the center column,
+# where its logic is densest, and there nets of the trainer routed at three to six
+# times their placed length and reached 86 ps at SS where the global route's wires
+# had read under 70. The route ECO mends those that still go over.
+set_max_transition 56 [current_design]
