@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} $cell]} { incr count(flip_flop); continue }
   if {[string match ICG* $cell]} { incr count(clock_gate); continue }
-  if {[regexp {^(clkbuf_|clkload|sram_clock_buffer_)} $name]} { incr count(clock_tree); continue }
+  if {[regexp {^(clkbuf_|clkload|sram_clock_buffer_|partition_clock_buffer_)} $name]} { incr count(clock_tree); continue }
   set matched 0
   if {[regexp {^([a-z_]+?)[0-9]+$} $name -> stem]} {
     dict for {kind stems} $repair_names {

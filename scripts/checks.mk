@@ -175,8 +175,8 @@ check-flat-timing-bad: $(AUTOMOTIVE_LIBS) flat-sdc
 # placed cells by kind, each level and the block
 .PHONY: cell-counts cell-counts-bad partition-units partition-units-bad
 CELL_DIR = $(CHECKS_BUILD)/cell_counts
-CELL_RUN_PARTITION ?= dies-param-partition
-CELL_RUN_TOP ?= dies-param-top
+CELL_RUN_PARTITION ?= param-resend-partition
+CELL_RUN_TOP ?= param-resend-top
 cell_session = LEVEL=$(1) ODB=$(2) REPORT=$(3)/$(1).txt TRACE_HOLD=$(4) \
 	$(ROUTER_EXE) -threads 2 -exit $(CHECKS_ROOT)/scripts/cell_counts.tcl 2>&1 \
 	| tee $(3)/$(1).log | grep --line-buffered '^cell_counts'

@@ -5,8 +5,8 @@ STANDALONE_DIR = $(HANDOFF_ROOT)/constraints/standalone
 STANDALONE_SDC = $(foreach level,d2d_module mataram_d2d,$(foreach mode,func shift,$(STANDALONE_DIR)/$(level).$(mode).sdc))
 
 # runs that the routed layouts come from
-HANDOFF_RUN_d2d_module ?= dies-param-partition
-HANDOFF_RUN_mataram_d2d ?= dies-param-top
+HANDOFF_RUN_d2d_module ?= param-resend-partition
+HANDOFF_RUN_mataram_d2d ?= param-resend-top
 
 # sign-off's parasitics of each level, one file per corner
 HANDOFF_PARASITICS_d2d_module ?= $(SIGNOFF_PARTITION)/parasitics

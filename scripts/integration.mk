@@ -2,7 +2,7 @@
 
 # The figures read the databases and sign-off reports that scripts/checks.mk names,
 # under CHECKS_INPUT. INTEGRATION_RUNS names the runs that made them.
-INTEGRATION_RUNS ?= dies-param-partition and dies-param-top
+INTEGRATION_RUNS ?= param-resend-partition and param-resend-top
 INTEGRATION_DIR = $(CHECKS_BUILD)/integration
 INTEGRATION_FIGURES = $(CHECKS_ROOT)/runs/integration-figures.txt
 FINAL_PARTITION_SCAN ?= $(FINAL_PARTITION_VIEWS)/scan_chains.txt
