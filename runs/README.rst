@@ -53,6 +53,15 @@ dies-param-partition     d2d_module   sign-off, SIGNOFF PASS            +49.0   
 dies-param-top           mataram_d2d  sign-off, SIGNOFF PASS            +5.0      0           +5.5      0 (grt)  0       128,868
 fail-codes-partition     d2d_module   sign-off, SIGNOFF PASS            +49.0     0           +9.2      0 (grt)  0       22,936
 fail-codes-top           mataram_d2d  sign-off, SIGNOFF PASS            +5.0      0           +5.5      0 (grt)  0       128,868
+resend-first             mataram_d2d  GDS, slack check failed           -10.7     -23.0       +8.7      0 (grt)  0       128,868
+resend-second            mataram_d2d  GDS, slack check passed           +12.9     0           +4.6      0 (grt)  0       128,868
+resend-third             mataram_d2d  GDS, route ECO's timing only      -15.5     not kept    not kept  0 (grt)  0       128,868
+resend-clock             mataram_d2d  GDS, slew check failed            +5.4      0           +4.0      0 (grt)  0       128,868
+resend-slew56            mataram_d2d  GDS, slew check failed            +5.4      0           +4.4      0 (grt)  0       128,868
+resend-region-25         mataram_d2d  global route, overflow            none      none        none      160      n/a     128,868
+resend-density           mataram_d2d  detailed route, a short left      none      none        none      0 (grt)  1       128,868
+resend-slew45            mataram_d2d  GDS, slack and slew failed        -29.7     -88.2       +3.4      0 (grt)  0       128,868
+resend-region-10         mataram_d2d  global route, overflow            none      none        none      10 (grt) n/a     128,868
 ======================== ============ ================================= ========= =========== ========= ======== ======= ==========
 
 ================================ =======================================================================
@@ -90,6 +99,7 @@ Record                           Runs
 ``mutant-answers.rst``           the surviving mutants answered or shown unobservable, the exact far die reset check, the four-state runs, ``answers-partition``, ``answers-top``
 ``mends.rst``                    the mends after release 1.0 and their bench cases, ``mends-before``, ``mends-after``, ``mends-layout-1`` to ``mends-layout-3``, ``mends-partition``, ``mends-top``, ``mends-clock-partition``, ``mends-clock-top``
 ``failure-codes.rst``            the bench cases of training failure codes 1 and 2, ``fail-codes-partition``, ``fail-codes-top``
+``param-resend.rst``             the mends of a lost PARAM answer before a start and of a lane that places a decision and dies, ``resend-first`` to ``resend-region-10``, ``param-resend-partition``, ``param-resend-top``
 ================================ =======================================================================
 
 In run ``deskew-outline`` the partition has 53,570 cells from synthesis and 78,382 placed (taps excluded), 12.8% of them SLVT, and the top 11,680 and 20,273, 13.7% SLVT. The specification allows 35%. From the netlist to the placed DEF with 4 threads the partition took 64 s and the top 43 s by the steps' logs, and the whole ``make flow-place check-floorplan`` took 148 s. It differs from run ``flow-place`` by the deskew depth of 3 words and the outline derived again for it. Run ``flow-place-1`` differs from ``flow-place`` only by the control RTL of the partition.

@@ -30,16 +30,16 @@ mataram_d2d,bench_rx_flits_per_1700,1600
 mataram_d2d,bench_rx_latency_cycles,6
 mataram_d2d,bench_tx_flits_per_1700,1600
 mataram_d2d,bench_tx_latency_cycles,6
-mataram_d2d,cell_area_um2,5629.41
+mataram_d2d,cell_area_um2,6577.48
 mataram_d2d,core_area_um2,126700
 mataram_d2d,die_area_um2,128869
 mataram_d2d,excepted_endpoints,1815
 mataram_d2d,exceptions,19
-mataram_d2d,hold_slack_ns,0.005523
+mataram_d2d,hold_slack_ns,0.003976
 mataram_d2d,max_delays_ns,12.823
 mataram_d2d,period_ns,0.941176
-mataram_d2d,power_mw,282.662
-mataram_d2d,setup_slack_ns,0.005006
-mataram_d2d,synth_cells,17943
-mataram_d2d,timed_endpoints,33344
-mataram_d2d,wire_length_um,476678
+mataram_d2d,power_mw,285.421
+mataram_d2d,setup_slack_ns,0.005615
+mataram_d2d,synth_cells,20154
+mataram_d2d,timed_endpoints,35528
+mataram_d2d,wire_length_um,521759
